@@ -1,0 +1,452 @@
+Interface
+=========
+
+This chapter gives everything that is seen at the ports of ``masvingo_fft``
+and of its engine partition ``fft_engine``: signals, packet formats, the
+register map, and the outcome wherever two requests can meet on one address
+or resource. It is written so that you can verify the block from it alone.
+Timing in cycles refers to rising edges of the named clock.
+
+Data formats
+------------
+
+Sample
+~~~~~~
+
+A sample is one complex point in 64 bits.
+
+============  ===========================================================
+bits          contents
+============  ===========================================================
+``[63:32]``   real part, two's complement, 30 fraction bits
+``[31:0]``    imaginary part, two's complement, 30 fraction bits
+============  ===========================================================
+
+The fraction position only matters to the user. The hardware works on the
+integers, so a value of 1.0 is ``0x4000_0000``.
+
+Butterfly arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+The transform is a 64-point radix-2 decimation in frequency in six stages
+(``t`` = 0 to 5). In stage ``t`` the span is ``h = 32 >> t``. Butterfly ``m``
+(0 to 31) has group ``g = m / h`` and offset ``j = m % h``. It reads points
+``i0 = 2*h*g + j`` and ``i1 = i0 + h`` and writes its two results back to the
+same positions. Its twiddle exponent is ``e = j << t``.
+
+For inputs ``a`` (point ``i0``) and ``b`` (point ``i1``), each part 32 bits:
+
+#. ``s = a + b`` and ``d = a - b`` are formed per part at 33 bits.
+#. With scaling on, each part becomes ``(x + 1) >>> 1``. With scaling off,
+   each part keeps its low 32 bits (two's complement wrap).
+#. The upper result is ``s``.
+#. ``d`` is multiplied by the twiddle ``w = wr + j*wi``:
+   ``pr = dr*wr - di*wi`` and ``pi = dr*wi + di*wr``, exact.
+#. The lower result is ``(pr + 2**15) >>> 16`` and ``(pi + 2**15) >>> 16``,
+   each wrapped to 32 bits.
+
+The twiddle ROM holds ``wr[e] = round(65536 * cos(2*pi*e/64))`` and
+``wi[e] = round(-65536 * sin(2*pi*e/64))`` for ``e`` = 0 to 31, as 18-bit
+two's complement values (16 fraction bits, so ``wr[0] = 65536``). No value
+lies on a tie. An inverse pass uses the conjugate, ``-wi[e]``.
+
+Overflow wraps. A pass with scaling on divides by 64 in all, which keeps a
+forward pass of full-scale input in range. A pass without scaling can
+overflow if its input exceeds 1/64 of full scale.
+
+After stage 5, point position ``i`` holds frequency ``k = bitrev6(i)``. The
+result port gives every sample with its natural frequency index ``k``.
+
+Packets
+~~~~~~~
+
+A packet is one header flit and two payload flits on one virtual channel
+(VC). The head sideband bit is 1 on the header flit and 0 on payload flits.
+Flits of one packet can be interleaved with flits of a packet on the other
+VC, never with another packet on the same VC. Outgoing packets are never
+interleaved: the three flits leave in consecutive cycles.
+
+Header flit:
+
+=============  ==========  ================================================
+bits           field       meaning
+=============  ==========  ================================================
+``[3:0]``      type        0 data fragment, 1 configuration write,
+                           2 status read, 3 status response; 4 to 15 are
+                           malformed
+``[10:4]``     dst_node    destination node
+``[17:11]``    src_node    source node
+``[20:18]``    tag         pass tag (data fragment)
+``[22:21]``    engine      landing engine (data fragment)
+``[25:23]``    slot        landing slot (data fragment)
+``[31:26]``    point       first point index, a multiple of 4 (data
+                           fragment)
+``[47:32]``    address     register address (configuration write, status
+                           read and status response)
+``[127:48]``   reserved    sent as 0, ignored on receive
+=============  ==========  ================================================
+
+Payload flits of a data fragment hold points ``point`` and ``point + 1``
+(flit 1, lower index in ``[63:0]``) and ``point + 2`` and ``point + 3``
+(flit 2). A configuration write carries the register value in ``[31:0]`` of
+payload flit 1. A status response carries the value read in ``[31:0]`` of
+payload flit 1. All other payload bits are sent as 0 and ignored.
+
+A data fragment travels on the VC given by ``tag[0]``. Configuration
+writes, status reads and status responses travel on VC 0.
+
+Landing address
+~~~~~~~~~~~~~~~
+
+The landing map turns a result packet into its destination. The packet
+produced from slot ``s`` at frequency index ``k`` (or, for the grid input,
+fragment ``f`` with ``s = f[8:6]`` and ``k = f[5:0]``) goes to the 16-bit
+landing address
+
+``dest = MAP_BASE | pdep(k, MAP_KMASK) | pdep(s, MAP_SMASK)``
+
+where ``pdep(v, mask)`` places the bits of ``v``, lowest first, at the set
+bits of ``mask``, lowest first. The landing address is split as follows.
+
+=============  ===================================================
+bits           field
+=============  ===================================================
+``[15:9]``     destination node
+``[8:7]``      landing engine
+``[6:4]``      landing slot
+``[3:0]``      first point index divided by 4
+=============  ===================================================
+
+The masks must not overlap each other or the set bits of ``MAP_BASE``,
+``MAP_KMASK`` must have 6 bits set and ``MAP_SMASK`` 3. Otherwise the
+addresses are still formed as above, but the transform is not a
+permutation. Choose ``MAP_KMASK`` so that the engine bits come from
+``k[5]`` and ``k[0]``: successive packets then alternate between landing
+engines, both in the order of production and in staging order, which keeps
+the landing writes of one engine below their rate limit.
+
+Top-level ports
+---------------
+
+Network port
+~~~~~~~~~~~~
+
+All network signals are on ``clk_core``. Inputs are registered at the port.
+
+==================  ====  ====  ==============================================
+port                dir   bits  meaning
+==================  ====  ====  ==============================================
+``net_in_valid``    in    1     a flit is present
+``net_in_head``     in    1     the flit is a header flit
+``net_in_vc``       in    1     its VC
+``net_in_flit``     in    128   the flit
+``net_in_credit``   out   2     one pulse per flit that left the receive
+                                FIFO of that VC
+``net_out_valid``   out   1     a flit is present
+``net_out_head``    out   1     the flit is a header flit
+``net_out_vc``      out   1     its VC
+``net_out_flit``    out   128   the flit
+``net_out_credit``  in    2     one pulse per flit that the router freed
+==================  ====  ====  ==============================================
+
+Each VC has an 8-entry receive FIFO. The router may send a flit on a VC only
+while it holds a credit for it. After ``rst_core_n`` is released, the block
+grants 8 credits on each VC as 8 consecutive pulses on both bits of
+``net_in_credit``, then returns one credit for each flit taken from a FIFO.
+A flit that arrives with no space in its FIFO is lost and counted as
+malformed.
+
+On the output side the block keeps a credit counter per VC, which is 0 after
+reset and counts ``net_out_credit`` pulses (at most 15 outstanding). A
+packet starts only when its VC holds 3 credits.
+
+A reset of ``clk_core`` is a reset of the link. The router must clear its
+credit counts for this port while ``rst_core_n`` is low. The block drops
+arriving flits while in reset and, after it, every flit of a VC until a
+header flit arrives on that VC.
+
+Credit return
+~~~~~~~~~~~~~
+
+Without contention, the credit for a flit is returned at most 8 cycles after
+the cycle in which the flit is presented on ``net_in_*``. Contention exists,
+and the bound does not hold, in exactly these cases:
+
+#. The flit belongs to a fragment whose landing slot still holds data of an
+   earlier pass (the fragment waits in its VC).
+#. An earlier flit of the same VC is waiting for one of the cases in this
+   list.
+#. A landing engine's write buffer is full: one engine takes one payload
+   flit every other cycle, and its buffer holds two.
+#. The flit follows a status read or configuration write whose packet is
+   not yet complete on the same VC (this delays it by at most the packet's
+   own flits).
+
+Grid port
+~~~~~~~~~
+
+All grid signals are on ``clk_grid``. A beat moves when valid and ready are
+both 1 in one cycle.
+
+===================  ====  ====  ==============================================
+port                 dir   bits  meaning
+===================  ====  ====  ==============================================
+``grid_in_valid``    in    1     a beat is offered
+``grid_in_ready``    out   1     the block takes a beat in this cycle
+``grid_in_data``     in    128   two points, lower index in ``[63:0]``
+``grid_out_valid``   out   1     a beat is offered
+``grid_out_ready``   in    1     the tile takes the beat
+``grid_out_data``    out   128   two points, see below
+===================  ====  ====  ==============================================
+
+The grid input takes the node's share of 2,048 points in order. Beats ``2f``
+and ``2f + 1`` form fragment ``f`` (points ``4f`` to ``4f + 3``). The
+fragment is sent as a data fragment with the tag ``GRID_TAG`` to the landing
+address that the grid map (``GRID_MAP_*``) gives for ``f``. After fragment
+511 the next beat starts fragment 0 again.
+
+After a pass whose ``LAST`` bit is set, the results leave on the grid output
+instead of the network. They come as 512 pairs of beats, slot 0 to 7 and
+within each slot ``k`` = 0 to 63. The first beat of a pair holds engine 0's
+sample in ``[63:0]`` and engine 1's in ``[127:64]``, the second beat engines
+2 and 3. Engine ``e`` here is the partition ``u_engine_nw``, ``_ne``,
+``_sw``, ``_se`` for ``e`` = 0 to 3.
+
+``grid_in_ready`` and ``grid_out_valid`` are 0 while either ``rst_core_n`` or
+``rst_grid_n`` is low and until both synchronized resets have been released
+in both domains.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ====  =====  ==================================================
+port            dir   bits   meaning
+==============  ====  =====  ==================================================
+``clk_core``    in    1      1.0 GHz
+``rst_core_n``  in    1      asynchronous assertion, released through a
+                             synchronizer on ``clk_core``
+``clk_grid``    in    1      800 MHz, asynchronous to ``clk_core``
+``rst_grid_n``  in    1      asynchronous assertion, released through a
+                             synchronizer on ``clk_grid``
+``scan_en``     in    1      scan shift enable; 0 in functional operation
+``scan_in``     in    6      scan chain inputs
+``scan_out``    out   6      scan chain outputs
+==============  ====  =====  ==================================================
+
+Chains 0 to 3 run through the top's own ``clk_core`` flip-flops and then
+through both chains of engine 0 to 3. Chain 4 holds the rest of the top's
+``clk_core`` flip-flops and chain 5 the ``clk_grid`` flip-flops. Scan-in
+data and ``scan_en`` are ignored, and ``scan_out`` is 0, in the RTL. The
+chains are stitched after placement.
+
+Resets
+~~~~~~
+
+Each reset is synchronized into its own domain and into the other one. The
+effects are:
+
+==================================  ===========================================
+event                               effect
+==================================  ===========================================
+``rst_core_n`` low                  every ``clk_core`` register returns to its
+                                    reset value: registers, counters, FIFOs,
+                                    arrival masks, passes in flight, staging.
+                                    Both grid FIFOs are emptied on both sides
+                                    and a half-built grid fragment is dropped.
+                                    The link is reset (see above).
+``rst_grid_n`` low                  every ``clk_grid`` register is reset. Both
+                                    grid FIFOs are emptied on both sides and a
+                                    half-built grid fragment is dropped. The
+                                    ``clk_core`` side otherwise goes on:
+                                    results that wait in staging for the grid
+                                    output are delivered after the reset.
+either reset, after release         ``grid_in_ready`` and ``grid_out_valid``
+                                    rise only when both domains are out of
+                                    reset; a beat offered in the first cycle
+                                    after that is taken as beat 0 of fragment
+                                    0.
+==================================  ===========================================
+
+Register map
+------------
+
+Registers are 32 bits wide and addressed by word. Unlisted addresses read as
+0 and ignore writes. Writes to read-only registers are ignored. Every
+register returns to the value in the table when ``rst_core_n`` is low.
+
+========  ===============  =====  ========  ======================================
+address   name             reset  access    fields
+========  ===============  =====  ========  ======================================
+0x0000    ``ID``           see    RO        ``0x4D46_4654``
+0x0001    ``NODE_ID``      0      RW        ``[6:0]`` this node
+0x0002    ``CTRL``         0      RW        ``[0]`` RUN: passes start when 1
+0x0003    ``GRID_TAG``     0      RW        ``[2:0]`` tag of grid fragments
+0x0004    ``GRID_BASE``    0      RW        ``[15:0]`` grid map base
+0x0005    ``GRID_KMASK``   0      RW        ``[15:0]`` grid map k mask
+0x0006    ``GRID_SMASK``   0      RW        ``[15:0]`` grid map s mask
+0x0010    ``PASS_CFG0``    1<<4   RW        entry 0: ``[0]`` INVERSE, ``[1]``
+                                            SCALE, ``[2]`` LAST, ``[6:4]`` NEXT
+0x0011    ``MAP_BASE0``    0      RW        ``[15:0]``
+0x0012    ``MAP_KMASK0``   0      RW        ``[15:0]``
+0x0013    ``MAP_SMASK0``   0      RW        ``[15:0]``
+0x0014+   entries 1 to 7   ...    RW        as entry 0, at ``0x0010 + 4*t``;
+                                            ``PASS_CFGt`` resets to NEXT =
+                                            ``t + 1`` (mod 8)
+0x0040    ``STATUS``       0      RO        ``[0]`` BUSY: a pencil is in flight;
+                                            ``[3:1]`` tag of the running pass;
+                                            ``[4]`` a status response was
+                                            dropped since reset
+0x0041    ``DROP_DUP``     0      RO        duplicate fragments dropped
+0x0042    ``DROP_RANGE``   0      RO        out-of-range fragments dropped
+0x0043    ``DROP_BAD``     0      RO        malformed packets and lost flits
+0x0044    ``DROP_STATUS``  0      RO        status reads dropped
+0x0045    ``PASS_COUNT``   0      RO        passes started
+0x0046    ``DIM_CYCLES``   0      RO        cycles between the last two pass
+                                            starts
+========  ===============  =====  ========  ======================================
+
+The counters are 16 bits wide in ``[15:0]`` and stop at ``0xFFFF``.
+``NEXT[0]`` always reads as the complement of ``t[0]``, so that successive
+passes alternate VCs. A pass starts when its first pencil starts stage 0.
+
+Pass sequence
+~~~~~~~~~~~~~
+
+With ``RUN`` = 1, the block runs passes one after another. The first pass
+after reset uses entry 0, and each following pass uses the entry that the
+``NEXT`` field of the one before names. Entry ``t`` is also the pass tag.
+A pass reads ``INVERSE`` and ``SCALE`` of its entry when each of its pencils
+starts stage 0, and its map when its first pencil starts stage 0. The
+results of a pass go to the landing addresses of the map of its own entry,
+with the tag of its ``NEXT`` entry, or to the grid output if ``LAST`` is
+set. A pencil starts only when all 16 of its fragments have landed in all
+four engines. With ``RUN`` = 0, no pencil starts, and pencils in flight
+finish.
+
+Status reads
+~~~~~~~~~~~~
+
+A status read returns a status response on VC 0 to ``src_node`` of the read,
+with ``src_node`` = ``NODE_ID`` and the address of the read. The response
+buffer holds two responses. A status read that finds it full is dropped and
+counted in ``DROP_STATUS``.
+
+Where requests meet
+-------------------
+
+==========================================  ==================================
+case                                        outcome
+==========================================  ==================================
+A landing write and a stage 0 read on one   Never in the same cycle. Stage 0
+bank pair                                   reads on one cycle parity and the
+                                            engine delays a landing write by
+                                            one cycle if needed.
+A fragment for a slot that still holds      The fragment waits at the head of
+data of an earlier pass (its tag is the     its VC until stage 0 has read the
+pass after the one landing in that slot)    slot. The other VC flows on.
+A fragment for a point already landed in    Dropped, counted in ``DROP_DUP``.
+this pass (duplicate)                       The landed data is kept.
+A fragment whose tag is neither the pass    Dropped, counted in
+landing in its slot nor the one after,      ``DROP_RANGE``.
+or whose point is not a multiple of 4
+A header of an unknown type, a payload      The partial packet is dropped and
+flit where a header is expected, a header   counted once in ``DROP_BAD``; a
+where a payload flit is expected, or a      header that cut a packet short
+packet for another ``dst_node``             starts a new packet.
+Fragments on both VCs ready at once         Taken alternately, one whole
+                                            fragment at a time.
+Configuration write during a pass           Takes effect in the next cycle.
+                                            Pencils already started keep the
+                                            settings they read; the map of a
+                                            running pass is kept until the
+                                            pass ends.
+Configuration write and status read of      Executed in arrival order on VC 0.
+one register
+Status read with the response buffer full   Dropped, counted.
+Engine results, grid fragments and status   Status responses first, then
+responses wanting the link at once          engine results and grid fragments
+                                            alternately, one packet at a time.
+``rst_core_n`` in the middle of a packet,   The inbound partial packet is
+either direction                            dropped. An outbound packet stops
+                                            after its current flit; the router
+                                            discards it as part of the link
+                                            reset.
+``rst_grid_n`` with beats in the FIFOs      The beats and a half-built
+                                            fragment are dropped.
+==========================================  ==================================
+
+Engine partition ports
+----------------------
+
+``fft_engine`` has only ``clk_core``. Every input goes to a register or an
+SRAM input, and every output comes from a register.
+
+====================  ====  ====  =============================================
+port                  dir   bits  meaning
+====================  ====  ====  =============================================
+``clk_core``          in    1
+``rst_core_n``        in    1     synchronous reset, from the top's synchronizer
+``ctl_slot_start``    in    1     starts a slot
+``ctl_pencil_start``  in    1     with ``ctl_slot_start``: a stream starts a
+                                  pencil in this slot
+``ctl_slot``          in    3     that pencil's slot
+``ctl_inverse``       in    1     its direction
+``ctl_scale``         in    1     its scaling
+``ctl_tag``           in    3     its pass tag, returned with its results
+``land_valid``        in    1     a landing write
+``land_slot``         in    3
+``land_index``        in    6     first point, even
+``land_data``         in    128   two samples, point ``land_index`` in
+                                  ``[63:0]``
+``res_valid``         out   1     a result sample
+``res_slot``          out   3
+``res_index``         out   6     natural frequency index
+``res_tag``           out   3
+``res_data``          out   64
+``sts_busy``          out   1     a pencil is in flight
+``sts_freed``         out   1     one-cycle pulse: stage 0 has read slot
+                                  ``sts_freed_slot`` completely
+``sts_freed_slot``    out   3
+``scan_en``           in    1
+``scan_in``           in    2
+``scan_out``          out   2
+====================  ====  ====  =============================================
+
+Slots
+~~~~~
+
+The engine's work is divided into slots of 64 cycles. The top starts every
+slot with ``ctl_slot_start``. Successive slot starts are at least 64 cycles
+and always an even number of cycles apart, and all four engines get them in
+the same cycle.
+
+The engine counts slots from reset. In slot ``n``, stream X is in stage
+``n % 6`` and stream Y in stage ``(n - 1) % 6`` of their current pencils. A
+stream can start a pencil only in the slot in which it reaches stage 0,
+which is every slot ``n`` with ``n % 6`` = 0 for X and 1 for Y. The top then
+sets ``ctl_pencil_start`` together with ``ctl_slot_start``. Without it the
+stream carries no pencil for the next six slots. Setting it in any other
+slot is an error.
+
+In even slots X issues a butterfly on slot cycles 0, 2, ... 62 and Y on 1,
+3, ... 63. In odd slots they swap. The read-to-write latency of the
+butterfly is even and at most 28 cycles.
+
+Landing writes
+~~~~~~~~~~~~~~
+
+A landing write sets both samples of ``land_data`` into the L pair. The
+engine performs it in the next cycle, or the one after when stage 0 reads
+L in the next cycle. The top presents at most one landing write every two
+cycles. The engine never reports a slot as freed before it has read all of
+it, and the top never writes a slot that the engine has not freed in the
+current pass.
+
+Results
+~~~~~~~
+
+In stage 5, each butterfly gives two results. The engine presents the
+upper result (``k = bitrev6(i0)``) in one cycle and the lower one
+(``k = k_upper + 32``) in the next, so that a stage 5 slot gives one result
+every cycle, 64 in all. All four engines present results with the same slot
+and index in the same cycle.

@@ -1,0 +1,282 @@
+Masvingo-FFT specification
+==========================
+
+Masvingo-FFT is the 3D FFT block of one node of a molecular dynamics ASIC. A
+typical simulation spans 128 nodes on a 64^3 charge grid, so each node owns
+2,048 complex points per dimension, held as 32 pencils of 64 points. The
+block takes the node's share of the grid from the compute tiles on the grid
+port, sends it as packets to the nodes that own the x pencils, and then runs
+passes. A pass is one forward or inverse 64-point transform along one
+dimension over the node's 32 pencils, eight in each of four engines. The
+results of a pass leave as packets for the owners of the next dimension's
+pencils, or on the grid port after the last pass of a transform.
+
+The design has two levels. The top is ``masvingo_fft``. The engine partition
+``fft_engine`` is hardened once and placed four times as ``u_engine_nw``,
+``u_engine_ne``, ``u_engine_sw`` and ``u_engine_se`` (engines 0 to 3). The
+sizing parameter ``PENCILS`` (pencils per engine) is 8.
+
+The ports, packet formats, registers and the outcome of every conflict are
+in :doc:`interface`. This chapter describes how the block works, and why it
+is sized and placed as it is.
+
+Normal operation
+----------------
+
+You configure the block with configuration packets on the network port:
+``NODE_ID``, the pass table, the grid map and ``GRID_TAG``, and then
+``CTRL.RUN``. A forward 3D transform is then three passes (x, y, z) whose
+entries chain through ``NEXT``, the last with ``LAST`` set. The tiles send
+the 2,048 points on ``grid_in``. The block turns every two beats into a data
+fragment and sends it to the owner of its x pencil, which may be this node.
+Each node's engines start a pencil as soon as all 16 fragments of it have
+landed in all four engines. Every result packet goes to the owner of the
+next dimension's pencil. The results of the last pass leave on
+``grid_out``.
+
+The pass table has eight entries, so that a forward transform (entries 0 to
+2) and the inverse one (entries 3 to 5) can stand side by side, and entry 5
+can name entry 0 as its next pass. The block does not wait between
+transforms: the next pass simply waits for its fragments.
+
+Pencils, banks and pairs
+------------------------
+
+An engine holds six ``sram_256x64`` banks (each wraps one
+``fakeram_256x64``), in three pairs with fixed roles:
+
+====  ==============================================  ====================
+pair  written by                                      read by
+====  ==============================================  ====================
+L     landing writes from the network                 stage 0
+W     stages 0, 2 and 4                               stages 1, 3 and 5
+P     stages 1 and 3                                  stages 2 and 4
+====  ==============================================  ====================
+
+Point ``i`` of the pencil in slot ``s`` is stored in bank ``parity(i)`` (the
+XOR of the six index bits) of a pair, at row ``32*s + i[5:1]``. The two
+points of a butterfly differ in one index bit, and so do the two points of
+one payload flit, so each pair of accesses uses both banks once.
+
+Stage 5 reads W and sends its two results to the result port, so its
+results are never written back.
+
+Schedule
+--------
+
+Two pencil streams, X and Y, share one butterfly datapath. A slot is 64
+cycles, in which each stream issues one butterfly every other cycle, so a
+stream completes one stage of one pencil per slot. Y runs one stage behind
+X. X takes the pencils in slots 0, 2, 4 and 6, and Y those in 1, 3, 5 and 7.
+
+=====  ============  ============
+slot   X             Y
+=====  ============  ============
+0      p0 stage 0    (p7 of the previous pass, stage 5)
+1      p0 stage 1    p1 stage 0
+2      p0 stage 2    p1 stage 1
+...    ...           ...
+5      p0 stage 5    p1 stage 4
+6      p2 stage 0    p1 stage 5
+...    ...           ...
+23     p6 stage 5    p7 stage 4
+24     next p0 s0    p7 stage 5
+=====  ============  ============
+
+Two pencils finish every six slots, so a pencil finishes every 192 cycles
+and a pass takes 24 slots (1,536 cycles). The next pass's first pencil
+starts stage 0 in the slot in which the last pencil of the current pass is
+in stage 5. Stage 5 reads only W, so the two do not meet on a pair.
+
+**Why no bank sees two accesses.** The streams use opposite cycle
+parities, and swap them at every slot boundary. A butterfly reads both
+banks of its source pair and, an even latency later, writes both banks of
+its destination pair on the same parity. In one slot the two streams are in
+adjacent stages, so one stream's reads and the other's writes can share a
+pair, but never a parity. Across a slot boundary the writes still in flight
+keep the old parity, which is the other stream's new parity. The other
+stream's own writes to the same pair only begin a full latency after the
+boundary, when the last in-flight write is done. Stage 0 therefore reads L
+on one fixed parity, and landing writes use the other.
+
+**Why the latency is at most 28.** In natural butterfly order, butterfly
+``j`` (``j`` below 16) of stage 1 reads point ``j + 16``, which butterfly
+``j + 16`` of stage 0 wrote. That butterfly was issued 32 butterfly times,
+and one cycle of parity swap, before it, so 33 cycles. The write must be in
+the bank before the read, which leaves 28 cycles of latency with margin for
+the SRAM read and write registers. Later stages have shorter distances.
+
+**Settings.** Each stream latches the direction, scaling and pass tag of a
+pencil when it starts stage 0 and carries them with every butterfly down
+the datapath. In the slot in which two passes overlap, each pencil runs with
+its own settings.
+
+Datapath
+~~~~~~~~
+
+The butterfly pipeline is: bank read address register, SRAM read, read data
+register, add and subtract, scaling, complex multiply in pipelined partial
+products (four 32x18 products), rounding, write register, SRAM write. The
+twiddle ROM (32 entries of two 18-bit parts) is addressed in parallel with
+the read. The arithmetic is given bit for bit in :doc:`interface`.
+
+Stage 5 results are at bit-reversed positions. The result port gives each
+with its natural frequency index, the upper result first.
+
+Top
+---
+
+=============  ================================================================
+unit           job
+=============  ================================================================
+``net_rx``     input register, one 8-entry receive FIFO per VC, credit return,
+               head-bit framing
+``rx_steer``   takes whole packets from the two FIFOs; steers data fragments to
+               the engines' landing ports through a 2-entry buffer per engine;
+               keeps a 16-bit arrival mask per engine and slot and the pass tag
+               that each slot lands; hands configuration and status packets to
+               ``cfg``
+``cfg``        control and status registers, status responses
+``pass_ctl``   slot starts, pencil starts, holds, pass sequence
+``out_path``   builds one packet per cycle from the four result ports, sends
+               it straight to the link or writes it to staging, and feeds the
+               grid output
+``net_tx``     output arbiter and credit counters
+``grid_if``    grid port, two asynchronous FIFOs, grid fragments
+=============  ================================================================
+
+Receive path and landing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot ``s`` has one landing tag, shared by the four engines, which is
+the pass whose fragments it takes. After reset every slot lands tag 0. A
+fragment with tag ``t`` for slot ``s`` is handled as follows:
+
+* ``t`` equals the slot's landing tag: the fragment lands, unless its mask
+  bit is set already (a duplicate, dropped and counted);
+* ``t`` is the ``NEXT`` of the landing tag: the fragment waits at the head
+  of its VC, because the slot still holds data that stage 0 has not read;
+* otherwise the fragment is out of range, dropped and counted.
+
+When ``sts_freed`` reports slot ``s``, its masks are cleared and its landing
+tag moves to the ``NEXT`` of the old one. The mask bit of a fragment is set
+once both of its landing writes have been issued to the engine. A pencil is
+landed when its masks in all four engines are full.
+
+Two VCs keep a waiting fragment from blocking the rest. A fragment waits
+only for its slot, and successive passes use different VCs, so a fragment
+of the next pass waits in its own VC while the current pass's fragments
+flow in the other.
+
+The receive path reads a slot's state when a fragment's header is decoded
+and writes it when the fragment's second landing write is issued, and when
+the slot is freed. These ordering rules are model-checked (see
+:doc:`exchange_model`).
+
+Pass control
+~~~~~~~~~~~~
+
+``pass_ctl`` issues ``ctl_slot_start`` to all four engines every 64 cycles
+and keeps the same slot count as the engines. Each stream has its own pass
+tag and next pencil. At the start of a slot in which a stream reaches stage
+0, ``pass_ctl`` starts that stream's next pencil if ``RUN`` is 1 and the
+pencil is landed. Otherwise:
+
+* if the engines still hold a pencil of any pass (``sts_busy``), the slot
+  starts without a new pencil for that stream, so the work in flight
+  finishes; the stream retries six slots later;
+* if not, the slot start is held, in steps of two cycles, until the pencil
+  is landed.
+
+A slot start is also held while the staging quarter that the coming stage 5
+slot will use still holds packets. The first pencil of a pass is the one in
+slot 0 of X. The pass tag moves to ``NEXT`` after a stream has started its
+last pencil (slot 6 for X, 7 for Y).
+
+Output path and staging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In a stage 5 slot, the four engines give one sample each cycle with the same
+slot, index and tag. ``out_path`` forms the packet at once: its header comes
+from the map of the pass (latched when the pass's first pencil started, one
+copy for each tag parity) and its payload from the four samples. If the link
+is free, the packet goes straight to ``net_tx``. Otherwise it is written to the four staging banks,
+one packet per row, at row ``{s[1:0], k}``. A small table records the tag
+and ``s[2]`` of each quarter.
+
+Staging is read in quarter order, and within a quarter in ascending ``k``,
+skipping rows that went straight out. A read waits for any cycle with a
+write, so no bank sees two accesses in one cycle. Results of a ``LAST`` pass always go through
+staging, are read in order of ``k``, and go to the grid output FIFO, which
+gives the grid output its fixed order.
+
+In every 384 cycles the engines produce 128 packets in two back-to-back
+stage 5 slots. The link takes one packet every three cycles, so about 43
+go straight out and 85 are written to staging. In the other 256 cycles the
+link is fed from staging. The backlog peaks near 85 of 256 rows.
+
+Transmit
+~~~~~~~~
+
+``net_tx`` sends status responses first, then engine packets and grid
+fragments alternately. A packet starts only with three credits on its VC,
+and its three flits leave in consecutive cycles.
+
+Grid interface
+~~~~~~~~~~~~~~
+
+``grid_if`` holds two asynchronous FIFOs of 8 entries of 128 bits with Gray
+pointers, one for each direction. The ``clk_core`` side pairs input beats
+into fragments and hands them to ``net_tx``. The output FIFO is fed from
+staging, two beats per packet.
+
+Each reset is synchronized into both domains. While either synchronized
+reset is active, both FIFOs are held empty with both pointers at 0, the
+half-built fragment is dropped, and ``grid_in_ready`` and
+``grid_out_valid`` are 0.
+
+Throughput
+----------
+
+The dimension time is the interval between successive pass starts. Because
+landing is per pencil, a pass can start as soon as its first pencil has
+landed and the engines are free. The steady state is the engines' 1,536
+cycles plus any holds.
+
+The sustained workload models peers in lockstep with the node. The test
+network returns each packet of the node to the node itself after a fixed
+latency of 24 cycles, with the VC of its tag, so the next pass's fragments
+for slot ``s`` arrive only after the node has sent its own slot ``s``
+results. It drains the output every cycle. The expected figure is 1,540 to
+1,580 cycles against the specification's limit of 1,700. The bench prints
+``FIGURE dimension_cycles N``.
+
+A single transform, from grid in to grid out, waits at each pass boundary
+for the whole previous pass, and is reported on its own.
+
+Clocks, resets and modes
+------------------------
+
+==========  ======  =============================================================
+clock       period  domain
+==========  ======  =============================================================
+clk_core    1.0 ns  everything but the grid side of ``grid_if``
+clk_grid    1.25 ns the grid side of ``grid_if``
+==========  ======  =============================================================
+
+Both resets are asserted asynchronously and released through a reset
+synchronizer (``reset_sync``), the only flip-flops with an asynchronous
+reset. All others reset synchronously, because the kit's scan flip-flops
+have no asynchronous reset.
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and both clocks run at 10 ns. Every flip-flop but the reset synchronizers is
+on a chain, chains never mix domains, and no chain ends on a synchronizer's
+first stage. Clock gates (``clock_gate``), synchronizers (``sync_2ff``,
+``reset_sync``) and SRAMs (``sram_256x64``) sit behind wrappers, and each
+clock gate's test enable is ``scan_en``.
+
+Crossings are Gray pointers and reset lines through ``sync_2ff``, and FIFO
+words qualified by them. They are bounded by ``set_max_delay`` of one
+``clk_core`` period with ``set_false_path -hold``. No multicycle or false
+path inside a clock is planned.
