@@ -280,3 +280,110 @@ Crossings are Gray pointers and reset lines through ``sync_2ff``, and FIFO
 words qualified by them. They are bounded by ``set_max_delay`` of one
 ``clk_core`` period with ``set_false_path -hold``. No multicycle or false
 path inside a clock is planned.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a 1.5:1 rectangle at 53% utilization. A first estimate is
+six banks of 702 um2 (16.72 x 42 um each) and 25,000 cells of about 0.2
+um2, so 9,200 um2 of cells and macros and a core near 162 x 108 um. The
+floorplan script computes the outline from the synthesized netlist's area,
+so the figure follows the design.
+
+The three bank pairs stand in one row along the north edge, which is the
+outer long edge once the copies are mirrored. The two banks of a pair face
+each other across a channel that holds their address and data registers,
+because all of a bank's pins are on one edge (M4). The butterfly datapath
+fills the southern half. The ``land_``, ``res_``, ``ctl_``, ``sts_`` and
+``scan_`` pins and ``clk_core`` are on the east edge, which faces the spine
+in copy NW.
+
+Top
+~~~
+
+The top is a 3:2 rectangle. The partitions sit 2x2 as mirrored copies (NW
+R0, NE MY, SW MX, SE R180) with their pins on the edges that face a
+vertical central spine. The spine holds the four staging banks, stacked,
+with ``out_path``, ``rx_steer`` and ``pass_ctl`` beside them. A strip runs
+the full width of the north edge. It holds ``net_rx``, ``net_tx`` and
+``cfg`` above the spine, with the ``net_`` pins and ``clk_core`` in the
+middle of the north edge, and ``grid_if`` at its west end, with the
+``grid_`` pins and ``clk_grid`` on the west edge. The grid buses run east
+in that strip.
+
+With partitions of width ``Wp`` and height ``Hp``, a strip of height
+``Hs`` and a channel ``c`` between the north and south rows, the height is
+``Hs + 2*Hp + c`` and 3:2 fixes the width at 1.5 times that. The spine's
+width is then ``1.5*(Hs + c) + 3*Hp - 2*Wp``. For 162 x 108 um partitions,
+a 30 um strip and a 12 um channel, that gives a 63 um spine and a top of
+about 387 x 258 um. Every plain channel is at most 12 um wide.
+
+Clock tree
+----------
+
+The insertion delay is at most 600 ps to every sink, SRAMs included, with
+the derates applied, and the skew at most 100 ps. The budget gives about
+250 ps to the top's trunk and 300 ps to a partition's tree. With the 5%
+late derate that is 578 ps, which leaves 22 ps. The top's own sinks are
+therefore balanced to the partitions' mean arrival within -50 and +20 ps,
+and tighter at the registers that talk to partition pins.
+
+The ``clk_core`` trunk runs on M6 and M7 from the north edge down the spine
+to the four partition clock pins and the spine's sinks. Inside a partition
+the trunk is on M5 and M6. SRAM clock pins hang on the register tree, not
+on a macro tree of their own, so that they arrive with the registers that
+feed them.
+
+Hold at the fast corner is repaired with about two buffers on each SRAM
+input, since the SRAM needs 50 ps of hold against about 36 ps of clock to
+output from a register.
+
+Power grid
+----------
+
+M8 and M9 carry the top's power mesh. A partition's grid is M1 and M2 rails
+with M5 and M6 straps, and its power pins are on M6, reached from the top's
+M8 through M7. The reserved M6 tracks are 0.256 um apart, so an M6 strap or
+pin is at most 0.16 um wide and sits between them. The reserved-track
+obstructions are written before the grid.
+
+The static IR drop limit of 3% is split as 1% inside a partition and 2% at
+the top, because the drops of the two levels add. Each SRAM is counted at 4
+mW.
+
+Manufacturability rules
+-----------------------
+
+A script reads the installed kit at build time and writes three inputs of
+the flow: the padding list (one site each side of every cell with five or
+more signal pins), the reserved-track obstructions (every fourth M6 track
+over a partition, every fourth M7 track over the top), and the clock trunk
+layer settings (M5 and M6 in a partition, M6 and M7 at the top). A second
+script reports, at both levels, trunk segments below the trunk layers,
+padding violations and shapes on reserved tracks.
+
+Budgets
+-------
+
+=================  ===================================  =================================
+item               partition                            top
+=================  ===================================  =================================
+cells (estimate)   25,000                               15,000
+SRAMs              6                                    4 (28 in all)
+setup at SS        1,000 ps less 30 ps uncertainty,     the same; 1,250 ps and 37 ps on
+                   5% derate                            clk_grid
+hold               10 ps uncertainty at FF and SS,      boundary bits need tight skew, or
+                   about 2 buffers on each SRAM input   up to 4 buffers each
+insertion delay    about 300 ps                         about 250 ps to a partition pin,
+                                                        600 ps to every sink
+IR drop            1%                                   2%
+credit return                                           at most 8 cycles from flit to
+                                                        credit without contention
+=================  ===================================  =================================
+
+The SRAM's typical-only timing view gives 218 ps from clock to output, or
+240 ps with the 10% derate, and needs 50 ps of setup and of hold. Its read data
+goes straight into a register.
