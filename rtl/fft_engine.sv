@@ -1,0 +1,231 @@
+// FFT engine partition
+
+module fft_engine
+  import eng_pkg::*;
+#(
+  parameter int PENCILS = 8
+) (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic         ctl_slot_start,
+  input  logic         ctl_pencil_start,
+  input  logic [2:0]   ctl_slot,
+  input  logic         ctl_inverse,
+  input  logic         ctl_scale,
+  input  logic [2:0]   ctl_tag,
+  input  logic         land_valid,
+  input  logic [2:0]   land_slot,
+  input  logic [5:0]   land_index,
+  input  logic [127:0] land_data,
+  output logic         res_valid,
+  output logic [2:0]   res_slot,
+  output logic [5:0]   res_index,
+  output logic [2:0]   res_tag,
+  output logic [63:0]  res_data,
+  output logic         sts_busy,
+  output logic         sts_freed,
+  output logic [2:0]   sts_freed_slot,
+  input  logic         scan_en,
+  input  logic [1:0]   scan_in,
+  output logic [1:0]   scan_out
+);
+
+  // The banks hold 32 rows per pencil and the memory has 256 rows. Any other
+  // PENCILS value names a module that does not exist, to stop elaboration.
+  if (32 * PENCILS != 256) begin : g_depth_check
+    sram_256x64_holds_only_8_pencils u_depth_check ();
+  end
+
+  // Scan chains are stitched after placement
+  assign scan_out = 2'b00;
+
+  // Register the control inputs
+  logic       slot_start_q;
+  logic       pencil_start_q;
+  logic [2:0] pencil_slot_q;
+  logic       pencil_inverse_q;
+  logic       pencil_scale_q;
+  logic [2:0] pencil_tag_q;
+
+  always_ff @(posedge clk_core) begin
+    slot_start_q <= ctl_slot_start;
+    pencil_start_q <= ctl_pencil_start;
+    pencil_slot_q <= ctl_slot;
+    pencil_inverse_q <= ctl_inverse;
+    pencil_scale_q <= ctl_scale;
+    pencil_tag_q <= ctl_tag;
+    if (!rst_core_n) begin
+      slot_start_q <= 1'b0;
+      pencil_start_q <= 1'b0;
+    end
+  end
+
+  // Register the landing inputs
+  logic         land_valid_q;
+  logic [2:0]   land_slot_q;
+  logic [5:0]   land_index_q;
+  logic [127:0] land_data_q;
+
+  always_ff @(posedge clk_core) begin
+    land_valid_q <= land_valid;
+    land_slot_q <= land_slot;
+    land_index_q <= land_index;
+    land_data_q <= land_data;
+    if (!rst_core_n) begin
+      land_valid_q <= 1'b0;
+    end
+  end
+
+  // Schedule the streams
+  token_t issue;
+  logic   streams_live;
+
+  eng_schedule u_schedule (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .slot_start      (slot_start_q),
+    .pencil_start    (pencil_start_q),
+    .pencil_slot     (pencil_slot_q),
+    .pencil_inverse  (pencil_inverse_q),
+    .pencil_scale    (pencil_scale_q),
+    .pencil_tag      (pencil_tag_q),
+    .issue           (issue),
+    .streams_live    (streams_live)
+  );
+
+  // Carry each butterfly's token down the pipeline. Stage 0 holds the issue
+  // and stage 8 the write, so reads and writes meet the banks 8 cycles apart.
+  localparam int WRITE_STAGE = 8;
+
+  token_t [WRITE_STAGE:0] token;
+  logic   [WRITE_STAGE:0] token_valid;
+
+  assign token[0] = issue;
+
+  always_ff @(posedge clk_core) begin
+    for (int stage = 1; stage <= WRITE_STAGE; stage++) begin
+      token[stage] <= token[stage-1];
+      if (!rst_core_n) begin
+        token[stage].valid <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stage = 0; stage <= WRITE_STAGE; stage++) begin
+      token_valid[stage] = token[stage].valid;
+    end
+  end
+
+  // Gate the datapath clock while no work is in flight
+  logic datapath_clk;
+  logic datapath_enable;
+
+  assign datapath_enable = streams_live || (|token_valid[WRITE_STAGE-1:0]);
+
+  clock_gate u_datapath_gate (
+    .clk         (clk_core),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gclk        (datapath_clk)
+  );
+
+  // Bank pairs
+  logic [5:0][63:0] bank_rdata;
+  logic [63:0]      upper;
+  logic [63:0]      lower;
+
+  eng_banks u_banks (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .read_token  (token[0]),
+    .write_token (token[WRITE_STAGE]),
+    .write_upper (upper),
+    .write_lower (lower),
+    .land_valid  (land_valid_q),
+    .land_slot   (land_slot_q),
+    .land_index  (land_index_q),
+    .land_data   (land_data_q),
+    .bank_rdata  (bank_rdata)
+  );
+
+  // Butterfly datapath
+  eng_butterfly u_butterfly (
+    .clk        (datapath_clk),
+    .bank_rdata (bank_rdata),
+    .source     (token[3].source),
+    .swap       (token[3].swap),
+    .scale      (token[4].scale),
+    .exponent   (token[4].exponent),
+    .inverse    (token[4].inverse),
+    .upper      (upper),
+    .lower      (lower)
+  );
+
+  // Present stage 5 results, the upper one first
+  logic        result_write;
+  logic        lower_pending;
+  logic [63:0] lower_data;
+  logic [5:0]  upper_index;
+
+  assign result_write = token[WRITE_STAGE].valid && (token[WRITE_STAGE].dest == PAIR_RESULT);
+
+  // Point 2m sits at frequency bitrev6(2m), which is bitrev5(m) with a zero on top
+  always_comb begin
+    upper_index[5] = 1'b0;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      upper_index[bit_index] = token[WRITE_STAGE].offset0[4-bit_index];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (result_write) begin
+      res_slot <= token[WRITE_STAGE].slot;
+      res_tag <= token[WRITE_STAGE].tag;
+      res_index <= upper_index;
+      res_data <= upper;
+      lower_data <= lower;
+    end else if (lower_pending) begin
+      res_index[5] <= 1'b1;
+      res_data <= lower_data;
+    end
+    res_valid <= result_write || lower_pending;
+    lower_pending <= result_write;
+    if (!rst_core_n) begin
+      res_valid <= 1'b0;
+      lower_pending <= 1'b0;
+    end
+  end
+
+  // Report freed slots and work in flight
+  always_ff @(posedge clk_core) begin
+    sts_freed <= token[1].valid && token[1].frees;
+    sts_freed_slot <= token[1].slot;
+    sts_busy <= streams_live || (|token_valid) || lower_pending;
+    if (!rst_core_n) begin
+      sts_freed <= 1'b0;
+      sts_busy <= 1'b0;
+    end
+  end
+
+  // Check the control and landing inputs
+  logic [7:0] slot_running;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      slot_running <= 8'd0;
+    end else begin
+      if (slot_start_q && pencil_start_q) begin
+        slot_running[pencil_slot_q] <= 1'b1;
+      end
+      if (sts_freed) begin
+        slot_running[sts_freed_slot] <= 1'b0;
+      end
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+    !(land_valid_q && slot_running[land_slot_q]))
+  else $error("landing write to slot %0d before it was freed", land_slot_q);
+
+endmodule
