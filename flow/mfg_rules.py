@@ -181,6 +181,8 @@ def parse_via(library, name, body):
     shapes = []
     layer = None
     for statement in split_statements(body):
+        if statement[0].upper() in ("DEFAULT", "GENERATE"):
+            statement = statement[1:]
         if statement[0] == "LAYER":
             layer = statement[1]
         elif statement[0] == "RECT" and layer:
