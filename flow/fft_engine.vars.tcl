@@ -1,0 +1,51 @@
+# Engine partition settings
+
+# Floorplan
+set core_utilization 0.53
+set die_aspect 1.5
+set core_margin 1.08
+set macro_halo 1.08
+set macro_x_step 0.432
+set macro_y_step 2.16
+set pin_layer M4
+set pin_edge right
+set clock_port clk_core
+
+# Bank pairs from west to east, each as {west bank, east bank} by the RTL's
+# bank index: pair P (banks 4 and 5), W (2 and 3) and L (0 and 1). The
+# landing pair stands next to the spine edge, where the landing bus comes in,
+# and the W pair, which the butterfly touches most, in the middle.
+set bank_pattern {*g_bank\[%d\]*}
+set bank_pairs {{4 5} {2 3} {0 1}}
+set bank_back_gap 2.16
+set bank_east_gap 0
+
+# Taps
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set reserved_layer M6
+set m6_tracks_per_strap 3
+set m6_strap_pitch 5.376
+set m5_m6_via VIA56
+set m5_m6_via_shift 0.03
+
+# Placement and routing
+set signal_layers M2-M6
+set clock_layers M5-M6
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# Scan
+set scan_enable_port scan_en
+set scan_exclude_patterns {*reset_sync*}
+set scan_chains {clk_core {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
+set scan_band_height 5.4
+set scan_out_buffer BUFx2_ASAP7_75t_R
