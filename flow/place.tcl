@@ -1,0 +1,104 @@
+# Placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/$level.vars.tcl
+source $flow_dir/scan/stitch.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_db $::env(IN_DB)
+read_timing_views
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$build_dir/2_floorplan.sdc"}]
+set_wire_values
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Pad the cells with many pins, as the manufacturability rules ask
+set mfg_dir $build_dir/mfg
+if {![file exists $mfg_dir/padding.tcl]} {
+  error "place: $mfg_dir/padding.tcl is missing, so the cell padding cannot be applied"
+}
+source $mfg_dir/padding.tcl
+
+# Buffer the ports, which sign-off expects at every switching port
+buffer_ports
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location, one clock domain at a time
+set domains {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq {}} {
+      error "place: no clock port found for scan flop [$inst getName]"
+    }
+    dict lappend domains $source $inst
+  }
+}
+set all_chains {}
+set all_ports {}
+dict for {clock ports} $scan_chains {
+  if {![dict exists $domains $clock]} {
+    error "place: no scan flops on $clock"
+  }
+  set chains [order_chains [dict get $domains $clock] [llength $ports] \
+    [expr {round($scan_band_height * [$block getDbUnitsPerMicron])}]]
+  foreach chain $chains port_pair $ports {
+    link_chain $block $chain {*}$port_pair
+    puts "scan: $clock chain [lindex $port_pair 0] to [lindex $port_pair 1], [llength $chain] flops"
+  }
+  lappend all_chains {*}$chains
+  lappend all_ports {*}$ports
+  set domains [dict remove $domains $clock]
+}
+if {[dict size $domains] > 0} {
+  error "place: scan flops on clocks without chains: [dict keys $domains]"
+}
+write_chain_list $build_dir/scan_chains.txt $all_chains $all_ports
+
+# Repair slew, load and fanout, including the scan enable tree
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  > $build_dir/4_place.timing.rpt
+report_checks -path_delay max -format end -group_path_count 200 > $build_dir/4_place.ends.rpt
+
+# Count the threshold flavours, which the SLVT share is judged on
+set flavours {R 0 L 0 SL 0}
+set cell_total 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr flavours $flavour
+    incr cell_total
+  }
+}
+dict for {flavour count} $flavours {
+  puts [format "place: %-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cell_total}]]
+}
+
+# Check that the scan enable got its buffer tree
+set enable_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
+puts "place: $scan_enable_port drives $enable_loads pins directly"
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+
+# Route globally on the side to judge congestion, without keeping the routes
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/4_place.congestion.rpt
