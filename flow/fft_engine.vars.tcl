@@ -42,6 +42,7 @@ set signal_layers M2-M6
 set clock_layers M5-M6
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Scan
 set scan_enable_port scan_en

@@ -25,7 +25,7 @@ if {![file exists $mfg_dir/padding.tcl]} {
 source $mfg_dir/padding.tcl
 
 # Buffer the ports, which sign-off expects at every switching port
-buffer_ports
+buffer_ports -buffer_cell $port_buffer_cell
 
 # Place for timing
 global_placement -timing_driven -density $place_density
@@ -74,6 +74,7 @@ check_placement
 # Report placed timing at the slow corner
 estimate_parasitics -placement
 report_design_area
+report_worst_slack -max -digits 1
 report_wns -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
