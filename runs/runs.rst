@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per run that reached a stage. Figures are at the slow corner with
+the constraints' derates and uncertainty. Before the clock tree the clocks
+are ideal, so hold is not judged, and every figure rests on the SRAM's
+typical-only timing view, so it is an estimate.
+
+===================================  ============  ========  =======  ======  ==========  =====  ============
+run                                  stage         WNS (ps)  TNS      hold    overflow    DRC    area (um2)
+===================================  ============  ========  =======  ======  ==========  =====  ============
+:doc:`fft_engine_pdn_m6`             power grid    n/a       n/a      n/a     n/a         n/a    6,163
+:doc:`fft_engine_place_1`            placement     +28.1     0        n/a     0           n/a    6,243
+===================================  ============  ========  =======  ======  ==========  =====  ============
+
+The area is that of every placed cell and macro. The overflow is that of a
+global route made on the side after placement and not kept.
