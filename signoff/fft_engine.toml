@@ -1,0 +1,38 @@
+# Engine partition sign-off
+include = "signoff/fft_engine.limits.toml"
+design = "designs/fft_engine.json"
+
+[files]
+synth = "build/fft_engine/1_synth.v"
+def = "build/fft_engine/7_final.def"
+gds = "build/fft_engine/7_final.gds"
+
+# Port budgets, half of the period on each side of the boundary
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Bank memory
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/fft_engine.sdc"]
+
+# Scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/fft_engine.sdc"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement"
