@@ -173,7 +173,7 @@ def check_settings(checker, level_name, level, targets, settings, path, library)
     if level_name == "fft_engine":
         edge = setting(settings, "pin_edge", path)
         checker.result("setting pin_edge", edge in ("right", "east"), "%s (target east)" % edge)
-    return halo
+    return halo, {chain[0]: (chain[1], chain[2]) for chain in chains}
 
 
 # Outline
@@ -388,25 +388,23 @@ def check_channels(checker, design, limit):
             if first == second:
                 continue
             if a[2] <= b[0] and a[1] < b[3] and b[1] < a[3]:
-                gaps.append((first, second, (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))))
+                gaps.append((first, second, "x", (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))))
             if a[3] <= b[1] and a[0] < b[2] and b[0] < a[2]:
-                gaps.append((first, second, (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])))
+                gaps.append((first, second, "y", (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])))
 
     # Measure every gap to the die edge
     for name in names:
         box = blocks[name]
-        gaps.append((name, "west edge", (die[0], box[1], box[0], box[3])))
-        gaps.append((name, "east edge", (box[2], box[1], die[2], box[3])))
-        gaps.append((name, "south edge", (box[0], die[1], box[2], box[1])))
-        gaps.append((name, "north edge", (box[0], box[3], box[2], die[3])))
+        gaps.append((name, "west edge", "x", (die[0], box[1], box[0], box[3])))
+        gaps.append((name, "east edge", "x", (box[2], box[1], die[2], box[3])))
+        gaps.append((name, "south edge", "y", (box[0], die[1], box[2], box[1])))
+        gaps.append((name, "north edge", "y", (box[0], box[3], box[2], die[3])))
     wide = []
     measured = 0
-    for first, second, region in gaps:
+    for first, second, axis, region in gaps:
         if any(overlap(region, blocks[other]) for other in names if other not in (first, second)):
             continue
-        width = min(region[2] - region[0], region[3] - region[1]) / design.dbu
-        if region[2] - region[0] <= 0 and region[3] - region[1] <= 0:
-            continue
+        width = ((region[2] - region[0]) if axis == "x" else (region[3] - region[1])) / design.dbu
         in_spine = region[0] >= spine[0] and region[2] <= spine[1]
         in_strip = region[1] >= strip_bottom
         kind = "spine" if in_spine else "strip" if in_strip else "plain"
@@ -487,7 +485,7 @@ def check_pins(checker, design, targets):
 
 # Scan
 
-def check_scan(checker, design, level, targets, classes, connectivity, before_stitch):
+def check_scan(checker, design, level, targets, classes, connectivity, before_stitch, planned):
     partitions = {name: settings["clocks"] for name, settings in mfg_rules.LEVELS.items() if name != design.name}
     domain, _ = rule_report.clock_network(design, connectivity, level["clocks"], partitions)
     flops = {}
@@ -545,6 +543,11 @@ def check_scan(checker, design, level, targets, classes, connectivity, before_st
             problems.append("%s has a flop of unknown clock" % port)
         if len(domains) > 1:
             problems.append("%s mixes %s" % (port, ", ".join(sorted(str(item) for item in domains))))
+        wanted = planned.get(port)
+        if wanted is None:
+            problems.append("%s is in no chain of the settings" % port)
+        elif domains != {wanted[1]} or chain["end"] != wanted[0]:
+            problems.append("%s should run on %s to %s" % (port, wanted[1], wanted[0]))
     off_chain = sorted(set(flops) - on_chain)
     if off_chain:
         problems.append("%d scan flops on no chain (%s)" % (len(off_chain), ", ".join(off_chain[:3])))
@@ -657,7 +660,7 @@ def main(arguments):
         level, files, library, classes, design = rule_report.load(options.level, options.def_path, options.lef)
         fill_cells = set(files["fill_cells"])
         settings = read_settings(settings_path)
-        halo = check_settings(checker, options.level, level, targets, settings, settings_path, library)
+        halo, planned = check_settings(checker, options.level, level, targets, settings, settings_path, library)
         check_outline(checker, design, targets, fill_cells)
         check_keepouts(checker, design, halo, fill_cells)
         if options.level == "fft_engine":
@@ -667,7 +670,7 @@ def main(arguments):
             check_channels(checker, design, targets["max_channel"])
         check_pins(checker, design, targets)
         connectivity = rule_report.Connectivity(design, classes)
-        check_scan(checker, design, level, targets, classes, connectivity, options.before_stitch)
+        check_scan(checker, design, level, targets, classes, connectivity, options.before_stitch, planned)
         check_layers(checker, design, level)
     except RuleError as error:
         print("check_floorplan: FAIL %s" % error, file=sys.stderr)

@@ -72,7 +72,7 @@ def kit_files():
         name, _, value = line.partition("=")
         values[name] = value.split()
     for name in variables:
-        if not values.get(name):
+        if name != "ADDITIONAL_LEFS" and not values.get(name):
             fail("kit make config gives no %s" % name)
     files = {
         "tech_lef": values["TECH_LEF"][0],

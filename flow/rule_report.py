@@ -538,6 +538,8 @@ def read_def(path, library):
                 if len(tokens) > 10 and tokens[10] == "STEP":
                     row["step_x"] = int(float(tokens[11]))
                     row["step_y"] = int(float(tokens[12]))
+            if row["count_x"] > 1 and row["count_y"] > 1:
+                fail("%s:%d: a row repeats in one direction only" % (path, line))
             design.rows.append(row)
         elif keyword == "TRACKS":
             if "LAYER" not in tokens:

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Rule and floorplan check tests
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=$root/tests/cases
+out=$root/build/mfg/tests
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one check and compare its exit code and output with what the case expects
+expect() {
+  local name=$1 want_code=$2 want_text=$3
+  shift 3
+  local log=$out/$name.log
+  "$@" >"$log" 2>&1
+  local code=$?
+  if [ "$code" -eq "$want_code" ] && grep -q -- "$want_text" "$log"; then
+    echo "PASS $name (exit $code)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $code, wanted $want_code and '$want_text'; log $log"
+    tail -5 "$log" | sed 's/^/     /'
+    failed=$((failed + 1))
+  fi
+}
+
+rules="python3 $root/flow/mfg_rules.py"
+report="python3 $root/flow/rule_report.py"
+check="python3 $root/flow/check_floorplan.py"
+macros=$cases/test_macros.lef
+engine_settings="--settings $cases/fft_engine.vars.tcl --lef $macros"
+top_settings="--settings $cases/masvingo_fft.vars.tcl --lef $macros"
+
+echo "== rule scripts from the kit"
+expect rules_engine 0 "reserved M6 tracks every 4, 0.256 um apart" $rules fft_engine "$out/rules/fft_engine"
+expect rules_top 0 "reserved M7 tracks every 4, 0.256 um apart" $rules masvingo_fft "$out/rules/masvingo_fft"
+expect rules_missing_kit 1 "kit file missing" env FLOW_HOME="$cases/kit_missing" $rules fft_engine "$out/rules/missing"
+expect rules_no_kit 1 "FLOW_HOME is not set" env -u FLOW_HOME $rules fft_engine "$out/rules/missing"
+
+# Source the scripts on the partition case, whose M6 grid has 253 tracks
+cat >"$out/source_rules.tcl" <<EOF
+read_lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $macros
+read_def $cases/engine_good.def
+source $out/rules/fft_engine/padding.tcl
+source $out/rules/fft_engine/reserved_tracks.tcl
+source $out/rules/fft_engine/trunk_layers.tcl
+puts "obstructions [llength [[ord::get_db_block] getObstructions]]"
+EOF
+expect rules_in_router 0 "reserved tracks: 64 of 253 M6 tracks blocked, 0.256 um apart" \
+  openroad -no_init -no_splash -exit "$out/source_rules.tcl"
+
+echo "== rule report"
+expect report_engine_good 0 "PASS 0 violations" $report fft_engine "$cases/engine_good.def" "$macros"
+expect report_top_good 0 "PASS 0 violations" $report masvingo_fft "$cases/top_good.def" "$macros"
+expect report_trunk 1 "trunk segments below the trunk layers      1" \
+  $report fft_engine "$cases/engine_trunk_low.def" "$macros"
+expect report_padding 1 "padding violations                        1" \
+  $report fft_engine "$cases/engine_padding.def" "$macros"
+expect report_reserved 1 "shapes on reserved tracks                 2" \
+  $report fft_engine "$cases/engine_reserved.def" "$macros"
+expect report_reserved_spacing 1 "shapes within spacing of reserved tracks      2" \
+  $report fft_engine "$cases/engine_reserved_spacing.def" "$macros"
+expect report_unparsed 2 "cannot read 'SHIELDS" $report fft_engine "$cases/engine_unparsed.def" "$macros"
+expect report_missing_lef 2 "master test_bank of bank_l0 is in no LEF" $report fft_engine "$cases/engine_good.def"
+
+echo "== floorplan and scan check"
+expect check_engine_good 0 "PASS 18 passed, 0 missed" $check fft_engine "$cases/engine_good.def" $engine_settings
+expect check_top_good 0 "PASS 16 passed, 0 missed" $check masvingo_fft "$cases/top_good.def" $top_settings
+expect check_settings 1 "missed (setting utilization, setting signal_layers, setting clock_layers)" \
+  $check fft_engine "$cases/engine_good.def" --settings "$cases/fft_engine_faults.vars.tcl" --lef "$macros"
+for name in aspect:"aspect ratio" utilization:"utilization" keepout:"keep-outs" \
+    orientation:"bank orientation" pins:"pin sides" nonscan:"scan flops" chain:"scan chains" \
+    layers:"routing layers"; do
+  expect "check_engine_${name%%:*}" 1 "MISS ${name#*:}" \
+    $check fft_engine "$cases/engine_${name%%:*}.def" $engine_settings
+done
+for name in orientation:"partition orientation" channel:"plain channels" pins:"pin sides" \
+    mixed:"scan_in\[0\] mixes clk_core, clk_grid"; do
+  expect "check_top_${name%%:*}" 1 "${name#*:}" \
+    $check masvingo_fft "$cases/top_${name%%:*}.def" $top_settings
+done
+expect check_unparsed 2 "cannot read 'SHIELDS" $check fft_engine "$cases/engine_unparsed.def" $engine_settings
+expect check_settings_missing 2 "settings file missing" \
+  $check fft_engine "$cases/engine_good.def" --settings "$cases/none.vars.tcl" --lef "$macros"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
