@@ -852,6 +852,9 @@ def reserved_violations(design, level):
                                                                       microns(design, track)))
             else:
                 gap = low - (track + half) if low >= track + half else (track - half) - high
+                if gap >= needed:
+                    position += 1
+                    continue
                 crowding.append("%s %s %s is %s um from the track at %s, %s um needed" % (
                     name, kind, where(design, rect), microns(design, gap), microns(design, track),
                     microns(design, needed)))

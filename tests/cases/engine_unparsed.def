@@ -128,6 +128,6 @@ NETS 10 ;
     - data0 ( n1 Y ) ( p0 B ) ( f0 D ) + USE SIGNAL ;
     - res_valid ( p0 Y ) ( n0 A ) ( PIN res_valid ) + USE SIGNAL
       + ROUTED M2 ( 21320 11025 ) ( 21500 11025 )
-      NEW M6 ( 21500 11152 ) ( 24204 11152 ) ;
+      NEW M6 ( 21500 11088 ) ( 24204 11088 ) ;
 END NETS
 END DESIGN
