@@ -101,7 +101,9 @@ module rx_steer (
   assign flit[0] = fifo_flit0;
   assign flit[1] = fifo_flit1;
 
-  // Judge each held header against the slot state
+  // Judge each held header against the slot state. A fragment still in a
+  // landing buffer has no mask bit yet, but a copy of it cannot land meanwhile,
+  // because its engine is free again only after the bit is set.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       logic [3:0] kind;
@@ -113,7 +115,6 @@ module rx_steer (
       logic [2:0] landing;
       logic [2:0] after;
       logic       seen;
-      logic       in_flight;
 
       kind = header[v][3:0];
       dst = header[v][10:4];
@@ -124,7 +125,6 @@ module rx_steer (
       landing = tag_q[slot];
       after = pass_next[3*landing +: 3];
       seen = mask[engine][slot][point[5:2]];
-      in_flight = second_pending[engine] && (slot_q[engine] == slot) && (quad_q[engine] == point[5:2]);
 
       if ((dst != node_id) || (kind > TYPE_READ)) begin
         verdict_next[v] = VERDICT_BAD;
@@ -135,7 +135,7 @@ module rx_steer (
       end else if (point[1:0] != 2'd0) begin
         verdict_next[v] = VERDICT_RANGE;
       end else if (tag == landing) begin
-        verdict_next[v] = (seen || in_flight) ? VERDICT_DUP : VERDICT_LAND;
+        verdict_next[v] = seen ? VERDICT_DUP : VERDICT_LAND;
       end else if (tag == after) begin
         verdict_next[v] = VERDICT_WAIT;
       end else begin

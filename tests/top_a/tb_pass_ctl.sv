@@ -1,0 +1,333 @@
+// Pass control smoke test
+
+`timescale 1ns / 1ps
+
+module tb_pass_ctl;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+
+  always #0.5 clk = !clk;
+
+  logic        run = 1'b0;
+  logic [7:0]  pass_inverse = 8'b0000_0010;
+  logic [7:0]  pass_scale = 8'b0000_0011;
+  logic [7:0]  pass_last = '0;
+  logic [23:0] pass_next;
+  logic [7:0]  landed;
+  logic [7:0]  arrived = '0;
+  logic [7:0]  withheld = '0;
+  logic [23:0] land_tag = '0;
+  logic        eng_busy;
+  logic [3:0]  quarter_empty = 4'hF;
+
+  logic        ctl_slot_start;
+  logic        ctl_pencil_start;
+  logic [2:0]  ctl_slot;
+  logic        ctl_inverse;
+  logic        ctl_scale;
+  logic [2:0]  ctl_tag;
+  logic        pass_first;
+  logic [2:0]  pass_first_tag;
+  logic        busy;
+  logic [2:0]  running_tag;
+  logic [15:0] pass_count;
+  logic [15:0] dim_cycles;
+
+  pass_ctl u_pass_ctl (
+    .clk_core         (clk),
+    .rst_n            (rst_n),
+    .run              (run),
+    .pass_inverse     (pass_inverse),
+    .pass_scale       (pass_scale),
+    .pass_last        (pass_last),
+    .pass_next        (pass_next),
+    .landed           (landed),
+    .land_tag         (land_tag),
+    .ctl_slot_start   (ctl_slot_start),
+    .ctl_pencil_start (ctl_pencil_start),
+    .ctl_slot         (ctl_slot),
+    .ctl_inverse      (ctl_inverse),
+    .ctl_scale        (ctl_scale),
+    .ctl_tag          (ctl_tag),
+    .eng_busy         (eng_busy),
+    .quarter_empty    (quarter_empty),
+    .pass_first       (pass_first),
+    .pass_first_tag   (pass_first_tag),
+    .busy             (busy),
+    .running_tag      (running_tag),
+    .pass_count       (pass_count),
+    .dim_cycles       (dim_cycles)
+  );
+
+  assign landed = arrived & ~withheld;
+
+  // Passes alternate between tags 0 and 1
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      pass_next[3*t +: 3] = 3'(t ^ 1);
+    end
+  end
+
+  int errors = 0;
+  int cycle = 0;
+  int slots = 0;
+  int last_start = -1;
+  int longest = 0;
+
+  // Record of every slot start
+  int start_cycle [$];
+  int start_pencil [$];
+  int start_tag [$];
+  int first_cycle [$];
+
+  // Engine and landing model
+  int  land_delay = 10;
+  int  late_slot = -1;
+  int  late_delay = 2500;
+  int  started_at_slot [8];
+  bit  in_flight [8];
+  int  stage5_end [8];
+  int  free_at [8];
+  int  land_at [8];
+
+  initial begin
+    for (int s = 0; s < 8; s++) begin
+      in_flight[s] = 1'b0;
+      stage5_end[s] = -1;
+      free_at[s] = -1;
+      land_at[s] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // A pencil keeps the engines busy until 92 cycles into its stage 5 slot
+  always_comb begin
+    eng_busy = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      if (in_flight[s] || (cycle < stage5_end[s])) begin
+        eng_busy = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && ctl_slot_start) begin
+      if (last_start >= 0) begin
+        if ((cycle - last_start < 64) || (((cycle - last_start) % 2) != 0)) begin
+          $display("ERROR: slot starts %0d cycles apart", cycle - last_start);
+          errors++;
+        end
+        if (cycle - last_start > longest) begin
+          longest = cycle - last_start;
+        end
+      end
+      last_start = cycle;
+      start_cycle.push_back(cycle);
+      start_pencil.push_back(ctl_pencil_start ? int'(ctl_slot) : -1);
+      start_tag.push_back(int'(ctl_tag));
+      if (pass_first) begin
+        first_cycle.push_back(cycle);
+      end
+
+      // Check the stream rules
+      if (ctl_pencil_start) begin
+        if ((slots % 6) != int'(ctl_slot[0])) begin
+          $display("ERROR: pencil %0d started in slot %0d", ctl_slot, slots);
+          errors++;
+        end
+        if (!landed[ctl_slot] || (land_tag[3*ctl_slot +: 3] != ctl_tag)) begin
+          $display("ERROR: pencil %0d started without its landing", ctl_slot);
+          errors++;
+        end
+        if ((ctl_inverse != pass_inverse[ctl_tag]) || (ctl_scale != pass_scale[ctl_tag])) begin
+          $display("ERROR: pencil %0d started with the wrong settings", ctl_slot);
+          errors++;
+        end
+        in_flight[ctl_slot] = 1'b1;
+        started_at_slot[ctl_slot] = slots;
+        free_at[ctl_slot] = cycle + 40;
+      end
+      if (pass_first && (!ctl_pencil_start || (ctl_slot != 3'd0) || (pass_first_tag != ctl_tag))) begin
+        $display("ERROR: pass_first without pencil 0");
+        errors++;
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (in_flight[s] && (slots - started_at_slot[s] == 5)) begin
+          stage5_end[s] = cycle + 92;
+          in_flight[s] = 1'b0;
+        end
+      end
+      slots++;
+    end
+  end
+
+  // Free a slot once stage 0 has read it, and land the next pass later
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        if (cycle == free_at[s]) begin
+          arrived[s] <= 1'b0;
+          land_tag[3*s +: 3] <= land_tag[3*s +: 3] ^ 3'd1;
+          land_at[s] = cycle + ((s == late_slot) ? late_delay : land_delay);
+        end
+        if (cycle == land_at[s]) begin
+          arrived[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      $display("  ok    %s", what);
+    end else begin
+      $display("ERROR: %s", what);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_slots(input int count);
+    int target;
+    target = slots + count;
+    while (slots < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_pencil(input int pencil);
+    int seen;
+    seen = slots;
+    forever begin
+      @(negedge clk);
+      if ((slots != seen) && (start_pencil[slots - 1] == pencil)) begin
+        break;
+      end
+      seen = slots;
+    end
+  endtask
+
+  // Pencils started in the recorded slots from index first on
+  function automatic string pencils(input int first, input int count);
+    string text;
+    text = "";
+    for (int i = first; i < first + count; i++) begin
+      if (start_pencil[i] < 0) begin
+        text = {text, "-"};
+      end else begin
+        text = {text, $sformatf("%0d", start_pencil[i])};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic int started(input int first, input int count);
+    int total;
+    total = 0;
+    for (int i = first; i < first + count; i++) begin
+      if (start_pencil[i] >= 0) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  initial begin
+    int mark;
+    int gap;
+
+    $display("tb_pass_ctl: reset");
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    // No slot starts without RUN and a landed pencil 0
+    $display("tb_pass_ctl: hold before RUN and landing");
+    repeat (300) @(negedge clk);
+    check(slots == 0, $sformatf("%0d slot starts before RUN", slots));
+    run = 1'b1;
+    repeat (300) @(negedge clk);
+    check(slots == 0, $sformatf("%0d slot starts before pencil 0 landed", slots));
+
+    // Land the whole first pass and run two passes back to back
+    $display("tb_pass_ctl: two passes with every pencil landed in time");
+    arrived = 8'hFF;
+    wait_slots(50);
+    check(pencils(0, 24) == "01----23----45----67----", $sformatf("pencil order %s", pencils(0, 24)));
+    check(pencils(24, 24) == "01----23----45----67----", $sformatf("pencil order %s", pencils(24, 24)));
+    check(start_tag[24] == 1, $sformatf("second pass runs tag %0d", start_tag[24]));
+    check(first_cycle.size() >= 3, $sformatf("%0d pass starts", first_cycle.size()));
+    check(first_cycle[1] - first_cycle[0] == 1536, $sformatf("pass starts %0d cycles apart", first_cycle[1] - first_cycle[0]));
+    check(longest == 64, $sformatf("longest slot %0d cycles", longest));
+    check(dim_cycles == 16'd1536, $sformatf("DIM_CYCLES %0d", dim_cycles));
+    check(pass_count == 16'(first_cycle.size()), $sformatf("PASS_COUNT %0d", pass_count));
+    check(busy == 1'b1, "BUSY while pencils run");
+
+    // A pencil that lands late while the engines are busy: the slot starts empty
+    $display("tb_pass_ctl: late pencil 2 with the engines busy");
+    wait_pencil(0);
+    withheld[2] = 1'b1;
+    mark = slots;
+    wait_slots(8);
+    withheld[2] = 1'b0;
+    wait_slots(14);
+    check(pencils(mark - 1, 14) == "01-----3----25", $sformatf("pencil order %s", pencils(mark - 1, 14)));
+
+    // Pencil 0 of the next pass lands late: one slot start skips it while
+    // the engines are busy, the next holds until it lands
+    $display("tb_pass_ctl: pencil 0 late, first with the engines busy, then idle");
+    @(posedge pass_first);
+    @(negedge clk);
+    late_slot = 0;
+    mark = slots + 24;
+    @(posedge pass_first);
+    wait_slots(2);
+    late_slot = -1;
+    check(pencils(mark, 8) == "------01", $sformatf("pencil order %s", pencils(mark, 8)));
+    gap = start_cycle[mark + 6] - start_cycle[mark + 5];
+    check(gap > 64 && (gap % 2) == 0, $sformatf("slot start held for %0d cycles", gap));
+    check(dim_cycles == 16'(first_cycle[first_cycle.size() - 1] - first_cycle[first_cycle.size() - 2]),
+          $sformatf("DIM_CYCLES %0d after the hold", dim_cycles));
+
+    // Staging quarter still in use before a stage 5 slot
+    $display("tb_pass_ctl: staging quarter hold");
+    wait_pencil(0);
+    quarter_empty = 4'hE;
+    mark = slots;
+    repeat (64 * 5 + 300) @(negedge clk);
+    check(slots == mark + 4, $sformatf("%0d slots ran while the quarter was in use", slots - mark));
+    @(negedge clk);
+    quarter_empty = 4'hF;
+    wait_slots(2);
+    gap = start_cycle[mark + 4] - start_cycle[mark + 3];
+    check(gap > 64 && (gap % 2) == 0, $sformatf("slot start held for %0d cycles", gap));
+
+    // RUN cleared: pencils in flight finish, then the block holds
+    $display("tb_pass_ctl: RUN cleared");
+    run = 1'b0;
+    mark = slots;
+    repeat (64 * 20) @(negedge clk);
+    check(started(mark, slots - mark) == 0, $sformatf("no pencil after RUN cleared (%s)", pencils(mark, slots - mark)));
+    check(eng_busy == 1'b0, "engines idle");
+    mark = slots;
+    repeat (500) @(negedge clk);
+    check(slots == mark, "slot starts hold with RUN cleared and the engines idle");
+    check(busy == 1'b0, "BUSY clear");
+
+    if (errors == 0) begin
+      $display("PASS tb_pass_ctl");
+    end else begin
+      $display("FAIL tb_pass_ctl: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #400000;
+    $display("FAIL tb_pass_ctl: time-out");
+    $finish;
+  end
+
+endmodule
