@@ -472,7 +472,14 @@ puts "reserved tracks: $count of [llength $tracks] {layer} tracks blocked, $pitc
 def trunk_script(settings):
     low, high = settings["trunk_layers"]
     return """# Clock trunk layers of the {name}
+
+# The global router applies this range to clock nets without register sinks
+# only, and the detailed router keeps to its guides. A net that drives both
+# buffers and registers is routed in the signal range, so the rule report is
+# what catches its segments. Source this after any other set_routing_layers
+# -clock, which would replace it.
 set_routing_layers -clock {low}-{high}
+puts "trunk layers: clock trunks on {low}-{high}"
 """.format(name=settings["name"], low=low, high=high)
 
 

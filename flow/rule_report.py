@@ -145,10 +145,7 @@ def parse_via(design, tokens, line):
     for group in groups:
         keyword = group[0]
         if keyword == "RECT":
-            values = group[2:] if group[2] != "+" else group[2:]
-            if values[0] == "+" or values[0] == "MASK":
-                values = values[2:]
-            shapes.append((group[1], rect_of(point_list(values, line, design.path))))
+            shapes.append((group[1], rect_of(point_list(group[2:], line, design.path))))
         elif keyword == "POLYGON":
             points = point_list([value for value in group[2:] if value not in ("MASK",)], line, design.path)
             xs = [point[0] for point in points]
