@@ -570,7 +570,7 @@ def prepare_library_vias(design):
                                      for layer, rect in shapes]
 
 
-# Geometry helpers
+# Geometry
 
 def master_of(design, component):
     macro = design.library.macros.get(component["master"])
