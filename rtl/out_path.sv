@@ -1,0 +1,392 @@
+// Result packet path and staging
+
+module out_path (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [3:0]   res_valid,
+  input  logic [11:0]  res_slot,
+  input  logic [23:0]  res_index,
+  input  logic [11:0]  res_tag,
+  input  logic [255:0] res_data,
+
+  input  logic [6:0]   node_id,
+  input  logic         pass_first,
+  input  logic [2:0]   pass_first_tag,
+  input  logic [7:0]   pass_last,
+  input  logic [23:0]  pass_next,
+  input  logic [127:0] map_base,
+  input  logic [127:0] map_kmask,
+  input  logic [127:0] map_smask,
+
+  output logic [3:0]   quarter_empty,
+
+  output logic         op_valid,
+  output logic         op_vc,
+  output logic [127:0] op_header,
+  output logic [127:0] op_flit1,
+  output logic [127:0] op_flit2,
+  input  logic         op_ready,
+
+  output logic         go_valid,
+  output logic [255:0] go_data,
+  input  logic         go_ready
+);
+
+  function automatic logic [31:0] fragment_header(
+    input logic [15:0] dest,
+    input logic [2:0]  tag,
+    input logic [6:0]  source
+  );
+    fragment_header = {dest[3:0], 2'b00, dest[6:4], dest[8:7], tag, source, dest[15:9], 4'd0};
+  endfunction
+
+  // Landing map of the pass, one copy per tag parity
+  logic [15:0]  copy_base [2];
+  logic [15:0]  copy_kmask [2];
+  logic [15:0]  copy_smask [2];
+  logic         copy_last [2];
+  logic [2:0]   copy_next [2];
+  logic [2:0]   copy_tag [2];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        copy_base[p] <= '0;
+        copy_kmask[p] <= '0;
+        copy_smask[p] <= '0;
+        copy_last[p] <= 1'b0;
+        copy_next[p] <= '0;
+        copy_tag[p] <= '0;
+      end
+    end else if (pass_first) begin
+      copy_base[pass_first_tag[0]] <= map_base[16*pass_first_tag +: 16];
+      copy_kmask[pass_first_tag[0]] <= map_kmask[16*pass_first_tag +: 16];
+      copy_smask[pass_first_tag[0]] <= map_smask[16*pass_first_tag +: 16];
+      copy_last[pass_first_tag[0]] <= pass_last[pass_first_tag];
+      copy_next[pass_first_tag[0]] <= pass_next[3*pass_first_tag +: 3];
+      copy_tag[pass_first_tag[0]] <= pass_first_tag;
+    end
+  end
+
+  // Form one packet per result cycle
+  logic [2:0]   result_slot;
+  logic [5:0]   result_k;
+  logic [2:0]   result_tag;
+  logic         result_parity;
+  logic [15:0]  result_dest;
+
+  assign result_slot = res_slot[2:0];
+  assign result_k = res_index[5:0];
+  assign result_tag = res_tag[2:0];
+  assign result_parity = result_tag[0];
+
+  map_addr u_result_map (
+    .base  (copy_base[result_parity]),
+    .kmask (copy_kmask[result_parity]),
+    .smask (copy_smask[result_parity]),
+    .k     (result_k),
+    .s     (result_slot),
+    .dest  (result_dest)
+  );
+
+  logic         formed_valid;
+  logic         formed_last;
+  logic         formed_vc;
+  logic [7:0]   formed_row;
+  logic         formed_high;
+  logic [2:0]   formed_tag;
+  logic [31:0]  formed_header;
+  logic [255:0] formed_data;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      formed_valid <= 1'b0;
+      formed_last <= 1'b0;
+      formed_vc <= 1'b0;
+      formed_row <= '0;
+      formed_high <= 1'b0;
+      formed_tag <= '0;
+      formed_header <= '0;
+      formed_data <= '0;
+    end else begin
+      formed_valid <= res_valid[0];
+      formed_last <= copy_last[result_parity];
+      formed_vc <= copy_next[result_parity][0];
+      formed_row <= {result_slot[1:0], result_k};
+      formed_high <= result_slot[2];
+      formed_tag <= result_tag;
+      formed_header <= fragment_header(result_dest, copy_next[result_parity], node_id);
+      formed_data <= res_data;
+    end
+  end
+
+  // Offer the new packet first, else the one read back from staging
+  logic         held_valid;
+  logic         held_last;
+  logic         held_vc;
+  logic [31:0]  held_header;
+  logic [255:0] held_data;
+  logic         send_formed;
+  logic         straight;
+  logic         stage_write;
+  logic         held_taken;
+
+  assign send_formed = formed_valid && !formed_last;
+  assign op_valid = send_formed || (held_valid && !held_last);
+  assign op_vc = send_formed ? formed_vc : held_vc;
+  assign op_header = {96'd0, send_formed ? formed_header : held_header};
+  assign op_flit1 = send_formed ? formed_data[127:0] : held_data[127:0];
+  assign op_flit2 = send_formed ? formed_data[255:128] : held_data[255:128];
+
+  assign go_valid = held_valid && held_last;
+  assign go_data = held_data;
+
+  assign straight = send_formed && op_ready;
+  assign stage_write = formed_valid && !straight;
+  assign held_taken = held_valid && (held_last ? go_ready : (op_ready && !send_formed));
+
+  // Quarter records and pending rows
+  logic         quarter_used [4];
+  logic [2:0]   quarter_tag [4];
+  logic         quarter_high [4];
+  logic         quarter_last [4];
+  logic [6:0]   quarter_count [4];
+  logic [255:0] pending;
+
+  // Reader position
+  logic [1:0]   read_quarter;
+  logic [5:0]   read_k;
+  logic [2:0]   grid_slot;
+  logic         fetch_valid;
+  logic [1:0]   fetch_quarter;
+  logic [5:0]   fetch_k;
+  logic         fetch_high;
+  logic         fetch_parity;
+  logic         fetch_last;
+
+  logic         reader_eligible;
+  logic         row_pending;
+  logic         quarter_full;
+  logic         can_fetch;
+  logic         stage_read;
+  logic         skip_row;
+  logic         advance;
+  logic         finish_quarter;
+  logic         move_on;
+  logic [1:0]   formed_quarter;
+
+  assign formed_quarter = formed_row[7:6];
+
+  assign reader_eligible = quarter_used[read_quarter]
+                           && (!quarter_last[read_quarter]
+                               || ({quarter_high[read_quarter], read_quarter} == grid_slot));
+  assign row_pending = pending[{read_quarter, read_k}];
+  assign quarter_full = (quarter_count[read_quarter] == 7'd64);
+  assign can_fetch = !fetch_valid && (!held_valid || held_taken);
+
+  // Read in ascending k, and pass a row without a packet only once the whole
+  // slot is produced, because results come in bit-reversed order.
+  assign stage_read = reader_eligible && row_pending && can_fetch && !stage_write;
+  assign skip_row = reader_eligible && !row_pending && quarter_full;
+  assign advance = stage_read || skip_row;
+  assign finish_quarter = advance && (read_k == 6'd63);
+  assign move_on = !reader_eligible || finish_quarter;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_quarter <= '0;
+      read_k <= '0;
+      grid_slot <= '0;
+    end else begin
+      if (move_on) begin
+        read_quarter <= read_quarter + 1'b1;
+        read_k <= '0;
+      end else if (advance) begin
+        read_k <= read_k + 1'b1;
+      end
+      if (finish_quarter && quarter_last[read_quarter]) begin
+        grid_slot <= grid_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        quarter_used[q] <= 1'b0;
+        quarter_tag[q] <= '0;
+        quarter_high[q] <= 1'b0;
+        quarter_last[q] <= 1'b0;
+        quarter_count[q] <= '0;
+      end
+    end else begin
+      if (finish_quarter) begin
+        quarter_used[read_quarter] <= 1'b0;
+      end
+      if (formed_valid && !quarter_used[formed_quarter]) begin
+        quarter_used[formed_quarter] <= 1'b1;
+        quarter_tag[formed_quarter] <= formed_tag;
+        quarter_high[formed_quarter] <= formed_high;
+        quarter_last[formed_quarter] <= formed_last;
+        quarter_count[formed_quarter] <= 7'd1;
+      end else if (formed_valid) begin
+        quarter_count[formed_quarter] <= quarter_count[formed_quarter] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      if (stage_write) begin
+        pending[formed_row] <= 1'b1;
+      end
+      if (stage_read) begin
+        pending[{read_quarter, read_k}] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_empty[q] = !quarter_used[q];
+    end
+  end
+
+  // Staging banks, one sample of each packet in each
+  logic         bank_enable;
+  logic [7:0]   bank_row;
+  logic [255:0] bank_rdata;
+
+  assign bank_enable = stage_write || stage_read;
+  assign bank_row = stage_write ? formed_row : {read_quarter, read_k};
+
+  sram_256x64 u_stage0 (
+    .clk   (clk_core),
+    .ce    (bank_enable),
+    .we    (stage_write),
+    .addr  (bank_row),
+    .wdata (formed_data[63:0]),
+    .rdata (bank_rdata[63:0])
+  );
+
+  sram_256x64 u_stage1 (
+    .clk   (clk_core),
+    .ce    (bank_enable),
+    .we    (stage_write),
+    .addr  (bank_row),
+    .wdata (formed_data[127:64]),
+    .rdata (bank_rdata[127:64])
+  );
+
+  sram_256x64 u_stage2 (
+    .clk   (clk_core),
+    .ce    (bank_enable),
+    .we    (stage_write),
+    .addr  (bank_row),
+    .wdata (formed_data[191:128]),
+    .rdata (bank_rdata[191:128])
+  );
+
+  sram_256x64 u_stage3 (
+    .clk   (clk_core),
+    .ce    (bank_enable),
+    .we    (stage_write),
+    .addr  (bank_row),
+    .wdata (formed_data[255:192]),
+    .rdata (bank_rdata[255:192])
+  );
+
+  // Rebuild the header of a staged packet from its quarter record
+  logic [15:0]  fetch_dest;
+
+  map_addr u_fetch_map (
+    .base  (copy_base[fetch_parity]),
+    .kmask (copy_kmask[fetch_parity]),
+    .smask (copy_smask[fetch_parity]),
+    .k     (fetch_k),
+    .s     ({fetch_high, fetch_quarter}),
+    .dest  (fetch_dest)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_quarter <= '0;
+      fetch_k <= '0;
+      fetch_high <= 1'b0;
+      fetch_parity <= 1'b0;
+      fetch_last <= 1'b0;
+    end else begin
+      fetch_valid <= stage_read;
+      if (stage_read) begin
+        fetch_quarter <= read_quarter;
+        fetch_k <= read_k;
+        fetch_high <= quarter_high[read_quarter];
+        fetch_parity <= quarter_tag[read_quarter][0];
+        fetch_last <= quarter_last[read_quarter];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_last <= 1'b0;
+      held_vc <= 1'b0;
+      held_header <= '0;
+      held_data <= '0;
+    end else if (fetch_valid) begin
+      held_valid <= 1'b1;
+      held_last <= fetch_last;
+      held_vc <= copy_next[fetch_parity][0];
+      held_header <= fragment_header(fetch_dest, copy_next[fetch_parity], node_id);
+      held_data <= bank_rdata;
+    end else if (held_taken) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // Check the engines' lockstep and the staging rules
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (res_valid == 4'b0000 || res_valid == 4'b1111)
+        else $error("out_path: result valid differs between engines");
+      if (res_valid[0]) begin
+        for (int e = 1; e < 4; e++) begin
+          assert (res_slot[3*e +: 3] == result_slot && res_index[6*e +: 6] == result_k
+                  && res_tag[3*e +: 3] == result_tag)
+            else $error("out_path: engine %0d result differs from engine 0", e);
+        end
+        assert (copy_tag[result_parity] == result_tag)
+          else $error("out_path: no landing map latched for tag %0d", result_tag);
+      end
+      assert (!(stage_write && stage_read))
+        else $error("out_path: staging write and read in one cycle");
+      if (stage_write) begin
+        assert (!pending[formed_row])
+          else $error("out_path: staging row %0d written twice", formed_row);
+      end
+      if (formed_valid && quarter_used[formed_quarter]) begin
+        assert (quarter_tag[formed_quarter] == formed_tag && quarter_high[formed_quarter] == formed_high
+                && quarter_count[formed_quarter] < 7'd64 && !(finish_quarter && read_quarter == formed_quarter))
+          else $error("out_path: staging quarter %0d still holds another slot", formed_quarter);
+      end
+      if (finish_quarter) begin
+        assert (quarter_full)
+          else $error("out_path: quarter %0d released before its slot was produced", read_quarter);
+      end
+      if (pass_first) begin
+        for (int q = 0; q < 4; q++) begin
+          assert (!(quarter_used[q] && quarter_tag[q][0] == pass_first_tag[0]))
+            else $error("out_path: map of tag %0d replaced while quarter %0d holds its packets",
+                        quarter_tag[q], q);
+        end
+      end
+    end
+  end
+
+endmodule
