@@ -8,6 +8,7 @@ set macro_halo 1.08
 set macro_x_step 0.432
 set macro_y_step 2.16
 set pin_layer M4
+set m6_track_offset 0.020
 set pin_edge right
 set clock_port clk_core
 
@@ -47,6 +48,14 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # Scan
 set scan_enable_port scan_en
 set scan_exclude_patterns {*reset_sync*}
-set scan_chains {clk_core {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}}
+set scan_sync_patterns {*sync*stage1*}
+set scan_chains {
+  clk_core {
+    {scan_in[0] scan_out[0]}
+    {scan_in[1] scan_out[1]}
+  }
+}
+set scan_chain_blocks {}
+set block_scan_chains 0
 set scan_band_height 5.4
 set scan_out_buffer BUFx2_ASAP7_75t_R

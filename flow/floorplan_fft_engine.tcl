@@ -28,7 +28,7 @@ initialize_floorplan \
   -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
+source $flow_dir/tracks.tcl
 
 # Find the banks pair by pair, matching names without their escapes
 set banks {}

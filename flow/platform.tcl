@@ -9,9 +9,11 @@ set lib_dir $platform_dir/lib/NLDM
 # Read the kit's cells in every threshold flavour, because synthesis mixes them
 set threshold_tags {R L SL}
 set macro_names {fakeram_256x64}
+set block_lef_files {}
+set block_lib_files {}
 
 proc read_physical_views {} {
-  global platform_dir threshold_tags macro_names
+  global platform_dir threshold_tags macro_names block_lef_files
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach tag $threshold_tags {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -19,11 +21,14 @@ proc read_physical_views {} {
   foreach macro $macro_names {
     read_lef $platform_dir/lef/$macro.lef
   }
+  foreach file $block_lef_files {
+    read_lef $file
+  }
 }
 
 # Load the slow corner, which setup is judged at
 proc read_timing_views {} {
-  global lib_dir threshold_tags macro_names
+  global lib_dir threshold_tags macro_names block_lib_files
   foreach tag $threshold_tags {
     set flavour ${tag}VT
     foreach group {AO INVBUF OA SIMPLE} {
@@ -35,6 +40,9 @@ proc read_timing_views {} {
   }
   foreach macro $macro_names {
     read_liberty $lib_dir/$macro.lib
+  }
+  foreach file $block_lib_files {
+    read_liberty $file
   }
 }
 
