@@ -27,8 +27,52 @@ source $mfg_dir/padding.tcl
 # Buffer the ports, which sign-off expects at every switching port
 buffer_ports -buffer_cell $port_buffer_cell
 
+# Seed the top's own units at random inside their guide boxes, so that
+# placement starts from the floorplan's arrangement and may still move them
+set placement_options {}
+if {[info exists unit_regions]} {
+  set core [$block getCoreArea]
+  set spine_left [$core xMin]
+  set spine_right [$core xMax]
+  set strip_bottom [$core yMin]
+  foreach {name orient} $partitions {
+    set box [[$block findInst $name] getBBox]
+    if {[string match *w $name]} {
+      set spine_left [expr {max($spine_left, [$box xMax])}]
+    } else {
+      set spine_right [expr {min($spine_right, [$box xMin])}]
+    }
+    set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+  }
+  set spine_width [expr {$spine_right - $spine_left}]
+  set guide_boxes [dict create \
+    strip [list [expr {$spine_left - $spine_width / 2}] $strip_bottom [expr {$spine_right + $spine_width / 2}] [$core yMax]] \
+    strip_west [list [$core xMin] $strip_bottom [expr {([$core xMin] + $spine_left) / 2}] [$core yMax]] \
+    spine [list $spine_left [$core yMin] $spine_right $strip_bottom]]
+  expr {srand(1)}
+  foreach {prefix region} $unit_regions {
+    lassign [dict get $guide_boxes $region] x0 y0 x1 y1
+    set seeded 0
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[string match $prefix.* [string map {\\ {}} [$inst getName]]]} {
+        $inst setLocation [expr {$x0 + round(rand() * ($x1 - $x0))}] [expr {$y0 + round(rand() * ($y1 - $y0))}]
+        $inst setPlacementStatus PLACED
+        incr seeded
+      }
+    }
+    if {$seeded == 0} {
+      error "place: no cell of $prefix for the $region guide"
+    }
+    puts "place: $seeded cells of $prefix seeded in the $region guide"
+  }
+  lappend placement_options -skip_initial_place
+}
+
 # Place for timing
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$placement_options
 
 # Stitch the scan chains by location, one clock domain at a time
 set domains {}
@@ -41,8 +85,7 @@ foreach inst [$block getInsts] {
     dict lappend domains $source $inst
   }
 }
-set all_chains {}
-set all_ports {}
+set chain_specs {}
 dict for {clock ports} $scan_chains {
   if {![dict exists $domains $clock]} {
     error "place: no scan flops on $clock"
@@ -50,17 +93,22 @@ dict for {clock ports} $scan_chains {
   set chains [order_chains [dict get $domains $clock] [llength $ports] \
     [expr {round($scan_band_height * [$block getDbUnitsPerMicron])}]]
   foreach chain $chains port_pair $ports {
-    link_chain $block $chain {*}$port_pair
-    puts "scan: $clock chain [lindex $port_pair 0] to [lindex $port_pair 1], [llength $chain] flops"
+    lassign $port_pair in_port out_port
+    set partition {}
+    if {[dict exists $scan_chain_blocks $in_port]} {
+      set partition [dict get $scan_chain_blocks $in_port]
+    }
+    set chain [keep_sync_off_end $chain]
+    link_chain $block $chain $in_port $out_port $partition
+    puts "scan: $clock chain $in_port to $out_port, [llength $chain] flops [expr {$partition eq {} ? {} : "and $partition"}]"
+    lappend chain_specs [list $in_port $out_port $partition $chain]
   }
-  lappend all_chains {*}$chains
-  lappend all_ports {*}$ports
   set domains [dict remove $domains $clock]
 }
 if {[dict size $domains] > 0} {
   error "place: scan flops on clocks without chains: [dict keys $domains]"
 }
-write_chain_list $build_dir/scan_chains.txt $all_chains $all_ports
+write_chain_list $build_dir/scan_chains.txt $chain_specs
 
 # Repair slew, load and fanout, including the scan enable tree
 estimate_parasitics -placement

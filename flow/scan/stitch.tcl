@@ -120,14 +120,95 @@ proc remove_tie_driver {net} {
   }
 }
 
-# Link one chain from its scan input port to its scan output port. The last
-# flop drives the port through the port buffer, or a new one, so that its
-# functional net stays whole.
-proc link_chain {block flops in_port out_port} {
+# Disconnect a pin from the tie cell that held it in the RTL, and remove
+# the tie cell once it drives nothing
+proc detach_from_tie {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $term disconnect
+  set loads 0
+  set tie {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set tie [$other getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0 && $tie ne {}} {
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      error "scan: [$term getName] was driven by [$tie getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+# Move a synchronizer's first stage off the end of a chain, since its
+# output must not leave through a scan output
+proc keep_sync_off_end {flops} {
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set name [string map {\\ {}} [[lindex $flops $index] getName]]
+    set sync 0
+    foreach pattern $::scan_sync_patterns {
+      if {[string match $pattern $name]} {
+        set sync 1
+      }
+    }
+    if {!$sync} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: a chain holds synchronizer first stages alone"
+  }
+  if {$index != $last} {
+    set flop [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+    lappend flops $flop
+  }
+  return $flops
+}
+
+# Link one chain from its scan input port to its scan output port, through
+# the chains of a partition if one is named. The chain's last cell drives
+# the port through the port buffer, or a new one, so that its functional
+# net stays whole.
+proc link_chain {block flops in_port out_port {partition {}}} {
   set previous [scan_input_net $block $in_port]
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [flop_output_net $block $flop]
+  }
+
+  if {$partition ne {}} {
+    set inst [$block findInst $partition]
+    if {$inst eq "NULL"} {
+      error "scan: no partition $partition"
+    }
+    set enable [$inst findITerm $::scan_enable_port]
+    set enable_net [scan_input_net $block $::scan_enable_port]
+    if {[$enable getNet] ne $enable_net} {
+      detach_from_tie $enable
+      $enable connect $enable_net
+    }
+    for {set chain 0} {$chain < $::block_scan_chains} {incr chain} {
+      set chain_in [$inst findITerm "scan_in\[$chain\]"]
+      set chain_out [$inst findITerm "scan_out\[$chain\]"]
+      if {$chain_in eq "NULL" || $chain_out eq "NULL"} {
+        error "scan: $partition has no scan_in\[$chain\] or scan_out\[$chain\]"
+      }
+      detach_from_tie $chain_in
+      $chain_in connect $previous
+      set previous [$chain_out getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block ${partition}_scan_out_$chain]
+        $chain_out connect $previous
+      }
+    }
   }
 
   set out_bterm [$block findBTerm $out_port]
@@ -160,14 +241,19 @@ proc link_chain {block flops in_port out_port} {
 }
 
 # Write the chains in shift order, so that a shift test can follow them
-proc write_chain_list {file_name chains ports} {
+proc write_chain_list {file_name specs} {
   set channel [open $file_name w]
-  puts $channel "# chain scan_in scan_out length; every scan flop inverts, since it has QN alone"
-  foreach chain $chains port_pair $ports {
-    lassign $port_pair in_port out_port
-    puts $channel "chain $in_port $out_port [llength $chain]"
-    foreach flop $chain {
+  puts $channel "# chain scan_in scan_out flops partition; every scan flop inverts, since it has QN alone"
+  foreach spec $specs {
+    lassign $spec in_port out_port partition flops
+    puts $channel "chain $in_port $out_port [llength $flops] [expr {$partition eq {} ? {-} : $partition}]"
+    foreach flop $flops {
       puts $channel "  [$flop getName]"
+    }
+    if {$partition ne {}} {
+      for {set chain 0} {$chain < $::block_scan_chains} {incr chain} {
+        puts $channel "  $partition scan_in\[$chain\] to scan_out\[$chain\]"
+      }
     }
   }
   close $channel
