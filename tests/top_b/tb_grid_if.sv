@@ -1,0 +1,335 @@
+// Grid interface smoke test
+
+`timescale 1ns / 1ps
+
+module tb_grid_if;
+
+  logic         clk_core = 1'b0;
+  logic         clk_grid = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_grid_n = 1'b0;
+  logic         core_rst_n;
+  logic         grid_rst_n;
+
+  always #0.5 clk_core = !clk_core;
+
+  initial begin
+    #0.21;
+    forever #0.625 clk_grid = !clk_grid;
+  end
+
+  logic         grid_in_valid = 1'b0;
+  logic         grid_in_ready;
+  logic [127:0] grid_in_data = '0;
+  logic         grid_out_valid;
+  logic         grid_out_ready = 1'b0;
+  logic [127:0] grid_out_data;
+  logic [6:0]   node_id = 7'd37;
+  logic [2:0]   grid_tag = 3'd6;
+  logic [15:0]  grid_base = 16'h2000;
+  logic [15:0]  grid_kmask = 16'h018F;
+  logic [15:0]  grid_smask = 16'h0070;
+  logic         go_valid = 1'b0;
+  logic [255:0] go_data = '0;
+  logic         go_ready;
+  logic         gp_valid;
+  logic         gp_vc;
+  logic [127:0] gp_header;
+  logic [127:0] gp_flit1;
+  logic [127:0] gp_flit2;
+  logic         gp_ready = 1'b0;
+
+  // Resets as the top synchronizes them
+  reset_sync u_core_rst_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (core_rst_n)
+  );
+
+  reset_sync u_grid_rst_sync (
+    .clk       (clk_grid),
+    .rst_in_n  (rst_grid_n),
+    .rst_out_n (grid_rst_n)
+  );
+
+  grid_if u_grid (
+    .clk_core       (clk_core),
+    .clk_grid       (clk_grid),
+    .core_rst_n     (core_rst_n),
+    .grid_rst_n     (grid_rst_n),
+    .grid_in_valid  (grid_in_valid),
+    .grid_in_ready  (grid_in_ready),
+    .grid_in_data   (grid_in_data),
+    .grid_out_valid (grid_out_valid),
+    .grid_out_ready (grid_out_ready),
+    .grid_out_data  (grid_out_data),
+    .node_id        (node_id),
+    .grid_tag       (grid_tag),
+    .grid_base      (grid_base),
+    .grid_kmask     (grid_kmask),
+    .grid_smask     (grid_smask),
+    .go_valid       (go_valid),
+    .go_data        (go_data),
+    .go_ready       (go_ready),
+    .gp_valid       (gp_valid),
+    .gp_vc          (gp_vc),
+    .gp_header      (gp_header),
+    .gp_flit1       (gp_flit1),
+    .gp_flit2       (gp_flit2),
+    .gp_ready       (gp_ready)
+  );
+
+  int errors = 0;
+  int inject = 0;
+
+  function automatic logic [15:0] deposit(input logic [15:0] value, input logic [15:0] mask);
+    int pos;
+    deposit = '0;
+    pos = 0;
+    for (int b = 0; b < 16; b++) begin
+      if (mask[b]) begin
+        deposit[b] = value[pos];
+        pos++;
+      end
+    end
+  endfunction
+
+  // Traffic controls
+  int in_rate = 100;
+  int gp_rate = 100;
+  int go_rate = 100;
+  int out_rate = 100;
+  int in_limit = 1 << 30;
+  logic in_burst_hold = 1'b0;
+
+  // Grid input source, every beat numbered
+  int beats_offered = 0;
+  int epoch = 0;
+  int epoch_beats = 0;
+  logic [127:0] accepted [$];
+
+  function automatic logic [127:0] in_beat(input int number, input int era);
+    in_beat = {32'hB0B0_0000 | 32'(era), 32'(number), 32'(number * 7 + 1), 32'(number ^ 32'h5A5A)};
+  endfunction
+
+  always @(posedge clk_grid) begin
+    if (grid_in_valid && grid_in_ready) begin
+      accepted.push_back(grid_in_data);
+      epoch_beats++;
+      beats_offered <= beats_offered + 1;
+      if ($urandom_range(1, 100) <= in_rate && beats_offered + 1 < in_limit) begin
+        grid_in_valid <= 1'b1;
+        grid_in_data <= in_beat(beats_offered + 1, epoch);
+      end else begin
+        grid_in_valid <= 1'b0;
+      end
+    end else if (!grid_in_valid && $urandom_range(1, 100) <= in_rate && beats_offered < in_limit) begin
+      grid_in_valid <= 1'b1;
+      grid_in_data <= in_beat(beats_offered, epoch);
+    end
+  end
+
+  // Fragment sink on the core side
+  int fragment = 0;
+  int fragments_seen = 0;
+
+  always @(posedge clk_core) begin
+    logic [15:0] dest;
+    logic [31:0] header;
+    logic [2:0]  tag;
+    gp_ready <= ($urandom_range(1, 100) <= gp_rate);
+    if (gp_valid && gp_ready) begin
+      fragments_seen++;
+      tag = (inject == 1) ? grid_tag ^ 3'd1 : grid_tag;
+      dest = grid_base | deposit(16'(fragment % 64), grid_kmask) | deposit(16'((fragment / 64) % 8), grid_smask);
+      header = {dest[3:0], 2'b00, dest[6:4], dest[8:7], tag, node_id, dest[15:9], 4'd0};
+      if (accepted.size() < 2) begin
+        $display("TB ERROR: fragment %0d without two accepted beats", fragment);
+        errors++;
+      end else begin
+        if (gp_flit1 != accepted[0] || gp_flit2 != accepted[1]) begin
+          $display("TB ERROR: fragment %0d payload differs", fragment);
+          errors++;
+        end
+        void'(accepted.pop_front());
+        void'(accepted.pop_front());
+      end
+      if (gp_header != {96'd0, header} || gp_vc != tag[0]) begin
+        $display("TB ERROR: fragment %0d header %h, expected %h", fragment, gp_header[31:0], header);
+        errors++;
+      end
+      fragment = (fragment + 1) % 512;
+    end
+  end
+
+  // Result packets from staging, and the grid output sink
+  int packets_handed = 0;
+  int out_beat = 0;
+  int beats_out = 0;
+
+  function automatic logic [127:0] out_beat_data(input int number);
+    out_beat_data = {32'hC0DE_0000, 32'(number), 32'(number * 3), 32'(~number)};
+  endfunction
+
+  always @(posedge clk_core) begin
+    int handed;
+    handed = packets_handed + ((go_valid && go_ready) ? 1 : 0);
+    packets_handed <= handed;
+    if (go_valid && !go_ready) begin
+      go_valid <= 1'b1;
+    end else if ($urandom_range(1, 100) <= go_rate) begin
+      go_valid <= 1'b1;
+      go_data <= {out_beat_data(2 * handed + 1), out_beat_data(2 * handed)};
+    end else begin
+      go_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_grid) begin
+    grid_out_ready <= ($urandom_range(1, 100) <= out_rate);
+    if (grid_out_valid && grid_out_ready) begin
+      beats_out++;
+      if (grid_out_data != out_beat_data(out_beat)) begin
+        $display("TB ERROR: grid output beat %0d differs (got %0d)", out_beat, grid_out_data[95:64]);
+        errors++;
+      end
+      out_beat++;
+    end
+  end
+
+  // Ports stay closed while either reset is low
+  always @(rst_core_n or rst_grid_n or grid_in_ready or grid_out_valid or gp_valid or go_ready) begin
+    #0.001;
+    if ((!rst_core_n || !rst_grid_n) && (grid_in_ready || grid_out_valid)) begin
+      $display("TB ERROR: grid port open during a reset at %0t", $time);
+      errors++;
+    end
+    if ((!rst_core_n || !rst_grid_n) && (gp_valid || go_ready)) begin
+      $display("TB ERROR: core side of the grid interface open during a reset at %0t", $time);
+      errors++;
+    end
+  end
+
+  // Reset one domain in the middle of traffic
+  task automatic reset_domain(input string name, input int length);
+    time released;
+    int saved_rate;
+    $display("TB: %s reset with %0d accepted beats waiting, %0d fragments and %0d output beats so far",
+             name, accepted.size(), fragments_seen, beats_out);
+    #0.37;
+    if (name == "core") begin
+      rst_core_n = 1'b0;
+    end else begin
+      rst_grid_n = 1'b0;
+    end
+    #0.001;
+    // Everything in flight is dropped, and the result packet on offer is sent again
+    accepted.delete();
+    epoch_beats = 0;
+    fragment = 0;
+    epoch++;
+    out_beat = 2 * packets_handed;
+    // Offer a beat in every cycle across the release
+    saved_rate = in_rate;
+    in_rate = 100;
+    #(length);
+    if (name == "core") begin
+      rst_core_n = 1'b1;
+    end else begin
+      rst_grid_n = 1'b1;
+    end
+    released = $time;
+    while (!grid_in_ready) begin
+      #0.001;
+    end
+    $display("TB: grid_in_ready rose %0.3f ns after the %s reset ended", real'($time - released), name);
+    @(posedge clk_grid);
+    if (!(grid_in_valid && grid_in_ready) || accepted.size() != 0) begin
+      $display("TB ERROR: no beat taken in the first open cycle");
+      errors++;
+    end
+    in_rate = saved_rate;
+  endtask
+
+  task automatic settle(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  initial begin
+    if ($value$plusargs("inject=%d", inject)) begin
+      $display("TB: fault injection %0d", inject);
+    end
+    #10.3;
+    rst_core_n = 1'b1;
+    #3.1;
+    rst_grid_n = 1'b1;
+
+    // Traffic both ways
+    $display("TB: random traffic both ways");
+    in_rate = 70;
+    gp_rate = 40;
+    go_rate = 60;
+    out_rate = 50;
+    settle(3000);
+
+    // Core reset with the input FIFO full
+    gp_rate = 0;
+    settle(100);
+    reset_domain("core", 20);
+    gp_rate = 50;
+    settle(600);
+
+    // Grid reset with the output FIFO full
+    out_rate = 0;
+    settle(100);
+    reset_domain("grid", 20);
+    out_rate = 60;
+    settle(600);
+
+    // Each reset in mid-traffic, after an odd beat count
+    for (int round = 0; round < 6; round++) begin
+      settle($urandom_range(50, 400));
+      reset_domain((round % 2 == 0) ? "core" : "grid", $urandom_range(3, 30));
+    end
+    settle(1000);
+
+    // Wrap the fragment count past 511
+    $display("TB: long run past fragment 511");
+    in_rate = 100;
+    gp_rate = 100;
+    settle(4000);
+
+    // Drain
+    in_limit = 0;
+    go_rate = 0;
+    out_rate = 100;
+    settle(200);
+    // An odd beat waits for its pair
+    if (accepted.size() != epoch_beats % 2) begin
+      $display("TB ERROR: %0d accepted beats never left as fragments", accepted.size());
+      errors++;
+    end
+    if (out_beat != 2 * packets_handed) begin
+      $display("TB ERROR: %0d of %0d output beats delivered", out_beat, 2 * packets_handed);
+      errors++;
+    end
+    $display("TB: %0d fragments, %0d result packets, %0d output beats", fragments_seen, packets_handed, beats_out);
+    if (fragments_seen < 1000 || beats_out < 1000) begin
+      $display("TB ERROR: too little traffic");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS tb_grid_if");
+    end else begin
+      $display("FAIL tb_grid_if (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $display("FAIL tb_grid_if (time-out)");
+    $finish;
+  end
+
+endmodule
