@@ -128,6 +128,7 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
   > $build_dir/4_place.timing.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $build_dir/4_place.ends.rpt
+puts [format "place: worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 
 # Count the threshold flavours, which the SLVT share is judged on
 set flavours {R 0 L 0 SL 0}
