@@ -76,6 +76,9 @@ module cfg (
   logic        status_lost;
 
   // Response buffer
+  logic        read_valid;
+  logic [15:0] read_addr;
+  logic [6:0]  read_src;
   logic [54:0] responses [2];
   logic        write_slot;
   logic        read_slot;
@@ -152,10 +155,26 @@ module cfg (
     end
   end
 
+  // Register the read request, so that the decode starts from a flip-flop.
+  // A write in the cycle before a read still reaches it in arrival order.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_addr <= '0;
+      read_src <= '0;
+    end else begin
+      read_valid <= cfg_rd_valid;
+      if (cfg_rd_valid) begin
+        read_addr <= cfg_rd_addr;
+        read_src <= cfg_rd_src;
+      end
+    end
+  end
+
   // Read a register
   always_comb begin
     read_value = '0;
-    case (cfg_rd_addr)
+    case (read_addr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_NODE_ID: read_value[6:0] = node_id;
       ADDR_CTRL: read_value[0] = run;
@@ -171,15 +190,15 @@ module cfg (
       ADDR_PASS_COUNT: read_value[15:0] = pass_count;
       ADDR_DIM_CYCLES: read_value[15:0] = dim_cycles;
       default: begin
-        if (table_hit(cfg_rd_addr)) begin
-          case (cfg_rd_addr[1:0])
-            2'd0: read_value[6:0] = {pass_next[3*table_entry(cfg_rd_addr) +: 3], 1'b0,
-                                     last_q[table_entry(cfg_rd_addr)],
-                                     scale_q[table_entry(cfg_rd_addr)],
-                                     inverse_q[table_entry(cfg_rd_addr)]};
-            2'd1: read_value[15:0] = base_q[table_entry(cfg_rd_addr)];
-            2'd2: read_value[15:0] = kmask_q[table_entry(cfg_rd_addr)];
-            default: read_value[15:0] = smask_q[table_entry(cfg_rd_addr)];
+        if (table_hit(read_addr)) begin
+          case (read_addr[1:0])
+            2'd0: read_value[6:0] = {pass_next[3*table_entry(read_addr) +: 3], 1'b0,
+                                     last_q[table_entry(read_addr)],
+                                     scale_q[table_entry(read_addr)],
+                                     inverse_q[table_entry(read_addr)]};
+            2'd1: read_value[15:0] = base_q[table_entry(read_addr)];
+            2'd2: read_value[15:0] = kmask_q[table_entry(read_addr)];
+            default: read_value[15:0] = smask_q[table_entry(read_addr)];
           endcase
         end
       end
@@ -187,7 +206,7 @@ module cfg (
   end
 
   // Queue responses, dropping a read that finds both entries taken
-  assign accept = cfg_rd_valid && (held != 2'd2);
+  assign accept = read_valid && (held != 2'd2);
   assign take = rsp_ready && (held != 2'd0);
 
   always_ff @(posedge clk_core) begin
@@ -199,7 +218,7 @@ module cfg (
       held <= '0;
     end else begin
       if (accept) begin
-        responses[write_slot] <= {cfg_rd_src, cfg_rd_addr, read_value};
+        responses[write_slot] <= {read_src, read_addr, read_value};
         write_slot <= !write_slot;
       end
       if (take) begin
@@ -232,7 +251,7 @@ module cfg (
       if (cnt_bad && (drop_bad != 16'hFFFF)) begin
         drop_bad <= drop_bad + 16'd1;
       end
-      if (cfg_rd_valid && !accept) begin
+      if (read_valid && !accept) begin
         status_lost <= 1'b1;
         if (drop_status != 16'hFFFF) begin
           drop_status <= drop_status + 16'd1;

@@ -34,6 +34,10 @@ module net_rx (
   logic [2:0]   write_ptr [2];
   logic [2:0]   read_ptr [2];
   logic [3:0]   count [2];
+  logic [3:0]   count_next [2];
+  logic [1:0]   filled;
+  logic [2:0]   read_next [2];
+  logic [1:0]   head_flag;
 
   logic [3:0]   credit_owed [2];
   logic [4:0]   credit_want [2];
@@ -77,6 +81,13 @@ module net_rx (
   end
 
   // Store and pop
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      count_next[v] = count[v] + {3'd0, push[v]} - {3'd0, fifo_pop[v]};
+      read_next[v] = read_ptr[v] + {2'd0, fifo_pop[v]};
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       for (int v = 0; v < 2; v++) begin
@@ -86,6 +97,8 @@ module net_rx (
         write_ptr[v] <= '0;
         read_ptr[v] <= '0;
         count[v] <= '0;
+        filled[v] <= 1'b0;
+        head_flag[v] <= 1'b0;
       end
     end else begin
       for (int v = 0; v < 2; v++) begin
@@ -96,15 +109,21 @@ module net_rx (
         if (fifo_pop[v]) begin
           read_ptr[v] <= read_ptr[v] + 3'd1;
         end
-        count[v] <= count[v] + {3'd0, push[v]} - {3'd0, fifo_pop[v]};
+        count[v] <= count_next[v];
+        filled[v] <= (count_next[v] != 4'd0);
+        if (push[v] && (write_ptr[v] == read_next[v])) begin
+          head_flag[v] <= in_head;
+        end else begin
+          head_flag[v] <= entries[v][read_next[v]][128];
+        end
       end
     end
   end
 
-  assign fifo_valid[0] = (count[0] != 4'd0);
-  assign fifo_valid[1] = (count[1] != 4'd0);
-  assign fifo_head[0] = entries[0][read_ptr[0]][128];
-  assign fifo_head[1] = entries[1][read_ptr[1]][128];
+  // Keep the head flag of the next entry in its own flip-flop, because
+  // rx_steer decides its pops from it in the same cycle
+  assign fifo_valid = filled;
+  assign fifo_head = head_flag;
   assign fifo_flit0 = entries[0][read_ptr[0]][127:0];
   assign fifo_flit1 = entries[1][read_ptr[1]][127:0];
 

@@ -63,6 +63,7 @@ module pass_ctl (
   logic        first;
 
   // Pass statistics
+  logic        engines_busy;
   logic [15:0] since_first;
 
   assign due = (slot_cycle == 6'd63) && odd_cycle;
@@ -82,8 +83,8 @@ module pass_ctl (
   assign y_ready = run && landed[y_slot] && (land_tag[3*y_slot +: 3] == y_tag) && y_order;
 
   // Hold the slot start while a stream that must start waits for landing
-  assign x_hold = (slot_phase == 3'd0) && !x_ready && !eng_busy && x_order;
-  assign y_hold = (slot_phase == 3'd1) && !y_ready && !eng_busy && y_order;
+  assign x_hold = (slot_phase == 3'd0) && !x_ready && !engines_busy && x_order;
+  assign y_hold = (slot_phase == 3'd1) && !y_ready && !engines_busy && y_order;
 
   // Hold while the staging quarter of the coming stage 5 pencil is in use
   assign staging_hold = ((slot_phase == 3'd5) && x_carry && !quarter_empty[x_pencil[1:0]])
@@ -93,6 +94,15 @@ module pass_ctl (
   assign x_start = go && (slot_phase == 3'd0) && x_ready;
   assign y_start = go && (slot_phase == 3'd1) && y_ready;
   assign first = x_start && (x_next == 2'd0);
+
+  // Register the engines' busy flag, which comes across the partition boundary
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      engines_busy <= 1'b0;
+    end else begin
+      engines_busy <= eng_busy;
+    end
+  end
 
   // Count cycles in a slot, checking every other cycle once 64 have passed
   always_ff @(posedge clk_core) begin
@@ -196,9 +206,9 @@ module pass_ctl (
       dim_cycles <= '0;
       since_first <= '0;
     end else begin
-      busy <= eng_busy || ctl_pencil_start;
-      if (first) begin
-        running_tag <= x_tag;
+      busy <= engines_busy || ctl_pencil_start;
+      if (pass_first) begin
+        running_tag <= pass_first_tag;
         if (pass_count != 16'hFFFF) begin
           pass_count <= pass_count + 16'd1;
         end

@@ -77,6 +77,9 @@ module rx_steer (
   logic [127:0] select_second;
   logic [1:0]   select_engine;
   logic [3:0]   dispatch_engine;
+  logic [3:0]   candidate [2];
+  logic [3:0]   take_one;
+  logic [3:0]   load;
 
   // Landing buffers, one per engine
   logic [3:0]   land_valid_q;
@@ -90,6 +93,7 @@ module rx_steer (
   logic [127:0] entry_second [4];
 
   // Slot state
+  logic [7:0]   freed_hit;
   logic [15:0]  mask [4][8];
   logic [15:0]  mask_next [4][8];
   logic [2:0]   tag_q [8];
@@ -267,32 +271,61 @@ module rx_steer (
     end
   end
 
+  // Load a free engine's buffer from the fragment that the arbiter will pick
+  // for it, without waiting for the grant. The grant only drives the few
+  // control bits, which keeps it off the enables of 256 data bits. A load
+  // without a grant leaves the engine free, so its data is never used.
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int e = 0; e < 4; e++) begin
+        candidate[v][e] = complete[v] && (verdict[v] == VERDICT_LAND) && (header[v][22:21] == e[1:0]);
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      take_one[e] = candidate[1][e] && (!candidate[0][e] || !last_grant);
+      load[e] = engine_free[e] && (candidate[0][e] || candidate[1][e]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        slot_q[e] <= '0;
+        quad_q[e] <= '0;
+        entry_first[e] <= '0;
+        entry_second[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (load[e]) begin
+          slot_q[e] <= header[take_one[e]][25:23];
+          quad_q[e] <= header[take_one[e]][31:28];
+          entry_first[e] <= first_payload[take_one[e]];
+          entry_second[e] <= flit[take_one[e]];
+        end else if (issue_second[e]) begin
+          entry_first[e] <= entry_second[e];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       for (int e = 0; e < 4; e++) begin
         land_valid_q[e] <= 1'b0;
         second_pending[e] <= 1'b0;
-        slot_q[e] <= '0;
-        quad_q[e] <= '0;
         index_q[e] <= '0;
-        entry_first[e] <= '0;
-        entry_second[e] <= '0;
       end
     end else begin
       for (int e = 0; e < 4; e++) begin
         if (dispatch_engine[e]) begin
           land_valid_q[e] <= 1'b1;
           second_pending[e] <= 1'b1;
-          slot_q[e] <= select_header[25:23];
-          quad_q[e] <= select_header[31:28];
-          index_q[e] <= {select_header[31:28], 2'd0};
-          entry_first[e] <= select_first;
-          entry_second[e] <= select_second;
+          index_q[e] <= {header[take_one[e]][31:28], 2'd0};
         end else if (issue_second[e]) begin
           land_valid_q[e] <= 1'b1;
           second_pending[e] <= 1'b0;
           index_q[e] <= {quad_q[e], 2'd2};
-          entry_first[e] <= entry_second[e];
         end else begin
           land_valid_q[e] <= 1'b0;
         end
@@ -309,12 +342,24 @@ module rx_steer (
     end
   end
 
+  // Register the freed report, which comes across the partition boundary,
+  // as one bit per slot
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      freed_hit <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        freed_hit[s] <= freed && (freed_slot == s[2:0]);
+      end
+    end
+  end
+
   // Mark arrivals when the second write issues, clear a slot when it is freed
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       for (int s = 0; s < 8; s++) begin
         mask_next[e][s] = mask[e][s];
-        if (freed && (freed_slot == s[2:0])) begin
+        if (freed_hit[s]) begin
           mask_next[e][s] = '0;
         end
         if (issue_second[e] && (slot_q[e] == s[2:0])) begin
@@ -341,11 +386,13 @@ module rx_steer (
           mask[e][s] <= mask_next[e][s];
         end
       end
-      if (freed) begin
-        tag_q[freed_slot] <= pass_next[3*tag_q[freed_slot] +: 3];
+      for (int s = 0; s < 8; s++) begin
+        if (freed_hit[s]) begin
+          tag_q[s] <= pass_next[3*tag_q[s] +: 3];
+        end
       end
       for (int s = 0; s < 8; s++) begin
-        landed_q[s] <= (&mask_next[0][s]) && (&mask_next[1][s]) && (&mask_next[2][s]) && (&mask_next[3][s]);
+        landed_q[s] <= (&mask[0][s]) && (&mask[1][s]) && (&mask[2][s]) && (&mask[3][s]) && !freed_hit[s];
       end
     end
   end
@@ -364,15 +411,17 @@ module rx_steer (
       for (int e = 0; e < 4; e++) begin
         assert (!(land_valid_q[e] && (dispatch_engine[e] || issue_second[e])))
           else $error("rx_steer: landing writes to engine %0d closer than two cycles", e);
+        assert (!(dispatch_engine[e] && (take_one[e] != select)))
+          else $error("rx_steer: engine %0d loaded from the VC that was not granted", e);
         assert (!(dispatch_engine[e] && landed_q[select_header[25:23]]))
           else $error("rx_steer: landing write to engine %0d into landed slot %0d", e, select_header[25:23]);
         assert (!(issue_second[e] && landed_q[slot_q[e]]))
           else $error("rx_steer: landing write to engine %0d into landed slot %0d", e, slot_q[e]);
-        assert (!(issue_second[e] && freed && (slot_q[e] == freed_slot)))
-          else $error("rx_steer: slot %0d freed while engine %0d lands in it", freed_slot, e);
+        assert (!(issue_second[e] && freed_hit[slot_q[e]]))
+          else $error("rx_steer: slot %0d freed while engine %0d lands in it", slot_q[e], e);
       end
-      assert (!(freed && !landed_q[freed_slot]))
-        else $error("rx_steer: slot %0d freed before it had landed", freed_slot);
+      assert ((freed_hit & ~landed_q) == 8'd0)
+        else $error("rx_steer: slot freed before it had landed (0x%02h)", freed_hit);
     end
   end
 
