@@ -17,23 +17,21 @@ module map_addr (
   assign k_wide = {10'd0, k};
   assign s_wide = {13'd0, s};
 
-  // Deposit the bits of k and s, lowest first, at the set bits of each mask
+  // Deposit the bits of k and s, lowest first, at the set bits of each mask.
+  // Each bit counts the mask bits below it on its own, so that the depth
+  // grows with the log of the width rather than with the width.
   always_comb begin
-    int k_pos;
-    int s_pos;
-    k_pos = 0;
-    s_pos = 0;
-    k_spread = '0;
-    s_spread = '0;
+    logic [3:0] k_place;
+    logic [3:0] s_place;
     for (int b = 0; b < 16; b++) begin
-      if (kmask[b]) begin
-        k_spread[b] = k_wide[k_pos[3:0]];
-        k_pos = k_pos + 1;
+      k_place = '0;
+      s_place = '0;
+      for (int i = 0; i < b; i++) begin
+        k_place = k_place + {3'd0, kmask[i]};
+        s_place = s_place + {3'd0, smask[i]};
       end
-      if (smask[b]) begin
-        s_spread[b] = s_wide[s_pos[3:0]];
-        s_pos = s_pos + 1;
-      end
+      k_spread[b] = kmask[b] && k_wide[k_place];
+      s_spread[b] = smask[b] && s_wide[s_place];
     end
   end
 

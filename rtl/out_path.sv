@@ -75,6 +75,8 @@ module out_path (
   logic [5:0]   result_k;
   logic [2:0]   result_tag;
   logic         result_parity;
+  logic [15:0]  result_dest_even;
+  logic [15:0]  result_dest_odd;
   logic [15:0]  result_dest;
 
   assign result_slot = res_slot[2:0];
@@ -82,14 +84,27 @@ module out_path (
   assign result_tag = res_tag[2:0];
   assign result_parity = result_tag[0];
 
-  map_addr u_result_map (
-    .base  (copy_base[result_parity]),
-    .kmask (copy_kmask[result_parity]),
-    .smask (copy_smask[result_parity]),
+  // Map through both copies and pick late, so that the tag only drives the
+  // last select
+  map_addr u_result_map_even (
+    .base  (copy_base[0]),
+    .kmask (copy_kmask[0]),
+    .smask (copy_smask[0]),
     .k     (result_k),
     .s     (result_slot),
-    .dest  (result_dest)
+    .dest  (result_dest_even)
   );
+
+  map_addr u_result_map_odd (
+    .base  (copy_base[1]),
+    .kmask (copy_kmask[1]),
+    .smask (copy_smask[1]),
+    .k     (result_k),
+    .s     (result_slot),
+    .dest  (result_dest_odd)
+  );
+
+  assign result_dest = result_parity ? result_dest_odd : result_dest_even;
 
   logic         formed_valid;
   logic         formed_last;
