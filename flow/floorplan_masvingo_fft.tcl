@@ -148,7 +148,9 @@ foreach inst $staging {
 foreach side {west east} {
   set x0 [expr {$side eq "west" ? $core_margin : $core_margin + $partition_width + $spine_width}]
   set y0 [expr {$core_margin + $partition_height}]
-  create_blockage -soft -region [list $x0 $y0 [expr {$x0 + $partition_width}] [expr {$y0 + $channel_width}]]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x0 + $partition_width) * $dbu)}] [expr {round(($y0 + $channel_width) * $dbu)}]]
+  $blockage setSoft
 }
 
 # Put the network pins and clk_core in the middle of the north edge, and

@@ -53,6 +53,7 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Scan
 set scan_enable_port scan_en
+set scan_enable_max_loads 32
 set scan_exclude_patterns {*reset_sync*}
 set scan_sync_patterns {*sync*stage1*}
 set scan_chains {

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
+source $flow_dir/$::env(LEVEL).vars.tcl
 
 read_physical_views
 read_def $::env(DEF)

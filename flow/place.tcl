@@ -112,7 +112,7 @@ write_chain_list $build_dir/scan_chains.txt $chain_specs
 
 # Repair slew, load and fanout, including the scan enable tree
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 # Legalize
 detailed_placement
@@ -146,6 +146,9 @@ dict for {flavour count} $flavours {
 # Check that the scan enable got its buffer tree
 set enable_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
 puts "place: $scan_enable_port drives $enable_loads pins directly"
+if {$enable_loads > $scan_enable_max_loads} {
+  error "place: $scan_enable_port drives $enable_loads pins, so it has no buffer tree"
+}
 
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
