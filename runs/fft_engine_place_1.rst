@@ -16,7 +16,7 @@ west to east in the order P, W, L, with 9.1 um register channels between
 the banks of a pair. All 237 pins are on the east edge below the banks, and
 ``clk_core`` is at the middle of that edge.
 
-.. image:: fft_engine_place.png
+.. image:: fft_engine_place_1.png
 
 Results
 -------

@@ -11,7 +11,10 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 :doc:`fft_engine_pdn_m6`             power grid    n/a       n/a      n/a     n/a         n/a    6,163
 :doc:`fft_engine_place_1`            placement     +28.1     0        n/a     0           n/a    6,243
+:doc:`fft_engine_place_2`            placement     +50.3     0        n/a     0           n/a    6,322
+:doc:`masvingo_fft_place_1`          placement     +18.9     0        n/a     0           n/a    57,851
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
-The area is that of every placed cell and macro. The overflow is that of a
-global route made on the side after placement and not kept.
+The area is that of every placed cell and macro, the top's including the
+four engines as blocks. The overflow is that of a global route made on the
+side after placement and not kept.
