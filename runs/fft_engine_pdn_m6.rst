@@ -51,9 +51,9 @@ Open points
 
 The M6 straps carry three 0.032 um wires per net where the plan had one
 0.16 um strap, so their resistance is about 1.7 times higher. The static
-drop inside the engine is not yet computed. The rule report measures the
-straps exactly at the 0.032 um spacing from the reserved wires and counts
-that as a violation, which is a rounding question of the report. The
+drop inside the engine is not yet computed. The straps stand exactly 0.032
+um from the reserved wires. The rule report first counted that as a
+violation and, once its comparison was corrected, passes with none. The
 global router showed no capacity loss on M6 from the reserved-track
 obstructions, so its M6 figures are optimistic until an adjustment is set
 for routing.
