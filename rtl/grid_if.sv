@@ -140,7 +140,8 @@ module grid_if (
   assign gp_valid = core_run && fragment_valid;
   assign gp_header = {96'd0, header_low};
 
-  // Split each result packet into two beats
+  // Split each result packet into two beats. The packet is taken only with
+  // its second beat, so that a grid reset between the beats sends it again.
   assign out_core_valid = core_run && go_valid;
   assign out_core_data = out_upper ? go_data[255:128] : go_data[127:0];
   assign go_ready = core_run && go_valid && out_upper && out_core_ready;

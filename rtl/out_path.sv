@@ -194,6 +194,8 @@ module out_path (
 
   assign formed_quarter = formed_row[7:6];
 
+  // Read a last pass's quarters only in slot order, because the grid output
+  // has a fixed order and a stalled stream can produce its slots late.
   assign reader_eligible = quarter_used[read_quarter]
                            && (!quarter_last[read_quarter]
                                || ({quarter_high[read_quarter], read_quarter} == grid_slot));
