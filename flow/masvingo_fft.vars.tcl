@@ -95,7 +95,7 @@ set m7_strap_pitch 5.376
 set m6_m7_via VIA67
 set m6_m7_cut_pitch 0.078
 set mesh_width 1.6
-set mesh_spacing 0.5
+set mesh_spacing 1.0
 set mesh_pitch 10.8
 set mesh_offset 2.0
 set m8_m9_cut_pitch 0.114
