@@ -42,8 +42,11 @@ module eng_butterfly
         odd_bank = read_data[5];
       end
     endcase
-    point_a = swap ? odd_bank : even_bank;
-    point_b = swap ? even_bank : odd_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    point_a <= swap ? odd_bank : even_bank;
+    point_b <= swap ? even_bank : odd_bank;
   end
 
   // Add and subtract at 33 bits
@@ -75,8 +78,8 @@ module eng_butterfly
   // Read and conjugate the twiddle
   logic signed [17:0] table_wr;
   logic signed [17:0] table_wi;
-  logic signed [17:0] wr;
-  logic signed [17:0] wi;
+  logic [17:0]        wr;
+  logic [17:0]        wi;
 
   eng_twiddle u_twiddle (
     .exponent (exponent),
@@ -84,71 +87,165 @@ module eng_butterfly
     .wi       (table_wi)
   );
 
-  always_ff @(posedge clk) begin
-    wr <= table_wr;
-    wi <= inverse ? -table_wi : table_wi;
+  always_comb begin
+    wr = table_wr;
+    wi = inverse ? -table_wi : table_wi;
   end
 
-  // Split each part into a signed high half and an unsigned low half
-  logic signed [15:0] d_re_high;
-  logic signed [16:0] d_re_low;
-  logic signed [15:0] d_im_high;
-  logic signed [16:0] d_im_low;
+  // Recode the twiddle into nine radix-4 Booth digits
+  function automatic logic booth_two(logic [2:0] bits);
+    return (bits == 3'b100) || (bits == 3'b011);
+  endfunction
+
+  logic [18:0] wr_bits;
+  logic [18:0] wi_bits;
+  logic [8:0]  wr_one;
+  logic [8:0]  wr_two;
+  logic [8:0]  wr_neg;
+  logic [8:0]  wi_one;
+  logic [8:0]  wi_two;
+  logic [8:0]  wi_neg;
+
+  assign wr_bits = {wr, 1'b0};
+  assign wi_bits = {wi, 1'b0};
+
+  always_ff @(posedge clk) begin
+    for (int digit = 0; digit < 9; digit++) begin
+      wr_one[digit] <= wr_bits[2*digit+1] ^ wr_bits[2*digit];
+      wr_two[digit] <= booth_two(wr_bits[2*digit +: 3]);
+      wr_neg[digit] <= wr_bits[2*digit+2];
+      wi_one[digit] <= wi_bits[2*digit+1] ^ wi_bits[2*digit];
+      wi_two[digit] <= booth_two(wi_bits[2*digit +: 3]);
+      wi_neg[digit] <= wi_bits[2*digit+2];
+    end
+  end
+
+  // Form the partial products modulo 2**48, which holds every bit that the
+  // rounding keeps. A negative digit inverts its row and adds one in the
+  // correction row, and the rounding constant rides in a row of its own.
+  function automatic logic [47:0] booth_row(logic [47:0] value, logic one, logic two, logic negative);
+    logic [47:0] magnitude;
+    magnitude = one ? value : (two ? {value[46:0], 1'b0} : 48'd0);
+    return negative ? ~magnitude : magnitude;
+  endfunction
+
+  logic [47:0] re_wide;
+  logic [47:0] im_wide;
+  logic [19:0][47:0] real_rows;
+  logic [19:0][47:0] imag_rows;
 
   always_comb begin
-    d_re_high = d_re[31:16];
-    d_re_low = {1'b0, d_re[15:0]};
-    d_im_high = d_im[31:16];
-    d_im_low = {1'b0, d_im[15:0]};
+    re_wide = {{16{d_re[31]}}, d_re};
+    im_wide = {{16{d_im[31]}}, d_im};
+    real_rows[18] = '0;
+    imag_rows[18] = '0;
+    for (int digit = 0; digit < 9; digit++) begin
+      real_rows[digit] = booth_row(re_wide, wr_one[digit], wr_two[digit], wr_neg[digit]) << (2 * digit);
+      real_rows[9+digit] = booth_row(im_wide, wi_one[digit], wi_two[digit], !wi_neg[digit]) << (2 * digit);
+      imag_rows[digit] = booth_row(re_wide, wi_one[digit], wi_two[digit], wi_neg[digit]) << (2 * digit);
+      imag_rows[9+digit] = booth_row(im_wide, wr_one[digit], wr_two[digit], wr_neg[digit]) << (2 * digit);
+      real_rows[18][2*digit] = wr_neg[digit] ^ !wi_neg[digit];
+      real_rows[18][2*digit+1] = wr_neg[digit] && !wi_neg[digit];
+      imag_rows[18][2*digit] = wi_neg[digit] ^ wr_neg[digit];
+      imag_rows[18][2*digit+1] = wi_neg[digit] && wr_neg[digit];
+    end
+    real_rows[19] = 48'h8000;
+    imag_rows[19] = 48'h8000;
   end
 
-  // Form the half products
-  logic signed [31:0] re_wr_high;
-  logic signed [33:0] re_wr_low;
-  logic signed [31:0] im_wi_high;
-  logic signed [33:0] im_wi_low;
-  logic signed [31:0] re_wi_high;
-  logic signed [33:0] re_wi_low;
-  logic signed [31:0] im_wr_high;
-  logic signed [33:0] im_wr_low;
-  logic [31:0]        upper_re_1;
-  logic [31:0]        upper_im_1;
+  // Reduce each part to two rows with a tree of 3:2 compressors
+  localparam int ROWS = 20;
+
+  function automatic int rows_at(int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  function automatic int first_row(int level);
+    int base;
+    base = 0;
+    for (int step = 0; step < level; step++) begin
+      base += rows_at(step);
+    end
+    return base;
+  endfunction
+
+  localparam int LEVELS = level_count();
+  localparam int TREE_ROWS = first_row(LEVELS) + 2;
+
+  logic [47:0] tree [2][TREE_ROWS];
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    for (genvar row = 0; row < ROWS; row++) begin : g_input
+      assign tree[part][row] = (part == 0) ? real_rows[row] : imag_rows[row];
+    end
+
+    for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+      localparam int IN_BASE = first_row(level - 1);
+      localparam int OUT_BASE = first_row(level);
+      localparam int IN_COUNT = rows_at(level - 1);
+      localparam int GROUPS = IN_COUNT / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [47:0] a;
+        logic [47:0] b;
+        logic [47:0] c;
+
+        assign a = tree[part][IN_BASE + 3*group];
+        assign b = tree[part][IN_BASE + 3*group + 1];
+        assign c = tree[part][IN_BASE + 3*group + 2];
+        assign tree[part][OUT_BASE + 2*group] = a ^ b ^ c;
+        assign tree[part][OUT_BASE + 2*group + 1] = {(a[46:0] & b[46:0]) | (a[46:0] & c[46:0]) |
+                                                     (b[46:0] & c[46:0]), 1'b0};
+      end
+
+      for (genvar row = 3 * GROUPS; row < IN_COUNT; row++) begin : g_pass
+        assign tree[part][OUT_BASE + 2*GROUPS + row - 3*GROUPS] = tree[part][IN_BASE + row];
+      end
+    end
+  end
+
+  logic [47:0] real_sum_q;
+  logic [47:0] real_carry_q;
+  logic [47:0] imag_sum_q;
+  logic [47:0] imag_carry_q;
+  logic [31:0] upper_re_1;
+  logic [31:0] upper_im_1;
 
   always_ff @(posedge clk) begin
-    re_wr_high <= d_re_high * wr;
-    re_wr_low <= d_re_low * wr;
-    im_wi_high <= d_im_high * wi;
-    im_wi_low <= d_im_low * wi;
-    re_wi_high <= d_re_high * wi;
-    re_wi_low <= d_re_low * wi;
-    im_wr_high <= d_im_high * wr;
-    im_wr_low <= d_im_low * wr;
+    real_sum_q <= tree[0][TREE_ROWS-2];
+    real_carry_q <= tree[0][TREE_ROWS-1];
+    imag_sum_q <= tree[1][TREE_ROWS-2];
+    imag_carry_q <= tree[1][TREE_ROWS-1];
     upper_re_1 <= upper_re;
     upper_im_1 <= upper_im;
   end
 
-  // Combine the halves of each part
-  logic signed [31:0] prod_re_high;
-  logic signed [34:0] prod_re_low;
-  logic signed [31:0] prod_im_high;
-  logic signed [34:0] prod_im_low;
-  logic [31:0]        upper_re_2;
-  logic [31:0]        upper_im_2;
+  // Add the two rows and keep bits 47 to 16
+  logic [47:0] real_total;
+  logic [47:0] imag_total;
 
-  always_ff @(posedge clk) begin
-    prod_re_high <= re_wr_high - im_wi_high;
-    prod_re_low <= 35'(re_wr_low) - 35'(im_wi_low);
-    prod_im_high <= re_wi_high + im_wr_high;
-    prod_im_low <= 35'(re_wi_low) + 35'(im_wr_low);
-    upper_re_2 <= upper_re_1;
-    upper_im_2 <= upper_im_1;
+  always_comb begin
+    real_total = real_sum_q + real_carry_q;
+    imag_total = imag_sum_q + imag_carry_q;
   end
 
-  // Round off the low 16 bits
   always_ff @(posedge clk) begin
-    lower[63:32] <= prod_re_high + {{13{prod_re_low[34]}}, prod_re_low[34:16]} + {31'd0, prod_re_low[15]};
-    lower[31:0] <= prod_im_high + {{13{prod_im_low[34]}}, prod_im_low[34:16]} + {31'd0, prod_im_low[15]};
-    upper <= {upper_re_2, upper_im_2};
+    lower <= {real_total[47:16], imag_total[47:16]};
+    upper <= {upper_re_1, upper_im_1};
   end
 
 endmodule

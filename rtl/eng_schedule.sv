@@ -15,7 +15,7 @@ module eng_schedule
   output logic       streams_live
 );
 
-  // Slot position
+  // Count slots and slot cycles
   logic [2:0] x_stage;
   logic [2:0] y_stage;
   logic [2:0] next_x_stage;

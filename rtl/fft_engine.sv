@@ -36,10 +36,13 @@ module fft_engine
     sram_256x64_holds_only_8_pencils u_depth_check ();
   end
 
-  // Scan chains are stitched after placement
+  // Tie off the scan outputs until the chains are stitched after placement
   assign scan_out = 2'b00;
 
-  // Register the control inputs
+  // Register the reset and the control inputs. The input registers need no
+  // reset, because the top holds its outputs low while it is in reset, and so
+  // a request in the first cycle after reset is kept.
+  logic       rst_n;
   logic       slot_start_q;
   logic       pencil_start_q;
   logic [2:0] pencil_slot_q;
@@ -48,16 +51,13 @@ module fft_engine
   logic [2:0] pencil_tag_q;
 
   always_ff @(posedge clk_core) begin
+    rst_n <= rst_core_n;
     slot_start_q <= ctl_slot_start;
     pencil_start_q <= ctl_pencil_start;
     pencil_slot_q <= ctl_slot;
     pencil_inverse_q <= ctl_inverse;
     pencil_scale_q <= ctl_scale;
     pencil_tag_q <= ctl_tag;
-    if (!rst_core_n) begin
-      slot_start_q <= 1'b0;
-      pencil_start_q <= 1'b0;
-    end
   end
 
   // Register the landing inputs
@@ -71,9 +71,6 @@ module fft_engine
     land_slot_q <= land_slot;
     land_index_q <= land_index;
     land_data_q <= land_data;
-    if (!rst_core_n) begin
-      land_valid_q <= 1'b0;
-    end
   end
 
   // Schedule the streams
@@ -82,7 +79,7 @@ module fft_engine
 
   eng_schedule u_schedule (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_n),
     .slot_start      (slot_start_q),
     .pencil_start    (pencil_start_q),
     .pencil_slot     (pencil_slot_q),
@@ -93,26 +90,28 @@ module fft_engine
     .streams_live    (streams_live)
   );
 
-  // Carry each butterfly's token down the pipeline. Stage 0 holds the issue
-  // and stage 8 the write, so reads and writes meet the banks 8 cycles apart.
+  // Carry each butterfly's token down the pipeline. The issue register reads
+  // the banks and token stage 8 writes them, 8 cycles apart.
   localparam int WRITE_STAGE = 8;
 
-  token_t [WRITE_STAGE:0] token;
+  token_t [WRITE_STAGE:1] token;
   logic   [WRITE_STAGE:0] token_valid;
 
-  assign token[0] = issue;
-
   always_ff @(posedge clk_core) begin
-    for (int stage = 1; stage <= WRITE_STAGE; stage++) begin
+    token[1] <= issue;
+    for (int stage = 2; stage <= WRITE_STAGE; stage++) begin
       token[stage] <= token[stage-1];
-      if (!rst_core_n) begin
+    end
+    if (!rst_n) begin
+      for (int stage = 1; stage <= WRITE_STAGE; stage++) begin
         token[stage].valid <= 1'b0;
       end
     end
   end
 
   always_comb begin
-    for (int stage = 0; stage <= WRITE_STAGE; stage++) begin
+    token_valid[0] = issue.valid;
+    for (int stage = 1; stage <= WRITE_STAGE; stage++) begin
       token_valid[stage] = token[stage].valid;
     end
   end
@@ -130,15 +129,15 @@ module fft_engine
     .gclk        (datapath_clk)
   );
 
-  // Bank pairs
+  // Instantiate the bank pairs
   logic [5:0][63:0] bank_rdata;
   logic [63:0]      upper;
   logic [63:0]      lower;
 
   eng_banks u_banks (
     .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .read_token  (token[0]),
+    .rst_n       (rst_n),
+    .read_token  (issue),
     .write_token (token[WRITE_STAGE]),
     .write_upper (upper),
     .write_lower (lower),
@@ -149,15 +148,15 @@ module fft_engine
     .bank_rdata  (bank_rdata)
   );
 
-  // Butterfly datapath
+  // Run the butterfly datapath on the gated clock
   eng_butterfly u_butterfly (
     .clk        (datapath_clk),
     .bank_rdata (bank_rdata),
     .source     (token[3].source),
     .swap       (token[3].swap),
-    .scale      (token[4].scale),
-    .exponent   (token[4].exponent),
-    .inverse    (token[4].inverse),
+    .scale      (token[5].scale),
+    .exponent   (token[5].exponent),
+    .inverse    (token[5].inverse),
     .upper      (upper),
     .lower      (lower)
   );
@@ -191,7 +190,7 @@ module fft_engine
     end
     res_valid <= result_write || lower_pending;
     lower_pending <= result_write;
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       res_valid <= 1'b0;
       lower_pending <= 1'b0;
     end
@@ -202,7 +201,7 @@ module fft_engine
     sts_freed <= token[1].valid && token[1].frees;
     sts_freed_slot <= token[1].slot;
     sts_busy <= streams_live || (|token_valid) || lower_pending;
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       sts_freed <= 1'b0;
       sts_busy <= 1'b0;
     end
@@ -212,7 +211,7 @@ module fft_engine
   logic [7:0] slot_running;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_n) begin
       slot_running <= 8'd0;
     end else begin
       if (slot_start_q && pencil_start_q) begin
@@ -224,7 +223,7 @@ module fft_engine
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_n)
     !(land_valid_q && slot_running[land_slot_q]))
   else $error("landing write to slot %0d before it was freed", land_slot_q);
 

@@ -1,0 +1,403 @@
+// Engine smoke test
+
+`timescale 1ns / 1ps
+
+module engine_smoke_tb;
+
+  localparam int PASSES = 2;
+  localparam int SLOT_STARTS = 49;
+  localparam int SKIPPED_SLOT = 3;
+
+  // Clock and reset
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+
+  always #0.5 clk_core = !clk_core;
+
+  // Engine ports
+  logic         ctl_slot_start = 1'b0;
+  logic         ctl_pencil_start = 1'b0;
+  logic [2:0]   ctl_slot = '0;
+  logic         ctl_inverse = 1'b0;
+  logic         ctl_scale = 1'b0;
+  logic [2:0]   ctl_tag = '0;
+  logic         land_valid = 1'b0;
+  logic [2:0]   land_slot = '0;
+  logic [5:0]   land_index = '0;
+  logic [127:0] land_data = '0;
+  logic         res_valid;
+  logic [2:0]   res_slot;
+  logic [5:0]   res_index;
+  logic [2:0]   res_tag;
+  logic [63:0]  res_data;
+  logic         sts_busy;
+  logic         sts_freed;
+  logic [2:0]   sts_freed_slot;
+  logic [1:0]   scan_out;
+
+  fft_engine dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .ctl_slot_start   (ctl_slot_start),
+    .ctl_pencil_start (ctl_pencil_start),
+    .ctl_slot         (ctl_slot),
+    .ctl_inverse      (ctl_inverse),
+    .ctl_scale        (ctl_scale),
+    .ctl_tag          (ctl_tag),
+    .land_valid       (land_valid),
+    .land_slot        (land_slot),
+    .land_index       (land_index),
+    .land_data        (land_data),
+    .res_valid        (res_valid),
+    .res_slot         (res_slot),
+    .res_index        (res_index),
+    .res_tag          (res_tag),
+    .res_data         (res_data),
+    .sts_busy         (sts_busy),
+    .sts_freed        (sts_freed),
+    .sts_freed_slot   (sts_freed_slot),
+    .scan_en          (1'b0),
+    .scan_in          (2'b00),
+    .scan_out         (scan_out)
+  );
+
+  // Bit-exact butterfly arithmetic
+  function automatic longint wrap32(longint value);
+    int low;
+    low = int'(value);
+    return longint'(low);
+  endfunction
+
+  function automatic int bitrev6(int index);
+    int result;
+    result = 0;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if (index[bit_index]) begin
+        result = result | (1 << (5 - bit_index));
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic longint twiddle_wr(int exponent);
+    return longint'(65536.0 * $cos(2.0 * 3.14159265358979323846 * exponent / 64.0));
+  endfunction
+
+  function automatic longint twiddle_wi(int exponent);
+    return longint'(-65536.0 * $sin(2.0 * 3.14159265358979323846 * exponent / 64.0));
+  endfunction
+
+  typedef logic [63:0] pencil_t [64];
+
+  function automatic pencil_t transform(pencil_t samples, bit inverse, bit scale);
+    longint re [64];
+    longint im [64];
+    pencil_t result;
+    for (int point = 0; point < 64; point++) begin
+      re[point] = longint'(signed'(samples[point][63:32]));
+      im[point] = longint'(signed'(samples[point][31:0]));
+    end
+    for (int stage = 0; stage < 6; stage++) begin
+      int span;
+      span = 32 >> stage;
+      for (int butterfly = 0; butterfly < 32; butterfly++) begin
+        int group;
+        int offset;
+        int point0;
+        int point1;
+        int exponent;
+        longint wr;
+        longint wi;
+        longint sum_re;
+        longint sum_im;
+        longint diff_re;
+        longint diff_im;
+        longint prod_re;
+        longint prod_im;
+        group = butterfly / span;
+        offset = butterfly % span;
+        point0 = 2 * span * group + offset;
+        point1 = point0 + span;
+        exponent = offset << stage;
+        wr = twiddle_wr(exponent);
+        wi = inverse ? -twiddle_wi(exponent) : twiddle_wi(exponent);
+        sum_re = re[point0] + re[point1];
+        sum_im = im[point0] + im[point1];
+        diff_re = re[point0] - re[point1];
+        diff_im = im[point0] - im[point1];
+        if (scale) begin
+          sum_re = (sum_re + 1) >>> 1;
+          sum_im = (sum_im + 1) >>> 1;
+          diff_re = (diff_re + 1) >>> 1;
+          diff_im = (diff_im + 1) >>> 1;
+        end
+        sum_re = wrap32(sum_re);
+        sum_im = wrap32(sum_im);
+        diff_re = wrap32(diff_re);
+        diff_im = wrap32(diff_im);
+        prod_re = diff_re * wr - diff_im * wi;
+        prod_im = diff_re * wi + diff_im * wr;
+        re[point0] = sum_re;
+        im[point0] = sum_im;
+        re[point1] = wrap32((prod_re + 32768) >>> 16);
+        im[point1] = wrap32((prod_im + 32768) >>> 16);
+      end
+    end
+    for (int frequency = 0; frequency < 64; frequency++) begin
+      result[frequency][63:32] = re[bitrev6(frequency)][31:0];
+      result[frequency][31:0] = im[bitrev6(frequency)][31:0];
+    end
+    return result;
+  endfunction
+
+  // Check the model against a floating-point transform
+  function automatic int model_error(pencil_t samples, bit inverse);
+    pencil_t result;
+    int errors;
+    errors = 0;
+    result = transform(samples, inverse, 1'b1);
+    for (int frequency = 0; frequency < 64; frequency++) begin
+      real acc_re;
+      real acc_im;
+      real angle;
+      acc_re = 0.0;
+      acc_im = 0.0;
+      for (int point = 0; point < 64; point++) begin
+        real x_re;
+        real x_im;
+        x_re = real'(signed'(samples[point][63:32]));
+        x_im = real'(signed'(samples[point][31:0]));
+        angle = 2.0 * 3.14159265358979323846 * ((point * frequency) % 64) / 64.0;
+        if (!inverse) begin
+          angle = -angle;
+        end
+        acc_re += x_re * $cos(angle) - x_im * $sin(angle);
+        acc_im += x_re * $sin(angle) + x_im * $cos(angle);
+      end
+      acc_re = acc_re / 64.0;
+      acc_im = acc_im / 64.0;
+      if ((acc_re - real'(signed'(result[frequency][63:32])) > 131072.0) ||
+          (real'(signed'(result[frequency][63:32])) - acc_re > 131072.0) ||
+          (acc_im - real'(signed'(result[frequency][31:0])) > 131072.0) ||
+          (real'(signed'(result[frequency][31:0])) - acc_im > 131072.0)) begin
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
+  // Pencil data and settings, by pass and slot
+  pencil_t input_data [PASSES][8];
+  pencil_t expected [PASSES][8];
+  bit      pencil_inverse [PASSES][8];
+  bit      pencil_scale [PASSES][8];
+  bit      pencil_runs [PASSES][8];
+  int      results_seen [PASSES][8];
+  bit      seen [PASSES][8][64];
+  int      failures = 0;
+  int      results_checked = 0;
+
+  function automatic logic [63:0] random_sample(int magnitude_bits);
+    int re;
+    int im;
+    re = $urandom;
+    im = $urandom;
+    re = re >>> (32 - magnitude_bits);
+    im = im >>> (32 - magnitude_bits);
+    return {re, im};
+  endfunction
+
+  initial begin
+    void'($urandom(7));
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        pencil_inverse[pass][slot] = (slot % 3 == pass);
+        pencil_scale[pass][slot] = (slot != 5);
+        pencil_runs[pass][slot] = !(pass == 1 && slot == SKIPPED_SLOT);
+        for (int point = 0; point < 64; point++) begin
+          input_data[pass][slot][point] = random_sample(pencil_scale[pass][slot] ? 31 : 24);
+        end
+        if (pass == 0 && slot == 2) begin
+          for (int point = 0; point < 64; point++) begin
+            input_data[pass][slot][point] = (point == 0) ? 64'h4000_0000_0000_0000 : 64'd0;
+          end
+        end
+        expected[pass][slot] = transform(input_data[pass][slot], pencil_inverse[pass][slot],
+                                         pencil_scale[pass][slot]);
+      end
+    end
+
+    // Spoil one expected sample on request, to see the check fail
+    if ($test$plusargs("spoil_expected")) begin
+      expected[0][4][9] = expected[0][4][9] ^ 64'd1;
+      $display("expected sample of pass 0 slot 4 index 9 spoiled on request");
+    end
+  end
+
+  // Tag of a pass as seen on the result port
+  function automatic int pass_tag(int pass);
+    return pass + 1;
+  endfunction
+
+  // Landing writes, two cycles apart at least. Inputs change on the falling
+  // edge to keep the bench free of races with the engine's registers.
+  bit freed [8];
+  int landed_pass [8];
+
+  task automatic land_pencil(int pass, int slot);
+    for (int point = 0; point < 64; point += 2) begin
+      @(negedge clk_core);
+      land_valid <= 1'b1;
+      land_slot <= 3'(slot);
+      land_index <= 6'(point);
+      land_data <= {input_data[pass][slot][point+1], input_data[pass][slot][point]};
+      @(negedge clk_core);
+      land_valid <= 1'b0;
+      if ((point % 8) == 6) begin
+        @(negedge clk_core);
+      end
+    end
+    landed_pass[slot] = pass;
+  endtask
+
+  initial begin : landing
+    for (int slot = 0; slot < 8; slot++) begin
+      freed[slot] = 1'b0;
+      landed_pass[slot] = -1;
+    end
+    wait (rst_core_n);
+    for (int slot = 0; slot < 8; slot++) begin
+      land_pencil(0, slot);
+    end
+    $display("[%0t] pass 0 landed", $time);
+    for (int pass = 1; pass < PASSES; pass++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (pencil_runs[pass][slot]) begin
+          wait (freed[slot]);
+          freed[slot] = 1'b0;
+          land_pencil(pass, slot);
+          $display("[%0t] pass %0d slot %0d landed", $time, pass, slot);
+        end
+      end
+    end
+  end
+
+  // Freed slots
+  always @(negedge clk_core) begin
+    if (rst_core_n && sts_freed) begin
+      freed[sts_freed_slot] = 1'b1;
+    end
+  end
+
+  // Slot starts, with an even hold now and then
+  int slots_started = 0;
+
+  initial begin : slots
+    int pass;
+    int slot;
+    int hold;
+    repeat (10) @(negedge clk_core);
+    rst_core_n <= 1'b1;
+    wait (landed_pass[7] == 0);
+    for (int number = 0; number < SLOT_STARTS; number++) begin
+      @(negedge clk_core);
+      ctl_slot_start <= 1'b1;
+      ctl_pencil_start <= 1'b0;
+      pass = number / 24;
+      slot = 2 * ((number % 24) / 6) + (number % 6);
+      if ((number % 6) < 2 && pass < PASSES) begin
+        if (pencil_runs[pass][slot]) begin
+          if (landed_pass[slot] != pass) begin
+            $display("FAIL: pass %0d slot %0d not landed in time", pass, slot);
+            failures++;
+          end
+          ctl_pencil_start <= 1'b1;
+          ctl_slot <= 3'(slot);
+          ctl_inverse <= pencil_inverse[pass][slot];
+          ctl_scale <= pencil_scale[pass][slot];
+          ctl_tag <= 3'(pass_tag(pass));
+          $display("[%0t] slot start %0d: pass %0d pencil in slot %0d starts on stream %s",
+                   $time, number, pass, slot, (number % 6) == 0 ? "X" : "Y");
+        end
+      end
+      @(negedge clk_core);
+      ctl_slot_start <= 1'b0;
+      ctl_pencil_start <= 1'b0;
+      slots_started++;
+      hold = (number % 5 == 3) ? 2 * (number % 4) : 0;
+      repeat (62 + hold) @(negedge clk_core);
+    end
+    $display("[%0t] all %0d slot starts issued", $time, SLOT_STARTS);
+  end
+
+  // Compare every result with the model
+  always @(posedge clk_core) begin
+    if (rst_core_n && res_valid) begin
+      int pass;
+      pass = int'(res_tag) - 1;
+      if (pass < 0 || pass >= PASSES) begin
+        $display("FAIL: result with unknown tag %0d", res_tag);
+        failures++;
+      end else if (seen[pass][res_slot][res_index]) begin
+        $display("FAIL: pass %0d slot %0d index %0d delivered twice", pass, res_slot, res_index);
+        failures++;
+      end else begin
+        seen[pass][res_slot][res_index] = 1'b1;
+        results_seen[pass][res_slot]++;
+        results_checked++;
+        if (res_data !== expected[pass][res_slot][res_index]) begin
+          failures++;
+          if (failures < 20) begin
+            $display("FAIL: pass %0d slot %0d index %0d: got %h expected %h", pass, res_slot,
+                     res_index, res_data, expected[pass][res_slot][res_index]);
+          end
+        end
+        if (results_seen[pass][res_slot] == 64) begin
+          $display("[%0t] pass %0d slot %0d: 64 results checked", $time, pass, res_slot);
+        end
+      end
+    end
+  end
+
+  // Finish and report
+  initial begin : finish
+    int model_errors;
+    model_errors = 0;
+    #1;
+    model_errors += model_error(input_data[0][0], 1'b0);
+    model_errors += model_error(input_data[0][1], 1'b1);
+    model_errors += model_error(input_data[0][2], 1'b0);
+    $display("model against floating point: %0d points out of tolerance", model_errors);
+    if (model_errors != 0) begin
+      failures++;
+    end
+    wait (slots_started == SLOT_STARTS);
+    repeat (100) @(posedge clk_core);
+    if (sts_busy) begin
+      $display("FAIL: engine still busy after the last pencil");
+      failures++;
+    end
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (results_seen[pass][slot] != (pencil_runs[pass][slot] ? 64 : 0)) begin
+          $display("FAIL: pass %0d slot %0d gave %0d results", pass, slot, results_seen[pass][slot]);
+          failures++;
+        end
+      end
+    end
+    $display("%0d results checked, %0d failures", results_checked, failures);
+    if (failures == 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $fatal(1, "FAIL");
+    end
+  end
+
+  // Stop a hung run
+  initial begin : watchdog
+    #20000;
+    $fatal(1, "FAIL: watchdog expired");
+  end
+
+endmodule
