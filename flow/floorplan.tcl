@@ -49,6 +49,28 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 source $flow_dir/floorplan_$level.tcl
 
+# Check that every macro lies in the core and overlaps no other
+set core [$block getCoreArea]
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  foreach other $placed_macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed_macros $inst
+}
+puts "floorplan: [llength $placed_macros] macros inside the core, none overlapping"
+
 # Cut rows around macros and add taps
 tapcell \
   -distance $tap_distance \

@@ -130,6 +130,16 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
 report_checks -path_delay max -format end -group_path_count 200 > $build_dir/4_place.ends.rpt
 puts [format "place: worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 
+# List the endpoints that no constraint times
+check_setup -verbose -unconstrained_endpoints > $build_dir/4_place.unconstrained.rpt
+set unconstrained 0
+set report [open $build_dir/4_place.unconstrained.rpt]
+foreach line [split [read $report] "\n"] {
+  regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $line -> unconstrained
+}
+close $report
+puts "place: $unconstrained unconstrained endpoints"
+
 # Count the threshold flavours, which the SLVT share is judged on
 set flavours {R 0 L 0 SL 0}
 set cell_total 0
