@@ -14,7 +14,6 @@ set channel_width 4.32
 set min_spine_width 40.0
 set grid_pin_pitch 0.096
 set macro_halo 1.08
-set partition_halo 1.08
 set pin_layer_north M5
 set pin_layer_west M4
 set m6_track_offset 0.020
