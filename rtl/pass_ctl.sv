@@ -46,7 +46,7 @@ module pass_ctl (
   logic        y_carry;
   logic [2:0]  x_pencil;
   logic [2:0]  y_pencil;
-  logic [1:0]  lead;
+  logic [1:0]  lead;           // passes that X has moved on less those of Y, 3 for -1
 
   logic [2:0]  x_slot;
   logic [2:0]  y_slot;
@@ -72,10 +72,11 @@ module pass_ctl (
   assign x_slot = {x_next, 1'b0};
   assign y_slot = {y_next, 1'b1};
 
-  // Keep stream Y from starting a pass before X has started its first pencil,
-  // and X from starting a pass while Y still has to start a pencil of the one
-  // before the last. Without this the result map of a pass could be replaced
-  // while pencils of that pass are still in stage 5.
+  // Order the streams' passes. Y starts no pencil of a pass before X has
+  // started its first one, and X starts a pass only after Y has started a
+  // pencil of the pass before it, because a pass start replaces the result
+  // map of the pass two back. A stream blocked here lets its slot start empty
+  // rather than hold, since only the other stream can unblock it.
   assign x_order = (x_next != 2'd0) || (lead == 2'd0) || ((lead == 2'd1) && (y_next != 2'd0));
   assign y_order = (lead == 2'd1) || (lead == 2'd2) || ((lead == 2'd0) && (x_next != 2'd0));
 

@@ -74,7 +74,6 @@ module rx_steer (
   logic [2:0]   select_verdict;
   logic [47:0]  select_header;
   logic [127:0] select_first;
-  logic [127:0] select_second;
   logic [1:0]   select_engine;
   logic [3:0]   dispatch_engine;
   logic [3:0]   candidate [2];
@@ -208,7 +207,6 @@ module rx_steer (
   assign select_verdict = verdict[select];
   assign select_header = header[select];
   assign select_first = first_payload[select];
-  assign select_second = flit[select];
   assign select_engine = select_header[22:21];
 
   always_comb begin
