@@ -251,8 +251,12 @@ module engine_smoke_tb;
       land_slot <= 3'(slot);
       land_index <= 6'(point);
       land_data <= {input_data[pass][slot][point+1], input_data[pass][slot][point]};
-      @(negedge clk_core);
-      land_valid <= 1'b0;
+      if (!(pass == 0 && slot == 3 && point == 10 && $test$plusargs("close_landing"))) begin
+        @(negedge clk_core);
+        land_valid <= 1'b0;
+      end else begin
+        $display("[%0t] landing writes in consecutive cycles on request", $time);
+      end
       if ((point % 8) == 6) begin
         @(negedge clk_core);
       end
@@ -320,14 +324,36 @@ module engine_smoke_tb;
                    $time, number, pass, slot, (number % 6) == 0 ? "X" : "Y");
         end
       end
+      if (number == 2 && $test$plusargs("misplaced_start")) begin
+        ctl_pencil_start <= 1'b1;
+        $display("[%0t] pencil start in a stage 2 slot on request", $time);
+      end
       @(negedge clk_core);
       ctl_slot_start <= 1'b0;
       ctl_pencil_start <= 1'b0;
       slots_started++;
       hold = (number % 5 == 3) ? 2 * (number % 4) : 0;
+      if (number == 10 && $test$plusargs("odd_hold")) begin
+        hold = 1;
+        $display("[%0t] holding slot start 11 by an odd number of cycles on request", $time);
+      end
       repeat (62 + hold) @(negedge clk_core);
     end
     $display("[%0t] all %0d slot starts issued", $time, SLOT_STARTS);
+  end
+
+  // Land into a running pencil on request, to see the engine's check fail
+  initial begin : land_running
+    if ($test$plusargs("land_running")) begin
+      wait (slots_started == 31);
+      @(negedge clk_core);
+      land_valid <= 1'b1;
+      land_slot <= 3'd2;
+      land_index <= 6'd0;
+      $display("[%0t] landing into running slot 2 on request", $time);
+      @(negedge clk_core);
+      land_valid <= 1'b0;
+    end
   end
 
   // Compare every result with the model

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # Engine smoke test
-#
-# Usage: tests/engine/run.sh [+plusargs]
-# Set FOUR_STATE_SIM to a simulator command that takes -f and --top to run the
-# bench a second time in four states.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -21,19 +17,25 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# Run it
+# Run it, passing plusargs on. Each of spoil_expected, odd_hold, land_running,
+# misplaced_start and close_landing breaks one rule, and the run must then fail.
 echo "smoke: running the compiled simulation"
 "$build/compiled/Vengine_smoke_tb" "$@" 2>&1 | tee "$build/compiled_run.log"
-if [ "$(tail -n 20 "$build/compiled_run.log" | grep -c '^PASS$')" -ne 1 ]; then
+exit_code=${PIPESTATUS[0]}
+if [ "$exit_code" -ne 0 ] || [ "$(grep -c '^PASS$' "$build/compiled_run.log")" -ne 1 ]; then
+  echo "smoke: compiled simulation failed (exit $exit_code)"
   status=1
 fi
 
-# Run the four-state simulation when asked
+# Run the four-state simulation when FOUR_STATE_SIM names a simulator command
+# that takes -f and --top
 if [ -n "${FOUR_STATE_SIM:-}" ]; then
   echo "smoke: running the four-state simulation"
   $FOUR_STATE_SIM -f tests/engine/files.f --top engine_smoke_tb "$@" > "$build/four_state_run.log" 2>&1
+  exit_code=$?
   tail -n 3 "$build/four_state_run.log"
-  if [ "$(grep -c '^PASS$' "$build/four_state_run.log")" -ne 1 ]; then
+  if [ "$exit_code" -ne 0 ] || [ "$(grep -c '^PASS$' "$build/four_state_run.log")" -ne 1 ]; then
+    echo "smoke: four-state simulation failed (exit $exit_code)"
     status=1
   fi
 else
