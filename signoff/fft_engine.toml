@@ -2,9 +2,13 @@
 include = "signoff/fft_engine.limits.toml"
 design = "designs/fft_engine.json"
 
+# Layout stage that the layout checks read; CI gives -D stage=4_place
+[vars]
+stage = "7_final"
+
 [files]
 synth = "build/fft_engine/1_synth.v"
-def = "build/fft_engine/7_final.def"
+def = "build/fft_engine/$stage.def"
 gds = "build/fft_engine/7_final.gds"
 
 # Port budgets, half of the period on each side of the boundary

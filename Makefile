@@ -1,0 +1,181 @@
+# Masvingo-FFT build
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+export FLOW_HOME PLATFORM_DIR THREADS
+
+BUILD := build
+ENGINE := fft_engine
+TOP := masvingo_fft
+LEVELS := $(ENGINE) $(TOP)
+
+include tools/tools.mk
+
+all: views
+
+.PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine \
+	check-place check-floorplan ci signoff views clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# RTL of each level, from its design description
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
+$(ENGINE)_design := designs/$(ENGINE).json
+$(TOP)_design := design.json
+$(ENGINE)_files = $(call json_list,$($(ENGINE)_design),files)
+$(TOP)_files = $(call json_list,$($(TOP)_design),files)
+$(ENGINE)_includes = $(call json_list,$($(ENGINE)_design),inc)
+$(TOP)_includes = $(call json_list,$($(TOP)_design),inc)
+$(ENGINE)_resets := rst_core_n
+$(TOP)_resets := rst_core_n rst_grid_n
+$(TOP)_boxes := $(ENGINE)
+
+# Engine views for the top, from its latest layout stage
+engine_view_stage := 4_place
+engine_views := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib
+
+# Stamp inputs by content, so that a stage is redone only when a file or its command changes
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F) changed"; fi
+endef
+
+# Synthesis
+synth-engine: $(BUILD)/$(ENGINE)/1_synth.v
+synth-top: $(BUILD)/$(TOP)/1_synth.v
+
+$(BUILD)/synth/%/inputs.sha: FORCE
+	@test -n "$($*_files)" || { echo "make: $($*_design) lists no RTL for $*"; exit 1; }
+	$(call stamp,$($*_design) $($*_files) constraints/$*.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_THREADS) $($*_boxes) $($*_resets) $($*_includes))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/synth/%/inputs.sha
+	@mkdir -p $(@D) $(BUILD)/synth/$*
+	@echo "make: synthesizing $*"
+	@TOP=$* NETLIST=$@ SDC=constraints/$*.sdc REPORT_DIR=$(BUILD)/synth/$* STAGES_DIR=$(BUILD)/synth/$*/stages \
+		RTL_FILES="$($*_files)" RTL_INCLUDES="$($*_includes)" RESETS="$($*_resets)" BLACKBOXES="$($*_boxes)" \
+		SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE) > $(BUILD)/synth/$*/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/synth/$*/synth.log; exit 1; }
+	@grep '^synth:' $(BUILD)/synth/$*/synth.log
+
+# Manufacturability rules from the kit
+$(BUILD)/%/mfg/inputs.sha: FORCE
+	$(call stamp,flow/mfg_rules.py,$*)
+
+$(BUILD)/%/mfg/padding.tcl: $(BUILD)/%/mfg/inputs.sha
+	python3 flow/mfg_rules.py $* $(BUILD)/$*/mfg
+
+# Layout stages, each a router script with its checkpoint
+flow_scripts = $(sort $(wildcard flow/*.tcl flow/scan/*.tcl))
+route_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=constraints/$(1).sdc \
+	IN_DB=$(2) OUT_DB=$(3) THREADS=$(THREADS)
+define route
+@echo "make: $(1) of $(2)"
+@$(call route_env,$(2),$(3),$(4)) $(ROUTER) flow/$(1).tcl > $(BUILD)/$(2)/$(1).log 2>&1 \
+	|| { tail -30 $(BUILD)/$(2)/$(1).log; exit 1; }
+@grep -E '^($(1)|scan|floorplan|place):' $(BUILD)/$(2)/$(1).log || true
+endef
+
+# stage_rules(stage, output, input)
+define stage_rules
+$(BUILD)/%/$(2).sha: $(BUILD)/%/$(3) $(BUILD)/%/mfg/padding.tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(BUILD)/$$*/mfg/*.tcl constraints/$$*.sdc $$(flow_scripts),$(1))
+
+$(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).sha
+	$$(call route,$(1),$$*,$(BUILD)/$$*/$(3),$$@)
+endef
+
+$(eval $(call stage_rules,floorplan,2_floorplan,1_synth.v))
+$(eval $(call stage_rules,pdn,3_pdn,2_floorplan.odb))
+$(eval $(call stage_rules,place,4_place,3_pdn.odb))
+$(eval $(call stage_rules,cts,5_cts,4_place.odb))
+$(eval $(call stage_rules,route,6_route,5_cts.odb))
+$(eval $(call stage_rules,final,7_final,6_route.odb))
+
+# The top places the engine by its abstract
+$(BUILD)/$(TOP)/2_floorplan.sha: $(engine_views)
+
+# Stage targets by level
+floorplan-engine: $(BUILD)/$(ENGINE)/2_floorplan.odb
+pdn-engine: $(BUILD)/$(ENGINE)/3_pdn.odb
+place-engine: $(BUILD)/$(ENGINE)/4_place.odb
+cts-engine: $(BUILD)/$(ENGINE)/5_cts.odb
+route-engine: $(BUILD)/$(ENGINE)/6_route.odb
+final-engine: $(BUILD)/$(ENGINE)/7_final.odb
+floorplan-top: $(BUILD)/$(TOP)/2_floorplan.odb
+pdn-top: $(BUILD)/$(TOP)/3_pdn.odb
+place-top: $(BUILD)/$(TOP)/4_place.odb
+cts-top: $(BUILD)/$(TOP)/5_cts.odb
+route-top: $(BUILD)/$(TOP)/6_route.odb
+final-top: $(BUILD)/$(TOP)/7_final.odb
+.PHONY: floorplan-engine pdn-engine place-engine cts-engine route-engine final-engine \
+	floorplan-top pdn-top place-top cts-top route-top final-top
+
+# Netlist of a placed database, for the equivalence check
+$(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
+	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/$*/write_netlist.tcl
+	@$(ROUTER) $(BUILD)/$*/write_netlist.tcl > $(BUILD)/$*/write_netlist.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/write_netlist.log; exit 1; }
+
+# Engine views for the top, from its latest layout stage
+$(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib: $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
+$(BUILD)/$(ENGINE)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE)/$(engine_view_stage).odb
+	@VIEW_DIR=$(BUILD)/$(ENGINE)/views $(call route_env,$(ENGINE),$<,) $(ROUTER) flow/abstract.tcl > $(BUILD)/$(ENGINE)/abstract.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(ENGINE)/abstract.log; exit 1; }
+	@grep '^abstract:' $(BUILD)/$(ENGINE)/abstract.log
+
+# Hand-off views
+views: $(BUILD)/$(TOP)/7_final.odb $(engine_views)
+	@mkdir -p $(BUILD)/views
+	@$(call route_env,$(TOP),$(BUILD)/$(TOP)/7_final.odb,) $(ROUTER) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
+		|| { tail -30 $(BUILD)/views/views.log; exit 1; }
+
+# Equivalence of the engine's synthesized and placed netlists with its RTL
+equiv-engine: $(BUILD)/$(ENGINE)/1_synth.v $(BUILD)/$(ENGINE)/4_place.v
+	@RTL_FILES="$($(ENGINE)_files)" RTL_INCLUDES="$($(ENGINE)_includes)" \
+		$(EQUIVALENCE) $(ENGINE) $(BUILD)/$(ENGINE)/1_synth.v $(BUILD)/synth/$(ENGINE)/stages $(BUILD)/equiv/$(ENGINE)/synth
+	@RTL_FILES="$($(ENGINE)_files)" RTL_INCLUDES="$($(ENGINE)_includes)" \
+		$(EQUIVALENCE) $(ENGINE) $(BUILD)/$(ENGINE)/4_place.v $(BUILD)/synth/$(ENGINE)/stages $(BUILD)/equiv/$(ENGINE)/place
+
+# Placement, macros and supplies of the placed engine
+check-place: $(BUILD)/$(ENGINE)/4_place.odb
+	signoff run signoff/$(ENGINE).toml -D stage=4_place --only placement,macros,grid --out $(BUILD)/signoff/$(ENGINE).place
+
+# Floorplan and scan targets of the placed engine
+check-floorplan: $(BUILD)/$(ENGINE)/4_place.odb
+	python3 flow/check_floorplan.py $(ENGINE) $(BUILD)/$(ENGINE)/4_place.def --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Early sign-off: the engine as placed, the top as synthesized
+early: early-engine early-top
+early-engine: $(BUILD)/$(ENGINE)/4_place.odb
+	signoff run signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/4_place.def
+early-top: $(BUILD)/$(TOP)/1_synth.v
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v
+
+# Protocol models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "make: model/model.mk is missing, so the protocol models cannot run"; exit 1
+endif
+
+# Testbench
+bench:
+	tb/run.sh
+
+# Continuous integration
+ci:
+	.ci/run
+
+# Whole sign-off, engine first because the top takes its views
+signoff: all
+	signoff run signoff/$(ENGINE).toml
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/equiv $(BUILD)/views
+
+FORCE:

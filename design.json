@@ -1,0 +1,72 @@
+{
+  "top": "masvingo_fft",
+  "files": [
+    "rtl/eng_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/async_fifo.sv",
+    "rtl/map_addr.sv",
+    "rtl/eng_twiddle.sv",
+    "rtl/eng_butterfly.sv",
+    "rtl/eng_banks.sv",
+    "rtl/eng_schedule.sv",
+    "rtl/fft_engine.sv",
+    "rtl/net_rx.sv",
+    "rtl/rx_steer.sv",
+    "rtl/cfg.sv",
+    "rtl/pass_ctl.sv",
+    "rtl/out_path.sv",
+    "rtl/net_tx.sv",
+    "rtl/grid_if.sv",
+    "rtl/masvingo_fft.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_grid",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_grid_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/fft_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fft_engine"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/masvingo_fft.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dimension_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
