@@ -1,0 +1,157 @@
+# Clock tree
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/$level.vars.tcl
+source $flow_dir/clock_report.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_db $::env(IN_DB)
+read_corner_views
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$build_dir/2_floorplan.sdc"}]
+read_sdc $sdc_file
+set_wire_values
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set mfg_dir $build_dir/mfg
+if {![file exists $mfg_dir/trunk_layers.tcl]} {
+  error "cts: $mfg_dir/trunk_layers.tcl is missing, so the trunk layers cannot be set"
+}
+source $mfg_dir/trunk_layers.tcl
+
+# Pad the cells with many pins again, since padding is not kept in the database
+if {![file exists $mfg_dir/padding.tcl]} {
+  error "cts: $mfg_dir/padding.tcl is missing, so the cell padding cannot be applied"
+}
+source $mfg_dir/padding.tcl
+
+# Estimate clock wires as M5, where the trunk runs. The platform's clock
+# value is nearly three times M5's resistance and overstates the insertion
+# delay that the tree is balanced for.
+set_wire_rc -clock -layer M5
+
+# Tree settings, unless the level's own settings give them. LVT buffers
+# keep the insertion delay inside the partition's share of about 300 ps,
+# which is 315 ps with the late derate.
+set tree_defaults {
+  sram_clock_pin clk
+  clock_root_buffer BUFx12f_ASAP7_75t_L
+  clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  clock_max_skew 30
+  clock_cluster_size 24
+  clock_cluster_diameter 20
+  clock_trunk_padding 6
+  clock_latency_limit 315
+  clock_skew_limit 100
+  setup_margin 10
+  hold_margin 5
+}
+dict for {name value} $tree_defaults {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
+# Take the SRAM clock pins off the clock net, so that the tree builder does
+# not give them a macro tree of their own
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  set iterm [$inst findITerm $sram_clock_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "cts: [$inst getName] has no connected $sram_clock_pin pin"
+  }
+  lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
+
+# Build the tree
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Hang each SRAM clock pin on the nearest leaf of the register tree that
+# comes from the same clock net and passes no clock gate
+foreach entry $sram_pins {
+  lassign $entry iterm net_name
+  set leaves [register_leaves $block [$block findNet $net_name]]
+  if {[llength $leaves] == 0} {
+    error "cts: no register leaf on the tree of $net_name"
+  }
+  lassign [pin_center $iterm] pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign [pin_center [driver_iterm $leaf]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Read the constraints again with the tree built, so that the port budgets
+# count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_tree_summary cts_built $clock_port
+
+# Repair slew and load, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize, with room beside the trunk's cells
+puts "cts: [pad_clock_trunk $block $clock_port $clock_trunk_padding] trunk cells padded"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Count the hold buffers
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts "cts: $hold_buffers hold buffers"
+
+# Report timing at both corners
+report_design_area
+foreach corner {slow fast} {
+  report_checks -path_delay max -scene $corner -group_path_count 20 -fields {slew cap fanout} \
+    > $build_dir/5_cts.$corner.setup.rpt
+  report_checks -path_delay min -scene $corner -group_path_count 20 -fields {slew cap fanout} \
+    > $build_dir/5_cts.$corner.hold.rpt
+}
+puts [format "cts: worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+puts [format "cts: worst hold slack %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+
+# Measure insertion delay and skew at the slow corner
+set clock_failures [report_clock_tree $clock_port slow $clock_latency_limit $clock_skew_limit \
+  $build_dir/5_cts.clock.rpt]
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+write_sdc [file rootname $::env(OUT_DB)].sdc
+if {$clock_failures > 0} {
+  puts "cts: the tree misses $clock_failures of its clock targets"
+}
