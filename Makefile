@@ -15,7 +15,7 @@ include tools/tools.mk
 all: views
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine \
-	check-place check-floorplan ci signoff views clean FORCE
+	check-place check-floorplan ci signoff views views-spef clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -32,8 +32,9 @@ $(TOP)_resets := rst_core_n rst_grid_n
 $(TOP)_boxes := $(ENGINE)
 
 # Engine views for the top, from its latest layout stage
-engine_view_stage := 4_place
-engine_views := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib
+engine_view_stage := 7_final
+engine_view_corners := ss tt ff
+engine_views := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(foreach corner,$(engine_view_corners),$(BUILD)/$(ENGINE)/views/$(ENGINE)_$(corner).lib)
 
 # Stamp inputs by content, so that a stage is redone only when a file or its command changes
 define stamp
@@ -119,18 +120,45 @@ $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
 	@$(ROUTER) $(BUILD)/$*/write_netlist.tcl > $(BUILD)/$*/write_netlist.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/write_netlist.log; exit 1; }
 
-# Engine views for the top, from its latest layout stage
-$(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib: $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
-$(BUILD)/$(ENGINE)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE)/$(engine_view_stage).odb
-	@VIEW_DIR=$(BUILD)/$(ENGINE)/views $(call route_env,$(ENGINE),$<,) $(ROUTER) flow/abstract.tcl > $(BUILD)/$(ENGINE)/abstract.log 2>&1 \
-		|| { tail -30 $(BUILD)/$(ENGINE)/abstract.log; exit 1; }
-	@grep '^abstract:' $(BUILD)/$(ENGINE)/abstract.log
+# Engine views for the top, from its latest layout stage, one corner a session
+$(BUILD)/$(ENGINE)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib
+$(BUILD)/$(ENGINE)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/$(engine_view_stage).odb
+	@VIEW_DIR=$(BUILD)/$(ENGINE)/views VIEW_CORNER=$* $(call route_env,$(ENGINE),$<,) $(ROUTER) flow/abstract.tcl \
+		> $(BUILD)/$(ENGINE)/abstract_$*.log 2>&1 || { tail -30 $(BUILD)/$(ENGINE)/abstract_$*.log; exit 1; }
+	@grep '^abstract:' $(BUILD)/$(ENGINE)/abstract_$*.log
+engine-views: $(engine_views)
+.PHONY: engine-views
+
+# Top views, one corner a session
+top_views := $(BUILD)/$(TOP)/views/$(TOP).lef $(foreach corner,ss tt ff,$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)
+$(BUILD)/$(TOP)/views/$(TOP).lef: $(BUILD)/$(TOP)/views/$(TOP)_ss.lib
+$(BUILD)/$(TOP)/views/$(TOP)_%.lib: $(BUILD)/$(TOP)/7_final.odb
+	@VIEW_DIR=$(BUILD)/$(TOP)/views VIEW_CORNER=$* $(call route_env,$(TOP),$<,) $(ROUTER) flow/abstract.tcl \
+		> $(BUILD)/$(TOP)/abstract_$*.log 2>&1 || { tail -30 $(BUILD)/$(TOP)/abstract_$*.log; exit 1; }
+	@grep '^abstract:' $(BUILD)/$(TOP)/abstract_$*.log
 
 # Hand-off views
-views: $(BUILD)/$(TOP)/7_final.odb $(engine_views)
+views: $(top_views) $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(ENGINE)/7_final.odb
 	@mkdir -p $(BUILD)/views
-	@$(call route_env,$(TOP),$(BUILD)/$(TOP)/7_final.odb,) $(ROUTER) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
-		|| { tail -30 $(BUILD)/views/views.log; exit 1; }
+	cp $(BUILD)/$(TOP)/7_final.gds $(BUILD)/views/$(TOP).gds
+	cp $(top_views) $(BUILD)/views/
+	cp $(BUILD)/$(TOP)/7_final.v $(BUILD)/views/$(TOP).v
+	cp $(BUILD)/$(ENGINE)/7_final.v $(BUILD)/views/$(ENGINE).v
+	cp constraints/$(TOP).sdc constraints/$(ENGINE).sdc $(BUILD)/views/
+	python3 flow/rule_report.py $(TOP) $(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef \
+		$(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(BUILD)/views/rule_report_$(TOP).txt
+	python3 flow/rule_report.py $(ENGINE) $(BUILD)/$(ENGINE)/7_final.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+		> $(BUILD)/views/rule_report_$(ENGINE).txt
+
+# Parasitics of each level at each corner, as the sign-off extracted them
+views-spef:
+	@mkdir -p $(BUILD)/views
+	@for run in $(ENGINE)-7_final $(TOP); do \
+		ls $(BUILD)/signoff/$$run/parasitics/*.spef > /dev/null || exit 1; \
+		for spef in $(BUILD)/signoff/$$run/parasitics/*.spef; do \
+			cp $$spef $(BUILD)/views/$${run%-7_final}_$$(basename $$spef); \
+		done; \
+	done
 
 # Equivalence of the engine's synthesized and placed netlists with its RTL
 equiv-engine: $(BUILD)/$(ENGINE)/1_synth.v $(BUILD)/$(ENGINE)/4_place.v
@@ -174,6 +202,7 @@ ci:
 signoff: all
 	signoff run signoff/$(ENGINE).toml
 	signoff run signoff/$(TOP).toml
+	$(MAKE) views-spef
 
 clean:
 	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/equiv $(BUILD)/views

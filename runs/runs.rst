@@ -9,6 +9,8 @@ typical-only timing view, so it is an estimate.
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 run                                  stage         WNS (ps)  TNS      hold    overflow    DRC    area (um2)
 ===================================  ============  ========  =======  ======  ==========  =====  ============
+:doc:`synthesis_1` (engine)          synthesis     n/a       n/a      n/a     n/a         n/a    5,850
+:doc:`synthesis_1` (top)             synthesis     n/a       n/a      n/a     n/a         n/a    7,701
 :doc:`fft_engine_pdn_m6`             power grid    n/a       n/a      n/a     n/a         n/a    6,163
 :doc:`fft_engine_place_1`            placement     +28.1     0        n/a     0           n/a    6,243
 :doc:`fft_engine_place_2`            placement     +50.3     0        n/a     0           n/a    6,322

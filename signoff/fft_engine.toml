@@ -2,7 +2,9 @@
 include = "signoff/fft_engine.limits.toml"
 design = "designs/fft_engine.json"
 
-# Layout stage that the layout checks read; CI gives -D stage=4_place
+# Layout stage that the layout checks read, also in the run's name, so that
+# CI can judge the placed layout with -D stage=4_place
+name = "fft_engine-$stage"
 [vars]
 stage = "7_final"
 

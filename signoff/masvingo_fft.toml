@@ -41,6 +41,7 @@ name = "fft_engine"
 lef = "build/fft_engine/views/fft_engine.lef"
 gds = "build/fft_engine/7_final.gds"
 lib = { slow = "build/fft_engine/views/fft_engine_ss.lib", typical = "build/fft_engine/views/fft_engine_tt.lib", fast = "build/fft_engine/views/fft_engine_ff.lib" }
+report = "build/signoff/fft_engine-7_final/report.json"
 
 # Functional mode
 [[mode]]
