@@ -28,6 +28,9 @@ foreach lib [split [string trim [expr {[info exists ::env(MACRO_LIBS)] ? $::env(
 # floorplan, and the narrow xp cells are on the layout's own don't-use list.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Give each constant port a tie cell of its own, because scan stitching replaces the ties of scan_out
+set_tie_cells -per_port
+
 # Keep every register of the RTL with its own polarity, so that the netlist can be proved register by register
 set_register_policy keep
 set_keep_registers
