@@ -18,8 +18,13 @@ proc driver_iterm {net} {
   return NULL
 }
 
+# Find the timer's pin of a database pin by its name
+proc sta_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc register_clock_pin {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] is_register_clock
+  get_property [sta_pin $iterm] is_register_clock
 }
 
 proc pin_center {iterm} {
@@ -118,13 +123,13 @@ proc clock_trunk {block port} {
 # vias straight from their pins up to the trunk layers
 proc pad_clock_trunk {block port sites} {
   lassign [clock_trunk $block $port] nets cells
-  set_placement_padding -instances [lmap inst $cells {sta::db_to_sta_inst $inst}] -left $sites -right $sites
+  set_placement_padding -instances [lmap inst $cells {sta::find_instance [$inst getName]}] -left $sites -right $sites
   return [llength $cells]
 }
 
 # Late and early arrival of the rising edge at a pin, in the session's time unit
 proc rise_arrival {iterm scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [sta::db_to_sta_pin $iterm]]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [sta_pin $iterm]]
   foreach line [split $text "\n"] {
     if {[regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $line -> early late]} {
       return [list $early $late]
@@ -134,7 +139,7 @@ proc rise_arrival {iterm scene} {
 }
 
 proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Print the tree's buffer count and depth, before it is judged
@@ -267,7 +272,11 @@ if {[info exists ::env(CLOCK_REPORT_DEF)]} {
   set_wire_values
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set failures [report_clock_tree $::env(CLOCK_PORT) [[lindex [sta::scenes] 0] name] \
+  set scene [lindex [sta::scenes] 0]
+  if {[llength [info commands $scene]] > 0} {
+    set scene [$scene name]
+  }
+  set failures [report_clock_tree $::env(CLOCK_PORT) $scene \
     $::env(CLOCK_LATENCY_LIMIT) $::env(CLOCK_SKEW_LIMIT) $::env(CLOCK_REPORT)]
   exit [expr {$failures > 0}]
 }

@@ -81,8 +81,9 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree that
-# comes from the same clock net and passes no clock gate
+# Hang each SRAM clock pin on the register tree, through a buffer of its
+# own beside the nearest leaf buffer. The SRAM pin's 25 fF on a leaf net
+# would slow that leaf's edges past the clock slew limit.
 foreach entry $sram_pins {
   lassign $entry iterm net_name
   set leaves [register_leaves $block [$block findNet $net_name]]
@@ -100,9 +101,20 @@ foreach entry $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set leaf_buffer [[driver_iterm $best] getInst]
+  set parent {}
+  foreach leaf_pin [$leaf_buffer getITerms] {
+    if {[$leaf_pin getIoType] eq "INPUT" && [$leaf_pin getNet] ne "NULL"} {
+      set parent [$leaf_pin getNet]
+    }
+  }
+  $iterm connect $parent
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [sta_pin $iterm] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name clkbuf_sram -net_name clknet_sram]
+  puts [format "cts: %s on %s through its own %s, beside %s" [[$iterm getInst] getName] [$parent getName] \
+    [[$leaf_buffer getMaster] getName] [$leaf_buffer getName]]
 }
 
 # Read the constraints again with the tree built, so that the port budgets
