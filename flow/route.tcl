@@ -1,0 +1,127 @@
+# Routing
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/platform.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/$level.vars.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_db $::env(IN_DB)
+read_corner_views
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$build_dir/2_floorplan.sdc"}]
+set_wire_values
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set mfg_dir $build_dir/mfg
+if {![file exists $mfg_dir/trunk_layers.tcl]} {
+  error "route: $mfg_dir/trunk_layers.tcl is missing, so the trunk layers cannot be set"
+}
+source $mfg_dir/trunk_layers.tcl
+source $flow_dir/clock_report.tcl
+
+# Pad the cells with many pins and the trunk's cells for the legalizations
+# after repair, since padding is not kept in the database
+if {![file exists $mfg_dir/padding.tcl]} {
+  error "route: $mfg_dir/padding.tcl is missing, so the cell padding cannot be applied"
+}
+source $mfg_dir/padding.tcl
+
+# Take a quarter of the reserved layer's capacity away, because the global
+# router does not count the reserved-track obstructions
+foreach {setting value} {
+  reserved_adjustment 0.25 setup_margin 5 hold_margin 5 port_hold_margin 20 port_hold_buffer BUFx2_ASAP7_75t_R
+  clock_trunk_padding 6
+} {
+  if {![info exists $setting]} {
+    set $setting $value
+  }
+}
+set_global_routing_layer_adjustment $reserved_layer $reserved_adjustment
+pad_clock_trunk $block $clock_port $clock_trunk_padding
+
+# Route globally
+global_route -congestion_report_file $build_dir/6_route.congestion.rpt -verbose
+
+# Repair setup and hold on the global routes, and route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Give the paths from the input ports 20 ps of hold margin. Sign-off counts
+# port delays from a mean clock arrival that it works out one corner at a
+# time, and that came out up to 14 ps earlier than in this session.
+for {set round 1} {$round <= 3} {incr round} {
+  set port_ends {}
+  foreach corner {slow fast} {
+    foreach end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $port_hold_margin \
+        -group_path_count 1000 -endpoint_path_count 1 -scene $corner] {
+      set pin [get_property $end endpoint]
+      dict set port_ends [get_full_name $pin] $pin
+    }
+  }
+  if {[dict size $port_ends] == 0} {
+    break
+  }
+  foreach pin [dict values $port_ends] {
+    insert_buffer -buffer_cell $port_hold_buffer -load_pins $pin -buffer_name port_hold -net_name port_hold_net
+  }
+  puts "route: round $round, [dict size $port_ends] input port ends under $port_hold_margin ps of hold slack buffered"
+}
+
+# Legalize the repairs
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "route: worst setup slack %.1f ps, TNS %.1f ps on the global routes" \
+  [worst_slack -max] [total_negative_slack -max]]
+puts [format "route: worst hold slack %.1f ps, TNS %.1f ps on the global routes" \
+  [worst_slack -min] [total_negative_slack -min]]
+
+# Route the trunk first, held to its layers but for the ways into pins
+lassign [clock_trunk $block $clock_port] trunk_nets trunk_cells
+set_net_routing -layers $clock_layers [lmap net $trunk_nets {sta::find_net [$net getName]}]
+puts "route: [llength $trunk_nets] trunk nets routed first"
+detailed_route -output_drc $build_dir/6_route.drc.rpt -verbose 1 \
+  -first_nets [lmap net $trunk_nets {$net getName}]
+
+# Check the routes against the rules and the antenna rules. A report
+# that cannot be read counts as failed.
+proc count_violations {path} {
+  if {![file exists $path]} {
+    error "route: $path was not written"
+  }
+  set handle [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+drt::check_drc -output_file $build_dir/6_route.drc_check.rpt
+set drc_count [count_violations $build_dir/6_route.drc_check.rpt]
+set antenna_count [check_antennas -report_file $build_dir/6_route.antenna.rpt]
+puts "route: $drc_count rule violations, $antenna_count antenna violations"
+
+# Report timing on the estimated routes, which sign-off replaces by extraction
+estimate_parasitics -global_routing
+report_design_area
+foreach corner {slow fast} {
+  report_checks -path_delay max -scene $corner -group_path_count 20 -fields {slew cap fanout} \
+    > $build_dir/6_route.$corner.setup.rpt
+  report_checks -path_delay min -scene $corner -group_path_count 20 -fields {slew cap fanout} \
+    > $build_dir/6_route.$corner.hold.rpt
+}
+puts [format "route: worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+puts [format "route: worst hold slack %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+if {$drc_count > 0} {
+  error "route: $drc_count rule violations are left after detailed routing"
+}
