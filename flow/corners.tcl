@@ -15,8 +15,14 @@ proc read_corner_library {tag {corner {}}} {
   foreach macro $macro_names {
     read_liberty {*}$scene $lib_dir/$macro.lib
   }
+  # A hardened block's view is named by its corner, as in fft_engine_ss.lib
+  set suffix [dict get {SS ss TT tt FF ff} $tag]
   foreach file $block_lib_files {
-    read_liberty {*}$scene $file
+    set corner_file [regsub {_(ss|tt|ff)\.lib$} $file "_$suffix.lib"]
+    if {![file exists $corner_file]} {
+      error "corners: $corner_file is missing"
+    }
+    read_liberty {*}$scene $corner_file
   }
 }
 
