@@ -15,6 +15,7 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 :doc:`fft_engine_place_1`            placement     +28.1     0        n/a     0           n/a    6,243
 :doc:`fft_engine_place_2`            placement     +50.3     0        n/a     0           n/a    6,322
 :doc:`masvingo_fft_place_1`          placement     +18.9     0        n/a     0           n/a    57,851
+:doc:`ci_1`                          placement     +53.7     0        n/a     n/a         n/a    6,239
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
