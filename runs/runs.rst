@@ -16,8 +16,12 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 :doc:`fft_engine_place_2`            placement     +50.3     0        n/a     0           n/a    6,322
 :doc:`masvingo_fft_place_1`          placement     +18.9     0        n/a     0           n/a    57,851
 :doc:`ci_1`                          placement     +53.7     0        n/a     n/a         n/a    6,239
+:doc:`fft_engine_route_1`            sign-off      +47.8     0        -8.8    0           0      n/a
+:doc:`fft_engine_route_2`            sign-off      +49.7     0        +6.1    0           0      6,420
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
 four engines as blocks. The overflow is that of a global route made on the
-side after placement and not kept.
+side after placement and not kept, or of the kept global route once the
+layout is routed. Sign-off rows give sign-off's own slack, setup at the slow
+corner and hold at the worst corner, on its extracted parasitics.
