@@ -103,6 +103,7 @@ proc count_violations {path} {
   close $handle
   return $count
 }
+
 drt::check_drc -output_file $build_dir/6_route.drc_check.rpt
 set drc_count [count_violations $build_dir/6_route.drc_check.rpt]
 set antenna_count [check_antennas -report_file $build_dir/6_route.antenna.rpt]
@@ -122,6 +123,6 @@ puts [format "route: worst hold slack %.1f ps, TNS %.1f ps" [worst_slack -min] [
 
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
-if {$drc_count > 0} {
-  error "route: $drc_count rule violations are left after detailed routing"
+if {$drc_count > 0 || $antenna_count > 0} {
+  error "route: $drc_count rule and $antenna_count antenna violations are left after detailed routing"
 }
