@@ -1,0 +1,17 @@
+# Reference and exchange models
+
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 3
+MODEL_TIME_LIMIT ?= 300
+
+.PHONY: model model-throughput model-cases
+
+model:
+	python3 model/test_fft_model.py
+	python3 model/run_models.py --build $(MODEL_BUILD) --threads $(MODEL_THREADS) --limit $(MODEL_TIME_LIMIT)
+
+model-throughput:
+	python3 model/throughput.py
+
+model-cases:
+	python3 model/make_cases.py
