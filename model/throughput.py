@@ -1,0 +1,340 @@
+#!/usr/bin/env python3
+# Sustained workload schedule model
+
+import argparse
+import sys
+from collections import deque
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import fft_model as fm  # noqa: E402
+
+SLOT_CYCLES = 64
+STAGE5_LATENCY = 30
+NETWORK_LATENCY = 24
+FIFO_DEPTH = 8
+ENGINE_BUFFER = 2
+FREED_LATENCY = 2
+LIMIT = 1700
+
+
+class Stream:
+    def __init__(self, name, first_slot):
+        self.name = name
+        self.first_slot = first_slot
+        self.tag = 0
+        self.pencil = 0
+        self.flight = None
+
+
+class Schedule:
+    """Cycle-level model of one node whose network returns every packet to itself."""
+
+    def __init__(self, kmask, smask, passes):
+        self.kmask = kmask
+        self.smask = smask
+        self.passes = passes
+        self.order = fm.result_order()
+        self.now = 0
+
+        # Pass control and engines
+        self.slot_number = 0
+        self.next_slot_start = 0
+        self.streams = [Stream("X", 0), Stream("Y", 1)]
+        self.pass_starts = []
+        self.stream_starts = {"X": [], "Y": []}
+        self.hold_cycles = 0
+        self.skipped_slots = []
+        self.stage5 = []
+        self.freed_events = []
+
+        # Landing state of each slot, shared by the engines
+        self.landing_tag = [0] * fm.SLOTS
+        self.masks = [[0xFFFF] * fm.SLOTS for _ in range(fm.ENGINES)]
+        self.landed_at = {(0, slot): -1 for slot in range(fm.SLOTS)}
+
+        # Output path
+        self.link_free_at = 0
+        self.staging = deque()
+        self.staging_rows = 0
+        self.staging_peak = 0
+        self.quarter_rows = [0] * 4
+        self.packets_sent = 0
+
+        # Network and receive path
+        self.network = deque()
+        self.credits = [FIFO_DEPTH, FIFO_DEPTH]
+        self.credit_returns = deque()
+        self.fifos = [deque(), deque()]
+        self.arrivals = deque()
+        self.current = None
+        self.last_vc = 1
+        self.buffers = [deque() for _ in range(fm.ENGINES)]
+        self.buffer_next_write = [0] * fm.ENGINES
+        self.buffer_stall_cycles = 0
+        self.input_idle = 0
+
+    # Landing map
+
+    def destination(self, tag, slot, k):
+        address = fm.landing_address(0, self.kmask, self.smask, k, slot)
+        _, engine, landing_slot, point = fm.split_landing(address)
+        return (tag + 1) % 8, engine, landing_slot, point
+
+    # Pass control
+
+    def pencil_landed(self, tag, slot):
+        time = self.landed_at.get((tag, slot))
+        return time is not None and time < self.now
+
+    def busy(self):
+        return any(stream.flight is not None for stream in self.streams)
+
+    def quarter_pending(self, number):
+        for stream in self.streams:
+            if stream.flight is not None and number - stream.flight[2] == 5:
+                return self.quarter_rows[stream.flight[1] % 4] > 0
+        return False
+
+    def try_slot_start(self):
+        number = self.slot_number
+        for stream in self.streams:
+            if stream.flight is not None and number - stream.flight[2] >= 6:
+                stream.flight = None
+
+        starting = [stream for stream in self.streams if number % 6 == stream.first_slot]
+        for stream in starting:
+            slot = 2 * stream.pencil + stream.first_slot
+            if not self.pencil_landed(stream.tag, slot) and not self.busy():
+                return False
+        if self.quarter_pending(number):
+            return False
+
+        for stream in starting:
+            slot = 2 * stream.pencil + stream.first_slot
+            if not self.pencil_landed(stream.tag, slot):
+                self.skipped_slots.append((self.now, stream.name, stream.tag, slot))
+                continue
+            stream.flight = (stream.tag, slot, number)
+            if slot == 0:
+                self.pass_starts.append(self.now)
+            if stream.pencil == 0:
+                self.stream_starts[stream.name].append(self.now)
+            self.freed_events.append((self.now + SLOT_CYCLES + FREED_LATENCY, stream.tag, slot))
+            stream.pencil += 1
+            if stream.pencil == 4:
+                stream.pencil = 0
+                stream.tag = (stream.tag + 1) % 8
+
+        for stream in self.streams:
+            if stream.flight is not None and number - stream.flight[2] == 5:
+                tag, slot, _ = stream.flight
+                self.stage5.append((self.now + STAGE5_LATENCY, tag, slot))
+        return True
+
+    def pass_control(self):
+        if self.now < self.next_slot_start:
+            return
+        if self.try_slot_start():
+            self.slot_number += 1
+            self.next_slot_start = self.now + SLOT_CYCLES
+        else:
+            self.hold_cycles += 2
+            self.next_slot_start = self.now + 2
+
+    def free_slots(self):
+        while self.freed_events and self.freed_events[0][0] <= self.now:
+            _, tag, slot = self.freed_events.pop(0)
+            assert self.landing_tag[slot] == tag
+            self.landing_tag[slot] = (tag + 1) % 8
+            del self.landed_at[(tag, slot)]
+            for engine in range(fm.ENGINES):
+                self.masks[engine][slot] = 0
+
+    # Output path
+
+    def produced_packet(self):
+        for start, tag, slot in self.stage5:
+            cycle = self.now - start
+            if 0 <= cycle < SLOT_CYCLES:
+                return tag, slot, self.order[cycle]
+        return None
+
+    def send(self, packet):
+        self.link_free_at = self.now + 3
+        self.packets_sent += 1
+        for offset in range(3):
+            self.network.append((self.now + offset + NETWORK_LATENCY, packet, offset))
+
+    def output_path(self):
+        packet = self.produced_packet()
+        link_free = self.now >= self.link_free_at
+        if packet is not None:
+            if link_free:
+                self.send(packet)
+            else:
+                self.staging.append(packet)
+                self.quarter_rows[packet[1] % 4] += 1
+                self.staging_rows += 1
+                self.staging_peak = max(self.staging_peak, self.staging_rows)
+            return
+        if link_free and self.staging:
+            staged = self.staging.popleft()
+            self.quarter_rows[staged[1] % 4] -= 1
+            self.staging_rows -= 1
+            self.send(staged)
+
+    def order_staging(self):
+        # Staging is read quarter by quarter in ascending k, not in the order written
+        if len(self.staging) < 2:
+            return
+        quarters = []
+        for packet in self.staging:
+            if not quarters or quarters[-1][0] != packet[1]:
+                quarters.append((packet[1], []))
+            quarters[-1][1].append(packet)
+        ordered = []
+        for _, packets in quarters:
+            ordered += sorted(packets, key=lambda packet: packet[2])
+        self.staging = deque(ordered)
+
+    # Network and receive path
+
+    def network_deliver(self):
+        while self.credit_returns and self.credit_returns[0][0] <= self.now:
+            _, vc = self.credit_returns.popleft()
+            self.credits[vc] += 1
+        for index, (ready, packet, offset) in enumerate(self.network):
+            if ready > self.now:
+                break
+            vc = (packet[0] + 1) % 8 & 1
+            if self.credits[vc] == 0:
+                continue
+            self.credits[vc] -= 1
+            del self.network[index]
+            self.arrivals.append((self.now + 1, vc, packet, offset))
+            return
+        if self.network and self.network[0][0] <= self.now:
+            self.input_idle += 1
+
+    def receive(self):
+        while self.arrivals and self.arrivals[0][0] <= self.now:
+            _, vc, packet, offset = self.arrivals.popleft()
+            self.fifos[vc].append((packet, offset))
+            assert len(self.fifos[vc]) <= FIFO_DEPTH
+
+        if self.current is None:
+            choices = [self.last_vc ^ 1, self.last_vc]
+            for vc in choices:
+                if not self.fifos[vc]:
+                    continue
+                packet, offset = self.fifos[vc][0]
+                assert offset == 0
+                tag, engine, slot, point = self.destination(*packet)
+                if tag != self.landing_tag[slot]:
+                    continue
+                self.pop(vc)
+                self.current = (vc, tag, engine, slot, point, 1)
+                self.last_vc = vc
+                return
+            return
+
+        vc, tag, engine, slot, point, taken = self.current
+        if not self.fifos[vc]:
+            return
+        if len(self.buffers[engine]) >= ENGINE_BUFFER:
+            self.buffer_stall_cycles += 1
+            return
+        self.pop(vc)
+        last = taken == 2
+        self.buffers[engine].append((self.now + 1, tag, slot, point, last))
+        self.current = None if last else (vc, tag, engine, slot, point, 2)
+
+    def pop(self, vc):
+        self.fifos[vc].popleft()
+        self.credit_returns.append((self.now + 2, vc))
+
+    def land(self):
+        for engine in range(fm.ENGINES):
+            buffer = self.buffers[engine]
+            if not buffer or buffer[0][0] > self.now or self.now < self.buffer_next_write[engine]:
+                continue
+            _, tag, slot, point, last = buffer.popleft()
+            self.buffer_next_write[engine] = self.now + 2
+            if not last:
+                continue
+            assert self.landing_tag[slot] == tag
+            bit = 1 << point // 4
+            assert not self.masks[engine][slot] & bit
+            self.masks[engine][slot] |= bit
+            if all(self.masks[other][slot] == 0xFFFF for other in range(fm.ENGINES)):
+                self.landed_at[(tag, slot)] = self.now + 1
+
+    # Run
+
+    def step(self):
+        self.free_slots()
+        self.pass_control()
+        self.output_path()
+        self.order_staging()
+        self.network_deliver()
+        self.receive()
+        self.land()
+        self.stage5 = [entry for entry in self.stage5 if self.now - entry[0] < SLOT_CYCLES]
+        self.now += 1
+
+    def run(self, progress=True):
+        reported = 0
+        while min(len(starts) for starts in self.stream_starts.values()) < self.passes:
+            self.step()
+            if progress and len(self.pass_starts) > reported:
+                reported = len(self.pass_starts)
+                lag = len(self.stream_starts["X"]) - len(self.stream_starts["Y"])
+                print(f"cycle {self.now:6d}: pass {reported - 1} starts, stream Y {lag} passes behind X,"
+                      f" {len(self.network)} flits queued in the network")
+            if self.now > 4000 * self.passes:
+                raise RuntimeError("the schedule stopped making progress")
+        return {name: [later - earlier for earlier, later in zip(starts, starts[1:])]
+                for name, starts in self.stream_starts.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Steady-state dimension time of the sustained workload.")
+    parser.add_argument("--passes", type=int, default=48)
+    parser.add_argument("--kmask", type=lambda text: int(text, 0), default=0x18F)
+    parser.add_argument("--smask", type=lambda text: int(text, 0), default=0x070)
+    arguments = parser.parse_args()
+
+    schedule = Schedule(arguments.kmask, arguments.smask, arguments.passes)
+    intervals = schedule.run()
+    half = arguments.passes // 2
+    means = {}
+    worst = 0
+    for name, values in intervals.items():
+        starts = schedule.stream_starts[name]
+        means[name] = (starts[arguments.passes - 1] - starts[half - 1]) / (arguments.passes - half)
+        worst = max([worst] + values[half - 1:])
+        print(f"stream {name} pass intervals: {values}")
+    figure = round(max(means.values()))
+
+    print(f"map: kmask 0x{arguments.kmask:03x}, smask 0x{arguments.smask:03x}")
+    print(f"slot start holds: {schedule.hold_cycles} cycles; stream slots skipped: {len(schedule.skipped_slots)}")
+    for time, stream, tag, slot in schedule.skipped_slots[:6]:
+        print(f"  cycle {time}: stream {stream} skipped, pencil {slot} of pass tag {tag} not landed")
+    print(f"receive stalls on a full landing buffer: {schedule.buffer_stall_cycles} cycles")
+    print(f"input link idle with flits waiting in the network: {schedule.input_idle} cycles")
+    print(f"staging peak: {schedule.staging_peak} rows")
+    print(f"mean interval over passes {half} to {arguments.passes - 1}: "
+          + ", ".join(f"stream {name} {value:.0f}" for name, value in means.items()))
+    print(f"FIGURE dimension_cycles {figure}")
+    print(f"FIGURE dimension_cycles_worst {worst}")
+    if worst > LIMIT:
+        print(f"FAIL: an interval of {worst} cycles in steady state is above the limit of {LIMIT}")
+        return 1
+    print(f"PASS: every steady-state interval is within the limit of {LIMIT}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
