@@ -112,18 +112,29 @@ bits of ``mask``, lowest first. The landing address is split as follows.
 bits           field
 =============  ===================================================
 ``[15:9]``     destination node
-``[8:7]``      landing engine
-``[6:4]``      landing slot
-``[3:0]``      first point index divided by 4
+``[8]``        landing engine, bit 1
+``[7:5]``      landing slot
+``[4:1]``      first point index divided by 4
+``[0]``        landing engine, bit 0
 =============  ===================================================
 
 The masks must not overlap each other or the set bits of ``MAP_BASE``,
 ``MAP_KMASK`` must have 6 bits set and ``MAP_SMASK`` 3. Otherwise the
 addresses are still formed as above, but the transform is not a
-permutation. Choose ``MAP_KMASK`` so that the engine bits come from
-``k[5]`` and ``k[0]``: successive packets then alternate between landing
-engines, both in the order of production and in staging order, which keeps
-the landing writes of one engine below their rate limit.
+permutation.
+
+The two engine bits stand apart so that a map can take them from ``k[0]``
+and ``k[5]``, as ``MAP_KMASK`` = ``0x011F`` does with ``k[4:1]`` as the
+point. Successive packets then alternate between two landing engines both
+in the order of production, in which ``k[5]`` changes every packet, and in
+staging order, in which ``k[0]`` does. One engine takes a fragment at most
+every four cycles, and the link brings one every three, so a map whose
+engine bits stay the same for runs of packets makes the receiver's landing
+the bottleneck of the exchange.
+
+A loopback map, which returns every packet to its own node with the slot
+unchanged, is ``MAP_BASE`` = ``NODE_ID << 9``, ``MAP_KMASK`` = ``0x011F``
+and ``MAP_SMASK`` = ``0x00E0``.
 
 Top-level ports
 ---------------
@@ -320,8 +331,18 @@ starts stage 0, and its map when its first pencil starts stage 0. The
 results of a pass go to the landing addresses of the map of its own entry,
 with the tag of its ``NEXT`` entry, or to the grid output if ``LAST`` is
 set. A pencil starts only when all 16 of its fragments have landed in all
-four engines. With ``RUN`` = 0, no pencil starts, and pencils in flight
-finish.
+four engines. Pencils start in the order of their pass and slot, so a
+stream that cannot start its pencil also keeps the other stream from
+starting a later one. With ``RUN`` = 0, no pencil starts, and pencils in
+flight finish.
+
+A fragment can arrive up to two passes ahead of the pass that its slot
+lands, because a peer whose exchange groups of the last two passes do not
+include this node can run ahead. It waits at the head of its VC. Set
+``RUN`` on every node only after every node of the exchange has landed its
+grid input. Otherwise a fragment two passes ahead can wait in front of a
+grid fragment on the same VC, and the receiver stops for good (see
+:doc:`exchange_model`).
 
 Status reads
 ~~~~~~~~~~~~
@@ -342,13 +363,15 @@ bank pair                                   reads on one cycle parity and the
                                             engine delays a landing write by
                                             one cycle if needed.
 A fragment for a slot that still holds      The fragment waits at the head of
-data of an earlier pass (its tag is the     its VC until stage 0 has read the
-pass after the one landing in that slot)    slot. The other VC flows on.
+data of an earlier pass (its tag is the     its VC until the slot lands its
+pass after the one landing in that slot,    pass. The other VC flows on.
+or the pass after that)
 A fragment for a point already landed in    Dropped, counted in ``DROP_DUP``.
 this pass (duplicate)                       The landed data is kept.
-A fragment whose tag is neither the pass    Dropped, counted in
-landing in its slot nor the one after,      ``DROP_RANGE``.
-or whose point is not a multiple of 4
+A fragment whose tag is not the pass        Dropped, counted in
+landing in its slot nor one of the two      ``DROP_RANGE``.
+after it, or whose point is not a
+multiple of 4
 A header of an unknown type, a payload      The partial packet is dropped and
 flit where a header is expected, a header   counted once in ``DROP_BAD``; a
 where a payload flit is expected, or a      header that cut a packet short
@@ -362,6 +385,9 @@ Configuration write during a pass           Takes effect in the next cycle.
                                             pass ends.
 Configuration write and status read of      Executed in arrival order on VC 0.
 one register
+Configuration or status packet behind a     Waits behind the fragment, and is
+waiting fragment on VC 0                    consumed once it reaches the head
+                                            of VC 0.
 Status read with the response buffer full   Dropped, counted.
 Engine results, grid fragments and status   Status responses first, then
 responses wanting the link at once          engine results and grid fragments

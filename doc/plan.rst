@@ -154,8 +154,9 @@ fragment with tag ``t`` for slot ``s`` is handled as follows:
 
 * ``t`` equals the slot's landing tag: the fragment lands, unless its mask
   bit is set already (a duplicate, dropped and counted);
-* ``t`` is the ``NEXT`` of the landing tag: the fragment waits at the head
-  of its VC, because the slot still holds data that stage 0 has not read;
+* ``t`` is the ``NEXT`` of the landing tag, or the ``NEXT`` of that: the
+  fragment waits at the head of its VC, because the slot still holds data
+  that stage 0 has not read;
 * otherwise the fragment is out of range, dropped and counted.
 
 When ``sts_freed`` reports slot ``s``, its masks are cleared and its landing
@@ -188,6 +189,12 @@ pencil is landed. Otherwise:
 * if not, the slot start is held, in steps of two cycles, until the pencil
   is landed.
 
+Pencils start in the order of their pass and slot. A stream whose turn has
+come, but whose pencil must wait for the other stream's earlier pencil,
+starts the slot without a pencil. The order keeps stage 5 in slot order,
+which the grid output needs, and keeps the two streams within one pass of
+each other.
+
 A slot start is also held while the staging quarter that the coming stage 5
 slot will use still holds packets. The first pencil of a pass is the one in
 slot 0 of X. The pass tag moves to ``NEXT`` after a stream has started its
@@ -202,7 +209,9 @@ from the map of the pass (latched when the pass's first pencil started, one
 copy for each tag parity) and its payload from the four samples. If the link
 is free, the packet goes straight to ``net_tx``. Otherwise it is written to the four staging banks,
 one packet per row, at row ``{s[1:0], k}``. A small table records the tag
-and ``s[2]`` of each quarter.
+and ``s[2]`` of each quarter, and a copy of the map that its packets were
+built with, so that a later pass of the same tag parity cannot change the
+headers of packets that still wait.
 
 Staging is read in quarter order, and within a quarter in ascending ``k``,
 skipping rows that went straight out. A read waits for any cycle with a
