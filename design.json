@@ -47,7 +47,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "masvingo_fft_tb",
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/fft_reference_pkg.sv",
+      "tb/masvingo_bench_pkg.sv",
+      "tb/masvingo_fft_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=transform +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=scaling +seed=4",
+      "+test=early_fragment +seed=5",
+      "+test=drops +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=grid_reset_in +seed=8",
+      "+test=grid_reset_out +seed=9"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/fft_model.py",
   "macros": [

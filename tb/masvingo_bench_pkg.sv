@@ -1,0 +1,1144 @@
+// Link, grid and reference models of the Masvingo-FFT testbench
+
+`timescale 1ns/1ps
+
+package masvingo_bench_pkg;
+  import fft_reference_pkg::*;
+
+  // Packet types
+  localparam int KIND_DATA = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_READ = 2;
+  localparam int KIND_RESPONSE = 3;
+
+  // Register addresses
+  localparam int REG_ID = 'h00;
+  localparam int REG_NODE_ID = 'h01;
+  localparam int REG_CTRL = 'h02;
+  localparam int REG_GRID_TAG = 'h03;
+  localparam int REG_GRID_BASE = 'h04;
+  localparam int REG_GRID_KMASK = 'h05;
+  localparam int REG_GRID_SMASK = 'h06;
+  localparam int REG_PASS_CFG = 'h10;
+  localparam int REG_STATUS = 'h40;
+  localparam int REG_DROP_DUP = 'h41;
+  localparam int REG_DROP_RANGE = 'h42;
+  localparam int REG_DROP_BAD = 'h43;
+  localparam int REG_DROP_STATUS = 'h44;
+  localparam int REG_PASS_COUNT = 'h45;
+  localparam int REG_DIM_CYCLES = 'h46;
+  localparam int ID_VALUE = 'h4D46_4654;
+
+  // The bench's own nodes: reads and writes come from one, injected fragments from the other
+  localparam int BENCH_NODE = 'h51;
+  localparam int PEER_NODE = 'h12;
+  localparam int LOOP_LATENCY = 24;
+
+  // Landing maps: pencil order keeps slot s in slot s, spread order sends every slot to all slots
+  localparam int PENCIL_KMASK = 'h018f;
+  localparam int PENCIL_SMASK = 'h0070;
+  localparam int SPREAD_KMASK = 'h01f8;
+  localparam int SPREAD_SMASK = 'h0007;
+
+  localparam int MAX_PASSES = 16;
+  localparam int STREAM_MAIN = 0;
+  localparam int STREAM_NETWORK = 1;
+  localparam int STREAM_GRID = 2;
+
+  class masvingo_bench;
+
+    // Cycle counts and checks
+    longint core_cycle = 0;
+    longint grid_cycle = 0;
+    int core_reset_edges = 0;
+    bit checks_armed = 1'b0;
+    int error_count = 0;
+    int unsigned random_state [3];
+
+    // Register mirror, as the bench has written it
+    int register_mirror [int];
+
+    // Reference plan of the passes
+    sample_t node_input [4][8][64];
+    sample_t next_input [4][8][64];
+    sample_t saved_input [4][8][64];
+    sample_t pass_output [MAX_PASSES][4][8][64];
+    int pass_entry [MAX_PASSES];
+    int pass_result_tag [MAX_PASSES];
+    bit pass_is_last [MAX_PASSES];
+    bit pass_active [MAX_PASSES];
+    bit pass_seen [MAX_PASSES][512];
+    int pass_seen_count [MAX_PASSES];
+    int pass_grid_count [MAX_PASSES];
+    longint pass_first_cycle [MAX_PASSES];
+    longint pass_done_cycle [MAX_PASSES];
+    realtime pass_last_beat_time [MAX_PASSES];
+    int planned_passes = 0;
+    int result_lookup [int];
+
+    // Grid laps and the grid output still expected, labelled by pass, slot, frequency and half
+    sample_t grid_points [2048];
+    sample_t saved_points [2048];
+    logic [127:0] grid_out_expect [$];
+    int grid_out_label [$];
+
+    // Router side: flits to send, {no credit, head, flit}, and credits held
+    logic [129:0] send_queue [2][$];
+    longint send_ready [2][$];
+    int router_credit [2];
+    int grant_pulses [2];
+    longint grant_last [2];
+    bit link_up = 1'b0;
+    int last_vc = 0;
+    int input_gap_percent = 0;
+    bit whole_packets = 1'b0;
+    bit driver_frozen = 1'b0;
+    bit send_during_reset = 1'b0;
+    int driven_position = -1;
+    int driven_vc = 0;
+    int driven_kind = -1;
+
+    // One record per flit sent with a credit, in order, until its credit returns
+    longint record_present [2][$];
+    longint record_reference [2][$];
+    bit record_head [2][$];
+    bit record_waits [2][$];
+    int record_landing_engine [2][$];
+    bit record_served [2][$];
+    int record_delay [2][$];
+    bit record_judged [2][$];
+    int served_records [2];
+    longint contended_release [2];
+    int credits_checked = 0;
+    int credits_checked_on [2];
+    int credits_exempt = 0;
+    int longest_credit = 0;
+
+    // Packet being presented on each VC; its payload flits land if it lands now or waits for its slot
+    int present_position [2];
+    bit present_lands [2];
+    bit present_waits [2];
+    int present_engine [2];
+    bit open_control [2];
+
+    // Ideal receiver: it serves each VC in order, one flit a cycle, and puts each landing payload flit into its
+    // engine's two-entry buffer, which empties one flit every other cycle. The landing tag of each slot is kept as far
+    // as the ports show it.
+    int engine_backlog [4];
+    longint engine_next_take [4];
+    longint engine_full_cycle = -100;
+    int landing_tag [8];
+    int landing_evidence [8];
+
+    // Block's output: packet assembly and the credits that the router has granted
+    int receive_position = 0;
+    int receive_vc = 0;
+    logic [127:0] receive_flits [3];
+    longint receive_cycle = 0;
+    int out_credit [2];
+    int out_return [2];
+    bit out_auto = 1'b1;
+    int out_stall_percent = 0;
+    longint out_stall_until = 0;
+    bit loopback = 1'b1;
+    int packets_received = 0;
+    logic [47:0] response_queue [$];
+
+    // Grid fragments expected on the link, {header, first payload, second payload}
+    logic [383:0] grid_fragment_expect [$];
+    logic [383:0] grid_optional [$];
+    int grid_fragments_seen = 0;
+    int grid_survivors = 0;
+
+    // Grid port
+    logic [127:0] grid_in_queue [$];
+    int grid_pause_at = -1;
+    int grid_in_gap_percent = 0;
+    int grid_accepted = 0;
+    logic [127:0] grid_half_beat = '0;
+    realtime grid_first_beat_time = 0;
+    bit grid_first_beat_seen = 1'b0;
+    int grid_out_allow = -1;
+    int grid_out_ready_percent = 100;
+    bit grid_out_resync = 1'b0;
+    bit resync_on_grid_reset = 1'b0;
+    int resync_least = 0;
+    int resync_most = 0;
+    int grid_out_lost = 0;
+
+    // Cycles whose link traffic is printed, for debugging
+    longint trace_from = -1;
+    longint trace_to = -1;
+
+    // Values to drive at the next edge
+    logic drive_in_valid = 1'b0;
+    logic drive_in_head = 1'b0;
+    logic drive_in_vc = 1'b0;
+    logic [127:0] drive_in_flit = '0;
+    logic [1:0] drive_out_credit = 2'b00;
+    logic drive_grid_valid = 1'b0;
+    logic [127:0] drive_grid_data = '0;
+    logic drive_grid_ready = 1'b0;
+
+    function new();
+      seed_streams(1);
+      link_reset();
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Random streams and errors
+    // ----------------------------------------------------------------
+
+    function void seed_streams(int seed);
+      random_state[STREAM_MAIN] = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+      random_state[STREAM_NETWORK] = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+      random_state[STREAM_GRID] = 32'h85eb_ca6b ^ (seed * 32'hc2b2_ae35);
+      for (int stream = 0; stream < 3; stream++)
+        if (random_state[stream] == 0)
+          random_state[stream] = 1;
+    endfunction
+
+    function int unsigned draw(int stream);
+      int unsigned state;
+      state = random_state[stream];
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      random_state[stream] = state;
+      return state;
+    endfunction
+
+    function bit chance(int stream, int percent);
+      return (draw(stream) % 100) < percent;
+    endfunction
+
+    function void fail(string message);
+      error_count++;
+      if (error_count <= 40)
+        $display("ERROR at %0t ns, core cycle %0d: %s", $realtime, core_cycle, message);
+      if (error_count == 40)
+        $display("further errors are counted but not printed");
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Registers and packets
+    // ----------------------------------------------------------------
+
+    function void reset_mirror();
+      register_mirror.delete();
+      for (int tag = 0; tag < 8; tag++)
+        register_mirror[REG_PASS_CFG + 4 * tag] = ((tag + 1) % 8) << 4;
+    endfunction
+
+    function int mirror(int address);
+      return register_mirror.exists(address) ? register_mirror[address] : 0;
+    endfunction
+
+    function void list_mirror(ref int addresses [$]);
+      addresses.delete();
+      foreach (register_mirror[address])
+        addresses.push_back(address);
+    endfunction
+
+    function int writable_bits(int address);
+      if (address == REG_NODE_ID)
+        return 'h7f;
+      if (address == REG_CTRL)
+        return 'h1;
+      if (address == REG_GRID_TAG)
+        return 'h7;
+      if (address >= REG_GRID_BASE && address <= REG_GRID_SMASK)
+        return 'hffff;
+      if (address >= REG_PASS_CFG && address < REG_PASS_CFG + 32)
+        return (address % 4 == 0) ? 'h77 : 'hffff;
+      return 0;
+    endfunction
+
+    // Value read back after a write: NEXT[0] reads as the complement of the entry's own bit
+    function int written_value(int address, int value);
+      int kept;
+      kept = value & writable_bits(address);
+      if (address >= REG_PASS_CFG && address < REG_PASS_CFG + 32 && address % 4 == 0) begin
+        kept = kept & ~'h10;
+        if (((address - REG_PASS_CFG) / 4) % 2 == 0)
+          kept = kept | 'h10;
+      end
+      return kept;
+    endfunction
+
+    function int node_id();
+      return mirror(REG_NODE_ID);
+    endfunction
+
+    function int next_of(int tag);
+      return (mirror(REG_PASS_CFG + 4 * tag) >> 4) & 7;
+    endfunction
+
+    function logic [127:0] header_flit(int kind, int destination, int source, int tag, int engine, int slot,
+                                       int point, int address);
+      logic [127:0] flit;
+      flit = '0;
+      flit[3:0] = kind;
+      flit[10:4] = destination;
+      flit[17:11] = source;
+      flit[20:18] = tag;
+      flit[22:21] = engine;
+      flit[25:23] = slot;
+      flit[31:26] = point;
+      flit[47:32] = address;
+      return flit;
+    endfunction
+
+    function logic [127:0] fragment_header(int landing, int source, int tag);
+      return header_flit(KIND_DATA, (landing >> 9) & 'h7f, source, tag, (landing >> 7) & 3, (landing >> 4) & 7,
+                         4 * (landing & 'hf), 0);
+    endfunction
+
+    function void push_flit(int vc, bit head, logic [127:0] flit, longint ready = 0, bit no_credit = 1'b0);
+      send_queue[vc].push_back({no_credit, head, flit});
+      send_ready[vc].push_back(ready);
+    endfunction
+
+    function void push_packet(int vc, logic [127:0] header, logic [127:0] first, logic [127:0] second,
+                              longint ready = 0);
+      push_flit(vc, 1'b1, header, ready);
+      push_flit(vc, 1'b0, first, ready + 1);
+      push_flit(vc, 1'b0, second, ready + 2);
+    endfunction
+
+    function void write_register(int address, int value);
+      push_packet(0, header_flit(KIND_WRITE, node_id(), BENCH_NODE, 0, 0, 0, 0, address), {96'b0, value[31:0]}, '0);
+      if (writable_bits(address) != 0)
+        register_mirror[address] = written_value(address, value);
+    endfunction
+
+    function void send_read(int address);
+      push_packet(0, header_flit(KIND_READ, node_id(), BENCH_NODE, 0, 0, 0, 0, address), '0, '0);
+    endfunction
+
+    function void write_entry(int entry, bit inverse, bit scale, bit last, int next, int base, int kmask, int smask);
+      write_register(REG_PASS_CFG + 4 * entry, (next << 4) | (last << 2) | (scale << 1) | inverse);
+      write_register(REG_PASS_CFG + 4 * entry + 1, base);
+      write_register(REG_PASS_CFG + 4 * entry + 2, kmask);
+      write_register(REG_PASS_CFG + 4 * entry + 3, smask);
+    endfunction
+
+    function void write_grid_map(int tag, int kmask, int smask);
+      write_register(REG_GRID_TAG, tag);
+      write_register(REG_GRID_BASE, node_id() << 9);
+      write_register(REG_GRID_KMASK, kmask);
+      write_register(REG_GRID_SMASK, smask);
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Reference plan
+    // ----------------------------------------------------------------
+
+    function sample_t random_sample(int stream, int bits);
+      logic [31:0] real_part, imag_part;
+      real_part = draw(stream);
+      imag_part = draw(stream);
+      if (bits < 32) begin
+        real_part = 32'(signed'(real_part) >>> (32 - bits));
+        imag_part = 32'(signed'(imag_part) >>> (32 - bits));
+      end
+      return {real_part, imag_part};
+    endfunction
+
+    function void random_input(int bits);
+      for (int engine = 0; engine < 4; engine++)
+        for (int slot = 0; slot < 8; slot++)
+          for (int index = 0; index < 64; index++)
+            node_input[engine][slot][index] = random_sample(STREAM_MAIN, bits);
+    endfunction
+
+    function void save_input();
+      saved_input = node_input;
+    endfunction
+
+    function void restore_input();
+      node_input = saved_input;
+    endfunction
+
+    // Transform the planned input with an entry's settings, and land its results for the next pass
+    function int plan_pass(int entry);
+      int pass_index, setting, base, kmask, smask, landing, engine, slot, point;
+      bit inverse, scale;
+      sample_t points [64];
+      sample_t spectrum [64];
+      bit written [4][8][16];
+
+      if (planned_passes == MAX_PASSES) begin
+        fail($sformatf("the bench plans at most %0d passes", MAX_PASSES));
+        return MAX_PASSES - 1;
+      end
+      pass_index = planned_passes;
+      planned_passes++;
+      setting = mirror(REG_PASS_CFG + 4 * entry);
+      inverse = setting[0];
+      scale = setting[1];
+      base = mirror(REG_PASS_CFG + 4 * entry + 1);
+      kmask = mirror(REG_PASS_CFG + 4 * entry + 2);
+      smask = mirror(REG_PASS_CFG + 4 * entry + 3);
+      pass_entry[pass_index] = entry;
+      pass_result_tag[pass_index] = next_of(entry);
+      pass_is_last[pass_index] = setting[2];
+      pass_active[pass_index] = 1'b1;
+      pass_seen_count[pass_index] = 0;
+      pass_grid_count[pass_index] = 0;
+      pass_first_cycle[pass_index] = -1;
+      pass_done_cycle[pass_index] = -1;
+      for (int index = 0; index < 512; index++)
+        pass_seen[pass_index][index] = 1'b0;
+
+      for (int engine_index = 0; engine_index < 4; engine_index++)
+        for (int slot_index = 0; slot_index < 8; slot_index++) begin
+          points = node_input[engine_index][slot_index];
+          fft_reference::transform(points, inverse, scale, spectrum);
+          pass_output[pass_index][engine_index][slot_index] = spectrum;
+        end
+
+      if (setting[2]) begin
+        for (int slot_index = 0; slot_index < 8; slot_index++)
+          for (int frequency = 0; frequency < 64; frequency++) begin
+            grid_out_expect.push_back({pass_output[pass_index][1][slot_index][frequency],
+                                       pass_output[pass_index][0][slot_index][frequency]});
+            grid_out_label.push_back((pass_index << 16) | (slot_index << 8) | (frequency << 1));
+            grid_out_expect.push_back({pass_output[pass_index][3][slot_index][frequency],
+                                       pass_output[pass_index][2][slot_index][frequency]});
+            grid_out_label.push_back((pass_index << 16) | (slot_index << 8) | (frequency << 1) | 1);
+          end
+      end else begin
+        next_input = node_input;
+        for (int engine_index = 0; engine_index < 4; engine_index++)
+          for (int slot_index = 0; slot_index < 8; slot_index++)
+            for (int part = 0; part < 16; part++)
+              written[engine_index][slot_index][part] = 1'b0;
+        for (int slot_index = 0; slot_index < 8; slot_index++)
+          for (int frequency = 0; frequency < 64; frequency++) begin
+            landing = fft_reference::landing_address(slot_index, frequency, base, kmask, smask);
+            result_lookup[(pass_index << 16) | landing] = slot_index * 64 + frequency;
+            engine = (landing >> 7) & 3;
+            slot = (landing >> 4) & 7;
+            point = landing & 'hf;
+            if (((landing >> 9) & 'h7f) == node_id() && !written[engine][slot][point]) begin
+              written[engine][slot][point] = 1'b1;
+              for (int part = 0; part < 4; part++)
+                next_input[engine][slot][4 * point + part] = pass_output[pass_index][part][slot_index][frequency];
+            end
+          end
+        node_input = next_input;
+      end
+      $display("planned pass %0d: entry %0d, %s, scaling %s, %s", pass_index, entry,
+               inverse ? "inverse" : "forward", scale ? "on" : "off",
+               setting[2] ? "results to the grid output" : $sformatf("results tagged %0d", next_of(entry)));
+      return pass_index;
+    endfunction
+
+    function void abandon_passes();
+      for (int index = 0; index < planned_passes; index++)
+        pass_active[index] = 1'b0;
+      grid_out_expect.delete();
+      grid_out_label.delete();
+    endfunction
+
+    function bit pass_complete(int pass_index);
+      if (pass_is_last[pass_index])
+        return pass_grid_count[pass_index] >= 1024;
+      return pass_seen_count[pass_index] >= 512;
+    endfunction
+
+    function bit pass_started_output(int pass_index);
+      return pass_seen_count[pass_index] > 0 || pass_grid_count[pass_index] > 0;
+    endfunction
+
+    function void new_grid_lap(int bits);
+      for (int index = 0; index < 2048; index++)
+        grid_points[index] = random_sample(STREAM_MAIN, bits);
+    endfunction
+
+    function void save_points();
+      saved_points = grid_points;
+    endfunction
+
+    function void restore_points();
+      grid_points = saved_points;
+    endfunction
+
+    // Land the lap with the grid map as the next pass's input
+    function void land_grid_lap();
+      int landing;
+      for (int fragment = 0; fragment < 512; fragment++) begin
+        landing = fft_reference::landing_address(fragment >> 6, fragment & 63, mirror(REG_GRID_BASE),
+                                                 mirror(REG_GRID_KMASK), mirror(REG_GRID_SMASK));
+        if (((landing >> 9) & 'h7f) == node_id())
+          for (int part = 0; part < 4; part++)
+            node_input[(landing >> 7) & 3][(landing >> 4) & 7][4 * (landing & 'hf) + part] = grid_points[4 * fragment + part];
+      end
+    endfunction
+
+    function void queue_lap();
+      for (int beat = 0; beat < 1024; beat++)
+        grid_in_queue.push_back({grid_points[2 * beat + 1], grid_points[2 * beat]});
+    endfunction
+
+    // A new lap, offered from the next cycle on, paused after some beats
+    function void offer_new_lap(int bits, int pause);
+      new_grid_lap(bits);
+      save_points();
+      grid_in_queue.delete();
+      queue_lap();
+      grid_pause_at = pause;
+    endfunction
+
+    // The grid output of a last pass as the next lap
+    function void grid_lap_from_pass(int pass_index);
+      for (int slot = 0; slot < 8; slot++)
+        for (int frequency = 0; frequency < 64; frequency++)
+          for (int engine = 0; engine < 4; engine++)
+            grid_points[4 * (64 * slot + frequency) + engine] = pass_output[pass_index][engine][slot][frequency];
+    endfunction
+
+    // Send a pass's input as fragments from another node, in slot order, turning through the engines
+    function void inject_input(int tag, int vc);
+      int landing;
+      for (int slot = 0; slot < 8; slot++)
+        for (int part = 0; part < 16; part++)
+          for (int engine = 0; engine < 4; engine++) begin
+            landing = (node_id() << 9) | (engine << 7) | (slot << 4) | part;
+            push_packet(vc, fragment_header(landing, PEER_NODE, tag),
+                        {node_input[engine][slot][4 * part + 1], node_input[engine][slot][4 * part]},
+                        {node_input[engine][slot][4 * part + 3], node_input[engine][slot][4 * part + 2]});
+          end
+    endfunction
+
+    // Send the next pass's planned input for one landing address
+    function void push_planned(int vc, int landing, int tag);
+      sample_t points [4];
+      for (int part = 0; part < 4; part++)
+        points[part] = next_input[(landing >> 7) & 3][(landing >> 4) & 7][4 * (landing & 'hf) + part];
+      push_packet(vc, fragment_header(landing, PEER_NODE, tag), {points[1], points[0]}, {points[3], points[2]});
+    endfunction
+
+    function void push_random_fragment(int vc, logic [127:0] header);
+      push_packet(vc, header, {random_sample(STREAM_MAIN, 32), random_sample(STREAM_MAIN, 32)},
+                  {random_sample(STREAM_MAIN, 32), random_sample(STREAM_MAIN, 32)});
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Network model
+    // ----------------------------------------------------------------
+
+    // Forget the link's state, as the router does in a link reset
+    function void link_reset();
+      for (int vc = 0; vc < 2; vc++) begin
+        send_queue[vc].delete();
+        send_ready[vc].delete();
+        router_credit[vc] = 0;
+        grant_pulses[vc] = 0;
+        grant_last[vc] = 0;
+        record_present[vc].delete();
+        record_reference[vc].delete();
+        record_head[vc].delete();
+        record_waits[vc].delete();
+        record_landing_engine[vc].delete();
+        record_served[vc].delete();
+        record_delay[vc].delete();
+        record_judged[vc].delete();
+        served_records[vc] = 0;
+        contended_release[vc] = -100;
+        present_position[vc] = 2;
+        present_lands[vc] = 1'b0;
+        present_waits[vc] = 1'b0;
+        present_engine[vc] = 0;
+        open_control[vc] = 1'b0;
+        out_credit[vc] = 0;
+        out_return[vc] = 0;
+      end
+      for (int engine = 0; engine < 4; engine++) begin
+        engine_backlog[engine] = 0;
+        engine_next_take[engine] = 0;
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        landing_tag[slot] = 0;
+        landing_evidence[slot] = -1;
+      end
+      engine_full_cycle = -100;
+      link_up = 1'b0;
+      receive_position = 0;
+      response_queue.delete();
+      grid_fragment_expect.delete();
+      grid_optional.delete();
+      reset_mirror();
+      abandon_passes();
+    endfunction
+
+    // A result of the slot has left, so stage 0 has read the slot
+    function void note_slot_read(int pass_index, int slot);
+      if (pass_index > landing_evidence[slot]) begin
+        landing_evidence[slot] = pass_index;
+        landing_tag[slot] = next_of(pass_entry[pass_index]);
+      end
+    endfunction
+
+    // Contention, as the bench decides it from what it sent. A flit is held back by contention when its fragment
+    // waits for its slot, when the ideal receiver could not take it at once, when some landing buffer held two flits
+    // from 4 cycles before it to 8 after, or when it follows such a flit that still had no credit back.
+    function bit held_back(int vc, int index);
+      return record_waits[vc][index] || !record_served[vc][index] || record_delay[vc][index] > 0
+             || engine_full_cycle >= record_present[vc][index] - 4 || contended_release[vc] >= record_present[vc][index];
+    endfunction
+
+    function bit contention(int vc, int index);
+      for (int earlier = 0; earlier <= index; earlier++)
+        if (held_back(vc, earlier))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void close_control(int vc, longint when);
+      for (int index = record_reference[vc].size() - 1; index >= 0; index--) begin
+        if (record_reference[vc][index] >= 0)
+          break;
+        record_reference[vc][index] = when;
+      end
+      open_control[vc] = 1'b0;
+    endfunction
+
+    // Record a flit as presented, and classify the packet that it starts
+    function void add_record(int vc, bit head, logic [127:0] flit);
+      longint present;
+      int kind, tag, slot, point;
+      present = core_cycle + 1;
+      if (head) begin
+        if (open_control[vc])
+          close_control(vc, present);
+        kind = flit[3:0];
+        tag = flit[20:18];
+        slot = flit[25:23];
+        point = flit[31:26];
+        present_position[vc] = 0;
+        present_lands[vc] = 1'b0;
+        present_waits[vc] = 1'b0;
+        present_engine[vc] = flit[22:21];
+        if (kind == KIND_DATA && flit[10:4] == node_id() && point % 4 == 0) begin
+          if (tag == landing_tag[slot])
+            present_lands[vc] = 1'b1;
+          else if (tag == next_of(landing_tag[slot]))
+            present_waits[vc] = 1'b1;
+        end
+        open_control[vc] = (kind == KIND_WRITE || kind == KIND_READ);
+      end else begin
+        if (present_position[vc] >= 2) begin
+          present_lands[vc] = 1'b0;
+          present_waits[vc] = 1'b0;
+        end
+        present_position[vc]++;
+      end
+      record_present[vc].push_back(present);
+      record_reference[vc].push_back(open_control[vc] ? -1 : present);
+      record_head[vc].push_back(head);
+      record_waits[vc].push_back(present_waits[vc]);
+      record_landing_engine[vc].push_back((!head && (present_lands[vc] || present_waits[vc])) ? present_engine[vc] : -1);
+      record_served[vc].push_back(1'b0);
+      record_delay[vc].push_back(0);
+      record_judged[vc].push_back(1'b0);
+      if (!head && open_control[vc] && present_position[vc] == 2)
+        close_control(vc, present);
+    endfunction
+
+    function void drop_record(int vc, int index);
+      record_present[vc].delete(index);
+      record_reference[vc].delete(index);
+      record_head[vc].delete(index);
+      record_waits[vc].delete(index);
+      record_landing_engine[vc].delete(index);
+      record_served[vc].delete(index);
+      record_delay[vc].delete(index);
+      record_judged[vc].delete(index);
+      if (index < served_records[vc])
+        served_records[vc]--;
+    endfunction
+
+    // A flit whose credit is overdue without contention fails. Its record is dropped, so that a lost credit does not
+    // shift every later credit onto the wrong flit; a credit that is only late then shows up as one without a flit.
+    function bit judge_record(int vc, int index);
+      if (contention(vc, index)) begin
+        record_judged[vc][index] = 1'b1;
+        return 1'b0;
+      end
+      fail($sformatf("VC %0d: no credit back within 8 cycles for the flit presented in cycle %0d or an earlier one",
+                     vc, record_present[vc][index]));
+      drop_record(vc, index);
+      return 1'b1;
+    endfunction
+
+    function void credit_returned(int vc);
+      if (record_present[vc].size() == 0) begin
+        fail($sformatf("credit returned on VC %0d with no flit outstanding", vc));
+        return;
+      end
+      if (!record_judged[vc][0] && record_reference[vc][0] >= 0 && core_cycle > record_reference[vc][0] + 8)
+        if (judge_record(vc, 0))
+          return;
+      if (record_judged[vc][0] || contention(vc, 0)) begin
+        if (core_cycle >= trace_from && core_cycle <= trace_to)
+          $display("trace %0d: credit of cycle %0d under contention: waits %0d served %0d delay %0d full %0d release %0d",
+                   core_cycle, record_present[vc][0], record_waits[vc][0], record_served[vc][0], record_delay[vc][0],
+                   engine_full_cycle, contended_release[vc]);
+        credits_exempt++;
+        contended_release[vc] = core_cycle;
+      end else begin
+        credits_checked++;
+        credits_checked_on[vc]++;
+        if (record_reference[vc][0] >= 0 && core_cycle - record_reference[vc][0] > longest_credit)
+          longest_credit = int'(core_cycle - record_reference[vc][0]);
+      end
+      drop_record(vc, 0);
+    endfunction
+
+    function void collect_credits(logic [1:0] credit);
+      if (credit != 0 && core_cycle >= trace_from && core_cycle <= trace_to)
+        $display("trace %0d: credit %b", core_cycle, credit);
+      for (int vc = 0; vc < 2; vc++)
+        if (credit[vc] === 1'b1) begin
+          if (grant_pulses[vc] < 8) begin
+            if (credit !== 2'b11)
+              fail("the initial credit grant is not on both VCs at once");
+            if (grant_pulses[vc] > 0 && grant_last[vc] != core_cycle - 1)
+              fail("the initial credit grant is not 8 consecutive pulses");
+            grant_pulses[vc]++;
+            grant_last[vc] = core_cycle;
+            if (!link_up) begin
+              link_up = 1'b1;
+              if (out_auto) begin
+                out_return[0] += 8;
+                out_return[1] += 8;
+              end
+            end
+          end else
+            credit_returned(vc);
+          router_credit[vc]++;
+          if (router_credit[vc] > 8)
+            fail($sformatf("the router holds %0d credits on VC %0d, more than the FIFO's 8", router_credit[vc], vc));
+        end
+    endfunction
+
+    function void check_credit_deadlines();
+      for (int vc = 0; vc < 2; vc++)
+        for (int index = 0; index < record_present[vc].size(); index++) begin
+          if (record_judged[vc][index])
+            continue;
+          if (record_reference[vc][index] < 0 || core_cycle <= record_reference[vc][index] + 8)
+            break;
+          if (judge_record(vc, index))
+            index--;
+        end
+    endfunction
+
+    // Advance the ideal receiver by one cycle
+    function void serve_ideal_receiver();
+      int index, engine;
+      for (engine = 0; engine < 4; engine++)
+        if (engine_backlog[engine] > 0 && core_cycle >= engine_next_take[engine]) begin
+          engine_backlog[engine]--;
+          engine_next_take[engine] = core_cycle + 2;
+        end
+      for (int vc = 0; vc < 2; vc++) begin
+        index = served_records[vc];
+        if (index < record_present[vc].size() && record_present[vc][index] <= core_cycle) begin
+          engine = record_landing_engine[vc][index];
+          // A fragment that waits for its slot holds its VC until the block returns the header's credit
+          if (record_head[vc][index] && record_waits[vc][index])
+            continue;
+          if (engine >= 0 && engine_backlog[engine] >= 2) begin
+            engine_full_cycle = core_cycle;
+            continue;
+          end
+          if (engine >= 0) begin
+            if (engine_backlog[engine] == 0 && engine_next_take[engine] < core_cycle)
+              engine_next_take[engine] = core_cycle;
+            engine_backlog[engine]++;
+          end
+          record_served[vc][index] = 1'b1;
+          record_delay[vc][index] = int'(core_cycle - record_present[vc][index]);
+          served_records[vc]++;
+        end
+      end
+
+      // A buffer that holds two flits is full
+      for (engine = 0; engine < 4; engine++)
+        if (engine_backlog[engine] >= 2)
+          engine_full_cycle = core_cycle;
+    endfunction
+
+    function bit same_fragment(logic [383:0] expected, logic [383:0] seen);
+      logic [383:0] ignored;
+      ignored = '0;
+      ignored[256 + 47 : 256 + 32] = '1;
+      return ((expected ^ seen) & ~ignored) == '0;
+    endfunction
+
+    function void handle_data(int vc, logic [127:0] header, logic [127:0] first, logic [127:0] second,
+                              longint header_cycle);
+      int tag, landing, key, index, slot, frequency;
+      bit matched;
+      logic [127:0] expected_first, expected_second;
+      tag = header[20:18];
+      landing = {header[10:4], header[22:21], header[25:23], header[31:28]};
+      matched = 1'b0;
+      if (vc != tag % 2)
+        fail($sformatf("data packet with tag %0d sent on VC %0d", tag, vc));
+      if (header[27:26] != 0)
+        fail($sformatf("data packet with point %0d, not a multiple of 4", header[31:26]));
+      if (header[17:11] != node_id())
+        fail($sformatf("data packet with src_node %0d, NODE_ID is %0d", header[17:11], node_id()));
+
+      // Grid fragments leave in order
+      if (grid_fragment_expect.size() > 0 && same_fragment(grid_fragment_expect[0], {header, first, second})) begin
+        void'(grid_fragment_expect.pop_front());
+        grid_fragments_seen++;
+        matched = 1'b1;
+        if (grid_optional.size() > 0) begin
+          $display("after the grid reset %0d fragments formed before it still left, %0d did not",
+                   grid_survivors, grid_optional.size());
+          grid_optional.delete();
+        end
+      end else if (grid_optional.size() > 0 && same_fragment(grid_optional[0], {header, first, second})) begin
+        void'(grid_optional.pop_front());
+        grid_survivors++;
+        matched = 1'b1;
+      end
+
+      // Results of the oldest pass that still waits for this landing address
+      for (int pass_index = 0; pass_index < planned_passes && !matched; pass_index++) begin
+        key = (pass_index << 16) | landing;
+        if (pass_active[pass_index] && !pass_is_last[pass_index] && pass_result_tag[pass_index] == tag
+            && result_lookup.exists(key)) begin
+          index = result_lookup[key];
+          if (!pass_seen[pass_index][index]) begin
+            matched = 1'b1;
+            slot = index / 64;
+            frequency = index % 64;
+            expected_first = {pass_output[pass_index][1][slot][frequency], pass_output[pass_index][0][slot][frequency]};
+            expected_second = {pass_output[pass_index][3][slot][frequency], pass_output[pass_index][2][slot][frequency]};
+            if (first !== expected_first || second !== expected_second)
+              fail($sformatf("pass %0d slot %0d k %0d: got %h %h, expected %h %h", pass_index, slot, frequency,
+                             first, second, expected_first, expected_second));
+            pass_seen[pass_index][index] = 1'b1;
+            pass_seen_count[pass_index]++;
+            note_slot_read(pass_index, slot);
+            if (pass_seen_count[pass_index] == 1) begin
+              pass_first_cycle[pass_index] = header_cycle;
+              $display("cycle %0d: first result packet of pass %0d", header_cycle, pass_index);
+            end
+            if (pass_seen_count[pass_index] == 512) begin
+              pass_done_cycle[pass_index] = core_cycle;
+              $display("cycle %0d: all 512 result packets of pass %0d checked", core_cycle, pass_index);
+            end
+          end
+        end
+      end
+      if (!matched)
+        fail($sformatf("unexpected data packet, header %h", header));
+
+      // Return the packet to this node after the network's latency
+      if (loopback && header[10:4] == node_id())
+        push_packet(tag % 2, header, first, second, header_cycle + LOOP_LATENCY);
+    endfunction
+
+    function void handle_packet(int vc, logic [127:0] header, logic [127:0] first, logic [127:0] second,
+                                longint header_cycle);
+      packets_received++;
+      if (header[127:48] != 0)
+        fail($sformatf("reserved header bits set: %h", header));
+      case (header[3:0])
+        KIND_DATA:
+          handle_data(vc, header, first, second, header_cycle);
+        KIND_RESPONSE: begin
+          if (vc != 0)
+            fail("status response on VC 1");
+          if (header[10:4] != BENCH_NODE)
+            fail($sformatf("status response to node %0d, the read came from %0d", header[10:4], BENCH_NODE));
+          if (header[17:11] != node_id())
+            fail($sformatf("status response from node %0d, NODE_ID is %0d", header[17:11], node_id()));
+          if (first[127:32] != 0 || second != 0)
+            fail("status response with payload bits set beyond the value");
+          response_queue.push_back({header[47:32], first[31:0]});
+        end
+        default:
+          fail($sformatf("the block sent a packet of type %0d", header[3:0]));
+      endcase
+    endfunction
+
+    function void receive_flit(logic valid, logic head, logic vc_bit, logic [127:0] flit);
+      int vc;
+      if (valid === 1'b1) begin
+        vc = vc_bit;
+        if (core_cycle >= trace_from && core_cycle <= trace_to)
+          $display("trace %0d: out vc %0d %s %h", core_cycle, vc, head ? "head" : "    ", flit);
+        if (out_credit[vc] <= 0)
+          fail($sformatf("flit sent on VC %0d without a credit", vc));
+        if (head === 1'b1) begin
+          if (receive_position != 0)
+            fail("a header flit interrupted an outgoing packet");
+          if (out_credit[vc] < 3)
+            fail($sformatf("packet started on VC %0d with %0d credits", vc, out_credit[vc]));
+          receive_flits[0] = flit;
+          receive_vc = vc;
+          receive_cycle = core_cycle;
+          receive_position = 1;
+        end else if (receive_position == 0) begin
+          fail("payload flit sent without a header");
+        end else if (vc != receive_vc) begin
+          fail("payload flit of an outgoing packet on the other VC");
+          receive_position = 0;
+        end else begin
+          receive_flits[receive_position] = flit;
+          receive_position++;
+          if (receive_position == 3) begin
+            receive_position = 0;
+            handle_packet(vc, receive_flits[0], receive_flits[1], receive_flits[2], receive_cycle);
+          end
+        end
+        if (out_credit[vc] > 0)
+          out_credit[vc]--;
+        if (out_auto)
+          out_return[vc]++;
+      end else begin
+        if (checks_armed && valid !== 1'b0)
+          fail("net_out_valid is unknown");
+        if (receive_position != 0)
+          fail("an outgoing packet has a gap between its flits");
+        receive_position = 0;
+      end
+    endfunction
+
+    function void return_out_credits();
+      drive_out_credit = 2'b00;
+      if (out_stall_percent > 0 && core_cycle >= out_stall_until && chance(STREAM_NETWORK, out_stall_percent))
+        out_stall_until = core_cycle + 1 + draw(STREAM_NETWORK) % 40;
+      if (core_cycle >= out_stall_until)
+        for (int vc = 0; vc < 2; vc++)
+          if (out_return[vc] > 0 && out_credit[vc] < 15) begin
+            drive_out_credit[vc] = 1'b1;
+            out_return[vc]--;
+            out_credit[vc]++;
+          end
+    endfunction
+
+    function void drive_flit();
+      int chosen, vc;
+      logic [129:0] entry;
+      chosen = -1;
+      if (!driver_frozen && !(input_gap_percent > 0 && chance(STREAM_NETWORK, input_gap_percent)))
+        for (int turn = 1; turn <= 2; turn++) begin
+          // Keep to one VC until its packet is complete, when the router sends whole packets
+          vc = (whole_packets && driven_position >= 0 && driven_position < 2) ? (last_vc + turn + 1) % 2
+                                                                            : (last_vc + turn) % 2;
+          if (chosen < 0 && send_queue[vc].size() > 0 && send_ready[vc][0] <= core_cycle
+              && (router_credit[vc] > 0 || send_queue[vc][0][129]))
+            chosen = vc;
+        end
+      if (chosen >= 0) begin
+        entry = send_queue[chosen].pop_front();
+        void'(send_ready[chosen].pop_front());
+        drive_in_valid = 1'b1;
+        drive_in_head = entry[128];
+        drive_in_vc = chosen[0];
+        drive_in_flit = entry[127:0];
+        last_vc = chosen;
+        if (!entry[129]) begin
+          router_credit[chosen]--;
+          add_record(chosen, entry[128], entry[127:0]);
+        end
+        if (core_cycle + 1 >= trace_from && core_cycle + 1 <= trace_to)
+          $display("trace %0d: in  vc %0d %s %h backlog %0d %0d %0d %0d", core_cycle + 1, chosen,
+                   entry[128] ? "head" : "    ", entry[127:0], engine_backlog[0], engine_backlog[1],
+                   engine_backlog[2], engine_backlog[3]);
+        driven_vc = chosen;
+        driven_position = entry[128] ? 0 : driven_position + 1;
+        if (entry[128])
+          driven_kind = entry[3:0];
+      end else begin
+        drive_in_valid = 1'b0;
+        drive_in_head = 1'b0;
+        drive_in_flit = '0;
+      end
+    endfunction
+
+    // One clk_core edge: sample the block's outputs, then choose what to drive
+    function void core_edge(logic reset_n, logic [1:0] in_credit, logic out_valid, logic out_head, logic out_vc,
+                            logic [127:0] out_flit);
+      core_cycle++;
+      if (reset_n !== 1'b1) begin
+        core_reset_edges++;
+        if (checks_armed && core_reset_edges >= 2) begin
+          if (in_credit !== 2'b00)
+            fail("net_in_credit pulses while rst_core_n is low");
+          if (out_valid !== 1'b0)
+            fail("net_out_valid is high while rst_core_n is low");
+        end
+        if (core_reset_edges == 1) begin
+          receive_flit(out_valid, out_head, out_vc, out_flit);
+          link_reset();
+        end
+        drive_out_credit = 2'b00;
+        drive_in_valid = 1'b0;
+        drive_in_head = 1'b0;
+        drive_in_flit = '0;
+        if (send_during_reset && send_queue[0].size() > 0) begin
+          drive_in_valid = 1'b1;
+          drive_in_head = send_queue[0][0][128];
+          drive_in_vc = 1'b0;
+          drive_in_flit = send_queue[0][0][127:0];
+          void'(send_queue[0].pop_front());
+          void'(send_ready[0].pop_front());
+        end
+      end else begin
+        core_reset_edges = 0;
+        if (checks_armed && $isunknown(in_credit))
+          fail("net_in_credit is unknown");
+        collect_credits(in_credit);
+        serve_ideal_receiver();
+        check_credit_deadlines();
+        receive_flit(out_valid, out_head, out_vc, out_flit);
+        return_out_credits();
+        drive_flit();
+      end
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Grid model
+    // ----------------------------------------------------------------
+
+    // Either reset drops the grid side's partial work; fragments already formed may still leave
+    function void grid_reset_event(logic core_reset_n);
+      grid_accepted = 0;
+      if (core_reset_n === 1'b1) begin
+        while (grid_fragment_expect.size() > 0)
+          grid_optional.push_back(grid_fragment_expect.pop_front());
+        grid_survivors = 0;
+        if (resync_on_grid_reset)
+          grid_out_resync = 1'b1;
+      end
+    endfunction
+
+    function void take_beat(logic [127:0] beat);
+      int fragment, landing;
+      if (!grid_first_beat_seen) begin
+        grid_first_beat_seen = 1'b1;
+        grid_first_beat_time = $realtime;
+      end
+      if (grid_accepted % 2 == 0)
+        grid_half_beat = beat;
+      else begin
+        fragment = (grid_accepted / 2) % 512;
+        landing = fft_reference::landing_address(fragment >> 6, fragment & 63, mirror(REG_GRID_BASE),
+                                                 mirror(REG_GRID_KMASK), mirror(REG_GRID_SMASK));
+        grid_fragment_expect.push_back({fragment_header(landing, node_id(), mirror(REG_GRID_TAG)), grid_half_beat, beat});
+      end
+      grid_accepted++;
+    endfunction
+
+    function void take_output(logic [127:0] beat);
+      int found, label, pass_index;
+      if (grid_out_resync) begin
+        grid_out_resync = 1'b0;
+        found = -1;
+        for (int index = 0; index < grid_out_expect.size() && found < 0; index++)
+          if (grid_out_expect[index] === beat)
+            found = index;
+        if (found < 0)
+          fail($sformatf("after the grid reset the output resumed with %h, which is no beat still expected", beat));
+        else begin
+          if (found < resync_least || found > resync_most || grid_out_label[found] % 2 != 0)
+            fail($sformatf("after the grid reset the output resumed %0d beats on, at the %s beat of a pair; expected the first beat of a pair %0d to %0d beats on",
+                           found, grid_out_label[found] % 2 ? "second" : "first", resync_least, resync_most));
+          $display("grid output resumed after %0d beats were dropped by the reset", found);
+          for (int index = 0; index < found; index++) begin
+            label = grid_out_label.pop_front();
+            void'(grid_out_expect.pop_front());
+            pass_grid_count[label >> 16]++;
+            grid_out_lost++;
+          end
+        end
+      end
+      if (grid_out_expect.size() == 0) begin
+        fail($sformatf("grid output beat %h with none expected", beat));
+        return;
+      end
+      label = grid_out_label.pop_front();
+      pass_index = label >> 16;
+      if (beat !== grid_out_expect.pop_front())
+        fail($sformatf("grid output of pass %0d slot %0d k %0d beat %0d: got %h", pass_index, (label >> 8) & 7,
+                       (label >> 1) & 63, label & 1, beat));
+      note_slot_read(pass_index, (label >> 8) & 7);
+      pass_grid_count[pass_index]++;
+      pass_last_beat_time[pass_index] = $realtime;
+      if (pass_grid_count[pass_index] == 1)
+        $display("cycle %0d: first grid output beat of pass %0d", core_cycle, pass_index);
+      if (pass_grid_count[pass_index] == 1024)
+        $display("cycle %0d: grid output of pass %0d complete", core_cycle, pass_index);
+    endfunction
+
+    // Drop the beats that a reset at the end of a pass's output leaves in the FIFO
+    function int drop_rest_of_pass(int pass_index);
+      int dropped;
+      dropped = 0;
+      while (grid_out_label.size() > 0 && (grid_out_label[0] >> 16) == pass_index) begin
+        void'(grid_out_label.pop_front());
+        void'(grid_out_expect.pop_front());
+        pass_grid_count[pass_index]++;
+        grid_out_lost++;
+        dropped++;
+      end
+      return dropped;
+    endfunction
+
+    // One clk_grid edge
+    function void grid_edge(logic core_reset_n, logic grid_reset_n, logic in_ready, logic out_valid,
+                            logic [127:0] out_data);
+      bit released, taken;
+      grid_cycle++;
+      released = core_reset_n === 1'b1 && grid_reset_n === 1'b1;
+      if (checks_armed) begin
+        if (!released) begin
+          if (in_ready !== 1'b0)
+            fail("grid_in_ready is not low while a reset is asserted");
+          if (out_valid !== 1'b0)
+            fail("grid_out_valid is not low while a reset is asserted");
+        end else begin
+          if ($isunknown(in_ready))
+            fail("grid_in_ready is unknown");
+          if ($isunknown(out_valid))
+            fail("grid_out_valid is unknown");
+        end
+      end
+
+      // Input beats
+      taken = released && drive_grid_valid && in_ready === 1'b1;
+      if (taken) begin
+        take_beat(drive_grid_data);
+        void'(grid_in_queue.pop_front());
+      end
+      if (grid_in_queue.size() > 0 && !(grid_pause_at >= 0 && grid_accepted >= grid_pause_at))
+        drive_grid_valid = (drive_grid_valid && !taken)
+                           || !(grid_in_gap_percent > 0 && chance(STREAM_GRID, grid_in_gap_percent));
+      else
+        drive_grid_valid = 1'b0;
+      drive_grid_data = drive_grid_valid ? grid_in_queue[0] : '0;
+
+      // Output beats
+      if (released && drive_grid_ready && out_valid === 1'b1) begin
+        take_output(out_data);
+        if (grid_out_allow > 0)
+          grid_out_allow--;
+      end
+      drive_grid_ready = grid_out_allow != 0
+                         && (grid_out_ready_percent >= 100 || chance(STREAM_GRID, grid_out_ready_percent));
+    endfunction
+
+  endclass
+
+endpackage

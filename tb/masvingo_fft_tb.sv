@@ -1,0 +1,955 @@
+// Masvingo-FFT top-level testbench
+
+`timescale 1ns/1ps
+
+module masvingo_fft_tb;
+  import fft_reference_pkg::*;
+  import masvingo_bench_pkg::*;
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  real grid_period_ns = 1.25;
+
+  // Ports of the block
+  logic clk_core = 1'b0;
+  logic clk_grid = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_grid_n = 1'b0;
+  logic net_in_valid = 1'b0;
+  logic net_in_head = 1'b0;
+  logic net_in_vc = 1'b0;
+  logic [127:0] net_in_flit = '0;
+  wire [1:0] net_in_credit;
+  wire net_out_valid;
+  wire net_out_head;
+  wire net_out_vc;
+  wire [127:0] net_out_flit;
+  logic [1:0] net_out_credit = '0;
+  logic grid_in_valid = 1'b0;
+  wire grid_in_ready;
+  logic [127:0] grid_in_data = '0;
+  wire grid_out_valid;
+  logic grid_out_ready = 1'b0;
+  wire [127:0] grid_out_data;
+  logic scan_en = 1'b0;
+  logic [5:0] scan_in = '0;
+  wire [5:0] scan_out;
+
+  masvingo_fft dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_grid(clk_grid),
+    .rst_grid_n(rst_grid_n),
+    .net_in_valid(net_in_valid),
+    .net_in_head(net_in_head),
+    .net_in_vc(net_in_vc),
+    .net_in_flit(net_in_flit),
+    .net_in_credit(net_in_credit),
+    .net_out_valid(net_out_valid),
+    .net_out_head(net_out_head),
+    .net_out_vc(net_out_vc),
+    .net_out_flit(net_out_flit),
+    .net_out_credit(net_out_credit),
+    .grid_in_valid(grid_in_valid),
+    .grid_in_ready(grid_in_ready),
+    .grid_in_data(grid_in_data),
+    .grid_out_valid(grid_out_valid),
+    .grid_out_ready(grid_out_ready),
+    .grid_out_data(grid_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // Start the grid clock away from the core clock's edges, since the two are asynchronous
+  initial begin : grid_clock
+    #0.37;
+    forever #(grid_period_ns / 2.0) clk_grid = ~clk_grid;
+  end
+
+  // Models of the router and the compute tiles, with the reference
+  masvingo_bench bench = new();
+
+  always @(posedge clk_core) begin : network
+    bench.core_edge(rst_core_n, net_in_credit, net_out_valid, net_out_head, net_out_vc, net_out_flit);
+    net_in_valid <= bench.drive_in_valid;
+    net_in_head <= bench.drive_in_head;
+    net_in_vc <= bench.drive_in_vc;
+    net_in_flit <= bench.drive_in_flit;
+    net_out_credit <= bench.drive_out_credit;
+  end
+
+  always @(negedge rst_grid_n or negedge rst_core_n)
+    bench.grid_reset_event(rst_core_n);
+
+  always @(posedge clk_grid) begin : tiles
+    bench.grid_edge(rst_core_n, rst_grid_n, grid_in_ready, grid_out_valid, grid_out_data);
+    grid_in_valid <= bench.drive_grid_valid;
+    grid_in_data <= bench.drive_grid_data;
+    grid_out_ready <= bench.drive_grid_ready;
+  end
+
+  // ------------------------------------------------------------------
+  // Steps that wait
+  // ------------------------------------------------------------------
+
+  task automatic finish_run();
+    $display("summary: %0d errors; %0d receive credits held to the bound (longest %0d cycles), %0d under contention",
+             bench.error_count, bench.credits_checked, bench.longest_credit, bench.credits_exempt);
+    if (bench.error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", bench.error_count);
+    $finish;
+  endtask
+
+  task automatic give_up(string what);
+    bench.fail($sformatf("timed out waiting for %s", what));
+    finish_run();
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_grid(int cycles);
+    repeat (cycles) @(posedge clk_grid);
+  endtask
+
+  task automatic wait_link();
+    int waited;
+    waited = 0;
+    while (!(bench.link_up && bench.grant_pulses[0] == 8 && bench.grant_pulses[1] == 8)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 200)
+        give_up("the initial credit grant");
+    end
+  endtask
+
+  task automatic start_bench();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    $display("run test=%s seed=%0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    void'($value$plusargs("trace_from=%d", bench.trace_from));
+    void'($value$plusargs("trace_to=%d", bench.trace_to));
+    if ($test$plusargs("whole_packets"))
+      bench.whole_packets = 1'b1;
+    fft_reference::load_twiddles();
+    bench.seed_streams(seed);
+    if (test_name == "grid_reset_in") begin
+      bench.out_auto = 1'b0;
+      bench.loopback = 1'b0;
+    end
+    wait_core(12);
+    bench.checks_armed = 1'b1;
+    wait_core(4);
+    #(period_ns * 0.45);
+    rst_grid_n = 1'b1;
+    rst_core_n = 1'b1;
+    wait_link();
+    $display("cycle %0d: both resets released, 8 credits granted on each VC", bench.core_cycle);
+  endtask
+
+  task automatic take_response(int address, output int value);
+    int waited;
+    logic [47:0] response;
+    waited = 0;
+    while (bench.response_queue.size() == 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 3000)
+        give_up($sformatf("the status response to a read of 0x%04x", address));
+    end
+    response = bench.response_queue.pop_front();
+    if (response[47:32] != address)
+      bench.fail($sformatf("status response for address 0x%04x, the read was of 0x%04x", response[47:32], address));
+    value = response[31:0];
+  endtask
+
+  task automatic read_register(int address, output int value);
+    bench.send_read(address);
+    take_response(address, value);
+  endtask
+
+  task automatic expect_register(int address, int expected);
+    int value;
+    read_register(address, value);
+    if (value != expected)
+      bench.fail($sformatf("register 0x%04x reads 0x%08x, expected 0x%08x", address, value, expected));
+  endtask
+
+  // Read back every register that the bench has written
+  task automatic check_mirror();
+    int addresses [$];
+    int value;
+    bench.list_mirror(addresses);
+    foreach (addresses[index]) begin
+      read_register(addresses[index], value);
+      if (value != bench.mirror(addresses[index]))
+        bench.fail($sformatf("register 0x%04x reads 0x%08x, written as 0x%08x", addresses[index], value,
+                             bench.mirror(addresses[index])));
+    end
+  endtask
+
+  task automatic wait_pass(int pass_index, int limit);
+    int waited;
+    waited = 0;
+    while (!bench.pass_complete(pass_index)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        give_up($sformatf("the results of pass %0d (%0d packets, %0d grid beats seen)", pass_index,
+                          bench.pass_seen_count[pass_index], bench.pass_grid_count[pass_index]));
+    end
+  endtask
+
+  task automatic wait_first_result(int pass_index, int limit);
+    int waited;
+    waited = 0;
+    while (!bench.pass_started_output(pass_index)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        give_up($sformatf("the first result of pass %0d", pass_index));
+    end
+  endtask
+
+  // Wait until the queued grid beats have all left as fragments
+  task automatic wait_grid_fragments(int limit);
+    int waited;
+    waited = 0;
+    while (bench.grid_fragment_expect.size() > 0 || bench.grid_in_queue.size() > 0 && bench.grid_pause_at < 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        give_up($sformatf("the grid fragments (%0d beats queued, %0d fragments outstanding)",
+                          bench.grid_in_queue.size(), bench.grid_fragment_expect.size()));
+    end
+  endtask
+
+  // Assert resets between clock edges, hold them, and release them
+  task automatic apply_reset(bit core, bit grid, int hold_cycles);
+    #(period_ns * 0.3);
+    if (core)
+      rst_core_n = 1'b0;
+    if (grid)
+      rst_grid_n = 1'b0;
+    wait_core(hold_cycles);
+    #(period_ns * 0.45);
+    if (grid)
+      rst_grid_n = 1'b1;
+    if (core)
+      rst_core_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  // Sustained workload: forward x, y, z and inverse z, y, x, every packet returned to this node
+  task automatic run_workload();
+    int node, interval, worst, value, passes;
+    node = 'h2a;
+    passes = 7;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    for (int entry = 0; entry < 6; entry++)
+      bench.write_entry(entry, entry >= 3, entry < 3, 1'b0, (entry + 1) % 6, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+    $display("configured node %0d with the six-pass loop", node);
+
+    bench.new_grid_lap(32);
+    bench.land_grid_lap();
+    for (int index = 0; index <= passes; index++)
+      void'(bench.plan_pass(index % 6));
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+
+    for (int pass_index = 0; pass_index < passes; pass_index++)
+      wait_pass(pass_index, 6000);
+
+    // Cross-check the last interval against the block's own count
+    read_register(REG_DIM_CYCLES, value);
+    interval = int'(bench.pass_first_cycle[passes - 1] - bench.pass_first_cycle[passes - 2]);
+    $display("DIM_CYCLES reads %0d; the ports show %0d between the first results of the last two passes", value,
+             interval);
+    if (value - interval > 64 || interval - value > 64)
+      bench.fail("DIM_CYCLES and the interval at the ports differ by more than a slot");
+    read_register(REG_PASS_COUNT, value);
+    if (value < passes || value > passes + 1)
+      bench.fail($sformatf("PASS_COUNT reads %0d after %0d passes", value, passes));
+
+    worst = 0;
+    for (int pass_index = 3; pass_index < passes; pass_index++) begin
+      interval = int'(bench.pass_first_cycle[pass_index] - bench.pass_first_cycle[pass_index - 1]);
+      $display("dimension time from pass %0d to pass %0d: %0d cycles", pass_index - 1, pass_index, interval);
+      if (interval > worst)
+        worst = interval;
+    end
+    $display("FIGURE dimension_cycles %0d", worst);
+  endtask
+
+  // One forward transform and its inverse, grid in to grid out
+  task automatic run_transform();
+    int node, forward_last, inverse_last;
+    node = 'h15;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b0, 1'b1, 1'b0, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(2, 1'b0, 1'b1, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(3, 1'b1, 1'b0, 1'b0, 4, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(4, 1'b1, 1'b0, 1'b0, 5, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(5, 1'b1, 1'b0, 1'b1, 0, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+
+    // Forward
+    bench.new_grid_lap(24);
+    bench.land_grid_lap();
+    void'(bench.plan_pass(0));
+    void'(bench.plan_pass(1));
+    forward_last = bench.plan_pass(2);
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+    wait_pass(forward_last, 12000);
+    $display("FIGURE transform_cycles %0d",
+             $rtoi((bench.pass_last_beat_time[forward_last] - bench.grid_first_beat_time) / period_ns));
+
+    // Inverse, from the forward results
+    bench.write_register(REG_GRID_TAG, 3);
+    expect_register(REG_GRID_TAG, 3);
+    bench.grid_lap_from_pass(forward_last);
+    bench.land_grid_lap();
+    void'(bench.plan_pass(3));
+    void'(bench.plan_pass(4));
+    inverse_last = bench.plan_pass(5);
+    bench.grid_first_beat_seen = 1'b0;
+    bench.queue_lap();
+    wait_pass(inverse_last, 12000);
+    $display("the inverse transform took %0d cycles from the first grid beat to the last",
+             $rtoi((bench.pass_last_beat_time[inverse_last] - bench.grid_first_beat_time) / period_ns));
+    expect_register(REG_PASS_COUNT, 6);
+  endtask
+
+  // Random stalls on every port with flow control, and a map that spreads each slot over all slots
+  task automatic run_backpressure();
+    int node, last_pass;
+    node = 'h33;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, SPREAD_KMASK, SPREAD_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(2, 1'b0, 1'b0, 1'b1, 3, node << 9, SPREAD_KMASK, SPREAD_SMASK);
+    check_mirror();
+    bench.out_stall_percent = 4;
+    bench.input_gap_percent = 20;
+    bench.grid_in_gap_percent = 30;
+    bench.grid_out_ready_percent = 50;
+
+    bench.new_grid_lap(20);
+    bench.land_grid_lap();
+    void'(bench.plan_pass(0));
+    void'(bench.plan_pass(1));
+    last_pass = bench.plan_pass(2);
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+    wait_pass(last_pass, 30000);
+    bench.out_stall_percent = 0;
+    expect_register(REG_PASS_COUNT, 3);
+  endtask
+
+  // Scaling and direction that change from pass to pass, and writes while passes run
+  task automatic run_scaling();
+    int node, pass_index, value;
+    node = 'h0b;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b0, 1'b0, 1'b0, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(2, 1'b1, 1'b1, 1'b0, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(3, 1'b1, 1'b0, 1'b0, 4, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(4, 1'b0, 1'b1, 1'b1, 5, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+
+    bench.new_grid_lap(26);
+    bench.land_grid_lap();
+    void'(bench.plan_pass(0));
+    void'(bench.plan_pass(1));
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+
+    // Unrelated writes while pass 0 runs, once the grid lap has left
+    wait_first_result(0, 6000);
+    wait_grid_fragments(4000);
+    bench.write_register(REG_GRID_TAG, 6);
+    bench.write_register(REG_GRID_SMASK, 'h1234);
+    bench.write_register(REG_PASS_CFG + 4 * 6 + 1, 'h5555);
+    expect_register(REG_GRID_TAG, 6);
+
+    // The running pass keeps its map; the next pass takes new settings
+    wait_first_result(1, 6000);
+    bench.write_register(REG_PASS_CFG + 4 * 1 + 2, SPREAD_KMASK);
+    bench.write_register(REG_PASS_CFG + 4 * 1 + 3, SPREAD_SMASK);
+    bench.write_register(REG_PASS_CFG + 4 * 2, (3 << 4) | 1);
+    bench.write_register(REG_PASS_CFG + 4 * 2 + 2, SPREAD_KMASK);
+    bench.write_register(REG_PASS_CFG + 4 * 2 + 3, SPREAD_SMASK);
+    expect_register(REG_PASS_CFG + 4 * 2, (3 << 4) | 1);
+    $display("pass 1 keeps its map; entry 2 is now inverse without scaling, with the spread map");
+    pass_index = bench.plan_pass(2);
+
+    wait_first_result(2, 8000);
+    bench.write_register(REG_PASS_CFG + 4 * 3, (4 << 4) | 2);
+    expect_register(REG_PASS_CFG + 4 * 3, (4 << 4) | 2);
+    $display("entry 3 is now forward with scaling");
+    pass_index = bench.plan_pass(3);
+
+    wait_first_result(3, 8000);
+    pass_index = bench.plan_pass(4);
+    wait_pass(pass_index, 12000);
+    read_register(REG_PASS_COUNT, value);
+    if (value != 5)
+      bench.fail($sformatf("PASS_COUNT reads %0d after 5 passes", value));
+  endtask
+
+  // A fragment of the next pass arrives before the current pass's input is complete
+  task automatic run_early_fragment();
+    int node, early_landing, first_pass, last_pass, waited, checked_before;
+    node = 'h27;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b1, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+
+    bench.random_input(32);
+    bench.save_input();
+    first_pass = bench.plan_pass(0);
+    last_pass = bench.plan_pass(1);
+    bench.restore_input();
+
+    // Send half of the input, then the next pass's fragment for slot 7 on the other VC
+    bench.inject_input(0, 0);
+    waited = 0;
+    while (bench.send_queue[0].size() > 768) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 5000)
+        give_up("the injected input");
+    end
+    checked_before = bench.credits_checked_on[0];
+    early_landing = (node << 9) | (2 << 7) | (7 << 4) | 5;
+    bench.push_planned(1, early_landing, 1);
+    $display("cycle %0d: a pass 1 fragment for slot 7 sent ahead of pass 0's last %0d input fragments",
+             bench.core_cycle, bench.send_queue[0].size() / 3);
+
+    // The rest of the input flows on VC 0 while the fragment waits on VC 1
+    wait_core(20);
+    $display("the router holds %0d of 8 credits on VC 1 while the early fragment waits", bench.router_credit[1]);
+    while (bench.send_queue[0].size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 8000)
+        give_up("the rest of the injected input");
+    end
+    wait_core(20);
+    $display("%0d credits on VC 0 returned within 8 cycles while the early fragment waited",
+             bench.credits_checked_on[0] - checked_before);
+    if (bench.credits_checked_on[0] - checked_before < 3 * 200)
+      bench.fail("too few credits on VC 0 were held to the bound while the early fragment waited");
+
+    bench.write_register(REG_CTRL, 1);
+    wait_pass(first_pass, 8000);
+    wait_pass(last_pass, 8000);
+    expect_register(REG_DROP_DUP, 1);
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_DROP_BAD, 0);
+  endtask
+
+  // Register access rules, status reads with a full response buffer, and dropped fragments
+  task automatic run_drops();
+    int node, value, first_pass, last_pass, waited, quiet, early_count, sent_flits, bad_expected, landing;
+    int unlisted [6];
+    logic [127:0] header;
+    logic [129:0] entry;
+    node = 'h3c;
+
+    // Reset values and unlisted addresses
+    expect_register(REG_ID, ID_VALUE);
+    for (int address = 1; address < 'h30; address++)
+      if (bench.writable_bits(address) != 0 || address < 8)
+        expect_register(address, bench.mirror(address));
+    for (int address = REG_STATUS; address <= REG_DIM_CYCLES; address++)
+      expect_register(address, 0);
+    unlisted = '{'h0007, 'h000f, 'h0030, 'h0047, 'h00ff, 'hffff};
+    foreach (unlisted[index])
+      expect_register(unlisted[index], 0);
+
+    // Read-only registers ignore writes, and fields keep only their own bits
+    bench.write_register(REG_ID, 'h1234_5678);
+    bench.write_register(REG_PASS_COUNT, 'hffff);
+    bench.write_register(REG_NODE_ID, 'hffff_ffff);
+    bench.write_register(REG_PASS_CFG + 4, 'hffff_ffff);
+    bench.write_register(REG_PASS_CFG, 2 << 4);
+    bench.write_register(REG_GRID_TAG, 'hffff_fffd);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_PASS_COUNT, 0);
+    expect_register(REG_NODE_ID, 'h7f);
+    expect_register(REG_PASS_CFG + 4, 'h67);
+    expect_register(REG_PASS_CFG, 3 << 4);
+    expect_register(REG_GRID_TAG, 5);
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_register(REG_PASS_CFG + 4, 2 << 4);
+
+    // A write and reads of one register run in arrival order
+    bench.write_register(REG_GRID_TAG, 4);
+    bench.send_read(REG_GRID_TAG);
+    bench.write_register(REG_GRID_TAG, 2);
+    bench.send_read(REG_GRID_TAG);
+    take_response(REG_GRID_TAG, value);
+    if (value != 4)
+      bench.fail($sformatf("a read after a write of 4 returned %0d", value));
+    take_response(REG_GRID_TAG, value);
+    if (value != 2)
+      bench.fail($sformatf("a read after a write of 2 returned %0d", value));
+    $display("register reset values, access rules and ordering checked");
+
+    // Status reads while the responses cannot leave
+    bench.out_auto = 1'b0;
+    bench.out_return[0] = 0;
+    bench.out_return[1] = 0;
+    while (bench.out_credit[0] >= 3) begin
+      read_register(REG_ID, value);
+      wait_core(10);
+    end
+    $display("output credits on VC 0 held at %0d", bench.out_credit[0]);
+    for (int index = 0; index < 5; index++) begin
+      bench.send_read(REG_CTRL + index);
+      wait_core(30);
+    end
+    wait_core(50);
+    if (bench.response_queue.size() != 0)
+      bench.fail("a status response left without credits");
+    bench.out_auto = 1'b1;
+    bench.out_return[0] = 8 - bench.out_credit[0];
+    bench.out_return[1] = 8 - bench.out_credit[1];
+    take_response(REG_CTRL, value);
+    take_response(REG_CTRL + 1, value);
+    wait_core(100);
+    if (bench.response_queue.size() != 0)
+      bench.fail($sformatf("%0d status responses came back beyond the buffer's two", bench.response_queue.size()));
+    bench.response_queue.delete();
+    expect_register(REG_DROP_STATUS, 3);
+    read_register(REG_STATUS, value);
+    if (value[4] != 1'b1)
+      bench.fail("STATUS[4] does not show the dropped status responses");
+    $display("status reads with a full response buffer checked");
+
+    // Pass 0 input from another node, pass 1 back to this node and out on the grid
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b1, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.random_input(32);
+    bench.save_input();
+    first_pass = bench.plan_pass(0);
+    last_pass = bench.plan_pass(1);
+    bench.restore_input();
+    bench.inject_input(0, 0);
+
+    // Fragments out of range on VC 1, interleaved flit by flit with the input on VC 0
+    for (int index = 0; index < 64; index++)
+      bench.push_random_fragment(1, bench.fragment_header((node << 9) | ((index % 4) << 7) | index / 4, PEER_NODE, 5));
+
+    // Duplicate with other data, tag out of range, point not a multiple of 4
+    bench.push_random_fragment(0, bench.fragment_header((node << 9) | (1 << 7) | (3 << 4) | 6, PEER_NODE, 0));
+    bench.push_random_fragment(0, bench.fragment_header((node << 9) | (2 << 7) | (0 << 4) | 1, PEER_NODE, 4));
+    header = bench.fragment_header((node << 9) | (3 << 7) | (4 << 4) | 2, PEER_NODE, 0);
+    header[31:26] = 10;
+    bench.push_random_fragment(0, header);
+
+    // Unknown type, stray payload flit, header cut short, packet for another node
+    bench.push_packet(0, bench.header_flit(9, node, BENCH_NODE, 0, 0, 0, 0, 0), '1, '1);
+    bench.push_flit(0, 1'b0, 128'h5a5a);
+    bench.push_flit(0, 1'b1, bench.header_flit(KIND_WRITE, node, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG));
+    bench.send_read(REG_GRID_TAG);
+    bench.push_packet(0, bench.header_flit(KIND_WRITE, node + 1, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG), 7, '0);
+    take_response(REG_GRID_TAG, value);
+    if (value != 2)
+      bench.fail($sformatf("GRID_TAG reads %0d after a write that was cut short, expected 2", value));
+    expect_register(REG_GRID_TAG, 2);
+    bad_expected = 4;
+
+    // Fill VC 1 behind waiting fragments of the next pass
+    early_count = 0;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 30) begin
+      if (bench.send_queue[1].size() == 0 && bench.router_credit[1] > 0) begin
+        landing = (node << 9) | ((early_count / 16) << 7) | (early_count % 16);
+        bench.push_planned(1, landing, 1);
+        early_count++;
+      end
+      @(posedge clk_core);
+      quiet = (bench.router_credit[1] == 0) ? quiet + 1 : 0;
+      waited++;
+      if (waited > 3000)
+        give_up("VC 1 to fill behind the waiting fragment");
+    end
+
+    // Send the next flit without a credit: it is lost, and the fragment that it belonged to is cut short
+    sent_flits = 3 * early_count - bench.send_queue[1].size();
+    if (bench.send_queue[1].size() == 0)
+      bench.push_flit(1, 1'b1, bench.fragment_header((node << 9) | (3 << 7) | 15, PEER_NODE, 1), 0, 1'b1);
+    else begin
+      entry = bench.send_queue[1].pop_front();
+      bench.send_queue[1].delete();
+      bench.send_ready[1].delete();
+      bench.push_flit(1, entry[128], entry[127:0], 0, 1'b1);
+      bad_expected += 1;
+    end
+    bad_expected += 1;
+    early_count = sent_flits / 3;
+    $display("VC 1 holds %0d flits behind the waiting fragment; one more is sent without a credit", sent_flits);
+    wait_core(20);
+
+    bench.write_register(REG_CTRL, 1);
+    wait_pass(first_pass, 8000);
+    wait_pass(last_pass, 8000);
+    expect_register(REG_DROP_DUP, 1 + early_count);
+    expect_register(REG_DROP_RANGE, 2 + 64);
+    expect_register(REG_DROP_BAD, bad_expected);
+    expect_register(REG_PASS_COUNT, 2);
+  endtask
+
+  // Core reset at each flit position, inbound and outbound, in mid-traffic
+  logic [127:0] cut_tail [$];
+  int cut_vc = 0;
+  int fragments_at_reset = 0;
+
+  // Configure node 0 once fragment 0 of the lap has left, then let the lap flow
+  task automatic start_core_epoch(output int first_pass, output int last_pass);
+    int waited;
+    waited = 0;
+    while (bench.grid_fragments_seen == fragments_at_reset) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400)
+        give_up("grid fragment 0 after the reset");
+    end
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, 0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b1, 2, 0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_register(REG_CTRL, 1);
+    expect_register(REG_CTRL, 1);
+    bench.restore_points();
+    bench.land_grid_lap();
+    first_pass = bench.plan_pass(0);
+    last_pass = bench.plan_pass(1);
+    bench.grid_pause_at = -1;
+  endtask
+
+  task automatic reset_core_at(int trigger, int first_pass);
+    int waited, seen;
+    bit found;
+    string names [6];
+    names = '{"inbound header", "inbound payload 1", "inbound payload 2", "outbound header",
+              "outbound payload 1", "outbound payload 2"};
+    seen = bench.grid_fragments_seen;
+    waited = 0;
+    if (trigger == 5)
+      wait_first_result(first_pass, 4000);
+    else
+      while (bench.grid_fragments_seen < seen + 12) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 3000)
+          give_up("grid traffic before the reset");
+      end
+
+    // Find the flit position between clock edges
+    found = 1'b0;
+    waited = 0;
+    while (!found) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 3000)
+        give_up($sformatf("an %s to reset at", names[trigger]));
+      if (trigger < 3)
+        found = net_in_valid && bench.driven_kind == KIND_DATA && bench.driven_position == trigger;
+      else if (trigger == 3)
+        found = net_out_valid === 1'b1 && net_out_head === 1'b1;
+      else
+        found = net_out_valid === 1'b1 && net_out_head === 1'b0 && bench.receive_position == trigger - 3;
+    end
+
+    // Keep the rest of a cut inbound packet, which the router sends after the link reset
+    cut_tail.delete();
+    cut_vc = bench.driven_vc;
+    if (trigger < 3)
+      for (int index = 0; index < 2 - trigger && index < bench.send_queue[cut_vc].size(); index++)
+        if (!bench.send_queue[cut_vc][index][128])
+          cut_tail.push_back(bench.send_queue[cut_vc][index][127:0]);
+    $display("cycle %0d: rst_core_n asserted during an %s", bench.core_cycle, names[trigger]);
+    bench.offer_new_lap(28, 2);
+    fragments_at_reset = bench.grid_fragments_seen;
+    rst_core_n = 1'b0;
+    wait_core(3);
+
+    // A packet that arrives during the reset is dropped
+    if (trigger == 0) begin
+      bench.push_packet(0, bench.header_flit(KIND_WRITE, 0, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG), 7, '0);
+      bench.send_during_reset = 1'b1;
+      wait_core(4);
+      bench.send_during_reset = 1'b0;
+      bench.send_queue[0].delete();
+      bench.send_ready[0].delete();
+    end
+    wait_core(4);
+    #(period_ns * 0.45);
+    rst_core_n = 1'b1;
+    wait_link();
+  endtask
+
+  task automatic check_after_core_reset();
+    int value, range_drops;
+    range_drops = 0;
+    if (cut_tail.size() > 0) begin
+      foreach (cut_tail[index])
+        bench.push_flit(cut_vc, 1'b0, cut_tail[index]);
+      $display("cycle %0d: %0d payload flits of the cut packet sent on VC %0d", bench.core_cycle, cut_tail.size(),
+               cut_vc);
+      if (cut_vc == 1) begin
+        bench.push_packet(1, bench.header_flit(KIND_DATA, 0, PEER_NODE, 5, 0, 0, 0, 0), '0, '0);
+        range_drops = 1;
+      end
+    end
+    expect_register(REG_NODE_ID, 0);
+    expect_register(REG_CTRL, 0);
+    expect_register(REG_GRID_TAG, 0);
+    expect_register(REG_PASS_CFG, 1 << 4);
+    expect_register(REG_PASS_CFG + 1, 0);
+    expect_register(REG_PASS_COUNT, 0);
+    expect_register(REG_DROP_DUP, 0);
+    expect_register(REG_DROP_RANGE, range_drops);
+    read_register(REG_STATUS, value);
+    if (value[0] != 1'b0)
+      bench.fail("STATUS shows a pencil in flight after the reset");
+  endtask
+
+  task automatic run_core_reset();
+    int first_pass, last_pass;
+    bench.offer_new_lap(28, 2);
+    for (int trigger = 0; trigger < 6; trigger++) begin
+      start_core_epoch(first_pass, last_pass);
+      reset_core_at(trigger, first_pass);
+      check_after_core_reset();
+    end
+    start_core_epoch(first_pass, last_pass);
+    wait_pass(first_pass, 8000);
+    wait_pass(last_pass, 8000);
+    $display("the transform after the last reset is correct");
+  endtask
+
+  // Grid reset with the input path at a given fill, with output credits held by the bench
+  int grid_capacity = 0;
+
+  task automatic drain_grid_fragments();
+    int waited;
+    waited = 0;
+    while (bench.grid_accepted < bench.grid_pause_at) begin
+      @(posedge clk_grid);
+      waited++;
+      if (waited > 400)
+        give_up("the first grid beats after the reset");
+    end
+    waited = 0;
+    while (bench.grid_fragment_expect.size() > 0) begin
+      if (bench.out_credit[0] < 3 && bench.out_return[0] == 0 && bench.receive_position == 0)
+        bench.out_return[0] = 3 - bench.out_credit[0];
+      @(posedge clk_core);
+      waited++;
+      if (waited > 3000)
+        give_up("the grid fragments after the grid reset");
+    end
+    wait_core(20);
+  endtask
+
+  task automatic reset_grid_with(int level, string what);
+    int waited;
+    if (level >= 0) begin
+      bench.grid_pause_at = bench.grid_accepted + level;
+      waited = 0;
+      while (bench.grid_accepted < bench.grid_pause_at) begin
+        @(posedge clk_grid);
+        waited++;
+        if (waited > 2000)
+          give_up($sformatf("%0d grid beats", level));
+      end
+    end
+    wait_grid(30);
+    $display("cycle %0d: rst_grid_n asserted with %s (%0d beats inside)", bench.core_cycle, what,
+             level >= 0 ? level : grid_capacity);
+    bench.offer_new_lap(28, 4);
+    apply_reset(1'b0, 1'b1, 8);
+    wait_grid(3);
+    drain_grid_fragments();
+    if (2 * bench.grid_survivors > grid_capacity - 8)
+      bench.fail($sformatf("%0d beats from before the grid reset still left, more than the %0d held beyond the FIFO",
+                           2 * bench.grid_survivors, grid_capacity - 8));
+  endtask
+
+  task automatic run_grid_reset_in();
+    int node, waited, stuck;
+    node = 'h19;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    wait_core(100);
+
+    // Fill the input path until grid_in_ready stays low
+    bench.offer_new_lap(28, -1);
+    stuck = 0;
+    waited = 0;
+    while (stuck < 40) begin
+      @(posedge clk_grid);
+      stuck = (grid_in_valid && grid_in_ready === 1'b0) ? stuck + 1 : 0;
+      waited++;
+      if (waited > 3000)
+        give_up("the grid input to fill");
+    end
+    grid_capacity = bench.grid_accepted;
+    $display("the grid input holds %0d beats while no output credits are granted", grid_capacity);
+    if (grid_capacity < 8)
+      bench.fail($sformatf("the grid input took only %0d beats, fewer than its FIFO's 8", grid_capacity));
+    reset_grid_with(-1, "the input full");
+    reset_grid_with(0, "the input empty");
+    reset_grid_with(1, "one beat in the input");
+    reset_grid_with(grid_capacity - 1, "the input one short of full");
+    reset_grid_with(3, "an odd beat count");
+  endtask
+
+  // Grid reset with the output FIFO full, after an odd beat count, and at 0, 1, 7 and 8 beats left
+  task automatic take_output_until(int pass_index, int taken, int limit);
+    int waited;
+    waited = 0;
+    while (bench.pass_grid_count[pass_index] < taken) begin
+      bench.grid_out_allow = taken - bench.pass_grid_count[pass_index];
+      @(posedge clk_grid);
+      waited++;
+      if (waited > limit)
+        give_up($sformatf("the grid output of pass %0d to reach %0d beats", pass_index, taken));
+    end
+    bench.grid_out_allow = 0;
+    wait_grid(30);
+  endtask
+
+  // The FIFO holds at least 7 beats once it has refilled, or 8 when it started on a pair, and a pair may be in transit
+  task automatic reset_output_midstream(string what, int least);
+    bench.resync_on_grid_reset = 1'b1;
+    bench.resync_least = least;
+    bench.resync_most = 10;
+    $display("cycle %0d: rst_grid_n asserted with %s", bench.core_cycle, what);
+    apply_reset(1'b0, 1'b1, 8);
+    bench.resync_on_grid_reset = 1'b0;
+  endtask
+
+  // Reset at the end of a pass's output with a known number of beats left, offering the next lap
+  task automatic reset_output_at_end(int pass_index, int left, bit next_lap);
+    int dropped;
+    $display("cycle %0d: rst_grid_n asserted with %0d beats of pass %0d left in the grid output", bench.core_cycle,
+             left, pass_index);
+    #(period_ns * 0.3);
+    rst_grid_n = 1'b0;
+    if (next_lap)
+      bench.grid_pause_at = -1;
+    dropped = bench.drop_rest_of_pass(pass_index);
+    if (dropped != left)
+      bench.fail($sformatf("pass %0d had %0d grid beats left, the bench meant %0d", pass_index, dropped, left));
+    wait_core(8);
+    #(period_ns * 0.45);
+    rst_grid_n = 1'b1;
+    bench.grid_out_allow = -1;
+  endtask
+
+  task automatic run_grid_reset_out();
+    int node, value;
+    int pass_index [4];
+    int left [4];
+    node = 'h2d;
+    left = '{0, 1, 7, 8};
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b1, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b1, 1'b1, 1'b1, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(2, 1'b0, 1'b0, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(3, 1'b1, 1'b0, 1'b1, 4, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_register(REG_CTRL, 1);
+    check_mirror();
+
+    bench.new_grid_lap(26);
+    bench.land_grid_lap();
+    pass_index[0] = bench.plan_pass(0);
+    bench.grid_out_allow = 0;
+    bench.queue_lap();
+    for (int lap = 0; lap < 4; lap++) begin
+      bench.grid_out_allow = 0;
+      wait_grid_fragments(4000);
+      if (lap == 0) begin
+        wait_grid(60);
+        reset_output_midstream("the grid output FIFO full", 8);
+        take_output_until(pass_index[0], 301, 4000);
+        reset_output_midstream("an odd beat count taken from the grid output", 7);
+      end
+      take_output_until(pass_index[lap], 1024 - left[lap], 8000);
+
+      // Ready the next lap, offered from the reset on
+      if (lap < 3) begin
+        bench.write_register(REG_GRID_TAG, lap + 1);
+        expect_register(REG_GRID_TAG, lap + 1);
+        bench.new_grid_lap(26);
+        bench.land_grid_lap();
+        pass_index[lap + 1] = bench.plan_pass(lap + 1);
+        bench.grid_pause_at = 0;
+        bench.queue_lap();
+      end
+      reset_output_at_end(pass_index[lap], left[lap], lap < 3);
+    end
+    wait_grid(100);
+    if (bench.grid_out_expect.size() != 0)
+      bench.fail($sformatf("%0d grid output beats are still expected", bench.grid_out_expect.size()));
+    read_register(REG_PASS_COUNT, value);
+    if (value != 4)
+      bench.fail($sformatf("PASS_COUNT reads %0d after 4 passes", value));
+  endtask
+
+  initial begin : main
+    start_bench();
+    case (test_name)
+      "workload": run_workload();
+      "transform": run_transform();
+      "backpressure": run_backpressure();
+      "scaling": run_scaling();
+      "early_fragment": run_early_fragment();
+      "drops": run_drops();
+      "core_reset": run_core_reset();
+      "grid_reset_in": run_grid_reset_in();
+      "grid_reset_out": run_grid_reset_out();
+      default: bench.fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Stop a run that hangs
+  initial begin : watchdog
+    #400000;
+    bench.fail("watchdog: the run did not finish in 400 us");
+    finish_run();
+  end
+
+endmodule
