@@ -150,7 +150,11 @@ def landing_address(base, kmask, smask, k, slot):
 
 def split_landing(address):
     """Return (node, engine, slot, point) of a 16-bit landing address."""
-    return address >> 9 & 0x7F, address >> 7 & 0x3, address >> 4 & 0x7, (address & 0xF) * 4
+    node = address >> 9 & 0x7F
+    engine = (address >> 8 & 1) << 1 | (address & 1)
+    slot = address >> 5 & 0x7
+    point = (address >> 1 & 0xF) * 4
+    return node, engine, slot, point
 
 
 # Packets
@@ -260,9 +264,13 @@ class NodeConfig:
         return writes
 
 
+LOOPBACK_KMASK = 0x011F
+LOOPBACK_SMASK = 0x00E0
+
+
 def loopback_entry(node_id, **settings):
-    """Pass entry whose map returns every packet to node_id, engine = k[5:4]."""
-    return PassEntry(base=node_id << 9, kmask=0x18F, smask=0x070, **settings)
+    """Pass entry whose map returns every packet to node_id, engine = {k[5], k[0]}."""
+    return PassEntry(base=node_id << 9, kmask=LOOPBACK_KMASK, smask=LOOPBACK_SMASK, **settings)
 
 
 # Pass

@@ -311,17 +311,57 @@ def test_bank_parity_splits_flits_and_butterflies():
 # Landing map and packets
 
 def test_pdep():
-    assert fm.pdep(0b111111, 0x18F) == 0x18F
-    assert fm.pdep(0b010001, 0x18F) == 0x081
-    assert fm.pdep(0b100000, 0x18F) == 0x100
-    assert fm.pdep(0b101, 0x070) == 0x050
+    assert fm.pdep(0b111111, 0x011F) == 0x011F
+    assert fm.pdep(0b100001, 0x011F) == 0x0101
+    assert fm.pdep(0b011110, 0x011F) == 0x001E
+    assert fm.pdep(0b010000, 0x011F) == 0x0010
+    assert fm.pdep(0b101, 0x00E0) == 0x00A0
     assert fm.pdep(0b11, 0b1010_0000_0000_0001) == 0b0000_0000_0000_0001 | 0b10_0000_0000_0000
 
 
 def test_landing_address_layout():
-    address = fm.landing_address(5 << 9, 0x18F, 0x070, 0b110011, 0b101)
-    assert address == (5 << 9) | (0b11 << 7) | (0b101 << 4) | 0b0011
-    assert fm.split_landing(address) == (5, 3, 5, 12)
+    # k = 110011 puts k[5] in bit 8, k[4:1] = 1001 in bits 4:1 and k[0] in bit 0
+    address = fm.landing_address(5 << 9, 0x011F, 0x00E0, 0b110011, 0b101)
+    assert address == 0x0BB3
+    assert address == (5 << 9) | (1 << 8) | (0b101 << 5) | (0b1001 << 1) | 1
+    assert fm.split_landing(address) == (5, 3, 5, 36)
+    assert fm.split_landing(0x0100) == (0, 2, 0, 0)
+    assert fm.split_landing(0x0001) == (0, 1, 0, 0)
+    assert fm.split_landing(0x001E) == (0, 0, 0, 60)
+    assert fm.split_landing(0xFE00) == (127, 0, 0, 0)
+    header = fm.fragment_packet(0x0BB3, 9, 4, [(0, 0)] * 4).header
+    assert (header.dst_node, header.engine, header.slot, header.point) == (5, 3, 5, 36)
+
+
+def test_loopback_map():
+    entry = fm.loopback_entry(0x2A)
+    assert (entry.base, entry.kmask, entry.smask) == (0x2A << 9, 0x011F, 0x00E0)
+    for slot in range(fm.SLOTS):
+        for k in range(fm.POINTS):
+            address = fm.landing_address(entry.base, entry.kmask, entry.smask, k, slot)
+            engine = (k >> 5) << 1 | (k & 1)
+            assert fm.split_landing(address) == (0x2A, engine, slot, 4 * (k >> 1 & 0xF))
+
+
+def longest_engine_run(kmask, smask, order):
+    """Longest run of successive packets of one slot that land in one engine."""
+    engines = [fm.split_landing(fm.landing_address(0, kmask, smask, k, 0))[1] for k in order]
+    longest = run = 1
+    for previous, engine in zip(engines, engines[1:]):
+        run = run + 1 if engine == previous else 1
+        longest = max(longest, run)
+    return longest
+
+
+def test_loopback_map_alternates_engines():
+    production = fm.result_order()
+    staging = list(range(fm.POINTS))
+    assert longest_engine_run(0x011F, 0x00E0, production) == 1
+    assert longest_engine_run(0x011F, 0x00E0, staging) == 1
+
+    # A map that takes engine bit 0 from the slot sends each half of staging to one engine
+    assert longest_engine_run(0x013E, 0x00C1, production) == 1
+    assert longest_engine_run(0x013E, 0x00C1, staging) == 32
 
 
 def test_header_layout():
@@ -370,7 +410,7 @@ def test_pass_packets_cover_every_point_once():
     landed = fm.land_all(packets, 9, 3)
     for packet in packets[:64]:
         header = packet.header
-        k = (header.engine << 4) | header.point // 4
+        k = (header.engine >> 1) << 5 | (header.point // 4) << 1 | (header.engine & 1)
         for engine in range(4):
             assert landed[header.engine][header.slot][header.point + engine] == results[engine][0][k]
 
@@ -380,8 +420,10 @@ def test_pass_packet_production_order():
     config = fm.NodeConfig(node_id=1)
     config.entries[0] = fm.loopback_entry(1, next_tag=1)
     _, packets = fm.run_pass(pencils, config, 0)
+    # k = 0, 32, 16, 48 go to engine {k[5], k[0]} at point 4 * k[4:1]
     first = [(p.header.engine, p.header.slot, p.header.point) for p in packets[:4]]
-    assert first == [(0, 0, 0), (2, 0, 0), (1, 0, 0), (3, 0, 0)]
+    assert first == [(0, 0, 0), (2, 0, 0), (0, 0, 32), (2, 0, 32)]
+    assert [p.header.engine for p in packets[32:36]] == [1, 3, 1, 3]
     assert packets[64].header.slot == 1
 
 
@@ -404,14 +446,15 @@ def test_duplicate_and_foreign_fragments_are_refused():
 
 def test_grid_fragments():
     points = [(i, -i) for i in range(2048)]
-    config = fm.NodeConfig(node_id=4, grid_tag=0, grid_base=4 << 9, grid_kmask=0x18F, grid_smask=0x070)
+    config = fm.NodeConfig(node_id=4, grid_tag=0, grid_base=4 << 9, grid_kmask=0x011F, grid_smask=0x00E0)
     beats = fm.grid_beats(points)
     assert len(beats) == 1024
     assert fm.unpack_pair(beats[3]) == ((6, -6), (7, -7))
     packets = fm.grid_fragments(beats, config)
     assert len(packets) == 512
+    # Fragment 0x59 is slot 1, k = 011001, so engine 1 and point 4 * 1100
     header = packets[0x59].header
-    assert (header.dst_node, header.engine, header.slot, header.point) == (4, 1, 1, 36)
+    assert (header.dst_node, header.engine, header.slot, header.point) == (4, 1, 1, 48)
     assert packets[0x59].samples() == [(4 * 0x59 + n, -(4 * 0x59 + n)) for n in range(4)]
     assert all(p.vc == 0 and p.header.tag == 0 for p in packets)
 
@@ -429,23 +472,28 @@ def test_grid_output_order():
 
 def loopback_config(node_id, settings):
     config = fm.NodeConfig(node_id=node_id, grid_tag=0, grid_base=node_id << 9,
-                           grid_kmask=0x18F, grid_smask=0x070)
+                           grid_kmask=0x011F, grid_smask=0x00E0)
     for tag, (inverse, scale, last) in enumerate(settings):
         config.entries[tag] = fm.loopback_entry(node_id, inverse=inverse, scale=scale, last=last,
                                                 next_tag=(tag + 1) % 8)
     return config
 
 
+def loopback_landing(words):
+    """Land words[s][k][j] as the loopback map does, at engine {k[5], k[0]}, point 4 * k[4:1] + j."""
+    return words.reshape(8, 2, 16, 2, 4).transpose(0, 1, 3, 2, 4).reshape(8, 4, 64)
+
+
 def numpy_transform(points, settings):
-    # Pencil 4s + e holds points 64p to 64p + 63, and each pass transposes one slot's four pencils
-    data = np.array([complex(real, imag) for real, imag in points]).reshape(8, 4, 64)
+    # Grid fragment 64s + k and the result packet of slot s at k both land in slot s by k
+    data = loopback_landing(np.array([complex(real, imag) for real, imag in points]).reshape(8, 64, 4))
     for inverse, scale, last in settings:
         data = np.fft.ifft(data, axis=-1) * 64 if inverse else np.fft.fft(data, axis=-1)
         if scale:
             data = data / 64
         if last:
             return data
-        data = data.transpose(0, 2, 1).reshape(8, 4, 64)
+        data = loopback_landing(data.transpose(0, 2, 1))
     raise AssertionError("no LAST pass")
 
 
@@ -565,7 +613,8 @@ def test_bit_exact_check_fails_on_one_lsb():
     assert model != expected
 
 
-def test_transform_check_fails_without_transpose():
+def test_transform_check_fails_on_another_map():
+    # This map is a permutation too, so every pencil lands, but it is not the loopback map
     generator = random.Random(9)
     points = [sample for _ in range(32) for sample in random_pencil(generator, 2 ** 30)]
     settings = [(False, True, False), (False, True, True)]
