@@ -34,11 +34,12 @@ package masvingo_bench_pkg;
   localparam int PEER_NODE = 'h12;
   localparam int LOOP_LATENCY = 24;
 
-  // Landing maps: pencil order keeps slot s in slot s, spread order sends every slot to all slots
-  localparam int PENCIL_KMASK = 'h018f;
-  localparam int PENCIL_SMASK = 'h0070;
-  localparam int SPREAD_KMASK = 'h01f8;
-  localparam int SPREAD_SMASK = 'h0007;
+  // Landing maps: the loopback map keeps slot s in slot s, the spread map sends every slot to all slots. Both
+  // take the engine bits from k[5] and k[0].
+  localparam int PENCIL_KMASK = 'h011f;
+  localparam int PENCIL_SMASK = 'h00e0;
+  localparam int SPREAD_KMASK = 'h01e3;
+  localparam int SPREAD_SMASK = 'h001c;
 
   localparam int MAX_PASSES = 16;
   localparam int STREAM_MAIN = 0;
@@ -289,9 +290,30 @@ package masvingo_bench_pkg;
       return flit;
     endfunction
 
+    // Landing address: node [15:9], engine bit 1 [8], slot [7:5], point / 4 [4:1], engine bit 0 [0]
+    function int landing_of(int node, int engine, int slot, int part);
+      return (node << 9) | ((engine >> 1) << 8) | (slot << 5) | (part << 1) | (engine & 1);
+    endfunction
+
+    function int landing_node(int landing);
+      return (landing >> 9) & 'h7f;
+    endfunction
+
+    function int landing_engine(int landing);
+      return (((landing >> 8) & 1) << 1) | (landing & 1);
+    endfunction
+
+    function int landing_slot(int landing);
+      return (landing >> 5) & 7;
+    endfunction
+
+    function int landing_part(int landing);
+      return (landing >> 1) & 'hf;
+    endfunction
+
     function logic [127:0] fragment_header(int landing, int source, int tag);
-      return header_flit(KIND_DATA, (landing >> 9) & 'h7f, source, tag, (landing >> 7) & 3, (landing >> 4) & 7,
-                         4 * (landing & 'hf), 0);
+      return header_flit(KIND_DATA, landing_node(landing), source, tag, landing_engine(landing), landing_slot(landing),
+                         4 * landing_part(landing), 0);
     endfunction
 
     function void push_flit(int vc, bit head, logic [127:0] flit, longint ready = 0, bit no_credit = 1'b0);
@@ -418,10 +440,10 @@ package masvingo_bench_pkg;
           for (int frequency = 0; frequency < 64; frequency++) begin
             landing = fft_reference::landing_address(slot_index, frequency, base, kmask, smask);
             result_lookup[(pass_index << 16) | landing] = slot_index * 64 + frequency;
-            engine = (landing >> 7) & 3;
-            slot = (landing >> 4) & 7;
-            point = landing & 'hf;
-            if (((landing >> 9) & 'h7f) == node_id() && !written[engine][slot][point]) begin
+            engine = landing_engine(landing);
+            slot = landing_slot(landing);
+            point = landing_part(landing);
+            if (landing_node(landing) == node_id() && !written[engine][slot][point]) begin
               written[engine][slot][point] = 1'b1;
               for (int part = 0; part < 4; part++)
                 next_input[engine][slot][4 * point + part] = pass_output[pass_index][part][slot_index][frequency];
@@ -471,9 +493,10 @@ package masvingo_bench_pkg;
       for (int fragment = 0; fragment < 512; fragment++) begin
         landing = fft_reference::landing_address(fragment >> 6, fragment & 63, mirror(REG_GRID_BASE),
                                                  mirror(REG_GRID_KMASK), mirror(REG_GRID_SMASK));
-        if (((landing >> 9) & 'h7f) == node_id())
+        if (landing_node(landing) == node_id())
           for (int part = 0; part < 4; part++)
-            node_input[(landing >> 7) & 3][(landing >> 4) & 7][4 * (landing & 'hf) + part] = grid_points[4 * fragment + part];
+            node_input[landing_engine(landing)][landing_slot(landing)][4 * landing_part(landing) + part]
+              = grid_points[4 * fragment + part];
       end
     endfunction
 
@@ -505,7 +528,7 @@ package masvingo_bench_pkg;
       for (int slot = 0; slot < 8; slot++)
         for (int part = 0; part < 16; part++)
           for (int engine = 0; engine < 4; engine++) begin
-            landing = (node_id() << 9) | (engine << 7) | (slot << 4) | part;
+            landing = landing_of(node_id(), engine, slot, part);
             push_packet(vc, fragment_header(landing, PEER_NODE, tag),
                         {node_input[engine][slot][4 * part + 1], node_input[engine][slot][4 * part]},
                         {node_input[engine][slot][4 * part + 3], node_input[engine][slot][4 * part + 2]});
@@ -516,7 +539,7 @@ package masvingo_bench_pkg;
     function void push_planned(int vc, int landing, int tag);
       sample_t points [4];
       for (int part = 0; part < 4; part++)
-        points[part] = next_input[(landing >> 7) & 3][(landing >> 4) & 7][4 * (landing & 'hf) + part];
+        points[part] = next_input[landing_engine(landing)][landing_slot(landing)][4 * landing_part(landing) + part];
       push_packet(vc, fragment_header(landing, PEER_NODE, tag), {points[1], points[0]}, {points[3], points[2]});
     endfunction
 
@@ -624,7 +647,7 @@ package masvingo_bench_pkg;
         if (kind == KIND_DATA && flit[10:4] == node_id() && point % 4 == 0) begin
           if (tag == landing_tag[slot])
             present_lands[vc] = 1'b1;
-          else if (tag == next_of(landing_tag[slot]))
+          else if (tag == next_of(landing_tag[slot]) || tag == next_of(next_of(landing_tag[slot])))
             present_waits[vc] = 1'b1;
         end
         open_control[vc] = (kind == KIND_WRITE || kind == KIND_READ);
@@ -785,7 +808,7 @@ package masvingo_bench_pkg;
       bit matched;
       logic [127:0] expected_first, expected_second;
       tag = header[20:18];
-      landing = {header[10:4], header[22:21], header[25:23], header[31:28]};
+      landing = landing_of(header[10:4], header[22:21], header[25:23], header[31:28]);
       matched = 1'b0;
       if (vc != tag % 2)
         fail($sformatf("data packet with tag %0d sent on VC %0d", tag, vc));

@@ -446,7 +446,7 @@ module masvingo_fft_tb;
         give_up("the injected input");
     end
     checked_before = bench.credits_checked_on[0];
-    early_landing = (node << 9) | (2 << 7) | (7 << 4) | 5;
+    early_landing = bench.landing_of(node, 2, 7, 5);
     bench.push_planned(1, early_landing, 1);
     $display("cycle %0d: a pass 1 fragment for slot 7 sent ahead of pass 0's last %0d input fragments",
              bench.core_cycle, bench.send_queue[0].size() / 3);
@@ -565,12 +565,12 @@ module masvingo_fft_tb;
 
     // Fragments out of range on VC 1, interleaved flit by flit with the input on VC 0
     for (int index = 0; index < 64; index++)
-      bench.push_random_fragment(1, bench.fragment_header((node << 9) | ((index % 4) << 7) | index / 4, PEER_NODE, 5));
+      bench.push_random_fragment(1, bench.fragment_header(bench.landing_of(node, index % 4, 0, index / 4), PEER_NODE, 5));
 
     // Duplicate with other data, tag out of range, point not a multiple of 4
-    bench.push_random_fragment(0, bench.fragment_header((node << 9) | (1 << 7) | (3 << 4) | 6, PEER_NODE, 0));
-    bench.push_random_fragment(0, bench.fragment_header((node << 9) | (2 << 7) | (0 << 4) | 1, PEER_NODE, 4));
-    header = bench.fragment_header((node << 9) | (3 << 7) | (4 << 4) | 2, PEER_NODE, 0);
+    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 1, 3, 6), PEER_NODE, 0));
+    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 2, 0, 1), PEER_NODE, 4));
+    header = bench.fragment_header(bench.landing_of(node, 3, 4, 2), PEER_NODE, 0);
     header[31:26] = 10;
     bench.push_random_fragment(0, header);
 
@@ -592,7 +592,7 @@ module masvingo_fft_tb;
     waited = 0;
     while (quiet < 30) begin
       if (bench.send_queue[1].size() == 0 && bench.router_credit[1] > 0) begin
-        landing = (node << 9) | ((early_count / 16) << 7) | (early_count % 16);
+        landing = bench.landing_of(node, early_count / 16, 0, early_count % 16);
         bench.push_planned(1, landing, 1);
         early_count++;
       end
@@ -606,7 +606,7 @@ module masvingo_fft_tb;
     // Send the next flit without a credit: it is lost, and the fragment that it belonged to is cut short
     sent_flits = 3 * early_count - bench.send_queue[1].size();
     if (bench.send_queue[1].size() == 0)
-      bench.push_flit(1, 1'b1, bench.fragment_header((node << 9) | (3 << 7) | 15, PEER_NODE, 1), 0, 1'b1);
+      bench.push_flit(1, 1'b1, bench.fragment_header(bench.landing_of(node, 3, 0, 15), PEER_NODE, 1), 0, 1'b1);
     else begin
       entry = bench.send_queue[1].pop_front();
       bench.send_queue[1].delete();
