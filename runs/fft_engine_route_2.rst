@@ -78,7 +78,11 @@ it reads the chain as broken. Both stand in ``signoff/pending``.
 Not checked
 -----------
 
-Power and static IR drop did not run, because they take the bench's
-workload. The bench items are open for the same reason. Every timing figure
+Power and static IR drop did not run in the whole run, because they take
+the bench's workload. A later run of those two checks alone, on the bench as
+it was being written, gave 50.4 mW (41.1 mW in the six banks) and a static
+drop of 0.64% (4.5 mV) with the supplies fed at the M6 pins, within the
+partition's 1%. The bench items stay open until the engine's design
+description names the bench. Every timing figure
 that touches a bank rests on the SRAM's typical-only view, so it is an
 estimate.
