@@ -258,9 +258,9 @@ module masvingo_fft_tb;
 
   // Sustained workload: forward x, y, z and inverse z, y, x, every packet returned to this node
   task automatic run_workload();
-    int node, interval, worst, value, passes;
+    int node, interval, worst, value, passes, steady;
     node = 'h2a;
-    passes = 7;
+    passes = 10;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
     for (int entry = 0; entry < 6; entry++)
@@ -278,25 +278,26 @@ module masvingo_fft_tb;
     for (int pass_index = 0; pass_index < passes; pass_index++)
       wait_pass(pass_index, 6000);
 
-    // Cross-check the last interval against the block's own count
-    read_register(REG_DIM_CYCLES, value);
-    interval = int'(bench.pass_first_cycle[passes - 1] - bench.pass_first_cycle[passes - 2]);
-    $display("DIM_CYCLES reads %0d; the ports show %0d between the first results of the last two passes", value,
-             interval);
-    if (value - interval > 64 || interval - value > 64)
-      bench.fail("DIM_CYCLES and the interval at the ports differ by more than a slot");
-    read_register(REG_PASS_COUNT, value);
-    if (value < passes || value > passes + 1)
-      bench.fail($sformatf("PASS_COUNT reads %0d after %0d passes", value, passes));
-
+    // Steady state: the mean interval between first results from the third pass on
     worst = 0;
     for (int pass_index = 3; pass_index < passes; pass_index++) begin
       interval = int'(bench.pass_first_cycle[pass_index] - bench.pass_first_cycle[pass_index - 1]);
-      $display("dimension time from pass %0d to pass %0d: %0d cycles", pass_index - 1, pass_index, interval);
+      $display("from pass %0d to pass %0d: %0d cycles", pass_index - 1, pass_index, interval);
       if (interval > worst)
         worst = interval;
     end
-    $display("FIGURE dimension_cycles %0d", worst);
+    steady = int'((bench.pass_first_cycle[passes - 1] - bench.pass_first_cycle[2]) / (passes - 3));
+    $display("mean dimension time %0d cycles, longest interval %0d", steady, worst);
+
+    // Cross-check against the block's own count of cycles between pass starts
+    read_register(REG_DIM_CYCLES, value);
+    $display("DIM_CYCLES reads %0d", value);
+    if (value - steady > 64 || steady - value > 64)
+      bench.fail($sformatf("DIM_CYCLES reads %0d, more than a slot from the %0d cycles seen at the ports", value, steady));
+    read_register(REG_PASS_COUNT, value);
+    if (value < passes || value > passes + 1)
+      bench.fail($sformatf("PASS_COUNT reads %0d after %0d passes", value, passes));
+    $display("FIGURE dimension_cycles %0d", steady);
   endtask
 
   // One forward transform and its inverse, grid in to grid out
@@ -465,6 +466,9 @@ module masvingo_fft_tb;
              bench.credits_checked_on[0] - checked_before);
     if (bench.credits_checked_on[0] - checked_before < 3 * 200)
       bench.fail("too few credits on VC 0 were held to the bound while the early fragment waited");
+
+    // A fragment two passes ahead waits too, on VC 0 behind the whole input, and is not dropped
+    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 1, 3, 9), PEER_NODE, 2));
 
     bench.write_register(REG_CTRL, 1);
     wait_pass(first_pass, 8000);
