@@ -715,6 +715,13 @@ module masvingo_fft_tb;
       bench.send_queue[0].delete();
       bench.send_ready[0].delete();
     end
+
+    // The rest of the cut packet and a read go out with the first credit after the reset
+    foreach (cut_tail[index])
+      bench.push_flit(cut_vc, 1'b0, cut_tail[index]);
+    if (cut_vc == 1 && cut_tail.size() > 0)
+      bench.push_packet(1, bench.header_flit(KIND_DATA, 0, PEER_NODE, 5, 0, 0, 0, 0), '0, '0);
+    bench.send_read(REG_GRID_TAG);
     wait_core(4);
     #(period_ns * 0.45);
     rst_core_n = 1'b1;
@@ -722,26 +729,20 @@ module masvingo_fft_tb;
   endtask
 
   task automatic check_after_core_reset();
-    int value, range_drops;
-    range_drops = 0;
-    if (cut_tail.size() > 0) begin
-      foreach (cut_tail[index])
-        bench.push_flit(cut_vc, 1'b0, cut_tail[index]);
-      $display("cycle %0d: %0d payload flits of the cut packet sent on VC %0d", bench.core_cycle, cut_tail.size(),
+    int value;
+    if (cut_tail.size() > 0)
+      $display("%0d payload flits of the cut packet were sent with the first credits on VC %0d", cut_tail.size(),
                cut_vc);
-      if (cut_vc == 1) begin
-        bench.push_packet(1, bench.header_flit(KIND_DATA, 0, PEER_NODE, 5, 0, 0, 0, 0), '0, '0);
-        range_drops = 1;
-      end
-    end
+    take_response(REG_GRID_TAG, value);
+    if (value != 0)
+      bench.fail($sformatf("GRID_TAG reads %0d after the reset", value));
     expect_register(REG_NODE_ID, 0);
     expect_register(REG_CTRL, 0);
-    expect_register(REG_GRID_TAG, 0);
     expect_register(REG_PASS_CFG, 1 << 4);
     expect_register(REG_PASS_CFG + 1, 0);
     expect_register(REG_PASS_COUNT, 0);
     expect_register(REG_DROP_DUP, 0);
-    expect_register(REG_DROP_RANGE, range_drops);
+    expect_register(REG_DROP_RANGE, cut_vc == 1 && cut_tail.size() > 0 ? 1 : 0);
     read_register(REG_STATUS, value);
     if (value[0] != 1'b0)
       bench.fail("STATUS shows a pencil in flight after the reset");
