@@ -123,7 +123,7 @@ module grid_if (
         gp_flit2 <= in_core_data;
         fragment_valid <= 1'b1;
         gp_vc <= grid_tag[0];
-        header_low <= {dest[3:0], 2'b00, dest[6:4], dest[8:7], grid_tag, node_id, dest[15:9], 4'd0};
+        header_low <= {dest[4:1], 2'b00, dest[7:5], dest[8], dest[0], grid_tag, node_id, dest[15:9], 4'd0};
       end
     end
   end

@@ -39,7 +39,7 @@ module out_path (
     input logic [2:0]  tag,
     input logic [6:0]  source
   );
-    fragment_header = {dest[3:0], 2'b00, dest[6:4], dest[8:7], tag, source, dest[15:9], 4'd0};
+    fragment_header = {dest[4:1], 2'b00, dest[7:5], dest[8], dest[0], tag, source, dest[15:9], 4'd0};
   endfunction
 
   // Landing map of the pass, one copy per tag parity

@@ -3,7 +3,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/top_b
+build=${TOP_B_BUILD:-$root/build/top_b}
 jobs=2
 failed=0
 

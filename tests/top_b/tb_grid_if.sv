@@ -27,8 +27,8 @@ module tb_grid_if;
   logic [6:0]   node_id = 7'd37;
   logic [2:0]   grid_tag = 3'd6;
   logic [15:0]  grid_base = 16'h2000;
-  logic [15:0]  grid_kmask = 16'h018F;
-  logic [15:0]  grid_smask = 16'h0070;
+  logic [15:0]  grid_kmask = 16'h011F;
+  logic [15:0]  grid_smask = 16'h00E0;
   logic         go_valid = 1'b0;
   logic [255:0] go_data = '0;
   logic         go_ready;
@@ -132,17 +132,19 @@ module tb_grid_if;
   // Fragment sink on the core side
   int fragment = 0;
   int fragments_seen = 0;
+  int literal_checks = 0;
 
   always @(posedge clk_core) begin
     logic [15:0] dest;
     logic [31:0] header;
     logic [2:0]  tag;
+    logic [31:0] literal;
     gp_ready <= ($urandom_range(1, 100) <= gp_rate);
     if (gp_valid && gp_ready) begin
       fragments_seen++;
       tag = (inject == 1) ? grid_tag ^ 3'd1 : grid_tag;
       dest = grid_base | deposit(16'(fragment % 64), grid_kmask) | deposit(16'((fragment / 64) % 8), grid_smask);
-      header = {dest[3:0], 2'b00, dest[6:4], dest[8:7], tag, node_id, dest[15:9], 4'd0};
+      header = {dest[4:1], 2'b00, dest[7:5], dest[8], dest[0], tag, node_id, dest[15:9], 4'd0};
       if (accepted.size() < 2) begin
         $display("TB ERROR: fragment %0d without two accepted beats", fragment);
         errors++;
@@ -157,6 +159,16 @@ module tb_grid_if;
       if (gp_header != {96'd0, header} || gp_vc != tag[0]) begin
         $display("TB ERROR: fragment %0d header %h, expected %h", fragment, gp_header[31:0], header);
         errors++;
+      end
+      // Compare two headers with fields worked out by hand: fragment 33 lands
+      // in engine 3 (k[5] and k[0]), fragment 70 at point 12 of slot 1
+      if (fragment == 33 || fragment == 70) begin
+        literal = (fragment == 33) ? 32'h0079_2900 : 32'h3099_2900;
+        if (gp_header[31:0] != literal) begin
+          $display("TB ERROR: fragment %0d header %h, fields by hand give %h", fragment, gp_header[31:0], literal);
+          errors++;
+        end
+        literal_checks++;
       end
       fragment = (fragment + 1) % 512;
     end
@@ -314,6 +326,10 @@ module tb_grid_if;
       errors++;
     end
     $display("TB: %0d fragments, %0d result packets, %0d output beats", fragments_seen, packets_handed, beats_out);
+    if (literal_checks < 2) begin
+      $display("TB ERROR: only %0d headers compared with fields by hand", literal_checks);
+      errors++;
+    end
     if (fragments_seen < 1000 || beats_out < 1000) begin
       $display("TB ERROR: too little traffic");
       errors++;

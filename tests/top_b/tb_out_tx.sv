@@ -169,6 +169,21 @@ module tb_out_tx;
     end
   endtask
 
+  // Find the packet of slot 5 of pass 4 with a header worked out by hand
+  task automatic check_by_hand(input int k, input logic [31:0] header, input string what);
+    logic [255:0] data;
+    data = {sample(5, k, 3, 4), sample(5, k, 2, 4), sample(5, k, 1, 4), sample(5, k, 0, 4)};
+    if (!payload_by_header.exists(header)) begin
+      $display("TB ERROR: no packet with header %h (%s)", header, what);
+      errors++;
+    end else if (payload_by_header[header] != data) begin
+      $display("TB ERROR: header %h (%s) carries another packet", header, what);
+      errors++;
+    end else begin
+      $display("TB: header %h for k %0d, %s", header, k, what);
+    end
+  endtask
+
   // Start a pass as the pass controller does
   task automatic start_pass(input int tag, input logic last);
     @(posedge clk);
@@ -220,7 +235,7 @@ module tb_out_tx;
 
   always @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
-      if (return_queue[v].size() > 0 && return_queue[v][0] <= cycle ) begin
+      if (return_queue[v].size() > 0 && return_queue[v][0] <= cycle) begin
         void'(return_queue[v].pop_front());
         net_out_credit[v] <= 1'b1;
         credit_held[v]++;
@@ -274,6 +289,9 @@ module tb_out_tx;
     end
   end
 
+  // Payloads of engine packets by header, for the checks by hand
+  logic [255:0] payload_by_header [logic [31:0]];
+
   task automatic check_packet();
     logic [127:0] header;
     logic [15:0] dest;
@@ -300,7 +318,8 @@ module tb_out_tx;
       $display("TB ERROR: bad data header %h", header);
       errors++;
     end
-    dest = {header[10:4], header[22:21], header[25:23], header[31:28]};
+    dest = {header[10:4], header[22], header[25:23], header[31:28], header[21]};
+    payload_by_header[header[31:0]] = {packet_flits[2], packet_flits[1]};
     key = {13'd0, header[20:18], dest};
     if (!expect_data.exists(key)) begin
       $display("TB ERROR: unexpected packet tag %0d dest %h", header[20:18], dest);
@@ -386,11 +405,12 @@ module tb_out_tx;
     end
     for (int t = 0; t < 8; t++) begin
       table_base[t] = 16'(t * 16'h0200 + 16'h0A00);
-      table_kmask[t] = 16'h018F;
-      table_smask[t] = 16'h0070;
+      table_kmask[t] = 16'h011F;
+      table_smask[t] = 16'h00E0;
       table_next[t] = 3'((t + 1) % 8);
     end
-    table_kmask[1] = 16'h038E;
+    table_kmask[1] = 16'h031E;
+    table_base[4] = {node_id, 9'd0};
     if (inject == 1) begin
       table_smask[0] = 16'h0E00;
     end
@@ -476,6 +496,18 @@ module tb_out_tx;
       end
     end
 
+    // Loopback map: compare headers with fields worked out by hand
+    $display("TB: loopback map, header fields of slot 5");
+    start_pass(4, 1'b0);
+    expect_slot(5, 4);
+    produce_slot(5, 4);
+    wait_drained(3000);
+    check_by_hand(33, 32'h02F4_A950, "engine 3 from k[5] and k[0]");
+    check_by_hand(1, 32'h02B4_A950, "engine 1 from k[0]");
+    check_by_hand(32, 32'h02D4_A950, "engine 2 from k[5]");
+    check_by_hand(2, 32'h1294_A950, "point 4 from k[1]");
+    check_by_hand(63, 32'hF2F4_A950, "point 60 in engine 3");
+
     // Last pass: all through staging to the grid output, slot and k in order
     $display("TB: last pass to the grid output, slots produced out of order");
     start_pass(3, 1'b1);
@@ -506,8 +538,8 @@ module tb_out_tx;
       end
     join
     wait_drained(5000);
-    if (network_packets != 384) begin
-      $display("TB ERROR: %0d network packets instead of 384", network_packets);
+    if (network_packets != 448) begin
+      $display("TB ERROR: %0d network packets instead of 448", network_packets);
       errors++;
     end
 
