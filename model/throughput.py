@@ -16,6 +16,7 @@ NETWORK_LATENCY = 24
 FIFO_DEPTH = 8
 ENGINE_BUFFER = 2
 FREED_LATENCY = 2
+PENCILS_PER_STREAM = 4
 LIMIT = 1700
 
 
@@ -27,14 +28,19 @@ class Stream:
         self.pencil = 0
         self.flight = None
 
+    def next_slot(self):
+        return 2 * self.pencil + self.first_slot
+
 
 class Schedule:
     """Cycle-level model of one node whose network returns every packet to itself."""
 
-    def __init__(self, kmask, smask, passes):
+    def __init__(self, kmask, smask, passes, free_order=False, send_gap=0):
         self.kmask = kmask
         self.smask = smask
         self.passes = passes
+        self.free_order = free_order
+        self.send_gap = send_gap
         self.order = fm.result_order()
         self.now = 0
 
@@ -42,10 +48,13 @@ class Schedule:
         self.slot_number = 0
         self.next_slot_start = 0
         self.streams = [Stream("X", 0), Stream("Y", 1)]
+        self.order_tag = 0
+        self.order_slot = 0
         self.pass_starts = []
         self.stream_starts = {"X": [], "Y": []}
         self.hold_cycles = 0
         self.skipped_slots = []
+        self.landing_margins = []
         self.stage5 = []
         self.freed_events = []
 
@@ -56,10 +65,16 @@ class Schedule:
 
         # Output path
         self.link_free_at = 0
+        self.producing = False
+        self.link_idle = []
         self.staging = deque()
         self.staging_rows = 0
         self.staging_peak = 0
         self.quarter_rows = [0] * 4
+        self.quarter_tag = [None] * 4
+        self.map_copy = [None, None]
+        self.map_misses = []
+        self.quarter_copy_reads = 0
         self.packets_sent = 0
 
         # Network and receive path
@@ -91,11 +106,36 @@ class Schedule:
     def busy(self):
         return any(stream.flight is not None for stream in self.streams)
 
+    def in_order(self, stream):
+        if self.free_order:
+            return True
+        return (stream.tag, stream.next_slot()) == (self.order_tag, self.order_slot)
+
     def quarter_pending(self, number):
         for stream in self.streams:
             if stream.flight is not None and number - stream.flight[2] == 5:
                 return self.quarter_rows[stream.flight[1] % 4] > 0
         return False
+
+    def start_pencil(self, stream, number):
+        slot = stream.next_slot()
+        stream.flight = (stream.tag, slot, number)
+        self.landing_margins.append((self.now, self.now - self.landed_at[(stream.tag, slot)]))
+        if slot == 0:
+            self.pass_starts.append(self.now)
+            self.map_copy[stream.tag & 1] = stream.tag
+        if stream.pencil == 0:
+            self.stream_starts[stream.name].append(self.now)
+        self.freed_events.append((self.now + SLOT_CYCLES + FREED_LATENCY, stream.tag, slot))
+
+        stream.pencil += 1
+        if stream.pencil == PENCILS_PER_STREAM:
+            stream.pencil = 0
+            stream.tag = (stream.tag + 1) % 8
+        self.order_slot += 1
+        if self.order_slot == fm.SLOTS:
+            self.order_slot = 0
+            self.order_tag = (self.order_tag + 1) % 8
 
     def try_slot_start(self):
         number = self.slot_number
@@ -103,29 +143,23 @@ class Schedule:
             if stream.flight is not None and number - stream.flight[2] >= 6:
                 stream.flight = None
 
+        # Hold only for a pencil that is next in order, when nothing is in flight
         starting = [stream for stream in self.streams if number % 6 == stream.first_slot]
         for stream in starting:
-            slot = 2 * stream.pencil + stream.first_slot
-            if not self.pencil_landed(stream.tag, slot) and not self.busy():
+            landed = self.pencil_landed(stream.tag, stream.next_slot())
+            if self.in_order(stream) and not landed and not self.busy():
                 return False
         if self.quarter_pending(number):
             return False
 
         for stream in starting:
-            slot = 2 * stream.pencil + stream.first_slot
-            if not self.pencil_landed(stream.tag, slot):
-                self.skipped_slots.append((self.now, stream.name, stream.tag, slot))
-                continue
-            stream.flight = (stream.tag, slot, number)
-            if slot == 0:
-                self.pass_starts.append(self.now)
-            if stream.pencil == 0:
-                self.stream_starts[stream.name].append(self.now)
-            self.freed_events.append((self.now + SLOT_CYCLES + FREED_LATENCY, stream.tag, slot))
-            stream.pencil += 1
-            if stream.pencil == 4:
-                stream.pencil = 0
-                stream.tag = (stream.tag + 1) % 8
+            slot = stream.next_slot()
+            if not self.in_order(stream):
+                self.skipped_slots.append((self.now, stream.name, stream.tag, slot, "waits for the other stream"))
+            elif not self.pencil_landed(stream.tag, slot):
+                self.skipped_slots.append((self.now, stream.name, stream.tag, slot, "not landed"))
+            else:
+                self.start_pencil(stream, number)
 
         for stream in self.streams:
             if stream.flight is not None and number - stream.flight[2] == 5:
@@ -169,21 +203,41 @@ class Schedule:
 
     def output_path(self):
         packet = self.produced_packet()
+
+        # Lose send_gap link cycles when a stage 5 window ends
+        if self.producing and packet is None:
+            self.link_free_at = max(self.link_free_at, self.now) + self.send_gap
+        self.producing = packet is not None
         link_free = self.now >= self.link_free_at
+
+        # Headers come from the map copy of the tag's parity
+        if packet is not None and self.map_copy[packet[0] & 1] != packet[0]:
+            self.map_misses.append((self.now, packet[0], "map copy of its tag parity belongs to another pass"))
+
         if packet is not None:
             if link_free:
                 self.send(packet)
-            else:
-                self.staging.append(packet)
-                self.quarter_rows[packet[1] % 4] += 1
-                self.staging_rows += 1
-                self.staging_peak = max(self.staging_peak, self.staging_rows)
+                return
+            quarter = packet[1] % 4
+            if self.quarter_rows[quarter] == 0:
+                self.quarter_tag[quarter] = packet[0]
+            assert self.quarter_tag[quarter] == packet[0], f"staging quarter {quarter} holds two passes"
+            self.staging.append(packet)
+            self.quarter_rows[quarter] += 1
+            self.staging_rows += 1
+            self.staging_peak = max(self.staging_peak, self.staging_rows)
             return
+
+        # Count staged packets whose parity copy a later pass has replaced
         if link_free and self.staging:
             staged = self.staging.popleft()
+            if self.map_copy[staged[0] & 1] != staged[0]:
+                self.quarter_copy_reads += 1
             self.quarter_rows[staged[1] % 4] -= 1
             self.staging_rows -= 1
             self.send(staged)
+        elif link_free:
+            self.link_idle.append(self.now)
 
     def order_staging(self):
         # Staging is read quarter by quarter in ascending k, not in the order written
@@ -256,6 +310,7 @@ class Schedule:
         self.credit_returns.append((self.now + 2, vc))
 
     def land(self):
+        # A pencil may start in the cycle after its last mask bit is set
         for engine in range(fm.ENGINES):
             buffer = self.buffers[engine]
             if not buffer or buffer[0][0] > self.now or self.now < self.buffer_next_write[engine]:
@@ -269,7 +324,7 @@ class Schedule:
             assert not self.masks[engine][slot] & bit
             self.masks[engine][slot] |= bit
             if all(self.masks[other][slot] == 0xFFFF for other in range(fm.ENGINES)):
-                self.landed_at[(tag, slot)] = self.now + 1
+                self.landed_at[(tag, slot)] = self.now
 
     # Run
 
@@ -290,47 +345,75 @@ class Schedule:
             self.step()
             if progress and len(self.pass_starts) > reported:
                 reported = len(self.pass_starts)
-                lag = len(self.stream_starts["X"]) - len(self.stream_starts["Y"])
-                print(f"cycle {self.now:6d}: pass {reported - 1} starts, stream Y {lag} passes behind X,"
-                      f" {len(self.network)} flits queued in the network")
+                print(f"cycle {self.now:6d}: pass {reported - 1} starts, {self.staging_rows} rows in staging,"
+                      f" {len(self.network)} flits queued in the network, {self.hold_cycles} hold cycles so far")
             if self.now > 4000 * self.passes:
                 raise RuntimeError("the schedule stopped making progress")
-        return {name: [later - earlier for earlier, later in zip(starts, starts[1:])]
-                for name, starts in self.stream_starts.items()}
+
+
+def intervals(starts):
+    return [later - earlier for earlier, later in zip(starts, starts[1:])]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Steady-state dimension time of the sustained workload.")
     parser.add_argument("--passes", type=int, default=48)
-    parser.add_argument("--kmask", type=lambda text: int(text, 0), default=0x18F)
-    parser.add_argument("--smask", type=lambda text: int(text, 0), default=0x070)
+    parser.add_argument("--kmask", type=lambda text: int(text, 0), default=fm.LOOPBACK_KMASK)
+    parser.add_argument("--smask", type=lambda text: int(text, 0), default=fm.LOOPBACK_SMASK)
+    parser.add_argument("--free-order", action="store_true",
+                        help="let each stream start its pencils on its own, as before the pencil order rule")
+    parser.add_argument("--send-gap", type=int, default=0,
+                        help="link cycles lost after each window of stage 5 results")
     arguments = parser.parse_args()
 
-    schedule = Schedule(arguments.kmask, arguments.smask, arguments.passes)
-    intervals = schedule.run()
-    half = arguments.passes // 2
-    means = {}
-    worst = 0
-    for name, values in intervals.items():
-        starts = schedule.stream_starts[name]
-        means[name] = (starts[arguments.passes - 1] - starts[half - 1]) / (arguments.passes - half)
-        worst = max([worst] + values[half - 1:])
-        print(f"stream {name} pass intervals: {values}")
-    figure = round(max(means.values()))
+    schedule = Schedule(arguments.kmask, arguments.smask, arguments.passes, arguments.free_order,
+                        arguments.send_gap)
+    schedule.run()
 
-    print(f"map: kmask 0x{arguments.kmask:03x}, smask 0x{arguments.smask:03x}")
-    print(f"slot start holds: {schedule.hold_cycles} cycles; stream slots skipped: {len(schedule.skipped_slots)}")
-    for time, stream, tag, slot in schedule.skipped_slots[:6]:
-        print(f"  cycle {time}: stream {stream} skipped, pencil {slot} of pass tag {tag} not landed")
+    # Steady state is the second half of the run
+    half = arguments.passes // 2
+    steady_from = schedule.pass_starts[half - 1]
+    steady_until = schedule.pass_starts[arguments.passes - 1]
+    pass_intervals = intervals(schedule.pass_starts[:arguments.passes])
+    steady = pass_intervals[half - 1:]
+    mean = (steady_until - steady_from) / (arguments.passes - half)
+    worst = max(steady)
+
+    print(f"map: kmask 0x{arguments.kmask:04x}, smask 0x{arguments.smask:04x}; pencil order "
+          + ("free per stream" if arguments.free_order else "strict by pass and slot")
+          + f"; {arguments.send_gap} link cycles lost per window")
+    print(f"pass start intervals: {pass_intervals}")
+    for name, starts in schedule.stream_starts.items():
+        print(f"stream {name} first-pencil intervals over passes {half} to {arguments.passes - 1}: "
+              f"{sorted(set(intervals(starts[half - 1:arguments.passes])))}")
+    print(f"slot start holds: {schedule.hold_cycles} cycles; stream slots without a pencil: "
+          f"{len(schedule.skipped_slots)}")
+    for time, stream, tag, slot, reason in schedule.skipped_slots[:6]:
+        print(f"  cycle {time}: stream {stream} ran without a pencil, pencil {slot} of pass tag {tag} {reason}")
+    margins = [margin for time, margin in schedule.landing_margins if steady_from <= time <= steady_until]
+    print(f"landing margin in steady state: pencils landed {min(margins)} to {max(margins)} cycles"
+          " before they started")
+    idle = [time for time in schedule.link_idle if steady_from <= time < steady_until]
+    print(f"output link idle in steady state: {len(idle)} cycles")
     print(f"receive stalls on a full landing buffer: {schedule.buffer_stall_cycles} cycles")
     print(f"input link idle with flits waiting in the network: {schedule.input_idle} cycles")
     print(f"staging peak: {schedule.staging_peak} rows")
-    print(f"mean interval over passes {half} to {arguments.passes - 1}: "
-          + ", ".join(f"stream {name} {value:.0f}" for name, value in means.items()))
-    print(f"FIGURE dimension_cycles {figure}")
+    print(f"headers built from another pass's map: {len(schedule.map_misses)}")
+    for time, tag, reason in schedule.map_misses[:3]:
+        print(f"  cycle {time}: pass tag {tag}, {reason}")
+    print(f"staged packets sent after a later pass replaced their parity's map copy: {schedule.quarter_copy_reads}")
+    print(f"mean interval over passes {half} to {arguments.passes - 1}: {mean:.1f}")
+    print(f"FIGURE dimension_cycles {round(mean)}")
     print(f"FIGURE dimension_cycles_worst {worst}")
+
+    failed = False
     if worst > LIMIT:
         print(f"FAIL: an interval of {worst} cycles in steady state is above the limit of {LIMIT}")
+        failed = True
+    if schedule.map_misses:
+        print("FAIL: some packets were built from the map of another pass")
+        failed = True
+    if failed:
         return 1
     print(f"PASS: every steady-state interval is within the limit of {LIMIT}")
     return 0
