@@ -50,7 +50,6 @@ package masvingo_bench_pkg;
 
     // Cycle counts and checks
     longint core_cycle = 0;
-    longint grid_cycle = 0;
     int core_reset_edges = 0;
     bit checks_armed = 1'b0;
     int error_count = 0;
@@ -72,7 +71,6 @@ package masvingo_bench_pkg;
     int pass_seen_count [MAX_PASSES];
     int pass_grid_count [MAX_PASSES];
     longint pass_first_cycle [MAX_PASSES];
-    longint pass_done_cycle [MAX_PASSES];
     realtime pass_last_beat_time [MAX_PASSES];
     int planned_passes = 0;
     int result_lookup [int];
@@ -93,7 +91,6 @@ package masvingo_bench_pkg;
     int last_vc = 0;
     int input_gap_percent = 0;
     bit whole_packets = 1'b0;
-    bit driver_frozen = 1'b0;
     bit send_during_reset = 1'b0;
     int driven_position = -1;
     int driven_vc = 0;
@@ -142,7 +139,6 @@ package masvingo_bench_pkg;
     int out_stall_percent = 0;
     longint out_stall_until = 0;
     bit loopback = 1'b1;
-    int packets_received = 0;
     logic [47:0] response_queue [$];
 
     // Grid fragments expected on the link, {header, first payload, second payload}
@@ -165,7 +161,6 @@ package masvingo_bench_pkg;
     bit resync_on_grid_reset = 1'b0;
     int resync_least = 0;
     int resync_most = 0;
-    int grid_out_lost = 0;
 
     // Cycles whose link traffic is printed, for debugging
     longint trace_from = -1;
@@ -186,9 +181,7 @@ package masvingo_bench_pkg;
       link_reset();
     endfunction
 
-    // ----------------------------------------------------------------
     // Random streams and errors
-    // ----------------------------------------------------------------
 
     function void seed_streams(int seed);
       random_state[STREAM_MAIN] = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
@@ -216,14 +209,12 @@ package masvingo_bench_pkg;
     function void fail(string message);
       error_count++;
       if (error_count <= 40)
-        $display("ERROR at %0t ns, core cycle %0d: %s", $realtime, core_cycle, message);
+        $display("ERROR at %0.1f ns, core cycle %0d: %s", $realtime, core_cycle, message);
       if (error_count == 40)
         $display("further errors are counted but not printed");
     endfunction
 
-    // ----------------------------------------------------------------
     // Registers and packets
-    // ----------------------------------------------------------------
 
     function void reset_mirror();
       register_mirror.delete();
@@ -352,9 +343,7 @@ package masvingo_bench_pkg;
       write_register(REG_GRID_SMASK, smask);
     endfunction
 
-    // ----------------------------------------------------------------
     // Reference plan
-    // ----------------------------------------------------------------
 
     function sample_t random_sample(int stream, int bits);
       logic [31:0] real_part, imag_part;
@@ -409,7 +398,6 @@ package masvingo_bench_pkg;
       pass_seen_count[pass_index] = 0;
       pass_grid_count[pass_index] = 0;
       pass_first_cycle[pass_index] = -1;
-      pass_done_cycle[pass_index] = -1;
       for (int index = 0; index < 512; index++)
         pass_seen[pass_index][index] = 1'b0;
 
@@ -548,9 +536,7 @@ package masvingo_bench_pkg;
                   {random_sample(STREAM_MAIN, 32), random_sample(STREAM_MAIN, 32)});
     endfunction
 
-    // ----------------------------------------------------------------
     // Network model
-    // ----------------------------------------------------------------
 
     // Forget the link's state, as the router does in a link reset
     function void link_reset();
@@ -855,10 +841,8 @@ package masvingo_bench_pkg;
               pass_first_cycle[pass_index] = header_cycle;
               $display("cycle %0d: first result packet of pass %0d", header_cycle, pass_index);
             end
-            if (pass_seen_count[pass_index] == 512) begin
-              pass_done_cycle[pass_index] = core_cycle;
+            if (pass_seen_count[pass_index] == 512)
               $display("cycle %0d: all 512 result packets of pass %0d checked", core_cycle, pass_index);
-            end
           end
         end
       end
@@ -872,7 +856,6 @@ package masvingo_bench_pkg;
 
     function void handle_packet(int vc, logic [127:0] header, logic [127:0] first, logic [127:0] second,
                                 longint header_cycle);
-      packets_received++;
       if (header[127:48] != 0)
         fail($sformatf("reserved header bits set: %h", header));
       case (header[3:0])
@@ -954,7 +937,7 @@ package masvingo_bench_pkg;
       int chosen, vc;
       logic [129:0] entry;
       chosen = -1;
-      if (!driver_frozen && !(input_gap_percent > 0 && chance(STREAM_NETWORK, input_gap_percent)))
+      if (!(input_gap_percent > 0 && chance(STREAM_NETWORK, input_gap_percent)))
         for (int turn = 1; turn <= 2; turn++) begin
           // Keep to one VC until its packet is complete, when the router sends whole packets
           vc = (whole_packets && driven_position >= 0 && driven_position < 2) ? (last_vc + turn + 1) % 2
@@ -1031,9 +1014,7 @@ package masvingo_bench_pkg;
       end
     endfunction
 
-    // ----------------------------------------------------------------
     // Grid model
-    // ----------------------------------------------------------------
 
     // Either reset drops the grid side's partial work; fragments already formed may still leave
     function void grid_reset_event(logic core_reset_n);
@@ -1083,7 +1064,6 @@ package masvingo_bench_pkg;
             label = grid_out_label.pop_front();
             void'(grid_out_expect.pop_front());
             pass_grid_count[label >> 16]++;
-            grid_out_lost++;
           end
         end
       end
@@ -1113,7 +1093,6 @@ package masvingo_bench_pkg;
         void'(grid_out_label.pop_front());
         void'(grid_out_expect.pop_front());
         pass_grid_count[pass_index]++;
-        grid_out_lost++;
         dropped++;
       end
       return dropped;
@@ -1123,7 +1102,6 @@ package masvingo_bench_pkg;
     function void grid_edge(logic core_reset_n, logic grid_reset_n, logic in_ready, logic out_valid,
                             logic [127:0] out_data);
       bit released, taken;
-      grid_cycle++;
       released = core_reset_n === 1'b1 && grid_reset_n === 1'b1;
       if (checks_armed) begin
         if (!released) begin

@@ -98,9 +98,7 @@ module masvingo_fft_tb;
     grid_out_ready <= bench.drive_grid_ready;
   end
 
-  // ------------------------------------------------------------------
   // Steps that wait
-  // ------------------------------------------------------------------
 
   task automatic finish_run();
     $display("summary: %0d errors; %0d receive credits held to the bound (longest %0d cycles), %0d under contention",
@@ -252,9 +250,7 @@ module masvingo_fft_tb;
       rst_core_n = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------
   // Runs
-  // ------------------------------------------------------------------
 
   // Sustained workload: forward x, y, z and inverse z, y, x, every packet returned to this node
   task automatic run_workload();
@@ -467,10 +463,10 @@ module masvingo_fft_tb;
     if (bench.credits_checked_on[0] - checked_before < 3 * 200)
       bench.fail("too few credits on VC 0 were held to the bound while the early fragment waited");
 
-    // A fragment two passes ahead waits too, on VC 0 behind the whole input, and is not dropped
-    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 1, 3, 9), PEER_NODE, 2));
-
+    // Start the passes, then send a fragment two passes ahead on VC 0, where it waits and holds back the reads
     bench.write_register(REG_CTRL, 1);
+    expect_register(REG_CTRL, 1);
+    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 1, 3, 9), PEER_NODE, 2));
     wait_pass(first_pass, 8000);
     wait_pass(last_pass, 8000);
     expect_register(REG_DROP_DUP, 1);
