@@ -271,6 +271,13 @@ module masvingo_fft_tb;
     bench.write_register(REG_CTRL, 1);
     bench.queue_lap();
 
+    // STATUS shows a pass in flight and its tag, two slots after that pass's first result
+    wait_first_result(3, 8000);
+    wait_core(128);
+    read_register(REG_STATUS, value);
+    if (value[0] != 1'b1 || value[3:1] != bench.pass_entry[3])
+      bench.fail($sformatf("STATUS reads 0x%02x while pass 3 with tag %0d runs", value, bench.pass_entry[3]));
+
     for (int pass_index = 0; pass_index < passes; pass_index++)
       wait_pass(pass_index, 6000);
 
@@ -298,7 +305,7 @@ module masvingo_fft_tb;
 
   // One forward transform and its inverse, grid in to grid out
   task automatic run_transform();
-    int node, forward_last, inverse_last;
+    int node, forward_last, inverse_last, value;
     node = 'h15;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
@@ -336,6 +343,11 @@ module masvingo_fft_tb;
     $display("the inverse transform took %0d cycles from the first grid beat to the last",
              $rtoi((bench.pass_last_beat_time[inverse_last] - bench.grid_first_beat_time) / period_ns));
     expect_register(REG_PASS_COUNT, 6);
+
+    // Idle and waiting for the next grid input; the tag field of an idle block is not specified
+    read_register(REG_STATUS, value);
+    if (value[0] != 1'b0 || value[4] != 1'b0)
+      bench.fail($sformatf("STATUS reads 0x%02x after the last pass", value));
   endtask
 
   // Random stalls on every port with flow control, and a map that spreads each slot over all slots
