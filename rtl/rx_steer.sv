@@ -96,6 +96,8 @@ module rx_steer (
   logic [15:0]  mask [4][8];
   logic [15:0]  mask_next [4][8];
   logic [2:0]   tag_q [8];
+  logic [2:0]   one_ahead [8];
+  logic [2:0]   two_ahead [8];
   logic [7:0]   landed_q;
 
   logic [5:0]   bad_total;
@@ -104,9 +106,26 @@ module rx_steer (
   assign flit[0] = fifo_flit0;
   assign flit[1] = fifo_flit1;
 
-  // Judge each held header against the slot state. A fragment still in a
-  // landing buffer has no mask bit yet, but a copy of it cannot land meanwhile,
-  // because its engine is free again only after the bit is set.
+  // Look up the two passes after each slot's landing tag, apart from any
+  // header, so that a header only selects a slot
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      one_ahead[s] = pass_next[3*tag_q[s] +: 3];
+      two_ahead[s] = pass_next[3*one_ahead[s] +: 3];
+    end
+  end
+
+  // Judge each held header against the slot state. A fragment up to two
+  // passes ahead of its slot waits, and any other tag is out of range.
+  //
+  // A header is also a duplicate while a copy of it is between its own decode
+  // and the issue of its second landing write, although that copy has no mask
+  // bit yet. No comparison with the landing buffers is needed for this: an
+  // engine holds one fragment at a time and is free again only two cycles
+  // after the second write issues, and the verdict is judged again every
+  // cycle from the masks. A copy decoded meanwhile therefore waits for its
+  // engine as a landing and is dropped as a duplicate once the bit is set,
+  // before any write of its own.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       logic [3:0] kind;
@@ -115,8 +134,6 @@ module rx_steer (
       logic [1:0] engine;
       logic [2:0] slot;
       logic [5:0] point;
-      logic [2:0] landing;
-      logic [2:0] after;
       logic       seen;
 
       kind = header[v][3:0];
@@ -125,8 +142,6 @@ module rx_steer (
       engine = header[v][22:21];
       slot = header[v][25:23];
       point = header[v][31:26];
-      landing = tag_q[slot];
-      after = pass_next[3*landing +: 3];
       seen = mask[engine][slot][point[5:2]];
 
       if ((dst != node_id) || (kind > TYPE_READ)) begin
@@ -137,9 +152,9 @@ module rx_steer (
         verdict_next[v] = VERDICT_READ;
       end else if (point[1:0] != 2'd0) begin
         verdict_next[v] = VERDICT_RANGE;
-      end else if (tag == landing) begin
+      end else if (tag == tag_q[slot]) begin
         verdict_next[v] = seen ? VERDICT_DUP : VERDICT_LAND;
-      end else if (tag == after) begin
+      end else if ((tag == one_ahead[slot]) || (tag == two_ahead[slot])) begin
         verdict_next[v] = VERDICT_WAIT;
       end else begin
         verdict_next[v] = VERDICT_RANGE;

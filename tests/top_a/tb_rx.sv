@@ -240,6 +240,20 @@ module tb_rx;
     end
   end
 
+  // Count duplicate and out-of-range drops without a status read, which a waiting fragment
+  // on VC 0 would hold up
+  int range_pulses = 0;
+  int dup_pulses = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && cnt_range) begin
+      range_pulses++;
+    end
+    if (rst_n && cnt_dup) begin
+      dup_pulses++;
+    end
+  end
+
   // Engine model: store landing writes and check their spacing
   logic [63:0] memory [4][8][64];
   int          writes [4] = '{0, 0, 0, 0};
@@ -609,6 +623,49 @@ module tb_rx;
     drain();
     check_slot(3, 5, 0, 8, "one engine");
     $display("  note  worst credit latency with one engine %0d cycles", worst[0]);
+
+    // A fragment two passes ahead waits through two frees, and one three
+    // passes ahead is out of range
+    $display("tb_rx: fragment two passes ahead waits");
+    send_slot(0, 0, 6, 11);
+    drain();
+    check(landed == 8'h4A, $sformatf("landed is 0x%02h", landed));
+    earlier = range_pulses;
+    send_fragment(0, 2, 1, 6, 8, 12, NODE, 1'b1);
+    repeat (30) @(posedge clk);
+    check(fifo_valid[0] && (u_rx_steer.header[0][20:18] == 3'd2), "the tag 2 fragment waits at the head of VC 0");
+    free_slot(6);
+    repeat (20) @(posedge clk);
+    check(land_tag[20:18] == 3'd1, $sformatf("slot 6 lands tag %0d", land_tag[20:18]));
+    check(fifo_valid[0] && (u_rx_steer.header[0][20:18] == 3'd2), "the tag 2 fragment still waits one pass ahead");
+    worst = '{0, 0};
+    send_slot(1, 1, 6, 13);
+    drain();
+    check(landed == 8'h4A, $sformatf("landed is 0x%02h with tag 1 in slot 6", landed));
+    check_latency(1, "tag 1 past the waiting fragment");
+    for (int e = 0; e < 4; e++) begin
+      check_slot(e, 6, 1, 13, "pass 1 past the waiting fragment");
+    end
+    free_slot(6);
+    repeat (20) @(posedge clk);
+    check(land_tag[20:18] == 3'd2, $sformatf("slot 6 lands tag %0d", land_tag[20:18]));
+    check(memory[1][6][8] == sample(2, 1, 6, 8, 12) && memory[1][6][11] == sample(2, 1, 6, 11, 12),
+          "the tag 2 fragment landed");
+    check(range_pulses == earlier, $sformatf("%0d fragments counted out of range", range_pulses - earlier));
+    send_fragment(1, 3, 2, 2, 0, 14);
+    drain();
+    check(range_pulses == earlier + 1, "a tag 3 fragment for a slot that lands tag 0 is out of range");
+
+    // A copy right behind its fragment on the same VC is decoded before the
+    // first copy's mask bit is set, and is still dropped
+    $display("tb_rx: duplicate right behind its fragment on one VC");
+    earlier = dup_pulses;
+    send_fragment(1, 0, 2, 7, 20, 15);
+    send_fragment(1, 0, 2, 7, 20, 16);
+    drain();
+    check(dup_pulses == earlier + 1, $sformatf("%0d duplicates counted", dup_pulses - earlier));
+    check(memory[2][7][20] == sample(0, 2, 7, 20, 15) && memory[2][7][23] == sample(0, 2, 7, 23, 15),
+          "engine 2 slot 7 keeps the first copy");
 
     if (errors == 0) begin
       $display("PASS tb_rx");
