@@ -163,9 +163,10 @@ port                dir   bits  meaning
 Each VC has an 8-entry receive FIFO. The router may send a flit on a VC only
 while it holds a credit for it. After ``rst_core_n`` is released, the block
 grants 8 credits on each VC as 8 consecutive pulses on both bits of
-``net_in_credit``, then returns one credit for each flit taken from a FIFO.
-A flit that arrives with no space in its FIFO is lost and counted as
-malformed.
+``net_in_credit``, then returns one credit for each flit taken from a FIFO
+and for each flit that it drops while waiting for a header after a reset.
+A flit that arrives with no space in its FIFO was sent without a credit:
+it is lost and counted as malformed, and no credit is returned for it.
 
 On the output side the block keeps a credit counter per VC, which is 0 after
 reset and counts ``net_out_credit`` pulses (at most 15 outstanding). A
