@@ -37,21 +37,18 @@ module pass_ctl (
   logic [2:0]  slot_phase;
   logic        due;
 
+  // Next pencil in pass and slot order
+  logic [2:0]  order_tag;
+  logic [2:0]  order_slot;
+  logic        order_ready;
+
   // Streams
-  logic [2:0]  x_tag;
-  logic [2:0]  y_tag;
-  logic [1:0]  x_next;
-  logic [1:0]  y_next;
   logic        x_carry;
   logic        y_carry;
   logic [2:0]  x_pencil;
   logic [2:0]  y_pencil;
-  logic [1:0]  lead;           // passes that X has moved on less those of Y, 3 for -1
-
-  logic [2:0]  x_slot;
-  logic [2:0]  y_slot;
-  logic        x_order;
-  logic        y_order;
+  logic        x_turn;
+  logic        y_turn;
   logic        x_ready;
   logic        y_ready;
   logic        x_hold;
@@ -68,24 +65,20 @@ module pass_ctl (
 
   assign due = (slot_cycle == 6'd63) && odd_cycle;
 
-  // Pencils that each stream would start now
-  assign x_slot = {x_next, 1'b0};
-  assign y_slot = {y_next, 1'b1};
+  // Start pencils strictly in pass and slot order. A stream whose next
+  // pencil in that order belongs to the other stream starts its slot empty
+  // rather than hold, since only the other stream can move the order on.
+  // This keeps stage 5 in slot order, which the grid output of a last pass
+  // waits for, and the streams within one pass of each other.
+  assign order_ready = run && landed[order_slot] && (land_tag[3*order_slot +: 3] == order_tag);
+  assign x_turn = !order_slot[0];
+  assign y_turn = order_slot[0];
+  assign x_ready = x_turn && order_ready;
+  assign y_ready = y_turn && order_ready;
 
-  // Order the streams' passes. Y starts no pencil of a pass before X has
-  // started its first one, and X starts a pass only after Y has started a
-  // pencil of the pass before it, because a pass start replaces the result
-  // map of the pass two back. A stream blocked here lets its slot start empty
-  // rather than hold, since only the other stream can unblock it.
-  assign x_order = (x_next != 2'd0) || (lead == 2'd0) || ((lead == 2'd1) && (y_next != 2'd0));
-  assign y_order = (lead == 2'd1) || (lead == 2'd2) || ((lead == 2'd0) && (x_next != 2'd0));
-
-  assign x_ready = run && landed[x_slot] && (land_tag[3*x_slot +: 3] == x_tag) && x_order;
-  assign y_ready = run && landed[y_slot] && (land_tag[3*y_slot +: 3] == y_tag) && y_order;
-
-  // Hold the slot start while a stream that must start waits for landing
-  assign x_hold = (slot_phase == 3'd0) && !x_ready && !engines_busy && x_order;
-  assign y_hold = (slot_phase == 3'd1) && !y_ready && !engines_busy && y_order;
+  // Hold the slot start while the stream whose turn it is waits for landing
+  assign x_hold = (slot_phase == 3'd0) && x_turn && !order_ready && !engines_busy;
+  assign y_hold = (slot_phase == 3'd1) && y_turn && !order_ready && !engines_busy;
 
   // Hold while the staging quarter of the coming stage 5 pencil is in use
   assign staging_hold = ((slot_phase == 3'd5) && x_carry && !quarter_empty[x_pencil[1:0]])
@@ -94,7 +87,7 @@ module pass_ctl (
   assign go = due && !x_hold && !y_hold && !staging_hold;
   assign x_start = go && (slot_phase == 3'd0) && x_ready;
   assign y_start = go && (slot_phase == 3'd1) && y_ready;
-  assign first = x_start && (x_next == 2'd0);
+  assign first = x_start && (order_slot == 3'd0);
 
   // Register the engines' busy flag, which comes across the partition boundary
   always_ff @(posedge clk_core) begin
@@ -123,44 +116,29 @@ module pass_ctl (
     end
   end
 
-  // Advance the streams
+  // Advance the order and the streams
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      x_tag <= '0;
-      y_tag <= '0;
-      x_next <= '0;
-      y_next <= '0;
+      order_tag <= '0;
+      order_slot <= '0;
       x_carry <= 1'b0;
       y_carry <= 1'b0;
       x_pencil <= '0;
       y_pencil <= '0;
-      lead <= '0;
     end else if (go) begin
       if (slot_phase == 3'd0) begin
         x_carry <= x_start;
-        x_pencil <= x_slot;
+        x_pencil <= order_slot;
       end
       if (slot_phase == 3'd1) begin
         y_carry <= y_start;
-        y_pencil <= y_slot;
+        y_pencil <= order_slot;
       end
-      if (x_start) begin
-        x_next <= x_next + 2'd1;
+      if (x_start || y_start) begin
+        order_slot <= order_slot + 3'd1;
       end
-      if (y_start) begin
-        y_next <= y_next + 2'd1;
-      end
-      if (x_start && (x_next == 2'd3)) begin
-        x_tag <= pass_next[3*x_tag +: 3];
-      end
-      if (y_start && (y_next == 2'd3)) begin
-        y_tag <= pass_next[3*y_tag +: 3];
-      end
-      if (x_start && (x_next == 2'd3)) begin
-        lead <= lead + 2'd1;
-      end
-      if (y_start && (y_next == 2'd3)) begin
-        lead <= lead - 2'd1;
+      if (y_start && (order_slot == 3'd7)) begin
+        order_tag <= pass_next[3*order_tag +: 3];
       end
     end
   end
@@ -180,20 +158,14 @@ module pass_ctl (
       ctl_slot_start <= go;
       ctl_pencil_start <= x_start || y_start;
       pass_first <= first;
-      if (x_start) begin
-        ctl_slot <= x_slot;
-        ctl_inverse <= pass_inverse[x_tag];
-        ctl_scale <= pass_scale[x_tag];
-        ctl_tag <= x_tag;
-      end
-      if (y_start) begin
-        ctl_slot <= y_slot;
-        ctl_inverse <= pass_inverse[y_tag];
-        ctl_scale <= pass_scale[y_tag];
-        ctl_tag <= y_tag;
+      if (x_start || y_start) begin
+        ctl_slot <= order_slot;
+        ctl_inverse <= pass_inverse[order_tag];
+        ctl_scale <= pass_scale[order_tag];
+        ctl_tag <= order_tag;
       end
       if (first) begin
-        pass_first_tag <= x_tag;
+        pass_first_tag <= order_tag;
       end
     end
   end
@@ -228,10 +200,8 @@ module pass_ctl (
     if (rst_n) begin
       assert (!(go && (slot_cycle != 6'd63)))
         else $error("pass_ctl: slot start less than 64 cycles after the last one");
-      assert (!(x_start && !landed[x_slot]))
-        else $error("pass_ctl: pencil %0d started before it landed", x_slot);
-      assert (!(y_start && !landed[y_slot]))
-        else $error("pass_ctl: pencil %0d started before it landed", y_slot);
+      assert (!((x_start || y_start) && !landed[order_slot]))
+        else $error("pass_ctl: pencil %0d started before it landed", order_slot);
       assert (!(x_start && y_start))
         else $error("pass_ctl: both streams start in one slot");
     end

@@ -74,6 +74,8 @@ module tb_pass_ctl;
   int slots = 0;
   int last_start = -1;
   int longest = 0;
+  int order_slot = 0;
+  int order_tag = 0;
 
   // Record of every slot start
   int start_cycle [$];
@@ -143,6 +145,13 @@ module tb_pass_ctl;
           $display("ERROR: pencil %0d started without its landing", ctl_slot);
           errors++;
         end
+        if ((int'(ctl_slot) != order_slot) || (int'(ctl_tag) != order_tag)) begin
+          $display("ERROR: pencil %0d of pass %0d started, pencil %0d of pass %0d is next in order",
+                   ctl_slot, ctl_tag, order_slot, order_tag);
+          errors++;
+        end
+        order_slot = (int'(ctl_slot) + 1) % 8;
+        order_tag = (ctl_slot == 3'd7) ? int'(pass_next[3*ctl_tag +: 3]) : int'(ctl_tag);
         if ((ctl_inverse != pass_inverse[ctl_tag]) || (ctl_scale != pass_scale[ctl_tag])) begin
           $display("ERROR: pencil %0d started with the wrong settings", ctl_slot);
           errors++;
@@ -266,14 +275,24 @@ module tb_pass_ctl;
     check(busy == 1'b1, "BUSY while pencils run");
 
     // A pencil that lands late while the engines are busy: the slot starts empty
-    $display("tb_pass_ctl: late pencil 2 with the engines busy");
+    $display("tb_pass_ctl: late pencil 2 with the engines busy stalls stream Y in pencil order");
     wait_pencil(0);
     withheld[2] = 1'b1;
     mark = slots;
     wait_slots(8);
     withheld[2] = 1'b0;
     wait_slots(14);
-    check(pencils(mark - 1, 14) == "01-----3----25", $sformatf("pencil order %s", pencils(mark - 1, 14)));
+    check(pencils(mark - 1, 14) == "01----------23", $sformatf("pencil order %s", pencils(mark - 1, 14)));
+
+    // Pencil 3 lands late: stream X must not start pencil 4 ahead of it
+    $display("tb_pass_ctl: late pencil 3 stalls stream X in pencil order");
+    wait_pencil(0);
+    withheld[3] = 1'b1;
+    mark = slots;
+    wait_slots(8);
+    withheld[3] = 1'b0;
+    wait_slots(12);
+    check(pencils(mark - 1, 20) == "01----2------3----45", $sformatf("pencil order %s", pencils(mark - 1, 20)));
 
     // Pencil 0 of the next pass lands late: one slot start skips it while
     // the engines are busy, the next holds until it lands
