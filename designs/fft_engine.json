@@ -23,7 +23,43 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "masvingo_fft_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/async_fifo.sv",
+      "rtl/map_addr.sv",
+      "rtl/net_rx.sv",
+      "rtl/rx_steer.sv",
+      "rtl/cfg.sv",
+      "rtl/pass_ctl.sv",
+      "rtl/out_path.sv",
+      "rtl/net_tx.sv",
+      "rtl/grid_if.sv",
+      "rtl/masvingo_fft.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/fft_reference_pkg.sv",
+      "tb/masvingo_bench_pkg.sv",
+      "tb/masvingo_fft_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_engine_nw",
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=transform +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=scaling +seed=4",
+      "+test=early_fragment +seed=5",
+      "+test=drops +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=grid_reset_in +seed=8",
+      "+test=grid_reset_out +seed=9"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/fft_model.py",
   "macros": [
