@@ -9,6 +9,7 @@ const
   FifoDepth: 2;
   WaitWindow: 2;
   GridInFlight: false;
+  PencilOrder: true;
 
   NodeA: 0;
   NodeB: 1;
@@ -91,6 +92,17 @@ begin
     end;
   end;
   return true;
+end;
+
+-- Pencils start in the order of their pass and slot
+function InOrder(n: Node; s: Slot): boolean;
+begin
+  if !PencilOrder then
+    return true;
+  elsif s = 0 then
+    return nodes[n].streams[SlotCount - 1].started = nodes[n].streams[0].started;
+  end;
+  return nodes[n].streams[s - 1].started = nodes[n].streams[s].started + 1;
 end;
 
 function AnyStaged(n: Node; s: Slot): boolean;
@@ -183,6 +195,7 @@ ruleset n: Node; s: Slot do
     & nodes[n].landing[s].tag = nodes[n].streams[s].started
     & Landed(n, s)
     & !AnyStaged(n, s)
+    & InOrder(n, s)
   ==>
   begin
     nodes[n].landing[s].tag := NextTag(nodes[n].landing[s].tag);
@@ -285,4 +298,15 @@ cover "a next-pass fragment from A waits at B while B still lacks a fragment fro
     & nodes[NodeB].fifos[c].entries[0].fragment = 0
     & nodes[NodeB].landing[nodes[NodeB].fifos[c].entries[0].slot].tag = 1
     & !nodes[NodeB].landing[nodes[NodeB].fifos[c].entries[0].slot].mask[1]
+  end;
+
+cover "a landed pencil waits for the pencil before it in pass and slot order"
+  exists n: Node do
+    exists s: Slot do
+      nodes[n].streams[s].started <= LastPass
+      & nodes[n].landing[s].tag = nodes[n].streams[s].started
+      & Landed(n, s)
+      & !AnyStaged(n, s)
+      & !InOrder(n, s)
+    end
   end;

@@ -8,6 +8,7 @@ const
   ReadsPerSlot: 2;
   ReadParity: false;
   DecodeBypass: true;
+  PencilOrder: true;
 
   FragmentCount: PassCount * EngineCount * SlotCount;
   NoData: PassCount + 1;
@@ -159,6 +160,22 @@ begin
   return false;
 end;
 
+-- Pencils start in the order of their pass and slot
+function Started(s: Slot): Tag;
+begin
+  return (readers[s].state = Idle) ? passesRead[s] : passesRead[s] + 1;
+end;
+
+function InOrder(s: Slot): boolean;
+begin
+  if !PencilOrder then
+    return true;
+  elsif s = 0 then
+    return Started(SlotCount - 1) = passesRead[0];
+  end;
+  return Started(s - 1) = passesRead[s] + 1;
+end;
+
 function AllDone(): boolean;
 begin
   for s: Slot do
@@ -219,7 +236,8 @@ ruleset offer: Offer; start: 0..SlotCount do
         & !heads[ChannelOf(offer - FragmentCount - 1)].busy))
     & (start = 0
        | (readers[start - 1].state = Idle & passesRead[start - 1] < PassCount
-          & landingTag[start - 1] = passesRead[start - 1] & Landed(start - 1)))
+          & landingTag[start - 1] = passesRead[start - 1] & Landed(start - 1)
+          & InOrder(start - 1)))
   ==>
   var setMask: array [Engine] of array [Slot] of boolean;
       clearSlot: array [Slot] of boolean;
@@ -403,3 +421,10 @@ invariant "a mask bit stands only for data of the landing pass"
 
 liveness "every pass lands and is read"
   AllDone();
+
+cover "a landed pencil waits for the pencil before it in pass and slot order"
+  exists s: Slot do
+    readers[s].state = Idle & passesRead[s] < PassCount
+    & landingTag[s] = passesRead[s] & Landed(s)
+    & !InOrder(s)
+  end;
