@@ -21,23 +21,27 @@ run:
 
 .. code-block:: text
 
-   pass exchange: pass (4,496,300 states, 58 s), expected pass
-   pass exchange_WaitWindow1: fragment outside the landing window (5,282 states, 0 s), ...
+   pass exchange: pass (2,515,738 states, 31 s), expected pass
+        cover "a next-pass fragment from A waits at B while B still lacks a fragment from C" hit 192360 times
+        cover "a landed pencil waits for the pencil before it in pass and slot order" hit 453426 times
+   pass exchange_WaitWindow1: fragment outside the landing window (7,012 states, 0 s), ...
 
 The target fails when a model finds an error or a deadlock that it should
-not, when a variant does not fail as expected, when the scenario of the
-design review's finding R2 is never reached, or when one run takes more
-than five minutes. Build outputs and logs go to ``build/model``.
+not, when a variant does not fail as expected, when a passing model never
+reaches one of its covered scenarios (the case of the design review's
+finding R2, and a landed pencil held by the pencil order), or when one run
+takes more than five minutes. Build outputs and logs go to
+``build/model``.
 
 =====================================  ==============  ===========  =======
 run                                    expected        states       time
 =====================================  ==============  ===========  =======
-exchange                               pass            4,496,300    58 s
-exchange, one-pass wait window         data loss       5,282        0 s
-exchange, one channel                  deadlock        540,481      6 s
-exchange, grid input still in flight   deadlock        1,748,712    21 s
-rx_steer                               pass            85,648       15 s
-rx_steer, no in-flight duplicate test  duplicate       829          0 s
+exchange                               pass            2,515,738    31 s
+exchange, one-pass wait window         data loss       7,012        0 s
+exchange, one channel                  deadlock        231,509      2 s
+exchange, grid input still in flight   deadlock        992,284      12 s
+rx_steer                               pass            44,152       6 s
+rx_steer, no in-flight duplicate test  duplicate       627          0 s
 =====================================  ==============  ===========  =======
 
 Times are for three threads on the build machine. A run that stops on an
@@ -71,7 +75,7 @@ What it checks:
   data of the previous pass;
 * credits and FIFO entries always add up to the FIFO depth;
 * no state is left in which no node can move before every pass has
-  completed, and the R2 scenario is reached (about 405,000 times).
+  completed, and the R2 scenario is reached (about 190,000 times).
 
 What it leaves out, to stay within five minutes:
 
@@ -79,9 +83,10 @@ What it leaves out, to stay within five minutes:
 * the router's own buffers: a fragment goes from the sender's staging
   straight into the receiver's FIFO when its channel holds a credit, and a
   credit comes back in the same step in which its entry is freed;
-* the slot schedule: each slot of a node runs its pencils on its own, in
-  any order with the other slot and the other nodes, which includes every
-  schedule the engines can run;
+* the slot timing: a node starts its pencils in the order of their pass
+  and slot, as pass control does, each at any time once it has landed,
+  whatever the other nodes do. That includes every schedule the engines
+  can run;
 * stage 0 and stage 5 of a pencil are one step, and a pencil starts only
   when the results of its slot's previous pencil have left staging;
 * a fourth pass. Pass 0 lands before anything runs, so the model never
@@ -122,7 +127,8 @@ In every cycle the model does the following, as the hardware does:
 The network may offer any fragment that it has not yet sent at an idle
 channel head in any cycle, and one duplicate of any fragment it has sent.
 Pass control may start a landed pencil in any cycle, which includes every
-slot boundary. Stage 0 reads each slot twice instead of 32 times.
+slot boundary, as long as the pencil before it in pass and slot order has
+started. Stage 0 reads each slot twice instead of 32 times.
 
 What it checks:
 
@@ -167,8 +173,10 @@ P1   A duplicate follows its fragment on the    Without the in-flight test, the
 Decisions
 ---------
 
-The models needed these rules, which the rest of the specification did not
-fix. The receive path and its testbench follow them.
+The models needed these rules. The receive path and its testbench follow
+them. The specification now states rules 1 and 3 itself, in the sections
+Receive path and landing of :doc:`plan` and Pass sequence and Where
+requests meet of :doc:`interface`. Rules 2, 4 and 5 are fixed only here.
 
 #. **Wait window.** A fragment whose tag is the pass after the slot's
    landing tag, or the pass after that, waits at the head of its channel.
@@ -234,35 +242,79 @@ P1   Send one fragment and then the same header with         ``DROP_DUP`` is 1 a
 Sustained workload schedule
 ---------------------------
 
-``model/throughput.py`` runs the sustained workload cycle by cycle: the two
-streams with the pencil start rule of pass control, stage 5 results at one
-packet per cycle, the link and staging at one flit per cycle with three
-flits per packet, a loopback network of 24 cycles, the receive FIFOs and
-credits, and landing at one payload flit per engine every two cycles. Run
-it with ``make model-throughput``.
+``model/throughput.py`` runs the sustained workload cycle by cycle. It has
+the two streams under the pencil start rules of pass control, with pencils
+started in the order of their pass and slot, and stage 5 results at one
+packet per cycle. The link and staging move one flit per cycle with three
+flits per packet, the loopback network takes 24 cycles, and the receive
+side has its FIFOs and credits and lands one payload flit per engine every
+two cycles. The model also follows the map copies of the output path, one
+for each tag parity and one for each staging quarter, and fails if a
+packet would be built from the map of another pass. Run it with ``make
+model-throughput``.
 
-Its loopback map is ``MAP_KMASK`` = 0x18F and ``MAP_SMASK`` = 0x070, so the
-landing engine is ``k[5:4]``. A loopback map cannot take the engine from
-``k[5]`` and ``k[0]``, because ``pdep`` keeps the order of the bits of
-``k`` and the engine bits are adjacent. Staging is read in ascending ``k``,
-so it sends runs of up to 16 fragments to one engine, which lands one
-fragment every four cycles against the link's three. The exchange needs the
-whole link, so each run stalls the input, and a stream whose pencil has not
-landed at its stage 0 slot waits six slots. The model gives:
+Its map is the loopback map, ``MAP_KMASK`` = 0x011F and ``MAP_SMASK`` =
+0x00E0, so a packet lands in engine ``{k[5], k[0]}``. Successive packets
+alternate between two engines in production order and in the ascending
+``k`` order in which staging is read, and the receiver never waits for a
+landing buffer. The model gives:
 
-=================================  ===========================
-figure                             value
-=================================  ===========================
-intervals between pass starts      1,536, 1,536, 1,536, ~1,925
-mean over passes 24 to 47          1,633
-staging peak                       85 rows
-stream Y behind stream X           2 passes
-=================================  ===========================
+==========================================  ========================
+figure                                      value
+==========================================  ========================
+each of 47 intervals between pass starts    1,536
+mean over passes 24 to 47                   1,536
+slot start holds, slots without a pencil    none
+output link idle in steady state            0 cycles
+receive stalls on a full landing buffer     0 cycles
+pencil landed before its start              840 to 905 cycles
+staging peak                                85 rows
+packets built from another pass's map       0
+==========================================  ========================
 
-The mean is within the specification's limit of 1,700 cycles, but one
-interval in four is above it. The streams also drift two passes apart,
-because each stream keeps its own pass tag and skips on its own. Stream X
-then runs a pass whose tag has the same parity as stream Y's, so the output
-path's one copy of the map for each tag parity no longer holds both maps.
-With an engine order that alternates in both orders the same model gives
-1,536 cycles with no stall.
+Every interval is within the specification's limit of 1,700 cycles. The
+figure is 4 cycles below the 1,540 to 1,580 cycles that the plan expects,
+because the model loses no cycle at all. The pencil order costs nothing
+here, since no pencil is ever late, and the model gives the same figures
+with ``--free-order``, which lets each stream start its pencils on its own.
+No staged packet outlives its parity's map copy in this workload, so the
+per-quarter copies are not exercised by it.
+
+The limit check fails as it should on a map that takes engine bit 0 from
+the slot (``--kmask 0x013E --smask 0x00C1``), which sends each half of
+staging to one engine. Every second interval is then 1,920 cycles and the
+mean is 1,728. The map check was seen to fail in a run whose two parity
+copies were swapped at every pass start.
+
+Link budget
+~~~~~~~~~~~
+
+At 1,536 cycles a pass, the output link is busy in every cycle, because
+each window of 384 cycles brings 128 packets of three flits. The schedule
+has slack in latency (a pencil lands about 840 cycles before it starts) but
+none in rate, so every link cycle lost in a window adds to the dimension
+time. With ``--send-gap N`` the model loses N link cycles at the end of
+each window of stage 5 results. The lost time builds up as a staging
+backlog until, after about 260 cycles in all, the staging quarter hold
+starts to delay slot starts. From then on each pass takes about 4N cycles
+more. In runs of 200 passes:
+
+===  ====================  ======================  =====  =============
+N    first pass over 1536  mean, passes 100-199    worst  staging peak
+===  ====================  ======================  =====  =============
+0    none                  1,536                   1,536  85 rows
+1    65                    1,540                   1,568  171 rows
+2    33                    1,545                   1,572  170 rows
+4    17                    1,554                   1,572  170 rows
+8    9                     1,574                   1,584  170 rows
+===  ====================  ======================  =====  =============
+
+The plan's range therefore allows from 1 to about 9 lost link cycles per
+window. The input link is just as full, so receive steering must take a
+flit in every cycle in which one is waiting.
+
+Note that a short run hides such a loss. With one lost cycle per window the
+first longer interval comes only after 64 passes. When you measure the
+dimension time on the testbench, also record the staging rows at each pass
+start, which stay at 23 in the model. A count that grows from pass to pass
+means that the run has not reached its steady state.
