@@ -168,7 +168,12 @@ module out_path (
   logic         quarter_high [4];
   logic         quarter_last [4];
   logic [6:0]   quarter_count [4];
+  logic [15:0]  quarter_base [4];
+  logic [15:0]  quarter_kmask [4];
+  logic [15:0]  quarter_smask [4];
+  logic [2:0]   quarter_next [4];
   logic [255:0] pending;
+  logic         formed_parity;
 
   // Reader position
   logic [1:0]   read_quarter;
@@ -178,7 +183,6 @@ module out_path (
   logic [1:0]   fetch_quarter;
   logic [5:0]   fetch_k;
   logic         fetch_high;
-  logic         fetch_parity;
   logic         fetch_last;
 
   logic         reader_eligible;
@@ -193,6 +197,7 @@ module out_path (
   logic [1:0]   formed_quarter;
 
   assign formed_quarter = formed_row[7:6];
+  assign formed_parity = formed_tag[0];
 
   // Read a last pass's quarters only in slot order, because the grid output
   // has a fixed order and a stalled stream can produce its slots late.
@@ -229,6 +234,9 @@ module out_path (
     end
   end
 
+  // Record each quarter's slot with a copy of the map that its packets were
+  // built with. Staged packets can wait past the start of the next pass of
+  // the same tag parity, which replaces the map copy of that parity.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
@@ -237,6 +245,10 @@ module out_path (
         quarter_high[q] <= 1'b0;
         quarter_last[q] <= 1'b0;
         quarter_count[q] <= '0;
+        quarter_base[q] <= '0;
+        quarter_kmask[q] <= '0;
+        quarter_smask[q] <= '0;
+        quarter_next[q] <= '0;
       end
     end else begin
       if (finish_quarter) begin
@@ -248,6 +260,10 @@ module out_path (
         quarter_high[formed_quarter] <= formed_high;
         quarter_last[formed_quarter] <= formed_last;
         quarter_count[formed_quarter] <= 7'd1;
+        quarter_base[formed_quarter] <= copy_base[formed_parity];
+        quarter_kmask[formed_quarter] <= copy_kmask[formed_parity];
+        quarter_smask[formed_quarter] <= copy_smask[formed_parity];
+        quarter_next[formed_quarter] <= copy_next[formed_parity];
       end else if (formed_valid) begin
         quarter_count[formed_quarter] <= quarter_count[formed_quarter] + 1'b1;
       end
@@ -321,9 +337,9 @@ module out_path (
   logic [15:0]  fetch_dest;
 
   map_addr u_fetch_map (
-    .base  (copy_base[fetch_parity]),
-    .kmask (copy_kmask[fetch_parity]),
-    .smask (copy_smask[fetch_parity]),
+    .base  (quarter_base[fetch_quarter]),
+    .kmask (quarter_kmask[fetch_quarter]),
+    .smask (quarter_smask[fetch_quarter]),
     .k     (fetch_k),
     .s     ({fetch_high, fetch_quarter}),
     .dest  (fetch_dest)
@@ -335,7 +351,6 @@ module out_path (
       fetch_quarter <= '0;
       fetch_k <= '0;
       fetch_high <= 1'b0;
-      fetch_parity <= 1'b0;
       fetch_last <= 1'b0;
     end else begin
       fetch_valid <= stage_read;
@@ -343,7 +358,6 @@ module out_path (
         fetch_quarter <= read_quarter;
         fetch_k <= read_k;
         fetch_high <= quarter_high[read_quarter];
-        fetch_parity <= quarter_tag[read_quarter][0];
         fetch_last <= quarter_last[read_quarter];
       end
     end
@@ -359,8 +373,8 @@ module out_path (
     end else if (fetch_valid) begin
       held_valid <= 1'b1;
       held_last <= fetch_last;
-      held_vc <= copy_next[fetch_parity][0];
-      held_header <= fragment_header(fetch_dest, copy_next[fetch_parity], node_id);
+      held_vc <= quarter_next[fetch_quarter][0];
+      held_header <= fragment_header(fetch_dest, quarter_next[fetch_quarter], node_id);
       held_data <= bank_rdata;
     end else if (held_taken) begin
       held_valid <= 1'b0;
@@ -396,12 +410,10 @@ module out_path (
         assert (quarter_full)
           else $error("out_path: quarter %0d released before its slot was produced", read_quarter);
       end
-      if (pass_first) begin
-        for (int q = 0; q < 4; q++) begin
-          assert (!(quarter_used[q] && quarter_tag[q][0] == pass_first_tag[0]))
-            else $error("out_path: map of tag %0d replaced while quarter %0d holds its packets",
-                        quarter_tag[q], q);
-        end
+      if (formed_valid && !quarter_used[formed_quarter]) begin
+        assert (copy_tag[formed_parity] == formed_tag)
+          else $error("out_path: quarter %0d records the map of tag %0d for tag %0d",
+                      formed_quarter, copy_tag[formed_parity], formed_tag);
       end
     end
   end

@@ -226,6 +226,7 @@ module tb_out_tx;
   // Router: credits held by the block, returned after a delay
   int credit_held [2];
   int credit_delay = 6;
+  bit credit_stop = 1'b0;
   int return_queue [2][$];
   int cycle = 0;
 
@@ -235,7 +236,7 @@ module tb_out_tx;
 
   always @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
-      if (return_queue[v].size() > 0 && return_queue[v][0] <= cycle) begin
+      if (!credit_stop && return_queue[v].size() > 0 && return_queue[v][0] <= cycle) begin
         void'(return_queue[v].pop_front());
         net_out_credit[v] <= 1'b1;
         credit_held[v]++;
@@ -508,6 +509,29 @@ module tb_out_tx;
     check_by_hand(2, 32'h1294_A950, "point 4 from k[1]");
     check_by_hand(63, 32'hF2F4_A950, "point 60 in engine 3");
 
+    // Staged packets keep their map when a pass of the same parity starts
+    $display("TB: pass 6 waits in staging while pass 0 starts with another map");
+    credit_stop = 1'b1;
+    start_pass(6, 1'b0);
+    expect_slot(3, 6);
+    produce_slot(3, 6);
+    repeat (10) @(posedge clk);
+    if (quarter_empty[3]) begin
+      $display("TB ERROR: no packet of pass 6 waits in staging");
+      errors++;
+    end
+    table_base[0] = 16'h5A00;
+    table_kmask[0] = 16'h01F8;
+    table_smask[0] = 16'h0007;
+    table_next[0] = 3'd3;
+    start_pass(0, 1'b0);
+    expect_slot(2, 0);
+    produce_slot(2, 0);
+    repeat (10) @(posedge clk);
+    $display("TB: %0d rows wait in staging when the credits return", $countones(u_out.pending));
+    credit_stop = 1'b0;
+    wait_drained(3000);
+
     // Last pass: all through staging to the grid output, slot and k in order
     $display("TB: last pass to the grid output, slots produced out of order");
     start_pass(3, 1'b1);
@@ -538,8 +562,8 @@ module tb_out_tx;
       end
     join
     wait_drained(5000);
-    if (network_packets != 448) begin
-      $display("TB ERROR: %0d network packets instead of 448", network_packets);
+    if (network_packets != 576) begin
+      $display("TB ERROR: %0d network packets instead of 576", network_packets);
       errors++;
     end
 
