@@ -26,6 +26,7 @@ module net_rx (
   logic [127:0] in_flit;
 
   logic [1:0]   framed;
+  logic [1:0]   unframed;
   logic [1:0]   arrive;
   logic [1:0]   push;
   logic [1:0]   full;
@@ -61,6 +62,7 @@ module net_rx (
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       arrive[v] = in_valid && (in_vc == v[0]) && (framed[v] || in_head);
+      unframed[v] = in_valid && (in_vc == v[0]) && !framed[v] && !in_head;
       full[v] = (count[v] == 4'(DEPTH));
       push[v] = arrive[v] && !full[v];
     end
@@ -127,10 +129,12 @@ module net_rx (
   assign fifo_flit0 = entries[0][read_ptr[0]][127:0];
   assign fifo_flit1 = entries[1][read_ptr[1]][127:0];
 
-  // Return credits, eight per VC after reset and then one per pop
+  // Return credits, eight per VC after reset, then one per pop and one per
+  // flit dropped while the VC waits for its first header. A lost flit came
+  // without a credit and gets none back.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
-      credit_want[v] = {1'b0, credit_owed[v]} + {4'd0, fifo_pop[v]};
+      credit_want[v] = {1'b0, credit_owed[v]} + {4'd0, fifo_pop[v]} + {4'd0, unframed[v]};
     end
   end
 

@@ -586,10 +586,14 @@ module tb_rx;
     repeat (3) @(posedge clk);
     reset_block();
     repeat (12) @(posedge clk);
-    push(0, 1'b0, 128'd9, 1'b0);
-    push(1, 1'b0, 128'd9, 1'b0);
+    push(0, 1'b0, 128'd9);
+    push(1, 1'b0, 128'd9);
     drain();
     check((fifo_valid == 2'b00), "payload flits after reset were dropped before the FIFOs");
+    check((credits[0] == 8) && (credits[1] == 8),
+          $sformatf("the dropped flits' credits came back (%0d and %0d held)", credits[0], credits[1]));
+    check_latency(0, "dropped before a header");
+    check_latency(1, "dropped before a header");
     push(0, 1'b1, header(4'd1, 7'd0, 0, 0, 0, 0, 16'h0001));
     push(0, 1'b0, {96'd0, 32'(NODE)});
     push(0, 1'b0, 128'd0);
