@@ -110,6 +110,9 @@ if {[dict size $domains] > 0} {
 }
 write_chain_list $build_dir/scan_chains.txt $chain_specs
 
+# Connect the supplies of the cells that stitching added
+global_connect
+
 # Repair slew, load and fanout, including the scan enable tree
 estimate_parasitics -placement
 repair_design
@@ -139,6 +142,9 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 puts "place: $unconstrained unconstrained endpoints"
+if {$unconstrained > 0} {
+  error "place: $unconstrained endpoints are not timed by any constraint, see 4_place.unconstrained.rpt"
+}
 
 # Count the threshold flavours, which the SLVT share is judged on
 set flavours {R 0 L 0 SL 0}
@@ -151,6 +157,9 @@ foreach inst [$block getInsts] {
 }
 dict for {flavour count} $flavours {
   puts [format "place: %-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cell_total}]]
+}
+if {100.0 * [dict get $flavours SL] / $cell_total > $slvt_max_percent} {
+  error "place: SLVT cells exceed $slvt_max_percent% of the cells"
 }
 
 # Check that the scan enable got its buffer tree

@@ -8,6 +8,9 @@ set lib_dir $platform_dir/lib/NLDM
 
 # Read the kit's cells in every threshold flavour, because synthesis mixes them
 set threshold_tags {R L SL}
+
+# Share of SLVT cells that the specification allows
+set slvt_max_percent 32
 set macro_names {fakeram_256x64}
 set block_lef_files {}
 set block_lib_files {}

@@ -225,11 +225,17 @@ proc link_chain {block flops in_port out_port {partition {}}} {
   }
   if {$buffer ne {}} {
     set buffer_input [$buffer findITerm A]
-    remove_tie_driver [$buffer_input getNet]
-    $buffer_input disconnect
+    detach_from_tie $buffer_input
     $buffer_input connect $previous
   } else {
-    remove_tie_driver $out_net
+    # Move the port to a net of its own, so that other loads of the tie keep it
+    $out_bterm disconnect
+    if {[llength [$out_net getITerms]] == 1} {
+      remove_tie_driver $out_net
+      odb::dbNet_destroy $out_net
+    }
+    set out_net [odb::dbNet_create $block ${out_port}_scan_net]
+    $out_bterm connect $out_net
     set buffer_master [[ord::get_db] findMaster $::scan_out_buffer]
     set buffer [odb::dbInst_create $block $buffer_master [string map {[ _ ] _} $out_port]_scan_buffer]
     [$buffer findITerm A] connect $previous
