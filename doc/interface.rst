@@ -337,6 +337,9 @@ stream that cannot start its pencil also keeps the other stream from
 starting a later one. With ``RUN`` = 0, no pencil starts, and pencils in
 flight finish.
 
+A loop of passes through ``NEXT`` must hold at least three entries, as any
+3D transform does, because the wait window below spans two passes.
+
 A fragment can arrive up to two passes ahead of the pass that its slot
 lands, because a peer whose exchange groups of the last two passes do not
 include this node can run ahead. It waits at the head of its VC. Set
