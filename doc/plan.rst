@@ -296,11 +296,20 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a 1.5:1 rectangle at 53% utilization. A first estimate is
-six banks of 702 um2 (16.72 x 42 um each) and 25,000 cells of about 0.2
-um2, so 9,200 um2 of cells and macros and a core near 162 x 108 um. The
+The partition is a 1.5:1 rectangle at 53% utilization. The first estimate
+was six banks of 702 um2 (16.72 x 42 um each) and 25,000 cells of about
+0.2 um2, so 9,200 um2 of cells and macros and a core near 162 x 108 um.
+The first synthesis gave 11,500 cells, because the engine's logic is small
+beside its banks: about 1,900 um2 with every flip-flop counted as its scan
+twin. With the 4,213 um2 of banks, 53% gives a die near 134 x 89 um. The
 floorplan script computes the outline from the synthesized netlist's area,
 so the figure follows the design.
+
+The top's own logic came to about 34,000 cells against an estimate of
+15,000, because it holds its 128-bit FIFO words in flip-flops: about 2,400
+in the grid FIFOs, 2,200 in the receive FIFOs and 2,100 in the landing
+buffers and arrival masks. ``PENCILS`` stays at 8, which fills the released
+memory exactly.
 
 The three bank pairs stand in one row along the north edge, which is the
 outer long edge once the copies are mirrored. The two banks of a pair face
@@ -326,9 +335,10 @@ in that strip.
 With partitions of width ``Wp`` and height ``Hp``, a strip of height
 ``Hs`` and a channel ``c`` between the north and south rows, the height is
 ``Hs + 2*Hp + c`` and 3:2 fixes the width at 1.5 times that. The spine's
-width is then ``1.5*(Hs + c) + 3*Hp - 2*Wp``. For 162 x 108 um partitions,
-a 30 um strip and a 12 um channel, that gives a 63 um spine and a top of
-about 387 x 258 um. Every plain channel is at most 12 um wide.
+width is then ``1.5*(Hs + c) + 3*Hp - 2*Wp``. For the first estimate of
+162 x 108 um partitions, a 30 um strip and a 12 um channel, that gives a 63
+um spine and a top of about 387 x 258 um. With the measured partitions of
+134 x 89 um the top comes to about 321 x 214 um. Every plain channel is at most 12 um wide.
 
 Clock tree
 ----------
@@ -355,8 +365,12 @@ Power grid
 
 M8 and M9 carry the top's power mesh. A partition's grid is M1 and M2 rails
 with M5 and M6 straps, and its power pins are on M6, reached from the top's
-M8 through M7. The reserved M6 tracks are 0.256 um apart, so an M6 strap or
-pin is at most 0.16 um wide and sits between them. The reserved-track
+M8 through M7. The reserved M6 tracks are 0.256 um apart, which leaves
+0.16 um between them at the kit's minimum spacing. The kit's M6 spacing
+table, however, asks 0.072 um beside any shape wider than one track, so
+only single-track (0.032 um) straps fit. Each net therefore has three
+single-track M6 straps, on the free tracks of one gap between reserved
+tracks, with a via to every M5 strap they cross. The reserved-track
 obstructions are written before the grid.
 
 The static IR drop limit of 3% is split as 1% inside a partition and 2% at
@@ -374,13 +388,21 @@ layer settings (M5 and M6 in a partition, M6 and M7 at the top). A second
 script reports, at both levels, trunk segments below the trunk layers,
 padding violations and shapes on reserved tracks.
 
+A trunk net may go below its trunk layers only to reach a pin, and each
+connected piece of it down there must touch exactly one pin, meet the trunk
+layers through at most one via, and hold no more wire than the width plus
+the height of its window. The window is the pin's cell (for a port or macro,
+the pin's own shape) grown by one track pitch of every layer from M1 to the
+lowest trunk layer, 0.204 um in a partition and 0.268 um at the top, and
+any other shape below the trunk layers is reported as a trunk segment.
+
 Budgets
 -------
 
 =================  ===================================  =================================
 item               partition                            top
 =================  ===================================  =================================
-cells (estimate)   25,000                               15,000
+cells              25,000 planned, 11,500 synthesized   15,000 planned, 34,000 synthesized
 SRAMs              6                                    4 (28 in all)
 setup at SS        1,000 ps less 30 ps uncertainty,     the same; 1,250 ps and 37 ps on
                    5% derate                            clk_grid
