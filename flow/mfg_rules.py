@@ -326,6 +326,22 @@ def is_standard_cell(macro):
     return (macro["class"] or "").split()[:1] == ["CORE"]
 
 
+def track_pitch(layer):
+    """Track pitch across the layer's preferred direction."""
+    if not layer["pitch"]:
+        fail("layer %s has no PITCH in the technology LEF" % layer["name"])
+    if len(layer["pitch"]) > 1 and layer["direction"] == "HORIZONTAL":
+        return layer["pitch"][1]
+    return layer["pitch"][0]
+
+
+def pin_access_margin(library, settings):
+    """One track of every routing layer from M1 up to the lowest trunk layer, in um."""
+    layers = library.routing_layers()
+    lowest = library.layer_index(settings["trunk_layers"][0])
+    return sum(track_pitch(library.layers[name]) for name in layers[:lowest + 1])
+
+
 def padded_masters(library):
     return sorted(name for name, macro in library.macros.items()
                   if is_standard_cell(macro) and len(signal_pins(macro)) >= MIN_SIGNAL_PINS)
@@ -536,6 +552,8 @@ def main(arguments):
                 handle.write(text)
             print("mfg_rules: wrote %s" % os.path.join(outdir, name))
         print("mfg_rules: clock trunks on %s-%s" % settings["trunk_layers"])
+        print("mfg_rules: pin access below the trunk layers within %.3f um of the cell, one track of %s to %s"
+              % (pin_access_margin(library, settings), library.routing_layers()[0], settings["trunk_layers"][0]))
     except RuleError as error:
         print("mfg_rules: FAIL %s" % error, file=sys.stderr)
         return 1

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Manufacturability rule report
 
+import argparse
 import os
 import re
 import sys
@@ -206,7 +207,7 @@ def parse_component(design, tokens, line):
     if len(tokens) < 3:
         fail("%s:%d: short component statement" % (design.path, line))
     component = {"name": tokens[1], "master": tokens[2], "status": "UNPLACED",
-                 "location": None, "orient": "N", "halo": None}
+                 "location": None, "orient": "N", "halo": None, "source": None}
     for group in options(tokens[3:], line, design.path):
         keyword = group[0]
         if keyword in ("PLACED", "FIXED", "COVER", "FIRM"):
@@ -218,7 +219,9 @@ def parse_component(design, tokens, line):
         elif keyword == "HALO":
             values = [value for value in group[1:] if value != "SOFT"]
             component["halo"] = [int(float(value)) for value in values[:4]]
-        elif keyword in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT", "ROUTEHALO",
+        elif keyword == "SOURCE":
+            component["source"] = group[1]
+        elif keyword in ("WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT", "ROUTEHALO",
                          "PROPERTY", "GENERATE", "FOREIGN"):
             continue
         else:
@@ -736,36 +739,145 @@ def clock_network(design, connectivity, clock_ports, partitions):
 
 # Rules
 
+def touches(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def low_pieces(design, net, lowest):
+    """Connected pieces of a net's metal below the trunk layers, with their wire length and trunk vias."""
+    library = design.library
+    items = {}
+    for index, (layer, rect, kind, points) in enumerate(net["shapes"]):
+        info = library.layers.get(layer)
+        if info is None or info["type"] != "ROUTING":
+            continue
+        key = (kind, points[0]) if kind.startswith("via:") else index
+        item = items.setdefault(key, {"shapes": [], "exits": 0, "length": 0})
+        if library.layer_index(layer) >= lowest:
+            item["exits"] = 1
+            continue
+        item["shapes"].append((layer, rect, kind))
+        if kind == "wire":
+            (x1, y1), (x2, y2) = points
+            item["length"] += abs(x2 - x1) + abs(y2 - y1)
+    items = [item for item in items.values() if item["shapes"]]
+
+    # Join items whose shapes touch on one layer
+    parent = list(range(len(items)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    by_layer = {}
+    for index, item in enumerate(items):
+        for layer, rect, _ in item["shapes"]:
+            by_layer.setdefault(layer, []).append((rect, index))
+    for shapes in by_layer.values():
+        shapes.sort()
+        for position, (rect, index) in enumerate(shapes):
+            for next_position in range(position + 1, len(shapes)):
+                other_rect, other = shapes[next_position]
+                if other_rect[0] > rect[2]:
+                    break
+                if touches(rect, other_rect):
+                    parent[root(other)] = root(index)
+    pieces = {}
+    for index, item in enumerate(items):
+        piece = pieces.setdefault(root(index), {"shapes": [], "exits": 0, "length": 0})
+        piece["shapes"].extend(item["shapes"])
+        piece["exits"] += item["exits"]
+        piece["length"] += item["length"]
+    return list(pieces.values())
+
+
+def net_pins(design, net):
+    """Each pin of a net with its shapes and the outline that its access may grow from."""
+    pins = []
+    for component_name, pin in net["connections"]:
+        if component_name == "PIN":
+            shapes = pin_shapes(design, design.pins[pin]) if pin in design.pins else []
+            label = "port %s" % pin
+            outline = None
+        else:
+            component = design.components[component_name]
+            shapes = component_pin_shapes(design, component, pin)
+            label = "%s/%s" % (component_name, pin)
+            outline = None
+            if mfg_rules.is_standard_cell(master_of(design, component)) and component["location"] is not None:
+                outline = component_box(design, component)
+        if not shapes:
+            continue
+        if outline is None:
+            outline = (min(rect[0] for _, rect in shapes), min(rect[1] for _, rect in shapes),
+                       max(rect[2] for _, rect in shapes), max(rect[3] for _, rect in shapes))
+        pins.append({"label": label, "shapes": shapes, "outline": outline})
+    return pins
+
+
+def beyond(rect, outline):
+    return max(outline[0] - rect[0], rect[2] - outline[2], outline[1] - rect[1], rect[3] - outline[3], 0)
+
+
 def trunk_violations(design, level, connectivity):
-    low = design.library.layer_index(level["trunk_layers"][0])
+    library = design.library
+    lowest = library.layer_index(level["trunk_layers"][0])
+    margin_um = mfg_rules.pin_access_margin(library, level)
+    margin = int(round(margin_um * design.dbu))
     partitions = {name: settings["clocks"] for name, settings in mfg_rules.LEVELS.items()
                   if name != design.name}
     domain, trunk = clock_network(design, connectivity, level["clocks"], partitions)
     violations = []
     routed = 0
+    accesses = 0
+    longest = 0
     for name in sorted(trunk):
         net = design.nets[name]
         if net["shapes"]:
             routed += 1
-        windows = []
-        for component_name, pin in net["connections"]:
-            if component_name == "PIN":
-                shapes = pin_shapes(design, design.pins[pin]) if pin in design.pins else []
-            else:
-                shapes = component_pin_shapes(design, design.components[component_name], pin)
-            windows.extend(rect for _, rect in shapes)
-        for layer, rect, kind, _ in net["shapes"]:
-            layer_info = design.library.layers.get(layer)
-            if layer_info is None or layer_info["type"] != "ROUTING":
+        pieces = low_pieces(design, net, lowest)
+        if not pieces:
+            continue
+        pins = net_pins(design, net)
+        for piece in pieces:
+            reached = [pin for pin in pins
+                       if any(layer == pin_layer and touches(rect, pin_rect)
+                              for layer, rect, _ in piece["shapes"] for pin_layer, pin_rect in pin["shapes"])]
+
+            # Anything but one pin reached from one trunk via is trunk routing on a low layer
+            if len(reached) != 1 or piece["exits"] > 1:
+                if not reached:
+                    reason = "reaches no pin"
+                elif len(reached) > 1:
+                    reason = "joins %s" % ", ".join(pin["label"] for pin in reached)
+                else:
+                    reason = "leaves the trunk layers %d times" % piece["exits"]
+                for layer, rect, kind in piece["shapes"]:
+                    violations.append("%s %s %s %s %s" % (name, layer, kind, where(design, rect), reason))
                 continue
-            if design.library.layer_index(layer) >= low:
-                continue
-            reach = int(round((layer_info["pitch"][0] if layer_info["pitch"] else 0) * design.dbu))
-            if any(inside(rect, grow(window, reach)) for window in windows):
-                continue
-            violations.append("%s %s %s %s" % (name, layer, kind, where(design, rect)))
-    summary = "%d clock nets, %d trunk nets (%d routed), lowest trunk layer %s" % (
-        len(domain), len(trunk), routed, level["trunk_layers"][0])
+
+            # Pin access stays near its cell and takes no detour
+            accesses += 1
+            pin = reached[0]
+            window = grow(pin["outline"], margin)
+            outside = 0
+            for layer, rect, kind in piece["shapes"]:
+                distance = beyond(rect, pin["outline"])
+                longest = max(longest, distance)
+                if not inside(rect, window):
+                    outside += 1
+                    violations.append("%s %s %s %s is %s um outside %s" % (
+                        name, layer, kind, where(design, rect), microns(design, distance), pin["label"]))
+            bound = (window[2] - window[0]) + (window[3] - window[1])
+            if not outside and piece["length"] > bound:
+                violations.append("%s access to %s has %s um of wire below %s, more than the %s um across its "
+                                  "window" % (name, pin["label"], microns(design, piece["length"]),
+                                              level["trunk_layers"][0], microns(design, bound)))
+    summary = ("%d clock nets, %d trunk nets (%d routed), lowest trunk layer %s, %d pin accesses "
+               "reaching up to %s um outside their cells, margin %.3f um") % (
+        len(domain), len(trunk), routed, level["trunk_layers"][0], accesses, microns(design, longest), margin_um)
     return violations, summary
 
 
@@ -895,13 +1007,36 @@ def load(level_name, def_path, lef_paths):
     return level, files, library, classes, design
 
 
+DESCRIPTION = """\
+Report the manufacturability rules on a DEF of the partition (fft_engine) or
+the top (masvingo_fft): clock trunk segments below the trunk layers, padding
+of cells with five or more signal pins, and shapes on or beside the reserved
+tracks. The exit status is 0 with no violation, 1 with violations and 2 when
+the report cannot run.
+"""
+
+EPILOG = """\
+Pin access. A clock trunk net may leave its trunk layers only to reach a pin.
+Each connected piece of its metal below the trunk layers must touch exactly
+one pin, connect to the trunk layers through at most one via, lie inside the
+outline of that pin's cell grown by one track pitch of every routing layer
+from M1 up to the lowest trunk layer, and hold no more wire than the width
+plus the height of that grown outline. For a port or a macro pin the outline
+is the pin's own shapes. With the installed kit the margin is 0.204 um in the
+partition (M1 to M5) and 0.268 um at the top (M1 to M6). Every other shape of
+a trunk net below the trunk layers is a trunk segment.
+"""
+
+
 def main(arguments):
-    if len(arguments) < 2:
-        print("usage: rule_report.py LEVEL DEF [LEF...]", file=sys.stderr)
-        return 2
-    level_name, def_path, lef_paths = arguments[0], arguments[1], arguments[2:]
+    parser = argparse.ArgumentParser(prog="rule_report.py", description=DESCRIPTION, epilog=EPILOG,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("level", metavar="LEVEL", help="fft_engine or masvingo_fft")
+    parser.add_argument("def_path", metavar="DEF", help="placed or routed layout")
+    parser.add_argument("lef_paths", metavar="LEF", nargs="*", help="macro or partition LEF beyond the kit's")
+    options = parser.parse_args(arguments)
     try:
-        level, files, library, classes, design = load(level_name, def_path, lef_paths)
+        level, files, library, classes, design = load(options.level, options.def_path, options.lef_paths)
         connectivity = Connectivity(design, classes)
         trunk, trunk_summary = trunk_violations(design, level, connectivity)
         padding, padding_summary = padding_violations(design, set(files["fill_cells"]))

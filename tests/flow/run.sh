@@ -4,7 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases
-out=$root/build/mfg/tests
+out=${TEST_OUT:-$root/build/mfg/tests}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -58,6 +58,19 @@ expect report_engine_good 0 "PASS 0 violations" $report fft_engine "$cases/engin
 expect report_top_good 0 "PASS 0 violations" $report masvingo_fft "$cases/top_good.def" "$macros"
 expect report_trunk 1 "trunk segments below the trunk layers      1" \
   $report fft_engine "$cases/engine_trunk_low.def" "$macros"
+
+# Pin access: a jog inside the margin passes, the rest are trunk segments
+expect report_trunk_access 0 "PASS 0 violations" $report fft_engine "$cases/engine_trunk_access.def" "$macros"
+expect report_trunk_jog 1 "M4 via:VIA45 (20.197 8.223)-(20.243 8.247) is 0.323 um outside clkbuf/A" \
+  $report fft_engine "$cases/engine_trunk_jog.def" "$macros"
+expect report_trunk_routed 1 "M4 wire (20.688 8.324)-(22.520 8.348) reaches no pin" \
+  $report fft_engine "$cases/engine_trunk_routed.def" "$macros"
+expect report_trunk_pins 1 "trunk segments below the trunk layers      7" \
+  $report fft_engine "$cases/engine_trunk_pins.def" "$macros"
+expect report_trunk_bridge 1 "leaves the trunk layers 2 times" \
+  $report fft_engine "$cases/engine_trunk_bridge.def" "$macros"
+expect report_trunk_meander 1 "1.848 um of wire below M5, more than the 1.464 um across its window" \
+  $report fft_engine "$cases/engine_trunk_meander.def" "$macros"
 expect report_padding 1 "padding violations                        1" \
   $report fft_engine "$cases/engine_padding.def" "$macros"
 expect report_reserved 1 "shapes on reserved tracks                 2" \
