@@ -131,8 +131,15 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize, with room beside the trunk's cells
+# Legalize, with room beside the trunk's cells, after any moves of the
+# trunk's cells that the level asks for
 puts "cts: [pad_clock_trunk $block $clock_port $clock_trunk_padding] trunk cells padded"
+if {[info exists grid_clock_port]} {
+  puts "cts: [pad_clock_trunk $block $grid_clock_port $clock_trunk_padding] $grid_clock_port trunk cells padded"
+}
+if {[file exists $flow_dir/trunk_$level.tcl]} {
+  source $flow_dir/trunk_$level.tcl
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -157,9 +164,18 @@ foreach corner {slow fast} {
 puts [format "cts: worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts [format "cts: worst hold slack %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
 
-# Measure insertion delay and skew at the slow corner
-set clock_failures [report_clock_tree $clock_port slow $clock_latency_limit $clock_skew_limit \
-  $build_dir/5_cts.clock.rpt]
+# Measure insertion delay and skew at the slow corner, at a top through
+# the partitions and on each of its clocks
+if {[info exists block_clock_reports]} {
+  source $flow_dir/clock_report_top.tcl
+  set clock_failures [report_clock_tree_hier $clock_port slow $clock_latency_limit $clock_skew_limit \
+    $build_dir/5_cts.clock.rpt $block_clock_reports $clock_window $boundary_window]
+  incr clock_failures [report_clock_tree_hier $grid_clock_port slow $clock_latency_limit $clock_skew_limit \
+    $build_dir/5_cts.$grid_clock_port.rpt {} {} {} 0]
+} else {
+  set clock_failures [report_clock_tree $clock_port slow $clock_latency_limit $clock_skew_limit \
+    $build_dir/5_cts.clock.rpt]
+}
 
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def

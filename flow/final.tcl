@@ -79,7 +79,16 @@ write_sdc $final_root.sdc
 
 # Merge the kit's cell layouts into the GDS
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-set gds_log [exec $python $flow_dir/gds.py $level $final_root.def $final_root.gds 2>@1]
+set gds_options {}
+foreach file $block_lef_files {
+  lappend gds_options --lef $file
+}
+if {[info exists block_gds_files]} {
+  foreach file $block_gds_files {
+    lappend gds_options --gds $file
+  }
+}
+set gds_log [exec $python $flow_dir/gds.py $level $final_root.def $final_root.gds {*}$gds_options 2>@1]
 puts $gds_log
 
 # Time the extracted layout at both corners
@@ -102,7 +111,15 @@ foreach {setting value} {clock_latency_limit 315 clock_skew_limit 100} {
     set $setting $value
   }
 }
-report_clock_tree $clock_port slow $clock_latency_limit $clock_skew_limit $build_dir/7_final.clock.rpt
+if {[info exists block_clock_reports]} {
+  source $flow_dir/clock_report_top.tcl
+  report_clock_tree_hier $clock_port slow $clock_latency_limit $clock_skew_limit \
+    $build_dir/7_final.clock.rpt $block_clock_reports $clock_window $boundary_window
+  report_clock_tree_hier $grid_clock_port slow $clock_latency_limit $clock_skew_limit \
+    $build_dir/7_final.$grid_clock_port.rpt {} {} {} 0
+} else {
+  report_clock_tree $clock_port slow $clock_latency_limit $clock_skew_limit $build_dir/7_final.clock.rpt
+}
 
 if {$drc_count > 0 || $antenna_count > 0} {
   error "final: $drc_count rule and $antenna_count antenna violations"

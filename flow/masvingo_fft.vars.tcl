@@ -5,6 +5,7 @@ set block_view_dir [expr {[info exists ::env(BLOCK_VIEW_DIR)] ? $::env(BLOCK_VIE
   : [file join [file dirname $::env(BUILD_DIR)] fft_engine views]}]
 set block_lef_files [list $block_view_dir/fft_engine.lef]
 set block_lib_files [list $block_view_dir/fft_engine_ss.lib]
+set block_gds_files [list [file join [file dirname $block_view_dir] 7_final.gds]]
 
 # Floorplan
 set die_aspect 1.5
@@ -49,6 +50,18 @@ set clock_layers M6-M7
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
 set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# Clock tree. The top's sinks are balanced to the partitions' mean, with
+# each partition's sinks taken from its own clock report.
+set clock_port clk_core
+set grid_clock_port clk_grid
+set clock_latency_limit 600
+set clock_skew_limit 100
+set clock_window {-50 20}
+set boundary_window {-20 20}
+set trunk_keepout_layer M6
+set trunk_keepout_margin 0.3
+set block_clock_reports [list fft_engine [file join [file dirname $block_view_dir] 7_final.clock.rpt]]
 
 # Scan
 set scan_enable_port scan_en

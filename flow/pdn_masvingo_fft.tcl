@@ -43,7 +43,8 @@ pdngen
 # Join the partitions' M6 supply pins to the M7 straps that cross them. The
 # grid generator builds no via where two single-track shapes cross, so the
 # vias are placed here, on a checkerboard, because cuts on neighbouring
-# tracks would stand closer than the cut spacing.
+# tracks would stand closer than the cut spacing. The straps stop short of
+# the core's edge, and a via past a strap's end would be a lone M7 pad.
 set via [$tech findVia $m6_m7_via]
 set via_count 0
 foreach {name orient} $partitions {
@@ -59,7 +60,7 @@ foreach {name orient} $partitions {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [$wire getTechLayer] eq $reserved_tech_layer
           && [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]} {
-        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
       }
     }
     foreach mpin [[$master findMTerm $net_name] getMPins] {
@@ -73,8 +74,9 @@ foreach {name orient} $partitions {
         set x_high [expr {$flip_x ? [$box xMax] - [$shape xMin] : [$box xMin] + [$shape xMax]}]
         set y [expr {($y_low + $y_high) / 2}]
         set row [expr {$y / $track_pitch}]
-        foreach x $straps {
-          if {$x <= $x_low || $x >= $x_high} {
+        foreach strap $straps {
+          lassign $strap x strap_low strap_high
+          if {$x <= $x_low || $x >= $x_high || $y < $strap_low || $y > $strap_high} {
             continue
           }
           if {($row + $x / $track_pitch) % 2 == 0} {

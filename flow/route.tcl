@@ -43,6 +43,9 @@ foreach {setting value} {
 }
 set_global_routing_layer_adjustment $reserved_layer $reserved_adjustment
 pad_clock_trunk $block $clock_port $clock_trunk_padding
+if {[info exists grid_clock_port]} {
+  pad_clock_trunk $block $grid_clock_port $clock_trunk_padding
+}
 
 # Route globally
 global_route -congestion_report_file $build_dir/6_route.congestion.rpt -verbose
@@ -87,6 +90,15 @@ puts [format "route: worst hold slack %.1f ps, TNS %.1f ps on the global routes"
 
 # Route the trunk first, held to its layers but for the ways into pins
 lassign [clock_trunk $block $clock_port] trunk_nets trunk_cells
+if {[info exists partitions]} {
+  foreach {name orient} $partitions {
+    lappend trunk_nets [[[$block findInst $name] findITerm $clock_port] getNet]
+  }
+}
+if {[info exists grid_clock_port]} {
+  lassign [clock_trunk $block $grid_clock_port] grid_trunk_nets grid_trunk_cells
+  set trunk_nets [concat $trunk_nets $grid_trunk_nets]
+}
 set_net_routing -layers $clock_layers [lmap net $trunk_nets {sta::find_net [$net getName]}]
 puts "route: [llength $trunk_nets] trunk nets routed first"
 detailed_route -output_drc $build_dir/6_route.drc.rpt -verbose 1 \
