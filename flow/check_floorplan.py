@@ -29,10 +29,11 @@ TARGETS = {
 }
 
 # The outline is snapped to whole rows and sites, which moves utilization by
-# under 0.3 points at the partition's size. Buffers that placement adds for
-# timing and slew come on top and the outline cannot foresee them, so they
-# get the rest of the tolerance.
-UTILIZATION_TOLERANCE = 0.02
+# under 0.3 points at the partition's size
+UTILIZATION_TOLERANCE = 0.005
+
+# Cells that the router inserts after synthesis
+INSERTED_SOURCES = ("DIST", "TIMING")
 
 # Row and site snapping changes the ratio by under 0.5% at either level
 ASPECT_TOLERANCE = 0.01
@@ -206,7 +207,41 @@ def overlap(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def check_outline(checker, design, targets, fill_cells):
+def occupied_area(design, fill_cells, floorplan):
+    """Cell and macro area in the core, or at the floorplan only what synthesis gave."""
+    cells = 0
+    macros = 0
+    for component in design.components.values():
+        macro = rule_report.master_of(design, component)
+        kind = (macro["class"] or "").split()
+        if component["master"] in fill_cells or kind[:2] == ["CORE", "SPACER"]:
+            continue
+        if floorplan and (kind[:2] == ["CORE", "WELLTAP"] or component["source"] in INSERTED_SOURCES):
+            continue
+        if not floorplan and component["location"] is None:
+            continue
+        box_area = int(round(macro["size"][0] * design.dbu)) * int(round(macro["size"][1] * design.dbu))
+        if mfg_rules.is_standard_cell(macro):
+            cells += box_area
+        elif kind[:1] == ["BLOCK"] or not floorplan:
+            macros += box_area
+    return cells, macros
+
+
+def placement_of(design, name):
+    component = design.components.get(name)
+    if component is None:
+        return None
+    return component["master"], component["location"], component["orient"]
+
+
+def utilization_figure(design, cells, macros, core, where, cell_kind):
+    return "%.2f%% %s (%s %.1f um2, macros %.1f um2, core %.3f x %.3f um)" % (
+        100 * (cells + macros) / area(core), where, cell_kind, cells / design.dbu ** 2, macros / design.dbu ** 2,
+        (core[2] - core[0]) / design.dbu, (core[3] - core[1]) / design.dbu)
+
+
+def check_outline(checker, design, targets, settings, settings_path, fill_cells, floorplan_path):
     die = design.die
     width = (die[2] - die[0]) / design.dbu
     height = (die[3] - die[1]) / design.dbu
@@ -214,32 +249,45 @@ def check_outline(checker, design, targets, fill_cells):
     checker.result("aspect ratio", abs(aspect - targets["aspect"]) <= ASPECT_TOLERANCE * targets["aspect"],
                    "die %.3f x %.3f um, %.4f:1 (target %g:1 within %g%%)"
                    % (width, height, aspect, targets["aspect"], 100 * ASPECT_TOLERANCE))
-
-    # Count placed cells and macros against the core
     core = core_box(design)
-    cells = 0
-    macros = 0
-    for component in design.components.values():
-        macro = rule_report.master_of(design, component)
-        if component["location"] is None:
-            continue
-        if component["master"] in fill_cells or macro["class"] == "CORE SPACER":
-            continue
-        box_area = area(rule_report.component_box(design, component))
-        if mfg_rules.is_standard_cell(macro):
-            cells += box_area
+
+    # Judge the floorplan's utilization on the floorplan checkpoint
+    if targets["utilization"] is not None:
+        if not os.path.isfile(floorplan_path):
+            fail("floorplan DEF missing: %s, so the utilization target cannot be checked" % floorplan_path)
+        if os.path.abspath(floorplan_path) == os.path.abspath(design.path):
+            floorplan = design
         else:
-            macros += box_area
-    utilization = (cells + macros) / area(core)
-    figure = "%.2f%% (cells %.0f um2, macros %.0f um2, core %.3f x %.3f um)" % (
-        100 * utilization, cells / design.dbu ** 2, macros / design.dbu ** 2,
-        (core[2] - core[0]) / design.dbu, (core[3] - core[1]) / design.dbu)
-    if targets["utilization"] is None:
-        print("check_floorplan: info %-22s %s" % ("utilization", figure))
-    else:
+            print("check_floorplan: reading the floorplan %s" % floorplan_path)
+            floorplan = rule_report.read_def(floorplan_path, design.library)
+        floorplan_core = core_box(floorplan)
+        if floorplan.name != design.name or floorplan.die != die or floorplan_core != core:
+            fail("floorplan %s does not match %s: design %s, die %s, core %s" % (
+                floorplan_path, design.path, floorplan.name, rule_report.where(design, floorplan.die),
+                rule_report.where(design, floorplan_core)))
+        moved = [name for name in sorted(set(hard_blocks(floorplan)) | set(hard_blocks(design)))
+                 if placement_of(floorplan, name) != placement_of(design, name)]
+        if moved:
+            fail("floorplan %s does not match %s: %d macros placed differently, first %s" % (
+                floorplan_path, design.path, len(moved), moved[0]))
+        cells, macros = occupied_area(floorplan, fill_cells, True)
+        utilization = (cells + macros) / area(core)
         checker.result("utilization", abs(utilization - targets["utilization"]) <= UTILIZATION_TOLERANCE,
-                       "%s (target %g%% within %g points)" % (figure, 100 * targets["utilization"],
-                                                              100 * UTILIZATION_TOLERANCE))
+                       "%s (target %g%% within %g points)" % (
+                           utilization_figure(design, cells, macros, core, "at the floorplan",
+                                              "synthesized cells with scan flops"),
+                           100 * targets["utilization"], 100 * UTILIZATION_TOLERANCE))
+
+    # Report the layout's own utilization, judged only against a limit in the settings
+    cells, macros = occupied_area(design, fill_cells, False)
+    utilization = (cells + macros) / area(core)
+    figure = utilization_figure(design, cells, macros, core, "as laid out", "every placed cell")
+    if "final_utilization_limit" in settings:
+        limit = float(settings["final_utilization_limit"])
+        checker.result("final utilization", utilization <= limit + 1e-9,
+                       "%s (limit %g%% from %s)" % (figure, 100 * limit, settings_path))
+    else:
+        print("check_floorplan: info %-22s %s, not judged" % ("final utilization", figure))
     unplaced = [name for name, component in design.components.items() if component["location"] is None]
     checker.result("placement", not unplaced, "%d components unplaced%s" % (
         len(unplaced), (", first " + unplaced[0]) if unplaced else ""))
@@ -534,9 +582,10 @@ def check_scan(checker, design, level, targets, classes, connectivity, before_st
             domains.add(domain.get(clock_net))
         for name, pin in chain["partitions"]:
             domains.add(domain.get(connectivity.net_of.get((name, partitions[design.components[name]["master"]][0]))))
-        print("check_floorplan:      %s: %d flops, %d partition chains, ends %s, domains %s" % (
-            port, len(chain["flops"]), len(chain["partitions"]), chain["end"] or chain["error"],
-            ", ".join(sorted(str(item) for item in domains))))
+        print("check_floorplan:      %s: %d flops, %d partition chains, ends %s, domains %s, "
+              "longest run of buffers and inverters %d" % (
+                  port, len(chain["flops"]), len(chain["partitions"]), chain["end"] or chain["error"],
+                  ", ".join(sorted(str(item) for item in domains)), chain["run"]))
         if chain["error"]:
             problems.append("%s %s" % (port, chain["error"]))
         if None in domains:
@@ -561,7 +610,7 @@ def port_index(name):
 
 
 def follow_chain(design, connectivity, flops, partitions, port, outputs):
-    chain = {"flops": [], "partitions": [], "end": None, "error": None}
+    chain = {"flops": [], "partitions": [], "end": None, "error": None, "run": 0}
     net_name = design.pins[port]["net"]
     seen = set()
     while True:
@@ -572,18 +621,20 @@ def follow_chain(design, connectivity, flops, partitions, port, outputs):
             chain["error"] = "loops at net %s" % net_name
             return chain
         seen.add(net_name)
-        found = scan_loads(design, connectivity, flops, partitions, net_name, 3)
+        found = scan_loads(design, connectivity, flops, partitions, net_name)
         ends = [item for item in found if item[0] == "PIN" and item[1] in outputs.values()]
         steps = [item for item in found if item[0] != "PIN"]
         if ends and not steps:
             chain["end"] = ends[0][1]
+            chain["run"] = max(chain["run"], ends[0][2])
             if port_index(ends[0][1]) != port_index(port):
                 chain["error"] = "ends at %s" % ends[0][1]
             return chain
         if len(steps) != 1:
             chain["error"] = "%s at net %s" % ("breaks" if not steps else "forks into %d" % len(steps), net_name)
             return chain
-        component_name, pin = steps[0]
+        component_name, pin, run = steps[0]
+        chain["run"] = max(chain["run"], run)
         if component_name in flops:
             chain["flops"].append(component_name)
             net_name = connectivity.net_of.get((component_name, "QN")) or connectivity.net_of.get((component_name, "Q"))
@@ -592,27 +643,34 @@ def follow_chain(design, connectivity, flops, partitions, port, outputs):
             net_name = connectivity.net_of.get((component_name, pin.replace("scan_in", "scan_out")))
 
 
-def scan_loads(design, connectivity, flops, partitions, net_name, depth):
-    """Scan inputs and scan_out ports reached from a net through buffers and inverters."""
+def scan_loads(design, connectivity, flops, partitions, net_name):
+    """Scan inputs and scan_out ports reached from a net through any run of buffers and inverters."""
     found = []
-    for component_name, pin in design.nets[net_name]["connections"]:
-        if component_name == "PIN":
-            if pin.startswith("scan_out"):
-                found.append(("PIN", pin))
+    visited = set()
+    pending = [(net_name, 0)]
+    while pending:
+        name, run = pending.pop()
+        if name in visited:
             continue
-        component = design.components[component_name]
-        if component_name in flops and pin == "SI":
-            found.append((component_name, pin))
-        elif component["master"] in partitions and pin.startswith("scan_in"):
-            found.append((component_name, pin))
-        elif depth > 0:
-            macro = rule_report.master_of(design, component)
-            inputs, outputs = rule_report.pin_directions(macro)
-            if len(inputs) == 1 and len(outputs) == 1 and inputs[0] == pin \
-                    and component["master"] not in connectivity.classes:
-                output = connectivity.net_of.get((component_name, outputs[0]))
-                if output:
-                    found.extend(scan_loads(design, connectivity, flops, partitions, output, depth - 1))
+        visited.add(name)
+        for component_name, pin in design.nets[name]["connections"]:
+            if component_name == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("PIN", pin, run))
+                continue
+            component = design.components[component_name]
+            if component_name in flops and pin == "SI":
+                found.append((component_name, pin, run))
+            elif component["master"] in partitions and pin.startswith("scan_in"):
+                found.append((component_name, pin, run))
+            else:
+                macro = rule_report.master_of(design, component)
+                inputs, outputs = rule_report.pin_directions(macro)
+                if len(inputs) == 1 and len(outputs) == 1 and inputs[0] == pin \
+                        and component["master"] not in connectivity.classes:
+                    output = connectivity.net_of.get((component_name, outputs[0]))
+                    if output:
+                        pending.append((output, run + 1))
     return found
 
 
@@ -644,16 +702,46 @@ def check_layers(checker, design, level):
         (" (" + "; ".join(over[:3]) + ")") if over else ""))
 
 
+DESCRIPTION = """\
+Hold a placed or routed DEF of the partition (fft_engine) or the top
+(masvingo_fft), and the flow's settings, to the floorplan and scan targets:
+outline, utilization, keep-outs, bank or partition orientation, channels, pin
+sides, scan flops and chains, and routing layers. The exit status is 0 when
+every target is met, 1 when one is missed and 2 when the check cannot run.
+"""
+
+EPILOG = """\
+Utilization. The partition's target (53% within half a point) applies to the
+floorplan, as the floorplan script sizes the core: the cells from synthesis,
+each flop counted as its scan twin, plus the macros, over the core. It is
+measured on the floorplan checkpoint (2_floorplan.def beside DEF, or the file
+that --floorplan names), without taps, fillers or cells that the router
+inserts. The checkpoint must have the same die, core and macro placement as
+DEF. The utilization of DEF itself, with the buffers that placement, the
+clock tree and hold repair add, is printed as a figure and not judged, unless
+the settings give final_utilization_limit, which it must then not exceed.
+
+Scan chains. Each chain is followed from its scan_in to its scan_out through
+runs of buffers and inverters of any length, such as the buffers that hold
+repair puts in front of a chain. A run that loops back on itself breaks the
+chain.
+"""
+
+
 def main(arguments):
-    parser = argparse.ArgumentParser(prog="check_floorplan.py")
+    parser = argparse.ArgumentParser(prog="check_floorplan.py", description=DESCRIPTION, epilog=EPILOG,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL.vars.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a macro or partition")
+    parser.add_argument("--floorplan", help="floorplan checkpoint for the utilization target "
+                                            "(default 2_floorplan.def beside DEF)")
     parser.add_argument("--before-stitch", action="store_true", help="accept chains that are not stitched yet")
     options = parser.parse_args(arguments)
     settings_path = options.settings or os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                      options.level + ".vars.tcl")
+    floorplan_path = options.floorplan or os.path.join(os.path.dirname(options.def_path), "2_floorplan.def")
     checker = Checker()
     targets = TARGETS[options.level]
     try:
@@ -661,7 +749,7 @@ def main(arguments):
         fill_cells = set(files["fill_cells"])
         settings = read_settings(settings_path)
         halo, planned = check_settings(checker, options.level, level, targets, settings, settings_path, library)
-        check_outline(checker, design, targets, fill_cells)
+        check_outline(checker, design, targets, settings, settings_path, fill_cells, floorplan_path)
         check_keepouts(checker, design, halo, fill_cells)
         if options.level == "fft_engine":
             check_bank_pairs(checker, design)

@@ -81,24 +81,44 @@ expect report_unparsed 2 "cannot read 'SHIELDS" $report fft_engine "$cases/engin
 expect report_missing_lef 2 "master test_bank of bank_l0 is in no LEF" $report fft_engine "$cases/engine_good.def"
 
 echo "== floorplan and scan check"
-expect check_engine_good 0 "PASS 18 passed, 0 missed" $check fft_engine "$cases/engine_good.def" $engine_settings
+good_floorplan="--floorplan $cases/engine_good.def"
+expect check_engine_good 0 "PASS 18 passed, 0 missed" $check fft_engine "$cases/engine_good.def" $engine_settings \
+  $good_floorplan
 expect check_top_good 0 "PASS 16 passed, 0 missed" $check masvingo_fft "$cases/top_good.def" $top_settings
 expect check_settings 1 "missed (setting utilization, setting signal_layers, setting clock_layers)" \
-  $check fft_engine "$cases/engine_good.def" --settings "$cases/fft_engine_faults.vars.tcl" --lef "$macros"
+  $check fft_engine "$cases/engine_good.def" --settings "$cases/fft_engine_faults.vars.tcl" --lef "$macros" \
+  $good_floorplan
 for name in aspect:"aspect ratio" utilization:"utilization" keepout:"keep-outs" \
     orientation:"bank orientation" pins:"pin sides" nonscan:"scan flops" chain:"scan chains" \
     layers:"routing layers"; do
   expect "check_engine_${name%%:*}" 1 "MISS ${name#*:}" \
-    $check fft_engine "$cases/engine_${name%%:*}.def" $engine_settings
+    $check fft_engine "$cases/engine_${name%%:*}.def" $engine_settings --floorplan "$cases/engine_${name%%:*}.def"
 done
+
+# Buffers after the floorplan: a long run in front of a chain, a loop, and the laid-out utilization
+expect check_chain_buffers 0 "scan_in\[1\]: 1 flops, 0 partition chains, ends scan_out\[1\], domains clk_core, longest run of buffers and inverters 6" \
+  $check fft_engine "$cases/engine_chain_buffers.def" $engine_settings $good_floorplan
+expect check_chain_buffers_utilization 0 "info final utilization      53.65% as laid out" \
+  $check fft_engine "$cases/engine_chain_buffers.def" $engine_settings $good_floorplan
+expect check_chain_loop 1 "MISS scan chains            scan_in\[1\] breaks at net scan_in\[1\]" \
+  $check fft_engine "$cases/engine_chain_loop.def" $engine_settings $good_floorplan
+expect check_final_limit 1 "MISS final utilization      53.65% as laid out" \
+  $check fft_engine "$cases/engine_chain_buffers.def" --settings "$cases/fft_engine_final_limit.vars.tcl" \
+  --lef "$macros" $good_floorplan
+expect check_floorplan_missing 2 "floorplan DEF missing" $check fft_engine "$cases/engine_good.def" $engine_settings
+expect check_floorplan_mismatch 2 "does not match" \
+  $check fft_engine "$cases/engine_good.def" $engine_settings --floorplan "$cases/engine_aspect.def"
+expect check_floorplan_moved 2 "1 macros placed differently, first bank_l0" \
+  $check fft_engine "$cases/engine_good.def" $engine_settings --floorplan "$cases/engine_orientation.def"
 for name in orientation:"partition orientation" channel:"plain channels" pins:"pin sides" \
     mixed:"scan_in\[0\] mixes clk_core, clk_grid"; do
   expect "check_top_${name%%:*}" 1 "${name#*:}" \
     $check masvingo_fft "$cases/top_${name%%:*}.def" $top_settings
 done
-expect check_unparsed 2 "cannot read 'SHIELDS" $check fft_engine "$cases/engine_unparsed.def" $engine_settings
+expect check_unparsed 2 "cannot read 'SHIELDS" $check fft_engine "$cases/engine_unparsed.def" $engine_settings \
+  $good_floorplan
 expect check_settings_missing 2 "settings file missing" \
-  $check fft_engine "$cases/engine_good.def" --settings "$cases/none.vars.tcl" --lef "$macros"
+  $check fft_engine "$cases/engine_good.def" --settings "$cases/none.vars.tcl" --lef "$macros" $good_floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
