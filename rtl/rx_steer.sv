@@ -82,9 +82,13 @@ module rx_steer (
 
   // Landing buffers, one per engine
   logic [3:0]   land_valid_q;
+  logic [3:0]   first_pending;
   logic [3:0]   second_pending;
   logic [3:0]   engine_free;
+  logic [3:0]   issue_first;
   logic [3:0]   issue_second;
+  logic [1:0]   in_flight;
+  logic [1:0]   in_flight_next;
   logic [2:0]   slot_q [4];
   logic [3:0]   quad_q [4];
   logic [5:0]   index_q [4];
@@ -120,12 +124,11 @@ module rx_steer (
   //
   // A header is also a duplicate while a copy of it is between its own decode
   // and the issue of its second landing write, although that copy has no mask
-  // bit yet. No comparison with the landing buffers is needed for this: an
-  // engine holds one fragment at a time and is free again only two cycles
-  // after the second write issues, and the verdict is judged again every
-  // cycle from the masks. A copy decoded meanwhile therefore waits for its
-  // engine as a landing and is dropped as a duplicate once the bit is set,
-  // before any write of its own.
+  // bit yet. An engine takes a new fragment only once the second write of the
+  // last one has issued, so a copy decoded meanwhile waits for its engine as a
+  // landing. The registered verdict still misses the bit for one cycle after
+  // that issue, so a landing that matches the fragment whose second write is
+  // on the engine port waits one more cycle and is then dropped as a duplicate.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       logic [3:0] kind;
@@ -170,7 +173,7 @@ module rx_steer (
       complete[v] = (held[v] == HELD_FIRST) && body_here[v];
       ready[v] = complete[v] && (verdict[v] != VERDICT_WAIT);
       if (verdict[v] == VERDICT_LAND) begin
-        ready[v] = ready[v] && engine_free[header[v][22:21]];
+        ready[v] = ready[v] && engine_free[header[v][22:21]] && !in_flight[v];
       end
       frame_bad[v] = (head_here[v] && (held[v] != HELD_NONE)) || (body_here[v] && (held[v] == HELD_NONE) && !stray[v]);
     end
@@ -276,18 +279,45 @@ module rx_steer (
     end
   end
 
-  // Issue landing writes, the second one two cycles after the first
+  // Issue landing writes at most one every other cycle. An engine buffers the
+  // two payload flits of one fragment and takes the next fragment in the cycle
+  // in which the second write is on its port, so that two fragments for one
+  // engine can follow each other on the link without a stall.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      engine_free[e] = !land_valid_q[e] && !second_pending[e];
-      issue_second[e] = second_pending[e] && !land_valid_q[e];
+      engine_free[e] = !first_pending[e] && !second_pending[e];
+      issue_first[e] = first_pending[e] && !land_valid_q[e];
+      issue_second[e] = second_pending[e] && !first_pending[e] && !land_valid_q[e];
+    end
+  end
+
+  // Compare each held header with the fragment whose second write issues now,
+  // a cycle ahead, to keep the comparison off the pop path. A header that can
+  // be granted next cycle is already held now, and no engine loads in the
+  // cycle of its second write.
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      logic [1:0] engine;
+      engine = header[v][22:21];
+      in_flight_next[v] = issue_second[engine] && (slot_q[engine] == header[v][25:23])
+                          && (quad_q[engine] == header[v][31:28]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight_next;
     end
   end
 
   // Load a free engine's buffer from the fragment that the arbiter will pick
   // for it, without waiting for the grant. The grant only drives the few
   // control bits, which keeps it off the enables of 256 data bits. A load
-  // without a grant leaves the engine free, so its data is never used.
+  // without a grant leaves the engine free, so its data is never used. A load
+  // may replace the entry whose write is on the engine port in the same cycle,
+  // because the engine registers its landing inputs at that edge.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       for (int e = 0; e < 4; e++) begin
@@ -326,15 +356,20 @@ module rx_steer (
     if (!rst_n) begin
       for (int e = 0; e < 4; e++) begin
         land_valid_q[e] <= 1'b0;
+        first_pending[e] <= 1'b0;
         second_pending[e] <= 1'b0;
         index_q[e] <= '0;
       end
     end else begin
       for (int e = 0; e < 4; e++) begin
         if (dispatch_engine[e]) begin
-          land_valid_q[e] <= 1'b1;
+          land_valid_q[e] <= !land_valid_q[e];
+          first_pending[e] <= land_valid_q[e];
           second_pending[e] <= 1'b1;
           index_q[e] <= {header[take_one[e]][31:28], 2'd0};
+        end else if (issue_first[e]) begin
+          land_valid_q[e] <= 1'b1;
+          first_pending[e] <= 1'b0;
         end else if (issue_second[e]) begin
           land_valid_q[e] <= 1'b1;
           second_pending[e] <= 1'b0;
@@ -422,8 +457,10 @@ module rx_steer (
   always_ff @(posedge clk_core) begin
     if (rst_n) begin
       for (int e = 0; e < 4; e++) begin
-        assert (!(land_valid_q[e] && (dispatch_engine[e] || issue_second[e])))
+        assert (!(land_valid_q[e] && (issue_first[e] || issue_second[e])))
           else $error("rx_steer: landing writes to engine %0d closer than two cycles", e);
+        assert (!(dispatch_engine[e] && !engine_free[e]))
+          else $error("rx_steer: fragment steered to engine %0d while its buffer is full", e);
         assert (!(dispatch_engine[e] && (take_one[e] != select)))
           else $error("rx_steer: engine %0d loaded from the VC that was not granted", e);
         assert (!(dispatch_engine[e] && landed_q[select_header[25:23]]))

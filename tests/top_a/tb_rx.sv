@@ -176,6 +176,22 @@ module tb_rx;
     cycle <= cycle + 1;
   end
 
+  // Span of the flits presented while a run is measured
+  bit    measure = 1'b0;
+  int    link_first = -1;
+  int    link_last = -1;
+  int    link_flits = 0;
+
+  always @(posedge clk) begin
+    if (measure && net_in_valid) begin
+      if (link_first < 0) begin
+        link_first = cycle;
+      end
+      link_last = cycle;
+      link_flits++;
+    end
+  end
+
   // Present one flit per cycle, alternating VCs when both can send
   always @(negedge clk) begin
     bit can0;
@@ -670,6 +686,26 @@ module tb_rx;
     check(dup_pulses == earlier + 1, $sformatf("%0d duplicates counted", dup_pulses - earlier));
     check(memory[2][7][20] == sample(0, 2, 7, 20, 15) && memory[2][7][23] == sample(0, 2, 7, 23, 15),
           "engine 2 slot 7 keeps the first copy");
+
+    // Two fragments in a row for one engine fit its buffer, so pairs of them
+    // at the link rate keep the link busy in every cycle
+    $display("tb_rx: pairs of fragments for one engine at the link rate");
+    worst = '{0, 0};
+    link_first = -1;
+    link_flits = 0;
+    measure = 1'b1;
+    for (int k = 0; k < 64; k++) begin
+      send_fragment(0, 0, k[2:1], 2, 4 * (2 * (k >> 3) + k[0]), 17);
+    end
+    drain();
+    measure = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      check_slot(e, 2, 0, 17, "engine pairs");
+    end
+    check(landed[2], "slot 2 landed");
+    check(link_last - link_first + 1 == link_flits,
+          $sformatf("%0d flits in %0d cycles", link_flits, link_last - link_first + 1));
+    check_latency(0, "engine pairs");
 
     if (errors == 0) begin
       $display("PASS tb_rx");
