@@ -113,21 +113,32 @@ module eng_banks
     );
   end
 
+  // Hold the checks off until a reset has acted
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
   // Check bank and landing use
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checking)
     (pair_read & pair_write) == 3'b000)
   else $error("a bank pair is read and written in one cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !pair_write[0])
+  assert property (@(posedge clk) disable iff (!checking) !pair_write[0])
   else $error("the datapath writes the landing pair");
 
   logic land_valid_last;
 
   always_ff @(posedge clk) begin
-    land_valid_last <= land_valid;
+    land_valid_last <= land_valid && rst_n;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(land_valid && land_valid_last))
+  assert property (@(posedge clk) disable iff (!checking) !(land_valid && land_valid_last))
   else $error("landing writes less than two cycles apart");
 
 endmodule

@@ -194,12 +194,23 @@ module eng_schedule
     end
   end
 
+  // Hold the checks off until a reset has acted
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
   // Check the control inputs
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checking)
     slot_start && started |-> since_start == 7'd64 && !since_start_odd)
   else $error("slot starts less than 64 or an odd number of cycles apart");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !start_misplaced)
+  assert property (@(posedge clk) disable iff (!checking) !start_misplaced)
   else $error("pencil start outside a stage 0 slot");
 
 endmodule

@@ -207,6 +207,21 @@ module fft_engine
     end
   end
 
+  // Hold the checks off until a reset has acted. Both flags start at 0 in
+  // simulation, whatever the start state, and only assertions read them, so
+  // synthesis removes them. checking rises a cycle after the reset has acted,
+  // because some simulators read a disable condition before the edge and
+  // others after it.
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen && rst_n;
+  end
+
   // Check the control and landing inputs
   logic [7:0] slot_running;
 
@@ -223,7 +238,7 @@ module fft_engine
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!rst_n)
+  assert property (@(posedge clk_core) disable iff (!checking)
     !(land_valid_q && slot_running[land_slot_q]))
   else $error("landing write to slot %0d before it was freed", land_slot_q);
 

@@ -8,9 +8,12 @@ module engine_smoke_tb;
   localparam int SLOT_STARTS = 49;
   localparam int SKIPPED_SLOT = 3;
 
-  // Clock and reset
+  // Clock and reset. The reset starts unknown, as it does behind the top's
+  // synchronizer, and is asserted from the second cycle on. The bench acts
+  // and judges only once it has released the reset.
   logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
+  logic rst_core_n;
+  bit   out_of_reset = 1'b0;
 
   always #0.5 clk_core = !clk_core;
 
@@ -269,7 +272,7 @@ module engine_smoke_tb;
       freed[slot] = 1'b0;
       landed_pass[slot] = -1;
     end
-    wait (rst_core_n);
+    wait (out_of_reset);
     for (int slot = 0; slot < 8; slot++) begin
       land_pencil(0, slot);
     end
@@ -288,7 +291,7 @@ module engine_smoke_tb;
 
   // Freed slots
   always @(negedge clk_core) begin
-    if (rst_core_n && sts_freed) begin
+    if (out_of_reset && sts_freed) begin
       freed[sts_freed_slot] = 1'b1;
     end
   end
@@ -300,8 +303,11 @@ module engine_smoke_tb;
     int pass;
     int slot;
     int hold;
-    repeat (10) @(negedge clk_core);
+    repeat (2) @(negedge clk_core);
+    rst_core_n <= 1'b0;
+    repeat (8) @(negedge clk_core);
     rst_core_n <= 1'b1;
+    out_of_reset = 1'b1;
     wait (landed_pass[7] == 0);
     for (int number = 0; number < SLOT_STARTS; number++) begin
       @(negedge clk_core);
@@ -356,9 +362,27 @@ module engine_smoke_tb;
     end
   end
 
+  // Check that the control outputs are known from the second cycle after reset
+  int cycles_out_of_reset = 0;
+
+  always @(posedge clk_core) begin
+    cycles_out_of_reset <= out_of_reset ? cycles_out_of_reset + 1 : 0;
+    if (cycles_out_of_reset >= 2) begin
+      if ($isunknown({res_valid, sts_busy, sts_freed}) ||
+          (res_valid && $isunknown({res_slot, res_index, res_tag})) ||
+          (sts_freed && $isunknown(sts_freed_slot))) begin
+        failures++;
+        if (failures < 20) begin
+          $display("FAIL: [%0t] unknown control output: res_valid %b sts_busy %b sts_freed %b",
+                   $time, res_valid, sts_busy, sts_freed);
+        end
+      end
+    end
+  end
+
   // Compare every result with the model
   always @(posedge clk_core) begin
-    if (rst_core_n && res_valid) begin
+    if (out_of_reset && res_valid) begin
       int pass;
       pass = int'(res_tag) - 1;
       if (pass < 0 || pass >= PASSES) begin

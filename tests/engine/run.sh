@@ -3,32 +3,48 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/engine_rtl/smoke
+build=${SMOKE_BUILD:-build/engine_rtl/smoke}
 mkdir -p "$build"
 status=0
 
-# Build the compiled simulation
+# Build the compiled simulation. Unknown bits are drawn at run time, so that
+# one build can start from zeros, from ones or from random values.
 echo "smoke: building with Verilator"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -j 2 -f tests/engine/files.f \
-    --top-module engine_smoke_tb -Mdir "$build/compiled" > "$build/compiled_build.log" 2>&1; then
+    -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -j 2 --x-initial unique --x-assign unique \
+    -f tests/engine/files.f --top-module engine_smoke_tb -Mdir "$build/compiled" \
+    > "$build/compiled_build.log" 2>&1; then
   echo "smoke: build failed, see $build/compiled_build.log"
   echo "smoke: FAIL"
   exit 1
 fi
 
-# Run it, passing plusargs on. Each of spoil_expected, odd_hold, land_running,
-# misplaced_start and close_landing breaks one rule, and the run must then fail.
-echo "smoke: running the compiled simulation"
-"$build/compiled/Vengine_smoke_tb" "$@" 2>&1 | tee "$build/compiled_run.log"
-exit_code=${PIPESTATUS[0]}
-if [ "$exit_code" -ne 0 ] || [ "$(grep -c '^PASS$' "$build/compiled_run.log")" -ne 1 ]; then
-  echo "smoke: compiled simulation failed (exit $exit_code)"
-  status=1
-fi
+# Run it from each start state, passing plusargs on. Each of spoil_expected,
+# odd_hold, land_running, misplaced_start and close_landing breaks one rule,
+# and every run must then fail.
+starts=(
+  "zeros:+verilator+rand+reset+0"
+  "ones:+verilator+rand+reset+1"
+  "random_1:+verilator+rand+reset+2 +verilator+seed+1"
+  "random_2:+verilator+rand+reset+2 +verilator+seed+2"
+  "random_4:+verilator+rand+reset+2 +verilator+seed+4"
+)
+for start in "${starts[@]}"; do
+  name=${start%%:*}
+  log="$build/compiled_$name.log"
+  # shellcheck disable=SC2086
+  "$build/compiled/Vengine_smoke_tb" ${start#*:} "$@" > "$log" 2>&1
+  exit_code=$?
+  if [ "$exit_code" -eq 0 ] && [ "$(grep -c '^PASS$' "$log")" -eq 1 ]; then
+    echo "smoke: compiled simulation from $name passed: $(grep -m 1 '^[0-9]* results checked' "$log")"
+  else
+    echo "smoke: compiled simulation from $name failed (exit $exit_code): $(grep -m 1 -E 'Error|FAIL' "$log")"
+    status=1
+  fi
+done
 
-# Run the four-state simulation when FOUR_STATE_SIM names a simulator command
-# that takes -f and --top
+# Run the four-state simulation, which FOUR_STATE_SIM names as a simulator
+# command that takes -f and --top. Without it the test cannot pass.
 if [ -n "${FOUR_STATE_SIM:-}" ]; then
   echo "smoke: running the four-state simulation"
   $FOUR_STATE_SIM -f tests/engine/files.f --top engine_smoke_tb "$@" > "$build/four_state_run.log" 2>&1
@@ -39,7 +55,8 @@ if [ -n "${FOUR_STATE_SIM:-}" ]; then
     status=1
   fi
 else
-  echo "smoke: four-state simulation not run (FOUR_STATE_SIM is not set)"
+  echo "smoke: four-state simulation not run, because FOUR_STATE_SIM is not set"
+  status=1
 fi
 
 if [ "$status" -eq 0 ]; then
