@@ -110,11 +110,12 @@ foreach entry $sram_pins {
   }
   $iterm connect $parent
   set dbu [$block getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [sta_pin $iterm] \
+  set sram_buffer [expr {[info exists sram_clock_buffer] ? $sram_clock_buffer : [[$leaf_buffer getMaster] getName]}]
+  set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [sta_pin $iterm] \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name clkbuf_sram -net_name clknet_sram]
   puts [format "cts: %s on %s through its own %s, beside %s" [[$iterm getInst] getName] [$parent getName] \
-    [[$leaf_buffer getMaster] getName] [$leaf_buffer getName]]
+    $sram_buffer [$leaf_buffer getName]]
 }
 
 # Read the constraints again with the tree built, so that the port budgets

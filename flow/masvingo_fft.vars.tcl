@@ -52,15 +52,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Clock tree. The top's sinks are balanced to the partitions' mean, with
-# each partition's sinks taken from its own clock report.
+# each partition's sinks taken from its own clock report. A staging bank's
+# clock pin gets a BUFx8 of its own whatever its neighbour leaf has, because
+# a BUFx4 into the bank's 25 fF pin left it 20 ps behind the registers.
 set clock_port clk_core
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set grid_clock_port clk_grid
 set clock_latency_limit 600
 set clock_skew_limit 100
 set clock_window {-50 20}
 set boundary_window {-20 20}
-set trunk_keepout_layer M6
+set trunk_keepout_layers {M5 M6}
 set trunk_keepout_margin 0.3
+set trunk_pair_gap 1.0
 set block_clock_reports [list fft_engine [file join [file dirname $block_view_dir] 7_final.clock.rpt]]
 
 # Scan
