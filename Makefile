@@ -12,10 +12,10 @@ LEVELS := $(ENGINE) $(TOP)
 
 include tools/tools.mk
 
-all: views
+all: top-views
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine \
-	check-place check-floorplan ci signoff views views-spef clean FORCE
+	check-place check-floorplan ci signoff views top-views flat-timing test-flat clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -137,28 +137,62 @@ $(BUILD)/$(TOP)/views/$(TOP)_%.lib: $(BUILD)/$(TOP)/7_final.odb
 		> $(BUILD)/$(TOP)/abstract_$*.log 2>&1 || { tail -30 $(BUILD)/$(TOP)/abstract_$*.log; exit 1; }
 	@grep '^abstract:' $(BUILD)/$(TOP)/abstract_$*.log
 
-# Hand-off views
+top-views: $(top_views)
+
+# Sign-off runs whose netlists and parasitics the views and flat timing take.
+# A run counts only if it judged the layout that stands now.
+top_signoff := $(BUILD)/signoff/$(TOP)
+engine_signoff := $(BUILD)/signoff/$(ENGINE)-$(engine_view_stage)
+signoff_corners := SS TT FF
+define signoff_current
+@python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	sys.exit(inputs.get(sys.argv[2]) != hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest())' \
+	$(1)/report.json $(2) 2>/dev/null \
+	|| { echo "make: $(1) did not judge the present $(2), so run its sign-off again"; exit 1; }
+endef
+
+# Hand-off views, with the parasitics of each level at each corner as the sign-off extracted them
 views: $(top_views) $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(ENGINE)/7_final.odb
+	$(call signoff_current,$(top_signoff),$(BUILD)/$(TOP)/7_final.def)
+	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
 	@mkdir -p $(BUILD)/views
 	cp $(BUILD)/$(TOP)/7_final.gds $(BUILD)/views/$(TOP).gds
 	cp $(top_views) $(BUILD)/views/
 	cp $(BUILD)/$(TOP)/7_final.v $(BUILD)/views/$(TOP).v
 	cp $(BUILD)/$(ENGINE)/7_final.v $(BUILD)/views/$(ENGINE).v
 	cp constraints/$(TOP).sdc constraints/$(ENGINE).sdc $(BUILD)/views/
+	@for corner in $(signoff_corners); do \
+		cp $(top_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(TOP)_$$corner.spef || exit 1; \
+		cp $(engine_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(ENGINE)_$$corner.spef || exit 1; \
+	done
 	python3 flow/rule_report.py $(TOP) $(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef \
 		$(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(BUILD)/views/rule_report_$(TOP).txt
 	python3 flow/rule_report.py $(ENGINE) $(BUILD)/$(ENGINE)/7_final.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 		> $(BUILD)/views/rule_report_$(ENGINE).txt
+	@ls $(BUILD)/views
 
-# Parasitics of each level at each corner, as the sign-off extracted them
-views-spef:
-	@mkdir -p $(BUILD)/views
-	@for run in $(ENGINE)-7_final $(TOP); do \
-		ls $(BUILD)/signoff/$$run/parasitics/*.spef > /dev/null || exit 1; \
-		for spef in $(BUILD)/signoff/$$run/parasitics/*.spef; do \
-			cp $$spef $(BUILD)/views/$${run%-7_final}_$$(basename $$spef); \
-		done; \
-	done
+# Flat timing of both levels at the slow and fast corner in each mode, from
+# the sign-off runs' netlists and parasitics, each engine copy with its own
+flat_partitions := u_engine_nw u_engine_ne u_engine_sw u_engine_se
+flat_latency_limit := $(shell sed -n 's/^set clock_latency_limit //p' flow/$(TOP).vars.tcl)
+flat-timing:
+	$(call signoff_current,$(top_signoff),$(BUILD)/$(TOP)/7_final.def)
+	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
+	@mkdir -p $(BUILD)/$(TOP)/flat
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+		log=$(BUILD)/$(TOP)/flat/$${mode}_$$corner.log; \
+		FLAT_TOP=$(TOP) FLAT_NETLISTS="$(top_signoff)/layout/final.v $(engine_signoff)/layout/final.v" \
+		FLAT_SPEF=$(top_signoff)/parasitics/$$corner.spef \
+		FLAT_BLOCK_SPEFS="$(foreach instance,$(flat_partitions),$(instance) $(engine_signoff)/parasitics/$$corner.spef)" \
+		FLAT_SDC=constraints/$(TOP).sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+		FLAT_LATENCY_LIMIT=$$([ $$corner = SS ] && echo $(flat_latency_limit)) \
+		FLAT_REPORT_DIR=$(BUILD)/$(TOP)/flat $(ROUTER) flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+		grep '^flat_timing:' $$log || tail -5 $$log; \
+	done; done; exit $$status
+
+# Flat timing script on its small two-level case
+test-flat:
+	ROUTER="$(ROUTER)" tests/flat/run.sh
 
 # Equivalence of the engine's synthesized and placed netlists with its RTL
 equiv-engine: $(BUILD)/$(ENGINE)/1_synth.v $(BUILD)/$(ENGINE)/4_place.v
@@ -202,7 +236,7 @@ ci:
 signoff: all
 	signoff run signoff/$(ENGINE).toml
 	signoff run signoff/$(TOP).toml
-	$(MAKE) views-spef
+	$(MAKE) views flat-timing
 
 clean:
 	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/equiv $(BUILD)/views
