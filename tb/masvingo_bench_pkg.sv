@@ -41,7 +41,11 @@ package masvingo_bench_pkg;
   localparam int SPREAD_KMASK = 'h01e3;
   localparam int SPREAD_SMASK = 'h001c;
 
-  localparam int MAX_PASSES = 16;
+  localparam int MAX_PASSES = 24;
+  localparam int SENT_RESPONSE = 0;
+  localparam int SENT_RESULT = 1;
+  localparam int SENT_GRID = 2;
+
   localparam int STREAM_MAIN = 0;
   localparam int STREAM_NETWORK = 1;
   localparam int STREAM_GRID = 2;
@@ -62,6 +66,7 @@ package masvingo_bench_pkg;
     sample_t node_input [4][8][64];
     sample_t next_input [4][8][64];
     sample_t saved_input [4][8][64];
+    sample_t pass_input [MAX_PASSES][4][8][64];
     sample_t pass_output [MAX_PASSES][4][8][64];
     int pass_entry [MAX_PASSES];
     int pass_result_tag [MAX_PASSES];
@@ -71,6 +76,8 @@ package masvingo_bench_pkg;
     int pass_seen_count [MAX_PASSES];
     int pass_grid_count [MAX_PASSES];
     longint pass_first_cycle [MAX_PASSES];
+    int pass_owed_before [MAX_PASSES];
+    int pass_router_backlog [MAX_PASSES];
     realtime pass_last_beat_time [MAX_PASSES];
     int planned_passes = 0;
     int result_lookup [int];
@@ -111,6 +118,17 @@ package masvingo_bench_pkg;
     int credits_checked_on [2];
     int credits_exempt = 0;
     int longest_credit = 0;
+
+    // Every flit sent with a credit since the link came up, the cycle it was presented in, and the cycle of each
+    // credit returned for them
+    int flits_sent [2];
+    longint flit_cycles [2][$];
+    longint credit_cycles [2][$];
+
+    // Kind and header cycle of every packet the block sent, while the log is on
+    bit log_packets = 1'b0;
+    int sent_kind [$];
+    longint sent_cycle [$];
 
     // Packet being presented on each VC; its payload flits land if it lands now or waits for its slot
     int present_position [2];
@@ -398,6 +416,9 @@ package masvingo_bench_pkg;
       pass_seen_count[pass_index] = 0;
       pass_grid_count[pass_index] = 0;
       pass_first_cycle[pass_index] = -1;
+      pass_owed_before[pass_index] = -1;
+      pass_router_backlog[pass_index] = -1;
+      pass_input[pass_index] = node_input;
       for (int index = 0; index < 512; index++)
         pass_seen[pass_index][index] = 1'b0;
 
@@ -523,6 +544,15 @@ package masvingo_bench_pkg;
           end
     endfunction
 
+    // Send one fragment of a planned pass's input to this node
+    function void push_input_fragment(int pass_index, int vc, int tag, int engine, int slot, int part);
+      sample_t points [4];
+      for (int index = 0; index < 4; index++)
+        points[index] = pass_input[pass_index][engine][slot][4 * part + index];
+      push_packet(vc, fragment_header(landing_of(node_id(), engine, slot, part), PEER_NODE, tag),
+                  {points[1], points[0]}, {points[3], points[2]});
+    endfunction
+
     // Send the next pass's planned input for one landing address
     function void push_planned(int vc, int landing, int tag);
       sample_t points [4];
@@ -555,6 +585,9 @@ package masvingo_bench_pkg;
         record_delay[vc].delete();
         record_judged[vc].delete();
         served_records[vc] = 0;
+        flits_sent[vc] = 0;
+        flit_cycles[vc].delete();
+        credit_cycles[vc].delete();
         contended_release[vc] = -100;
         present_position[vc] = 2;
         present_lands[vc] = 1'b0;
@@ -725,8 +758,10 @@ package masvingo_bench_pkg;
                 out_return[1] += 8;
               end
             end
-          end else
+          end else begin
+            credit_cycles[vc].push_back(core_cycle);
             credit_returned(vc);
+          end
           router_credit[vc]++;
           if (router_credit[vc] > 8)
             fail($sformatf("the router holds %0d credits on VC %0d, more than the FIFO's 8", router_credit[vc], vc));
@@ -788,6 +823,33 @@ package masvingo_bench_pkg;
       return ((expected ^ seen) & ~ignored) == '0;
     endfunction
 
+    function void log_packet(int kind, longint header_cycle);
+      if (log_packets) begin
+        sent_kind.push_back(kind);
+        sent_cycle.push_back(header_cycle);
+      end
+    endfunction
+
+    // Flits that the router could send now, past their network latency
+    function int ready_flits();
+      int count;
+      count = 0;
+      for (int vc = 0; vc < 2; vc++)
+        for (int index = 0; index < send_ready[vc].size(); index++)
+          if (send_ready[vc][index] <= core_cycle)
+            count++;
+      return count;
+    endfunction
+
+    // Result packets of a pass that have not left yet, as far as the ports show
+    function int owed_packets(int pass_index);
+      if (!pass_active[pass_index])
+        return 0;
+      if (pass_is_last[pass_index])
+        return 1024 - pass_grid_count[pass_index];
+      return 512 - pass_seen_count[pass_index];
+    endfunction
+
     function void handle_data(int vc, logic [127:0] header, logic [127:0] first, logic [127:0] second,
                               longint header_cycle);
       int tag, landing, key, index, slot, frequency;
@@ -808,6 +870,7 @@ package masvingo_bench_pkg;
         void'(grid_fragment_expect.pop_front());
         grid_fragments_seen++;
         matched = 1'b1;
+        log_packet(SENT_GRID, header_cycle);
         if (grid_optional.size() > 0) begin
           $display("after the grid reset %0d fragments formed before it still left, %0d did not",
                    grid_survivors, grid_optional.size());
@@ -817,6 +880,7 @@ package masvingo_bench_pkg;
         void'(grid_optional.pop_front());
         grid_survivors++;
         matched = 1'b1;
+        log_packet(SENT_GRID, header_cycle);
       end
 
       // Results of the oldest pass that still waits for this landing address
@@ -837,8 +901,11 @@ package masvingo_bench_pkg;
             pass_seen[pass_index][index] = 1'b1;
             pass_seen_count[pass_index]++;
             note_slot_read(pass_index, slot);
+            log_packet(SENT_RESULT, header_cycle);
             if (pass_seen_count[pass_index] == 1) begin
               pass_first_cycle[pass_index] = header_cycle;
+              pass_owed_before[pass_index] = pass_index > 0 ? owed_packets(pass_index - 1) : 0;
+              pass_router_backlog[pass_index] = ready_flits();
               $display("cycle %0d: first result packet of pass %0d", header_cycle, pass_index);
             end
             if (pass_seen_count[pass_index] == 512)
@@ -871,6 +938,7 @@ package masvingo_bench_pkg;
           if (first[127:32] != 0 || second != 0)
             fail("status response with payload bits set beyond the value");
           response_queue.push_back({header[47:32], first[31:0]});
+          log_packet(SENT_RESPONSE, header_cycle);
         end
         default:
           fail($sformatf("the block sent a packet of type %0d", header[3:0]));
@@ -956,6 +1024,8 @@ package masvingo_bench_pkg;
         last_vc = chosen;
         if (!entry[129]) begin
           router_credit[chosen]--;
+          flits_sent[chosen]++;
+          flit_cycles[chosen].push_back(core_cycle + 1);
           add_record(chosen, entry[128], entry[127:0]);
         end
         if (core_cycle + 1 >= trace_from && core_cycle + 1 <= trace_to)

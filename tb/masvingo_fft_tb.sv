@@ -253,10 +253,30 @@ module masvingo_fft_tb;
   // Runs
 
   // Sustained workload: forward x, y, z and inverse z, y, x, every packet returned to this node
+  localparam int WORKLOAD_PASSES = 19;
+  localparam int STEADY_FROM = 3;
+  localparam int DIMENSION_LIMIT = 1700;
+
+  // Read DIM_CYCLES between two reads of PASS_COUNT that agree, so that the interval it holds is known
+  task automatic read_dimension_cycles(output int count, output int cycles);
+    int again;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      read_register(REG_PASS_COUNT, count);
+      read_register(REG_DIM_CYCLES, cycles);
+      read_register(REG_PASS_COUNT, again);
+      if (again == count)
+        return;
+      $display("a pass started between the reads (PASS_COUNT %0d, then %0d); reading again", count, again);
+    end
+    bench.fail("PASS_COUNT changed across every read of DIM_CYCLES");
+  endtask
+
   task automatic run_workload();
-    int node, interval, worst, value, passes, steady;
+    int node, interval, worst, value, last, count, measured, growing, waiting;
+    longint total;
+    string phase;
     node = 'h2a;
-    passes = 10;
+    last = WORKLOAD_PASSES - 1;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
     for (int entry = 0; entry < 6; entry++)
@@ -266,7 +286,7 @@ module masvingo_fft_tb;
 
     bench.new_grid_lap(32);
     bench.land_grid_lap();
-    for (int index = 0; index <= passes; index++)
+    for (int index = 0; index <= last; index++)
       void'(bench.plan_pass(index % 6));
     bench.write_register(REG_CTRL, 1);
     bench.queue_lap();
@@ -278,29 +298,66 @@ module masvingo_fft_tb;
     if (value[0] != 1'b1 || value[3:1] != bench.pass_entry[3])
       bench.fail($sformatf("STATUS reads 0x%02x while pass 3 with tag %0d runs", value, bench.pass_entry[3]));
 
-    for (int pass_index = 0; pass_index < passes; pass_index++)
+    for (int pass_index = 0; pass_index < last; pass_index++)
       wait_pass(pass_index, 6000);
+    wait_first_result(last, 6000);
 
-    // Steady state: the mean interval between first results from the third pass on
-    worst = 0;
-    for (int pass_index = 3; pass_index < passes; pass_index++) begin
+    // Print each pass with the backlog that the ports show when its first result leaves
+    for (int pass_index = 1; pass_index <= last; pass_index++) begin
       interval = int'(bench.pass_first_cycle[pass_index] - bench.pass_first_cycle[pass_index - 1]);
-      $display("from pass %0d to pass %0d: %0d cycles", pass_index - 1, pass_index, interval);
+      phase = pass_index < STEADY_FROM ? "start-up" : "steady";
+      $display("pass %0d (%s): first result in cycle %0d, %0d cycles after pass %0d; pass %0d still owed %0d packets, %0d flits waited in the router",
+               pass_index, phase, bench.pass_first_cycle[pass_index], interval, pass_index - 1, pass_index - 1,
+               bench.pass_owed_before[pass_index], bench.pass_router_backlog[pass_index]);
+    end
+
+    // Hold every interval from the fourth pass on to the limit
+    worst = 0;
+    total = 0;
+    for (int pass_index = STEADY_FROM; pass_index <= last; pass_index++) begin
+      interval = int'(bench.pass_first_cycle[pass_index] - bench.pass_first_cycle[pass_index - 1]);
+      total += interval;
       if (interval > worst)
         worst = interval;
+      if (interval > DIMENSION_LIMIT)
+        bench.fail($sformatf("pass %0d started %0d cycles after pass %0d, over the limit of %0d", pass_index, interval,
+                             pass_index - 1, DIMENSION_LIMIT));
     end
-    steady = int'((bench.pass_first_cycle[passes - 1] - bench.pass_first_cycle[2]) / (passes - 3));
-    $display("mean dimension time %0d cycles, longest interval %0d", steady, worst);
+    measured = last - STEADY_FROM + 1;
+    $display("steady state over %0d intervals: mean %0d cycles, longest %0d", measured, int'(total / measured), worst);
 
-    // Cross-check against the block's own count of cycles between pass starts
-    read_register(REG_DIM_CYCLES, value);
-    $display("DIM_CYCLES reads %0d", value);
-    if (value - steady > 64 || steady - value > 64)
-      bench.fail($sformatf("DIM_CYCLES reads %0d, more than a slot from the %0d cycles seen at the ports", value, steady));
-    read_register(REG_PASS_COUNT, value);
-    if (value < passes || value > passes + 1)
-      bench.fail($sformatf("PASS_COUNT reads %0d after %0d passes", value, passes));
-    $display("FIGURE dimension_cycles %0d", steady);
+    // A backlog that grows at each of the last four passes shows that the run has not settled
+    growing = 0;
+    waiting = 0;
+    for (int pass_index = last - 3; pass_index <= last; pass_index++) begin
+      if (bench.pass_owed_before[pass_index] > bench.pass_owed_before[pass_index - 1])
+        growing++;
+      if (bench.pass_router_backlog[pass_index] > bench.pass_router_backlog[pass_index - 1])
+        waiting++;
+    end
+    if (growing == 4)
+      bench.fail($sformatf("the result backlog grows at each of the last four passes, from %0d to %0d packets",
+                           bench.pass_owed_before[last - 4], bench.pass_owed_before[last]));
+    if (waiting == 4)
+      bench.fail($sformatf("the flits waiting in the router grow at each of the last four passes, from %0d to %0d",
+                           bench.pass_router_backlog[last - 4], bench.pass_router_backlog[last]));
+    if (growing < 4 && waiting < 4)
+      $display("neither backlog grows at each of the last four passes: %0d packets owed and %0d flits waiting at pass %0d",
+               bench.pass_owed_before[last], bench.pass_router_backlog[last], last);
+
+    // Compare DIM_CYCLES with the last interval seen at the ports
+    read_dimension_cycles(count, value);
+    $display("PASS_COUNT reads %0d and DIM_CYCLES %0d", count, value);
+    if (count != last + 1)
+      bench.fail($sformatf("PASS_COUNT reads %0d once pass %0d has started", count, last));
+    else begin
+      interval = int'(bench.pass_first_cycle[last] - bench.pass_first_cycle[last - 1]);
+      if (value - interval > 3 || interval - value > 3)
+        bench.fail($sformatf("DIM_CYCLES reads %0d, the ports show %0d cycles from pass %0d to pass %0d", value,
+                             interval, last - 1, last));
+    end
+    $display("FIGURE dimension_cycles %0d", int'(total / measured));
+    $display("FIGURE dimension_cycles_worst %0d", worst);
   endtask
 
   // One forward transform and its inverse, grid in to grid out
@@ -486,9 +543,218 @@ module masvingo_fft_tb;
     expect_register(REG_DROP_BAD, 0);
   endtask
 
+  // Exchange model findings M1 and P1 at the ports: a fragment two passes ahead of its slot, with a write and a
+  // read behind it on VC 0, and duplicates right behind their fragments
+  task automatic run_exchange();
+    int node, value, early_flit, last_tag1_flit, waited;
+    int passes [3];
+    int duplicate_flit [$];
+    longint early_credit, response_cycle;
+    logic [47:0] response;
+    node = 'h35;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, PEER_NODE << 9, SPREAD_KMASK, SPREAD_SMASK);
+    bench.write_entry(2, 1'b0, 1'b1, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_register(REG_CTRL, 1);
+    check_mirror();
+
+    // Plan three passes, each with input of its own from the peers
+    for (int index = 0; index < 3; index++) begin
+      bench.random_input(30);
+      passes[index] = bench.plan_pass(index);
+    end
+
+    // Tag 0 input on VC 0, with a duplicate right behind one fragment and behind the last fragment of slot 0
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 0; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++) begin
+          bench.push_input_fragment(passes[0], 0, 0, engine, slot, part);
+          if ((engine == 1 && slot == 2 && part == 5) || (engine == 3 && slot == 0 && part == 15)) begin
+            duplicate_flit.push_back(bench.flits_sent[0] + bench.send_queue[0].size());
+            bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, engine, slot, part), PEER_NODE, 0));
+          end
+        end
+
+    // Tag 2 fragment for engine 0, slot 7, point 0 while slot 7 still holds tag 0 data, then a write and a read
+    early_flit = bench.flits_sent[0] + bench.send_queue[0].size();
+    bench.push_input_fragment(passes[2], 0, 2, 0, 7, 0);
+    bench.write_register(REG_GRID_TAG, 5);
+    bench.send_read(REG_GRID_TAG);
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 0; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++)
+          if (engine != 0 || slot != 7 || part != 0)
+            bench.push_input_fragment(passes[2], 0, 2, engine, slot, part);
+
+    // Tag 1 input on VC 1 once the tag 2 fragment is at the block
+    waited = 0;
+    while (bench.flits_sent[0] <= early_flit) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000)
+        give_up("the tag 0 input");
+    end
+    $display("cycle %0d: a tag 2 fragment for slot 7 sent behind the tag 0 input, with a write and a read behind it",
+             bench.core_cycle);
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 0; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(passes[1], 1, 1, engine, slot, part);
+    last_tag1_flit = bench.flits_sent[1] + bench.send_queue[1].size() - 1;
+
+    // Each duplicate header came in the cycle after the last flit of its fragment
+    foreach (duplicate_flit[index])
+      if (bench.flit_cycles[0][duplicate_flit[index]] != bench.flit_cycles[0][duplicate_flit[index] - 1] + 1)
+        bench.fail($sformatf("duplicate %0d was presented in cycle %0d, not right behind its fragment's last flit (cycle %0d)",
+                             index, bench.flit_cycles[0][duplicate_flit[index]],
+                             bench.flit_cycles[0][duplicate_flit[index] - 1]));
+      else
+        $display("duplicate %0d presented in cycle %0d, right behind its fragment", index,
+                 bench.flit_cycles[0][duplicate_flit[index]]);
+
+    // Wait for the response and for the credits of the tag 2 fragment and of the last tag 1 flit
+    waited = 0;
+    response_cycle = -1;
+    while (response_cycle < 0 || bench.credit_cycles[0].size() <= early_flit + 2
+           || bench.credit_cycles[1].size() <= last_tag1_flit) begin
+      if (response_cycle < 0 && bench.response_queue.size() > 0) begin
+        response = bench.response_queue.pop_front();
+        response_cycle = bench.core_cycle;
+        if (response[47:32] != REG_GRID_TAG || response[31:0] != 5)
+          bench.fail($sformatf("the read behind the tag 2 fragment returned 0x%08x from 0x%04x, expected 5 from 0x%04x",
+                               response[31:0], response[47:32], REG_GRID_TAG));
+      end
+      @(posedge clk_core);
+      waited++;
+      if (waited > 12000)
+        give_up("the status response and the credits of the tag 2 fragment");
+    end
+    $display("credits for the tag 2 fragment in cycles %0d, %0d and %0d; the last tag 1 flit's in cycle %0d",
+             bench.credit_cycles[0][early_flit], bench.credit_cycles[0][early_flit + 1],
+             bench.credit_cycles[0][early_flit + 2], bench.credit_cycles[1][last_tag1_flit]);
+
+    // No flit of the tag 2 fragment is credited before slot 7 has all of its tag 1 input
+    for (int index = 0; index < 3; index++) begin
+      early_credit = bench.credit_cycles[0][early_flit + index];
+      if (early_credit <= bench.credit_cycles[1][last_tag1_flit])
+        bench.fail($sformatf("flit %0d of the tag 2 fragment was credited in cycle %0d, before slot 7 had its tag 1 input",
+                             index, early_credit));
+    end
+
+    // The read behind it is answered only once the whole fragment has left VC 0
+    if (response_cycle <= bench.credit_cycles[0][early_flit + 2])
+      bench.fail($sformatf("the read behind the tag 2 fragment was answered in cycle %0d, before the fragment left VC 0",
+                           response_cycle));
+
+    // Check every pass, pass 0 against the first copies and pass 2 with the fragment that waited
+    for (int index = 0; index < 3; index++)
+      wait_pass(passes[index], 8000);
+    expect_register(REG_DROP_DUP, 2);
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_DROP_BAD, 0);
+    expect_register(REG_PASS_COUNT, 3);
+  endtask
+
+  function automatic string kind_letter(int kind);
+    if (kind == SENT_RESPONSE)
+      return "S";
+    if (kind == SENT_RESULT)
+      return "R";
+    return "G";
+  endfunction
+
+  // Status responses first, then result packets and grid fragments in turn, when all three wait for the link
+  task automatic run_transmit();
+    int node, value, pass_index, waited, results_before;
+    string order;
+    node = 'h1e;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_register(REG_GRID_TAG, 0);
+    bench.write_register(REG_GRID_BASE, PEER_NODE << 9);
+    bench.write_register(REG_GRID_KMASK, PENCIL_KMASK);
+    bench.write_register(REG_GRID_SMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+
+    // Stop returning output credits, and spend VC 0's on reads until 2 are left
+    bench.out_auto = 1'b0;
+    bench.out_return[0] = 0;
+    bench.out_return[1] = 0;
+    while (bench.out_credit[0] >= 3)
+      read_register(REG_ID, value);
+
+    // Results on VC 1 spend its credits down to 2 as well; grid fragments and responses wait on VC 0
+    bench.random_input(32);
+    pass_index = bench.plan_pass(0);
+    bench.new_grid_lap(30);
+    bench.write_register(REG_CTRL, 1);
+    bench.inject_input(0, 0);
+    bench.queue_lap();
+    bench.send_read(REG_NODE_ID);
+    bench.send_read(REG_GRID_BASE);
+    waited = 0;
+    while (bench.send_queue[0].size() > 0 || bench.pass_seen_count[pass_index] < 2) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 6000)
+        give_up("the input and the first two result packets");
+    end
+    wait_core(1000);
+    if (bench.out_credit[0] != 2 || bench.out_credit[1] != 2)
+      bench.fail($sformatf("the block holds %0d and %0d output credits, expected 2 on each VC", bench.out_credit[0],
+                           bench.out_credit[1]));
+    results_before = bench.pass_seen_count[pass_index];
+    if (results_before != 2 || bench.response_queue.size() != 0 || bench.grid_fragments_seen != 0)
+      bench.fail($sformatf("%0d results, %0d responses and %0d grid fragments left with too few credits",
+                           results_before, bench.response_queue.size(), bench.grid_fragments_seen));
+    $display("cycle %0d: results, grid fragments and two responses wait; credits return on both VCs from now on",
+             bench.core_cycle);
+
+    // Return credits on both VCs in the same cycles, so that all three become ready at once
+    bench.log_packets = 1'b1;
+    bench.out_auto = 1'b1;
+    bench.out_return[0] = 13;
+    bench.out_return[1] = 13;
+    waited = 0;
+    while (bench.sent_kind.size() < 26) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400)
+        give_up("26 packets after the credits returned");
+    end
+    order = "";
+    for (int index = 0; index < 26; index++)
+      order = {order, kind_letter(bench.sent_kind[index])};
+    $display("first packets after the credits returned: %s (S status response, R result, G grid fragment)", order);
+    for (int index = 0; index < 26; index++) begin
+      if (index < 2 && bench.sent_kind[index] != SENT_RESPONSE)
+        bench.fail($sformatf("packet %0d after the credits returned is not one of the two waiting status responses",
+                             index));
+      if (index >= 2 && bench.sent_kind[index] == SENT_RESPONSE)
+        bench.fail($sformatf("packet %0d after the credits returned is a status response, two were waiting", index));
+      if (index >= 3 && bench.sent_kind[index] == bench.sent_kind[index - 1])
+        bench.fail($sformatf("packets %0d and %0d after the credits returned are both of kind %s", index - 1, index,
+                             kind_letter(bench.sent_kind[index])));
+    end
+    bench.log_packets = 1'b0;
+
+    // Check the responses and everything that waited
+    take_response(REG_NODE_ID, value);
+    if (value != node)
+      bench.fail($sformatf("NODE_ID reads 0x%x, expected 0x%x", value, node));
+    take_response(REG_GRID_BASE, value);
+    if (value != PEER_NODE << 9)
+      bench.fail($sformatf("GRID_BASE reads 0x%x, expected 0x%x", value, PEER_NODE << 9));
+    wait_pass(pass_index, 8000);
+    wait_grid_fragments(8000);
+    expect_register(REG_DROP_STATUS, 0);
+    expect_register(REG_PASS_COUNT, 1);
+  endtask
+
   // Register access rules, status reads with a full response buffer, and dropped fragments
   task automatic run_drops();
-    int node, value, first_pass, last_pass, waited, quiet, early_count, sent_flits, bad_expected, landing;
+    int node, value, first_pass, last_pass, waited, quiet, early_count, sent_flits, bad_expected, landing, headers;
     int unlisted [6];
     logic [127:0] header;
     logic [129:0] entry;
@@ -638,6 +904,29 @@ module masvingo_fft_tb;
     expect_register(REG_DROP_RANGE, 2 + 64);
     expect_register(REG_DROP_BAD, bad_expected);
     expect_register(REG_PASS_COUNT, 2);
+
+    // Saturate DROP_BAD with headers of an unknown type on both VCs, each cut short by the next one, and end each
+    // VC with a whole packet so that its last one is counted too
+    headers = 'hffff - bad_expected + 4;
+    for (int index = 0; index < headers; index++) begin
+      header = bench.header_flit(9, node, BENCH_NODE, 0, 0, 0, 0, 0);
+      if (index >= headers - 2)
+        bench.push_packet(index % 2, header, '0, '0);
+      else
+        bench.push_flit(index % 2, 1'b1, header);
+    end
+    $display("cycle %0d: %0d packets of an unknown type queued, %0d more than DROP_BAD can count", bench.core_cycle,
+             headers, headers + bad_expected - 'hffff);
+    waited = 0;
+    while (bench.send_queue[0].size() > 0 || bench.send_queue[1].size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100000)
+        give_up("the packets of an unknown type");
+    end
+    $display("cycle %0d: all of them sent", bench.core_cycle);
+    expect_register(REG_DROP_BAD, 'hffff);
+    expect_register(REG_DROP_DUP, 1 + early_count);
   endtask
 
   // Core reset at each flit position, inbound and outbound, in mid-traffic
@@ -666,6 +955,14 @@ module masvingo_fft_tb;
     last_pass = bench.plan_pass(1);
     bench.grid_pause_at = -1;
   endtask
+
+  function automatic string describe_kind(logic [127:0] header);
+    if (header[3:0] == KIND_RESPONSE)
+      return "status response";
+    if (header[3:0] != KIND_DATA)
+      return $sformatf("packet of type %0d", header[3:0]);
+    return "data packet";
+  endfunction
 
   task automatic reset_core_at(int trigger, int first_pass);
     int waited, seen;
@@ -708,7 +1005,11 @@ module masvingo_fft_tb;
       for (int index = 0; index < 2 - trigger && index < bench.send_queue[cut_vc].size(); index++)
         if (!bench.send_queue[cut_vc][index][128])
           cut_tail.push_back(bench.send_queue[cut_vc][index][127:0]);
-    $display("cycle %0d: rst_core_n asserted during an %s", bench.core_cycle, names[trigger]);
+    if (trigger < 3)
+      $display("cycle %0d: rst_core_n asserted during an %s", bench.core_cycle, names[trigger]);
+    else
+      $display("cycle %0d: rst_core_n asserted during an %s of a %s on VC %0d", bench.core_cycle, names[trigger],
+               describe_kind(trigger == 3 ? net_out_flit : bench.receive_flits[0]), net_out_vc);
     bench.offer_new_lap(28, 2);
     fragments_at_reset = bench.grid_fragments_seen;
     rst_core_n = 1'b0;
@@ -949,6 +1250,8 @@ module masvingo_fft_tb;
       "backpressure": run_backpressure();
       "scaling": run_scaling();
       "early_fragment": run_early_fragment();
+      "exchange": run_exchange();
+      "transmit": run_transmit();
       "drops": run_drops();
       "core_reset": run_core_reset();
       "grid_reset_in": run_grid_reset_in();

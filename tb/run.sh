@@ -4,11 +4,12 @@
 # tb/run.sh                     every run named in design.json
 # tb/run.sh test=workload,seed=1 ...   the named runs only
 # tb/run.sh reference           the reference arithmetic against the model's vectors
+# BENCH_BUILD=DIR tb/run.sh     builds into DIR instead of build/bench
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 threads=3
 mkdir -p "$build"
 
