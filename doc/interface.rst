@@ -127,10 +127,11 @@ The two engine bits stand apart so that a map can take them from ``k[0]``
 and ``k[5]``, as ``MAP_KMASK`` = ``0x011F`` does with ``k[4:1]`` as the
 point. Successive packets then alternate between two landing engines both
 in the order of production, in which ``k[5]`` changes every packet, and in
-staging order, in which ``k[0]`` does. One engine takes a fragment at most
-every four cycles, and the link brings one every three, so a map whose
-engine bits stay the same for runs of packets makes the receiver's landing
-the bottleneck of the exchange.
+staging order, in which ``k[0]`` does. One engine writes a fragment at
+most every four cycles, and its buffer of two lets a second fragment follow
+three cycles behind the first, while the link brings one every three
+cycles. A map whose engine bits stay the same for runs of packets therefore
+makes the receiver's landing the bottleneck of the exchange.
 
 A loopback map, which returns every packet to its own node with the slot
 unchanged, is ``MAP_BASE`` = ``NODE_ID << 9``, ``MAP_KMASK`` = ``0x011F``
@@ -193,6 +194,11 @@ and the bound does not hold, in exactly these cases:
 #. The flit follows a status read or configuration write whose packet is
    not yet complete on the same VC (this delays it by at most the packet's
    own flits).
+
+The receive path takes a fragment's header and first payload flit from the
+FIFO before it decides whether the fragment lands or waits, so their
+credits return even when the fragment then waits. Its second payload flit
+and every later flit of its VC stay in the FIFO while it waits.
 
 Grid port
 ~~~~~~~~~

@@ -256,9 +256,18 @@ The sustained workload models peers in lockstep with the node. The test
 network returns each packet of the node to the node itself after a fixed
 latency of 24 cycles, with the VC of its tag, so the next pass's fragments
 for slot ``s`` arrive only after the node has sent its own slot ``s``
-results. It drains the output every cycle. The expected figure is 1,540 to
-1,580 cycles against the specification's limit of 1,700. The bench prints
-``FIGURE dimension_cycles N``.
+results. It drains the output every cycle. The bench prints ``FIGURE
+dimension_cycles N``, against the specification's limit of 1,700.
+
+In steady state both links are busy in every cycle: 128 packets of three
+flits leave in every 384 cycles, and as many arrive. The expected figure is
+therefore exactly 1,536 cycles, and it holds only if neither the receive
+path nor the output path ever loses a link cycle. The schedule model
+(``make model-throughput``) shows what lost cycles cost: one cycle lost
+after each window of results grows the staging backlog until the quarter
+hold delays slot starts, after which each pass takes about four cycles
+more. The receive path's buffer of two fragments per engine exists for this
+reason.
 
 A single transform, from grid in to grid out, waits at each pass boundary
 for the whole previous pass, and is reported on its own.
