@@ -218,12 +218,14 @@ the reset value of ``NEXT``, so tag ``t`` is followed by ``t + 1``.
 ===  ======================================================  ==========================================
 id   message sequence at the ports                           expected result
 ===  ======================================================  ==========================================
-M1   Configure with ``RUN`` = 1. Send all 512 tag 0          The tag 2 fragment waits. No credit comes
-     fragments on VC 0. While pencil 7 is landed and not     back for its flits until slot 7 has been
-     yet read (before pass 0 reaches slot 7's stage 0),      read in pass 1. ``DROP_RANGE`` stays 0 and
-     send one tag 2 fragment for engine 0, slot 7,           the results of pass 2 match the reference
-     point 0 on VC 0. Then send the 512 tag 1 fragments      model.
-     on VC 1 and the other 511 tag 2 fragments.
+M1   Configure with ``RUN`` = 1. Send all 512 tag 0          The tag 2 fragment waits. The credits of
+     fragments on VC 0. While pencil 7 is landed and not     its header and first payload flit return
+     yet read (before pass 0 reaches slot 7's stage 0),      (they leave the FIFO before the decision),
+     send one tag 2 fragment for engine 0, slot 7,           and no credit comes back for its second
+     point 0 on VC 0. Then send the 512 tag 1 fragments      payload flit until slot 7 has been read in
+     on VC 1 and the other 511 tag 2 fragments.              pass 1. ``DROP_RANGE`` stays 0 and the
+                                                             results of pass 2 match the reference
+                                                             model.
 M2   Send a tag 1 fragment on VC 1 for a slot that still     Credits on VC 0 keep returning within 8
      holds unread tag 0 data, ahead of the last tag 0        cycles of each flit, the tag 0 pass lands
      fragments on VC 0.                                      and runs, and the results match.
