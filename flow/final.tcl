@@ -79,13 +79,16 @@ write_sdc $final_root.sdc
 
 # Merge the kit's cell layouts into the GDS
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+# Give a partition's abstract and layout by full path, because the merge
+# reads LEF paths from the DEF's folder and would place a mirrored
+# partition by an empty stand-in
 set gds_options {}
 foreach file $block_lef_files {
-  lappend gds_options --lef $file
+  lappend gds_options --lef [file normalize $file]
 }
 if {[info exists block_gds_files]} {
   foreach file $block_gds_files {
-    lappend gds_options --gds $file
+    lappend gds_options --gds [file normalize $file]
   }
 }
 set gds_log [exec $python $flow_dir/gds.py $level $final_root.def $final_root.gds {*}$gds_options 2>@1]
