@@ -85,6 +85,6 @@ reason = "each reset reaches the other domain only through the asynchronous clea
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement, and the engines' chains are joined to the top's then"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement"
