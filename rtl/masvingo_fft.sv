@@ -442,9 +442,21 @@ module masvingo_fft (
     .gp_ready       (gp_ready)
   );
 
+  // Hold the check off until a reset has acted. The flag starts at 0 in
+  // simulation, whatever the start state, and only the assertion reads it, so
+  // synthesis removes it. The engines take their reset a cycle late, which is
+  // covered, because the synchronizer holds core_rst_n low for two edges or more.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the engines free their slots together
   always_ff @(posedge clk_core) begin
-    if (core_rst_n) begin
+    if (reset_seen && core_rst_n) begin
       assert (sts_freed == 4'b0000 || (sts_freed == 4'b1111
               && sts_freed_slot[5:3] == sts_freed_slot[2:0]
               && sts_freed_slot[8:6] == sts_freed_slot[2:0]

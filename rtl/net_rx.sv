@@ -155,9 +155,20 @@ module net_rx (
     end
   end
 
+  // Hold the checks off until a reset has acted. The flag starts at 0 in
+  // simulation, whatever the start state, and only assertions read it, so
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the FIFO protocol
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(fifo_pop[0] && !fifo_valid[0])) else $error("net_rx: pop of empty VC 0 FIFO");
       assert (!(fifo_pop[1] && !fifo_valid[1])) else $error("net_rx: pop of empty VC 1 FIFO");
     end

@@ -165,9 +165,20 @@ module net_tx (
     end
   end
 
+  // Hold the checks off until a reset has acted. The flag starts at 0 in
+  // simulation, whatever the start state, and only assertions read it, so
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the credit bound
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(credit_pulse[0] && credits[0] == 4'd15)) else $error("net_tx: more than 15 credits on VC 0");
       assert (!(credit_pulse[1] && credits[1] == 4'd15)) else $error("net_tx: more than 15 credits on VC 1");
     end

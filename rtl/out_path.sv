@@ -381,9 +381,20 @@ module out_path (
     end
   end
 
+  // Hold the checks off until a reset has acted. The flag starts at 0 in
+  // simulation, whatever the start state, and only assertions read it, so
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the engines' lockstep and the staging rules
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (res_valid == 4'b0000 || res_valid == 4'b1111)
         else $error("out_path: result valid differs between engines");
       if (res_valid[0]) begin

@@ -195,9 +195,20 @@ module pass_ctl (
     end
   end
 
+  // Hold the checks off until a reset has acted. The flag starts at 0 in
+  // simulation, whatever the start state, and only assertions read it, so
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the start rules
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(go && (slot_cycle != 6'd63)))
         else $error("pass_ctl: slot start less than 64 cycles after the last one");
       assert (!((x_start || y_start) && !landed[order_slot]))

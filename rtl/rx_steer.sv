@@ -453,9 +453,20 @@ module rx_steer (
     end
   end
 
+  // Hold the checks off until a reset has acted. The flag starts at 0 in
+  // simulation, whatever the start state, and only assertions read it, so
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check landing rate, freeing and writes into a landed slot
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int e = 0; e < 4; e++) begin
         assert (!(land_valid_q[e] && (issue_first[e] || issue_second[e])))
           else $error("rx_steer: landing writes to engine %0d closer than two cycles", e);
@@ -464,7 +475,7 @@ module rx_steer (
         assert (!(dispatch_engine[e] && (take_one[e] != select)))
           else $error("rx_steer: engine %0d loaded from the VC that was not granted", e);
         assert (!(dispatch_engine[e] && landed_q[select_header[25:23]]))
-          else $error("rx_steer: landing write to engine %0d into landed slot %0d", e, select_header[25:23]);
+          else $error("rx_steer: fragment steered to engine %0d for landed slot %0d", e, select_header[25:23]);
         assert (!(issue_second[e] && landed_q[slot_q[e]]))
           else $error("rx_steer: landing write to engine %0d into landed slot %0d", e, slot_q[e]);
         assert (!(issue_second[e] && freed_hit[slot_q[e]]))
