@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Four-state check of the top's control outputs after reset
+set -u
+cd "$(dirname "$0")/../.."
+
+build=${XPROP_BUILD:-build/xprop}
+kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mkdir -p "$build"
+
+fail() {
+  echo "xprop: $1"
+  echo "xprop: FAIL"
+  exit 1
+}
+
+# Take the simulator from the environment, as the tool settings name it
+if [ -z "${SIMULATOR:-}" ]; then
+  fail "SIMULATOR is not set, so the four-state simulation cannot run"
+fi
+if [ ! -d "$kit_models" ]; then
+  fail "no cell models in $kit_models"
+fi
+
+# List the design. With no argument the RTL is simulated. A file list (.f)
+# is used as it is, and netlists get the kit's cell models and the SRAM model.
+list=$build/files.f
+: > "$list"
+netlists=()
+if [ $# -eq 0 ]; then
+  echo "xprop: simulating the RTL"
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> "$list" \
+    || fail "cannot read the RTL files from design.json"
+  echo "tb/models/fakeram_256x64.sv" >> "$list"
+  echo "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
+else
+  for argument in "$@"; do
+    [ -f "$argument" ] || fail "no file $argument"
+    case $argument in
+      *.f) echo "xprop: simulating the files listed in $argument"
+           echo "-f $argument" >> "$list" ;;
+      *)   echo "xprop: simulating the netlist $argument"
+           netlists+=("$argument")
+           echo "$argument" >> "$list" ;;
+    esac
+  done
+fi
+
+# The kit models only the RVT cells, with empty tap and filler cells. The LVT
+# and SLVT cells of a netlist behave the same, so their models are renamed
+# copies kept in the build folder.
+if [ ${#netlists[@]} -gt 0 ]; then
+  models=("$kit_models"/asap7sc7p5t_*.v "$kit_models/empty.v")
+  printf '%s\n' "${models[@]}" >> "$list"
+  for flavour in L SL; do
+    if grep -q "_ASAP7_75t_${flavour} " "${netlists[@]}"; then
+      echo "xprop: deriving ${flavour}VT cell models from the RVT ones"
+      for model in "${models[@]}"; do
+        copy=$build/$(basename "$model" .v)_${flavour}.v
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$model" > "$copy"
+        echo "$copy" >> "$list"
+      done
+    fi
+  done
+  echo "tb/models/fakeram_256x64.sv" >> "$list"
+fi
+echo "tests/xprop/xprop_tb.sv" >> "$list"
+
+# Run, without cell delays, from the unknown start. SIMULATOR_OPTIONS can add
+# options such as a thread limit.
+log=$build/run.log
+echo "xprop: running the simulator, log in $log"
+# shellcheck disable=SC2086
+$SIMULATOR sim ${SIMULATOR_OPTIONS:-} -nospecify --timescale 1ns/1ps -f "$list" --top xprop_tb > "$log" 2>&1
+exit_code=$?
+grep '^xprop:' "$log"
+
+if [ "$exit_code" -ne 0 ]; then
+  grep -m 5 -iE 'error' "$log"
+  fail "the simulator ended with exit code $exit_code"
+fi
+if [ "$(grep -c '^PASS$' "$log")" -ne 1 ] || grep -q '^FAIL$' "$log"; then
+  fail "an output was unknown or the traffic did not reach the link"
+fi
+echo "xprop: PASS"
