@@ -10,6 +10,10 @@ ROUTER = laypnr -no_init -no_splash -exit
 # Simulator
 SIMULATOR = poppy
 
+# Four-state simulation of a file list and a top, for the project's own tests
+FOUR_STATE_SIM = tools/four_state_sim.sh
+export FOUR_STATE_SIM
+
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = tools/equiv.sh
 
