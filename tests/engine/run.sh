@@ -43,11 +43,11 @@ for start in "${starts[@]}"; do
   fi
 done
 
-# Run the four-state simulation, which FOUR_STATE_SIM names as a simulator
-# command that takes -f and --top. Without it the test cannot pass.
+# Run the four-state simulation that FOUR_STATE_SIM names. Without it the
+# test cannot pass.
 if [ -n "${FOUR_STATE_SIM:-}" ]; then
   echo "smoke: running the four-state simulation"
-  $FOUR_STATE_SIM -f tests/engine/files.f --top engine_smoke_tb "$@" > "$build/four_state_run.log" 2>&1
+  $FOUR_STATE_SIM tests/engine/files.f engine_smoke_tb "$@" > "$build/four_state_run.log" 2>&1
   exit_code=$?
   tail -n 3 "$build/four_state_run.log"
   if [ "$exit_code" -ne 0 ] || [ "$(grep -c '^PASS$' "$build/four_state_run.log")" -ne 1 ]; then

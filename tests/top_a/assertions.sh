@@ -95,17 +95,15 @@ for rule in "none:" "${rules[@]}"; do
   fi
 done
 
-# Repeat in four states from an unknown start, with the simulator that
-# SIMULATOR names. Without it the test cannot pass.
-if [ -n "${SIMULATOR:-}" ]; then
+# Repeat in four states from an unknown start, with the simulation that
+# FOUR_STATE_SIM names. Without it the test cannot pass.
+if [ -n "${FOUR_STATE_SIM:-}" ]; then
   printf '%s\n' "${files[@]}" > "$build/four_state.f"
   for rule in "none:" "${rules[@]}"; do
     name=${rule%%:*}
     message=${rule#*:}
     log=$build/four_state_$name.log
-    # shellcheck disable=SC2086
-    $SIMULATOR sim ${SIMULATOR_OPTIONS:-} --timescale 1ns/1ps -f "$build/four_state.f" \
-      --top tb_assertions "+break=$name" > "$log" 2>&1
+    $FOUR_STATE_SIM "$build/four_state.f" tb_assertions "+break=$name" > "$log" 2>&1
     if judge "$log" $? "$message"; then
       echo "assertions: $name as expected in four states"
     else
@@ -114,7 +112,7 @@ if [ -n "${SIMULATOR:-}" ]; then
     fi
   done
 else
-  echo "assertions: four-state runs not made, because SIMULATOR is not set"
+  echo "assertions: four-state runs not made, because FOUR_STATE_SIM is not set"
   status=1
 fi
 

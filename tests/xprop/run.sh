@@ -14,8 +14,8 @@ fail() {
 }
 
 # Take the simulator from the environment, as the tool settings name it
-if [ -z "${SIMULATOR:-}" ]; then
-  fail "SIMULATOR is not set, so the four-state simulation cannot run"
+if [ -z "${FOUR_STATE_SIM:-}" ]; then
+  fail "FOUR_STATE_SIM is not set, so the four-state simulation cannot run"
 fi
 if [ ! -d "$kit_models" ]; then
   fail "no cell models in $kit_models"
@@ -65,12 +65,10 @@ if [ ${#netlists[@]} -gt 0 ]; then
 fi
 echo "tests/xprop/xprop_tb.sv" >> "$list"
 
-# Run, without cell delays, from the unknown start. SIMULATOR_OPTIONS can add
-# options such as a thread limit.
+# Run, without cell delays, from the unknown start
 log=$build/run.log
 echo "xprop: running the simulator, log in $log"
-# shellcheck disable=SC2086
-$SIMULATOR sim ${SIMULATOR_OPTIONS:-} -nospecify --timescale 1ns/1ps -f "$list" --top xprop_tb > "$log" 2>&1
+$FOUR_STATE_SIM "$list" xprop_tb > "$log" 2>&1
 exit_code=$?
 grep '^xprop:' "$log"
 
