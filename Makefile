@@ -14,7 +14,7 @@ include tools/tools.mk
 
 all: top-views
 
-.PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine \
+.PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
 	check-place check-floorplan ci signoff views top-views flat-timing test-flat clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -193,6 +193,22 @@ flat-timing:
 # Flat timing script on its small two-level case
 test-flat:
 	ROUTER="$(ROUTER)" tests/flat/run.sh
+
+# The rule, floorplan and layout checks on their cases
+test-checks:
+	tests/flow/run.sh
+	tests/layout/run.sh
+
+# No control output unknown after reset, in a four-state simulation of the RTL
+xprop:
+	tests/xprop/run.sh
+
+# Unit tests of the RTL's authors
+test-units:
+	tests/engine/run.sh
+	tests/top_a/run.sh
+	tests/top_b/run.sh
+	tests/top_a/assertions.sh
 
 # Equivalence of the engine's synthesized and placed netlists with its RTL
 equiv-engine: $(BUILD)/$(ENGINE)/1_synth.v $(BUILD)/$(ENGINE)/4_place.v
