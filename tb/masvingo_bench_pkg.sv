@@ -46,6 +46,12 @@ package masvingo_bench_pkg;
   localparam int SENT_RESULT = 1;
   localparam int SENT_GRID = 2;
 
+  // Both resets are released through two-flop synchronizers, so the block is out of reset two edges of each clock
+  // after both pins are high
+  localparam int SYNC_EDGES = 2;
+  localparam int CLOCK_CORE = 0;
+  localparam int CLOCK_GRID = 1;
+
   localparam int STREAM_MAIN = 0;
   localparam int STREAM_NETWORK = 1;
   localparam int STREAM_GRID = 2;
@@ -58,6 +64,10 @@ package masvingo_bench_pkg;
     bit checks_armed = 1'b0;
     int error_count = 0;
     int unsigned random_state [3];
+
+    // Edges at which each reset pin was low, by pin and clock, and edges since both pins were high, by clock
+    int reset_low_edges [2][2];
+    int released_edges [2];
 
     // Register mirror, as the bench has written it
     int register_mirror [int];
@@ -197,6 +207,37 @@ package masvingo_bench_pkg;
     function new();
       seed_streams(1);
       link_reset();
+      for (int clock = 0; clock < 2; clock++) begin
+        reset_low_edges[0][clock] = 0;
+        reset_low_edges[1][clock] = 0;
+        released_edges[clock] = 0;
+      end
+    endfunction
+
+    // Start the checks once both resets have acted and been released through the synchronizers, because the
+    // ports show random state before that in a gate-level run
+    function void track_reset(int clock, logic core_reset_n, logic grid_reset_n);
+      bit applied;
+      if (core_reset_n !== 1'b1 && reset_low_edges[0][clock] < SYNC_EDGES)
+        reset_low_edges[0][clock]++;
+      if (grid_reset_n !== 1'b1 && reset_low_edges[1][clock] < SYNC_EDGES)
+        reset_low_edges[1][clock]++;
+      if (core_reset_n === 1'b1 && grid_reset_n === 1'b1) begin
+        if (released_edges[clock] < SYNC_EDGES)
+          released_edges[clock]++;
+      end else
+        released_edges[clock] = 0;
+      if (checks_armed)
+        return;
+      applied = 1'b1;
+      for (int pin = 0; pin < 2; pin++)
+        for (int edge_clock = 0; edge_clock < 2; edge_clock++)
+          if (reset_low_edges[pin][edge_clock] < SYNC_EDGES)
+            applied = 1'b0;
+      if (applied && released_edges[CLOCK_CORE] >= SYNC_EDGES && released_edges[CLOCK_GRID] >= SYNC_EDGES) begin
+        checks_armed = 1'b1;
+        $display("cycle %0d: both resets have acted and passed the synchronizers, checks start", core_cycle);
+      end
     endfunction
 
     // Random streams and errors
@@ -980,7 +1021,7 @@ package masvingo_bench_pkg;
         if (out_auto)
           out_return[vc]++;
       end else begin
-        if (checks_armed && valid !== 1'b0)
+        if (valid !== 1'b0)
           fail("net_out_valid is unknown");
         if (receive_position != 0)
           fail("an outgoing packet has a gap between its flits");
@@ -1044,17 +1085,21 @@ package masvingo_bench_pkg;
     endfunction
 
     // One clk_core edge: sample the block's outputs, then choose what to drive
-    function void core_edge(logic reset_n, logic [1:0] in_credit, logic out_valid, logic out_head, logic out_vc,
-                            logic [127:0] out_flit);
+    function void core_edge(logic reset_n, logic grid_reset_n, logic [1:0] in_credit, logic out_valid, logic out_head,
+                            logic out_vc, logic [127:0] out_flit);
       core_cycle++;
+      track_reset(CLOCK_CORE, reset_n, grid_reset_n);
+      if (!checks_armed)
+        return;
       if (reset_n !== 1'b1) begin
         core_reset_edges++;
-        if (checks_armed && core_reset_edges >= 2) begin
+        if (core_reset_edges >= 2) begin
           if (in_credit !== 2'b00)
             fail("net_in_credit pulses while rst_core_n is low");
           if (out_valid !== 1'b0)
             fail("net_out_valid is high while rst_core_n is low");
         end
+        // Take the flit that the block sent in the cycle before the reset came
         if (core_reset_edges == 1) begin
           receive_flit(out_valid, out_head, out_vc, out_flit);
           link_reset();
@@ -1073,7 +1118,7 @@ package masvingo_bench_pkg;
         end
       end else begin
         core_reset_edges = 0;
-        if (checks_armed && $isunknown(in_credit))
+        if ($isunknown(in_credit))
           fail("net_in_credit is unknown");
         collect_credits(in_credit);
         serve_ideal_receiver();
@@ -1172,19 +1217,20 @@ package masvingo_bench_pkg;
     function void grid_edge(logic core_reset_n, logic grid_reset_n, logic in_ready, logic out_valid,
                             logic [127:0] out_data);
       bit released, taken;
+      track_reset(CLOCK_GRID, core_reset_n, grid_reset_n);
+      if (!checks_armed)
+        return;
       released = core_reset_n === 1'b1 && grid_reset_n === 1'b1;
-      if (checks_armed) begin
-        if (!released) begin
-          if (in_ready !== 1'b0)
-            fail("grid_in_ready is not low while a reset is asserted");
-          if (out_valid !== 1'b0)
-            fail("grid_out_valid is not low while a reset is asserted");
-        end else begin
-          if ($isunknown(in_ready))
-            fail("grid_in_ready is unknown");
-          if ($isunknown(out_valid))
-            fail("grid_out_valid is unknown");
-        end
+      if (!released) begin
+        if (in_ready !== 1'b0)
+          fail("grid_in_ready is not low while a reset is asserted");
+        if (out_valid !== 1'b0)
+          fail("grid_out_valid is not low while a reset is asserted");
+      end else begin
+        if ($isunknown(in_ready))
+          fail("grid_in_ready is unknown");
+        if ($isunknown(out_valid))
+          fail("grid_out_valid is unknown");
       end
 
       // Input beats

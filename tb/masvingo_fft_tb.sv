@@ -80,7 +80,7 @@ module masvingo_fft_tb;
   masvingo_bench bench = new();
 
   always @(posedge clk_core) begin : network
-    bench.core_edge(rst_core_n, net_in_credit, net_out_valid, net_out_head, net_out_vc, net_out_flit);
+    bench.core_edge(rst_core_n, rst_grid_n, net_in_credit, net_out_valid, net_out_head, net_out_vc, net_out_flit);
     net_in_valid <= bench.drive_in_valid;
     net_in_head <= bench.drive_in_head;
     net_in_vc <= bench.drive_in_vc;
@@ -148,9 +148,7 @@ module masvingo_fft_tb;
       bench.out_auto = 1'b0;
       bench.loopback = 1'b0;
     end
-    wait_core(12);
-    bench.checks_armed = 1'b1;
-    wait_core(4);
+    wait_core(16);
     #(period_ns * 0.45);
     rst_grid_n = 1'b1;
     rst_core_n = 1'b1;
