@@ -118,6 +118,7 @@ package masvingo_bench_pkg;
     longint record_reference [2][$];
     bit record_head [2][$];
     bit record_waits [2][$];
+    bit record_holds [2][$];
     int record_landing_engine [2][$];
     bit record_served [2][$];
     int record_delay [2][$];
@@ -621,6 +622,7 @@ package masvingo_bench_pkg;
         record_reference[vc].delete();
         record_head[vc].delete();
         record_waits[vc].delete();
+        record_holds[vc].delete();
         record_landing_engine[vc].delete();
         record_served[vc].delete();
         record_delay[vc].delete();
@@ -722,7 +724,8 @@ package masvingo_bench_pkg;
       record_reference[vc].push_back(open_control[vc] ? -1 : present);
       record_head[vc].push_back(head);
       record_waits[vc].push_back(present_waits[vc]);
-      record_landing_engine[vc].push_back((!head && (present_lands[vc] || present_waits[vc])) ? present_engine[vc] : -1);
+      record_holds[vc].push_back(!head && present_waits[vc] && present_position[vc] == 2);
+      record_landing_engine[vc].push_back((!head && present_lands[vc]) ? present_engine[vc] : -1);
       record_served[vc].push_back(1'b0);
       record_delay[vc].push_back(0);
       record_judged[vc].push_back(1'b0);
@@ -735,6 +738,7 @@ package masvingo_bench_pkg;
       record_reference[vc].delete(index);
       record_head[vc].delete(index);
       record_waits[vc].delete(index);
+      record_holds[vc].delete(index);
       record_landing_engine[vc].delete(index);
       record_served[vc].delete(index);
       record_delay[vc].delete(index);
@@ -833,8 +837,9 @@ package masvingo_bench_pkg;
         index = served_records[vc];
         if (index < record_present[vc].size() && record_present[vc][index] <= core_cycle) begin
           engine = record_landing_engine[vc][index];
-          // A fragment that waits for its slot holds its VC until the block returns the header's credit
-          if (record_head[vc][index] && record_waits[vc][index])
+          // A fragment that waits for its slot takes no room in a landing buffer, and its second payload flit holds
+          // the VC until the block returns that flit's credit
+          if (record_holds[vc][index])
             continue;
           if (engine >= 0 && engine_backlog[engine] >= 2) begin
             engine_full_cycle = core_cycle;

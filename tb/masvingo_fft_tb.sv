@@ -547,7 +547,7 @@ module masvingo_fft_tb;
     int node, value, early_flit, last_tag1_flit, waited;
     int passes [3];
     int duplicate_flit [$];
-    longint early_credit, response_cycle;
+    longint early_credit, response_cycle, slot_input_cycle;
     logic [47:0] response;
     node = 'h35;
     bench.write_register(REG_NODE_ID, node);
@@ -628,17 +628,25 @@ module masvingo_fft_tb;
       if (waited > 12000)
         give_up("the status response and the credits of the tag 2 fragment");
     end
-    $display("credits for the tag 2 fragment in cycles %0d, %0d and %0d; the last tag 1 flit's in cycle %0d",
-             bench.credit_cycles[0][early_flit], bench.credit_cycles[0][early_flit + 1],
-             bench.credit_cycles[0][early_flit + 2], bench.credit_cycles[1][last_tag1_flit]);
+    slot_input_cycle = bench.credit_cycles[1][last_tag1_flit];
+    $display("the tag 2 fragment came in cycles %0d to %0d, its credits in cycles %0d, %0d and %0d; the last tag 1 flit's credit in cycle %0d",
+             bench.flit_cycles[0][early_flit], bench.flit_cycles[0][early_flit + 2], bench.credit_cycles[0][early_flit],
+             bench.credit_cycles[0][early_flit + 1], bench.credit_cycles[0][early_flit + 2], slot_input_cycle);
 
-    // No flit of the tag 2 fragment is credited before slot 7 has all of its tag 1 input
-    for (int index = 0; index < 3; index++) begin
+    // Check that the header and first payload flit were credited while the fragment waited. Stage 0 reads slot 7 in
+    // pass 1 only after the slot has all of its tag 1 input, so the fragment waits at least until then.
+    for (int index = 0; index < 2; index++) begin
       early_credit = bench.credit_cycles[0][early_flit + index];
-      if (early_credit <= bench.credit_cycles[1][last_tag1_flit])
-        bench.fail($sformatf("flit %0d of the tag 2 fragment was credited in cycle %0d, before slot 7 had its tag 1 input",
+      if (early_credit >= slot_input_cycle)
+        bench.fail($sformatf("flit %0d of the tag 2 fragment was credited in cycle %0d, only once slot 7 had its tag 1 input",
                              index, early_credit));
     end
+
+    // Check that the second payload flit stayed in VC 0 until slot 7 could have been read
+    early_credit = bench.credit_cycles[0][early_flit + 2];
+    if (early_credit <= slot_input_cycle)
+      bench.fail($sformatf("flit 2 of the tag 2 fragment was credited in cycle %0d, before slot 7 had its tag 1 input",
+                           early_credit));
 
     // The read behind it is answered only once the whole fragment has left VC 0
     if (response_cycle <= bench.credit_cycles[0][early_flit + 2])
