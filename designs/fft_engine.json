@@ -57,7 +57,9 @@
       "+test=drops +seed=6",
       "+test=core_reset +seed=7",
       "+test=grid_reset_in +seed=8",
-      "+test=grid_reset_out +seed=9"
+      "+test=grid_reset_out +seed=9",
+      "+test=exchange +seed=10",
+      "+test=transmit +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
