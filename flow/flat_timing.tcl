@@ -109,7 +109,7 @@ if {$hold < 0} {
   incr failures
 }
 foreach kind {max min} check {setup hold} {
-  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
   if {$path ne {}} {
     puts [format "flat_timing: %s, worst %s path %s to %s" $label $check \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
