@@ -203,6 +203,12 @@ test-checks:
 xprop:
 	tests/xprop/run.sh
 
+# Scan shift through every chain of both routed levels, then on broken copies
+scan-shift: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
+	tests/scan/run.sh
+	tests/scan/run.sh --self-test
+.PHONY: scan-shift
+
 # Unit tests of the RTL's authors
 test-units:
 	tests/engine/run.sh
