@@ -5,6 +5,7 @@
 # tb/run.sh test=workload,seed=1 ...   the named runs only
 # tb/run.sh reference           the reference arithmetic against the model's vectors
 # BENCH_BUILD=DIR tb/run.sh     builds into DIR instead of build/bench
+# BENCH_STARTS=all tb/run.sh    also runs each from all ones and from three random starts
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -62,6 +63,15 @@ make -s -C "$build/obj" -f "V$top.mk" -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 
   || { echo "FAIL: the bench does not compile; see $build/build.log"; exit 1; }
 echo "built in $(( $(date +%s) - start )) s"
 
+# Start states: zeros, and on request all ones and three random starts, as the gate-level runs use
+starts=("zeros	+verilator+rand+reset+0")
+if [[ "${BENCH_STARTS:-}" == all ]]; then
+  starts+=("ones	+verilator+rand+reset+1")
+  for seed in 1 2 3; do
+    starts+=("random$seed	+verilator+rand+reset+2 +verilator+seed+$seed")
+  done
+fi
+
 # Run each, or only those named on the command line
 failed=0
 total=0
@@ -71,21 +81,30 @@ for line in "${runs[@]}"; do
   if (( $# > 0 )) && ! printf '%s\n' "$@" | grep -qx "$name"; then
     continue
   fi
-  total=$((total + 1))
-  log="$build/$name.log"
-  # shellcheck disable=SC2086
-  if ! timeout 300 "$build/obj/bench" +verilator+seed+1 $plusargs +period_ns=1.0 > "$log" 2>&1; then
-    :
-  fi
-  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
-  seconds=$(grep -oE "cpu [0-9.]+ s" "$log" | tail -1 | grep -oE "[0-9.]+" || echo "?")
-  if [[ "$verdict" == "BENCH PASS" ]] && ! grep -q "^ERROR" "$log"; then
-    echo "$name: PASS in $seconds s $(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
-  else
-    failed=$((failed + 1))
-    first=$(grep -m 1 -E "^ERROR|%Error|Assertion" "$log" || echo "${verdict:-no verdict}")
-    echo "$name: FAIL: $first"
-  fi
+  for start in "${starts[@]}"; do
+    state=${start%%$'\t'*}
+    state_args=${start#*$'\t'}
+    label=$name
+    log="$build/$name.log"
+    if [[ "$state" != zeros ]]; then
+      label="$name from $state"
+      log="$build/$name.$state.log"
+    fi
+    total=$((total + 1))
+    # shellcheck disable=SC2086
+    if ! timeout 300 "$build/obj/bench" +verilator+seed+1 $state_args $plusargs +period_ns=1.0 > "$log" 2>&1; then
+      :
+    fi
+    verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
+    seconds=$(grep -oE "cpu [0-9.]+ s" "$log" | tail -1 | grep -oE "[0-9.]+" || echo "?")
+    if [[ "$verdict" == "BENCH PASS" ]] && ! grep -q "^ERROR" "$log"; then
+      echo "$label: PASS in $seconds s $(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
+    else
+      failed=$((failed + 1))
+      first=$(grep -m 1 -E "^ERROR|%Error|Assertion" "$log" || echo "${verdict:-no verdict}")
+      echo "$label: FAIL: $first"
+    fi
+  done
 done
 if (( total == 0 )); then
   echo "FAIL: no run named $*"
