@@ -95,8 +95,14 @@ $(eval $(call stage_rules,cts,5_cts,4_place.odb))
 $(eval $(call stage_rules,route,6_route,5_cts.odb))
 $(eval $(call stage_rules,final,7_final,6_route.odb))
 
-# The top places the engine by its abstract
-$(BUILD)/$(TOP)/2_floorplan.sha: $(engine_views)
+# The top places the engine by its abstract, in a copy whose supply ports
+# are cut at the top's M7 strap pitch
+top_engine_lef := $(BUILD)/$(TOP)/engine/$(ENGINE).lef
+engine_port_piece := $(shell sed -n 's/^set m7_strap_pitch //p' flow/$(TOP).vars.tcl)
+$(top_engine_lef): $(BUILD)/$(ENGINE)/views/$(ENGINE).lef flow/abstract_$(TOP).py
+	@mkdir -p $(@D)
+	python3 flow/abstract_$(TOP).py $< $@ --piece $(engine_port_piece)
+$(BUILD)/$(TOP)/2_floorplan.sha: $(engine_views) $(top_engine_lef)
 
 # Stage targets by level
 floorplan-engine: $(BUILD)/$(ENGINE)/2_floorplan.odb

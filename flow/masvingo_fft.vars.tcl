@@ -1,9 +1,10 @@
 # Top level settings
 
-# Partition views, from the engine's own build
+# Partition views, from the engine's own build. The abstract is the copy
+# with its supply ports cut at the M7 strap pitch, which make writes.
 set block_view_dir [expr {[info exists ::env(BLOCK_VIEW_DIR)] ? $::env(BLOCK_VIEW_DIR) \
   : [file join [file dirname $::env(BUILD_DIR)] fft_engine views]}]
-set block_lef_files [list $block_view_dir/fft_engine.lef]
+set block_lef_files [list [file join $::env(BUILD_DIR) engine fft_engine.lef]]
 set block_lib_files [list $block_view_dir/fft_engine_ss.lib]
 set block_gds_files [list [file join [file dirname $block_view_dir] 7_final.gds]]
 

@@ -44,7 +44,8 @@ pdngen
 # grid generator builds no via where two single-track shapes cross, so the
 # vias are placed here, on a checkerboard, because cuts on neighbouring
 # tracks would stand closer than the cut spacing. The straps stop short of
-# the core's edge, and a via past a strap's end would be a lone M7 pad.
+# the core's edge, and a via past a strap's end would be a lone M7 pad. The
+# partition's abstract may cut a port row into pieces, which are joined here.
 set via [$tech findVia $m6_m7_via]
 set via_count 0
 foreach {name orient} $partitions {
@@ -63,26 +64,41 @@ foreach {name orient} $partitions {
         lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
       }
     }
+
+    # Join the pieces of each M6 port row into one span
+    set spans {}
     foreach mpin [[$master findMTerm $net_name] getMPins] {
       foreach shape [$mpin getGeometry] {
         if {[[$shape getTechLayer] getName] ne "M6"} {
           continue
         }
-        set y_low [expr {$flip_y ? [$box yMax] - [$shape yMax] : [$box yMin] + [$shape yMin]}]
-        set y_high [expr {$flip_y ? [$box yMax] - [$shape yMin] : [$box yMin] + [$shape yMax]}]
-        set x_low [expr {$flip_x ? [$box xMax] - [$shape xMax] : [$box xMin] + [$shape xMin]}]
-        set x_high [expr {$flip_x ? [$box xMax] - [$shape xMin] : [$box xMin] + [$shape xMax]}]
-        set y [expr {($y_low + $y_high) / 2}]
-        set row [expr {$y / $track_pitch}]
-        foreach strap $straps {
-          lassign $strap x strap_low strap_high
-          if {$x <= $x_low || $x >= $x_high || $y < $strap_low || $y > $strap_high} {
-            continue
-          }
-          if {($row + $x / $track_pitch) % 2 == 0} {
-            odb::dbSBox_create $swire $via $x $y STRIPE
-            incr via_count
-          }
+        set key "[$shape yMin] [$shape yMax]"
+        if {[dict exists $spans $key]} {
+          lassign [dict get $spans $key] span_low span_high
+          dict set spans $key [list [expr {min($span_low, [$shape xMin])}] [expr {max($span_high, [$shape xMax])}]]
+        } else {
+          dict set spans $key [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+
+    dict for {key span} $spans {
+      lassign $key shape_y_low shape_y_high
+      lassign $span shape_x_low shape_x_high
+      set y_low [expr {$flip_y ? [$box yMax] - $shape_y_high : [$box yMin] + $shape_y_low}]
+      set y_high [expr {$flip_y ? [$box yMax] - $shape_y_low : [$box yMin] + $shape_y_high}]
+      set x_low [expr {$flip_x ? [$box xMax] - $shape_x_high : [$box xMin] + $shape_x_low}]
+      set x_high [expr {$flip_x ? [$box xMax] - $shape_x_low : [$box xMin] + $shape_x_high}]
+      set y [expr {($y_low + $y_high) / 2}]
+      set row [expr {$y / $track_pitch}]
+      foreach strap $straps {
+        lassign $strap x strap_low strap_high
+        if {$x <= $x_low || $x >= $x_high || $y < $strap_low || $y > $strap_high} {
+          continue
+        }
+        if {($row + $x / $track_pitch) % 2 == 0} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+          incr via_count
         }
       }
     }
