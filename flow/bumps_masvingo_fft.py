@@ -8,10 +8,10 @@ import sys
 # Bump pads of the node above the block: a square grid, VDD and VSS
 # alternating like a checkerboard, each pad landing on the M9 straps of its
 # own net that lie under it, at three points along each strap.
-PITCH = 40.0
-PAD = 16.0
-FIRST = 20.0
-POINTS_ALONG = (-6.0, 0.0, 6.0)
+PITCH = 25.0
+PAD = 12.0
+FIRST = 12.5
+POINTS_ALONG = (-4.0, 0.0, 4.0)
 
 
 def read_straps(path, layer):
