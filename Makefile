@@ -157,13 +157,16 @@ define signoff_current
 	|| { echo "make: $(1) did not judge the present $(2), so run its sign-off again"; exit 1; }
 endef
 
-# Hand-off views, with the parasitics of each level at each corner as the sign-off extracted them
+# Hand-off views, with the parasitics of each level at each corner as the
+# sign-off extracted them, and an abstract that leaves the reserved tracks open
 views: $(top_views) $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(ENGINE)/7_final.odb
 	$(call signoff_current,$(top_signoff),$(BUILD)/$(TOP)/7_final.def)
 	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
 	@mkdir -p $(BUILD)/views
 	cp $(BUILD)/$(TOP)/7_final.gds $(BUILD)/views/$(TOP).gds
-	cp $(top_views) $(BUILD)/views/
+	cp $(filter %.lib,$(top_views)) $(BUILD)/views/
+	python3 flow/views_top.py $(BUILD)/$(TOP)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef \
+		$(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/7_final.def
 	cp $(BUILD)/$(TOP)/7_final.v $(BUILD)/views/$(TOP).v
 	cp $(BUILD)/$(ENGINE)/7_final.v $(BUILD)/views/$(ENGINE).v
 	cp constraints/$(TOP).sdc constraints/$(ENGINE).sdc $(BUILD)/views/
