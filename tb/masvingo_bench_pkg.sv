@@ -41,6 +41,34 @@ package masvingo_bench_pkg;
   localparam int SPREAD_KMASK = 'h01e3;
   localparam int SPREAD_SMASK = 'h001c;
 
+  // More loopback maps, which put the slot bits at other places in [8:0], so that with the two above every bit of
+  // [8:0] is used by some k mask and some s mask. The stride map sends all packets of a slot to one engine, which
+  // makes the landing the bottleneck.
+  localparam int STRIDE_KMASK = 'h00ee;
+  localparam int STRIDE_SMASK = 'h0111;
+  localparam int WEAVE_KMASK = 'h01b5;
+  localparam int WEAVE_SMASK = 'h004a;
+  localparam int FOLD_KMASK = 'h01f8;
+  localparam int FOLD_SMASK = 'h0007;
+  localparam int SPLIT_KMASK = 'h00e7;
+  localparam int SPLIT_SMASK = 'h0118;
+
+  // Maps to other nodes, which also take bits of the destination node from k and s. Each base sets a node bit that
+  // the node of its run does not have, so that no packet comes back. Over the three result maps, and over the three
+  // grid maps, every bit of [15:9] is used by some k mask and some s mask.
+  localparam int FAR_EVEN_BASE = 'h1000;
+  localparam int FAR_EVEN_KMASK = 'he409;
+  localparam int FAR_EVEN_SMASK = 'h0a20;
+  localparam int FAR_ODD_BASE = 'h0400;
+  localparam int FAR_ODD_KMASK = 'h1a16;
+  localparam int FAR_ODD_SMASK = 'he000;
+  localparam int FAR_SEND_BASE = 'h8000;
+  localparam int FAR_SEND_KMASK = 'h606c;
+  localparam int FAR_SEND_SMASK = 'h1401;
+  localparam int FAR_GRID_BASE [3] = '{'h8000, 'h0400, 'h1000};
+  localparam int FAR_GRID_KMASK [3] = '{'h7007, 'h8a07, 'h0467};
+  localparam int FAR_GRID_SMASK [3] = '{'h0e00, 'h7000, 'h8018};
+
   localparam int MAX_PASSES = 24;
   localparam int SENT_RESPONSE = 0;
   localparam int SENT_RESULT = 1;
@@ -91,6 +119,11 @@ package masvingo_bench_pkg;
     realtime pass_last_beat_time [MAX_PASSES];
     int planned_passes = 0;
     int result_lookup [int];
+
+    // A last pass whose entry changes while it runs: each slot's pencils match the planned output or this one
+    int alternate_pass = -1;
+    sample_t alternate_output [4][8][64];
+    int alternate_choice [8];
 
     // Grid laps and the grid output still expected, labelled by pass, slot, frequency and half
     sample_t grid_points [2048];
@@ -306,6 +339,48 @@ package masvingo_bench_pkg;
       return 0;
     endfunction
 
+    function bit listed(int address);
+      return (address >= REG_ID && address <= REG_GRID_SMASK) || (address >= REG_PASS_CFG && address < REG_PASS_CFG + 32)
+             || (address >= REG_STATUS && address <= REG_DIM_CYCLES);
+    endfunction
+
+    // Unlisted addresses one bit away from a listed one, then a few far ones and some drawn at random
+    function void list_unlisted(ref int addresses [$], input int drawn);
+      bit taken [int];
+      int address;
+      int extremes [4];
+      extremes = '{'h00ff, 'h0100, 'h8000, 'hffff};
+      addresses.delete();
+      for (int base = 0; base < 'h48; base++)
+        if (listed(base))
+          for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            address = base ^ (1 << bit_index);
+            if (!listed(address) && !taken.exists(address)) begin
+              taken[address] = 1'b1;
+              addresses.push_back(address);
+            end
+          end
+      foreach (extremes[index])
+        if (!taken.exists(extremes[index])) begin
+          taken[extremes[index]] = 1'b1;
+          addresses.push_back(extremes[index]);
+        end
+      while (drawn > 0) begin
+        address = draw(STREAM_MAIN) & 'hffff;
+        if (!listed(address) && !taken.exists(address)) begin
+          taken[address] = 1'b1;
+          addresses.push_back(address);
+          drawn--;
+        end
+      end
+    endfunction
+
+    function int reset_value(int address);
+      if (address >= REG_PASS_CFG && address < REG_PASS_CFG + 32 && address % 4 == 0)
+        return (((address - REG_PASS_CFG) / 4 + 1) % 8) << 4;
+      return address == REG_ID ? ID_VALUE : 0;
+    endfunction
+
     // Value read back after a write: NEXT[0] reads as the complement of the entry's own bit
     function int written_value(int address, int value);
       int kept;
@@ -506,6 +581,42 @@ package masvingo_bench_pkg;
                inverse ? "inverse" : "forward", scale ? "on" : "off",
                setting[2] ? "results to the grid output" : $sformatf("results tagged %0d", next_of(entry)));
       return pass_index;
+    endfunction
+
+    // Transform a planned pass's input once more with other settings
+    function void plan_alternative(int pass_index, bit inverse, bit scale);
+      sample_t points [64];
+      sample_t spectrum [64];
+      for (int engine = 0; engine < 4; engine++)
+        for (int slot = 0; slot < 8; slot++) begin
+          points = pass_input[pass_index][engine][slot];
+          fft_reference::transform(points, inverse, scale, spectrum);
+          alternate_output[engine][slot] = spectrum;
+        end
+      for (int slot = 0; slot < 8; slot++)
+        alternate_choice[slot] = 0;
+      alternate_pass = pass_index;
+    endfunction
+
+    // A grid beat of that pass: the first beat that tells the two settings apart decides its slot
+    function void check_alternative(int label, logic [127:0] beat, logic [127:0] planned);
+      int slot, frequency, half;
+      bit as_planned, as_other;
+      logic [127:0] other;
+      slot = (label >> 8) & 7;
+      frequency = (label >> 1) & 63;
+      half = label & 1;
+      other = {alternate_output[2 * half + 1][slot][frequency], alternate_output[2 * half][slot][frequency]};
+      as_planned = beat === planned;
+      as_other = beat === other;
+      if (!as_planned && !as_other)
+        fail($sformatf("grid output of pass %0d slot %0d k %0d beat %0d matches neither setting: got %h", label >> 16,
+                       slot, frequency, half, beat));
+      else if (alternate_choice[slot] == 1 && !as_planned || alternate_choice[slot] == 2 && !as_other)
+        fail($sformatf("slot %0d of pass %0d changes its setting at k %0d beat %0d", slot, label >> 16, frequency,
+                       half));
+      else if (alternate_choice[slot] == 0 && as_planned != as_other)
+        alternate_choice[slot] = as_planned ? 1 : 2;
     endfunction
 
     function void abandon_passes();
@@ -1193,7 +1304,9 @@ package masvingo_bench_pkg;
       end
       label = grid_out_label.pop_front();
       pass_index = label >> 16;
-      if (beat !== grid_out_expect.pop_front())
+      if (pass_index == alternate_pass)
+        check_alternative(label, beat, grid_out_expect.pop_front());
+      else if (beat !== grid_out_expect.pop_front())
         fail($sformatf("grid output of pass %0d slot %0d k %0d beat %0d: got %h", pass_index, (label >> 8) & 7,
                        (label >> 1) & 63, label & 1, beat));
       note_slot_read(pass_index, (label >> 8) & 7);

@@ -358,17 +358,20 @@ module masvingo_fft_tb;
     $display("FIGURE dimension_cycles_worst %0d", worst);
   endtask
 
-  // One forward transform and its inverse, grid in to grid out
+  // One forward transform and its inverse, grid in to grid out, with an idle time between them, then grid laps that
+  // leave for other nodes
+  localparam int IDLE_CYCLES = 20000;
+
   task automatic run_transform();
-    int node, forward_last, inverse_last, value;
+    int node, forward_last, inverse_last, value, count, cycles, least, most, polls;
     node = 'h15;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
     bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
     bench.write_entry(1, 1'b0, 1'b1, 1'b0, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
     bench.write_entry(2, 1'b0, 1'b1, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(3, 1'b1, 1'b0, 1'b0, 4, node << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(4, 1'b1, 1'b0, 1'b0, 5, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(3, 1'b1, 1'b0, 1'b0, 4, node << 9, STRIDE_KMASK, STRIDE_SMASK);
+    bench.write_entry(4, 1'b1, 1'b0, 1'b0, 5, node << 9, WEAVE_KMASK, WEAVE_SMASK);
     bench.write_entry(5, 1'b1, 1'b0, 1'b1, 0, node << 9, PENCIL_KMASK, PENCIL_SMASK);
     check_mirror();
 
@@ -384,16 +387,37 @@ module masvingo_fft_tb;
     $display("FIGURE transform_cycles %0d",
              $rtoi((bench.pass_last_beat_time[forward_last] - bench.grid_first_beat_time) / period_ns));
 
-    // Inverse, from the forward results
-    bench.write_register(REG_GRID_TAG, 3);
+    // Inverse, from the forward results, with other maps for the grid and the first two passes
+    bench.write_grid_map(3, FOLD_KMASK, FOLD_SMASK);
     expect_register(REG_GRID_TAG, 3);
     bench.grid_lap_from_pass(forward_last);
     bench.land_grid_lap();
     void'(bench.plan_pass(3));
     void'(bench.plan_pass(4));
     inverse_last = bench.plan_pass(5);
+
+    // Hold the inverse input back, as the tiles do between the transforms of a step, so that DIM_CYCLES needs 15 bits
+    wait_core(IDLE_CYCLES);
     bench.grid_first_beat_seen = 1'b0;
     bench.queue_lap();
+
+    // Read DIM_CYCLES once pass 3 has started, before its results can start pass 4
+    polls = 0;
+    do begin
+      read_register(REG_PASS_COUNT, count);
+      polls++;
+      if (polls > 400)
+        give_up("PASS_COUNT to reach 4");
+    end while (count < 4);
+    most = int'(bench.core_cycle - bench.pass_first_cycle[1]);
+    read_dimension_cycles(count, cycles);
+    least = $rtoi((bench.grid_first_beat_time - bench.pass_last_beat_time[forward_last]) / period_ns);
+    $display("DIM_CYCLES reads %0d across the idle time, which the ports bound to %0d to %0d cycles", cycles, least, most);
+    if (count != 4)
+      bench.fail($sformatf("PASS_COUNT reads %0d before pass 3 has any result", count));
+    else if (cycles < least || cycles > most)
+      bench.fail($sformatf("DIM_CYCLES reads %0d between passes 2 and 3, outside %0d to %0d", cycles, least, most));
+
     wait_pass(inverse_last, 12000);
     $display("the inverse transform took %0d cycles from the first grid beat to the last",
              $rtoi((bench.pass_last_beat_time[inverse_last] - bench.grid_first_beat_time) / period_ns));
@@ -403,16 +427,31 @@ module masvingo_fft_tb;
     read_register(REG_STATUS, value);
     if (value[0] != 1'b0 || value[4] != 1'b0)
       bench.fail($sformatf("STATUS reads 0x%02x after the last pass", value));
+
+    // Send three more laps to other nodes, each with a grid map that takes node bits from k and s
+    for (int lap = 0; lap < 3; lap++) begin
+      bench.write_register(REG_GRID_BASE, FAR_GRID_BASE[lap]);
+      bench.write_register(REG_GRID_KMASK, FAR_GRID_KMASK[lap]);
+      bench.write_register(REG_GRID_SMASK, FAR_GRID_SMASK[lap]);
+      expect_register(REG_GRID_SMASK, FAR_GRID_SMASK[lap]);
+      bench.new_grid_lap(32);
+      bench.queue_lap();
+      wait_grid_fragments(6000);
+      $display("cycle %0d: lap %0d left for other nodes with base 0x%04x, k mask 0x%04x and s mask 0x%04x",
+               bench.core_cycle, lap, FAR_GRID_BASE[lap], FAR_GRID_KMASK[lap], FAR_GRID_SMASK[lap]);
+    end
+    expect_register(REG_DROP_DUP, 0);
+    expect_register(REG_DROP_RANGE, 0);
   endtask
 
-  // Random stalls on every port with flow control, and a map that spreads each slot over all slots
+  // Random stalls on every port with flow control, and maps that spread each slot over all slots
   task automatic run_backpressure();
     int node, last_pass;
     node = 'h33;
     bench.write_register(REG_NODE_ID, node);
-    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_grid_map(0, SPLIT_KMASK, SPLIT_SMASK);
     bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, SPREAD_KMASK, SPREAD_SMASK);
-    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, node << 9, FOLD_KMASK, FOLD_SMASK);
     bench.write_entry(2, 1'b0, 1'b0, 1'b1, 3, node << 9, SPREAD_KMASK, SPREAD_SMASK);
     check_mirror();
     bench.out_stall_percent = 4;
@@ -434,7 +473,8 @@ module masvingo_fft_tb;
 
   // Scaling and direction that change from pass to pass, and writes while passes run
   task automatic run_scaling();
-    int node, pass_index, value;
+    int node, pass_index, value, polls, took_new;
+    string choices;
     node = 'h0b;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
@@ -479,7 +519,37 @@ module masvingo_fft_tb;
 
     wait_first_result(3, 8000);
     pass_index = bench.plan_pass(4);
+    bench.plan_alternative(pass_index, 1'b1, 1'b0);
+
+    // Once pass 4 has started, switch its entry between forward with scaling and inverse without, every 70 cycles
+    // and ending on inverse. Each pencil must keep the setting that it read at its start.
+    polls = 0;
+    do begin
+      read_register(REG_PASS_COUNT, value);
+      polls++;
+      if (polls > 400)
+        give_up("pass 4 to start");
+    end while (value < 5);
+    $display("cycle %0d: pass 4 has started; entry 4 now switches direction and scaling every 70 cycles",
+             bench.core_cycle);
+    for (int write = 0; write < 13; write++) begin
+      bench.write_register(REG_PASS_CFG + 4 * 4, write % 2 == 0 ? 'h55 : 'h56);
+      wait_core(70);
+    end
+
+    // Check that the first pencil kept the planned setting and that some pencil took the new one
     wait_pass(pass_index, 12000);
+    for (int slot = 0; slot < 8; slot++)
+      choices = {choices, bench.alternate_choice[slot] == 1 ? "F" : bench.alternate_choice[slot] == 2 ? "I" : "?"};
+    $display("pass 4 ran slots 0 to 7 as %s (F forward with scaling, I inverse without)", choices);
+    if (bench.alternate_choice[0] != 1)
+      bench.fail("slot 0 of pass 4 did not keep the setting that its pass started with");
+    took_new = 0;
+    for (int slot = 1; slot < 8; slot++)
+      if (bench.alternate_choice[slot] == 2)
+        took_new++;
+    if (took_new == 0)
+      bench.fail("no pencil of pass 4 took the setting written while the pass ran");
     read_register(REG_PASS_COUNT, value);
     if (value != 5)
       bench.fail($sformatf("PASS_COUNT reads %0d after 5 passes", value));
@@ -551,8 +621,8 @@ module masvingo_fft_tb;
     logic [47:0] response;
     node = 'h35;
     bench.write_register(REG_NODE_ID, node);
-    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, PEER_NODE << 9, SPREAD_KMASK, SPREAD_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_EVEN_BASE, FAR_EVEN_KMASK, FAR_EVEN_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, FAR_ODD_BASE, FAR_ODD_KMASK, FAR_ODD_SMASK);
     bench.write_entry(2, 1'b0, 1'b1, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
     bench.write_register(REG_CTRL, 1);
     check_mirror();
@@ -680,7 +750,7 @@ module masvingo_fft_tb;
     bench.write_register(REG_GRID_BASE, PEER_NODE << 9);
     bench.write_register(REG_GRID_KMASK, PENCIL_KMASK);
     bench.write_register(REG_GRID_SMASK, PENCIL_SMASK);
-    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_SEND_BASE, FAR_SEND_KMASK, FAR_SEND_SMASK);
     check_mirror();
 
     // Stop returning output credits, and spend VC 0's on reads until 2 are left
@@ -761,21 +831,49 @@ module masvingo_fft_tb;
   // Register access rules, status reads with a full response buffer, and dropped fragments
   task automatic run_drops();
     int node, value, first_pass, last_pass, waited, quiet, early_count, sent_flits, bad_expected, landing, headers;
-    int unlisted [6];
+    int unlisted [$];
     logic [127:0] header;
     logic [129:0] entry;
     node = 'h3c;
 
-    // Reset values and unlisted addresses
-    expect_register(REG_ID, ID_VALUE);
-    for (int address = 1; address < 'h30; address++)
-      if (bench.writable_bits(address) != 0 || address < 8)
-        expect_register(address, bench.mirror(address));
-    for (int address = REG_STATUS; address <= REG_DIM_CYCLES; address++)
-      expect_register(address, 0);
-    unlisted = '{'h0007, 'h000f, 'h0030, 'h0047, 'h00ff, 'hffff};
+    // Reset values
+    for (int address = 0; address <= REG_DIM_CYCLES; address++)
+      if (bench.listed(address))
+        expect_register(address, bench.reset_value(address));
+
+    // Fill every writable register with a value of its own, so that a read decoded to the wrong register shows
+    for (int address = 0; address <= REG_DIM_CYCLES; address++)
+      if (bench.writable_bits(address) != 0)
+        bench.write_register(address, bench.draw(STREAM_MAIN) | 1);
+
+    // Write all ones to every read-only register and to every unlisted address one bit away from a listed one
+    bench.list_unlisted(unlisted, 32);
+    for (int address = 0; address <= REG_DIM_CYCLES; address++)
+      if (bench.listed(address) && bench.writable_bits(address) == 0)
+        bench.write_register(address, 'hffff_ffff);
+    foreach (unlisted[index])
+      bench.write_register(unlisted[index], 'hffff_ffff);
+    $display("every writable register filled, all ones written to %0d unlisted and 8 read-only addresses",
+             unlisted.size());
+
+    // Check that the unlisted addresses read as 0 and that every register kept its value
     foreach (unlisted[index])
       expect_register(unlisted[index], 0);
+    for (int address = 0; address <= REG_DIM_CYCLES; address++)
+      if (bench.listed(address) && address != REG_STATUS)
+        expect_register(address, bench.writable_bits(address) != 0 ? bench.mirror(address) : bench.reset_value(address));
+
+    // The tag of an idle block is not specified
+    read_register(REG_STATUS, value);
+    if ((value & ~'he) != 0)
+      bench.fail($sformatf("STATUS reads 0x%08x before any pass, with no status dropped", value));
+    $display("%0d unlisted addresses read as 0, and no write to them or to a read-only register changed a register",
+             unlisted.size());
+
+    // Put the reset values back
+    for (int address = 0; address <= REG_DIM_CYCLES; address++)
+      if (bench.writable_bits(address) != 0)
+        bench.write_register(address, bench.reset_value(address));
 
     // Read-only registers ignore writes, and fields keep only their own bits
     bench.write_register(REG_ID, 'h1234_5678);
