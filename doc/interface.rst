@@ -220,7 +220,8 @@ port                 dir   bits  meaning
 The grid input takes the node's share of 2,048 points in order. Beats ``2f``
 and ``2f + 1`` form fragment ``f`` (points ``4f`` to ``4f + 3``). The
 fragment is sent as a data fragment with the tag ``GRID_TAG`` to the landing
-address that the grid map (``GRID_MAP_*``) gives for ``f``. After fragment
+address that the grid map (``GRID_BASE``, ``GRID_KMASK`` and ``GRID_SMASK``)
+gives for ``f``. After fragment
 511 the next beat starts fragment 0 again.
 
 After a pass whose ``LAST`` bit is set, the results leave on the grid output
@@ -323,7 +324,8 @@ address   name             reset  access    fields
                                             starts
 ========  ===============  =====  ========  ======================================
 
-The counters are 16 bits wide in ``[15:0]`` and stop at ``0xFFFF``.
+The counters and ``DIM_CYCLES`` are 16 bits wide in ``[15:0]`` and stop at
+``0xFFFF``. Bits outside a register's fields read as 0.
 ``NEXT[0]`` always reads as the complement of ``t[0]``, so that successive
 passes alternate VCs. A pass starts when its first pencil starts stage 0.
 
