@@ -15,7 +15,7 @@ include tools/tools.mk
 all: top-views
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
-	check-place check-floorplan ci signoff views top-views flat-timing test-flat clean FORCE
+	check-place check-floorplan ci signoff views top-views flat-timing test-flat test-clock-top clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -202,6 +202,10 @@ flat-timing:
 # Flat timing script on its small two-level case
 test-flat:
 	ROUTER="$(ROUTER)" tests/flat/run.sh
+
+# Clock report through the hierarchy on the routed top, within and past its limits
+test-clock-top: $(BUILD)/$(TOP)/7_final.odb
+	ROUTER="$(ROUTER)" tests/flat/clock_top.sh
 
 # The rule, floorplan and layout checks on their cases
 test-checks:
