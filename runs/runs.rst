@@ -18,6 +18,9 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 :doc:`ci_1`                          placement     +53.7     0        n/a     n/a         n/a    6,239
 :doc:`fft_engine_route_1`            sign-off      +47.8     0        -8.8    0           0      n/a
 :doc:`fft_engine_route_2`            sign-off      +49.7     0        +6.1    0           0      6,420
+:doc:`masvingo_fft_route_1`          placement     +48.6     0        n/a     0           n/a    57,342
+:doc:`masvingo_fft_route_1`          routing       +27.5     0        +7.7    1           0      58,031
+:doc:`masvingo_fft_route_1`          sign-off      +35.3     0        +7.8    1           0      57,927
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
