@@ -271,7 +271,7 @@ ci:
 signoff: all
 	signoff run signoff/$(ENGINE).toml
 	signoff run signoff/$(TOP).toml
-	$(MAKE) views flat-timing
+	$(MAKE) -k views flat-timing
 
 clean:
 	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/equiv $(BUILD)/views

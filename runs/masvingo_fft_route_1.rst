@@ -198,7 +198,13 @@ feed points                  worst VDD drop    where
 
 The top is now fed from 12 um pads on a 25 um grid, VDD and VSS alternating
 like a checkerboard, three points on each strap of the pad's net under it.
-The same solver gives 12.1 mV (1.73%) on VDD and 12.5 mV (1.78%) on VSS.
+Sign-off's drop check, run again alone on the same layout, passes::
+
+   pass drop/VDD: 1.7306 % (at most 2), 12.1 mV at u_engine_ne (251.424, 139.284)
+   pass drop/VSS: 1.7807 % (at most 2), 12.5 mV at u_engine_ne (251.424, 139.54)
+
+The engines' own drop of 0.64% at their last analysis comes on top, within
+the 3% that the two levels share.
 
 Results
 -------
