@@ -87,3 +87,8 @@ The block has one supply pair, VDD and VSS. The specification's 3% static
 IR drop is shared between the levels: 2% for the top's grid and 1% inside
 each partition, with each SRAM counted at 4 mW. The node's grid above the
 block's M9 straps is not part of that budget.
+
+The top's drop is analysed with the supply fed from 12 um pads on a 25 um
+grid, VDD and VSS alternating like a checkerboard, each pad landing on the
+M9 straps of its own net beneath it. Your feed into the M9 straps must be at
+least that dense, or the 2% no longer holds.
