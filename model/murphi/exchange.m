@@ -56,7 +56,7 @@ type
 var
   nodes: array [Node] of NodeState;
 
--- Helpers
+-- Functions
 
 function ChannelOf(tag: Tag): Channel;
 begin
