@@ -8,7 +8,7 @@ runs forward or inverse 64-point transforms along x, y and z in four
 hardened engine partitions (`fft_engine`, placed four times) under a top
 (`masvingo_fft`) with 28 SRAM macros in all.
 
-![Routed top](runs/masvingo_fft_route.png)
+<img src="runs/masvingo_fft_route.png" alt="Routed top" width="480">
 
 The specification, the interface and the integration notes are in `doc/`
 (reStructuredText, start at `doc/index.rst`). The run records are in
