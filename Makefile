@@ -128,7 +128,8 @@ $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
 
 # Engine views for the top, from its latest layout stage, one corner a session
 $(BUILD)/$(ENGINE)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib
-$(BUILD)/$(ENGINE)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/$(engine_view_stage).odb
+view_scripts := flow/abstract.tcl flow/corners.tcl flow/platform.tcl
+$(BUILD)/$(ENGINE)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/$(engine_view_stage).odb $(view_scripts) constraints/$(ENGINE).sdc
 	@VIEW_DIR=$(BUILD)/$(ENGINE)/views VIEW_CORNER=$* $(call route_env,$(ENGINE),$<,) $(ROUTER) flow/abstract.tcl \
 		> $(BUILD)/$(ENGINE)/abstract_$*.log 2>&1 || { tail -30 $(BUILD)/$(ENGINE)/abstract_$*.log; exit 1; }
 	@grep '^abstract:' $(BUILD)/$(ENGINE)/abstract_$*.log
@@ -138,7 +139,7 @@ engine-views: $(engine_views)
 # Top views, one corner a session
 top_views := $(BUILD)/$(TOP)/views/$(TOP).lef $(foreach corner,ss tt ff,$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)
 $(BUILD)/$(TOP)/views/$(TOP).lef: $(BUILD)/$(TOP)/views/$(TOP)_ss.lib
-$(BUILD)/$(TOP)/views/$(TOP)_%.lib: $(BUILD)/$(TOP)/7_final.odb
+$(BUILD)/$(TOP)/views/$(TOP)_%.lib: $(BUILD)/$(TOP)/7_final.odb $(view_scripts) constraints/$(TOP).sdc
 	@VIEW_DIR=$(BUILD)/$(TOP)/views VIEW_CORNER=$* $(call route_env,$(TOP),$<,) $(ROUTER) flow/abstract.tcl \
 		> $(BUILD)/$(TOP)/abstract_$*.log 2>&1 || { tail -30 $(BUILD)/$(TOP)/abstract_$*.log; exit 1; }
 	@grep '^abstract:' $(BUILD)/$(TOP)/abstract_$*.log

@@ -16,6 +16,9 @@ if {![dict exists {ss SS tt TT ff FF} $corner]} {
 }
 read_db $::env(IN_DB)
 read_corner_library [dict get {ss SS tt TT ff FF} $corner]
+if {[sta::multi_scene]} {
+  error "abstract: more than one corner is loaded, so the $corner view would take another corner's delays"
+}
 set block [ord::get_db_block]
 
 # Propagate the clocks of a routed layout and time its extracted wires
