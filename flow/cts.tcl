@@ -7,6 +7,7 @@ source $flow_dir/platform.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/$level.vars.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/trunk.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $::env(IN_DB)
@@ -132,16 +133,27 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize, with room beside the trunk's cells, after any moves of the
-# trunk's cells that the level asks for
+# Legalize, with room beside the trunk's cells
 puts "cts: [pad_clock_trunk $block $clock_port $clock_trunk_padding] trunk cells padded"
 if {[info exists grid_clock_port]} {
   puts "cts: [pad_clock_trunk $block $grid_clock_port $clock_trunk_padding] $grid_clock_port trunk cells padded"
 }
-if {[file exists $flow_dir/trunk_$level.tcl]} {
-  source $flow_dir/trunk_$level.tcl
+detailed_placement
+
+# Move the trunk's cells clear of the straps and of each other, and hold
+# them there while the rest is legalized again
+set trunk_ports [list $clock_port]
+if {[info exists grid_clock_port]} {
+  lappend trunk_ports $grid_clock_port
+}
+lassign [hold_trunk_cells $block $trunk_ports $trunk_keepout_layers $trunk_keepout_margin $trunk_pair_gap \
+  $clock_trunk_padding] held_cells moved stuck
+puts "cts: [llength $moved] trunk cells moved clear of the [join $trunk_keepout_layers { and }] straps and of their own trunk's cells"
+if {[llength $stuck] > 0} {
+  puts "cts: [llength $stuck] trunk cells found no clear place nearby: [lrange $stuck 0 4]"
 }
 detailed_placement
+release_cells $held_cells
 check_placement
 estimate_parasitics -placement
 

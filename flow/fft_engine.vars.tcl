@@ -45,6 +45,14 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG*}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
+# Clock trunk cells stand clear of the M5 straps by the spacing beside a
+# strap wider than one track (0.072 um), half a track (0.012 um) and one
+# track pitch (0.048 um), so that the M5 tracks over their pins and one more
+# on each side are free. Cells of one trunk net stand 1 um apart.
+set trunk_keepout_layers {M5}
+set trunk_keepout_margin 0.132
+set trunk_pair_gap 1.0
+
 # Scan
 set scan_enable_port scan_en
 set scan_enable_max_loads 32

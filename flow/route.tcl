@@ -23,6 +23,7 @@ if {![file exists $mfg_dir/trunk_layers.tcl]} {
 }
 source $mfg_dir/trunk_layers.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/trunk.tcl
 
 # Pad the cells with many pins and the trunk's cells for the legalizations
 # after repair, since padding is not kept in the database
@@ -78,8 +79,17 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "route: round $round, [dict size $port_ends] input port ends under $port_hold_margin ps of hold slack buffered"
 }
 
-# Legalize the repairs
+# Legalize the repairs around the trunk's cells, which stay clear of the
+# straps and of each other
+set trunk_ports [list $clock_port]
+if {[info exists grid_clock_port]} {
+  lappend trunk_ports $grid_clock_port
+}
+lassign [hold_trunk_cells $block $trunk_ports $trunk_keepout_layers $trunk_keepout_margin $trunk_pair_gap \
+  $clock_trunk_padding] held_cells moved stuck
+puts "route: [llength $held_cells] trunk cells held, [llength $moved] moved ([lrange $moved 0 4]), [llength $stuck] without a clear place"
 detailed_placement
+release_cells $held_cells
 check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
