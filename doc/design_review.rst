@@ -22,10 +22,11 @@ testbench.
        (deadlock or about 1,880 cycles a dimension) or a fifth of the
        fragments land in the wrong pair.
      - high
-     - L keeps its role and only stage 0 reads it. A slot of L takes the
-       next pass's fragments once stage 0 has read it. A pencil starts when
-       it has landed in all four engines. The maps order slots by
-       production.
+     - A pencil starts when it has landed in all four engines, and the
+       maps order slots by production. The first fix, a fixed landing pair
+       freed at stage 0, was replaced after R11: each pencil now has a
+       home pair and each slot a landing record for two passes, so a late
+       fragment always lands in its own pass's pair.
      - ``test=workload`` (causal network model, ``FIGURE
        dimension_cycles``), ``test=transform``, and the engine assertion
        that no landing write reaches a slot between its pencil's start and
@@ -35,9 +36,9 @@ testbench.
        receive FIFO and stops all credits, so a slow node's fragments never
        arrive.
      - high
-     - Two VCs chosen by the pass tag's lowest bit, each with its own FIFO
-       and credits. A waiting fragment blocks only its own VC. The ordering
-       rules are model-checked.
+     - Separate VCs, each with its own FIFO and credits, so a waiting
+       fragment blocks only its own VC. Two VCs by the tag's lowest bit at
+       first, four since R12. The ordering rules are model-checked.
      - ``make model`` (message-level and receive-pipeline models, see
        :doc:`exchange_model`), and the bench run that delivers a next-pass
        fragment ahead of the current pass's last one.
@@ -107,6 +108,81 @@ testbench.
    * - R10
      - The pair roles were stated in two contradictory ways.
      - low
-     - L is read by stage 0, W holds stages 0, 2 and 4, P holds stages 1 and
-       3.
+     - One table of the stages' source and destination pairs (now home and
+       W, after R11).
      - The engine assertion of at most one access per bank per cycle.
+
+Second review
+-------------
+
+The plan was reviewed again, from the requirements and the plan alone, and
+five cases were worked through it. They are entered here with what became
+of each in the specification. Cases R13 and R14 had been settled in the
+specification before this review, and only their tests were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R11
+     - With a transposing map every source slot feeds all eight landing
+       slots. Fragments for landing slots 6 and 7 arrive from the first
+       results but wait until stage 0 reads those slots in time slots 18
+       and 19. They block their VC, the network's buffers fill, every
+       sender's staging fills, the quarter hold stops the engines at slot
+       17, and every node hangs.
+     - high
+     - Rotating home pairs: a pencil lands in its home, which its stages 1
+       and 3 write back to, and is freed after stage 4. The next pass
+       lands in the other home pair, which is free once the current pass
+       has started.
+     - ``test=workload`` (finite network buffers, a spreading map at every
+       second boundary), the message model's transposing scenario and its
+       fixed-pair variant, which must deadlock.
+   * - R12
+     - Passes ``p`` and ``p + 2`` share a VC. A node whose groups exclude
+       node A sends A fragments of the pass two ahead while A still waits
+       for a late node's fragments of pass ``p``. They block the shared VC,
+       the late fragments queue behind them, and A never starts. Packets of
+       configuration wait behind them too.
+     - high
+     - Three data VCs by ``tag mod 3`` and one VC for configuration and
+       status. A later grid lap waits until a ``LAST`` pass has started.
+     - ``test=run_ahead``, the message model's run-ahead scenario and its
+       two-VC variant, which must deadlock.
+   * - R13
+     - When the next pass's first pencil has not landed, holding the
+       engines also stops the current pass's last pencil, whose results
+       the peers need for that first pencil.
+     - high
+     - The specification already skipped the stream's turn while a pencil
+       is in flight, and held only idle engines. An assertion now checks
+       it.
+     - ``pass_ctl`` assertion; ``test=workload`` and
+       ``test=backpressure`` with spreading maps.
+   * - R14
+     - The output order on ``grid_out`` varies with ``grid_out_ready`` and
+       the clock phase, and the tiles cannot tell which points a beat
+       holds.
+     - high
+     - The specification already sent every result of a ``LAST`` pass
+       through staging in slot and ``k`` order, which fixes the order. The
+       slower reads stretch the last pass instead.
+     - ``test=backpressure`` and ``test=transform`` check every beat's
+       position; ``FIGURE last_pass_cycles``.
+   * - R15
+     - The sustained workload released a slot's fragments as soon as the
+       node had sent that slot's results, with maps from slot to the same
+       slot, so it never measured a boundary that needs the whole previous
+       pass.
+     - medium
+     - The workload uses a spreading map at every second boundary and a
+       network with finite buffers. The throughput derivation covers both
+       kinds of boundary.
+     - ``test=workload``, ``FIGURE dimension_cycles``.
+

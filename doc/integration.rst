@@ -61,6 +61,13 @@ The block's network inputs are registered at the port and its outputs come
 from registers. Each has a budget of 400 ps outside the block, counted from
 the mean clock arrival at the block's registers.
 
+The link has four VCs, each with its own credit line. Data fragments use
+VCs 0 to 2 by their pass tag, and configuration and status packets VC 3.
+The router and the network must keep the four VCs apart end to end,
+because a fragment two passes ahead can wait at the head of its VC for a
+long time, and the exchange stays free of deadlock only while the other
+three VCs flow past it.
+
 Without contention, the credit for a flit returns at most 8 cycles after the
 flit arrives, so an 8-entry buffer per VC in the router keeps the link
 busy. :doc:`interface` lists the contention cases.
@@ -72,13 +79,19 @@ The grid port is a plain valid/ready interface on ``clk_grid`` with 600 ps
 outside the block on each side. ``grid_in_ready`` and ``grid_out_valid``
 stay low until both resets have been released in both domains.
 
+The tiles send one lap of 2,048 points for each transform. A lap after the
+first is taken only after the previous transform's last pass has started,
+so ``grid_in_ready`` can stay low for a whole pass if the tiles start the
+next lap early.
+
 Configuration
 -------------
 
 The block is configured only through configuration packets on the link.
 Write ``NODE_ID``, the pass table, the grid map and ``GRID_TAG``, then set
-``CTRL.RUN``. Successive passes alternate VCs by their tags, so the router
-must keep the two VCs apart end to end.
+``CTRL.RUN``. Any three consecutive passes of a loop in the pass table must
+have different values of ``tag mod 3``, as the forward table 0, 1, 2 and the
+inverse table 3, 4, 5 do, so that three passes in flight use three VCs.
 
 Power
 -----

@@ -62,8 +62,8 @@ Packets
 
 A packet is one header flit and two payload flits on one virtual channel
 (VC). The head sideband bit is 1 on the header flit and 0 on payload flits.
-Flits of one packet can be interleaved with flits of a packet on the other
-VC, never with another packet on the same VC. Outgoing packets are never
+Flits of one packet can be interleaved with flits of packets on other
+VCs, never with another packet on the same VC. Outgoing packets are never
 interleaved: the three flits leave in consecutive cycles.
 
 Header flit:
@@ -92,8 +92,8 @@ Payload flits of a data fragment hold points ``point`` and ``point + 1``
 payload flit 1. A status response carries the value read in ``[31:0]`` of
 payload flit 1. All other payload bits are sent as 0 and ignored.
 
-A data fragment travels on the VC given by ``tag[0]``. Configuration
-writes, status reads and status responses travel on VC 0.
+A data fragment travels on VC ``tag mod 3`` (0, 1 or 2). Configuration
+writes, status reads and status responses travel on VC 3.
 
 Landing address
 ~~~~~~~~~~~~~~~
@@ -150,20 +150,20 @@ port                dir   bits  meaning
 ==================  ====  ====  ==============================================
 ``net_in_valid``    in    1     a flit is present
 ``net_in_head``     in    1     the flit is a header flit
-``net_in_vc``       in    1     its VC
+``net_in_vc``       in    2     its VC
 ``net_in_flit``     in    128   the flit
-``net_in_credit``   out   2     one pulse per flit that left the receive
+``net_in_credit``   out   4     one pulse per flit that left the receive
                                 FIFO of that VC
 ``net_out_valid``   out   1     a flit is present
 ``net_out_head``    out   1     the flit is a header flit
-``net_out_vc``      out   1     its VC
+``net_out_vc``      out   2     its VC
 ``net_out_flit``    out   128   the flit
-``net_out_credit``  in    2     one pulse per flit that the router freed
+``net_out_credit``  in    4     one pulse per flit that the router freed
 ==================  ====  ====  ==============================================
 
 Each VC has an 8-entry receive FIFO. The router may send a flit on a VC only
 while it holds a credit for it. After ``rst_core_n`` is released, the block
-grants 8 credits on each VC as 8 consecutive pulses on both bits of
+grants 8 credits on each VC as 8 consecutive pulses on all four bits of
 ``net_in_credit``, then returns one credit for each flit taken from a FIFO
 and for each flit that it drops while waiting for a header after a reset.
 A flit that arrives with no space in its FIFO was sent without a credit:
@@ -185,8 +185,8 @@ Without contention, the credit for a flit is returned at most 8 cycles after
 the cycle in which the flit is presented on ``net_in_*``. Contention exists,
 and the bound does not hold, in exactly these cases:
 
-#. The flit belongs to a fragment whose landing slot still holds data of an
-   earlier pass (the fragment waits in its VC).
+#. The flit belongs to a fragment two passes ahead of the pencil that still
+   occupies its rows (the fragment waits in its VC).
 #. An earlier flit of the same VC is waiting for one of the cases in this
    list.
 #. A landing engine's write buffer is full: one engine takes one payload
@@ -223,6 +223,13 @@ fragment is sent as a data fragment with the tag ``GRID_TAG`` to the landing
 address that the grid map (``GRID_BASE``, ``GRID_KMASK`` and ``GRID_SMASK``)
 gives for ``f``. After fragment
 511 the next beat starts fragment 0 again.
+
+The 512 fragments from one fragment 0 to the next form a lap. The first lap
+after ``rst_core_n`` is sent as it arrives. Fragment 0 of every later lap
+is sent only after a pass with ``LAST`` set has started since fragment 0 of
+the lap before. Until then the beats wait in the input FIFO and
+``grid_in_ready`` falls once it is full. ``GRID_TAG`` must be the ``NEXT``
+of that ``LAST`` pass.
 
 After a pass whose ``LAST`` bit is set, the results leave on the grid output
 instead of the network. They come as 512 pairs of beats, slot 0 to 7 and
@@ -325,9 +332,8 @@ address   name             reset  access    fields
 ========  ===============  =====  ========  ======================================
 
 The counters and ``DIM_CYCLES`` are 16 bits wide in ``[15:0]`` and stop at
-``0xFFFF``. Bits outside a register's fields read as 0.
-``NEXT[0]`` always reads as the complement of ``t[0]``, so that successive
-passes alternate VCs. A pass starts when its first pencil starts stage 0.
+``0xFFFF``. Bits outside a register's fields read as 0. A pass starts when
+its first pencil starts stage 0.
 
 Pass sequence
 ~~~~~~~~~~~~~
@@ -346,20 +352,21 @@ starting a later one. With ``RUN`` = 0, no pencil starts, and pencils in
 flight finish.
 
 A loop of passes through ``NEXT`` must hold at least three entries, as any
-3D transform does, because the wait window below spans two passes.
+3D transform does, and any three consecutive entries of it must have
+different values of ``tag mod 3``, because the landing window spans three
+passes and each needs a VC of its own. The forward and inverse tables
+(entries 0, 1, 2 and 3, 4, 5, each naming the next) meet both rules.
 
-A fragment can arrive up to two passes ahead of the pass that its slot
-lands, because a peer whose exchange groups of the last two passes do not
-include this node can run ahead. It waits at the head of its VC. Set
-``RUN`` on every node only after every node of the exchange has landed its
-grid input. Otherwise a fragment two passes ahead can wait in front of a
-grid fragment on the same VC, and the receiver stops for good (see
-:doc:`exchange_model`).
+A fragment can arrive up to two passes ahead of the pencil that occupies
+its rows, because a peer whose exchange groups of the last two passes do
+not include this node can run ahead. It waits at the head of its VC, and
+the other VCs flow on. ``RUN`` can be set on each node as soon as it is
+configured.
 
 Status reads
 ~~~~~~~~~~~~
 
-A status read returns a status response on VC 0 to ``src_node`` of the read,
+A status read returns a status response on VC 3 to ``src_node`` of the read,
 with ``src_node`` = ``NODE_ID`` and the address of the read. The response
 buffer holds two responses. A status read that finds it full is dropped and
 counted in ``DROP_STATUS``.
@@ -370,40 +377,43 @@ Where requests meet
 ==========================================  ==================================
 case                                        outcome
 ==========================================  ==================================
-A landing write and a stage 0 read on one   Never in the same cycle. Stage 0
-bank pair                                   reads on one cycle parity and the
-                                            engine delays a landing write by
-                                            one cycle if needed.
-A fragment for a slot that still holds      The fragment waits at the head of
-data of an earlier pass (its tag is the     its VC until the slot lands its
-pass after the one landing in that slot,    pass. The other VC flows on.
-or the pass after that)
+A landing write and a stream access on      Never in the same cycle. The
+one bank pair                               engine performs the landing write
+                                            in the first cycle in which the
+                                            pair is free, and lowers
+                                            ``land_ready`` while one waits.
+A fragment two passes ahead of the pencil   The fragment waits at the head of
+that occupies its rows (its tag is the      its VC until that pencil's slot
+``NEXT`` of the ``NEXT`` of the slot's      is freed. The other VCs flow on.
+base tag)
+A fragment of the pass after the slot's     Lands at once in the other home
+base pass                                   pair.
 A fragment for a point already landed in    Dropped, counted in ``DROP_DUP``.
-this pass (duplicate)                       The landed data is kept.
-A fragment whose tag is not the pass        Dropped, counted in
-landing in its slot nor one of the two      ``DROP_RANGE``.
-after it, or whose point is not a
-multiple of 4
+its pass (duplicate)                        The landed data is kept.
+A fragment whose tag is not the slot's      Dropped, counted in
+base tag nor one of the two after it, or    ``DROP_RANGE``.
+whose point is not a multiple of 4
 A header of an unknown type, a payload      The partial packet is dropped and
 flit where a header is expected, a header   counted once in ``DROP_BAD``; a
 where a payload flit is expected, or a      header that cut a packet short
 packet for another ``dst_node``             starts a new packet.
-Fragments on both VCs ready at once         Taken alternately, one whole
-                                            fragment at a time.
+Fragments on several data VCs ready at      Taken in round robin, one whole
+once                                        fragment at a time.
 Configuration write during a pass           Takes effect in the next cycle.
                                             Pencils already started keep the
                                             settings they read; the map of a
                                             running pass is kept until the
                                             pass ends.
-Configuration write and status read of      Executed in arrival order on VC 0.
+Configuration write and status read of      Executed in arrival order on VC 3.
 one register
-Configuration or status packet behind a     Waits behind the fragment, and is
-waiting fragment on VC 0                    consumed once it reaches the head
-                                            of VC 0.
+Configuration or status packet while a      Consumed as it arrives; VC 3
+fragment waits                              carries no data.
 Status read with the response buffer full   Dropped, counted.
 Engine results, grid fragments and status   Status responses first, then
 responses wanting the link at once          engine results and grid fragments
                                             alternately, one packet at a time.
+                                            A source whose VC lacks credits
+                                            is passed over.
 ``rst_core_n`` in the middle of a packet,   The inbound partial packet is
 either direction                            dropped. An outbound packet stops
                                             after its current flit; the router
@@ -431,7 +441,11 @@ port                  dir   bits  meaning
 ``ctl_inverse``       in    1     its direction
 ``ctl_scale``         in    1     its scaling
 ``ctl_tag``           in    3     its pass tag, returned with its results
+``ctl_pair``          in    1     its home pair, 0 for A and 1 for B
 ``land_valid``        in    1     a landing write
+``land_pair``         in    1     the home pair that it goes to
+``land_ready``        out   1     the engine can take a landing write in this
+                                  cycle
 ``land_slot``         in    3
 ``land_index``        in    6     first point, even
 ``land_data``         in    128   two samples, point ``land_index`` in
@@ -442,8 +456,9 @@ port                  dir   bits  meaning
 ``res_tag``           out   3
 ``res_data``          out   64
 ``sts_busy``          out   1     a pencil is in flight
-``sts_freed``         out   1     one-cycle pulse: stage 0 has read slot
-                                  ``sts_freed_slot`` completely
+``sts_freed``         out   1     one-cycle pulse: stage 4 has read slot
+                                  ``sts_freed_slot`` of its home pair
+                                  completely
 ``sts_freed_slot``    out   3
 ``scan_en``           in    1
 ``scan_in``           in    2
@@ -473,12 +488,18 @@ butterfly is even and at most 28 cycles.
 Landing writes
 ~~~~~~~~~~~~~~
 
-A landing write sets both samples of ``land_data`` into the L pair. The
-engine performs it in the next cycle, or the one after when stage 0 reads
-L in the next cycle. The top presents at most one landing write every two
-cycles. The engine never reports a slot as freed before it has read all of
-it, and the top never writes a slot that the engine has not freed in the
-current pass.
+A landing write sets both samples of ``land_data`` into slot ``land_slot``
+of the home pair ``land_pair``. The top presents ``land_valid`` only in a
+cycle in which ``land_ready`` is 1, and never in two consecutive cycles.
+The engine performs the writes that it accepts in order, each in the first
+cycle in which no stream reads or writes that pair, and at most one write
+latency plus four cycles after it was presented.
+
+The engine never reports a slot as freed before stage 4 has read all of it
+from its home pair. The top writes a slot of a pair only after the pencil
+that occupied it two passes earlier has been freed, and gives a pencil's
+start the pair in which it landed. Within one pass the top gives the
+pencils of stream X one home and those of stream Y the other.
 
 Results
 ~~~~~~~

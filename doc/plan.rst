@@ -43,23 +43,38 @@ Pencils, banks and pairs
 ------------------------
 
 An engine holds six ``sram_256x64`` banks (each wraps one
-``fakeram_256x64``), in three pairs with fixed roles:
+``fakeram_256x64``), in three pairs: A (banks 0 and 1), W (banks 2 and 3)
+and B (banks 4 and 5). W is the working pair of every pencil. A and B are
+home pairs: every pencil has one, in which it lands and which its odd
+stages write back to.
 
-====  ==============================================  ====================
-pair  written by                                      read by
-====  ==============================================  ====================
-L     landing writes from the network                 stage 0
-W     stages 0, 2 and 4                               stages 1, 3 and 5
-P     stages 1 and 3                                  stages 2 and 4
-====  ==============================================  ====================
+=====  ===================  ===================
+stage  reads                writes
+=====  ===================  ===================
+0      home                 W
+1      W                    home
+2      home                 W
+3      W                    home
+4      home                 W
+5      W                    result port
+=====  ===================  ===================
+
+The home of the pencil in slot ``s`` of pass ``n`` (passes counted from 0
+after reset) is A when ``n + s`` is even and B when it is odd. In one pass
+the pencils of stream X (even slots) and those of stream Y (odd slots)
+therefore live in different pairs, and each pair changes stream from one
+pass to the next.
+
+A pencil keeps its rows in its home until stage 4 has read them for the
+last time, and the engine then reports the slot as freed. The same slot of
+the other home pair was freed by the pencil two passes earlier, so the next
+pass always has a free place to land in as soon as the current pass has
+started. Only a fragment two passes ahead of its slot's pencil has to wait.
 
 Point ``i`` of the pencil in slot ``s`` is stored in bank ``parity(i)`` (the
 XOR of the six index bits) of a pair, at row ``32*s + i[5:1]``. The two
 points of a butterfly differ in one index bit, and so do the two points of
 one payload flit, so each pair of accesses uses both banks once.
-
-Stage 5 reads W and sends its two results to the result port, so its
-results are never written back.
 
 Schedule
 --------
@@ -91,13 +106,26 @@ in stage 5. Stage 5 reads only W, so the two do not meet on a pair.
 **Why no bank sees two accesses.** The streams use opposite cycle
 parities, and swap them at every slot boundary. A butterfly reads both
 banks of its source pair and, an even latency later, writes both banks of
-its destination pair on the same parity. In one slot the two streams are in
+its destination pair on the same parity. Every stage reads one pair and
+writes another, and W is never a home. In one slot the two streams are in
 adjacent stages, so one stream's reads and the other's writes can share a
 pair, but never a parity. Across a slot boundary the writes still in flight
-keep the old parity, which is the other stream's new parity. The other
-stream's own writes to the same pair only begin a full latency after the
-boundary, when the last in-flight write is done. Stage 0 therefore reads L
-on one fixed parity, and landing writes use the other.
+keep the old parity, which is the other stream's new parity, and the stage
+that the other stream enters never reads the pair that those writes go to.
+The other stream's own writes to the same pair only begin a full latency
+after the boundary, when the last in-flight write is done.
+
+**Where landing writes fit.** A home pair serves the stages 0 to 4 of at
+most one stream at a time. Within a pass the two streams have different
+homes, and the only slot in which two passes overlap pairs the next pass's
+first pencil with the current pass's last one in stage 5, which uses only
+W. A home pair is therefore busy on its stream's parity, and a landing
+write takes the other. Right after a slot boundary at which the stream
+goes from writing its home (stage 1 or 3) to reading it (stage 2 or 4),
+the last writes are still in flight on the old parity, so for up to one
+write latency the pair is busy on both. The engine takes landing writes
+with a ready handshake and performs each in the first cycle in which its
+pair is free.
 
 **Why the latency is at most 28.** In natural butterfly order, butterfly
 ``j`` (``j`` below 16) of stage 1 reads point ``j + 16``, which butterfly
@@ -129,13 +157,12 @@ Top
 =============  ================================================================
 unit           job
 =============  ================================================================
-``net_rx``     input register, one 8-entry receive FIFO per VC, credit return,
-               head-bit framing
-``rx_steer``   takes whole packets from the two FIFOs; steers data fragments to
-               the engines' landing ports through a 2-entry buffer per engine;
-               keeps a 16-bit arrival mask per engine and slot and the pass tag
-               that each slot lands; hands configuration and status packets to
-               ``cfg``
+``net_rx``     input register, one 8-entry receive FIFO for each of the four
+               VCs, credit return, head-bit framing
+``rx_steer``   takes whole packets from the four FIFOs; steers data fragments
+               to the engines' landing ports through a 2-entry buffer per
+               engine; keeps a landing record per slot; hands configuration
+               and status packets to ``cfg``
 ``cfg``        control and status registers, status responses
 ``pass_ctl``   slot starts, pencil starts, holds, pass sequence
 ``out_path``   builds one packet per cycle from the four result ports, sends
@@ -148,28 +175,42 @@ unit           job
 Receive path and landing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slot ``s`` has one landing tag, shared by the four engines, which is
-the pass whose fragments it takes. After reset every slot lands tag 0. A
+The link has four VCs. Data fragments travel on VC ``tag mod 3`` and
+configuration and status packets on VC 3, which is always consumed. A
+fragment that must wait stays at the head of its own VC and holds up
+nothing else.
+
+Each slot ``s`` has one landing record, shared by the four engines. It
+holds the base tag ``T`` (the pass whose pencil ``s`` still occupies its
+home), the base pair ``b`` (that pencil's home) and two 16-bit arrival
+masks per engine, one for pass ``T`` and one for the pass after it. After
+reset ``T`` is 0 and ``b`` is A for even slots and B for odd ones. A
 fragment with tag ``t`` for slot ``s`` is handled as follows:
 
-* ``t`` equals the slot's landing tag: the fragment lands, unless its mask
-  bit is set already (a duplicate, dropped and counted);
-* ``t`` is the ``NEXT`` of the landing tag, or the ``NEXT`` of that: the
-  fragment waits at the head of its VC, because the slot still holds data
-  that stage 0 has not read;
+* ``t`` equals ``T``: the fragment lands in pair ``b``;
+* ``t`` is the ``NEXT`` of ``T``: the fragment lands in the other home
+  pair;
+* ``t`` is the ``NEXT`` of that: the fragment waits at the head of its VC,
+  because its rows still hold pass ``T``'s pencil;
 * otherwise the fragment is out of range, dropped and counted.
 
-When ``sts_freed`` reports slot ``s``, its masks are cleared and its landing
-tag moves to the ``NEXT`` of the old one. The mask bit of a fragment is set
-once both of its landing writes have been issued to the engine. A pencil is
-landed when its masks in all four engines are full.
+A fragment whose mask bit is set already is a duplicate, dropped and
+counted. The mask bit is set once both of the fragment's landing writes
+have been issued to the engine. When ``sts_freed`` reports slot ``s``, the
+record moves on by one pass: ``T`` becomes its ``NEXT``, ``b`` the other
+pair, the second masks become the first, and the second are cleared. A
+pencil is landed when its first masks are full in all four engines.
 
-Two VCs keep a waiting fragment from blocking the rest. A fragment waits
-only for its slot, and successive passes use different VCs, so a fragment
-of the next pass waits in its own VC while the current pass's fragments
-flow in the other.
+A node that has started pass ``n`` takes every fragment of pass ``n + 1``
+at once. A fragment of pass ``n + 2`` can arrive from a peer whose
+exchange groups of the last two passes leave this node out, and it waits.
+The three consecutive passes ``n``, ``n + 1`` and ``n + 2`` use three
+different VCs, as long as any three consecutive entries of a loop in the
+pass table have different values of ``tag mod 3``. The forward and inverse
+tables (0, 1, 2 and 3, 4, 5) do. Configuration packets never wait behind
+data.
 
-The receive path reads a slot's state when a fragment's header is decoded
+The receive path reads a slot's record when a fragment's header is decoded
 and writes it when the fragment's second landing write is issued, and when
 the slot is freed. These ordering rules are model-checked (see
 :doc:`exchange_model`).
@@ -181,11 +222,14 @@ Pass control
 and keeps the same slot count as the engines. Each stream has its own pass
 tag and next pencil. At the start of a slot in which a stream reaches stage
 0, ``pass_ctl`` starts that stream's next pencil if ``RUN`` is 1 and the
-pencil is landed. Otherwise:
+pencil is landed, and gives the engines the slot's base pair as the
+pencil's home. Otherwise:
 
 * if the engines still hold a pencil of any pass (``sts_busy``), the slot
   starts without a new pencil for that stream, so the work in flight
-  finishes; the stream retries six slots later;
+  finishes; the stream retries six slots later. The engines are never held
+  for landing while a pencil is in flight, because the pencil in flight
+  may be the one whose results the waiting pencil needs;
 * if not, the slot start is held, in steps of two cycles, until the pencil
   is landed.
 
@@ -196,7 +240,9 @@ which the grid output needs, and keeps the two streams within one pass of
 each other.
 
 A slot start is also held while the staging quarter that the coming stage 5
-slot will use still holds packets. The first pencil of a pass is the one in
+slot will use still holds packets. This hold ends without help from the
+engines, because every receiver takes the packets of its next pass at once
+and lets those two passes ahead wait in their own VC. The first pencil of a pass is the one in
 slot 0 of X. The pass tag moves to ``NEXT`` after a stream has started its
 last pencil (slot 6 for X, 7 for Y).
 
@@ -229,7 +275,9 @@ Transmit
 
 ``net_tx`` sends status responses first, then engine packets and grid
 fragments alternately. A packet starts only with three credits on its VC,
-and its three flits leave in consecutive cycles.
+and its three flits leave in consecutive cycles. A source whose next packet
+lacks credits is passed over, so it never holds up a source whose VC has
+credits. Each source keeps its own order.
 
 Grid interface
 ~~~~~~~~~~~~~~
@@ -238,6 +286,14 @@ Grid interface
 pointers, one for each direction. The ``clk_core`` side pairs input beats
 into fragments and hands them to ``net_tx``. The output FIFO is fed from
 staging, two beats per packet.
+
+The grid input of one transform is a lap of 512 fragments. The first lap
+after reset is sent at once. Fragment 0 of any later lap waits until a
+``LAST`` pass has started since the lap before it began, and the input
+FIFO fills and lowers ``grid_in_ready`` meanwhile. A node's tiles can
+therefore not send the next transform's input, with its reused tags, while
+passes of the current transform still land elsewhere. ``GRID_TAG`` must be
+the ``NEXT`` of that ``LAST`` pass.
 
 Each reset is synchronized into both domains. While either synchronized
 reset is active, both FIFOs are held empty with both pointers at 0, the
@@ -254,23 +310,39 @@ cycles plus any holds.
 
 The sustained workload models peers in lockstep with the node. The test
 network returns each packet of the node to the node itself after a fixed
-latency of 24 cycles, with the VC of its tag, so the next pass's fragments
-for slot ``s`` arrive only after the node has sent its own slot ``s``
-results. It drains the output every cycle. The bench prints ``FIGURE
-dimension_cycles N``, against the specification's limit of 1,700.
+latency of 24 cycles, on the VC of its tag, so a fragment arrives only
+after the result that it carries exists. The network holds a bounded number
+of packets per VC and returns the node's output credits only as it frees
+room, as a real network does. Every second pass uses a map in which each
+slot's results go to all eight landing slots, as a transposition between
+two dimensions does. The bench prints ``FIGURE dimension_cycles N``, the
+mean over the steady-state intervals, against the specification's limit of
+1,700.
 
-In steady state both links are busy in every cycle: 128 packets of three
-flits leave in every 384 cycles, and as many arrive. The expected figure is
-therefore exactly 1,536 cycles, and it holds only if neither the receive
-path nor the output path ever loses a link cycle. The schedule model
-(``make model-throughput``) shows what lost cycles cost: one cycle lost
-after each window of results grows the staging backlog until the quarter
-hold delays slot starts, after which each pass takes about four cycles
-more. The receive path's buffer of two fragments per engine exists for this
+A boundary with a pencil map costs the engines' 1,536 cycles: in steady
+state both links are busy in every cycle, 128 packets of three flits
+leaving and arriving in every 384 cycles, and each slot's fragments arrive
+well before its pencil is due. A boundary with a spreading map cannot start
+the next pass before its pencil 0 has landed, and that pencil needs a
+packet from the current pass's last pencil, whose stage 5 ends 1,600
+cycles after the pass started. The packet leaves behind the staging
+backlog of the last window (about 43 packets, 129 cycles), then crosses the
+network, so that boundary costs about 1,780 cycles, and the mean of the two
+about 1,660. Note that the margin shrinks by half of any network latency
+beyond 24 cycles.
+
+Lost link cycles grow the staging backlog until the quarter hold delays
+slot starts. The schedule model (``make model-throughput``) shows that one
+cycle lost after each window of results costs about four cycles a pass.
+The receive path's buffer of two fragments per engine exists for this
 reason.
 
 A single transform, from grid in to grid out, waits at each pass boundary
-for the whole previous pass, and is reported on its own.
+for the whole previous pass, and is reported on its own. The results of a
+``LAST`` pass all go through staging, which is read only in cycles without
+a write, so about 102 packets leave in every 384 cycles against 128
+produced. The quarter hold then stretches the last pass, and the bench
+reports it as ``FIGURE last_pass_cycles``.
 
 Clocks, resets and modes
 ------------------------
