@@ -268,8 +268,17 @@ bench:
 ci:
 	.ci/run
 
+# SLVT share of both levels' final netlists, the top with and without its engines
+slvt_limit := $(shell sed -n 's/^set slvt_max_percent //p' flow/platform.tcl)
+slvt_macros := $(shell sed -n 's/^set macro_names {\(.*\)}/\1/p' flow/platform.tcl)
+slvt-share: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
+	python3 flow/slvt_share.py --limit $(slvt_limit) $(addprefix --macro ,$(slvt_macros)) \
+		$(BUILD)/$(ENGINE)/7_final.v $(BUILD)/$(TOP)/7_final.v
+.PHONY: slvt-share
+
 # Whole sign-off, engine first because the top takes its views
 signoff: all
+	$(MAKE) slvt-share
 	signoff run signoff/$(ENGINE).toml
 	signoff run signoff/$(TOP).toml
 	$(MAKE) -k views flat-timing

@@ -120,5 +120,19 @@ expect check_unparsed 2 "cannot read 'SHIELDS" $check fft_engine "$cases/engine_
 expect check_settings_missing 2 "settings file missing" \
   $check fft_engine "$cases/engine_good.def" --settings "$cases/none.vars.tcl" --lef "$macros" $good_floorplan
 
+echo "== SLVT share"
+share="python3 $root/flow/slvt_share.py --limit 32 --macro fakeram_256x64"
+expect slvt_engine 0 "slvt_engine    own         9 cells, SLVT      2 ( 22.2%)" $share "$cases/slvt_engine.v"
+expect slvt_engine_over 1 "FAIL above 32.0% SLVT: slvt_engine_over own 44.4%" $share "$cases/slvt_engine_over.v"
+expect slvt_top 0 "whole      22 cells, SLVT      5 ( 22.7%)" $share "$cases/slvt_engine.v" "$cases/slvt_top.v"
+expect slvt_at_limit 0 "PASS every level at most 25.0% SLVT" \
+  python3 "$root/flow/slvt_share.py" --limit 25 --macro fakeram_256x64 "$cases/slvt_engine.v" "$cases/slvt_top.v"
+expect slvt_block_missing 2 "u_engine_0 in slvt_top is slvt_engine, which is no kit cell" $share "$cases/slvt_top.v"
+expect slvt_unknown_cell 2 "in_buf_1 in slvt_top is BUFx2_ASAP7_75t_RVT" \
+  $share "$cases/slvt_engine.v" "$cases/slvt_top_unknown.v"
+expect slvt_unparsed 2 "slvt_top_unparsed.v:14: cannot read 'always" \
+  $share "$cases/slvt_engine.v" "$cases/slvt_top_unparsed.v"
+expect slvt_missing 2 "cannot read (No such file or directory)" $share "$cases/none.v"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
