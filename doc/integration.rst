@@ -57,6 +57,12 @@ flit of a VC until a header flit arrives on it. The block's own credit
 counters for the output start at 0, so the router must grant its credits
 after the reset too.
 
+A reset of one node in the middle of a transform clears its landing records
+and its landed pencils, while its peers go on sending fragments of that
+transform. Those fragments would later count as duplicates of the restarted
+transform's own. Reset every node of the exchange together, or only while
+the exchange is quiet.
+
 The block's network inputs are registered at the port and its outputs come
 from registers. Each has a budget of 400 ps outside the block, counted from
 the mean clock arrival at the block's registers.

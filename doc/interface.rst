@@ -194,6 +194,10 @@ and the bound does not hold, in exactly these cases:
 #. The flit follows a status read or configuration write whose packet is
    not yet complete on the same VC (this delays it by at most the packet's
    own flits).
+#. The flit belongs to a packet whose later flits the router has not yet
+   sent. The receive path starts on a packet only when all three of its
+   flits are in the FIFO, so the bound then counts from the packet's last
+   flit.
 
 The receive path takes a fragment's header and first payload flit from the
 FIFO before it decides whether the fragment lands or waits, so their
@@ -229,7 +233,9 @@ after ``rst_core_n`` is sent as it arrives. Fragment 0 of every later lap
 is sent only after a pass with ``LAST`` set has started since fragment 0 of
 the lap before. Until then the beats wait in the input FIFO and
 ``grid_in_ready`` falls once it is full. ``GRID_TAG`` must be the ``NEXT``
-of that ``LAST`` pass.
+of that ``LAST`` pass. After ``rst_grid_n`` the next beat starts a first
+lap again, so a lap cut short by the reset can be sent again in full. Its
+fragments that had already landed are dropped as duplicates.
 
 After a pass whose ``LAST`` bit is set, the results leave on the grid output
 instead of the network. They come as 512 pairs of beats, slot 0 to 7 and
@@ -285,7 +291,11 @@ event                               effect
                                     half-built grid fragment is dropped. The
                                     ``clk_core`` side otherwise goes on:
                                     results that wait in staging for the grid
-                                    output are delivered after the reset.
+                                    output are delivered after the reset,
+                                    from the next whole packet. Beats that
+                                    were in the output FIFO are lost, so
+                                    the tiles must treat the transform's
+                                    output as lost.
 either reset, after release         ``grid_in_ready`` and ``grid_out_valid``
                                     rise only when both domains are out of
                                     reset; a beat offered in the first cycle
@@ -363,6 +373,22 @@ not include this node can run ahead. It waits at the head of its VC, and
 the other VCs flow on. ``RUN`` can be set on each node as soon as it is
 configured.
 
+No fragment may reach a node more than two passes ahead of that node's
+oldest pencil that has not yet landed, because a fourth pass would share a
+VC with the first. Within one 3D transform this holds by itself, since any
+node's third pass needs the first pass's results of every node. Between
+transforms it holds if no node starts the next lap of grid input before
+every node has started the ``LAST`` pass of the transform before (see
+`Grid port`_). Write ``GRID_TAG`` at that point too.
+
+Write an entry of the pass table only while no pass of that entry, nor of
+the two entries before it in the loop, is running or landing. A write at
+another time changes the tags that waiting fragments and landed pencils
+are judged by, and its outcome is not defined. The reset values of
+``NEXT`` form one loop of eight entries, which breaks the rule on
+``tag mod 3`` at entries 6, 7 and 0, so you must write the pass table
+before setting ``RUN``.
+
 Status reads
 ~~~~~~~~~~~~
 
@@ -435,6 +461,8 @@ port                  dir   bits  meaning
 ``clk_core``          in    1
 ``rst_core_n``        in    1     synchronous reset, from the top's synchronizer
 ``ctl_slot_start``    in    1     starts a slot
+``ctl_restart``       in    1     with ``ctl_slot_start``: the slot is X's stage
+                                  0 slot; only while ``sts_busy`` is 0
 ``ctl_pencil_start``  in    1     with ``ctl_slot_start``: a stream starts a
                                   pencil in this slot
 ``ctl_slot``          in    3     that pencil's slot
@@ -479,7 +507,10 @@ stream can start a pencil only in the slot in which it reaches stage 0,
 which is every slot ``n`` with ``n % 6`` = 0 for X and 1 for Y. The top then
 sets ``ctl_pencil_start`` together with ``ctl_slot_start``. Without it the
 stream carries no pencil for the next six slots. Setting it in any other
-slot is an error.
+slot is an error. With ``ctl_restart`` the slot that starts counts as a
+slot ``n`` with ``n % 6`` = 0, whatever the count was, so X can start a
+pencil in it. The top sets ``ctl_restart`` only while ``sts_busy`` is 0,
+when no butterfly is in flight.
 
 In even slots X issues a butterfly on slot cycles 0, 2, ... 62 and Y on 1,
 3, ... 63. In odd slots they swap. The read-to-write latency of the
@@ -493,7 +524,12 @@ of the home pair ``land_pair``. The top presents ``land_valid`` only in a
 cycle in which ``land_ready`` is 1, and never in two consecutive cycles.
 The engine performs the writes that it accepts in order, each in the first
 cycle in which no stream reads or writes that pair, and at most one write
-latency plus four cycles after it was presented.
+latency plus four cycles after it was presented. A landing write accepted
+before the ``ctl_slot_start`` that starts a pencil is performed before that
+pencil's first read. The top sets an arrival mask bit when it presents the
+write, and the schedule keeps a pencil's home free of stream accesses in
+the slot before its stage 0 slot, so the write is performed within two
+cycles there.
 
 The engine never reports a slot as freed before stage 4 has read all of it
 from its home pair. The top writes a slot of a pair only after the pencil

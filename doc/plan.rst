@@ -129,10 +129,11 @@ pair is free.
 
 **Why the latency is at most 28.** In natural butterfly order, butterfly
 ``j`` (``j`` below 16) of stage 1 reads point ``j + 16``, which butterfly
-``j + 16`` of stage 0 wrote. That butterfly was issued 32 butterfly times,
-and one cycle of parity swap, before it, so 33 cycles. The write must be in
-the bank before the read, which leaves 28 cycles of latency with margin for
-the SRAM read and write registers. Later stages have shorter distances.
+``j + 16`` of stage 0 wrote. That butterfly was issued 32 butterfly times
+before it, 31 or 33 cycles as the slot boundary swaps the parity one way or
+the other. The write must be in the bank before the read, which leaves 28
+cycles of latency with margin for the SRAM read and write registers. Later
+stages have longer distances.
 
 **Settings.** Each stream latches the direction, scaling and pass tag of a
 pencil when it starts stage 0 and carries them with every butterfly down
@@ -233,6 +234,14 @@ pencil's home. Otherwise:
 * if not, the slot start is held, in steps of two cycles, until the pencil
   is landed.
 
+Idle engines need not wait for a stream's turn. At any slot start at which
+the engines hold no pencil (``sts_busy`` is 0) and the next pencil in order
+is X's, ``pass_ctl`` restarts the slot count with ``ctl_restart``, so that
+the slot is X's stage 0 slot, and holds it until the pencil has landed.
+Nothing is in flight, so the change of phase cannot make two accesses meet.
+Without the restart, a pass whose first pencil lands just after X's turn
+would wait six slots for the next one.
+
 Pencils start in the order of their pass and slot. A stream whose turn has
 come, but whose pencil must wait for the other stream's earlier pencil,
 starts the slot without a pencil. The order keeps stage 5 in slot order,
@@ -259,11 +268,19 @@ and ``s[2]`` of each quarter, and a copy of the map that its packets were
 built with, so that a later pass of the same tag parity cannot change the
 headers of packets that still wait.
 
-Staging is read in quarter order, and within a quarter in ascending ``k``,
-skipping rows that went straight out. A read waits for any cycle with a
-write, so no bank sees two accesses in one cycle. Results of a ``LAST`` pass always go through
-staging, are read in order of ``k``, and go to the grid output FIFO, which
-gives the grid output its fixed order.
+Staging is read one window at a time, a window being the two quarters
+written by one pair of back-to-back stage 5 slots (quarters 0 and 1, or 2
+and 3). Within a window the reads go in ascending ``k`` and, for each
+``k``, the earlier quarter first, skipping rows that went straight out.
+Packets with the same ``k`` from the two pencils of a window then leave
+together, so a spreading map whose landing slot comes from ``k[5:3]`` sends every receiver the packets for its pencil 0 first. With
+``MAP_KMASK`` = ``0x00EE`` and ``MAP_SMASK`` = ``0x0111``, for example, the
+landing engine also alternates from packet to packet in that order. A read waits for any cycle with a write, so no bank sees two
+accesses in one cycle.
+
+Results of a ``LAST`` pass always go through staging, are read quarter by
+quarter in order of ``k``, and go to the grid output FIFO, which gives the
+grid output its fixed order.
 
 In every 384 cycles the engines produce 128 packets in two back-to-back
 stage 5 slots. The link takes one packet every three cycles, so about 43
@@ -323,13 +340,16 @@ A boundary with a pencil map costs the engines' 1,536 cycles: in steady
 state both links are busy in every cycle, 128 packets of three flits
 leaving and arriving in every 384 cycles, and each slot's fragments arrive
 well before its pencil is due. A boundary with a spreading map cannot start
-the next pass before its pencil 0 has landed, and that pencil needs a
-packet from the current pass's last pencil, whose stage 5 ends 1,600
-cycles after the pass started. The packet leaves behind the staging
-backlog of the last window (about 43 packets, 129 cycles), then crosses the
-network, so that boundary costs about 1,780 cycles, and the mean of the two
-about 1,660. Note that the margin shrinks by half of any network latency
-beyond 24 cycles.
+the next pass before its pencil 0 has landed, and that pencil needs packets
+from the current pass's last two pencils, whose stage 5 slots end 1,600
+cycles after the pass started. Of the 85 packets that the last window
+leaves in staging, those for pencil 0 go first (about 11, in 33 cycles),
+then cross the network in 24 cycles and land, so pencil 0 has landed near
+cycle 1,670. X's turn at cycle 1,536 has passed by then, but the engines
+are idle from about cycle 1,625, so the restart lets pencil 0 start at the
+next slot start or as soon as it lands. That boundary costs about 1,670
+cycles, pencil 1's packets follow in the next 33 cycles and are ready for
+Y's turn, and the mean of the two kinds of boundary is about 1,600.
 
 Lost link cycles grow the staging backlog until the quarter hold delays
 slot starts. The schedule model (``make model-throughput``) shows that one
@@ -419,7 +439,8 @@ With partitions of width ``Wp`` and height ``Hp``, a strip of height
 width is then ``1.5*(Hs + c) + 3*Hp - 2*Wp``. For the first estimate of
 162 x 108 um partitions, a 30 um strip and a 12 um channel, that gives a 63
 um spine and a top of about 387 x 258 um. With the measured partitions of
-134 x 89 um the top comes to about 321 x 214 um. Every plain channel is at most 12 um wide.
+134 x 89 um, a 30.8 um strip and a 4.3 um channel, the top comes to 321 x
+214 um. Every plain channel is at most 12 um wide.
 
 Clock tree
 ----------
