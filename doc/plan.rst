@@ -260,13 +260,15 @@ Output path and staging
 
 In a stage 5 slot, the four engines give one sample each cycle with the same
 slot, index and tag. ``out_path`` forms the packet at once: its header comes
-from the map of the pass (latched when the pass's first pencil started, one
-copy for each tag parity) and its payload from the four samples. If the link
-is free, the packet goes straight to ``net_tx``. Otherwise it is written to the four staging banks,
-one packet per row, at row ``{s[1:0], k}``. A small table records the tag
-and ``s[2]`` of each quarter, and a copy of the map that its packets were
-built with, so that a later pass of the same tag parity cannot change the
-headers of packets that still wait.
+from the map of the pass and its payload from the four samples. The map,
+the ``NEXT`` tag and ``LAST`` are latched when the pass's first pencil
+starts, in one of two copies chosen by the parity of the pass count, since
+two passes can have results in flight but the tags of two successive passes
+need not differ in parity. If the link is free, the packet goes straight to
+``net_tx``. Otherwise it is written to the four staging banks, one packet
+per row, at row ``{s[1:0], k}``. A small table keeps, for each quarter, the
+copy of the settings that its packets were built with, so that a later pass
+cannot change the headers of packets that still wait.
 
 Staging is read one window at a time, a window being the two quarters
 written by one pair of back-to-back stage 5 slots (quarters 0 and 1, or 2
