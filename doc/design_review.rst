@@ -186,3 +186,115 @@ specification before this review, and only their tests were added.
        kinds of boundary.
      - ``test=workload``, ``FIGURE dimension_cycles``.
 
+
+Review of the exchange change
+-----------------------------
+
+The change that answered R11 and R12 was reviewed in the same way, from the
+requirements and the revised plan alone. Its findings and their outcome
+follow. The bank-port argument of the new roles was found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R16
+     - At a spreading boundary pencil 0 lands after X's turn in slot 24,
+       which is skipped because pencil 7 is in flight. The next turn is
+       slot 30, so the boundary costs 1,920 cycles and the mean with a
+       1,536-cycle boundary is 1,728, above 1,700. The staging backlog of
+       the last window also delays pencil 0's packets by up to 255 cycles.
+     - high
+     - Idle engines restart the slot count at X's stage 0 slot
+       (``ctl_restart``). Staging is read by ``k`` across the two quarters
+       of a window, so that a map with the landing slot in ``k[5:3]`` sends
+       pencil 0's packets first.
+     - ``test=workload`` (``FIGURE dimension_cycles``), the engine's
+       restart case in its smoke test.
+   * - R17
+     - A test network that returns output credits only after its 24-cycle
+       latency, against a counter of at most 15 credits, carries about 0.6
+       flits a cycle.
+     - high
+     - The test network returns a credit when it accepts a flit into its
+       bounded buffer, as an adjacent router does.
+     - ``test=workload``.
+   * - R18
+     - Map copies chosen by tag parity: with the table 0, 1, 2, 0 pass 0
+       overwrites the copy that pass 2's last pencil still uses.
+     - high
+     - Copies chosen by the parity of the pass count.
+     - A bench run with a loop of three entries.
+   * - R19
+     - The grid lap hold is local. A node whose ``LAST`` pass has started
+       releases its next lap while another node still runs an earlier pass,
+       and a fragment three passes ahead of it is dropped or waits on the
+       VC of the pass it still needs.
+     - high
+     - A rule of use: no node starts the next lap before every node has
+       started the ``LAST`` pass of the transform before. Fragments then
+       arrive at most two passes ahead, which the local hold checks.
+     - The message model's variant with a third pass ahead, which must
+       deadlock.
+   * - R20
+     - The landing window is per slot, so a fragment two passes ahead of a
+       freed slot can be three passes ahead of a pencil that has not
+       landed, and share its VC.
+     - high
+     - The arrival bound is stated against the node's oldest pencil not
+       yet landed, and follows from R19's rule.
+     - As R19.
+   * - R21
+     - ``GRID_TAG`` cannot be changed at a known point of a lap.
+     - medium
+     - Write it at the point of R19's rule, when every fragment of the
+       earlier lap has landed.
+     - None beyond R19's rule.
+   * - R22
+     - ``rst_grid_n`` in the middle of a lap makes the rest wait for a
+       ``LAST`` pass that cannot start.
+     - medium
+     - After ``rst_grid_n`` the next beat starts a first lap.
+     - ``test=grid_reset_in``.
+   * - R23
+     - The router may interleave other VCs between a packet's flits, so
+       credits can be late with no listed contention case.
+     - medium
+     - The receive path starts on a packet only when all three flits are
+       in its FIFO, and the case is listed.
+     - A bench run whose router interleaves VCs within packets.
+   * - R24
+     - A duplicate arriving while the first copy's writes wait in a buffer
+       lands over it; a fragment decoded for the next pass can set the
+       wrong mask if its slot is freed before its write.
+     - medium
+     - The duplicate test covers fragments in flight, and the mask is
+       chosen by pass when the write is issued.
+     - Receive unit tests.
+   * - R25
+     - A landing write performed several cycles after it was presented
+       could meet the first read of its pencil.
+     - medium
+     - A landing write accepted before the slot start that starts its
+       pencil is performed before that pencil's first read.
+     - Engine assertion.
+   * - R26
+     - A pass table entry written while its pass runs or lands changes
+       the tags that fragments and pencils are judged by.
+     - medium
+     - A rule of use: write an entry only while none of its passes, nor
+       those of the two entries before it, is running or landing.
+     - None, a rule of use.
+   * - R27
+     - Five faults in the text: the latency distances, the reset loop of
+       eight entries against the rule on ``tag mod 3``, the grid output
+       after ``rst_grid_n``, a node reset alone in mid-transform, and the
+       top's outline for the measured partitions.
+     - low
+     - Corrected in the specification and the integration notes.
+     - None.
