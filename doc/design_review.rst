@@ -238,7 +238,8 @@ follow. The bank-port argument of the new roles was found sound.
      - high
      - A rule of use: no node starts the next lap before every node has
        started the ``LAST`` pass of the transform before. Fragments then
-       arrive at most two passes ahead, which the local hold checks.
+       arrive at most two passes ahead. The local hold keeps a node's own
+       tiles from starting early.
      - The message model's variant with a third pass ahead, which must
        deadlock.
    * - R20
