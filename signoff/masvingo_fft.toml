@@ -82,9 +82,10 @@ from = ["rst_core_n", "rst_grid_n", "u_core_rst_sync.stage2", "u_grid_rst_sync.s
 modes = ["func"]
 reason = "each reset reaches the other domain only through the asynchronous clear of a reset_sync there"
 
-# Scan chains
+# Scan chains. The engines' scan_in pins are tied to 0 in the RTL and joined
+# to the top's chains by stitching.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement, through the engines' own chains"
