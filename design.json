@@ -70,7 +70,8 @@
       "+test=grid_reset_in +seed=8",
       "+test=grid_reset_out +seed=9",
       "+test=exchange +seed=10",
-      "+test=transmit +seed=11"
+      "+test=transmit +seed=11",
+      "+test=workload_pencil +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,6 +34,17 @@ package masvingo_bench_pkg;
   localparam int PEER_NODE = 'h12;
   localparam int LOOP_LATENCY = 24;
 
+  // Virtual channels: data fragments by tag, configuration and status on a channel of their own
+  localparam int VCS = 4;
+  localparam int VC_BITS = 2;
+  localparam int DATA_VCS = 3;
+  localparam int CONTROL_VC = 3;
+
+  // The router's buffer toward this node, per VC. At 24 packets it holds three times the 8 packets that the loop
+  // latency keeps in flight at the link rate, so it never slows the exchange, and it is small beside the 512 packets
+  // of a pass, as a real network's buffers are.
+  localparam int NETWORK_PACKETS = 24;
+
   // Landing maps: the loopback map keeps slot s in slot s, the spread map sends every slot to all slots. Both
   // take the engine bits from k[5] and k[0].
   localparam int PENCIL_KMASK = 'h011f;
@@ -116,9 +127,15 @@ package masvingo_bench_pkg;
     longint pass_first_cycle [MAX_PASSES];
     int pass_owed_before [MAX_PASSES];
     int pass_router_backlog [MAX_PASSES];
+    realtime pass_first_beat_time [MAX_PASSES];
     realtime pass_last_beat_time [MAX_PASSES];
+    longint pass_feed_cycle [MAX_PASSES];
     int planned_passes = 0;
     int result_lookup [int];
+
+    // Reorder the expected grid output of the next last pass, to show that the bench checks each beat's position
+    bit swap_grid_beats = 1'b0;
+    int waits_reported = 0;
 
     // A last pass whose entry changes while it runs: each slot's pencils match the planned output or this one
     int alternate_pass = -1;
@@ -131,12 +148,12 @@ package masvingo_bench_pkg;
     logic [127:0] grid_out_expect [$];
     int grid_out_label [$];
 
-    // Router side: flits to send, {no credit, head, flit}, and credits held
-    logic [129:0] send_queue [2][$];
-    longint send_ready [2][$];
-    int router_credit [2];
-    int grant_pulses [2];
-    longint grant_last [2];
+    // Router side: flits to send, {returned by the network, no credit, head, flit}, and credits held
+    logic [130:0] send_queue [VCS][$];
+    longint send_ready [VCS][$];
+    int router_credit [VCS];
+    int grant_pulses [VCS];
+    longint grant_last [VCS];
     bit link_up = 1'b0;
     int last_vc = 0;
     int input_gap_percent = 0;
@@ -147,27 +164,27 @@ package masvingo_bench_pkg;
     int driven_kind = -1;
 
     // One record per flit sent with a credit, in order, until its credit returns
-    longint record_present [2][$];
-    longint record_reference [2][$];
-    bit record_head [2][$];
-    bit record_waits [2][$];
-    bit record_holds [2][$];
-    int record_landing_engine [2][$];
-    bit record_served [2][$];
-    int record_delay [2][$];
-    bit record_judged [2][$];
-    int served_records [2];
-    longint contended_release [2];
+    longint record_present [VCS][$];
+    longint record_reference [VCS][$];
+    bit record_head [VCS][$];
+    bit record_waits [VCS][$];
+    bit record_holds [VCS][$];
+    int record_landing_engine [VCS][$];
+    bit record_served [VCS][$];
+    int record_delay [VCS][$];
+    bit record_judged [VCS][$];
+    int served_records [VCS];
+    longint contended_release [VCS];
     int credits_checked = 0;
-    int credits_checked_on [2];
+    int credits_checked_on [VCS];
     int credits_exempt = 0;
     int longest_credit = 0;
 
     // Every flit sent with a credit since the link came up, the cycle it was presented in, and the cycle of each
     // credit returned for them
-    int flits_sent [2];
-    longint flit_cycles [2][$];
-    longint credit_cycles [2][$];
+    int flits_sent [VCS];
+    longint flit_cycles [VCS][$];
+    longint credit_cycles [VCS][$];
 
     // Kind and header cycle of every packet the block sent, while the log is on
     bit log_packets = 1'b0;
@@ -175,17 +192,18 @@ package masvingo_bench_pkg;
     longint sent_cycle [$];
 
     // Packet being presented on each VC; its payload flits land if it lands now or waits for its slot
-    int present_position [2];
-    bit present_lands [2];
-    bit present_waits [2];
-    int present_engine [2];
-    bit open_control [2];
+    int present_position [VCS];
+    bit present_lands [VCS];
+    bit present_waits [VCS];
+    int present_engine [VCS];
+    bit open_packet [VCS];
 
-    // Ideal receiver: it serves each VC in order, one flit a cycle, and puts each landing payload flit into its
-    // engine's two-entry buffer, which empties one flit every other cycle. The landing tag of each slot is kept as far
-    // as the ports show it.
+    // Ideal receiver: it serves each VC in order, one flit a cycle once a packet is whole, and puts each landing
+    // payload flit into its engine's two-entry buffer, which empties one flit every other cycle. The base tag of each
+    // slot is kept as far as the ports show it.
     int engine_backlog [4];
     longint engine_next_take [4];
+    longint served_cycle [VCS];
     longint engine_full_cycle = -100;
     int landing_tag [8];
     int landing_evidence [8];
@@ -195,12 +213,25 @@ package masvingo_bench_pkg;
     int receive_vc = 0;
     logic [127:0] receive_flits [3];
     longint receive_cycle = 0;
-    int out_credit [2];
-    int out_return [2];
+    int out_credit [VCS];
+    int out_return [VCS];
     bit out_auto = 1'b1;
     int out_stall_percent = 0;
     longint out_stall_until = 0;
     bit loopback = 1'b1;
+
+    // The network's buffer toward this node: flits of the node's own packets that it holds, per VC, and its size in
+    // flits (0 for a buffer without limit). The router returns the credit for such a flit only once the flit has room
+    // in that buffer, so the credits that it owes wait for flits to leave.
+    int network_flits [VCS];
+    int network_owed [VCS];
+    int network_limit = 3 * NETWORK_PACKETS;
+    bit receive_held = 1'b0;
+
+    // Last cycles in which a flit moved on the link, for the report of a hang
+    longint last_flit_in = 0;
+    longint last_flit_out = 0;
+    logic [127:0] present_header [VCS];
     logic [47:0] response_queue [$];
 
     // Grid fragments expected on the link, {header, first payload, second payload}
@@ -231,9 +262,9 @@ package masvingo_bench_pkg;
     // Values to drive at the next edge
     logic drive_in_valid = 1'b0;
     logic drive_in_head = 1'b0;
-    logic drive_in_vc = 1'b0;
+    logic [VC_BITS-1:0] drive_in_vc = '0;
     logic [127:0] drive_in_flit = '0;
-    logic [1:0] drive_out_credit = 2'b00;
+    logic [VCS-1:0] drive_out_credit = '0;
     logic drive_grid_valid = 1'b0;
     logic [127:0] drive_grid_data = '0;
     logic drive_grid_ready = 1'b0;
@@ -381,16 +412,9 @@ package masvingo_bench_pkg;
       return address == REG_ID ? ID_VALUE : 0;
     endfunction
 
-    // Value read back after a write: NEXT[0] reads as the complement of the entry's own bit
+    // Value read back after a write
     function int written_value(int address, int value);
-      int kept;
-      kept = value & writable_bits(address);
-      if (address >= REG_PASS_CFG && address < REG_PASS_CFG + 32 && address % 4 == 0) begin
-        kept = kept & ~'h10;
-        if (((address - REG_PASS_CFG) / 4) % 2 == 0)
-          kept = kept | 'h10;
-      end
-      return kept;
+      return value & writable_bits(address);
     endfunction
 
     function int node_id();
@@ -399,6 +423,10 @@ package masvingo_bench_pkg;
 
     function int next_of(int tag);
       return (mirror(REG_PASS_CFG + 4 * tag) >> 4) & 7;
+    endfunction
+
+    function int data_vc(int tag);
+      return tag % DATA_VCS;
     endfunction
 
     function logic [127:0] header_flit(int kind, int destination, int source, int tag, int engine, int slot,
@@ -442,26 +470,28 @@ package masvingo_bench_pkg;
                          4 * landing_part(landing), 0);
     endfunction
 
-    function void push_flit(int vc, bit head, logic [127:0] flit, longint ready = 0, bit no_credit = 1'b0);
-      send_queue[vc].push_back({no_credit, head, flit});
+    function void push_flit(int vc, bit head, logic [127:0] flit, longint ready = 0, bit no_credit = 1'b0,
+                            bit returned = 1'b0);
+      send_queue[vc].push_back({returned, no_credit, head, flit});
       send_ready[vc].push_back(ready);
     endfunction
 
     function void push_packet(int vc, logic [127:0] header, logic [127:0] first, logic [127:0] second,
-                              longint ready = 0);
-      push_flit(vc, 1'b1, header, ready);
-      push_flit(vc, 1'b0, first, ready + 1);
-      push_flit(vc, 1'b0, second, ready + 2);
+                              longint ready = 0, bit returned = 1'b0);
+      push_flit(vc, 1'b1, header, ready, 1'b0, returned);
+      push_flit(vc, 1'b0, first, ready + 1, 1'b0, returned);
+      push_flit(vc, 1'b0, second, ready + 2, 1'b0, returned);
     endfunction
 
     function void write_register(int address, int value);
-      push_packet(0, header_flit(KIND_WRITE, node_id(), BENCH_NODE, 0, 0, 0, 0, address), {96'b0, value[31:0]}, '0);
+      push_packet(CONTROL_VC, header_flit(KIND_WRITE, node_id(), BENCH_NODE, 0, 0, 0, 0, address), {96'b0, value[31:0]},
+                  '0);
       if (writable_bits(address) != 0)
         register_mirror[address] = written_value(address, value);
     endfunction
 
     function void send_read(int address);
-      push_packet(0, header_flit(KIND_READ, node_id(), BENCH_NODE, 0, 0, 0, 0, address), '0, '0);
+      push_packet(CONTROL_VC, header_flit(KIND_READ, node_id(), BENCH_NODE, 0, 0, 0, 0, address), '0, '0);
     endfunction
 
     function void write_entry(int entry, bit inverse, bit scale, bit last, int next, int base, int kmask, int smask);
@@ -535,6 +565,7 @@ package masvingo_bench_pkg;
       pass_first_cycle[pass_index] = -1;
       pass_owed_before[pass_index] = -1;
       pass_router_backlog[pass_index] = -1;
+      pass_feed_cycle[pass_index] = -1;
       pass_input[pass_index] = node_input;
       for (int index = 0; index < 512; index++)
         pass_seen[pass_index][index] = 1'b0;
@@ -556,6 +587,12 @@ package masvingo_bench_pkg;
                                        pass_output[pass_index][2][slot_index][frequency]});
             grid_out_label.push_back((pass_index << 16) | (slot_index << 8) | (frequency << 1) | 1);
           end
+        if (swap_grid_beats) begin
+          swap_expected(grid_out_expect.size() - 1024 + 2, grid_out_expect.size() - 1024 + 128);
+          swap_expected(grid_out_expect.size() - 1024 + 3, grid_out_expect.size() - 1024 + 129);
+          swap_grid_beats = 1'b0;
+          $display("the bench expects slot 0 k 1 and slot 1 k 0 of pass %0d in each other's place", pass_index);
+        end
       end else begin
         next_input = node_input;
         for (int engine_index = 0; engine_index < 4; engine_index++)
@@ -581,6 +618,17 @@ package masvingo_bench_pkg;
                inverse ? "inverse" : "forward", scale ? "on" : "off",
                setting[2] ? "results to the grid output" : $sformatf("results tagged %0d", next_of(entry)));
       return pass_index;
+    endfunction
+
+    function void swap_expected(int first, int second);
+      logic [127:0] beat;
+      int label;
+      beat = grid_out_expect[first];
+      grid_out_expect[first] = grid_out_expect[second];
+      grid_out_expect[second] = beat;
+      label = grid_out_label[first];
+      grid_out_label[first] = grid_out_label[second];
+      grid_out_label[second] = label;
     endfunction
 
     // Transform a planned pass's input once more with other settings
@@ -685,37 +733,39 @@ package masvingo_bench_pkg;
     endfunction
 
     // Send a pass's input as fragments from another node, in slot order, turning through the engines
-    function void inject_input(int tag, int vc);
+    function void inject_input(int tag);
       int landing;
       for (int slot = 0; slot < 8; slot++)
         for (int part = 0; part < 16; part++)
           for (int engine = 0; engine < 4; engine++) begin
             landing = landing_of(node_id(), engine, slot, part);
-            push_packet(vc, fragment_header(landing, PEER_NODE, tag),
+            push_packet(data_vc(tag), fragment_header(landing, PEER_NODE, tag),
                         {node_input[engine][slot][4 * part + 1], node_input[engine][slot][4 * part]},
                         {node_input[engine][slot][4 * part + 3], node_input[engine][slot][4 * part + 2]});
           end
     endfunction
 
     // Send one fragment of a planned pass's input to this node
-    function void push_input_fragment(int pass_index, int vc, int tag, int engine, int slot, int part);
+    function void push_input_fragment(int pass_index, int tag, int engine, int slot, int part);
       sample_t points [4];
       for (int index = 0; index < 4; index++)
         points[index] = pass_input[pass_index][engine][slot][4 * part + index];
-      push_packet(vc, fragment_header(landing_of(node_id(), engine, slot, part), PEER_NODE, tag),
+      push_packet(data_vc(tag), fragment_header(landing_of(node_id(), engine, slot, part), PEER_NODE, tag),
                   {points[1], points[0]}, {points[3], points[2]});
     endfunction
 
     // Send the next pass's planned input for one landing address
-    function void push_planned(int vc, int landing, int tag);
+    function void push_planned(int landing, int tag);
       sample_t points [4];
       for (int part = 0; part < 4; part++)
         points[part] = next_input[landing_engine(landing)][landing_slot(landing)][4 * landing_part(landing) + part];
-      push_packet(vc, fragment_header(landing, PEER_NODE, tag), {points[1], points[0]}, {points[3], points[2]});
+      push_packet(data_vc(tag), fragment_header(landing, PEER_NODE, tag), {points[1], points[0]},
+                  {points[3], points[2]});
     endfunction
 
-    function void push_random_fragment(int vc, logic [127:0] header);
-      push_packet(vc, header, {random_sample(STREAM_MAIN, 32), random_sample(STREAM_MAIN, 32)},
+    // A fragment with random points, on the VC of its tag
+    function void push_random_fragment(logic [127:0] header);
+      push_packet(data_vc(header[20:18]), header, {random_sample(STREAM_MAIN, 32), random_sample(STREAM_MAIN, 32)},
                   {random_sample(STREAM_MAIN, 32), random_sample(STREAM_MAIN, 32)});
     endfunction
 
@@ -723,7 +773,7 @@ package masvingo_bench_pkg;
 
     // Forget the link's state, as the router does in a link reset
     function void link_reset();
-      for (int vc = 0; vc < 2; vc++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
         send_queue[vc].delete();
         send_ready[vc].delete();
         router_credit[vc] = 0;
@@ -747,10 +797,15 @@ package masvingo_bench_pkg;
         present_lands[vc] = 1'b0;
         present_waits[vc] = 1'b0;
         present_engine[vc] = 0;
-        open_control[vc] = 1'b0;
+        open_packet[vc] = 1'b0;
         out_credit[vc] = 0;
         out_return[vc] = 0;
+        network_flits[vc] = 0;
+        network_owed[vc] = 0;
+        served_cycle[vc] = -100;
+        present_header[vc] = '0;
       end
+      receive_held = 1'b0;
       for (int engine = 0; engine < 4; engine++) begin
         engine_backlog[engine] = 0;
         engine_next_take[engine] = 0;
@@ -769,7 +824,7 @@ package masvingo_bench_pkg;
       abandon_passes();
     endfunction
 
-    // A result of the slot has left, so stage 0 has read the slot
+    // A result of the slot has left, so its pencil has been freed and the slot moves on to the next pass
     function void note_slot_read(int pass_index, int slot);
       if (pass_index > landing_evidence[slot]) begin
         landing_evidence[slot] = pass_index;
@@ -779,10 +834,12 @@ package masvingo_bench_pkg;
 
     // Contention, as the bench decides it from what it sent. A flit is held back by contention when its fragment
     // waits for its slot, when the ideal receiver could not take it at once, when some landing buffer held two flits
-    // from 4 cycles before it to 8 after, or when it follows such a flit that still had no credit back.
+    // from 4 cycles before it to 8 after, or when it follows such a flit that still had no credit back. The cycles
+    // count from the packet's last flit, since the receive path starts on a packet only once it is whole.
     function bit held_back(int vc, int index);
       return record_waits[vc][index] || !record_served[vc][index] || record_delay[vc][index] > 0
-             || engine_full_cycle >= record_present[vc][index] - 4 || contended_release[vc] >= record_present[vc][index];
+             || engine_full_cycle >= record_reference[vc][index] - 4
+             || contended_release[vc] >= record_reference[vc][index];
     endfunction
 
     function bit contention(int vc, int index);
@@ -792,13 +849,13 @@ package masvingo_bench_pkg;
       return 1'b0;
     endfunction
 
-    function void close_control(int vc, longint when);
+    function void close_packet(int vc, longint when);
       for (int index = record_reference[vc].size() - 1; index >= 0; index--) begin
         if (record_reference[vc][index] >= 0)
           break;
         record_reference[vc][index] = when;
       end
-      open_control[vc] = 1'b0;
+      open_packet[vc] = 1'b0;
     endfunction
 
     // Record a flit as presented, and classify the packet that it starts
@@ -807,8 +864,8 @@ package masvingo_bench_pkg;
       int kind, tag, slot, point;
       present = core_cycle + 1;
       if (head) begin
-        if (open_control[vc])
-          close_control(vc, present);
+        if (open_packet[vc])
+          close_packet(vc, present);
         kind = flit[3:0];
         tag = flit[20:18];
         slot = flit[25:23];
@@ -817,13 +874,20 @@ package masvingo_bench_pkg;
         present_lands[vc] = 1'b0;
         present_waits[vc] = 1'b0;
         present_engine[vc] = flit[22:21];
+        present_header[vc] = flit;
         if (kind == KIND_DATA && flit[10:4] == node_id() && point % 4 == 0) begin
-          if (tag == landing_tag[slot])
+          // A fragment lands for the slot's base pass and the pass after it, and waits when two passes ahead
+          if (tag == landing_tag[slot] || tag == next_of(landing_tag[slot]))
             present_lands[vc] = 1'b1;
-          else if (tag == next_of(landing_tag[slot]) || tag == next_of(next_of(landing_tag[slot])))
+          else if (tag == next_of(next_of(landing_tag[slot])))
             present_waits[vc] = 1'b1;
+          if (present_waits[vc] && waits_reported < 3) begin
+            waits_reported++;
+            $display("cycle %0d: a tag %0d fragment for engine %0d slot %0d point %0d waits on VC %0d, the slot's base tag is %0d",
+                     present, tag, flit[22:21], slot, point, vc, landing_tag[slot]);
+          end
         end
-        open_control[vc] = (kind == KIND_WRITE || kind == KIND_READ);
+        open_packet[vc] = 1'b1;
       end else begin
         if (present_position[vc] >= 2) begin
           present_lands[vc] = 1'b0;
@@ -832,7 +896,7 @@ package masvingo_bench_pkg;
         present_position[vc]++;
       end
       record_present[vc].push_back(present);
-      record_reference[vc].push_back(open_control[vc] ? -1 : present);
+      record_reference[vc].push_back(open_packet[vc] ? -1 : present);
       record_head[vc].push_back(head);
       record_waits[vc].push_back(present_waits[vc]);
       record_holds[vc].push_back(!head && present_waits[vc] && present_position[vc] == 2);
@@ -840,8 +904,8 @@ package masvingo_bench_pkg;
       record_served[vc].push_back(1'b0);
       record_delay[vc].push_back(0);
       record_judged[vc].push_back(1'b0);
-      if (!head && open_control[vc] && present_position[vc] == 2)
-        close_control(vc, present);
+      if (!head && open_packet[vc] && present_position[vc] == 2)
+        close_packet(vc, present);
     endfunction
 
     function void drop_record(int vc, int index);
@@ -895,24 +959,23 @@ package masvingo_bench_pkg;
       drop_record(vc, 0);
     endfunction
 
-    function void collect_credits(logic [1:0] credit);
+    function void collect_credits(logic [VCS-1:0] credit);
       if (credit != 0 && core_cycle >= trace_from && core_cycle <= trace_to)
         $display("trace %0d: credit %b", core_cycle, credit);
-      for (int vc = 0; vc < 2; vc++)
+      for (int vc = 0; vc < VCS; vc++)
         if (credit[vc] === 1'b1) begin
           if (grant_pulses[vc] < 8) begin
-            if (credit !== 2'b11)
-              fail("the initial credit grant is not on both VCs at once");
+            if (credit !== '1)
+              fail("the initial credit grant is not on every VC at once");
             if (grant_pulses[vc] > 0 && grant_last[vc] != core_cycle - 1)
               fail("the initial credit grant is not 8 consecutive pulses");
             grant_pulses[vc]++;
             grant_last[vc] = core_cycle;
             if (!link_up) begin
               link_up = 1'b1;
-              if (out_auto) begin
-                out_return[0] += 8;
-                out_return[1] += 8;
-              end
+              if (out_auto)
+                for (int grant_vc = 0; grant_vc < VCS; grant_vc++)
+                  out_return[grant_vc] += 8;
             end
           end else begin
             credit_cycles[vc].push_back(core_cycle);
@@ -925,7 +988,7 @@ package masvingo_bench_pkg;
     endfunction
 
     function void check_credit_deadlines();
-      for (int vc = 0; vc < 2; vc++)
+      for (int vc = 0; vc < VCS; vc++)
         for (int index = 0; index < record_present[vc].size(); index++) begin
           if (record_judged[vc][index])
             continue;
@@ -936,17 +999,18 @@ package masvingo_bench_pkg;
         end
     endfunction
 
-    // Advance the ideal receiver by one cycle
-    function void serve_ideal_receiver();
+    // Advance the ideal receiver by one cycle. A landing buffer empties only while its engine shows land_ready.
+    function void serve_ideal_receiver(logic [3:0] engine_ready);
       int index, engine;
       for (engine = 0; engine < 4; engine++)
-        if (engine_backlog[engine] > 0 && core_cycle >= engine_next_take[engine]) begin
+        if (engine_backlog[engine] > 0 && core_cycle >= engine_next_take[engine] && engine_ready[engine] === 1'b1) begin
           engine_backlog[engine]--;
           engine_next_take[engine] = core_cycle + 2;
         end
-      for (int vc = 0; vc < 2; vc++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
         index = served_records[vc];
-        if (index < record_present[vc].size() && record_present[vc][index] <= core_cycle) begin
+        if (index < record_present[vc].size() && record_present[vc][index] <= core_cycle
+            && record_reference[vc][index] >= 0) begin
           engine = record_landing_engine[vc][index];
           // A fragment that waits for its slot takes no room in a landing buffer, and its second payload flit holds
           // the VC until the block returns that flit's credit
@@ -962,7 +1026,9 @@ package masvingo_bench_pkg;
             engine_backlog[engine]++;
           end
           record_served[vc][index] = 1'b1;
-          record_delay[vc][index] = int'(core_cycle - record_present[vc][index]);
+          record_delay[vc][index] = int'(core_cycle - (record_reference[vc][index] > served_cycle[vc]
+                                                       ? record_reference[vc][index] : served_cycle[vc] + 1));
+          served_cycle[vc] = core_cycle;
           served_records[vc]++;
         end
       end
@@ -991,7 +1057,7 @@ package masvingo_bench_pkg;
     function int ready_flits();
       int count;
       count = 0;
-      for (int vc = 0; vc < 2; vc++)
+      for (int vc = 0; vc < VCS; vc++)
         for (int index = 0; index < send_ready[vc].size(); index++)
           if (send_ready[vc][index] <= core_cycle)
             count++;
@@ -1015,7 +1081,7 @@ package masvingo_bench_pkg;
       tag = header[20:18];
       landing = landing_of(header[10:4], header[22:21], header[25:23], header[31:28]);
       matched = 1'b0;
-      if (vc != tag % 2)
+      if (vc != data_vc(tag))
         fail($sformatf("data packet with tag %0d sent on VC %0d", tag, vc));
       if (header[27:26] != 0)
         fail($sformatf("data packet with point %0d, not a multiple of 4", header[31:26]));
@@ -1057,6 +1123,8 @@ package masvingo_bench_pkg;
                              first, second, expected_first, expected_second));
             pass_seen[pass_index][index] = 1'b1;
             pass_seen_count[pass_index]++;
+            if (slot == 7 && landing_slot(landing) == 0 && landing_node(landing) == node_id())
+              pass_feed_cycle[pass_index] = header_cycle;
             note_slot_read(pass_index, slot);
             log_packet(SENT_RESULT, header_cycle);
             if (pass_seen_count[pass_index] == 1) begin
@@ -1075,7 +1143,7 @@ package masvingo_bench_pkg;
 
       // Return the packet to this node after the network's latency
       if (loopback && header[10:4] == node_id())
-        push_packet(tag % 2, header, first, second, header_cycle + LOOP_LATENCY);
+        push_packet(data_vc(tag), header, first, second, header_cycle + LOOP_LATENCY, network_limit > 0);
     endfunction
 
     function void handle_packet(int vc, logic [127:0] header, logic [127:0] first, logic [127:0] second,
@@ -1086,8 +1154,8 @@ package masvingo_bench_pkg;
         KIND_DATA:
           handle_data(vc, header, first, second, header_cycle);
         KIND_RESPONSE: begin
-          if (vc != 0)
-            fail("status response on VC 1");
+          if (vc != CONTROL_VC)
+            fail($sformatf("status response on VC %0d", vc));
           if (header[10:4] != BENCH_NODE)
             fail($sformatf("status response to node %0d, the read came from %0d", header[10:4], BENCH_NODE));
           if (header[17:11] != node_id())
@@ -1102,15 +1170,17 @@ package masvingo_bench_pkg;
       endcase
     endfunction
 
-    function void receive_flit(logic valid, logic head, logic vc_bit, logic [127:0] flit);
+    function void receive_flit(logic valid, logic head, logic [VC_BITS-1:0] vc_bits, logic [127:0] flit);
       int vc;
       if (valid === 1'b1) begin
-        vc = vc_bit;
+        vc = vc_bits;
         if (core_cycle >= trace_from && core_cycle <= trace_to)
           $display("trace %0d: out vc %0d %s %h", core_cycle, vc, head ? "head" : "    ", flit);
         if (out_credit[vc] <= 0)
           fail($sformatf("flit sent on VC %0d without a credit", vc));
+        last_flit_out = core_cycle;
         if (head === 1'b1) begin
+          receive_held = network_limit > 0 && loopback && flit[3:0] == KIND_DATA && flit[10:4] == node_id();
           if (receive_position != 0)
             fail("a header flit interrupted an outgoing packet");
           if (out_credit[vc] < 3)
@@ -1122,7 +1192,7 @@ package masvingo_bench_pkg;
         end else if (receive_position == 0) begin
           fail("payload flit sent without a header");
         end else if (vc != receive_vc) begin
-          fail("payload flit of an outgoing packet on the other VC");
+          fail("payload flit of an outgoing packet on another VC");
           receive_position = 0;
         end else begin
           receive_flits[receive_position] = flit;
@@ -1134,7 +1204,13 @@ package masvingo_bench_pkg;
         end
         if (out_credit[vc] > 0)
           out_credit[vc]--;
-        if (out_auto)
+        if (receive_held) begin
+          network_flits[vc]++;
+          if (network_flits[vc] > network_limit)
+            network_owed[vc]++;
+          else if (out_auto)
+            out_return[vc]++;
+        end else if (out_auto)
           out_return[vc]++;
       end else begin
         if (valid !== 1'b0)
@@ -1146,11 +1222,11 @@ package masvingo_bench_pkg;
     endfunction
 
     function void return_out_credits();
-      drive_out_credit = 2'b00;
+      drive_out_credit = '0;
       if (out_stall_percent > 0 && core_cycle >= out_stall_until && chance(STREAM_NETWORK, out_stall_percent))
         out_stall_until = core_cycle + 1 + draw(STREAM_NETWORK) % 40;
       if (core_cycle >= out_stall_until)
-        for (int vc = 0; vc < 2; vc++)
+        for (int vc = 0; vc < VCS; vc++)
           if (out_return[vc] > 0 && out_credit[vc] < 15) begin
             drive_out_credit[vc] = 1'b1;
             out_return[vc]--;
@@ -1160,13 +1236,13 @@ package masvingo_bench_pkg;
 
     function void drive_flit();
       int chosen, vc;
-      logic [129:0] entry;
+      logic [130:0] entry;
       chosen = -1;
       if (!(input_gap_percent > 0 && chance(STREAM_NETWORK, input_gap_percent)))
-        for (int turn = 1; turn <= 2; turn++) begin
+        for (int turn = 1; turn <= VCS; turn++) begin
           // Keep to one VC until its packet is complete, when the router sends whole packets
-          vc = (whole_packets && driven_position >= 0 && driven_position < 2) ? (last_vc + turn + 1) % 2
-                                                                            : (last_vc + turn) % 2;
+          vc = (whole_packets && driven_position >= 0 && driven_position < 2) ? (last_vc + turn + VCS - 1) % VCS
+                                                                            : (last_vc + turn) % VCS;
           if (chosen < 0 && send_queue[vc].size() > 0 && send_ready[vc][0] <= core_cycle
               && (router_credit[vc] > 0 || send_queue[vc][0][129]))
             chosen = vc;
@@ -1176,7 +1252,16 @@ package masvingo_bench_pkg;
         void'(send_ready[chosen].pop_front());
         drive_in_valid = 1'b1;
         drive_in_head = entry[128];
-        drive_in_vc = chosen[0];
+        drive_in_vc = chosen[VC_BITS-1:0];
+        last_flit_in = core_cycle + 1;
+        if (entry[130]) begin
+          network_flits[chosen]--;
+          if (network_owed[chosen] > 0) begin
+            network_owed[chosen]--;
+            if (out_auto)
+              out_return[chosen]++;
+          end
+        end
         drive_in_flit = entry[127:0];
         last_vc = chosen;
         if (!entry[129]) begin
@@ -1201,8 +1286,9 @@ package masvingo_bench_pkg;
     endfunction
 
     // One clk_core edge: sample the block's outputs, then choose what to drive
-    function void core_edge(logic reset_n, logic grid_reset_n, logic [1:0] in_credit, logic out_valid, logic out_head,
-                            logic out_vc, logic [127:0] out_flit);
+    function void core_edge(logic reset_n, logic grid_reset_n, logic [VCS-1:0] in_credit, logic out_valid,
+                            logic out_head, logic [VC_BITS-1:0] out_vc, logic [127:0] out_flit,
+                            logic [3:0] engine_ready);
       core_cycle++;
       track_reset(CLOCK_CORE, reset_n, grid_reset_n);
       if (!checks_armed)
@@ -1210,7 +1296,7 @@ package masvingo_bench_pkg;
       if (reset_n !== 1'b1) begin
         core_reset_edges++;
         if (core_reset_edges >= 2) begin
-          if (in_credit !== 2'b00)
+          if (in_credit !== '0)
             fail("net_in_credit pulses while rst_core_n is low");
           if (out_valid !== 1'b0)
             fail("net_out_valid is high while rst_core_n is low");
@@ -1220,29 +1306,61 @@ package masvingo_bench_pkg;
           receive_flit(out_valid, out_head, out_vc, out_flit);
           link_reset();
         end
-        drive_out_credit = 2'b00;
+        drive_out_credit = '0;
         drive_in_valid = 1'b0;
         drive_in_head = 1'b0;
         drive_in_flit = '0;
-        if (send_during_reset && send_queue[0].size() > 0) begin
+        if (send_during_reset && send_queue[CONTROL_VC].size() > 0) begin
           drive_in_valid = 1'b1;
-          drive_in_head = send_queue[0][0][128];
-          drive_in_vc = 1'b0;
-          drive_in_flit = send_queue[0][0][127:0];
-          void'(send_queue[0].pop_front());
-          void'(send_ready[0].pop_front());
+          drive_in_head = send_queue[CONTROL_VC][0][128];
+          drive_in_vc = CONTROL_VC;
+          drive_in_flit = send_queue[CONTROL_VC][0][127:0];
+          void'(send_queue[CONTROL_VC].pop_front());
+          void'(send_ready[CONTROL_VC].pop_front());
         end
       end else begin
         core_reset_edges = 0;
         if ($isunknown(in_credit))
           fail("net_in_credit is unknown");
         collect_credits(in_credit);
-        serve_ideal_receiver();
+        serve_ideal_receiver(engine_ready);
         check_credit_deadlines();
         receive_flit(out_valid, out_head, out_vc, out_flit);
         return_out_credits();
         drive_flit();
       end
+    endfunction
+
+    // Where the link stands, for a run that stops waiting
+    function void report_link();
+      logic [127:0] header;
+      string state;
+      $display("link at cycle %0d: last flit in at cycle %0d, last flit out at cycle %0d, %0d results owed by the oldest open pass",
+               core_cycle, last_flit_in, last_flit_out, oldest_owed());
+      for (int vc = 0; vc < VCS; vc++) begin
+        header = present_header[vc];
+        state = "no packet yet";
+        if (header[3:0] == KIND_DATA && header != '0)
+          state = $sformatf("tag %0d for engine %0d slot %0d point %0d, %s", header[20:18], header[22:21],
+                            header[25:23], header[31:26], present_waits[vc] ? "which waits for its slot"
+                                                                             : "not expected to wait");
+        else if (header != '0)
+          state = $sformatf("packet of type %0d", header[3:0]);
+        $display("  VC %0d: router holds %0d flits for the node (%0d of them its own) and %0d of its credits; node holds %0d output credits, %0d more owed to it; last packet presented: %s",
+                 vc, send_queue[vc].size(), network_flits[vc], router_credit[vc], out_credit[vc],
+                 out_return[vc] + network_owed[vc], state);
+      end
+      state = "";
+      for (int slot = 0; slot < 8; slot++)
+        state = {state, $sformatf(" %0d", landing_tag[slot])};
+      $display("  base tag of slots 0 to 7 as the results show:%s", state);
+    endfunction
+
+    function int oldest_owed();
+      for (int index = 0; index < planned_passes; index++)
+        if (pass_active[index] && !pass_complete(index))
+          return owed_packets(index);
+      return 0;
     endfunction
 
     // Grid model
@@ -1312,8 +1430,10 @@ package masvingo_bench_pkg;
       note_slot_read(pass_index, (label >> 8) & 7);
       pass_grid_count[pass_index]++;
       pass_last_beat_time[pass_index] = $realtime;
-      if (pass_grid_count[pass_index] == 1)
+      if (pass_grid_count[pass_index] == 1) begin
+        pass_first_beat_time[pass_index] = $realtime;
         $display("cycle %0d: first grid output beat of pass %0d", core_cycle, pass_index);
+      end
       if (pass_grid_count[pass_index] == 1024)
         $display("cycle %0d: grid output of pass %0d complete", core_cycle, pass_index);
     endfunction

@@ -19,14 +19,14 @@ module masvingo_fft_tb;
   logic rst_grid_n = 1'b0;
   logic net_in_valid = 1'b0;
   logic net_in_head = 1'b0;
-  logic net_in_vc = 1'b0;
+  logic [VC_BITS-1:0] net_in_vc = '0;
   logic [127:0] net_in_flit = '0;
-  wire [1:0] net_in_credit;
+  wire [VCS-1:0] net_in_credit;
   wire net_out_valid;
   wire net_out_head;
-  wire net_out_vc;
+  wire [VC_BITS-1:0] net_out_vc;
   wire [127:0] net_out_flit;
-  logic [1:0] net_out_credit = '0;
+  logic [VCS-1:0] net_out_credit = '0;
   logic grid_in_valid = 1'b0;
   wire grid_in_ready;
   logic [127:0] grid_in_data = '0;
@@ -79,8 +79,13 @@ module masvingo_fft_tb;
   // Models of the router and the compute tiles, with the reference
   masvingo_bench bench = new();
 
+  // The engines' land_ready ports, which decide when the receive path's landing buffers empty
+  wire [3:0] engine_ready = {dut.u_engine_se.land_ready, dut.u_engine_sw.land_ready, dut.u_engine_ne.land_ready,
+                             dut.u_engine_nw.land_ready};
+
   always @(posedge clk_core) begin : network
-    bench.core_edge(rst_core_n, rst_grid_n, net_in_credit, net_out_valid, net_out_head, net_out_vc, net_out_flit);
+    bench.core_edge(rst_core_n, rst_grid_n, net_in_credit, net_out_valid, net_out_head, net_out_vc, net_out_flit,
+                    engine_ready);
     net_in_valid <= bench.drive_in_valid;
     net_in_head <= bench.drive_in_head;
     net_in_vc <= bench.drive_in_vc;
@@ -112,7 +117,15 @@ module masvingo_fft_tb;
 
   task automatic give_up(string what);
     bench.fail($sformatf("timed out waiting for %s", what));
+    report_hang();
     finish_run();
+  endtask
+
+  // Print the link and the staging backlog. Staging is read through the hierarchy, for this report only.
+  task automatic report_hang();
+    bench.report_link();
+    $display("  staging holds %0d packets, quarters empty %b", $countones(dut.u_out_path.pending),
+             dut.u_out_path.quarter_empty);
   endtask
 
   task automatic wait_core(int cycles);
@@ -126,7 +139,7 @@ module masvingo_fft_tb;
   task automatic wait_link();
     int waited;
     waited = 0;
-    while (!(bench.link_up && bench.grant_pulses[0] == 8 && bench.grant_pulses[1] == 8)) begin
+    while (!(bench.link_up && bench.grant_pulses.sum() == 8 * VCS)) begin
       @(posedge clk_core);
       waited++;
       if (waited > 200)
@@ -142,6 +155,10 @@ module masvingo_fft_tb;
     void'($value$plusargs("trace_to=%d", bench.trace_to));
     if ($test$plusargs("whole_packets"))
       bench.whole_packets = 1'b1;
+    if ($test$plusargs("swap_grid_beats"))
+      bench.swap_grid_beats = 1'b1;
+    if ($value$plusargs("network_packets=%d", bench.network_limit))
+      bench.network_limit = 3 * bench.network_limit;
     fft_reference::load_twiddles();
     bench.seed_streams(seed);
     if (test_name == "grid_reset_in") begin
@@ -250,7 +267,9 @@ module masvingo_fft_tb;
 
   // Runs
 
-  // Sustained workload: forward x, y, z and inverse z, y, x, every packet returned to this node
+  // Sustained workload: forward x, y, z and inverse z, y, x, every packet returned to this node through the router's
+  // finite buffers. In the main workload every odd entry has a map that sends each result slot to all eight landing
+  // slots, so that every second pass needs the whole previous pass before its first pencil can start.
   localparam int WORKLOAD_PASSES = 19;
   localparam int STEADY_FROM = 3;
   localparam int DIMENSION_LIMIT = 1700;
@@ -269,18 +288,25 @@ module masvingo_fft_tb;
     bench.fail("PASS_COUNT changed across every read of DIM_CYCLES");
   endtask
 
-  task automatic run_workload();
-    int node, interval, worst, value, last, count, measured, growing, waiting;
+  task automatic run_workload(bit spread);
+    int node, interval, worst, value, last, count, measured, growing, waiting, period, window;
+    int kmask [6];
+    int smask [6];
     longint total;
-    string phase;
+    string phase, figure;
     node = 'h2a;
     last = WORKLOAD_PASSES - 1;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    kmask = '{PENCIL_KMASK, SPREAD_KMASK, PENCIL_KMASK, FOLD_KMASK, PENCIL_KMASK, SPREAD_KMASK};
+    smask = '{PENCIL_SMASK, SPREAD_SMASK, PENCIL_SMASK, FOLD_SMASK, PENCIL_SMASK, SPREAD_SMASK};
     for (int entry = 0; entry < 6; entry++)
-      bench.write_entry(entry, entry >= 3, entry < 3, 1'b0, (entry + 1) % 6, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+      bench.write_entry(entry, entry >= 3, entry < 3, 1'b0, (entry + 1) % 6, node << 9,
+                        spread ? kmask[entry] : PENCIL_KMASK, spread ? smask[entry] : PENCIL_SMASK);
     check_mirror();
-    $display("configured node %0d with the six-pass loop", node);
+    $display("configured node %0d with the six-pass loop, %s; the router buffers %0d packets per VC", node,
+             spread ? "odd entries spreading each slot over all slots" : "every entry keeping slot s in slot s",
+             bench.network_limit / 3);
 
     bench.new_grid_lap(32);
     bench.land_grid_lap();
@@ -309,28 +335,32 @@ module masvingo_fft_tb;
                bench.pass_owed_before[pass_index], bench.pass_router_backlog[pass_index]);
     end
 
-    // Hold every interval from the fourth pass on to the limit
+    // Hold the steady state to the limit: every interval, or with spreading maps every two intervals, which repeat
     worst = 0;
     total = 0;
+    period = spread ? 2 : 1;
     for (int pass_index = STEADY_FROM; pass_index <= last; pass_index++) begin
       interval = int'(bench.pass_first_cycle[pass_index] - bench.pass_first_cycle[pass_index - 1]);
       total += interval;
       if (interval > worst)
         worst = interval;
-      if (interval > DIMENSION_LIMIT)
-        bench.fail($sformatf("pass %0d started %0d cycles after pass %0d, over the limit of %0d", pass_index, interval,
-                             pass_index - 1, DIMENSION_LIMIT));
+      if ((pass_index - STEADY_FROM) % period == period - 1) begin
+        window = int'(bench.pass_first_cycle[pass_index] - bench.pass_first_cycle[pass_index - period]);
+        if (window > DIMENSION_LIMIT * period)
+          bench.fail($sformatf("passes %0d to %0d took %0d cycles, over the limit of %0d a pass", pass_index - period,
+                               pass_index, window, DIMENSION_LIMIT));
+      end
     end
     measured = last - STEADY_FROM + 1;
     $display("steady state over %0d intervals: mean %0d cycles, longest %0d", measured, int'(total / measured), worst);
 
-    // A backlog that grows at each of the last four passes shows that the run has not settled
+    // A backlog that grows at each of the last four periods shows that the run has not settled
     growing = 0;
     waiting = 0;
     for (int pass_index = last - 3; pass_index <= last; pass_index++) begin
-      if (bench.pass_owed_before[pass_index] > bench.pass_owed_before[pass_index - 1])
+      if (bench.pass_owed_before[pass_index] > bench.pass_owed_before[pass_index - period])
         growing++;
-      if (bench.pass_router_backlog[pass_index] > bench.pass_router_backlog[pass_index - 1])
+      if (bench.pass_router_backlog[pass_index] > bench.pass_router_backlog[pass_index - period])
         waiting++;
     end
     if (growing == 4)
@@ -354,8 +384,9 @@ module masvingo_fft_tb;
         bench.fail($sformatf("DIM_CYCLES reads %0d, the ports show %0d cycles from pass %0d to pass %0d", value,
                              interval, last - 1, last));
     end
-    $display("FIGURE dimension_cycles %0d", int'(total / measured));
-    $display("FIGURE dimension_cycles_worst %0d", worst);
+    figure = spread ? "dimension_cycles" : "dimension_cycles_pencil";
+    $display("FIGURE %s %0d", figure, int'(total / measured));
+    $display("FIGURE %s_worst %0d", figure, worst);
   endtask
 
   // One forward transform and its inverse, grid in to grid out, with an idle time between them, then grid laps that
@@ -386,6 +417,8 @@ module masvingo_fft_tb;
     wait_pass(forward_last, 12000);
     $display("FIGURE transform_cycles %0d",
              $rtoi((bench.pass_last_beat_time[forward_last] - bench.grid_first_beat_time) / period_ns));
+    $display("FIGURE last_pass_cycles %0d",
+             $rtoi((bench.pass_last_beat_time[forward_last] - bench.pass_first_beat_time[forward_last]) / period_ns));
 
     // Inverse, from the forward results, with other maps for the grid and the first two passes
     bench.write_grid_map(3, FOLD_KMASK, FOLD_SMASK);
@@ -428,20 +461,64 @@ module masvingo_fft_tb;
     if (value[0] != 1'b0 || value[4] != 1'b0)
       bench.fail($sformatf("STATUS reads 0x%02x after the last pass", value));
 
-    // Send three more laps to other nodes, each with a grid map that takes node bits from k and s
+    // Send three more laps to other nodes, each with a grid map that takes node bits from k and s. The first follows
+    // the inverse transform's last pass. Each later one must wait until a last pass has started, which the peers'
+    // input for entry 0 and then entry 1, both made last passes, provides.
     for (int lap = 0; lap < 3; lap++) begin
+      bench.write_register(REG_GRID_TAG, lap);
       bench.write_register(REG_GRID_BASE, FAR_GRID_BASE[lap]);
       bench.write_register(REG_GRID_KMASK, FAR_GRID_KMASK[lap]);
       bench.write_register(REG_GRID_SMASK, FAR_GRID_SMASK[lap]);
       expect_register(REG_GRID_SMASK, FAR_GRID_SMASK[lap]);
       bench.new_grid_lap(32);
       bench.queue_lap();
+      if (lap > 0)
+        release_lap(lap - 1, node);
       wait_grid_fragments(6000);
       $display("cycle %0d: lap %0d left for other nodes with base 0x%04x, k mask 0x%04x and s mask 0x%04x",
                bench.core_cycle, lap, FAR_GRID_BASE[lap], FAR_GRID_KMASK[lap], FAR_GRID_SMASK[lap]);
     end
     expect_register(REG_DROP_DUP, 0);
     expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_PASS_COUNT, 8);
+  endtask
+
+  // Hold a queued grid lap until a last pass starts: make the entry a last pass and send it input from the peers
+  localparam int LAP_HOLD_CYCLES = 3000;
+
+  task automatic release_lap(int entry, int node);
+    int seen, waited, vc, pencil_flit, pass_index;
+    longint first_fragment;
+    seen = bench.grid_fragments_seen;
+    wait_core(LAP_HOLD_CYCLES);
+    if (bench.grid_fragments_seen != seen)
+      bench.fail($sformatf("%0d fragments of a later grid lap left with no last pass started",
+                           bench.grid_fragments_seen - seen));
+    $display("cycle %0d: the next lap is held, with %0d beats taken and grid_in_ready %b", bench.core_cycle,
+             bench.grid_accepted % 1024, grid_in_ready);
+    bench.write_entry(entry, 1'b0, 1'b1, 1'b1, entry + 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.random_input(30);
+    pass_index = bench.plan_pass(entry);
+    vc = bench.data_vc(entry);
+    pencil_flit = bench.flits_sent[vc] + bench.send_queue[vc].size() + 3 * 64 - 1;
+    bench.inject_input(entry);
+
+    // The lap may leave only once pencil 0 of that pass has all of its input
+    waited = 0;
+    while (bench.grid_fragments_seen == seen) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 6000)
+        give_up("a held grid lap after its last pass started");
+    end
+    first_fragment = bench.core_cycle;
+    if (bench.flits_sent[vc] <= pencil_flit || bench.flit_cycles[vc][pencil_flit] >= first_fragment)
+      bench.fail($sformatf("the held lap left in cycle %0d, before pencil 0 of the last pass had its input",
+                           first_fragment));
+    else
+      $display("cycle %0d: the lap left, %0d cycles after pencil 0 of the last pass had its input", first_fragment,
+               first_fragment - bench.flit_cycles[vc][pencil_flit]);
+    wait_pass(pass_index, 8000);
   endtask
 
   // Random stalls on every port with flow control, and maps that spread each slot over all slots
@@ -555,9 +632,10 @@ module masvingo_fft_tb;
       bench.fail($sformatf("PASS_COUNT reads %0d after 5 passes", value));
   endtask
 
-  // A fragment of the next pass arrives before the current pass's input is complete
+  // A fragment of the next pass arrives before the current pass's input is complete, and lands at once. A
+  // fragment two passes ahead then waits on its own VC while a read goes past it.
   task automatic run_early_fragment();
-    int node, early_landing, first_pass, last_pass, waited, checked_before;
+    int node, early_landing, first_pass, last_pass, waited, checked_before, early_vc, early_flit, late_vc, late_flit;
     node = 'h27;
     bench.write_register(REG_NODE_ID, node);
     bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
@@ -570,40 +648,57 @@ module masvingo_fft_tb;
     last_pass = bench.plan_pass(1);
     bench.restore_input();
 
-    // Send half of the input, then the next pass's fragment for slot 7 on the other VC
-    bench.inject_input(0, 0);
+    // Send half of the input, then the next pass's fragment for slot 7 on its own VC
+    bench.inject_input(0);
     waited = 0;
-    while (bench.send_queue[0].size() > 768) begin
+    while (bench.send_queue[bench.data_vc(0)].size() > 768) begin
       @(posedge clk_core);
       waited++;
       if (waited > 5000)
         give_up("the injected input");
     end
-    checked_before = bench.credits_checked_on[0];
+    checked_before = bench.credits_checked_on[bench.data_vc(0)];
     early_landing = bench.landing_of(node, 2, 7, 5);
-    bench.push_planned(1, early_landing, 1);
-    $display("cycle %0d: a pass 1 fragment for slot 7 sent ahead of pass 0's last %0d input fragments",
-             bench.core_cycle, bench.send_queue[0].size() / 3);
+    early_vc = bench.data_vc(1);
+    early_flit = bench.flits_sent[early_vc] + bench.send_queue[early_vc].size();
+    bench.push_planned(early_landing, 1);
+    $display("cycle %0d: a pass 1 fragment for slot 7 sent on VC %0d ahead of pass 0's last %0d input fragments",
+             bench.core_cycle, early_vc, bench.send_queue[bench.data_vc(0)].size() / 3);
 
-    // The rest of the input flows on VC 0 while the fragment waits on VC 1
-    wait_core(20);
-    $display("the router holds %0d of 8 credits on VC 1 while the early fragment waits", bench.router_credit[1]);
-    while (bench.send_queue[0].size() > 0) begin
+    // The rest of the input flows on VC 0, and the early fragment lands with its credits back in 8 cycles
+    while (bench.send_queue[bench.data_vc(0)].size() > 0 || bench.credit_cycles[early_vc].size() < early_flit + 3) begin
       @(posedge clk_core);
       waited++;
       if (waited > 8000)
-        give_up("the rest of the injected input");
+        give_up("the rest of the injected input and the early fragment's credits");
     end
+    for (int index = early_flit; index < early_flit + 3; index++)
+      if (bench.credit_cycles[early_vc][index] > bench.flit_cycles[early_vc][index] + 8)
+        bench.fail($sformatf("flit %0d of the early fragment, presented in cycle %0d, was credited only in cycle %0d",
+                             index - early_flit, bench.flit_cycles[early_vc][index],
+                             bench.credit_cycles[early_vc][index]));
+    $display("the early fragment's flits came in cycles %0d to %0d and were credited in cycles %0d to %0d",
+             bench.flit_cycles[early_vc][early_flit], bench.flit_cycles[early_vc][early_flit + 2],
+             bench.credit_cycles[early_vc][early_flit], bench.credit_cycles[early_vc][early_flit + 2]);
     wait_core(20);
-    $display("%0d credits on VC 0 returned within 8 cycles while the early fragment waited",
-             bench.credits_checked_on[0] - checked_before);
-    if (bench.credits_checked_on[0] - checked_before < 3 * 200)
-      bench.fail("too few credits on VC 0 were held to the bound while the early fragment waited");
+    $display("%0d credits on VC 0 returned within 8 cycles around the early fragment",
+             bench.credits_checked_on[bench.data_vc(0)] - checked_before);
+    if (bench.credits_checked_on[bench.data_vc(0)] - checked_before < 3 * 200)
+      bench.fail("too few credits on VC 0 were held to the bound around the early fragment");
 
-    // Start the passes, then send a fragment two passes ahead on VC 0, where it waits and holds back the reads
+    // Start the passes, then send a fragment two passes ahead, which waits on its VC while a read goes past
     bench.write_register(REG_CTRL, 1);
+    late_vc = bench.data_vc(2);
+    late_flit = bench.flits_sent[late_vc] + bench.send_queue[late_vc].size();
+    bench.push_random_fragment(bench.fragment_header(bench.landing_of(node, 1, 3, 9), PEER_NODE, 2));
+    wait_core(40);
     expect_register(REG_CTRL, 1);
-    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 1, 3, 9), PEER_NODE, 2));
+    if (bench.credit_cycles[late_vc].size() > late_flit + 2)
+      bench.fail($sformatf("the fragment two passes ahead left VC %0d in cycle %0d, before the read behind it was answered",
+                           late_vc, bench.credit_cycles[late_vc][late_flit + 2]));
+    else
+      $display("cycle %0d: a read was answered while the fragment two passes ahead waits on VC %0d", bench.core_cycle,
+               late_vc);
     wait_pass(first_pass, 8000);
     wait_pass(last_pass, 8000);
     expect_register(REG_DROP_DUP, 1);
@@ -611,13 +706,14 @@ module masvingo_fft_tb;
     expect_register(REG_DROP_BAD, 0);
   endtask
 
-  // Exchange model findings M1 and P1 at the ports: a fragment two passes ahead of its slot, with a write and a
-  // read behind it on VC 0, and duplicates right behind their fragments
+  // Exchange model findings M1 and P1 at the ports: a fragment two passes ahead of its slot waits on its own VC
+  // while the next pass's fragments land at once and a write and a read go past it, and duplicates come right behind
+  // their fragments
   task automatic run_exchange();
-    int node, value, early_flit, last_tag1_flit, waited;
+    int node, early_vc, early_flit, last_tag1_flit, waited, landed_past;
     int passes [3];
     int duplicate_flit [$];
-    longint early_credit, response_cycle, slot_input_cycle;
+    longint early_credit, response_cycle, freed_bound;
     logic [47:0] response;
     node = 'h35;
     bench.write_register(REG_NODE_ID, node);
@@ -633,45 +729,61 @@ module masvingo_fft_tb;
       passes[index] = bench.plan_pass(index);
     end
 
-    // Tag 0 input on VC 0, with a duplicate right behind one fragment and behind the last fragment of slot 0
+    // Tag 0 input, with a duplicate right behind one fragment and behind the last fragment of slot 0
     for (int slot = 0; slot < 8; slot++)
       for (int part = 0; part < 16; part++)
         for (int engine = 0; engine < 4; engine++) begin
-          bench.push_input_fragment(passes[0], 0, 0, engine, slot, part);
+          bench.push_input_fragment(passes[0], 0, engine, slot, part);
           if ((engine == 1 && slot == 2 && part == 5) || (engine == 3 && slot == 0 && part == 15)) begin
             duplicate_flit.push_back(bench.flits_sent[0] + bench.send_queue[0].size());
-            bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, engine, slot, part), PEER_NODE, 0));
+            bench.push_random_fragment(bench.fragment_header(bench.landing_of(node, engine, slot, part), PEER_NODE, 0));
           end
         end
 
-    // Tag 2 fragment for engine 0, slot 7, point 0 while slot 7 still holds tag 0 data, then a write and a read
-    early_flit = bench.flits_sent[0] + bench.send_queue[0].size();
-    bench.push_input_fragment(passes[2], 0, 2, 0, 7, 0);
-    bench.write_register(REG_GRID_TAG, 5);
-    bench.send_read(REG_GRID_TAG);
-    for (int slot = 0; slot < 8; slot++)
-      for (int part = 0; part < 16; part++)
-        for (int engine = 0; engine < 4; engine++)
-          if (engine != 0 || slot != 7 || part != 0)
-            bench.push_input_fragment(passes[2], 0, 2, engine, slot, part);
-
-    // Tag 1 input on VC 1 once the tag 2 fragment is at the block
+    // Once the tag 0 input has gone, a tag 2 fragment for engine 0, slot 7, point 0 while slot 7 still holds tag 0
+    // data, then the rest of tag 2
     waited = 0;
-    while (bench.flits_sent[0] <= early_flit) begin
+    while (bench.send_queue[0].size() > 0) begin
       @(posedge clk_core);
       waited++;
       if (waited > 4000)
         give_up("the tag 0 input");
     end
-    $display("cycle %0d: a tag 2 fragment for slot 7 sent behind the tag 0 input, with a write and a read behind it",
-             bench.core_cycle);
+    early_vc = bench.data_vc(2);
+    early_flit = bench.flits_sent[early_vc] + bench.send_queue[early_vc].size();
+    bench.push_input_fragment(passes[2], 2, 0, 7, 0);
     for (int slot = 0; slot < 8; slot++)
       for (int part = 0; part < 16; part++)
         for (int engine = 0; engine < 4; engine++)
-          bench.push_input_fragment(passes[1], 1, 1, engine, slot, part);
+          if (engine != 0 || slot != 7 || part != 0)
+            bench.push_input_fragment(passes[2], 2, engine, slot, part);
+
+    // A write and a read, and the tag 1 input, once the tag 2 fragment is at the block
+    waited = 0;
+    while (bench.flits_sent[early_vc] <= early_flit) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000)
+        give_up("the tag 2 fragment");
+    end
+    bench.write_register(REG_GRID_TAG, 5);
+    bench.send_read(REG_GRID_TAG);
+    $display("cycle %0d: a tag 2 fragment for slot 7 sent on VC %0d, with a write and a read on VC %0d behind it",
+             bench.core_cycle, early_vc, CONTROL_VC);
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 0; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(passes[1], 1, engine, slot, part);
     last_tag1_flit = bench.flits_sent[1] + bench.send_queue[1].size() - 1;
 
     // Each duplicate header came in the cycle after the last flit of its fragment
+    waited = 0;
+    while (bench.flits_sent[0] <= duplicate_flit[1]) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 4000)
+        give_up("the duplicates in the tag 0 input");
+    end
     foreach (duplicate_flit[index])
       if (bench.flit_cycles[0][duplicate_flit[index]] != bench.flit_cycles[0][duplicate_flit[index] - 1] + 1)
         bench.fail($sformatf("duplicate %0d was presented in cycle %0d, not right behind its fragment's last flit (cycle %0d)",
@@ -681,16 +793,16 @@ module masvingo_fft_tb;
         $display("duplicate %0d presented in cycle %0d, right behind its fragment", index,
                  bench.flit_cycles[0][duplicate_flit[index]]);
 
-    // Wait for the response and for the credits of the tag 2 fragment and of the last tag 1 flit
+    // Wait for the response, the credits of the tag 2 fragment and of the last tag 1 flit, and pass 0's first result
     waited = 0;
     response_cycle = -1;
-    while (response_cycle < 0 || bench.credit_cycles[0].size() <= early_flit + 2
-           || bench.credit_cycles[1].size() <= last_tag1_flit) begin
+    while (response_cycle < 0 || bench.credit_cycles[early_vc].size() <= early_flit + 2
+           || bench.credit_cycles[1].size() <= last_tag1_flit || !bench.pass_started_output(passes[0])) begin
       if (response_cycle < 0 && bench.response_queue.size() > 0) begin
         response = bench.response_queue.pop_front();
         response_cycle = bench.core_cycle;
         if (response[47:32] != REG_GRID_TAG || response[31:0] != 5)
-          bench.fail($sformatf("the read behind the tag 2 fragment returned 0x%08x from 0x%04x, expected 5 from 0x%04x",
+          bench.fail($sformatf("the read sent behind the tag 2 fragment returned 0x%08x from 0x%04x, expected 5 from 0x%04x",
                                response[31:0], response[47:32], REG_GRID_TAG));
       end
       @(posedge clk_core);
@@ -698,30 +810,42 @@ module masvingo_fft_tb;
       if (waited > 12000)
         give_up("the status response and the credits of the tag 2 fragment");
     end
-    slot_input_cycle = bench.credit_cycles[1][last_tag1_flit];
-    $display("the tag 2 fragment came in cycles %0d to %0d, its credits in cycles %0d, %0d and %0d; the last tag 1 flit's credit in cycle %0d",
-             bench.flit_cycles[0][early_flit], bench.flit_cycles[0][early_flit + 2], bench.credit_cycles[0][early_flit],
-             bench.credit_cycles[0][early_flit + 1], bench.credit_cycles[0][early_flit + 2], slot_input_cycle);
 
-    // Check that the header and first payload flit were credited while the fragment waited. Stage 0 reads slot 7 in
-    // pass 1 only after the slot has all of its tag 1 input, so the fragment waits at least until then.
+    // Slot 7 is freed when stage 4 of pass 0's pencil 7 has read it, at least 17 slots after pass 0's first result
+    freed_bound = bench.pass_first_cycle[passes[0]] + 17 * 64;
+    $display("the tag 2 fragment came in cycles %0d to %0d, its credits in cycles %0d, %0d and %0d; pass 0's first result in cycle %0d, so slot 7 is freed after cycle %0d",
+             bench.flit_cycles[early_vc][early_flit], bench.flit_cycles[early_vc][early_flit + 2],
+             bench.credit_cycles[early_vc][early_flit], bench.credit_cycles[early_vc][early_flit + 1],
+             bench.credit_cycles[early_vc][early_flit + 2], bench.pass_first_cycle[passes[0]], freed_bound);
+    $display("the last tag 1 flit was credited in cycle %0d, the read answered in cycle %0d",
+             bench.credit_cycles[1][last_tag1_flit], response_cycle);
+
+    // Check that the header and first payload flit were credited while the fragment waited
     for (int index = 0; index < 2; index++) begin
-      early_credit = bench.credit_cycles[0][early_flit + index];
-      if (early_credit >= slot_input_cycle)
-        bench.fail($sformatf("flit %0d of the tag 2 fragment was credited in cycle %0d, only once slot 7 had its tag 1 input",
+      early_credit = bench.credit_cycles[early_vc][early_flit + index];
+      if (early_credit >= freed_bound)
+        bench.fail($sformatf("flit %0d of the tag 2 fragment was credited in cycle %0d, only once slot 7 could be freed",
                              index, early_credit));
     end
 
-    // Check that the second payload flit stayed in VC 0 until slot 7 could have been read
-    early_credit = bench.credit_cycles[0][early_flit + 2];
-    if (early_credit <= slot_input_cycle)
-      bench.fail($sformatf("flit 2 of the tag 2 fragment was credited in cycle %0d, before slot 7 had its tag 1 input",
+    // Check that the second payload flit stayed in its VC until slot 7 could have been freed
+    early_credit = bench.credit_cycles[early_vc][early_flit + 2];
+    if (early_credit <= freed_bound)
+      bench.fail($sformatf("flit 2 of the tag 2 fragment was credited in cycle %0d, before slot 7 could be freed",
                            early_credit));
 
-    // The read behind it is answered only once the whole fragment has left VC 0
-    if (response_cycle <= bench.credit_cycles[0][early_flit + 2])
-      bench.fail($sformatf("the read behind the tag 2 fragment was answered in cycle %0d, before the fragment left VC 0",
-                           response_cycle));
+    // The read is answered while the fragment waits, and the tag 1 input lands past it
+    if (response_cycle >= early_credit)
+      bench.fail($sformatf("the read sent behind the tag 2 fragment was answered in cycle %0d, only after the fragment left VC %0d",
+                           response_cycle, early_vc));
+    landed_past = 0;
+    for (int index = 0; index <= last_tag1_flit; index++)
+      if (bench.credit_cycles[1][index] < early_credit)
+        landed_past++;
+    $display("%0d of the %0d tag 1 flits were credited while the tag 2 fragment waited", landed_past,
+             last_tag1_flit + 1);
+    if (landed_past == 0)
+      bench.fail("no tag 1 flit was credited while the tag 2 fragment waited");
 
     // Check every pass, pass 0 against the first copies and pass 2 with the fragment that waited
     for (int index = 0; index < 3; index++)
@@ -753,19 +877,19 @@ module masvingo_fft_tb;
     bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_SEND_BASE, FAR_SEND_KMASK, FAR_SEND_SMASK);
     check_mirror();
 
-    // Stop returning output credits, and spend VC 0's on reads until 2 are left
+    // Stop returning output credits, and spend VC 3's on reads until 2 are left
     bench.out_auto = 1'b0;
-    bench.out_return[0] = 0;
-    bench.out_return[1] = 0;
-    while (bench.out_credit[0] >= 3)
+    for (int vc = 0; vc < VCS; vc++)
+      bench.out_return[vc] = 0;
+    while (bench.out_credit[CONTROL_VC] >= 3)
       read_register(REG_ID, value);
 
-    // Results on VC 1 spend its credits down to 2 as well; grid fragments and responses wait on VC 0
+    // Results spend the credits of their VC down to 2 as well, and so do grid fragments; responses wait on VC 3
     bench.random_input(32);
     pass_index = bench.plan_pass(0);
     bench.new_grid_lap(30);
     bench.write_register(REG_CTRL, 1);
-    bench.inject_input(0, 0);
+    bench.inject_input(0);
     bench.queue_lap();
     bench.send_read(REG_NODE_ID);
     bench.send_read(REG_GRID_BASE);
@@ -777,21 +901,21 @@ module masvingo_fft_tb;
         give_up("the input and the first two result packets");
     end
     wait_core(1000);
-    if (bench.out_credit[0] != 2 || bench.out_credit[1] != 2)
-      bench.fail($sformatf("the block holds %0d and %0d output credits, expected 2 on each VC", bench.out_credit[0],
-                           bench.out_credit[1]));
+    if (bench.out_credit[0] != 2 || bench.out_credit[1] != 2 || bench.out_credit[CONTROL_VC] != 2)
+      bench.fail($sformatf("the block holds %0d, %0d and %0d output credits on VCs 0, 1 and %0d, expected 2 on each",
+                           bench.out_credit[0], bench.out_credit[1], bench.out_credit[CONTROL_VC], CONTROL_VC));
     results_before = bench.pass_seen_count[pass_index];
-    if (results_before != 2 || bench.response_queue.size() != 0 || bench.grid_fragments_seen != 0)
-      bench.fail($sformatf("%0d results, %0d responses and %0d grid fragments left with too few credits",
+    if (results_before != 2 || bench.response_queue.size() != 0 || bench.grid_fragments_seen != 2)
+      bench.fail($sformatf("%0d results, %0d responses and %0d grid fragments left, expected 2, 0 and 2",
                            results_before, bench.response_queue.size(), bench.grid_fragments_seen));
-    $display("cycle %0d: results, grid fragments and two responses wait; credits return on both VCs from now on",
+    $display("cycle %0d: results, grid fragments and two responses wait; credits return on every VC from now on",
              bench.core_cycle);
 
-    // Return credits on both VCs in the same cycles, so that all three become ready at once
+    // Return credits on every VC in the same cycles, so that all three become ready at once
     bench.log_packets = 1'b1;
     bench.out_auto = 1'b1;
-    bench.out_return[0] = 13;
-    bench.out_return[1] = 13;
+    for (int vc = 0; vc < VCS; vc++)
+      bench.out_return[vc] = 13;
     waited = 0;
     while (bench.sent_kind.size() < 26) begin
       @(posedge clk_core);
@@ -822,6 +946,37 @@ module masvingo_fft_tb;
     take_response(REG_GRID_BASE, value);
     if (value != PEER_NODE << 9)
       bench.fail($sformatf("GRID_BASE reads 0x%x, expected 0x%x", value, PEER_NODE << 9));
+
+    // Starve the VCs of results and grid fragments, then give credits to one VC at a time
+    bench.out_auto = 1'b0;
+    for (int vc = 0; vc < VCS; vc++)
+      bench.out_return[vc] = 0;
+    waited = 0;
+    while (bench.out_credit[0] >= 3 || bench.out_credit[1] >= 3 || bench.core_cycle - bench.last_flit_out < 40) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 3000)
+        give_up("the results and grid fragments to spend their credits");
+    end
+    bench.sent_kind.delete();
+    bench.log_packets = 1'b1;
+    bench.send_read(REG_NODE_ID);
+    wait_core(100);
+    bench.out_return[0] = 6;
+    wait_core(100);
+    bench.out_return[1] = 6;
+    wait_core(100);
+    order = "";
+    foreach (bench.sent_kind[index])
+      order = {order, kind_letter(bench.sent_kind[index])};
+    $display("with credits on VC %0d only, then VC 0, then VC 1: %s", CONTROL_VC, order);
+    if (order != "SGGRR")
+      bench.fail($sformatf("packets left as %s, expected SGGRR: a source without credits held up another", order));
+    bench.log_packets = 1'b0;
+    bench.out_auto = 1'b1;
+    for (int vc = 0; vc < VCS; vc++)
+      bench.out_return[vc] = 15 - bench.out_credit[vc];
+    take_response(REG_NODE_ID, value);
     wait_pass(pass_index, 8000);
     wait_grid_fragments(8000);
     expect_register(REG_DROP_STATUS, 0);
@@ -830,10 +985,11 @@ module masvingo_fft_tb;
 
   // Register access rules, status reads with a full response buffer, and dropped fragments
   task automatic run_drops();
-    int node, value, first_pass, last_pass, waited, quiet, early_count, sent_flits, bad_expected, landing, headers;
+    int node, value, first_pass, last_pass, waited, quiet, early_count, early_vc, sent_flits, bad_expected, landing;
+    int headers;
     int unlisted [$];
     logic [127:0] header;
-    logic [129:0] entry;
+    logic [130:0] entry;
     node = 'h3c;
 
     // Reset values
@@ -885,8 +1041,8 @@ module masvingo_fft_tb;
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_PASS_COUNT, 0);
     expect_register(REG_NODE_ID, 'h7f);
-    expect_register(REG_PASS_CFG + 4, 'h67);
-    expect_register(REG_PASS_CFG, 3 << 4);
+    expect_register(REG_PASS_CFG + 4, 'h77);
+    expect_register(REG_PASS_CFG, 2 << 4);
     expect_register(REG_GRID_TAG, 5);
     bench.write_register(REG_NODE_ID, node);
     bench.write_register(REG_PASS_CFG + 4, 2 << 4);
@@ -906,13 +1062,13 @@ module masvingo_fft_tb;
 
     // Status reads while the responses cannot leave
     bench.out_auto = 1'b0;
-    bench.out_return[0] = 0;
-    bench.out_return[1] = 0;
-    while (bench.out_credit[0] >= 3) begin
+    for (int vc = 0; vc < VCS; vc++)
+      bench.out_return[vc] = 0;
+    while (bench.out_credit[CONTROL_VC] >= 3) begin
       read_register(REG_ID, value);
       wait_core(10);
     end
-    $display("output credits on VC 0 held at %0d", bench.out_credit[0]);
+    $display("output credits on VC %0d held at %0d", CONTROL_VC, bench.out_credit[CONTROL_VC]);
     for (int index = 0; index < 5; index++) begin
       bench.send_read(REG_CTRL + index);
       wait_core(30);
@@ -921,8 +1077,8 @@ module masvingo_fft_tb;
     if (bench.response_queue.size() != 0)
       bench.fail("a status response left without credits");
     bench.out_auto = 1'b1;
-    bench.out_return[0] = 8 - bench.out_credit[0];
-    bench.out_return[1] = 8 - bench.out_credit[1];
+    for (int vc = 0; vc < VCS; vc++)
+      bench.out_return[vc] = 8 - bench.out_credit[vc];
     take_response(REG_CTRL, value);
     take_response(REG_CTRL + 1, value);
     wait_core(100);
@@ -943,86 +1099,92 @@ module masvingo_fft_tb;
     first_pass = bench.plan_pass(0);
     last_pass = bench.plan_pass(1);
     bench.restore_input();
-    bench.inject_input(0, 0);
+    bench.inject_input(0);
 
-    // Fragments out of range on VC 1, interleaved flit by flit with the input on VC 0
+    // Fragments out of range on their own VC, interleaved flit by flit with the input on VC 0
     for (int index = 0; index < 64; index++)
-      bench.push_random_fragment(1, bench.fragment_header(bench.landing_of(node, index % 4, 0, index / 4), PEER_NODE, 5));
+      bench.push_random_fragment(bench.fragment_header(bench.landing_of(node, index % 4, 0, index / 4), PEER_NODE, 5));
 
     // Duplicate with other data, tag out of range, point not a multiple of 4
-    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 1, 3, 6), PEER_NODE, 0));
-    bench.push_random_fragment(0, bench.fragment_header(bench.landing_of(node, 2, 0, 1), PEER_NODE, 4));
+    bench.push_random_fragment(bench.fragment_header(bench.landing_of(node, 1, 3, 6), PEER_NODE, 0));
+    bench.push_random_fragment(bench.fragment_header(bench.landing_of(node, 2, 0, 1), PEER_NODE, 4));
     header = bench.fragment_header(bench.landing_of(node, 3, 4, 2), PEER_NODE, 0);
     header[31:26] = 10;
-    bench.push_random_fragment(0, header);
+    bench.push_random_fragment(header);
 
-    // Unknown type, stray payload flit, header cut short, packet for another node
+    // Unknown type and stray payload flit on a data VC, header cut short and packet for another node on VC 3
     bench.push_packet(0, bench.header_flit(9, node, BENCH_NODE, 0, 0, 0, 0, 0), '1, '1);
     bench.push_flit(0, 1'b0, 128'h5a5a);
-    bench.push_flit(0, 1'b1, bench.header_flit(KIND_WRITE, node, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG));
+    bench.push_flit(CONTROL_VC, 1'b1, bench.header_flit(KIND_WRITE, node, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG));
     bench.send_read(REG_GRID_TAG);
-    bench.push_packet(0, bench.header_flit(KIND_WRITE, node + 1, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG), 7, '0);
+    bench.push_packet(CONTROL_VC, bench.header_flit(KIND_WRITE, node + 1, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG), 7,
+                      '0);
     take_response(REG_GRID_TAG, value);
     if (value != 2)
       bench.fail($sformatf("GRID_TAG reads %0d after a write that was cut short, expected 2", value));
     expect_register(REG_GRID_TAG, 2);
     bad_expected = 4;
 
-    // Fill VC 1 behind waiting fragments of the next pass
+    // Fill the VC of tag 2 behind waiting fragments two passes ahead
+    early_vc = bench.data_vc(2);
     early_count = 0;
     quiet = 0;
     waited = 0;
     while (quiet < 30) begin
-      if (bench.send_queue[1].size() == 0 && bench.router_credit[1] > 0) begin
+      if (bench.send_queue[early_vc].size() == 0 && bench.router_credit[early_vc] > 0) begin
         landing = bench.landing_of(node, early_count / 16, 0, early_count % 16);
-        bench.push_planned(1, landing, 1);
+        bench.push_random_fragment(bench.fragment_header(landing, PEER_NODE, 2));
         early_count++;
       end
       @(posedge clk_core);
-      quiet = (bench.router_credit[1] == 0) ? quiet + 1 : 0;
+      quiet = (bench.router_credit[early_vc] == 0) ? quiet + 1 : 0;
       waited++;
       if (waited > 3000)
-        give_up("VC 1 to fill behind the waiting fragment");
+        give_up($sformatf("VC %0d to fill behind the waiting fragment", early_vc));
     end
 
     // Send the next flit without a credit: it is lost, and the fragment that it belonged to is cut short
-    sent_flits = 3 * early_count - bench.send_queue[1].size();
-    if (bench.send_queue[1].size() == 0)
-      bench.push_flit(1, 1'b1, bench.fragment_header(bench.landing_of(node, 3, 0, 15), PEER_NODE, 1), 0, 1'b1);
+    sent_flits = 3 * early_count - bench.send_queue[early_vc].size();
+    if (bench.send_queue[early_vc].size() == 0)
+      bench.push_flit(early_vc, 1'b1, bench.fragment_header(bench.landing_of(node, 3, 0, 15), PEER_NODE, 2), 0, 1'b1);
     else begin
-      entry = bench.send_queue[1].pop_front();
-      bench.send_queue[1].delete();
-      bench.send_ready[1].delete();
-      bench.push_flit(1, entry[128], entry[127:0], 0, 1'b1);
+      entry = bench.send_queue[early_vc].pop_front();
+      bench.send_queue[early_vc].delete();
+      bench.send_ready[early_vc].delete();
+      bench.push_flit(early_vc, entry[128], entry[127:0], 0, 1'b1);
       bad_expected += 1;
     end
     bad_expected += 1;
-    early_count = sent_flits / 3;
-    $display("VC 1 holds %0d flits behind the waiting fragment; one more is sent without a credit", sent_flits);
+    $display("VC %0d holds %0d flits behind the waiting fragment; one more is sent without a credit", early_vc,
+             sent_flits);
+
+    // End the cut fragment with the header of a whole one, since no other traffic uses this VC
+    bench.push_random_fragment(bench.fragment_header(bench.landing_of(node, 0, 1, 0), PEER_NODE, 2));
     wait_core(20);
 
     bench.write_register(REG_CTRL, 1);
     wait_pass(first_pass, 8000);
     wait_pass(last_pass, 8000);
-    expect_register(REG_DROP_DUP, 1 + early_count);
+    expect_register(REG_DROP_DUP, 1);
     expect_register(REG_DROP_RANGE, 2 + 64);
     expect_register(REG_DROP_BAD, bad_expected);
     expect_register(REG_PASS_COUNT, 2);
 
-    // Saturate DROP_BAD with headers of an unknown type on both VCs, each cut short by the next one, and end each
+    // Saturate DROP_BAD with headers of an unknown type on every VC, each cut short by the next one, and end each
     // VC with a whole packet so that its last one is counted too
     headers = 'hffff - bad_expected + 4;
     for (int index = 0; index < headers; index++) begin
       header = bench.header_flit(9, node, BENCH_NODE, 0, 0, 0, 0, 0);
-      if (index >= headers - 2)
-        bench.push_packet(index % 2, header, '0, '0);
+      if (index >= headers - VCS)
+        bench.push_packet(index % VCS, header, '0, '0);
       else
-        bench.push_flit(index % 2, 1'b1, header);
+        bench.push_flit(index % VCS, 1'b1, header);
     end
     $display("cycle %0d: %0d packets of an unknown type queued, %0d more than DROP_BAD can count", bench.core_cycle,
              headers, headers + bad_expected - 'hffff);
     waited = 0;
-    while (bench.send_queue[0].size() > 0 || bench.send_queue[1].size() > 0) begin
+    while (bench.send_queue[0].size() + bench.send_queue[1].size() + bench.send_queue[2].size()
+           + bench.send_queue[3].size() > 0) begin
       @(posedge clk_core);
       waited++;
       if (waited > 100000)
@@ -1030,7 +1192,7 @@ module masvingo_fft_tb;
     end
     $display("cycle %0d: all of them sent", bench.core_cycle);
     expect_register(REG_DROP_BAD, 'hffff);
-    expect_register(REG_DROP_DUP, 1 + early_count);
+    expect_register(REG_DROP_DUP, 1);
   endtask
 
   // Core reset at each flit position, inbound and outbound, in mid-traffic
@@ -1121,19 +1283,20 @@ module masvingo_fft_tb;
 
     // A packet that arrives during the reset is dropped
     if (trigger == 0) begin
-      bench.push_packet(0, bench.header_flit(KIND_WRITE, 0, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG), 7, '0);
+      bench.push_packet(CONTROL_VC, bench.header_flit(KIND_WRITE, 0, BENCH_NODE, 0, 0, 0, 0, REG_GRID_TAG), 7, '0);
       bench.send_during_reset = 1'b1;
       wait_core(4);
       bench.send_during_reset = 1'b0;
-      bench.send_queue[0].delete();
-      bench.send_ready[0].delete();
+      bench.send_queue[CONTROL_VC].delete();
+      bench.send_ready[CONTROL_VC].delete();
     end
 
-    // The rest of the cut packet and a read go out with the first credit after the reset
+    // The rest of the cut packet, then a fragment out of range on its VC, and a read go out with the first credits
+    // after the reset. The tag of that fragment is three more than its VC, so it is out of range after a reset.
     foreach (cut_tail[index])
       bench.push_flit(cut_vc, 1'b0, cut_tail[index]);
-    if (cut_vc == 1 && cut_tail.size() > 0)
-      bench.push_packet(1, bench.header_flit(KIND_DATA, 0, PEER_NODE, 5, 0, 0, 0, 0), '0, '0);
+    if (cut_vc != CONTROL_VC && cut_tail.size() > 0)
+      bench.push_packet(cut_vc, bench.header_flit(KIND_DATA, 0, PEER_NODE, cut_vc + 3, 0, 0, 0, 0), '0, '0);
     bench.send_read(REG_GRID_TAG);
     wait_core(4);
     #(period_ns * 0.45);
@@ -1155,7 +1318,7 @@ module masvingo_fft_tb;
     expect_register(REG_PASS_CFG + 1, 0);
     expect_register(REG_PASS_COUNT, 0);
     expect_register(REG_DROP_DUP, 0);
-    expect_register(REG_DROP_RANGE, cut_vc == 1 && cut_tail.size() > 0 ? 1 : 0);
+    expect_register(REG_DROP_RANGE, cut_vc != CONTROL_VC && cut_tail.size() > 0 ? 1 : 0);
     read_register(REG_STATUS, value);
     if (value[0] != 1'b0)
       bench.fail("STATUS shows a pencil in flight after the reset");
@@ -1349,7 +1512,8 @@ module masvingo_fft_tb;
   initial begin : main
     start_bench();
     case (test_name)
-      "workload": run_workload();
+      "workload": run_workload(1'b1);
+      "workload_pencil": run_workload(1'b0);
       "transform": run_transform();
       "backpressure": run_backpressure();
       "scaling": run_scaling();
@@ -1369,6 +1533,7 @@ module masvingo_fft_tb;
   initial begin : watchdog
     #400000;
     bench.fail("watchdog: the run did not finish in 400 us");
+    report_hang();
     finish_run();
   end
 
