@@ -1509,11 +1509,184 @@ module masvingo_fft_tb;
       bench.fail($sformatf("PASS_COUNT reads %0d after 4 passes", value));
   endtask
 
+  // Three passes in loopback whose first two maps send every result slot to all eight landing slots, so that the
+  // first results of a pass are needed by every pencil of the next
+  task automatic run_landing();
+    int node;
+    int passes [3];
+    node = 'h24;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, SPREAD_KMASK, SPREAD_SMASK);
+    bench.write_entry(1, 1'b0, 1'b1, 1'b0, 2, node << 9, FOLD_KMASK, FOLD_SMASK);
+    bench.write_entry(2, 1'b1, 1'b0, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+    $display("configured node %0d: two spreading passes, then a last pass; the router buffers %0d packets per VC",
+             node, bench.network_limit / 3);
+
+    bench.new_grid_lap(24);
+    bench.land_grid_lap();
+    for (int index = 0; index < 3; index++)
+      passes[index] = bench.plan_pass(index);
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+    for (int index = 0; index < 3; index++) begin
+      wait_pass(passes[index], 8000);
+      $display("cycle %0d: pass %0d complete", bench.core_cycle, index);
+    end
+    expect_register(REG_DROP_DUP, 0);
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_PASS_COUNT, 3);
+  endtask
+
+  // A node that runs ahead: part of the x input is late, as if from a node C, while fragments of the pass two
+  // ahead arrive, as if from a node B whose groups exclude this node. A write and a read go in behind B's fragments.
+  task automatic run_run_ahead();
+    int node, value, waited;
+    int passes [3];
+    bit answered;
+    logic [47:0] response;
+    node = 'h2e;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_EVEN_BASE, FAR_EVEN_KMASK, FAR_EVEN_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, FAR_ODD_BASE, FAR_ODD_KMASK, FAR_ODD_SMASK);
+    bench.write_entry(2, 1'b0, 1'b1, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_register(REG_CTRL, 1);
+    check_mirror();
+    for (int index = 0; index < 3; index++) begin
+      bench.random_input(30);
+      passes[index] = bench.plan_pass(index);
+    end
+
+    // Send the x input but C's points 48 to 63 of every pencil, then B's points 0 to 15 of the z input
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 0; part < 12; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(passes[0], 0, engine, slot, part);
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 0; part < 4; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(passes[2], 2, engine, slot, part);
+    // Wait until the link has been quiet for 100 cycles
+    waited = 0;
+    while (bench.core_cycle - bench.last_flit_in < 100 && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    $display("cycle %0d: the link is quiet with %0d flits in the router on VC %0d and %0d on VC %0d",
+             bench.core_cycle, bench.send_queue[bench.data_vc(0)].size(), bench.data_vc(0),
+             bench.send_queue[bench.data_vc(2)].size(), bench.data_vc(2));
+
+    // A write and a read while B's fragments wait
+    bench.write_register(REG_GRID_TAG, 6);
+    bench.send_read(REG_GRID_TAG);
+    answered = 1'b0;
+    waited = 0;
+    while (!answered && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+      if (bench.response_queue.size() > 0) begin
+        response = bench.response_queue.pop_front();
+        answered = 1'b1;
+        $display("cycle %0d: the read was answered %0d cycles after it was queued, with 0x%0x", bench.core_cycle,
+                 waited, response[31:0]);
+        if (response[47:32] != REG_GRID_TAG || response[31:0] != 6)
+          bench.fail($sformatf("the read of GRID_TAG returned 0x%08x from 0x%04x, expected 6", response[31:0],
+                               response[47:32]));
+      end
+    end
+    if (!answered) begin
+      bench.fail("no answer in 3000 cycles to a status read sent while B's fragments wait");
+      report_hang();
+    end
+
+    // Release C's fragments, then the y input and the rest of the z input
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 12; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(passes[0], 0, engine, slot, part);
+    $display("cycle %0d: C's fragments released", bench.core_cycle);
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 0; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(passes[1], 1, engine, slot, part);
+    for (int slot = 0; slot < 8; slot++)
+      for (int part = 4; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(passes[2], 2, engine, slot, part);
+    for (int index = 0; index < 3; index++) begin
+      wait_pass(passes[index], 8000);
+      $display("cycle %0d: pass %0d complete", bench.core_cycle, index);
+    end
+    expect_register(REG_DROP_DUP, 0);
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_PASS_COUNT, 3);
+  endtask
+
+  // A pass whose first pencil needs the last pencil of the pass before: a spreading map in loopback
+  task automatic run_last_pencil();
+    int node, first_pass, second_pass, gap;
+    node = 'h3a;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, SPREAD_KMASK, SPREAD_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, FAR_ODD_BASE, FAR_ODD_KMASK, FAR_ODD_SMASK);
+    check_mirror();
+
+    bench.new_grid_lap(28);
+    bench.land_grid_lap();
+    first_pass = bench.plan_pass(0);
+    second_pass = bench.plan_pass(1);
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+    wait_pass(first_pass, 8000);
+    wait_pass(second_pass, 8000);
+
+    // The first result of pass 1 must come after the last slot 7 result of pass 0 that its pencil 0 needs
+    gap = int'(bench.pass_first_cycle[second_pass] - bench.pass_feed_cycle[first_pass]);
+    $display("pass 1's first result left %0d cycles after the last slot 7 result of pass 0 that lands in slot 0, %0d cycles after pass 0's first result",
+             gap, bench.pass_first_cycle[second_pass] - bench.pass_first_cycle[first_pass]);
+    if (bench.pass_feed_cycle[first_pass] < 0 || gap <= 0)
+      bench.fail("pass 1 gave a result before its first pencil could have landed");
+    expect_register(REG_PASS_COUNT, 2);
+  endtask
+
+  // A loop of three entries, each with a map of its own, so that a pass and the pass two after it share the
+  // parity of their tags but not their maps
+  task automatic run_loop_of_three();
+    int node;
+    int passes [8];
+    node = 'h17;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, node << 9, WEAVE_KMASK, WEAVE_SMASK);
+    bench.write_entry(2, 1'b0, 1'b1, 1'b0, 0, node << 9, STRIDE_KMASK, STRIDE_SMASK);
+    check_mirror();
+
+    bench.new_grid_lap(30);
+    bench.land_grid_lap();
+    for (int index = 0; index < 8; index++)
+      passes[index] = bench.plan_pass(index % 3);
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+    for (int index = 0; index < 7; index++) begin
+      wait_pass(passes[index], 8000);
+      $display("cycle %0d: pass %0d of entry %0d complete", bench.core_cycle, index, index % 3);
+    end
+    expect_register(REG_DROP_DUP, 0);
+    expect_register(REG_DROP_RANGE, 0);
+  endtask
+
   initial begin : main
     start_bench();
     case (test_name)
       "workload": run_workload(1'b1);
       "workload_pencil": run_workload(1'b0);
+      "landing": run_landing();
+      "run_ahead": run_run_ahead();
+      "last_pencil": run_last_pencil();
+      "loop_of_three": run_loop_of_three();
       "transform": run_transform();
       "backpressure": run_backpressure();
       "scaling": run_scaling();
