@@ -10,58 +10,40 @@ module eng_banks
   input  logic [63:0]      write_upper,
   input  logic [63:0]      write_lower,
   input  logic             land_valid,
+  input  logic             land_pair,
   input  logic [2:0]       land_slot,
   input  logic [5:0]       land_index,
   input  logic [127:0]     land_data,
+  output logic             land_done,
   output logic [5:0][63:0] bank_rdata
 );
-
-  // Hold a landing write that meets a stage 0 read
-  logic         held_valid;
-  logic [2:0]   held_slot;
-  logic [5:0]   held_index;
-  logic [127:0] held_data;
-  logic         land_pending;
-  logic [2:0]   pending_slot;
-  logic [5:0]   pending_index;
-  logic [127:0] pending_data;
-  logic         landing_read;
-  logic         land_now;
-
-  always_comb begin
-    land_pending = held_valid || land_valid;
-    pending_slot = held_valid ? held_slot : land_slot;
-    pending_index = held_valid ? held_index : land_index;
-    pending_data = held_valid ? held_data : land_data;
-    landing_read = read_token.valid && (read_token.source == PAIR_L);
-    land_now = land_pending && !landing_read;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else begin
-      held_valid <= land_pending && landing_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!held_valid) begin
-      held_slot <= land_slot;
-      held_index <= land_index;
-      held_data <= land_data;
-    end
-  end
 
   // Steer each request to its pair
   logic [2:0] pair_read;
   logic [2:0] pair_write;
+  logic [2:0] pair_land;
 
   always_comb begin
     for (int pair = 0; pair < 3; pair++) begin
       pair_read[pair] = read_token.valid && (read_token.source == pair_t'(pair));
       pair_write[pair] = write_token.valid && (write_token.dest == pair_t'(pair));
     end
+    pair_land[PAIR_A] = land_valid && !land_pair;
+    pair_land[PAIR_W] = 1'b0;
+    pair_land[PAIR_B] = land_valid && land_pair;
+  end
+
+  // Let a stream access win the pair. The landing write then stays in the
+  // engine's landing register and tries again in the next cycle.
+  logic land_blocked;
+
+  always_comb begin
+    if (land_pair) begin
+      land_blocked = pair_read[PAIR_B] || pair_write[PAIR_B];
+    end else begin
+      land_blocked = pair_read[PAIR_A] || pair_write[PAIR_A];
+    end
+    land_done = land_valid && !land_blocked;
   end
 
   // Load the bank input registers
@@ -71,7 +53,7 @@ module eng_banks
   logic [5:0][63:0] bank_wdata;
   logic             land_swap;
 
-  assign land_swap = ^pending_index;
+  assign land_swap = ^land_index;
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 3; pair++) begin
@@ -87,12 +69,12 @@ module eng_banks
                                     ? {write_token.slot, write_token.offset0}
                                     : {write_token.slot, write_token.offset1};
           bank_wdata[2*pair+bank] <= (write_token.swap == bank[0]) ? write_upper : write_lower;
-        end else if (pair == 0 && land_now) begin
+        end else if (pair_land[pair]) begin
           bank_we[2*pair+bank] <= 1'b1;
-          bank_addr[2*pair+bank] <= {pending_slot, pending_index[5:1]};
-          bank_wdata[2*pair+bank] <= (land_swap == bank[0]) ? pending_data[63:0] : pending_data[127:64];
+          bank_addr[2*pair+bank] <= {land_slot, land_index[5:1]};
+          bank_wdata[2*pair+bank] <= (land_swap == bank[0]) ? land_data[63:0] : land_data[127:64];
         end
-        bank_ce[2*pair+bank] <= pair_read[pair] || pair_write[pair] || (pair == 0 && land_now);
+        bank_ce[2*pair+bank] <= pair_read[pair] || pair_write[pair] || pair_land[pair];
         if (!rst_n) begin
           bank_ce[2*pair+bank] <= 1'b0;
           bank_we[2*pair+bank] <= 1'b0;
@@ -124,21 +106,37 @@ module eng_banks
     checking <= reset_seen && rst_n;
   end
 
-  // Check bank and landing use
-  assert property (@(posedge clk) disable iff (!checking)
-    (pair_read & pair_write) == 3'b000)
-  else $error("a bank pair is read and written in one cycle");
+  // Check bank use
+  logic [2:0] pair_landed;
 
-  assert property (@(posedge clk) disable iff (!checking) !pair_write[0])
-  else $error("the datapath writes the landing pair");
-
-  logic land_valid_last;
-
-  always_ff @(posedge clk) begin
-    land_valid_last <= land_valid && rst_n;
+  always_comb begin
+    pair_landed = 3'b000;
+    pair_landed[{land_pair, 1'b0}] = land_done;
   end
 
-  assert property (@(posedge clk) disable iff (!checking) !(land_valid && land_valid_last))
-  else $error("landing writes less than two cycles apart");
+  assert property (@(posedge clk) disable iff (!checking)
+    (pair_read & pair_write) == 3'b000)
+  else $error("a bank pair is read and written by the streams in one cycle");
+
+  assert property (@(posedge clk) disable iff (!checking)
+    (pair_landed & (pair_read | pair_write)) == 3'b000)
+  else $error("landing write meets a stream access in pair %s", land_pair ? "B" : "A");
+
+  // Mark the home rows of each running pencil from its first read to the
+  // last read of stage 4
+  logic [1:0][7:0] rows_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_read <= '0;
+    end else if (read_token.valid && read_token.source != PAIR_W) begin
+      rows_read[read_token.source[1]][read_token.slot] <= !read_token.frees;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checking)
+    !(land_done && rows_read[land_pair][land_slot]))
+  else $error("landing write into pair %s slot %0d after its pencil read it", land_pair ? "B" : "A",
+              land_slot);
 
 endmodule

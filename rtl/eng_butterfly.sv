@@ -29,7 +29,7 @@ module eng_butterfly
 
   always_comb begin
     case (source)
-      PAIR_L: begin
+      PAIR_A: begin
         even_bank = read_data[0];
         odd_bank = read_data[1];
       end

@@ -3,9 +3,9 @@
 package eng_pkg;
 
   typedef enum logic [1:0] {
-    PAIR_L      = 2'd0,
+    PAIR_A      = 2'd0,
     PAIR_W      = 2'd1,
-    PAIR_P      = 2'd2,
+    PAIR_B      = 2'd2,
     PAIR_RESULT = 2'd3
   } pair_t;
 

@@ -11,6 +11,7 @@ module eng_schedule
   input  logic       pencil_inverse,
   input  logic       pencil_scale,
   input  logic [2:0] pencil_tag,
+  input  logic       pencil_pair,
   output token_t     issue,
   output logic       streams_live
 );
@@ -100,10 +101,12 @@ module eng_schedule
   logic       x_inverse;
   logic       x_scale;
   logic [2:0] x_tag;
+  logic       x_pair;
   logic [2:0] y_slot;
   logic       y_inverse;
   logic       y_scale;
   logic [2:0] y_tag;
+  logic       y_pair;
 
   always_ff @(posedge clk) begin
     if (x_starts && pencil_start) begin
@@ -111,18 +114,21 @@ module eng_schedule
       x_inverse <= pencil_inverse;
       x_scale <= pencil_scale;
       x_tag <= pencil_tag;
+      x_pair <= pencil_pair;
     end
     if (y_starts && pencil_start) begin
       y_slot <= pencil_slot;
       y_inverse <= pencil_inverse;
       y_scale <= pencil_scale;
       y_tag <= pencil_tag;
+      y_pair <= pencil_pair;
     end
   end
 
-  // Decode the butterfly points
+  // Decode the butterfly points and pairs
   logic [5:0] point0;
   logic [5:0] point1;
+  pair_t      home;
   token_t     next_issue;
 
   always_comb begin
@@ -145,20 +151,24 @@ module eng_schedule
     next_issue.inverse = issue_x ? x_inverse : y_inverse;
     next_issue.scale = issue_x ? x_scale : y_scale;
     next_issue.tag = issue_x ? x_tag : y_tag;
-    next_issue.frees = (stage == 3'd0) && (butterfly == 5'd31);
+    next_issue.frees = (stage == 3'd4) && (butterfly == 5'd31);
 
-    if (stage == 3'd0) begin
-      next_issue.source = PAIR_L;
-    end else if (stage[0]) begin
+    if (issue_x ? x_pair : y_pair) begin
+      home = PAIR_B;
+    end else begin
+      home = PAIR_A;
+    end
+
+    if (stage[0]) begin
       next_issue.source = PAIR_W;
     end else begin
-      next_issue.source = PAIR_P;
+      next_issue.source = home;
     end
 
     if (stage == 3'd5) begin
       next_issue.dest = PAIR_RESULT;
     end else if (stage[0]) begin
-      next_issue.dest = PAIR_P;
+      next_issue.dest = home;
     end else begin
       next_issue.dest = PAIR_W;
     end
@@ -212,5 +222,11 @@ module eng_schedule
 
   assert property (@(posedge clk) disable iff (!checking) !start_misplaced)
   else $error("pencil start outside a stage 0 slot");
+
+  // X is in stage 1 when Y starts a pencil and Y in stage 5 when X starts one,
+  // so only a Y start can take the home of a pencil in stages 0 to 4.
+  assert property (@(posedge clk) disable iff (!checking)
+    !(y_starts && pencil_start && x_live && (pencil_pair == x_pair)))
+  else $error("pencil start in the home pair of the other stream's pencil");
 
 endmodule

@@ -13,10 +13,13 @@ module fft_engine
   input  logic         ctl_inverse,
   input  logic         ctl_scale,
   input  logic [2:0]   ctl_tag,
+  input  logic         ctl_pair,
   input  logic         land_valid,
+  input  logic         land_pair,
   input  logic [2:0]   land_slot,
   input  logic [5:0]   land_index,
   input  logic [127:0] land_data,
+  output logic         land_ready,
   output logic         res_valid,
   output logic [2:0]   res_slot,
   output logic [5:0]   res_index,
@@ -49,6 +52,7 @@ module fft_engine
   logic       pencil_inverse_q;
   logic       pencil_scale_q;
   logic [2:0] pencil_tag_q;
+  logic       pencil_pair_q;
 
   always_ff @(posedge clk_core) begin
     rst_n <= rst_core_n;
@@ -58,19 +62,39 @@ module fft_engine
     pencil_inverse_q <= ctl_inverse;
     pencil_scale_q <= ctl_scale;
     pencil_tag_q <= ctl_tag;
+    pencil_pair_q <= ctl_pair;
   end
 
-  // Register the landing inputs
+  // Keep each landing write in the input register until the banks take it.
+  // The top presents a write only while land_ready is 1 and never in two
+  // consecutive cycles, so no write arrives while one waits. The register
+  // loads in every cycle without a waiting write, which keeps land_valid to a
+  // single load.
   logic         land_valid_q;
+  logic         land_pair_q;
   logic [2:0]   land_slot_q;
   logic [5:0]   land_index_q;
   logic [127:0] land_data_q;
+  logic         land_done;
+  logic         land_waiting;
+
+  assign land_waiting = land_valid_q && !land_done;
 
   always_ff @(posedge clk_core) begin
-    land_valid_q <= land_valid;
-    land_slot_q <= land_slot;
-    land_index_q <= land_index;
-    land_data_q <= land_data;
+    if (!land_waiting) begin
+      land_pair_q <= land_pair;
+      land_slot_q <= land_slot;
+      land_index_q <= land_index;
+      land_data_q <= land_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    land_valid_q <= land_valid || land_waiting;
+    land_ready <= rst_n && !land_waiting;
+    if (!rst_n) begin
+      land_valid_q <= 1'b0;
+    end
   end
 
   // Schedule the streams
@@ -86,6 +110,7 @@ module fft_engine
     .pencil_inverse  (pencil_inverse_q),
     .pencil_scale    (pencil_scale_q),
     .pencil_tag      (pencil_tag_q),
+    .pencil_pair     (pencil_pair_q),
     .issue           (issue),
     .streams_live    (streams_live)
   );
@@ -142,9 +167,11 @@ module fft_engine
     .write_upper (upper),
     .write_lower (lower),
     .land_valid  (land_valid_q),
+    .land_pair   (land_pair_q),
     .land_slot   (land_slot_q),
     .land_index  (land_index_q),
     .land_data   (land_data_q),
+    .land_done   (land_done),
     .bank_rdata  (bank_rdata)
   );
 
@@ -196,7 +223,7 @@ module fft_engine
     end
   end
 
-  // Report freed slots and work in flight
+  // Report home rows freed by the last read of stage 4, and work in flight
   always_ff @(posedge clk_core) begin
     sts_freed <= token[1].valid && token[1].frees;
     sts_freed_slot <= token[1].slot;
@@ -222,15 +249,50 @@ module fft_engine
     checking <= reset_seen && rst_n;
   end
 
-  // Check the control and landing inputs
-  logic [7:0] slot_running;
+  // Check the landing handshake
+  logic       land_valid_last;
+  logic [3:0] land_wait;
 
   always_ff @(posedge clk_core) begin
+    land_valid_last <= land_valid && rst_n;
+    if (land_valid) begin
+      land_wait <= 4'd0;
+    end else if (land_waiting && land_wait != 4'd15) begin
+      land_wait <= land_wait + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!checking) !(land_valid && !land_ready))
+  else $error("landing write while land_ready is low");
+
+  assert property (@(posedge clk_core) disable iff (!checking) !(land_valid && land_valid_last))
+  else $error("landing writes in consecutive cycles");
+
+  // A write presented in cycle t reaches the bank input registers by cycle
+  // t + 12, one write latency and four cycles. It waits longest, ten cycles,
+  // when it arrives on the last writes of stage 1 or 3 to its pair and then
+  // meets their writes in flight beside the first reads of stage 2 or 4.
+  localparam int LAND_WAIT_LIMIT = WRITE_STAGE + 2;
+
+  assert property (@(posedge clk_core) disable iff (!checking)
+    !(land_waiting && land_wait >= 4'(LAND_WAIT_LIMIT)))
+  else $error("landing write waited more than %0d cycles", LAND_WAIT_LIMIT);
+
+  // Check that no landing write reaches the home rows of a running pencil.
+  // A pencil's rows are taken from the cycle after its start is registered
+  // until its slot is freed.
+  logic [7:0] slot_running;
+  logic [7:0] slot_running_pair;
+  logic       land_arrived;
+
+  always_ff @(posedge clk_core) begin
+    land_arrived <= land_valid && rst_n;
     if (!rst_n) begin
       slot_running <= 8'd0;
     end else begin
       if (slot_start_q && pencil_start_q) begin
         slot_running[pencil_slot_q] <= 1'b1;
+        slot_running_pair[pencil_slot_q] <= pencil_pair_q;
       end
       if (sts_freed) begin
         slot_running[sts_freed_slot] <= 1'b0;
@@ -239,7 +301,8 @@ module fft_engine
   end
 
   assert property (@(posedge clk_core) disable iff (!checking)
-    !(land_valid_q && slot_running[land_slot_q]))
-  else $error("landing write to slot %0d before it was freed", land_slot_q);
+    !(land_arrived && slot_running[land_slot_q] && (slot_running_pair[land_slot_q] == land_pair_q)))
+  else $error("landing write into the rows of the running pencil in pair %s slot %0d",
+              land_pair_q ? "B" : "A", land_slot_q);
 
 endmodule

@@ -4,8 +4,9 @@
 
 module engine_smoke_tb;
 
-  localparam int PASSES = 2;
-  localparam int SLOT_STARTS = 49;
+  localparam int PASSES = 4;
+  localparam int SLOT_STARTS = 24 * PASSES + 1;
+  localparam int SKIPPED_PASS = 1;
   localparam int SKIPPED_SLOT = 3;
 
   // Clock and reset. The reset starts unknown, as it does behind the top's
@@ -24,10 +25,13 @@ module engine_smoke_tb;
   logic         ctl_inverse = 1'b0;
   logic         ctl_scale = 1'b0;
   logic [2:0]   ctl_tag = '0;
+  logic         ctl_pair = 1'b0;
   logic         land_valid = 1'b0;
+  logic         land_pair = 1'b0;
   logic [2:0]   land_slot = '0;
   logic [5:0]   land_index = '0;
   logic [127:0] land_data = '0;
+  logic         land_ready;
   logic         res_valid;
   logic [2:0]   res_slot;
   logic [5:0]   res_index;
@@ -47,10 +51,13 @@ module engine_smoke_tb;
     .ctl_inverse      (ctl_inverse),
     .ctl_scale        (ctl_scale),
     .ctl_tag          (ctl_tag),
+    .ctl_pair         (ctl_pair),
     .land_valid       (land_valid),
+    .land_pair        (land_pair),
     .land_slot        (land_slot),
     .land_index       (land_index),
     .land_data        (land_data),
+    .land_ready       (land_ready),
     .res_valid        (res_valid),
     .res_slot         (res_slot),
     .res_index        (res_index),
@@ -214,9 +221,9 @@ module engine_smoke_tb;
     void'($urandom(7));
     for (int pass = 0; pass < PASSES; pass++) begin
       for (int slot = 0; slot < 8; slot++) begin
-        pencil_inverse[pass][slot] = (slot % 3 == pass);
+        pencil_inverse[pass][slot] = (slot % 3 == pass % 3);
         pencil_scale[pass][slot] = (slot != 5);
-        pencil_runs[pass][slot] = !(pass == 1 && slot == SKIPPED_SLOT);
+        pencil_runs[pass][slot] = !(pass == SKIPPED_PASS && slot == SKIPPED_SLOT);
         for (int point = 0; point < 64; point++) begin
           input_data[pass][slot][point] = random_sample(pencil_scale[pass][slot] ? 31 : 24);
         end
@@ -242,73 +249,155 @@ module engine_smoke_tb;
     return pass + 1;
   endfunction
 
-  // Landing writes, two cycles apart at least. Inputs change on the falling
-  // edge to keep the bench free of races with the engine's registers.
-  bit freed [8];
-  int landed_pass [8];
+  // Home pair of a pencil, 0 for A and 1 for B
+  function automatic bit home_pair(int pass, int slot);
+    return 1'((pass + slot) % 2);
+  endfunction
 
-  task automatic land_pencil(int pass, int slot);
-    for (int point = 0; point < 64; point += 2) begin
-      @(negedge clk_core);
-      land_valid <= 1'b1;
-      land_slot <= 3'(slot);
-      land_index <= 6'(point);
-      land_data <= {input_data[pass][slot][point+1], input_data[pass][slot][point]};
-      if (!(pass == 0 && slot == 3 && point == 10 && $test$plusargs("close_landing"))) begin
+  // Landing requests, presented by one driver only while land_ready is 1 and
+  // never in two consecutive cycles. Inputs change on the falling edge to keep
+  // the bench free of races with the engine's registers.
+  typedef struct {
+    bit           pair;
+    int           slot;
+    int           index;
+    logic [127:0] data;
+    bit           next_at_once;
+  } landing_t;
+
+  landing_t landing_queue [$];
+  int       landings_presented = 0;
+  int       landings_queued = 0;
+  bit       unready_done = 1'b0;
+
+  task automatic queue_landing(bit pair, int slot, int index, logic [127:0] data, bit next_at_once);
+    landing_t request;
+    request.pair = pair;
+    request.slot = slot;
+    request.index = index;
+    request.data = data;
+    request.next_at_once = next_at_once;
+    landing_queue.push_back(request);
+    landings_queued++;
+  endtask
+
+  initial begin : landing_driver
+    landing_t request;
+    bit       at_once;
+    at_once = 1'b0;
+    forever begin
+      if (!at_once) begin
         @(negedge clk_core);
-        land_valid <= 1'b0;
-      end else begin
-        $display("[%0t] landing writes in consecutive cycles on request", $time);
       end
-      if ((point % 8) == 6) begin
-        @(negedge clk_core);
+      if (landing_queue.size() != 0 && (land_ready || at_once)) begin
+        request = landing_queue.pop_front();
+      end else if (landing_queue.size() != 0 && landings_presented > 300 && !unready_done &&
+                   $test$plusargs("land_unready")) begin
+        request = landing_queue.pop_front();
+        unready_done = 1'b1;
+        $display("[%0t] landing write while land_ready is low, on request", $time);
+      end else begin
+        at_once = 1'b0;
+        continue;
+      end
+      land_valid <= 1'b1;
+      land_pair <= request.pair;
+      land_slot <= 3'(request.slot);
+      land_index <= 6'(request.index);
+      land_data <= request.data;
+      @(negedge clk_core);
+      landings_presented++;
+      at_once = request.next_at_once;
+      if (!at_once) begin
+        land_valid <= 1'b0;
+        repeat ($urandom_range(0, 3)) @(negedge clk_core);
       end
     end
-    landed_pass[slot] = pass;
+  end
+
+  // Land pencils in pass and slot order, each as soon as its home rows are
+  // free. Rows are taken from the first landing write until the engine frees
+  // them after the pencil's last read in stage 4.
+  int occupant [2][8];
+  bit landed [PASSES][8];
+  int started_pass [8];
+  int started_number [8];
+  int freed_count = 0;
+
+  task automatic land_pencil(int pass, int slot);
+    bit pair;
+    pair = home_pair(pass, slot);
+    for (int point = 0; point < 64; point += 2) begin
+      queue_landing(pair, slot, point, {input_data[pass][slot][point+1], input_data[pass][slot][point]},
+                    pass == 0 && slot == 3 && point == 10 && $test$plusargs("close_landing"));
+    end
+    wait (landings_presented == landings_queued);
   endtask
 
   initial begin : landing
-    for (int slot = 0; slot < 8; slot++) begin
-      freed[slot] = 1'b0;
-      landed_pass[slot] = -1;
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        occupant[pair][slot] = -1;
+      end
     end
     wait (out_of_reset);
-    for (int slot = 0; slot < 8; slot++) begin
-      land_pencil(0, slot);
-    end
-    $display("[%0t] pass 0 landed", $time);
-    for (int pass = 1; pass < PASSES; pass++) begin
+    for (int pass = 0; pass < PASSES; pass++) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (pencil_runs[pass][slot]) begin
-          wait (freed[slot]);
-          freed[slot] = 1'b0;
+          wait (occupant[home_pair(pass, slot)][slot] < 0);
+          occupant[home_pair(pass, slot)][slot] = pass;
           land_pencil(pass, slot);
-          $display("[%0t] pass %0d slot %0d landed", $time, pass, slot);
+          landed[pass][slot] = 1'b1;
+          $display("[%0t] pass %0d slot %0d landed in pair %s", $time, pass, slot,
+                   home_pair(pass, slot) ? "B" : "A");
         end
       end
     end
   end
 
-  // Freed slots
+  // Freed slots. The engine frees a pencil's home rows at the end of its
+  // stage 4 slot, which can be just after the next slot start.
+  int slots_started = 0;
+
   always @(negedge clk_core) begin
     if (out_of_reset && sts_freed) begin
-      freed[sts_freed_slot] = 1'b1;
+      int pass;
+      int slot;
+      bit pair;
+      slot = int'(sts_freed_slot);
+      pass = started_pass[slot];
+      if (pass < 0) begin
+        $display("FAIL: [%0t] slot %0d freed with no pencil running in it", $time, slot);
+        failures++;
+      end else begin
+        pair = home_pair(pass, slot);
+        if (slots_started < started_number[slot] + 5 || slots_started > started_number[slot] + 6) begin
+          $display("FAIL: [%0t] pass %0d slot %0d freed after %0d slot starts, expected %0d or %0d",
+                   $time, pass, slot, slots_started, started_number[slot] + 5, started_number[slot] + 6);
+          failures++;
+        end
+        occupant[pair][slot] = -1;
+        started_pass[slot] = -1;
+        freed_count++;
+      end
     end
   end
 
   // Slot starts, with an even hold now and then
-  int slots_started = 0;
-
   initial begin : slots
     int pass;
     int slot;
     int hold;
+    for (int index = 0; index < 8; index++) begin
+      started_pass[index] = -1;
+    end
     repeat (2) @(negedge clk_core);
     rst_core_n <= 1'b0;
     repeat (8) @(negedge clk_core);
     rst_core_n <= 1'b1;
     out_of_reset = 1'b1;
-    wait (landed_pass[7] == 0);
+    wait (landed[0][7]);
+    $display("[%0t] pass 0 landed, starting slots", $time);
     for (int number = 0; number < SLOT_STARTS; number++) begin
       @(negedge clk_core);
       ctl_slot_start <= 1'b1;
@@ -317,7 +406,7 @@ module engine_smoke_tb;
       slot = 2 * ((number % 24) / 6) + (number % 6);
       if ((number % 6) < 2 && pass < PASSES) begin
         if (pencil_runs[pass][slot]) begin
-          if (landed_pass[slot] != pass) begin
+          if (!landed[pass][slot]) begin
             $display("FAIL: pass %0d slot %0d not landed in time", pass, slot);
             failures++;
           end
@@ -326,8 +415,16 @@ module engine_smoke_tb;
           ctl_inverse <= pencil_inverse[pass][slot];
           ctl_scale <= pencil_scale[pass][slot];
           ctl_tag <= 3'(pass_tag(pass));
-          $display("[%0t] slot start %0d: pass %0d pencil in slot %0d starts on stream %s",
-                   $time, number, pass, slot, (number % 6) == 0 ? "X" : "Y");
+          ctl_pair <= home_pair(pass, slot);
+          started_pass[slot] = pass;
+          started_number[slot] = number;
+          if (number == 7 && $test$plusargs("pair_clash")) begin
+            ctl_pair <= !home_pair(pass, slot);
+            $display("[%0t] pencil start in the home pair of the other stream, on request", $time);
+          end
+          $display("[%0t] slot start %0d: pass %0d pencil in slot %0d starts on stream %s in pair %s",
+                   $time, number, pass, slot, (number % 6) == 0 ? "X" : "Y",
+                   home_pair(pass, slot) ? "B" : "A");
         end
       end
       if (number == 2 && $test$plusargs("misplaced_start")) begin
@@ -348,17 +445,99 @@ module engine_smoke_tb;
     $display("[%0t] all %0d slot starts issued", $time, SLOT_STARTS);
   end
 
-  // Land into a running pencil on request, to see the engine's check fail
+  // Land into the rows of a running pencil on request. Pencil 2 of pass 1
+  // starts with slot start 30.
   initial begin : land_running
+    landing_t request;
     if ($test$plusargs("land_running")) begin
       wait (slots_started == 31);
+      request.pair = home_pair(1, 2);
+      request.slot = 2;
+      request.index = 0;
+      request.data = '0;
+      request.next_at_once = 1'b0;
+      landing_queue.push_front(request);
+      landings_queued++;
+      $display("[%0t] landing into the rows of running pass 1 slot 2 on request", $time);
+    end
+  end
+
+  // Break the engine on request: take landing writes whatever the streams do,
+  // free pencil 2 of pass 1 two slots early, while pass 3 waits to land in its
+  // rows, or stop taking landing writes for a while
+  initial begin : break_landing
+    if ($test$plusargs("land_busy")) begin
+      wait (slots_started == 1);
+      force dut.u_banks.land_blocked = 1'b0;
+      $display("[%0t] landing writes taken in busy cycles, on request", $time);
+    end
+    if ($test$plusargs("early_freed")) begin
+      wait (slots_started == 33);
       @(negedge clk_core);
-      land_valid <= 1'b1;
-      land_slot <= 3'd2;
-      land_index <= 6'd0;
-      $display("[%0t] landing into running slot 2 on request", $time);
+      #0.2;
+      force dut.sts_freed = 1'b1;
+      force dut.sts_freed_slot = 3'd2;
+      $display("[%0t] slot 2 reported freed in stage 3, on request", $time);
       @(negedge clk_core);
-      land_valid <= 1'b0;
+      #0.2;
+      release dut.sts_freed;
+      release dut.sts_freed_slot;
+    end
+    if ($test$plusargs("stall_landing")) begin
+      wait (slots_started == 3);
+      force dut.u_banks.land_blocked = 1'b1;
+      $display("[%0t] landing writes stopped for 16 cycles, on request", $time);
+      repeat (16) @(negedge clk_core);
+      release dut.u_banks.land_blocked;
+    end
+  end
+
+  // Measure how long each accepted landing write waits, from land_ready. A
+  // write accepted at one edge shows its first wait in land_ready two edges
+  // later. Count the cycles in which a stream read and a stream write held a
+  // write back, and the waits of two cycles or more, which only the slot
+  // boundaries after stages 1 and 3 give.
+  int cycle = 0;
+  int accept_age = 0;
+  int wait_cycles = 0;
+  int longest_wait = 0;
+  int long_waits = 0;
+  int waits [11];
+  int blocked_by_read = 0;
+  int blocked_by_write = 0;
+  bit measuring = 1'b0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (measuring) begin
+      if (accept_age >= 2) begin
+        if (!land_ready) begin
+          wait_cycles++;
+        end else begin
+          measuring = 1'b0;
+          waits[wait_cycles > 10 ? 10 : wait_cycles]++;
+          if (wait_cycles >= 2) begin
+            long_waits++;
+          end
+          if (wait_cycles > longest_wait) begin
+            longest_wait = wait_cycles;
+          end
+        end
+      end
+      accept_age++;
+    end
+    if (out_of_reset && land_valid) begin
+      measuring = 1'b1;
+      accept_age = 1;
+      wait_cycles = 0;
+    end
+    if (out_of_reset && dut.u_banks.land_valid) begin
+      if (dut.u_banks.land_pair ? dut.u_banks.pair_read[2] : dut.u_banks.pair_read[0]) begin
+        blocked_by_read++;
+      end
+      if (dut.u_banks.land_pair ? dut.u_banks.pair_write[2] : dut.u_banks.pair_write[0]) begin
+        blocked_by_write++;
+      end
     end
   end
 
@@ -368,13 +547,13 @@ module engine_smoke_tb;
   always @(posedge clk_core) begin
     cycles_out_of_reset <= out_of_reset ? cycles_out_of_reset + 1 : 0;
     if (cycles_out_of_reset >= 2) begin
-      if ($isunknown({res_valid, sts_busy, sts_freed}) ||
+      if ($isunknown({res_valid, sts_busy, sts_freed, land_ready}) ||
           (res_valid && $isunknown({res_slot, res_index, res_tag})) ||
           (sts_freed && $isunknown(sts_freed_slot))) begin
         failures++;
         if (failures < 20) begin
-          $display("FAIL: [%0t] unknown control output: res_valid %b sts_busy %b sts_freed %b",
-                   $time, res_valid, sts_busy, sts_freed);
+          $display("FAIL: [%0t] unknown control output: res_valid %b sts_busy %b sts_freed %b land_ready %b",
+                   $time, res_valid, sts_busy, sts_freed, land_ready);
         end
       end
     end
@@ -427,6 +606,27 @@ module engine_smoke_tb;
       $display("FAIL: engine still busy after the last pencil");
       failures++;
     end
+    if (!land_ready || landing_queue.size() != 0 || landings_presented != landings_queued) begin
+      $display("FAIL: landing not drained: land_ready %b, %0d of %0d writes presented", land_ready,
+               landings_presented, landings_queued);
+      failures++;
+    end
+    if (freed_count != 8 * PASSES - 1) begin
+      $display("FAIL: %0d pencils freed, expected %0d", freed_count, 8 * PASSES - 1);
+      failures++;
+    end
+
+    // Report the landing waits and require both kinds of stream access and a
+    // slot boundary among them
+    $display("landing writes: %0d presented, waits of 0 to 10 cycles: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             landings_presented, waits[0], waits[1], waits[2], waits[3], waits[4], waits[5],
+             waits[6], waits[7], waits[8], waits[9], waits[10]);
+    $display("landing held by a stream read in %0d cycles and by a stream write in %0d, longest wait %0d",
+             blocked_by_read, blocked_by_write, longest_wait);
+    if (blocked_by_read == 0 || blocked_by_write == 0 || long_waits == 0) begin
+      $display("FAIL: landing handshake not exercised on both parities and across a slot boundary");
+      failures++;
+    end
     for (int pass = 0; pass < PASSES; pass++) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (results_seen[pass][slot] != (pencil_runs[pass][slot] ? 64 : 0)) begin
@@ -446,7 +646,7 @@ module engine_smoke_tb;
 
   // Stop a hung run
   initial begin : watchdog
-    #20000;
+    #30000;
     $fatal(1, "FAIL: watchdog expired");
   end
 

@@ -19,9 +19,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# Run it from each start state, passing plusargs on. Each of spoil_expected,
-# odd_hold, land_running, misplaced_start and close_landing breaks one rule,
-# and every run must then fail.
+# Run it from each start state, passing plusargs on
 starts=(
   "zeros:+verilator+rand+reset+0"
   "ones:+verilator+rand+reset+1"
@@ -39,6 +37,33 @@ for start in "${starts[@]}"; do
     echo "smoke: compiled simulation from $name passed: $(grep -m 1 '^[0-9]* results checked' "$log")"
   else
     echo "smoke: compiled simulation from $name failed (exit $exit_code): $(grep -m 1 -E 'Error|FAIL' "$log")"
+    status=1
+  fi
+done
+
+# Break one rule in each run, which must then fail with its own message
+faults=(
+  "spoil_expected:FAIL: pass 0 slot 4 index 9"
+  "odd_hold:slot starts less than 64 or an odd number of cycles apart"
+  "misplaced_start:pencil start outside a stage 0 slot"
+  "pair_clash:pencil start in the home pair of the other stream"
+  "land_running:landing write into the rows of the running pencil"
+  "close_landing:landing writes in consecutive cycles"
+  "land_unready:landing write while land_ready is low"
+  "land_busy:landing write meets a stream access"
+  "early_freed:landing write into pair B slot 2 after its pencil read it"
+  "stall_landing:landing write waited more than"
+)
+for fault in "${faults[@]}"; do
+  name=${fault%%:*}
+  message=${fault#*:}
+  log="$build/fault_$name.log"
+  "$build/compiled/Vengine_smoke_tb" +verilator+rand+reset+0 "+$name" > "$log" 2>&1
+  exit_code=$?
+  if [ "$exit_code" -ne 0 ] && ! grep -q '^PASS$' "$log" && grep -q -F "$message" "$log"; then
+    echo "smoke: fault $name caught: $message"
+  else
+    echo "smoke: fault $name not caught (exit $exit_code), see $log"
     status=1
   fi
 done
