@@ -34,8 +34,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Drive the inputs and load the outputs
-set engine_inputs [get_ports {clk_core rst_core_n ctl_* land_* scan_en scan_in*}]
-set engine_outputs [get_ports {res_* sts_* scan_out*}]
+set engine_inputs [get_ports {clk_core rst_core_n ctl_* land_valid land_pair land_slot* land_index* land_data* scan_en scan_in*}]
+set engine_outputs [get_ports {res_* sts_* land_ready scan_out*}]
 if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $engine_inputs
 }
@@ -49,10 +49,13 @@ set outside [at_mean_arrival clk_core]
 # logic on the other. A crossing path is a clock-to-output (about 60 ps at SS),
 # up to 150 um of buffered wire on one side or the other and a setup (about 30
 # ps), so 1000 ps less the 30 ps uncertainty is split evenly: 500 ps outside.
-set_input_delay {*}$outside -max 500 [get_ports {rst_core_n ctl_* land_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_core_n ctl_* land_*}]
-set_output_delay {*}$outside -max 500 [get_ports {res_* sts_*}]
-set_output_delay {*}$outside -min 0 [get_ports {res_* sts_*}]
+set landing_inputs [get_ports {land_valid land_pair land_slot* land_index* land_data*}]
+set_input_delay {*}$outside -max 500 [get_ports {rst_core_n ctl_*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_core_n ctl_*}]
+set_input_delay {*}$outside -max 500 $landing_inputs
+set_input_delay {*}$outside -min 0 $landing_inputs
+set_output_delay {*}$outside -max 500 [get_ports {res_* sts_* land_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {res_* sts_* land_ready}]
 
 # Scan ports
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]

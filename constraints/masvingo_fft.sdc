@@ -40,15 +40,15 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Drive the inputs and load the outputs
-set net_inputs [get_ports {net_in_valid net_in_head net_in_vc net_in_flit* net_out_credit*}]
-set net_outputs [get_ports {net_in_credit* net_out_valid net_out_head net_out_vc net_out_flit*}]
+set net_inputs [get_ports {net_in_valid net_in_head net_in_vc* net_in_flit* net_out_credit*}]
+set net_outputs [get_ports {net_in_credit* net_out_valid net_out_head net_out_vc* net_out_flit*}]
 set grid_inputs [get_ports {grid_in_valid grid_in_data* grid_out_ready}]
 set grid_outputs [get_ports {grid_in_ready grid_out_valid grid_out_data*}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 if {![info exists ::no_port_drivers] || !$::no_port_drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
-        [get_ports {clk_core clk_grid net_in_valid net_in_head net_in_vc net_in_flit* net_out_credit* grid_in_valid grid_in_data* grid_out_ready rst_core_n rst_grid_n scan_en scan_in*}]
+        [get_ports {clk_core clk_grid net_in_valid net_in_head net_in_vc* net_in_flit* net_out_credit* grid_in_valid grid_in_data* grid_out_ready rst_core_n rst_grid_n scan_en scan_in*}]
 }
 set_load 5 [all_outputs]
 
