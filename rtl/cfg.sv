@@ -63,7 +63,7 @@ module cfg (
   logic [7:0]  inverse_q;
   logic [7:0]  scale_q;
   logic [7:0]  last_q;
-  logic [1:0]  next_high [8];
+  logic [2:0]  next_q [8];
   logic [15:0] base_q [8];
   logic [15:0] kmask_q [8];
   logic [15:0] smask_q [8];
@@ -109,7 +109,7 @@ module cfg (
       scale_q <= '0;
       last_q <= '0;
       for (int t = 0; t < 8; t++) begin
-        next_high[t] <= 2'(((t + 1) % 8) >> 1);
+        next_q[t] <= 3'((t + 1) % 8);
         base_q[t] <= '0;
         kmask_q[t] <= '0;
         smask_q[t] <= '0;
@@ -129,7 +129,7 @@ module cfg (
                 inverse_q[table_entry(cfg_wr_addr)] <= cfg_wr_data[0];
                 scale_q[table_entry(cfg_wr_addr)] <= cfg_wr_data[1];
                 last_q[table_entry(cfg_wr_addr)] <= cfg_wr_data[2];
-                next_high[table_entry(cfg_wr_addr)] <= cfg_wr_data[6:5];
+                next_q[table_entry(cfg_wr_addr)] <= cfg_wr_data[6:4];
               end
               2'd1: base_q[table_entry(cfg_wr_addr)] <= cfg_wr_data[15:0];
               2'd2: kmask_q[table_entry(cfg_wr_addr)] <= cfg_wr_data[15:0];
@@ -141,14 +141,14 @@ module cfg (
     end
   end
 
-  // Drive the pass table outputs, NEXT[0] fixed to the complement of t[0]
+  // Drive the pass table outputs
   assign pass_inverse = inverse_q;
   assign pass_scale = scale_q;
   assign pass_last = last_q;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      pass_next[3*t +: 3] = {next_high[t], ~t[0]};
+      pass_next[3*t +: 3] = next_q[t];
       map_base[16*t +: 16] = base_q[t];
       map_kmask[16*t +: 16] = kmask_q[t];
       map_smask[16*t +: 16] = smask_q[t];

@@ -18,18 +18,28 @@ module grid_if (
   input  logic [15:0]  grid_base,
   input  logic [15:0]  grid_kmask,
   input  logic [15:0]  grid_smask,
+  input  logic         last_pass_start,
 
   input  logic         go_valid,
   input  logic [255:0] go_data,
   output logic         go_ready,
 
   output logic         gp_valid,
-  output logic         gp_vc,
+  output logic [1:0]   gp_vc,
   output logic [127:0] gp_header,
   output logic [127:0] gp_flit1,
   output logic [127:0] gp_flit2,
   input  logic         gp_ready
 );
+
+  // Tag modulo 3, the VC of a data fragment
+  function automatic logic [1:0] tag_lane(input logic [2:0] tag);
+    case (tag)
+      3'd0, 3'd3, 3'd6: tag_lane = 2'd0;
+      3'd1, 3'd4, 3'd7: tag_lane = 2'd1;
+      default: tag_lane = 2'd2;
+    endcase
+  endfunction
 
   logic         core_rst_at_grid_n;
   logic         grid_rst_at_core_n;
@@ -50,6 +60,8 @@ module grid_if (
 
   logic         beat_odd;
   logic         fragment_valid;
+  logic         fragment_first;
+  logic         lap_open;
   logic [8:0]   fragment;
   logic [15:0]  dest;
   logic [31:0]  header_low;
@@ -105,10 +117,11 @@ module grid_if (
       beat_odd <= 1'b0;
       fragment <= '0;
       fragment_valid <= 1'b0;
+      fragment_first <= 1'b0;
       gp_flit1 <= '0;
       gp_flit2 <= '0;
       header_low <= '0;
-      gp_vc <= 1'b0;
+      gp_vc <= '0;
     end else begin
       if (gp_valid && gp_ready) begin
         fragment_valid <= 1'b0;
@@ -122,7 +135,8 @@ module grid_if (
         fragment <= fragment + 1'b1;
         gp_flit2 <= in_core_data;
         fragment_valid <= 1'b1;
-        gp_vc <= grid_tag[0];
+        fragment_first <= (fragment == 9'd0);
+        gp_vc <= tag_lane(grid_tag);
         header_low <= {dest[4:1], 2'b00, dest[7:5], dest[8], dest[0], grid_tag, node_id, dest[15:9], 4'd0};
       end
     end
@@ -137,7 +151,21 @@ module grid_if (
     .dest  (dest)
   );
 
-  assign gp_valid = core_run && fragment_valid;
+  // Send fragment 0 of a lap only while a lap is open. The first lap after
+  // either reset is open, and every pass with LAST set opens the next one,
+  // so that a new transform's grid input, which reuses the tags, cannot
+  // reach a peer while the current transform still lands there.
+  always_ff @(posedge clk_core) begin
+    if (!core_run) begin
+      lap_open <= 1'b1;
+    end else if (last_pass_start) begin
+      lap_open <= 1'b1;
+    end else if (gp_valid && gp_ready && fragment_first) begin
+      lap_open <= 1'b0;
+    end
+  end
+
+  assign gp_valid = core_run && fragment_valid && (lap_open || !fragment_first);
   assign gp_header = {96'd0, header_low};
 
   // Split each result packet into two beats. The packet is taken only with

@@ -8,15 +8,15 @@ module masvingo_fft (
 
   input  logic         net_in_valid,
   input  logic         net_in_head,
-  input  logic         net_in_vc,
+  input  logic [1:0]   net_in_vc,
   input  logic [127:0] net_in_flit,
-  output logic [1:0]   net_in_credit,
+  output logic [3:0]   net_in_credit,
 
   output logic         net_out_valid,
   output logic         net_out_head,
-  output logic         net_out_vc,
+  output logic [1:0]   net_out_vc,
   output logic [127:0] net_out_flit,
-  input  logic [1:0]   net_out_credit,
+  input  logic [3:0]   net_out_credit,
 
   input  logic         grid_in_valid,
   output logic         grid_in_ready,
@@ -31,20 +31,22 @@ module masvingo_fft (
 );
 
   // Receive FIFOs to steering
-  logic [1:0]   fifo_valid;
-  logic [1:0]   fifo_head;
-  logic [127:0] fifo_flit0;
-  logic [127:0] fifo_flit1;
-  logic [1:0]   fifo_pop;
+  logic [3:0]   fifo_valid;
+  logic [3:0]   fifo_head;
+  logic [511:0] fifo_flit;
+  logic [3:0]   fifo_pop;
   logic         rx_lost;
 
-  // Landing writes and slot state
+  // Landing writes and slot records
   logic [3:0]   land_valid;
+  logic [3:0]   land_pair;
   logic [11:0]  land_slot;
   logic [23:0]  land_index;
   logic [511:0] land_data;
+  logic [3:0]   land_ready;
   logic [7:0]   landed;
-  logic [23:0]  land_tag;
+  logic [23:0]  base_tag;
+  logic [7:0]   base_pair;
 
   // Configuration and status
   logic         cfg_wr_valid;
@@ -86,10 +88,12 @@ module masvingo_fft (
   logic         ctl_inverse;
   logic         ctl_scale;
   logic [2:0]   ctl_tag;
+  logic         ctl_pair;
   logic         eng_busy;
   logic [3:0]   quarter_empty;
   logic         pass_first;
   logic [2:0]   pass_first_tag;
+  logic         last_pass_start;
 
   // Engine results and status
   logic [3:0]   res_valid;
@@ -104,7 +108,7 @@ module masvingo_fft (
 
   // Output side
   logic         op_valid;
-  logic         op_vc;
+  logic [1:0]   op_vc;
   logic [127:0] op_header;
   logic [127:0] op_flit1;
   logic [127:0] op_flit2;
@@ -113,7 +117,7 @@ module masvingo_fft (
   logic [255:0] go_data;
   logic         go_ready;
   logic         gp_valid;
-  logic         gp_vc;
+  logic [1:0]   gp_vc;
   logic [127:0] gp_header;
   logic [127:0] gp_flit1;
   logic [127:0] gp_flit2;
@@ -149,8 +153,7 @@ module masvingo_fft (
     .net_in_credit (net_in_credit),
     .fifo_valid    (fifo_valid),
     .fifo_head     (fifo_head),
-    .fifo_flit0    (fifo_flit0),
-    .fifo_flit1    (fifo_flit1),
+    .fifo_flit     (fifo_flit),
     .fifo_pop      (fifo_pop),
     .rx_lost       (rx_lost)
   );
@@ -160,20 +163,22 @@ module masvingo_fft (
     .rst_n        (core_rst_n),
     .fifo_valid   (fifo_valid),
     .fifo_head    (fifo_head),
-    .fifo_flit0   (fifo_flit0),
-    .fifo_flit1   (fifo_flit1),
+    .fifo_flit    (fifo_flit),
     .fifo_pop     (fifo_pop),
     .rx_lost      (rx_lost),
     .node_id      (node_id),
     .pass_next    (pass_next),
     .land_valid   (land_valid),
+    .land_pair    (land_pair),
     .land_slot    (land_slot),
     .land_index   (land_index),
     .land_data    (land_data),
+    .land_ready   (land_ready),
     .freed        (sts_freed[0]),
     .freed_slot   (sts_freed_slot[2:0]),
     .landed       (landed),
-    .land_tag     (land_tag),
+    .base_tag     (base_tag),
+    .base_pair    (base_pair),
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
@@ -233,17 +238,20 @@ module masvingo_fft (
     .pass_last        (pass_last),
     .pass_next        (pass_next),
     .landed           (landed),
-    .land_tag         (land_tag),
+    .base_tag         (base_tag),
+    .base_pair        (base_pair),
     .ctl_slot_start   (ctl_slot_start),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
     .ctl_scale        (ctl_scale),
     .ctl_tag          (ctl_tag),
+    .ctl_pair         (ctl_pair),
     .eng_busy         (eng_busy),
     .quarter_empty    (quarter_empty),
     .pass_first       (pass_first),
     .pass_first_tag   (pass_first_tag),
+    .last_pass_start  (last_pass_start),
     .busy             (busy),
     .running_tag      (running_tag),
     .pass_count       (pass_count),
@@ -260,10 +268,13 @@ module masvingo_fft (
     .ctl_inverse      (ctl_inverse),
     .ctl_scale        (ctl_scale),
     .ctl_tag          (ctl_tag),
+    .ctl_pair         (ctl_pair),
     .land_valid       (land_valid[0]),
+    .land_pair        (land_pair[0]),
     .land_slot        (land_slot[2:0]),
     .land_index       (land_index[5:0]),
     .land_data        (land_data[127:0]),
+    .land_ready       (land_ready[0]),
     .res_valid        (res_valid[0]),
     .res_slot         (res_slot[2:0]),
     .res_index        (res_index[5:0]),
@@ -286,10 +297,13 @@ module masvingo_fft (
     .ctl_inverse      (ctl_inverse),
     .ctl_scale        (ctl_scale),
     .ctl_tag          (ctl_tag),
+    .ctl_pair         (ctl_pair),
     .land_valid       (land_valid[1]),
+    .land_pair        (land_pair[1]),
     .land_slot        (land_slot[5:3]),
     .land_index       (land_index[11:6]),
     .land_data        (land_data[255:128]),
+    .land_ready       (land_ready[1]),
     .res_valid        (res_valid[1]),
     .res_slot         (res_slot[5:3]),
     .res_index        (res_index[11:6]),
@@ -312,10 +326,13 @@ module masvingo_fft (
     .ctl_inverse      (ctl_inverse),
     .ctl_scale        (ctl_scale),
     .ctl_tag          (ctl_tag),
+    .ctl_pair         (ctl_pair),
     .land_valid       (land_valid[2]),
+    .land_pair        (land_pair[2]),
     .land_slot        (land_slot[8:6]),
     .land_index       (land_index[17:12]),
     .land_data        (land_data[383:256]),
+    .land_ready       (land_ready[2]),
     .res_valid        (res_valid[2]),
     .res_slot         (res_slot[8:6]),
     .res_index        (res_index[17:12]),
@@ -338,10 +355,13 @@ module masvingo_fft (
     .ctl_inverse      (ctl_inverse),
     .ctl_scale        (ctl_scale),
     .ctl_tag          (ctl_tag),
+    .ctl_pair         (ctl_pair),
     .land_valid       (land_valid[3]),
+    .land_pair        (land_pair[3]),
     .land_slot        (land_slot[11:9]),
     .land_index       (land_index[23:18]),
     .land_data        (land_data[511:384]),
+    .land_ready       (land_ready[3]),
     .res_valid        (res_valid[3]),
     .res_slot         (res_slot[11:9]),
     .res_index        (res_index[23:18]),
@@ -431,6 +451,7 @@ module masvingo_fft (
     .grid_base      (grid_base),
     .grid_kmask     (grid_kmask),
     .grid_smask     (grid_smask),
+    .last_pass_start (last_pass_start),
     .go_valid       (go_valid),
     .go_data        (go_data),
     .go_ready       (go_ready),

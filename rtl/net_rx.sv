@@ -6,49 +6,49 @@ module net_rx (
 
   input  logic         net_in_valid,
   input  logic         net_in_head,
-  input  logic         net_in_vc,
+  input  logic [1:0]   net_in_vc,
   input  logic [127:0] net_in_flit,
-  output logic [1:0]   net_in_credit,
+  output logic [3:0]   net_in_credit,
 
-  output logic [1:0]   fifo_valid,
-  output logic [1:0]   fifo_head,
-  output logic [127:0] fifo_flit0,
-  output logic [127:0] fifo_flit1,
-  input  logic [1:0]   fifo_pop,
+  output logic [3:0]   fifo_valid,
+  output logic [3:0]   fifo_head,
+  output logic [511:0] fifo_flit,
+  input  logic [3:0]   fifo_pop,
   output logic         rx_lost
 );
 
+  localparam int VCS = 4;
   localparam int DEPTH = 8;
 
   logic         in_valid;
   logic         in_head;
-  logic         in_vc;
+  logic [1:0]   in_vc;
   logic [127:0] in_flit;
 
-  logic [1:0]   framed;
-  logic [1:0]   unframed;
-  logic [1:0]   arrive;
-  logic [1:0]   push;
-  logic [1:0]   full;
+  logic [3:0]   framed;
+  logic [3:0]   unframed;
+  logic [3:0]   arrive;
+  logic [3:0]   push;
+  logic [3:0]   full;
 
-  logic [128:0] entries [2][DEPTH];
-  logic [2:0]   write_ptr [2];
-  logic [2:0]   read_ptr [2];
-  logic [3:0]   count [2];
-  logic [3:0]   count_next [2];
-  logic [1:0]   filled;
-  logic [2:0]   read_next [2];
-  logic [1:0]   head_flag;
+  logic [2:0]   write_ptr [VCS];
+  logic [2:0]   read_ptr [VCS];
+  logic [3:0]   count [VCS];
+  logic [3:0]   count_next [VCS];
+  logic [3:0]   filled;
+  logic [2:0]   read_next [VCS];
+  logic [3:0]   head_flag;
+  logic [3:0]   next_head;
 
-  logic [3:0]   credit_owed [2];
-  logic [4:0]   credit_want [2];
+  logic [3:0]   credit_owed [VCS];
+  logic [4:0]   credit_want [VCS];
 
   // Register the port
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_head <= 1'b0;
-      in_vc <= 1'b0;
+      in_vc <= '0;
       in_flit <= '0;
     end else begin
       in_valid <= net_in_valid;
@@ -60,9 +60,9 @@ module net_rx (
 
   // Accept a VC once its first header has arrived
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      arrive[v] = in_valid && (in_vc == v[0]) && (framed[v] || in_head);
-      unframed[v] = in_valid && (in_vc == v[0]) && !framed[v] && !in_head;
+    for (int v = 0; v < VCS; v++) begin
+      arrive[v] = in_valid && (in_vc == v[1:0]) && (framed[v] || in_head);
+      unframed[v] = in_valid && (in_vc == v[1:0]) && !framed[v] && !in_head;
       full[v] = (count[v] == 4'(DEPTH));
       push[v] = arrive[v] && !full[v];
     end
@@ -73,18 +73,36 @@ module net_rx (
       framed <= '0;
       rx_lost <= 1'b0;
     end else begin
-      for (int v = 0; v < 2; v++) begin
-        if (in_valid && in_head && (in_vc == v[0])) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (in_valid && in_head && (in_vc == v[1:0])) begin
           framed[v] <= 1'b1;
         end
       end
-      rx_lost <= (arrive[0] && full[0]) || (arrive[1] && full[1]);
+      rx_lost <= |(arrive & full);
     end
   end
 
-  // Store and pop
+  // Store the flits, one FIFO per VC
+  for (genvar v = 0; v < VCS; v++) begin : g_vc
+    logic [128:0] entries [DEPTH];
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          entries[i] <= '0;
+        end
+      end else if (push[v]) begin
+        entries[write_ptr[v]] <= {in_head, in_flit};
+      end
+    end
+
+    assign fifo_flit[128*v +: 128] = entries[read_ptr[v]][127:0];
+    assign next_head[v] = entries[read_next[v]][128];
+  end
+
+  // Move the pointers
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
+    for (int v = 0; v < VCS; v++) begin
       count_next[v] = count[v] + {3'd0, push[v]} - {3'd0, fifo_pop[v]};
       read_next[v] = read_ptr[v] + {2'd0, fifo_pop[v]};
     end
@@ -92,10 +110,7 @@ module net_rx (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      for (int v = 0; v < 2; v++) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          entries[v][i] <= '0;
-        end
+      for (int v = 0; v < VCS; v++) begin
         write_ptr[v] <= '0;
         read_ptr[v] <= '0;
         count[v] <= '0;
@@ -103,9 +118,8 @@ module net_rx (
         head_flag[v] <= 1'b0;
       end
     end else begin
-      for (int v = 0; v < 2; v++) begin
+      for (int v = 0; v < VCS; v++) begin
         if (push[v]) begin
-          entries[v][write_ptr[v]] <= {in_head, in_flit};
           write_ptr[v] <= write_ptr[v] + 3'd1;
         end
         if (fifo_pop[v]) begin
@@ -116,7 +130,7 @@ module net_rx (
         if (push[v] && (write_ptr[v] == read_next[v])) begin
           head_flag[v] <= in_head;
         end else begin
-          head_flag[v] <= entries[v][read_next[v]][128];
+          head_flag[v] <= next_head[v];
         end
       end
     end
@@ -126,25 +140,24 @@ module net_rx (
   // rx_steer decides its pops from it in the same cycle
   assign fifo_valid = filled;
   assign fifo_head = head_flag;
-  assign fifo_flit0 = entries[0][read_ptr[0]][127:0];
-  assign fifo_flit1 = entries[1][read_ptr[1]][127:0];
 
   // Return credits, eight per VC after reset, then one per pop and one per
   // flit dropped while the VC waits for its first header. A lost flit came
   // without a credit and gets none back.
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
+    for (int v = 0; v < VCS; v++) begin
       credit_want[v] = {1'b0, credit_owed[v]} + {4'd0, fifo_pop[v]} + {4'd0, unframed[v]};
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      credit_owed[0] <= 4'(DEPTH);
-      credit_owed[1] <= 4'(DEPTH);
+      for (int v = 0; v < VCS; v++) begin
+        credit_owed[v] <= 4'(DEPTH);
+      end
       net_in_credit <= '0;
     end else begin
-      for (int v = 0; v < 2; v++) begin
+      for (int v = 0; v < VCS; v++) begin
         net_in_credit[v] <= (credit_want[v] != 5'd0);
         if (credit_want[v] != 5'd0) begin
           credit_owed[v] <= 4'(credit_want[v] - 5'd1);
@@ -169,8 +182,9 @@ module net_rx (
   // Check the FIFO protocol
   always_ff @(posedge clk_core) begin
     if (reset_seen && rst_n) begin
-      assert (!(fifo_pop[0] && !fifo_valid[0])) else $error("net_rx: pop of empty VC 0 FIFO");
-      assert (!(fifo_pop[1] && !fifo_valid[1])) else $error("net_rx: pop of empty VC 1 FIFO");
+      for (int v = 0; v < VCS; v++) begin
+        assert (!(fifo_pop[v] && !fifo_valid[v])) else $error("net_rx: pop of empty VC %0d FIFO", v);
+      end
     end
   end
 

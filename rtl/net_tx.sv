@@ -6,9 +6,9 @@ module net_tx (
 
   output logic         net_out_valid,
   output logic         net_out_head,
-  output logic         net_out_vc,
+  output logic [1:0]   net_out_vc,
   output logic [127:0] net_out_flit,
-  input  logic [1:0]   net_out_credit,
+  input  logic [3:0]   net_out_credit,
 
   input  logic [6:0]   node_id,
 
@@ -19,38 +19,42 @@ module net_tx (
   output logic         rsp_ready,
 
   input  logic         op_valid,
-  input  logic         op_vc,
+  input  logic [1:0]   op_vc,
   input  logic [127:0] op_header,
   input  logic [127:0] op_flit1,
   input  logic [127:0] op_flit2,
   output logic         op_ready,
 
   input  logic         gp_valid,
-  input  logic         gp_vc,
+  input  logic [1:0]   gp_vc,
   input  logic [127:0] gp_header,
   input  logic [127:0] gp_flit1,
   input  logic [127:0] gp_flit2,
   output logic         gp_ready
 );
 
+  localparam int VCS = 4;
+  localparam logic [1:0] CONFIG_VC = 2'd3;
   localparam logic [3:0] TYPE_STATUS_RESPONSE = 4'd3;
 
-  logic [1:0]   credit_pulse;
-  logic [3:0]   credits [2];
-  logic [4:0]   credit_sum [2];
-  logic [3:0]   credit_next [2];
+  logic [3:0]   credit_pulse;
+  logic [3:0]   credits [VCS];
+  logic [4:0]   credit_gain [VCS];
+  logic [3:0]   credit_keep [VCS];
+  logic [3:0]   credit_spend [VCS];
+  logic [3:0]   credit_next [VCS];
   logic [1:0]   flits_left;
   logic         prefer_grid;
   logic [127:0] payload1;
   logic [127:0] payload2;
-  logic         packet_vc;
+  logic [1:0]   packet_vc;
 
   logic         idle;
   logic         rsp_go;
   logic         op_go;
   logic         gp_go;
   logic         start;
-  logic         start_vc;
+  logic [1:0]   start_vc;
   logic [127:0] start_header;
   logic [127:0] start_flit1;
   logic [127:0] start_flit2;
@@ -65,9 +69,10 @@ module net_tx (
     end
   end
 
-  // Pick the next packet among those whose VC holds three credits
+  // Pick the next packet among those whose VC holds three credits. A source
+  // whose packet lacks credits is passed over and never holds up the others.
   assign idle = (flits_left == 2'd0);
-  assign rsp_go = rsp_valid && (credits[0] >= 4'd3);
+  assign rsp_go = rsp_valid && (credits[CONFIG_VC] >= 4'd3);
   assign op_go = op_valid && (credits[op_vc] >= 4'd3);
   assign gp_go = gp_valid && (credits[gp_vc] >= 4'd3);
 
@@ -82,7 +87,7 @@ module net_tx (
 
   always_comb begin
     if (rsp_ready) begin
-      start_vc = 1'b0;
+      start_vc = CONFIG_VC;
       start_header = rsp_header;
       start_flit1 = {96'd0, rsp_data};
       start_flit2 = '0;
@@ -99,24 +104,27 @@ module net_tx (
     end
   end
 
-  // Count credits per VC
+  // Count credits per VC. Both outcomes are formed from the registers and
+  // the start only picks one, to keep the adder off the arbitration path. A
+  // start needs three credits, so the count after it never wraps.
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      credit_sum[v] = {1'b0, credits[v]} + {4'd0, credit_pulse[v]};
-      if (start && (start_vc == v[0])) begin
-        credit_sum[v] = credit_sum[v] - 5'd3;
-      end
-      credit_next[v] = (credit_sum[v] > 5'd15) ? 4'd15 : credit_sum[v][3:0];
+    for (int v = 0; v < VCS; v++) begin
+      credit_gain[v] = {1'b0, credits[v]} + {4'd0, credit_pulse[v]};
+      credit_keep[v] = (credit_gain[v] > 5'd15) ? 4'd15 : credit_gain[v][3:0];
+      credit_spend[v] = credit_gain[v][3:0] - 4'd3;
+      credit_next[v] = (start && (start_vc == v[1:0])) ? credit_spend[v] : credit_keep[v];
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      credits[0] <= '0;
-      credits[1] <= '0;
+      for (int v = 0; v < VCS; v++) begin
+        credits[v] <= '0;
+      end
     end else begin
-      credits[0] <= credit_next[0];
-      credits[1] <= credit_next[1];
+      for (int v = 0; v < VCS; v++) begin
+        credits[v] <= credit_next[v];
+      end
     end
   end
 
@@ -125,12 +133,12 @@ module net_tx (
     if (!rst_n) begin
       flits_left <= '0;
       prefer_grid <= 1'b0;
-      packet_vc <= 1'b0;
+      packet_vc <= '0;
       payload1 <= '0;
       payload2 <= '0;
       net_out_valid <= 1'b0;
       net_out_head <= 1'b0;
-      net_out_vc <= 1'b0;
+      net_out_vc <= '0;
       net_out_flit <= '0;
     end else if (start) begin
       flits_left <= 2'd2;
@@ -179,8 +187,9 @@ module net_tx (
   // Check the credit bound
   always_ff @(posedge clk_core) begin
     if (reset_seen && rst_n) begin
-      assert (!(credit_pulse[0] && credits[0] == 4'd15)) else $error("net_tx: more than 15 credits on VC 0");
-      assert (!(credit_pulse[1] && credits[1] == 4'd15)) else $error("net_tx: more than 15 credits on VC 1");
+      for (int v = 0; v < VCS; v++) begin
+        assert (!(credit_pulse[v] && credits[v] == 4'd15)) else $error("net_tx: more than 15 credits on VC %0d", v);
+      end
     end
   end
 

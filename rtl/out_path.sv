@@ -23,7 +23,7 @@ module out_path (
   output logic [3:0]   quarter_empty,
 
   output logic         op_valid,
-  output logic         op_vc,
+  output logic [1:0]   op_vc,
   output logic [127:0] op_header,
   output logic [127:0] op_flit1,
   output logic [127:0] op_flit2,
@@ -42,16 +42,29 @@ module out_path (
     fragment_header = {dest[4:1], 2'b00, dest[7:5], dest[8], dest[0], tag, source, dest[15:9], 4'd0};
   endfunction
 
-  // Landing map of the pass, one copy per tag parity
+  // Tag modulo 3, the VC of a data fragment
+  function automatic logic [1:0] tag_lane(input logic [2:0] tag);
+    case (tag)
+      3'd0, 3'd3, 3'd6: tag_lane = 2'd0;
+      3'd1, 3'd4, 3'd7: tag_lane = 2'd1;
+      default: tag_lane = 2'd2;
+    endcase
+  endfunction
+
+  // Landing map of the pass, in two copies taken in turn by pass count, so
+  // that the last pencil of a pass keeps its map while the next pass starts,
+  // whatever the two tags are
   logic [15:0]  copy_base [2];
   logic [15:0]  copy_kmask [2];
   logic [15:0]  copy_smask [2];
   logic         copy_last [2];
   logic [2:0]   copy_next [2];
   logic [2:0]   copy_tag [2];
+  logic         newest;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      newest <= 1'b1;
       for (int p = 0; p < 2; p++) begin
         copy_base[p] <= '0;
         copy_kmask[p] <= '0;
@@ -61,12 +74,13 @@ module out_path (
         copy_tag[p] <= '0;
       end
     end else if (pass_first) begin
-      copy_base[pass_first_tag[0]] <= map_base[16*pass_first_tag +: 16];
-      copy_kmask[pass_first_tag[0]] <= map_kmask[16*pass_first_tag +: 16];
-      copy_smask[pass_first_tag[0]] <= map_smask[16*pass_first_tag +: 16];
-      copy_last[pass_first_tag[0]] <= pass_last[pass_first_tag];
-      copy_next[pass_first_tag[0]] <= pass_next[3*pass_first_tag +: 3];
-      copy_tag[pass_first_tag[0]] <= pass_first_tag;
+      newest <= !newest;
+      copy_base[!newest] <= map_base[16*pass_first_tag +: 16];
+      copy_kmask[!newest] <= map_kmask[16*pass_first_tag +: 16];
+      copy_smask[!newest] <= map_smask[16*pass_first_tag +: 16];
+      copy_last[!newest] <= pass_last[pass_first_tag];
+      copy_next[!newest] <= pass_next[3*pass_first_tag +: 3];
+      copy_tag[!newest] <= pass_first_tag;
     end
   end
 
@@ -74,44 +88,40 @@ module out_path (
   logic [2:0]   result_slot;
   logic [5:0]   result_k;
   logic [2:0]   result_tag;
-  logic         result_parity;
-  logic [15:0]  result_dest_even;
-  logic [15:0]  result_dest_odd;
+  logic         result_copy;
+  logic [15:0]  result_dest_copy [2];
   logic [15:0]  result_dest;
 
   assign result_slot = res_slot[2:0];
   assign result_k = res_index[5:0];
   assign result_tag = res_tag[2:0];
-  assign result_parity = result_tag[0];
+
+  // Take the newest copy whose tag is the result's, because both copies can
+  // hold one tag (after reset, or in a loop that repeats a tag)
+  assign result_copy = (copy_tag[newest] == result_tag) ? newest : !newest;
 
   // Map through both copies and pick late, so that the tag only drives the
   // last select
-  map_addr u_result_map_even (
-    .base  (copy_base[0]),
-    .kmask (copy_kmask[0]),
-    .smask (copy_smask[0]),
-    .k     (result_k),
-    .s     (result_slot),
-    .dest  (result_dest_even)
-  );
+  for (genvar copy = 0; copy < 2; copy++) begin : g_result_map
+    map_addr u_result_map (
+      .base  (copy_base[copy]),
+      .kmask (copy_kmask[copy]),
+      .smask (copy_smask[copy]),
+      .k     (result_k),
+      .s     (result_slot),
+      .dest  (result_dest_copy[copy])
+    );
+  end
 
-  map_addr u_result_map_odd (
-    .base  (copy_base[1]),
-    .kmask (copy_kmask[1]),
-    .smask (copy_smask[1]),
-    .k     (result_k),
-    .s     (result_slot),
-    .dest  (result_dest_odd)
-  );
-
-  assign result_dest = result_parity ? result_dest_odd : result_dest_even;
+  assign result_dest = result_dest_copy[result_copy];
 
   logic         formed_valid;
   logic         formed_last;
-  logic         formed_vc;
+  logic [1:0]   formed_vc;
   logic [7:0]   formed_row;
   logic         formed_high;
   logic [2:0]   formed_tag;
+  logic         formed_copy;
   logic [31:0]  formed_header;
   logic [255:0] formed_data;
 
@@ -119,20 +129,24 @@ module out_path (
     if (!rst_n) begin
       formed_valid <= 1'b0;
       formed_last <= 1'b0;
-      formed_vc <= 1'b0;
+      formed_vc <= '0;
       formed_row <= '0;
       formed_high <= 1'b0;
       formed_tag <= '0;
+      formed_copy <= 1'b0;
       formed_header <= '0;
       formed_data <= '0;
     end else begin
       formed_valid <= res_valid[0];
-      formed_last <= copy_last[result_parity];
-      formed_vc <= copy_next[result_parity][0];
+      formed_last <= copy_last[result_copy];
+      formed_vc <= tag_lane(copy_next[result_copy]);
+      if (res_valid[0]) begin
+        formed_copy <= result_copy;
+      end
       formed_row <= {result_slot[1:0], result_k};
       formed_high <= result_slot[2];
       formed_tag <= result_tag;
-      formed_header <= fragment_header(result_dest, copy_next[result_parity], node_id);
+      formed_header <= fragment_header(result_dest, copy_next[result_copy], node_id);
       formed_data <= res_data;
     end
   end
@@ -140,7 +154,7 @@ module out_path (
   // Offer the new packet first, else the one read back from staging
   logic         held_valid;
   logic         held_last;
-  logic         held_vc;
+  logic [1:0]   held_vc;
   logic [31:0]  held_header;
   logic [255:0] held_data;
   logic         send_formed;
@@ -173,7 +187,6 @@ module out_path (
   logic [15:0]  quarter_smask [4];
   logic [2:0]   quarter_next [4];
   logic [255:0] pending;
-  logic         formed_parity;
 
   // Reader position
   logic [1:0]   read_quarter;
@@ -197,7 +210,6 @@ module out_path (
   logic [1:0]   formed_quarter;
 
   assign formed_quarter = formed_row[7:6];
-  assign formed_parity = formed_tag[0];
 
   // Read a last pass's quarters only in slot order, because the grid output
   // has a fixed order and a stalled stream can produce its slots late.
@@ -235,8 +247,8 @@ module out_path (
   end
 
   // Record each quarter's slot with a copy of the map that its packets were
-  // built with. Staged packets can wait past the start of the next pass of
-  // the same tag parity, which replaces the map copy of that parity.
+  // built with. Staged packets can wait past the start of a second pass
+  // after their own, which replaces their map copy.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++) begin
@@ -260,10 +272,10 @@ module out_path (
         quarter_high[formed_quarter] <= formed_high;
         quarter_last[formed_quarter] <= formed_last;
         quarter_count[formed_quarter] <= 7'd1;
-        quarter_base[formed_quarter] <= copy_base[formed_parity];
-        quarter_kmask[formed_quarter] <= copy_kmask[formed_parity];
-        quarter_smask[formed_quarter] <= copy_smask[formed_parity];
-        quarter_next[formed_quarter] <= copy_next[formed_parity];
+        quarter_base[formed_quarter] <= copy_base[formed_copy];
+        quarter_kmask[formed_quarter] <= copy_kmask[formed_copy];
+        quarter_smask[formed_quarter] <= copy_smask[formed_copy];
+        quarter_next[formed_quarter] <= copy_next[formed_copy];
       end else if (formed_valid) begin
         quarter_count[formed_quarter] <= quarter_count[formed_quarter] + 1'b1;
       end
@@ -333,13 +345,18 @@ module out_path (
     .rdata (bank_rdata[255:192])
   );
 
-  // Rebuild the header of a staged packet from its quarter record
+  // Rebuild the header of a staged packet from its quarter record, which is
+  // copied with the read so that the map starts from flip-flops
   logic [15:0]  fetch_dest;
+  logic [15:0]  fetch_base;
+  logic [15:0]  fetch_kmask;
+  logic [15:0]  fetch_smask;
+  logic [2:0]   fetch_next;
 
   map_addr u_fetch_map (
-    .base  (quarter_base[fetch_quarter]),
-    .kmask (quarter_kmask[fetch_quarter]),
-    .smask (quarter_smask[fetch_quarter]),
+    .base  (fetch_base),
+    .kmask (fetch_kmask),
+    .smask (fetch_smask),
     .k     (fetch_k),
     .s     ({fetch_high, fetch_quarter}),
     .dest  (fetch_dest)
@@ -352,6 +369,10 @@ module out_path (
       fetch_k <= '0;
       fetch_high <= 1'b0;
       fetch_last <= 1'b0;
+      fetch_base <= '0;
+      fetch_kmask <= '0;
+      fetch_smask <= '0;
+      fetch_next <= '0;
     end else begin
       fetch_valid <= stage_read;
       if (stage_read) begin
@@ -359,6 +380,10 @@ module out_path (
         fetch_k <= read_k;
         fetch_high <= quarter_high[read_quarter];
         fetch_last <= quarter_last[read_quarter];
+        fetch_base <= quarter_base[read_quarter];
+        fetch_kmask <= quarter_kmask[read_quarter];
+        fetch_smask <= quarter_smask[read_quarter];
+        fetch_next <= quarter_next[read_quarter];
       end
     end
   end
@@ -367,14 +392,14 @@ module out_path (
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_last <= 1'b0;
-      held_vc <= 1'b0;
+      held_vc <= '0;
       held_header <= '0;
       held_data <= '0;
     end else if (fetch_valid) begin
       held_valid <= 1'b1;
       held_last <= fetch_last;
-      held_vc <= quarter_next[fetch_quarter][0];
-      held_header <= fragment_header(fetch_dest, quarter_next[fetch_quarter], node_id);
+      held_vc <= tag_lane(fetch_next);
+      held_header <= fragment_header(fetch_dest, fetch_next, node_id);
       held_data <= bank_rdata;
     end else if (held_taken) begin
       held_valid <= 1'b0;
@@ -403,7 +428,7 @@ module out_path (
                   && res_tag[3*e +: 3] == result_tag)
             else $error("out_path: engine %0d result differs from engine 0", e);
         end
-        assert (copy_tag[result_parity] == result_tag)
+        assert (copy_tag[result_copy] == result_tag)
           else $error("out_path: no landing map latched for tag %0d", result_tag);
       end
       assert (!(stage_write && stage_read))
@@ -422,9 +447,9 @@ module out_path (
           else $error("out_path: quarter %0d released before its slot was produced", read_quarter);
       end
       if (formed_valid && !quarter_used[formed_quarter]) begin
-        assert (copy_tag[formed_parity] == formed_tag)
+        assert (copy_tag[formed_copy] == formed_tag)
           else $error("out_path: quarter %0d records the map of tag %0d for tag %0d",
-                      formed_quarter, copy_tag[formed_parity], formed_tag);
+                      formed_quarter, copy_tag[formed_copy], formed_tag);
       end
     end
   end

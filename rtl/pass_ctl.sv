@@ -10,7 +10,8 @@ module pass_ctl (
   input  logic [7:0]  pass_last,
   input  logic [23:0] pass_next,
   input  logic [7:0]  landed,
-  input  logic [23:0] land_tag,
+  input  logic [23:0] base_tag,
+  input  logic [7:0]  base_pair,
 
   output logic        ctl_slot_start,
   output logic        ctl_pencil_start,
@@ -18,12 +19,14 @@ module pass_ctl (
   output logic        ctl_inverse,
   output logic        ctl_scale,
   output logic [2:0]  ctl_tag,
+  output logic        ctl_pair,
 
   input  logic        eng_busy,
   input  logic [3:0]  quarter_empty,
 
   output logic        pass_first,
   output logic [2:0]  pass_first_tag,
+  output logic        last_pass_start,
 
   output logic        busy,
   output logic [2:0]  running_tag,
@@ -70,13 +73,15 @@ module pass_ctl (
   // rather than hold, since only the other stream can move the order on.
   // This keeps stage 5 in slot order, which the grid output of a last pass
   // waits for, and the streams within one pass of each other.
-  assign order_ready = run && landed[order_slot] && (land_tag[3*order_slot +: 3] == order_tag);
+  assign order_ready = run && landed[order_slot] && (base_tag[3*order_slot +: 3] == order_tag);
   assign x_turn = !order_slot[0];
   assign y_turn = order_slot[0];
   assign x_ready = x_turn && order_ready;
   assign y_ready = y_turn && order_ready;
 
-  // Hold the slot start while the stream whose turn it is waits for landing
+  // Hold the slot start while the stream whose turn it is waits for landing,
+  // but only with the engines idle. A pencil in flight may be the one whose
+  // results the waiting pencil needs, so its turn is skipped instead.
   assign x_hold = (slot_phase == 3'd0) && x_turn && !order_ready && !engines_busy;
   assign y_hold = (slot_phase == 3'd1) && y_turn && !order_ready && !engines_busy;
 
@@ -152,17 +157,21 @@ module pass_ctl (
       ctl_inverse <= 1'b0;
       ctl_scale <= 1'b0;
       ctl_tag <= '0;
+      ctl_pair <= 1'b0;
       pass_first <= 1'b0;
       pass_first_tag <= '0;
+      last_pass_start <= 1'b0;
     end else begin
       ctl_slot_start <= go;
       ctl_pencil_start <= x_start || y_start;
       pass_first <= first;
+      last_pass_start <= first && pass_last[order_tag];
       if (x_start || y_start) begin
         ctl_slot <= order_slot;
         ctl_inverse <= pass_inverse[order_tag];
         ctl_scale <= pass_scale[order_tag];
         ctl_tag <= order_tag;
+        ctl_pair <= base_pair[order_slot];
       end
       if (first) begin
         pass_first_tag <= order_tag;
@@ -215,6 +224,8 @@ module pass_ctl (
         else $error("pass_ctl: pencil %0d started before it landed", order_slot);
       assert (!(x_start && y_start))
         else $error("pass_ctl: both streams start in one slot");
+      assert (!(due && (x_hold || y_hold) && eng_busy))
+        else $error("pass_ctl: slot start held for landing while a pencil is in flight");
     end
   end
 

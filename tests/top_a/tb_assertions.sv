@@ -8,11 +8,11 @@ module tb_assertions;
   logic         clk_grid = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         rst_grid_n = 1'b0;
-  logic [1:0]   net_out_credit = '0;
-  wire  [1:0]   net_in_credit;
+  logic [3:0]   net_out_credit = '0;
+  wire  [3:0]   net_in_credit;
   wire          net_out_valid;
   wire          net_out_head;
-  wire          net_out_vc;
+  wire  [1:0]   net_out_vc;
   wire  [127:0] net_out_flit;
   wire          grid_in_ready;
   wire          grid_out_valid;
@@ -26,7 +26,7 @@ module tb_assertions;
     .rst_grid_n     (rst_grid_n),
     .net_in_valid   (1'b0),
     .net_in_head    (1'b0),
-    .net_in_vc      (1'b0),
+    .net_in_vc      (2'd0),
     .net_in_flit    (128'd0),
     .net_in_credit  (net_in_credit),
     .net_out_valid  (net_out_valid),
@@ -98,26 +98,36 @@ module tb_assertions;
 
       // Receive FIFOs
       "net_rx_pop0": begin
-        force dut.fifo_pop = 2'b01;
+        force dut.fifo_pop = 4'b0001;
         cycles(1);
         release dut.fifo_pop;
       end
-      "net_rx_pop1": begin
-        force dut.fifo_pop = 2'b10;
+      "net_rx_pop2": begin
+        force dut.fifo_pop = 4'b0100;
+        cycles(1);
+        release dut.fifo_pop;
+      end
+      "net_rx_pop3": begin
+        force dut.fifo_pop = 4'b1000;
         cycles(1);
         release dut.fifo_pop;
       end
 
       // Output credits, returned with nothing sent
       "net_tx_credit0": begin
-        net_out_credit = 2'b01;
+        net_out_credit = 4'b0001;
         cycles(20);
-        net_out_credit = 2'b00;
+        net_out_credit = 4'b0000;
       end
       "net_tx_credit1": begin
-        net_out_credit = 2'b10;
+        net_out_credit = 4'b0010;
         cycles(20);
-        net_out_credit = 2'b00;
+        net_out_credit = 4'b0000;
+      end
+      "net_tx_credit3": begin
+        net_out_credit = 4'b1000;
+        cycles(20);
+        net_out_credit = 4'b0000;
       end
 
       // Engine 1 frees a slot alone
@@ -129,9 +139,18 @@ module tb_assertions;
 
       // Receive steering
       "rx_close": begin
-        force dut.u_rx_steer.issue_first = 4'b0001;
-        cycles(2);
-        release dut.u_rx_steer.issue_first;
+        force dut.u_rx_steer.land_spaced = 4'b0001;
+        force dut.u_rx_steer.land_valid = 4'b0001;
+        cycles(1);
+        release dut.u_rx_steer.land_spaced;
+        release dut.u_rx_steer.land_valid;
+      end
+      "rx_ready": begin
+        force dut.land_ready = 4'b0000;
+        force dut.u_rx_steer.land_valid = 4'b0001;
+        cycles(1);
+        release dut.land_ready;
+        release dut.u_rx_steer.land_valid;
       end
       "rx_full": begin
         force dut.u_rx_steer.dispatch_engine = 4'b0001;
@@ -142,16 +161,18 @@ module tb_assertions;
       end
       "rx_grant": begin
         force dut.u_rx_steer.dispatch_engine = 4'b0001;
-        force dut.u_rx_steer.take_one = 4'b0001;
+        force dut.u_rx_steer.select = 2'd1;
         cycles(1);
         release dut.u_rx_steer.dispatch_engine;
-        release dut.u_rx_steer.take_one;
+        release dut.u_rx_steer.select;
       end
       "rx_landed_steer": begin
         force dut.u_rx_steer.dispatch_engine = 4'b0001;
+        force dut.u_rx_steer.select_verdict = 3'd1;
         force dut.u_rx_steer.landed_q = 8'h01;
         cycles(1);
         release dut.u_rx_steer.dispatch_engine;
+        release dut.u_rx_steer.select_verdict;
         release dut.u_rx_steer.landed_q;
       end
       "rx_landed_write": begin
@@ -162,11 +183,18 @@ module tb_assertions;
         release dut.u_rx_steer.landed_q;
       end
       "rx_freed_landing": begin
-        force dut.u_rx_steer.issue_second = 4'b0001;
+        force dut.u_rx_steer.accept = 4'b0001;
         force dut.u_rx_steer.freed_hit = 8'h01;
         cycles(1);
-        release dut.u_rx_steer.issue_second;
+        release dut.u_rx_steer.accept;
         release dut.u_rx_steer.freed_hit;
+      end
+      "rx_pair": begin
+        force dut.u_rx_steer.accept = 4'b0001;
+        force dut.u_rx_steer.base_pair_q = 8'h01;
+        cycles(1);
+        release dut.u_rx_steer.accept;
+        release dut.u_rx_steer.base_pair_q;
       end
       "rx_freed_early": begin
         force dut.sts_freed = 4'b1111;
@@ -187,6 +215,13 @@ module tb_assertions;
         force dut.u_pass_ctl.x_start = 1'b1;
         cycles(1);
         release dut.u_pass_ctl.x_start;
+      end
+      "pass_busy_hold": begin
+        force dut.eng_busy = 1'b1;
+        force dut.u_pass_ctl.engines_busy = 1'b0;
+        cycles(3);
+        release dut.eng_busy;
+        release dut.u_pass_ctl.engines_busy;
       end
       "pass_both": begin
         force dut.landed = 8'hFF;

@@ -12,12 +12,13 @@ module tb_pass_ctl;
   logic        run = 1'b0;
   logic [7:0]  pass_inverse = 8'b0000_0010;
   logic [7:0]  pass_scale = 8'b0000_0011;
-  logic [7:0]  pass_last = '0;
+  logic [7:0]  pass_last = 8'b0000_0010;
   logic [23:0] pass_next;
   logic [7:0]  landed;
   logic [7:0]  arrived = '0;
   logic [7:0]  withheld = '0;
-  logic [23:0] land_tag = '0;
+  logic [23:0] base_tag = '0;
+  logic [7:0]  base_pair = 8'hAA;
   logic        eng_busy;
   logic [3:0]  quarter_empty = 4'hF;
 
@@ -27,8 +28,10 @@ module tb_pass_ctl;
   logic        ctl_inverse;
   logic        ctl_scale;
   logic [2:0]  ctl_tag;
+  logic        ctl_pair;
   logic        pass_first;
   logic [2:0]  pass_first_tag;
+  logic        last_pass_start;
   logic        busy;
   logic [2:0]  running_tag;
   logic [15:0] pass_count;
@@ -43,17 +46,20 @@ module tb_pass_ctl;
     .pass_last        (pass_last),
     .pass_next        (pass_next),
     .landed           (landed),
-    .land_tag         (land_tag),
+    .base_tag         (base_tag),
+    .base_pair        (base_pair),
     .ctl_slot_start   (ctl_slot_start),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
     .ctl_scale        (ctl_scale),
     .ctl_tag          (ctl_tag),
+    .ctl_pair         (ctl_pair),
     .eng_busy         (eng_busy),
     .quarter_empty    (quarter_empty),
     .pass_first       (pass_first),
     .pass_first_tag   (pass_first_tag),
+    .last_pass_start  (last_pass_start),
     .busy             (busy),
     .running_tag      (running_tag),
     .pass_count       (pass_count),
@@ -71,11 +77,13 @@ module tb_pass_ctl;
 
   int errors = 0;
   int cycle = 0;
+  int inject = 0;
   int slots = 0;
   int last_start = -1;
   int longest = 0;
   int order_slot = 0;
   int order_tag = 0;
+  int pass_ordinal = -1;
 
   // Record of every slot start
   int start_cycle [$];
@@ -83,10 +91,15 @@ module tb_pass_ctl;
   int start_tag [$];
   int first_cycle [$];
 
-  // Engine and landing model
+  // Engine and landing model. A slot is freed when its pencil's stage 4
+  // ends, and its next pencil counts as landed land_delay cycles later, or,
+  // with pencil 7 as the source, only once pencil 7's results are out.
   int  land_delay = 10;
   int  late_slot = -1;
   int  late_delay = 2500;
+  bit  needs_seven = 1'b0;
+  int  seven_end = -1;
+  int  seven_delay = 60;
   int  started_at_slot [8];
   bit  in_flight [8];
   int  stage5_end [8];
@@ -141,8 +154,16 @@ module tb_pass_ctl;
           $display("ERROR: pencil %0d started in slot %0d", ctl_slot, slots);
           errors++;
         end
-        if (!landed[ctl_slot] || (land_tag[3*ctl_slot +: 3] != ctl_tag)) begin
+        if (!landed[ctl_slot] || (base_tag[3*ctl_slot +: 3] != ctl_tag)) begin
           $display("ERROR: pencil %0d started without its landing", ctl_slot);
+          errors++;
+        end
+        if (ctl_slot == 3'd0) begin
+          pass_ordinal++;
+        end
+        if ((ctl_pair != base_pair[ctl_slot]) || (int'(ctl_pair) != (pass_ordinal + int'(ctl_slot)) % 2)) begin
+          $display("ERROR: pencil %0d of pass %0d started with home pair %0d, it landed in %0d", ctl_slot,
+                   pass_ordinal, ctl_pair, base_pair[ctl_slot]);
           errors++;
         end
         if ((int'(ctl_slot) != order_slot) || (int'(ctl_tag) != order_tag)) begin
@@ -158,7 +179,6 @@ module tb_pass_ctl;
         end
         in_flight[ctl_slot] = 1'b1;
         started_at_slot[ctl_slot] = slots;
-        free_at[ctl_slot] = cycle + 40;
       end
       if (pass_first && (!ctl_pencil_start || (ctl_slot != 3'd0) || (pass_first_tag != ctl_tag))) begin
         $display("ERROR: pass_first without pencil 0");
@@ -168,6 +188,10 @@ module tb_pass_ctl;
         if (in_flight[s] && (slots - started_at_slot[s] == 5)) begin
           stage5_end[s] = cycle + 92;
           in_flight[s] = 1'b0;
+          free_at[s] = cycle + 2;
+          if (s == 7) begin
+            seven_end = cycle + 92;
+          end
         end
       end
       slots++;
@@ -180,12 +204,58 @@ module tb_pass_ctl;
       for (int s = 0; s < 8; s++) begin
         if (cycle == free_at[s]) begin
           arrived[s] <= 1'b0;
-          land_tag[3*s +: 3] <= land_tag[3*s +: 3] ^ 3'd1;
+          base_tag[3*s +: 3] <= base_tag[3*s +: 3] ^ 3'd1;
+          base_pair[s] <= (inject == 1) ? base_pair[s] : !base_pair[s];
           land_at[s] = cycle + ((s == late_slot) ? late_delay : land_delay);
+          if (needs_seven && (s == 0)) begin
+            land_at[s] = -2;
+          end
         end
         if (cycle == land_at[s]) begin
           arrived[s] <= 1'b1;
         end
+        if ((land_at[s] == -2) && (seven_end > 0) && (cycle == seven_end + seven_delay)) begin
+          arrived[s] <= 1'b1;
+          land_at[s] = -1;
+        end
+      end
+    end
+  end
+
+  // A slot start that is due but held for landing must find the engines
+  // idle. Holds for staging are left out, and the engines' busy flag is
+  // taken a cycle late, as pass control takes it.
+  int  since_start = 0;
+  int  staging_free_for = 0;
+  int  busy_holds = 0;
+  bit  busy_before = 1'b0;
+  int  last_starts = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (ctl_slot_start) begin
+        since_start = 0;
+      end else begin
+        since_start++;
+      end
+      staging_free_for = (quarter_empty == 4'hF) ? staging_free_for + 1 : 0;
+      if ((since_start > 66) && busy_before && (staging_free_for > 4) && run) begin
+        busy_holds++;
+        if (busy_holds == 1) begin
+          $display("ERROR: slot start held at cycle %0d while a pencil is in flight", cycle);
+          errors++;
+        end
+      end
+      busy_before = eng_busy;
+      if (last_pass_start) begin
+        last_starts++;
+        if (!pass_first || !pass_last[pass_first_tag]) begin
+          $display("ERROR: last pass start without the first pencil of a LAST pass");
+          errors++;
+        end
+      end else if (pass_first && pass_last[pass_first_tag]) begin
+        $display("ERROR: a LAST pass started without last_pass_start");
+        errors++;
       end
     end
   end
@@ -248,6 +318,13 @@ module tb_pass_ctl;
     int mark;
     int gap;
 
+    if ($value$plusargs("inject=%d", inject)) begin
+      $display("tb_pass_ctl: fault injection %0d", inject);
+    end
+    if (inject == 2) begin
+      force u_pass_ctl.engines_busy = 1'b0;
+    end
+
     $display("tb_pass_ctl: reset");
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -273,6 +350,8 @@ module tb_pass_ctl;
     check(dim_cycles == 16'd1536, $sformatf("DIM_CYCLES %0d", dim_cycles));
     check(pass_count == 16'(first_cycle.size()), $sformatf("PASS_COUNT %0d", pass_count));
     check(busy == 1'b1, "BUSY while pencils run");
+    check(last_starts == (first_cycle.size() / 2), $sformatf("%0d last pass starts for %0d passes, every second with LAST",
+                                                              last_starts, first_cycle.size()));
 
     // A pencil that lands late while the engines are busy: the slot starts empty
     $display("tb_pass_ctl: late pencil 2 with the engines busy stalls stream Y in pencil order");
@@ -310,6 +389,23 @@ module tb_pass_ctl;
     check(dim_cycles == 16'(first_cycle[first_cycle.size() - 1] - first_cycle[first_cycle.size() - 2]),
           $sformatf("DIM_CYCLES %0d after the hold", dim_cycles));
 
+    // Pencil 0 of the next pass needs the results of pencil 7, as with a
+    // spreading map: the engines must not be held while pencil 7 is in
+    // flight, and pencil 0 starts once they are out
+    $display("tb_pass_ctl: pencil 0 of the next pass needs pencil 7's results");
+    @(posedge pass_first);
+    @(negedge clk);
+    needs_seven = 1'b1;
+    seven_end = -1;
+    mark = slots + 24;
+    @(posedge pass_first);
+    needs_seven = 1'b0;
+    wait_slots(2);
+    check(pencils(mark, 8) == "------01", $sformatf("pencil order %s", pencils(mark, 8)));
+    check(seven_end > 0 && start_cycle[mark + 6] >= seven_end + seven_delay,
+          $sformatf("pencil 0 started %0d cycles after pencil 7's results", start_cycle[mark + 6] - seven_end));
+    check(busy_holds == 0, "no slot start held while a pencil was in flight");
+
     // Staging quarter still in use before a stage 5 slot
     $display("tb_pass_ctl: staging quarter hold");
     wait_pencil(0);
@@ -334,6 +430,7 @@ module tb_pass_ctl;
     repeat (500) @(negedge clk);
     check(slots == mark, "slot starts hold with RUN cleared and the engines idle");
     check(busy == 1'b0, "BUSY clear");
+    check(busy_holds == 0, $sformatf("%0d cycles held for landing with a pencil in flight", busy_holds));
 
     if (errors == 0) begin
       $display("PASS tb_pass_ctl");

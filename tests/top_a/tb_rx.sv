@@ -12,16 +12,15 @@ module tb_rx;
   // Link
   logic         net_in_valid = 1'b0;
   logic         net_in_head = 1'b0;
-  logic         net_in_vc = 1'b0;
+  logic [1:0]   net_in_vc = '0;
   logic [127:0] net_in_flit = '0;
-  logic [1:0]   net_in_credit;
+  logic [3:0]   net_in_credit;
 
   // Between the units
-  logic [1:0]   fifo_valid;
-  logic [1:0]   fifo_head;
-  logic [127:0] fifo_flit0;
-  logic [127:0] fifo_flit1;
-  logic [1:0]   fifo_pop;
+  logic [3:0]   fifo_valid;
+  logic [3:0]   fifo_head;
+  logic [511:0] fifo_flit;
+  logic [3:0]   fifo_pop;
   logic         rx_lost;
   logic [6:0]   node_id;
   logic [23:0]  pass_next;
@@ -37,13 +36,16 @@ module tb_rx;
 
   // Engines
   logic [3:0]   land_valid;
+  logic [3:0]   land_pair;
   logic [11:0]  land_slot;
   logic [23:0]  land_index;
   logic [511:0] land_data;
+  logic [3:0]   land_ready = '0;
   logic         freed = 1'b0;
   logic [2:0]   freed_slot = '0;
   logic [7:0]   landed;
-  logic [23:0]  land_tag;
+  logic [23:0]  base_tag;
+  logic [7:0]   base_pair;
 
   // Registers
   logic         run;
@@ -73,8 +75,7 @@ module tb_rx;
     .net_in_credit (net_in_credit),
     .fifo_valid    (fifo_valid),
     .fifo_head     (fifo_head),
-    .fifo_flit0    (fifo_flit0),
-    .fifo_flit1    (fifo_flit1),
+    .fifo_flit     (fifo_flit),
     .fifo_pop      (fifo_pop),
     .rx_lost       (rx_lost)
   );
@@ -84,20 +85,22 @@ module tb_rx;
     .rst_n        (rst_n),
     .fifo_valid   (fifo_valid),
     .fifo_head    (fifo_head),
-    .fifo_flit0   (fifo_flit0),
-    .fifo_flit1   (fifo_flit1),
+    .fifo_flit    (fifo_flit),
     .fifo_pop     (fifo_pop),
     .rx_lost      (rx_lost),
     .node_id      (node_id),
     .pass_next    (pass_next),
     .land_valid   (land_valid),
+    .land_pair    (land_pair),
     .land_slot    (land_slot),
     .land_index   (land_index),
     .land_data    (land_data),
+    .land_ready   (land_ready),
     .freed        (freed),
     .freed_slot   (freed_slot),
     .landed       (landed),
-    .land_tag     (land_tag),
+    .base_tag     (base_tag),
+    .base_pair    (base_pair),
     .cfg_wr_valid (cfg_wr_valid),
     .cfg_wr_addr  (cfg_wr_addr),
     .cfg_wr_data  (cfg_wr_data),
@@ -147,9 +150,15 @@ module tb_rx;
 
   localparam logic [6:0] NODE = 7'd21;
   localparam logic [6:0] PEER = 7'd99;
+  localparam int CONFIG_VC = 3;
 
   int errors = 0;
   int cycle = 0;
+  int inject = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
 
   // Router model: a queue of flits per VC, sent while credits last
   typedef struct {
@@ -159,22 +168,15 @@ module tb_rx;
     logic         unchecked;
   } flit_t;
 
-  flit_t queue0 [$];
-  flit_t queue1 [$];
-  int    credits [2] = '{0, 0};
-  int    grant_seen [2] = '{0, 0};
-  int    presented0 [$];
-  int    presented1 [$];
-  int    unchecked0 [$];
-  int    unchecked1 [$];
-  int    worst [2] = '{0, 0};
-  bit    prefer_one = 1'b0;
+  flit_t queue [4][$];
+  int    credits [4] = '{0, 0, 0, 0};
+  int    grant_seen [4] = '{0, 0, 0, 0};
+  int    presented [4][$];
+  int    unchecked [4][$];
+  int    worst [4] = '{0, 0, 0, 0};
+  int    next_vc = 0;
   bit    ignore_credits = 1'b0;
   bit    sending = 1'b1;
-
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-  end
 
   // Span of the flits presented while a run is measured
   bit    measure = 1'b0;
@@ -192,39 +194,33 @@ module tb_rx;
     end
   end
 
-  // Present one flit per cycle, alternating VCs when both can send
+  // Present one flit per cycle, taking the VCs in turn among those that can send
   always @(negedge clk) begin
-    bit can0;
-    bit can1;
-    bit pick;
+    int pick;
     flit_t entry;
-    can0 = sending && (queue0.size() != 0) && (ignore_credits || (credits[0] > 0));
-    can1 = sending && (queue1.size() != 0) && (ignore_credits || (credits[1] > 0));
+    pick = -1;
+    for (int i = 0; i < 4; i++) begin
+      int v;
+      v = (next_vc + i) % 4;
+      if (pick < 0 && sending && (queue[v].size() != 0) && (ignore_credits || (credits[v] > 0))) begin
+        pick = v;
+      end
+    end
     net_in_valid = 1'b0;
     net_in_head = 1'b0;
-    if (can0 || can1) begin
-      pick = can1 && (!can0 || prefer_one);
-      prefer_one = !pick;
-      if (pick) begin
-        entry = queue1.pop_front();
-      end else begin
-        entry = queue0.pop_front();
-      end
+    if (pick >= 0) begin
+      next_vc = (pick + 1) % 4;
+      entry = queue[pick].pop_front();
       net_in_valid = 1'b1;
       net_in_head = entry.head;
-      net_in_vc = pick;
+      net_in_vc = 2'(pick);
       net_in_flit = entry.flit;
       if (!ignore_credits) begin
         credits[pick] = credits[pick] - 1;
       end
       if (entry.stored) begin
-        if (pick) begin
-          presented1.push_back(cycle);
-          unchecked1.push_back(entry.unchecked);
-        end else begin
-          presented0.push_back(cycle);
-          unchecked0.push_back(entry.unchecked);
-        end
+        presented[pick].push_back(cycle);
+        unchecked[pick].push_back(entry.unchecked);
       end
     end
   end
@@ -232,21 +228,19 @@ module tb_rx;
   // Take credits and measure their latency after the first eight
   always @(posedge clk) begin
     if (rst_n) begin
-      for (int v = 0; v < 2; v++) begin
+      for (int v = 0; v < 4; v++) begin
         if (net_in_credit[v]) begin
           credits[v] = credits[v] + 1;
           if (grant_seen[v] < 8) begin
             grant_seen[v] = grant_seen[v] + 1;
+          end else if (presented[v].size() == 0) begin
+            $display("ERROR: credit on VC %0d without a flit", v);
+            errors++;
           end else begin
             int sent;
             int skip;
-            if (v == 0) begin
-              sent = presented0.pop_front();
-              skip = unchecked0.pop_front();
-            end else begin
-              sent = presented1.pop_front();
-              skip = unchecked1.pop_front();
-            end
+            sent = presented[v].pop_front();
+            skip = unchecked[v].pop_front();
             if ((skip == 0) && (cycle - sent > worst[v])) begin
               worst[v] = cycle - sent;
             end
@@ -256,10 +250,10 @@ module tb_rx;
     end
   end
 
-  // Count duplicate and out-of-range drops without a status read, which a waiting fragment
-  // on VC 0 would hold up
+  // Count drops as they happen
   int range_pulses = 0;
   int dup_pulses = 0;
+  int bad_pulses = 0;
 
   always @(posedge clk) begin
     if (rst_n && cnt_range) begin
@@ -268,17 +262,32 @@ module tb_rx;
     if (rst_n && cnt_dup) begin
       dup_pulses++;
     end
+    if (rst_n && cnt_bad) begin
+      bad_pulses++;
+    end
   end
 
-  // Engine model: store landing writes and check their spacing
-  logic [63:0] memory [4][8][64];
+  // Engine model: store landing writes by pair and check the handshake
+  logic [63:0] memory [4][2][8][64];
   int          writes [4] = '{0, 0, 0, 0};
   int          last_write [4] = '{-10, -10, -10, -10};
+  int          ready_percent [4] = '{100, 100, 100, 100};
+
+  always @(negedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      land_ready[e] = rst_n && ($urandom_range(1, 100) <= ready_percent[e]);
+    end
+  end
 
   always @(posedge clk) begin
+    logic pair;
     if (rst_n) begin
       for (int e = 0; e < 4; e++) begin
         if (land_valid[e]) begin
+          if (!land_ready[e]) begin
+            $display("ERROR: engine %0d landing write while it is not ready", e);
+            errors++;
+          end
           if (cycle - last_write[e] < 2) begin
             $display("ERROR: engine %0d landing writes %0d cycles apart", e, cycle - last_write[e]);
             errors++;
@@ -289,10 +298,20 @@ module tb_rx;
           end
           last_write[e] = cycle;
           writes[e] = writes[e] + 1;
-          memory[e][land_slot[3*e +: 3]][land_index[6*e +: 6]] = land_data[128*e +: 64];
-          memory[e][land_slot[3*e +: 3]][land_index[6*e +: 6] + 1] = land_data[128*e + 64 +: 64];
+          pair = land_pair[e] ^ (inject == 1);
+          memory[e][pair][land_slot[3*e +: 3]][land_index[6*e +: 6]] = land_data[128*e +: 64];
+          memory[e][pair][land_slot[3*e +: 3]][land_index[6*e +: 6] + 1] = land_data[128*e + 64 +: 64];
         end
       end
+    end
+  end
+
+  // Record the order in which fragments are steered to the engines
+  int dispatch_vc [$];
+
+  always @(posedge clk) begin
+    if (rst_n && u_rx_steer.dispatch && (u_rx_steer.dispatch_engine != 4'd0)) begin
+      dispatch_vc.push_back(int'(u_rx_steer.select));
     end
   end
 
@@ -307,40 +326,54 @@ module tb_rx;
   endfunction
 
   task automatic push(input int vc, input logic head, input logic [127:0] flit, input bit stored = 1'b1,
-                      input bit unchecked = 1'b0);
+                      input bit skip = 1'b0);
     flit_t entry;
     entry.head = head;
     entry.flit = flit;
     entry.stored = stored;
-    entry.unchecked = unchecked;
-    if (vc == 0) begin
-      queue0.push_back(entry);
-    end else begin
-      queue1.push_back(entry);
-    end
+    entry.unchecked = skip;
+    queue[vc].push_back(entry);
   endtask
 
   task automatic send_fragment(input int vc, input int tag, input int engine, input int slot, input int point,
-                               input int seed, input logic [6:0] dst = NODE, input bit unchecked = 1'b0);
-    push(vc, 1'b1, header(4'd0, dst, tag, engine, slot, point, 16'd0), 1'b1, unchecked);
-    push(vc, 1'b0, {sample(tag, engine, slot, point + 1, seed), sample(tag, engine, slot, point, seed)}, 1'b1, unchecked);
-    push(vc, 1'b0, {sample(tag, engine, slot, point + 3, seed), sample(tag, engine, slot, point + 2, seed)}, 1'b1, unchecked);
+                               input int seed, input logic [6:0] dst = NODE, input bit skip = 1'b0);
+    push(vc, 1'b1, header(4'd0, dst, tag, engine, slot, point, 16'd0), 1'b1, skip);
+    push(vc, 1'b0, {sample(tag, engine, slot, point + 1, seed), sample(tag, engine, slot, point, seed)}, 1'b1, skip);
+    push(vc, 1'b0, {sample(tag, engine, slot, point + 3, seed), sample(tag, engine, slot, point + 2, seed)}, 1'b1, skip);
   endtask
 
-  task automatic send_write(input logic [15:0] addr, input logic [31:0] value);
-    push(0, 1'b1, header(4'd1, NODE, 0, 0, 0, 0, addr));
-    push(0, 1'b0, {96'd0, value});
-    push(0, 1'b0, 128'd0);
+  // A fragment on the VC of its tag
+  task automatic send_tagged(input int tag, input int engine, input int slot, input int point, input int seed,
+                             input bit skip = 1'b0);
+    send_fragment(tag % 3, tag, engine, slot, point, seed, NODE, skip);
+  endtask
+
+  task automatic send_write(input logic [15:0] addr, input logic [31:0] value, input int vc = CONFIG_VC,
+                            input logic [6:0] dst = NODE);
+    push(vc, 1'b1, header(4'd1, dst, 0, 0, 0, 0, addr));
+    push(vc, 1'b0, {96'd0, value});
+    push(vc, 1'b0, 128'd0);
   endtask
 
   task automatic send_read(input logic [15:0] addr);
-    push(0, 1'b1, header(4'd2, NODE, 0, 0, 0, 0, addr));
-    push(0, 1'b0, 128'd0);
-    push(0, 1'b0, 128'd0);
+    push(CONFIG_VC, 1'b1, header(4'd2, NODE, 0, 0, 0, 0, addr));
+    push(CONFIG_VC, 1'b0, 128'd0);
+    push(CONFIG_VC, 1'b0, 128'd0);
   endtask
 
-  task automatic drain(input int extra = 20);
-    while ((queue0.size() != 0) || (queue1.size() != 0)) begin
+  // Wait until the given VCs have sent everything
+  task automatic drain(input int extra = 20, input logic [3:0] vcs = 4'hF);
+    forever begin
+      bit busy;
+      busy = 1'b0;
+      for (int v = 0; v < 4; v++) begin
+        if (vcs[v] && queue[v].size() != 0) begin
+          busy = 1'b1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
       @(negedge clk);
     end
     repeat (extra) @(negedge clk);
@@ -352,6 +385,12 @@ module tb_rx;
     end else begin
       $display("ERROR: %s", what);
       errors++;
+    end
+  endtask
+
+  task automatic clear_latency();
+    for (int v = 0; v < 4; v++) begin
+      worst[v] = 0;
     end
   endtask
 
@@ -386,17 +425,33 @@ module tb_rx;
     check(value == expected, $sformatf("%s reads 0x%08h (expected 0x%08h)", name, value, expected));
   endtask
 
-  // Check the landed data of one slot of one engine
-  task automatic check_slot(input int engine, input int slot, input int tag, input int seed, input string what);
+  // Check the landed data of one slot of one engine in one pair
+  task automatic check_slot(input int engine, input int pair, input int slot, input int tag, input int seed,
+                            input string what);
     int wrong;
     wrong = 0;
     for (int p = 0; p < 64; p++) begin
-      if (memory[engine][slot][p] !== sample(tag, engine, slot, p, seed)) begin
+      if (memory[engine][pair][slot][p] !== sample(tag, engine, slot, p, seed)) begin
         wrong++;
       end
     end
-    check(wrong == 0, $sformatf("%s: engine %0d slot %0d holds the sent points (%0d wrong)", what, engine, slot, wrong));
+    check(wrong == 0, $sformatf("%s: engine %0d pair %s slot %0d holds the sent points (%0d wrong)",
+                                what, engine, pair ? "B" : "A", slot, wrong));
   endtask
+
+  function automatic bit holds(input int engine, input int pair, input int slot, input int point, input int tag,
+                               input int seed);
+    for (int p = point; p < point + 4; p++) begin
+      if (memory[engine][pair][slot][p] !== sample(tag, engine, slot, p, seed)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int total_writes();
+    return writes[0] + writes[1] + writes[2] + writes[3];
+  endfunction
 
   task automatic free_slot(input int slot);
     @(negedge clk);
@@ -410,161 +465,301 @@ module tb_rx;
     @(negedge clk);
     rst_n = 1'b0;
     sending = 1'b0;
-    queue0.delete();
-    queue1.delete();
-    presented0.delete();
-    presented1.delete();
-    unchecked0.delete();
-    unchecked1.delete();
-    credits[0] = 0;
-    credits[1] = 0;
-    grant_seen[0] = 0;
-    grant_seen[1] = 0;
-    worst[0] = 0;
-    worst[1] = 0;
+    for (int v = 0; v < 4; v++) begin
+      queue[v].delete();
+      presented[v].delete();
+      unchecked[v].delete();
+      credits[v] = 0;
+      grant_seen[v] = 0;
+      worst[v] = 0;
+    end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     sending = 1'b1;
   endtask
 
   // Send a whole pass for one slot in result order, engines from k[5] and k[0]
-  task automatic send_slot(input int vc, input int tag, input int slot, input int seed);
+  task automatic send_slot(input int tag, input int slot, input int seed);
     for (int k = 0; k < 64; k++) begin
-      send_fragment(vc, tag, {k[5], k[0]}, slot, 4 * k[4:1], seed);
+      send_tagged(tag, {k[5], k[0]}, slot, 4 * k[4:1], seed);
     end
   endtask
+
+  function automatic int slot_tag(input int slot);
+    return int'(base_tag[3*slot +: 3]);
+  endfunction
 
   initial begin
     logic [31:0] value;
     int pulses;
     int first_pulse;
     int earlier;
+    int dups;
+    int ranges;
+    int bads;
+    bit rotating;
+    string order_text;
+
+    // Break the bench on request: store landing writes in the other pair, or
+    // take the data VCs in a fixed order
+    if ($value$plusargs("inject=%d", inject)) begin
+      $display("tb_rx: fault injection %0d", inject);
+    end
+    if (inject == 2) begin
+      force u_rx_steer.turn = 2'd2;
+    end
 
     $display("tb_rx: reset");
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
     // Credits after reset
-    $display("tb_rx: credit grant after reset");
+    $display("tb_rx: credit grant after reset on all four VCs");
     pulses = 0;
     first_pulse = -1;
     sending = 1'b0;
     repeat (20) begin
       @(posedge clk);
-      if (net_in_credit == 2'b11) begin
+      if (net_in_credit == 4'b1111) begin
         if (first_pulse < 0) begin
           first_pulse = cycle;
         end
         pulses++;
-      end else if (net_in_credit != 2'b00) begin
-        $display("ERROR: grant pulses differ between the VCs");
+      end else if (net_in_credit != 4'b0000) begin
+        $display("ERROR: grant pulses differ between the VCs (%b)", net_in_credit);
         errors++;
       end
     end
     sending = 1'b1;
-    check(pulses == 8, $sformatf("%0d credit pulses on both VCs after reset", pulses));
+    check(pulses == 8, $sformatf("%0d credit pulses on all four VCs after reset", pulses));
 
-    // Configuration
-    $display("tb_rx: configuration writes and status reads");
-    push(0, 1'b1, header(4'd1, 7'd0, 0, 0, 0, 0, 16'h0001));
-    push(0, 1'b0, {96'd0, 32'(NODE)});
-    push(0, 1'b0, 128'd0);
+    // Configuration on VC 3
+    $display("tb_rx: configuration writes and status reads on VC 3");
+    send_write(16'h0001, 32'(NODE), CONFIG_VC, 7'd0);
     drain();
     check(node_id == NODE, $sformatf("NODE_ID set to %0d", node_id));
     expect_register(16'h0000, 32'h4D46_4654, "ID");
     expect_register(16'h0001, 32'(NODE), "NODE_ID");
     expect_register(16'h0014, 32'h0000_0020, "PASS_CFG1 after reset");
     send_write(16'h0014, 32'h0000_0037);
-    expect_register(16'h0014, 32'h0000_0027, "PASS_CFG1 with NEXT[0] fixed");
+    expect_register(16'h0014, 32'h0000_0037, "PASS_CFG1 with NEXT = 3 written");
     send_write(16'h0014, 32'h0000_0020);
     expect_register(16'h0007, 32'h0, "unlisted address");
     send_write(16'h0000, 32'h1234_5678);
     expect_register(16'h0000, 32'h4D46_4654, "ID after a write");
-    check_latency(0, "configuration");
+    check_latency(CONFIG_VC, "configuration");
 
-    // Land slot 0 in all four engines
-    $display("tb_rx: landing slot 0 of pass 0");
-    worst = '{0, 0};
-    send_slot(0, 0, 0, 1);
+    // Packets on the wrong kind of VC are malformed
+    $display("tb_rx: a configuration write on a data VC and a fragment on VC 3");
+    send_write(16'h0003, 32'h5, 1);
+    push(CONFIG_VC, 1'b1, header(4'd0, NODE, 0, 0, 4, 0, 16'd0));
+    push(CONFIG_VC, 1'b0, 128'd0);
+    push(CONFIG_VC, 1'b0, 128'd0);
     drain();
+    check(grid_tag == 3'd0, "GRID_TAG unchanged by the write on VC 1");
+    check(total_writes() == 0, "the fragment on VC 3 wrote nothing");
+    expect_register(16'h0043, 32'd2, "DROP_BAD");
+
+    // Land slot 0 of pass 0 in all four engines
+    $display("tb_rx: landing slot 0 of pass 0 in pair A");
+    clear_latency();
+    send_slot(0, 0, 1);
+    drain(40);
     for (int e = 0; e < 4; e++) begin
-      check_slot(e, 0, 0, 1, "pass 0");
+      check_slot(e, 0, 0, 0, 1, "pass 0");
     end
     check(landed == 8'h01, $sformatf("landed is 0x%02h", landed));
-    check(writes[0] + writes[1] + writes[2] + writes[3] == 128, "128 landing writes");
+    check(total_writes() == 128, "128 landing writes");
+    check(base_tag == 24'd0 && base_pair == 8'hAA, $sformatf("base tags 0x%06h, base pairs 0x%02h", base_tag, base_pair));
     check_latency(0, "streamed fragments");
 
-    // Duplicate and out-of-range fragments
-    $display("tb_rx: duplicate and out-of-range fragments");
-    earlier = writes[0] + writes[1] + writes[2] + writes[3];
-    send_fragment(0, 0, 2, 0, 8, 7);
-    send_fragment(1, 5, 1, 3, 0, 7);
-    send_fragment(0, 0, 1, 3, 6, 7);
-    drain();
-    check(writes[0] + writes[1] + writes[2] + writes[3] == earlier, "dropped fragments wrote nothing");
-    check_slot(2, 0, 0, 1, "after the duplicate");
-    expect_register(16'h0041, 32'd1, "DROP_DUP");
-    expect_register(16'h0042, 32'd2, "DROP_RANGE");
+    // The next pass lands at once in the other pair
+    $display("tb_rx: pass 1 lands in slot 0 of pair B while pass 0 still occupies pair A");
+    clear_latency();
+    earlier = total_writes();
+    send_slot(1, 0, 2);
+    drain(40);
+    check(total_writes() == earlier + 128, "pass 1 took 128 landing writes at once");
+    for (int e = 0; e < 4; e++) begin
+      check_slot(e, 1, 0, 1, 2, "pass 1 ahead");
+      check_slot(e, 0, 0, 0, 1, "pass 0 kept");
+    end
+    check(landed == 8'h01 && slot_tag(0) == 0, $sformatf("landed is 0x%02h, slot 0 base tag %0d", landed, slot_tag(0)));
+    check_latency(1, "pass 1 ahead on VC 1");
+    free_slot(0);
+    repeat (4) @(negedge clk);
+    check(slot_tag(0) == 1 && base_pair[0] == 1'b1, $sformatf("slot 0 base tag %0d in pair %0d after the free",
+                                                              slot_tag(0), base_pair[0]));
+    check(landed == 8'h01, $sformatf("slot 0 landed with pass 1 (landed 0x%02h)", landed));
 
-    // The same fragment on both VCs at once lands only once
-    $display("tb_rx: duplicate on the other VC while the first is in flight");
+    // A fragment two passes ahead waits while the other VCs flow
+    $display("tb_rx: pass 3 waits on VC 0 while VCs 1, 2 and 3 flow");
+    clear_latency();
+    earlier = total_writes();
+    send_tagged(3, 1, 0, 8, 3, 1'b1);
+    send_tagged(0, 1, 2, 0, 4, 1'b1);
+    repeat (20) @(negedge clk);
+    check(fifo_valid[0] && (u_rx_steer.header[0][20:18] == 3'd3), "the tag 3 fragment waits at the head of VC 0");
+    for (int q = 0; q < 16; q++) begin
+      send_tagged(2, 1, 0, 4 * q, 5);
+      send_tagged(1, 2, 1, 4 * q, 6);
+    end
+    expect_register(16'h0040, 32'h0, "STATUS read past the waiting fragment");
+    drain(30, 4'b1110);
+    check(total_writes() == earlier + 64, $sformatf("%0d landing writes past the waiting fragment", total_writes() - earlier));
+    check(holds(1, 0, 0, 0, 2, 5) && holds(1, 0, 0, 60, 2, 5), "pass 2 landed ahead in slot 0 of pair A");
+    check(holds(2, 0, 1, 0, 1, 6) && holds(2, 0, 1, 60, 1, 6), "pass 1 landed ahead in slot 1 of pair A");
+    check(fifo_valid[0] && (u_rx_steer.header[0][20:18] == 3'd3), "the tag 3 fragment still waits");
+    check(!holds(1, 0, 2, 0, 0, 4), "the fragment behind it on VC 0 has not landed");
+    check_latency(1, "past the waiting fragment");
+    check_latency(2, "past the waiting fragment");
+    check_latency(CONFIG_VC, "past the waiting fragment");
+
+    // Free slot 0 and let the waiting fragment land in pair B
+    $display("tb_rx: freeing slot 0 lets pass 3 land ahead in pair B");
+    free_slot(0);
+    drain(30);
+    check(slot_tag(0) == 2 && base_pair[0] == 1'b0, $sformatf("slot 0 base tag %0d in pair %0d", slot_tag(0), base_pair[0]));
+    check(holds(1, 1, 0, 8, 3, 3), "the tag 3 fragment landed in pair B");
+    check(holds(1, 0, 2, 0, 0, 4), "the fragment behind it landed");
+    check(landed == 8'h00, $sformatf("landed is 0x%02h", landed));
+
+    // Duplicates in both masks, out-of-range tags and points
+    $display("tb_rx: duplicate and out-of-range fragments");
+    earlier = total_writes();
+    dups = dup_pulses;
+    ranges = range_pulses;
+    send_tagged(2, 1, 0, 12, 7);
+    send_tagged(3, 1, 0, 8, 7);
+    send_tagged(0, 3, 6, 4, 7);
+    send_tagged(5, 3, 0, 4, 7);
+    send_tagged(3, 3, 2, 4, 7);
+    send_fragment(2, 2, 0, 0, 6, 7);
+    drain();
+    check(total_writes() == earlier + 2, $sformatf("%0d landing writes, only the first pass 0 fragment lands",
+                                                   total_writes() - earlier));
+    check(holds(1, 0, 0, 12, 2, 5), "the base pass copy is kept");
+    check(holds(1, 1, 0, 8, 3, 3), "the ahead pass copy is kept");
+    check(dup_pulses - dups == 2, $sformatf("%0d duplicates, one in each mask", dup_pulses - dups));
+    check(range_pulses - ranges == 3, $sformatf("%0d out of range (tag 5 at base 2, tag 3 at base 0, point 6)",
+                                                range_pulses - ranges));
+    expect_register(16'h0041, 32'd2, "DROP_DUP");
+    expect_register(16'h0042, 32'd3, "DROP_RANGE");
+
+    // The same fragment on two VCs at once lands only once
+    $display("tb_rx: the same fragment on two data VCs");
     earlier = writes[1];
+    dups = dup_pulses;
     send_fragment(0, 0, 1, 7, 0, 9);
     send_fragment(1, 0, 1, 7, 0, 10);
     drain();
     check(writes[1] == earlier + 2, $sformatf("engine 1 took %0d landing writes", writes[1] - earlier));
-    expect_register(16'h0041, 32'd2, "DROP_DUP");
+    check(dup_pulses == dups + 1, "one copy counted as a duplicate");
 
-    // A next-pass fragment waits while the other VC flows
-    $display("tb_rx: next-pass fragment waits in its VC");
-    worst = '{0, 0};
-    send_fragment(1, 1, 0, 0, 0, 2, NODE, 1'b1);
-    repeat (10) @(posedge clk);
-    earlier = writes[0] + writes[1] + writes[2] + writes[3];
-    send_slot(0, 0, 2, 3);
+    // A copy right behind its fragment on one VC is decoded before the
+    // first copy's mask bit is set, and is still dropped
+    $display("tb_rx: duplicate right behind its fragment on one VC");
+    dups = dup_pulses;
+    send_tagged(0, 2, 7, 20, 15);
+    send_tagged(0, 2, 7, 20, 16);
     drain();
-    check(writes[0] + writes[1] + writes[2] + writes[3] == earlier + 128, "slot 2 landed past the waiting fragment");
-    check(landed == 8'h05, $sformatf("landed is 0x%02h", landed));
-    check_latency(0, "while VC 1 waits");
-    check(fifo_valid[1] == 1'b1, "the waiting fragment is still at the head of VC 1");
+    check(dup_pulses == dups + 1, $sformatf("%0d duplicates counted", dup_pulses - dups));
+    check(holds(2, 1, 7, 20, 0, 15), "engine 2 slot 7 keeps the first copy");
 
-    // Free slot 0 and let the waiting fragment land
-    $display("tb_rx: freeing slot 0");
-    free_slot(0);
-    repeat (20) @(posedge clk);
-    check(land_tag[2:0] == 3'd1, $sformatf("slot 0 lands tag %0d", land_tag[2:0]));
-    check(landed == 8'h04, $sformatf("landed is 0x%02h", landed));
-    check(memory[0][0][0] == sample(1, 0, 0, 0, 2), "the waiting fragment landed");
-    worst = '{0, 0};
-    for (int k = 1; k < 64; k++) begin
-      send_fragment(1, 1, {k[5], k[0]}, 0, 4 * k[4:1], 2);
+    // Round robin over the data VCs with an engine that stops taking writes
+    $display("tb_rx: round robin over three data VCs");
+    ready_percent[0] = 0;
+    dispatch_vc.delete();
+    for (int q = 0; q < 4; q++) begin
+      send_tagged(0, 0, 1, 4 * q, 20);
+      send_tagged(1, 0, 1, 4 * q, 21);
+      send_tagged(2, 0, 0, 16 + 4 * q, 22);
     end
-    drain();
+    repeat (80) @(negedge clk);
+    check(dispatch_vc.size() == 1, $sformatf("%0d fragments taken while engine 0 is not ready", dispatch_vc.size()));
+    check(land_valid[0] == 1'b0, "no landing write to engine 0 while it is not ready");
+    ready_percent[0] = 100;
+    drain(60);
+    rotating = 1'b1;
+    order_text = "";
+    for (int i = 0; i < dispatch_vc.size(); i++) begin
+      order_text = {order_text, $sformatf("%0d", dispatch_vc[i])};
+    end
+    for (int i = 2; i < 10; i++) begin
+      if (dispatch_vc[i] != (dispatch_vc[i - 1] + 1) % 3) begin
+        rotating = 1'b0;
+      end
+    end
+    check(dispatch_vc.size() == 12 && rotating, $sformatf("VCs taken in turn while all three wait: %s", order_text));
+    for (int q = 0; q < 4; q++) begin
+      check(holds(0, 1, 1, 4 * q, 0, 20) && holds(0, 0, 1, 4 * q, 1, 21) && holds(0, 0, 0, 16 + 4 * q, 2, 22),
+            $sformatf("point %0d of passes 0, 1 and 2 landed in their pairs", 4 * q));
+    end
+
+    // An ahead fragment still in its engine's buffer when its slot is freed
+    // lands in the pair it was steered to and counts for the new base pass
+    $display("tb_rx: slot freed while a pass 1 fragment waits in the engine buffer");
+    for (int k = 0; k < 64; k++) begin
+      if (!(k[5] == 1'b1 && k[0] == 1'b1 && k[4:1] == 4'd9)) begin
+        send_tagged(0, {k[5], k[0]}, 3, 4 * k[4:1], 30);
+      end
+    end
+    for (int k = 0; k < 64; k++) begin
+      if (!(k[5] == 1'b1 && k[0] == 1'b1 && k[4:1] == 4'd5)) begin
+        send_tagged(1, {k[5], k[0]}, 3, 4 * k[4:1], 31);
+      end
+    end
+    drain(40);
+    send_tagged(0, 3, 3, 36, 30);
+    drain(40);
+    check(landed[3], "slot 3 landed with pass 0");
+    ready_percent[3] = 0;
+    send_tagged(1, 3, 3, 20, 31);
+    repeat (30) @(negedge clk);
+    check(u_rx_steer.entry_valid[3] != 3'd0, "the pass 1 fragment waits in engine 3's buffer");
+    free_slot(3);
+    repeat (4) @(negedge clk);
+    ready_percent[3] = 100;
+    repeat (10) @(negedge clk);
     for (int e = 0; e < 4; e++) begin
-      check_slot(e, 0, 1, 2, "pass 1");
+      check_slot(e, 0, 3, 1, 31, "pass 1 after the free");
     end
-    check(landed == 8'h05, $sformatf("landed is 0x%02h", landed));
-    check_latency(1, "pass 1 on VC 1");
+    check(landed[3] && slot_tag(3) == 1, $sformatf("slot 3 landed with pass %0d", slot_tag(3)));
 
-    // Malformed packets
+    // Landing writes while the engines are ready only now and then
+    $display("tb_rx: slot 5 lands while each engine is ready in 40%% of cycles");
+    for (int e = 0; e < 4; e++) begin
+      ready_percent[e] = 40;
+    end
+    send_slot(0, 5, 40);
+    drain(200);
+    for (int e = 0; e < 4; e++) begin
+      ready_percent[e] = 100;
+      check_slot(e, 1, 5, 0, 40, "ready now and then");
+    end
+    check(landed[5], "slot 5 landed");
+
+    // Malformed packets on VC 1
     $display("tb_rx: malformed packets");
-    earlier = writes[0] + writes[1] + writes[2] + writes[3];
-    push(0, 1'b0, 128'd1);
-    push(0, 1'b0, 128'd2);
-    push(0, 1'b1, header(4'd0, NODE, 0, 0, 4, 0, 16'd0));
-    push(0, 1'b0, 128'd3);
-    send_fragment(0, 0, 0, 4, 0, 4);
-    push(0, 1'b1, header(4'd5, NODE, 0, 0, 0, 0, 16'd0));
-    push(0, 1'b0, 128'd0);
-    push(0, 1'b0, 128'd0);
-    push(0, 1'b1, header(4'd3, NODE, 0, 0, 0, 0, 16'd0));
-    push(0, 1'b0, 128'd0);
-    push(0, 1'b0, 128'd0);
-    send_fragment(0, 0, 1, 4, 0, 4, 7'd3);
+    earlier = total_writes();
+    bads = bad_pulses;
+    push(1, 1'b0, 128'd1);
+    push(1, 1'b0, 128'd2);
+    push(1, 1'b1, header(4'd0, NODE, 1, 0, 4, 0, 16'd0));
+    push(1, 1'b0, 128'd3);
+    send_tagged(1, 0, 4, 0, 4);
+    push(1, 1'b1, header(4'd5, NODE, 1, 0, 4, 4, 16'd0));
+    push(1, 1'b0, 128'd0);
+    push(1, 1'b0, 128'd0);
+    push(1, 1'b1, header(4'd3, NODE, 1, 0, 4, 4, 16'd0));
+    push(1, 1'b0, 128'd0);
+    push(1, 1'b0, 128'd0);
+    send_fragment(1, 1, 1, 4, 0, 4, 7'd3);
     drain();
-    check(writes[0] + writes[1] + writes[2] + writes[3] == earlier + 2, "only the complete fragment landed");
-    check(memory[0][4][0] == sample(0, 0, 4, 0, 4), "the fragment after a cut header landed");
-    expect_register(16'h0043, 32'd5, "DROP_BAD");
+    check(total_writes() == earlier + 2, "only the complete fragment landed");
+    check(holds(0, 1, 4, 0, 1, 4), "the fragment after a cut header landed");
+    check(bad_pulses - bads == 5, $sformatf("%0d malformed packets counted", bad_pulses - bads));
+    expect_register(16'h0043, 32'd7, "DROP_BAD");
 
     // Status response buffer
     $display("tb_rx: status reads with the response buffer full");
@@ -581,19 +776,19 @@ module tb_rx;
     expect_register(16'h0040, 32'h0000_0010, "STATUS");
 
     // A flit beyond the credits is lost
-    $display("tb_rx: lost flit");
-    send_fragment(1, 1, 0, 6, 0, 5, NODE, 1'b1);
+    $display("tb_rx: lost flit on VC 2");
+    send_tagged(2, 0, 6, 0, 5, 1'b1);
     drain();
     @(negedge clk);
     ignore_credits = 1'b1;
-    send_fragment(1, 1, 0, 6, 4, 5, NODE, 1'b1);
-    send_fragment(1, 1, 0, 6, 8, 5, NODE, 1'b1);
-    push(1, 1'b1, header(4'd0, NODE, 1, 0, 6, 12, 16'd0), 1'b1, 1'b1);
-    push(1, 1'b0, 128'd0, 1'b0);
+    send_tagged(2, 0, 6, 4, 5, 1'b1);
+    send_tagged(2, 0, 6, 8, 5, 1'b1);
+    push(2, 1'b1, header(4'd0, NODE, 2, 0, 6, 12, 16'd0), 1'b1, 1'b1);
+    push(2, 1'b0, 128'd0, 1'b0);
     drain();
     @(negedge clk);
     ignore_credits = 1'b0;
-    expect_register(16'h0043, 32'd6, "DROP_BAD after a lost flit");
+    expect_register(16'h0043, 32'd8, "DROP_BAD after a lost flit");
 
     // Core reset in the middle of a packet
     $display("tb_rx: reset in the middle of a packet");
@@ -602,107 +797,70 @@ module tb_rx;
     repeat (3) @(posedge clk);
     reset_block();
     repeat (12) @(posedge clk);
-    push(0, 1'b0, 128'd9);
-    push(1, 1'b0, 128'd9);
+    for (int v = 0; v < 4; v++) begin
+      push(v, 1'b0, 128'd9);
+    end
     drain();
-    check((fifo_valid == 2'b00), "payload flits after reset were dropped before the FIFOs");
-    check((credits[0] == 8) && (credits[1] == 8),
-          $sformatf("the dropped flits' credits came back (%0d and %0d held)", credits[0], credits[1]));
-    check_latency(0, "dropped before a header");
-    check_latency(1, "dropped before a header");
-    push(0, 1'b1, header(4'd1, 7'd0, 0, 0, 0, 0, 16'h0001));
-    push(0, 1'b0, {96'd0, 32'(NODE)});
-    push(0, 1'b0, 128'd0);
+    check((fifo_valid == 4'b0000), "payload flits after reset were dropped before the FIFOs");
+    check((credits[0] == 8) && (credits[1] == 8) && (credits[2] == 8) && (credits[3] == 8),
+          $sformatf("the dropped flits' credits came back (%0d, %0d, %0d and %0d held)",
+                    credits[0], credits[1], credits[2], credits[3]));
+    for (int v = 0; v < 4; v++) begin
+      check_latency(v, "dropped before a header");
+    end
+    send_write(16'h0001, 32'(NODE), CONFIG_VC, 7'd0);
     drain();
     expect_register(16'h0043, 32'd0, "DROP_BAD after reset");
-    check(land_tag == 24'd0, "landing tags back to 0");
+    check(base_tag == 24'd0 && base_pair == 8'hAA, "landing records back to their reset values");
     check(landed == 8'h00, "no slot landed after reset");
 
-    // Both VCs at once
-    $display("tb_rx: both VCs interleaved");
-    worst = '{0, 0};
+    // All three data VCs at once, with slot 0 moved on to pass 1 first
+    $display("tb_rx: three data VCs interleaved");
+    send_slot(0, 0, 5);
+    drain(40);
+    free_slot(0);
+    clear_latency();
     for (int k = 0; k < 64; k++) begin
-      send_fragment(0, 0, {k[5], k[0]}, 1, 4 * k[4:1], 6);
-      send_fragment(1, 0, {~k[5], ~k[0]}, 3, 4 * k[4:1], 6);
+      send_tagged(0, {k[5], k[0]}, 1, 4 * k[4:1], 6);
+      send_tagged(1, {~k[5], ~k[0]}, 3, 4 * k[4:1], 7);
+      send_tagged(2, {k[0], ~k[5]}, 0, 4 * k[4:1], 8);
     end
-    drain();
+    drain(40);
     for (int e = 0; e < 4; e++) begin
-      check_slot(e, 1, 0, 6, "interleaved VC 0");
-      check_slot(e, 3, 0, 6, "interleaved VC 1");
+      check_slot(e, 1, 1, 0, 6, "interleaved VC 0, slot 1 base");
+      check_slot(e, 0, 3, 1, 7, "interleaved VC 1, slot 3 ahead");
+      check_slot(e, 0, 0, 2, 8, "interleaved VC 2, slot 0 ahead");
     end
-    check(landed == 8'h0A, $sformatf("landed is 0x%02h", landed));
+    check(landed == 8'h02, $sformatf("landed is 0x%02h", landed));
     check_latency(0, "interleaved");
     check_latency(1, "interleaved");
+    check_latency(2, "interleaved");
 
     // Fragments for one engine back to back outrun its landing rate
     $display("tb_rx: one engine at full rate (contention, latency reported only)");
-    worst = '{0, 0};
+    clear_latency();
     for (int q = 0; q < 16; q++) begin
-      send_fragment(0, 0, 3, 5, 4 * q, 8);
+      send_tagged(0, 3, 5, 4 * q, 8);
     end
     drain();
-    check_slot(3, 5, 0, 8, "one engine");
+    check(holds(3, 1, 5, 0, 0, 8) && holds(3, 1, 5, 60, 0, 8), "one engine's slot landed");
     $display("  note  worst credit latency with one engine %0d cycles", worst[0]);
-
-    // A fragment two passes ahead waits through two frees, and one three
-    // passes ahead is out of range
-    $display("tb_rx: fragment two passes ahead waits");
-    send_slot(0, 0, 6, 11);
-    drain();
-    check(landed == 8'h4A, $sformatf("landed is 0x%02h", landed));
-    earlier = range_pulses;
-    send_fragment(0, 2, 1, 6, 8, 12, NODE, 1'b1);
-    repeat (30) @(posedge clk);
-    check(fifo_valid[0] && (u_rx_steer.header[0][20:18] == 3'd2), "the tag 2 fragment waits at the head of VC 0");
-    free_slot(6);
-    repeat (20) @(posedge clk);
-    check(land_tag[20:18] == 3'd1, $sformatf("slot 6 lands tag %0d", land_tag[20:18]));
-    check(fifo_valid[0] && (u_rx_steer.header[0][20:18] == 3'd2), "the tag 2 fragment still waits one pass ahead");
-    worst = '{0, 0};
-    send_slot(1, 1, 6, 13);
-    drain();
-    check(landed == 8'h4A, $sformatf("landed is 0x%02h with tag 1 in slot 6", landed));
-    check_latency(1, "tag 1 past the waiting fragment");
-    for (int e = 0; e < 4; e++) begin
-      check_slot(e, 6, 1, 13, "pass 1 past the waiting fragment");
-    end
-    free_slot(6);
-    repeat (20) @(posedge clk);
-    check(land_tag[20:18] == 3'd2, $sformatf("slot 6 lands tag %0d", land_tag[20:18]));
-    check(memory[1][6][8] == sample(2, 1, 6, 8, 12) && memory[1][6][11] == sample(2, 1, 6, 11, 12),
-          "the tag 2 fragment landed");
-    check(range_pulses == earlier, $sformatf("%0d fragments counted out of range", range_pulses - earlier));
-    send_fragment(1, 3, 2, 2, 0, 14);
-    drain();
-    check(range_pulses == earlier + 1, "a tag 3 fragment for a slot that lands tag 0 is out of range");
-
-    // A copy right behind its fragment on the same VC is decoded before the
-    // first copy's mask bit is set, and is still dropped
-    $display("tb_rx: duplicate right behind its fragment on one VC");
-    earlier = dup_pulses;
-    send_fragment(1, 0, 2, 7, 20, 15);
-    send_fragment(1, 0, 2, 7, 20, 16);
-    drain();
-    check(dup_pulses == earlier + 1, $sformatf("%0d duplicates counted", dup_pulses - earlier));
-    check(memory[2][7][20] == sample(0, 2, 7, 20, 15) && memory[2][7][23] == sample(0, 2, 7, 23, 15),
-          "engine 2 slot 7 keeps the first copy");
 
     // Two fragments in a row for one engine fit its buffer, so pairs of them
     // at the link rate keep the link busy in every cycle
     $display("tb_rx: pairs of fragments for one engine at the link rate");
-    worst = '{0, 0};
+    clear_latency();
     link_first = -1;
     link_flits = 0;
     measure = 1'b1;
     for (int k = 0; k < 64; k++) begin
-      send_fragment(0, 0, k[2:1], 2, 4 * (2 * (k >> 3) + k[0]), 17);
+      send_tagged(0, k[2:1], 2, 4 * (2 * (k >> 3) + k[0]), 17);
     end
     drain();
     measure = 1'b0;
     for (int e = 0; e < 4; e++) begin
-      check_slot(e, 2, 0, 17, "engine pairs");
+      check_slot(e, 0, 2, 0, 17, "engine pairs");
     end
-    check(landed[2], "slot 2 landed");
     check(link_last - link_first + 1 == link_flits,
           $sformatf("%0d flits in %0d cycles", link_flits, link_last - link_first + 1));
     check_latency(0, "engine pairs");
@@ -716,7 +874,7 @@ module tb_rx;
   end
 
   initial begin
-    #200000;
+    #300000;
     $display("FAIL tb_rx: time-out");
     $finish;
   end

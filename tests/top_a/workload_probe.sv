@@ -59,7 +59,7 @@ module workload_probe;
                      (bench_top.dut.u_pass_ctl.x_start || bench_top.dut.u_pass_ctl.y_start) ? "pencil" : "no pencil",
                      bench_top.dut.u_pass_ctl.order_tag, bench_top.dut.u_pass_ctl.order_slot,
                      bench_top.dut.u_pass_ctl.landed,
-                     bench_top.dut.u_pass_ctl.land_tag[3*bench_top.dut.u_pass_ctl.order_slot +: 3],
+                     bench_top.dut.u_pass_ctl.base_tag[3*bench_top.dut.u_pass_ctl.order_slot +: 3],
                      bench_top.dut.u_pass_ctl.engines_busy, bench_top.dut.u_pass_ctl.quarter_empty,
                      hold_cycles, staging_rows);
           end
@@ -73,10 +73,10 @@ module workload_probe;
       // Log landings and frees
       for (int slot = 0; slot < 8; slot++) begin
         if (slots_verbose && bench_top.dut.u_rx_steer.landed_q[slot] && !landed_last[slot]) begin
-          $display("probe %0d: slot %0d landed tag %0d", cycle, slot, bench_top.dut.u_rx_steer.tag_q[slot]);
+          $display("probe %0d: slot %0d landed tag %0d in pair %0d", cycle, slot, bench_top.dut.u_rx_steer.base_tag_q[slot], bench_top.dut.u_rx_steer.base_pair_q[slot]);
         end
         if (slots_verbose && bench_top.dut.u_rx_steer.freed_hit[slot]) begin
-          $display("probe %0d: slot %0d freed from tag %0d", cycle, slot, bench_top.dut.u_rx_steer.tag_q[slot]);
+          $display("probe %0d: slot %0d freed from tag %0d", cycle, slot, bench_top.dut.u_rx_steer.base_tag_q[slot]);
         end
       end
       landed_last = bench_top.dut.u_rx_steer.landed_q;
@@ -92,7 +92,7 @@ module workload_probe;
       if (bench_top.net_in_valid) begin
         in_busy++;
       end
-      for (int vc = 0; vc < 2; vc++) begin
+      for (int vc = 0; vc < 3; vc++) begin
         if (bench_top.dut.u_rx_steer.complete[vc] && !bench_top.dut.u_rx_steer.grant[vc]) begin
           if (bench_top.dut.u_rx_steer.verdict[vc] == 3'd0) begin
             rx_slot_waits++;

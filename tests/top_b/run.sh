@@ -46,6 +46,7 @@ if compile tb_out_tx "$root/tests/top_b/tb_out_tx.sv" "$rtl/out_path.sv" "$rtl/n
   run tb_out_tx PASS
   run tb_out_tx FAIL +inject=1
   run tb_out_tx FAIL +inject=2
+  run tb_out_tx FAIL +inject=3
 else
   failed=1
 fi
@@ -54,6 +55,7 @@ if compile tb_grid_if "$root/tests/top_b/tb_grid_if.sv" "$rtl/grid_if.sv" "$rtl/
      "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/map_addr.sv"; then
   run tb_grid_if PASS
   run tb_grid_if FAIL +inject=1
+  run tb_grid_if FAIL +inject=2
 else
   failed=1
 fi

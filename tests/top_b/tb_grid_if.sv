@@ -32,8 +32,9 @@ module tb_grid_if;
   logic         go_valid = 1'b0;
   logic [255:0] go_data = '0;
   logic         go_ready;
+  logic         last_pass_start = 1'b0;
   logic         gp_valid;
-  logic         gp_vc;
+  logic [1:0]   gp_vc;
   logic [127:0] gp_header;
   logic [127:0] gp_flit1;
   logic [127:0] gp_flit2;
@@ -68,6 +69,7 @@ module tb_grid_if;
     .grid_base      (grid_base),
     .grid_kmask     (grid_kmask),
     .grid_smask     (grid_smask),
+    .last_pass_start (last_pass_start),
     .go_valid       (go_valid),
     .go_data        (go_data),
     .go_ready       (go_ready),
@@ -129,10 +131,27 @@ module tb_grid_if;
     end
   end
 
-  // Fragment sink on the core side
+  // Fragment sink on the core side, with a model of the lap: open after
+  // either reset and after each LAST pass start, closed by fragment 0
   int fragment = 0;
   int fragments_seen = 0;
   int literal_checks = 0;
+  bit lap_open_model = 1'b1;
+  bit auto_lap = 1'b1;
+  bit lap_pulsed = 1'b0;
+  bit pulse_request = 1'b0;
+  int lap_errors = 0;
+
+  // Start a LAST pass once in the middle of each lap while auto_lap is set
+  always @(posedge clk_core) begin
+    if ((auto_lap && !lap_pulsed && ((fragment >= 256) || (fragment == 0 && !lap_open_model))) || pulse_request) begin
+      last_pass_start <= (inject != 2);
+      lap_pulsed = 1'b1;
+      pulse_request = 1'b0;
+    end else begin
+      last_pass_start <= 1'b0;
+    end
+  end
 
   always @(posedge clk_core) begin
     logic [15:0] dest;
@@ -141,6 +160,15 @@ module tb_grid_if;
     logic [31:0] literal;
     gp_ready <= ($urandom_range(1, 100) <= gp_rate);
     if (gp_valid && gp_ready) begin
+      if (fragment == 0) begin
+        if (!lap_open_model) begin
+          $display("TB ERROR: fragment 0 of a lap sent while the lap was closed");
+          errors++;
+          lap_errors++;
+        end
+        lap_open_model = 1'b0;
+        lap_pulsed = 1'b0;
+      end
       fragments_seen++;
       tag = (inject == 1) ? grid_tag ^ 3'd1 : grid_tag;
       dest = grid_base | deposit(16'(fragment % 64), grid_kmask) | deposit(16'((fragment / 64) % 8), grid_smask);
@@ -156,7 +184,7 @@ module tb_grid_if;
         void'(accepted.pop_front());
         void'(accepted.pop_front());
       end
-      if (gp_header != {96'd0, header} || gp_vc != tag[0]) begin
+      if (gp_header != {96'd0, header} || gp_vc != 2'(tag % 3)) begin
         $display("TB ERROR: fragment %0d header %h, expected %h", fragment, gp_header[31:0], header);
         errors++;
       end
@@ -171,6 +199,9 @@ module tb_grid_if;
         literal_checks++;
       end
       fragment = (fragment + 1) % 512;
+    end
+    if (last_pass_start || ((inject == 2) && lap_pulsed && !lap_open_model && (fragment >= 256))) begin
+      lap_open_model = 1'b1;
     end
   end
 
@@ -239,6 +270,8 @@ module tb_grid_if;
     accepted.delete();
     epoch_beats = 0;
     fragment = 0;
+    lap_open_model = 1'b1;
+    lap_pulsed = 1'b0;
     epoch++;
     out_beat = 2 * packets_handed;
     // Offer a beat in every cycle across the release
@@ -262,6 +295,8 @@ module tb_grid_if;
     end
     in_rate = saved_rate;
   endtask
+
+  int held_from;
 
   task automatic settle(input int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -310,6 +345,46 @@ module tb_grid_if;
     in_rate = 100;
     gp_rate = 100;
     settle(4000);
+
+    // The next lap waits for a LAST pass, and one LAST pass opens one lap
+    $display("TB: next lap held until a LAST pass starts");
+    auto_lap = 1'b0;
+    in_rate = 100;
+    gp_rate = 100;
+    out_rate = 100;
+    while (!(fragment == 0 && !lap_open_model)) begin
+      settle(1);
+    end
+    held_from = fragments_seen;
+    settle(400);
+    if (fragments_seen != held_from || grid_in_ready) begin
+      $display("TB ERROR: %0d fragments sent and grid_in_ready %0d while the lap was closed",
+               fragments_seen - held_from, grid_in_ready);
+      errors++;
+    end else begin
+      $display("TB: no fragment for 400 cycles and grid_in_ready low with the lap closed");
+    end
+    pulse_request = 1'b1;
+    settle(3);
+    pulse_request = 1'b1;
+    settle(40);
+    if (fragments_seen == held_from) begin
+      $display("TB ERROR: fragment 0 not sent after a LAST pass started");
+      errors++;
+    end
+    while (!(fragment == 0 && !lap_open_model)) begin
+      settle(1);
+    end
+    held_from = fragments_seen;
+    settle(400);
+    if (fragments_seen != held_from) begin
+      $display("TB ERROR: two LAST pass starts opened two laps");
+      errors++;
+    end else begin
+      $display("TB: two LAST pass starts before fragment 0 opened one lap");
+    end
+    auto_lap = 1'b1;
+    settle(1500);
 
     // Drain
     in_limit = 0;

@@ -27,7 +27,7 @@ module tb_out_tx;
 
   // Between the two units
   logic         op_valid;
-  logic         op_vc;
+  logic [1:0]   op_vc;
   logic [127:0] op_header;
   logic [127:0] op_flit1;
   logic [127:0] op_flit2;
@@ -43,7 +43,7 @@ module tb_out_tx;
   logic [31:0]  rsp_data = '0;
   logic         rsp_ready;
   logic         gp_valid = 1'b0;
-  logic         gp_vc = 1'b0;
+  logic [1:0]   gp_vc = '0;
   logic [127:0] gp_header = '0;
   logic [127:0] gp_flit1 = '0;
   logic [127:0] gp_flit2 = '0;
@@ -52,9 +52,9 @@ module tb_out_tx;
   // Link
   logic         net_out_valid;
   logic         net_out_head;
-  logic         net_out_vc;
+  logic [1:0]   net_out_vc;
   logic [127:0] net_out_flit;
-  logic [1:0]   net_out_credit = '0;
+  logic [3:0]   net_out_credit = '0;
 
   out_path u_out (
     .clk_core       (clk),
@@ -141,7 +141,7 @@ module tb_out_tx;
 
   // Expected packets, keyed by tag and landing address
   logic [255:0] expect_data [int];
-  logic         expect_vc [int];
+  logic [1:0]   expect_vc [int];
   int           network_packets = 0;
   int           response_packets = 0;
   int           grid_packets = 0;
@@ -165,7 +165,7 @@ module tb_out_tx;
         errors++;
       end
       expect_data[key] = data;
-      expect_vc[key] = table_next[tag][0];
+      expect_vc[key] = 2'(table_next[tag] % 3);
     end
   endtask
 
@@ -223,11 +223,12 @@ module tb_out_tx;
     res_valid <= 4'b0000;
   endtask
 
-  // Router: credits held by the block, returned after a delay
-  int credit_held [2];
+  // Router: credits held by the block, returned after a delay, and held
+  // back per VC on request
+  int credit_held [4];
   int credit_delay = 6;
-  bit credit_stop = 1'b0;
-  int return_queue [2][$];
+  logic [3:0] credit_stop = '0;
+  int return_queue [4][$];
   int cycle = 0;
 
   always @(posedge clk) begin
@@ -235,8 +236,8 @@ module tb_out_tx;
   end
 
   always @(posedge clk) begin
-    for (int v = 0; v < 2; v++) begin
-      if (!credit_stop && return_queue[v].size() > 0 && return_queue[v][0] <= cycle) begin
+    for (int v = 0; v < 4; v++) begin
+      if (!credit_stop[v] && return_queue[v].size() > 0 && return_queue[v][0] <= cycle) begin
         void'(return_queue[v].pop_front());
         net_out_credit[v] <= 1'b1;
         credit_held[v]++;
@@ -247,7 +248,7 @@ module tb_out_tx;
   end
 
   task automatic grant_credits(input int count);
-    for (int v = 0; v < 2; v++) begin
+    for (int v = 0; v < 4; v++) begin
       for (int i = 0; i < count; i++) begin
         return_queue[v].push_back(0);
       end
@@ -256,8 +257,9 @@ module tb_out_tx;
 
   // Link monitor
   int           flit_index = 0;
-  logic         packet_vc;
+  logic [1:0]   packet_vc;
   logic [127:0] packet_flits [3];
+  int           vc_packets [4] = '{0, 0, 0, 0};
 
   always @(posedge clk) begin
     if (rst_n && net_out_valid) begin
@@ -278,6 +280,7 @@ module tb_out_tx;
       packet_vc = net_out_vc;
       packet_flits[flit_index] = net_out_flit;
       if (flit_index == 2) begin
+        vc_packets[packet_vc]++;
         check_packet();
         flit_index = 0;
       end else begin
@@ -302,7 +305,7 @@ module tb_out_tx;
       response_packets++;
       kinds = {kinds, "r"};
       if (header[10:4] != rsp_dst || header[17:11] != node_id || header[47:32] != rsp_addr
-          || packet_flits[1] != {96'd0, rsp_data} || packet_flits[2] != '0 || packet_vc != 1'b0) begin
+          || packet_flits[1] != {96'd0, rsp_data} || packet_flits[2] != '0 || packet_vc != 2'd3) begin
         $display("TB ERROR: bad status response %h", header);
         errors++;
       end
@@ -311,6 +314,10 @@ module tb_out_tx;
     if (header[17:11] == 7'd99) begin
       grid_packets++;
       kinds = {kinds, "g"};
+      if (packet_vc != gp_vc) begin
+        $display("TB ERROR: grid packet on VC %0d, offered on VC %0d", packet_vc, gp_vc);
+        errors++;
+      end
       return;
     end
     kinds = {kinds, "e"};
@@ -401,6 +408,7 @@ module tb_out_tx;
   end
 
   initial begin
+    int counted [4];
     if ($value$plusargs("inject=%d", inject)) begin
       $display("TB: fault injection %0d", inject);
     end
@@ -471,7 +479,7 @@ module tb_out_tx;
       begin
         repeat (40) @(posedge clk);
         gp_header <= {96'd0, 14'd0, 7'd99, 11'd0};
-        gp_vc <= 1'b1;
+        gp_vc <= 2'd1;
         gp_request = 12;
         repeat (30) @(posedge clk);
         rsp_dst <= 7'd5;
@@ -509,9 +517,51 @@ module tb_out_tx;
     check_by_hand(2, 32'h1294_A950, "point 4 from k[1]");
     check_by_hand(63, 32'hF2F4_A950, "point 60 in engine 3");
 
-    // Staged packets keep their map when a pass of the same parity starts
-    $display("TB: pass 6 waits in staging while pass 0 starts with another map");
-    credit_stop = 1'b1;
+    // A source whose VC lacks credits holds up neither of the others
+    $display("TB: engine packets without credits on VC 0 beside grid packets and a response");
+    kinds = "";
+    counted = vc_packets;
+    credit_stop[0] = 1'b1;
+    if (inject == 3) begin
+      credit_stop[2] = 1'b1;
+    end
+    start_pass(5, 1'b0);
+    expect_slot(4, 5);
+    fork
+      produce_slot(4, 5);
+      begin
+        repeat (60) @(posedge clk);
+        gp_vc <= 2'd2;
+        gp_request = gp_sent + 10;
+        rsp_addr <= 16'h0042;
+        rsp_data <= 32'h0000_0007;
+        rsp_request = rsp_sent + 1;
+      end
+    join
+    repeat (300) @(posedge clk);
+    $display("TB: %0d packets on VC 0, %0d on VC 2 and %0d on VC 3 while VC 0 had no credits returned",
+             vc_packets[0] - counted[0], vc_packets[2] - counted[2], vc_packets[3] - counted[3]);
+    if (gp_sent != gp_request || rsp_sent != rsp_request) begin
+      $display("TB ERROR: grid packets (%0d of %0d) or the response (%0d of %0d) waited behind VC 0",
+               gp_sent, gp_request, rsp_sent, rsp_request);
+      errors++;
+    end
+    if (expect_data.size() == 0) begin
+      $display("TB ERROR: every engine packet left although VC 0 had no credits returned");
+      errors++;
+    end
+    credit_stop[0] = 1'b0;
+    credit_stop[2] = 1'b0;
+    wait_drained(3000);
+    if (vc_packets[1] == 0 || vc_packets[2] == 0 || vc_packets[3] == 0 || vc_packets[0] == 0) begin
+      $display("TB ERROR: packets per VC %0d %0d %0d %0d, every VC should have carried some",
+               vc_packets[0], vc_packets[1], vc_packets[2], vc_packets[3]);
+      errors++;
+    end
+
+    // Staged packets keep their map when the two passes after theirs start
+    $display("TB: pass 6 waits in staging while passes 0 and 7 start with other maps");
+    credit_stop = 4'hF;
     start_pass(6, 1'b0);
     expect_slot(3, 6);
     produce_slot(3, 6);
@@ -525,11 +575,15 @@ module tb_out_tx;
     table_smask[0] = 16'h0007;
     table_next[0] = 3'd3;
     start_pass(0, 1'b0);
+    table_base[7] = 16'h6600;
+    table_kmask[7] = 16'h003F;
+    table_smask[7] = 16'h01C0;
+    start_pass(7, 1'b0);
     expect_slot(2, 0);
     produce_slot(2, 0);
     repeat (10) @(posedge clk);
     $display("TB: %0d rows wait in staging when the credits return", $countones(u_out.pending));
-    credit_stop = 1'b0;
+    credit_stop = 4'h0;
     wait_drained(3000);
 
     // Last pass: all through staging to the grid output, slot and k in order
@@ -562,8 +616,8 @@ module tb_out_tx;
       end
     join
     wait_drained(5000);
-    if (network_packets != 576) begin
-      $display("TB ERROR: %0d network packets instead of 576", network_packets);
+    if (network_packets != 640) begin
+      $display("TB ERROR: %0d network packets instead of 640", network_packets);
       errors++;
     end
 

@@ -17,14 +17,14 @@ module xprop_tb;
   logic         rst_grid_n = 1'bx;
   logic         net_in_valid = 1'b0;
   logic         net_in_head = 1'b0;
-  logic         net_in_vc = 1'b0;
+  logic [1:0]   net_in_vc = '0;
   logic [127:0] net_in_flit = '0;
-  wire  [1:0]   net_in_credit;
+  wire  [3:0]   net_in_credit;
   wire          net_out_valid;
   wire          net_out_head;
-  wire          net_out_vc;
+  wire  [1:0]   net_out_vc;
   wire  [127:0] net_out_flit;
-  logic [1:0]   net_out_credit = '0;
+  logic [3:0]   net_out_credit = '0;
   logic         grid_in_valid = 1'b0;
   wire          grid_in_ready;
   logic [127:0] grid_in_data = '0;
@@ -105,7 +105,7 @@ module xprop_tb;
     end
   end
 
-  // Count the flits that leave, and the credits granted on VC 0
+  // Count the flits that leave, and the credits granted on VC 3
   int out_flits = 0;
   int out_heads = 0;
   int credits_in = 0;
@@ -123,18 +123,18 @@ module xprop_tb;
         out_heads++;
       end
     end
-    if (checking && net_in_credit[0] === 1'b1) begin
+    if (checking && net_in_credit[3] === 1'b1) begin
       credits_in++;
     end
   end
 
-  // Send one flit on the network port
+  // Send one flit on VC 3 of the network port
   task automatic send_flit(logic head, logic [127:0] flit);
     @(posedge clk_core);
     #0.1;
     net_in_valid = 1'b1;
     net_in_head = head;
-    net_in_vc = 1'b0;
+    net_in_vc = 2'd3;
     net_in_flit = flit;
     @(posedge clk_core);
     #0.1;
@@ -175,10 +175,10 @@ module xprop_tb;
     // reset behind its synchronizers
     repeat (SETTLE_CYCLES) @(posedge clk_core);
     #0.1;
-    net_out_credit = 2'b11;
+    net_out_credit = 4'b1111;
     repeat (6) @(posedge clk_core);
     #0.1;
-    net_out_credit = 2'b00;
+    net_out_credit = 4'b0000;
 
     // Read the ID register once the receive path has granted credits
     waited = 0;
@@ -186,7 +186,7 @@ module xprop_tb;
       @(posedge clk_core);
       waited++;
     end
-    $display("xprop: %0d credits granted on VC 0, sending a status read", credits_in);
+    $display("xprop: %0d credits granted on VC 3, sending a status read", credits_in);
     send_flit(1'b1, {80'd0, 16'h0000, 14'd0, 7'd5, 7'd0, 4'd2});
     send_flit(1'b0, '0);
     send_flit(1'b0, '0);
