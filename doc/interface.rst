@@ -128,9 +128,9 @@ and ``k[5]``, as ``MAP_KMASK`` = ``0x011F`` does with ``k[4:1]`` as the
 point. Successive packets then alternate between two landing engines both
 in the order of production, in which ``k[5]`` changes every packet, and in
 staging order, in which ``k[0]`` does. One engine writes a fragment at
-most every four cycles, and its buffer of two lets a second fragment follow
-three cycles behind the first, while the link brings one every three
-cycles. A map whose engine bits stay the same for runs of packets therefore
+most every four cycles, and its buffer of three payload flits lets a
+second fragment follow three cycles behind the first, while the link brings
+one every three cycles. A map whose engine bits stay the same for runs of packets therefore
 makes the receiver's landing the bottleneck of the exchange.
 
 A loopback map, which returns every packet to its own node with the slot

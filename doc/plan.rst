@@ -161,8 +161,8 @@ unit           job
 ``net_rx``     input register, one 8-entry receive FIFO for each of the four
                VCs, credit return, head-bit framing
 ``rx_steer``   takes whole packets from the four FIFOs; steers data fragments
-               to the engines' landing ports through a 2-entry buffer per
-               engine; keeps a landing record per slot; hands configuration
+               to the engines' landing ports through a buffer of three
+               payload flits per engine; keeps a landing record per slot; hands configuration
                and status packets to ``cfg``
 ``cfg``        control and status registers, status responses
 ``pass_ctl``   slot starts, pencil starts, holds, pass sequence
@@ -356,8 +356,8 @@ Y's turn, and the mean of the two kinds of boundary is about 1,600.
 Lost link cycles grow the staging backlog until the quarter hold delays
 slot starts. The schedule model (``make model-throughput``) shows that one
 cycle lost after each window of results costs about four cycles a pass.
-The receive path's buffer of two fragments per engine exists for this
-reason.
+The receive path's buffer of three payload flits per engine, which rides
+out a landing write held back by the banks, exists for this reason.
 
 A single transform, from grid in to grid out, waits at each pass boundary
 for the whole previous pass, and is reported on its own. The results of a
