@@ -190,7 +190,8 @@ and the bound does not hold, in exactly these cases:
 #. An earlier flit of the same VC is waiting for one of the cases in this
    list.
 #. A landing engine's write buffer is full: one engine takes one payload
-   flit every other cycle, and its buffer holds two.
+   flit at most every other cycle, fewer while ``land_ready`` is 0, and its
+   buffer holds three.
 #. The flit follows a status read or configuration write whose packet is
    not yet complete on the same VC (this delays it by at most the packet's
    own flits).
