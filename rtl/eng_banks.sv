@@ -122,6 +122,16 @@ module eng_banks
     (pair_landed & (pair_read | pair_write)) == 3'b000)
   else $error("landing write meets a stream access in pair %s", land_pair ? "B" : "A");
 
+  // Check that a held landing write is performed before its rows are read.
+  // Every home read is checked, not only those of stage 0.
+  logic land_rows_read;
+
+  assign land_rows_read = land_valid && pair_read[{land_pair, 1'b0}] && (read_token.slot == land_slot);
+
+  assert property (@(posedge clk) disable iff (!checking) !land_rows_read)
+  else $error("pencil read pair %s slot %0d while a landing write to it was held",
+              land_pair ? "B" : "A", land_slot);
+
   // Mark the home rows of each running pencil from its first read to the
   // last read of stage 4
   logic [1:0][7:0] rows_read;

@@ -6,6 +6,7 @@ module eng_schedule
   input  logic       clk,
   input  logic       rst_n,
   input  logic       slot_start,
+  input  logic       restart,
   input  logic       pencil_start,
   input  logic [2:0] pencil_slot,
   input  logic       pencil_inverse,
@@ -28,14 +29,16 @@ module eng_schedule
     y_stage = (x_stage == 3'd0) ? 3'd5 : x_stage - 3'd1;
   end
 
-  // Reset to stage 5 so that the first slot start begins slot 0.
+  // Reset to stage 5 so that the first slot start begins slot 0. A restart
+  // makes the slot that starts X's stage 0 slot whatever the count was, which
+  // is safe only because the top restarts idle engines alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_stage <= 3'd5;
       slot_running <= 1'b0;
       slot_cycle <= 6'd0;
     end else if (slot_start) begin
-      x_stage <= next_x_stage;
+      x_stage <= restart ? 3'd0 : next_x_stage;
       slot_running <= 1'b1;
       slot_cycle <= 6'd0;
     end else if (slot_running) begin
@@ -69,8 +72,8 @@ module eng_schedule
 
   always_comb begin
     stream_done = issuing && (stage == 3'd5) && (butterfly == 5'd31);
-    x_starts = slot_start && (next_x_stage == 3'd0);
-    y_starts = slot_start && (next_x_stage == 3'd1);
+    x_starts = slot_start && (restart || next_x_stage == 3'd0);
+    y_starts = slot_start && !restart && (next_x_stage == 3'd1);
     start_misplaced = pencil_start && !(x_starts || y_starts);
   end
 

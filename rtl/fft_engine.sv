@@ -8,6 +8,7 @@ module fft_engine
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         ctl_slot_start,
+  input  logic         ctl_restart,
   input  logic         ctl_pencil_start,
   input  logic [2:0]   ctl_slot,
   input  logic         ctl_inverse,
@@ -47,6 +48,7 @@ module fft_engine
   // a request in the first cycle after reset is kept.
   logic       rst_n;
   logic       slot_start_q;
+  logic       restart_q;
   logic       pencil_start_q;
   logic [2:0] pencil_slot_q;
   logic       pencil_inverse_q;
@@ -57,6 +59,7 @@ module fft_engine
   always_ff @(posedge clk_core) begin
     rst_n <= rst_core_n;
     slot_start_q <= ctl_slot_start;
+    restart_q <= ctl_restart;
     pencil_start_q <= ctl_pencil_start;
     pencil_slot_q <= ctl_slot;
     pencil_inverse_q <= ctl_inverse;
@@ -105,6 +108,7 @@ module fft_engine
     .clk             (clk_core),
     .rst_n           (rst_n),
     .slot_start      (slot_start_q),
+    .restart         (restart_q),
     .pencil_start    (pencil_start_q),
     .pencil_slot     (pencil_slot_q),
     .pencil_inverse  (pencil_inverse_q),
@@ -248,6 +252,16 @@ module fft_engine
     end
     checking <= reset_seen && rst_n;
   end
+
+  // Check that only idle engines restart the slot count, at the port as the
+  // top sees sts_busy, and again against the work in flight when it acts
+  assert property (@(posedge clk_core) disable iff (!checking)
+    !(ctl_slot_start && ctl_restart && sts_busy))
+  else $error("ctl_restart with a slot start while sts_busy is 1");
+
+  assert property (@(posedge clk_core) disable iff (!checking)
+    !(slot_start_q && restart_q && (streams_live || (|token_valid) || lower_pending)))
+  else $error("slot count restarted with a butterfly or result in flight");
 
   // Check the landing handshake
   logic       land_valid_last;

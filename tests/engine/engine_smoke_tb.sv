@@ -4,10 +4,19 @@
 
 module engine_smoke_tb;
 
-  localparam int PASSES = 4;
-  localparam int SLOT_STARTS = 24 * PASSES + 1;
+  localparam int PASSES = 6;
   localparam int SKIPPED_PASS = 1;
   localparam int SKIPPED_SLOT = 3;
+
+  // Passes 0 to 3 run from the first slot start. The engines then go idle,
+  // the slot count restarts once without a pencil, and it restarts again with
+  // pass 4's first pencil where X would have entered stage 3. Passes 4 and 5
+  // run from there.
+  localparam int RESTART_PASS = 4;
+  localparam int IDLE_RESTART = 98;
+  localparam int PASS_RESTART = 101;
+  localparam int RESTART_GAP = 98;
+  localparam int SLOT_STARTS = PASS_RESTART + 24 * (PASSES - RESTART_PASS) + 1;
 
   // Clock and reset. The reset starts unknown, as it does behind the top's
   // synchronizer, and is asserted from the second cycle on. The bench acts
@@ -18,8 +27,17 @@ module engine_smoke_tb;
 
   always #0.5 clk_core = !clk_core;
 
+  // Count cycles at the rising edge, so that the drivers can read the count
+  // at the falling edge
+  int cycle = 0;
+
+  always @(posedge clk_core) begin
+    cycle++;
+  end
+
   // Engine ports
   logic         ctl_slot_start = 1'b0;
+  logic         ctl_restart = 1'b0;
   logic         ctl_pencil_start = 1'b0;
   logic [2:0]   ctl_slot = '0;
   logic         ctl_inverse = 1'b0;
@@ -46,6 +64,7 @@ module engine_smoke_tb;
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .ctl_slot_start   (ctl_slot_start),
+    .ctl_restart      (ctl_restart),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
@@ -269,6 +288,40 @@ module engine_smoke_tb;
   int       landings_presented = 0;
   int       landings_queued = 0;
   bit       unready_done = 1'b0;
+  bit       landed [PASSES][8];
+
+  // The last write of pencil 0 of passes 4 and 5 is held back and presented
+  // a set number of cycles before the slot start of that pencil: one before
+  // the restart, when the engines are idle, and two before the pass boundary,
+  // when Y's last pencil reads the same pair and makes the write wait a
+  // cycle. Either way the write is accepted before the slot start and must
+  // be performed before the pencil's first read. The bad input late_landing
+  // presents the first one two cycles after the restart instead.
+  landing_t held_write [PASSES];
+  bit       held_pending [PASSES];
+  int       held_lead [PASSES];
+  int       release_cycle [PASSES];
+  int       held_presented = 0;
+  int       held_on_port = -1;
+
+  initial begin
+    for (int pass = 0; pass < PASSES; pass++) begin
+      held_pending[pass] = 1'b0;
+      held_lead[pass] = 0;
+      release_cycle[pass] = -1;
+    end
+    held_lead[RESTART_PASS] = $test$plusargs("late_landing") ? -2 : 1;
+    held_lead[RESTART_PASS + 1] = 2;
+  end
+
+  function automatic int held_release_near();
+    for (int pass = 0; pass < PASSES; pass++) begin
+      if (held_pending[pass] && release_cycle[pass] >= cycle && release_cycle[pass] <= cycle + 20) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   task automatic queue_landing(bit pair, int slot, int index, logic [127:0] data, bit next_at_once);
     landing_t request;
@@ -284,12 +337,36 @@ module engine_smoke_tb;
   initial begin : landing_driver
     landing_t request;
     bit       at_once;
+    int       held_pass;
     at_once = 1'b0;
     forever begin
       if (!at_once) begin
         @(negedge clk_core);
       end
-      if (landing_queue.size() != 0 && (land_ready || at_once)) begin
+
+      // Present a held write in its own cycle, and keep the queue back for
+      // a while before it, so that land_ready is 1 then
+      held_pass = -1;
+      for (int pass = 0; pass < PASSES; pass++) begin
+        if (held_pending[pass] && release_cycle[pass] == cycle) begin
+          held_pass = pass;
+        end
+      end
+      if (held_pass >= 0) begin
+        if (!land_ready) begin
+          $display("FAIL: [%0t] land_ready low when the held write of pass %0d is due", $time, held_pass);
+          failures++;
+        end
+        request = held_write[held_pass];
+        held_pending[held_pass] = 1'b0;
+        held_on_port = held_pass;
+        landed[held_pass][0] = 1'b1;
+        $display("[%0t] pass %0d slot 0 landed in pair %s by its held write", $time, held_pass,
+                 request.pair ? "B" : "A");
+      end else if (held_release_near()) begin
+        at_once = 1'b0;
+        continue;
+      end else if (landing_queue.size() != 0 && (land_ready || at_once)) begin
         request = landing_queue.pop_front();
       end else if (landing_queue.size() != 0 && landings_presented > 300 && !unready_done &&
                    $test$plusargs("land_unready")) begin
@@ -306,7 +383,12 @@ module engine_smoke_tb;
       land_index <= 6'(request.index);
       land_data <= request.data;
       @(negedge clk_core);
-      landings_presented++;
+      if (held_pass >= 0) begin
+        held_presented++;
+        held_on_port = -1;
+      end else begin
+        landings_presented++;
+      end
       at_once = request.next_at_once;
       if (!at_once) begin
         land_valid <= 1'b0;
@@ -319,17 +401,27 @@ module engine_smoke_tb;
   // free. Rows are taken from the first landing write until the engine frees
   // them after the pencil's last read in stage 4.
   int occupant [2][8];
-  bit landed [PASSES][8];
   int started_pass [8];
   int started_number [8];
   int freed_count = 0;
 
   task automatic land_pencil(int pass, int slot);
     bit pair;
+    bit held;
     pair = home_pair(pass, slot);
+    held = (held_lead[pass] != 0 && slot == 0);
     for (int point = 0; point < 64; point += 2) begin
-      queue_landing(pair, slot, point, {input_data[pass][slot][point+1], input_data[pass][slot][point]},
-                    pass == 0 && slot == 3 && point == 10 && $test$plusargs("close_landing"));
+      if (held && point == 62) begin
+        held_write[pass].pair = pair;
+        held_write[pass].slot = slot;
+        held_write[pass].index = point;
+        held_write[pass].data = {input_data[pass][slot][point+1], input_data[pass][slot][point]};
+        held_write[pass].next_at_once = 1'b0;
+        held_pending[pass] = 1'b1;
+      end else begin
+        queue_landing(pair, slot, point, {input_data[pass][slot][point+1], input_data[pass][slot][point]},
+                      pass == 0 && slot == 3 && point == 10 && $test$plusargs("close_landing"));
+      end
     end
     wait (landings_presented == landings_queued);
   endtask
@@ -347,9 +439,14 @@ module engine_smoke_tb;
           wait (occupant[home_pair(pass, slot)][slot] < 0);
           occupant[home_pair(pass, slot)][slot] = pass;
           land_pencil(pass, slot);
-          landed[pass][slot] = 1'b1;
-          $display("[%0t] pass %0d slot %0d landed in pair %s", $time, pass, slot,
-                   home_pair(pass, slot) ? "B" : "A");
+          if (held_pending[pass] && slot == 0) begin
+            $display("[%0t] pass %0d slot %0d landed in pair %s but for its held write", $time, pass, slot,
+                     home_pair(pass, slot) ? "B" : "A");
+          end else begin
+            landed[pass][slot] = 1'b1;
+            $display("[%0t] pass %0d slot %0d landed in pair %s", $time, pass, slot,
+                     home_pair(pass, slot) ? "B" : "A");
+          end
         end
       end
     end
@@ -383,11 +480,35 @@ module engine_smoke_tb;
     end
   end
 
-  // Slot starts, with an even hold now and then
+  // Pass and slot of the pencil that starts stage 0 at a slot start, or a
+  // pass of -1 where none does
+  function automatic void pencil_at(int number, output int pass, output int slot);
+    int relative;
+    int first_pass;
+    if (number >= PASS_RESTART) begin
+      relative = number - PASS_RESTART;
+      first_pass = RESTART_PASS;
+    end else begin
+      relative = number;
+      first_pass = 0;
+    end
+    pass = first_pass + relative / 24;
+    slot = 2 * ((relative % 24) / 6) + (relative % 6);
+    if ((relative % 6) >= 2 || pass >= PASSES || (number < PASS_RESTART && pass >= RESTART_PASS)) begin
+      pass = -1;
+    end
+  endfunction
+
+  // Slot starts, with an even hold now and then and the two restarts
   initial begin : slots
     int pass;
     int slot;
     int hold;
+    int next_start;
+    int next_pass;
+    int next_slot;
+    int entered_stage;
+    bit restart;
     for (int index = 0; index < 8; index++) begin
       started_pass[index] = -1;
     end
@@ -398,49 +519,96 @@ module engine_smoke_tb;
     out_of_reset = 1'b1;
     wait (landed[0][7]);
     $display("[%0t] pass 0 landed, starting slots", $time);
+    @(negedge clk_core);
+    next_start = cycle;
     for (int number = 0; number < SLOT_STARTS; number++) begin
-      @(negedge clk_core);
+      while (cycle < next_start) begin
+        @(negedge clk_core);
+      end
       ctl_slot_start <= 1'b1;
       ctl_pencil_start <= 1'b0;
-      pass = number / 24;
-      slot = 2 * ((number % 24) / 6) + (number % 6);
-      if ((number % 6) < 2 && pass < PASSES) begin
-        if (pencil_runs[pass][slot]) begin
-          if (!landed[pass][slot]) begin
-            $display("FAIL: pass %0d slot %0d not landed in time", pass, slot);
-            failures++;
-          end
-          ctl_pencil_start <= 1'b1;
-          ctl_slot <= 3'(slot);
-          ctl_inverse <= pencil_inverse[pass][slot];
-          ctl_scale <= pencil_scale[pass][slot];
-          ctl_tag <= 3'(pass_tag(pass));
-          ctl_pair <= home_pair(pass, slot);
-          started_pass[slot] = pass;
-          started_number[slot] = number;
-          if (number == 7 && $test$plusargs("pair_clash")) begin
-            ctl_pair <= !home_pair(pass, slot);
-            $display("[%0t] pencil start in the home pair of the other stream, on request", $time);
-          end
-          $display("[%0t] slot start %0d: pass %0d pencil in slot %0d starts on stream %s in pair %s",
-                   $time, number, pass, slot, (number % 6) == 0 ? "X" : "Y",
-                   home_pair(pass, slot) ? "B" : "A");
+
+      // Restart the slot count on idle engines
+      restart = (number == IDLE_RESTART || number == PASS_RESTART);
+      if (restart) begin
+        entered_stage = (dut.u_schedule.x_stage == 3'd5) ? 0 : int'(dut.u_schedule.x_stage) + 1;
+        $display("[%0t] slot start %0d restarts the slot count where X would have entered stage %0d, sts_busy %b",
+                 $time, number, entered_stage, sts_busy);
+        if (sts_busy) begin
+          $display("FAIL: engines busy at the restart");
+          failures++;
         end
+        if (number == PASS_RESTART && entered_stage != 3) begin
+          $display("FAIL: restart with a pencil not where X would have entered stage 3");
+          failures++;
+        end
+        if (number == PASS_RESTART && $test$plusargs("skip_restart")) begin
+          restart = 1'b0;
+          $display("[%0t] restart left out on request", $time);
+        end
+      end
+      if (number == 40 && ($test$plusargs("restart_busy") || $test$plusargs("restart_in_flight"))) begin
+        restart = 1'b1;
+        $display("[%0t] slot count restarted in the middle of pass 1 on request", $time);
+      end
+      if (number == 40 && $test$plusargs("restart_in_flight")) begin
+        force dut.sts_busy = 1'b0;
+        $display("[%0t] sts_busy shown as 0 at that restart on request", $time);
+      end
+      ctl_restart <= restart;
+
+      // Start the pencil whose stage 0 slot this is
+      pencil_at(number, pass, slot);
+      if (pass >= 0 && pencil_runs[pass][slot]) begin
+        if (!landed[pass][slot]) begin
+          $display("FAIL: pass %0d slot %0d not landed in time", pass, slot);
+          failures++;
+        end
+        ctl_pencil_start <= 1'b1;
+        ctl_slot <= 3'(slot);
+        ctl_inverse <= pencil_inverse[pass][slot];
+        ctl_scale <= pencil_scale[pass][slot];
+        ctl_tag <= 3'(pass_tag(pass));
+        ctl_pair <= home_pair(pass, slot);
+        started_pass[slot] = pass;
+        started_number[slot] = number;
+        if (number == 7 && $test$plusargs("pair_clash")) begin
+          ctl_pair <= !home_pair(pass, slot);
+          $display("[%0t] pencil start in the home pair of the other stream, on request", $time);
+        end
+        $display("[%0t] slot start %0d: pass %0d pencil in slot %0d starts on stream %s in pair %s",
+                 $time, number, pass, slot, (slot % 2) == 0 ? "X" : "Y",
+                 home_pair(pass, slot) ? "B" : "A");
       end
       if (number == 2 && $test$plusargs("misplaced_start")) begin
         ctl_pencil_start <= 1'b1;
         $display("[%0t] pencil start in a stage 2 slot on request", $time);
       end
-      @(negedge clk_core);
-      ctl_slot_start <= 1'b0;
-      ctl_pencil_start <= 1'b0;
-      slots_started++;
+
+      // Plan the next slot start, and the release of a held landing write
+      // for it
       hold = (number % 5 == 3) ? 2 * (number % 4) : 0;
       if (number == 10 && $test$plusargs("odd_hold")) begin
         hold = 1;
         $display("[%0t] holding slot start 11 by an odd number of cycles on request", $time);
       end
-      repeat (62 + hold) @(negedge clk_core);
+      next_start = cycle + 64 + hold;
+      if (number + 1 == PASS_RESTART) begin
+        next_start = cycle + RESTART_GAP;
+      end
+      pencil_at(number + 1, next_pass, next_slot);
+      if (next_pass >= 0 && next_slot == 0 && held_lead[next_pass] != 0) begin
+        release_cycle[next_pass] = next_start - held_lead[next_pass];
+      end
+
+      @(negedge clk_core);
+      ctl_slot_start <= 1'b0;
+      ctl_restart <= 1'b0;
+      ctl_pencil_start <= 1'b0;
+      slots_started++;
+      if (number == 40 && $test$plusargs("restart_in_flight")) begin
+        release dut.sts_busy;
+      end
     end
     $display("[%0t] all %0d slot starts issued", $time, SLOT_STARTS);
   end
@@ -464,7 +632,8 @@ module engine_smoke_tb;
 
   // Break the engine on request: take landing writes whatever the streams do,
   // free pencil 2 of pass 1 two slots early, while pass 3 waits to land in its
-  // rows, or stop taking landing writes for a while
+  // rows, keep the held write of the restart pencil from the banks until its
+  // pencil reads, or stop taking landing writes for a while
   initial begin : break_landing
     if ($test$plusargs("land_busy")) begin
       wait (slots_started == 1);
@@ -483,6 +652,14 @@ module engine_smoke_tb;
       release dut.sts_freed;
       release dut.sts_freed_slot;
     end
+    if ($test$plusargs("held_stuck")) begin
+      wait (held_on_port == RESTART_PASS);
+      @(negedge clk_core);
+      force dut.u_banks.land_blocked = 1'b1;
+      $display("[%0t] held write of pass %0d kept from the banks for 6 cycles, on request", $time, RESTART_PASS);
+      repeat (6) @(negedge clk_core);
+      release dut.u_banks.land_blocked;
+    end
     if ($test$plusargs("stall_landing")) begin
       wait (slots_started == 3);
       force dut.u_banks.land_blocked = 1'b1;
@@ -497,7 +674,6 @@ module engine_smoke_tb;
   // later. Count the cycles in which a stream read and a stream write held a
   // write back, and the waits of two cycles or more, which only the slot
   // boundaries after stages 1 and 3 give.
-  int cycle = 0;
   int accept_age = 0;
   int wait_cycles = 0;
   int longest_wait = 0;
@@ -508,7 +684,6 @@ module engine_smoke_tb;
   bit measuring = 1'b0;
 
   always @(posedge clk_core) begin
-    cycle++;
     if (measuring) begin
       if (accept_age >= 2) begin
         if (!land_ready) begin
@@ -538,6 +713,38 @@ module engine_smoke_tb;
       if (dut.u_banks.land_pair ? dut.u_banks.pair_write[2] : dut.u_banks.pair_write[0]) begin
         blocked_by_write++;
       end
+    end
+  end
+
+  // Follow each held write from the edge that accepts it to the edge at
+  // which its pencil first reads slot 0 of the pair, and require that the
+  // write reached the banks at an earlier edge
+  int held_watch = -1;
+  int held_age = 0;
+  int held_performed_age = -1;
+  int held_followed = 0;
+
+  always @(posedge clk_core) begin
+    if (held_watch >= 0) begin
+      held_age++;
+      if (dut.u_banks.land_done && dut.u_banks.land_slot == 3'd0 && held_performed_age < 0) begin
+        held_performed_age = held_age;
+      end
+      if (dut.u_banks.pair_read[home_pair(held_watch, 0) ? 2 : 0] && dut.u_banks.read_token.slot == 3'd0) begin
+        $display("[%0t] held write of pass %0d, accepted %0d cycles before its slot start: performed %0d and first read %0d cycles after it was accepted",
+                 $time, held_watch, held_lead[held_watch], held_performed_age, held_age);
+        if (held_performed_age < 0 || held_performed_age >= held_age) begin
+          $display("FAIL: held write of pass %0d performed after its pencil's first read", held_watch);
+          failures++;
+        end
+        held_followed++;
+        held_watch = -1;
+      end
+    end
+    if (out_of_reset && land_valid && held_on_port >= 0) begin
+      held_watch = held_on_port;
+      held_age = 0;
+      held_performed_age = -1;
     end
   end
 
@@ -606,9 +813,14 @@ module engine_smoke_tb;
       $display("FAIL: engine still busy after the last pencil");
       failures++;
     end
-    if (!land_ready || landing_queue.size() != 0 || landings_presented != landings_queued) begin
-      $display("FAIL: landing not drained: land_ready %b, %0d of %0d writes presented", land_ready,
-               landings_presented, landings_queued);
+    if (!land_ready || landing_queue.size() != 0 || landings_presented != landings_queued ||
+        held_presented != 2) begin
+      $display("FAIL: landing not drained: land_ready %b, %0d of %0d writes and %0d of 2 held writes presented",
+               land_ready, landings_presented, landings_queued, held_presented);
+      failures++;
+    end
+    if (held_followed != 2) begin
+      $display("FAIL: %0d of 2 held writes followed to their pencil's first read", held_followed);
       failures++;
     end
     if (freed_count != 8 * PASSES - 1) begin

@@ -53,12 +53,23 @@ faults=(
   "land_busy:landing write meets a stream access"
   "early_freed:landing write into pair B slot 2 after its pencil read it"
   "stall_landing:landing write waited more than"
+  "restart_busy:ctl_restart with a slot start while sts_busy is 1"
+  "restart_in_flight:slot count restarted with a butterfly or result in flight"
+  "skip_restart:pencil start outside a stage 0 slot"
+  "late_landing:pencil read pair A slot 0 while a landing write to it was held"
+  "held_stuck:pencil read pair A slot 0 while a landing write to it was held"
 )
+
+# Let these runs go past their first failed assertions, because another
+# check fires on the same edge as the one they show, or a cycle earlier
+declare -A fault_limit=([land_running]=3 [early_freed]=3 [late_landing]=3)
+
 for fault in "${faults[@]}"; do
   name=${fault%%:*}
   message=${fault#*:}
   log="$build/fault_$name.log"
-  "$build/compiled/Vengine_smoke_tb" +verilator+rand+reset+0 "+$name" > "$log" 2>&1
+  "$build/compiled/Vengine_smoke_tb" +verilator+rand+reset+0 "+verilator+error+limit+${fault_limit[$name]:-1}" \
+    "+$name" > "$log" 2>&1
   exit_code=$?
   if [ "$exit_code" -ne 0 ] && ! grep -q '^PASS$' "$log" && grep -q -F "$message" "$log"; then
     echo "smoke: fault $name caught: $message"
