@@ -528,9 +528,10 @@ cycle in which no stream reads or writes that pair, and at most one write
 latency plus four cycles after it was presented. A landing write accepted
 before the ``ctl_slot_start`` that starts a pencil is performed before that
 pencil's first read. The top sets an arrival mask bit when it presents the
-write, and the schedule keeps a pencil's home free of stream accesses in
-the slot before its stage 0 slot, so the write is performed within two
-cycles there.
+write. In the slot before a pencil's stage 0 slot its home is used on one
+parity at most (by the last pencil of the pass before, in stage 4, when the
+pencil is X's first of a pass), so the write is performed within two cycles
+there.
 
 The engine never reports a slot as freed before stage 4 has read all of it
 from its home pair. The top writes a slot of a pair only after the pencil
