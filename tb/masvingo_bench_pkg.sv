@@ -45,6 +45,9 @@ package masvingo_bench_pkg;
   // of a pass, as a real network's buffers are.
   localparam int NETWORK_PACKETS = 24;
 
+  // Payload flits that the receive path buffers for each engine's landing writes
+  localparam int LANDING_BUFFER = 3;
+
   // Landing maps: the loopback map keeps slot s in slot s, the spread map sends every slot to all slots. Both
   // take the engine bits from k[5] and k[0].
   localparam int PENCIL_KMASK = 'h011f;
@@ -199,7 +202,7 @@ package masvingo_bench_pkg;
     bit open_packet [VCS];
 
     // Ideal receiver: it serves each VC in order, one flit a cycle once a packet is whole, and puts each landing
-    // payload flit into its engine's two-entry buffer, which empties one flit every other cycle. The base tag of each
+    // payload flit into its engine's buffer, which empties at most one flit every other cycle. The base tag of each
     // slot is kept as far as the ports show it.
     int engine_backlog [4];
     longint engine_next_take [4];
@@ -833,7 +836,7 @@ package masvingo_bench_pkg;
     endfunction
 
     // Contention, as the bench decides it from what it sent. A flit is held back by contention when its fragment
-    // waits for its slot, when the ideal receiver could not take it at once, when some landing buffer held two flits
+    // waits for its slot, when the ideal receiver could not take it at once, when some landing buffer was full
     // from 4 cycles before it to 8 after, or when it follows such a flit that still had no credit back. The cycles
     // count from the packet's last flit, since the receive path starts on a packet only once it is whole.
     function bit held_back(int vc, int index);
@@ -1016,7 +1019,7 @@ package masvingo_bench_pkg;
           // the VC until the block returns that flit's credit
           if (record_holds[vc][index])
             continue;
-          if (engine >= 0 && engine_backlog[engine] >= 2) begin
+          if (engine >= 0 && engine_backlog[engine] >= LANDING_BUFFER) begin
             engine_full_cycle = core_cycle;
             continue;
           end
@@ -1033,9 +1036,8 @@ package masvingo_bench_pkg;
         end
       end
 
-      // A buffer that holds two flits is full
       for (engine = 0; engine < 4; engine++)
-        if (engine_backlog[engine] >= 2)
+        if (engine_backlog[engine] >= LANDING_BUFFER)
           engine_full_cycle = core_cycle;
     endfunction
 

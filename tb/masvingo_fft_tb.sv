@@ -1125,6 +1125,16 @@ module masvingo_fft_tb;
     expect_register(REG_GRID_TAG, 2);
     bad_expected = 4;
 
+    // Let VC 0 drain before the passes start, so that the duplicate meets its own pass
+    waited = 0;
+    while (bench.send_queue[0].size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 6000)
+        give_up("the input on VC 0");
+    end
+    wait_core(50);
+
     // Fill the VC of tag 2 behind waiting fragments two passes ahead
     early_vc = bench.data_vc(2);
     early_count = 0;
@@ -1546,7 +1556,7 @@ module masvingo_fft_tb;
     int passes [3];
     bit answered;
     logic [47:0] response;
-    node = 'h2e;
+    node = 'h45;
     bench.write_register(REG_NODE_ID, node);
     bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_EVEN_BASE, FAR_EVEN_KMASK, FAR_EVEN_SMASK);
     bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, FAR_ODD_BASE, FAR_ODD_KMASK, FAR_ODD_SMASK);
