@@ -1661,17 +1661,17 @@ module masvingo_fft_tb;
     expect_register(REG_PASS_COUNT, 2);
   endtask
 
-  // A loop of three entries, each with a map of its own, so that a pass and the pass two after it share the
-  // parity of their tags but not their maps
+  // A loop of three entries, each with a map of its own. Entry 2 keeps slot s in slot s, so that entry 0's pass
+  // starts while entry 2's last pencil still sends results, and tags 2 and 0 share their parity but not their map.
   task automatic run_loop_of_three();
     int node;
     int passes [8];
     node = 'h17;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, node << 9, WEAVE_KMASK, WEAVE_SMASK);
-    bench.write_entry(2, 1'b0, 1'b1, 1'b0, 0, node << 9, STRIDE_KMASK, STRIDE_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, WEAVE_KMASK, WEAVE_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, node << 9, STRIDE_KMASK, STRIDE_SMASK);
+    bench.write_entry(2, 1'b0, 1'b1, 1'b0, 0, node << 9, PENCIL_KMASK, PENCIL_SMASK);
     check_mirror();
 
     bench.new_grid_lap(30);
