@@ -409,7 +409,9 @@ the slot (``--uniform --kmask 0x013E --smask 0x00C1``), at 1,758 cycles a
 pass.
 
 Note that one lost link cycle in each window of results adds about four
-cycles to a pass in steady state (``--send-gap 1`` gives a mean of 1,540
-over passes 100 to 199), because the link has no slack at 1,536 cycles. A short run hides such a loss, so when you measure the dimension
-time on the testbench, also record the staging rows at each pass start.
+cycles to a pass in steady state, because the link has no slack at 1,536
+cycles (``--uniform --send-gap 1 --passes 200`` gives a mean of 1,540 over
+passes 100 to 199). A short run hides such a loss, so when you measure the
+dimension time on the testbench, also record the staging rows at each pass
+start.
 

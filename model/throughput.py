@@ -13,11 +13,30 @@ import fft_model as fm  # noqa: E402
 SLOT_CYCLES = 64
 STAGE5_LATENCY = 30
 NETWORK_LATENCY = 24
+NETWORK_PACKETS = 24
 FIFO_DEPTH = 8
-ENGINE_BUFFER = 2
+ENGINE_BUFFER = 3
 FREED_LATENCY = 2
+LANDED_SETTLE = 12
 PENCILS_PER_STREAM = 4
+LOOP = 6
+DATA_VCS = 3
 LIMIT = 1700
+
+# The workload's maps by pass entry: every second boundary spreads each
+# slot over all slots
+PENCIL_MAP = (0x011F, 0x00E0)
+SPREAD_MAP = (0x01E3, 0x001C)
+FOLD_MAP = (0x01F8, 0x0007)
+WORKLOAD_MAPS = [PENCIL_MAP, SPREAD_MAP, PENCIL_MAP, FOLD_MAP, PENCIL_MAP, SPREAD_MAP]
+
+
+def next_tag(tag):
+    return (tag + 1) % LOOP
+
+
+def vc_of(tag):
+    return tag % DATA_VCS
 
 
 class Stream:
@@ -35,12 +54,12 @@ class Stream:
 class Schedule:
     """Cycle-level model of one node whose network returns every packet to itself."""
 
-    def __init__(self, kmask, smask, passes, free_order=False, send_gap=0):
-        self.kmask = kmask
-        self.smask = smask
+    def __init__(self, maps, passes, free_order=False, send_gap=0, settle=LANDED_SETTLE):
+        self.maps = maps
         self.passes = passes
         self.free_order = free_order
         self.send_gap = send_gap
+        self.settle = settle
         self.order = fm.result_order()
         self.now = 0
 
@@ -53,15 +72,18 @@ class Schedule:
         self.pass_starts = []
         self.stream_starts = {"X": [], "Y": []}
         self.hold_cycles = 0
+        self.restarts = 0
+        self.landing_holds = []
         self.skipped_slots = []
         self.landing_margins = []
         self.stage5 = []
         self.freed_events = []
 
-        # Landing state of each slot, shared by the engines
-        self.landing_tag = [0] * fm.SLOTS
-        self.masks = [[0xFFFF] * fm.SLOTS for _ in range(fm.ENGINES)]
-        self.landed_at = {(0, slot): -1 for slot in range(fm.SLOTS)}
+        # Landing record of each slot: the base tag, whose pencil still holds
+        # its home pair, and the masks of the base pass and the pass after it
+        self.base = [0] * fm.SLOTS
+        self.masks = {(0, slot): [0xFFFF] * fm.ENGINES for slot in range(fm.SLOTS)}
+        self.landed_at = {(0, slot): -self.settle - 1 for slot in range(fm.SLOTS)}
 
         # Output path
         self.link_free_at = 0
@@ -76,32 +98,38 @@ class Schedule:
         self.map_misses = []
         self.quarter_copy_reads = 0
         self.packets_sent = 0
+        self.output_credits = [3 * NETWORK_PACKETS] * DATA_VCS
+        self.credit_stalls = 0
 
         # Network and receive path
-        self.network = deque()
-        self.credits = [FIFO_DEPTH, FIFO_DEPTH]
+        self.network = [deque() for _ in range(DATA_VCS)]
+        self.network_peak = [0] * DATA_VCS
+        self.credits = [FIFO_DEPTH] * DATA_VCS
         self.credit_returns = deque()
-        self.fifos = [deque(), deque()]
+        self.fifos = [deque() for _ in range(DATA_VCS)]
         self.arrivals = deque()
         self.current = None
-        self.last_vc = 1
+        self.last_vc = DATA_VCS - 1
+        self.last_network_vc = DATA_VCS - 1
         self.buffers = [deque() for _ in range(fm.ENGINES)]
         self.buffer_next_write = [0] * fm.ENGINES
         self.buffer_stall_cycles = 0
         self.input_idle = 0
+        self.waits = 0
 
     # Landing map
 
     def destination(self, tag, slot, k):
-        address = fm.landing_address(0, self.kmask, self.smask, k, slot)
+        kmask, smask = self.maps[tag]
+        address = fm.landing_address(0, kmask, smask, k, slot)
         _, engine, landing_slot, point = fm.split_landing(address)
-        return (tag + 1) % 8, engine, landing_slot, point
+        return next_tag(tag), engine, landing_slot, point
 
     # Pass control
 
     def pencil_landed(self, tag, slot):
         time = self.landed_at.get((tag, slot))
-        return time is not None and time < self.now
+        return self.base[slot] == tag and time is not None and time + self.settle < self.now
 
     def busy(self):
         return any(stream.flight is not None for stream in self.streams)
@@ -126,16 +154,18 @@ class Schedule:
             self.map_copy[stream.tag & 1] = stream.tag
         if stream.pencil == 0:
             self.stream_starts[stream.name].append(self.now)
-        self.freed_events.append((self.now + SLOT_CYCLES + FREED_LATENCY, stream.tag, slot))
+
+        # The slot is freed when stage 4 has read its home pair
+        self.freed_events.append((self.now + 5 * SLOT_CYCLES + FREED_LATENCY, stream.tag, slot))
 
         stream.pencil += 1
         if stream.pencil == PENCILS_PER_STREAM:
             stream.pencil = 0
-            stream.tag = (stream.tag + 1) % 8
+            stream.tag = next_tag(stream.tag)
         self.order_slot += 1
         if self.order_slot == fm.SLOTS:
             self.order_slot = 0
-            self.order_tag = (self.order_tag + 1) % 8
+            self.order_tag = next_tag(self.order_tag)
 
     def try_slot_start(self):
         number = self.slot_number
@@ -143,11 +173,19 @@ class Schedule:
             if stream.flight is not None and number - stream.flight[2] >= 6:
                 stream.flight = None
 
+        # Restart the slot count of idle engines at X's turn when X is next in order
+        x_stream = self.streams[0]
+        if not self.busy() and number % 6 != 0 and self.in_order(x_stream):
+            number += 6 - number % 6
+            self.slot_number = number
+            self.restarts += 1
+
         # Hold only for a pencil that is next in order, when nothing is in flight
         starting = [stream for stream in self.streams if number % 6 == stream.first_slot]
         for stream in starting:
             landed = self.pencil_landed(stream.tag, stream.next_slot())
             if self.in_order(stream) and not landed and not self.busy():
+                self.landing_holds.append(self.now)
                 return False
         if self.quarter_pending(number):
             return False
@@ -180,11 +218,10 @@ class Schedule:
     def free_slots(self):
         while self.freed_events and self.freed_events[0][0] <= self.now:
             _, tag, slot = self.freed_events.pop(0)
-            assert self.landing_tag[slot] == tag
-            self.landing_tag[slot] = (tag + 1) % 8
+            assert self.base[slot] == tag
+            self.base[slot] = next_tag(tag)
             del self.landed_at[(tag, slot)]
-            for engine in range(fm.ENGINES):
-                self.masks[engine][slot] = 0
+            del self.masks[(tag, slot)]
 
     # Output path
 
@@ -195,11 +232,17 @@ class Schedule:
                 return tag, slot, self.order[cycle]
         return None
 
+    def can_send(self, packet):
+        return self.output_credits[vc_of(next_tag(packet[0]))] >= 3
+
     def send(self, packet):
+        vc = vc_of(next_tag(packet[0]))
+        self.output_credits[vc] -= 3
         self.link_free_at = self.now + 3
         self.packets_sent += 1
         for offset in range(3):
-            self.network.append((self.now + offset + NETWORK_LATENCY, packet, offset))
+            self.network[vc].append((self.now + offset + NETWORK_LATENCY, packet, offset))
+        self.network_peak[vc] = max(self.network_peak[vc], len(self.network[vc]) // 3)
 
     def output_path(self):
         packet = self.produced_packet()
@@ -215,7 +258,7 @@ class Schedule:
             self.map_misses.append((self.now, packet[0], "map copy of its tag parity belongs to another pass"))
 
         if packet is not None:
-            if link_free:
+            if link_free and self.can_send(packet):
                 self.send(packet)
                 return
             quarter = packet[1] % 4
@@ -229,13 +272,15 @@ class Schedule:
             return
 
         # Count staged packets whose parity copy a later pass has replaced
-        if link_free and self.staging:
+        if link_free and self.staging and self.can_send(self.staging[0]):
             staged = self.staging.popleft()
             if self.map_copy[staged[0] & 1] != staged[0]:
                 self.quarter_copy_reads += 1
             self.quarter_rows[staged[1] % 4] -= 1
             self.staging_rows -= 1
             self.send(staged)
+        elif link_free and self.staging:
+            self.credit_stalls += 1
         elif link_free:
             self.link_idle.append(self.now)
 
@@ -259,18 +304,29 @@ class Schedule:
         while self.credit_returns and self.credit_returns[0][0] <= self.now:
             _, vc = self.credit_returns.popleft()
             self.credits[vc] += 1
-        for index, (ready, packet, offset) in enumerate(self.network):
-            if ready > self.now:
-                break
-            vc = (packet[0] + 1) % 8 & 1
-            if self.credits[vc] == 0:
+
+        # The input link takes one flit a cycle from the VCs in turn. A flit
+        # that leaves the router's buffer returns its credit to the output.
+        for step in range(1, DATA_VCS + 1):
+            vc = (self.last_network_vc + step) % DATA_VCS
+            if not self.network[vc] or self.network[vc][0][0] > self.now or self.credits[vc] == 0:
                 continue
+            _, packet, offset = self.network[vc].popleft()
             self.credits[vc] -= 1
-            del self.network[index]
+            self.output_credits[vc] += 1
             self.arrivals.append((self.now + 1, vc, packet, offset))
+            self.last_network_vc = vc
             return
-        if self.network and self.network[0][0] <= self.now:
+        if any(queue and queue[0][0] <= self.now for queue in self.network):
             self.input_idle += 1
+
+    def decide(self, tag, slot):
+        base = self.base[slot]
+        if tag in (base, next_tag(base)):
+            return "land"
+        if tag == next_tag(next_tag(base)):
+            return "wait"
+        raise AssertionError(f"fragment with tag {tag} for slot {slot} is out of range of base {base}")
 
     def receive(self):
         while self.arrivals and self.arrivals[0][0] <= self.now:
@@ -279,14 +335,15 @@ class Schedule:
             assert len(self.fifos[vc]) <= FIFO_DEPTH
 
         if self.current is None:
-            choices = [self.last_vc ^ 1, self.last_vc]
-            for vc in choices:
+            for step in range(1, DATA_VCS + 1):
+                vc = (self.last_vc + step) % DATA_VCS
                 if not self.fifos[vc]:
                     continue
                 packet, offset = self.fifos[vc][0]
                 assert offset == 0
                 tag, engine, slot, point = self.destination(*packet)
-                if tag != self.landing_tag[slot]:
+                if self.decide(tag, slot) == "wait":
+                    self.waits += 1
                     continue
                 self.pop(vc)
                 self.current = (vc, tag, engine, slot, point, 1)
@@ -310,7 +367,8 @@ class Schedule:
         self.credit_returns.append((self.now + 2, vc))
 
     def land(self):
-        # A pencil may start in the cycle after its last mask bit is set
+        # The mask bit is set with the second write, and the pencil counts as
+        # landed only when the engine has surely performed it
         for engine in range(fm.ENGINES):
             buffer = self.buffers[engine]
             if not buffer or buffer[0][0] > self.now or self.now < self.buffer_next_write[engine]:
@@ -319,11 +377,12 @@ class Schedule:
             self.buffer_next_write[engine] = self.now + 2
             if not last:
                 continue
-            assert self.landing_tag[slot] == tag
+            assert tag in (self.base[slot], next_tag(self.base[slot]))
+            masks = self.masks.setdefault((tag, slot), [0] * fm.ENGINES)
             bit = 1 << point // 4
-            assert not self.masks[engine][slot] & bit
-            self.masks[engine][slot] |= bit
-            if all(self.masks[other][slot] == 0xFFFF for other in range(fm.ENGINES)):
+            assert not masks[engine] & bit
+            masks[engine] |= bit
+            if all(mask == 0xFFFF for mask in masks):
                 self.landed_at[(tag, slot)] = self.now
 
     # Run
@@ -345,8 +404,10 @@ class Schedule:
             self.step()
             if progress and len(self.pass_starts) > reported:
                 reported = len(self.pass_starts)
-                print(f"cycle {self.now:6d}: pass {reported - 1} starts, {self.staging_rows} rows in staging,"
-                      f" {len(self.network)} flits queued in the network, {self.hold_cycles} hold cycles so far")
+                queued = sum(len(queue) for queue in self.network) // 3
+                print(f"cycle {self.now:6d}: pass {reported - 1} (tag {(reported - 1) % LOOP}) starts, "
+                      f"{self.staging_rows} rows in staging, {queued} packets in the network, "
+                      f"{self.hold_cycles} hold cycles so far")
             if self.now > 4000 * self.passes:
                 raise RuntimeError("the schedule stopped making progress")
 
@@ -358,16 +419,24 @@ def intervals(starts):
 def main():
     parser = argparse.ArgumentParser(description="Steady-state dimension time of the sustained workload.")
     parser.add_argument("--passes", type=int, default=48)
+    parser.add_argument("--uniform", action="store_true",
+                        help="use the map of --kmask and --smask at every boundary instead of the workload's maps")
+    parser.add_argument("--spread-only", action="store_true",
+                        help="use the spread map at every odd entry, where the workload has the fold map at entry 3")
     parser.add_argument("--kmask", type=lambda text: int(text, 0), default=fm.LOOPBACK_KMASK)
     parser.add_argument("--smask", type=lambda text: int(text, 0), default=fm.LOOPBACK_SMASK)
     parser.add_argument("--free-order", action="store_true",
                         help="let each stream start its pencils on its own, as before the pencil order rule")
     parser.add_argument("--send-gap", type=int, default=0,
                         help="link cycles lost after each window of stage 5 results")
+    parser.add_argument("--settle", type=int, default=LANDED_SETTLE,
+                        help="cycles after a pencil's last mask bit before it counts as landed")
     arguments = parser.parse_args()
 
-    schedule = Schedule(arguments.kmask, arguments.smask, arguments.passes, arguments.free_order,
-                        arguments.send_gap)
+    maps = [(arguments.kmask, arguments.smask)] * LOOP if arguments.uniform else list(WORKLOAD_MAPS)
+    if arguments.spread_only:
+        maps[3] = SPREAD_MAP
+    schedule = Schedule(maps, arguments.passes, arguments.free_order, arguments.send_gap, arguments.settle)
     schedule.run()
 
     # Steady state is the second half of the run
@@ -379,24 +448,32 @@ def main():
     mean = (steady_until - steady_from) / (arguments.passes - half)
     worst = max(steady)
 
-    print(f"map: kmask 0x{arguments.kmask:04x}, smask 0x{arguments.smask:04x}; pencil order "
-          + ("free per stream" if arguments.free_order else "strict by pass and slot")
-          + f"; {arguments.send_gap} link cycles lost per window")
+    print("maps by pass entry: " + ", ".join(f"0x{kmask:04x}/0x{smask:04x}" for kmask, smask in maps))
+    print("pencil order " + ("free per stream" if arguments.free_order else "strict by pass and slot")
+          + f"; {arguments.send_gap} link cycles lost per window; landed {arguments.settle} cycles"
+          " after the last mask bit")
     print(f"pass start intervals: {pass_intervals}")
+    for entry in range(LOOP):
+        after = sorted({interval for index, interval in enumerate(steady, start=half - 1) if index % LOOP == entry})
+        print(f"  steady intervals from a pass of entry {entry} to the next: {after}")
     for name, starts in schedule.stream_starts.items():
         print(f"stream {name} first-pencil intervals over passes {half} to {arguments.passes - 1}: "
               f"{sorted(set(intervals(starts[half - 1:arguments.passes])))}")
-    print(f"slot start holds: {schedule.hold_cycles} cycles; stream slots without a pencil: "
-          f"{len(schedule.skipped_slots)}")
+    print(f"slot start holds: {schedule.hold_cycles} cycles, {len(schedule.landing_holds)} of them for landing;"
+          f" stream slots without a pencil: {len(schedule.skipped_slots)}; restarts of idle engines:"
+          f" {schedule.restarts}")
     for time, stream, tag, slot, reason in schedule.skipped_slots[:6]:
         print(f"  cycle {time}: stream {stream} ran without a pencil, pencil {slot} of pass tag {tag} {reason}")
     margins = [margin for time, margin in schedule.landing_margins if steady_from <= time <= steady_until]
     print(f"landing margin in steady state: pencils landed {min(margins)} to {max(margins)} cycles"
           " before they started")
     idle = [time for time in schedule.link_idle if steady_from <= time < steady_until]
-    print(f"output link idle in steady state: {len(idle)} cycles")
-    print(f"receive stalls on a full landing buffer: {schedule.buffer_stall_cycles} cycles")
+    print(f"output link idle in steady state: {len(idle)} cycles; staged packets held for credits:"
+          f" {schedule.credit_stalls} cycles")
+    print(f"receive stalls on a full landing buffer: {schedule.buffer_stall_cycles} cycles;"
+          f" cycles in which a fragment two passes ahead waited at a VC head: {schedule.waits}")
     print(f"input link idle with flits waiting in the network: {schedule.input_idle} cycles")
+    print(f"network buffer peak by VC: {schedule.network_peak} packets of {NETWORK_PACKETS}")
     print(f"staging peak: {schedule.staging_peak} rows")
     print(f"headers built from another pass's map: {len(schedule.map_misses)}")
     for time, tag, reason in schedule.map_misses[:3]:
@@ -406,16 +483,23 @@ def main():
     print(f"FIGURE dimension_cycles {round(mean)}")
     print(f"FIGURE dimension_cycles_worst {worst}")
 
+    # Hold every interval to the limit, or with the workload's maps every two
+    # intervals, which repeat, as the testbench does
     failed = False
-    if worst > LIMIT:
-        print(f"FAIL: an interval of {worst} cycles in steady state is above the limit of {LIMIT}")
-        failed = True
+    period = 1 if arguments.uniform else 2
+    starts = schedule.pass_starts[half - 1:arguments.passes]
+    for index in range(period, len(starts), period):
+        window = starts[index] - starts[index - period]
+        if window > LIMIT * period:
+            print(f"FAIL: passes {half - 1 + index - period} to {half - 1 + index} took {window} cycles,"
+                  f" over the limit of {LIMIT} a pass")
+            failed = True
     if schedule.map_misses:
         print("FAIL: some packets were built from the map of another pass")
         failed = True
     if failed:
         return 1
-    print(f"PASS: every steady-state interval is within the limit of {LIMIT}")
+    print(f"PASS: the steady state is within the limit of {LIMIT} a pass")
     return 0
 
 
