@@ -210,12 +210,12 @@ class Packet:
 def data_packet(dst_node, src_node, tag, engine, slot, point, samples):
     header = Header(TYPE_DATA, dst_node, src_node, tag, engine, slot, point)
     flits = (header.flit(), pack_pair(samples[0], samples[1]), pack_pair(samples[2], samples[3]))
-    return Packet(vc=tag & 1, flits=flits)
+    return Packet(vc=tag % 3, flits=flits)
 
 
 def config_packet(dst_node, src_node, address, value):
     header = Header(TYPE_CONFIG_WRITE, dst_node, src_node, address=address)
-    return Packet(vc=0, flits=(header.flit(), value & 0xFFFFFFFF, 0))
+    return Packet(vc=3, flits=(header.flit(), value & 0xFFFFFFFF, 0))
 
 
 def fragment_packet(address, src_node, tag, samples):
@@ -236,8 +236,7 @@ class PassEntry:
     smask: int = 0
 
     def config_word(self, tag):
-        next_tag = (self.next_tag & 0x6) | (~tag & 1)
-        return int(self.inverse) | int(self.scale) << 1 | int(self.last) << 2 | next_tag << 4
+        return int(self.inverse) | int(self.scale) << 1 | int(self.last) << 2 | (self.next_tag & 0x7) << 4
 
 
 @dataclass
@@ -250,8 +249,7 @@ class NodeConfig:
     entries: list = field(default_factory=lambda: [PassEntry(next_tag=(t + 1) % 8) for t in range(8)])
 
     def next_of(self, tag):
-        # NEXT[0] reads as the complement of the tag's own bit 0
-        return (self.entries[tag].next_tag & 0x6) | (~tag & 1)
+        return self.entries[tag].next_tag & 0x7
 
     def register_writes(self):
         """Configuration writes, in order, that set up this node."""
@@ -351,7 +349,7 @@ class LandingBuffer:
             raise LandingError(f"fragment for node {header.dst_node} reached node {self.node_id}")
         if header.tag != self.tag:
             raise LandingError(f"fragment with tag {header.tag} while tag {self.tag} lands")
-        if packet.vc != header.tag & 1:
+        if packet.vc != header.tag % 3:
             raise LandingError("fragment on the wrong virtual channel")
         if header.point % 4:
             raise LandingError(f"point {header.point} is not a multiple of 4")

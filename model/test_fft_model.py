@@ -383,19 +383,21 @@ def test_header_layout():
 def test_packet_payload_and_vc():
     samples = [(1, -1), (2, -2), (3, -3), (4, -4)]
     packet = fm.data_packet(3, 9, 5, 1, 2, 8, samples)
-    assert packet.vc == 1
+    assert packet.vc == 2
     assert packet.flits[1] == (2 << 96) | ((2 ** 32 - 2) << 64) | (1 << 32) | (2 ** 32 - 1)
     assert packet.samples() == samples
-    assert fm.data_packet(3, 9, 4, 1, 2, 8, samples).vc == 0
+    assert fm.data_packet(3, 9, 4, 1, 2, 8, samples).vc == 1
+    assert fm.data_packet(3, 9, 6, 1, 2, 8, samples).vc == 0
+    assert fm.config_packet(3, 9, 0x0002, 1).vc == 3
 
 
-def test_next_tag_alternates_channels():
+def test_next_tag_is_written_as_given():
     config = fm.NodeConfig()
     for tag in range(8):
-        assert config.next_of(tag) & 1 != tag & 1
-    config.entries[3].next_tag = 3
-    assert config.next_of(3) == 2
-    assert config.entries[3].config_word(3) >> 4 == 2
+        assert config.next_of(tag) == (tag + 1) % 8
+    config.entries[2].next_tag = 0
+    assert config.next_of(2) == 0
+    assert config.entries[2].config_word(2) >> 4 == 0
 
 
 def test_pass_packets_cover_every_point_once():
@@ -406,7 +408,7 @@ def test_pass_packets_cover_every_point_once():
     results, packets = fm.run_pass(pencils, config, 2)
     assert len(packets) == 512
     assert {fm.Header.parse(p.flits[0]).dst_node for p in packets} == {9}
-    assert all(p.vc == 1 and p.header.tag == 3 and p.header.src_node == 9 for p in packets)
+    assert all(p.vc == 0 and p.header.tag == 3 and p.header.src_node == 9 for p in packets)
     landed = fm.land_all(packets, 9, 3)
     for packet in packets[:64]:
         header = packet.header
