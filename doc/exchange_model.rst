@@ -264,7 +264,7 @@ P2   A fragment of the pass after the base is   With the mask chosen at decode, 
      cycle of its second landing write or       which stands for the pass after it.
      before it.                                 Fixed by rule 4.
 P3   A pencil starts in the cycle after its     Stage 0 reads a point whose write the
-     last mask bit, and the engine performs     engine still holds. Fixed by rule 6.
+     last mask bit, and the engine performs     engine still holds. Met by rule 6.
      that write as late as it may.
 ===  =========================================  ======================================
 
@@ -281,8 +281,8 @@ Decisions
 
 The models needed these rules. The receive path, pass control and the
 testbench follow them. Rules 1, 2 and 5 restate the exchange as the
-Masvingo-FFT specification and the Interface chapter give it. Rules 3, 4
-and 6 are fixed only here.
+Masvingo-FFT specification and the Interface chapter give it. Rules 3 and 4
+are fixed only here, and rule 6 states how the engine meets P3.
 
 #. **Rotating pairs.** A pencil of pass ordinal ``n`` in slot ``s`` has the
    home pair A when ``n + s`` is even and B when it is odd. Its slot is freed
@@ -304,13 +304,15 @@ and 6 are fixed only here.
 #. **Configuration channel.** Configuration writes, status reads and status
    responses use channel 3 alone, and ``rx_steer`` consumes a complete
    packet there in any cycle.
-#. **Landed after the write bound.** The engine may perform an accepted
-   landing write up to one write latency plus four cycles later, while a
-   pencil that has landed can start at the next slot boundary. A slot
-   therefore counts as landed only when one write latency plus four cycles
-   have passed since its last landing write was accepted. In the model,
-   with writes performed at most four cycles after acceptance, two cycles
-   of settling after the last mask bit pass and one fails.
+#. **Landed after the write.** A pencil must not start before its last
+   landing write has been performed. The model lets the engine delay an
+   accepted write freely by up to four cycles, and then needs two cycles
+   of settling after the last mask bit (one fails). The engine gives a
+   stronger promise instead (Interface, Landing writes): a write accepted
+   before the slot start that starts its pencil is performed before that
+   pencil's first read, because the pencil's home is busy on one parity at
+   most in the slot before. An engine assertion checks it in every run, so
+   the receive path needs no settling count.
 
 Bench scenarios
 ---------------
