@@ -1550,7 +1550,8 @@ module masvingo_fft_tb;
   endtask
 
   // A node that runs ahead: part of the x input is late, as if from a node C, while fragments of the pass two
-  // ahead arrive, as if from a node B whose groups exclude this node. A write and a read go in behind B's fragments.
+  // ahead arrive, as if from a node B whose groups exclude this node. The write that sets RUN, and a read, go in
+  // while B's fragments wait.
   task automatic run_run_ahead();
     int node, value, waited;
     int passes [3];
@@ -1561,7 +1562,6 @@ module masvingo_fft_tb;
     bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_EVEN_BASE, FAR_EVEN_KMASK, FAR_EVEN_SMASK);
     bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, FAR_ODD_BASE, FAR_ODD_KMASK, FAR_ODD_SMASK);
     bench.write_entry(2, 1'b0, 1'b1, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_register(REG_CTRL, 1);
     check_mirror();
     for (int index = 0; index < 3; index++) begin
       bench.random_input(30);
@@ -1587,9 +1587,9 @@ module masvingo_fft_tb;
              bench.core_cycle, bench.send_queue[bench.data_vc(0)].size(), bench.data_vc(0),
              bench.send_queue[bench.data_vc(2)].size(), bench.data_vc(2));
 
-    // A write and a read while B's fragments wait
-    bench.write_register(REG_GRID_TAG, 6);
-    bench.send_read(REG_GRID_TAG);
+    // Set RUN and read it back while B's fragments wait
+    bench.write_register(REG_CTRL, 1);
+    bench.send_read(REG_CTRL);
     answered = 1'b0;
     waited = 0;
     while (!answered && waited < 3000) begin
@@ -1600,8 +1600,8 @@ module masvingo_fft_tb;
         answered = 1'b1;
         $display("cycle %0d: the read was answered %0d cycles after it was queued, with 0x%0x", bench.core_cycle,
                  waited, response[31:0]);
-        if (response[47:32] != REG_GRID_TAG || response[31:0] != 6)
-          bench.fail($sformatf("the read of GRID_TAG returned 0x%08x from 0x%04x, expected 6", response[31:0],
+        if (response[47:32] != REG_CTRL || response[31:0] != 1)
+          bench.fail($sformatf("the read of CTRL returned 0x%08x from 0x%04x, expected 1", response[31:0],
                                response[47:32]));
       end
     end
