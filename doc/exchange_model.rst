@@ -360,60 +360,142 @@ Sustained workload schedule
 ---------------------------
 
 ``model/throughput.py`` runs the sustained workload cycle by cycle on one
-node whose network returns every packet to the node itself. It has the two
-streams under the pencil start rules of pass control, pencils in the order
-of their pass and slot, the restart of idle engines at X's turn, and stage 5
-results at one packet per cycle. The link and staging move one flit per
-cycle with three flits per packet. The network takes 24 cycles and buffers
-24 packets per data channel, and a credit returns to the output only when a
-flit leaves that buffer. The receive side has a FIFO of 8 flits per channel,
-lands one payload flit per engine every two cycles through a buffer of
-three flits, and keeps the landing records of the rotating pairs. A slot is
-freed two cycles after its pencil's stage 4, and a pencil counts as landed
-12 cycles (one write latency plus four) after its last mask bit. Run it
-with ``make model-throughput``.
+node whose network returns every packet to the node itself. Run it with
+``make model-throughput``, and pass options to it in ``THROUGHPUT_FLAGS``.
+Its delays are those of the RTL's registers, so that its figures can be set
+beside the testbench's. The model has these parts:
 
-Its maps are those of the testbench's workload, by pass entry: the loopback
-map (``0x011F``, ``0x00E0``) at entries 0, 2 and 4, the spread map
-(``0x01E3``, ``0x001C``) at entries 1 and 5 and the fold map (``0x01F8``,
-``0x0007``) at entry 3. The spread and fold maps send every source slot to
-all eight landing slots, so the first pencil of the next pass needs results
-of the last pencil of the pass before. The model gives:
+* Pass control as the section Pass control of the Masvingo-FFT
+  specification gives it. Pencils start in the order of their pass and
+  slot. A slot start is held for landing only while the engines are idle.
+  At any slot start at which the engines are idle and X's pencil is next in
+  order, the slot count restarts as X's stage 0 slot. A slot start is also
+  held while the staging quarter of the coming stage 5 slot is in use.
+* The engines. A slot begins in the engines 3 cycles after pass control
+  starts it, and stage 5 forms one packet a cycle from 14 cycles into its
+  slot. The engines look idle to pass control 78 cycles after their last
+  stage 5 slot started, and a slot is freed 69 cycles after its pencil's
+  stage 4 slot started.
+* The banks. A home pair is busy on its stream's parity in stages 0 to 4.
+  After a boundary at which the stream goes from writing its home (stage 1
+  or 3) to reading it, the pair is busy on both parities for the 8 cycles
+  of the write latency.
+* The output path. A new packet goes straight to the link when the link is
+  free and its VC holds three credits, and is written to staging otherwise.
+  Staging is read one window at a time, in ascending ``k`` and for each
+  ``k`` the earlier quarter first, in cycles without a write. A row that
+  went out straight is passed once its quarter is complete.
+* The network. It takes 24 cycles and buffers 24 packets per VC. The node
+  holds 8 output credits per VC, and each returns as soon as the network
+  accepts the flit, or, while that VC's buffer is full, when it frees one.
+* The receive path. Each VC has an 8-flit FIFO and assembles one packet in
+  three cycles: the header, the first payload flit, and the grant that takes
+  the second. One fragment is granted a cycle, the VCs in turn. An engine
+  takes a fragment while at most one flit waits in its buffer of three
+  payload flits, and is given a flit at most every other cycle while
+  ``land_ready`` is 1. A write that finds its pair busy waits in the engine,
+  and ``land_ready`` falls.
+* The landing records of the rotating pairs. A pencil counts as landed 2
+  cycles after its last landing write is presented (the mask and ``landed``
+  registers). There is no settling count, because the engine performs a
+  write accepted before a pencil's slot start before that pencil's first
+  read (rule 6). The model checks that promise against its bank timing.
 
-==========================================  ===========  ===============  ===========
-figure                                      workload     spread map at    loopback
-                                                         every odd entry  everywhere
-==========================================  ===========  ===============  ===========
-interval after a loopback boundary          1,536        1,536            1,536
-interval after a spread boundary            1,870        1,870
-interval after the fold boundary            2,156
-mean over passes 24 to 47                   1,751        1,703            1,536
-receive stalls on a full landing buffer     2,656        0                0
-network buffer peak                         24 packets   9 packets        9 packets
-staging peak                                138 rows     85 rows          85 rows
-==========================================  ===========  ===============  ===========
+It runs three workloads of 48 passes, whose maps by pass entry are:
 
-The workload therefore misses the specification's limit of 1,700 cycles a
-pass in the model, by 51 cycles on the mean. At a spread boundary the first
-pencil of the next pass waits for the packets of the pass before that are
-still in staging when its last pencil has been produced, which costs 334
-cycles. The fold map also takes both engine bits from the source slot and
-``k[5]``, so staging, which is read in ascending ``k``, sends 32 packets in a
-row to one engine, and the landing of that engine limits the link to one
-fragment every four cycles. Without the 12 cycles of settling the means are
-1,745 and 1,697. The check holds every two intervals to twice the limit, as
-the testbench does, so ``make model-throughput`` fails on the workload.
-With ``--uniform`` the map of ``--kmask`` and ``--smask`` is used at every
-boundary, and each interval is held to the limit. On the loopback map the
-link is busy in every cycle and pencils land 840 to 905 cycles before they
-start. The check fails as it should on a map that takes engine bit 0 from
-the slot (``--uniform --kmask 0x013E --smask 0x00C1``), at 1,758 cycles a
-pass.
+==========  ==================================================================
+workload    maps
+==========  ==================================================================
+sustained   the pencil map (``0x011F``, ``0x00E0``) at entries 0, 2 and 4, the
+            spreading map (``0x00EE``, ``0x0111``) at entries 1, 3 and 5
+pencil      the pencil map at every entry
+spread      the spreading map at every entry
+==========  ==================================================================
 
-Note that one lost link cycle in each window of results adds about four
-cycles to a pass in steady state, because the link has no slack at 1,536
-cycles (``--uniform --send-gap 1 --passes 200`` gives a mean of 1,540 over
-passes 100 to 199). A short run hides such a loss, so when you measure the
-dimension time on the testbench, also record the staging rows at each pass
-start.
+The spreading map sends the results of every source slot to all eight
+landing slots, the landing slot being ``k[5:3]``, so the first pencil of the
+next pass needs the last pencils of the pass before. The model prints the
+interval after each kind of boundary and the mean over passes 24 to 47:
 
+===============================================  =========  ===============  ======
+figure                                           sustained  pencil           spread
+===============================================  =========  ===============  ======
+interval after a pencil boundary                 1,536      1,552 and 1,568
+interval after a spreading boundary              1,948                       1,928
+mean over passes 24 to 47                        1,742      1,560            1,928
+restarts of idle engines                         23         0                47
+slot start holds for staging, cycles             0          910              0
+fragments held by a full landing buffer, cycles  6,840      2,318            12,542
+landing writes held by the banks, engine cycles  16,500     17,683           12,837
+staging peak, rows                               154        169              144
+===============================================  =========  ===============  ======
+
+The target fails when the sustained workload's mean is over 1,700 cycles,
+when a landing write waits more than 10 cycles for its pair (the engine's
+own bound), when a landing write is performed after its pencil's first read,
+when a pass starts while the pass two before it still forms results with
+the map copy that it takes over, or when an internal check stops a run (a
+staging quarter with two pencils, a fragment out of range, a point that
+lands twice, a full FIFO that receives a flit). It then runs a bad map,
+``0x00E7`` and ``0x0118`` at every entry, which must fail the limit. It
+takes engine bit 1 from the slot and bit 0 from ``k[0]``, which stays the
+same for 32 results in a row, and costs 1,878 cycles a pass. The former bad
+map, ``0x013E`` and ``0x00C1``, costs 1,558 cycles now, since the window
+order alternates its engine bit 0 (``s[0]``) from packet to packet. With
+``--uniform KMASK/SMASK`` the model runs one map at every boundary and holds
+its mean to the limit, and with ``--workload`` it runs only the workloads
+named.
+
+The sustained workload misses the limit by 42 cycles a pass, so ``make
+model-throughput`` fails. The spreading map takes both engine bits from the
+source slot. The 21 or so packets of each stage 5 slot that go straight to
+the link therefore all land in one engine, which takes one fragment per four
+cycles at best and fewer while its pair is busy, against one per three on
+the link. All packets of a pass share one VC, which assembles a packet only
+every three cycles, so the receive path cannot make up a lost cycle while
+the link is busy. The loss grows the network's and the staging backlog
+through the pass, and the first pencil of the next pass lands 1,946 cycles
+after the pass started, where the section Throughput of the Masvingo-FFT
+specification expects about 1,670. On the pencil map, landing writes held
+by the banks cost 24 cycles a pass in the same way, so no boundary there is
+1,536 cycles in steady state.
+
+The testbench agrees with the model within 12 cycles a boundary:
+
+=================================================  ===================  ===================
+run                                                model                testbench
+=================================================  ===================  ===================
+pencil map at every entry, steady state            1,552 and 1,568      1,556
+sustained workload                                 1,536 and 1,948      1,536 and 1,960
+former workload (spread and fold maps, see below)  1,536, 1,852, 1,862  1,536, 1,854, 1,864
+=================================================  ===================  ===================
+
+The former workload had the spread map ``0x01E3``, ``0x001C`` at entries 1
+and 5 and the fold map ``0x01F8``, ``0x0007`` at entry 3. The testbench
+reaches its steady state on the pencil map only after about ten passes, when
+83 packets of the pass before are still to leave at each pass's first
+result, so its run of 19 passes reports a mean of 1,547.
+
+The sustained figure depends most on the landing writes. Changed one at a
+time, the assumptions give these means:
+
+==========================================  ==============
+change                                      mean
+==========================================  ==============
+none                                        1,742
+no landing write held by the banks          1,679
+landing buffer of 5 payload flits           1,708
+write latency of 10 cycles                  1,758
+first result 30 cycles into stage 5         1,755
+landed 12 cycles after the last write       1,747
+network buffer of 12 or 48 packets per VC   1,728 or 1,762
+network latency of 12 or 48 cycles          1,736 or 1,756
+==========================================  ==============
+
+``--result-delay`` and ``--settle`` set the fifth and sixth of these. The
+others are constants at the top of the script, except the first, for which
+``pair_busy`` must return false. Note that the figures
+move by about ten cycles with small changes of timing, because the timing
+decides how often a landing write meets a busy parity. One link cycle lost
+after each window of results (``--send-gap 1``) gives 1,548 on the pencil
+map, not more than 1,560.

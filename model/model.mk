@@ -11,8 +11,10 @@ model:
 	python3 model/test_fft_model.py
 	python3 model/run_models.py --build $(MODEL_BUILD) --threads $(MODEL_THREADS) --limit $(MODEL_TIME_LIMIT) --only '$(MODEL_ONLY)'
 
+THROUGHPUT_FLAGS ?=
+
 model-throughput:
-	python3 model/throughput.py
+	python3 model/throughput.py $(THROUGHPUT_FLAGS)
 
 model-cases:
 	python3 model/make_cases.py
