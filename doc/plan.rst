@@ -272,13 +272,17 @@ cannot change the headers of packets that still wait.
 
 Staging is read one window at a time, a window being the two quarters
 written by one pair of back-to-back stage 5 slots (quarters 0 and 1, or 2
-and 3). Within a window the reads go in ascending ``k`` and, for each
-``k``, the earlier quarter first, skipping rows that went straight out.
-Packets with the same ``k`` from the two pencils of a window then leave
-together, so a spreading map whose landing slot comes from ``k[5:3]`` sends every receiver the packets for its pencil 0 first. With
-``MAP_KMASK`` = ``0x00EE`` and ``MAP_SMASK`` = ``0x0111``, for example, the
-landing engine also alternates from packet to packet in that order. A read waits for any cycle with a write, so no bank sees two
-accesses in one cycle.
+and 3). Within a window the reads go in ascending ``k[4:0]``, for each
+value first ``k`` and then ``k + 32`` (the two results of one butterfly,
+produced back to back), and for each ``k`` the earlier quarter first,
+skipping rows that went straight out. A spreading map whose landing slot
+comes from ``k[4:2]`` then sends every receiver the packets for its pencil
+0 first, then those for pencil 1, and so on. If it also takes one landing
+engine bit from ``k[5]`` and the other from ``s[0]``, the landing engine
+alternates from packet to packet both in the order of production and in
+the order of staging (``MAP_KMASK`` = ``0x01E6`` with ``MAP_SMASK`` =
+``0x0019``, for example). A read waits for any cycle with a write, so no
+bank sees two accesses in one cycle.
 
 Results of a ``LAST`` pass always go through staging, are read quarter by
 quarter in order of ``k``, and go to the grid output FIFO, which gives the
