@@ -211,9 +211,10 @@ follow. The bank-port argument of the new roles was found sound.
        the last window also delays pencil 0's packets by up to 255 cycles.
      - high
      - Idle engines restart the slot count at X's stage 0 slot
-       (``ctl_restart``). Staging is read by ``k`` across the two quarters
-       of a window, so that a map with the landing slot in ``k[5:3]`` sends
-       pencil 0's packets first.
+       (``ctl_restart``). Staging is read by butterfly across the two
+       quarters of a window, so that a map with the landing slot in
+       ``k[4:2]`` sends pencil 0's packets first and still alternates
+       landing engines.
      - ``test=workload`` (``FIGURE dimension_cycles``), the engine's
        restart case in its smoke test.
    * - R17
