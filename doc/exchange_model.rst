@@ -382,15 +382,20 @@ beside the testbench's. The model has these parts:
   of the write latency.
 * The output path. A new packet goes straight to the link when the link is
   free and its VC holds three credits, and is written to staging otherwise.
-  Staging is read one window at a time, in ascending ``k`` and for each
-  ``k`` the earlier quarter first, in cycles without a write. A row that
-  went out straight is passed once its quarter is complete.
+  Staging is read one window at a time in cycles without a write. Within a
+  window the reads go in ascending ``k[4:0]``, for each value ``k`` before
+  ``k + 32``, and for each ``k`` the earlier quarter first. A row that went
+  out straight is passed once its quarter is complete. The workloads hold
+  no ``LAST`` pass, so the quarter by quarter order of ``LAST`` results is
+  not modeled.
 * The network. It takes 24 cycles and buffers 24 packets per VC. The node
-  holds 8 output credits per VC, and each returns as soon as the network
-  accepts the flit, or, while that VC's buffer is full, when it frees one.
+  holds 8 output credits per VC, and each returns 3 cycles after its
+  flit leaves the node, or, while that VC's buffer is full, 3 cycles after
+  the network frees a place.
 * The receive path. Each VC has an 8-flit FIFO and assembles one packet in
   three cycles: the header, the first payload flit, and the grant that takes
-  the second. One fragment is granted a cycle, the VCs in turn. An engine
+  the second. The credit for a flit returns 6 cycles after the flit enters
+  the FIFO. One fragment is granted a cycle, the VCs in turn. An engine
   takes a fragment while at most one flit waits in its buffer of three
   payload flits, and is given a flit at most every other cycle while
   ``land_ready`` is 1. A write that finds its pair busy waits in the engine,
@@ -407,28 +412,43 @@ It runs three workloads of 48 passes, whose maps by pass entry are:
 workload    maps
 ==========  ==================================================================
 sustained   the pencil map (``0x011F``, ``0x00E0``) at entries 0, 2 and 4, the
-            spreading map (``0x00EE``, ``0x0111``) at entries 1, 3 and 5
+            spreading map (``0x01E6``, ``0x0019``) at entries 1, 3 and 5
 pencil      the pencil map at every entry
 spread      the spreading map at every entry
 ==========  ==================================================================
 
 The spreading map sends the results of every source slot to all eight
-landing slots, the landing slot being ``k[5:3]``, so the first pencil of the
-next pass needs the last pencils of the pass before. The model prints the
-interval after each kind of boundary and the mean over passes 24 to 47:
+landing slots, so the first pencil of the next pass needs the last pencils
+of the pass before. Its fields come from these bits:
 
-===============================================  =========  ===============  ======
-figure                                           sustained  pencil           spread
-===============================================  =========  ===============  ======
-interval after a pencil boundary                 1,536      1,552 and 1,568
-interval after a spreading boundary              1,948                       1,928
-mean over passes 24 to 47                        1,742      1,560            1,928
-restarts of idle engines                         23         0                47
-slot start holds for staging, cycles             0          910              0
-fragments held by a full landing buffer, cycles  6,840      2,318            12,542
-landing writes held by the banks, engine cycles  16,500     17,683           12,837
-staging peak, rows                               154        169              144
-===============================================  =========  ===============  ======
+==================  ======================
+landing field       source
+==================  ======================
+slot                ``k[4:2]``
+engine, bit 1       ``k[5]``
+engine, bit 0       ``s[0]``
+point               ``k[1:0]``, ``s[2:1]``
+==================  ======================
+
+In the read order of a window, the packets for the next pass's pencil 0
+are the first 16 read. The landing engine alternates from packet to packet
+in the order of production, in which ``k[5]`` changes with every packet,
+and all four engines take turns in the order of staging. The model prints
+the interval after each kind of boundary and the mean over passes 24 to 47:
+
+===============================================  =========  ======  ======
+figure                                           sustained  pencil  spread
+===============================================  =========  ======  ======
+interval after a pencil boundary                 1,536      1,536
+interval after a spreading boundary              1,680              1,680
+mean over passes 24 to 47                        1,608      1,536   1,680
+restarts of idle engines                         23         0       47
+slot start holds for landing, cycles             368        0       752
+slot start holds for staging, cycles             0          0       0
+fragments held by a full landing buffer, cycles  0          0       0
+landing writes held by the banks, engine cycles  16,544     19,120  13,909
+staging peak, rows                               84         84      84
+===============================================  =========  ======  ======
 
 The target fails when the sustained workload's mean is over 1,700 cycles,
 when a landing write waits more than 10 cycles for its pair (the engine's
@@ -436,66 +456,137 @@ own bound), when a landing write is performed after its pencil's first read,
 when a pass starts while the pass two before it still forms results with
 the map copy that it takes over, or when an internal check stops a run (a
 staging quarter with two pencils, a fragment out of range, a point that
-lands twice, a full FIFO that receives a flit). It then runs a bad map,
-``0x00E7`` and ``0x0118`` at every entry, which must fail the limit. It
-takes engine bit 1 from the slot and bit 0 from ``k[0]``, which stays the
-same for 32 results in a row, and costs 1,878 cycles a pass. The former bad
-map, ``0x013E`` and ``0x00C1``, costs 1,558 cycles now, since the window
-order alternates its engine bit 0 (``s[0]``) from packet to packet. With
-``--uniform KMASK/SMASK`` the model runs one map at every boundary and holds
-its mean to the limit, and with ``--workload`` it runs only the workloads
-named.
+lands twice, a full FIFO that receives a flit). It also runs the sustained
+workload with the former read order, ascending ``k`` within a window, and
+prints that mean as ``FIGURE dimension_cycles_sustained_ascending`` without
+holding it to the limit. It then runs a bad map, ``0x00E7`` and ``0x0118``
+at every entry, which must fail the limit. Its engine bits come from
+``k[0]`` and ``s[2]``, so a window's packets land in two engines only, and
+it costs 2,270 cycles a pass (1,878 in the former order). The map
+``0x013E`` and ``0x00C1``, which failed in an earlier version of the
+model, takes ``k[5]`` and ``s[0]`` for its engine bits and costs 1,536.
 
-The sustained workload misses the limit by 42 cycles a pass, so ``make
-model-throughput`` fails. The spreading map takes both engine bits from the
-source slot. The 21 or so packets of each stage 5 slot that go straight to
-the link therefore all land in one engine, which takes one fragment per four
-cycles at best and fewer while its pair is busy, against one per three on
-the link. All packets of a pass share one VC, which assembles a packet only
-every three cycles, so the receive path cannot make up a lost cycle while
-the link is busy. The loss grows the network's and the staging backlog
-through the pass, and the first pencil of the next pass lands 1,946 cycles
-after the pass started, where the section Throughput of the Masvingo-FFT
-specification expects about 1,670. On the pencil map, landing writes held
-by the banks cost 24 cycles a pass in the same way, so no boundary there is
-1,536 cycles in steady state.
+These options change a run:
 
-The testbench agrees with the model within 12 cycles a boundary:
+======================  ==================================================
+option                  effect
+======================  ==================================================
+``--uniform K/S``       runs one map at every boundary and holds its mean
+                        to the limit
+``--workload NAME``     runs only the workloads named
+``--read-order ORDER``  ``pairs`` (the order above) or ``ascending``
+``--spread K/S``        replaces the spreading map of the workloads
+``--result-delay N``    cycles from a stage 5 slot start to its first packet
+``--settle N``          cycles from the last landing write to ``landed``
+``--send-gap N``        link cycles lost after each window of results
+======================  ==================================================
+
+The sustained workload meets the limit with 92 cycles a pass to spare. The
+spreading boundary costs 1,680 cycles, 10 more than the estimate in the
+section Throughput of the Masvingo-FFT specification. A trace of pass 25
+gives its parts, in cycles from the pass start:
+
+========================================================  =====
+event                                                     cycle
+========================================================  =====
+stage 5 of pencil 7 starts                                1,536
+last result of pencil 7 is formed                         1,613
+last packet for pencil 0 of pass 26 leaves staging        1,645
+its second payload flit is presented to the engine        1,678
+pencil 0 of pass 26 has landed and starts                 1,680
+========================================================  =====
+
+After the last result, 11 of pencil 0's 16 packets from the last window are
+still in staging and leave in 32 cycles, one every three. The last of them
+takes 24 cycles in the network and 9 in the receive path. The engines are
+idle from cycle 1,614, so the restart lets pencil 0 start as soon as it has
+landed. Pencil 1's packets follow and land at cycle 1,708, in time for Y's
+turn at 1,744.
+
+The read order and the map each matter, and only together do they gain the
+whole 134 cycles a pass. The means of the sustained workload, with the
+intervals after the pencil and the spreading boundary, are:
+
+=========================  =======================  =======================
+spreading map              ascending order          pairs order
+=========================  =======================  =======================
+``0x00EE``, ``0x0111``     1,742 (1,536 and 1,948)  1,934 (1,920 and 1,948)
+``0x01E6``, ``0x0019``     1,699 (1,536 and 1,862)  1,608 (1,536 and 1,680)
+=========================  =======================  =======================
+
+The former map ``0x00EE``, ``0x0111`` took both engine bits from the source
+slot, so the packets that went straight to the link landed in one engine
+and the network's backlog grew through the pass. The new map alone removes
+that and gains 43 cycles. In ascending order, though, its packets for
+pencil 0 come in two groups, ``k`` = 0 to 3 and ``k`` = 32 to 35, half a
+window apart, and engine bit 1 stays the same for the first half of the
+reads, so only two engines take the staging reads. Pencil 0 then lands at
+cycle 1,860. The pairs order reads all 16 packets first and turns through
+the four engines. With the former map, whose landing slot is ``k[5:3]``,
+the pairs order lands pencils 0 and 4 together, then 1 and 5, so pencil 1
+lands a cycle after Y's turn and waits six slots, which adds 384 cycles to
+the pencil boundary that follows.
+
+On the pencil map the pairs order also turns through all four engines,
+where the ascending order used two. Landing writes are still held by the
+banks but no longer cost time, and the pencil boundary is 1,536 (1,552 and
+1,568 in the former order).
+
+The testbench agreed with the model within 12 cycles a boundary in the
+former read order, which ``--read-order ascending`` still gives:
 
 =================================================  ===================  ===================
 run                                                model                testbench
 =================================================  ===================  ===================
 pencil map at every entry, steady state            1,552 and 1,568      1,556
-sustained workload                                 1,536 and 1,948      1,536 and 1,960
-former workload (spread and fold maps, see below)  1,536, 1,852, 1,862  1,536, 1,854, 1,864
+sustained workload, spreading map ``0x00EE``       1,536 and 1,948      1,536 and 1,960
+bench workload (spread and fold maps, see below)   1,536, 1,852, 1,862  1,536, 1,854, 1,864
 =================================================  ===================  ===================
 
-The former workload had the spread map ``0x01E3``, ``0x001C`` at entries 1
-and 5 and the fold map ``0x01F8``, ``0x0007`` at entry 3. The testbench
-reaches its steady state on the pencil map only after about ten passes, when
-83 packets of the pass before are still to leave at each pass's first
-result, so its run of 19 passes reports a mean of 1,547.
+The bench workload has the spread map ``0x01E3``, ``0x001C`` at entries 1
+and 5 and the fold map ``0x01F8``, ``0x0007`` at entry 3. Both take the
+landing slot from ``k[4:2]`` and one engine bit from ``k[5]``, and in the
+pairs order the model gives 1,536, 1,682 and 1,680 for it, a mean of
+1,609. The testbench has not yet been run with the pairs order. It reaches
+its steady state on the pencil map only after about ten passes, so its run
+of 19 passes reported a mean of 1,547.
 
-The sustained figure depends most on the landing writes. Changed one at a
-time, the assumptions give these means:
+Changed one at a time, the assumptions give these means of the sustained
+workload:
 
-==========================================  ==============
-change                                      mean
-==========================================  ==============
-none                                        1,742
-no landing write held by the banks          1,679
-landing buffer of 5 payload flits           1,708
-write latency of 10 cycles                  1,758
-first result 30 cycles into stage 5         1,755
-landed 12 cycles after the last write       1,747
-network buffer of 12 or 48 packets per VC   1,728 or 1,762
-network latency of 12 or 48 cycles          1,736 or 1,756
-==========================================  ==============
+==================================================  =====================
+change                                              mean
+==================================================  =====================
+none                                                1,608
+no landing write held by the banks                  1,608
+landing buffer of 2, 4 or 5 payload flits           1,722, 1,608 or 1,608
+write latency of 10 cycles                          1,608, but fails
+first result 30 cycles into stage 5                 1,616
+landed 12 cycles after the last write               1,613
+1, 2 or 4 link cycles lost after each window        1,611, 1,617 or 1,623
+network buffer of 12 or 48 packets per VC           1,608 or 1,608
+network latency of 12, 48 or 72 cycles              1,602, 1,620 or 1,635
+network latency of 80 or 96 cycles                  1,727 or 1,990
+receive credit 8 or 9 cycles after the flit         1,608 or 1,807
+network credit 6 or 7 cycles after the flit         1,608 or 1,834
+==================================================  =====================
 
-``--result-delay`` and ``--settle`` set the fifth and sixth of these. The
-others are constants at the top of the script, except the first, for which
-``pair_busy`` must return false. Note that the figures
-move by about ten cycles with small changes of timing, because the timing
-decides how often a landing write meets a busy parity. One link cycle lost
-after each window of results (``--send-gap 1``) gives 1,548 on the pencil
-map, not more than 1,560.
+With a write latency of 10 cycles, a landing write waits 12 cycles for its
+pair, over the engine's bound, so the run fails although its mean is
+unchanged.
+
+The figure depends most on the credit loop of each VC. Every packet of a
+pass travels on the VC of its tag, so one VC must carry a flit in every
+cycle with its 8 credits, and a credit must come back within 8 cycles. The
+receive path returns it in 6, and one cycle over the credit-return bound of
+8 cycles costs 199 cycles a pass. The network's side is the same: the
+model's network returns an output credit 3 cycles after its flit left the
+node, and 7 cycles are too many, because a packet starts only with three
+credits. The test
+network buffers 72 flits per VC, so at a latency above about 72 cycles its
+buffer, not the latency, limits the link. Within these edges the spreading
+boundary moves cycle for cycle with the network latency and the first
+result's delay, and the mean by half as much.
+``--result-delay``, ``--settle`` and ``--send-gap`` set three of these
+changes. The others are constants at the top of the script, except the
+first, for which ``pair_busy`` must return false.

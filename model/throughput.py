@@ -39,16 +39,28 @@ INPUT_CREDIT_RETURN = 2
 
 # Maps by pass entry
 PENCIL_MAP = (0x011F, 0x00E0)
-SPREAD_MAP = (0x00EE, 0x0111)
+SPREAD_MAP = (0x01E6, 0x0019)
 
-# The bad map takes engine bit 1 from the slot and bit 0 from k[0], which
-# stays the same for 32 results in a row, so landing limits the link
+# The bad map takes engine bit 1 from s[2] and bit 0 from k[0], so a
+# window's packets land in two engines only, each taking runs of 32 results
+# in production order and of four in staging order, and landing limits the
+# link
 BAD_MAP = (0x00E7, 0x0118)
 
-WORKLOADS = {
-    "sustained": [PENCIL_MAP, SPREAD_MAP] * (LOOP // 2),
-    "pencil": [PENCIL_MAP] * LOOP,
-    "spread": [SPREAD_MAP] * LOOP,
+
+def workloads(spread):
+    return {
+        "sustained": [PENCIL_MAP, spread] * (LOOP // 2),
+        "pencil": [PENCIL_MAP] * LOOP,
+        "spread": [spread] * LOOP,
+    }
+
+
+# Staging read order of a window's quarters by step: k[4:0] ascending and
+# k before k + 32, or the former order of k ascending
+READ_ORDERS = {
+    "pairs": [step >> 1 | (step & 1) << 5 for step in range(SLOT_CYCLES)],
+    "ascending": list(range(SLOT_CYCLES)),
 }
 
 
@@ -72,8 +84,10 @@ class Pencil:
 class Schedule:
     """One node whose network returns every packet to the node itself."""
 
-    def __init__(self, maps, passes, settle=LANDED_DELAY, send_gap=0, result_delay=RESULT_DELAY):
+    def __init__(self, maps, passes, settle=LANDED_DELAY, send_gap=0, result_delay=RESULT_DELAY,
+                 read_order="pairs"):
         self.maps = maps
+        self.read_sequence = READ_ORDERS[read_order]
         self.passes = passes
         self.settle = settle
         self.send_gap = send_gap
@@ -124,7 +138,7 @@ class Schedule:
         self.walking = False
         self.read_window = 0
         self.read_half = 0
-        self.read_k = 0
+        self.read_step = 0
         self.walk_even = False
         self.walk_odd = False
         self.fetched = None
@@ -327,10 +341,10 @@ class Schedule:
                    and self.expect[odd] == (self.quarter_pass[even], self.quarter_high[even]))
         if self.quarter_used[even]:
             self.walking, self.walk_even, self.walk_odd = True, True, self.quarter_used[odd] or partner
-            self.read_half, self.read_k = 0, 0
+            self.read_half, self.read_step = 0, 0
         elif self.quarter_used[odd]:
             self.walking, self.walk_even, self.walk_odd = True, False, True
-            self.read_half, self.read_k = 1, 0
+            self.read_half, self.read_step = 1, 0
         else:
             self.read_window ^= 1
 
@@ -365,7 +379,7 @@ class Schedule:
         finish = None
         if self.walking:
             quarter = 2 * self.read_window + self.read_half
-            row = (quarter, self.read_k)
+            row = (quarter, self.read_sequence[self.read_step])
             full = self.quarter_used[quarter] and self.quarter_count[quarter] == SLOT_CYCLES
             advance = False
             if row in self.pending and can_fetch and not stage_write:
@@ -374,7 +388,7 @@ class Schedule:
             elif row not in self.pending and full:
                 advance = True
             if advance:
-                if self.read_k == SLOT_CYCLES - 1:
+                if self.read_step == SLOT_CYCLES - 1:
                     finish = quarter
                     if self.read_half == 1 or not self.walk_odd:
                         self.walking = False
@@ -382,7 +396,7 @@ class Schedule:
                     self.read_half = 1
                 else:
                     self.read_half = 0 if self.walk_even else 1
-                    self.read_k += 1
+                    self.read_step += 1
         else:
             self.begin_walk()
 
@@ -578,11 +592,18 @@ def map_name(kmask, smask):
     return names.get((kmask, smask), f"0x{kmask:04x}/0x{smask:04x}")
 
 
-def measure(label, maps, arguments):
+def parse_map(text):
+    kmask, smask = (int(field, 0) for field in text.split("/"))
+    return kmask, smask
+
+
+def measure(label, maps, arguments, read_order=None):
     """Run one workload, print its figures and return its mean and whether its checks held."""
-    print(f"{label}: maps by pass entry " + ", ".join(f"0x{kmask:04x}/0x{smask:04x}" for kmask, smask in maps),
-          flush=True)
-    schedule = Schedule(maps, arguments.passes, arguments.settle, arguments.send_gap, arguments.result_delay)
+    read_order = read_order or arguments.read_order
+    print(f"{label}: maps by pass entry " + ", ".join(f"0x{kmask:04x}/0x{smask:04x}" for kmask, smask in maps)
+          + f", staging read in {read_order} order", flush=True)
+    schedule = Schedule(maps, arguments.passes, arguments.settle, arguments.send_gap, arguments.result_delay,
+                        read_order)
     schedule.run(label)
 
     # Take the steady state as the second half of the run
@@ -631,7 +652,7 @@ def measure(label, maps, arguments):
 def main():
     parser = argparse.ArgumentParser(description="Steady-state dimension time of the sustained workload.")
     parser.add_argument("--passes", type=int, default=48)
-    parser.add_argument("--workload", choices=sorted(WORKLOADS), action="append",
+    parser.add_argument("--workload", choices=sorted(workloads(SPREAD_MAP)), action="append",
                         help="run only this workload (repeat for more); the bad map check is then left out")
     parser.add_argument("--uniform", metavar="KMASK/SMASK",
                         help="run this map at every boundary, held to the limit, instead of the workloads")
@@ -641,6 +662,11 @@ def main():
     parser.add_argument("--result-delay", type=int, default=RESULT_DELAY,
                         help="cycles from a stage 5 slot start to its first result packet")
     parser.add_argument("--send-gap", type=int, default=0, help="link cycles lost after each window of results")
+    parser.add_argument("--read-order", choices=sorted(READ_ORDERS), default="pairs",
+                        help="staging read order within a window: k[4:0] ascending with k before k + 32"
+                             " (pairs), or k ascending (the former order)")
+    parser.add_argument("--spread", metavar="KMASK/SMASK", type=parse_map, default=SPREAD_MAP,
+                        help="spreading map of the workloads")
     arguments = parser.parse_args()
 
     print(f"landed {arguments.settle} cycles after the last landing write, first result"
@@ -648,8 +674,7 @@ def main():
 
     # Run a single map when asked
     if arguments.uniform:
-        kmask, smask = (int(text, 0) for text in arguments.uniform.split("/"))
-        mean, sound = measure("uniform", [(kmask, smask)] * LOOP, arguments)
+        mean, sound = measure("uniform", [parse_map(arguments.uniform)] * LOOP, arguments)
         print(f"FIGURE dimension_cycles {round(mean)}")
         if mean > arguments.limit:
             print(f"FAIL: the mean of {mean:.1f} cycles is over the limit of {arguments.limit}")
@@ -662,7 +687,15 @@ def main():
     failed = False
     means = {}
     for name in arguments.workload or ["sustained", "pencil", "spread"]:
-        means[name], sound = measure(name, WORKLOADS[name], arguments)
+        means[name], sound = measure(name, workloads(arguments.spread)[name], arguments)
+        failed = failed or not sound
+
+    # Run the sustained workload in the other read order too, to tell the
+    # gain of the order from that of the map
+    if not arguments.workload:
+        other = "ascending" if arguments.read_order == "pairs" else "pairs"
+        maps = workloads(arguments.spread)["sustained"]
+        means[f"sustained_{other}"], sound = measure(f"sustained, {other} order", maps, arguments, other)
         failed = failed or not sound
     for name, mean in means.items():
         print(f"FIGURE dimension_cycles{'' if name == 'sustained' else '_' + name} {round(mean)}")
