@@ -347,21 +347,23 @@ state both links are busy in every cycle, 128 packets of three flits
 leaving and arriving in every 384 cycles, and each slot's fragments arrive
 well before its pencil is due. A boundary with a spreading map cannot start
 the next pass before its pencil 0 has landed, and that pencil needs packets
-from the current pass's last two pencils, whose stage 5 slots end 1,600
-cycles after the pass started. Of the 85 packets that the last window
-leaves in staging, those for pencil 0 go first (about 11, in 33 cycles),
-then cross the network in 24 cycles and land, so pencil 0 has landed near
-cycle 1,670. X's turn at cycle 1,536 has passed by then, but the engines
-are idle from about cycle 1,625, so the restart lets pencil 0 start at the
-next slot start or as soon as it lands. That boundary costs about 1,670
-cycles, pencil 1's packets follow in the next 33 cycles and are ready for
-Y's turn, and the mean of the two kinds of boundary is about 1,600.
+from the current pass's last two pencils. The last result of pencil 7 is
+formed about 1,613 cycles after the pass started. The staging reads send
+the packets for pencil 0 first, about 11 of them still in staging, which
+leave by cycle 1,645, cross the network in 24 cycles and reach the engine
+9 cycles later. X's turn at cycle 1,536 has passed by then, but the engines
+are idle, so the restart lets pencil 0 start as soon as it lands, near
+cycle 1,680. Pencil 1's packets follow in time for Y's turn. The schedule
+model (``make model-throughput``) gives 1,536 and 1,680 for the two kinds
+of boundary, a mean of 1,608, against the specification's limit of 1,700.
 
-Lost link cycles grow the staging backlog until the quarter hold delays
-slot starts. The schedule model (``make model-throughput``) shows that one
-cycle lost after each window of results costs about four cycles a pass.
-The receive path's buffer of three payload flits per engine, which rides
-out a landing write held back by the banks, exists for this reason.
+The figure rests on both credit loops of a VC. Every packet of a pass
+travels on one VC, whose 8 credits must carry one flit every cycle, so
+each credit must come back within 8 cycles: the block's own return bound
+on the input, and the router's on the output. In the model a loop of 9
+cycles on either side adds about 200 cycles to the mean. Beyond that, the
+spreading boundary grows cycle for cycle with the network latency, and
+the mean by half as much.
 
 A single transform, from grid in to grid out, waits at each pass boundary
 for the whole previous pass, and is reported on its own. The results of a
