@@ -78,6 +78,12 @@ Without contention, the credit for a flit returns at most 8 cycles after the
 flit arrives, so an 8-entry buffer per VC in the router keeps the link
 busy. :doc:`interface` lists the contention cases.
 
+The block's output works the same way in the other direction. All packets
+of one pass travel on one VC, so the router must grant the block 8 credits
+per VC and return each within 8 cycles of the flit, or the block cannot
+send a flit every cycle and the dimension time grows by about 200 cycles
+for each cycle of delay.
+
 Grid port
 ---------
 
