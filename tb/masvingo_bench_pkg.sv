@@ -55,6 +55,11 @@ package masvingo_bench_pkg;
   localparam int SPREAD_KMASK = 'h01e3;
   localparam int SPREAD_SMASK = 'h001c;
 
+  // The sustained workload's spreading map: landing slot k[4:2] and engine bits k[5] and s[0], so that staging sends
+  // each receiver the packets of its pencil 0 first and the landing engine changes from packet to packet
+  localparam int TRANSPOSE_KMASK = 'h01e6;
+  localparam int TRANSPOSE_SMASK = 'h0019;
+
   // More loopback maps, which put the slot bits at other places in [8:0], so that with the two above every bit of
   // [8:0] is used by some k mask and some s mask. The stride map sends all packets of a slot to one engine, which
   // makes the landing the bottleneck.

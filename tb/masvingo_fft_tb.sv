@@ -298,8 +298,8 @@ module masvingo_fft_tb;
     last = WORKLOAD_PASSES - 1;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
-    kmask = '{PENCIL_KMASK, SPREAD_KMASK, PENCIL_KMASK, FOLD_KMASK, PENCIL_KMASK, SPREAD_KMASK};
-    smask = '{PENCIL_SMASK, SPREAD_SMASK, PENCIL_SMASK, FOLD_SMASK, PENCIL_SMASK, SPREAD_SMASK};
+    kmask = '{PENCIL_KMASK, TRANSPOSE_KMASK, PENCIL_KMASK, TRANSPOSE_KMASK, PENCIL_KMASK, TRANSPOSE_KMASK};
+    smask = '{PENCIL_SMASK, TRANSPOSE_SMASK, PENCIL_SMASK, TRANSPOSE_SMASK, PENCIL_SMASK, TRANSPOSE_SMASK};
     for (int entry = 0; entry < 6; entry++)
       bench.write_entry(entry, entry >= 3, entry < 3, 1'b0, (entry + 1) % 6, node << 9,
                         spread ? kmask[entry] : PENCIL_KMASK, spread ? smask[entry] : PENCIL_SMASK);
