@@ -83,6 +83,7 @@ module masvingo_fft (
 
   // Engine control
   logic         ctl_slot_start;
+  logic         ctl_restart;
   logic         ctl_pencil_start;
   logic [2:0]   ctl_slot;
   logic         ctl_inverse;
@@ -241,6 +242,7 @@ module masvingo_fft (
     .base_tag         (base_tag),
     .base_pair        (base_pair),
     .ctl_slot_start   (ctl_slot_start),
+    .ctl_restart      (ctl_restart),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
@@ -263,6 +265,7 @@ module masvingo_fft (
     .clk_core         (clk_core),
     .rst_core_n       (core_rst_n),
     .ctl_slot_start   (ctl_slot_start),
+    .ctl_restart      (ctl_restart),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
@@ -292,6 +295,7 @@ module masvingo_fft (
     .clk_core         (clk_core),
     .rst_core_n       (core_rst_n),
     .ctl_slot_start   (ctl_slot_start),
+    .ctl_restart      (ctl_restart),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
@@ -321,6 +325,7 @@ module masvingo_fft (
     .clk_core         (clk_core),
     .rst_core_n       (core_rst_n),
     .ctl_slot_start   (ctl_slot_start),
+    .ctl_restart      (ctl_restart),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
@@ -350,6 +355,7 @@ module masvingo_fft (
     .clk_core         (clk_core),
     .rst_core_n       (core_rst_n),
     .ctl_slot_start   (ctl_slot_start),
+    .ctl_restart      (ctl_restart),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),

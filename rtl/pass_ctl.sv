@@ -14,6 +14,7 @@ module pass_ctl (
   input  logic [7:0]  base_pair,
 
   output logic        ctl_slot_start,
+  output logic        ctl_restart,
   output logic        ctl_pencil_start,
   output logic [2:0]  ctl_slot,
   output logic        ctl_inverse,
@@ -39,6 +40,8 @@ module pass_ctl (
   logic        odd_cycle;
   logic [2:0]  slot_phase;
   logic        due;
+  logic        restart;
+  logic [2:0]  phase;
 
   // Next pencil in pass and slot order
   logic [2:0]  order_tag;
@@ -79,19 +82,27 @@ module pass_ctl (
   assign x_ready = x_turn && order_ready;
   assign y_ready = y_turn && order_ready;
 
+  // Make the coming slot X's stage 0 slot whenever the engines are idle and
+  // X is next in order, so that a pass whose first pencil lands just after
+  // X's turn does not wait six slots for the next one
+  assign restart = !engines_busy && x_turn && (slot_phase != 3'd0);
+  assign phase = restart ? 3'd0 : slot_phase;
+
   // Hold the slot start while the stream whose turn it is waits for landing,
   // but only with the engines idle. A pencil in flight may be the one whose
   // results the waiting pencil needs, so its turn is skipped instead.
-  assign x_hold = (slot_phase == 3'd0) && x_turn && !order_ready && !engines_busy;
-  assign y_hold = (slot_phase == 3'd1) && y_turn && !order_ready && !engines_busy;
+  assign x_hold = (phase == 3'd0) && x_turn && !order_ready && !engines_busy;
+  assign y_hold = (phase == 3'd1) && y_turn && !order_ready && !engines_busy;
 
-  // Hold while the staging quarter of the coming stage 5 pencil is in use
-  assign staging_hold = ((slot_phase == 3'd5) && x_carry && !quarter_empty[x_pencil[1:0]])
-                     || ((slot_phase == 3'd0) && y_carry && !quarter_empty[y_pencil[1:0]]);
+  // Hold while the staging quarter of the coming stage 5 pencil is in use.
+  // Idle engines have no stage 5 coming, and a restart means they are idle.
+  assign staging_hold = !restart
+                     && (((slot_phase == 3'd5) && x_carry && !quarter_empty[x_pencil[1:0]])
+                         || ((slot_phase == 3'd0) && y_carry && !quarter_empty[y_pencil[1:0]]));
 
   assign go = due && !x_hold && !y_hold && !staging_hold;
-  assign x_start = go && (slot_phase == 3'd0) && x_ready;
-  assign y_start = go && (slot_phase == 3'd1) && y_ready;
+  assign x_start = go && (phase == 3'd0) && x_ready;
+  assign y_start = go && (phase == 3'd1) && y_ready;
   assign first = x_start && (order_slot == 3'd0);
 
   // Register the engines' busy flag, which comes across the partition boundary
@@ -112,7 +123,7 @@ module pass_ctl (
     end else if (go) begin
       slot_cycle <= 6'd0;
       odd_cycle <= 1'b0;
-      slot_phase <= (slot_phase == 3'd5) ? 3'd0 : slot_phase + 3'd1;
+      slot_phase <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
     end else begin
       if (slot_cycle != 6'd63) begin
         slot_cycle <= slot_cycle + 6'd1;
@@ -131,11 +142,14 @@ module pass_ctl (
       x_pencil <= '0;
       y_pencil <= '0;
     end else if (go) begin
-      if (slot_phase == 3'd0) begin
+      if (phase == 3'd0) begin
         x_carry <= x_start;
         x_pencil <= order_slot;
       end
-      if (slot_phase == 3'd1) begin
+      if (restart) begin
+        y_carry <= 1'b0;
+      end
+      if (phase == 3'd1) begin
         y_carry <= y_start;
         y_pencil <= order_slot;
       end
@@ -152,6 +166,7 @@ module pass_ctl (
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       ctl_slot_start <= 1'b0;
+      ctl_restart <= 1'b0;
       ctl_pencil_start <= 1'b0;
       ctl_slot <= '0;
       ctl_inverse <= 1'b0;
@@ -163,6 +178,7 @@ module pass_ctl (
       last_pass_start <= 1'b0;
     end else begin
       ctl_slot_start <= go;
+      ctl_restart <= go && restart;
       ctl_pencil_start <= x_start || y_start;
       pass_first <= first;
       last_pass_start <= first && pass_last[order_tag];
@@ -226,6 +242,8 @@ module pass_ctl (
         else $error("pass_ctl: both streams start in one slot");
       assert (!(due && (x_hold || y_hold) && eng_busy))
         else $error("pass_ctl: slot start held for landing while a pencil is in flight");
+      assert (!(go && restart && eng_busy))
+        else $error("pass_ctl: slot count restarted while a pencil is in flight");
     end
   end
 

@@ -29,6 +29,7 @@ rules=(
   "pass_short:pass_ctl: slot start less than 64 cycles after the last one"
   "pass_unlanded:pass_ctl: pencil 0 started before it landed"
   "pass_busy_hold:pass_ctl: slot start held for landing while a pencil is in flight"
+  "pass_restart_busy:pass_ctl: slot count restarted while a pencil is in flight"
   "pass_both:pass_ctl: both streams start in one slot"
   "out_valid:out_path: result valid differs between engines"
   "out_lockstep:out_path: engine 1 result differs from engine 0"

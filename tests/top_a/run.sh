@@ -59,6 +59,7 @@ if build_bench tb_pass_ctl "$here/tb_pass_ctl.sv" "$root/rtl/pass_ctl.sv"; then
   run_bench tb_pass_ctl PASS
   run_bench tb_pass_ctl FAIL +inject=1
   run_bench tb_pass_ctl FAIL +inject=2
+  run_bench tb_pass_ctl FAIL +inject=3
 fi
 
 echo "$passed passed, $failed failed"

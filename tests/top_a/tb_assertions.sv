@@ -223,6 +223,19 @@ module tb_assertions;
         release dut.eng_busy;
         release dut.u_pass_ctl.engines_busy;
       end
+      "pass_restart_busy": begin
+        force dut.u_pass_ctl.restart = 1'b1;
+        force dut.u_pass_ctl.x_hold = 1'b0;
+        force dut.u_pass_ctl.y_hold = 1'b0;
+        force dut.u_pass_ctl.go = 1'b1;
+        force dut.eng_busy = 1'b1;
+        cycles(1);
+        release dut.u_pass_ctl.restart;
+        release dut.u_pass_ctl.x_hold;
+        release dut.u_pass_ctl.y_hold;
+        release dut.u_pass_ctl.go;
+        release dut.eng_busy;
+      end
       "pass_both": begin
         force dut.landed = 8'hFF;
         force dut.u_pass_ctl.x_start = 1'b1;

@@ -23,6 +23,7 @@ module tb_pass_ctl;
   logic [3:0]  quarter_empty = 4'hF;
 
   logic        ctl_slot_start;
+  logic        ctl_restart;
   logic        ctl_pencil_start;
   logic [2:0]  ctl_slot;
   logic        ctl_inverse;
@@ -49,6 +50,7 @@ module tb_pass_ctl;
     .base_tag         (base_tag),
     .base_pair        (base_pair),
     .ctl_slot_start   (ctl_slot_start),
+    .ctl_restart      (ctl_restart),
     .ctl_pencil_start (ctl_pencil_start),
     .ctl_slot         (ctl_slot),
     .ctl_inverse      (ctl_inverse),
@@ -89,7 +91,10 @@ module tb_pass_ctl;
   int start_cycle [$];
   int start_pencil [$];
   int start_tag [$];
+  bit start_restart [$];
   int first_cycle [$];
+  int phase = -1;
+  int restarts = 0;
 
   // Engine and landing model. A slot is freed when its pencil's stage 4
   // ends, and its next pencil counts as landed land_delay cycles later, or,
@@ -129,6 +134,15 @@ module tb_pass_ctl;
     end
   end
 
+  // Note when the engines last went idle
+  int idle_from = 0;
+
+  always @(posedge clk) begin
+    if (eng_busy) begin
+      idle_from <= cycle + 1;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && ctl_slot_start) begin
       if (last_start >= 0) begin
@@ -144,14 +158,37 @@ module tb_pass_ctl;
       start_cycle.push_back(cycle);
       start_pencil.push_back(ctl_pencil_start ? int'(ctl_slot) : -1);
       start_tag.push_back(int'(ctl_tag));
+      start_restart.push_back(ctl_restart);
       if (pass_first) begin
         first_cycle.push_back(cycle);
       end
 
+      // Follow the engines' slot count, which a restart sets to X's stage 0.
+      // A restart must find the engines idle and X next in order, and idle
+      // engines with X next must restart.
+      if (!ctl_restart && (phase >= 0) && ((phase + 1) % 6 != 0) && ((order_slot % 2) == 0)
+          && (cycle - idle_from >= 4) && !eng_busy) begin
+        $display("ERROR: no restart at cycle %0d, the engines idle since cycle %0d and X's pencil %0d next",
+                 cycle, idle_from, order_slot);
+        errors++;
+      end
+      phase = ctl_restart ? 0 : (phase + 1) % 6;
+      if (ctl_restart) begin
+        restarts++;
+        if (eng_busy) begin
+          $display("ERROR: slot count restarted at cycle %0d with a pencil in flight", cycle);
+          errors++;
+        end
+        if ((order_slot % 2) != 0) begin
+          $display("ERROR: slot count restarted at cycle %0d with Y's pencil %0d next", cycle, order_slot);
+          errors++;
+        end
+      end
+
       // Check the stream rules
       if (ctl_pencil_start) begin
-        if ((slots % 6) != int'(ctl_slot[0])) begin
-          $display("ERROR: pencil %0d started in slot %0d", ctl_slot, slots);
+        if (phase != int'(ctl_slot[0])) begin
+          $display("ERROR: pencil %0d started in slot %0d, stage %0d of X", ctl_slot, slots, phase);
           errors++;
         end
         if (!landed[ctl_slot] || (base_tag[3*ctl_slot +: 3] != ctl_tag)) begin
@@ -324,6 +361,9 @@ module tb_pass_ctl;
     if (inject == 2) begin
       force u_pass_ctl.engines_busy = 1'b0;
     end
+    if (inject == 3) begin
+      force u_pass_ctl.restart = 1'b0;
+    end
 
     $display("tb_pass_ctl: reset");
     repeat (3) @(negedge clk);
@@ -353,17 +393,25 @@ module tb_pass_ctl;
     check(last_starts == (first_cycle.size() / 2), $sformatf("%0d last pass starts for %0d passes, every second with LAST",
                                                               last_starts, first_cycle.size()));
 
-    // A pencil that lands late while the engines are busy: the slot starts empty
-    $display("tb_pass_ctl: late pencil 2 with the engines busy stalls stream Y in pencil order");
+    // A pencil that lands late while the engines are busy: its turn is
+    // skipped, and once the engines are idle the slot count restarts at X's
+    // stage 0 and holds until the pencil lands
+    $display("tb_pass_ctl: late pencil 2 with the engines busy, then a restart on idle engines");
     wait_pencil(0);
     withheld[2] = 1'b1;
     mark = slots;
-    wait_slots(8);
+    repeat (64 * 12) @(negedge clk);
+    check(slots == mark + 7, $sformatf("%0d slot starts before the hold, 7 expected", slots - mark));
     withheld[2] = 1'b0;
-    wait_slots(14);
-    check(pencils(mark - 1, 14) == "01----------23", $sformatf("pencil order %s", pencils(mark - 1, 14)));
+    gap = cycle;
+    wait_slots(2);
+    check(pencils(mark - 1, 10) == "01------23", $sformatf("pencil order %s", pencils(mark - 1, 10)));
+    check(start_restart[mark + 7] && !start_restart[mark + 8], "the slot of pencil 2 restarted the count");
+    check(start_cycle[mark + 7] - gap <= 6, $sformatf("pencil 2 started %0d cycles after it landed",
+                                                         start_cycle[mark + 7] - gap));
 
-    // Pencil 3 lands late: stream X must not start pencil 4 ahead of it
+    // Pencil 3 lands late: stream X must not start pencil 4 ahead of it, and
+    // no restart is made for Y
     $display("tb_pass_ctl: late pencil 3 stalls stream X in pencil order");
     wait_pencil(0);
     withheld[3] = 1'b1;
@@ -374,7 +422,7 @@ module tb_pass_ctl;
     check(pencils(mark - 1, 20) == "01----2------3----45", $sformatf("pencil order %s", pencils(mark - 1, 20)));
 
     // Pencil 0 of the next pass lands late: one slot start skips it while
-    // the engines are busy, the next holds until it lands
+    // the engines are busy, the next restarts the count and holds
     $display("tb_pass_ctl: pencil 0 late, first with the engines busy, then idle");
     @(posedge pass_first);
     @(negedge clk);
@@ -383,15 +431,16 @@ module tb_pass_ctl;
     @(posedge pass_first);
     wait_slots(2);
     late_slot = -1;
-    check(pencils(mark, 8) == "------01", $sformatf("pencil order %s", pencils(mark, 8)));
-    gap = start_cycle[mark + 6] - start_cycle[mark + 5];
+    check(pencils(mark, 4) == "--01", $sformatf("pencil order %s", pencils(mark, 4)));
+    check(start_restart[mark + 2], "the slot of pencil 0 restarted the count");
+    gap = start_cycle[mark + 2] - start_cycle[mark + 1];
     check(gap > 64 && (gap % 2) == 0, $sformatf("slot start held for %0d cycles", gap));
     check(dim_cycles == 16'(first_cycle[first_cycle.size() - 1] - first_cycle[first_cycle.size() - 2]),
           $sformatf("DIM_CYCLES %0d after the hold", dim_cycles));
 
     // Pencil 0 of the next pass needs the results of pencil 7, as with a
     // spreading map: the engines must not be held while pencil 7 is in
-    // flight, and pencil 0 starts once they are out
+    // flight, and pencil 0 starts as soon as it lands after them
     $display("tb_pass_ctl: pencil 0 of the next pass needs pencil 7's results");
     @(posedge pass_first);
     @(negedge clk);
@@ -401,9 +450,11 @@ module tb_pass_ctl;
     @(posedge pass_first);
     needs_seven = 1'b0;
     wait_slots(2);
-    check(pencils(mark, 8) == "------01", $sformatf("pencil order %s", pencils(mark, 8)));
-    check(seven_end > 0 && start_cycle[mark + 6] >= seven_end + seven_delay,
-          $sformatf("pencil 0 started %0d cycles after pencil 7's results", start_cycle[mark + 6] - seven_end));
+    check(pencils(mark, 4) == "--01", $sformatf("pencil order %s", pencils(mark, 4)));
+    check(seven_end > 0 && start_cycle[mark + 2] >= seven_end + seven_delay,
+          $sformatf("pencil 0 started %0d cycles after pencil 7's results", start_cycle[mark + 2] - seven_end));
+    check(start_cycle[mark + 2] <= seven_end + seven_delay + 6,
+          $sformatf("pencil 0 started %0d cycles after it landed", start_cycle[mark + 2] - seven_end - seven_delay));
     check(busy_holds == 0, "no slot start held while a pencil was in flight");
 
     // Staging quarter still in use before a stage 5 slot
