@@ -33,6 +33,7 @@ module masvingo_fft (
   // Receive FIFOs to steering
   logic [3:0]   fifo_valid;
   logic [3:0]   fifo_head;
+  logic [3:0]   fifo_three;
   logic [511:0] fifo_flit;
   logic [3:0]   fifo_pop;
   logic         rx_lost;
@@ -154,6 +155,7 @@ module masvingo_fft (
     .net_in_credit (net_in_credit),
     .fifo_valid    (fifo_valid),
     .fifo_head     (fifo_head),
+    .fifo_three    (fifo_three),
     .fifo_flit     (fifo_flit),
     .fifo_pop      (fifo_pop),
     .rx_lost       (rx_lost)
@@ -164,6 +166,7 @@ module masvingo_fft (
     .rst_n        (core_rst_n),
     .fifo_valid   (fifo_valid),
     .fifo_head    (fifo_head),
+    .fifo_three   (fifo_three),
     .fifo_flit    (fifo_flit),
     .fifo_pop     (fifo_pop),
     .rx_lost      (rx_lost),

@@ -12,6 +12,7 @@ module net_rx (
 
   output logic [3:0]   fifo_valid,
   output logic [3:0]   fifo_head,
+  output logic [3:0]   fifo_three,
   output logic [511:0] fifo_flit,
   input  logic [3:0]   fifo_pop,
   output logic         rx_lost
@@ -36,6 +37,7 @@ module net_rx (
   logic [3:0]   count [VCS];
   logic [3:0]   count_next [VCS];
   logic [3:0]   filled;
+  logic [3:0]   three;
   logic [2:0]   read_next [VCS];
   logic [3:0]   head_flag;
   logic [3:0]   next_head;
@@ -115,6 +117,7 @@ module net_rx (
         read_ptr[v] <= '0;
         count[v] <= '0;
         filled[v] <= 1'b0;
+        three[v] <= 1'b0;
         head_flag[v] <= 1'b0;
       end
     end else begin
@@ -127,6 +130,7 @@ module net_rx (
         end
         count[v] <= count_next[v];
         filled[v] <= (count_next[v] != 4'd0);
+        three[v] <= (count_next[v] >= 4'd3);
         if (push[v] && (write_ptr[v] == read_next[v])) begin
           head_flag[v] <= in_head;
         end else begin
@@ -136,10 +140,12 @@ module net_rx (
     end
   end
 
-  // Keep the head flag of the next entry in its own flip-flop, because
-  // rx_steer decides its pops from it in the same cycle
+  // Keep the head flag of the next entry, and whether three flits are held,
+  // in flip-flops of their own, because rx_steer decides its pops from them
+  // in the same cycle
   assign fifo_valid = filled;
   assign fifo_head = head_flag;
+  assign fifo_three = three;
 
   // Return credits, eight per VC after reset, then one per pop and one per
   // flit dropped while the VC waits for its first header. A lost flit came

@@ -6,6 +6,7 @@ module rx_steer (
 
   input  logic [3:0]   fifo_valid,
   input  logic [3:0]   fifo_head,
+  input  logic [3:0]   fifo_three,
   input  logic [511:0] fifo_flit,
   output logic [3:0]   fifo_pop,
   input  logic         rx_lost,
@@ -73,11 +74,13 @@ module rx_steer (
   logic [15:0]  quad_hot [DATA_VCS];
 
   logic [3:0]   head_here;
+  logic [3:0]   head_start;
   logic [3:0]   body_here;
   logic [3:0]   complete;
   logic [3:0]   frame_bad;
   logic [2:0]   lands;
   logic [2:0]   land_ok;
+  logic [2:0]   copied;
   logic [2:0]   land_pair_of;
   logic [2:0]   ready;
   logic [3:0]   grant;
@@ -91,6 +94,8 @@ module rx_steer (
   logic         dispatch;
   logic [1:0]   select;
   logic [2:0]   select_verdict;
+  logic         select_lands;
+  logic         select_dup;
   logic [47:0]  select_header;
   logic [1:0]   select_engine;
   logic [3:0]   dispatch_engine;
@@ -98,7 +103,6 @@ module rx_steer (
 
   // Landing buffers, three payload flits per engine
   logic [2:0]   candidate [4];
-  logic [3:0]   load;
   logic [2:0]   take_one [4];
   logic [1:0]   take [4];
   logic [3:0]   engine_free;
@@ -194,7 +198,8 @@ module rx_steer (
   //
   // A header is also a duplicate while a copy of it sits in its engine's
   // buffer, although that copy has no mask bit yet. The in-flight test below
-  // holds such a header until the bit is set, and it is then dropped.
+  // finds it, and the fragment is dropped at once rather than wait for a
+  // landing write that the engine may hold back.
   always_comb begin
     for (int v = 0; v < DATA_VCS; v++) begin
       logic [3:0]  kind;
@@ -267,19 +272,22 @@ module rx_steer (
     end
   end
 
-  // Decide which VCs can finish a packet this cycle
+  // Decide which VCs can start or finish a packet this cycle. A packet
+  // starts only once all three of its flits are in the FIFO.
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       head_here[v] = fifo_valid[v] && fifo_head[v];
+      head_start[v] = head_here[v] && fifo_three[v];
       body_here[v] = fifo_valid[v] && !fifo_head[v];
       complete[v] = (held[v] == HELD_FIRST) && body_here[v];
-      frame_bad[v] = (head_here[v] && (held[v] != HELD_NONE)) || (body_here[v] && (held[v] == HELD_NONE) && !stray[v]);
+      frame_bad[v] = (head_start[v] && (held[v] != HELD_NONE)) || (body_here[v] && (held[v] == HELD_NONE) && !stray[v]);
     end
     for (int v = 0; v < DATA_VCS; v++) begin
       land_pair_of[v] = (|(slot_hot[v] & base_pair_q)) ^ (verdict[v] == VERDICT_AHEAD);
       lands[v] = (verdict[v] == VERDICT_BASE) || (verdict[v] == VERDICT_AHEAD);
+      copied[v] = lands[v] && in_flight[v];
       land_ok[v] = complete[v] && lands[v] && !in_flight[v];
-      ready[v] = complete[v] && (verdict[v] != VERDICT_WAIT) && !lands[v];
+      ready[v] = complete[v] && (verdict[v] != VERDICT_WAIT) && (!lands[v] || copied[v]);
       ready[v] = ready[v] || (land_ok[v] && |(engine_hot[v] & engine_free));
     end
   end
@@ -293,7 +301,7 @@ module rx_steer (
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      fifo_pop[v] = head_here[v] || (body_here[v] && (held[v] != HELD_FIRST)) || grant[v];
+      fifo_pop[v] = head_start[v] || (body_here[v] && (held[v] != HELD_FIRST)) || grant[v];
     end
   end
 
@@ -316,7 +324,7 @@ module rx_steer (
     end else begin
       for (int v = 0; v < VCS; v++) begin
         verdict[v] <= verdict_next[v];
-        if (head_here[v]) begin
+        if (head_start[v]) begin
           header[v] <= flit[v][47:0];
           held[v] <= HELD_HEADER;
           stray[v] <= 1'b0;
@@ -330,7 +338,7 @@ module rx_steer (
         end
       end
       for (int v = 0; v < DATA_VCS; v++) begin
-        if (head_here[v]) begin
+        if (head_start[v]) begin
           engine_hot[v] <= 4'b0001 << flit[v][22:21];
           slot_hot[v] <= 8'b0000_0001 << flit[v][25:23];
           quad_hot[v] <= 16'h0001 << flit[v][31:28];
@@ -346,13 +354,15 @@ module rx_steer (
   assign dispatch = |grant[DATA_VCS-1:0];
   assign select = grant[1] ? 2'd1 : (grant[2] ? 2'd2 : 2'd0);
   assign select_verdict = verdict[select];
+  assign select_lands = lands[select] && !copied[select];
+  assign select_dup = (select_verdict == VERDICT_DUP) || copied[select];
   assign select_header = header[select];
   assign select_engine = select_header[22:21];
   assign config_dispatch = grant[CONFIG_VC];
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      dispatch_engine[e] = dispatch && ((select_verdict == VERDICT_BASE) || (select_verdict == VERDICT_AHEAD))
+      dispatch_engine[e] = dispatch && select_lands
                            && (select_engine == e[1:0]);
     end
   end
@@ -370,7 +380,7 @@ module rx_steer (
     end else begin
       cfg_wr_valid <= config_dispatch && (verdict[CONFIG_VC] == VERDICT_WRITE);
       cfg_rd_valid <= config_dispatch && (verdict[CONFIG_VC] == VERDICT_READ);
-      cnt_dup <= dispatch && (select_verdict == VERDICT_DUP);
+      cnt_dup <= dispatch && select_dup;
       cnt_range <= dispatch && (select_verdict == VERDICT_RANGE);
       if (config_dispatch && (verdict[CONFIG_VC] == VERDICT_WRITE)) begin
         cfg_wr_addr <= header[CONFIG_VC][47:32];
@@ -416,10 +426,10 @@ module rx_steer (
     end
   end
 
-  // Load a free engine's buffer from the fragment that the arbiter will pick
-  // for it, without waiting for the grant. The grant only drives the few
-  // control bits, which keeps it off the enables of 256 data bits. A load
-  // without a grant writes two entries that stay empty.
+  // Load every empty entry of an engine's buffer from the fragment that the
+  // arbiter would pick for it, without waiting for the grant. The grant only
+  // sets the valid bits, which keeps it and the arbitration off the enables
+  // of the data bits. Entries that are loaded without a grant stay empty.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       for (int v = 0; v < DATA_VCS; v++) begin
@@ -427,7 +437,6 @@ module rx_steer (
       end
       take_one[e] = first_after(turn, candidate[e]);
       take[e] = take_one[e][1] ? 2'd1 : (take_one[e][2] ? 2'd2 : 2'd0);
-      load[e] = engine_free[e] && (take_one[e] != 3'd0);
     end
   end
 
@@ -446,7 +455,7 @@ module rx_steer (
     end else begin
       for (int e = 0; e < 4; e++) begin
         for (int i = 0; i < ENTRIES; i++) begin
-          if (load[e] && ((write_ptr[e] == i[1:0]) || (write_second[e] == i[1:0]))) begin
+          if (!entry_valid[e][i]) begin
             entry_data[e][i] <= (write_ptr[e] == i[1:0]) ? first_payload[take[e]] : flit[take[e]];
             entry_slot[e][i] <= header[take[e]][25:23];
             entry_quad[e][i] <= header[take[e]][31:28];

@@ -53,6 +53,11 @@ if build_bench tb_rx "$here/tb_rx.sv" "$root/rtl/net_rx.sv" "$root/rtl/rx_steer.
   run_bench tb_rx PASS
   run_bench tb_rx FAIL +inject=1
   run_bench tb_rx FAIL +inject=2
+  run_bench tb_rx FAIL +inject=3
+  run_bench tb_rx FAIL +inject=4
+  run_bench tb_rx FAIL +inject=5
+  run_bench tb_rx FAIL +inject=6
+  run_bench tb_rx FAIL +inject=7
 fi
 
 if build_bench tb_pass_ctl "$here/tb_pass_ctl.sv" "$root/rtl/pass_ctl.sv"; then

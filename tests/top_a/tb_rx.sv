@@ -19,6 +19,7 @@ module tb_rx;
   // Between the units
   logic [3:0]   fifo_valid;
   logic [3:0]   fifo_head;
+  logic [3:0]   fifo_three;
   logic [511:0] fifo_flit;
   logic [3:0]   fifo_pop;
   logic         rx_lost;
@@ -75,6 +76,7 @@ module tb_rx;
     .net_in_credit (net_in_credit),
     .fifo_valid    (fifo_valid),
     .fifo_head     (fifo_head),
+    .fifo_three    (fifo_three),
     .fifo_flit     (fifo_flit),
     .fifo_pop      (fifo_pop),
     .rx_lost       (rx_lost)
@@ -85,6 +87,7 @@ module tb_rx;
     .rst_n        (rst_n),
     .fifo_valid   (fifo_valid),
     .fifo_head    (fifo_head),
+    .fifo_three   (fifo_three),
     .fifo_flit    (fifo_flit),
     .fifo_pop     (fifo_pop),
     .rx_lost      (rx_lost),
@@ -166,6 +169,8 @@ module tb_rx;
     logic [127:0] flit;
     logic         stored;
     logic         unchecked;
+    int           packet;
+    logic         close;
   } flit_t;
 
   flit_t queue [4][$];
@@ -173,6 +178,10 @@ module tb_rx;
   int    grant_seen [4] = '{0, 0, 0, 0};
   int    presented [4][$];
   int    unchecked [4][$];
+  int    packet_of [4][$];
+  int    packet_end [int];
+  int    packets_built = 0;
+  int    credit_pulses [4] = '{0, 0, 0, 0};
   int    worst [4] = '{0, 0, 0, 0};
   int    next_vc = 0;
   bit    ignore_credits = 1'b0;
@@ -218,19 +227,27 @@ module tb_rx;
       if (!ignore_credits) begin
         credits[pick] = credits[pick] - 1;
       end
+      if (entry.close) begin
+        packet_end[entry.packet] = cycle;
+      end
       if (entry.stored) begin
         presented[pick].push_back(cycle);
         unchecked[pick].push_back(entry.unchecked);
+        packet_of[pick].push_back(entry.packet);
       end
     end
   end
 
-  // Take credits and measure their latency after the first eight
+  // Take credits and measure their latency after the first eight. The
+  // receive path starts on a packet only when all three of its flits are in
+  // the FIFO, so the bound counts from the packet's last flit where that
+  // came later.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int v = 0; v < 4; v++) begin
         if (net_in_credit[v]) begin
           credits[v] = credits[v] + 1;
+          credit_pulses[v] = credit_pulses[v] + 1;
           if (grant_seen[v] < 8) begin
             grant_seen[v] = grant_seen[v] + 1;
           end else if (presented[v].size() == 0) begin
@@ -239,8 +256,13 @@ module tb_rx;
           end else begin
             int sent;
             int skip;
+            int packet;
             sent = presented[v].pop_front();
             skip = unchecked[v].pop_front();
+            packet = packet_of[v].pop_front();
+            if ((packet >= 0) && packet_end.exists(packet) && (packet_end[packet] > sent)) begin
+              sent = packet_end[packet];
+            end
             if ((skip == 0) && (cycle - sent > worst[v])) begin
               worst[v] = cycle - sent;
             end
@@ -326,20 +348,26 @@ module tb_rx;
   endfunction
 
   task automatic push(input int vc, input logic head, input logic [127:0] flit, input bit stored = 1'b1,
-                      input bit skip = 1'b0);
+                      input bit skip = 1'b0, input int packet = -1, input bit close = 1'b0);
     flit_t entry;
     entry.head = head;
     entry.flit = flit;
     entry.stored = stored;
     entry.unchecked = skip;
+    entry.packet = packet;
+    entry.close = close;
     queue[vc].push_back(entry);
   endtask
 
   task automatic send_fragment(input int vc, input int tag, input int engine, input int slot, input int point,
                                input int seed, input logic [6:0] dst = NODE, input bit skip = 1'b0);
-    push(vc, 1'b1, header(4'd0, dst, tag, engine, slot, point, 16'd0), 1'b1, skip);
-    push(vc, 1'b0, {sample(tag, engine, slot, point + 1, seed), sample(tag, engine, slot, point, seed)}, 1'b1, skip);
-    push(vc, 1'b0, {sample(tag, engine, slot, point + 3, seed), sample(tag, engine, slot, point + 2, seed)}, 1'b1, skip);
+    int packet;
+    packet = packets_built++;
+    push(vc, 1'b1, header(4'd0, dst, tag, engine, slot, point, 16'd0), 1'b1, skip, packet);
+    push(vc, 1'b0, {sample(tag, engine, slot, point + 1, seed), sample(tag, engine, slot, point, seed)}, 1'b1, skip,
+         packet);
+    push(vc, 1'b0, {sample(tag, engine, slot, point + 3, seed), sample(tag, engine, slot, point + 2, seed)}, 1'b1, skip,
+         packet, 1'b1);
   endtask
 
   // A fragment on the VC of its tag
@@ -350,15 +378,19 @@ module tb_rx;
 
   task automatic send_write(input logic [15:0] addr, input logic [31:0] value, input int vc = CONFIG_VC,
                             input logic [6:0] dst = NODE);
-    push(vc, 1'b1, header(4'd1, dst, 0, 0, 0, 0, addr));
-    push(vc, 1'b0, {96'd0, value});
-    push(vc, 1'b0, 128'd0);
+    int packet;
+    packet = packets_built++;
+    push(vc, 1'b1, header(4'd1, dst, 0, 0, 0, 0, addr), 1'b1, 1'b0, packet);
+    push(vc, 1'b0, {96'd0, value}, 1'b1, 1'b0, packet);
+    push(vc, 1'b0, 128'd0, 1'b1, 1'b0, packet, 1'b1);
   endtask
 
   task automatic send_read(input logic [15:0] addr);
-    push(CONFIG_VC, 1'b1, header(4'd2, NODE, 0, 0, 0, 0, addr));
-    push(CONFIG_VC, 1'b0, 128'd0);
-    push(CONFIG_VC, 1'b0, 128'd0);
+    int packet;
+    packet = packets_built++;
+    push(CONFIG_VC, 1'b1, header(4'd2, NODE, 0, 0, 0, 0, addr), 1'b1, 1'b0, packet);
+    push(CONFIG_VC, 1'b0, 128'd0, 1'b1, 1'b0, packet);
+    push(CONFIG_VC, 1'b0, 128'd0, 1'b1, 1'b0, packet, 1'b1);
   endtask
 
   // Wait until the given VCs have sent everything
@@ -469,6 +501,7 @@ module tb_rx;
       queue[v].delete();
       presented[v].delete();
       unchecked[v].delete();
+      packet_of[v].delete();
       credits[v] = 0;
       grant_seen[v] = 0;
       worst[v] = 0;
@@ -491,6 +524,7 @@ module tb_rx;
 
   initial begin
     logic [31:0] value;
+    int packet;
     int pulses;
     int first_pulse;
     int earlier;
@@ -507,6 +541,22 @@ module tb_rx;
     end
     if (inject == 2) begin
       force u_rx_steer.turn = 2'd2;
+    end
+    if (inject == 3) begin
+      force u_cfg.pass_next[0] = 1'b1;
+      force u_cfg.pass_next[3] = 1'b0;
+      force u_cfg.pass_next[6] = 1'b1;
+      force u_cfg.pass_next[9] = 1'b0;
+      force u_cfg.pass_next[12] = 1'b1;
+      force u_cfg.pass_next[15] = 1'b0;
+      force u_cfg.pass_next[18] = 1'b1;
+      force u_cfg.pass_next[21] = 1'b0;
+    end
+    if (inject == 4) begin
+      force u_rx_steer.fifo_three = 4'b1111;
+    end
+    if (inject == 5) begin
+      force u_rx_steer.in_flight = 3'b000;
     end
 
     $display("tb_rx: reset");
@@ -540,7 +590,9 @@ module tb_rx;
     check(node_id == NODE, $sformatf("NODE_ID set to %0d", node_id));
     expect_register(16'h0000, 32'h4D46_4654, "ID");
     expect_register(16'h0001, 32'(NODE), "NODE_ID");
-    expect_register(16'h0014, 32'h0000_0020, "PASS_CFG1 after reset");
+    for (int t = 0; t < 8; t++) begin
+      expect_register(16'(16'h0010 + 4 * t), 32'(((t + 1) % 8) << 4), $sformatf("PASS_CFG%0d after reset", t));
+    end
     send_write(16'h0014, 32'h0000_0037);
     expect_register(16'h0014, 32'h0000_0037, "PASS_CFG1 with NEXT = 3 written");
     send_write(16'h0014, 32'h0000_0020);
@@ -719,8 +771,16 @@ module tb_rx;
     check(u_rx_steer.entry_valid[3] != 3'd0, "the pass 1 fragment waits in engine 3's buffer");
     free_slot(3);
     repeat (4) @(negedge clk);
+    // Break the bench on request: mark the fragment in the mask of the
+    // class it had when it was decoded, with the pair check off
+    if (inject == 6) begin
+      $assertoff;
+      force u_rx_steer.issue_ahead = 4'b1000;
+    end
     ready_percent[3] = 100;
     repeat (10) @(negedge clk);
+    release u_rx_steer.issue_ahead;
+    $asserton;
     for (int e = 0; e < 4; e++) begin
       check_slot(e, 0, 3, 1, 31, "pass 1 after the free");
     end
@@ -864,6 +924,79 @@ module tb_rx;
     check(link_last - link_first + 1 == link_flits,
           $sformatf("%0d flits in %0d cycles", link_flits, link_last - link_first + 1));
     check_latency(0, "engine pairs");
+
+    // A packet whose last flit comes late is started only when it arrives
+    $display("tb_rx: a fragment's header waits in the FIFO for its last flit");
+    clear_latency();
+    earlier = writes[1];
+    pulses = credit_pulses[0];
+    packet = packets_built++;
+    push(0, 1'b1, header(4'd0, NODE, 0, 1, 4, 0, 16'd0), 1'b1, 1'b0, packet);
+    push(0, 1'b0, {sample(0, 1, 4, 1, 60), sample(0, 1, 4, 0, 60)}, 1'b1, 1'b0, packet);
+    repeat (40) @(negedge clk);
+    check(credit_pulses[0] == pulses, $sformatf("%0d credits returned before the last flit", credit_pulses[0] - pulses));
+    check(u_net_rx.count[0] == 4'd2 && u_rx_steer.held[0] == 2'd0, "header and first payload flit stay in the FIFO");
+    push(0, 1'b0, {sample(0, 1, 4, 3, 60), sample(0, 1, 4, 2, 60)}, 1'b1, 1'b0, packet, 1'b1);
+    drain();
+    check(writes[1] == earlier + 2 && holds(1, 0, 4, 0, 0, 60), "the fragment landed once complete");
+    check_latency(0, "from the last flit");
+
+    // A copy on another VC while the first copy's writes still wait in its
+    // engine's buffer is a duplicate, and so is a copy behind it. Both are
+    // dropped at once, without waiting for the engine.
+    $display("tb_rx: copies of a fragment whose landing writes wait in the buffer");
+    clear_latency();
+    if (inject == 7) begin
+      force u_rx_steer.copied = 3'b000;
+    end
+    ready_percent[2] = 0;
+    earlier = writes[2];
+    dups = dup_pulses;
+    send_fragment(0, 0, 2, 4, 8, 50);
+    repeat (20) @(negedge clk);
+    send_fragment(1, 0, 2, 4, 8, 51);
+    send_fragment(0, 0, 2, 4, 8, 52);
+    repeat (40) @(negedge clk);
+    check(u_rx_steer.entry_valid[2] != 3'd0 && writes[2] == earlier, "the first copy waits in engine 2's buffer");
+    check(dup_pulses == dups + 2, $sformatf("%0d copies dropped as duplicates while it waits", dup_pulses - dups));
+    check_latency(0, "copies behind a waiting landing write");
+    check_latency(1, "copies behind a waiting landing write");
+    ready_percent[2] = 100;
+    drain(40);
+    check(writes[2] == earlier + 2, $sformatf("engine 2 took %0d landing writes", writes[2] - earlier));
+    check(dup_pulses == dups + 2, $sformatf("%0d copies counted as duplicates", dup_pulses - dups));
+    check(holds(2, 0, 4, 8, 0, 50), "engine 2 slot 4 keeps the first copy");
+
+    // A table whose NEXT fields have any parity judges the landing by them
+    $display("tb_rx: pass table 0, 2, 4 decides landing and waiting");
+    reset_block();
+    repeat (12) @(negedge clk);
+    send_write(16'h0001, 32'(NODE), CONFIG_VC, 7'd0);
+    send_write(16'h0010, 32'h0000_0020);
+    send_write(16'h0018, 32'h0000_0040);
+    send_write(16'h0020, 32'h0000_0000);
+    drain();
+    expect_register(16'h0010, 32'h0000_0020, "PASS_CFG0 with NEXT = 2");
+    expect_register(16'h0018, 32'h0000_0040, "PASS_CFG2 with NEXT = 4");
+    expect_register(16'h0020, 32'h0000_0000, "PASS_CFG4 with NEXT = 0");
+    check(pass_next[2:0] == 3'd2 && pass_next[8:6] == 3'd4 && pass_next[14:12] == 3'd0,
+          $sformatf("NEXT of entries 0, 2 and 4 is %0d, %0d and %0d", pass_next[2:0], pass_next[8:6], pass_next[14:12]));
+    send_slot(0, 6, 60);
+    drain(40);
+    check(landed == 8'h40, $sformatf("slot 6 landed with pass 0 (landed 0x%02h)", landed));
+    earlier = total_writes();
+    ranges = range_pulses;
+    send_tagged(2, 0, 6, 0, 61);
+    send_tagged(1, 2, 6, 4, 62);
+    send_tagged(4, 3, 6, 8, 63);
+    repeat (60) @(negedge clk);
+    check(holds(0, 1, 6, 0, 2, 61), "the tag 2 fragment landed ahead in pair B");
+    check(range_pulses == ranges + 1, "the tag 1 fragment is out of range");
+    check(fifo_valid[1] && (u_rx_steer.header[1][20:18] == 3'd4), "the tag 4 fragment waits at the head of VC 1");
+    free_slot(6);
+    drain(30);
+    check(holds(3, 0, 6, 8, 4, 63), "after the free the tag 4 fragment landed ahead in pair A");
+    check(total_writes() == earlier + 4, $sformatf("%0d landing writes", total_writes() - earlier));
 
     if (errors == 0) begin
       $display("PASS tb_rx");
