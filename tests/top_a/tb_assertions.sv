@@ -267,10 +267,10 @@ module tb_assertions;
         result(3'd0, 6'd0, 3'd2);
       end
       "out_bank": begin
-        force dut.u_out_path.stage_write = 1'b1;
+        force dut.u_out_path.bank_write = 1'b1;
         force dut.u_out_path.stage_read = 1'b1;
         cycles(1);
-        release dut.u_out_path.stage_write;
+        release dut.u_out_path.bank_write;
         release dut.u_out_path.stage_read;
       end
       "out_row": begin

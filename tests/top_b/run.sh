@@ -47,6 +47,9 @@ if compile tb_out_tx "$root/tests/top_b/tb_out_tx.sv" "$rtl/out_path.sv" "$rtl/n
   run tb_out_tx FAIL +inject=1
   run tb_out_tx FAIL +inject=2
   run tb_out_tx FAIL +inject=3
+  run tb_out_tx FAIL +inject=4
+  run tb_out_tx FAIL +inject=5
+  run tb_out_tx FAIL +inject=6
 else
   failed=1
 fi
@@ -56,6 +59,13 @@ if compile tb_grid_if "$root/tests/top_b/tb_grid_if.sv" "$rtl/grid_if.sv" "$rtl/
   run tb_grid_if PASS
   run tb_grid_if FAIL +inject=1
   run tb_grid_if FAIL +inject=2
+else
+  failed=1
+fi
+
+if compile tb_map_addr "$root/tests/top_b/tb_map_addr.sv" "$rtl/map_addr.sv"; then
+  run tb_map_addr PASS
+  run tb_map_addr FAIL +inject=1
 else
   failed=1
 fi

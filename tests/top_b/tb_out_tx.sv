@@ -16,6 +16,9 @@ module tb_out_tx;
   logic [11:0]  res_tag = '0;
   logic [255:0] res_data = '0;
   logic [6:0]   node_id = 7'd21;
+  logic         ctl_pencil_start = 1'b0;
+  logic [2:0]   ctl_slot = '0;
+  logic [2:0]   ctl_tag = '0;
   logic         pass_first = 1'b0;
   logic [2:0]   pass_first_tag = '0;
   logic [7:0]   pass_last = '0;
@@ -66,6 +69,9 @@ module tb_out_tx;
     .res_tag        (res_tag),
     .res_data       (res_data),
     .node_id        (node_id),
+    .ctl_pencil_start (ctl_pencil_start),
+    .ctl_slot       (ctl_slot),
+    .ctl_tag        (ctl_tag),
     .pass_first     (pass_first),
     .pass_first_tag (pass_first_tag),
     .pass_last      (pass_last),
@@ -202,9 +208,63 @@ module tb_out_tx;
     pass_next[3*tag +: 3] <= 3'd0;
   endtask
 
+  // The k of each step of a walk over a window
+  function automatic int window_k(input int step);
+    return (inject == 6) ? step : (step % 2) * 32 + step / 2;
+  endfunction
+
+  // Compare the staged packets of slots 4 and 5 on the link with the order
+  // of a walk over their window
+  task automatic check_window_order();
+    logic [15:0] window_order [$];
+    int straight_seen [logic [15:0]];
+    int wrong;
+    for (int i = 0; i < straight_count; i++) begin
+      straight_seen[link_order[i]] = 1;
+    end
+    for (int step = 0; step < 64; step++) begin
+      for (int slot = 4; slot < 6; slot++) begin
+        if (!straight_seen.exists({8'(slot), 8'(window_k(step))})) begin
+          window_order.push_back({8'(slot), 8'(window_k(step))});
+        end
+      end
+    end
+    wrong = 0;
+    for (int i = 0; i < window_order.size(); i++) begin
+      if (link_order.size() != straight_count + window_order.size()
+          || link_order[straight_count + i] != window_order[i]) begin
+        wrong++;
+      end
+    end
+    $display("TB: %0d packets went straight, %0d left staging in window order with %0d out of place",
+             straight_count, window_order.size(), wrong);
+    if (wrong != 0 || window_order.size() < 100) begin
+      $display("TB ERROR: staged packets of slots 4 and 5 left out of window order");
+      errors++;
+    end
+  endtask
+
+  // Start a pencil as the pass controller does, five slots before its
+  // results
+  bit started [8];
+
+  task automatic start_pencil(input int slot, input int tag);
+    @(posedge clk);
+    ctl_pencil_start <= 1'b1;
+    ctl_slot <= 3'(slot);
+    ctl_tag <= 3'(tag);
+    @(posedge clk);
+    ctl_pencil_start <= 1'b0;
+    started[slot] = 1'b1;
+  endtask
+
   // One stage 5 slot: 64 results in the engine's order
   task automatic produce_slot(input int slot, input int tag);
     int k;
+    if (!started[slot]) begin
+      start_pencil(slot, tag);
+    end
+    started[slot] = 1'b0;
     while (!quarter_empty[slot % 4]) begin
       @(posedge clk);
     end
@@ -293,8 +353,10 @@ module tb_out_tx;
     end
   end
 
-  // Payloads of engine packets by header, for the checks by hand
+  // Payloads of engine packets by header, for the checks by hand, and the
+  // slot and k of every engine packet in link order
   logic [255:0] payload_by_header [logic [31:0]];
+  logic [15:0]  link_order [$];
 
   task automatic check_packet();
     logic [127:0] header;
@@ -322,6 +384,7 @@ module tb_out_tx;
     end
     kinds = {kinds, "e"};
     network_packets++;
+    link_order.push_back({packet_flits[1][47:40], packet_flits[1][39:32]});
     if (header[3:0] != 4'd0 || header[17:11] != node_id || header[27:26] != 2'b00 || header[127:32] != '0) begin
       $display("TB ERROR: bad data header %h", header);
       errors++;
@@ -397,6 +460,43 @@ module tb_out_tx;
   int straight_count = 0;
   int staged_count = 0;
 
+  // Staging reads within one walk over a window go by butterfly, k[4:0]
+  // ascending with k before k + 32, and for each k the earlier quarter first
+  int order_errors = 0;
+  int walk_position = -1;
+
+  always @(posedge clk) begin
+    int position;
+    if (rst_n && !u_out.walking) begin
+      walk_position = -1;
+    end
+    if (rst_n && u_out.stage_read) begin
+      position = u_out.walk_last ? int'(u_out.read_k) : 2 * int'(u_out.read_k[4:0]) + int'(u_out.read_k[5]);
+      position = 2 * position + int'(u_out.read_half);
+      if (position <= walk_position) begin
+        $display("TB ERROR: staging read of quarter %0d k %0d out of window order", u_out.read_quarter, u_out.read_k);
+        order_errors++;
+      end
+      walk_position = position;
+    end
+  end
+
+  // Engine and grid packets alternate where both could start, so neither
+  // goes twice in a row past the other
+  int alternation_errors = 0;
+  bit last_was_grid = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && (u_tx.op_ready || u_tx.gp_ready)) begin
+      if (u_tx.op_go && u_tx.gp_go && (u_tx.gp_ready == last_was_grid)) begin
+        $display("TB ERROR: %s packet again while a %s packet could start", u_tx.gp_ready ? "grid" : "engine",
+                 u_tx.gp_ready ? "engine" : "grid");
+        alternation_errors++;
+      end
+      last_was_grid = u_tx.gp_ready;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && u_out.formed_valid) begin
       if (u_out.straight) begin
@@ -422,6 +522,9 @@ module tb_out_tx;
     table_base[4] = {node_id, 9'd0};
     if (inject == 1) begin
       table_smask[0] = 16'h0E00;
+    end
+    if (inject == 4) begin
+      force u_out.odd_partner = 1'b0;
     end
 
     repeat (5) @(posedge clk);
@@ -498,11 +601,9 @@ module tb_out_tx;
       $display("TB ERROR: %0d grid packets and %0d responses", grid_packets, response_packets);
       errors++;
     end
-    for (int i = 1; i < kinds.len(); i++) begin
-      if (kinds[i] == "g" && kinds[i - 1] == "g") begin
-        $display("TB ERROR: two grid packets in a row while engine packets waited");
-        errors++;
-      end
+    if (alternation_errors != 0) begin
+      $display("TB ERROR: %0d packets broke the alternation of engine and grid packets", alternation_errors);
+      errors++;
     end
 
     // Loopback map: compare headers with fields worked out by hand
@@ -575,6 +676,7 @@ module tb_out_tx;
     table_smask[0] = 16'h0007;
     table_next[0] = 3'd3;
     start_pass(0, 1'b0);
+    start_pencil(2, 0);
     table_base[7] = 16'h6600;
     table_kmask[7] = 16'h003F;
     table_smask[7] = 16'h01C0;
@@ -585,6 +687,52 @@ module tb_out_tx;
     $display("TB: %0d rows wait in staging when the credits return", $countones(u_out.pending));
     credit_stop = 4'h0;
     wait_drained(3000);
+
+    // A window's two quarters leave together by butterfly once the credits
+    // are spent: for each k[4:0], k then k + 32, and for each k the packet
+    // of slot 4, then that of slot 5. On request the check expects the
+    // order of plain ascending k instead, and must fail.
+    $display("TB: window order of slots 4 and 5 of pass 2 with the credits on VC 0 spent");
+    credit_stop[0] = 1'b1;
+    straight_count = 0;
+    start_pass(2, 1'b0);
+    expect_slot(4, 2);
+    expect_slot(5, 2);
+    start_pencil(4, 2);
+    start_pencil(5, 2);
+    link_order.delete();
+    produce_slot(4, 2);
+    produce_slot(5, 2);
+    repeat (20) @(posedge clk);
+    credit_stop[0] = 1'b0;
+    wait_drained(3000);
+    check_window_order();
+
+    // Two passes in a row whose tags share a parity keep their own maps
+    $display("TB: passes 1 and 3 in a row, pencil 7 of pass 1 after pass 3 starts");
+    table_base[1] = 16'h1C00;
+    table_kmask[1] = 16'h011F;
+    table_smask[1] = 16'h00E0;
+    table_next[1] = 3'd3;
+    table_base[3] = 16'h7400;
+    table_kmask[3] = 16'h00FC;
+    table_smask[3] = 16'h0103;
+    table_next[3] = 3'd5;
+    if (inject == 5) begin
+      $assertoff;
+      force u_out.result_copy = u_out.result_tag[0];
+    end
+    start_pass(1, 1'b0);
+    start_pencil(7, 1);
+    start_pass(3, 1'b0);
+    start_pencil(0, 3);
+    expect_slot(7, 1);
+    expect_slot(0, 3);
+    produce_slot(7, 1);
+    produce_slot(0, 3);
+    wait_drained(3000);
+    release u_out.result_copy;
+    $asserton;
 
     // Last pass: all through staging to the grid output, slot and k in order
     $display("TB: last pass to the grid output, slots produced out of order");
@@ -616,8 +764,12 @@ module tb_out_tx;
       end
     join
     wait_drained(5000);
-    if (network_packets != 640) begin
-      $display("TB ERROR: %0d network packets instead of 640", network_packets);
+    if (network_packets != 896) begin
+      $display("TB ERROR: %0d network packets instead of 896", network_packets);
+      errors++;
+    end
+    if (order_errors != 0) begin
+      $display("TB ERROR: %0d staging reads out of window order", order_errors);
       errors++;
     end
 
