@@ -154,14 +154,16 @@ module grid_if (
   // Send fragment 0 of a lap only while a lap is open. The first lap after
   // either reset is open, and every pass with LAST set opens the next one,
   // so that a new transform's grid input, which reuses the tags, cannot
-  // reach a peer while the current transform still lands there.
+  // reach a peer while the current transform still lands there. A LAST pass
+  // that starts in the cycle in which fragment 0 leaves does not count for
+  // the lap after it, to avoid sending that lap early.
   always_ff @(posedge clk_core) begin
     if (!core_run) begin
       lap_open <= 1'b1;
-    end else if (last_pass_start) begin
-      lap_open <= 1'b1;
     end else if (gp_valid && gp_ready && fragment_first) begin
       lap_open <= 1'b0;
+    end else if (last_pass_start) begin
+      lap_open <= 1'b1;
     end
   end
 

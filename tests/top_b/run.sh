@@ -59,6 +59,8 @@ if compile tb_grid_if "$root/tests/top_b/tb_grid_if.sv" "$rtl/grid_if.sv" "$rtl/
   run tb_grid_if PASS
   run tb_grid_if FAIL +inject=1
   run tb_grid_if FAIL +inject=2
+  run tb_grid_if FAIL +inject=3
+  run tb_grid_if FAIL +inject=4
 else
   failed=1
 fi

@@ -141,6 +141,7 @@ module tb_grid_if;
   bit lap_pulsed = 1'b0;
   bit pulse_request = 1'b0;
   int lap_errors = 0;
+  int both_seen = 0;
 
   // Start a LAST pass once in the middle of each lap while auto_lap is set
   always @(posedge clk_core) begin
@@ -158,7 +159,12 @@ module tb_grid_if;
     logic [31:0] header;
     logic [2:0]  tag;
     logic [31:0] literal;
+    bit          first_sent;
     gp_ready <= ($urandom_range(1, 100) <= gp_rate);
+    first_sent = gp_valid && gp_ready && (fragment == 0);
+    if (first_sent && last_pass_start) begin
+      both_seen++;
+    end
     if (gp_valid && gp_ready) begin
       if (fragment == 0) begin
         if (!lap_open_model) begin
@@ -200,7 +206,7 @@ module tb_grid_if;
       end
       fragment = (fragment + 1) % 512;
     end
-    if (last_pass_start || ((inject == 2) && lap_pulsed && !lap_open_model && (fragment >= 256))) begin
+    if ((last_pass_start && !first_sent) || ((inject == 2) && lap_pulsed && !lap_open_model && (fragment >= 256))) begin
       lap_open_model = 1'b1;
     end
   end
@@ -297,6 +303,7 @@ module tb_grid_if;
   endtask
 
   int held_from;
+  string lap_resets [2] = '{"grid", "core"};
 
   task automatic settle(input int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -382,6 +389,79 @@ module tb_grid_if;
       errors++;
     end else begin
       $display("TB: two LAST pass starts before fragment 0 opened one lap");
+    end
+
+    // A LAST pass that starts in the cycle in which fragment 0 leaves opens
+    // no lap after it
+    $display("TB: LAST pass start in the cycle in which fragment 0 leaves");
+    while (!(fragment == 0 && !lap_open_model)) begin
+      settle(1);
+    end
+    gp_rate = 0;
+    pulse_request = 1'b1;
+    while (!(gp_valid && u_grid.fragment_first)) begin
+      settle(1);
+    end
+    @(negedge clk_core);
+    gp_rate = 100;
+    pulse_request = 1'b1;
+    @(negedge clk_core);
+    gp_rate = 0;
+    @(negedge clk_core);
+    if (inject == 4) begin
+      force u_grid.lap_open = 1'b1;
+    end
+    if (fragment != 1 || lap_open_model || (both_seen != 1)) begin
+      $display("TB ERROR: fragment 0 and the LAST pass start did not meet in one cycle");
+      errors++;
+    end
+    gp_rate = 100;
+    settle(40);
+    release u_grid.lap_open;
+    while (!(fragment == 0 && !lap_open_model)) begin
+      settle(1);
+    end
+    held_from = fragments_seen;
+    settle(300);
+    if (fragments_seen != held_from) begin
+      $display("TB ERROR: the next lap was sent without another LAST pass");
+      errors++;
+    end else begin
+      $display("TB: the next lap waits for another LAST pass");
+    end
+    pulse_request = 1'b1;
+    while (fragments_seen == held_from) begin
+      settle(1);
+    end
+
+    // Either reset with the next lap held starts a first lap, which is sent
+    // at once without a LAST pass
+    foreach (lap_resets[i]) begin
+      $display("TB: %s reset while the next lap waits", lap_resets[i]);
+      while (!(fragment == 0 && !lap_open_model)) begin
+        settle(1);
+      end
+      held_from = fragments_seen;
+      settle(200);
+      if (fragments_seen != held_from) begin
+        $display("TB ERROR: fragment 0 sent before the %s reset with the lap closed", lap_resets[i]);
+        errors++;
+      end
+      if (inject == 3) begin
+        force u_grid.lap_open = 1'b0;
+      end
+      reset_domain(lap_resets[i], 10);
+      held_from = fragments_seen;
+      settle(300);
+      if (fragments_seen - held_from < 20) begin
+        $display("TB ERROR: %0d fragments sent after the %s reset, the first lap did not start",
+                 fragments_seen - held_from, lap_resets[i]);
+        errors++;
+      end else begin
+        $display("TB: %0d fragments of a first lap sent after the %s reset", fragments_seen - held_from,
+                 lap_resets[i]);
+      end
+      release u_grid.lap_open;
     end
     auto_lap = 1'b1;
     settle(1500);
