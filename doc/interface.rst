@@ -416,7 +416,8 @@ base tag)
 A fragment of the pass after the slot's     Lands at once in the other home
 base pass                                   pair.
 A fragment for a point already landed in    Dropped, counted in ``DROP_DUP``.
-its pass (duplicate)                        The landed data is kept.
+its pass (duplicate), or whose copy still   The landed data is kept.
+waits in the landing buffer
 A fragment whose tag is not the slot's      Dropped, counted in
 base tag nor one of the two after it, or    ``DROP_RANGE``.
 whose point is not a multiple of 4
@@ -448,6 +449,10 @@ either direction                            dropped. An outbound packet stops
                                             reset.
 ``rst_grid_n`` with beats in the FIFOs      The beats and a half-built
                                             fragment are dropped.
+A ``LAST`` pass starts in the cycle in      The lap that fragment 0 begins
+which fragment 0 of a lap is sent           does not count that pass, so the
+                                            lap after it waits for the next
+                                            ``LAST`` pass.
 ==========================================  ==================================
 
 Engine partition ports
