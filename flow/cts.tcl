@@ -8,6 +8,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/$level.vars.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/scan/enable.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $::env(IN_DB)
@@ -129,7 +130,8 @@ estimate_parasitics -placement
 report_clock_tree_summary cts_built $clock_port
 
 # Repair slew and load, then setup and hold at both corners
-repair_design
+set enable_slew [repair_design_enable_free $scan_enable_port]
+puts [format "cts: worst slew behind %s %.1f ps" $scan_enable_port $enable_slew]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -7,6 +7,7 @@ source $flow_dir/platform.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/$level.vars.tcl
 source $flow_dir/clock_report.tcl
+source $flow_dir/scan/enable.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $::env(IN_DB)
@@ -107,6 +108,7 @@ foreach corner {slow fast} {
 }
 puts [format "final: worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts [format "final: worst hold slack %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+puts [format "final: worst slew behind %s %.1f ps" $scan_enable_port [enable_worst_slew $scan_enable_port]]
 
 # Measure insertion delay and skew at the slow corner on the extracted wires
 foreach {setting value} {clock_latency_limit 315 clock_skew_limit 100} {

@@ -6,6 +6,7 @@ set build_dir $::env(BUILD_DIR)
 source $flow_dir/platform.tcl
 source $flow_dir/$level.vars.tcl
 source $flow_dir/scan/stitch.tcl
+source $flow_dir/scan/enable.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $::env(IN_DB)
@@ -115,7 +116,8 @@ global_connect
 
 # Repair slew, load and fanout, including the scan enable tree
 estimate_parasitics -placement
-repair_design
+set enable_slew [repair_design_enable_free $scan_enable_port]
+puts [format "place: worst slew behind %s %.1f ps" $scan_enable_port $enable_slew]
 
 # Legalize
 detailed_placement

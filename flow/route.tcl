@@ -24,6 +24,7 @@ if {![file exists $mfg_dir/trunk_layers.tcl]} {
 source $mfg_dir/trunk_layers.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/scan/enable.tcl
 
 # Pad the cells with many pins and the trunk's cells for the legalizations
 # after repair, since padding is not kept in the database
@@ -54,7 +55,8 @@ global_route -congestion_report_file $build_dir/6_route.congestion.rpt -verbose
 # Repair setup and hold on the global routes, and route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+set enable_slew [repair_design_enable_free $scan_enable_port]
+puts [format "route: worst slew behind %s %.1f ps" $scan_enable_port $enable_slew]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
