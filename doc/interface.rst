@@ -382,10 +382,12 @@ transforms it holds if no node starts the next lap of grid input before
 every node has started the ``LAST`` pass of the transform before (see
 `Grid port`_). Write ``GRID_TAG`` at that point too.
 
-Write an entry of the pass table only while no pass of that entry, nor of
-the two entries before it in the loop, is running or landing. A write at
-another time changes the tags that waiting fragments and landed pencils
-are judged by, and its outcome is not defined. The reset values of
+Change ``NEXT`` or ``LAST`` of an entry only while no pass of that entry,
+nor of the two entries before it in the loop, is running or landing. A
+change at another time alters the tags that waiting fragments and landed
+pencils are judged by, and its outcome is not defined. ``INVERSE``,
+``SCALE`` and the map can be written at any time, with the outcome given
+under `Where requests meet`_. The reset values of
 ``NEXT`` form one loop of eight entries, which breaks the rule on
 ``tag mod 3`` at entries 6, 7 and 0, so you must write the pass table
 before setting ``RUN``.
