@@ -141,9 +141,9 @@ specification before this review, and only their tests were added.
        and 3 write back to, and is freed after stage 4. The next pass
        lands in the other home pair, which is free once the current pass
        has started.
-     - ``test=workload`` (finite network buffers, a spreading map at every
-       second boundary), the message model's transposing scenario and its
-       fixed-pair variant, which must deadlock.
+     - ``test=landing`` and ``test=workload`` (finite network buffers, a
+       spreading map at every second boundary), the message model's
+       spreading scenario and its fixed-pair variant, which must deadlock.
    * - R12
      - Passes ``p`` and ``p + 2`` share a VC. A node whose groups exclude
        node A sends A fragments of the pass two ahead while A still waits
@@ -163,8 +163,8 @@ specification before this review, and only their tests were added.
      - The specification already skipped the stream's turn while a pencil
        is in flight, and held only idle engines. An assertion now checks
        it.
-     - ``pass_ctl`` assertion; ``test=workload`` and
-       ``test=backpressure`` with spreading maps.
+     - ``pass_ctl`` assertion; ``test=last_pencil``, in which the next
+       pass's pencil 0 needs pencil 7.
    * - R14
      - The output order on ``grid_out`` varies with ``grid_out_ready`` and
        the clock phase, and the tiles cannot tell which points a beat
@@ -230,7 +230,7 @@ follow. The bank-port argument of the new roles was found sound.
        overwrites the copy that pass 2's last pencil still uses.
      - high
      - Copies chosen by the parity of the pass count.
-     - A bench run with a loop of three entries.
+     - ``test=loop_of_three``.
    * - R19
      - The grid lap hold is local. A node whose ``LAST`` pass has started
        releases its next lap while another node still runs an earlier pass,
@@ -269,7 +269,7 @@ follow. The bank-port argument of the new roles was found sound.
      - medium
      - The receive path starts on a packet only when all three flits are
        in its FIFO, and the case is listed.
-     - A bench run whose router interleaves VCs within packets.
+     - Every bench run: the test router alternates VCs flit by flit.
    * - R24
      - A duplicate arriving while the first copy's writes wait in a buffer
        lands over it; a fragment decoded for the next pass can set the
