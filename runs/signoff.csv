@@ -1,15 +1,20 @@
 name,figure,value
-fft_engine-7_final,cell_area_um2,2157.01
-fft_engine-7_final,core_area_um2,11509.6
-fft_engine-7_final,die_area_um2,11987.7
+fft_engine-7_final,bench_dimension_cycles,1609
+fft_engine-7_final,bench_dimension_cycles_worst,1685
+fft_engine-7_final,bench_last_pass_cycles,1912
+fft_engine-7_final,bench_transform_cycles,6836
+fft_engine-7_final,cell_area_um2,2136.86
+fft_engine-7_final,core_area_um2,11490.8
+fft_engine-7_final,die_area_um2,11968.4
 fft_engine-7_final,excepted_endpoints,0
 fft_engine-7_final,exceptions,1
-fft_engine-7_final,hold_slack_ns,0.006138
+fft_engine-7_final,hold_slack_ns,0.005857
 fft_engine-7_final,period_ns,1
-fft_engine-7_final,setup_slack_ns,0.049734
-fft_engine-7_final,synth_cells,10955
-fft_engine-7_final,timed_endpoints,10434
-fft_engine-7_final,wire_length_um,105668
+fft_engine-7_final,power_mw,50.5924
+fft_engine-7_final,setup_slack_ns,0.057053
+fft_engine-7_final,synth_cells,11132
+fft_engine-7_final,timed_endpoints,9908
+fft_engine-7_final,wire_length_um,113269
 masvingo_fft,bench_dimension_cycles,1536
 masvingo_fft,bench_dimension_cycles_worst,1536
 masvingo_fft,bench_transform_cycles,6832
