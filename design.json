@@ -75,7 +75,8 @@
       "+test=landing +seed=13",
       "+test=run_ahead +seed=14",
       "+test=last_pencil +seed=15",
-      "+test=loop_of_three +seed=16"
+      "+test=loop_of_three +seed=16",
+      "+test=grid_reset_lap +seed=17"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,6 +48,12 @@ package masvingo_bench_pkg;
   // Payload flits that the receive path buffers for each engine's landing writes
   localparam int LANDING_BUFFER = 3;
 
+  // The banks can hold a landing write for at most one write latency (28 cycles) plus four. Only the writes still in
+  // flight from the slot before keep both parities of a pair busy, so an engine holds its landing writes once at most
+  // in each slot of 64 cycles.
+  localparam int LANDING_HOLD = 32;
+  localparam int SLOT_CYCLES = 64;
+
   // Landing maps: the loopback map keeps slot s in slot s, the spread map sends every slot to all slots. Both
   // take the engine bits from k[5] and k[0].
   localparam int PENCIL_KMASK = 'h011f;
@@ -208,11 +214,14 @@ package masvingo_bench_pkg;
 
     // Ideal receiver: it serves each VC in order, one flit a cycle once a packet is whole, and puts each landing
     // payload flit into its engine's buffer, which empties at most one flit every other cycle. The base tag of each
-    // slot is kept as far as the ports show it.
+    // slot is kept as far as the ports show it. The cycles in which payload flits entered each buffer are kept for
+    // two slots, to bound what a held landing write leaves in it.
     int engine_backlog [4];
     longint engine_next_take [4];
+    longint engine_entries [4][$];
     longint served_cycle [VCS];
     longint engine_full_cycle = -100;
+    longint engine_may_fill [4];
     int landing_tag [8];
     int landing_evidence [8];
 
@@ -817,6 +826,8 @@ package masvingo_bench_pkg;
       for (int engine = 0; engine < 4; engine++) begin
         engine_backlog[engine] = 0;
         engine_next_take[engine] = 0;
+        engine_entries[engine].delete();
+        engine_may_fill[engine] = -100;
       end
       for (int slot = 0; slot < 8; slot++) begin
         landing_tag[slot] = 0;
@@ -841,12 +852,15 @@ package masvingo_bench_pkg;
     endfunction
 
     // Contention, as the bench decides it from what it sent. A flit is held back by contention when its fragment
-    // waits for its slot, when the ideal receiver could not take it at once, when some landing buffer was full
-    // from 4 cycles before it to 8 after, or when it follows such a flit that still had no credit back. The cycles
-    // count from the packet's last flit, since the receive path starts on a packet only once it is whole.
+    // waits for its slot, when the ideal receiver could not take it at once, when some landing buffer was full in
+    // the ideal receiver, or its own fragment's landing buffer may have been full in the block, from 4 cycles before
+    // it to 8 after, or when it follows such a flit that still had no credit back. The cycles count from the packet's
+    // last flit, since the receive path starts on a packet only once it is whole.
     function bit held_back(int vc, int index);
       return record_waits[vc][index] || !record_served[vc][index] || record_delay[vc][index] > 0
              || engine_full_cycle >= record_reference[vc][index] - 4
+             || record_landing_engine[vc][index] >= 0
+                && engine_may_fill[record_landing_engine[vc][index]] >= record_reference[vc][index] - 4
              || contended_release[vc] >= record_reference[vc][index];
     endfunction
 
@@ -1007,11 +1021,40 @@ package masvingo_bench_pkg;
         end
     endfunction
 
-    // Advance the ideal receiver by one cycle. A landing buffer empties only while its engine shows land_ready.
-    function void serve_ideal_receiver(logic [3:0] engine_ready);
+    // Payload flits that an engine surely takes in an interval of the given length, with a held write at its start and
+    // again one slot later
+    function int least_taken(longint cycles);
+      longint free;
+      free = 0;
+      for (longint start = 0; start < cycles; start += SLOT_CYCLES)
+        if (cycles - start > LANDING_HOLD)
+          free += (cycles - start < SLOT_CYCLES ? cycles - start : SLOT_CYCLES) - LANDING_HOLD;
+      return free > 0 ? int'((free - 1) / 2) : 0;
+    endfunction
+
+    // The landing buffer can be full in the block when, from some cycle on, more payload flits entered it than the
+    // engine surely took since, held writes included. The ports do not show land_ready or the slot starts, so a held
+    // write can fall anywhere, and two fragments for one engine within a hold already count as a possible full
+    // buffer. Under steady landing traffic most landing credits are therefore exempt, and the bound is held mainly
+    // where landing is light.
+    function bit buffer_may_fill(int engine);
+      int entered;
+      while (engine_entries[engine].size() > 0 && engine_entries[engine][0] < core_cycle - 2 * SLOT_CYCLES)
+        void'(engine_entries[engine].pop_front());
+      entered = 0;
+      for (int index = engine_entries[engine].size() - 1; index >= 0; index--) begin
+        entered++;
+        if (entered - least_taken(core_cycle - engine_entries[engine][index] + 1) >= LANDING_BUFFER)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Advance the ideal receiver by one cycle, with every engine taking a payload flit every other cycle
+    function void serve_ideal_receiver();
       int index, engine;
       for (engine = 0; engine < 4; engine++)
-        if (engine_backlog[engine] > 0 && core_cycle >= engine_next_take[engine] && engine_ready[engine] === 1'b1) begin
+        if (engine_backlog[engine] > 0 && core_cycle >= engine_next_take[engine]) begin
           engine_backlog[engine]--;
           engine_next_take[engine] = core_cycle + 2;
         end
@@ -1032,6 +1075,7 @@ package masvingo_bench_pkg;
             if (engine_backlog[engine] == 0 && engine_next_take[engine] < core_cycle)
               engine_next_take[engine] = core_cycle;
             engine_backlog[engine]++;
+            engine_entries[engine].push_back(core_cycle);
           end
           record_served[vc][index] = 1'b1;
           record_delay[vc][index] = int'(core_cycle - (record_reference[vc][index] > served_cycle[vc]
@@ -1041,9 +1085,12 @@ package masvingo_bench_pkg;
         end
       end
 
-      for (engine = 0; engine < 4; engine++)
+      for (engine = 0; engine < 4; engine++) begin
         if (engine_backlog[engine] >= LANDING_BUFFER)
           engine_full_cycle = core_cycle;
+        if (buffer_may_fill(engine))
+          engine_may_fill[engine] = core_cycle;
+      end
     endfunction
 
     function bit same_fragment(logic [383:0] expected, logic [383:0] seen);
@@ -1294,8 +1341,7 @@ package masvingo_bench_pkg;
 
     // One clk_core edge: sample the block's outputs, then choose what to drive
     function void core_edge(logic reset_n, logic grid_reset_n, logic [VCS-1:0] in_credit, logic out_valid,
-                            logic out_head, logic [VC_BITS-1:0] out_vc, logic [127:0] out_flit,
-                            logic [3:0] engine_ready);
+                            logic out_head, logic [VC_BITS-1:0] out_vc, logic [127:0] out_flit);
       core_cycle++;
       track_reset(CLOCK_CORE, reset_n, grid_reset_n);
       if (!checks_armed)
@@ -1330,7 +1376,7 @@ package masvingo_bench_pkg;
         if ($isunknown(in_credit))
           fail("net_in_credit is unknown");
         collect_credits(in_credit);
-        serve_ideal_receiver(engine_ready);
+        serve_ideal_receiver();
         check_credit_deadlines();
         receive_flit(out_valid, out_head, out_vc, out_flit);
         return_out_credits();

@@ -79,13 +79,8 @@ module masvingo_fft_tb;
   // Models of the router and the compute tiles, with the reference
   masvingo_bench bench = new();
 
-  // The engines' land_ready ports, which decide when the receive path's landing buffers empty
-  wire [3:0] engine_ready = {dut.u_engine_se.land_ready, dut.u_engine_sw.land_ready, dut.u_engine_ne.land_ready,
-                             dut.u_engine_nw.land_ready};
-
   always @(posedge clk_core) begin : network
-    bench.core_edge(rst_core_n, rst_grid_n, net_in_credit, net_out_valid, net_out_head, net_out_vc, net_out_flit,
-                    engine_ready);
+    bench.core_edge(rst_core_n, rst_grid_n, net_in_credit, net_out_valid, net_out_head, net_out_vc, net_out_flit);
     net_in_valid <= bench.drive_in_valid;
     net_in_head <= bench.drive_in_head;
     net_in_vc <= bench.drive_in_vc;
@@ -121,11 +116,12 @@ module masvingo_fft_tb;
     finish_run();
   endtask
 
-  // Print the link and the staging backlog. Staging is read through the hierarchy, for this report only.
+  // Print the link and the grid port as the ports show them
   task automatic report_hang();
     bench.report_link();
-    $display("  staging holds %0d packets, quarters empty %b", $countones(dut.u_out_path.pending),
-             dut.u_out_path.quarter_empty);
+    $display("  grid port: %0d input beats still to offer, grid_in_ready %b, %0d grid fragments and %0d output beats still expected, grid_out_valid %b",
+             bench.grid_in_queue.size(), grid_in_ready, bench.grid_fragment_expect.size(),
+             bench.grid_out_expect.size(), grid_out_valid);
   endtask
 
   task automatic wait_core(int cycles);
@@ -1425,6 +1421,59 @@ module masvingo_fft_tb;
     reset_grid_with(3, "an odd beat count");
   endtask
 
+  // Grid reset in the middle of the first lap, which is then sent again from fragment 0. The grid map spreads every
+  // slot over the whole lap, so no pencil can start before the fragments sent before the reset come back as duplicates.
+  localparam int LAP_RESET_BEAT = 513;
+
+  task automatic run_grid_reset_lap();
+    int node, last_pass, waited, landed;
+    node = 'h2b;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, SPREAD_KMASK, SPREAD_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b0, 1'b1, 1'b0, 2, node << 9, SPREAD_KMASK, SPREAD_SMASK);
+    bench.write_entry(2, 1'b0, 1'b1, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_register(REG_CTRL, 1);
+    check_mirror();
+
+    bench.new_grid_lap(26);
+    bench.land_grid_lap();
+    void'(bench.plan_pass(0));
+    void'(bench.plan_pass(1));
+    last_pass = bench.plan_pass(2);
+    bench.queue_lap();
+
+    // Stop the lap after an odd beat, so that a fragment is half built
+    waited = 0;
+    while (bench.grid_accepted < LAP_RESET_BEAT) begin
+      @(posedge clk_grid);
+      waited++;
+      if (waited > 4000)
+        give_up($sformatf("%0d grid beats", LAP_RESET_BEAT));
+    end
+    landed = bench.grid_fragments_seen;
+    $display("cycle %0d: rst_grid_n asserted after %0d beats of the lap, %0d fragments sent", bench.core_cycle,
+             bench.grid_accepted, landed);
+
+    // Offer the whole lap again from the reset on
+    #(period_ns * 0.3);
+    rst_grid_n = 1'b0;
+    bench.grid_in_queue.delete();
+    bench.queue_lap();
+    wait_core(8);
+    #(period_ns * 0.45);
+    rst_grid_n = 1'b1;
+
+    wait_grid_fragments(6000);
+    landed += bench.grid_survivors;
+    $display("cycle %0d: the lap was sent again in full; %0d fragments had left before it", bench.core_cycle, landed);
+    wait_pass(last_pass, 12000);
+    expect_register(REG_DROP_DUP, landed);
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_PASS_COUNT, 3);
+    $display("the transform after the grid reset is correct, with %0d duplicates dropped", landed);
+  endtask
+
   // Grid reset with the output FIFO full, after an odd beat count, and at 0, 1, 7 and 8 beats left
   task automatic take_output_until(int pass_index, int taken, int limit);
     int waited;
@@ -1706,6 +1755,7 @@ module masvingo_fft_tb;
       "drops": run_drops();
       "core_reset": run_core_reset();
       "grid_reset_in": run_grid_reset_in();
+      "grid_reset_lap": run_grid_reset_lap();
       "grid_reset_out": run_grid_reset_out();
       default: bench.fail($sformatf("no test named %s", test_name));
     endcase
