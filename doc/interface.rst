@@ -522,7 +522,7 @@ when no butterfly is in flight.
 
 In even slots X issues a butterfly on slot cycles 0, 2, ... 62 and Y on 1,
 3, ... 63. In odd slots they swap. The read-to-write latency of the
-butterfly is even and at most 28 cycles.
+butterfly is even and at most 28 cycles, and 8 cycles in this design.
 
 Landing writes
 ~~~~~~~~~~~~~~
@@ -532,7 +532,7 @@ of the home pair ``land_pair``. The top presents ``land_valid`` only in a
 cycle in which ``land_ready`` is 1, and never in two consecutive cycles.
 The engine performs the writes that it accepts in order, each in the first
 cycle in which no stream reads or writes that pair, and at most one write
-latency plus four cycles after it was presented. A landing write accepted
+latency plus four cycles after it was presented, so within 12 cycles. A landing write accepted
 before the ``ctl_slot_start`` that starts a pencil is performed before that
 pencil's first read. The top sets an arrival mask bit when it presents the
 write. In the slot before a pencil's stage 0 slot its home is used on one
