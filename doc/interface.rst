@@ -533,9 +533,8 @@ cycle in which ``land_ready`` is 1, and never in two consecutive cycles.
 The engine performs the writes that it accepts in order, each in the first
 cycle in which no stream reads or writes that pair, and at most one write
 latency plus four cycles (12 cycles) after it was presented. A landing
-write accepted
-before the ``ctl_slot_start`` that starts a pencil is performed before that
-pencil's first read. The top sets an arrival mask bit when it presents the
+write accepted before the ``ctl_slot_start`` that starts a pencil is
+performed before that pencil's first read. The top sets an arrival mask bit when it presents the
 write. In the slot before a pencil's stage 0 slot its home is used on one
 parity at most (by the last pencil of the pass before, in stage 4, when the
 pencil is X's first of a pass), so the write is performed within two cycles
