@@ -236,7 +236,10 @@ the lap before. Until then the beats wait in the input FIFO and
 ``grid_in_ready`` falls once it is full. ``GRID_TAG`` must be the ``NEXT``
 of that ``LAST`` pass. After ``rst_grid_n`` the next beat starts a first
 lap again, so a lap cut short by the reset can be sent again in full. Its
-fragments that had already landed are dropped as duplicates.
+fragments that had already landed are dropped as duplicates, as long as
+the pencils they belong to have not yet run. Once a pencil has been freed,
+a resent fragment of it is out of range or waits as one two passes ahead,
+so a lap must be resent before its pass has started.
 
 After a pass whose ``LAST`` bit is set, the results leave on the grid output
 instead of the network. They come as 512 pairs of beats, slot 0 to 7 and
