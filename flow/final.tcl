@@ -8,6 +8,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/$level.vars.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/scan/enable.tcl
+source $flow_dir/ports.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $::env(IN_DB)
@@ -110,6 +111,10 @@ puts [format "final: worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] 
 puts [format "final: worst hold slack %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
 puts [format "final: worst slew behind %s %.1f ps" $scan_enable_port [enable_worst_slew $scan_enable_port]]
 
+# Check that every switching port still has its buffer
+set bare [unbuffered_ports $block]
+puts "final: [llength $bare] ports without a buffer"
+
 # Measure insertion delay and skew at the slow corner on the extracted wires
 foreach {setting value} {clock_latency_limit 315 clock_skew_limit 100} {
   if {![info exists $setting]} {
@@ -128,4 +133,7 @@ if {[info exists block_clock_reports]} {
 
 if {$drc_count > 0 || $antenna_count > 0} {
   error "final: $drc_count rule and $antenna_count antenna violations"
+}
+if {[llength $bare] > 0} {
+  error "final: [llength $bare] ports meet logic with no buffer: [lrange $bare 0 9]"
 }

@@ -7,6 +7,7 @@ source $flow_dir/platform.tcl
 source $flow_dir/$level.vars.tcl
 source $flow_dir/scan/stitch.tcl
 source $flow_dir/scan/enable.tcl
+source $flow_dir/ports.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $::env(IN_DB)
@@ -111,7 +112,17 @@ if {[dict size $domains] > 0} {
 }
 write_chain_list $build_dir/scan_chains.txt $chain_specs
 
-# Connect the supplies of the cells that stitching added
+# Buffer the ports again where timing-driven placement took their buffers
+# out as inner buffers, and where stitching joined a scan port straight to
+# a flop
+set clock_ports [list $clock_port]
+if {[info exists grid_clock_port]} {
+  lappend clock_ports $grid_clock_port
+}
+set rebuffered [buffer_bare_ports $block $port_buffer_cell $clock_ports]
+puts "place: [llength $rebuffered] ports buffered again: [lrange $rebuffered 0 9]"
+
+# Connect the supplies of the cells that stitching and buffering added
 global_connect
 
 # Repair slew, load and fanout, including the scan enable tree
@@ -162,6 +173,12 @@ dict for {flavour count} $flavours {
 }
 if {100.0 * [dict get $flavours SL] / $cell_total > $slvt_max_percent} {
   error "place: SLVT cells exceed $slvt_max_percent% of the cells"
+}
+
+# Check that every switching port has its buffer
+set bare [unbuffered_ports $block $clock_ports]
+if {[llength $bare] > 0} {
+  error "place: [llength $bare] ports meet logic with no buffer: [lrange $bare 0 9]"
 }
 
 # Check that the scan enable got its buffer tree
