@@ -71,12 +71,7 @@
       "+test=grid_reset_out +seed=9",
       "+test=exchange +seed=10",
       "+test=transmit +seed=11",
-      "+test=workload_pencil +seed=12",
-      "+test=landing +seed=13",
-      "+test=run_ahead +seed=14",
-      "+test=last_pencil +seed=15",
-      "+test=loop_of_three +seed=16",
-      "+test=grid_reset_lap +seed=17"
+      "+test=landing +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,10 +48,10 @@ package masvingo_bench_pkg;
   // Payload flits that the receive path buffers for each engine's landing writes
   localparam int LANDING_BUFFER = 3;
 
-  // The banks can hold a landing write for at most one write latency (28 cycles) plus four. Only the writes still in
-  // flight from the slot before keep both parities of a pair busy, so an engine holds its landing writes once at most
-  // in each slot of 64 cycles.
-  localparam int LANDING_HOLD = 32;
+  // The engine performs a landing write at most one write latency (8 cycles) plus four after it was presented. Only
+  // the writes still in flight from the slot before keep both parities of a pair busy, so an engine holds its landing
+  // writes once at most in each slot of 64 cycles.
+  localparam int LANDING_HOLD = 12;
   localparam int SLOT_CYCLES = 64;
 
   // Landing maps: the loopback map keeps slot s in slot s, the spread map sends every slot to all slots. Both
@@ -222,6 +222,7 @@ package masvingo_bench_pkg;
     longint served_cycle [VCS];
     longint engine_full_cycle = -100;
     longint engine_may_fill [4];
+    bit run_written = 1'b0;
     int landing_tag [8];
     int landing_evidence [8];
 
@@ -505,6 +506,8 @@ package masvingo_bench_pkg;
                   '0);
       if (writable_bits(address) != 0)
         register_mirror[address] = written_value(address, value);
+      if (address == REG_CTRL && value[0])
+        run_written = 1'b1;
     endfunction
 
     function void send_read(int address);
@@ -823,6 +826,7 @@ package masvingo_bench_pkg;
         present_header[vc] = '0;
       end
       receive_held = 1'b0;
+      run_written = 1'b0;
       for (int engine = 0; engine < 4; engine++) begin
         engine_backlog[engine] = 0;
         engine_next_take[engine] = 0;
@@ -1036,7 +1040,8 @@ package masvingo_bench_pkg;
     // engine surely took since, held writes included. The ports do not show land_ready or the slot starts, so a held
     // write can fall anywhere, and two fragments for one engine within a hold already count as a possible full
     // buffer. Under steady landing traffic most landing credits are therefore exempt, and the bound is held mainly
-    // where landing is light.
+    // where landing is light. Until RUN has been written as 1 after a core reset no pencil can be in flight, so no
+    // stream uses a pair and no write is held, and the ideal receiver alone decides.
     function bit buffer_may_fill(int engine);
       int entered;
       while (engine_entries[engine].size() > 0 && engine_entries[engine][0] < core_cycle - 2 * SLOT_CYCLES)
@@ -1088,7 +1093,7 @@ package masvingo_bench_pkg;
       for (engine = 0; engine < 4; engine++) begin
         if (engine_backlog[engine] >= LANDING_BUFFER)
           engine_full_cycle = core_cycle;
-        if (buffer_may_fill(engine))
+        if (run_written && buffer_may_fill(engine))
           engine_may_fill[engine] = core_cycle;
       end
     endfunction

@@ -11,6 +11,8 @@ module masvingo_fft_tb;
   int seed = 1;
   real period_ns = 1.0;
   real grid_period_ns = 1.25;
+  string part_name = "";
+  int part_number = 0;
 
   // Ports of the block
   logic clk_core = 1'b0;
@@ -100,9 +102,14 @@ module masvingo_fft_tb;
 
   // Steps that wait
 
+  task automatic print_summary();
+    $display("summary%s: %0d errors; %0d receive credits held to the bound (longest %0d cycles), %0d under contention",
+             part_name == "" ? "" : {" of part ", part_name}, bench.error_count, bench.credits_checked,
+             bench.longest_credit, bench.credits_exempt);
+  endtask
+
   task automatic finish_run();
-    $display("summary: %0d errors; %0d receive credits held to the bound (longest %0d cycles), %0d under contention",
-             bench.error_count, bench.credits_checked, bench.longest_credit, bench.credits_exempt);
+    print_summary();
     if (bench.error_count == 0)
       $display("BENCH PASS");
     else
@@ -143,10 +150,8 @@ module masvingo_fft_tb;
     end
   endtask
 
-  task automatic start_bench();
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    $display("run test=%s seed=%0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+  // Apply the run's options to fresh models
+  task automatic configure_bench(int stream_seed);
     void'($value$plusargs("trace_from=%d", bench.trace_from));
     void'($value$plusargs("trace_to=%d", bench.trace_to));
     if ($test$plusargs("whole_packets"))
@@ -155,8 +160,15 @@ module masvingo_fft_tb;
       bench.swap_grid_beats = 1'b1;
     if ($value$plusargs("network_packets=%d", bench.network_limit))
       bench.network_limit = 3 * bench.network_limit;
+    bench.seed_streams(stream_seed);
+  endtask
+
+  task automatic start_bench();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    $display("run test=%s seed=%0d, clk_core period %0.3f ns", test_name, seed, period_ns);
     fft_reference::load_twiddles();
-    bench.seed_streams(seed);
+    configure_bench(seed);
     if (test_name == "grid_reset_in") begin
       bench.out_auto = 1'b0;
       bench.loopback = 1'b0;
@@ -167,6 +179,39 @@ module masvingo_fft_tb;
     rst_core_n = 1'b1;
     wait_link();
     $display("cycle %0d: both resets released, 8 credits granted on each VC", bench.core_cycle);
+  endtask
+
+  // Start one part of a run that holds several. Every part after the first begins with both resets and with fresh
+  // models of the router and the tiles, seeded with the run's seed plus the part's number. Only the error count and
+  // the cycle count carry over.
+  task automatic start_part(string name, string what);
+    int errors;
+    longint cycle;
+    if (part_number > 0) begin
+      print_summary();
+      #(period_ns * 0.3);
+      rst_core_n = 1'b0;
+      rst_grid_n = 1'b0;
+      wait_core(4);
+      #(period_ns * 0.3);
+      errors = bench.error_count;
+      cycle = bench.core_cycle;
+      bench = new();
+      bench.error_count = errors;
+      bench.core_cycle = cycle;
+      configure_bench(seed + part_number);
+    end
+    part_name = name;
+    $display("part %s: %s, from cycle %0d (%0.1f ns)", name, what, bench.core_cycle, $realtime);
+    if (part_number > 0) begin
+      wait_core(12);
+      #(period_ns * 0.45);
+      rst_grid_n = 1'b1;
+      rst_core_n = 1'b1;
+      wait_link();
+      $display("cycle %0d: both resets released again, 8 credits granted on each VC", bench.core_cycle);
+    end
+    part_number++;
   endtask
 
   task automatic take_response(int address, output int value);
@@ -1740,22 +1785,42 @@ module masvingo_fft_tb;
   initial begin : main
     start_bench();
     case (test_name)
-      "workload": run_workload(1'b1);
-      "workload_pencil": run_workload(1'b0);
-      "landing": run_landing();
-      "run_ahead": run_run_ahead();
-      "last_pencil": run_last_pencil();
-      "loop_of_three": run_loop_of_three();
+      "workload": begin
+        start_part("workload_pencil", "the sustained workload with every entry keeping slot s in slot s");
+        run_workload(1'b0);
+        start_part("workload", "the sustained workload with odd entries spreading each slot over all slots");
+        run_workload(1'b1);
+      end
+      "landing": begin
+        start_part("landing", "two spreading passes in loopback, then a last pass");
+        run_landing();
+        start_part("last_pencil", "a pass whose first pencil needs the last pencil of the pass before");
+        run_last_pencil();
+      end
       "transform": run_transform();
       "backpressure": run_backpressure();
-      "scaling": run_scaling();
+      "scaling": begin
+        start_part("scaling", "direction and scaling that change from pass to pass");
+        run_scaling();
+        start_part("loop_of_three", "a loop of three entries with a map each");
+        run_loop_of_three();
+      end
       "early_fragment": run_early_fragment();
-      "exchange": run_exchange();
+      "exchange": begin
+        start_part("exchange", "a fragment two passes ahead waits on its VC while others pass it");
+        run_exchange();
+        start_part("run_ahead", "late input from one peer while another runs two passes ahead");
+        run_run_ahead();
+      end
       "transmit": run_transmit();
       "drops": run_drops();
       "core_reset": run_core_reset();
-      "grid_reset_in": run_grid_reset_in();
-      "grid_reset_lap": run_grid_reset_lap();
+      "grid_reset_in": begin
+        start_part("grid_reset_in", "grid resets with the input path at each fill");
+        run_grid_reset_in();
+        start_part("grid_reset_lap", "a grid reset in the middle of the first lap");
+        run_grid_reset_lap();
+      end
       "grid_reset_out": run_grid_reset_out();
       default: bench.fail($sformatf("no test named %s", test_name));
     endcase
