@@ -153,7 +153,7 @@ specification before this review, and only their tests were added.
      - high
      - Three data VCs by ``tag mod 3`` and one VC for configuration and
        status. A later grid lap waits until a ``LAST`` pass has started.
-     - ``test=run_ahead``, the message model's run-ahead scenario and its
+     - ``test=exchange`` (its part ``run_ahead``), the message model's run-ahead scenario and its
        two-VC variant, which must deadlock.
    * - R13
      - When the next pass's first pencil has not landed, holding the
@@ -163,8 +163,8 @@ specification before this review, and only their tests were added.
      - The specification already skipped the stream's turn while a pencil
        is in flight, and held only idle engines. An assertion now checks
        it.
-     - ``pass_ctl`` assertion; ``test=last_pencil``, in which the next
-       pass's pencil 0 needs pencil 7.
+     - ``pass_ctl`` assertion; ``test=landing`` (its part
+       ``last_pencil``), in which the next pass's pencil 0 needs pencil 7.
    * - R14
      - The output order on ``grid_out`` varies with ``grid_out_ready`` and
        the clock phase, and the tiles cannot tell which points a beat
@@ -230,7 +230,7 @@ follow. The bank-port argument of the new roles was found sound.
        overwrites the copy that pass 2's last pencil still uses.
      - high
      - Copies chosen by the parity of the pass count.
-     - ``test=loop_of_three``.
+     - ``test=scaling`` (its part ``loop_of_three``).
    * - R19
      - The grid lap hold is local. A node whose ``LAST`` pass has started
        releases its next lap while another node still runs an earlier pass,
@@ -262,7 +262,7 @@ follow. The bank-port argument of the new roles was found sound.
        ``LAST`` pass that cannot start.
      - medium
      - After ``rst_grid_n`` the next beat starts a first lap.
-     - ``test=grid_reset_in``.
+     - ``test=grid_reset_in`` (its part ``grid_reset_lap``).
    * - R23
      - The router may interleave other VCs between a packet's flits, so
        credits can be late with no listed contention case.
