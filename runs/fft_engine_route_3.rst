@@ -6,8 +6,8 @@ with the rotating landing pairs, ``ctl_pair``, ``ctl_restart``,
 ``land_pair`` and ``land_ready``. The netlist holds 11,132 cells and 2,216
 scan flip-flops in two chains of 1,108. The floorplan, power grid and
 constraints are those of the earlier runs, and every stage met its own
-figures at the first attempt. The first whole sign-off failed electrical
-alone among the layout checks, on the scan enable tree.
+figures at the first attempt. Sign-off's electrical check, run alone on
+that layout, failed on the scan enable tree.
 
 .. image:: fft_engine_route.png
 
@@ -41,45 +41,68 @@ worst slew behind scan_en, final       0.344 ns            0.214 ns
 worst slew in the design, sign-off     0.337 ns            0.211 ns
 =====================================  ==================  ==================
 
+The rebuild below came to 0.235 ns behind ``scan_en``.
+
+Port buffers
+------------
+
+The top's first whole sign-off then found a port that timing-driven global
+placement had stripped of its buffer (see :doc:`masvingo_fft_route_2`). The
+engine's two scan inputs had lost theirs the same way and were buffered
+again only by the hold repair at routing. With the placement stage now
+buffering every bare switching port after stitching, the engine was
+rebuilt once more::
+
+   place: 2 ports buffered again: {scan_in[0]} {scan_in[1]}
+   final: worst setup slack 52.4 ps, TNS 0.0 ps
+   final: worst hold slack 5.9 ps, TNS 0.0 ps
+   final: worst slew behind scan_en 234.8 ps
+   final: 0 ports without a buffer
+
 Sign-off
 --------
 
-The whole run that followed, with ``--record``, passed every layout,
-timing and function check. Its only failures were the pending rows for gate-level
-simulation, power and IR drop, which had nothing left failing under them,
-and the design check's ``bench/inside`` item, which is the testbench's::
+The first whole run after the slew fix, made with ``--record``, passed
+every layout, timing and function check. It failed on the pending rows for
+gate-level simulation, power and IR drop, which had nothing left failing
+under them, and on the design check's ``bench/inside`` item, then the
+testbench's, which read the engines' ``land_ready`` ports through the
+hierarchy::
 
    FAIL  design       13 of 14 items passed
            fail bench/inside: 6 places where the bench reaches inside the design:
            tb/masvingo_fft_tb.sv:83 dut.u_engine_se, ... tb/masvingo_fft_tb.sv:127 dut.u_out_path and 1 more
 
-Those three rows were removed, and the ``bench/inside`` item is listed in
-``signoff/pending``. The record check wrote 16 figures into
-``runs/signoff.csv``, among them the moved cell count, area, endpoint count
-and wire length and the new ``bench_last_pass_cycles`` and
-``bench_transform_cycles``. A last whole run on the same layout says OPEN, with
-27 checks passed and the record check within its bounds::
+The three rows were removed and the item was listed, and a whole run on the
+same layout said OPEN. The testbench has since stopped reaching inside the
+design, so the run on the rebuilt layout, again with ``--record``, failed
+only on that row, which was removed. The last whole run, on the same
+layout, passes, with the record check comparing 20 figures::
 
-   SIGNOFF OPEN fft_engine-7_final (not signed off): 27 passed; open: design;
-     not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS fft_engine-7_final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-=================================  ==========================  ==============
-figure                             value                       target
-=================================  ==========================  ==============
-setup slack, SS                    +57.1 ps                    at least 0
-hold slack, worst corner           +5.9 ps                     at least 0
-clock latency (mean), skew         180 ps, 12.6 ps             600, 100 ps
-clock slew, TT                     26.0 ps                     at most 60 ps
-DRC (router, deck)                 0, 0                        0
-IR drop                            0.64% (4.5 mV)              at most 1%
+The recorded figures in ``runs/signoff.csv`` include the moved cell count,
+area, endpoint count and wire length and the new ``bench_last_pass_cycles``
+(1,912) and ``bench_transform_cycles`` (6,836).
+
+=================================  ==============================  ==============
+figure                             value                           target
+=================================  ==============================  ==============
+setup slack, SS                    +62.2 ps                        at least 0
+hold slack, worst corner           +5.9 ps                         at least 0
+clock latency (mean), skew         178 ps, 15.1 ps                 600, 100 ps
+clock slew, TT                     26.1 ps                         at most 60 ps
+DRC (router, deck)                 0, 0                            0
+IR drop                            0.77% (5.4 mV)                  at most 1%
 power, workload                    50.6 mW (41.1 in the banks)
-SLVT share                         12.1%                       at most 32%
-utilization                        55.7%
-wire length                        113,269 um
-=================================  ==========================  ==============
+SLVT share                         11.4%                           at most 32%
+utilization                        55.4%
+wire length                        112,807 um
+=================================  ==============================  ==============
 
 The flow's own clock report on the extracted layout, with the six SRAM
-clock pins, gives 183.0 to 220.1 ps of insertion delay and 37.1 ps of skew.
+clock pins, gives 179.6 to 210.1 ps of insertion delay and 30.5 ps of skew.
 
 Not checked
 -----------

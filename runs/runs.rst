@@ -21,9 +21,10 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 :doc:`masvingo_fft_route_1`          placement     +48.6     0        n/a     0           n/a    57,342
 :doc:`masvingo_fft_route_1`          routing       +27.5     0        +7.7    1           0      58,031
 :doc:`masvingo_fft_route_1`          sign-off      +35.3     0        +7.8    1           0      57,927
-:doc:`fft_engine_route_3`            placement     +27.0     0        n/a     1           n/a    6,223
-:doc:`fft_engine_route_3`            routing       +34.5     0        +6.6    4           0      6,400
 :doc:`fft_engine_route_3`            sign-off      +57.1     0        +5.9    4           0      6,400
+:doc:`fft_engine_route_3`            placement     +32.7     0        n/a     3           n/a    6,223
+:doc:`fft_engine_route_3`            routing       +37.4     0        +6.1    2           0      6,360
+:doc:`fft_engine_route_3`            sign-off      +62.2     0        +5.9    2           0      6,360
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the

@@ -1,20 +1,22 @@
 name,figure,value
 fft_engine-7_final,bench_dimension_cycles,1609
+fft_engine-7_final,bench_dimension_cycles_pencil,1536
+fft_engine-7_final,bench_dimension_cycles_pencil_worst,1536
 fft_engine-7_final,bench_dimension_cycles_worst,1685
 fft_engine-7_final,bench_last_pass_cycles,1912
 fft_engine-7_final,bench_transform_cycles,6836
-fft_engine-7_final,cell_area_um2,2136.86
+fft_engine-7_final,cell_area_um2,2097.36
 fft_engine-7_final,core_area_um2,11490.8
 fft_engine-7_final,die_area_um2,11968.4
 fft_engine-7_final,excepted_endpoints,0
 fft_engine-7_final,exceptions,1
 fft_engine-7_final,hold_slack_ns,0.005857
 fft_engine-7_final,period_ns,1
-fft_engine-7_final,power_mw,50.5924
-fft_engine-7_final,setup_slack_ns,0.057053
+fft_engine-7_final,power_mw,50.6358
+fft_engine-7_final,setup_slack_ns,0.062184
 fft_engine-7_final,synth_cells,11132
 fft_engine-7_final,timed_endpoints,9908
-fft_engine-7_final,wire_length_um,113269
+fft_engine-7_final,wire_length_um,112807
 masvingo_fft,bench_dimension_cycles,1536
 masvingo_fft,bench_dimension_cycles_worst,1536
 masvingo_fft,bench_transform_cycles,6832
