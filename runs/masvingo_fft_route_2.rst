@@ -90,10 +90,10 @@ Every mode and corner passes. The worst setup path is still the grid map's
 header arithmetic from ``cfg`` into ``grid_if``, and the worst hold paths
 are scan inputs inside the engines, as in the engine's own run. No path
 across the boundary is among the worst, so the early boundary registers
-cost nothing measurable. These runs were made by hand with the commands of
-``make flat-timing``, while the top's sign-off was still in DRC, on the
-sign-off's netlists and parasitics of this layout (its ``final.def`` is
-byte for byte the routed DEF).
+cost nothing measurable. ``make views flat-timing`` ran after the whole
+sign-off, and the rule reports of both levels find no trunk segment below
+the trunk layers, no padding violation and no shape on or beside a reserved
+track.
 
 Supply feed points
 ------------------
@@ -107,49 +107,62 @@ leave the die's new eastern and northern edge without a pad.
 Sign-off
 --------
 
-The whole run was started with ``--record`` on this layout, after the
-engine's whole run had passed. It had not finished when this record was
-written: DRC ran over 157 windows, 15 at a time at about three minutes
-each, and the drop, clock, constraint and level checks were still waiting.
-What had finished::
+The whole run was made with ``--record`` on this layout, after the engine's
+whole run had passed, and took 51 minutes, 26 of them in DRC over 157
+windows. It passed 27 checks, levels among them, and failed DRC::
 
+   FAIL  drc          3 of 4 items passed, 3072 s
+           fail rule/V7.M7.EN.1: 26 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+           at (114.32, 219.86) in masvingo_fft, (108.94, 219.86) in masvingo_fft, ... and 23 more; stock blocks have none
+           note: the deck ran on 157 of the die's 782 windows; --seed draws others
    OPEN  size         1 of 2 items passed
            fail cells: 49886 cells (at most 45000), buffers and ties aside; 30000 planned
-   PASS  design       14 of 14 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        42 of 42 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  power        4 of 4 items passed
+   PASS  levels       1 of 1 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL masvingo_fft (not signed off): 27 passed; failed: drc; open: size;
+     not applicable: frozen, antenna, rebuilt, faults, record
 
-Lock, structure, placement, grid, macros, crossings, coverage, parasitics,
-corners and rtl passed as well. The size item stands in
-``signoff/pending``: the top's own logic has 49,886 cells against the plan's
-30,000 and half again, because the exchange change added about 14,000
-cells after the plan's estimate.
+Every marker sits on the top row of a V7 array where an M8 mesh stripe
+crosses a single-track M7 strap. The grid trims each M7 strap at the far
+edge of its last M8 stripe (the strap at x = 114.32 um runs from y = 2.28
+to 219.88 um), and the array of 21 cuts at a 78 nm pitch fills the 1.6 um
+stripe to within 4 nm of that edge. The strap is one cut wide, so neither
+pair of sides has the 11 nm that the rule asks. The lower end of each
+strap stops at the edge of its lowest M8 stripe in the same way, and only
+157 windows were drawn, so more markers are likely. A via
+array a few cuts shorter than the stripe, or M7 straps run to the core's
+edge, would mend it. Neither was tried, because it takes a new grid, a new
+layout and another whole run, and the item stands in ``signoff/pending``.
+
+The size item stands there too: the top's own logic has 49,886 cells
+against the plan's 30,000 and half again, because the exchange change
+added about 14,000 cells after the plan's estimate.
 
 =================================  ==============================  ==============
 figure                             value                           target
 =================================  ==============================  ==============
 setup slack, SS                    +56.3 ps                        at least 0
 hold slack, FF (SS)                +8.8 ps (+28.7)                 at least 0
+clock latency (top's mean), skew   288 ps, 20.5 ps                 600, 100 ps
+port skew                          12.1 ps
+clock slew, TT                     25.6 ps                         at most 60 ps
 worst slew, SS                     110 ps                          at most 320 ps
-router violations                  0                               0
+router violations, deck markers    0, 26                           0
+IR drop, VDD and VSS               1.70%, 1.64% (11.9 mV)          at most 2%
+power, workload                    257.5 mW (229.9 in macros)
 flat setup and hold, worst         +50.0 ps, +5.9 ps               at least 0
 flat clk_core latency, SS          263 to 344 ps                   at most 600 ps
 SLVT share, top's own and whole    4.0%, 7.2%                      at most 32%
+utilization                        83.6%
+wire length                        539,074 um
 =================================  ==============================  ==============
 
 Not checked
 -----------
 
-DRC, static drop with the new feed points, the clock, constraint and
-exception checks, levels and the record of the top's figures did not
-finish in this run, so ``runs/signoff.csv`` still holds the top's earlier
-figures and the hand-off views were not rebuilt. Every timing figure that
-touches a staging bank rests on the SRAM's typical-only view, and the top
-is timed by the engine's Liberty views, so they are estimates.
+The drop was judged with the earlier 168 feed points, since the run had
+read its configuration before the new points were written, so the figure
+above is pessimistic. The deck ran on 157 of the die's 782 windows. Every
+timing figure that touches a staging bank rests on the SRAM's typical-only
+view, and the top is timed by the engine's Liberty views, so they are
+estimates.

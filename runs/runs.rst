@@ -27,7 +27,7 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 :doc:`fft_engine_route_3`            sign-off      +62.2     0        +5.9    2           0      6,360
 :doc:`masvingo_fft_route_2`          placement     +11.3     0        n/a     1           n/a    60,104
 :doc:`masvingo_fft_route_2`          routing       +37.7     0        +8.3    1           0      61,083
-:doc:`masvingo_fft_route_2`          sign-off      +56.3     0        +8.8    1           n/a    61,083
+:doc:`masvingo_fft_route_2`          sign-off      +56.3     0        +8.8    1           26     61,083
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the

@@ -17,19 +17,22 @@ fft_engine-7_final,setup_slack_ns,0.062184
 fft_engine-7_final,synth_cells,11132
 fft_engine-7_final,timed_endpoints,9908
 fft_engine-7_final,wire_length_um,112807
-masvingo_fft,bench_dimension_cycles,1536
-masvingo_fft,bench_dimension_cycles_worst,1536
-masvingo_fft,bench_transform_cycles,6832
-masvingo_fft,cell_area_um2,7167.11
-masvingo_fft,core_area_um2,67441.2
-masvingo_fft,die_area_um2,68591.3
+masvingo_fft,bench_dimension_cycles,1609
+masvingo_fft,bench_dimension_cycles_pencil,1536
+masvingo_fft,bench_dimension_cycles_pencil_worst,1536
+masvingo_fft,bench_dimension_cycles_worst,1685
+masvingo_fft,bench_last_pass_cycles,1912
+masvingo_fft,bench_transform_cycles,6836
+masvingo_fft,cell_area_um2,10285.9
+masvingo_fft,core_area_um2,73049.3
+masvingo_fft,die_area_um2,74246
 masvingo_fft,excepted_endpoints,1640
 masvingo_fft,exceptions,7
-masvingo_fft,hold_slack_ns,0.007755
+masvingo_fft,hold_slack_ns,0.0088
 masvingo_fft,max_delays_ns,1
 masvingo_fft,period_ns,1
-masvingo_fft,power_mw,250.538
-masvingo_fft,setup_slack_ns,0.035349
-masvingo_fft,synth_cells,34031
-masvingo_fft,timed_endpoints,38800
-masvingo_fft,wire_length_um,403570
+masvingo_fft,power_mw,257.522
+masvingo_fft,setup_slack_ns,0.056329
+masvingo_fft,synth_cells,49952
+masvingo_fft,timed_endpoints,52066
+masvingo_fft,wire_length_um,539074
