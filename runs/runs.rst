@@ -35,3 +35,7 @@ four engines as blocks. The overflow is that of a global route made on the
 side after placement and not kept, or of the kept global route once the
 layout is routed. Sign-off rows give sign-off's own slack, setup at the slow
 corner and hold at the worst corner, on its extracted parasitics.
+
+Runs of the testbench and the models that decided the design, without a
+layout stage, have records of their own: :doc:`rtl_freeze` and
+:doc:`exchange_deadlock`.
