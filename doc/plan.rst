@@ -415,10 +415,13 @@ floorplan script computes the outline from the synthesized netlist's area,
 so the figure follows the design.
 
 The top's own logic came to about 34,000 cells against an estimate of
-15,000, because it holds its 128-bit FIFO words in flip-flops: about 2,400
-in the grid FIFOs, 2,200 in the receive FIFOs and 2,100 in the landing
-buffers and arrival masks. ``PENCILS`` stays at 8, which fills the released
-memory exactly.
+15,000, because it holds its 128-bit FIFO words in flip-flops. The four
+VCs and the landing records of two passes took it to 49,900 cells and
+12,400 flip-flops: about 3,400 in the receive FIFOs, 2,000 in the grid
+FIFOs, 1,500 in the landing buffers and 1,000 in the arrival masks. That
+is above sign-off's limit of 45,000, and the cuts that a synthesis study
+found are listed in the README. ``PENCILS`` stays at 8, which fills the
+released memory exactly.
 
 The three bank pairs stand in one row along the north edge, which is the
 outer long edge once the copies are mirrored. The two banks of a pair face
@@ -447,8 +450,9 @@ With partitions of width ``Wp`` and height ``Hp``, a strip of height
 width is then ``1.5*(Hs + c) + 3*Hp - 2*Wp``. For the first estimate of
 162 x 108 um partitions, a 30 um strip and a 12 um channel, that gives a 63
 um spine and a top of about 387 x 258 um. With the measured partitions of
-134 x 89 um, a 30.8 um strip and a 4.3 um channel, the top comes to 321 x
-214 um. Every plain channel is at most 12 um wide.
+134 x 89 um, a 37.3 um strip (which now holds the larger receive path) and
+a 4.3 um channel, the top comes to 333.7 x 222.5 um. Every plain channel is
+at most 12 um wide.
 
 Clock tree
 ----------
@@ -512,7 +516,7 @@ Budgets
 =================  ===================================  =================================
 item               partition                            top
 =================  ===================================  =================================
-cells              25,000 planned, 11,500 synthesized   15,000 planned, 34,000 synthesized
+cells              25,000 planned, 11,100 synthesized   15,000 planned, 49,900 synthesized
 SRAMs              6                                    4 (28 in all)
 setup at SS        1,000 ps less 30 ps uncertainty,     the same; 1,250 ps and 37 ps on
                    5% derate                            clk_grid

@@ -34,3 +34,13 @@ would ask for it:
 * The engine's datapath clock gate is enabled whenever a stream is live, so
   its test-enable and enable mutants survive: the bench cannot tell a gate
   that is always open. That is a power question, not a functional one.
+
+Reopened
+--------
+
+The second review of the plan found two deadlocks in the exchange (see
+:doc:`exchange_deadlock`), so the RTL was changed after the freeze: rotating
+home pairs in the engine, four VCs, landing records of two passes, the
+restart of idle engines and the staging read order at the top. Its final
+state is a4702cb, with the testbench of 660db03. Both levels were laid out
+again from it (:doc:`fft_engine_route_3`, :doc:`masvingo_fft_route_2`).
