@@ -375,12 +375,12 @@ reports it as ``FIGURE last_pass_cycles``.
 Clocks, resets and modes
 ------------------------
 
-==========  ======  =============================================================
-clock       period  domain
-==========  ======  =============================================================
-clk_core    1.0 ns  everything but the grid side of ``grid_if``
-clk_grid    1.25 ns the grid side of ``grid_if``
-==========  ======  =============================================================
+==========  =======  ============================================================
+clock       period   domain
+==========  =======  ============================================================
+clk_core    1.0 ns   everything but the grid side of ``grid_if``
+clk_grid    1.25 ns  the grid side of ``grid_if``
+==========  =======  ============================================================
 
 Both resets are asserted asynchronously and released through a reset
 synchronizer (``reset_sync``), the only flip-flops with an asynchronous
