@@ -31,3 +31,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 53% utilization on 1.5:1, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 11850
+max = 12090

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the estimate of 15,000 cells for the top's own logic
-cells = 30000
+# Planned cells of the top's own logic, corrected from synthesis of the full
+# exchange (49,886): its FIFO words and landing records are flip-flops, which
+# the first estimate of 15,000 left out
+cells = 50000
 
 # Share of the 3% static drop
 [limits]
@@ -62,3 +64,8 @@ output_ns = [0.0, 0.6]
 [[goal]]
 figure = "bench_dimension_cycles"
 max = 1700
+
+# Outline at RTL freeze: 3:2 around the four partitions, strip and spine
+[[goal]]
+figure = "die_area_um2"
+max = 75000
