@@ -40,6 +40,31 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 
+# Run the M7 straps to the core's edge. The grid generator trims each strap
+# at the far edge of its last M8 stripe, which leaves the end cut of that
+# via array 4 nm from the strap's end, and a single-track strap needs 11 nm
+# of M7 beyond a V7 cut along its length.
+set extended 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set short {}
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $reserved_tech_layer
+          && ([$wire yMin] > [$core yMin] || [$wire yMax] < [$core yMax])} {
+        lappend short $wire
+      }
+    }
+    foreach wire $short {
+      set x_low [$wire xMin]
+      set x_high [$wire xMax]
+      odb::dbSBox_destroy $wire
+      odb::dbSBox_create $swire $reserved_tech_layer $x_low [$core yMin] $x_high [$core yMax] STRIPE
+      incr extended
+    }
+  }
+}
+puts "pdn: $extended M7 straps run to the core's edge"
+
 # Join the partitions' M6 supply pins to the M7 straps that cross them. The
 # grid generator builds no via where two single-track shapes cross, so the
 # vias are placed here, on a checkerboard, because cuts on neighbouring
