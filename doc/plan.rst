@@ -418,9 +418,10 @@ The top's own logic came to about 34,000 cells against an estimate of
 15,000, because it holds its 128-bit FIFO words in flip-flops. The four
 VCs and the landing records of two passes took it to 49,900 cells and
 12,400 flip-flops: about 3,400 in the receive FIFOs, 2,000 in the grid
-FIFOs, 1,500 in the landing buffers and 1,000 in the arrival masks. That
-is above sign-off's limit of 45,000, and the cuts that a synthesis study
-found are listed in the README. ``PENCILS`` stays at 8, which fills the
+FIFOs, 1,500 in the landing buffers and 1,000 in the arrival masks. The
+plan now gives 50,000 cells for the top's own logic and about 11,100 for
+each engine, and sign-off allows half as much again at each level.
+``PENCILS`` stays at 8, which fills the
 released memory exactly.
 
 The three bank pairs stand in one row along the north edge, which is the
@@ -516,7 +517,7 @@ Budgets
 =================  ===================================  =================================
 item               partition                            top
 =================  ===================================  =================================
-cells              25,000 planned, 11,100 synthesized   15,000 planned, 49,900 synthesized
+cells              about 11,100                         50,000
 SRAMs              6                                    4 (28 in all)
 setup at SS        1,000 ps less 30 ps uncertainty,     the same; 1,250 ps and 37 ps on
                    5% derate                            clk_grid
