@@ -462,8 +462,10 @@ The insertion delay is at most 600 ps to every sink, SRAMs included, with
 the derates applied, and the skew at most 100 ps. The budget gives about
 250 ps to the top's trunk and 300 ps to a partition's tree. With the 5%
 late derate that is 578 ps, which leaves 22 ps. The top's own sinks are
-therefore balanced to the partitions' mean arrival within -50 and +20 ps,
-and tighter at the registers that talk to partition pins.
+therefore balanced to the partitions' mean arrival within -50 and +20 ps.
+The registers that send to or take from partition pins are held to a
+narrower window of their own, derived below from the partition's port
+budgets.
 
 The ``clk_core`` trunk runs on M6 and M7 from the north edge down the spine
 to the four partition clock pins and the spine's sinks. Inside a partition
@@ -474,6 +476,55 @@ feed them.
 Hold at the fast corner is repaired with about two buffers on each SRAM
 input, since the SRAM needs 50 ps of hold against about 36 ps of clock to
 output from a register.
+
+Boundary window
+~~~~~~~~~~~~~~~
+
+Every engine port but ``clk_core`` and ``scan_en`` is budgeted against the
+partitions' mean clock arrival, with 500 ps of input or output delay for
+setup and 0 ps for hold. Both levels are closed against these budgets, so
+flat timing holds as long as the top's side of each crossing fits them. A
+boundary register whose clock arrives ``d`` ps after the mean shifts its
+side of the crossing by ``d``. A later clock gains setup on the paths that
+the register captures from a partition and hold on the paths that it
+launches into one, and loses as much on the other two. The 30 ps and 10 ps
+uncertainties drop out, because each level's own check already holds them
+and the flat check holds them once.
+
+==============================  ==========================================
+term                            value
+==============================  ==========================================
+input and output delay          500 ps for setup, 0 ps for hold
+clock to output of a register   60 ps at SS, 36 ps at FF
+setup of a register             30 ps
+up to 150 um of buffered wire   about 180 ps at SS (two BUFx4 stages),
+                                none at the least
+OCV derate                      0.95 early, 1.05 late
+==============================  ==========================================
+
+========================  =====  ===========================  ========
+path                      limit  arithmetic                   bound
+========================  =====  ===========================  ========
+top to partition, hold    early  -0.95 * 36                   -34 ps
+partition to top, setup   early  1.05 * 180 + 30 - 500        -281 ps
+partition to top, hold    late   0                            0 ps
+top to partition, setup   late   500 - 1.05 * (60 + 180)      +248 ps
+========================  =====  ===========================  ========
+
+Hold sets both limits, and the boundary window is -34 to 0 ps. A register
+that launches into a partition may arrive up to 34 ps early, because the
+hold budget on the partition's inputs assumes no delay outside it and the
+register's own clock to output at FF covers that much. A register that
+captures from a partition may not arrive late at all, because the hold
+budget on the partition's outputs leaves the top nothing. Note that the
+budget also leaves such a register to find its own hold time (about 13 ps
+at FF) in wire or hold buffers, whatever its offset.
+
+The clock report holds both kinds of register to the one window, which is
+the intersection of -34 to +248 ps for launching registers and -281 to 0
+ps for capturing ones. It measures at SS, while the early limit comes from
+FF. The limit is applied to the SS offsets unscaled, which errs on the safe
+side because the tree's offsets shrink at FF along with its delays.
 
 Power grid
 ----------

@@ -62,7 +62,8 @@ set grid_clock_port clk_grid
 set clock_latency_limit 600
 set clock_skew_limit 100
 set clock_window {-50 20}
-set boundary_window {-20 20}
+# Derived in the specification, Clock tree, Boundary window
+set boundary_window {-34 0}
 set trunk_keepout_layers {M5 M6}
 set trunk_keepout_margin 0.3
 set trunk_pair_gap 1.0

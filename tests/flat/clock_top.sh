@@ -17,6 +17,16 @@ if [ ! -f "$root/build/masvingo_fft/7_final.odb" ]; then
 fi
 engine_report=$root/build/fft_engine/7_final.clock.rpt
 
+# Take the flow's own windows, so that the good case judges the routed top as the flow does
+vars=$root/flow/masvingo_fft.vars.tcl
+clock_window=$(sed -n 's/^set clock_window {\(.*\)}$/\1/p' "$vars")
+boundary_window=$(sed -n 's/^set boundary_window {\(.*\)}$/\1/p' "$vars")
+if [ -z "$clock_window" ] || [ -z "$boundary_window" ]; then
+  echo "FAIL $vars sets no clock_window or boundary_window"
+  exit 1
+fi
+echo "flow windows: top sinks $clock_window ps, boundary registers $boundary_window ps"
+
 # Run the report with the given limits and compare its exit code and output with what the case expects
 expect() {
   local name=$1 want_code=$2 want_text=$3 block_report=$4 latency=$5 skew=$6 window=$7 boundary=$8
@@ -35,10 +45,11 @@ expect() {
 }
 
 echo "== clock report through the hierarchy"
-expect good 0 "clock_report: PASS 0 missed" "$engine_report" 600 100 "-50 20" "-20 20"
-expect limits_over 1 "MISS insertion delay" "$engine_report" 300 20 "-50 20" "-20 20"
-expect window_narrow 1 "boundary registers outside the window" "$engine_report" 600 100 "-5 5" "-1 1"
-expect missing_block 1 "partition report .* is missing" "$out/missing.rpt" 600 100 "-50 20" "-20 20"
+expect good 0 "clock_report: PASS 0 missed" "$engine_report" 600 100 "$clock_window" "$boundary_window"
+expect limits_over 1 "MISS insertion delay" "$engine_report" 300 20 "$clock_window" "$boundary_window"
+expect window_narrow 1 "boundary registers outside the window" "$engine_report" 600 100 "$clock_window" "-1 0"
+expect window_late 1 "boundary registers outside the window" "$engine_report" 600 100 "$clock_window" "-100 -99"
+expect missing_block 1 "partition report .* is missing" "$out/missing.rpt" 600 100 "$clock_window" "$boundary_window"
 
 echo "clock report tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
