@@ -48,7 +48,8 @@ set outside [at_mean_arrival clk_core]
 # Every engine port is registered on the engine's side and faces the top's spine
 # logic on the other. A crossing path is a clock-to-output (about 60 ps at SS),
 # up to 150 um of buffered wire on one side or the other and a setup (about 30
-# ps), so 1000 ps less the 30 ps uncertainty is split evenly: 500 ps outside.
+# ps). Of the 970 ps left after the 30 ps uncertainty, 500 ps go outside and
+# 470 ps inside.
 set landing_inputs [get_ports {land_valid land_pair land_slot* land_index* land_data*}]
 set_input_delay {*}$outside -max 500 [get_ports {rst_core_n ctl_*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_core_n ctl_*}]
