@@ -136,15 +136,42 @@ $(BUILD)/$(ENGINE)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/$(engine_view_stage
 engine-views: $(engine_views)
 .PHONY: engine-views
 
-# Top views, one corner a session
-top_views := $(BUILD)/$(TOP)/views/$(TOP).lef $(foreach corner,ss tt ff,$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)
-$(BUILD)/$(TOP)/views/$(TOP).lef: $(BUILD)/$(TOP)/views/$(TOP)_ss.lib
-$(BUILD)/$(TOP)/views/$(TOP)_%.lib: $(BUILD)/$(TOP)/7_final.odb $(view_scripts) constraints/$(TOP).sdc
-	@VIEW_DIR=$(BUILD)/$(TOP)/views VIEW_CORNER=$* $(call route_env,$(TOP),$<,) $(ROUTER) flow/abstract.tcl \
-		> $(BUILD)/$(TOP)/abstract_$*.log 2>&1 || { tail -30 $(BUILD)/$(TOP)/abstract_$*.log; exit 1; }
-	@grep '^abstract:' $(BUILD)/$(TOP)/abstract_$*.log
+# Release views of the top, from its routed layout alone, one mode and
+# corner a session. The slow sessions write each mode's constraints as read,
+# and the slow functional one the router's abstract, which lef.py finishes.
+top_view_dir ?= $(BUILD)/$(TOP)/views
+view_modes := func shift
+view_corners := ss tt ff
+view_python := $(or $(PYTHON_EXE),python3)
+top_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(top_view_dir)/$(TOP)_$(mode)_$(corner).lib))
+top_views := $(top_view_dir)/$(TOP).lef $(top_libs)
+$(top_view_dir)/abstract/$(TOP).lef: $(top_view_dir)/$(TOP)_func_ss.lib
+$(top_view_dir)/$(TOP)_%.lib: $(BUILD)/$(TOP)/7_final.odb $(engine_views) flow/views/top.tcl flow/corners.tcl \
+		flow/platform.tcl constraints/$(TOP).sdc
+	@echo "make: $(TOP) views, $(subst _, mode at ,$*)"
+	@mkdir -p $(top_view_dir)
+	@VIEW_DIR=$(top_view_dir) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEW_LEF=$(if $(filter func_ss,$*),$(top_view_dir)/abstract/$(TOP).lef) \
+		VIEW_SDC=$(if $(filter %_ss,$*),$(top_view_dir)/$(TOP)_$(word 1,$(subst _, ,$*)).sdc) \
+		$(call route_env,$(TOP),$<,) $(ROUTER) flow/views/top.tcl > $(top_view_dir)/$*.log 2>&1 \
+		|| { tail -30 $(top_view_dir)/$*.log; exit 1; }
+	@grep '^views:' $(top_view_dir)/$*.log
+$(top_view_dir)/$(TOP).lef: $(top_view_dir)/abstract/$(TOP).lef flow/views/lef.py
+	$(view_python) flow/views/lef.py $< $@ $(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/7_final.def
 
 top-views: $(top_views)
+
+# Copy the built release views over the committed ones
+release-views: $(top_views)
+	@mkdir -p views
+	cp $(top_views) views/
+.PHONY: release-views
+
+# Read the committed views back as the node would, and fail on the broken
+# copies of the abstract
+readback:
+	ROUTER="$(ROUTER)" tests/views/run.sh
+.PHONY: readback
 
 # Sign-off runs whose netlists and parasitics the views and flat timing take.
 # A run counts only if it judged the layout that stands now.
@@ -158,19 +185,16 @@ define signoff_current
 	|| { echo "make: $(1) did not judge the present $(2), so run its sign-off again"; exit 1; }
 endef
 
-# Hand-off views, with the parasitics of each level at each corner as the
-# sign-off extracted them, and an abstract that leaves the reserved tracks open
+# Hand-off views: the release views, the merged GDS, and the netlists and
+# the parasitics of each level at each corner as the sign-off extracted them
 views: $(top_views) $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(ENGINE)/7_final.odb
 	$(call signoff_current,$(top_signoff),$(BUILD)/$(TOP)/7_final.def)
 	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
 	@mkdir -p $(BUILD)/views
-	cp $(BUILD)/$(TOP)/7_final.gds $(BUILD)/views/$(TOP).gds
-	cp $(filter %.lib,$(top_views)) $(BUILD)/views/
-	python3 flow/views_top.py $(BUILD)/$(TOP)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef \
-		$(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/7_final.def
+	$(view_python) flow/views/gds.py $(BUILD)/$(TOP)/7_final.gds $(BUILD)/$(ENGINE)/7_final.gds $(BUILD)/views/$(TOP).gds
+	cp $(top_views) $(foreach mode,$(view_modes),$(top_view_dir)/$(TOP)_$(mode).sdc) $(BUILD)/views/
 	cp $(BUILD)/$(TOP)/7_final.v $(BUILD)/views/$(TOP).v
 	cp $(BUILD)/$(ENGINE)/7_final.v $(BUILD)/views/$(ENGINE).v
-	cp constraints/$(TOP).sdc constraints/$(ENGINE).sdc $(BUILD)/views/
 	@for corner in $(signoff_corners); do \
 		cp $(top_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(TOP)_$$corner.spef || exit 1; \
 		cp $(engine_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(ENGINE)_$$corner.spef || exit 1; \
@@ -276,12 +300,40 @@ slvt-share: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
 		$(BUILD)/$(ENGINE)/7_final.v $(BUILD)/$(TOP)/7_final.v
 .PHONY: slvt-share
 
-# Whole sign-off, engine first because the top takes its views
+# Rule report of both routed levels
+fakeram_lef := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+rule-report: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
+	python3 flow/rule_report.py $(ENGINE) $(BUILD)/$(ENGINE)/7_final.def $(fakeram_lef)
+	python3 flow/rule_report.py $(TOP) $(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(fakeram_lef)
+
+# Floorplan and scan targets of both routed levels
+floorplan-final: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
+	python3 flow/check_floorplan.py $(ENGINE) $(BUILD)/$(ENGINE)/7_final.def --lef $(fakeram_lef)
+	python3 flow/check_floorplan.py $(TOP) $(BUILD)/$(TOP)/7_final.def --lef $(top_engine_lef) --lef $(fakeram_lef)
+
+# Insertion delay, skew and balance windows through the hierarchy, as the
+# final stage of each level measured them
+clock-report: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
+	@for level in $(LEVELS); do \
+		log=$(BUILD)/$$level/final.log; \
+		grep -E '^clock_report: (clk_|insertion|skew|partitions|[0-9]+ boundary|PASS|FAIL|MISS)' $$log \
+			|| { echo "make: $$log holds no clock report"; exit 1; }; \
+		if grep -q '^clock_report: FAIL' $$log; then echo "make: the clock report of $$level missed"; exit 1; fi; \
+	done
+.PHONY: rule-report floorplan-final clock-report
+
+# Whole sign-off, engine first because the top takes its views, then the
+# project's own checks of what sign-off does not measure. Every step runs,
+# and the target fails if any one failed.
+own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final views
 signoff: all
-	$(MAKE) slvt-share
-	signoff run signoff/$(ENGINE).toml
-	signoff run signoff/$(TOP).toml
-	$(MAKE) -k views flat-timing
+	@status=0; \
+	signoff run signoff/$(ENGINE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in $(own_checks); do \
+		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/equiv $(BUILD)/views
