@@ -232,10 +232,11 @@ test-flat:
 test-clock-top: $(BUILD)/$(TOP)/7_final.odb
 	ROUTER="$(ROUTER)" tests/flat/clock_top.sh
 
-# The rule, floorplan and layout checks on their cases
+# The rule, floorplan, layout and read-back checks on their cases
 test-checks:
 	tests/flow/run.sh
 	tests/layout/run.sh
+	ROUTER="$(ROUTER)" tests/views/run.sh
 
 # No control output unknown after reset, in a four-state simulation of the RTL
 xprop:
