@@ -8,35 +8,110 @@ in :doc:`interface`.
 Views
 -----
 
-``make views`` builds the hand-off views of ``masvingo_fft`` under
-``build/views/``:
+The release views of ``masvingo_fft`` are committed in ``views/``. They are
+written from the routed layout alone by ``make top-views``, which ``make
+all`` runs, and the sign-off fails when a committed view differs from the one
+just rebuilt. A view holds no date and no path of the machine that wrote it,
+so the same layout gives the same bytes.
 
-==============  ================================================================
-view            contents
-==============  ================================================================
-GDS             the merged layout, partitions included
-LEF             the abstract: outline, pins, obstructions up to M7, power pins
-Liberty         timing views at the slow, typical and fast corners, each
-                written in a session of its own
-netlist         the routed Verilog netlist of the top and of ``fft_engine``
-SPEF            parasitics of each level at each corner
-SDC             the constraints of both modes, ``func`` and ``shift``
-rule report     the manufacturability rule report of both levels
-==============  ================================================================
+=============================  ==================================================
+file                           contents
+=============================  ==================================================
+``masvingo_fft.lef``           the abstract: outline, pins, obstructions and
+                               supply pins
+``masvingo_fft_func_ss.lib``   timing view of the functional mode at the slow
+                               corner, and likewise ``_tt`` and ``_ff``
+``masvingo_fft_shift_ss.lib``  timing view of scan shift at the slow corner, and
+                               likewise ``_tt`` and ``_ff``
+=============================  ==================================================
 
-The timing views are written from constraints without a driving cell on
-the clock ports, so that no driver delay is counted twice.
+Each timing view is written in a session of its own with one corner loaded,
+from constraints without a driving cell on the ports, so that no driver
+delay is counted twice. Its header gives the mean clock arrival at the
+block's registers at that corner, measured from the clock pin, which the
+port budgets count from. The early delays of a clock-to-output arc stand in
+its timing group with ``sdf_cond "1'b1"``. The staging SRAMs have a typical
+timing view only, so the header names every figure that rests on it as an
+estimate, such as a minimum period whose worst internal path starts or ends
+at a staging bank. It also names the arcs that start or end inside an
+engine, which take the engine's own view.
+
+``make views`` adds the rest of the hand-off under ``build/views/``, once
+the sign-off has judged the present layout of both levels:
+
+=================  ============================================================
+view               contents
+=================  ============================================================
+GDS                the merged layout, partitions included, with each kit
+                   cell's shapes once
+LEF, Liberty       copies of the release views
+netlist            the routed Verilog netlist of the top and of ``fft_engine``
+SPEF               parasitics of each level at each corner, as the sign-off
+                   extracted them
+SDC                the constraints of each mode, ``masvingo_fft_func.sdc`` and
+                   ``masvingo_fft_shift.sdc``, with the register that the port
+                   budgets count from named
+rule report        the manufacturability rule report of both levels
+=================  ============================================================
+
+The SDC files are written for timing the routed netlist with its
+parasitics, so they set the clocks propagated and keep the block's own
+driving cell and load on the ports. They need no procedures of their own.
 
 Placement
 ---------
 
-The block is a 3:2 rectangle. The ``net_`` pins and ``clk_core`` are in the
-middle of the north edge, next to the router. The ``grid_`` pins and
-``clk_grid`` are on the west edge, toward the compute tiles. Routing inside
-the block uses M1 to M7, and every fourth M7 track over the block is left
-empty for node-level routing, as is every fourth M6 track over each
-partition. M8 and M9 carry the block's power mesh, so connect the node's
-supply to the block's M9 straps.
+The block is a 3:2 rectangle of 333.72 x 222.48 um. The ``net_`` pins and
+``clk_core`` are in the middle of the north edge, next to the router, on
+M5. The ``grid_`` pins and ``clk_grid`` are on the west edge, toward the
+compute tiles, on M4. Place the block in R0 with its origin at a multiple
+of 0.192 um in x and 0.048 um in y from the kit's track origin, so that its
+pins and its reserved tracks fall on your tracks.
+
+Routing inside the block uses M1 to M7. Every fourth M7 track over the
+block is left empty for node-level routing, starting at x = 0.016 um in the
+block's frame with a pitch of 0.256 um. Every fourth M6 track over each
+partition is left empty too. The block's M6 tracks run 4 nm above the
+kit's (y = 0.020 um plus a multiple of 0.064 um in the block's frame), so
+that the mirrored partitions land on them, and your M6 tracks must be moved
+the same way before you route on those. The abstract blocks M1 to M7 over
+the whole block but for these tracks, and blocks M8 where the block's
+supply mesh runs. Its obstructions around the reserved tracks carry a
+design rule width of 0.032 um, the width of every shape of those layers
+inside the block. Without it the router spaces a wire from them as from a
+wide shape, and no reserved track is usable.
+
+M8 and M9 carry the block's power mesh. The VDD and VSS pins are the M9
+straps, 1.6 um wide, so connect the node's supply to them from above,
+through V9 from your Pad straps.
+
+Read-back
+~~~~~~~~~
+
+``make readback`` reads the committed LEF and the functional slow-corner
+Liberty into an empty node of 460.8 x 331.2 um with the kit's views alone,
+as you would. It places the block at (64.32, 51.84) um, feeds it from Pad
+straps through its M9 pins, routes eight node signals from north to south
+across it on M2 to M7, and times two links with the node's registers
+clocked at the block's mean arrival:
+
+=================  =========  =======  ======================================
+link               clock      budget   path
+=================  =========  =======  ======================================
+network input      clk_core   400 ps   node register into ``net_in_valid``
+grid output        clk_grid   600 ps   ``grid_out_valid`` into node register
+=================  =========  =======  ======================================
+
+The clocks have periods of 1.0 and 1.25 ns with the specification's setup
+uncertainty (30 and 37 ps) and are propagated, because the timer takes the
+block's own clock tree delay out of its arcs on an ideal clock. The script
+prints the margin left when the node's side takes its whole budget. It
+fails when a link pin lies off its edge, when fewer than every fourth M7
+track over the block is open, when a node signal does not cross on an open
+M7 track or does not route, or when a margin is negative. The same target
+runs it on broken copies of the abstract, which ``tests/cases/`` makes, and
+expects each to fail. It does not route on the reserved M6 tracks and does
+not check hold.
 
 Clocks
 ------

@@ -101,13 +101,16 @@ checks `lock`, `design`, `bench`, `coverage` and `mutants`; the engine's
 flow through placement with its placement, macro and supply checks; the
 equivalence of the engine's synthesized and placed netlists with the RTL;
 the early sign-off of both levels; the floorplan and scan check; the rule,
-floorplan and layout checks on their test cases; and a four-state check
-that no control output is unknown after reset.
+floorplan, layout and views read-back checks on their test cases; and a
+four-state check that no control output is unknown after reset.
 
 | command | result |
 |---|---|
 | `make synth-engine`, `make synth-top` | netlists under `build/LEVEL/1_synth.v` |
 | `make final-engine`, `make final-top` | routed layouts and GDS, one checkpoint a stage |
+| `make top-views` | the top's release views, LEF and Liberty at three corners in both modes, under `build/masvingo_fft/views/` |
+| `make release-views` | copies the built release views over the committed ones in `views/` |
+| `make readback` | reads the committed views into an empty node, places, feeds, routes and times it, then its broken copies |
 | `make views` | hand-off views under `build/views/`: GDS, LEF, Liberty, netlist, SPEF, SDC, rule report |
 | `make bench` | the top-level testbench, every run |
 | `make model` | the reference model's tests and the exchange models (Murphi, outside CI) |
@@ -134,3 +137,4 @@ content of their inputs changes.
 | `tests/` | unit tests, test cases and the tests of the project's own checks |
 | `runs/` | the table of runs, run records, pictures and sign-off excerpts |
 | `doc/` | the specification, interface, exchange models, design review and integration notes |
+| `views/` | the top's release LEF and Liberty, which the sign-off compares with a rebuild |
