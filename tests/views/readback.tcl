@@ -14,7 +14,8 @@ set periods {clk_core 1000 clk_grid 1250}
 set uncertainties {clk_core 30 clk_grid 37}
 set budgets {net_in_valid {clk_core 400} grid_out_valid {clk_grid 600}}
 
-# Place the block on the node's M7 and Pad track grids and on a row
+# Put the block's origin on a multiple of 0.192 um in x and 0.048 um in y,
+# so that its pins and reserved tracks lie on the kit's tracks
 set die {0 0 460.8 331.2}
 set core {1.08 1.08 459.72 330.12}
 set block_origin {64.32 51.84}
@@ -87,8 +88,8 @@ foreach {edge patterns} {north {net_* clk_core} west {grid_* clk_grid}} {
   puts "readback: $count pins checked on the $edge edge"
 }
 
-# Count the M7 tracks over the block with room for a minimum wire and its
-# spacing on both sides
+# Count the node's M7 tracks, at the kit's offset, that cross the block with
+# room for a minimum wire and its spacing on both sides
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch [$m7 getPitch]
 set m7_keep [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
