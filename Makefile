@@ -2,7 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 4
+# Layout results depend on the thread count, so it is pinned and stamped
+THREADS ?= 8
 export FLOW_HOME PLATFORM_DIR THREADS
 
 BUILD := build
@@ -82,7 +83,7 @@ endef
 # stage_rules(stage, output, input)
 define stage_rules
 $(BUILD)/%/$(2).sha: $(BUILD)/%/$(3) $(BUILD)/%/mfg/padding.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(BUILD)/$$*/mfg/*.tcl constraints/$$*.sdc $$(flow_scripts),$(1))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(BUILD)/$$*/mfg/*.tcl constraints/$$*.sdc $$(flow_scripts),$(1) $(THREADS))
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).sha
 	$$(call route,$(1),$$*,$(BUILD)/$$*/$(3),$$@)
