@@ -122,6 +122,13 @@ package masvingo_bench_pkg;
     int reset_low_edges [2][2];
     int released_edges [2];
 
+    // Edges of each clock since a reset pin went low, while one is still low, and what grid_out_data showed once a
+    // reset had emptied the output FIFO
+    int reset_hold_edges [2];
+    logic [127:0] reset_out_data = '0;
+    bit reset_out_seen = 1'b0;
+    int out_beats_since_reset = 0;
+
     // Register mirror, as the bench has written it
     int register_mirror [int];
 
@@ -144,6 +151,7 @@ package masvingo_bench_pkg;
     realtime pass_first_beat_time [MAX_PASSES];
     realtime pass_last_beat_time [MAX_PASSES];
     longint pass_feed_cycle [MAX_PASSES];
+    longint slot_first_cycle [MAX_PASSES][8];
     int planned_passes = 0;
     int result_lookup [int];
 
@@ -294,6 +302,7 @@ package masvingo_bench_pkg;
         reset_low_edges[0][clock] = 0;
         reset_low_edges[1][clock] = 0;
         released_edges[clock] = 0;
+        reset_hold_edges[clock] = 0;
       end
     endfunction
 
@@ -308,8 +317,11 @@ package masvingo_bench_pkg;
       if (core_reset_n === 1'b1 && grid_reset_n === 1'b1) begin
         if (released_edges[clock] < SYNC_EDGES)
           released_edges[clock]++;
-      end else
+        reset_hold_edges[clock] = 0;
+      end else begin
         released_edges[clock] = 0;
+        reset_hold_edges[clock]++;
+      end
       if (checks_armed)
         return;
       applied = 1'b1;
@@ -586,6 +598,8 @@ package masvingo_bench_pkg;
       pass_owed_before[pass_index] = -1;
       pass_router_backlog[pass_index] = -1;
       pass_feed_cycle[pass_index] = -1;
+      for (int slot_index = 0; slot_index < 8; slot_index++)
+        slot_first_cycle[pass_index][slot_index] = -1;
       pass_input[pass_index] = node_input;
       for (int index = 0; index < 512; index++)
         pass_seen[pass_index][index] = 1'b0;
@@ -1182,6 +1196,8 @@ package masvingo_bench_pkg;
                              first, second, expected_first, expected_second));
             pass_seen[pass_index][index] = 1'b1;
             pass_seen_count[pass_index]++;
+            if (slot_first_cycle[pass_index][slot] < 0)
+              slot_first_cycle[pass_index][slot] = header_cycle;
             if (slot == 7 && landing_slot(landing) == 0 && landing_node(landing) == node_id())
               pass_feed_cycle[pass_index] = header_cycle;
             note_slot_read(pass_index, slot);
@@ -1426,6 +1442,7 @@ package masvingo_bench_pkg;
     // Either reset drops the grid side's partial work; fragments already formed may still leave
     function void grid_reset_event(logic core_reset_n);
       grid_accepted = 0;
+      out_beats_since_reset = 0;
       if (core_reset_n === 1'b1) begin
         while (grid_fragment_expect.size() > 0)
           grid_optional.push_back(grid_fragment_expect.pop_front());
@@ -1496,6 +1513,33 @@ package masvingo_bench_pkg;
         $display("cycle %0d: grid output of pass %0d complete", core_cycle, pass_index);
     endfunction
 
+    // While a reset holds the output FIFO empty, its words are at their reset value and its read pointer at 0, so
+    // grid_out_data shows the same word at every reset, whatever the start state and the beats that went before
+    function void check_reset_output(logic [127:0] data);
+      if ($isunknown(data))
+        fail("grid_out_data is unknown while a reset is asserted");
+      else if (!reset_out_seen) begin
+        reset_out_seen = 1'b1;
+        reset_out_data = data;
+        $display("cycle %0d: grid_out_data reads %h while a reset is asserted", core_cycle, data);
+      end else if (data !== reset_out_data)
+        fail($sformatf("grid_out_data reads %h while a reset is asserted, %h at the run's first reset", data,
+                       reset_out_data));
+    endfunction
+
+    // A reset returns every word of the output FIFO to its reset value, and a word is written before the beat in it is
+    // offered. Until eight beats have left after a reset, an idle grid_out_data therefore shows the reset value or the
+    // beat about to be offered, never a word from before the reset.
+    function void check_idle_output(logic [127:0] data);
+      if (!reset_out_seen || out_beats_since_reset >= 8 || grid_out_resync)
+        return;
+      if (grid_out_expect.size() > 0 && ((grid_out_label[0] >> 16) == alternate_pass || data === grid_out_expect[0]))
+        return;
+      if (data !== reset_out_data)
+        fail($sformatf("grid_out_data reads %h while idle, %0d beats after a reset, neither the reset value nor the next beat",
+                       data, out_beats_since_reset));
+    endfunction
+
     // Drop the beats that a reset at the end of a pass's output leaves in the FIFO
     function int drop_rest_of_pass(int pass_index);
       int dropped;
@@ -1514,6 +1558,8 @@ package masvingo_bench_pkg;
                             logic [127:0] out_data);
       bit released, taken;
       track_reset(CLOCK_GRID, core_reset_n, grid_reset_n);
+      if (reset_hold_edges[CLOCK_CORE] > SYNC_EDGES + 1 && reset_hold_edges[CLOCK_GRID] > SYNC_EDGES + 1)
+        check_reset_output(out_data);
       if (!checks_armed)
         return;
       released = core_reset_n === 1'b1 && grid_reset_n === 1'b1;
@@ -1543,7 +1589,10 @@ package masvingo_bench_pkg;
       drive_grid_data = drive_grid_valid ? grid_in_queue[0] : '0;
 
       // Output beats
+      if (released && out_valid === 1'b0)
+        check_idle_output(out_data);
       if (released && drive_grid_ready && out_valid === 1'b1) begin
+        out_beats_since_reset++;
         take_output(out_data);
         if (grid_out_allow > 0)
           grid_out_allow--;

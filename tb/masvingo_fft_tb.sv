@@ -187,6 +187,8 @@ module masvingo_fft_tb;
   task automatic start_part(string name, string what);
     int errors;
     longint cycle;
+    logic [127:0] reset_data;
+    bit reset_seen;
     if (part_number > 0) begin
       print_summary();
       #(period_ns * 0.3);
@@ -196,9 +198,13 @@ module masvingo_fft_tb;
       #(period_ns * 0.3);
       errors = bench.error_count;
       cycle = bench.core_cycle;
+      reset_data = bench.reset_out_data;
+      reset_seen = bench.reset_out_seen;
       bench = new();
       bench.error_count = errors;
       bench.core_cycle = cycle;
+      bench.reset_out_data = reset_data;
+      bench.reset_out_seen = reset_seen;
       configure_bench(seed + part_number);
     end
     part_name = name;
@@ -747,6 +753,62 @@ module masvingo_fft_tb;
     expect_register(REG_DROP_BAD, 0);
   endtask
 
+  // Pencils that land one at a time, each once the one before has left the engines. With the engines idle, the slot
+  // start is held in steps of two cycles until the pencil has landed, so its first result follows its last input flit
+  // by the same count wherever the slot count stands. The gap before each pencil's input grows by 24 cycles, so that
+  // the pencils land at eight places in the slot.
+  localparam int IDLE_GAP = 200;
+  localparam int IDLE_STEP = 24;
+  localparam int IDLE_SPREAD = 4;
+
+  task automatic run_idle_start();
+    int node, pass_index, last_flit, waited, least, most;
+    int delay [8];
+    node = 'h2e;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_EVEN_BASE, FAR_EVEN_KMASK, FAR_EVEN_SMASK);
+    bench.write_register(REG_CTRL, 1);
+    check_mirror();
+    bench.random_input(30);
+    pass_index = bench.plan_pass(0);
+
+    for (int slot = 0; slot < 8; slot++) begin
+      wait_core(IDLE_GAP + IDLE_STEP * slot);
+      last_flit = bench.flits_sent[0] + bench.send_queue[0].size() + 3 * 64 - 1;
+      for (int part = 0; part < 16; part++)
+        for (int engine = 0; engine < 4; engine++)
+          bench.push_input_fragment(pass_index, 0, engine, slot, part);
+
+      // Wait until every result of the pencil has left, so that the engines are idle again
+      waited = 0;
+      while (bench.pass_seen_count[pass_index] < 64 * (slot + 1)) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 3000)
+          give_up($sformatf("the results of pencil %0d", slot));
+      end
+      delay[slot] = int'(bench.slot_first_cycle[pass_index][slot] - bench.flit_cycles[0][last_flit]);
+      $display("cycle %0d: pencil %0d's last input flit came in cycle %0d and its first result left %0d cycles later",
+               bench.core_cycle, slot, bench.flit_cycles[0][last_flit], delay[slot]);
+    end
+
+    // Check that every pencil took the same time from its input to its first result
+    least = delay[0];
+    most = delay[0];
+    foreach (delay[slot]) begin
+      if (delay[slot] < least)
+        least = delay[slot];
+      if (delay[slot] > most)
+        most = delay[slot];
+    end
+    if (most - least > IDLE_SPREAD)
+      bench.fail($sformatf("pencils landed on idle engines gave their first result %0d to %0d cycles after their input, more than %0d apart",
+                           least, most, IDLE_SPREAD));
+    expect_register(REG_PASS_COUNT, 1);
+    expect_register(REG_DROP_DUP, 0);
+    expect_register(REG_DROP_RANGE, 0);
+  endtask
+
   // Exchange model findings M1 and P1 at the ports: a fragment two passes ahead of its slot waits on its own VC
   // while the next pass's fragments land at once and a write and a read go past it, and duplicates come right behind
   // their fragments
@@ -1246,6 +1308,58 @@ module masvingo_fft_tb;
     expect_register(REG_DROP_DUP, 1);
   endtask
 
+  // Wait until a VC has no flits left to send and the link has been quiet for 50 cycles
+  task automatic wait_quiet_link(int vc, string what);
+    int waited;
+    waited = 0;
+    while (bench.send_queue[vc].size() > 0 || bench.core_cycle - bench.last_flit_in < 50) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 6000)
+        give_up(what);
+    end
+  endtask
+
+  // Three passes, one on each data VC, whose input lands while RUN is 0, followed by a second copy of every fragment
+  // with other data. Each copy meets its slot's base pass with the point landed, so all 512 are dropped and counted,
+  // and the pass, started once they have gone, gives the results of the first copies.
+  task automatic run_duplicates();
+    int node, pass_index, vc;
+    node = 'h31;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, FAR_EVEN_BASE, FAR_EVEN_KMASK, FAR_EVEN_SMASK);
+    bench.write_entry(1, 1'b1, 1'b0, 1'b0, 2, FAR_ODD_BASE, FAR_ODD_KMASK, FAR_ODD_SMASK);
+    bench.write_entry(2, 1'b0, 1'b1, 1'b0, 0, FAR_EVEN_BASE, FAR_EVEN_KMASK, FAR_EVEN_SMASK);
+    check_mirror();
+    for (int tag = 0; tag < 3; tag++) begin
+      bench.random_input(30);
+      pass_index = bench.plan_pass(tag);
+      vc = bench.data_vc(tag);
+      for (int slot = 0; slot < 8; slot++)
+        for (int part = 0; part < 16; part++)
+          for (int engine = 0; engine < 4; engine++)
+            bench.push_input_fragment(pass_index, tag, engine, slot, part);
+      wait_quiet_link(vc, $sformatf("the input of pass %0d", pass_index));
+
+      // Send the second copies, then start the pass
+      for (int slot = 0; slot < 8; slot++)
+        for (int part = 0; part < 16; part++)
+          for (int engine = 0; engine < 4; engine++)
+            bench.push_random_fragment(bench.fragment_header(bench.landing_of(node, engine, slot, part), PEER_NODE,
+                                                             tag));
+      wait_quiet_link(vc, $sformatf("the second copies of pass %0d's input", pass_index));
+      expect_register(REG_DROP_DUP, 512 * (tag + 1));
+      $display("cycle %0d: 512 second copies on VC %0d dropped; pass %0d starts", bench.core_cycle, vc, pass_index);
+      bench.write_register(REG_CTRL, 1);
+      wait_pass(pass_index, 8000);
+      bench.write_register(REG_CTRL, 0);
+      expect_register(REG_CTRL, 0);
+    end
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_DROP_BAD, 0);
+    expect_register(REG_PASS_COUNT, 3);
+  endtask
+
   // Core reset at each flit position, inbound and outbound, in mid-traffic
   logic [127:0] cut_tail [$];
   int cut_vc = 0;
@@ -1519,7 +1633,7 @@ module masvingo_fft_tb;
     $display("the transform after the grid reset is correct, with %0d duplicates dropped", landed);
   endtask
 
-  // Grid reset with the output FIFO full, after an odd beat count, and at 0, 1, 7 and 8 beats left
+  // Grid reset with the output FIFO full, after an odd beat count, and at 0, 1, 7, 8, 10, 12 and 14 beats left
   task automatic take_output_until(int pass_index, int taken, int limit);
     int waited;
     waited = 0;
@@ -1544,36 +1658,53 @@ module masvingo_fft_tb;
     bench.resync_on_grid_reset = 1'b0;
   endtask
 
-  // Reset at the end of a pass's output with a known number of beats left, offering the next lap
+  // Reset at the end of a pass's output with a known number of beats left, offering the next lap. The full FIFO's 8
+  // beats are lost, and beats beyond them wait in staging and leave after the reset, after which the output idles on
+  // a FIFO word that has not been written since the reset.
   task automatic reset_output_at_end(int pass_index, int left, bit next_lap);
     int dropped;
     $display("cycle %0d: rst_grid_n asserted with %0d beats of pass %0d left in the grid output", bench.core_cycle,
              left, pass_index);
+    if (left > 8) begin
+      bench.resync_on_grid_reset = 1'b1;
+      bench.resync_least = 8;
+      bench.resync_most = 8;
+    end
     #(period_ns * 0.3);
     rst_grid_n = 1'b0;
     if (next_lap)
       bench.grid_pause_at = -1;
-    dropped = bench.drop_rest_of_pass(pass_index);
-    if (dropped != left)
-      bench.fail($sformatf("pass %0d had %0d grid beats left, the bench meant %0d", pass_index, dropped, left));
+    if (left <= 8) begin
+      dropped = bench.drop_rest_of_pass(pass_index);
+      if (dropped != left)
+        bench.fail($sformatf("pass %0d had %0d grid beats left, the bench meant %0d", pass_index, dropped, left));
+    end
     wait_core(8);
     #(period_ns * 0.45);
     rst_grid_n = 1'b1;
+    bench.resync_on_grid_reset = 1'b0;
     bench.grid_out_allow = -1;
+
+    // Take the beats that waited in staging, and let the output idle
+    if (left > 8) begin
+      wait_pass(pass_index, 2000);
+      wait_grid(40);
+    end
   endtask
+
+  localparam int OUTPUT_LAPS = 7;
 
   task automatic run_grid_reset_out();
     int node, value;
-    int pass_index [4];
-    int left [4];
+    int pass_index [OUTPUT_LAPS];
+    int left [OUTPUT_LAPS];
     node = 'h2d;
-    left = '{0, 1, 7, 8};
+    left = '{0, 1, 7, 8, 10, 12, 14};
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(0, 1'b0, 1'b1, 1'b1, 1, node << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(1, 1'b1, 1'b1, 1'b1, 2, node << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(2, 1'b0, 1'b0, 1'b1, 3, node << 9, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(3, 1'b1, 1'b0, 1'b1, 4, node << 9, PENCIL_KMASK, PENCIL_SMASK);
+    for (int entry = 0; entry < OUTPUT_LAPS; entry++)
+      bench.write_entry(entry, entry[0], entry < 2 || entry >= 4, 1'b1, entry + 1, node << 9, PENCIL_KMASK,
+                        PENCIL_SMASK);
     bench.write_register(REG_CTRL, 1);
     check_mirror();
 
@@ -1582,7 +1713,7 @@ module masvingo_fft_tb;
     pass_index[0] = bench.plan_pass(0);
     bench.grid_out_allow = 0;
     bench.queue_lap();
-    for (int lap = 0; lap < 4; lap++) begin
+    for (int lap = 0; lap < OUTPUT_LAPS; lap++) begin
       bench.grid_out_allow = 0;
       wait_grid_fragments(4000);
       if (lap == 0) begin
@@ -1594,7 +1725,7 @@ module masvingo_fft_tb;
       take_output_until(pass_index[lap], 1024 - left[lap], 8000);
 
       // Ready the next lap, offered from the reset on
-      if (lap < 3) begin
+      if (lap < OUTPUT_LAPS - 1) begin
         bench.write_register(REG_GRID_TAG, lap + 1);
         expect_register(REG_GRID_TAG, lap + 1);
         bench.new_grid_lap(26);
@@ -1603,14 +1734,14 @@ module masvingo_fft_tb;
         bench.grid_pause_at = 0;
         bench.queue_lap();
       end
-      reset_output_at_end(pass_index[lap], left[lap], lap < 3);
+      reset_output_at_end(pass_index[lap], left[lap], lap < OUTPUT_LAPS - 1);
     end
     wait_grid(100);
     if (bench.grid_out_expect.size() != 0)
       bench.fail($sformatf("%0d grid output beats are still expected", bench.grid_out_expect.size()));
     read_register(REG_PASS_COUNT, value);
-    if (value != 4)
-      bench.fail($sformatf("PASS_COUNT reads %0d after 4 passes", value));
+    if (value != OUTPUT_LAPS)
+      bench.fail($sformatf("PASS_COUNT reads %0d after %0d passes", value, OUTPUT_LAPS));
   endtask
 
   // Three passes in loopback whose first two maps send every result slot to all eight landing slots, so that the
@@ -1805,7 +1936,12 @@ module masvingo_fft_tb;
         start_part("loop_of_three", "a loop of three entries with a map each");
         run_loop_of_three();
       end
-      "early_fragment": run_early_fragment();
+      "early_fragment": begin
+        start_part("early_fragment", "a fragment of the next pass lands at once, one two passes ahead waits");
+        run_early_fragment();
+        start_part("idle_start", "pencils that land one at a time on idle engines");
+        run_idle_start();
+      end
       "exchange": begin
         start_part("exchange", "a fragment two passes ahead waits on its VC while others pass it");
         run_exchange();
@@ -1813,7 +1949,12 @@ module masvingo_fft_tb;
         run_run_ahead();
       end
       "transmit": run_transmit();
-      "drops": run_drops();
+      "drops": begin
+        start_part("drops", "register access rules, full response buffer, dropped fragments and flits");
+        run_drops();
+        start_part("duplicates", "a second copy of every fragment of a pass on each data VC");
+        run_duplicates();
+      end
       "core_reset": run_core_reset();
       "grid_reset_in": begin
         start_part("grid_reset_in", "grid resets with the input path at each fill");
