@@ -36,6 +36,7 @@ side after placement and not kept, or of the kept global route once the
 layout is routed. Sign-off rows give sign-off's own slack, setup at the slow
 corner and hold at the worst corner, on its extracted parasitics.
 
-Runs of the testbench and the models that decided the design, without a
-layout stage, have records of their own: :doc:`rtl_freeze` and
-:doc:`exchange_deadlock`.
+Runs of the testbench and the models without a layout stage have records
+of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which
+decided the design, and :doc:`mutants_top`, which answers the top's
+surviving mutants.
