@@ -117,10 +117,25 @@ Clocks
 ------
 
 ``clk_core`` runs at 1.0 GHz and ``clk_grid`` at 800 MHz, asynchronous to
-each other. The insertion delay from each clock pin to every sink inside the
-block, SRAMs included, is at most 600 ps at the slow corner with derates,
-so that you can balance it with the router and the tiles. Scan shift runs
-both clocks at 100 MHz.
+each other. Scan shift runs both clocks at 100 MHz. The insertion delay
+from each clock pin to every sink inside the block, SRAMs included, is at
+most 600 ps at the slow corner with derates, so that you can balance it
+with the router and the tiles. The routed layout of the release gives, at
+SS on its extracted wires:
+
+============  =====================  ==========  ===========================
+clock         insertion delay        skew        sinks
+============  =====================  ==========  ===========================
+``clk_core``  296.9 to 346.3 ps      49.4 ps     11,374 at the top, 8,888 in
+                                                 the partitions, 28 SRAMs
+``clk_grid``  117.0 to 120.7 ps      3.6 ps      1,062
+============  =====================  ==========  ===========================
+
+These come from the flow's clock report through the partitions, in the
+sign-off run of release 1.0 (see :doc:`release`). The port budgets count
+from the mean arrival at the block's registers, which the header of each
+timing view gives for its corner. Balance the node's launching and capturing registers to that
+mean, not to the clock pin.
 
 Network link
 ------------
@@ -171,14 +186,63 @@ first is taken only after the previous transform's last pass has started,
 so ``grid_in_ready`` can stay low for a whole pass if the tiles start the
 next lap early.
 
-Configuration
--------------
+Reset and configuration
+-----------------------
 
-The block is configured only through configuration packets on the link.
-Write ``NODE_ID``, the pass table, the grid map and ``GRID_TAG``, then set
-``CTRL.RUN``. Any three consecutive passes of a loop in the pass table must
-have different values of ``tag mod 3``, as the forward table 0, 1, 2 and the
-inverse table 3, 4, 5 do, so that three passes in flight use three VCs.
+Bring the block up in this order:
+
+#. Assert ``rst_core_n`` and ``rst_grid_n`` with both clocks running, and
+   clear the router's credit counts for this port. Assertion acts at once,
+   so the length of the pulse does not matter.
+#. Release both resets. Each is released through a synchronizer in each
+   domain. The block then grants 8 credits on each VC as 8 pulses, and
+   ``grid_in_ready`` rises once both domains are out of reset.
+#. Grant the block the router's credits, 8 per VC.
+#. Configure the block with configuration packets on VC 3: write
+   ``NODE_ID``, the whole pass table (the reset values of ``NEXT`` break
+   the rule on ``tag mod 3``), the grid map and ``GRID_TAG``, then set
+   ``CTRL.RUN``. Writes and status reads are executed in arrival order,
+   so a status read after the writes confirms them.
+#. Send the first lap of grid input.
+
+Every node of one exchange must be reset and configured before any of them
+sends its first fragment. :doc:`interface` gives the register map, the
+effects of each reset alone, and the outcome of an access in the first cycle
+after a reset.
+
+Rules of use
+------------
+
+The block is free of deadlock and gives the results of the reference model
+only while the node keeps these rules. Each is stated in full in
+:doc:`interface`, under the section named:
+
+* Any three consecutive entries of a loop in the pass table have different
+  values of ``tag mod 3``, and a loop holds at least three entries (Pass
+  sequence).
+* No node starts the next lap of grid input before every node has started
+  the ``LAST`` pass of the transform before, and ``GRID_TAG`` is written at
+  that point (Pass sequence, Grid port).
+* ``NEXT`` and ``LAST`` of an entry change only while no pass of that entry,
+  nor of the two before it, is running or landing (Pass sequence).
+* The router and the network keep the four VCs apart end to end, grant the
+  block 8 credits per VC and return each within 8 cycles (Network port).
+* A reset of one node is a reset of its link, and every node of an exchange
+  is reset together or only while the exchange is quiet (Network port,
+  Resets).
+
+Estimates
+---------
+
+The staging SRAM (``fakeram_256x64``) has a typical timing view only, which
+the flow and the sign-off derate by 10% at every corner. Every figure whose
+path starts or ends at a staging bank or an engine bank is an estimate to
+that degree. The header of each timing view names the figures that rest on
+it. The block's power comes from the sustained workload at TT with 4 mW
+for each SRAM, and its IR drop from the feed pattern below. The design rule
+check draws a sample of the die's windows. Three draws at each level found
+no judged marker, and together they covered about 236 of the top's 782
+windows of 10 um and 53 of the engine's 126.
 
 Power
 -----
