@@ -23,16 +23,16 @@ masvingo_fft,bench_dimension_cycles_pencil_worst,1536
 masvingo_fft,bench_dimension_cycles_worst,1685
 masvingo_fft,bench_last_pass_cycles,1912
 masvingo_fft,bench_transform_cycles,6836
-masvingo_fft,cell_area_um2,10285.9
+masvingo_fft,cell_area_um2,10262.2
 masvingo_fft,core_area_um2,73049.3
 masvingo_fft,die_area_um2,74246
 masvingo_fft,excepted_endpoints,1640
 masvingo_fft,exceptions,7
-masvingo_fft,hold_slack_ns,0.0088
+masvingo_fft,hold_slack_ns,0.008442
 masvingo_fft,max_delays_ns,1
 masvingo_fft,period_ns,1
-masvingo_fft,power_mw,257.522
-masvingo_fft,setup_slack_ns,0.056329
+masvingo_fft,power_mw,257.529
+masvingo_fft,setup_slack_ns,0.069773
 masvingo_fft,synth_cells,49952
 masvingo_fft,timed_endpoints,52066
-masvingo_fft,wire_length_um,539074
+masvingo_fft,wire_length_um,538431
