@@ -9,3 +9,4 @@ Masvingo-FFT
    exchange_model
    design_review
    integration
+   release

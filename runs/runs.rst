@@ -28,6 +28,11 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 :doc:`masvingo_fft_route_2`          placement     +11.3     0        n/a     1           n/a    60,104
 :doc:`masvingo_fft_route_2`          routing       +37.7     0        +8.3    1           0      61,083
 :doc:`masvingo_fft_route_2`          sign-off      +56.3     0        +8.8    1           26     61,083
+:doc:`masvingo_fft_route_3`          placement     +11.3     0        n/a     1           n/a    60,104
+:doc:`masvingo_fft_route_3`          routing       +46.0     0        +8.2    1           0      61,059
+:doc:`masvingo_fft_route_3`          sign-off      +69.8     0        +8.4    1           0      61,059
+:doc:`signoff_1` (engine)            sign-off      +62.2     0        +5.9    2           0      6,360
+:doc:`signoff_1` (top)               sign-off      +69.8     0        +8.4    1           0      61,059
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
@@ -35,6 +40,9 @@ four engines as blocks. The overflow is that of a global route made on the
 side after placement and not kept, or of the kept global route once the
 layout is routed. Sign-off rows give sign-off's own slack, setup at the slow
 corner and hold at the worst corner, on its extracted parasitics.
+
+:doc:`signoff_1` is the whole sign-off of both levels from a clean
+checkout, on which release 1.0 rests.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which
