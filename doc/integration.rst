@@ -240,9 +240,9 @@ path starts or ends at a staging bank or an engine bank is an estimate to
 that degree. The header of each timing view names the figures that rest on
 it. The block's power comes from the sustained workload at TT with 4 mW
 for each SRAM, and its IR drop from the feed pattern below. The design rule
-check draws a sample of the die's windows. Three draws at each level found
-no judged marker, and together they covered about 236 of the top's 782
-windows of 10 um and 53 of the engine's 126.
+check draws a sample of the die's windows. Five draws at each level found
+no judged marker, and together they covered about 281 of the top's 782
+windows of 10 um and 81 of the engine's 126.
 
 Power
 -----

@@ -3,7 +3,7 @@ Top grid mended at the M7 strap ends
 
 The top's whole run of :doc:`masvingo_fft_route_2` failed DRC on 26 markers
 of V7.M7.EN.1. This run mends the power grid at the cause, checks both
-levels for the same pattern, and draws the deck's windows three times at
+levels for the same pattern, and draws the deck's windows five times at
 each level.
 
 Cause and fix
@@ -43,7 +43,7 @@ DRC draws
 ---------
 
 The deck runs on a sample of 10 um windows. Each level was run with the
-default draw in its whole run and with seeds 2 and 3 (``signoff run ...
+default draw in its whole run and with seeds 2 to 5 (``signoff run ...
 --only drc --seed N``, each with its own output folder), on the same
 layout. Window centres were read from the clipped layout of each window.
 
@@ -53,19 +53,23 @@ level             draw     windows      judged markers   stock markers
 ``fft_engine``    default  36 of 126    0                13,568
 ``fft_engine``    seed 2   36 of 126    0                13,981
 ``fft_engine``    seed 3   36 of 126    0                14,301
+``fft_engine``    seed 4   36 of 126    0                12,582
+``fft_engine``    seed 5   36 of 126    0                12,647
 ``masvingo_fft``  default  157 of 782   0                75,322
 ``masvingo_fft``  seed 2   157 of 782   0                77,263
 ``masvingo_fft``  seed 3   157 of 782   0                75,485
+``masvingo_fft``  seed 4   157 of 782   0                74,731
+``masvingo_fft``  seed 5   157 of 782   0                75,856
 ================  =======  ===========  ===============  =====================
 
-Together the three draws covered about 53 of the engine's 126 windows and
-236 of the top's 782. The draws favour windows with logic, so most of the
-top's lie in the north strip and the spine. Each top draw held 13 to 15
+Together the five draws covered about 81 of the engine's 126 windows and
+281 of the top's 782. The draws favour windows with logic, so most of the
+top's lie in the north strip and the spine. Each top draw held 13 to 18
 windows in the band within 8 um of the core's upper edge, where the
-straps used to end, and one or two near the lower edge. Every marker left
+straps used to end, and up to two near the lower edge. Every marker left
 lies in a rule that stock blocks break too (for example V4.M5.AUX.2,
 M1.S.2 and LIG.S.4-5), which the deck counts and does not judge. About
-550 of the top's 782 windows and 73 of the engine's 126 were never drawn,
+500 of the top's 782 windows and 45 of the engine's 126 were never drawn,
 so the die is not shown clean everywhere, only in every window drawn.
 
 Clock window at the boundary

@@ -103,7 +103,7 @@ Not checked
 -----------
 
 The deck ran on a sample of windows in each run: 36 of the engine's 126 and
-157 of the top's 782 here, and two more draws at each level in
+157 of the top's 782 here, and four more draws at each level in
 :doc:`masvingo_fft_route_3`. Every figure that rests on a staging or
 engine bank uses the SRAM's typical-only timing view, derated by 10%, and
 the top is timed through the engine's Liberty views, so those figures are

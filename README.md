@@ -51,7 +51,7 @@ SRAM's typical-only timing view are estimates.
 | dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | bench `test=workload`; the schedule model gives 1,608 |
 | credit return | at most 8 cycles without contention | met in every bench run | bench |
 | rule report | no low trunk, padding or reserved-track fault | 0 at both levels | `make rule-report` |
-| DRC and LVS | no error beyond a stock block's | 0 at both levels in every window drawn (3 draws each); LVS clean | whole runs; `runs/masvingo_fft_route_3.rst` |
+| DRC and LVS | no error beyond a stock block's | 0 at both levels in every window drawn (5 draws each); LVS clean | whole runs; `runs/masvingo_fft_route_3.rst` |
 
 The bench has 12 runs, which pass from zeros, all ones and three random
 starts, and at gate level. On the top it covers 99.9% of lines and 98.9% of
@@ -68,9 +68,9 @@ about 11,100 and 50,000, and 94,402 in all levels together.
 Nothing is open in `signoff/pending`. These are not sign-off misses, but
 you should know them:
 
-* **DRC is sampled.** The deck runs on a sample of 10 um windows. Three
+* **DRC is sampled.** The deck runs on a sample of 10 um windows. Five
   draws at each level found no judged marker, but together they covered
-  about 236 of the top's 782 windows and 53 of the engine's 126.
+  about 281 of the top's 782 windows and 81 of the engine's 126.
 * **Thin hold margins**: +5.9 ps inside the engines (flat timing gives the
   same) and +8.4 ps at the top.
 * **Five control mutants survive at the top.** Four were shown to change no
