@@ -336,10 +336,10 @@ address   name             reset  access    fields
                                             ``[3:1]`` tag of the running pass;
                                             ``[4]`` a status response was
                                             dropped since reset
-0x0041    ``DROP_DUP``     0      RO        duplicate fragments dropped
-0x0042    ``DROP_RANGE``   0      RO        out-of-range fragments dropped
-0x0043    ``DROP_BAD``     0      RO        malformed packets and lost flits
-0x0044    ``DROP_STATUS``  0      RO        status reads dropped
+0x0041    ``DROP_DUP``     0      WC        duplicate fragments dropped
+0x0042    ``DROP_RANGE``   0      WC        out-of-range fragments dropped
+0x0043    ``DROP_BAD``     0      WC        malformed packets and lost flits
+0x0044    ``DROP_STATUS``  0      WC        status reads dropped
 0x0045    ``PASS_COUNT``   0      RO        passes started
 0x0046    ``DIM_CYCLES``   0      RO        cycles between the last two pass
                                             starts
@@ -348,6 +348,39 @@ address   name             reset  access    fields
 The counters and ``DIM_CYCLES`` are 16 bits wide in ``[15:0]`` and stop at
 ``0xFFFF``. Bits outside a register's fields read as 0. A pass starts when
 its first pencil starts stage 0.
+
+A write of any value to ``DROP_DUP``, ``DROP_RANGE``, ``DROP_BAD`` or
+``DROP_STATUS`` (access WC) clears that counter to 0, so that you can start a
+new count between runs without a reset of ``clk_core``, which would also
+drop the traffic in flight and the configuration. The write clears no other
+register, and bit 4 of ``STATUS`` stays set. Release 1.0 ignores writes to
+these four counters.
+
+Timing of writes and counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive path decodes a packet in the fifth cycle after its last flit.
+If that flit is presented on ``net_in_*`` in cycle ``t``, and no packet waits
+ahead of it on its VC or for the dispatch of data fragments, then the
+following holds.
+
+==========================================  ==================================
+event                                       cycle in which it acts
+==========================================  ==================================
+Configuration write                         ``t + 5``
+Fragment dropped and counted in             ``t + 5``
+``DROP_DUP`` or ``DROP_RANGE``
+Malformed packet that ends on its own       ``t + 5``
+flit, counted in ``DROP_BAD``
+Packet cut short by a header presented in   ``t + 6``
+cycle ``t``, counted in ``DROP_BAD``
+Status read that finds the response         ``t + 6``
+buffer full, counted in ``DROP_STATUS``
+==========================================  ==================================
+
+A write or a count that acts in cycle ``c`` is seen by a status read that is
+decoded in cycle ``c + 1`` or later. Malformed packets and lost flits found
+in one cycle are counted one per cycle, in that cycle and the ones after it.
 
 Pass sequence
 ~~~~~~~~~~~~~
@@ -442,6 +475,24 @@ one register
 Configuration or status packet while a      Consumed as it arrives; VC 3
 fragment waits                              carries no data.
 Status read with the response buffer full   Dropped, counted.
+A clear of a drop counter and a drop        The clear acts first, so the
+counted in it, in one cycle                 counter reads 1 afterward. For
+                                            ``DROP_STATUS`` this cannot
+                                            happen, because the read and the
+                                            write both come in order on VC 3.
+                                            For ``DROP_DUP`` and
+                                            ``DROP_RANGE`` it needs a dropped
+                                            fragment that has waited on its
+                                            VC.
+A clear of a drop counter that stands at    The counter reads 0 and counts
+``0xFFFF``                                  again from there.
+A clear in the first cycle after            Cannot happen. The router holds
+``rst_core_n`` ends                         no credit until the block grants
+                                            them after the reset, so the
+                                            earliest clear is the first
+                                            packet after that grant. It
+                                            acts as at any other time, on a
+                                            counter that already reads 0.
 Engine results, grid fragments and status   Status responses first, then
 responses wanting the link at once          engine results and grid fragments
                                             alternately, one packet at a time.
