@@ -88,30 +88,82 @@ through V9 from your Pad straps.
 Read-back
 ~~~~~~~~~
 
-``make readback`` reads the committed LEF and the functional slow-corner
-Liberty into an empty node of 460.8 x 331.2 um with the kit's views alone,
-as you would. It places the block at (64.32, 51.84) um, feeds it from Pad
-straps through its M9 pins, routes eight node signals from north to south
-across it on M2 to M7, and times two links with the node's registers
-clocked at the block's mean arrival:
+``make readback`` reads the committed LEF and the functional Liberty at SS
+and FF into an empty node of 460.8 x 331.2 um with the kit's views alone,
+as you would. It places the block at (64.32, 51.84) um and feeds it from Pad
+straps through its M9 pins. It moves the node's M6 tracks 4 nm up onto the
+block's, then routes two sets of node signals on M2 to M7:
 
-=================  =========  =======  ======================================
-link               clock      budget   path
-=================  =========  =======  ======================================
-network input      clk_core   400 ps   node register into ``net_in_valid``
-grid output        clk_grid   600 ps   ``grid_out_valid`` into node register
-=================  =========  =======  ======================================
+* eight signals from north to south across the block, on the reserved M7
+  tracks
+* four signals from west to east along ``u_engine_nw``, whose outline is
+  (1.104, 94.848) to (135.024, 184.218) um in the block's frame, on the
+  reserved M6 tracks over it
 
-The clocks have periods of 1.0 and 1.25 ns with the specification's setup
-uncertainty (30 and 37 ps) and are propagated, because the timer takes the
-block's own clock tree delay out of its arcs on an ideal clock. The script
-prints the margin left when the node's side takes its whole budget. It
-fails when a link pin lies off its edge, when fewer than every fourth M7
-track over the block is open, when a node signal does not cross on an open
-M7 track or does not route, or when a margin is negative. The same target
-runs it on broken copies of the abstract, which ``tests/cases/`` makes, and
-expects each to fail. It does not route on the reserved M6 tracks and does
-not check hold.
+Walls on M1 to M7 stand in for the node's neighbours in the strips north
+and south of the block, from 3 um inside the partition's west end to 3 um
+inside its east end, so that the second set can pass them only over the
+block. The script then times two links with the node's registers clocked at
+the block's mean arrival, setup with the slow view and hold with the fast
+one:
+
+=================  =========  =============  ======================================
+link               clock      budget         path
+=================  =========  =============  ======================================
+network input      clk_core   0 to 400 ps    node register into ``net_in_valid``
+grid output        clk_grid   0 to 600 ps    ``grid_out_valid`` into node register
+=================  =========  =============  ======================================
+
+The clocks have periods of 1.0 and 1.25 ns with the specification's
+uncertainty (30 and 37 ps for setup, 10 ps for hold) and are propagated,
+because the timer takes the block's own clock tree delay out of its arcs on
+an ideal clock. The margin is what is left when the node's side takes the
+whole budget, its most for setup and its least, 0 ps, for hold. The
+read-back of the release 1.0 views at 9d50907 (``make readback``, view set
+``release``) gave:
+
+=================  ======  ==========  ==========  ===========
+link               check   node side   slack       margin
+=================  ======  ==========  ==========  ===========
+network input      setup   137.5 ps    610.4 ps    347.9 ps
+network input      hold    63.0 ps     108.0 ps    45.0 ps
+grid output        setup   14.3 ps     760.4 ps    174.6 ps
+grid output        hold    -0.8 ps     151.8 ps    152.6 ps
+=================  ======  ==========  ==========  ===========
+
+The same run found 1,304 open M7 tracks over the block and 349 open M6
+tracks over each partition, routed with no rule violation, and took each
+west-to-east signal over 130 to 131 um of ``u_engine_nw`` on two to four of
+its reserved tracks, with short M7 jogs between them.
+
+The script fails when a link pin lies off its edge, when fewer than every
+fourth M7 track over the block or M6 track over a partition is open, when
+the signals do not route, when a north-to-south signal does not cross on an
+open M7 track, when a west-to-east signal does not pass the walls on M6 or
+runs over the block on an M6 track that is not open, or when a margin or
+slack is negative. The same target runs it on broken copies of the
+abstract and of the fast view, which the scripts in ``tests/cases/`` write,
+and expects each to fail:
+
+=================  ===================================================
+case               copy
+=================  ===================================================
+``blocked``        M7 blocked over the whole block
+``wide``           obstructions without their design rule width
+``mispinned``      ``net_in_valid`` moved to the south edge
+``closed``         the reserved M6 tracks closed over every partition
+``closed_north``   the reserved M6 tracks closed over the north
+                   partitions, so that the signals turn to ``u_engine_sw``
+``hold_input``     the hold time of ``net_in_valid`` raised by 100 ps
+``hold_output``    the delays to ``grid_out_valid`` cut to a tenth
+=================  ===================================================
+
+The views of an ECO are read back with ``make readback
+READBACK_VIEWS=eco1``, which reads ``masvingo_fft_eco1_func_ss.lib`` and
+``masvingo_fft_eco1_func_ff.lib`` with the same LEF and fails if either is
+missing. Each view set writes its logs under ``build/readback/``. The
+read-back routes on the M6 tracks of one partition only, and it times one
+input and one output pin of each link.
 
 Clocks
 ------
