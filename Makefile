@@ -13,7 +13,7 @@ LEVELS := $(ENGINE) $(TOP)
 
 include tools/tools.mk
 
-all: top-views
+all: top-views eco-views
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
 	check-place check-floorplan ci signoff views top-views flat-timing test-flat test-clock-top clean FORCE
@@ -210,20 +210,25 @@ views: $(top_views) $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(ENGINE)/7_final.odb
 # the sign-off runs' netlists and parasitics, each engine copy with its own
 flat_partitions := u_engine_nw u_engine_ne u_engine_sw u_engine_se
 flat_latency_limit := $(shell sed -n 's/^set clock_latency_limit //p' flow/$(TOP).vars.tcl)
+# flat_timing(top sign-off folder, top DEF, report folder)
+define flat_timing
+$(call signoff_current,$(1),$(2))
+$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
+@mkdir -p $(3)
+@status=0; for mode in func shift; do for corner in SS FF; do \
+	log=$(3)/$${mode}_$$corner.log; \
+	FLAT_TOP=$(TOP) FLAT_NETLISTS="$(1)/layout/final.v $(engine_signoff)/layout/final.v" \
+	FLAT_SPEF=$(1)/parasitics/$$corner.spef \
+	FLAT_BLOCK_SPEFS="$(foreach instance,$(flat_partitions),$(instance) $(engine_signoff)/parasitics/$$corner.spef)" \
+	FLAT_SDC=constraints/$(TOP).sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	FLAT_LATENCY_LIMIT=$$([ $$corner = SS ] && echo $(flat_latency_limit)) \
+	FLAT_REPORT_DIR=$(3) $(ROUTER) flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	grep '^flat_timing:' $$log || tail -5 $$log; \
+done; done; exit $$status
+endef
+
 flat-timing:
-	$(call signoff_current,$(top_signoff),$(BUILD)/$(TOP)/7_final.def)
-	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
-	@mkdir -p $(BUILD)/$(TOP)/flat
-	@status=0; for mode in func shift; do for corner in SS FF; do \
-		log=$(BUILD)/$(TOP)/flat/$${mode}_$$corner.log; \
-		FLAT_TOP=$(TOP) FLAT_NETLISTS="$(top_signoff)/layout/final.v $(engine_signoff)/layout/final.v" \
-		FLAT_SPEF=$(top_signoff)/parasitics/$$corner.spef \
-		FLAT_BLOCK_SPEFS="$(foreach instance,$(flat_partitions),$(instance) $(engine_signoff)/parasitics/$$corner.spef)" \
-		FLAT_SDC=constraints/$(TOP).sdc FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-		FLAT_LATENCY_LIMIT=$$([ $$corner = SS ] && echo $(flat_latency_limit)) \
-		FLAT_REPORT_DIR=$(BUILD)/$(TOP)/flat $(ROUTER) flow/flat_timing.tcl > $$log 2>&1 || status=1; \
-		grep '^flat_timing:' $$log || tail -5 $$log; \
-	done; done; exit $$status
+	$(call flat_timing,$(top_signoff),$(BUILD)/$(TOP)/7_final.def,$(BUILD)/$(TOP)/flat)
 
 # Flat timing script on its small two-level case
 test-flat:
@@ -324,15 +329,144 @@ clock-report: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
 	done
 .PHONY: rule-report floorplan-final clock-report
 
+# ECO 1 on the released top: the released sources with eco/eco1/*.patch
+# applied in a copy, synthesized as the ECO's reference, and the change
+# made by eco/eco1/eco.tcl on the released routed database
+ECO := $(TOP)_eco1
+eco_dir := $(BUILD)/$(ECO)
+eco_src := $(eco_dir)/src
+$(ECO)_design := $(eco_src)/design.json
+$(ECO)_files = $(call json_list,$($(ECO)_design),files)
+
+$(eco_src)/design.json: FORCE
+	@eco/source.sh eco1 $(eco_src) > $(eco_dir).source.log 2>&1 || { cat $(eco_dir).source.log; exit 1; }
+eco-source: $(eco_src)/design.json
+
+$(BUILD)/synth/$(ECO)/inputs.sha: $(eco_src)/design.json FORCE
+	$(call stamp,$(filter-out FORCE,$^) $($(ECO)_files) constraints/$(TOP).sdc tools/synth.tcl tools/tools.mk,$(SYNTH_THREADS) $($(TOP)_boxes) $($(TOP)_resets))
+
+$(eco_dir)/1_synth.v: $(BUILD)/synth/$(ECO)/inputs.sha
+	@mkdir -p $(@D)
+	@echo "make: synthesizing $(ECO)"
+	@TOP=$(TOP) NETLIST=$@ SDC=constraints/$(TOP).sdc REPORT_DIR=$(BUILD)/synth/$(ECO) STAGES_DIR=$(BUILD)/synth/$(ECO)/stages \
+		RTL_FILES="$($(ECO)_files)" RTL_INCLUDES="" RESETS="$($(TOP)_resets)" BLACKBOXES="$($(TOP)_boxes)" \
+		SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE) > $(BUILD)/synth/$(ECO)/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/synth/$(ECO)/synth.log; exit 1; }
+	@grep '^synth:' $(BUILD)/synth/$(ECO)/synth.log
+synth-eco: $(eco_dir)/1_synth.v
+
+# The changed unit alone, synthesized from the released and the patched
+# RTL at the same clock: the difference of their cell counts bounds the
+# cells that the ECO may add
+eco_unit := cfg
+eco_delta_dir := $(BUILD)/synth/$(ECO)_delta
+eco-delta: $(eco_src)/design.json
+	@mkdir -p $(eco_delta_dir)
+	@echo 'create_clock -name clk_core -period 1000 [get_ports clk_core]' > $(eco_delta_dir)/unit.sdc
+	@for release in released patched; do \
+		source_dir=$$([ $$release = released ] && echo rtl || echo $(eco_src)/rtl); \
+		TOP=$(eco_unit) NETLIST=$(eco_delta_dir)/$$release.v SDC=$(eco_delta_dir)/unit.sdc \
+			REPORT_DIR=$(eco_delta_dir)/$$release STAGES_DIR=$(eco_delta_dir)/$$release/stages \
+			RTL_FILES=$$source_dir/$(eco_unit).sv RTL_INCLUDES="" RESETS=rst_n BLACKBOXES="" \
+			SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE) > $(eco_delta_dir)/$$release.log 2>&1 \
+			|| { tail -20 $(eco_delta_dir)/$$release.log; exit 1; }; \
+	done
+	@python3 eco/cell_delta.py $(eco_delta_dir)/released.v $(eco_delta_dir)/patched.v \
+		--inputs cfg_wr_valid "cfg_wr_addr*" --registers "drop_*" \
+		| tee $(eco_delta_dir)/delta.txt
+.PHONY: eco-source synth-eco eco-delta
+
+# ECO 1 layout: the change on the released routed top, then the finishing
+# stage of the flow on it. Only the released layout and the ECO's own
+# script are inputs, so the release is never rebuilt for it.
+$(eco_dir)/8_eco_route.sha: $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(TOP)/mfg/padding.tcl FORCE
+	$(call stamp,$(BUILD)/$(TOP)/7_final.def eco/eco1/eco.tcl $(BUILD)/$(TOP)/mfg/padding.tcl constraints/$(TOP).sdc $(flow_scripts),eco1 $(THREADS))
+
+$(eco_dir)/8_eco_route.odb: $(eco_dir)/8_eco_route.sha
+	@echo "make: ECO 1 on the released $(TOP)"
+	@LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) SDC=constraints/$(TOP).sdc IN_DB=$(BUILD)/$(TOP)/7_final.odb OUT_DB=$@ \
+		THREADS=$(THREADS) $(ROUTER) eco/eco1/eco.tcl > $(eco_dir)/eco.log 2>&1 || { tail -30 $(eco_dir)/eco.log; exit 1; }
+	@grep '^eco:' $(eco_dir)/eco.log
+
+$(eco_dir)/engine/$(ENGINE).lef: $(top_engine_lef)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eco_dir)/8_eco.odb: $(eco_dir)/8_eco_route.odb $(eco_dir)/engine/$(ENGINE).lef
+	@echo "make: final of $(ECO)"
+	@$(call route_env,$(TOP),$<,$@) BUILD_DIR=$(eco_dir) $(ROUTER) flow/final.tcl > $(eco_dir)/final.log 2>&1 \
+		|| { tail -30 $(eco_dir)/final.log; exit 1; }
+	@grep -E '^final:' $(eco_dir)/final.log
+	cp $(BUILD)/$(TOP)/scan_chains.txt $(eco_dir)/scan_chains.txt
+
+# Timing views of ECO 1 and its abstract, by the release's view script,
+# named for the ECO
+eco_view_dir := $(eco_dir)/views
+eco_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(eco_view_dir)/$(ECO)_$(mode)_$(corner).lib))
+$(eco_view_dir)/abstract/$(TOP).lef: $(eco_view_dir)/$(ECO)_func_ss.lib
+$(eco_view_dir)/$(ECO)_%.lib: $(eco_dir)/8_eco.odb $(engine_views) flow/views/top.tcl flow/corners.tcl \
+		flow/platform.tcl constraints/$(TOP).sdc
+	@echo "make: $(ECO) views, $(subst _, mode at ,$*)"
+	@mkdir -p $(eco_view_dir)
+	@VIEW_DIR=$(eco_view_dir)/written VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEW_LEF=$(if $(filter func_ss,$*),$(eco_view_dir)/abstract/$(TOP).lef) \
+		VIEW_SDC=$(if $(filter %_ss,$*),$(eco_view_dir)/$(ECO)_$(word 1,$(subst _, ,$*)).sdc) \
+		$(call route_env,$(TOP),$<,) BUILD_DIR=$(eco_dir) $(ROUTER) flow/views/top.tcl > $(eco_view_dir)/$*.log 2>&1 \
+		|| { tail -30 $(eco_view_dir)/$*.log; exit 1; }
+	@grep '^views:' $(eco_view_dir)/$*.log
+	@sed -e 's/^library ($(TOP)_/library ($(ECO)_/' -e 's/Written by make top-views with/Written by make eco-views with/' \
+		-e 's/from the routed layout,$$/from the routed layout of ECO 1,/' $(eco_view_dir)/written/$(TOP)_$*.lib > $@
+$(eco_view_dir)/$(TOP).lef: $(eco_view_dir)/abstract/$(TOP).lef flow/views/lef.py
+	$(view_python) flow/views/lef.py $< $@ $(eco_dir)/8_eco.def $(BUILD)/$(ENGINE)/7_final.def
+
+eco: $(eco_dir)/8_eco.odb $(eco_dir)/1_synth.v
+eco-views: $(eco_libs) $(eco_view_dir)/$(TOP).lef
+.PHONY: eco eco-views
+
+# The project's own checks on the layout of ECO 1, as on the release's
+eco_signoff := $(BUILD)/signoff/$(ECO)
+eco-slvt-share: $(eco_dir)/8_eco.odb
+	python3 flow/slvt_share.py --limit $(slvt_limit) $(addprefix --macro ,$(slvt_macros)) \
+		$(BUILD)/$(ENGINE)/7_final.v $(eco_dir)/8_eco.v
+eco-scan-shift: $(eco_dir)/8_eco.odb $(BUILD)/$(ENGINE)/7_final.odb
+	SCAN_TOP_NETLIST=$(eco_dir)/8_eco.v SCAN_BUILD=$(BUILD)/scan_$(ECO) tests/scan/run.sh
+eco-xprop: $(eco_src)/design.json
+	XPROP_DESIGN=$(eco_src)/design.json XPROP_BUILD=$(BUILD)/xprop_$(ECO) tests/xprop/run.sh
+eco-flat-timing:
+	$(call flat_timing,$(eco_signoff),$(eco_dir)/8_eco.def,$(eco_dir)/flat)
+eco-clock-report: $(eco_dir)/8_eco.odb
+	@grep -E '^clock_report: (clk_|insertion|skew|partitions|[0-9]+ boundary|PASS|FAIL|MISS)' $(eco_dir)/final.log \
+		|| { echo "make: $(eco_dir)/final.log holds no clock report"; exit 1; }
+	@if grep -q '^clock_report: FAIL' $(eco_dir)/final.log; then echo "make: the clock report of $(ECO) missed"; exit 1; fi
+eco-rule-report: $(eco_dir)/8_eco.odb
+	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(fakeram_lef)
+eco-floorplan-final: $(eco_dir)/8_eco.odb
+	python3 flow/check_floorplan.py $(TOP) $(eco_dir)/8_eco.def --lef $(top_engine_lef) --lef $(fakeram_lef)
+eco-readback:
+	READBACK_VIEWS=$(ECO) ROUTER="$(ROUTER)" tests/views/run.sh
+own_eco_checks := eco-slvt-share eco-scan-shift eco-xprop eco-flat-timing eco-clock-report eco-rule-report \
+	eco-floorplan-final eco-readback
+.PHONY: $(own_eco_checks)
+
+# Copy the built views of ECO 1 over the committed ones
+release-eco-views: $(eco_libs)
+	@mkdir -p views
+	cp $(eco_libs) views/
+.PHONY: release-eco-views
+
 # Whole sign-off, engine first because the top takes its views, then the
-# project's own checks of what sign-off does not measure. Every step runs,
-# and the target fails if any one failed.
+# project's own checks of what sign-off does not measure, then the same for
+# ECO 1. Every step runs, and the target fails if any one failed.
 own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final views
 signoff: all
 	@status=0; \
 	signoff run signoff/$(ENGINE).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	for check in $(own_checks); do \
+		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
+	done; \
+	signoff run signoff/$(ECO).toml || status=1; \
+	for check in $(own_eco_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

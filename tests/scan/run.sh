@@ -9,6 +9,8 @@ sram_model=tb/models/fakeram_256x64.sv
 engine=fft_engine
 top=masvingo_fft
 export FOUR_STATE_THREADS=${FOUR_STATE_THREADS:-2}
+# The top's netlist can be another layout of it with the same chains, as an ECO's
+top_netlist=${SCAN_TOP_NETLIST:-build/$top/7_final.v}
 
 case "${1:-}" in
   "") mode=check ;;
@@ -30,7 +32,7 @@ if [ ! -d "$kit_models" ]; then
   fail "no cell models in $kit_models"
 fi
 for level in $engine $top; do
-  for file in build/$level/7_final.v build/$level/scan_chains.txt; do
+  for file in build/$level/7_final.v build/$level/scan_chains.txt $top_netlist; do
     if [ ! -f "$file" ]; then
       fail "no $file, so route $level first"
     fi
@@ -217,7 +219,8 @@ if [ $mode = check ]; then
   check_level $engine build/$engine/7_final.v
   passed=$((passed + chain_passed))
   failed=$((failed + chain_failed))
-  check_level $top build/$top/7_final.v build/$engine/7_final.v
+  echo "scan: $top netlist $top_netlist"
+  check_level $top $top_netlist build/$engine/7_final.v
   passed=$((passed + chain_passed))
   failed=$((failed + chain_failed))
 else

@@ -27,9 +27,10 @@ list=$build/files.f
 : > "$list"
 netlists=()
 if [ $# -eq 0 ]; then
-  echo "xprop: simulating the RTL"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> "$list" \
-    || fail "cannot read the RTL files from design.json"
+  design=${XPROP_DESIGN:-design.json}
+  echo "xprop: simulating the RTL of $design"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" >> "$list" \
+    || fail "cannot read the RTL files from $design"
   echo "tb/models/fakeram_256x64.sv" >> "$list"
   echo "$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
 else
