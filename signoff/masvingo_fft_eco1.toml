@@ -22,3 +22,28 @@ built = "build/masvingo_fft_eco1/views/masvingo_fft.lef"
 [[rebuilt]]
 committed = "views/masvingo_fft_eco1_*_*.lib"
 built = "build/masvingo_fft_eco1/views/masvingo_fft_eco1_*_*.lib"
+
+# The ECO's own targets, derived in its run record. Cells added: the 127
+# cells that synthesis of the patched unit puts in the counters' input cones
+# behind the new decode, with 10 more for buffers that repair may need.
+[[goal]]
+figure = "cells_added"
+max = 137
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Nets rerouted: the 173 whose pins the change touches, with a few that
+# the router's repair of their neighbours may take along
+[[goal]]
+figure = "nets_rerouted"
+max = 180

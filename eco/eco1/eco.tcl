@@ -27,6 +27,7 @@ set net_prefix eco1_net_
 set cell_and2 AND2x2_ASAP7_75t_R
 set cell_and4 AND4x1_ASAP7_75t_R
 set cell_nor2 NOR2x1_ASAP7_75t_R
+set cell_nor3 NOR3x1_ASAP7_75t_R
 set cell_inv INVx1_ASAP7_75t_R
 set cell_keep INVx3_ASAP7_75t_R
 set cell_ao22 AO22x1_ASAP7_75t_R
@@ -142,6 +143,41 @@ foreach counter {dup range bad} {
   set count_n($counter) [pin_net [register u_rx_steer.cnt_$counter] QN]
 }
 set read_valid_n [pin_net [register u_cfg.read_valid] QN]
+
+# Take the core reset, high while in reset, from the copy of the reset
+# synchronizer's output whose driver is nearest the counters. A count in
+# the clear's cycle must still give 0 in reset.
+set reset_nets [list [pin_net [register u_core_rst_sync.stage2] QN] 1]
+set reset_high {}
+while {[llength $reset_nets] > 0} {
+  set reset_nets [lassign $reset_nets net high]
+  if {$high} {
+    lappend reset_high $net
+  }
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x} $master_name]} {
+      continue
+    }
+    set output [pin_net [$iterm getInst] Y]
+    lappend reset_nets $output [expr {[string match INV* $master_name] ? !$high : $high}]
+  }
+}
+set reset {}
+set nearest {}
+foreach net $reset_high {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_place [center [list [$iterm getInst]]]
+    }
+  }
+  set distance [expr {abs([lindex $driver_place 0] - [lindex $middle 0]) + abs([lindex $driver_place 1] - [lindex $middle 1])}]
+  if {$nearest eq {} || $distance < $nearest} {
+    set nearest $distance
+    set reset $net
+  }
+}
+puts [format "eco: reset taken from %s, %.1f um from the counters" [$reset getName] [expr {double($nearest) / $dbu}]]
 set held_n(0) [pin_net [register "u_cfg.held\[0\]"] QN]
 set held_n(1) [pin_net [register "u_cfg.held\[1\]"] QN]
 
@@ -168,14 +204,15 @@ set select [dict create \
   bad [list $address_n(2) $address(1) $address(0)] \
   status [list $address(2) $address_n(1) $address_n(0)]]
 
-# Count a status read that finds both response entries taken
+# Count a status read that finds both response entries taken, and take
+# each count only out of reset
 set read_valid_held [new_net read_valid_held]
-new_cell read_valid_held $cell_nor2 [list A $read_valid_n B $held_n(1) Y $read_valid_held] $middle
+new_cell read_valid_held $cell_nor3 [list A $read_valid_n B $held_n(1) C $reset Y $read_valid_held] $middle
 set count(status) [new_net count_status]
 new_cell count_status $cell_and2 [list A $read_valid_held B $held_n(0) Y $count(status)] $middle
 foreach counter {dup range bad} {
   set count($counter) [new_net count_$counter]
-  new_cell count_$counter $cell_inv [list A $count_n($counter) Y $count($counter)] $middle
+  new_cell count_$counter $cell_nor2 [list A $count_n($counter) B $reset Y $count($counter)] $middle
 }
 
 # Clear each counter: bit 0 takes the drop of the clear's cycle, the other
