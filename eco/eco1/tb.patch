@@ -472,7 +472,21 @@
    // Register access rules, status reads with a full response buffer, and dropped fragments
    task automatic run_drops();
      int node, value, first_pass, last_pass, waited, quiet, early_count, early_vc, sent_flits, bad_expected, landing;
-@@ -1105,28 +1505,31 @@
+@@ -1100,33 +1500,45 @@
+       if (bench.listed(address))
+         expect_register(address, bench.reset_value(address));
+ 
++    // Count a fragment whose point is not a multiple of 4 and a packet of an unknown type, for the writes to clear
++    header = bench.fragment_header(bench.landing_of(bench.node_id(), 1, 6, 3), PEER_NODE, 0);
++    header[31:26] = 14;
++    bench.push_random_fragment(header);
++    bench.push_packet(1, bench.header_flit(9, bench.node_id(), BENCH_NODE, 0, 0, 0, 0, 0), '0, '0);
++    wait_core(30);
++    expect_register(REG_DROP_RANGE, 1);
++    expect_register(REG_DROP_BAD, 1);
++
+     // Fill every writable register with a value of its own, so that a read decoded to the wrong register shows
+     for (int address = 0; address <= REG_DIM_CYCLES; address++)
        if (bench.writable_bits(address) != 0)
          bench.write_register(address, bench.draw(STREAM_MAIN) | 1);
  
@@ -509,7 +523,7 @@
               unlisted.size());
  
      // Put the reset values back
-@@ -1306,6 +1709,23 @@
+@@ -1306,6 +1718,23 @@
      $display("cycle %0d: all of them sent", bench.core_cycle);
      expect_register(REG_DROP_BAD, 'hffff);
      expect_register(REG_DROP_DUP, 1);
@@ -533,7 +547,7 @@
    endtask
  
    // Wait until a VC has no flits left to send and the link has been quiet for 50 cycles
-@@ -1955,7 +2375,14 @@
+@@ -1955,7 +2384,14 @@
          start_part("duplicates", "a second copy of every fragment of a pass on each data VC");
          run_duplicates();
        end
