@@ -367,20 +367,21 @@ following holds.
 ==========================================  ==================================
 event                                       cycle in which it acts
 ==========================================  ==================================
-Configuration write                         ``t + 5``
+Configuration write or status read          ``t + 5``, decoded
 Fragment dropped and counted in             ``t + 5``
 ``DROP_DUP`` or ``DROP_RANGE``
 Malformed packet that ends on its own       ``t + 5``
 flit, counted in ``DROP_BAD``
-Packet cut short by a header presented in   ``t + 6``
-cycle ``t``, counted in ``DROP_BAD``
+Packet cut short by a header, counted in    ``u + 3``, where ``u`` is the
+``DROP_BAD``                                cycle of the last flit of the
+                                            packet that the header begins
 Status read that finds the response         ``t + 6``
 buffer full, counted in ``DROP_STATUS``
 ==========================================  ==================================
 
 A write or a count that acts in cycle ``c`` is seen by a status read that is
-decoded in cycle ``c + 1`` or later. Malformed packets and lost flits found
-in one cycle are counted one per cycle, in that cycle and the ones after it.
+decoded in cycle ``c`` or later. Malformed packets and lost flits found in
+one cycle are counted one per cycle, in that cycle and the ones after it.
 
 Pass sequence
 ~~~~~~~~~~~~~
