@@ -65,7 +65,7 @@
                    '0);
 --- a/tb/masvingo_fft_tb.sv
 +++ b/tb/masvingo_fft_tb.sv
-@@ -1086,6 +1086,406 @@
+@@ -1086,6 +1086,412 @@
      expect_register(REG_PASS_COUNT, 1);
    endtask
  
@@ -73,9 +73,9 @@
 +
 +  // Forms of a drop on VC 0, placed from a base cycle on: a fragment cut short after its first payload flit by the
 +  // header of a fragment whose point is not a multiple of 4, a whole packet of an unknown type, a second copy of the
-+  // point landed at the start of the part, and a fragment of tag 3. Only the cut packet is counted late enough for a
-+  // clear to act in the cycle of its count. A duplicate or a fragment out of range could meet a clear only after
-+  // waiting, and the ports give no cycle for that.
++  // point landed at the start of the part, and a fragment of tag 3. A whole packet is counted 5 cycles after its last
++  // flit, as is a write decoded, so only the cut packet can meet a clear in the cycle of its count. A duplicate or a
++  // fragment out of range could meet a clear only after waiting, and the ports give no cycle for that.
 +  localparam int FORM_CUT = 0;
 +  localparam int FORM_UNKNOWN = 1;
 +  localparam int FORM_DUPLICATE = 2;
@@ -88,16 +88,21 @@
 +    return form == FORM_DUPLICATE ? REG_DROP_DUP : REG_DROP_RANGE;
 +  endfunction
 +
-+  // Cycle of the count from the drop's first flit, as the interface gives it: 6 after the header that cuts a packet
-+  // short, 5 after the last flit of a whole packet
++  // The packet that cuts a fragment short comes right after its payload flit and ends 4 cycles later. Its last flit
++  // stands apart from its header so that a count taken from the header would fall in another cycle.
++  localparam int CUT_HEADER = 2;
++  localparam int CUT_LAST = 7;
++
++  // Cycle of the count from the drop's first flit, as the interface gives it: 3 after the last flit of the packet
++  // that cuts a packet short, 5 after the last flit of a whole packet
 +  function automatic int form_count(int form);
-+    return form == FORM_CUT ? 9 : 8;
++    return form == FORM_CUT ? CUT_LAST + 3 : 3 + 5;
 +  endfunction
 +
 +  // Cycles from the drop's first flit that its own flits take
 +  function automatic bit form_uses(int form, int offset);
 +    if (form == FORM_CUT)
-+      return offset == 0 || offset == 1 || offset == 3 || offset == 8 || offset == 9;
++      return offset == 0 || offset == 1 || offset == CUT_HEADER || offset == CUT_HEADER + 1 || offset == CUT_LAST;
 +    return offset == 0 || offset == 1 || offset == 3;
 +  endfunction
 +
@@ -131,7 +136,8 @@
 +      bench.place_flit(0, 1'b1, header, base);
 +      bench.place_flit(0, 1'b0, random_flit(), base + 1);
 +      header[31:26] = 10;
-+      bench.place_packet(0, header, random_flit(), random_flit(), base + 3, base + 8, base + 9);
++      bench.place_packet(0, header, random_flit(), random_flit(), base + CUT_HEADER, base + CUT_HEADER + 1,
++                         base + CUT_LAST);
 +    end else
 +      bench.place_packet(0, dropped_header(form_counter(form)), random_flit(), random_flit(), base, base + 1, base + 3);
 +  endfunction
@@ -181,8 +187,8 @@
 +      take_response(counter, value);
 +  endtask
 +
-+  // A read decoded in cycle r sees the counts up to cycle r - 1, and a read is decoded 5 cycles after its last flit.
-+  // Reads just before and after the count cycle hold the form to it.
++  // A read decoded in cycle r sees the counts up to cycle r, and a read is decoded 5 cycles after its last flit.
++  // Reads decoded one cycle before the count, in its cycle and one cycle after hold the form to it.
 +  task automatic check_count_cycle(int form);
 +    int counter, counted, earlier, value, seen;
 +    counter = form_counter(form);
@@ -192,9 +198,9 @@
 +        continue;
 +      read_register(counter, earlier);
 +      drop_trial(form, 1'b0, offset, value);
-+      seen = offset + 5 > counted;
++      seen = offset + 5 >= counted;
 +      $display("cycle %0d: a read decoded %0d cycles after the drop's first flit returned %s %0d, %s its count", bench.core_cycle,
-+               offset + 5, counter_name(counter), value, value == earlier ? "before" : "after");
++               offset + 5, counter_name(counter), value, value == earlier ? "without" : "with");
 +      if (value != earlier + seen)
 +        bench.fail($sformatf("a read of %s decoded %0d cycles after the drop's first flit returned %0d, expected %0d",
 +                             counter_name(counter), offset + 5, value, earlier + seen));
@@ -472,7 +478,7 @@
    // Register access rules, status reads with a full response buffer, and dropped fragments
    task automatic run_drops();
      int node, value, first_pass, last_pass, waited, quiet, early_count, early_vc, sent_flits, bad_expected, landing;
-@@ -1100,33 +1500,45 @@
+@@ -1100,33 +1506,45 @@
        if (bench.listed(address))
          expect_register(address, bench.reset_value(address));
  
@@ -523,7 +529,7 @@
               unlisted.size());
  
      // Put the reset values back
-@@ -1306,6 +1718,23 @@
+@@ -1306,6 +1724,23 @@
      $display("cycle %0d: all of them sent", bench.core_cycle);
      expect_register(REG_DROP_BAD, 'hffff);
      expect_register(REG_DROP_DUP, 1);
@@ -547,7 +553,7 @@
    endtask
  
    // Wait until a VC has no flits left to send and the link has been quiet for 50 cycles
-@@ -1955,7 +2384,14 @@
+@@ -1955,7 +2390,14 @@
          start_part("duplicates", "a second copy of every fragment of a pass on each data VC");
          run_duplicates();
        end
