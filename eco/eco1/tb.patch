@@ -65,7 +65,7 @@
                    '0);
 --- a/tb/masvingo_fft_tb.sv
 +++ b/tb/masvingo_fft_tb.sv
-@@ -1086,6 +1086,412 @@
+@@ -1086,6 +1086,416 @@
      expect_register(REG_PASS_COUNT, 1);
    endtask
  
@@ -191,6 +191,7 @@
 +  // Reads decoded one cycle before the count, in its cycle and one cycle after hold the form to it.
 +  task automatic check_count_cycle(int form);
 +    int counter, counted, earlier, value, seen;
++    string relation;
 +    counter = form_counter(form);
 +    counted = form_count(form);
 +    for (int offset = counted - 6; offset <= counted - 4; offset++) begin
@@ -199,8 +200,9 @@
 +      read_register(counter, earlier);
 +      drop_trial(form, 1'b0, offset, value);
 +      seen = offset + 5 >= counted;
++      relation = value == earlier ? "without" : "with";
 +      $display("cycle %0d: a read decoded %0d cycles after the drop's first flit returned %s %0d, %s its count", bench.core_cycle,
-+               offset + 5, counter_name(counter), value, value == earlier ? "without" : "with");
++               offset + 5, counter_name(counter), value, relation);
 +      if (value != earlier + seen)
 +        bench.fail($sformatf("a read of %s decoded %0d cycles after the drop's first flit returned %0d, expected %0d",
 +                             counter_name(counter), offset + 5, value, earlier + seen));
@@ -263,6 +265,7 @@
 +  task automatic clear_around_status_drop();
 +    longint base;
 +    int value, expected;
++    string when;
 +    logic [127:0] read_header, write_header;
 +    read_header = bench.header_flit(KIND_READ, bench.node_id(), BENCH_NODE, 0, 0, 0, 0, REG_NODE_ID);
 +    write_header = bench.header_flit(KIND_WRITE, bench.node_id(), BENCH_NODE, 0, 0, 0, 0, REG_DROP_STATUS);
@@ -283,11 +286,11 @@
 +      release_responses();
 +      read_register(REG_DROP_STATUS, value);
 +      expected = order;
-+      $display("cycle %0d: DROP_STATUS reads %0d after a read dropped %s a clear", bench.core_cycle, value,
-+               order == 0 ? "right before" : "right after");
++      when = order == 0 ? "right before" : "right after";
++      $display("cycle %0d: DROP_STATUS reads %0d after a read dropped %s a clear", bench.core_cycle, value, when);
 +      if (value != expected)
-+        bench.fail($sformatf("DROP_STATUS reads %0d after a read dropped %s a clear, expected %0d", value,
-+                             order == 0 ? "right before" : "right after", expected));
++        bench.fail($sformatf("DROP_STATUS reads %0d after a read dropped %s a clear, expected %0d", value, when,
++                             expected));
 +    end
 +  endtask
 +
@@ -302,8 +305,9 @@
 +      bench.fail($sformatf("STATUS[4] reads %0d, expected %0d", value[4], dropped));
 +  endtask
 +
-+  // Drops on every VC at once, each counter cleared in the middle of its own stream, 9 cycles from the counts on
-+  // either side. Status reads are dropped on VC 3 throughout.
++  // Drops on every VC at once, each counter cleared in the middle of its own stream. The clears of DROP_DUP, DROP_BAD
++  // and DROP_RANGE act 9 cycles from the counts on either side, and that of DROP_STATUS 5 cycles after a dropped read
++  // is counted and 13 before the next. Status reads are dropped on VC 3 throughout.
 +  localparam int STREAM_PERIOD = 18;
 +  localparam int STREAM_PACKETS = 12;
 +
@@ -478,7 +482,7 @@
    // Register access rules, status reads with a full response buffer, and dropped fragments
    task automatic run_drops();
      int node, value, first_pass, last_pass, waited, quiet, early_count, early_vc, sent_flits, bad_expected, landing;
-@@ -1100,33 +1506,45 @@
+@@ -1100,33 +1510,45 @@
        if (bench.listed(address))
          expect_register(address, bench.reset_value(address));
  
@@ -529,7 +533,7 @@
               unlisted.size());
  
      // Put the reset values back
-@@ -1306,6 +1724,23 @@
+@@ -1306,6 +1728,23 @@
      $display("cycle %0d: all of them sent", bench.core_cycle);
      expect_register(REG_DROP_BAD, 'hffff);
      expect_register(REG_DROP_DUP, 1);
@@ -553,7 +557,7 @@
    endtask
  
    // Wait until a VC has no flits left to send and the link has been quiet for 50 cycles
-@@ -1955,7 +2390,14 @@
+@@ -1955,7 +2394,14 @@
          start_part("duplicates", "a second copy of every fragment of a pass on each data VC");
          run_duplicates();
        end
