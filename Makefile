@@ -13,7 +13,7 @@ LEVELS := $(ENGINE) $(TOP)
 
 include tools/tools.mk
 
-all: top-views eco-views
+all: top-views eco-views synth-eco
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
 	check-place check-floorplan ci signoff views top-views flat-timing test-flat test-clock-top clean FORCE
@@ -444,8 +444,28 @@ eco-floorplan-final: $(eco_dir)/8_eco.odb
 	python3 flow/check_floorplan.py $(TOP) $(eco_dir)/8_eco.def --lef $(top_engine_lef) --lef $(fakeram_lef)
 eco-readback:
 	READBACK_VIEWS=$(ECO) ROUTER="$(ROUTER)" tests/views/run.sh
+# Hand-off views of release 1.1 under build/views_eco1/: the release's
+# abstract and the ECO's timing views, GDS, netlist, SPEF, SDC and rule
+# report, with the engine's as released
+eco_handoff := $(BUILD)/views_$(ECO)
+eco-handoff: $(eco_libs) $(eco_view_dir)/$(TOP).lef $(eco_dir)/8_eco.odb $(BUILD)/$(ENGINE)/7_final.odb
+	$(call signoff_current,$(eco_signoff),$(eco_dir)/8_eco.def)
+	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
+	@mkdir -p $(eco_handoff)
+	$(view_python) flow/views/gds.py $(eco_dir)/8_eco.gds $(BUILD)/$(ENGINE)/7_final.gds $(eco_handoff)/$(TOP).gds
+	cp views/$(TOP).lef $(eco_libs) $(foreach mode,$(view_modes),$(eco_view_dir)/$(ECO)_$(mode).sdc) $(eco_handoff)/
+	cp $(eco_dir)/8_eco.v $(eco_handoff)/$(TOP).v
+	cp $(BUILD)/$(ENGINE)/7_final.v $(eco_handoff)/$(ENGINE).v
+	@for corner in $(signoff_corners); do \
+		cp $(eco_signoff)/parasitics/$$corner.spef $(eco_handoff)/$(TOP)_$$corner.spef || exit 1; \
+		cp $(engine_signoff)/parasitics/$$corner.spef $(eco_handoff)/$(ENGINE)_$$corner.spef || exit 1; \
+	done
+	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef \
+		$(fakeram_lef) > $(eco_handoff)/rule_report_$(TOP).txt
+	@ls $(eco_handoff)
+
 own_eco_checks := eco-slvt-share eco-scan-shift eco-xprop eco-flat-timing eco-clock-report eco-rule-report \
-	eco-floorplan-final eco-readback
+	eco-floorplan-final eco-readback eco-handoff
 .PHONY: $(own_eco_checks)
 
 # Copy the built views of ECO 1 over the committed ones

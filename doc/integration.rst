@@ -58,6 +58,40 @@ The SDC files are written for timing the routed netlist with its
 parasitics, so they set the clocks propagated and keep the block's own
 driving cell and load on the ports. They need no procedures of their own.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed layout of release 1.0. A write of any
+value to ``DROP_DUP``, ``DROP_RANGE``, ``DROP_BAD`` or ``DROP_STATUS`` now
+clears that counter, as the register map in :doc:`interface` gives. Nothing
+else changes for the node. The abstract is the same file, byte for byte,
+because the ECO moves no pin, adds no obstruction and keeps the outline,
+and the sign-off compares the abstract written from the ECO's layout with
+the committed ``views/masvingo_fft.lef``. Only the timing views are new.
+
+==================================  ===========================================
+release 1.1 view                    use
+==================================  ===========================================
+``masvingo_fft.lef``                unchanged, keep the one you placed
+``masvingo_fft_eco1_func_ss.lib``   functional mode at SS, and likewise
+                                    ``_tt`` and ``_ff``, in place of
+                                    ``masvingo_fft_func_*.lib``
+``masvingo_fft_eco1_shift_ss.lib``  scan shift at SS, and likewise ``_tt`` and
+                                    ``_ff``, in place of
+                                    ``masvingo_fft_shift_*.lib``
+==================================  ===========================================
+
+Each ECO view has the release view's cell and pins under a library name of
+its own (``masvingo_fft_eco1_func_ss`` and so on), so that you can load both
+while you compare them. The ECO adds 85 cells inside the configuration unit
+and reroutes the nets around them, and no value of the slow views moves by
+more than 1.9 ps from release 1.0. ``make eco-handoff`` writes the rest of the
+release 1.1 hand-off under ``build/views_masvingo_fft_eco1/``: the merged
+GDS, the netlists, the SPEF of each level and corner, the SDC of each mode
+and the rule report, with the engine's files as released. Software that
+must also run on release 1.0 can clear a counter by a reset of
+``clk_core`` only.
+
 Placement
 ---------
 
