@@ -419,6 +419,12 @@ $(eco_view_dir)/$(ECO)_%.lib: $(eco_dir)/8_eco.odb $(engine_views) flow/views/to
 $(eco_view_dir)/$(TOP).lef: $(eco_view_dir)/abstract/$(TOP).lef flow/views/lef.py
 	$(view_python) flow/views/lef.py $< $@ $(eco_dir)/8_eco.def $(BUILD)/$(ENGINE)/7_final.def
 
+# Picture of the ECO's cells among the released ones, for its run record
+eco-picture: $(eco_dir)/8_eco.odb
+	LEVEL=$(TOP) BUILD_DIR=$(eco_dir) DEF=$(eco_dir)/8_eco.def IMAGE=runs/$(ECO).png IMAGE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco1/picture.tcl
+.PHONY: eco-picture
+
 eco: $(eco_dir)/8_eco.odb $(eco_dir)/1_synth.v
 eco-views: $(eco_libs) $(eco_view_dir)/$(TOP).lef
 .PHONY: eco eco-views

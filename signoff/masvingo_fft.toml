@@ -17,5 +17,5 @@ committed = "views/masvingo_fft.lef"
 built = "build/masvingo_fft/views/masvingo_fft.lef"
 
 [[rebuilt]]
-committed = "views/masvingo_fft_*_*.lib"
-built = "build/masvingo_fft/views/masvingo_fft_*_*.lib"
+committed = "views/masvingo_fft_[fs]*_*.lib"
+built = "build/masvingo_fft/views/masvingo_fft_[fs]*_*.lib"
