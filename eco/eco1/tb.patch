@@ -557,11 +557,73 @@
    endtask
  
    // Wait until a VC has no flits left to send and the link has been quiet for 50 cycles
-@@ -1955,7 +2394,14 @@
+@@ -1360,6 +1799,59 @@
+     expect_register(REG_PASS_COUNT, 3);
+   endtask
+ 
++  // Copies of two landed fragments, one of the base pass on VC 0 and one of the pass after it on VC 1, alternate
++  // until DROP_DUP has counted past 0x4000. VC 2 carries none, because a fragment of tag 2 would be two passes ahead
++  // and wait. At three flits a copy the stream takes about 49,000 cycles.
++  localparam int COPIES_PAST = 'h4000 + 21;
++  localparam int COPIES_AFTER_CLEAR = 5;
++
++  task automatic send_copies(logic [127:0] originals [2], int count, string what);
++    int waited;
++    for (int index = 0; index < count; index++)
++      bench.push_random_fragment(originals[index % 2]);
++    waited = 0;
++    while (bench.send_queue[0].size() + bench.send_queue[1].size() > 0
++           || bench.core_cycle - bench.last_flit_in < 30) begin
++      @(posedge clk_core);
++      waited++;
++      if (waited > 4 * count + 200)
++        give_up(what);
++    end
++  endtask
++
++  task automatic run_duplicate_count();
++    int node;
++    longint start;
++    logic [127:0] originals [2];
++    node = 'h2d;
++    bench.write_register(REG_NODE_ID, node);
++    expect_register(REG_NODE_ID, node);
++
++    // Land the two originals
++    originals[0] = bench.fragment_header(bench.landing_of(node, 1, 4, 5), PEER_NODE, 0);
++    originals[1] = bench.fragment_header(bench.landing_of(node, 2, 6, 9), PEER_NODE, bench.next_of(0));
++    send_copies(originals, 2, "the two originals");
++    expect_register(REG_DROP_DUP, 0);
++
++    // Count past 0x4000
++    start = bench.core_cycle;
++    send_copies(originals, COPIES_PAST, "the copies past 0x4000");
++    $display("cycle %0d: %0d copies sent on VCs 0 and 1 in %0d cycles", bench.core_cycle, COPIES_PAST,
++             bench.core_cycle - start);
++    expect_register(REG_DROP_DUP, COPIES_PAST);
++    expect_register(REG_DROP_RANGE, 0);
++    expect_register(REG_DROP_BAD, 0);
++    $display("cycle %0d: DROP_DUP counted all %0d copies", bench.core_cycle, COPIES_PAST);
++
++    // Clear, then count from 0 again
++    bench.write_register(REG_DROP_DUP, bench.draw(STREAM_MAIN));
++    expect_register(REG_DROP_DUP, 0);
++    send_copies(originals, COPIES_AFTER_CLEAR, "the copies after the clear");
++    expect_register(REG_DROP_DUP, COPIES_AFTER_CLEAR);
++    $display("cycle %0d: DROP_DUP cleared from 0x%04x and counted %0d copies from 0", bench.core_cycle, COPIES_PAST,
++             COPIES_AFTER_CLEAR);
++  endtask
++
+   // Core reset at each flit position, inbound and outbound, in mid-traffic
+   logic [127:0] cut_tail [$];
+   int cut_vc = 0;
+@@ -1954,8 +2446,17 @@
+         run_drops();
          start_part("duplicates", "a second copy of every fragment of a pass on each data VC");
          run_duplicates();
-       end
--      "core_reset": run_core_reset();
++        start_part("duplicate_count", "copies of two landed fragments until DROP_DUP passes 0x4000, then a clear");
++        run_duplicate_count();
++      end
 +      "core_reset": begin
 +        start_part("core_reset", "core reset at each flit position, inbound and outbound, in mid-traffic");
 +        run_core_reset();
@@ -569,7 +631,8 @@
 +        run_clears();
 +        start_part("clear_after_reset", "a clear as the first packet after the credit grant, with a drop behind it");
 +        run_clear_after_reset();
-+      end
+       end
+-      "core_reset": run_core_reset();
        "grid_reset_in": begin
          start_part("grid_reset_in", "grid resets with the input path at each fill");
          run_grid_reset_in();
