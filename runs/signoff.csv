@@ -36,3 +36,22 @@ masvingo_fft,setup_slack_ns,0.069773
 masvingo_fft,synth_cells,49952
 masvingo_fft,timed_endpoints,52066
 masvingo_fft,wire_length_um,538431
+masvingo_fft_eco1,bench_dimension_cycles,1609
+masvingo_fft_eco1,bench_dimension_cycles_pencil,1536
+masvingo_fft_eco1,bench_dimension_cycles_pencil_worst,1536
+masvingo_fft_eco1,bench_dimension_cycles_worst,1685
+masvingo_fft_eco1,bench_last_pass_cycles,1912
+masvingo_fft_eco1,bench_transform_cycles,6836
+masvingo_fft_eco1,cell_area_um2,10269.8
+masvingo_fft_eco1,core_area_um2,73049.3
+masvingo_fft_eco1,die_area_um2,74246
+masvingo_fft_eco1,excepted_endpoints,1640
+masvingo_fft_eco1,exceptions,7
+masvingo_fft_eco1,hold_slack_ns,0.008442
+masvingo_fft_eco1,max_delays_ns,1
+masvingo_fft_eco1,period_ns,1
+masvingo_fft_eco1,power_mw,257.53
+masvingo_fft_eco1,setup_slack_ns,0.069773
+masvingo_fft_eco1,synth_cells,48992
+masvingo_fft_eco1,timed_endpoints,52066
+masvingo_fft_eco1,wire_length_um,539455
