@@ -39,13 +39,17 @@ level                    verdict
 =======================  ============================
 ``fft_engine``           SIGNOFF PASS, 29 checks
 ``masvingo_fft``         SIGNOFF PASS, 31 checks
-``masvingo_fft_eco1``    SIGNOFF PASS, 31 checks
+``masvingo_fft_eco1``    SIGNOFF PASS, 31 checks; with
+                         ``--release``, 32 checks
 =======================  ============================
 
 The engine's and the top's verdicts come from the ``make signoff`` at
 93eb298, the ECO's from its whole sign-off at 58ad0e8. In the ``make
 signoff`` the ECO had failed only the record check, for want of a row of
-its figures. The project's own checks passed on both top layouts there.
+its figures. The project's own checks passed on both top layouts there. The
+ECO's run with the release bars (``signoff run --release``), on the same
+build after its figures were recorded, passed too, the record among its 32
+checks.
 
 ========================================  ==========================================
 figure of release 1.1                     result
@@ -62,8 +66,7 @@ dimension time                            1,609 cycles mean, 1,685 worst
 
 Open in release 1.1: nothing in ``signoff/pending``. The same-cycle clear
 is driven at the ports on ``DROP_BAD`` alone, and the clear at 0xFFFF too,
-as the README's weaknesses say. ``signoff run --release`` was not run on
-the ECO's configuration. The weaknesses of release 1.0 below still hold,
+as the README's weaknesses say. The weaknesses of release 1.0 below still hold,
 but for the read-back, which now routes on one partition's reserved M6
 tracks and checks hold.
 

@@ -182,6 +182,8 @@ draws 2 and 3 lie in released logic outside the ECO.
 Not checked
 -----------
 
-The design rule deck ran on a sample of windows, as for the release; about
-10 of the 157 drawn lie in the box that holds the new cells, so the rest of
-that box is covered only by the router's own rule check.
+The design rule deck ran on a sample of windows, as for the release: the
+sign-off's draw and one with ``--seed 2``, 157 windows each, both clean. By
+a rough count of the first draw, about 10 of its windows lie in the box
+that holds the new cells, so the rest of that box is covered by the
+router's own rule check alone.

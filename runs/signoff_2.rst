@@ -29,8 +29,16 @@ whole sign-off ran again on the same clean build at 58ad0e8, with
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS masvingo_fft_eco1: 31 passed; not applicable: antenna, faults, record
 
-``runs/signoff.csv`` holds the row that it wrote, which later runs are
-compared with.
+``runs/signoff.csv`` holds the row that it wrote. The ECO's configuration
+then ran with the release bars on the same build, at 964bf2c, which adds
+only records and documents, with its own output folder::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS masvingo_fft_eco1: 32 passed; not applicable: antenna, faults
+
+A second design rule draw on the ECO's layout (``--only drc --seed 2``, in
+the working build, whose ECO DEF is the same byte for byte) found no
+judged marker either, in another 157 windows.
 
 Project checks
 --------------
@@ -96,6 +104,6 @@ Not checked
 -----------
 
 The deck ran on 157 of the top's 782 windows in each run, the same draw for
-both top layouts. ``signoff run --release`` was not run on release 1.1.
+both top layouts, and one more draw on the ECO's.
 Figures that rest on the staging SRAM's typical-only timing view, and the
 top's timing through the engine's Liberty views, are estimates.

@@ -23,7 +23,8 @@ own configuration `masvingo_fft_eco1` passed 31 checks in that run and
 failed only the record check, which had no row of its figures yet. Its
 bench then gained one test (58ad0e8, which changes only the bench patch),
 and its whole sign-off on the same clean build, with `--record`, gave
-**SIGNOFF PASS** (`runs/signoff_2.rst`). The ECO adds 85 cells, moves,
+**SIGNOFF PASS**, and so did its run with the release bars (`signoff run
+--release`, 32 checks, the record among them) (`runs/signoff_2.rst`). The ECO adds 85 cells, moves,
 removes and resizes none, reroutes 176 nets, and leaves the abstract byte
 for byte as released (`runs/masvingo_fft_eco1.rst`). Its RTL and bench
 changes are patches in `eco/eco1/`, which `make` applies to a copy, since
@@ -67,7 +68,7 @@ the SRAM's typical-only timing view are estimates.
 | dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | same | bench `test=workload`; the schedule model gives 1,608 |
 | credit return | at most 8 cycles without contention | met in every bench run | same | bench |
 | rule report | no low trunk, padding or reserved-track fault | 0 at both levels | 0 | `make rule-report`, `make eco-rule-report` |
-| DRC and LVS | no error beyond a stock block's | 0 at both levels in every window drawn (5 draws each); LVS clean | 0 in one draw of 157 windows; LVS clean | whole runs; `runs/masvingo_fft_route_3.rst` |
+| DRC and LVS | no error beyond a stock block's | 0 at both levels in every window drawn (5 draws each); LVS clean | 0 in two draws of 157 windows; LVS clean | whole runs; `runs/masvingo_fft_route_3.rst` |
 | ECO: cells added, moved, removed, resized | at most 137, 0, 0, 0 (the ECO's own goals) | | 85, 0, 0, 0 | ECO whole run; `runs/masvingo_fft_eco1.rst` |
 | ECO: nets rerouted | at most 180 (the ECO's own goal) | | 176 | same |
 
@@ -112,8 +113,8 @@ you should know them:
   tested on `DROP_BAD` alone, since saturating another counter takes about
   65,000 packets. The wrong designs that the bench was seen to fail on were
   scratch copies, not kept in the project.
-* **Release 1.1 was not run with the release bars** (`signoff run
-  --release`), and its design rule check ran on one draw of windows only.
+* **The ECO's design rule check** ran on two draws of 157 windows each
+  (the sign-off's and one with `--seed 2`), both clean.
 * **The top's own GDS holds each kit cell's shapes twice**, from the kit's
   and the engine's GDS. The hand-off copy that `make views` writes keeps
   them once.
