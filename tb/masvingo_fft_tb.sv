@@ -477,7 +477,7 @@ module masvingo_fft_tb;
     inverse_last = bench.plan_pass(5);
 
     // Hold the inverse input back, as the tiles do between the transforms of a step, so that DIM_CYCLES needs 15 bits
-    wait_core(IDLE_CYCLES);
+    hold_idle(IDLE_CYCLES);
     bench.grid_first_beat_seen = 1'b0;
     bench.queue_lap();
 
@@ -528,6 +528,107 @@ module masvingo_fft_tb;
     expect_register(REG_DROP_DUP, 0);
     expect_register(REG_DROP_RANGE, 0);
     expect_register(REG_PASS_COUNT, 8);
+  endtask
+
+  // Wait with the block idle and check that no datapath clock runs and no SRAM is enabled. The check starts once the
+  // last status response has had time to leave, and ends before the next input is queued.
+  localparam int IDLE_SETTLE_CYCLES = 64;
+
+  task automatic hold_idle(int cycles);
+    longint first;
+    wait_core(IDLE_SETTLE_CYCLES);
+    idle_clock_edges = 0;
+    idle_bank_enables = 0;
+    block_idle = 1'b1;
+    first = bench.core_cycle;
+    $display("cycle %0d: block idle, watching the datapath clock gates and the SRAM enables", first);
+    wait_core(cycles - IDLE_SETTLE_CYCLES);
+    block_idle = 1'b0;
+
+    // Report what ran while idle
+    $display("cycle %0d: idle for %0d cycles with %0d gated clock edges and %0d SRAM enable cycles", bench.core_cycle,
+             bench.core_cycle - first, idle_clock_edges, idle_bank_enables);
+    if (idle_clock_edges > 0)
+      bench.fail($sformatf("%0d gated clock edges while the block was idle, the first at %s", idle_clock_edges,
+                           idle_clock_place));
+    if (idle_bank_enables > 0)
+      bench.fail($sformatf("an SRAM enabled in %0d cycles while the block was idle, the first at %s",
+                           idle_bank_enables, idle_bank_place));
+  endtask
+
+  // A core reset pulse shorter than a cycle, while the engines present results. The synchronizer stretches it to two
+  // edges of the top's logic, and the engines take it one edge later, so an engine register that misses its reset
+  // acts after the top has left reset and shows at the ports.
+  localparam int SHORT_RESET_DELAY = 20;
+  localparam int SHORT_RESET_QUIET = 600;
+
+  task automatic run_short_reset();
+    int node, pass_index, errors, value;
+    longint cycle;
+    logic [127:0] reset_data;
+    bit reset_seen;
+    node = 'h0b;
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+    bench.new_grid_lap(24);
+    bench.land_grid_lap();
+    pass_index = bench.plan_pass(0);
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+    wait_first_result(pass_index, 6000);
+    wait_core(SHORT_RESET_DELAY);
+
+    // Pulse rst_core_n between two rising edges
+    #(period_ns * 0.2);
+    rst_core_n = 1'b0;
+    #(period_ns * 0.4);
+    rst_core_n = 1'b1;
+    $display("cycle %0d: rst_core_n low for %0.1f ns between two edges, after %0d result packets of pass %0d",
+             bench.core_cycle, period_ns * 0.4, bench.pass_seen_count[pass_index], pass_index);
+
+    // Take fresh models of the router and the tiles once the reset has acted, since the link starts again. They
+    // expect no packet, so any result that the engines still present after the reset fails the run.
+    @(posedge clk_core);
+    #(period_ns * 0.1);
+    errors = bench.error_count;
+    cycle = bench.core_cycle;
+    reset_data = bench.reset_out_data;
+    reset_seen = bench.reset_out_seen;
+    bench = new();
+    bench.error_count = errors;
+    bench.core_cycle = cycle;
+    bench.reset_out_data = reset_data;
+    bench.reset_out_seen = reset_seen;
+    configure_bench(seed + part_number);
+    bench.checks_armed = 1'b1;
+    wait_link();
+    $display("cycle %0d: 8 credits granted again on each VC", bench.core_cycle);
+
+    // Nothing may leave, and the block must show no pass
+    wait_core(SHORT_RESET_QUIET);
+    expect_register(REG_NODE_ID, 0);
+    expect_register(REG_PASS_COUNT, 0);
+    read_register(REG_STATUS, value);
+    if (value[0] != 1'b0)
+      bench.fail("STATUS shows a pencil in flight after the short reset");
+    $display("cycle %0d: no packet and no grid beat in %0d cycles after the short reset", bench.core_cycle,
+             SHORT_RESET_QUIET);
+
+    // Run the pass again, which shows any result that the reset left in staging
+    bench.write_register(REG_NODE_ID, node);
+    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+    bench.new_grid_lap(24);
+    bench.land_grid_lap();
+    pass_index = bench.plan_pass(0);
+    bench.write_register(REG_CTRL, 1);
+    bench.queue_lap();
+    wait_pass(pass_index, 8000);
+    expect_register(REG_PASS_COUNT, 1);
+    $display("cycle %0d: the pass after the short reset is correct", bench.core_cycle);
   endtask
 
   // Hold a queued grid lap until a last pass starts: make the entry a last pass and send it input from the peers
@@ -1941,6 +2042,8 @@ module masvingo_fft_tb;
         run_early_fragment();
         start_part("idle_start", "pencils that land one at a time on idle engines");
         run_idle_start();
+        start_part("short_reset", "a core reset shorter than a cycle while the engines present results");
+        run_short_reset();
       end
       "exchange": begin
         start_part("exchange", "a fragment two passes ahead waits on its VC while others pass it");
