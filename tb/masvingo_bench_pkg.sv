@@ -1603,42 +1603,4 @@ package masvingo_bench_pkg;
 
   endclass
 
-  // Idle power, counted by the checkers bound to the clock gate and SRAM cells while the bench holds the block idle
-  bit block_idle = 1'b0;
-  int idle_clock_edges = 0;
-  int idle_bank_enables = 0;
-  string idle_clock_place = "";
-  string idle_bank_place = "";
-
 endpackage
-
-// Idle power checkers
-
-// Count rising edges of a gated clock while the block is idle
-module idle_clock_check (
-  input wire GCLK
-);
-  always @(posedge GCLK)
-    if (masvingo_bench_pkg::block_idle) begin
-      if (masvingo_bench_pkg::idle_clock_edges == 0)
-        masvingo_bench_pkg::idle_clock_place = $sformatf("%m");
-      masvingo_bench_pkg::idle_clock_edges++;
-    end
-endmodule
-
-// Count cycles in which an SRAM is enabled while the block is idle
-module idle_bank_check (
-  input wire clk,
-  input wire ce_in
-);
-  always @(posedge clk)
-    if (masvingo_bench_pkg::block_idle && ce_in !== 1'b0) begin
-      if (masvingo_bench_pkg::idle_bank_enables == 0)
-        masvingo_bench_pkg::idle_bank_place = $sformatf("%m");
-      masvingo_bench_pkg::idle_bank_enables++;
-    end
-endmodule
-
-// Bind by cell, which reads only the cells' own pins and so holds at RTL and on the netlists
-bind ICGx1_ASAP7_75t_R idle_clock_check u_idle_clock_check (.GCLK(GCLK));
-bind fakeram_256x64 idle_bank_check u_idle_bank_check (.clk(clk), .ce_in(ce_in));

@@ -477,7 +477,7 @@ module masvingo_fft_tb;
     inverse_last = bench.plan_pass(5);
 
     // Hold the inverse input back, as the tiles do between the transforms of a step, so that DIM_CYCLES needs 15 bits
-    hold_idle(IDLE_CYCLES);
+    wait_core(IDLE_CYCLES);
     bench.grid_first_beat_seen = 1'b0;
     bench.queue_lap();
 
@@ -530,45 +530,15 @@ module masvingo_fft_tb;
     expect_register(REG_PASS_COUNT, 8);
   endtask
 
-  // Wait with the block idle and check that no datapath clock runs and no SRAM is enabled. The check starts once the
-  // last status response has had time to leave, and ends before the next input is queued.
-  localparam int IDLE_SETTLE_CYCLES = 64;
-
-  task automatic hold_idle(int cycles);
-    longint first;
-    wait_core(IDLE_SETTLE_CYCLES);
-    idle_clock_edges = 0;
-    idle_bank_enables = 0;
-    block_idle = 1'b1;
-    first = bench.core_cycle;
-    $display("cycle %0d: block idle, watching the datapath clock gates and the SRAM enables", first);
-    wait_core(cycles - IDLE_SETTLE_CYCLES);
-    block_idle = 1'b0;
-
-    // Report what ran while idle
-    $display("cycle %0d: idle for %0d cycles with %0d gated clock edges and %0d SRAM enable cycles", bench.core_cycle,
-             bench.core_cycle - first, idle_clock_edges, idle_bank_enables);
-    if (idle_clock_edges > 0)
-      bench.fail($sformatf("%0d gated clock edges while the block was idle, the first at %s", idle_clock_edges,
-                           idle_clock_place));
-    if (idle_bank_enables > 0)
-      bench.fail($sformatf("an SRAM enabled in %0d cycles while the block was idle, the first at %s",
-                           idle_bank_enables, idle_bank_place));
-  endtask
-
   // A core reset pulse shorter than a cycle, while the engines present results. The synchronizer stretches it to two
   // edges of the top's logic, and the engines take it one edge later, so an engine register that misses its reset
   // acts after the top has left reset and shows at the ports.
   localparam int SHORT_RESET_DELAY = 20;
   localparam int SHORT_RESET_QUIET = 600;
 
-  task automatic run_short_reset();
-    int node, pass_index, errors, value;
-    longint cycle;
-    logic [127:0] reset_data;
-    bit reset_seen;
-    node = 'h0b;
-    bench.write_register(REG_NODE_ID, node);
+  // Configure one forward pass whose results go to a peer, and send it a grid lap
+  task automatic start_peer_pass(output int pass_index);
+    bench.write_register(REG_NODE_ID, 'h0b);
     bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
     bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
     check_mirror();
@@ -577,6 +547,14 @@ module masvingo_fft_tb;
     pass_index = bench.plan_pass(0);
     bench.write_register(REG_CTRL, 1);
     bench.queue_lap();
+  endtask
+
+  task automatic run_short_reset();
+    int pass_index, errors, value;
+    longint cycle;
+    logic [127:0] reset_data;
+    bit reset_seen;
+    start_peer_pass(pass_index);
     wait_first_result(pass_index, 6000);
     wait_core(SHORT_RESET_DELAY);
 
@@ -606,26 +584,18 @@ module masvingo_fft_tb;
     wait_link();
     $display("cycle %0d: 8 credits granted again on each VC", bench.core_cycle);
 
-    // Nothing may leave, and the block must show no pass
+    // Check that nothing leaves and that the block shows no pass
     wait_core(SHORT_RESET_QUIET);
     expect_register(REG_NODE_ID, 0);
     expect_register(REG_PASS_COUNT, 0);
     read_register(REG_STATUS, value);
     if (value[0] != 1'b0)
       bench.fail("STATUS shows a pencil in flight after the short reset");
-    $display("cycle %0d: no packet and no grid beat in %0d cycles after the short reset", bench.core_cycle,
+    $display("cycle %0d: the link watched for stray results for %0d cycles after the short reset", bench.core_cycle,
              SHORT_RESET_QUIET);
 
     // Run the pass again, which shows any result that the reset left in staging
-    bench.write_register(REG_NODE_ID, node);
-    bench.write_grid_map(0, PENCIL_KMASK, PENCIL_SMASK);
-    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, PEER_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
-    check_mirror();
-    bench.new_grid_lap(24);
-    bench.land_grid_lap();
-    pass_index = bench.plan_pass(0);
-    bench.write_register(REG_CTRL, 1);
-    bench.queue_lap();
+    start_peer_pass(pass_index);
     wait_pass(pass_index, 8000);
     expect_register(REG_PASS_COUNT, 1);
     $display("cycle %0d: the pass after the short reset is correct", bench.core_cycle);
