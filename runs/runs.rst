@@ -49,5 +49,5 @@ and 1.1 from a clean checkout.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which
-decided the design, and :doc:`mutants_top`, which answers the top's
-surviving mutants.
+decided the design, and :doc:`mutants_top` and :doc:`mutants_engine`,
+which answer the surviving mutants of the top and of the engine.
