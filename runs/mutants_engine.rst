@@ -102,10 +102,9 @@ tile models then expect no packet. After 600 cycles the part reads
 The interface sets no shortest pulse for ``rst_core_n``. With one that
 ends before the next edge, the synchronizer holds the top's own logic in
 reset for two edges, and the engines register their reset and take it one
-edge later. With mutant 91, ``res_valid`` of
-engine 0 presents one more result in the first cycle after the top has
-left reset. The stray result stays in staging and the pass after the reset
-never completes.
+edge later. With mutant 91, ``res_valid`` of engine 0 presents one more
+result in the first cycle after the top has left reset. The stray result
+stays in staging and the pass after the reset never completes.
 
 The rerun ``mut_top_s3_engine`` shows the mutant caught::
 
@@ -130,9 +129,10 @@ merges never hold two live words.
 
 **(B)** The change acts only in the hold branch, while no slot runs. A
 butterfly issues only while a slot runs, and every slot start loads
-``slot_cycle`` with 0. In between, the count reaches only the fields of a
-token whose valid bit is 0, and the banks, ``sts_freed`` and the result
-registers read those fields only with the valid bit set.
+``slot_cycle`` with 0. In between, the count reaches only the offsets,
+exponent, swap and ``frees`` of a token whose valid bit is 0, and the
+banks, ``sts_freed`` and the result registers read those fields only with
+the valid bit set.
 
 **(C)** After X's last butterfly of stage 5, in cycle 62 or 63 of the slot,
 no cycle of X is left in the slot. The next slot start is always one in
