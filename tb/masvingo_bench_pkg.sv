@@ -129,6 +129,10 @@ package masvingo_bench_pkg;
     bit reset_out_seen = 1'b0;
     int out_beats_since_reset = 0;
 
+    // Grid edges since the core domain last left a reset, and releases at which the grid port stayed shut
+    int grid_release_edges = 0;
+    int releases_checked = 0;
+
     // Register mirror, as the bench has written it
     int register_mirror [int];
 
@@ -1553,6 +1557,30 @@ package masvingo_bench_pkg;
       return dropped;
     endfunction
 
+    // The core domain leaves a reset two clk_core edges after both pins are high, and the grid side learns of it
+    // through a synchronizer of its own, two clk_grid edges more. Both grid handshakes must still be shut at the
+    // first two grid edges after the core domain is out, even when rst_grid_n stayed high throughout.
+    function void check_release(logic in_ready, logic out_valid, bit released);
+      if (!released) begin
+        grid_release_edges = 0;
+        return;
+      end
+      if (released_edges[CLOCK_CORE] < SYNC_EDGES || grid_release_edges > SYNC_EDGES)
+        return;
+      grid_release_edges++;
+      if (reset_low_edges[0][CLOCK_GRID] < SYNC_EDGES && reset_low_edges[1][CLOCK_GRID] < SYNC_EDGES)
+        return;
+      if (grid_release_edges <= SYNC_EDGES) begin
+        if (in_ready !== 1'b0)
+          fail($sformatf("grid_in_ready is high at grid edge %0d after the core domain left its reset",
+                         grid_release_edges));
+        if (out_valid !== 1'b0)
+          fail($sformatf("grid_out_valid is high at grid edge %0d after the core domain left its reset",
+                         grid_release_edges));
+      end else
+        releases_checked++;
+    endfunction
+
     // One clk_grid edge
     function void grid_edge(logic core_reset_n, logic grid_reset_n, logic in_ready, logic out_valid,
                             logic [127:0] out_data);
@@ -1560,9 +1588,10 @@ package masvingo_bench_pkg;
       track_reset(CLOCK_GRID, core_reset_n, grid_reset_n);
       if (reset_hold_edges[CLOCK_CORE] > SYNC_EDGES + 1 && reset_hold_edges[CLOCK_GRID] > SYNC_EDGES + 1)
         check_reset_output(out_data);
+      released = core_reset_n === 1'b1 && grid_reset_n === 1'b1;
+      check_release(in_ready, out_valid, released);
       if (!checks_armed)
         return;
-      released = core_reset_n === 1'b1 && grid_reset_n === 1'b1;
       if (!released) begin
         if (in_ready !== 1'b0)
           fail("grid_in_ready is not low while a reset is asserted");

@@ -1487,6 +1487,7 @@ module masvingo_fft_tb;
     read_register(REG_STATUS, value);
     if (value[0] != 1'b0)
       bench.fail("STATUS shows a pencil in flight after the reset");
+    $display("the grid port stayed shut for two grid edges after each of %0d releases", bench.releases_checked);
   endtask
 
   task automatic run_core_reset();
@@ -1913,6 +1914,107 @@ module masvingo_fft_tb;
     expect_register(REG_DROP_RANGE, 0);
   endtask
 
+  // Arrival masks across a reset of clk_core. One fragment of the base pass and one of the pass after it land in
+  // every engine and slot, and a second copy of each is counted as a duplicate. After a reset with rst_grid_n held
+  // high, the same fragments must land again, since the reset clears both masks of every slot.
+  localparam int MASK_NODE = 'h3c;
+
+  task automatic send_mask_set(int expected, string what);
+    int value, base_part, ahead_part;
+    for (int slot = 0; slot < 8; slot++)
+      for (int engine = 0; engine < 4; engine++) begin
+        base_part = (engine + slot) % 16;
+        ahead_part = (engine + 3 * slot + 5) % 16;
+        bench.push_random_fragment(bench.fragment_header(bench.landing_of(MASK_NODE, engine, slot, base_part),
+                                                         PEER_NODE, 0));
+        bench.push_random_fragment(bench.fragment_header(bench.landing_of(MASK_NODE, engine, slot, ahead_part),
+                                                         PEER_NODE, 1));
+      end
+    wait_quiet_link(bench.data_vc(0), what);
+    wait_quiet_link(bench.data_vc(1), what);
+    read_register(REG_DROP_DUP, value);
+    $display("cycle %0d: %s sent, DROP_DUP reads %0d", bench.core_cycle, what, value);
+    if (value != expected)
+      bench.fail($sformatf("DROP_DUP reads %0d after %s, expected %0d", value, what, expected));
+  endtask
+
+  task automatic configure_mask_node();
+    bench.write_register(REG_NODE_ID, MASK_NODE);
+    bench.write_entry(0, 1'b0, 1'b1, 1'b0, 1, MASK_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
+    bench.write_entry(1, 1'b0, 1'b1, 1'b0, 2, MASK_NODE << 9, PENCIL_KMASK, PENCIL_SMASK);
+    check_mirror();
+  endtask
+
+  task automatic run_reset_masks();
+    configure_mask_node();
+    send_mask_set(0, "64 fragments of passes 0 and 1, one per engine and slot");
+    send_mask_set(64, "a second copy of each");
+
+    // Reset clk_core alone, then configure the node again
+    apply_reset(1'b1, 1'b0, 8);
+    wait_link();
+    $display("cycle %0d: rst_core_n released, 8 credits granted on each VC; %0d releases checked at the grid port",
+             bench.core_cycle, bench.releases_checked);
+    expect_register(REG_DROP_DUP, 0);
+    configure_mask_node();
+    send_mask_set(0, "the same 64 fragments after the reset");
+    send_mask_set(64, "a second copy of each after the reset");
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_DROP_BAD, 0);
+  endtask
+
+  // Fragments of two passes that meet at one engine. VC 1 sends all of its fragments to a busy engine, and VC 0 sends
+  // two of every three there and the third to a spare engine, so the busy engine gets more than it can write. A
+  // fragment for the spare engine is then granted while one on VC 1 still waits for the busy engine. Each round takes
+  // another busy engine, and every fragment must land where its header says, which a second copy of each shows.
+  localparam int SHARED_ROUNDS = 4;
+  localparam int SHARED_PER_VC = 12;
+
+  task automatic run_shared_engine();
+    int busy, spare, engine, tag, index;
+    int landed [2][4];
+    logic [127:0] headers [$];
+    configure_mask_node();
+    for (int pass_tag = 0; pass_tag < 2; pass_tag++)
+      for (int target = 0; target < 4; target++)
+        landed[pass_tag][target] = 0;
+
+    // Queue every round at once, one pass on each VC
+    for (int round = 0; round < SHARED_ROUNDS; round++) begin
+      busy = round;
+      spare = (round + 3) % 4;
+      for (int count = 0; count < 2 * SHARED_PER_VC; count++) begin
+        tag = count % 2 == 0 ? 1 : 0;
+        engine = tag == 0 && count % 6 == 5 ? spare : busy;
+        index = landed[tag][engine]++;
+        headers.push_back(bench.fragment_header(bench.landing_of(MASK_NODE, engine, index % 8, index / 8), PEER_NODE,
+                                                tag));
+      end
+      $display("round %0d: engine %0d takes fragments from VCs 0 and 1, engine %0d every third one from VC 0", round,
+               busy, spare);
+    end
+    foreach (headers[position])
+      bench.push_random_fragment(headers[position]);
+    wait_quiet_link(bench.data_vc(0), "the fragments for the shared engines");
+    wait_quiet_link(bench.data_vc(1), "the fragments for the shared engines");
+    read_register(REG_DROP_DUP, index);
+    $display("cycle %0d: %0d fragments sent, DROP_DUP reads %0d", bench.core_cycle, headers.size(), index);
+    if (index != 0)
+      bench.fail($sformatf("DROP_DUP reads %0d after %0d distinct fragments", index, headers.size()));
+
+    // A second copy of each must meet its landed first copy
+    foreach (headers[position])
+      bench.push_random_fragment(headers[position]);
+    wait_quiet_link(bench.data_vc(0), "the second copies");
+    wait_quiet_link(bench.data_vc(1), "the second copies");
+    read_register(REG_DROP_DUP, index);
+    $display("cycle %0d: second copies sent, DROP_DUP reads %0d", bench.core_cycle, index);
+    if (index != headers.size())
+      bench.fail($sformatf("DROP_DUP reads %0d after a second copy of %0d fragments", index, headers.size()));
+    expect_register(REG_DROP_RANGE, 0);
+    expect_register(REG_DROP_BAD, 0);
+  endtask
+
   initial begin : main
     start_bench();
     case (test_name)
@@ -1927,6 +2029,8 @@ module masvingo_fft_tb;
         run_landing();
         start_part("last_pencil", "a pass whose first pencil needs the last pencil of the pass before");
         run_last_pencil();
+        start_part("shared_engine", "fragments of two passes on two VCs that meet at one engine");
+        run_shared_engine();
       end
       "transform": run_transform();
       "backpressure": run_backpressure();
@@ -1948,7 +2052,12 @@ module masvingo_fft_tb;
         start_part("run_ahead", "late input from one peer while another runs two passes ahead");
         run_run_ahead();
       end
-      "transmit": run_transmit();
+      "transmit": begin
+        start_part("transmit", "the output arbiter, credits and packet order on the link");
+        run_transmit();
+        start_part("reset_masks", "fragments of two passes land in every engine and slot again after a core reset");
+        run_reset_masks();
+      end
       "drops": begin
         start_part("drops", "register access rules, full response buffer, dropped fragments and flits");
         run_drops();
