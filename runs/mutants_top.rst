@@ -81,28 +81,37 @@ Still surviving
 None of these five changes the ports in a run that fits the bench, so the
 control score stays at 15 of 20.
 
-* **90.** The words of the output FIFO are written in pairs, one packet's
-  two beats in consecutive cycles, and the pointers restart at 0 after every
-  reset. An odd word is therefore always written before the read pointer
-  reaches it, and its stale value never shows on ``grid_out_data``. Word 0
-  shows during every reset and the even words show when the output idles
-  after a reset, and the bench now catches a lost reset of each of these.
-  The drawn word passes these checks, so it is an odd one.
-* **98.** A quarter's record is loaded from the map copy with the quarter's
-  first packet, in the cycle in which that packet can first set a pending
-  row. A staged header reads the record only for a pending row, so the reset
-  value is never read.
-* **102.** The core side takes an input FIFO word only once the synchronized
-  write pointer shows it written, and the word goes nowhere else.
+* **90.** The mutated design shows that the drawn word is word 1 of the
+  output FIFO. The words are written in pairs, one packet's two beats in
+  consecutive ``clk_core`` cycles, and the pointers restart at 0 after every
+  reset. In the first lap after a reset the FIFO cannot be full, so the
+  second beat never waits, and the grid side can take word 0 only two
+  ``clk_grid`` edges after it was written. Word 1 is therefore always written
+  before the read pointer reaches it, and its stale value never shows on
+  ``grid_out_data``. Word 0 shows during every reset and the even words show
+  when the output idles after a reset, and the bench catches a lost reset of
+  each of these.
+* **98.** The drawn record is that of quarter 3. A quarter's record is
+  loaded from the map copy with the quarter's first packet, in the cycle in
+  which that packet can first set a pending row. A staged header reads the
+  record only for a pending row, so the reset value is never read.
+* **102.** The change keeps the write enable of the input FIFO's words on
+  while the grid side is held in reset, so a beat offered then is written
+  into the free word at the write pointer, and the pointer does not move.
+  The core side takes a word only once the synchronized write pointer has
+  passed it, and by then the word has been written again with a beat that
+  was taken. Either reset empties both sides at once, so no word that the
+  core side could still read is overwritten.
 * **110.** With the change, ``slot_copy[3]`` is set at the other pencil starts
   and kept at slot 3's own. Pencils start in pass and slot order, so the
   start just before slot 3's is slot 2's, of the same pass, and it sets the
-  same copy. The next pass's slot 0 start, which changes the copy, comes at
-  least 12 slots after slot 3's stage 5.
+  same copy. The next pass's slot 0 start, which changes the copy, comes
+  after slot 7's start, which is at least two turns of stream Y (12 slots)
+  after slot 3's. Slot 3's results end six slots after its start.
 * **99.** ``PASS_COUNT`` reaches bit 13 after 8,192 pass starts. A pass takes
-  at least 24 slots (1,536 cycles), so that is 12.6 million cycles, about
-  five minutes at the bench's speed, against the 40 seconds that the
-  sign-off allows all twelve runs together.
+  at least 24 slots (1,536 cycles), so that is 12.6 million cycles, five to
+  seven minutes at the bench's 30,000 to 40,000 cycles per second, against
+  the 40 seconds that the sign-off allows all twelve runs together.
 
 A scratch copy of the RTL carried the signals of mutants 98, 102 and 110
 beside the real ones, with a check that each equals the real one wherever it
@@ -129,3 +138,158 @@ table, by which every ``clk_core`` register returns to its reset value, the
 grid FIFOs included. Mutant 94's other effect, a hold of Y's slot start
 at the wrong phase, does not show in ``idle_start``, whose Y pencils kept
 345 cycles with the mutant.
+
+Seeds 2 and 3, and the ECO's copy
+---------------------------------
+
+The mutant check was run on the released sources with ``--seed 2`` and
+``--seed 3``, and on the ECO's patched copy (``signoff/masvingo_fft_eco1.toml``)
+with its own draw and both seeds. The ECO changes only ``cfg.sv``, and each of
+its draws left the same survivors as the release's draw with the same seed.
+The "before" figures come from the bench of 69e8701, in the folders
+``mut_top_s0``, ``mut_top_s2``, ``mut_top_s3``, ``mut_eco_s0``,
+``mut_eco_s2`` and ``mut_eco_s3`` under ``build/signoff/``. The "after"
+figures come from the bench of bf51017 (its ECO patch rebased in 75cbd84),
+in the same folders with ``_after`` added.
+
+=================  ========================  ========================
+draw               before (all, control)     after (all, control)
+=================  ========================  ========================
+release, seed 0    30 of 30, 15 of 20        30 of 30, 15 of 20
+release, seed 2    27 of 30, 20 of 20        29 of 30, 20 of 20
+release, seed 3    27 of 30, 16 of 20        28 of 30, 16 of 20
+ECO, seed 0        30 of 30, 15 of 20        30 of 30, 15 of 20
+ECO, seed 2        27 of 30, 20 of 20        29 of 30, 20 of 20
+ECO, seed 3        27 of 30, 16 of 20        28 of 30, 16 of 20
+=================  ========================  ========================
+
+The draw with seed 0 is the one treated above, and its five survivors
+remain in both sources. The survivors of seeds 2 and 3 in top logic are
+below, with the numbers that both sources give them.
+
+======  ======  ===========================  ==============================  ==========================================
+seed    mutant  place                        change                          answer
+======  ======  ===========================  ==============================  ==========================================
+2       15      ``reset_sync.sv:13``,        ``stage1`` is never reset, so   caught by the new check of the grid port
+                ``u_grid_if``                the core reset reaches the      at every release, in ``core_reset`` and
+                ``.u_core_rst_to_grid``      grid side one ``clk_grid``      ``transmit``
+                                             edge early
+2       19      ``rx_steer.sv:450``,         the reset of ``entry_upper``    changes no port, see below
+                ``entry_upper``              of engine 0, entry 2, goes to
+                                             engine 2, entry 2
+2       26      ``rx_steer.sv:598``,         ``ahead_mask`` of engine 1,     ``transmit``, part ``reset_masks``
+                ``ahead_mask``               slot 5 keeps its value
+                                             through a reset
+3       0       ``pass_ctl.sv:185``          bit 0 of ``ctl_slot`` toggles   changes no port, see below
+                                             in every cycle without a
+                                             pencil start
+3       2       ``rx_steer.sv:436``,         ``candidate[3][1]`` reads the   ``landing``, part ``shared_engine``
+                ``candidate``                engine bits of VC 3, which
+                                             does not exist, in place of
+                                             VC 1's
+3       110     ``out_path.sv:409``,         ``expect_valid`` of the last    changes no port, see below
+                ``expect_valid``             pencil's quarter is set in
+                                             every cycle
+======  ======  ===========================  ==============================  ==========================================
+
+Each place, with its loop copy, was read from the mutated design that the
+check writes for its draw, in which every change sits behind its number.
+
+New tests
+~~~~~~~~~
+
+* The bench now checks, at every release of a reset, that
+  ``grid_in_ready`` and ``grid_out_valid`` are still 0 at the first two
+  ``clk_grid`` edges after the core domain has left its reset (two
+  ``clk_core`` edges after both pins are high). The interface has both
+  handshakes wait until both synchronized resets are released in both
+  domains, and the plan releases every reset through a two-flop
+  synchronizer, so the core reset reaches the grid side two ``clk_grid``
+  edges after it leaves the core domain. Only a reset of ``rst_core_n``
+  alone shows mutant 15, because after a grid reset the grid side also
+  waits for its own reset to come back from the core side.
+* Part ``reset_masks`` lands one fragment of the base pass and one of the
+  pass after it in every engine and slot, shows with second copies that
+  ``DROP_DUP`` counts all 64, resets ``clk_core`` alone and sends the same
+  fragments again. They must land, and only their second copies count.
+* Part ``shared_engine`` sends fragments of passes 0 and 1 on VCs 0 and 1
+  to one busy engine per round, with every third fragment on VC 0 for a
+  spare engine. A fragment for the spare engine is then granted while VC
+  1's fragment waits for the busy one. Under mutant 2 the spare engine's
+  buffer is then loaded from VC 1's fragment in place of VC 0's, so VC 0's
+  fragment is lost and the spare engine's mask gets a bit that a later
+  fragment meets as a duplicate. ``DROP_DUP`` then reads 1 after the 96
+  first copies, where it must read 0.
+
+Each was first seen to fail on a build of the draw's mutated design with
+the new bench, from all ones as the mutant check runs it, and to pass with
+no mutant on::
+
+    mutant 15, core_reset:  ERROR ... grid_in_ready is high at grid edge 2 after the core domain left its reset
+    mutant 26, transmit:    ERROR ... DROP_DUP reads 1 after the same 64 fragments after the reset, expected 0
+    mutant 2, landing:      ERROR ... DROP_DUP reads 1 after 96 distinct fragments
+
+The reruns with the same seeds then caught each of them. In
+``mut_top_s2_after``, mutant 15 was caught by ``test=core_reset,seed=7``
+and mutant 26 by ``test=transmit,seed=11``. In ``mut_top_s3_after``, mutant
+2 was caught by ``test=landing,seed=13``. The ECO's reruns caught the same
+three, mutants 15 and 26 by ``test=transmit,seed=11`` in
+``mut_eco_s2_after`` and mutant 2 by ``test=landing,seed=13`` in
+``mut_eco_s3_after``.
+
+Bench after the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/masvingo_fft.toml --only design,bench,coverage -j 4
+--out build/signoff/bench_top_after`` passes on bf51017, with 99.86% of
+lines and 98.95% of branches, as before. The new parts add about 1,600
+cycles to ``transmit`` and 1,000 to ``landing``. ``tb/run.sh`` with
+``BENCH_STARTS=all`` passes all 60 runs, and its twelve runs from zeros
+took 7.5 s of CPU on a machine shared with other jobs (9.1 s on the bench
+of 69e8701 in the same session, so the difference is load). The ECO's
+``--only design,bench,coverage`` run on the rebased patch passes
+(``eco_bench``, 99.86% of lines and 99.30% of branches). The gate-level
+runs were not repeated.
+
+Survivors without a test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **19 (seed 2).** After a reset every entry of the landing buffers is
+  empty, and every empty entry is loaded in each cycle, the first cycle
+  after the reset included. ``entry_upper`` is read only for a valid entry
+  (in the landing write and in the in-flight compare) and on
+  ``land_index`` at the read pointer, which is 0 after a reset. The reset
+  value is therefore never read.
+* **0 (seed 3).** The change acts only on the path that holds
+  ``ctl_slot`` between pencil starts. The engines and ``out_path`` read
+  ``ctl_slot`` only with ``ctl_pencil_start``, which is 1 in exactly the
+  cycle after the start that loaded it, and starts are at least 64 cycles
+  apart.
+* **110 (seed 3).** ``expect_valid`` is read only for an odd quarter ``q``,
+  as the partner of even quarter ``q - 1``, and only with a match of
+  ``expect_tag`` and ``expect_high``, which always describe the last pencil
+  started in quarter ``q``. Let the even quarter's pencil be slot
+  ``q - 1 + 4h`` of some pass. If slot ``q + 4h`` of that pass has started
+  when the walk of the window is chosen, it is that last pencil and its
+  results have not begun, so the real flag is set too. If it has not, the
+  last pencil started in quarter ``q`` is slot ``q`` of the same pass
+  (``h`` = 1) or slot ``q + 4`` of the pass before (``h`` = 0), whose high
+  bit differs, or none since the reset. The flag that the change leaves set
+  therefore never changes the choice of a walk.
+
+What was not checked in these draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors inside the engine partitions (seed 3: 5, 91, 95 and 104) are
+counted in the scores but not treated here. No formal tool was run on the
+arguments for 19, 0 and 110. A scratch copy of the RTL carried each changed
+signal beside the real one, with a message wherever the two would be read
+differently (for 110, whenever a walk was chosen). In the twelve runs from
+five starts each, the messages for 19 and 110 never appeared. That for 0
+appeared only from one random start, before the first reset had acted, when
+the real ``ctl_slot`` is random too. This supports the reasoning but is no
+proof. The check for mutant 15 rests on the two-flop synchronizers of the
+plan, since the interface does not give the number of edges. Mutant 2 reads past the end of ``engine_hot``, so what it does
+depends on how the simulator treats that read. On the scratch build the
+part caught it from zeros and from all ones, and from a random start the
+landing part before it already failed.
