@@ -307,6 +307,15 @@ either reset, after release         ``grid_in_ready`` and ``grid_out_valid``
                                     0.
 ==================================  ===========================================
 
+A reset pulse of any length acts as a whole reset, even one that starts and
+ends between two clock edges. Each synchronizer has two stages. A domain
+leaves reset at the second edge of its clock after its pin rises, and the
+engines take the core reset one edge after the top's own logic. The other
+domain learns of the release two of its own edges later, so
+``grid_in_ready`` and ``grid_out_valid`` stay 0 for at least the first two
+``clk_grid`` edges after the core domain has left a reset, even when
+``rst_grid_n`` stayed high.
+
 Register map
 ------------
 

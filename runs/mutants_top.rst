@@ -251,6 +251,29 @@ of 69e8701 in the same session, so the difference is load). The ECO's
 (``eco_bench``, 99.86% of lines and 99.30% of branches). The gate-level
 runs were not repeated.
 
+Scores on the joined bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two sets of new tests were written side by side on the bench of
+69e8701 and then joined in f5340da, whose bench is that of 0315b10 as
+well. All nine draws were made again on the joined bench, each with
+``signoff run CONFIG --only mutants [--seed N] -j 3`` and its own folder
+``build/signoff/mutf_LEVEL_sN``. Each pair gives the draw over all modules
+and the control draw:
+
+=================  ========================  ========================  ====================================
+draw               ``fft_engine``            ``masvingo_fft``          ``masvingo_fft_eco1``
+=================  ========================  ========================  ====================================
+sign-off's seed    29 of 30, 18 of 20        30 of 30, 15 of 20        30 of 30, 15 of 20
+seed 2             30 of 30, 20 of 20        29 of 30, 20 of 20        29 of 30, 20 of 20
+seed 3             29 of 30, 18 of 20        28 of 30, 17 of 20        28 of 30, 17 of 20
+=================  ========================  ========================  ====================================
+
+Every survivor of these runs is one named in this record or, inside the
+engines, in :doc:`mutants_engine`. Seed 3 gains one over the table above,
+mutant 91 of ``u_engine_nw``, which the engine's part ``short_reset``
+catches.
+
 Survivors without a test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -288,8 +311,8 @@ differently (for 110, whenever a walk was chosen). In the twelve runs from
 five starts each, the messages for 19 and 110 never appeared. That for 0
 appeared only from one random start, before the first reset had acted, when
 the real ``ctl_slot`` is random too. This supports the reasoning but is no
-proof. The check for mutant 15 rests on the two-flop synchronizers of the
-plan, since the interface does not give the number of edges. Mutant 2 reads past the end of ``engine_hot``, so what it does
+proof. The check for mutant 15 rests on the two-flop synchronizers, whose edge
+counts the interface now states (Resets). Mutant 2 reads past the end of ``engine_hot``, so what it does
 depends on how the simulator treats that read. On the scratch build the
 part caught it from zeros and from all ones, and from a random start the
 landing part before it already failed.
