@@ -6,17 +6,21 @@ Release 1.1
 
 Release 1.1 is ECO 1 on the routed layout of release 1.0: a configuration
 write now clears each of the four drop counters (:doc:`interface`, Register
-map). It is the design of commit 58ad0e8. One ``make signoff`` from a clean
-checkout of 93eb298, with an empty ``build/``, rebuilt release 1.0 first and
-then made the ECO on its routed database, and the ECO's whole sign-off ran
-again at 58ad0e8 on the same build, after its bench gained one test. Every
-figure below comes from those runs, whose record is *Sign-off of releases
-1.0 and 1.1 from a clean checkout* in ``runs/``. The ECO itself is recorded
-in *ECO 1 on the released top*.
+map). Its design is that of commit 58ad0e8, the released RTL with the
+patch in ``eco/eco1/`` and the ECO's stage on the released database. It
+was first signed off at 58ad0e8, in the runs of *Sign-off of releases 1.0
+and 1.1 from a clean checkout* in ``runs/``. The testbench then gained
+tests for the surviving mutants of both levels, with the RTL, the layout
+scripts and the ECO unchanged, and one ``make signoff`` from a clean
+checkout of 8791f77 signed off all three configurations again. Its record
+is *Sign-off of release 1.1 with the grown testbench*, and every figure
+below comes from it. The ECO itself is recorded in *ECO 1 on the released
+top*.
 
-The RTL and the testbench of release 1.0 stay as released. The ECO's
-changes to them are the patches in ``eco/eco1/``, which ``make`` applies to
-a copy, and the ECO is made by ``eco/eco1/eco.tcl`` on the released
+The RTL of release 1.0 stays as released. The testbench in ``tb/`` has
+grown since, and the release's sign-off runs it on that RTL. The ECO's
+changes to both are the patches in ``eco/eco1/``, which ``make`` applies
+to a copy, and the ECO is made by ``eco/eco1/eco.tcl`` on the released
 database. The engines are reused as built.
 
 =========================================  =========================================
@@ -39,17 +43,10 @@ level                    verdict
 =======================  ============================
 ``fft_engine``           SIGNOFF PASS, 29 checks
 ``masvingo_fft``         SIGNOFF PASS, 31 checks
-``masvingo_fft_eco1``    SIGNOFF PASS, 31 checks; with
-                         ``--release``, 32 checks
+``masvingo_fft_eco1``    SIGNOFF PASS, 32 checks
 =======================  ============================
 
-The engine's and the top's verdicts come from the ``make signoff`` at
-93eb298, the ECO's from its whole sign-off at 58ad0e8. In the ``make
-signoff`` the ECO had failed only the record check, for want of a row of
-its figures. The project's own checks passed on both top layouts there. The
-ECO's run with the release bars (``signoff run --release``), on the same
-build after its figures were recorded, passed too, the record among its 32
-checks.
+The project's own checks passed on both top layouts in the same run.
 
 ========================================  ==========================================
 figure of release 1.1                     result
@@ -62,13 +59,17 @@ flat setup and hold                       +61.4 ps and +5.9 ps, as in release 1.
 static IR drop, top                       1.65% (VDD) and 1.52% (VSS), as in release
                                           1.0
 dimension time                            1,609 cycles mean, 1,685 worst
+bench coverage, patched copy              99.9% of lines, 99.3% of branches
+mutants caught, sign-off's draw           30 of 30, 15 of 20 in control logic
 ========================================  ==========================================
 
 Open in release 1.1: nothing in ``signoff/pending``. The same-cycle clear
 is driven at the ports on ``DROP_BAD`` alone, and the clear at 0xFFFF too,
 as the README's weaknesses say. The weaknesses of release 1.0 below still hold,
 but for the read-back, which now routes on one partition's reserved M6
-tracks and checks hold.
+tracks and checks hold, and for the mutants, whose survivors now all have
+an argument (*Surviving mutants of the top* and *of the engine* in
+``runs/``).
 
 Release 1.0
 -----------
@@ -76,9 +77,9 @@ Release 1.0
 Release 1.0 of ``masvingo_fft`` is the design of commit 8823151, built and
 signed off by one ``make signoff`` from a clean checkout with an empty
 ``build/``. Every figure below comes from that run, whose record is
-*Sign-off from a clean checkout* in ``runs/``. Later commits keep its RTL,
-testbench and layout scripts, and ``make`` still rebuilds its database byte
-for byte, as the sign-off of release 1.1 showed.
+*Sign-off from a clean checkout* in ``runs/``. Later commits keep its RTL
+and layout scripts, and ``make`` still rebuilds its database byte for byte,
+as the sign-offs of release 1.1 showed. Its testbench has grown since.
 
 Contents
 ~~~~~~~~
@@ -150,3 +151,53 @@ thin (+5.9 ps in the engines), five control mutants survive at the top
 (four shown to change no port, one needing 8,192 passes), the bench checks
 landing credits loosely, and the read-back of the views routes no node
 signal on the partitions' reserved M6 tracks and checks no hold.
+Building the releases
+---------------------
+
+Each release is rebuilt from this repository by ``make``. The targets below
+write its layouts, views and checks under ``build/``.
+
+============================================  ============================================================
+target                                        result
+============================================  ============================================================
+``make synth-engine``, ``make synth-top``     netlists under ``build/LEVEL/1_synth.v``
+``make final-engine``, ``make final-top``     routed layouts and GDS, one checkpoint a stage
+``make top-views``                            the top's release views, LEF and Liberty at three corners in
+                                              both modes, under ``build/masvingo_fft/views/``
+``make release-views``                        copies the built release views over the committed ones in
+                                              ``views/``
+``make readback``                             reads the committed views into an empty node, routes across
+                                              it on M7 and over one partition on M6, times setup and hold
+                                              at a link pin each way, then fails on its broken copies
+``make views``                                hand-off views under ``build/views/``: GDS, LEF, Liberty,
+                                              netlist, SPEF, SDC, rule report
+``make bench``                                the top-level testbench, every run
+``make model``                                the reference model's tests and the exchange models (Murphi,
+                                              outside CI)
+``make model-throughput``                     the schedule model of the sustained workload
+``make scan-shift``                           scan shift simulation of both routed levels
+``make xprop``                                four-state simulation of the RTL: no control output unknown
+                                              after reset
+``make flat-timing``                          flat timing of both levels at the slow and fast corner
+``make slvt-share``                           the SLVT share of both levels' final netlists
+``make rule-report``                          the rule report of both routed levels
+``make floorplan-final``                      the floorplan and scan check of both routed levels
+``make clock-report``                         the clock reports through the hierarchy
+``make eco``                                  ECO 1: the patched copy of the sources, its synthesis, and
+                                              the change on the released routed top, under
+                                              ``build/masvingo_fft_eco1/``
+``make eco-views``                            the ECO's abstract and timing views
+``make release-eco-views``                    copies them over the committed ones in ``views/``
+``make eco-delta``                            the cells that synthesis of the patched unit puts behind the
+                                              new decode, which bound the ECO's cells
+``make eco-handoff``                          the release 1.1 hand-off under
+                                              ``build/views_masvingo_fft_eco1/``
+``make eco-CHECK``                            the project's check CHECK (``slvt-share``, ``scan-shift``,
+                                              ``xprop``, ``flat-timing``, ``clock-report``,
+                                              ``rule-report``, ``floorplan-final``, ``readback``) on the
+                                              ECO's layout and views
+``make signoff``                              every level to GDS and the ECO on the released top, the
+                                              whole sign-off of the engine, the top and the ECO, and every
+                                              project check above on both top layouts; fails if any step
+                                              failed
+============================================  ============================================================

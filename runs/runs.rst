@@ -34,6 +34,9 @@ run                                  stage         WNS (ps)  TNS      hold    ov
 :doc:`signoff_1` (engine)            sign-off      +62.2     0        +5.9    2           0      6,360
 :doc:`signoff_1` (top)               sign-off      +69.8     0        +8.4    1           0      61,059
 :doc:`masvingo_fft_eco1`             ECO           +69.8     0        +8.4    n/a         0      61,067
+:doc:`signoff_3` (engine)            sign-off      +62.2     0        +5.9    2           0      6,360
+:doc:`signoff_3` (top)               sign-off      +69.8     0        +8.4    1           0      61,059
+:doc:`signoff_3` (ECO)               sign-off      +69.8     0        +8.4    n/a         0      61,067
 ===================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
@@ -45,7 +48,8 @@ corner and hold at the worst corner, on its extracted parasitics.
 :doc:`signoff_1` is the whole sign-off of both levels from a clean
 checkout, on which release 1.0 rests. :doc:`masvingo_fft_eco1` is ECO 1 on
 the released top, and :doc:`signoff_2` the whole sign-off of releases 1.0
-and 1.1 from a clean checkout.
+and 1.1 from a clean checkout. :doc:`signoff_3` repeats it after the
+testbench grew, with the same layouts.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which
