@@ -187,3 +187,86 @@ sign-off's draw and one with ``--seed 2``, 157 windows each, both clean. By
 a rough count of the first draw, about 10 of its windows lie in the box
 that holds the new cells, so the rest of that box is covered by the
 router's own rule check alone.
+
+Design rule coverage of the change
+----------------------------------
+
+The sign-off's design rule check runs the kit's deck on a sample of 157 of
+the die's 782 windows, and ``--seed`` draws another sample. The windows
+form a grid of 34 columns by 23 rows, each 9.815 x 9.673 um. Each cut
+holds the shapes that come within about 0.6 um of its window, with a few
+whole cells from farther out. ``eco/eco1/drc_windows.py`` lists the
+windows that the change touches and reports which draws checked each of
+them. A window counts as touched where an added cell, or a wire or via of
+a rerouted net, overlaps it. The script places each cut on the window
+that holds most of its shapes within 0.75 um. A window counts as checked
+only where a draw's cut is placed on it, not where it falls in the margin
+of a neighbour's cut.
+
+The script finds the rerouted nets by comparing the routing of each net in
+the released DEF with the routing in the ECO's DEF. It finds 176, the same
+count as the sign-off's ``nets_rerouted``. These are the 173 nets of the
+change record and three that the router took along (``net13711``,
+``net1514`` and ``net21614``). The 85 new cells and the 176 nets touch 20
+windows, in columns 13 to 16 and rows 9 to 20. The reach down column 15
+comes from the count strobes of ``u_rx_steer.cnt_dup`` and ``cnt_range``,
+whose registers stand about 75 um below the counters, and from
+``net21614``, one of the nets that the router took along.
+
+Six draws were added to the two that existed, with ``signoff run
+signoff/masvingo_fft_eco1.toml --only drc --seed N --out
+build/signoff/eco1_drc_seedN -j 4`` for seeds 3 to 8, two at a time. Each
+took 54 to 59 minutes while other jobs shared the machine. Every draw ran
+on the same DEF and GDS, and every one passed with no judged marker.
+
+=====  ========  ===============  =================  =============  ==============
+seed   windows   touched windows  newly checked      judged         stock markers,
+       checked   checked          touched windows    markers        not judged
+=====  ========  ===============  =================  =============  ==============
+none   157       15               15                 0              75,388
+2      157       16               3                  0              77,324
+3      157       13               1                  0              75,511
+4      157       15               0                  0              74,783
+5      157       15               0                  0              75,882
+6      157       18               0                  0              76,984
+7      157       14               0                  0              74,219
+8      157       16               0                  0              75,951
+=====  ========  ===============  =================  =============  ==============
+
+The draw without a seed is the sign-off's own, read here from the run in
+``build/signoff/eco1_drc``, and the others are in
+``build/signoff/eco1_drc_seedN``. Together they checked 19 of the 20
+touched windows. The last new one came with seed 3, and seeds 4 to 8
+added none. The script's summary of the eight draws::
+
+   drc_windows: eco1_drc_seed8: 157 windows, verdict PARTIAL, drc pass, 0 judged markers
+   drc_windows: 19 of 20 touched windows checked, 1 left: c16r18
+   drc_windows: FAIL: 1 touched windows are not checked by any draw
+
+The window left is c16r18, from 157.045 to 166.860 um in x and from
+174.115 to 183.788 um in y. About three quarters of it lies over the
+black box of ``u_out_path.u_stage3.u_ram``, and the rest is rows of cells
+along its left edge and its top. No added cell stands in it. Eight
+rerouted nets cross it on M3 to M7. They are the released address nets
+that feed the new decode (``_010857_``, ``_010860_``, ``_010861_``,
+``_010865_`` to ``_010868_`` and ``_010871_``). Their wires there are
+covered by the router's own rule check alone, which reported no
+violation. The eight draws together cut 323 different windows, by a
+one-off count with the script's placement of the cuts. Most lie in the
+columns of standard cells and in the top four rows, and c16r18 was never
+among them, so more seeds may not reach it either.
+
+You can rerun the count over any set of draws::
+
+   python3 eco/eco1/drc_windows.py --require-all build/signoff/eco1_drc/drc build/signoff/eco1_drc_seed2/drc ...
+
+It exits 1 when a draw has a judged marker or a failed design rule check,
+and when a folder has no window files or holds a file that it cannot
+read. With ``--require-all`` it also exits 1 while a touched window is
+unchecked. It was seen to fail on an empty folder, which it reported as
+holding no window files, and on a marker database cut short.
+
+The script does not count the fillers that the ECO removed and the
+finishing stage put back. A one-off comparison of the two DEFs' components
+placed every changed filler in a touched window. The stock markers in the
+touched windows were not examined.
