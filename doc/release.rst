@@ -63,7 +63,10 @@ bench coverage, patched copy              99.9% of lines, 99.3% of branches
 mutants caught, sign-off's draw           30 of 30, 15 of 20 in control logic
 ========================================  ==========================================
 
-Open in release 1.1: nothing in ``signoff/pending``. The same-cycle clear
+Open in release 1.1: nothing in ``signoff/pending``. Eight design rule
+draws on the ECO's layout checked 19 of the 20 windows that the change
+touches, all clean, and the last rests on the router's own rule check
+(*ECO 1 on the released top*, Design rule coverage of the change). The same-cycle clear
 is driven at the ports on ``DROP_BAD`` alone, and the clear at 0xFFFF too,
 as the README's weaknesses say. The weaknesses of release 1.0 below still hold,
 but for the read-back, which now routes on one partition's reserved M6

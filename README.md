@@ -10,46 +10,29 @@ times) under a top (`masvingo_fft`) with 28 SRAM macros in all.
 
 <img src="runs/masvingo_fft_route.png" alt="Routed top: four engine partitions around the spine of staging banks, with the network and grid logic in the north strip" width="480">
 
-## Release 1.1
+## Releases
 
-Release 1.1 is ECO 1 on the routed layout of release 1.0: a configuration
-write of any value now clears each of the four drop counters, so that node
-software can start a new count without a reset. It is signed off at every
-level. One `make signoff` from a clean checkout of commit 93eb298, with an
-empty `build/`, rebuilt release 1.0 byte for byte, built the ECO on its
-routed database, and gave **SIGNOFF PASS** for `fft_engine` and
-`masvingo_fft`. Every project check passed on both top layouts. The ECO's
-own configuration `masvingo_fft_eco1` passed 31 checks in that run and
-failed only the record check, which had no row of its figures yet. Its
-bench then gained one test (58ad0e8, which changes only the bench patch),
-and its whole sign-off on the same clean build, with `--record`, gave
-**SIGNOFF PASS**, and so did its run with the release bars (`signoff run
---release`, 32 checks, the record among them) (`runs/signoff_2.rst`). The ECO adds 85 cells, moves,
-removes and resizes none, reroutes 176 nets, and leaves the abstract byte
-for byte as released (`runs/masvingo_fft_eco1.rst`). Its RTL and bench
-changes are patches in `eco/eco1/`, which `make` applies to a copy, since
-the released `rtl/` and `tb/` stay as they are. The CI dry run at 58ad0e8,
-from a clean clone with an empty HOME, passed 12 of 12 steps.
+| release | design | verdict | record |
+|---|---|---|---|
+| 1.0 | commit 8823151 | SIGNOFF PASS at `fft_engine` and `masvingo_fft` | `runs/signoff_1.rst` |
+| 1.1: ECO 1, a write clears the drop counters | release 1.0's layout with 85 cells added by the ECO of commit 58ad0e8 | SIGNOFF PASS at `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, again at 8791f77 with the grown testbench | `runs/signoff_3.rst` |
 
-`doc/release.rst` lists what each release holds, and
-`doc/integration.rst` tells the node integrator what changes (register
-behaviour and timing views only) and which views to take. The release 1.1
-timing views are `views/masvingo_fft_eco1_*.lib`, beside release 1.0's, and
-`make eco-handoff` writes its GDS, netlists, SPEF, SDC and rule report.
-
-The specification, the interface and the design review are in `doc/`
-(reStructuredText, start at `doc/index.rst`). The run records are in
-`runs/`, and `runs/runs.rst` holds the table of runs.
+Every verdict comes from one `make signoff` from a clean checkout with an
+empty `build/`, and each record holds its lines. The latest, of commit
+8791f77, signed off all three configurations. `doc/release.rst` gives what
+each release holds, `doc/integration.rst` tells the node integrator which
+views to take, and `runs/runs.rst` holds the table of runs. The
+specification, interface and design review are in `doc/` (start at
+`doc/index.rst`).
 
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated,
-from the `make signoff` of commit 93eb298 (`runs/signoff_2.rst`), whose
-release 1.0 figures are those of release 1.0's own sign-off
-(`runs/signoff_1.rst`). The release 1.1 column gives the ECO's figure where
-it differs. Sign-off figures come from the `signoff` command, the rest from
-the project's own scripts in the same `make signoff`. Figures that rest on
-the SRAM's typical-only timing view are estimates.
+from the sign-off command in the `make signoff` of commit 8791f77
+(`runs/signoff_3.rst`), or from the project's own scripts in the same run.
+Release 1.1 keeps release 1.0's layout and figures except where its column
+says otherwise. Figures on paths through an SRAM rest on its typical-only
+timing view and are estimates.
 
 | target | specification | release 1.0 | release 1.1 | source |
 |---|---|---|---|---|
@@ -62,29 +45,36 @@ the SRAM's typical-only timing view are estimates.
 | port budgets | net 400 ps, grid 600 ps | sign-off's `sdc` and port skew checks pass; 11.9 ps port skew | same | top whole run |
 | SLVT share | at most 32% of cells | engine 11.4%, top 5.6% own, 8.1% with the engines | same | `make slvt-share` |
 | partition outline | 53% utilization, 1.5:1 | 53.0% at the floorplan, 133.920 x 89.370 um (1.4985:1) | same engine | `flow/check_floorplan.py` |
-| top outline | 3:2, plain channels at most 12 um | 333.720 x 222.480 um (1.500:1), 4.25 um channel | same, abstract unchanged | `flow/check_floorplan.py` |
+| top outline | 3:2, plain channels at most 12 um | 333.720 x 222.480 um (1.500:1), 4.25 um channel | same abstract | `flow/check_floorplan.py` |
 | layers | M1-M6 in partitions, M7 at the top, M8-M9 power | routing checks pass at both levels | same | whole runs |
 | static IR drop | 3%: 1% partition, 2% top | engine 0.77%; top 1.65% (VDD), 1.52% (VSS) | same | whole runs |
-| dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | same | bench `test=workload`; the schedule model gives 1,608 |
+| dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | same | bench `test=workload` |
 | credit return | at most 8 cycles without contention | met in every bench run | same | bench |
 | rule report | no low trunk, padding or reserved-track fault | 0 at both levels | 0 | `make rule-report`, `make eco-rule-report` |
-| DRC and LVS | no error beyond a stock block's | 0 at both levels in every window drawn (5 draws each); LVS clean | 0 in two draws of 157 windows; LVS clean | whole runs; `runs/masvingo_fft_route_3.rst` |
-| ECO: cells added, moved, removed, resized | at most 137, 0, 0, 0 (the ECO's own goals) | | 85, 0, 0, 0 | ECO whole run; `runs/masvingo_fft_eco1.rst` |
+| DRC and LVS | no error beyond a stock block's | 0 in every window drawn (5 draws a level); LVS clean | 0 in 8 draws, which checked 19 of the 20 windows that the change touches; LVS clean | whole runs; `runs/masvingo_fft_eco1.rst` |
+| ECO: cells added, moved, removed, resized | at most 137, 0, 0, 0 (the ECO's own goals) | | 85, 0, 0, 0 | ECO whole run |
 | ECO: nets rerouted | at most 180 (the ECO's own goal) | | 176 | same |
 
 The bench has 12 runs, which pass from zeros, all ones and three random
-starts, and at gate level. On the top it covers 99.9% of lines and 98.9% of
-branches and catches 30 of 30 mutants (15 of 20 in control logic); on the
-engine 100% and 100%, 28 of 30 (18 of 20). The ECO's patched bench covers
-99.9% of the patched RTL's lines and 99.3% of its branches and catches 30
-of 30 (15 of 20 in control logic); two further draws for review put 5
-mutants in the new clear logic, and all 5 are now caught. A single
-transform takes 6,836 cycles from grid in to grid out, of which its last
-pass 1,912. Power in the sustained workload is 257.5 mW at TT for the top
-in both releases, of which 229.9 mW in the engines and SRAMs, and 50.6 mW
-for one engine in its own run. Cells: 11,129 per engine and 49,886 in the
-top's own logic against the plan's about 11,100 and 50,000, and 94,402 in
-all levels together; the ECO adds 85 to the top's layout.
+starts, and at gate level. It covers 100% of the engine's lines and
+branches, 99.9% and 98.9% of the top's, and 99.9% and 99.3% of the ECO's
+patched copy. Its mutant scores in three draws, the sign-off's and those
+of seeds 2 and 3, are below, from the runs that `runs/mutants_engine.rst`
+and `runs/mutants_top.rst` name. Those records name every survivor, with
+the argument that it changes no port, or the run length that it needs.
+
+| level | sign-off's draw, all and control | seed 2 | seed 3 |
+|---|---|---|---|
+| `fft_engine` | 29 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
+| `masvingo_fft` and `masvingo_fft_eco1` | 30 of 30, 15 of 20 | 29 of 30, 20 of 20 | 28 of 30, 17 of 20 |
+
+Power in the sustained workload is 257.5 mW at TT for the top in both
+releases, 229.9 mW of it in the engines and SRAMs, and 50.6 mW for one
+engine in its own run. The sign-off's size check counts the cells of the
+synthesized netlist (`synth_cells`): 11,132 for the engine and 49,952 for
+the top's own logic, or 11,129 and 49,886 without buffers and ties
+(`logic_cells`, the figure held to the plan's 50,000), and 94,402 over all
+levels. Release 1.1 places 85 cells more at the top than release 1.0.
 
 ## Known weaknesses
 
@@ -92,29 +82,35 @@ Nothing is open in `signoff/pending`. These are not sign-off misses, but
 you should know them:
 
 * **DRC is sampled.** The deck runs on a sample of 10 um windows. Five
-  draws at each level found no judged marker, but together they covered
-  about 281 of the top's 782 windows and 81 of the engine's 126.
+  draws a level covered about 281 of the top's 782 windows and 81 of the
+  engine's 126. On the ECO's layout, eight draws checked 19 of the 20
+  windows that the change touches, with no judged marker. The last one,
+  where eight rerouted nets cross a staging SRAM, rests on the router's
+  own rule check.
 * **Thin hold margins**: +5.9 ps inside the engines (flat timing gives the
   same) and +8.4 ps at the top.
-* **Five control mutants survive at the top.** Four were shown to change no
-  port and one needs 8,192 passes (`runs/mutants_top.rst`).
+* **Surviving mutants.** Up to three at the engine and five at the top in
+  each draw. Each is argued to change no port, but for `PASS_COUNT` bit
+  13, which needs 8,192 passes. The arguments are reasoned, with a scratch
+  comparison in every run, and no formal proof. Two engine survivors (an
+  SRAM enable and the datapath clock gate held on) change only power. A
+  bench checker bound to the gate and SRAM cells caught them, but the
+  sign-off refuses a bench that reaches inside the design, so it was not
+  kept.
 * **The credit bound is checked loosely** on landing credits, because the
   engine's `land_ready` is not visible at the top's ports.
 * **The boundary clock window** (-34 to 0 ps) is derived from the engine's
-  port budgets; its late limit of 0 ps leaves the top's capture registers'
-  own hold time to the top's timing (plan, Boundary window).
-* **The read-back** routes node signals on the reserved M6 tracks of one
-  partition only (`u_engine_nw`), with walls in the node's strips to keep
-  them there, and times one input and one output pin of each link.
-* **The ECO's same-cycle clear is driven at the ports on `DROP_BAD` only.**
-  For `DROP_DUP` and `DROP_RANGE` a clear can meet a count only after a
-  dropped fragment has waited on its VC, which the ports give no cycle for,
-  so the bench tests those one cycle either side. A clear at 0xFFFF is also
-  tested on `DROP_BAD` alone, since saturating another counter takes about
-  65,000 packets. The wrong designs that the bench was seen to fail on were
-  scratch copies, not kept in the project.
-* **The ECO's design rule check** ran on two draws of 157 windows each
-  (the sign-off's and one with `--seed 2`), both clean.
+  port budgets, and its late limit of 0 ps leaves the top's capture
+  registers' own hold time to the top's timing.
+* **The read-back** of the views routes node signals on the reserved M6
+  tracks of one partition only (`u_engine_nw`) and times one input and one
+  output pin of each link.
+* **The ECO's same-cycle clear is driven at the ports on `DROP_BAD`
+  only**, and so is the clear at 0xFFFF. For `DROP_DUP` and `DROP_RANGE` a
+  clear can meet a count only after a dropped fragment has waited on its
+  VC, which the ports give no cycle for.
+* **Wrong designs** that the new bench checks were seen to fail on were
+  scratch copies and mutated builds, not kept in the project.
 * **The top's own GDS holds each kit cell's shapes twice**, from the kit's
   and the engine's GDS. The hand-off copy that `make views` writes keeps
   them once.
@@ -123,43 +119,25 @@ you should know them:
 
 The test command is `.ci/run`. It needs the installed tools listed in
 `tools/README.rst` and the sign-off command `signoff`, which the project
-needs as a tool and does not contain. It runs, on each level, the sign-off
-checks `lock`, `design`, `bench`, `coverage` and `mutants`, and `lock`,
-`design` and `bench` on the ECO's patched copy; the engine's
-flow through placement with its placement, macro and supply checks; the
-equivalence of the engine's synthesized and placed netlists with the RTL;
-the early sign-off of both levels; the floorplan and scan check; the rule,
-floorplan, layout and views read-back checks on their test cases; and a
-four-state check that no control output is unknown after reset.
+needs as a tool and does not contain. It runs the sign-off's `lock`,
+`design`, `bench`, `coverage` and `mutants` checks on both levels and the
+first three on the ECO's patched copy, the engine's flow through placement
+with its placement, macro and supply checks, the equivalence of that
+netlist with the RTL, the early sign-off of both levels, the floorplan and
+scan check, the project's checks on their test cases, and the four-state
+reset check.
 
 | command | result |
 |---|---|
-| `make synth-engine`, `make synth-top` | netlists under `build/LEVEL/1_synth.v` |
-| `make final-engine`, `make final-top` | routed layouts and GDS, one checkpoint a stage |
-| `make top-views` | the top's release views, LEF and Liberty at three corners in both modes, under `build/masvingo_fft/views/` |
-| `make release-views` | copies the built release views over the committed ones in `views/` |
-| `make readback` | reads the committed views into an empty node, routes across it on M7 and over one partition on M6, times setup and hold at a link pin each way, then fails on its broken copies |
-| `make views` | hand-off views under `build/views/`: GDS, LEF, Liberty, netlist, SPEF, SDC, rule report |
-| `make bench` | the top-level testbench, every run |
-| `make model` | the reference model's tests and the exchange models (Murphi, outside CI) |
-| `make model-throughput` | the schedule model of the sustained workload |
-| `make scan-shift` | scan shift simulation of both routed levels |
-| `make xprop` | four-state simulation of the RTL: no control output unknown after reset |
-| `make flat-timing` | flat timing of both levels at the slow and fast corner |
-| `make slvt-share` | the SLVT share of both levels' final netlists |
-| `make rule-report`, `make floorplan-final`, `make clock-report` | the rule report, the floorplan and scan check, and the clock reports through the hierarchy, of both routed levels |
-| `make eco` | ECO 1: the patched copy of the sources, its synthesis, and the change on the released routed top, under `build/masvingo_fft_eco1/` |
-| `make eco-views`, `make release-eco-views` | the ECO's abstract and timing views, and their copy over the committed ones |
-| `make eco-delta` | the cells that synthesis of the patched unit puts behind the new decode, which bound the ECO's cells |
-| `make eco-handoff` | the release 1.1 hand-off under `build/views_masvingo_fft_eco1/` |
-| `make eco-slvt-share`, `eco-scan-shift`, `eco-xprop`, `eco-flat-timing`, `eco-clock-report`, `eco-rule-report`, `eco-floorplan-final`, `eco-readback` | the project's checks on the ECO's layout and views |
-| `make signoff` | every level to GDS and the ECO on the released top, the whole sign-off of the engine, the top and the ECO, and every project check above on both top layouts; fails if any step failed |
+| `make signoff` | every level to GDS, ECO 1 on the released top, the whole sign-off of `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, and every project check on both top layouts; fails if any step failed |
+| `make final-engine`, `make final-top`, `make eco` | the routed layouts of release 1.0, and ECO 1 on the released top, one checkpoint a stage under `build/` |
+| `make views`, `make eco-handoff` | the hand-off of release 1.0 and of release 1.1: GDS, LEF, Liberty, netlists, SPEF, SDC and rule report |
+| `make bench`, `make model` | the top-level testbench, and the reference and exchange models |
+| `make scan-shift`, `make xprop`, `make flat-timing`, `make slvt-share`, `make rule-report`, `make floorplan-final`, `make clock-report`, `make readback` | the project's own checks on the released layouts; each has an `eco-` twin for release 1.1 |
 
 `build/` may be a link to a cache folder. Stages are redone when the
 content of their inputs or the thread count changes. The layout runs on 8
 threads (`THREADS`), the count that the release views were written with.
-No run has shown that another count gives the same layout, and if it does
-not, the rebuilt check fails.
 
 ## Repository
 
