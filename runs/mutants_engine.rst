@@ -224,7 +224,8 @@ build/signoff/bench_engine -j 4`` passes on 263ebcb. The coverage stays at
 took 7.3 s of simulation in it, on a machine shared with other runs. The runs ``transform`` and
 ``early_fragment`` also pass on the flattened final netlist of the top from
 the sign-off run ``bench_top_gates``, from all ones and one random start,
-in a scratch build.
+in a scratch build. The sign-off's gate-level check passed on the joined
+bench at all three configurations in :doc:`signoff_3`.
 
 What was not kept or checked
 ----------------------------

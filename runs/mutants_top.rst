@@ -249,7 +249,8 @@ took 7.5 s of CPU on a machine shared with other jobs (9.1 s on the bench
 of 69e8701 in the same session, so the difference is load). The ECO's
 ``--only design,bench,coverage`` run on the rebased patch passes
 (``eco_bench``, 99.86% of lines and 99.30% of branches). The gate-level
-runs were not repeated.
+runs were not repeated on that bench. The joined bench passed them at all
+three configurations in :doc:`signoff_3`.
 
 Scores on the joined bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
