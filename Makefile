@@ -9,11 +9,28 @@ export FLOW_HOME PLATFORM_DIR THREADS
 BUILD := build
 ENGINE := fft_engine
 TOP := masvingo_fft
-LEVELS := $(ENGINE) $(TOP)
+
+# Speed grade: empty for release 1.1 at 1.0 GHz, 1100 for clk_core at 1.1
+# GHz. A grade has its own design files, sign-off configurations and build
+# folders, and runs the same scripts.
+GRADE ?=
+grade := $(if $(GRADE),_$(GRADE))
+ENGINE_DIR := $(ENGINE)$(grade)
+TOP_DIR := $(TOP)$(grade)
+ENGINE_BUILD := $(BUILD)/$(ENGINE_DIR)
+TOP_BUILD := $(BUILD)/$(TOP_DIR)
+ifneq ($(GRADE),)
+ifeq ($(wildcard designs/$(TOP_DIR).json),)
+$(error make: speed grade $(GRADE) has no designs/$(TOP_DIR).json)
+endif
+endif
+
+# Level of a build folder, which names its scripts, settings and constraints
+level_of = $(patsubst %$(grade),%,$(1))
 
 include tools/tools.mk
 
-all: top-views eco-views synth-eco
+all: top-views $(if $(GRADE),,eco-views synth-eco)
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
 	check-place check-floorplan ci signoff views top-views flat-timing test-flat test-clock-top clean FORCE
@@ -22,8 +39,8 @@ all: top-views eco-views synth-eco
 
 # RTL of each level, from its design description
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
-$(ENGINE)_design := designs/$(ENGINE).json
-$(TOP)_design := design.json
+$(ENGINE)_design := designs/$(ENGINE_DIR).json
+$(TOP)_design := $(if $(GRADE),designs/$(TOP_DIR).json,design.json)
 $(ENGINE)_files = $(call json_list,$($(ENGINE)_design),files)
 $(TOP)_files = $(call json_list,$($(TOP)_design),files)
 $(ENGINE)_includes = $(call json_list,$($(ENGINE)_design),inc)
@@ -32,10 +49,18 @@ $(ENGINE)_resets := rst_core_n
 $(TOP)_resets := rst_core_n rst_grid_n
 $(TOP)_boxes := $(ENGINE)
 
+# The functional clk_core period in ps, from the top's design file, is the
+# constraints' one input
+CLK_CORE_PERIOD := $(shell python3 -c 'import json, sys; print(round(1000 * [clock for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0]["period_ns"]))' $($(TOP)_design))
+ifeq ($(CLK_CORE_PERIOD),)
+$(error make: no clk_core period in $($(TOP)_design))
+endif
+export CLK_CORE_PERIOD
+
 # Engine views for the top, from its latest layout stage
 engine_view_stage := 7_final
 engine_view_corners := ss tt ff
-engine_views := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(foreach corner,$(engine_view_corners),$(BUILD)/$(ENGINE)/views/$(ENGINE)_$(corner).lib)
+engine_views := $(ENGINE_BUILD)/views/$(ENGINE).lef $(foreach corner,$(engine_view_corners),$(ENGINE_BUILD)/views/$(ENGINE)_$(corner).lib)
 
 # Stamp inputs by content, so that a stage is redone only when a file or its command changes
 define stamp
@@ -46,33 +71,47 @@ define stamp
 endef
 
 # Synthesis
-synth-engine: $(BUILD)/$(ENGINE)/1_synth.v
-synth-top: $(BUILD)/$(TOP)/1_synth.v
+synth-engine: $(ENGINE_BUILD)/1_synth.v
+synth-top: $(TOP_BUILD)/1_synth.v
 
 $(BUILD)/synth/%/inputs.sha: FORCE
-	@test -n "$($*_files)" || { echo "make: $($*_design) lists no RTL for $*"; exit 1; }
-	$(call stamp,$($*_design) $($*_files) constraints/$*.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_THREADS) $($*_boxes) $($*_resets) $($*_includes))
+	@test -n "$($(call level_of,$*)_files)" || { echo "make: $($(call level_of,$*)_design) lists no RTL for $*"; exit 1; }
+	$(call stamp,$($(call level_of,$*)_design) $($(call level_of,$*)_files) constraints/$(call level_of,$*).sdc tools/synth.tcl tools/tools.mk,$(SYNTH_THREADS) $(CLK_CORE_PERIOD) $($(call level_of,$*)_boxes) $($(call level_of,$*)_resets) $($(call level_of,$*)_includes))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/synth/%/inputs.sha
 	@mkdir -p $(@D) $(BUILD)/synth/$*
 	@echo "make: synthesizing $*"
-	@TOP=$* NETLIST=$@ SDC=constraints/$*.sdc REPORT_DIR=$(BUILD)/synth/$* STAGES_DIR=$(BUILD)/synth/$*/stages \
-		RTL_FILES="$($*_files)" RTL_INCLUDES="$($*_includes)" RESETS="$($*_resets)" BLACKBOXES="$($*_boxes)" \
+	@TOP=$(call level_of,$*) NETLIST=$@ SDC=constraints/$(call level_of,$*).sdc REPORT_DIR=$(BUILD)/synth/$* \
+		STAGES_DIR=$(BUILD)/synth/$*/stages RTL_FILES="$($(call level_of,$*)_files)" \
+		RTL_INCLUDES="$($(call level_of,$*)_includes)" RESETS="$($(call level_of,$*)_resets)" BLACKBOXES="$($(call level_of,$*)_boxes)" \
 		SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE) > $(BUILD)/synth/$*/synth.log 2>&1 \
 		|| { tail -20 $(BUILD)/synth/$*/synth.log; exit 1; }
 	@grep '^synth:' $(BUILD)/synth/$*/synth.log
 
+# A speed grade's top reads the released sources with ECO 1 applied, in a
+# copy of its own
+ifneq ($(GRADE),)
+grade_src := $(TOP_BUILD)/src
+$(grade_src)/design.json: FORCE
+	@mkdir -p $(TOP_BUILD)
+	@eco/source.sh eco1 $(grade_src) > $(TOP_BUILD)/source.log 2>&1 || { cat $(TOP_BUILD)/source.log; exit 1; }
+$(BUILD)/synth/$(TOP_DIR)/inputs.sha: $(grade_src)/design.json
+endif
+grade-source: $(if $(GRADE),$(grade_src)/design.json)
+.PHONY: grade-source
+
 # Manufacturability rules from the kit
 $(BUILD)/%/mfg/inputs.sha: FORCE
-	$(call stamp,flow/mfg_rules.py,$*)
+	$(call stamp,flow/mfg_rules.py,$(call level_of,$*))
 
 $(BUILD)/%/mfg/padding.tcl: $(BUILD)/%/mfg/inputs.sha
-	python3 flow/mfg_rules.py $* $(BUILD)/$*/mfg
+	python3 flow/mfg_rules.py $(call level_of,$*) $(BUILD)/$*/mfg
 
 # Layout stages, each a router script with its checkpoint
 flow_scripts = $(sort $(wildcard flow/*.tcl flow/scan/*.tcl))
-route_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v SDC=constraints/$(1).sdc \
-	IN_DB=$(2) OUT_DB=$(3) THREADS=$(THREADS)
+route_env = LEVEL=$(call level_of,$(1)) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
+	SDC=constraints/$(call level_of,$(1)).sdc IN_DB=$(2) OUT_DB=$(3) THREADS=$(THREADS) \
+	$(if $(GRADE),BLOCK_VIEW_DIR=$(ENGINE_BUILD)/views OUTLINE_FROM=$(released_outline_$(call level_of,$(1))))
 define route
 @echo "make: $(1) of $(2)"
 @$(call route_env,$(2),$(3),$(4)) $(ROUTER) flow/$(1).tcl > $(BUILD)/$(2)/$(1).log 2>&1 \
@@ -83,7 +122,7 @@ endef
 # stage_rules(stage, output, input)
 define stage_rules
 $(BUILD)/%/$(2).sha: $(BUILD)/%/$(3) $(BUILD)/%/mfg/padding.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(BUILD)/$$*/mfg/*.tcl constraints/$$*.sdc $$(flow_scripts),$(1) $(THREADS))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(BUILD)/$$*/mfg/*.tcl constraints/$$(call level_of,$$*).sdc $$(flow_scripts),$(1) $(THREADS) $(CLK_CORE_PERIOD))
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).sha
 	$$(call route,$(1),$$*,$(BUILD)/$$*/$(3),$$@)
@@ -98,26 +137,40 @@ $(eval $(call stage_rules,final,7_final,6_route.odb))
 
 # The top places the engine by its abstract, in a copy whose supply ports
 # are cut at the top's M7 strap pitch
-top_engine_lef := $(BUILD)/$(TOP)/engine/$(ENGINE).lef
+top_engine_lef := $(TOP_BUILD)/engine/$(ENGINE).lef
 engine_port_piece := $(shell sed -n 's/^set m7_strap_pitch //p' flow/$(TOP).vars.tcl)
-$(top_engine_lef): $(BUILD)/$(ENGINE)/views/$(ENGINE).lef flow/abstract_$(TOP).py
+$(top_engine_lef): $(ENGINE_BUILD)/views/$(ENGINE).lef flow/abstract_$(TOP).py
 	@mkdir -p $(@D)
 	python3 flow/abstract_$(TOP).py $< $@ --piece $(engine_port_piece)
-$(BUILD)/$(TOP)/2_floorplan.sha: $(engine_views) $(top_engine_lef)
+$(TOP_BUILD)/2_floorplan.sha: $(engine_views) $(top_engine_lef)
+
+# A speed grade keeps the released outlines while its netlists derive areas
+# within 1% of them: the engine's from the release's floorplan, which its own
+# netlist sets, and the top's from the committed abstract
+released_outline_$(ENGINE) := $(ENGINE_BUILD)/released_outline.def
+released_outline_$(TOP) := views/$(TOP).lef
+ifneq ($(GRADE),)
+$(ENGINE_BUILD)/released_outline.def: FORCE
+	@$(MAKE) --no-print-directory GRADE= $(BUILD)/$(ENGINE)/2_floorplan.odb
+	@mkdir -p $(@D)
+	@cmp -s $(BUILD)/$(ENGINE)/2_floorplan.def $@ || cp $(BUILD)/$(ENGINE)/2_floorplan.def $@
+$(ENGINE_BUILD)/2_floorplan.sha: $(ENGINE_BUILD)/released_outline.def
+$(TOP_BUILD)/2_floorplan.sha: views/$(TOP).lef
+endif
 
 # Stage targets by level
-floorplan-engine: $(BUILD)/$(ENGINE)/2_floorplan.odb
-pdn-engine: $(BUILD)/$(ENGINE)/3_pdn.odb
-place-engine: $(BUILD)/$(ENGINE)/4_place.odb
-cts-engine: $(BUILD)/$(ENGINE)/5_cts.odb
-route-engine: $(BUILD)/$(ENGINE)/6_route.odb
-final-engine: $(BUILD)/$(ENGINE)/7_final.odb
-floorplan-top: $(BUILD)/$(TOP)/2_floorplan.odb
-pdn-top: $(BUILD)/$(TOP)/3_pdn.odb
-place-top: $(BUILD)/$(TOP)/4_place.odb
-cts-top: $(BUILD)/$(TOP)/5_cts.odb
-route-top: $(BUILD)/$(TOP)/6_route.odb
-final-top: $(BUILD)/$(TOP)/7_final.odb
+floorplan-engine: $(ENGINE_BUILD)/2_floorplan.odb
+pdn-engine: $(ENGINE_BUILD)/3_pdn.odb
+place-engine: $(ENGINE_BUILD)/4_place.odb
+cts-engine: $(ENGINE_BUILD)/5_cts.odb
+route-engine: $(ENGINE_BUILD)/6_route.odb
+final-engine: $(ENGINE_BUILD)/7_final.odb
+floorplan-top: $(TOP_BUILD)/2_floorplan.odb
+pdn-top: $(TOP_BUILD)/3_pdn.odb
+place-top: $(TOP_BUILD)/4_place.odb
+cts-top: $(TOP_BUILD)/5_cts.odb
+route-top: $(TOP_BUILD)/6_route.odb
+final-top: $(TOP_BUILD)/7_final.odb
 .PHONY: floorplan-engine pdn-engine place-engine cts-engine route-engine final-engine \
 	floorplan-top pdn-top place-top cts-top route-top final-top
 
@@ -128,37 +181,37 @@ $(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
 		|| { tail -20 $(BUILD)/$*/write_netlist.log; exit 1; }
 
 # Engine views for the top, from its latest layout stage, one corner a session
-$(BUILD)/$(ENGINE)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib
+$(ENGINE_BUILD)/views/$(ENGINE).lef: $(ENGINE_BUILD)/views/$(ENGINE)_ss.lib
 view_scripts := flow/abstract.tcl flow/corners.tcl flow/platform.tcl
-$(BUILD)/$(ENGINE)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/$(engine_view_stage).odb $(view_scripts) constraints/$(ENGINE).sdc
-	@VIEW_DIR=$(BUILD)/$(ENGINE)/views VIEW_CORNER=$* $(call route_env,$(ENGINE),$<,) $(ROUTER) flow/abstract.tcl \
-		> $(BUILD)/$(ENGINE)/abstract_$*.log 2>&1 || { tail -30 $(BUILD)/$(ENGINE)/abstract_$*.log; exit 1; }
-	@grep '^abstract:' $(BUILD)/$(ENGINE)/abstract_$*.log
+$(ENGINE_BUILD)/views/$(ENGINE)_%.lib: $(ENGINE_BUILD)/$(engine_view_stage).odb $(view_scripts) constraints/$(ENGINE).sdc
+	@VIEW_DIR=$(ENGINE_BUILD)/views VIEW_CORNER=$* $(call route_env,$(ENGINE_DIR),$<,) $(ROUTER) flow/abstract.tcl \
+		> $(ENGINE_BUILD)/abstract_$*.log 2>&1 || { tail -30 $(ENGINE_BUILD)/abstract_$*.log; exit 1; }
+	@grep '^abstract:' $(ENGINE_BUILD)/abstract_$*.log
 engine-views: $(engine_views)
 .PHONY: engine-views
 
 # Release views of the top, from its routed layout alone, one mode and
 # corner a session. The slow sessions write each mode's constraints as read,
 # and the slow functional one the router's abstract, which lef.py finishes.
-top_view_dir ?= $(BUILD)/$(TOP)/views
+top_view_dir ?= $(TOP_BUILD)/views
 view_modes := func shift
 view_corners := ss tt ff
 view_python := $(or $(PYTHON_EXE),python3)
 top_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(top_view_dir)/$(TOP)_$(mode)_$(corner).lib))
 top_views := $(top_view_dir)/$(TOP).lef $(top_libs)
 $(top_view_dir)/abstract/$(TOP).lef: $(top_view_dir)/$(TOP)_func_ss.lib
-$(top_view_dir)/$(TOP)_%.lib: $(BUILD)/$(TOP)/7_final.odb $(engine_views) flow/views/top.tcl flow/corners.tcl \
+$(top_view_dir)/$(TOP)_%.lib: $(TOP_BUILD)/7_final.odb $(engine_views) flow/views/top.tcl flow/corners.tcl \
 		flow/platform.tcl constraints/$(TOP).sdc
 	@echo "make: $(TOP) views, $(subst _, mode at ,$*)"
 	@mkdir -p $(top_view_dir)
 	@VIEW_DIR=$(top_view_dir) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		VIEW_LEF=$(if $(filter func_ss,$*),$(top_view_dir)/abstract/$(TOP).lef) \
 		VIEW_SDC=$(if $(filter %_ss,$*),$(top_view_dir)/$(TOP)_$(word 1,$(subst _, ,$*)).sdc) \
-		$(call route_env,$(TOP),$<,) $(ROUTER) flow/views/top.tcl > $(top_view_dir)/$*.log 2>&1 \
+		$(call route_env,$(TOP_DIR),$<,) $(ROUTER) flow/views/top.tcl > $(top_view_dir)/$*.log 2>&1 \
 		|| { tail -30 $(top_view_dir)/$*.log; exit 1; }
 	@grep '^views:' $(top_view_dir)/$*.log
 $(top_view_dir)/$(TOP).lef: $(top_view_dir)/abstract/$(TOP).lef flow/views/lef.py
-	$(view_python) flow/views/lef.py $< $@ $(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/7_final.def
+	$(view_python) flow/views/lef.py $< $@ $(TOP_BUILD)/7_final.def $(ENGINE_BUILD)/7_final.def
 
 top-views: $(top_views)
 
@@ -176,8 +229,8 @@ readback:
 
 # Sign-off runs whose netlists and parasitics the views and flat timing take.
 # A run counts only if it judged the layout that stands now.
-top_signoff := $(BUILD)/signoff/$(TOP)
-engine_signoff := $(BUILD)/signoff/$(ENGINE)-$(engine_view_stage)
+top_signoff := $(BUILD)/signoff/$(TOP_DIR)
+engine_signoff := $(BUILD)/signoff/$(ENGINE_DIR)-$(engine_view_stage)
 signoff_corners := SS TT FF
 define signoff_current
 @python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
@@ -188,21 +241,21 @@ endef
 
 # Hand-off views: the release views, the merged GDS, and the netlists and
 # the parasitics of each level at each corner as the sign-off extracted them
-views: $(top_views) $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(ENGINE)/7_final.odb
-	$(call signoff_current,$(top_signoff),$(BUILD)/$(TOP)/7_final.def)
-	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
+views: $(top_views) $(TOP_BUILD)/7_final.odb $(ENGINE_BUILD)/7_final.odb
+	$(call signoff_current,$(top_signoff),$(TOP_BUILD)/7_final.def)
+	$(call signoff_current,$(engine_signoff),$(ENGINE_BUILD)/7_final.def)
 	@mkdir -p $(BUILD)/views
-	$(view_python) flow/views/gds.py $(BUILD)/$(TOP)/7_final.gds $(BUILD)/$(ENGINE)/7_final.gds $(BUILD)/views/$(TOP).gds
+	$(view_python) flow/views/gds.py $(TOP_BUILD)/7_final.gds $(ENGINE_BUILD)/7_final.gds $(BUILD)/views/$(TOP).gds
 	cp $(top_views) $(foreach mode,$(view_modes),$(top_view_dir)/$(TOP)_$(mode).sdc) $(BUILD)/views/
-	cp $(BUILD)/$(TOP)/7_final.v $(BUILD)/views/$(TOP).v
-	cp $(BUILD)/$(ENGINE)/7_final.v $(BUILD)/views/$(ENGINE).v
+	cp $(TOP_BUILD)/7_final.v $(BUILD)/views/$(TOP).v
+	cp $(ENGINE_BUILD)/7_final.v $(BUILD)/views/$(ENGINE).v
 	@for corner in $(signoff_corners); do \
 		cp $(top_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(TOP)_$$corner.spef || exit 1; \
 		cp $(engine_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(ENGINE)_$$corner.spef || exit 1; \
 	done
-	python3 flow/rule_report.py $(TOP) $(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef \
+	python3 flow/rule_report.py $(TOP) $(TOP_BUILD)/7_final.def $(ENGINE_BUILD)/views/$(ENGINE).lef \
 		$(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(BUILD)/views/rule_report_$(TOP).txt
-	python3 flow/rule_report.py $(ENGINE) $(BUILD)/$(ENGINE)/7_final.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	python3 flow/rule_report.py $(ENGINE) $(ENGINE_BUILD)/7_final.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 		> $(BUILD)/views/rule_report_$(ENGINE).txt
 	@ls $(BUILD)/views
 
@@ -213,7 +266,7 @@ flat_latency_limit := $(shell sed -n 's/^set clock_latency_limit //p' flow/$(TOP
 # flat_timing(top sign-off folder, top DEF, report folder)
 define flat_timing
 $(call signoff_current,$(1),$(2))
-$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
+$(call signoff_current,$(engine_signoff),$(ENGINE_BUILD)/7_final.def)
 @mkdir -p $(3)
 @status=0; for mode in func shift; do for corner in SS FF; do \
 	log=$(3)/$${mode}_$$corner.log; \
@@ -228,14 +281,14 @@ done; done; exit $$status
 endef
 
 flat-timing:
-	$(call flat_timing,$(top_signoff),$(BUILD)/$(TOP)/7_final.def,$(BUILD)/$(TOP)/flat)
+	$(call flat_timing,$(top_signoff),$(TOP_BUILD)/7_final.def,$(TOP_BUILD)/flat)
 
 # Flat timing script on its small two-level case
 test-flat:
 	ROUTER="$(ROUTER)" tests/flat/run.sh
 
 # Clock report through the hierarchy on the routed top, within and past its limits
-test-clock-top: $(BUILD)/$(TOP)/7_final.odb
+test-clock-top: $(TOP_BUILD)/7_final.odb
 	ROUTER="$(ROUTER)" tests/flat/clock_top.sh
 
 # The rule, floorplan, layout and read-back checks on their cases
@@ -249,7 +302,7 @@ xprop:
 	tests/xprop/run.sh
 
 # Scan shift through every chain of both routed levels, then on broken copies
-scan-shift: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
+scan-shift: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	tests/scan/run.sh
 	tests/scan/run.sh --self-test
 .PHONY: scan-shift
@@ -262,26 +315,26 @@ test-units:
 	tests/top_a/assertions.sh
 
 # Equivalence of the engine's synthesized and placed netlists with its RTL
-equiv-engine: $(BUILD)/$(ENGINE)/1_synth.v $(BUILD)/$(ENGINE)/4_place.v
+equiv-engine: $(ENGINE_BUILD)/1_synth.v $(ENGINE_BUILD)/4_place.v
 	@RTL_FILES="$($(ENGINE)_files)" RTL_INCLUDES="$($(ENGINE)_includes)" \
-		$(EQUIVALENCE) $(ENGINE) $(BUILD)/$(ENGINE)/1_synth.v $(BUILD)/synth/$(ENGINE)/stages $(BUILD)/equiv/$(ENGINE)/synth
+		$(EQUIVALENCE) $(ENGINE) $(ENGINE_BUILD)/1_synth.v $(BUILD)/synth/$(ENGINE_DIR)/stages $(BUILD)/equiv/$(ENGINE_DIR)/synth
 	@RTL_FILES="$($(ENGINE)_files)" RTL_INCLUDES="$($(ENGINE)_includes)" \
-		$(EQUIVALENCE) $(ENGINE) $(BUILD)/$(ENGINE)/4_place.v $(BUILD)/synth/$(ENGINE)/stages $(BUILD)/equiv/$(ENGINE)/place
+		$(EQUIVALENCE) $(ENGINE) $(ENGINE_BUILD)/4_place.v $(BUILD)/synth/$(ENGINE_DIR)/stages $(BUILD)/equiv/$(ENGINE_DIR)/place
 
 # Placement, macros and supplies of the placed engine
-check-place: $(BUILD)/$(ENGINE)/4_place.odb
-	signoff run signoff/$(ENGINE).toml -D stage=4_place --only placement,macros,grid --out $(BUILD)/signoff/$(ENGINE).place
+check-place: $(ENGINE_BUILD)/4_place.odb
+	signoff run signoff/$(ENGINE_DIR).toml -D stage=4_place --only placement,macros,grid --out $(BUILD)/signoff/$(ENGINE_DIR).place
 
 # Floorplan and scan targets of the placed engine
-check-floorplan: $(BUILD)/$(ENGINE)/4_place.odb
-	python3 flow/check_floorplan.py $(ENGINE) $(BUILD)/$(ENGINE)/4_place.def --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+check-floorplan: $(ENGINE_BUILD)/4_place.odb
+	python3 flow/check_floorplan.py $(ENGINE) $(ENGINE_BUILD)/4_place.def --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # Early sign-off: the engine as placed, the top as synthesized
 early: early-engine early-top
-early-engine: $(BUILD)/$(ENGINE)/4_place.odb
-	signoff run signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/4_place.def
-early-top: $(BUILD)/$(TOP)/1_synth.v
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v
+early-engine: $(ENGINE_BUILD)/4_place.odb
+	signoff run signoff/$(ENGINE_DIR).toml --early $(ENGINE_BUILD)/4_place.def
+early-top: $(TOP_BUILD)/1_synth.v
+	signoff run signoff/$(TOP_DIR).toml --early $(TOP_BUILD)/1_synth.v
 
 # Protocol models
 ifneq ($(wildcard model/model.mk),)
@@ -302,32 +355,36 @@ ci:
 # SLVT share of both levels' final netlists, the top with and without its engines
 slvt_limit := $(shell sed -n 's/^set slvt_max_percent //p' flow/platform.tcl)
 slvt_macros := $(shell sed -n 's/^set macro_names {\(.*\)}/\1/p' flow/platform.tcl)
-slvt-share: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
+slvt-share: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	python3 flow/slvt_share.py --limit $(slvt_limit) $(addprefix --macro ,$(slvt_macros)) \
-		$(BUILD)/$(ENGINE)/7_final.v $(BUILD)/$(TOP)/7_final.v
+		$(ENGINE_BUILD)/7_final.v $(TOP_BUILD)/7_final.v
 .PHONY: slvt-share
 
 # Rule report of both routed levels
 fakeram_lef := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-rule-report: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
-	python3 flow/rule_report.py $(ENGINE) $(BUILD)/$(ENGINE)/7_final.def $(fakeram_lef)
-	python3 flow/rule_report.py $(TOP) $(BUILD)/$(TOP)/7_final.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(fakeram_lef)
+rule-report: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
+	python3 flow/rule_report.py $(ENGINE) $(ENGINE_BUILD)/7_final.def $(fakeram_lef)
+	python3 flow/rule_report.py $(TOP) $(TOP_BUILD)/7_final.def $(ENGINE_BUILD)/views/$(ENGINE).lef $(fakeram_lef)
 
 # Floorplan and scan targets of both routed levels
-floorplan-final: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
-	python3 flow/check_floorplan.py $(ENGINE) $(BUILD)/$(ENGINE)/7_final.def --lef $(fakeram_lef)
-	python3 flow/check_floorplan.py $(TOP) $(BUILD)/$(TOP)/7_final.def --lef $(top_engine_lef) --lef $(fakeram_lef)
+floorplan-final: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
+	python3 flow/check_floorplan.py $(ENGINE) $(ENGINE_BUILD)/7_final.def --lef $(fakeram_lef)
+	python3 flow/check_floorplan.py $(TOP) $(TOP_BUILD)/7_final.def --lef $(top_engine_lef) --lef $(fakeram_lef)
 
 # Insertion delay, skew and balance windows through the hierarchy, as the
 # final stage of each level measured them
-clock-report: $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(TOP)/7_final.odb
-	@for level in $(LEVELS); do \
+clock-report: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
+	@for level in $(ENGINE_DIR) $(TOP_DIR); do \
 		log=$(BUILD)/$$level/final.log; \
 		grep -E '^clock_report: (clk_|insertion|skew|partitions|[0-9]+ boundary|PASS|FAIL|MISS)' $$log \
 			|| { echo "make: $$log holds no clock report"; exit 1; }; \
 		if grep -q '^clock_report: FAIL' $$log; then echo "make: the clock report of $$level missed"; exit 1; fi; \
 	done
 .PHONY: rule-report floorplan-final clock-report
+
+# ECO 1 belongs to release 1.1 alone. A speed grade reads its change as
+# ordinary source instead.
+ifeq ($(GRADE),)
 
 # ECO 1 on the released top: the released sources with eco/eco1/*.patch
 # applied in a copy, synthesized as the ECO's reference, and the change
@@ -343,7 +400,7 @@ $(eco_src)/design.json: FORCE
 eco-source: $(eco_src)/design.json
 
 $(BUILD)/synth/$(ECO)/inputs.sha: $(eco_src)/design.json FORCE
-	$(call stamp,$(filter-out FORCE,$^) $($(ECO)_files) constraints/$(TOP).sdc tools/synth.tcl tools/tools.mk,$(SYNTH_THREADS) $($(TOP)_boxes) $($(TOP)_resets))
+	$(call stamp,$(filter-out FORCE,$^) $($(ECO)_files) constraints/$(TOP).sdc tools/synth.tcl tools/tools.mk,$(SYNTH_THREADS) $(CLK_CORE_PERIOD) $($(TOP)_boxes) $($(TOP)_resets))
 
 $(eco_dir)/1_synth.v: $(BUILD)/synth/$(ECO)/inputs.sha
 	@mkdir -p $(@D)
@@ -362,7 +419,7 @@ eco_unit := cfg
 eco_delta_dir := $(BUILD)/synth/$(ECO)_delta
 eco-delta: $(eco_src)/design.json
 	@mkdir -p $(eco_delta_dir)
-	@echo 'create_clock -name clk_core -period 1000 [get_ports clk_core]' > $(eco_delta_dir)/unit.sdc
+	@echo 'create_clock -name clk_core -period $(CLK_CORE_PERIOD) [get_ports clk_core]' > $(eco_delta_dir)/unit.sdc
 	@for release in released patched; do \
 		source_dir=$$([ $$release = released ] && echo rtl || echo $(eco_src)/rtl); \
 		TOP=$(eco_unit) NETLIST=$(eco_delta_dir)/$$release.v SDC=$(eco_delta_dir)/unit.sdc \
@@ -379,12 +436,12 @@ eco-delta: $(eco_src)/design.json
 # ECO 1 layout: the change on the released routed top, then the finishing
 # stage of the flow on it. Only the released layout and the ECO's own
 # script are inputs, so the release is never rebuilt for it.
-$(eco_dir)/8_eco_route.sha: $(BUILD)/$(TOP)/7_final.odb $(BUILD)/$(TOP)/mfg/padding.tcl FORCE
-	$(call stamp,$(BUILD)/$(TOP)/7_final.def eco/eco1/eco.tcl $(BUILD)/$(TOP)/mfg/padding.tcl constraints/$(TOP).sdc $(flow_scripts),eco1 $(THREADS))
+$(eco_dir)/8_eco_route.sha: $(TOP_BUILD)/7_final.odb $(TOP_BUILD)/mfg/padding.tcl FORCE
+	$(call stamp,$(TOP_BUILD)/7_final.def eco/eco1/eco.tcl $(TOP_BUILD)/mfg/padding.tcl constraints/$(TOP).sdc $(flow_scripts),eco1 $(THREADS) $(CLK_CORE_PERIOD))
 
 $(eco_dir)/8_eco_route.odb: $(eco_dir)/8_eco_route.sha
 	@echo "make: ECO 1 on the released $(TOP)"
-	@LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) SDC=constraints/$(TOP).sdc IN_DB=$(BUILD)/$(TOP)/7_final.odb OUT_DB=$@ \
+	@LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) SDC=constraints/$(TOP).sdc IN_DB=$(TOP_BUILD)/7_final.odb OUT_DB=$@ \
 		THREADS=$(THREADS) $(ROUTER) eco/eco1/eco.tcl > $(eco_dir)/eco.log 2>&1 || { tail -30 $(eco_dir)/eco.log; exit 1; }
 	@grep '^eco:' $(eco_dir)/eco.log
 
@@ -397,7 +454,7 @@ $(eco_dir)/8_eco.odb: $(eco_dir)/8_eco_route.odb $(eco_dir)/engine/$(ENGINE).lef
 	@$(call route_env,$(TOP),$<,$@) BUILD_DIR=$(eco_dir) $(ROUTER) flow/final.tcl > $(eco_dir)/final.log 2>&1 \
 		|| { tail -30 $(eco_dir)/final.log; exit 1; }
 	@grep -E '^final:' $(eco_dir)/final.log
-	cp $(BUILD)/$(TOP)/scan_chains.txt $(eco_dir)/scan_chains.txt
+	cp $(TOP_BUILD)/scan_chains.txt $(eco_dir)/scan_chains.txt
 
 # Timing views of ECO 1 and its abstract, by the release's view script,
 # named for the ECO
@@ -417,7 +474,7 @@ $(eco_view_dir)/$(ECO)_%.lib: $(eco_dir)/8_eco.odb $(engine_views) flow/views/to
 	@sed -e 's/^library ($(TOP)_/library ($(ECO)_/' -e 's/Written by make top-views with/Written by make eco-views with/' \
 		-e 's/from the routed layout,$$/from the routed layout of ECO 1,/' $(eco_view_dir)/written/$(TOP)_$*.lib > $@
 $(eco_view_dir)/$(TOP).lef: $(eco_view_dir)/abstract/$(TOP).lef flow/views/lef.py
-	$(view_python) flow/views/lef.py $< $@ $(eco_dir)/8_eco.def $(BUILD)/$(ENGINE)/7_final.def
+	$(view_python) flow/views/lef.py $< $@ $(eco_dir)/8_eco.def $(ENGINE_BUILD)/7_final.def
 
 # Picture of the ECO's cells among the released ones, for its run record
 eco-picture: $(eco_dir)/8_eco.odb
@@ -433,8 +490,8 @@ eco-views: $(eco_libs) $(eco_view_dir)/$(TOP).lef
 eco_signoff := $(BUILD)/signoff/$(ECO)
 eco-slvt-share: $(eco_dir)/8_eco.odb
 	python3 flow/slvt_share.py --limit $(slvt_limit) $(addprefix --macro ,$(slvt_macros)) \
-		$(BUILD)/$(ENGINE)/7_final.v $(eco_dir)/8_eco.v
-eco-scan-shift: $(eco_dir)/8_eco.odb $(BUILD)/$(ENGINE)/7_final.odb
+		$(ENGINE_BUILD)/7_final.v $(eco_dir)/8_eco.v
+eco-scan-shift: $(eco_dir)/8_eco.odb $(ENGINE_BUILD)/7_final.odb
 	SCAN_TOP_NETLIST=$(eco_dir)/8_eco.v SCAN_BUILD=$(BUILD)/scan_$(ECO) tests/scan/run.sh
 eco-xprop: $(eco_src)/design.json
 	XPROP_DESIGN=$(eco_src)/design.json XPROP_BUILD=$(BUILD)/xprop_$(ECO) tests/xprop/run.sh
@@ -445,7 +502,7 @@ eco-clock-report: $(eco_dir)/8_eco.odb
 		|| { echo "make: $(eco_dir)/final.log holds no clock report"; exit 1; }
 	@if grep -q '^clock_report: FAIL' $(eco_dir)/final.log; then echo "make: the clock report of $(ECO) missed"; exit 1; fi
 eco-rule-report: $(eco_dir)/8_eco.odb
-	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef $(fakeram_lef)
+	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(ENGINE_BUILD)/views/$(ENGINE).lef $(fakeram_lef)
 eco-floorplan-final: $(eco_dir)/8_eco.odb
 	python3 flow/check_floorplan.py $(TOP) $(eco_dir)/8_eco.def --lef $(top_engine_lef) --lef $(fakeram_lef)
 eco-readback:
@@ -454,19 +511,19 @@ eco-readback:
 # abstract and the ECO's timing views, GDS, netlist, SPEF, SDC and rule
 # report, with the engine's as released
 eco_handoff := $(BUILD)/views_$(ECO)
-eco-handoff: $(eco_libs) $(eco_view_dir)/$(TOP).lef $(eco_dir)/8_eco.odb $(BUILD)/$(ENGINE)/7_final.odb
+eco-handoff: $(eco_libs) $(eco_view_dir)/$(TOP).lef $(eco_dir)/8_eco.odb $(ENGINE_BUILD)/7_final.odb
 	$(call signoff_current,$(eco_signoff),$(eco_dir)/8_eco.def)
-	$(call signoff_current,$(engine_signoff),$(BUILD)/$(ENGINE)/7_final.def)
+	$(call signoff_current,$(engine_signoff),$(ENGINE_BUILD)/7_final.def)
 	@mkdir -p $(eco_handoff)
-	$(view_python) flow/views/gds.py $(eco_dir)/8_eco.gds $(BUILD)/$(ENGINE)/7_final.gds $(eco_handoff)/$(TOP).gds
+	$(view_python) flow/views/gds.py $(eco_dir)/8_eco.gds $(ENGINE_BUILD)/7_final.gds $(eco_handoff)/$(TOP).gds
 	cp views/$(TOP).lef $(eco_libs) $(foreach mode,$(view_modes),$(eco_view_dir)/$(ECO)_$(mode).sdc) $(eco_handoff)/
 	cp $(eco_dir)/8_eco.v $(eco_handoff)/$(TOP).v
-	cp $(BUILD)/$(ENGINE)/7_final.v $(eco_handoff)/$(ENGINE).v
+	cp $(ENGINE_BUILD)/7_final.v $(eco_handoff)/$(ENGINE).v
 	@for corner in $(signoff_corners); do \
 		cp $(eco_signoff)/parasitics/$$corner.spef $(eco_handoff)/$(TOP)_$$corner.spef || exit 1; \
 		cp $(engine_signoff)/parasitics/$$corner.spef $(eco_handoff)/$(ENGINE)_$$corner.spef || exit 1; \
 	done
-	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(BUILD)/$(ENGINE)/views/$(ENGINE).lef \
+	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(ENGINE_BUILD)/views/$(ENGINE).lef \
 		$(fakeram_lef) > $(eco_handoff)/rule_report_$(TOP).txt
 	@ls $(eco_handoff)
 
@@ -480,24 +537,28 @@ release-eco-views: $(eco_libs)
 	cp $(eco_libs) views/
 .PHONY: release-eco-views
 
+else
+own_eco_checks :=
+endif
+
 # Whole sign-off, engine first because the top takes its views, then the
 # project's own checks of what sign-off does not measure, then the same for
 # ECO 1. Every step runs, and the target fails if any one failed.
 own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final views
 signoff: all
 	@status=0; \
-	signoff run signoff/$(ENGINE).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(ENGINE_DIR).toml || status=1; \
+	signoff run signoff/$(TOP_DIR).toml || status=1; \
 	for check in $(own_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/$(ECO).toml || status=1; \
+	$(if $(GRADE),,signoff run signoff/$(ECO).toml || status=1;) \
 	for check in $(own_eco_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/equiv $(BUILD)/views
+	rm -rf $(BUILD)/synth $(ENGINE_BUILD) $(TOP_BUILD) $(BUILD)/equiv $(BUILD)/views
 
 FORCE:

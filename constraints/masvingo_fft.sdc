@@ -11,8 +11,20 @@ if {$mode ni {func shift}} {
     error "masvingo_fft.sdc: unknown mode $mode"
 }
 
+# Take the functional clk_core period in ps, which sets every budget that is a share of it
+if {[info exists ::CLK_CORE_PERIOD]} {
+    set func_period $::CLK_CORE_PERIOD
+} elseif {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set func_period $::env(CLK_CORE_PERIOD)
+} else {
+    error "masvingo_fft.sdc: CLK_CORE_PERIOD is not set"
+}
+if {![string is double -strict $func_period] || $func_period <= 0} {
+    error "masvingo_fft.sdc: clk_core period $func_period is not a time in ps"
+}
+
 # clk_core
-set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set core_period [expr {$mode eq "shift" ? 10000 : $func_period}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
@@ -80,17 +92,17 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$outside -max 600 [get_ports {scan_out[5]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[5]}]
 
-# Bound the resets to one clk_core period, because both are asynchronous and each reaches the reset synchronizers of both domains
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_grid_n}]
+# Bound the resets to one functional clk_core period, because both are asynchronous and each reaches the reset synchronizers of both domains
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_core_n rst_grid_n}]
 # Leave the resets without a hold check, since the synchronizers take their release
 set_false_path -hold -from [get_ports {rst_core_n rst_grid_n}]
 
-# Bound the crossings into clk_grid to one clk_core period, because Gray pointers, reset lines and the FIFO words they qualify reach it through sync_2ff
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_grid]
+# Bound the crossings into clk_grid to one functional clk_core period, because Gray pointers, reset lines and the FIFO words they qualify reach it through sync_2ff
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_grid]
 # Leave the crossings into clk_grid without a hold check, since the two clocks are asynchronous
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_grid]
 
-# Bound the crossings into clk_core to one clk_core period, because Gray pointers, reset lines and the FIFO words they qualify reach it through sync_2ff
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_grid] -to [get_clocks clk_core]
+# Bound the crossings into clk_core to one functional clk_core period, because Gray pointers, reset lines and the FIFO words they qualify reach it through sync_2ff
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk_grid] -to [get_clocks clk_core]
 # Leave the crossings into clk_core without a hold check, since the two clocks are asynchronous
 set_false_path -hold -from [get_clocks clk_grid] -to [get_clocks clk_core]

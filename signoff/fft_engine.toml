@@ -30,11 +30,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/fft_engine.sdc"]
+vars = { CLK_CORE_PERIOD = "1000" }
 
 # Scan shift
 [[mode]]
 name = "shift"
 sdc = ["constraints/fft_engine.sdc"]
+vars = { CLK_CORE_PERIOD = "1000" }
 
 # Scan chains
 [[inserted]]

@@ -1,5 +1,4 @@
-# Top sign-off settings shared by the release and its ECOs
-include = "signoff/masvingo_fft.limits.toml"
+# Top sign-off settings shared by the releases, their ECOs and the speed grades
 
 # The merged layout holds four engines, so each tool gets three times its usual time
 patience = 3
@@ -34,24 +33,6 @@ sources.VSS = [["M9", 13.880, 33.500], ["M9", 13.880, 37.500], ["M9", 13.880, 41
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
-
-# Engine partition, hardened once and placed four times
-[[macro]]
-name = "fft_engine"
-lef = "build/masvingo_fft/engine/fft_engine.lef"
-gds = "build/fft_engine/7_final.gds"
-lib = { slow = "build/fft_engine/views/fft_engine_ss.lib", typical = "build/fft_engine/views/fft_engine_tt.lib", fast = "build/fft_engine/views/fft_engine_ff.lib" }
-report = "build/signoff/fft_engine-7_final/report.json"
-
-# Functional mode
-[[mode]]
-name = "func"
-sdc = ["constraints/masvingo_fft.sdc"]
-
-# Scan shift
-[[mode]]
-name = "shift"
-sdc = ["constraints/masvingo_fft.sdc"]
 
 # Gray pointers of the two grid FIFOs
 [[crossing]]

@@ -72,7 +72,7 @@ if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
   set handle [open $::env(VIEW_SDC) w]
   puts $handle "# $level constraints, $mode mode, for a routed netlist with its parasitics"
   puts $handle "# Written by make top-views with flow/views/top.tcl from [file tail $::env(SDC)]."
-  puts $handle "set ::SIGNOFF_MODE $mode\nset ::clock_tree_built 1\n"
+  puts $handle "set ::SIGNOFF_MODE $mode\nset ::CLK_CORE_PERIOD $::env(CLK_CORE_PERIOD)\nset ::clock_tree_built 1\n"
   puts -nonewline $handle $text
   close $handle
   puts "views: wrote $::env(VIEW_SDC)"
