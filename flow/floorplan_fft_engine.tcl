@@ -20,6 +20,14 @@ set core_width [expr {$site_count * $site_width}]
 set core_height [expr {$row_count * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set kept [kept_outline $die_width $die_height]
+if {[llength $kept]} {
+  lassign $kept die_width die_height
+  set site_count [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
+  set row_count [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
+  set core_width [expr {$site_count * $site_width}]
+  set core_height [expr {$row_count * $row_height}]
+}
 puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um, utilization %.1f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -90,9 +98,13 @@ foreach inst $banks {
 }
 
 # Put every pin on the spine edge below the banks, with the clock in the
-# middle of that edge
+# middle of that edge. A kept outline keeps its pins too.
 set pin_top [expr {$bank_y - $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports *] -region $pin_edge:[expr {$core_margin}]-$pin_top
-place_pin -pin_name $clock_port -layer $pin_layer \
-  -location [list $die_width [expr {$die_height / 2.0}]] -force_to_die_boundary
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+if {[llength $kept]} {
+  place_released_pins
+} else {
+  set_io_pin_constraint -pin_names [get_ports *] -region $pin_edge:[expr {$core_margin}]-$pin_top
+  place_pin -pin_name $clock_port -layer $pin_layer \
+    -location [list $die_width [expr {$die_height / 2.0}]] -force_to_die_boundary
+  place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}

@@ -79,6 +79,14 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 set site_count [expr {round(($die_aspect * $die_height - 2 * $core_margin) / $site_width)}]
 set core_width [expr {$site_count * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
+set kept [kept_outline $die_width $die_height]
+if {[llength $kept]} {
+  lassign $kept die_width die_height
+  set site_count [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
+  set row_count [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
+  set core_width [expr {$site_count * $site_width}]
+  set core_height [expr {$row_count * $row_height}]
+}
 set strip_height [expr {$core_height - 2 * $partition_height - $channel_width}]
 set spine_width [expr {$core_width - 2 * $partition_width}]
 puts [format "floorplan: die %.3f x %.3f um (%.4f:1), strip %.2f um, spine %.2f um, channel %.2f um" \
@@ -154,16 +162,21 @@ foreach side {west east} {
 }
 
 # Put the network pins and clk_core in the middle of the north edge, and
-# the grid pins and clk_grid on the west edge of the strip
+# the grid pins and clk_grid on the west edge of the strip. A kept outline
+# keeps its pins too.
 set strip_bottom [expr {$die_height - $core_margin - $strip_height}]
 set north_span [expr {max($spine_width, 0.25 * $die_width)}]
 set north_left [expr {($die_width - $north_span) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports $north_ports] \
-  -region top:$north_left-[expr {$north_left + $north_span}]
-set_io_pin_constraint -pin_names [get_ports $west_ports] \
-  -region left:$strip_bottom-[expr {$die_height - $core_margin}]
-place_pin -pin_name clk_core -layer $pin_layer_north \
-  -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
-place_pin -pin_name clk_grid -layer $pin_layer_west \
-  -location [list 0 [expr {($strip_bottom + $die_height - $core_margin) / 2.0}]] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north -min_distance 2 -min_distance_in_tracks
+if {[llength $kept]} {
+  place_released_pins
+} else {
+  set_io_pin_constraint -pin_names [get_ports $north_ports] \
+    -region top:$north_left-[expr {$north_left + $north_span}]
+  set_io_pin_constraint -pin_names [get_ports $west_ports] \
+    -region left:$strip_bottom-[expr {$die_height - $core_margin}]
+  place_pin -pin_name clk_core -layer $pin_layer_north \
+    -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
+  place_pin -pin_name clk_grid -layer $pin_layer_west \
+    -location [list 0 [expr {($strip_bottom + $die_height - $core_margin) / 2.0}]] -force_to_die_boundary
+  place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north -min_distance 2 -min_distance_in_tracks
+}

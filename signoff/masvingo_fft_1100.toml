@@ -1,0 +1,32 @@
+# Top sign-off, 1.1 GHz speed grade
+include = ["signoff/masvingo_fft_1100.limits.toml", "signoff/masvingo_fft.common.toml"]
+design = "designs/masvingo_fft_1100.json"
+
+# Layout stage that the layout checks read
+[vars]
+stage = "7_final"
+
+[files]
+synth = "build/masvingo_fft_1100/1_synth.v"
+def = "build/masvingo_fft_1100/$stage.def"
+gds = "build/masvingo_fft_1100/7_final.gds"
+
+# Engine partition of the grade, hardened once and placed four times
+[[macro]]
+name = "fft_engine"
+lef = "build/masvingo_fft_1100/engine/fft_engine.lef"
+gds = "build/fft_engine_1100/7_final.gds"
+lib = { slow = "build/fft_engine_1100/views/fft_engine_ss.lib", typical = "build/fft_engine_1100/views/fft_engine_tt.lib", fast = "build/fft_engine_1100/views/fft_engine_ff.lib" }
+report = "build/signoff/fft_engine_1100-7_final/report.json"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/masvingo_fft.sdc"]
+vars = { CLK_CORE_PERIOD = "909" }
+
+# Scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/masvingo_fft.sdc"]
+vars = { CLK_CORE_PERIOD = "909" }
