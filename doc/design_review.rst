@@ -300,3 +300,63 @@ follow. The bank-port argument of the new roles was found sound.
      - low
      - Corrected in the specification and the integration notes.
      - None.
+
+Review of the 1.1 GHz speed grade
+---------------------------------
+
+The plan of the speed grade was reviewed in the same way, with the released
+records and the grade's limits. Its findings and their outcome follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The crossing bound between ``clk_core`` and ``clk_grid`` is a
+       literal 1,000 ps. The top's worst path, FIFO words into
+       ``grid_out_data`` with no register, sits under it at +69.8 ps, so
+       about -21 ps at 909 ps, and a literal left in place would let a
+       Gray pointer's bits arrive more than one source cycle apart.
+     - high
+     - Every budget that is a share of the period, and the crossing and
+       reset bounds, are derived from the period in the constraints. The
+       words stay under the one-period bound, and a bound of one
+       ``clk_grid`` period, with its reason, is kept in reserve.
+     - ``tests/constraints/run.sh`` (at 1,000 ps equal to release 1.1, at
+       909 ps one-period bounds); the grade's early sign-off of both
+       levels (``sdc``, ``constrained``, ``exceptions``); the trial
+       placement, words +16.1 ps under 909 ps.
+   * - G2
+     - The header arithmetic (``cfg`` grid map through ``map_addr`` into
+       ``header_low``, 24 levels) was +50.0 ps flat in an earlier layout,
+       so about -41 ps at 909 ps, and the plan gave the top no closure
+       work.
+     - high
+     - A top row in the grade's closure table, SLVT and sizing at the top,
+       and the three-attempt rule at both levels with a second header
+       register as the fallback job.
+     - The trial placement: ``header_low`` +22.8 ps at the top, and the
+       grade's sign-off once closed.
+   * - G3
+     - About 1.5% more engine area gives a top of 75,140 um2, past the
+       released 75,000, and nothing in the grade's limits checks it. The
+       engine's size limit allowed 75,000 cells for an 11,100-cell engine.
+     - low
+     - The engine's size limit is twice its 11,000 cells. The trial
+       synthesis fixes the outline goals, and the floorplan keeps the
+       released outlines within 1% of the released engine area.
+     - The trial synthesis record (engine +0.20%, top equal to release),
+       then sign-off ``size`` and ``goals``.
+   * - G4
+     - One added butterfly stage gives a read-to-write latency of 9, which
+       puts a read and a write on one W bank in the same cycle.
+     - low
+     - The fallback adds two stages or moves a register within the present
+       eight.
+     - None yet: the trial met its placement target without the fallback,
+       so the fallback job and its review did not start.

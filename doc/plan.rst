@@ -584,3 +584,97 @@ credit return                                           at most 8 cycles from fl
 The SRAM's typical-only timing view gives 218 ps from clock to output, or
 240 ps with the 10% derate, and needs 50 ps of setup and of hold. Its read data
 goes straight into a register.
+
+Speed grade 1100
+----------------
+
+A second grade of the block runs ``clk_core`` at 1.1 GHz (909 ps), for
+nodes whose link runs at 4 x 35.2 Gb/s. It is built from the released RTL,
+with ECO 1's change to ``cfg`` read as ordinary source, and its testbench
+runs at 909 ps. Release 1.1 stays buildable beside it: ``make GRADE=1100``
+picks the grade's design files (``designs/fft_engine_1100.json`` and
+``designs/masvingo_fft_1100.json``), its sign-off configurations and its
+build folders (``build/fft_engine_1100`` and ``build/masvingo_fft_1100``),
+and runs the same scripts. The grade is not yet signed off.
+
+Everything else stands as at 1.0 GHz. ``clk_grid`` stays at 800 MHz, scan
+shift at 100 MHz and the uncertainties at 30, 37 and 10 ps. The port
+budgets stay absolute (400 ps on ``net_``, 600 ps on ``grid_``), because
+the router's and the tiles' own timing does not scale with this block's
+clock. The insertion delay stays at most 600 ps and the skew at 100 ps. The
+dimension time is counted in ``clk_core`` cycles and stays at most 1,700,
+and the credit return at 8 cycles. Each SRAM is taken at 4.4 mW for the IR
+drop, its 4 mW scaled with the clock.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints of each level take the functional ``clk_core`` period as
+their one input (``CLK_CORE_PERIOD`` in ps, which make reads from the top's
+design file and each sign-off mode sets), and derive from it every budget
+that is a share of the period:
+
+==============================  =======================  ============  ============
+item                            rule                     1,000 ps      909 ps
+==============================  =======================  ============  ============
+setup budget                    period less 30 ps        970 ps        879 ps
+engine boundary, outside        half the setup budget,   500 ps        440 ps
+                                rounded up to 20 ps
+engine boundary, inside         the rest                 470 ps        439 ps
+resets and both crossings       one period               1,000 ps      909 ps
+``net_`` paths inside the top   setup budget less 400    570 ps        479 ps
+==============================  =======================  ============  ============
+
+At 1,000 ps the constraints equal release 1.1's, as the timer expands them
+in both modes at both levels (``tests/constraints/run.sh``). The boundary
+window of the top's registers stays at -34 to 0 ps, since hold sets both of
+its limits. The setup bounds move to -221 ps (partition to top, 1.05 x 180
++ 30 - 440) and +188 ps (top to partition, 440 - 1.05 x 240), still far
+outside the window.
+
+The output FIFO's words reach ``grid_out_data`` through the read
+multiplexer with no register, so that path starts on ``clk_core`` and falls
+under the crossing bound, which leaves it 309 ps after the 600 ps output
+delay. A word is read at least two ``clk_grid`` edges after the pointer that
+covers it, so the words could take a bound of one ``clk_grid`` period
+instead. That bound is not used: at 1,000 ps it would loosen the released
+constraints, and at 909 ps the trial placement meets the shorter one
+(+16.1 ps).
+
+Outline
+~~~~~~~
+
+The engine's outline is derived again from the grade's netlist at 53% on
+1.5:1. While that area is within 1% of the released engine's (11,968 um2),
+the grade keeps the released engine outline and pins and the released top
+outline and pins, so that one node floorplan takes either grade and only
+the timing views change. The floorplan scripts read the released outlines
+and pins, the engine's from the release's own floorplan and the top's from
+the committed abstract, and place every pin where the released one stands.
+The trial synthesis derives 11,993 um2 for the engine (+0.20%) and exactly
+the released 74,246 um2 for the top, so both outlines are kept.
+
+Closure
+~~~~~~~
+
+======================  ==========================  ==========================
+item                    1.0 GHz (release 1.1)       1.1 GHz
+======================  ==========================  ==========================
+engine worst path       butterfly, +62.2 ps at      butterfly, +34.1 ps placed
+                        sign-off
+top worst path          FIFO words into             ``scan_out[2]`` from an
+                        ``grid_out_data``, +69.8    engine's chain, -2.8 ps
+                        ps at sign-off              placed
+SLVT share              engine 11.4%, top own 5.6%  at most 32% at each level
+IR drop                 engine 0.77%, top 1.65%     about 0.85% and 1.82%
+======================  ==========================  ==========================
+
+The RTL is locked as released, so the butterfly keeps its single multiply
+stage and the header arithmetic its single register. Closure uses SLVT
+cells within the 32% share, sizing, buffering, the placement of the
+butterfly's registers and banks, and the synthesis target. If three
+well-founded physical attempts left either level short, the RTL change
+would be a separate job with its own review: for the butterfly two added
+stages or a register moved within the present eight, since an odd
+read-to-write latency puts a read and a write on one bank in the same
+cycle, and for the header arithmetic a second register.

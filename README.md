@@ -25,6 +25,22 @@ views to take, and `runs/runs.rst` holds the table of runs. The
 specification, interface and design review are in `doc/` (start at
 `doc/index.rst`).
 
+## Speed grade 1100, in progress
+
+A second grade runs `clk_core` at 1.1 GHz (909 ps) from the released RTL
+with ECO 1's change (`make GRADE=1100`, specification section Speed grade
+1100). It is **not signed off**. Closed so far, at commit e9b6bf8: the
+constraints derive every share of the period from it and equal release
+1.1's at 1,000 ps (`runs/constraints_period.rst`); both levels are
+synthesized at 909 ps and keep the released outlines and pins, the
+engine's netlist deriving 0.20% more area and the top exactly the released
+one (`runs/speed_grade_1100_synthesis.rst`); and both are placed at 909 ps
+within the target of 45 ps, the engine at +34.1 ps and the top at -2.8 ps,
+then routed by the flow at +37.9 and +45.6 ps setup
+(`runs/speed_grade_1100_place_1.rst`). Open: the grade's sign-off, its
+views and hand-off, its mutant and coverage runs, and flat timing. The
+testbench at other `clk_core` periods is in `runs/bench_periods.rst`.
+
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated,
@@ -121,11 +137,12 @@ The test command is `.ci/run`. It needs the installed tools listed in
 `tools/README.rst` and the sign-off command `signoff`, which the project
 needs as a tool and does not contain. It runs the sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks on both levels and the
-first three on the ECO's patched copy, the engine's flow through placement
-with its placement, macro and supply checks, the equivalence of that
-netlist with the RTL, the early sign-off of both levels, the floorplan and
-scan check, the project's checks on their test cases, and the four-state
-reset check.
+first three on the ECO's patched copy and on both levels of speed grade
+1100 at 909 ps, the engine's flow through placement with its placement,
+macro and supply checks, the equivalence of that netlist with the RTL, the
+early sign-off of both levels and of the grade's placed engine, the
+floorplan and scan check, the constraints at both periods, the project's
+checks on their test cases, and the four-state reset check.
 
 | command | result |
 |---|---|
@@ -133,6 +150,7 @@ reset check.
 | `make final-engine`, `make final-top`, `make eco` | the routed layouts of release 1.0, and ECO 1 on the released top, one checkpoint a stage under `build/` |
 | `make views`, `make eco-handoff` | the hand-off of release 1.0 and of release 1.1: GDS, LEF, Liberty, netlists, SPEF, SDC and rule report |
 | `make bench`, `make model` | the top-level testbench, and the reference and exchange models |
+| `make GRADE=1100 place-engine`, `make GRADE=1100 place-top` | the same stages for speed grade 1100 under `build/fft_engine_1100` and `build/masvingo_fft_1100` |
 | `make scan-shift`, `make xprop`, `make flat-timing`, `make slvt-share`, `make rule-report`, `make floorplan-final`, `make clock-report`, `make readback` | the project's own checks on the released layouts; each has an `eco-` twin for release 1.1 |
 
 `build/` may be a link to a cache folder. Stages are redone when the
