@@ -92,6 +92,18 @@ and the rule report, with the engine's files as released. Software that
 must also run on release 1.0 can clear a counter by a reset of
 ``clk_core`` only.
 
+Speed grade 1100
+----------------
+
+A second grade of the block, with ``clk_core`` at 1.1 GHz (909 ps), is in
+preparation and not yet released. It keeps the outline and every pin of
+release 1.1, because its netlist derives an engine area within 1% of the
+released one, so one node floorplan takes either grade. Its layout so far
+gives an abstract with the released outline and pin shapes, and it will
+come with timing views of its own. Its ``net_`` and ``grid_`` budgets stay
+at 400 ps and 600 ps, so the node's own constraints do not change with the
+grade.
+
 Placement
 ---------
 

@@ -154,6 +154,7 @@ thin (+5.9 ps in the engines), five control mutants survive at the top
 (four shown to change no port, one needing 8,192 passes), the bench checks
 landing credits loosely, and the read-back of the views routes no node
 signal on the partitions' reserved M6 tracks and checks no hold.
+
 Building the releases
 ---------------------
 
@@ -204,3 +205,9 @@ target                                        result
                                               project check above on both top layouts; fails if any step
                                               failed
 ============================================  ============================================================
+
+Any of these targets builds speed grade 1100 instead, with ``GRADE=1100``
+on make's command line, under ``build/fft_engine_1100`` and
+``build/masvingo_fft_1100``, from the same scripts. ECO 1's targets belong
+to release 1.1 alone, since the grade reads its change as source. The grade
+is not yet signed off or released.
