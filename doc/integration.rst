@@ -98,9 +98,10 @@ Speed grade 1100
 A second grade of the block, with ``clk_core`` at 1.1 GHz (909 ps), is in
 preparation and not yet released. It keeps the outline and every pin of
 release 1.1, because its netlist derives an engine area within 1% of the
-released one, so one node floorplan takes either grade. Its layout so far
-gives an abstract with the released outline and pin shapes, and it will
-come with timing views of its own. Its ``net_`` and ``grid_`` budgets stay
+released one, so one node floorplan takes either grade. The abstract
+written from the grade's first routed layout is byte for byte the committed
+``views/masvingo_fft.lef``, and the grade will come with timing views of
+its own. Its ``net_`` and ``grid_`` budgets stay
 at 400 ps and 600 ps, so the node's own constraints do not change with the
 grade.
 

@@ -86,6 +86,13 @@ worst routed paths are the header arithmetic (``u_cfg.grid_kmask[0]`` to
 butterfly in the engine (``wr_two[8]`` to ``real_sum_q[35]``, +37.9 ps).
 Hold is thin at both levels, as in release 1.1.
 
+The abstracts written from these routed layouts are byte for byte those of
+release 1.1: the engine's ``build/fft_engine_1100/views/fft_engine.lef``
+equals the released engine's, and the top's
+``build/masvingo_fft_1100/views/masvingo_fft.lef`` equals the committed
+``views/masvingo_fft.lef``. The grade therefore changes nothing of the
+node's floorplan.
+
 Not run
 -------
 
