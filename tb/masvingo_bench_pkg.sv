@@ -133,6 +133,11 @@ package masvingo_bench_pkg;
     int grid_release_edges = 0;
     int releases_checked = 0;
 
+    // Last fall of either reset pin, and the pins and the time at the last grid edge
+    realtime reset_fall_time = -1.0;
+    realtime grid_edge_time = 0.0;
+    logic [1:0] grid_edge_pins = 2'b00;
+
     // Register mirror, as the bench has written it
     int register_mirror [int];
 
@@ -268,6 +273,7 @@ package masvingo_bench_pkg;
     logic [383:0] grid_fragment_expect [$];
     logic [383:0] grid_optional [$];
     int grid_fragments_seen = 0;
+    int grid_seen_at_reset = 0;
     int grid_survivors = 0;
 
     // Grid port
@@ -1445,11 +1451,13 @@ package masvingo_bench_pkg;
 
     // Either reset drops the grid side's partial work; fragments already formed may still leave
     function void grid_reset_event(logic core_reset_n);
+      reset_fall_time = $realtime;
       grid_accepted = 0;
       out_beats_since_reset = 0;
       if (core_reset_n === 1'b1) begin
         while (grid_fragment_expect.size() > 0)
           grid_optional.push_back(grid_fragment_expect.pop_front());
+        grid_seen_at_reset = grid_fragments_seen;
         grid_survivors = 0;
         if (resync_on_grid_reset)
           grid_out_resync = 1'b1;
@@ -1584,15 +1592,24 @@ package masvingo_bench_pkg;
     // One clk_grid edge
     function void grid_edge(logic core_reset_n, logic grid_reset_n, logic in_ready, logic out_valid,
                             logic [127:0] out_data);
-      bit released, taken;
+      bit released, taken, fell_now;
       track_reset(CLOCK_GRID, core_reset_n, grid_reset_n);
+
+      // A reset pin that falls at the instant of this edge can be seen here before it has reached the handshake, so
+      // the handshake is judged from the next edge on. Such a fall carries this edge's time or is not noted yet.
+      fell_now = (core_reset_n !== 1'b1 && grid_edge_pins[0] === 1'b1
+                  || grid_reset_n !== 1'b1 && grid_edge_pins[1] === 1'b1)
+                 && (reset_fall_time == $realtime || reset_fall_time < grid_edge_time);
+      grid_edge_pins = {grid_reset_n, core_reset_n};
+      grid_edge_time = $realtime;
+
       if (reset_hold_edges[CLOCK_CORE] > SYNC_EDGES + 1 && reset_hold_edges[CLOCK_GRID] > SYNC_EDGES + 1)
         check_reset_output(out_data);
       released = core_reset_n === 1'b1 && grid_reset_n === 1'b1;
       check_release(in_ready, out_valid, released);
       if (!checks_armed)
         return;
-      if (!released) begin
+      if (!released && !fell_now) begin
         if (in_ready !== 1'b0)
           fail("grid_in_ready is not low while a reset is asserted");
         if (out_valid !== 1'b0)

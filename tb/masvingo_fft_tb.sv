@@ -1658,6 +1658,7 @@ module masvingo_fft_tb;
 
   task automatic run_grid_reset_lap();
     int node, last_pass, waited, landed;
+    longint reset_cycle;
     node = 'h2b;
     bench.write_register(REG_NODE_ID, node);
     bench.write_grid_map(0, SPREAD_KMASK, SPREAD_SMASK);
@@ -1675,6 +1676,7 @@ module masvingo_fft_tb;
     bench.queue_lap();
 
     // Stop the lap after an odd beat, so that a fragment is half built
+    bench.grid_pause_at = LAP_RESET_BEAT;
     waited = 0;
     while (bench.grid_accepted < LAP_RESET_BEAT) begin
       @(posedge clk_grid);
@@ -1682,16 +1684,19 @@ module masvingo_fft_tb;
       if (waited > 4000)
         give_up($sformatf("%0d grid beats", LAP_RESET_BEAT));
     end
-    landed = bench.grid_fragments_seen;
-    $display("cycle %0d: rst_grid_n asserted after %0d beats of the lap, %0d fragments sent", bench.core_cycle,
-             bench.grid_accepted, landed);
 
-    // Offer the whole lap again from the reset on
+    // Offer the whole lap again from the reset on. Take the count of fragments sent from the reset's own event,
+    // because a fragment can still finish on the link between the last grid edge and the reset.
     #(period_ns * 0.3);
     rst_grid_n = 1'b0;
+    reset_cycle = bench.core_cycle;
     bench.grid_in_queue.delete();
+    bench.grid_pause_at = -1;
     bench.queue_lap();
     wait_core(8);
+    landed = bench.grid_seen_at_reset;
+    $display("cycle %0d: rst_grid_n asserted after %0d beats of the lap, %0d fragments sent", reset_cycle,
+             LAP_RESET_BEAT, landed);
     #(period_ns * 0.45);
     rst_grid_n = 1'b1;
 

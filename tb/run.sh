@@ -52,6 +52,9 @@ mapfile -t sources < <(read_design sources)
 top=$(read_design top)
 mapfile -t runs < <(read_design runs)
 
+# The clk_core period of the design's first clock, which the sign-off gives the bench too
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 echo "building $top from ${#sources[@]} files"
 start=$(date +%s)
 verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module "$top" -o bench \
@@ -61,7 +64,7 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module "$top" -o 
   || { echo "FAIL: the bench does not build; see $build/build.log"; grep -m 3 "%Error" "$build/build.log"; exit 1; }
 make -s -C "$build/obj" -f "V$top.mk" -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 \
   || { echo "FAIL: the bench does not compile; see $build/build.log"; exit 1; }
-echo "built in $(( $(date +%s) - start )) s"
+echo "built in $(( $(date +%s) - start )) s; runs at a clk_core period of $period ns"
 
 # Start states: zeros, and on request all ones and three random starts, as the gate-level runs use
 starts=("zeros	+verilator+rand+reset+0")
@@ -92,7 +95,7 @@ for line in "${runs[@]}"; do
     fi
     total=$((total + 1))
     # shellcheck disable=SC2086
-    if ! timeout 300 "$build/obj/bench" +verilator+seed+1 $state_args $plusargs +period_ns=1.0 > "$log" 2>&1; then
+    if ! timeout 300 "$build/obj/bench" +verilator+seed+1 $state_args $plusargs +period_ns="$period" > "$log" 2>&1; then
       :
     fi
     verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)

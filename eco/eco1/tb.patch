@@ -1,6 +1,6 @@
 --- a/tb/masvingo_bench_pkg.sv
 +++ b/tb/masvingo_bench_pkg.sv
-@@ -189,6 +189,11 @@
+@@ -194,6 +194,11 @@
      int driven_vc = 0;
      int driven_kind = -1;
  
@@ -12,7 +12,7 @@
      // One record per flit sent with a credit, in order, until its credit returns
      longint record_present [VCS][$];
      longint record_reference [VCS][$];
-@@ -440,6 +445,11 @@
+@@ -446,6 +451,11 @@
        end
      endfunction
  
@@ -24,7 +24,7 @@
      function int reset_value(int address);
        if (address >= REG_PASS_CFG && address < REG_PASS_CFG + 32 && address % 4 == 0)
          return (((address - REG_PASS_CFG) / 4 + 1) % 8) << 4;
-@@ -517,6 +527,38 @@
+@@ -523,6 +533,38 @@
        push_flit(vc, 1'b0, second, ready + 2, 1'b0, returned);
      endfunction
  
@@ -617,7 +617,7 @@
    // Core reset at each flit position, inbound and outbound, in mid-traffic
    logic [127:0] cut_tail [$];
    int cut_vc = 0;
-@@ -2136,8 +2628,17 @@
+@@ -2141,8 +2633,17 @@
          run_drops();
          start_part("duplicates", "a second copy of every fragment of a pass on each data VC");
          run_duplicates();
