@@ -69,7 +69,13 @@ module masvingo_fft_tb;
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+
+    // Place each edge at its own multiple of half the period. A delay of half the period is rounded to the 1 ps step
+    // every time, which would run 0.909 ns as 0.910 ns.
+    for (longint half = 1; ; half++) begin
+      #(half * period_ns / 2.0 - $realtime);
+      clk_core = ~clk_core;
+    end
   end
 
   // Start the grid clock away from the core clock's edges, since the two are asynchronous

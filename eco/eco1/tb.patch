@@ -65,7 +65,7 @@
                    '0);
 --- a/tb/masvingo_fft_tb.sv
 +++ b/tb/masvingo_fft_tb.sv
-@@ -1157,6 +1157,416 @@
+@@ -1163,6 +1163,416 @@
      expect_register(REG_PASS_COUNT, 1);
    endtask
  
@@ -482,7 +482,7 @@
    // Register access rules, status reads with a full response buffer, and dropped fragments
    task automatic run_drops();
      int node, value, first_pass, last_pass, waited, quiet, early_count, early_vc, sent_flits, bad_expected, landing;
-@@ -1171,33 +1581,45 @@
+@@ -1177,33 +1587,45 @@
        if (bench.listed(address))
          expect_register(address, bench.reset_value(address));
  
@@ -533,7 +533,7 @@
               unlisted.size());
  
      // Put the reset values back
-@@ -1377,6 +1799,23 @@
+@@ -1383,6 +1805,23 @@
      $display("cycle %0d: all of them sent", bench.core_cycle);
      expect_register(REG_DROP_BAD, 'hffff);
      expect_register(REG_DROP_DUP, 1);
@@ -557,7 +557,7 @@
    endtask
  
    // Wait until a VC has no flits left to send and the link has been quiet for 50 cycles
-@@ -1431,6 +1870,59 @@
+@@ -1437,6 +1876,59 @@
      expect_register(REG_PASS_COUNT, 3);
    endtask
  
@@ -617,7 +617,7 @@
    // Core reset at each flit position, inbound and outbound, in mid-traffic
    logic [127:0] cut_tail [$];
    int cut_vc = 0;
-@@ -2141,8 +2633,17 @@
+@@ -2147,8 +2639,17 @@
          run_drops();
          start_part("duplicates", "a second copy of every fragment of a pass on each data VC");
          run_duplicates();
