@@ -300,3 +300,42 @@ follow. The bank-port argument of the new roles was found sound.
      - low
      - Corrected in the specification and the integration notes.
      - None.
+
+
+Review of the speed grade
+-------------------------
+
+A second speed grade runs ``clk_core`` at 1.1 GHz (909 ps) on the released
+RTL. Its review found the following, with the outcome of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G5
+     - The bench fails at 0.909 ns. In ``test=grid_reset_in,seed=8``, part
+       ``grid_reset_lap``, ``DROP_DUP`` reads 254 where the bench expects
+       253, and the same happens at six other periods between 0.865 and
+       0.955 ns. At 0.905 ns ``test=early_fragment,seed=5`` fails, and the
+       ECO's bench fails ``test=core_reset,seed=7`` at 0.915 ns, each on
+       ``grid_in_ready`` at a ``clk_grid`` edge in the same instant as a
+       reset's fall.
+     - medium
+     - The bench was wrong and the design is unchanged. The part counted
+       the fragments sent at a grid edge 0.27 ns before the reset, so a
+       fragment whose last flit left in between was counted nowhere. It
+       now takes the count from the reset's own event and stops the lap
+       after exactly 513 beats. The handshake is judged from the first
+       grid edge after a reset's fall, and the bench's clock holds 0.909 ns
+       exactly, where it ran 0.910 ns. The specification states what a
+       grid reset does to a fragment on the link or waiting for it, and
+       what the handshake shows at an edge in the same instant as a fall.
+     - ``tests/bench_periods/run.sh``, every top and engine run on the
+       released sources and on ECO 1's copy at 0.850 to 1.000 ns in 5 ps
+       steps and at 0.909 ns (run record "Bench runs at other clk_core
+       periods").

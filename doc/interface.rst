@@ -241,6 +241,18 @@ the pencils they belong to have not yet run. Once a pencil has been freed,
 a resent fragment of it is out of range or waits as one two passes ahead,
 so a lap must be resent before its pass has started.
 
+When ``rst_grid_n`` falls, a grid fragment that has started on
+``net_out_*`` is sent whole, while the beats in the input FIFO and a
+half-built fragment are dropped. A fragment whose two beats have left the
+input FIFO but which has not started on the link can be sent after the
+fall or dropped. Which of the two happens depends on the phase of the reset
+against both clocks, and either is correct. The fragments sent after the
+fall are the oldest of those whose beats were taken before it, in order,
+and they come ahead of fragment 0 of the new lap. No fragment holds beats
+from both sides of the reset. Every fragment of the cut lap that left on
+``net_out_*``, before or after the fall, is therefore counted once in
+``DROP_DUP`` where it lands when the lap is sent again.
+
 After a pass whose ``LAST`` bit is set, the results leave on the grid output
 instead of the network. They come as 512 pairs of beats, slot 0 to 7 and
 within each slot ``k`` = 0 to 63. The first beat of a pair holds engine 0's
@@ -248,9 +260,10 @@ sample in ``[63:0]`` and engine 1's in ``[127:64]``, the second beat engines
 2 and 3. Engine ``e`` here is the partition ``u_engine_nw``, ``_ne``,
 ``_sw``, ``_se`` for ``e`` = 0 to 3.
 
-``grid_in_ready`` and ``grid_out_valid`` are 0 while either ``rst_core_n`` or
-``rst_grid_n`` is low and until both synchronized resets have been released
-in both domains.
+``grid_in_ready`` and ``grid_out_valid`` are 0 at every ``clk_grid`` edge
+after either ``rst_core_n`` or ``rst_grid_n`` has fallen, until both
+synchronized resets have been released in both domains. At an edge in the
+same instant as the fall they can still show their values from before it.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
