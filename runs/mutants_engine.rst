@@ -76,6 +76,23 @@ Mutant 91 of the top's seed 3 draw is caught there by ``short_reset``, and
 mutant 97 of the engine's seed 3 draw was set aside again, as in the
 second run above.
 
+Scores on the bench of dd43ff9
+------------------------------
+
+The bench of dd43ff9 counts a cut grid lap, judges the grid handshake at a
+reset and places the core clock's edges differently (:doc:`bench_periods`).
+The sign-off's draw, run on it with ``signoff run signoff/fft_engine.toml
+--only bench,gatesim,coverage,mutants -j 4 --out build/signoff/bp_engine``,
+gives 28 of 30 and 18 of 20. The one survivor more than above is mutant 5,
+the datapath clock gate's enable stuck at 1 (``clock_gate.sv:10``), which
+changes power alone. The check's proof of it did not finish in its time in
+that run, in a run of the mutant check alone on the same bench
+(``bp_engine_mut2``) and in a run on the bench of ff5908a (``mut_ff``),
+whose first run had proved it and given 29 of 30. The mutant changes no
+output, as that proof showed, so the score follows the proof's time on a
+machine shared with other jobs, as for mutant 97 above. The other survivors, 4, 95 and 96, are
+those treated below.
+
 Survivors
 ---------
 

@@ -53,5 +53,7 @@ testbench grew, with the same layouts.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which
-decided the design, and :doc:`mutants_top` and :doc:`mutants_engine`,
-which answer the surviving mutants of the top and of the engine.
+decided the design, :doc:`mutants_top` and :doc:`mutants_engine`,
+which answer the surviving mutants of the top and of the engine, and
+:doc:`bench_periods`, which runs the bench at the ``clk_core`` periods of
+a faster grade.
