@@ -43,6 +43,8 @@ run                                         stage         WNS (ps)  TNS      hol
 :doc:`speed_grade_1100_place_1` (engine)    routing       +37.9     0        +6.7    3           0      6,404
 :doc:`speed_grade_1100_place_1` (top)       placement     -2.8      -2.8     n/a     1           n/a    60,063
 :doc:`speed_grade_1100_place_1` (top)       routing       +45.6     0        +5.2    1           0      60,988
+:doc:`speed_grade_1100_signoff_1` (engine)  sign-off      +43.2     0        +6.6    3           0      6,404
+:doc:`speed_grade_1100_signoff_1` (top)     sign-off      +49.4     0        +5.2    1           0      60,988
 ==========================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
@@ -58,10 +60,13 @@ and 1.1 from a clean checkout. :doc:`signoff_3` repeats it after the
 testbench grew, with the same layouts. :doc:`constraints_period` rebuilds
 the three released layouts, identical, after the constraints took the
 period as their input. The speed grade 1100 rows (:doc:`speed_grade_1100_synthesis`,
-:doc:`speed_grade_1100_place_1`) are at 909 ps and carry the flow's own
-figures, since the grade is not yet signed off.
+:doc:`speed_grade_1100_place_1`, :doc:`speed_grade_1100_signoff_1`) are at
+909 ps. The grade is not yet signed off: its sign-off rows come from whole
+runs that passed every check but ``record``, which waits for its release.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which
-decided the design, and :doc:`mutants_top` and :doc:`mutants_engine`,
-which answer the surviving mutants of the top and of the engine.
+decided the design, :doc:`mutants_top` and :doc:`mutants_engine`,
+which answer the surviving mutants of the top and of the engine, and
+:doc:`bench_periods`, which runs the bench at the ``clk_core`` periods of
+a faster grade.
