@@ -15,11 +15,11 @@ times) under a top (`masvingo_fft`) with 28 SRAM macros in all.
 | release | design | verdict | record |
 |---|---|---|---|
 | 1.0 | commit 8823151 | SIGNOFF PASS at `fft_engine` and `masvingo_fft` | `runs/signoff_1.rst` |
-| 1.1: ECO 1, a write clears the drop counters | release 1.0's layout with 85 cells added by the ECO of commit 58ad0e8 | SIGNOFF PASS at `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, again at 8791f77 with the grown testbench | `runs/signoff_3.rst` |
+| 1.1: ECO 1, a write clears the drop counters | release 1.0's layout with 85 cells added by the ECO of commit 58ad0e8 | SIGNOFF PASS at `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, again at 8791f77 with the grown testbench and at 86e45fe with the constraints taking the period | `runs/signoff_3.rst`, `runs/signoff_4.rst` |
 
 Every verdict comes from one `make signoff` from a clean checkout with an
 empty `build/`, and each record holds its lines. The latest, of commit
-8791f77, signed off all three configurations. `doc/release.rst` gives what
+86e45fe, signed off all three configurations with the same layouts. `doc/release.rst` gives what
 each release holds, `doc/integration.rst` tells the node integrator which
 views to take, and `runs/runs.rst` holds the table of runs. The
 specification, interface and design review are in `doc/` (start at
@@ -37,9 +37,15 @@ engine's netlist deriving 0.20% more area and the top exactly the released
 one (`runs/speed_grade_1100_synthesis.rst`); and both are placed at 909 ps
 within the target of 45 ps, the engine at +34.1 ps and the top at -2.8 ps,
 then routed by the flow at +37.9 and +45.6 ps setup
-(`runs/speed_grade_1100_place_1.rst`). Open: the grade's sign-off, its
-views and hand-off, its mutant and coverage runs, and flat timing. The
-testbench at other `clk_core` periods is in `runs/bench_periods.rst`.
+(`runs/speed_grade_1100_place_1.rst`). A first whole sign-off of those
+layouts passes every check at both levels but `record`, which waits for
+the grade's release, and the top's `levels`, which follows from it (setup
++43.2 and +49.4 ps, hold +6.6 and +5.2 ps, IR drop 0.76% and 1.81%), and
+the grade's flat timing passes (`runs/speed_grade_1100_signoff_1.rst`).
+These three items stand in `signoff/pending`. Open: the grade's record,
+views and hand-off, and its own checks other than flat timing. The
+testbench passes every run at `clk_core` periods from 0.850 to 1.000 ns
+and at 0.909 ns (`runs/bench_periods.rst`).
 
 ## Targets and results
 
@@ -81,7 +87,7 @@ the argument that it changes no port, or the run length that it needs.
 
 | level | sign-off's draw, all and control | seed 2 | seed 3 |
 |---|---|---|---|
-| `fft_engine` | 29 of 30, 18 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
+| `fft_engine` | 29 of 30, 18 of 20 (28 of 30 in the latest run, see below) | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
 | `masvingo_fft` and `masvingo_fft_eco1` | 30 of 30, 15 of 20 | 29 of 30, 20 of 20 | 28 of 30, 17 of 20 |
 
 Power in the sustained workload is 257.5 mW at TT for the top in both
@@ -94,8 +100,8 @@ levels. Release 1.1 places 85 cells more at the top than release 1.0.
 
 ## Known weaknesses
 
-Nothing is open in `signoff/pending`. These are not sign-off misses, but
-you should know them:
+Nothing of release 1.1 is open in `signoff/pending`; its three rows are the
+speed grade's. These are not sign-off misses, but you should know them:
 
 * **DRC is sampled.** The deck runs on a sample of 10 um windows. Five
   draws a level covered about 281 of the top's 782 windows and 81 of the
@@ -104,7 +110,15 @@ you should know them:
   where eight rerouted nets cross a staging SRAM, rests on the router's
   own rule check.
 * **Thin hold margins**: +5.9 ps inside the engines (flat timing gives the
-  same) and +8.4 ps at the top.
+  same) and +8.4 ps at the top; at 909 ps, +6.6 and +5.2 ps.
+* **The engine's mutant score depends on a proof's time.** The datapath
+  clock gate held open changes power alone; when its proof does not finish
+  on a loaded machine it counts as a survivor (28 of 30 in the latest
+  sign-off, 29 of 30 before).
+* **The bench at other periods** runs at RTL from a start of zeros only.
+  A grid fragment that waits for the transmitter at a grid reset may be
+  sent or dropped; every sweep run saw it dropped, so the other outcome is
+  untested.
 * **Surviving mutants.** Up to three at the engine and five at the top in
   each draw. Each is argued to change no port, but for `PASS_COUNT` bit
   13, which needs 8,192 passes. The arguments are reasoned, with a scratch
