@@ -37,6 +37,9 @@ run                                         stage         WNS (ps)  TNS      hol
 :doc:`signoff_3` (engine)                   sign-off      +62.2     0        +5.9    2           0      6,360
 :doc:`signoff_3` (top)                      sign-off      +69.8     0        +8.4    1           0      61,059
 :doc:`signoff_3` (ECO)                      sign-off      +69.8     0        +8.4    n/a         0      61,067
+:doc:`signoff_4` (engine)                   sign-off      +62.2     0        +5.9    2           0      6,360
+:doc:`signoff_4` (top)                      sign-off      +69.8     0        +8.4    1           0      61,059
+:doc:`signoff_4` (ECO)                      sign-off      +69.8     0        +8.4    n/a         0      61,067
 :doc:`speed_grade_1100_synthesis` (engine)  synthesis     n/a       n/a      n/a     n/a         n/a    5,861
 :doc:`speed_grade_1100_synthesis` (top)     synthesis     n/a       n/a      n/a     n/a         n/a    10,185
 :doc:`speed_grade_1100_place_1` (engine)    placement     +34.1     0        n/a     1           n/a    6,249
@@ -57,7 +60,8 @@ corner and hold at the worst corner, on its extracted parasitics.
 checkout, on which release 1.0 rests. :doc:`masvingo_fft_eco1` is ECO 1 on
 the released top, and :doc:`signoff_2` the whole sign-off of releases 1.0
 and 1.1 from a clean checkout. :doc:`signoff_3` repeats it after the
-testbench grew, with the same layouts. :doc:`constraints_period` rebuilds
+testbench grew, with the same layouts, and :doc:`signoff_4` after the
+constraints took the period. :doc:`constraints_period` rebuilds
 the three released layouts, identical, after the constraints took the
 period as their input. The speed grade 1100 rows (:doc:`speed_grade_1100_synthesis`,
 :doc:`speed_grade_1100_place_1`, :doc:`speed_grade_1100_signoff_1`) are at
