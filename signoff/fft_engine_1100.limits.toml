@@ -31,3 +31,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline: the released engine outline, which the grade's netlist derives within 1% at 53% on 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 11850
+max = 12090

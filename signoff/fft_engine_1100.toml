@@ -45,10 +45,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement"
-
-# Outline from the grade's trial synthesis: the released engine outline,
-# which the grade keeps because its netlist derives an area 0.2% above it
-[[goal]]
-figure = "die_area_um2"
-min = 11850
-max = 12090

@@ -62,3 +62,8 @@ output_ns = [0.0, 0.6]
 [[goal]]
 figure = "bench_dimension_cycles"
 max = 1700
+
+# Outline: the released 3:2 top around the four partitions, strip and spine
+[[goal]]
+figure = "die_area_um2"
+max = 75000

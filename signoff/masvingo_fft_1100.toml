@@ -30,8 +30,3 @@ vars = { CLK_CORE_PERIOD = "909" }
 name = "shift"
 sdc = ["constraints/masvingo_fft.sdc"]
 vars = { CLK_CORE_PERIOD = "909" }
-
-# Outline from the grade's trial synthesis: the released top outline
-[[goal]]
-figure = "die_area_um2"
-max = 75000
