@@ -30,3 +30,14 @@ vars = { CLK_CORE_PERIOD = "909" }
 name = "shift"
 sdc = ["constraints/masvingo_fft.sdc"]
 vars = { CLK_CORE_PERIOD = "909" }
+
+# The grade keeps the release's abstract, so that one node floorplan takes
+# either grade
+[[rebuilt]]
+committed = "views/masvingo_fft.lef"
+built = "build/masvingo_fft_1100/views/masvingo_fft.lef"
+
+# Timing views of the grade
+[[rebuilt]]
+committed = "views/masvingo_fft_1100_*_*.lib"
+built = "build/masvingo_fft_1100/views/masvingo_fft_1100_*_*.lib"
