@@ -33,7 +33,7 @@ include tools/tools.mk
 all: top-views $(if $(GRADE),,eco-views synth-eco)
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
-	check-place check-floorplan ci signoff views top-views flat-timing test-flat test-clock-top clean FORCE
+	check-place check-floorplan ci signoff signoff-level views top-views flat-timing test-flat test-clock-top clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -151,7 +151,7 @@ released_outline_$(ENGINE) := $(ENGINE_BUILD)/released_outline.def
 released_outline_$(TOP) := views/$(TOP).lef
 ifneq ($(GRADE),)
 $(ENGINE_BUILD)/released_outline.def: FORCE
-	@$(MAKE) --no-print-directory GRADE= $(BUILD)/$(ENGINE)/2_floorplan.odb
+	$(if $(RELEASE_BUILT),,@$(MAKE) --no-print-directory GRADE= $(BUILD)/$(ENGINE)/2_floorplan.odb)
 	@mkdir -p $(@D)
 	@cmp -s $(BUILD)/$(ENGINE)/2_floorplan.def $@ || cp $(BUILD)/$(ENGINE)/2_floorplan.def $@
 $(ENGINE_BUILD)/2_floorplan.sha: $(ENGINE_BUILD)/released_outline.def
@@ -193,38 +193,45 @@ engine-views: $(engine_views)
 # Release views of the top, from its routed layout alone, one mode and
 # corner a session. The slow sessions write each mode's constraints as read,
 # and the slow functional one the router's abstract, which lef.py finishes.
+# A speed grade's timing views are named for it, beside the release's.
 top_view_dir ?= $(TOP_BUILD)/views
+view_name := $(TOP_DIR)
 view_modes := func shift
 view_corners := ss tt ff
 view_python := $(or $(PYTHON_EXE),python3)
-top_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(top_view_dir)/$(TOP)_$(mode)_$(corner).lib))
+top_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(top_view_dir)/$(view_name)_$(mode)_$(corner).lib))
 top_views := $(top_view_dir)/$(TOP).lef $(top_libs)
-$(top_view_dir)/abstract/$(TOP).lef: $(top_view_dir)/$(TOP)_func_ss.lib
-$(top_view_dir)/$(TOP)_%.lib: $(TOP_BUILD)/7_final.odb $(engine_views) flow/views/top.tcl flow/corners.tcl \
+$(top_view_dir)/abstract/$(TOP).lef: $(top_view_dir)/$(view_name)_func_ss.lib
+$(top_view_dir)/$(view_name)_%.lib: $(TOP_BUILD)/7_final.odb $(engine_views) flow/views/top.tcl flow/corners.tcl \
 		flow/platform.tcl constraints/$(TOP).sdc
-	@echo "make: $(TOP) views, $(subst _, mode at ,$*)"
+	@echo "make: $(view_name) views, $(subst _, mode at ,$*)"
 	@mkdir -p $(top_view_dir)
-	@VIEW_DIR=$(top_view_dir) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	@VIEW_DIR=$(top_view_dir)$(if $(GRADE),/written) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		VIEW_LEF=$(if $(filter func_ss,$*),$(top_view_dir)/abstract/$(TOP).lef) \
 		VIEW_SDC=$(if $(filter %_ss,$*),$(top_view_dir)/$(TOP)_$(word 1,$(subst _, ,$*)).sdc) \
 		$(call route_env,$(TOP_DIR),$<,) $(ROUTER) flow/views/top.tcl > $(top_view_dir)/$*.log 2>&1 \
 		|| { tail -30 $(top_view_dir)/$*.log; exit 1; }
 	@grep '^views:' $(top_view_dir)/$*.log
+ifneq ($(GRADE),)
+	@sed -e 's/^library ($(TOP)_/library ($(view_name)_/' -e 's/Written by make top-views with/Written by make GRADE=$(GRADE) top-views with/' \
+		-e 's/from the routed layout,$$/from the routed layout of speed grade $(GRADE),/' $(top_view_dir)/written/$(TOP)_$*.lib > $@
+endif
 $(top_view_dir)/$(TOP).lef: $(top_view_dir)/abstract/$(TOP).lef flow/views/lef.py
 	$(view_python) flow/views/lef.py $< $@ $(TOP_BUILD)/7_final.def $(ENGINE_BUILD)/7_final.def
 
 top-views: $(top_views)
 
-# Copy the built release views over the committed ones
+# Copy the built release views over the committed ones. A speed grade keeps
+# the release's abstract, which its sign-off compares with its own.
 release-views: $(top_views)
 	@mkdir -p views
-	cp $(top_views) views/
+	cp $(if $(GRADE),$(top_libs),$(top_views)) views/
 .PHONY: release-views
 
 # Read the committed views back as the node would, and fail on the broken
 # copies of the abstract
 readback:
-	ROUTER="$(ROUTER)" tests/views/run.sh
+	READBACK_VIEWS=$(or $(GRADE),release) ROUTER="$(ROUTER)" tests/views/run.sh
 .PHONY: readback
 
 # Sign-off runs whose netlists and parasitics the views and flat timing take.
@@ -240,24 +247,34 @@ define signoff_current
 endef
 
 # Hand-off views: the release views, the merged GDS, and the netlists and
-# the parasitics of each level at each corner as the sign-off extracted them
+# the parasitics of each level at each corner as the sign-off extracted them,
+# with the engine's abstract and timing views as the top reads them. A speed
+# grade's go to its own build folder.
+handoff_dir := $(if $(GRADE),$(TOP_BUILD)/handoff,$(BUILD)/views)
 views: $(top_views) $(TOP_BUILD)/7_final.odb $(ENGINE_BUILD)/7_final.odb
 	$(call signoff_current,$(top_signoff),$(TOP_BUILD)/7_final.def)
 	$(call signoff_current,$(engine_signoff),$(ENGINE_BUILD)/7_final.def)
-	@mkdir -p $(BUILD)/views
-	$(view_python) flow/views/gds.py $(TOP_BUILD)/7_final.gds $(ENGINE_BUILD)/7_final.gds $(BUILD)/views/$(TOP).gds
-	cp $(top_views) $(foreach mode,$(view_modes),$(top_view_dir)/$(TOP)_$(mode).sdc) $(BUILD)/views/
-	cp $(TOP_BUILD)/7_final.v $(BUILD)/views/$(TOP).v
-	cp $(ENGINE_BUILD)/7_final.v $(BUILD)/views/$(ENGINE).v
+	@mkdir -p $(handoff_dir)
+	$(view_python) flow/views/gds.py $(TOP_BUILD)/7_final.gds $(ENGINE_BUILD)/7_final.gds $(handoff_dir)/$(TOP).gds
+	cp $(top_views) $(engine_views) $(handoff_dir)/
+	@for mode in $(view_modes); do \
+		cp $(top_view_dir)/$(TOP)_$$mode.sdc $(handoff_dir)/$(view_name)_$$mode.sdc || exit 1; \
+		{ echo "# $(ENGINE) constraints, $$mode mode, as the sign-off reads them"; \
+		  echo "# Written by make views from $(ENGINE).sdc."; \
+		  echo "set ::SIGNOFF_MODE $$mode"; echo "set ::CLK_CORE_PERIOD $(CLK_CORE_PERIOD)"; \
+		  echo "set ::clock_tree_built 1"; echo; cat constraints/$(ENGINE).sdc; } > $(handoff_dir)/$(ENGINE)_$$mode.sdc; \
+	done
+	cp $(TOP_BUILD)/7_final.v $(handoff_dir)/$(TOP).v
+	cp $(ENGINE_BUILD)/7_final.v $(handoff_dir)/$(ENGINE).v
 	@for corner in $(signoff_corners); do \
-		cp $(top_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(TOP)_$$corner.spef || exit 1; \
-		cp $(engine_signoff)/parasitics/$$corner.spef $(BUILD)/views/$(ENGINE)_$$corner.spef || exit 1; \
+		cp $(top_signoff)/parasitics/$$corner.spef $(handoff_dir)/$(TOP)_$$corner.spef || exit 1; \
+		cp $(engine_signoff)/parasitics/$$corner.spef $(handoff_dir)/$(ENGINE)_$$corner.spef || exit 1; \
 	done
 	python3 flow/rule_report.py $(TOP) $(TOP_BUILD)/7_final.def $(ENGINE_BUILD)/views/$(ENGINE).lef \
-		$(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(BUILD)/views/rule_report_$(TOP).txt
+		$(PLATFORM_DIR)/lef/fakeram_256x64.lef > $(handoff_dir)/rule_report_$(TOP).txt
 	python3 flow/rule_report.py $(ENGINE) $(ENGINE_BUILD)/7_final.def $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-		> $(BUILD)/views/rule_report_$(ENGINE).txt
-	@ls $(BUILD)/views
+		> $(handoff_dir)/rule_report_$(ENGINE).txt
+	@ls $(handoff_dir)
 
 # Flat timing of both levels at the slow and fast corner in each mode, from
 # the sign-off runs' netlists and parasitics, each engine copy with its own
@@ -298,13 +315,21 @@ test-checks:
 	ROUTER="$(ROUTER)" tests/views/run.sh
 
 # No control output unknown after reset, in a four-state simulation of the RTL
-xprop:
+# A speed grade's check runs on its routed netlists, then on a copy with a
+# control output cut
+xprop: $(if $(GRADE),$(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb)
+ifeq ($(GRADE),)
 	tests/xprop/run.sh
+else
+	XPROP_BUILD=$(BUILD)/xprop$(grade) tests/xprop/run.sh $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
+	XPROP_BUILD=$(BUILD)/xprop$(grade) tests/xprop/run.sh --self-test $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
+endif
 
 # Scan shift through every chain of both routed levels, then on broken copies
+scan_env := SCAN_ENGINE_DIR=$(ENGINE_BUILD) SCAN_TOP_DIR=$(TOP_BUILD) SCAN_BUILD=$(BUILD)/scan$(grade)
 scan-shift: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
-	tests/scan/run.sh
-	tests/scan/run.sh --self-test
+	$(scan_env) tests/scan/run.sh
+	$(scan_env) tests/scan/run.sh --self-test
 .PHONY: scan-shift
 
 # Unit tests of the RTL's authors
@@ -541,22 +566,48 @@ else
 own_eco_checks :=
 endif
 
-# Whole sign-off, engine first because the top takes its views, then the
-# project's own checks of what sign-off does not measure, then the same for
-# ECO 1. Every step runs, and the target fails if any one failed.
-own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final views
-signoff: all
+# Whole sign-off of one configuration, engine first because the top takes
+# its views, then the project's own checks of what sign-off does not
+# measure, then the same for ECO 1. Every step runs, and the target fails if
+# any one failed.
+own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final readback views
+signoff_jobs := $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+signoff-level: all
 	@status=0; \
-	signoff run signoff/$(ENGINE_DIR).toml || status=1; \
-	signoff run signoff/$(TOP_DIR).toml || status=1; \
+	signoff run $(signoff_jobs) signoff/$(ENGINE_DIR).toml || status=1; \
+	signoff run $(signoff_jobs) signoff/$(TOP_DIR).toml || status=1; \
 	for check in $(own_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
-	$(if $(GRADE),,signoff run signoff/$(ECO).toml || status=1;) \
+	$(if $(GRADE),,signoff run $(signoff_jobs) signoff/$(ECO).toml || status=1;) \
 	for check in $(own_eco_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+.PHONY: signoff-level
+
+# Every release and speed grade. The release's engine floorplan, whose
+# outline the grades keep, is built first. Then the release, ECO 1 and each
+# grade run side by side on half the cores each, with their output in
+# build/signoff_RELEASE.log.
+grades := 1100
+ifeq ($(GRADE),)
+signoff:
+	@$(MAKE) --no-print-directory $(BUILD)/$(ENGINE)/2_floorplan.odb
+	@status=0; pids=""; \
+	for grade in release $(grades); do \
+		$(MAKE) --no-print-directory GRADE=$$([ $$grade = release ] || echo $$grade) RELEASE_BUILT=1 \
+			SIGNOFF_CORES=$(or $(SIGNOFF_CORES),7) signoff-level > $(BUILD)/signoff_$$grade.log 2>&1 & pids="$$pids $$!"; \
+		echo "make: signing off $$grade, log in $(BUILD)/signoff_$$grade.log"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in release $(grades); do \
+		echo "make: $$grade"; grep -E '^SIGNOFF|^make: .* failed' $(BUILD)/signoff_$$grade.log; \
+	done; \
+	exit $$status
+else
+signoff: signoff-level
+endif
 
 clean:
 	rm -rf $(BUILD)/synth $(ENGINE_BUILD) $(TOP_BUILD) $(BUILD)/equiv $(BUILD)/views

@@ -8,9 +8,11 @@ kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 sram_model=tb/models/fakeram_256x64.sv
 engine=fft_engine
 top=masvingo_fft
+# Build folder of each level's routed layout: a speed grade has its own
+declare -A level_dir=([$engine]=${SCAN_ENGINE_DIR:-build/$engine} [$top]=${SCAN_TOP_DIR:-build/$top})
 export FOUR_STATE_THREADS=${FOUR_STATE_THREADS:-2}
 # The top's netlist can be another layout of it with the same chains, as an ECO's
-top_netlist=${SCAN_TOP_NETLIST:-build/$top/7_final.v}
+top_netlist=${SCAN_TOP_NETLIST:-${level_dir[$top]}/7_final.v}
 
 case "${1:-}" in
   "") mode=check ;;
@@ -32,7 +34,7 @@ if [ ! -d "$kit_models" ]; then
   fail "no cell models in $kit_models"
 fi
 for level in $engine $top; do
-  for file in build/$level/7_final.v build/$level/scan_chains.txt $top_netlist; do
+  for file in ${level_dir[$level]}/7_final.v ${level_dir[$level]}/scan_chains.txt $top_netlist; do
     if [ ! -f "$file" ]; then
       fail "no $file, so route $level first"
     fi
@@ -64,11 +66,11 @@ trace() {
   shift 2
   local block_options=()
   if [ "$level" = "$top" ]; then
-    block_options=(--block $engine --block-chains build/$engine/scan_chains.txt)
+    block_options=(--block $engine --block-chains ${level_dir[$engine]}/scan_chains.txt)
   fi
   mkdir -p "$directory"
   rm -f "$directory/chains.plus"
-  python3 tests/scan/chains.py --top "$level" --chains "build/$level/scan_chains.txt" "${block_options[@]}" \
+  python3 tests/scan/chains.py --top "$level" --chains "${level_dir[$level]}/scan_chains.txt" "${block_options[@]}" \
     --models $(cat "$model_list") --plusargs "$directory/chains.plus" "$@" > "$directory/trace.log" 2>&1
   local status=$?
   cat "$directory/trace.log"
@@ -183,14 +185,14 @@ check_broken() {
   mkdir -p "$directory"
 
   echo "scan: self-test $name: breaking a copy of the $level netlist"
-  if ! python3 tests/scan/break_chain.py --chains "build/$level/scan_chains.txt" "${options[@]}" \
-       "build/$level/7_final.v" "$copy"; then
+  if ! python3 tests/scan/break_chain.py --chains "${level_dir[$level]}/scan_chains.txt" "${options[@]}" \
+       "${level_dir[$level]}/7_final.v" "$copy"; then
     echo "scan: self-test $name: FAIL, the copy could not be made"
     return 1
   fi
   local netlists=()
   for netlist in "$@"; do
-    if [ "$netlist" = "build/$level/7_final.v" ]; then
+    if [ "$netlist" = "${level_dir[$level]}/7_final.v" ]; then
       netlists+=("$copy")
     else
       netlists+=("$netlist")
@@ -216,33 +218,33 @@ passed=0
 failed=0
 
 if [ $mode = check ]; then
-  check_level $engine build/$engine/7_final.v
+  check_level $engine ${level_dir[$engine]}/7_final.v
   passed=$((passed + chain_passed))
   failed=$((failed + chain_failed))
   echo "scan: $top netlist $top_netlist"
-  check_level $top $top_netlist build/$engine/7_final.v
+  check_level $top $top_netlist ${level_dir[$engine]}/7_final.v
   passed=$((passed + chain_passed))
   failed=$((failed + chain_failed))
 else
   # Take the settings from the intact netlists
-  check_level $engine build/$engine/7_final.v
+  check_level $engine ${level_dir[$engine]}/7_final.v
   [ $chain_failed -eq 0 ] || fail "the intact $engine does not pass, so the self-test cannot run"
-  check_level $top build/$top/7_final.v build/$engine/7_final.v
+  check_level $top ${level_dir[$top]}/7_final.v ${level_dir[$engine]}/7_final.v
   [ $chain_failed -eq 0 ] || fail "the intact $top does not pass, so the self-test cannot run"
 
   # Swap two links of engine chain 0 and invert one link of chain 1
-  count=$(awk '$1 == "chain" && $2 == "scan_in[0]" { print $4 }' build/$engine/scan_chains.txt)
+  count=$(awk '$1 == "chain" && $2 == "scan_in[0]" { print $4 }' ${level_dir[$engine]}/scan_chains.txt)
   if check_broken engine_swap_invert $engine " 0 1" \
-       --swap 0 $((count / 10)) 0 $((count / 2)) --invert 1 $((count / 4)) -- build/$engine/7_final.v; then
+       --swap 0 $((count / 10)) 0 $((count / 2)) --invert 1 $((count / 4)) -- ${level_dir[$engine]}/7_final.v; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
   fi
 
   # Cut one link of the top's clk_grid chain
-  count=$(awk '$1 == "chain" && $2 == "scan_in[5]" { print $4 }' build/$top/scan_chains.txt)
+  count=$(awk '$1 == "chain" && $2 == "scan_in[5]" { print $4 }' ${level_dir[$top]}/scan_chains.txt)
   if check_broken top_cut $top " 5" \
-       --cut 5 $((count / 2)) -- build/$top/7_final.v build/$engine/7_final.v; then
+       --cut 5 $((count / 2)) -- ${level_dir[$top]}/7_final.v ${level_dir[$engine]}/7_final.v; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
@@ -251,7 +253,7 @@ else
   # Swap a link of the top's clk_core chain 4 with one of the clk_grid
   # chain, which mixes the clocks on both
   if check_broken top_mixed_clocks $top " 4 5" \
-       --swap 4 $((count / 3)) 5 $((count / 3)) -- build/$top/7_final.v build/$engine/7_final.v; then
+       --swap 4 $((count / 3)) 5 $((count / 3)) -- ${level_dir[$top]}/7_final.v ${level_dir[$engine]}/7_final.v; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))

@@ -14,7 +14,11 @@ file mkdir $out_dir
 set problems {}
 
 # Budgets of the specification, in ps: clock, least and most delay outside
-set periods {clk_core 1000 clk_grid 1250}
+if {![info exists ::env(CLK_CORE_PERIOD)]} {
+  puts "readback: FAIL CLK_CORE_PERIOD is not set, so the clk_core budgets cannot be timed"
+  exit 1
+}
+set periods [list clk_core $::env(CLK_CORE_PERIOD) clk_grid 1250]
 set setup_uncertainties {clk_core 30 clk_grid 37}
 set hold_uncertainty 10
 set budgets {net_in_valid {clk_core 0 400} grid_out_valid {clk_grid 0 600}}

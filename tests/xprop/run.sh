@@ -21,6 +21,27 @@ if [ ! -d "$kit_models" ]; then
   fail "no cell models in $kit_models"
 fi
 
+# Break a copy of the top's netlist, leaving net_out_valid undriven, and
+# expect the check to fail on it
+if [ "${1:-}" = "--self-test" ]; then
+  shift
+  [ $# -ge 1 ] && [ -f "$1" ] || fail "the self-test needs the top's netlist first"
+  copy=$build/self_test/$(basename "$1")
+  mkdir -p "$(dirname "$copy")"
+  sed 's/\.Y(net_out_valid))/.Y(net_out_valid_cut))/' "$1" > "$copy"
+  cmp -s "$1" "$copy" && fail "no driver of net_out_valid found to cut in $1"
+  shift
+  echo "xprop: self-test on $copy, with net_out_valid undriven"
+  XPROP_BUILD=$build/self_test "$0" "$copy" "$@" > "$build/self_test.log" 2>&1
+  status=$?
+  sed 's/^/  /' "$build/self_test.log"
+  if [ $status -ne 0 ] && grep -q '^xprop: net_out_valid is' "$build/self_test.log"; then
+    echo "xprop: self-test PASS, the broken copy failed on net_out_valid"
+    exit 0
+  fi
+  fail "the broken copy did not fail on net_out_valid (exit $status)"
+fi
+
 # List the design. With no argument the RTL is simulated. A file list (.f)
 # is used as it is, and netlists get the kit's cell models and the SRAM model.
 list=$build/files.f
@@ -50,6 +71,10 @@ fi
 # and SLVT cells of a netlist behave the same, so their models are renamed
 # copies kept in the build folder.
 if [ ${#netlists[@]} -gt 0 ]; then
+  # The chains' last flip-flops drive scan_out, and no reset clears them, so
+  # scan_out is judged in the RTL and by the scan shift check only
+  echo "xprop: scan_out is not watched in a netlist, since it shows the chains' last flip-flops"
+  echo "+define+XPROP_NETLIST" >> "$list"
   models=("$kit_models"/asap7sc7p5t_*.v "$kit_models/empty.v")
   printf '%s\n' "${models[@]}" >> "$list"
   for flavour in L SL; do

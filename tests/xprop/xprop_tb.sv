@@ -94,7 +94,9 @@ module xprop_tb;
       watch("net_out_valid", 8'(net_out_valid));
       watch("net_out_head", 8'(net_out_head));
       watch("net_out_vc", 8'(net_out_vc));
+`ifndef XPROP_NETLIST
       watch("scan_out", 8'(scan_out));
+`endif
     end
   end
 
