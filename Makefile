@@ -385,6 +385,12 @@ slvt-share: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 		$(ENGINE_BUILD)/7_final.v $(TOP_BUILD)/7_final.v
 .PHONY: slvt-share
 
+# Picture of the routed top, for the README and the run records
+route-picture: $(TOP_BUILD)/7_final.odb
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) DEF=$(TOP_BUILD)/7_final.def IMAGE=runs/$(TOP_DIR)_route.png IMAGE_WIDTH=960 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+.PHONY: route-picture
+
 # Rule report of both routed levels
 fakeram_lef := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 rule-report: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
