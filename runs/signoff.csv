@@ -17,6 +17,24 @@ fft_engine-7_final,setup_slack_ns,0.062184
 fft_engine-7_final,synth_cells,11132
 fft_engine-7_final,timed_endpoints,9908
 fft_engine-7_final,wire_length_um,112807
+fft_engine_1100-7_final,bench_dimension_cycles,1609
+fft_engine_1100-7_final,bench_dimension_cycles_pencil,1536
+fft_engine_1100-7_final,bench_dimension_cycles_pencil_worst,1536
+fft_engine_1100-7_final,bench_dimension_cycles_worst,1685
+fft_engine_1100-7_final,bench_last_pass_cycles,1911
+fft_engine_1100-7_final,bench_transform_cycles,6835
+fft_engine_1100-7_final,cell_area_um2,2141.29
+fft_engine_1100-7_final,core_area_um2,11490.8
+fft_engine_1100-7_final,die_area_um2,11968.4
+fft_engine_1100-7_final,excepted_endpoints,0
+fft_engine_1100-7_final,exceptions,1
+fft_engine_1100-7_final,hold_slack_ns,0.006559
+fft_engine_1100-7_final,period_ns,0.909
+fft_engine_1100-7_final,power_mw,55.7018
+fft_engine_1100-7_final,setup_slack_ns,0.043199
+fft_engine_1100-7_final,synth_cells,11492
+fft_engine_1100-7_final,timed_endpoints,9908
+fft_engine_1100-7_final,wire_length_um,114443
 masvingo_fft,bench_dimension_cycles,1609
 masvingo_fft,bench_dimension_cycles_pencil,1536
 masvingo_fft,bench_dimension_cycles_pencil_worst,1536
