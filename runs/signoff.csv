@@ -54,6 +54,25 @@ masvingo_fft,setup_slack_ns,0.069773
 masvingo_fft,synth_cells,49952
 masvingo_fft,timed_endpoints,52066
 masvingo_fft,wire_length_um,538431
+masvingo_fft_1100,bench_dimension_cycles,1609
+masvingo_fft_1100,bench_dimension_cycles_pencil,1536
+masvingo_fft_1100,bench_dimension_cycles_pencil_worst,1536
+masvingo_fft_1100,bench_dimension_cycles_worst,1685
+masvingo_fft_1100,bench_last_pass_cycles,1911
+masvingo_fft_1100,bench_transform_cycles,6835
+masvingo_fft_1100,cell_area_um2,10190.7
+masvingo_fft_1100,core_area_um2,73049.3
+masvingo_fft_1100,die_area_um2,74246
+masvingo_fft_1100,excepted_endpoints,1640
+masvingo_fft_1100,exceptions,7
+masvingo_fft_1100,hold_slack_ns,0.005219
+masvingo_fft_1100,max_delays_ns,0.909
+masvingo_fft_1100,period_ns,0.909
+masvingo_fft_1100,power_mw,283.246
+masvingo_fft_1100,setup_slack_ns,0.049377
+masvingo_fft_1100,synth_cells,50068
+masvingo_fft_1100,timed_endpoints,52066
+masvingo_fft_1100,wire_length_um,540754
 masvingo_fft_eco1,bench_dimension_cycles,1609
 masvingo_fft_eco1,bench_dimension_cycles_pencil,1536
 masvingo_fft_eco1,bench_dimension_cycles_pencil_worst,1536
