@@ -1,41 +1,18 @@
 # Design rule windows of ECO 1
 
 import argparse
-import json
-import math
 import os
 import re
 import sys
-import xml.etree.ElementTree as ElementTree
-
-import klayout.db as kdb
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
-WINDOW_SIZE = 10.0
+
+# Put flow/ ahead of this folder, because this script has the module's name
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+from drc_windows import Grid, Unparsed, fail, read_draw, say  # noqa: E402
+
 ROUTE_KEYS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
-
-# Cut layers of the kit's GDS, V0 to V9, and its die outline
-CUT_LAYERS = [(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0), (95, 0)]
-DIE_LAYER = (235, 0)
-
-# The sign-off's cuts keep the shapes that come within about 0.6 um of the
-# window, and a few cells farther out. Place a cut by the window that holds
-# most of its shapes within 0.75 um.
-MARGINS = (0.5, 0.55, 0.6, 0.65, 0.7, 0.75)
-
-
-class Unparsed(Exception):
-    pass
-
-
-def fail(message):
-    print(f"drc_windows: FAIL: {message}", flush=True)
-    sys.exit(1)
-
-
-def say(message):
-    print(f"drc_windows: {message}", flush=True)
 
 
 # Technology and cell views
@@ -300,141 +277,6 @@ def route_shapes(statements, header, widths, vias, rules, dbu):
             shapes.append([min(start[0], end[0]) - half, min(start[1], end[1]) - half,
                            max(start[0], end[0]) + half, max(start[1], end[1]) + half])
     return shapes
-
-
-# Window grid
-
-class Grid:
-    def __init__(self, die):
-        self.x0, self.y0, x1, y1 = die
-        self.columns = math.ceil((x1 - self.x0) / WINDOW_SIZE - 1e-9)
-        self.rows = math.ceil((y1 - self.y0) / WINDOW_SIZE - 1e-9)
-        self.pitch_x = (x1 - self.x0) / self.columns
-        self.pitch_y = (y1 - self.y0) / self.rows
-
-    def box(self, column, row):
-        return [self.x0 + column * self.pitch_x, self.y0 + row * self.pitch_y,
-                self.x0 + (column + 1) * self.pitch_x, self.y0 + (row + 1) * self.pitch_y]
-
-    def touched(self, box):
-        """Windows whose inside a box overlaps."""
-        low_column = max(0, math.floor((box[0] - self.x0) / self.pitch_x))
-        high_column = min(self.columns - 1, math.ceil((box[2] - self.x0) / self.pitch_x) - 1)
-        low_row = max(0, math.floor((box[1] - self.y0) / self.pitch_y))
-        high_row = min(self.rows - 1, math.ceil((box[3] - self.y0) / self.pitch_y) - 1)
-        return [(column, row) for column in range(low_column, high_column + 1)
-                for row in range(low_row, high_row + 1)]
-
-    @staticmethod
-    def name(window):
-        return f"c{window[0]}r{window[1]}"
-
-
-# Window of each GDS cut
-
-def locate_window(path, grid):
-    """The window whose box, grown by the cut's margin, the shapes touch."""
-    layout = kdb.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        raise Unparsed(f"{path}: {error}")
-    top = layout.top_cell()
-    if top is None:
-        raise Unparsed(f"{path}: no top cell")
-    unit = layout.dbu
-    layers = [index for index in layout.layer_indexes()
-              if (layout.get_info(index).layer, layout.get_info(index).datatype) != DIE_LAYER]
-    total = sum(top.shapes(index).size() for index in layers)
-    cuts = kdb.Box()
-    for layer in CUT_LAYERS:
-        index = layout.find_layer(*layer)
-        if index is not None:
-            cuts += top.bbox_per_layer(index)
-    if total == 0 or cuts.empty():
-        raise Unparsed(f"{path}: no shapes to place it by")
-
-    def touching(window, grow):
-        box = grid.box(*window)
-        search = kdb.DBox(box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow).to_itype(unit)
-        return sum(1 for index in layers for shape in top.shapes(index).each_touching(search))
-
-    # Take the window near the middle of the cut layers that holds most shapes
-    middle = cuts.center().to_dtype(unit)
-    guess = (int((middle.x - grid.x0) // grid.pitch_x), int((middle.y - grid.y0) // grid.pitch_y))
-    counts = sorted(((touching((column, row), MARGINS[-1]), (column, row))
-                     for column in range(guess[0] - 1, guess[0] + 2)
-                     for row in range(guess[1] - 1, guess[1] + 2)
-                     if 0 <= column < grid.columns and 0 <= row < grid.rows), reverse=True)
-    held, window = counts[0]
-    if held < 0.9 * total or (len(counts) > 1 and counts[1][0] == held):
-        raise Unparsed(f"{path}: no single window of the grid holds 90% of its shapes")
-
-    # Find the least margin that holds them
-    margin = next(grow for grow in MARGINS if touching(window, grow) == held)
-    return window, margin, total - held
-
-
-def read_draw(folder, grid):
-    label = os.path.basename(os.path.dirname(os.path.abspath(folder)))
-    say(f"reading draw {label} ({folder})")
-    if not os.path.isdir(folder):
-        fail(f"{folder} is not a folder")
-    numbers = sorted(int(match.group(1)) for match in
-                     (re.match(r"^window(\d+)\.gds$", name) for name in os.listdir(folder)) if match)
-    if not numbers:
-        fail(f"{folder} holds no window files")
-
-    # Read the draw's verdict
-    report_path = os.path.join(os.path.dirname(os.path.abspath(folder)), "report.json")
-    try:
-        report = json.load(open(report_path))
-        check = report["checks"]["drc"]
-        judged = check["figures"]["drc_violations"]["value"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        fail(f"{report_path}: no design rule check in it ({error})")
-    sample = None
-    for note in check.get("notes", []):
-        match = re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note)
-        if match:
-            sample = (int(match.group(1)), int(match.group(2)))
-    if sample is None:
-        fail(f"{report_path}: no note of the windows drawn")
-    if sample[1] != grid.columns * grid.rows:
-        fail(f"{label}: the die has {sample[1]} windows, the grid here {grid.columns} x {grid.rows}")
-    if sample[0] != len(numbers):
-        fail(f"{label}: {len(numbers)} window files, the report names {sample[0]}")
-
-    # Place every window that the deck ran on
-    windows = {}
-    margins = []
-    strays = 0
-    for number in numbers:
-        stem = os.path.join(folder, f"window{number}")
-        try:
-            log = open(stem + ".log").read()
-            if "DECK FINISHED" not in log:
-                raise Unparsed(f"{stem}.log: the deck did not finish")
-            try:
-                root = ElementTree.parse(stem + ".lyrdb").getroot()
-            except ElementTree.ParseError as error:
-                raise Unparsed(f"{stem}.lyrdb: {error}")
-            if root.tag != "report-database":
-                raise Unparsed(f"{stem}.lyrdb: not a marker database")
-            window, margin, stray = locate_window(stem + ".gds", grid)
-        except (OSError, Unparsed) as error:
-            fail(f"{label}: {error}")
-        if window in windows:
-            fail(f"{label}: window{number} and window{windows[window]} cut the same window {Grid.name(window)}")
-        windows[window] = number
-        margins.append(margin)
-        strays += stray
-    say(f"{label}: {len(windows)} windows, verdict {report.get('verdict')}, drc {check.get('status')}, "
-        f"{judged} judged markers")
-    say(f"{label}: shapes lie within {min(margins):.2f} to {max(margins):.2f} um of their window, "
-        f"but for {strays} farther out")
-    return {"label": label, "windows": windows, "status": check.get("status"), "judged": judged,
-            "items": check.get("items", [])}
 
 
 def main():

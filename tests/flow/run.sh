@@ -133,6 +133,7 @@ expect slvt_unknown_cell 2 "in_buf_1 in slvt_top is BUFx2_ASAP7_75t_RVT" \
 expect slvt_unparsed 2 "slvt_top_unparsed.v:14: cannot read 'always" \
   $share "$cases/slvt_engine.v" "$cases/slvt_top_unparsed.v"
 expect slvt_missing 2 "cannot read (No such file or directory)" $share "$cases/none.v"
+expect drc_windows_tests 0 "^[0-9]* passed, 0 failed$" env TEST_OUT="$out" "$root/tests/drc_windows/run.sh"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
