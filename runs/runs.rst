@@ -48,6 +48,13 @@ run                                         stage         WNS (ps)  TNS      hol
 :doc:`speed_grade_1100_place_1` (top)       routing       +45.6     0        +5.2    1           0      60,988
 :doc:`speed_grade_1100_signoff_1` (engine)  sign-off      +43.2     0        +6.6    3           0      6,404
 :doc:`speed_grade_1100_signoff_1` (top)     sign-off      +49.4     0        +5.2    1           0      60,988
+:doc:`speed_grade_1100_closure` (engine)    sign-off      +43.2     0        +6.6    3           0      6,404
+:doc:`speed_grade_1100_closure` (top)       sign-off      +49.4     0        +5.2    1           0      60,988
+:doc:`signoff_5` (engine)                   sign-off      +62.2     0        +5.9    2           0      6,360
+:doc:`signoff_5` (top)                      sign-off      +69.8     0        +8.4    1           0      61,059
+:doc:`signoff_5` (ECO)                      sign-off      +69.8     0        +8.4    n/a         0      61,067
+:doc:`signoff_5` (engine, 1100)             sign-off      +43.2     0        +6.6    3           0      6,404
+:doc:`signoff_5` (top, 1100)                sign-off      +49.4     0        +5.2    1           0      60,988
 ==========================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
@@ -65,8 +72,9 @@ constraints took the period. :doc:`constraints_period` rebuilds
 the three released layouts, identical, after the constraints took the
 period as their input. The speed grade 1100 rows (:doc:`speed_grade_1100_synthesis`,
 :doc:`speed_grade_1100_place_1`, :doc:`speed_grade_1100_signoff_1`) are at
-909 ps. The grade is not yet signed off: its sign-off rows come from whole
-runs that passed every check but ``record``, which waits for its release.
+909 ps. :doc:`speed_grade_1100_closure` froze the grade's layouts and
+recorded its figures, and :doc:`signoff_5` signed off releases 1.0, 1.1
+and 1.2 together from a clean checkout.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which
