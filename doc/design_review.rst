@@ -330,7 +330,11 @@ records and the grade's limits. Its findings and their outcome follow.
      - ``tests/constraints/run.sh`` (at 1,000 ps equal to release 1.1, at
        909 ps one-period bounds); the grade's early sign-off of both
        levels (``sdc``, ``constrained``, ``exceptions``); the trial
-       placement, words +16.1 ps under 909 ps.
+       placement, words +16.1 ps under 909 ps. Now the ``make signoff``
+       of e71ddd3: ``sdc``, ``exceptions`` and ``crossings`` pass
+       at ``masvingo_fft_1100``, the words have +49.4 ps at sign-off, and
+       flat timing passes in both modes (run record "Speed grade 1100,
+       closure").
    * - G2
      - The header arithmetic (``cfg`` grid map through ``map_addr`` into
        ``header_low``, 24 levels) was +50.0 ps flat in an earlier layout,
@@ -340,8 +344,10 @@ records and the grade's limits. Its findings and their outcome follow.
      - A top row in the grade's closure table, SLVT and sizing at the top,
        and the three-attempt rule at both levels with a second header
        register as the fallback job.
-     - The trial placement: ``header_low`` +22.8 ps at the top, and the
-       grade's sign-off once closed.
+     - The trial placement: ``header_low`` +22.8 ps at the top. At the
+       grade's sign-off in the ``make signoff`` of e71ddd3 it has
+       +55.8 ps, with SLVT and sizing alone (run record "Speed grade 1100,
+       closure").
    * - G3
      - About 1.5% more engine area gives a top of 75,140 um2, past the
        released 75,000, and nothing in the grade's limits checks it. The
@@ -350,16 +356,18 @@ records and the grade's limits. Its findings and their outcome follow.
      - The engine's size limit is twice its 11,000 cells. The trial
        synthesis fixes the outline goals, and the floorplan keeps the
        released outlines within 1% of the released engine area.
-     - The trial synthesis record (engine +0.20%, top equal to release),
-       then sign-off ``size`` and ``goals``.
+     - The trial synthesis record (engine +0.20%, top equal to release).
+       Sign-off ``size`` and ``goals`` at ``fft_engine_1100`` and
+       ``masvingo_fft_1100`` in the ``make signoff`` of e71ddd3,
+       with the outline goals among the specification's limits.
    * - G4
      - One added butterfly stage gives a read-to-write latency of 9, which
        puts a read and a write on one W bank in the same cycle.
      - low
      - The fallback adds two stages or moves a register within the present
        eight.
-     - None yet: the trial met its placement target without the fallback,
-       so the fallback job and its review did not start.
+     - None: the grade closed at its first attempt without the fallback,
+       so the fallback job and its review never started.
    * - G5
      - The bench fails at 0.909 ns. In ``test=grid_reset_in,seed=8``, part
        ``grid_reset_lap``, ``DROP_DUP`` reads 254 where the bench expects
@@ -381,4 +389,6 @@ records and the grade's limits. Its findings and their outcome follow.
      - ``tests/bench_periods/run.sh``, every top and engine run on the
        released sources and on ECO 1's copy at 0.850 to 1.000 ns in 5 ps
        steps and at 0.909 ns (run record "Bench runs at other clk_core
-       periods").
+       periods"); the grade's sign-off ``bench``, ``gatesim``,
+       ``coverage`` and ``mutants`` at 0.909 ns in the ``make signoff`` of
+       e71ddd3.

@@ -92,18 +92,74 @@ and the rule report, with the engine's files as released. Software that
 must also run on release 1.0 can clear a counter by a reset of
 ``clk_core`` only.
 
-Speed grade 1100
-----------------
+Release 1.2, speed grade 1100
+-----------------------------
 
-A second grade of the block, with ``clk_core`` at 1.1 GHz (909 ps), is in
-preparation and not yet released. It keeps the outline and every pin of
-release 1.1, because its netlist derives an engine area within 1% of the
-released one, so one node floorplan takes either grade. The abstract
-written from the grade's first routed layout is byte for byte the committed
-``views/masvingo_fft.lef``, and the grade will come with timing views of
-its own. Its ``net_`` and ``grid_`` budgets stay
-at 400 ps and 600 ps, so the node's own constraints do not change with the
-grade.
+Release 1.2 is a second grade of the block with ``clk_core`` at 1.1 GHz
+(909 ps). It is a new synthesis, placement and routing of release 1.1's
+RTL, ECO 1's change included, and it keeps the outline and every pin of
+release 1.1. The abstract written from its routed layout is the committed
+``views/masvingo_fft.lef`` byte for byte, and the grade's sign-off fails if
+it is not, so one node floorplan takes either grade. Only the timing views
+differ.
+
+=====================================  ===========================================
+release 1.2 view                       use
+=====================================  ===========================================
+``masvingo_fft.lef``                   unchanged, keep the one you placed
+``masvingo_fft_1100_func_ss.lib``      functional mode at SS, and likewise
+                                       ``_tt`` and ``_ff``, with ``clk_core`` at
+                                       909 ps
+``masvingo_fft_1100_shift_ss.lib``     scan shift at SS, and likewise ``_tt``
+                                       and ``_ff``
+=====================================  ===========================================
+
+The grade's views have the release view's cell and pins under library names
+of their own, so that you can load both grades side by side. ``make
+GRADE=1100 views`` writes the rest of the hand-off under
+``build/masvingo_fft_1100/handoff/``: the merged GDS, the routed netlists
+of the top and of ``fft_engine``, the SPEF of each level and corner, the
+SDC of each mode with ``CLK_CORE_PERIOD`` set to 909, the engine's
+abstract and timing views as the top reads them, and the rule report of
+both levels.
+
+The node sees these changes at the boundary:
+
+* ``clk_core`` is 909 ps. ``clk_grid`` stays at 800 MHz and scan shift at
+  100 MHz, with the same uncertainties.
+* The ``net_`` and ``grid_`` port budgets stay at 400 ps and 600 ps
+  outside the block, so the node's own constraints change only in the
+  clock period.
+* The crossings between ``clk_core`` and ``clk_grid``, the Gray pointers,
+  the reset lines and the output FIFO's words into ``grid_out_data``, are
+  bounded by one ``clk_core`` period, 909 ps, in place of 1,000 ps.
+* Inside the block, each engine partition's ports take 440 ps outside and
+  439 ps inside, in place of 500 ps and 470 ps. This split is internal and
+  needs nothing from the node.
+
+The grade's clock arrives a few picoseconds later than the release's. The
+mean arrival at the block's registers is 274.7 ps on ``clk_core`` and
+91.6 ps on ``clk_grid`` at SS, and 170.8 ps and 57.3 ps at FF, as the
+views' headers give. Balance the node's registers to those means when you
+use the grade's views. The read-back of the grade's views (``make
+GRADE=1100 readback``) leaves these margins when the node's side takes the
+whole budget:
+
+=================  ======  ===========  ===========
+link               check   release 1.1  release 1.2
+=================  ======  ===========  ===========
+network input      setup   347.9 ps     297.0 ps
+network input      hold    45.0 ps      23.9 ps
+grid output        setup   174.6 ps     171.6 ps
+grid output        hold    152.6 ps     162.7 ps
+=================  ======  ===========  ===========
+
+The release 1.1 column was read from ``views/masvingo_fft_eco1_*`` with the
+same script, and equals release 1.0's. The grade's power in the sustained
+workload is 283.2 mW at TT, about 10% more than release 1.1's 257.5 mW.
+Its static IR drop is 0.76% inside an engine and 1.81% (VDD) and 1.65%
+(VSS) at the top, with each SRAM counted at 4.4 mW, within the same 1% and
+2% split and with the same feed pattern (see Power).
 
 Placement
 ---------
@@ -341,7 +397,8 @@ it. The block's power comes from the sustained workload at TT with 4 mW
 for each SRAM, and its IR drop from the feed pattern below. The design rule
 check draws a sample of the die's windows. Five draws at each level found
 no judged marker, and together they covered about 281 of the top's 782
-windows of 10 um and 81 of the engine's 126.
+windows of 10 um and 81 of the engine's 126. On release 1.2's layouts five
+draws a level covered 279 and 64, with no judged marker.
 
 Power
 -----

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is speed grade 1100 of the block, with ``clk_core`` at 1.1 GHz
+(909 ps). It is a new synthesis, placement and routing of release 1.1's
+RTL, ECO 1's change read as ordinary source, on the outline and pins of
+release 1.1. Its design is that of commit e71ddd3, and one ``make
+signoff`` from a clean checkout of that commit signed it off beside
+releases 1.0 and 1.1 (*Sign-off of releases 1.1 and 1.2 from a clean
+checkout* in ``runs/``). Its closure is recorded in *Speed grade 1100,
+closure*.
+
+The grade's RTL is ``rtl/`` with ``eco/eco1/rtl.patch`` applied in a copy
+under ``build/masvingo_fft_1100/src/``, and its testbench runs at
+``+period_ns=0.909``. The constraints take the period as their one input,
+so the grade has no constraint file of its own. ``make GRADE=1100`` picks
+its design files (``designs/fft_engine_1100.json`` and
+``designs/masvingo_fft_1100.json``), sign-off configurations
+(``signoff/fft_engine_1100.toml`` and ``signoff/masvingo_fft_1100.toml``)
+and build folders.
+
+=========================================  =========================================
+item                                       where
+=========================================  =========================================
+abstract                                   ``views/masvingo_fft.lef``, unchanged
+timing views of ``func`` and ``shift`` at  ``views/masvingo_fft_1100_MODE_CORNER.lib``
+SS, TT and FF
+merged GDS, netlists of both levels, SPEF  ``build/masvingo_fft_1100/handoff/`` after
+of each level and corner, SDC of each      ``make GRADE=1100 views``
+mode at 909 ps, the engine's abstract and
+timing views, rule report of both levels
+=========================================  =========================================
+
+=======================  ============================
+level                    verdict
+=======================  ============================
+``fft_engine_1100``      SIGNOFF PASS, 29 checks
+``masvingo_fft_1100``    SIGNOFF PASS, 31 checks
+=======================  ============================
+
+The project's own checks passed on the grade's layout in the same run:
+scan shift through all 8 chains, the four-state reset check on the routed
+netlists, flat timing at SS and FF in both modes, the clock reports
+through the hierarchy, the SLVT share, the rule report and the floorplan
+and scan check of both levels, the read-back of the grade's views and the
+hand-off.
+
+========================================  ==========================================
+figure of release 1.2                     result
+========================================  ==========================================
+setup slack, SS                           engine +43.2 ps, top +49.4 ps, flat
+                                          +43.2 ps
+hold slack, FF                            engine +6.6 ps, top +5.2 ps, flat +5.2 ps
+insertion delay and skew, clk_core        299.9 to 347.9 ps, 48.0 ps
+static IR drop                            engine 0.76%, top 1.81% (VDD) and 1.65%
+                                          (VSS)
+power, sustained workload, TT             283.2 mW (engine alone 55.7 mW)
+SLVT share                                engine 11.3%, top own 7.3%, whole 9.0%
+dimension time                            1,609 cycles mean, 1,685 worst
+cells synthesized                         11,492 per engine, 50,068 at the top
+========================================  ==========================================
+
+Open in release 1.2: nothing in ``signoff/pending``. Five design rule
+draws at each level found no judged marker and covered 64 of the engine's
+126 windows and 279 of the top's 782. The hold margins are the thinnest,
++6.6 ps in the engine and +5.2 ps at the top, both on scan stitches that
+carry no hold buffer. The weaknesses of release 1.1 hold for release 1.2
+as well.
+
 Release 1.1
 -----------
 
@@ -200,14 +269,21 @@ target                                        result
                                               ``xprop``, ``flat-timing``, ``clock-report``,
                                               ``rule-report``, ``floorplan-final``, ``readback``) on the
                                               ECO's layout and views
-``make signoff``                              every level to GDS and the ECO on the released top, the
-                                              whole sign-off of the engine, the top and the ECO, and every
-                                              project check above on both top layouts; fails if any step
-                                              failed
+``make signoff``                              every level of every release to GDS and the ECO on the
+                                              released top, the whole sign-off of the engine, the top and
+                                              the ECO of releases 1.0 and 1.1 and of both levels of release
+                                              1.2, and every project check above on the three top layouts;
+                                              the release with the ECO and the grade run side by side, with
+                                              their output in ``build/signoff_release.log`` and
+                                              ``build/signoff_1100.log``; fails if any step failed
+``make route-picture``                        the picture of the routed top for the run records
 ============================================  ============================================================
 
-Any of these targets builds speed grade 1100 instead, with ``GRADE=1100``
-on make's command line, under ``build/fft_engine_1100`` and
-``build/masvingo_fft_1100``, from the same scripts. ECO 1's targets belong
-to release 1.1 alone, since the grade reads its change as source. The grade
-is not yet signed off or released.
+Any of these targets builds release 1.2 instead, with ``GRADE=1100`` on
+make's command line, under ``build/fft_engine_1100`` and
+``build/masvingo_fft_1100``, from the same scripts. ``make GRADE=1100
+signoff`` signs off release 1.2 alone. Its views are named
+``masvingo_fft_1100_*``, its hand-off goes to
+``build/masvingo_fft_1100/handoff/``, and its four-state check runs on the
+routed netlists. ECO 1's targets belong to release 1.1 alone, since the
+grade reads its change as source.

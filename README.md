@@ -1,8 +1,9 @@
 # Masvingo-FFT
 
 Masvingo-FFT is the pencil-decomposed 3D FFT block of a molecular dynamics
-node ASIC, built on ASAP7 for 1.0 GHz. It takes the node's share of the
-charge grid (2,048 complex points) from the compute tiles, exchanges it with
+node ASIC, built on ASAP7 for 1.0 GHz, with a speed grade at 1.1 GHz. It
+takes the node's share of the charge grid (2,048 complex points) from the
+compute tiles, exchanges it with
 the other nodes as 64-point pencils over a 128-bit credit-based link with
 four virtual channels, and runs forward or inverse 64-point transforms along
 x, y and z in four hardened engine partitions (`fft_engine`, placed four
@@ -15,67 +16,55 @@ times) under a top (`masvingo_fft`) with 28 SRAM macros in all.
 | release | design | verdict | record |
 |---|---|---|---|
 | 1.0 | commit 8823151 | SIGNOFF PASS at `fft_engine` and `masvingo_fft` | `runs/signoff_1.rst` |
-| 1.1: ECO 1, a write clears the drop counters | release 1.0's layout with 85 cells added by the ECO of commit 58ad0e8 | SIGNOFF PASS at `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, again at 8791f77 with the grown testbench and at 86e45fe with the constraints taking the period | `runs/signoff_3.rst`, `runs/signoff_4.rst` |
+| 1.1: ECO 1, a write clears the drop counters | release 1.0's layout with 85 cells added by the ECO of commit 58ad0e8 | SIGNOFF PASS at `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, again at 8791f77 with the grown testbench, at 86e45fe with the constraints taking the period, and at e71ddd3 | `runs/signoff_3.rst`, `runs/signoff_4.rst`, `runs/signoff_5.rst` |
+| 1.2: speed grade 1100, `clk_core` at 1.1 GHz | release 1.1's RTL placed and routed anew at 909 ps on the same outline and pins, commit e71ddd3 | SIGNOFF PASS at `fft_engine_1100` and `masvingo_fft_1100` | `runs/signoff_5.rst`, `runs/speed_grade_1100_closure.rst` |
 
 Every verdict comes from one `make signoff` from a clean checkout with an
 empty `build/`, and each record holds its lines. The latest, of commit
-86e45fe, signed off all three configurations with the same layouts. `doc/release.rst` gives what
-each release holds, `doc/integration.rst` tells the node integrator which
-views to take, and `runs/runs.rst` holds the table of runs. The
-specification, interface and design review are in `doc/` (start at
-`doc/index.rst`).
+e71ddd3, signed off all five configurations, the releases' layouts
+unchanged. `doc/release.rst` gives what each release holds,
+`doc/integration.rst` tells the node integrator which views to take, and
+`runs/runs.rst` holds the table of runs. The specification, interface and
+design review are in `doc/` (start at `doc/index.rst`).
 
-## Speed grade 1100, in progress
-
-A second grade runs `clk_core` at 1.1 GHz (909 ps) from the released RTL
-with ECO 1's change (`make GRADE=1100`, specification section Speed grade
-1100). It is **not signed off**. Closed so far, at commit e9b6bf8: the
-constraints derive every share of the period from it and equal release
-1.1's at 1,000 ps (`runs/constraints_period.rst`); both levels are
-synthesized at 909 ps and keep the released outlines and pins, the
-engine's netlist deriving 0.20% more area and the top exactly the released
-one (`runs/speed_grade_1100_synthesis.rst`); and both are placed at 909 ps
-within the target of 45 ps, the engine at +34.1 ps and the top at -2.8 ps,
-then routed by the flow at +37.9 and +45.6 ps setup
-(`runs/speed_grade_1100_place_1.rst`). A first whole sign-off of those
-layouts passes every check at both levels but `record`, which waits for
-the grade's release, and the top's `levels`, which follows from it (setup
-+43.2 and +49.4 ps, hold +6.6 and +5.2 ps, IR drop 0.76% and 1.81%), and
-the grade's flat timing passes (`runs/speed_grade_1100_signoff_1.rst`).
-These three items stand in `signoff/pending`. Open: the grade's record,
-views and hand-off, and its own checks other than flat timing. The
-testbench passes every run at `clk_core` periods from 0.850 to 1.000 ns
-and at 0.909 ns (`runs/bench_periods.rst`).
+Release 1.2 keeps release 1.1's abstract byte for byte, so one node
+floorplan takes either grade, and brings its own timing views
+(`views/masvingo_fft_1100_*.lib`). `make GRADE=1100` builds it from the
+same scripts, with the released RTL and ECO 1's change read as source
+(specification section Speed grade 1100).
 
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated,
-from the sign-off command in the `make signoff` of commit 8791f77
-(`runs/signoff_3.rst`), or from the project's own scripts in the same run.
-Release 1.1 keeps release 1.0's layout and figures except where its column
-says otherwise. Figures on paths through an SRAM rest on its typical-only
-timing view and are estimates.
+from the sign-off command in the `make signoff` of commit e71ddd3
+(`runs/signoff_5.rst`), or from the project's own scripts in the same run.
+The releases' figures equal those of every earlier clean sign-off of the
+same layouts (`runs/signoff_3.rst`, `runs/signoff_4.rst`). Release 1.1
+keeps release 1.0's layout and figures except where its column says
+otherwise. Release 1.2 is timed at 909 ps against the same absolute port
+budgets. Figures on paths through an SRAM rest on its typical-only timing
+view and are estimates.
 
-| target | specification | release 1.0 | release 1.1 | source |
-|---|---|---|---|---|
-| clk_core, setup | 1.0 GHz, 30 ps uncertainty | engine +62.2 ps, top +69.8 ps, flat +61.4 ps | same | whole runs; `make flat-timing` |
-| clk_grid, setup | 800 MHz, 37 ps uncertainty | included in the top's +69.8 ps | same | top whole run |
-| hold, FF and SS | 10 ps uncertainty | engine +5.9 ps, top +8.4 ps, flat +5.9 ps | same | same runs |
-| scan shift | 100 MHz | sign-off's shift mode passes at both levels; all 8 chains flush | same | whole runs; `make scan-shift` |
-| insertion delay | at most 600 ps to every sink | 297 to 346 ps (clk_core, through the partitions), 117 to 121 ps (clk_grid) | same | flow's clock report through the hierarchy |
-| skew | at most 100 ps | 49.4 ps (clk_core through the partitions), 3.6 ps (clk_grid), engine 30.5 ps | same | same |
-| port budgets | net 400 ps, grid 600 ps | sign-off's `sdc` and port skew checks pass; 11.9 ps port skew | same | top whole run |
-| SLVT share | at most 32% of cells | engine 11.4%, top 5.6% own, 8.1% with the engines | same | `make slvt-share` |
-| partition outline | 53% utilization, 1.5:1 | 53.0% at the floorplan, 133.920 x 89.370 um (1.4985:1) | same engine | `flow/check_floorplan.py` |
-| top outline | 3:2, plain channels at most 12 um | 333.720 x 222.480 um (1.500:1), 4.25 um channel | same abstract | `flow/check_floorplan.py` |
-| layers | M1-M6 in partitions, M7 at the top, M8-M9 power | routing checks pass at both levels | same | whole runs |
-| static IR drop | 3%: 1% partition, 2% top | engine 0.77%; top 1.65% (VDD), 1.52% (VSS) | same | whole runs |
-| dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | same | bench `test=workload` |
-| credit return | at most 8 cycles without contention | met in every bench run | same | bench |
-| rule report | no low trunk, padding or reserved-track fault | 0 at both levels | 0 | `make rule-report`, `make eco-rule-report` |
-| DRC and LVS | no error beyond a stock block's | 0 in every window drawn (5 draws a level); LVS clean | 0 in 8 draws, which checked 19 of the 20 windows that the change touches; LVS clean | whole runs; `runs/masvingo_fft_eco1.rst` |
-| ECO: cells added, moved, removed, resized | at most 137, 0, 0, 0 (the ECO's own goals) | | 85, 0, 0, 0 | ECO whole run |
-| ECO: nets rerouted | at most 180 (the ECO's own goal) | | 176 | same |
+| target | specification | release 1.0 | release 1.1 | release 1.2 (909 ps) | source |
+|---|---|---|---|---|---|
+| clk_core, setup | 1.0 GHz (1.1 GHz for 1.2), 30 ps uncertainty | engine +62.2 ps, top +69.8 ps, flat +61.4 ps | same | engine +43.2 ps, top +49.4 ps, flat +43.2 ps | whole runs; `make flat-timing` |
+| clk_grid, setup | 800 MHz, 37 ps uncertainty | included in the top's +69.8 ps | same | included in the top's +49.4 ps | top whole run |
+| hold, FF and SS | 10 ps uncertainty | engine +5.9 ps, top +8.4 ps, flat +5.9 ps | same | engine +6.6 ps, top +5.2 ps, flat +5.2 ps | same runs |
+| scan shift | 100 MHz | sign-off's shift mode passes at both levels; all 8 chains flush | same | same | whole runs; `make scan-shift` |
+| insertion delay | at most 600 ps to every sink | 297 to 346 ps (clk_core, through the partitions), 117 to 121 ps (clk_grid) | same | 300 to 348 ps, 124 to 130 ps | flow's clock report through the hierarchy |
+| skew | at most 100 ps | 49.4 ps (clk_core through the partitions), 3.6 ps (clk_grid), engine 30.5 ps | same | 48.0 ps, 6.6 ps, engine 27.7 ps | same |
+| port budgets | net 400 ps, grid 600 ps | sign-off's `sdc` and port skew checks pass | same | same | top whole run |
+| SLVT share | at most 32% of cells | engine 11.4%, top 5.6% own, 8.1% with the engines | same | engine 11.3%, top 7.3% own, 9.0% with the engines | `make slvt-share` |
+| partition outline | 53% utilization, 1.5:1 | 53.0% at the floorplan, 133.920 x 89.370 um (1.4985:1) | same engine | same outline, 53.2% at the floorplan | `flow/check_floorplan.py` |
+| top outline | 3:2, plain channels at most 12 um | 333.720 x 222.480 um (1.500:1), 4.25 um channel | same abstract | same abstract | `flow/check_floorplan.py`; sign-off's `rebuilt` |
+| layers | M1-M6 in partitions, M7 at the top, M8-M9 power | routing checks pass at both levels | same | same | whole runs |
+| static IR drop | 3%: 1% partition, 2% top | engine 0.77%; top 1.65% (VDD), 1.52% (VSS) | same | engine 0.76%; top 1.81% (VDD), 1.65% (VSS) | whole runs |
+| dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | same | same, in `clk_core` cycles | bench `test=workload` |
+| credit return | at most 8 cycles without contention | met in every bench run | same | same | bench |
+| rule report | no low trunk, padding or reserved-track fault | 0 at both levels | 0 | 0 at both levels | `make rule-report`, `make eco-rule-report` |
+| DRC and LVS | no error beyond a stock block's | 0 in every window drawn (5 draws a level); LVS clean | 0 in 8 draws, which checked 19 of the 20 windows that the change touches; LVS clean | 0 in every window drawn (5 draws a level); LVS clean | whole runs; `runs/masvingo_fft_eco1.rst`; `runs/speed_grade_1100_closure.rst` |
+| ECO: cells added, moved, removed, resized | at most 137, 0, 0, 0 (the ECO's own goals) | | 85, 0, 0, 0 | | ECO whole run |
+| ECO: nets rerouted | at most 180 (the ECO's own goal) | | 176 | | same |
 
 The bench has 12 runs, which pass from zeros, all ones and three random
 starts, and at gate level. It covers 100% of the engine's lines and
@@ -90,27 +79,32 @@ the argument that it changes no port, or the run length that it needs.
 | `fft_engine` | 29 of 30, 18 of 20 (28 of 30 in the latest run, see below) | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
 | `masvingo_fft` and `masvingo_fft_eco1` | 30 of 30, 15 of 20 | 29 of 30, 20 of 20 | 28 of 30, 17 of 20 |
 
-Power in the sustained workload is 257.5 mW at TT for the top in both
-releases, 229.9 mW of it in the engines and SRAMs, and 50.6 mW for one
-engine in its own run. The sign-off's size check counts the cells of the
+Power in the sustained workload is 257.5 mW at TT for the top in releases
+1.0 and 1.1, 229.9 mW of it in the engines and SRAMs, and 50.6 mW for one
+engine in its own run. Release 1.2 takes 283.2 mW, and 55.7 mW for one
+engine. The bench, its coverage and its mutant draws pass the same way on
+release 1.2 at 909 ps. The sign-off's size check counts the cells of the
 synthesized netlist (`synth_cells`): 11,132 for the engine and 49,952 for
 the top's own logic, or 11,129 and 49,886 without buffers and ties
 (`logic_cells`, the figure held to the plan's 50,000), and 94,402 over all
 levels. Release 1.1 places 85 cells more at the top than release 1.0.
+Release 1.2 synthesizes 11,492 cells for the engine and 50,068 at the top.
 
 ## Known weaknesses
 
-Nothing of release 1.1 is open in `signoff/pending`; its three rows are the
-speed grade's. These are not sign-off misses, but you should know them:
+Nothing is open in `signoff/pending`. These are not sign-off misses, but
+you should know them:
 
 * **DRC is sampled.** The deck runs on a sample of 10 um windows. Five
   draws a level covered about 281 of the top's 782 windows and 81 of the
-  engine's 126. On the ECO's layout, eight draws checked 19 of the 20
+  engine's 126, and on release 1.2's layouts 279 and 64. On the ECO's layout, eight draws checked 19 of the 20
   windows that the change touches, with no judged marker. The last one,
   where eight rerouted nets cross a staging SRAM, rests on the router's
   own rule check.
 * **Thin hold margins**: +5.9 ps inside the engines (flat timing gives the
-  same) and +8.4 ps at the top; at 909 ps, +6.6 and +5.2 ps.
+  same) and +8.4 ps at the top; in release 1.2, +6.6 and +5.2 ps. The
+  worst paths are scan stitches, which the flow repairs to a 5 ps margin,
+  and they carry no hold buffer (`runs/speed_grade_1100_closure.rst`).
 * **The engine's mutant score depends on a proof's time.** The datapath
   clock gate held open changes power alone; when its proof does not finish
   on a loaded machine it counts as a survivor (28 of 30 in the latest
@@ -160,12 +154,13 @@ checks on their test cases, and the four-state reset check.
 
 | command | result |
 |---|---|
-| `make signoff` | every level to GDS, ECO 1 on the released top, the whole sign-off of `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, and every project check on both top layouts; fails if any step failed |
+| `make signoff` | every level of every release to GDS, ECO 1 on the released top, the whole sign-off of `fft_engine`, `masvingo_fft`, `masvingo_fft_eco1`, `fft_engine_1100` and `masvingo_fft_1100`, and every project check on the three top layouts; the release with ECO 1 and the grade run side by side on 7 cores each; fails if any step failed |
+| `make GRADE=1100 signoff` | the same for release 1.2 alone |
 | `make final-engine`, `make final-top`, `make eco` | the routed layouts of release 1.0, and ECO 1 on the released top, one checkpoint a stage under `build/` |
-| `make views`, `make eco-handoff` | the hand-off of release 1.0 and of release 1.1: GDS, LEF, Liberty, netlists, SPEF, SDC and rule report |
+| `make views`, `make eco-handoff`, `make GRADE=1100 views` | the hand-off of releases 1.0, 1.1 and 1.2: GDS, LEF, Liberty, netlists, SPEF, SDC and rule report |
 | `make bench`, `make model` | the top-level testbench, and the reference and exchange models |
-| `make GRADE=1100 place-engine`, `make GRADE=1100 place-top` | the same stages for speed grade 1100 under `build/fft_engine_1100` and `build/masvingo_fft_1100` |
-| `make scan-shift`, `make xprop`, `make flat-timing`, `make slvt-share`, `make rule-report`, `make floorplan-final`, `make clock-report`, `make readback` | the project's own checks on the released layouts; each has an `eco-` twin for release 1.1 |
+| `make GRADE=1100 final-engine`, `make GRADE=1100 final-top` | the same stages for release 1.2 under `build/fft_engine_1100` and `build/masvingo_fft_1100` |
+| `make scan-shift`, `make xprop`, `make flat-timing`, `make slvt-share`, `make rule-report`, `make floorplan-final`, `make clock-report`, `make readback` | the project's own checks on the released layouts; each has an `eco-` twin for release 1.1, and runs on release 1.2 with `GRADE=1100` |
 
 `build/` may be a link to a cache folder. Stages are redone when the
 content of their inputs or the thread count changes. The layout runs on 8
