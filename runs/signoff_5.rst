@@ -53,4 +53,5 @@ survivors as in :doc:`signoff_4` (see :doc:`mutants_engine`). The tops'
 draws, the ECO's included, gave 30 of 30 and 15 of 20.
 
 The CI dry run from a clean clone with an empty ``HOME`` passed 18 of 18
-steps at e71ddd3, in about 11 minutes, and again at 0f16807, where the design rule window tests joined the flow checks, in 11 minutes.
+steps at e71ddd3, in about 11 minutes, and again at 0f16807, where the
+design rule window tests joined the flow checks, in 11 minutes.

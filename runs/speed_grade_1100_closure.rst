@@ -11,6 +11,10 @@ stand. The routed DEFs are ``7d835dbf...`` (engine) and ``70abdbde...``
 (top) by SHA-256. The testbench is the one of d2560b4 that the
 specification's lock holds.
 
+.. image:: masvingo_fft_1100_route.png
+   :width: 480
+   :alt: Routed top of speed grade 1100, the same floorplan as the release
+
 Sign-off with the record
 ------------------------
 
