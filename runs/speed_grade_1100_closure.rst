@@ -41,16 +41,16 @@ Worst setup paths
 
 Functional mode at SS, from ``timing/func/SS/setup.rpt`` of each run:
 
-==========  ==============================================  ===========  ========  ===============
-level       path                                            clocks       slack     cells (logic)
-==========  ==============================================  ===========  ========  ===============
-engine      ``u_butterfly.wr_two[8]`` to ``real_sum_q[35]``  clk_core     +43.2 ps  12 (9)
-top         ``u_out_fifo.entries[0][8]`` to                  clk_core to  +49.4 ps  5 (3)
-            ``grid_out_data[8]``, under the 909 ps bound     clk_grid
-top         ``u_cfg.grid_kmask[0]`` to                       clk_core     +55.8 ps  18 (13)
+==========  ================================================  ============  =========  ===============
+level       path                                              clocks        slack      cells (logic)
+==========  ================================================  ============  =========  ===============
+engine      ``u_butterfly.wr_two[8]`` to ``real_sum_q[35]``   clk_core      +43.2 ps   12 (9)
+top         ``u_out_fifo.entries[0][8]`` to                   clk_core to   +49.4 ps   5 (3)
+            ``grid_out_data[8]``, under the 909 ps bound      clk_grid
+top         ``u_cfg.grid_kmask[0]`` to                        clk_core      +55.8 ps   18 (13)
             ``u_grid_if.header_low[9]``
-top         ``u_out_fifo.rd_bin[0]`` to ``grid_out_data[0]`` clk_grid     +136.5 ps 14 (4)
-==========  ==============================================  ===========  ========  ===============
+top         ``u_out_fifo.rd_bin[0]`` to ``grid_out_data[0]``  clk_grid      +136.5 ps  14 (4)
+==========  ================================================  ============  =========  ===============
 
 Every engine endpoint under 60 ps lies in the butterfly (17). At the top,
 50 of the 51 endpoints under 60 ps are FIFO words into ``grid_out_data``,
