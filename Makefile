@@ -10,27 +10,36 @@ BUILD := build
 ENGINE := fft_engine
 TOP := masvingo_fft
 
-# Speed grade: empty for release 1.1 at 1.0 GHz, 1100 for clk_core at 1.1
-# GHz. A grade has its own design files, sign-off configurations and build
-# folders, and runs the same scripts.
+# Variants of the release. GRADE is empty for the 1.0 GHz product and 1100
+# for clk_core at 1.1 GHz. SPARES=1 selects release 1.3, the 1.0 GHz product
+# laid out with spare cells. A variant has its own design files, sign-off
+# configurations and build folders, and runs the same scripts.
 GRADE ?=
-grade := $(if $(GRADE),_$(GRADE))
-ENGINE_DIR := $(ENGINE)$(grade)
-TOP_DIR := $(TOP)$(grade)
+SPARES ?=
+ifneq ($(GRADE),)
+ifneq ($(SPARES),)
+$(error make: speed grade $(GRADE) has no spare-cell layout in this release)
+endif
+endif
+variant := $(if $(GRADE),_$(GRADE),$(if $(SPARES),_spare))
+variant_make := $(if $(GRADE),GRADE=$(GRADE),$(if $(SPARES),SPARES=1))
+variant_title := $(if $(GRADE),speed grade $(GRADE),$(if $(SPARES),release 1.3 with spare cells))
+ENGINE_DIR := $(ENGINE)$(variant)
+TOP_DIR := $(TOP)$(variant)
 ENGINE_BUILD := $(BUILD)/$(ENGINE_DIR)
 TOP_BUILD := $(BUILD)/$(TOP_DIR)
-ifneq ($(GRADE),)
+ifneq ($(variant),)
 ifeq ($(wildcard designs/$(TOP_DIR).json),)
-$(error make: speed grade $(GRADE) has no designs/$(TOP_DIR).json)
+$(error make: $(variant_title) has no designs/$(TOP_DIR).json)
 endif
 endif
 
 # Level of a build folder, which names its scripts, settings and constraints
-level_of = $(patsubst %$(grade),%,$(1))
+level_of = $(patsubst %$(variant),%,$(1))
 
 include tools/tools.mk
 
-all: top-views $(if $(GRADE),,eco-views synth-eco)
+all: top-views $(if $(variant),,eco-views synth-eco)
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
 	check-place check-floorplan ci signoff signoff-level views top-views flat-timing test-flat test-clock-top clean FORCE
@@ -40,7 +49,7 @@ all: top-views $(if $(GRADE),,eco-views synth-eco)
 # RTL of each level, from its design description
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
 $(ENGINE)_design := designs/$(ENGINE_DIR).json
-$(TOP)_design := $(if $(GRADE),designs/$(TOP_DIR).json,design.json)
+$(TOP)_design := $(if $(variant),designs/$(TOP_DIR).json,design.json)
 $(ENGINE)_files = $(call json_list,$($(ENGINE)_design),files)
 $(TOP)_files = $(call json_list,$($(TOP)_design),files)
 $(ENGINE)_includes = $(call json_list,$($(ENGINE)_design),inc)
@@ -88,16 +97,16 @@ $(BUILD)/%/1_synth.v: $(BUILD)/synth/%/inputs.sha
 		|| { tail -20 $(BUILD)/synth/$*/synth.log; exit 1; }
 	@grep '^synth:' $(BUILD)/synth/$*/synth.log
 
-# A speed grade's top reads the released sources with ECO 1 applied, in a
-# copy of its own
-ifneq ($(GRADE),)
+# A variant's top reads the released sources with ECO 1 applied, in a copy
+# of its own
+ifneq ($(variant),)
 grade_src := $(TOP_BUILD)/src
 $(grade_src)/design.json: FORCE
 	@mkdir -p $(TOP_BUILD)
 	@eco/source.sh eco1 $(grade_src) > $(TOP_BUILD)/source.log 2>&1 || { cat $(TOP_BUILD)/source.log; exit 1; }
 $(BUILD)/synth/$(TOP_DIR)/inputs.sha: $(grade_src)/design.json
 endif
-grade-source: $(if $(GRADE),$(grade_src)/design.json)
+grade-source: $(if $(variant),$(grade_src)/design.json)
 .PHONY: grade-source
 
 # Manufacturability rules from the kit
@@ -108,10 +117,13 @@ $(BUILD)/%/mfg/padding.tcl: $(BUILD)/%/mfg/inputs.sha
 	python3 flow/mfg_rules.py $(call level_of,$*) $(BUILD)/$*/mfg
 
 # Layout stages, each a router script with its checkpoint
-flow_scripts = $(sort $(wildcard flow/*.tcl flow/scan/*.tcl))
+# The spare stage and its settings are inputs of that stage alone, so that
+# the releases without spares never see them
+spare_scripts := flow/spares.tcl flow/spare_dump.tcl flow/spare_picture.tcl
+flow_scripts = $(sort $(filter-out $(spare_scripts),$(wildcard flow/*.tcl flow/scan/*.tcl)))
 route_env = LEVEL=$(call level_of,$(1)) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/1_synth.v \
 	SDC=constraints/$(call level_of,$(1)).sdc IN_DB=$(2) OUT_DB=$(3) THREADS=$(THREADS) \
-	$(if $(GRADE),BLOCK_VIEW_DIR=$(ENGINE_BUILD)/views OUTLINE_FROM=$(released_outline_$(call level_of,$(1))))
+	$(if $(variant),BLOCK_VIEW_DIR=$(ENGINE_BUILD)/views OUTLINE_FROM=$(released_outline_$(call level_of,$(1))))
 define route
 @echo "make: $(1) of $(2)"
 @$(call route_env,$(2),$(3),$(4)) $(ROUTER) flow/$(1).tcl > $(BUILD)/$(2)/$(1).log 2>&1 \
@@ -119,10 +131,10 @@ define route
 @grep -E '^($(1)|scan|floorplan|place):' $(BUILD)/$(2)/$(1).log || true
 endef
 
-# stage_rules(stage, output, input)
+# stage_rules(stage, output, input, own scripts)
 define stage_rules
 $(BUILD)/%/$(2).sha: $(BUILD)/%/$(3) $(BUILD)/%/mfg/padding.tcl FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $(BUILD)/$$*/mfg/*.tcl constraints/$$(call level_of,$$*).sdc $$(flow_scripts),$(1) $(THREADS) $(CLK_CORE_PERIOD))
+	$$(call stamp,$$(filter-out FORCE,$$^) $(BUILD)/$$*/mfg/*.tcl constraints/$$(call level_of,$$*).sdc $$(flow_scripts) $(4),$(1) $(THREADS) $(CLK_CORE_PERIOD))
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).sha
 	$$(call route,$(1),$$*,$(BUILD)/$$*/$(3),$$@)
@@ -131,7 +143,8 @@ endef
 $(eval $(call stage_rules,floorplan,2_floorplan,1_synth.v))
 $(eval $(call stage_rules,pdn,3_pdn,2_floorplan.odb))
 $(eval $(call stage_rules,place,4_place,3_pdn.odb))
-$(eval $(call stage_rules,cts,5_cts,4_place.odb))
+$(eval $(call stage_rules,spares,4_spares,4_place.odb,flow/spares.tcl $$(sort $$(wildcard flow/spares/*))))
+$(eval $(call stage_rules,cts,5_cts,$(if $(SPARES),4_spares.odb,4_place.odb)))
 $(eval $(call stage_rules,route,6_route,5_cts.odb))
 $(eval $(call stage_rules,final,7_final,6_route.odb))
 
@@ -144,14 +157,14 @@ $(top_engine_lef): $(ENGINE_BUILD)/views/$(ENGINE).lef flow/abstract_$(TOP).py
 	python3 flow/abstract_$(TOP).py $< $@ --piece $(engine_port_piece)
 $(TOP_BUILD)/2_floorplan.sha: $(engine_views) $(top_engine_lef)
 
-# A speed grade keeps the released outlines while its netlists derive areas
+# A variant keeps the released outlines while its netlists derive areas
 # within 1% of them: the engine's from the release's floorplan, which its own
 # netlist sets, and the top's from the committed abstract
 released_outline_$(ENGINE) := $(ENGINE_BUILD)/released_outline.def
 released_outline_$(TOP) := views/$(TOP).lef
-ifneq ($(GRADE),)
+ifneq ($(variant),)
 $(ENGINE_BUILD)/released_outline.def: FORCE
-	$(if $(RELEASE_BUILT),,@$(MAKE) --no-print-directory GRADE= $(BUILD)/$(ENGINE)/2_floorplan.odb)
+	$(if $(RELEASE_BUILT),,@$(MAKE) --no-print-directory GRADE= SPARES= $(BUILD)/$(ENGINE)/2_floorplan.odb)
 	@mkdir -p $(@D)
 	@cmp -s $(BUILD)/$(ENGINE)/2_floorplan.def $@ || cp $(BUILD)/$(ENGINE)/2_floorplan.def $@
 $(ENGINE_BUILD)/2_floorplan.sha: $(ENGINE_BUILD)/released_outline.def
@@ -162,20 +175,26 @@ endif
 floorplan-engine: $(ENGINE_BUILD)/2_floorplan.odb
 pdn-engine: $(ENGINE_BUILD)/3_pdn.odb
 place-engine: $(ENGINE_BUILD)/4_place.odb
+spares-engine: $(ENGINE_BUILD)/4_spares.odb
 cts-engine: $(ENGINE_BUILD)/5_cts.odb
 route-engine: $(ENGINE_BUILD)/6_route.odb
 final-engine: $(ENGINE_BUILD)/7_final.odb
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
+spares-top: $(TOP_BUILD)/4_spares.odb
 cts-top: $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
 final-top: $(TOP_BUILD)/7_final.odb
-.PHONY: floorplan-engine pdn-engine place-engine cts-engine route-engine final-engine \
-	floorplan-top pdn-top place-top cts-top route-top final-top
+.PHONY: floorplan-engine pdn-engine place-engine spares-engine cts-engine route-engine final-engine \
+	floorplan-top pdn-top place-top spares-top cts-top route-top final-top
+
+# Placed stage that the checks before the clock tree judge: with spare
+# cells, the stage that inserts them
+placed := $(if $(SPARES),4_spares,4_place)
 
 # Netlist of a placed database, for the equivalence check
-$(BUILD)/%/4_place.v: $(BUILD)/%/4_place.odb
+$(BUILD)/%/$(placed).v: $(BUILD)/%/$(placed).odb
 	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/$*/write_netlist.tcl
 	@$(ROUTER) $(BUILD)/$*/write_netlist.tcl > $(BUILD)/$*/write_netlist.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/write_netlist.log; exit 1; }
@@ -193,7 +212,7 @@ engine-views: $(engine_views)
 # Release views of the top, from its routed layout alone, one mode and
 # corner a session. The slow sessions write each mode's constraints as read,
 # and the slow functional one the router's abstract, which lef.py finishes.
-# A speed grade's timing views are named for it, beside the release's.
+# A variant's timing views are named for it, beside the release's.
 top_view_dir ?= $(TOP_BUILD)/views
 view_name := $(TOP_DIR)
 view_modes := func shift
@@ -206,32 +225,32 @@ $(top_view_dir)/$(view_name)_%.lib: $(TOP_BUILD)/7_final.odb $(engine_views) flo
 		flow/platform.tcl constraints/$(TOP).sdc
 	@echo "make: $(view_name) views, $(subst _, mode at ,$*)"
 	@mkdir -p $(top_view_dir)
-	@VIEW_DIR=$(top_view_dir)$(if $(GRADE),/written) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	@VIEW_DIR=$(top_view_dir)$(if $(variant),/written) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		VIEW_LEF=$(if $(filter func_ss,$*),$(top_view_dir)/abstract/$(TOP).lef) \
 		VIEW_SDC=$(if $(filter %_ss,$*),$(top_view_dir)/$(TOP)_$(word 1,$(subst _, ,$*)).sdc) \
 		$(call route_env,$(TOP_DIR),$<,) $(ROUTER) flow/views/top.tcl > $(top_view_dir)/$*.log 2>&1 \
 		|| { tail -30 $(top_view_dir)/$*.log; exit 1; }
 	@grep '^views:' $(top_view_dir)/$*.log
-ifneq ($(GRADE),)
-	@sed -e 's/^library ($(TOP)_/library ($(view_name)_/' -e 's/Written by make top-views with/Written by make GRADE=$(GRADE) top-views with/' \
-		-e 's/from the routed layout,$$/from the routed layout of speed grade $(GRADE),/' $(top_view_dir)/written/$(TOP)_$*.lib > $@
+ifneq ($(variant),)
+	@sed -e 's/^library ($(TOP)_/library ($(view_name)_/' -e 's/Written by make top-views with/Written by make $(variant_make) top-views with/' \
+		-e 's/from the routed layout,$$/from the routed layout of $(variant_title),/' $(top_view_dir)/written/$(TOP)_$*.lib > $@
 endif
 $(top_view_dir)/$(TOP).lef: $(top_view_dir)/abstract/$(TOP).lef flow/views/lef.py
 	$(view_python) flow/views/lef.py $< $@ $(TOP_BUILD)/7_final.def $(ENGINE_BUILD)/7_final.def
 
 top-views: $(top_views)
 
-# Copy the built release views over the committed ones. A speed grade keeps
-# the release's abstract, which its sign-off compares with its own.
+# Copy the built release views over the committed ones. A variant keeps the
+# release's abstract, which its sign-off compares with its own.
 release-views: $(top_views)
 	@mkdir -p views
-	cp $(if $(GRADE),$(top_libs),$(top_views)) views/
+	cp $(if $(variant),$(top_libs),$(top_views)) views/
 .PHONY: release-views
 
 # Read the committed views back as the node would, and fail on the broken
 # copies of the abstract
 readback:
-	READBACK_VIEWS=$(or $(GRADE),release) ROUTER="$(ROUTER)" tests/views/run.sh
+	READBACK_VIEWS=$(or $(GRADE),$(if $(SPARES),spare),release) ROUTER="$(ROUTER)" tests/views/run.sh
 .PHONY: readback
 
 # Sign-off runs whose netlists and parasitics the views and flat timing take.
@@ -249,8 +268,8 @@ endef
 # Hand-off views: the release views, the merged GDS, and the netlists and
 # the parasitics of each level at each corner as the sign-off extracted them,
 # with the engine's abstract and timing views as the top reads them. A speed
-# grade's go to its own build folder.
-handoff_dir := $(if $(GRADE),$(TOP_BUILD)/handoff,$(BUILD)/views)
+# variant's go to its own build folder.
+handoff_dir := $(if $(variant),$(TOP_BUILD)/handoff,$(BUILD)/views)
 views: $(top_views) $(TOP_BUILD)/7_final.odb $(ENGINE_BUILD)/7_final.odb
 	$(call signoff_current,$(top_signoff),$(TOP_BUILD)/7_final.def)
 	$(call signoff_current,$(engine_signoff),$(ENGINE_BUILD)/7_final.def)
@@ -315,18 +334,18 @@ test-checks:
 	ROUTER="$(ROUTER)" tests/views/run.sh
 
 # No control output unknown after reset, in a four-state simulation of the RTL
-# A speed grade's check runs on its routed netlists, then on a copy with a
+# A variant's check runs on its routed netlists, then on a copy with a
 # control output cut
-xprop: $(if $(GRADE),$(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb)
-ifeq ($(GRADE),)
+xprop: $(if $(variant),$(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb)
+ifeq ($(variant),)
 	tests/xprop/run.sh
 else
-	XPROP_BUILD=$(BUILD)/xprop$(grade) tests/xprop/run.sh $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
-	XPROP_BUILD=$(BUILD)/xprop$(grade) tests/xprop/run.sh --self-test $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
+	XPROP_BUILD=$(BUILD)/xprop$(variant) tests/xprop/run.sh $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
+	XPROP_BUILD=$(BUILD)/xprop$(variant) tests/xprop/run.sh --self-test $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
 endif
 
 # Scan shift through every chain of both routed levels, then on broken copies
-scan_env := SCAN_ENGINE_DIR=$(ENGINE_BUILD) SCAN_TOP_DIR=$(TOP_BUILD) SCAN_BUILD=$(BUILD)/scan$(grade)
+scan_env := SCAN_ENGINE_DIR=$(ENGINE_BUILD) SCAN_TOP_DIR=$(TOP_BUILD) SCAN_BUILD=$(BUILD)/scan$(variant)
 scan-shift: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	$(scan_env) tests/scan/run.sh
 	$(scan_env) tests/scan/run.sh --self-test
@@ -340,24 +359,37 @@ test-units:
 	tests/top_a/assertions.sh
 
 # Equivalence of the engine's synthesized and placed netlists with its RTL
-equiv-engine: $(ENGINE_BUILD)/1_synth.v $(ENGINE_BUILD)/4_place.v
+equiv-engine: $(ENGINE_BUILD)/1_synth.v $(ENGINE_BUILD)/$(placed).v
 	@RTL_FILES="$($(ENGINE)_files)" RTL_INCLUDES="$($(ENGINE)_includes)" \
 		$(EQUIVALENCE) $(ENGINE) $(ENGINE_BUILD)/1_synth.v $(BUILD)/synth/$(ENGINE_DIR)/stages $(BUILD)/equiv/$(ENGINE_DIR)/synth
 	@RTL_FILES="$($(ENGINE)_files)" RTL_INCLUDES="$($(ENGINE)_includes)" \
-		$(EQUIVALENCE) $(ENGINE) $(ENGINE_BUILD)/4_place.v $(BUILD)/synth/$(ENGINE_DIR)/stages $(BUILD)/equiv/$(ENGINE_DIR)/place
+		$(EQUIVALENCE) $(ENGINE) $(ENGINE_BUILD)/$(placed).v $(BUILD)/synth/$(ENGINE_DIR)/stages $(BUILD)/equiv/$(ENGINE_DIR)/place
 
 # Placement, macros and supplies of the placed engine
-check-place: $(ENGINE_BUILD)/4_place.odb
-	signoff run signoff/$(ENGINE_DIR).toml -D stage=4_place --only placement,macros,grid --out $(BUILD)/signoff/$(ENGINE_DIR).place
+check-place: $(ENGINE_BUILD)/$(placed).odb
+	signoff run signoff/$(ENGINE_DIR).toml -D stage=$(placed) --only placement,macros,grid --out $(BUILD)/signoff/$(ENGINE_DIR).place
+
+# Release 1.3 judges its utilization against the release's layouts at the
+# same stage, which it builds unless the caller has
+release_layout = $(BUILD)/$(1)/$(2).def
+ifneq ($(SPARES),)
+define release_layout_rule
+$(BUILD)/$(1)/%.def: FORCE
+	$(if $(RELEASE_BUILT),@test -f $$@ || { echo "make: release 1.3 has no reference without $$$$@"; exit 1; },@$(MAKE) --no-print-directory SPARES= GRADE= $$(@:.def=.odb))
+endef
+$(foreach level,$(ENGINE) $(TOP),$(eval $(call release_layout_rule,$(level))))
+spare_reference = --placed-reference $(call release_layout,$(1),$(2))
+endif
 
 # Floorplan and scan targets of the placed engine
-check-floorplan: $(ENGINE_BUILD)/4_place.odb
-	python3 flow/check_floorplan.py $(ENGINE) $(ENGINE_BUILD)/4_place.def --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+check-floorplan: $(ENGINE_BUILD)/$(placed).odb $(if $(SPARES),$(call release_layout,$(ENGINE),4_place))
+	python3 flow/check_floorplan.py $(ENGINE) $(ENGINE_BUILD)/$(placed).def --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+		$(call spare_reference,$(ENGINE),4_place)
 
 # Early sign-off: the engine as placed, the top as synthesized
 early: early-engine early-top
-early-engine: $(ENGINE_BUILD)/4_place.odb
-	signoff run signoff/$(ENGINE_DIR).toml --early $(ENGINE_BUILD)/4_place.def
+early-engine: $(ENGINE_BUILD)/$(placed).odb
+	signoff run signoff/$(ENGINE_DIR).toml --early $(ENGINE_BUILD)/$(placed).def
 early-top: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/$(TOP_DIR).toml --early $(TOP_BUILD)/1_synth.v
 
@@ -398,9 +430,57 @@ rule-report: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	python3 flow/rule_report.py $(TOP) $(TOP_BUILD)/7_final.def $(ENGINE_BUILD)/views/$(ENGINE).lef $(fakeram_lef)
 
 # Floorplan and scan targets of both routed levels
-floorplan-final: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
-	python3 flow/check_floorplan.py $(ENGINE) $(ENGINE_BUILD)/7_final.def --lef $(fakeram_lef)
-	python3 flow/check_floorplan.py $(TOP) $(TOP_BUILD)/7_final.def --lef $(top_engine_lef) --lef $(fakeram_lef)
+floorplan-final: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb \
+		$(if $(SPARES),$(call release_layout,$(ENGINE),7_final) $(call release_layout,$(TOP),7_final))
+	python3 flow/check_floorplan.py $(ENGINE) $(ENGINE_BUILD)/7_final.def --lef $(fakeram_lef) \
+		$(call spare_reference,$(ENGINE),7_final)
+	python3 flow/check_floorplan.py $(TOP) $(TOP_BUILD)/7_final.def --lef $(top_engine_lef) --lef $(fakeram_lef) \
+		$(call spare_reference,$(TOP),7_final)
+
+# Release 1.3: the floorplan and scan targets of both placed levels, where
+# the spares' utilization is judged, and the spare report of both routed
+# levels, then its self-test on broken copies of each. SPARES_USED names the
+# list of spares that an ECO has used.
+ifneq ($(SPARES),)
+spares-placed: $(ENGINE_BUILD)/4_spares.odb $(TOP_BUILD)/4_spares.odb \
+		$(call release_layout,$(ENGINE),4_place) $(call release_layout,$(TOP),4_place)
+	python3 flow/check_floorplan.py $(ENGINE) $(ENGINE_BUILD)/4_spares.def --lef $(fakeram_lef) \
+		$(call spare_reference,$(ENGINE),4_place)
+	python3 flow/check_floorplan.py $(TOP) $(TOP_BUILD)/4_spares.def --lef $(top_engine_lef) --lef $(fakeram_lef) \
+		$(call spare_reference,$(TOP),4_place)
+
+spare_dump = $(BUILD)/$(1)/spares/$(2).json
+define spare_dump_rule
+$(call spare_dump,$(1),$(2)): $(BUILD)/$(1)/$(2).odb flow/spare_dump.tcl
+	@mkdir -p $$(@D)
+	@IN_DB=$$< DUMP=$$@ $(ROUTER) flow/spare_dump.tcl > $$(@:.json=.log) 2>&1 || { tail -20 $$(@:.json=.log); exit 1; }
+endef
+$(foreach dir,$(ENGINE_DIR) $(TOP_DIR),$(foreach stage,4_spares 7_final,$(eval $(call spare_dump_rule,$(dir),$(stage)))))
+
+spare_stage ?= 7_final
+spare_levels ?= $(ENGINE) $(TOP)
+spare_dir_of = $(if $(filter $(ENGINE),$(1)),$(ENGINE_DIR),$(TOP_DIR))
+spare-report: $(foreach level,$(spare_levels),$(call spare_dump,$(call spare_dir_of,$(level)),$(spare_stage)))
+	@status=0; for level in $(spare_levels); do \
+		dump=$(BUILD)/$$([ $$level = $(ENGINE) ] && echo $(ENGINE_DIR) || echo $(TOP_DIR))/spares/$(spare_stage).json; \
+		python3 flow/spare_report.py $$level $$dump $(if $(SPARES_USED),--used $(SPARES_USED)) || status=1; \
+		python3 flow/spare_report.py $$level $$dump --self-test > $(BUILD)/spares_self_test_$$level.log \
+			|| { cat $(BUILD)/spares_self_test_$$level.log; status=1; }; \
+		grep 'self-test' $(BUILD)/spares_self_test_$$level.log; \
+	done; exit $$status
+
+# The engine's abstract as released
+abstract-as-released: $(ENGINE_BUILD)/views/$(ENGINE).lef
+	$(if $(RELEASE_BUILT),,@$(MAKE) --no-print-directory SPARES= GRADE= $(BUILD)/$(ENGINE)/views/$(ENGINE).lef)
+	cmp $(ENGINE_BUILD)/views/$(ENGINE).lef $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
+	@echo "make: the engine abstract of $(variant_title) equals the release's"
+
+# Picture of the routed top with the spare groups marked
+spare-picture: $(TOP_BUILD)/7_final.odb
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) DEF=$(TOP_BUILD)/7_final.def IMAGE=runs/$(TOP_DIR)_route.png IMAGE_WIDTH=960 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/spare_picture.tcl
+endif
+.PHONY: spares-placed spare-report abstract-as-released spare-picture
 
 # Insertion delay, skew and balance windows through the hierarchy, as the
 # final stage of each level measured them
@@ -413,9 +493,9 @@ clock-report: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	done
 .PHONY: rule-report floorplan-final clock-report
 
-# ECO 1 belongs to release 1.1 alone. A speed grade reads its change as
+# ECO 1 belongs to release 1.1 alone. A variant reads its change as
 # ordinary source instead.
-ifeq ($(GRADE),)
+ifeq ($(variant),)
 
 # ECO 1 on the released top: the released sources with eco/eco1/*.patch
 # applied in a copy, synthesized as the ECO's reference, and the change
@@ -576,7 +656,8 @@ endif
 # its views, then the project's own checks of what sign-off does not
 # measure, then the same for ECO 1. Every step runs, and the target fails if
 # any one failed.
-own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final readback views
+own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final readback views \
+	$(if $(SPARES),spares-placed spare-report abstract-as-released)
 signoff_jobs := $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 signoff-level: all
 	@status=0; \
@@ -585,30 +666,42 @@ signoff-level: all
 	for check in $(own_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
-	$(if $(GRADE),,signoff run $(signoff_jobs) signoff/$(ECO).toml || status=1;) \
+	$(if $(variant),,signoff run $(signoff_jobs) signoff/$(ECO).toml || status=1;) \
 	for check in $(own_eco_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 .PHONY: signoff-level
 
-# Every release and speed grade. The release's engine floorplan, whose
-# outline the grades keep, is built first. Then the release, ECO 1 and each
-# grade run side by side on half the cores each, with their output in
-# build/signoff_RELEASE.log.
+# Every release and variant. The release's engine floorplan, whose outline
+# the variants keep, is built first. Then the release with ECO 1 and the
+# speed grade run side by side, and release 1.3 starts once the release's
+# layouts stand, since it reads their outlines and placed utilization. Each
+# signs off on a third of the cores, with its output in build/signoff_NAME.log.
 grades := 1100
-ifeq ($(GRADE),)
+signoff_share := $(or $(SIGNOFF_CORES),5)
+lane = $(MAKE) --no-print-directory $(1) RELEASE_BUILT=1 SIGNOFF_CORES=$(signoff_share)
+ifeq ($(variant),)
 signoff:
 	@$(MAKE) --no-print-directory $(BUILD)/$(ENGINE)/2_floorplan.odb
-	@status=0; pids=""; \
-	for grade in release $(grades); do \
-		$(MAKE) --no-print-directory GRADE=$$([ $$grade = release ] || echo $$grade) RELEASE_BUILT=1 \
-			SIGNOFF_CORES=$(or $(SIGNOFF_CORES),7) signoff-level > $(BUILD)/signoff_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	@rm -f $(BUILD)/signoff_*.status
+	@for grade in $(grades); do \
 		echo "make: signing off $$grade, log in $(BUILD)/signoff_$$grade.log"; \
+		{ $(call lane,GRADE=$$grade) signoff-level > $(BUILD)/signoff_$$grade.log 2>&1; \
+		  echo $$? > $(BUILD)/signoff_$$grade.status; } & \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in release $(grades); do \
-		echo "make: $$grade"; grep -E '^SIGNOFF|^make: .* failed' $(BUILD)/signoff_$$grade.log; \
+	echo "make: signing off release, log in $(BUILD)/signoff_release.log"; \
+	$(call lane,) all > $(BUILD)/signoff_release.log 2>&1; \
+	echo "make: signing off spare, log in $(BUILD)/signoff_spare.log"; \
+	{ $(call lane,SPARES=1) signoff-level > $(BUILD)/signoff_spare.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_spare.status; } & \
+	$(call lane,) signoff-level >> $(BUILD)/signoff_release.log 2>&1; \
+	echo $$? > $(BUILD)/signoff_release.status; \
+	wait; \
+	status=0; \
+	for name in release $(grades) spare; do \
+		echo "make: $$name"; grep -E '^SIGNOFF|^make: .* failed' $(BUILD)/signoff_$$name.log; \
+		[ "$$(cat $(BUILD)/signoff_$$name.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 else

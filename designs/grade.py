@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Speed grade design files
+"""Design files of a speed grade or other variant
 
-Writes designs/fft_engine_GRADE.json and designs/masvingo_fft_GRADE.json from
-the released design files with clk_core at the grade's period. The grade's top
-reads the released sources with ECO 1 applied, in the copy that make writes to
-build/masvingo_fft_GRADE/src.
+Writes designs/fft_engine_VARIANT.json and designs/masvingo_fft_VARIANT.json
+from the released design files with clk_core at the variant's period. The
+variant's top reads the released sources with ECO 1 applied, in the copy that
+make writes to build/masvingo_fft_VARIANT/src.
 
-    designs/grade.py 1100 0.909           write both files
+    designs/grade.py 1100 0.909           write both files of speed grade 1100
+    designs/grade.py spare 1.0            write both files of release 1.3
     designs/grade.py 1100 0.909 --check   fail if either differs
 """
 
@@ -30,7 +31,7 @@ def moved(path, source_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("grade")
+    parser.add_argument("variant")
     parser.add_argument("period_ns", type=float)
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
@@ -40,13 +41,13 @@ def main():
 
     # Top: the patched copy of the sources and bench
     top = with_period(json.load(open("design.json")), args.period_ns)
-    source_dir = f"build/masvingo_fft_{args.grade}/src"
+    source_dir = f"build/masvingo_fft_{args.variant}/src"
     top["files"] = [moved(path, source_dir) for path in top["files"]]
     top["bench"]["files"] = [moved(path, source_dir) for path in top["bench"]["files"]]
 
     status = 0
-    for name, design in ((f"designs/fft_engine_{args.grade}.json", engine),
-                         (f"designs/masvingo_fft_{args.grade}.json", top)):
+    for name, design in ((f"designs/fft_engine_{args.variant}.json", engine),
+                         (f"designs/masvingo_fft_{args.variant}.json", top)):
         text = json.dumps(design, indent=2) + "\n"
         if args.check:
             try:

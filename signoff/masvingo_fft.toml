@@ -17,5 +17,9 @@ committed = "views/masvingo_fft.lef"
 built = "build/masvingo_fft/views/masvingo_fft.lef"
 
 [[rebuilt]]
-committed = "views/masvingo_fft_[fs]*_*.lib"
-built = "build/masvingo_fft/views/masvingo_fft_[fs]*_*.lib"
+committed = "views/masvingo_fft_func_*.lib"
+built = "build/masvingo_fft/views/masvingo_fft_func_*.lib"
+
+[[rebuilt]]
+committed = "views/masvingo_fft_shift_*.lib"
+built = "build/masvingo_fft/views/masvingo_fft_shift_*.lib"

@@ -1,0 +1,6 @@
+# Engine spare cells
+
+# Spare flip-flops hang on the clock port's net, ahead of the datapath gate
+set spare_clock_ports {clk_core}
+set spare_capacity_registers {}
+set spare_receive_registers {}
