@@ -38,6 +38,11 @@ INSERTED_SOURCES = ("DIST", "TIMING")
 # Row and site snapping changes the ratio by under 0.5% at either level
 ASPECT_TOLERANCE = 0.01
 
+# Spare cells may raise the placed utilization by at most 1 point over the
+# release's placed layout of the same level
+SPARE_PREFIX = "spare_"
+SPARE_UTILIZATION_RISE = 0.01
+
 PARTITIONS = {
     "u_engine_nw": ("N", "west", "north"),
     "u_engine_ne": ("FN", "east", "north"),
@@ -241,7 +246,7 @@ def utilization_figure(design, cells, macros, core, where, cell_kind):
         (core[2] - core[0]) / design.dbu, (core[3] - core[1]) / design.dbu)
 
 
-def check_outline(checker, design, targets, settings, settings_path, fill_cells, floorplan_path):
+def check_outline(checker, design, targets, settings, settings_path, fill_cells, floorplan_path, reference_path):
     die = design.die
     width = (die[2] - die[0]) / design.dbu
     height = (die[3] - die[1]) / design.dbu
@@ -288,9 +293,62 @@ def check_outline(checker, design, targets, settings, settings_path, fill_cells,
                        "%s (limit %g%% from %s)" % (figure, 100 * limit, settings_path))
     else:
         print("check_floorplan: info %-22s %s, not judged" % ("final utilization", figure))
+    check_spare_utilization(checker, design, fill_cells, core, utilization, reference_path)
     unplaced = [name for name, component in design.components.items() if component["location"] is None]
     checker.result("placement", not unplaced, "%d components unplaced%s" % (
         len(unplaced), (", first " + unplaced[0]) if unplaced else ""))
+
+
+def spare_cells(design):
+    return sorted((name for name in design.components if name.startswith(SPARE_PREFIX)), key=group_order)
+
+
+def group_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def check_spare_utilization(checker, design, fill_cells, core, utilization, reference_path):
+    spares = spare_cells(design)
+    if not spares:
+        if reference_path:
+            print("check_floorplan: info %-22s no spare cells, so %s is not used" % (
+                "spare utilization", reference_path))
+        return
+
+    # Read the release's placed layout of the same outline
+    if not reference_path:
+        fail("%s holds %d spare cells (first %s), so its utilization must be judged against the release's "
+             "placed layout of the same level, which --placed-reference names" % (design.path, len(spares), spares[0]))
+    if not os.path.isfile(reference_path):
+        fail("placed reference DEF missing: %s" % reference_path)
+    print("check_floorplan: reading the placed reference %s" % reference_path)
+    reference = rule_report.read_def(reference_path, design.library)
+    reference_core = core_box(reference)
+    if reference.name != design.name or reference.die != design.die or reference_core != core:
+        fail("placed reference %s does not match %s: design %s, die %s, core %s" % (
+            reference_path, design.path, reference.name, rule_report.where(design, reference.die),
+            rule_report.where(design, reference_core)))
+    moved = [name for name in sorted(set(hard_blocks(reference)) | set(hard_blocks(design)))
+             if placement_of(reference, name) != placement_of(design, name)]
+    if moved:
+        fail("placed reference %s does not match %s: %d macros placed differently, first %s" % (
+            reference_path, design.path, len(moved), moved[0]))
+    reference_spares = spare_cells(reference)
+    if reference_spares:
+        fail("placed reference %s holds %d spare cells (first %s), so it is not a layout without spares" % (
+            reference_path, len(reference_spares), reference_spares[0]))
+    unplaced = [name for name, component in reference.components.items() if component["location"] is None]
+    if unplaced:
+        fail("placed reference %s has %d components unplaced, first %s" % (reference_path, len(unplaced), unplaced[0]))
+
+    # Compare the two laid-out figures
+    cells, macros = occupied_area(reference, fill_cells, False)
+    reference_utilization = (cells + macros) / area(core)
+    rise = utilization - reference_utilization
+    checker.result("spare utilization", rise <= SPARE_UTILIZATION_RISE + 1e-9,
+                   "%.2f%% as laid out with %d spare cells, %+.2f points over %.2f%% of %s (limit %g point)" % (
+                       100 * utilization, len(spares), 100 * rise, 100 * reference_utilization, reference_path,
+                       100 * SPARE_UTILIZATION_RISE))
 
 
 # Macros
@@ -550,9 +608,11 @@ def check_scan(checker, design, level, targets, classes, connectivity, before_st
             synchronizers += 1
         else:
             not_scan.append(name)
+    spare_flops = sorted((name for name in flops if name.startswith(SPARE_PREFIX)), key=group_order)
     checker.result("scan flops", not not_scan and flops,
-                   "%d scan flops, %d reset synchronizer flops, %d other flops%s" % (
-                       len(flops), synchronizers, len(not_scan), (" (" + ", ".join(not_scan[:4]) + ")") if not_scan else ""))
+                   "%d scan flops%s, %d reset synchronizer flops, %d other flops%s" % (
+                       len(flops), (" (%d spare)" % len(spare_flops)) if spare_flops else "", synchronizers,
+                       len(not_scan), (" (" + ", ".join(not_scan[:4]) + ")") if not_scan else ""))
 
     # Find the scan ports
     inputs = sorted((name for name in design.pins if re.fullmatch(r"scan_in(\[\d+\])?", name)), key=port_index)
@@ -597,11 +657,55 @@ def check_scan(checker, design, level, targets, classes, connectivity, before_st
             problems.append("%s is in no chain of the settings" % port)
         elif domains != {wanted[1]} or chain["end"] != wanted[0]:
             problems.append("%s should run on %s to %s" % (port, wanted[1], wanted[0]))
-    off_chain = sorted(set(flops) - on_chain)
+
+    # Leave free spare flip-flops off the chains, and hold every other spare to them
+    held = {name: spare_flop_use(design, connectivity, name) for name in spare_flops}
+    free = [name for name in spare_flops if held[name] is None]
+    if free:
+        print("check_floorplan:      %d free spare flip-flops outside the chains, as free spares with D, SI and SE "
+              "tied low (first %s)" % (len(free), ", ".join(free[:3])))
+    used = [name for name in spare_flops if held[name] is not None]
+    if used:
+        print("check_floorplan:      %d spare flip-flops held to the chain rules, %d of them on a chain (first %s)" % (
+            len(used), len(set(used) & on_chain), "; ".join("%s %s" % (name, held[name]) for name in used[:3])))
+    off_chain = sorted(set(flops) - on_chain - set(free))
     if off_chain:
         problems.append("%d scan flops on no chain (%s)" % (len(off_chain), ", ".join(off_chain[:3])))
     checker.result("scan chains", not problems, "; ".join(problems) if problems else
                    "%d chains from scan_in to scan_out, one clock each" % len(chains))
+
+
+def spare_flop_use(design, connectivity, name):
+    """Why a spare flip-flop is not free, or None while its output is open and its inputs tied low."""
+    macro = rule_report.master_of(design, design.components[name])
+    _, outputs = rule_report.pin_directions(macro)
+    for pin in outputs:
+        net_name = connectivity.net_of.get((name, pin))
+        if net_name is None:
+            continue
+        loads = [connection for connection in design.nets[net_name]["connections"] if connection != (name, pin)]
+        if loads:
+            return "%s drives %d load%s" % (pin, len(loads), "" if len(loads) == 1 else "s")
+    untied = [pin for pin in ("D", "SI", "SE") if not tied_low(design, connectivity, name, pin)]
+    if untied:
+        return "%s not tied low" % ", ".join(untied)
+    return None
+
+
+def tied_low(design, connectivity, name, pin):
+    net_name = connectivity.net_of.get((name, pin))
+    if net_name is None:
+        return False
+    drivers = []
+    for component_name, other in design.nets[net_name]["connections"]:
+        if component_name == "PIN":
+            drivers.append(None)
+            continue
+        macro = rule_report.master_of(design, design.components[component_name])
+        _, outputs = rule_report.pin_directions(macro)
+        if other in outputs:
+            drivers.append(macro)
+    return bool(drivers) and all(macro is not None and macro["class"] == "CORE TIELOW" for macro in drivers)
 
 
 def port_index(name):
@@ -721,10 +825,23 @@ DEF. The utilization of DEF itself, with the buffers that placement, the
 clock tree and hold repair add, is printed as a figure and not judged, unless
 the settings give final_utilization_limit, which it must then not exceed.
 
+Spare cells. Every spare instance name starts with spare_ and its group index.
+Spares are inserted after placement, so the floorplan checkpoint never holds
+them. A layout with spare cells is judged on its laid-out figure instead,
+which may be at most 1 point above the laid-out figure of the release's placed
+layout of the same level. That layout is named with --placed-reference and
+must have the same design, die, core and macro placement, every component
+placed and no spare cells. A layout with spare cells and no reference cannot
+be checked.
+
 Scan chains. Each chain is followed from its scan_in to its scan_out through
 runs of buffers and inverters of any length, such as the buffers that hold
 repair puts in front of a chain. A run that loops back on itself breaks the
-chain.
+chain. A spare flip-flop is free while its output has no load and its D, SI
+and SE are on nets driven only by tie-low cells. Free spare flip-flops are
+listed as outside the chains. Every other scan flop must be on a chain,
+including a spare flip-flop that an ECO has connected and one whose inputs
+are not tied low.
 """
 
 
@@ -737,6 +854,8 @@ def main(arguments):
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a macro or partition")
     parser.add_argument("--floorplan", help="floorplan checkpoint for the utilization target "
                                             "(default 2_floorplan.def beside DEF)")
+    parser.add_argument("--placed-reference", metavar="DEF",
+                        help="the release's placed layout of the same level, required when DEF holds spare cells")
     parser.add_argument("--before-stitch", action="store_true", help="accept chains that are not stitched yet")
     options = parser.parse_args(arguments)
     settings_path = options.settings or os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -749,7 +868,8 @@ def main(arguments):
         fill_cells = set(files["fill_cells"])
         settings = read_settings(settings_path)
         halo, planned = check_settings(checker, options.level, level, targets, settings, settings_path, library)
-        check_outline(checker, design, targets, settings, settings_path, fill_cells, floorplan_path)
+        check_outline(checker, design, targets, settings, settings_path, fill_cells, floorplan_path,
+                      options.placed_reference)
         check_keepouts(checker, design, halo, fill_cells)
         if options.level == "fft_engine":
             check_bank_pairs(checker, design)

@@ -110,6 +110,35 @@ expect check_floorplan_mismatch 2 "does not match" \
   $check fft_engine "$cases/engine_good.def" $engine_settings --floorplan "$cases/engine_aspect.def"
 expect check_floorplan_moved 2 "1 macros placed differently, first bank_l0" \
   $check fft_engine "$cases/engine_good.def" $engine_settings --floorplan "$cases/engine_orientation.def"
+
+# Spare flip-flops off the chains while free and on them once used or untied, spare area against the release
+spares="$engine_settings $good_floorplan --placed-reference $cases/engine_good.def"
+expect check_spares 0 "PASS 19 passed, 0 missed" $check fft_engine "$cases/engine_spares.def" $spares
+expect check_spares_free 0 \
+  "2 free spare flip-flops outside the chains, as free spares with D, SI and SE tied low (first spare_0_flop_0, spare_0_flop_1)" \
+  $check fft_engine "$cases/engine_spares.def" $spares
+expect check_spares_utilization 0 "PASS spare utilization      53.43% as laid out with 7 spare cells, +0.33 points over 53.11%" \
+  $check fft_engine "$cases/engine_spares.def" $spares
+expect check_spare_used 1 "MISS scan chains            1 scan flops on no chain (spare_0_flop_1)" \
+  $check fft_engine "$cases/engine_spare_used.def" $spares
+expect check_spare_used_reason 1 "held to the chain rules, 0 of them on a chain (first spare_0_flop_1 QN drives 1 load)" \
+  $check fft_engine "$cases/engine_spare_used.def" $spares
+expect check_spare_untied 1 "held to the chain rules, 0 of them on a chain (first spare_0_flop_1 SE not tied low)" \
+  $check fft_engine "$cases/engine_spare_untied.def" $spares
+expect check_spares_over 1 "MISS spare utilization      54.32% as laid out with 18 spare cells, +1.22 points over 53.11%" \
+  $check fft_engine "$cases/engine_spares_over.def" $spares
+expect check_spares_no_reference 2 "holds 7 spare cells (first spare_0_and2_0), so its utilization must be judged" \
+  $check fft_engine "$cases/engine_spares.def" $engine_settings $good_floorplan
+expect check_spares_reference_die 2 "placed reference .*engine_aspect.def does not match" \
+  $check fft_engine "$cases/engine_spares.def" $engine_settings $good_floorplan --placed-reference "$cases/engine_aspect.def"
+expect check_spares_reference_design 2 "placed reference .*top_good.def does not match .*: design masvingo_fft" \
+  $check fft_engine "$cases/engine_spares.def" $engine_settings $good_floorplan --placed-reference "$cases/top_good.def"
+expect check_spares_reference_spares 2 "engine_spares.def holds 7 spare cells (first spare_0_and2_0), so it is not" \
+  $check fft_engine "$cases/engine_spares.def" $engine_settings $good_floorplan \
+  --placed-reference "$cases/engine_spares.def"
+expect check_spares_reference_unused 0 "info spare utilization      no spare cells" \
+  $check fft_engine "$cases/engine_good.def" $spares
+
 for name in orientation:"partition orientation" channel:"plain channels" pins:"pin sides" \
     mixed:"scan_in\[0\] mixes clk_core, clk_grid"; do
   expect "check_top_${name%%:*}" 1 "${name#*:}" \
