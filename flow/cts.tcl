@@ -75,6 +75,23 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
 
+# Take the spare flip-flops off the clock net too. No path uses them, and as
+# sinks of the tree they stretch the ungated branch over every group, which
+# delays the whole tree.
+set spare_pins {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "cts: spare flip-flop [$inst getName] has no connected CLK pin"
+  }
+  lappend spare_pins [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $spare_pins] spare flip-flop clock pins taken off the clock nets"
+
 # Build the tree
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
@@ -118,6 +135,31 @@ foreach entry $sram_pins {
     -buffer_name clkbuf_sram -net_name clknet_sram]
   puts [format "cts: %s on %s through its own %s, beside %s" [[$iterm getInst] getName] [$parent getName] \
     $sram_buffer [$leaf_buffer getName]]
+}
+
+# Hang each spare flip-flop on the nearest register leaf of its own clock's
+# ungated tree
+foreach entry $spare_pins {
+  lassign $entry iterm net_name
+  set leaves [register_leaves $block [$block findNet $net_name]]
+  if {[llength $leaves] == 0} {
+    error "cts: no register leaf on the tree of $net_name"
+  }
+  lassign [pin_center $iterm] pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign [pin_center [driver_iterm $leaf]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+if {[llength $spare_pins] > 0} {
+  puts "cts: [llength $spare_pins] spare flip-flops hung on the nearest register leaf of their clock"
 }
 
 # Read the constraints again with the tree built, so that the port budgets

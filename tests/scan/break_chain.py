@@ -41,6 +41,8 @@ def main():
                         help="leave a flop's scan input unconnected")
     parser.add_argument("--invert", nargs=2, type=int, action="append", default=[], metavar=("CHAIN", "POSITION"),
                         help="put an inverter in front of a flop's scan input")
+    parser.add_argument("--use-spare", action="append", default=[], metavar="FLOP",
+                        help="give a spare flip-flop's output a load, as an ECO that uses it would")
     parser.add_argument("netlist")
     parser.add_argument("copy")
     arguments = parser.parse_args()
@@ -70,6 +72,23 @@ def main():
                      f"    .Y({net}));\n")
         edits.append((span, net))
         print(f"break_chain: chain {chain}: put an inverter in front of flop {position}")
+
+    for number, name in enumerate(arguments.use_spare):
+        instance = re.search(r"(?m)^\s*SDF\S+\s+" + re.escape(name) + r"\s*\(", text)
+        if instance is None:
+            raise NetlistError(f"no spare flip-flop {name}")
+        end = text.index(";", instance.end())
+        net = f"scan_spare_load_net_{number}"
+        pin = re.compile(r"\.QN\(\s*([^()]*?)\s*\)").search(text, instance.end(), end)
+        if pin is not None and pin.group(1):
+            raise NetlistError(f"{name} already drives {pin.group(1)}")
+        if pin is not None:
+            edits.append(((pin.start(1), pin.end(1)), net))
+        else:
+            edits.append(((end - 1, end - 1), f",\n    .QN({net})"))
+        wires.append(f" wire {net};\n")
+        cells.append(f" INVx1_ASAP7_75t_R scan_spare_load_{number} (.A({net}));\n")
+        print(f"break_chain: gave spare flip-flop {name} a load")
 
     starts = sorted(span[0] for span, _ in edits)
     if len(set(starts)) != len(starts):

@@ -420,11 +420,39 @@ def check_chain(design, module, chain, block_results):
             "problems": problems}
 
 
+def free_spares(design, module):
+    """Spare flip-flops that stay outside the chains: a spare_ name, an
+    output that nothing reads, and D, SI and SE driven by a tie-low cell"""
+    definition = design.modules[module]
+    read = set()
+    for instance in definition.instances.values():
+        outputs = design.outputs.get(instance.master, ())
+        for pin_bit, net in design.pin_nets[module][instance.name].items():
+            if pin_bit not in outputs:
+                read.add(net)
+    for name in definition.ports:
+        if definition.directions.get(name) == "output":
+            read.update(bit_names(definition, name))
+    read.update(definition.aliases.values())
+    free = set()
+    for name, instance in definition.instances.items():
+        if not (name.startswith("spare_") and instance.master.startswith("SDF")):
+            continue
+        output = design.net(module, name, "QN")
+        if output not in (UNCONNECTED, CONSTANT) and output in read:
+            continue
+        ties = [design.drivers[module].get(design.net(module, name, pin)) for pin in ("D", "SI", "SE")]
+        if all(tie is not None and tie[0] != "port"
+               and definition.instances[tie[0]].master.startswith("TIELO") for tie in ties):
+            free.add(name)
+    return free
+
+
 def stray_flops(design, module, chains):
     listed = {element[1] for chain in chains for element in chain["elements"] if element[0] == "flop"}
     scan_flops = {name for name, instance in design.modules[module].instances.items()
                   if instance.master.startswith("SDF")}
-    return sorted(scan_flops - listed)
+    return sorted(scan_flops - listed - free_spares(design, module))
 
 
 def main():
@@ -476,6 +504,10 @@ def main():
     if arguments.block:
         levels.append((arguments.block, read_chain_list(arguments.block_chains)))
     for module, module_chains in levels:
+        spares = free_spares(design, module)
+        if spares:
+            print(f"chains: {module}: {len(spares)} free spare flip-flops outside the chains, "
+                  f"with D, SI and SE tied low and the output open")
         strays = stray_flops(design, module, module_chains)
         for name in strays[:10]:
             print(f"chains: {module}: scan flop {name} is on no chain")

@@ -260,5 +260,26 @@ else
   fi
 fi
 
+# With spare cells, give a spare flip-flop of the top a load: it is then
+# ordinary logic, so the trace must find it on no chain
+if [ $mode = self_test ]; then
+  spare=$(grep -o -m 1 '\bspare_[0-9]*_flop_0\b' ${level_dir[$top]}/7_final.v | head -1)
+  if [ -n "$spare" ]; then
+    directory=$build/self_test/top_used_spare
+    mkdir -p "$directory"
+    echo "scan: self-test top_used_spare: giving $spare a load in a copy of the $top netlist"
+    if python3 tests/scan/break_chain.py --chains "${level_dir[$top]}/scan_chains.txt" --use-spare "$spare" \
+         ${level_dir[$top]}/7_final.v "$directory/7_final.v" \
+       && ! trace $top "$directory" "$directory/7_final.v" ${level_dir[$engine]}/7_final.v > /dev/null \
+       && grep -q "scan flop $spare is on no chain" "$directory/trace.log"; then
+      echo "scan: self-test top_used_spare: PASS, the used spare is on no chain and the trace fails"
+      passed=$((passed + 1))
+    else
+      echo "scan: self-test top_used_spare: FAIL, the trace did not fail on the used spare $spare"
+      failed=$((failed + 1))
+    fi
+  fi
+fi
+
 echo "scan: $passed passed, $failed failed"
 [ $failed -eq 0 ]
