@@ -35,6 +35,24 @@ fft_engine_1100-7_final,setup_slack_ns,0.043199
 fft_engine_1100-7_final,synth_cells,11492
 fft_engine_1100-7_final,timed_endpoints,9908
 fft_engine_1100-7_final,wire_length_um,114443
+fft_engine_spare-7_final,bench_dimension_cycles,1609
+fft_engine_spare-7_final,bench_dimension_cycles_pencil,1536
+fft_engine_spare-7_final,bench_dimension_cycles_pencil_worst,1536
+fft_engine_spare-7_final,bench_dimension_cycles_worst,1685
+fft_engine_spare-7_final,bench_last_pass_cycles,1912
+fft_engine_spare-7_final,bench_transform_cycles,6836
+fft_engine_spare-7_final,cell_area_um2,2126.51
+fft_engine_spare-7_final,core_area_um2,11490.8
+fft_engine_spare-7_final,die_area_um2,11968.4
+fft_engine_spare-7_final,excepted_endpoints,0
+fft_engine_spare-7_final,exceptions,1
+fft_engine_spare-7_final,hold_slack_ns,0.005158
+fft_engine_spare-7_final,period_ns,1
+fft_engine_spare-7_final,power_mw,50.7396
+fft_engine_spare-7_final,setup_slack_ns,0.057083
+fft_engine_spare-7_final,synth_cells,11132
+fft_engine_spare-7_final,timed_endpoints,9908
+fft_engine_spare-7_final,wire_length_um,113246
 masvingo_fft,bench_dimension_cycles,1609
 masvingo_fft,bench_dimension_cycles_pencil,1536
 masvingo_fft,bench_dimension_cycles_pencil_worst,1536
@@ -92,3 +110,22 @@ masvingo_fft_eco1,setup_slack_ns,0.069773
 masvingo_fft_eco1,synth_cells,48992
 masvingo_fft_eco1,timed_endpoints,52066
 masvingo_fft_eco1,wire_length_um,539455
+masvingo_fft_spare,bench_dimension_cycles,1609
+masvingo_fft_spare,bench_dimension_cycles_pencil,1536
+masvingo_fft_spare,bench_dimension_cycles_pencil_worst,1536
+masvingo_fft_spare,bench_dimension_cycles_worst,1685
+masvingo_fft_spare,bench_last_pass_cycles,1912
+masvingo_fft_spare,bench_transform_cycles,6836
+masvingo_fft_spare,cell_area_um2,10486.4
+masvingo_fft_spare,core_area_um2,73049.3
+masvingo_fft_spare,die_area_um2,74246
+masvingo_fft_spare,excepted_endpoints,1640
+masvingo_fft_spare,exceptions,7
+masvingo_fft_spare,hold_slack_ns,0.006921
+masvingo_fft_spare,max_delays_ns,1
+masvingo_fft_spare,period_ns,1
+masvingo_fft_spare,power_mw,258.396
+masvingo_fft_spare,setup_slack_ns,0.075694
+masvingo_fft_spare,synth_cells,48992
+masvingo_fft_spare,timed_endpoints,52066
+masvingo_fft_spare,wire_length_um,558887
