@@ -392,3 +392,94 @@ records and the grade's limits. Its findings and their outcome follow.
        periods"); the grade's sign-off ``bench``, ``gatesim``,
        ``coverage`` and ``mutants`` at 0.909 ns in the ``make signoff`` of
        e71ddd3.
+
+Review of the spare-cell base plan
+----------------------------------
+
+The plan of release 1.3 was reviewed in the same way, with the released
+layout's scripts and records. Its findings and their outcome follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - Capacity was counted in gates. With one cell of each kind a group,
+       about 8 groups within 60 um of the drop counters give about 20
+       two-input ANDs with every substitute counted, against the 85 cells
+       of ECO 1, and a count of any spare gate in reach still passes.
+     - high
+     - Capacity is a mapping of ECO 1's cells, by kind or an equivalent,
+       onto free spares within 60 um of the drop counters, and the groups
+       near ``cfg`` and the receive counters are weighted toward AND2,
+       NAND2 and AO22, with an x4 inverter in every group.
+     - The spare report's capacity mapping on the placed and the routed
+       top (``make SPARES=1 spare-report``): 85 cells on 85 free spares,
+       with 4 AND4, 7 AO22 and 18 NAND2 left. Its self-test with the
+       weighted groups within 60 um removed fails on capacity, as does
+       ``tests/spare_report/run.sh`` on its small case.
+   * - P2
+     - 110 engine spares cannot meet the 30 um reach. The engine's rows
+       are a datapath band of about 132 x 43 um and three 6.6 um bank
+       channels, so the band needs at least six groups and each channel
+       one.
+     - high
+     - The engine's count is set by reach. The stage finds the band and
+       the channels by query and covers every row within the reach less
+       the groups' own spread.
+     - The spare report's reach on the placed and the routed engine: 13
+       groups, worst logic cell 27.94 um and worst flip-flop 26.84 um
+       from a whole group, none beyond 30 um.
+   * - P3
+     - ``grid_if``'s region was given only ``clk_grid`` spare flip-flops,
+       while its output FIFO words, fragment pairing and ``header_low``
+       run on ``clk_core`` about 60 um from any ``clk_core`` spare, so a
+       fix there would take a ``clk_grid`` flip-flop and make an unlisted
+       crossing.
+     - high
+     - Each group takes the clocks of the flip-flops around its site, one
+       flip-flop of each where both are there, and reach is judged per
+       clock.
+     - The spare report's reach per clock on the placed and the routed
+       top: 7 groups hold one flip-flop of each clock, worst ``clk_grid``
+       flip-flop 24.73 um and worst ``clk_core`` flip-flop 27.00 um from a
+       free spare flip-flop of its clock.
+   * - P4
+     - A used spare is still a spare by name and ``dont_touch``. The
+       database refuses to disconnect a pin of a ``dont_touch`` cell, and
+       once that is cleared the report would fail on a ``spare_`` cell
+       with fanout, while a used spare flip-flop off the chains would pass
+       the scan check by its name.
+     - high
+     - A spare is free while its output has no load. An ECO lists the
+       spares it uses, and each used spare is held to the rules of
+       ordinary logic and of the chains. The integration notes say to
+       clear ``dont_touch`` before connecting.
+     - The spare report's self-test with one spare connected and not
+       listed (fails), and ``tests/spare_report/run.sh`` with a used list
+       (passes) and with a listed spare that drives nothing (fails). The
+       floorplan and scan check fails on a used spare flip-flop off the
+       chains (``tests/flow/run.sh``).
+   * - P5
+     - Stitching follows global placement at once and gathers every scan
+       flip-flop, so spares inserted there join the chains, their SI and
+       SE leave the tie, and both the tie check and the off-chain list
+       fail.
+     - low
+     - Spares go in at a stage of their own after stitching and before
+       the clock tree, with their own legalization.
+     - The floorplan and scan check on the placed and the routed layouts,
+       which lists 26 and 80 free spare flip-flops outside the chains with
+       the chains unchanged, and the spare report's tie check there.
+
+The review also found that the floorplan check judged utilization on the
+floorplan's layout, which the spares never enter, so the 1-point limit
+could not fail. It is now judged on the placed layout against the
+release's placed layout of the same level (``make SPARES=1
+spares-placed``), and fails on a small case 1.22 points over
+(``tests/flow/run.sh``).

@@ -161,6 +161,113 @@ Its static IR drop is 0.76% inside an engine and 1.81% (VDD) and 1.65%
 (VSS) at the top, with each SRAM counted at 4.4 mW, within the same 1% and
 2% split and with the same feed pattern (see Power).
 
+Release 1.3, spare cells
+------------------------
+
+Release 1.3 is the 1.0 GHz product laid out again with spare cells in both
+levels, so that a later functional fix can be made in the metal layers
+alone. Its function is release 1.1's, ECO 1 included, and it keeps the
+outline and every pin of release 1.1. The abstract written from its routed
+layout is the committed ``views/masvingo_fft.lef`` byte for byte, and its
+sign-off fails if it is not. Take release 1.3 for a new tape-out at 1.0 GHz:
+it behaves as release 1.1 at the ports and takes the same node floorplan,
+and only it can be changed without new base layers. Releases 1.0 and 1.1
+stay valid for the nodes that have placed them.
+
+=====================================  ===========================================
+release 1.3 view                       use
+=====================================  ===========================================
+``masvingo_fft.lef``                   unchanged, keep the one you placed
+``masvingo_fft_spare_func_ss.lib``     functional mode at SS, and likewise
+                                       ``_tt`` and ``_ff``
+``masvingo_fft_spare_shift_ss.lib``    scan shift at SS, and likewise ``_tt``
+                                       and ``_ff``
+=====================================  ===========================================
+
+``make SPARES=1 views`` writes the rest of the hand-off under
+``build/masvingo_fft_spare/handoff/``: the merged GDS, the routed netlists
+of the top and of ``fft_engine``, the SPEF of each level and corner, the
+SDC of each mode, the engine's abstract and timing views, and the rule
+report of both levels. The mean clock arrival at the block's registers is
+169.5 ps on ``clk_core`` and 58.7 ps on ``clk_grid`` at FF and 281.4 ps and
+93.7 ps at SS, as the views' headers give. The read-back of these views
+(``make SPARES=1 readback``) leaves 351.0 ps of setup and 45.3 ps of hold
+at the network input, and 185.6 ps of setup and 135.8 ps of hold at the grid
+output, against 347.9, 45.0, 174.6 and 152.6 ps for release 1.1.
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+Each engine copy holds 13 groups and the top's own logic 40, 12 of them
+weighted toward the cells of a control fix. The kinds of each group, the
+way their inputs are tied and the rules that set their number are in
+:doc:`plan` (Spare cells). Every spare is named ``spare_<group>_<kind>_<index>``
+(for example ``spare_20_and2_3``), its group's ties ``spare_<group>_tiehi``
+and ``spare_<group>_tielo``, and ``make SPARES=1 spare-report`` lists every
+group with its place, kinds, ties and clocks. A group's place is the centre
+of its cells in the level's own frame, so add the partition's place and
+orientation for an engine copy.
+
+=======  ===========================================================  ======  ==================
+level    groups (place in um)                                         cells   flip-flops
+=======  ===========================================================  ======  ==================
+engine   0 (40.5, 2.8), 1 (91.8, 2.8), 2 (108.0, 2.8), 3 (5.4,        15      2 on ``clk_core``,
+         19.0), 4 (124.2, 21.7), 5 (72.9, 24.4), 6 (32.4, 35.2),              ahead of the
+         7 (75.6, 43.3), 8 (108.0, 43.3), 9 (21.6, 48.7), 10 (67.2,           datapath gate
+         64.9), 11 (21.6, 67.6), 12 (110.7, 67.6)
+top      weighted: 16 (140.4, 137.8), 17 (186.3, 145.9), 18 (151.2,   31      2 on ``clk_core``
+         162.1), 27 (280.8, 202.6), 31 (270.0, 205.3), 37 (159.3,
+         218.8)
+top      weighted: 20 (143.1, 186.4), 25 (94.5, 199.9), 26 (83.7,     31      1 on ``clk_core``,
+         202.6), 30 (110.7, 205.3), 34 (121.5, 208.0)                         1 on ``clk_grid``
+top      22 (48.6, 189.1), 36 (51.6, 218.8)                           15      1 on ``clk_core``,
+                                                                              1 on ``clk_grid``
+top      the other 27 groups: 12 along the spine (x 143 to 192        15      2 on ``clk_core``
+         um), 6 in the channels between the partitions (y 92.9
+         um) and 9 across the north strip
+=======  ===========================================================  ======  ==================
+
+The drop counters of ``cfg`` are centred at (129.5, 204.2) um, and 162
+free spare gates lie within 60 um of them, enough for ECO 1's 85 cells with
+about a fifth to spare.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+No metal-only change has yet been made on release 1.3. It is made on the
+routed database of the level that changes (``build/fft_engine_spare/7_final.odb``
+or ``build/masvingo_fft_spare/7_final.odb``) and touches nothing but wires
+and vias:
+
+#. Pick free spares near the logic that changes from the spare report,
+   and list them, one instance name a line, in the change's list of used
+   spares.
+#. Clear ``dont_touch`` on each spare gate and tie before you connect it
+   (``$inst setDoNotTouch 0``). The database refuses to disconnect a pin of
+   a ``dont_touch`` cell. Clearing the flag changes no layer.
+#. Disconnect the spare's inputs from its group's tie nets and connect them
+   and its output to the logic. An input that the fix does not need stays
+   on its tie. A spare flip-flop is already on a leaf of its clock's
+   ungated tree. Once used, it is held to the chain rules like any
+   register, so link its SI and SE into the nearest chain as well.
+#. Route the touched nets again: global routing from the database with
+   ``-start_incremental``, ``odb::dbWire_destroy`` on every net whose pins
+   changed, ``-end_incremental``, detailed routing, then the flow's final
+   stage. Change no cell's place or master.
+#. Sign the change off with a configuration whose ``[frozen]`` table
+   starts from release 1.3's routed DEF and keeps ``base_layers``,
+   ``ports``, ``pins``, ``pin_order`` and ``outline``, so that only wires
+   and vias may differ.
+#. Run the spare report on the changed layout with the list of used spares
+   (``make SPARES=1 SPARES_USED=FILE spare-report`` for a layout in the
+   release's build folders, or ``flow/spare_report.py LEVEL DUMP --used
+   FILE`` on the dump that ``flow/spare_dump.tcl`` writes from the
+   changed database). It holds each listed spare to the rules of ordinary
+   logic, fails on any spare that drives a load but is not listed, and
+   still demands reach and kinds of the spares left free.
+
+The speed grade has no spare cells in this release.
+
 Placement
 ---------
 

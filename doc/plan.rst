@@ -688,3 +688,130 @@ would be a separate job with its own review: for the butterfly two added
 stages or a register moved within the present eight, since an odd
 read-to-write latency puts a read and a write on one bank in the same
 cycle, and for the header arithmetic a second register.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.1 has no spare cells, so any later change to it needs new base
+layers. Release 1.3 is the 1.0 GHz product laid out again with spare cells
+in both levels, so that a small functional fix can be made in the metal
+layers alone. Its function is release 1.1's: the released RTL with ECO 1's
+change read as ordinary source, as the speed grade reads it. ``make
+SPARES=1`` picks its design files (``designs/fft_engine_spare.json`` and
+``designs/masvingo_fft_spare.json``), its sign-off configurations
+(``fft_engine_spare`` and ``masvingo_fft_spare``, which include the
+specification's ``fft_engine`` and ``masvingo_fft`` limits) and its build
+folders (``build/fft_engine_spare`` and ``build/masvingo_fft_spare``).
+Outline, pins, constraints and the flow's stages stay as released, and the
+engine abstract and the top's abstract are release 1.1's byte for byte, so
+only the timing views change. The speed grade has no spare cells.
+
+Groups
+~~~~~~
+
+A spare group is one cluster of regular-Vt cells with the kinds that a
+small control fix takes, drawn from the cells that ECO 1 added (61 AND2,
+8 AND4, 4 AO22, 4 NOR2, 1 NOR3 and 7 inverters, four of them x3 inverters
+with 16 loads each) and from the design's own small gates:
+
+=================  ==================================================  ==========================
+group              cells                                               count
+=================  ==================================================  ==========================
+every group        INVx1, INVx4, BUFx4, NAND2x1, NOR2x1, AND2x2,       11 gates, 2 flip-flops,
+                   OR2x2, AOI21x1, OAI21x1, AO22x1, XOR2x1; two        2 ties (15 cells)
+                   SDFHx1; TIEHIx1 and TIELOx1
+weighted group     the same, with 9 more AND2x2, 2 more NAND2x1, one    31 cells
+                   more AO22x1 and INVx1, two AND4x1 and one NOR3x1
+=================  ==================================================  ==========================
+
+Every gate input is tied to the group's TIEHI and every flip-flop's D, SI
+and SE to its TIELO, and every output is left open. A spare flip-flop is a
+scan flip-flop of the design's kind that stays outside the chains, and it
+is clocked from the clock port's own net, so that the tree builder makes
+it a sink of the ungated tree and never of the engine's datapath gate.
+Spare gates and ties are ``dont_touch``, so that repair and buffer removal
+keep them. Spare flip-flops are left free of it, because the tree builder
+cannot connect a ``dont_touch`` flip-flop. Every spare instance is named
+``spare_<group>_<kind>_<index>``, its ties ``spare_<group>_tiehi`` and
+``spare_<group>_tielo`` and their nets ``spare_<group>_hi`` and
+``spare_<group>_lo``, so that checks and ECO scripts find them by query.
+
+Groups within the capacity reach of the four drop counters in ``cfg`` (60
+um less the group margin, see below) and groups within the reach of the
+receive counters (``u_net_rx`` FIFO counts and the drop strobes of
+``u_rx_steer``) are weighted.
+
+Stage
+~~~~~
+
+The spares are put in by a stage of their own, ``flow/spares.tcl``,
+between placement and the clock tree. Placement has stitched the scan
+chains by then, so no spare flip-flop joins a chain. The stage reads the
+rows, cuts them by every macro and partition with its halo and by every
+hard placement blockage, and so finds the standard-cell regions by query:
+in the engine the datapath band of 131.8 x 43.2 um and the three bank
+channels of 6.6 x 44.0 um, and at the top the north strip, the spine
+beside the staging banks and the channels between the engine partitions.
+It then places the groups on a 2.7 um grid over those regions.
+
+Each group's cells are put in four rows around the group's site (six for a
+weighted group), centred on it, fixed in place, clear of the tap cells and
+with the padding that the manufacturability rules give cells of five or
+more signal pins. The placed cells are then legalized around them. Because
+the spares are fixed, the later stages' legalization leaves the groups
+whole.
+
+Count
+~~~~~
+
+The number of groups follows from reach, not from a share of the cells.
+Every logic cell must lie within 30 um (Manhattan, cell centres) of every
+cell of at least one whole group of its own level, and every flip-flop
+within 30 um of a free spare flip-flop on its own clock. A group's cells
+stand up to 2.5 um from its site, and the rows are sampled every 1 um, so
+the sites must reach every sample within 27.0 um. The stage picks sites
+from the grid, each time the one that reaches most of the row area not yet
+reached, then drops any site whose samples others reach and joins any two
+sites that one site can replace. Each group's two flip-flops take the
+clocks of the flip-flops within 27.5 um of its site. Where both clocks are
+there, near ``grid_if``, whose output FIFO words, fragment pairing and
+``header_low`` run on ``clk_core``, the group has one flip-flop of each.
+
+==========================  ===========================  ==============================
+item                        engine (each copy)           top's own logic
+==========================  ===========================  ==============================
+groups                      13                           40, 11 of them weighted
+spare cells                 195, 1.4% of 13,813 cells    776, 1.1% of 73,795 cells
+spare area                  25.2 um2                     94.1 um2
+groups with clk_grid        none                         7
+utilization rise, placed    +0.22 points                 +0.02 points
+==========================  ===========================  ==============================
+
+Cell counts are the routed layouts' own cells without fill, taps and
+decoupling cells. The
+utilization is judged on the placed layout with the spares in, against the
+release's placed layout of the same level, and may rise by at most 1
+point. The floorplan's own figure never sees the spares.
+
+The plan's first estimate was 9 to 10 engine groups. It counted the reach
+to a group's site, whereas the reach is judged to every cell of the group,
+and the groups' own spread and the sampling take 3 um of it. At 27 um the
+band needs two rows of five sites, and each bank channel one of its own.
+
+Capacity
+~~~~~~~~
+
+ECO 1's 85 cells must map, by kind or an equivalent, onto free spares each
+within 60 um of the centre of the four drop counters' registers, as release
+1.3 places them. The equivalents are AND2 from an AO22 with one pair tied
+low, an AND4 with two inputs tied high, or a NAND2 and an inverter; AND4
+from three AND2, or two NAND2 and a NOR2; AO22 from an AOI22 and an
+inverter, or three NAND2; NOR2 from a NOR3 with one input low, or an OR2 and
+an inverter; NOR3 from an OR2 and a NOR2; a small inverter from any
+inverter, or a NAND2 or NOR2 with its inputs joined; and an inverter with 16
+loads from an INVx4, or a BUFx4 and an inverter. The counters are centred
+at (129.53, 204.20) um, and 162 free spare gates lie within 60 um. The
+spare report's mapping closes with 60 AND2 and all the AND4, AO22, NOR2,
+NOR3 and inverters taken directly and one AND2 taken from an AO22, and it
+leaves 4 AND4, 7 AO22, 18 NAND2 and 9 small inverters free. Without the
+weighted groups, none of the 85 cells maps.
