@@ -656,17 +656,32 @@ endif
 # its views, then the project's own checks of what sign-off does not
 # measure, then the same for ECO 1. Every step runs, and the target fails if
 # any one failed.
+# A top's whole sign-off holds 10 to 20 GB, so at most two run at a time
+# among the configurations that make signoff runs side by side; a third was
+# killed for want of memory. Each waits for one of two lock files.
+top_signoff_slots := 1 2
+define top_signoff_run
+while :; do \
+	for slot in $(top_signoff_slots); do \
+		flock -n -E 200 $(BUILD)/.top_signoff_$$slot signoff run $(signoff_jobs) $(1); code=$$?; \
+		[ $$code -eq 200 ] || break 2; \
+	done; \
+	sleep 30; \
+done; \
+[ $$code -eq 0 ]
+endef
+
 own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final readback views \
 	$(if $(SPARES),spares-placed spare-report abstract-as-released)
 signoff_jobs := $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 signoff-level: all
 	@status=0; \
 	signoff run $(signoff_jobs) signoff/$(ENGINE_DIR).toml || status=1; \
-	signoff run $(signoff_jobs) signoff/$(TOP_DIR).toml || status=1; \
+	{ $(call top_signoff_run,signoff/$(TOP_DIR).toml); } || status=1; \
 	for check in $(own_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
-	$(if $(variant),,signoff run $(signoff_jobs) signoff/$(ECO).toml || status=1;) \
+	$(if $(variant),,{ $(call top_signoff_run,signoff/$(ECO).toml); } || status=1;) \
 	for check in $(own_eco_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
