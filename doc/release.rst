@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.0 GHz product laid out again with spare cells in both
+levels, the base on which a later fix can be made in the metal layers
+alone. Its function is release 1.1's: the released RTL with ECO 1's change
+read as ordinary source, on the outline and pins of release 1.1, with the
+same constraints and flow stages and a spare stage between placement and
+the clock tree. Its design is that of commit 44c280c. One ``make
+signoff`` from a clean checkout of commit 5d9c251, which changes only how
+that target schedules the top sign-offs, signed it off beside releases
+1.0, 1.1 and 1.2 (*Sign-off of releases 1.0 to 1.3 from a clean checkout*
+in ``runs/``). Its spare stage and its figures against release
+1.1 are recorded in *Spare cells of release 1.3*. No metal-only change has
+yet been made on it.
+
+``make SPARES=1`` picks its design files (``designs/fft_engine_spare.json``
+and ``designs/masvingo_fft_spare.json``), sign-off configurations
+(``signoff/fft_engine_spare.toml`` and ``signoff/masvingo_fft_spare.toml``,
+which include the specification's ``fft_engine`` and ``masvingo_fft``
+limits) and build folders.
+
+=========================================  =========================================
+item                                       where
+=========================================  =========================================
+abstract                                   ``views/masvingo_fft.lef``, unchanged
+timing views of ``func`` and ``shift`` at  ``views/masvingo_fft_spare_MODE_CORNER.lib``
+SS, TT and FF
+merged GDS, netlists of both levels, SPEF  ``build/masvingo_fft_spare/handoff/`` after
+of each level and corner, SDC of each      ``make SPARES=1 views``
+mode, the engine's abstract and timing
+views, rule report of both levels
+spare stage and spare report               ``flow/spares.tcl``, ``flow/spares/``,
+                                           ``flow/spare_report.py``
+=========================================  =========================================
+
+=======================  ============================
+level                    verdict
+=======================  ============================
+``fft_engine_spare``     SIGNOFF PASS, 29 checks
+``masvingo_fft_spare``   SIGNOFF PASS, 31 checks
+=======================  ============================
+
+The counts are those of the clean run, in which the record check also
+passed against the rows that the run with ``--record`` wrote (28 and 30
+checks there, the record check not applying).
+
+The project's own checks passed on release 1.3's layout in the same run,
+the spare report and the placed floorplan and utilization check among
+them.
+
+========================================  ==========================================
+figure of release 1.3                     result
+========================================  ==========================================
+spare groups and cells                    engine 13 groups, 195 cells; top 40
+                                          groups (11 weighted), 776 cells
+reach, worst                              logic 27.94 um engine and 28.78 um top;
+                                          flip-flops 26.84 um (``clk_core``,
+                                          engine), 27.00 um (``clk_core``, top),
+                                          24.73 um (``clk_grid``)
+ECO 1 capacity within 60 um               85 cells on 85 of 162 free spares
+utilization rise, placed                  engine +0.22 points, top +0.02 points
+setup slack, SS                           engine +57.1 ps, top +75.7 ps
+hold slack, FF                            engine +5.2 ps, top +6.9 ps
+flat timing, setup at SS and hold at FF   +57.1 ps, +5.1 ps
+insertion delay and skew, clk_core        305 to 365 ps, 60.0 ps
+static IR drop                            engine 0.69%, top 1.65% (VDD) and 1.50%
+                                          (VSS)
+power, sustained workload, TT             258.4 mW
+abstract                                  equal to release 1.1's, byte for byte,
+                                          at both levels
+========================================  ==========================================
+
+Open in release 1.3: nothing in ``signoff/pending``. The design rule draws
+are sampled, as for the other releases (*Spare cells of release 1.3*,
+Design rule draws). The rules for a used spare have run only on broken
+copies of the report's input and on its small cases, since no change has
+used a spare yet. The speed grade has no spare cells in this release. The
+weaknesses of release 1.1 hold for release 1.3 as well.
+
 Release 1.2
 -----------
 

@@ -55,6 +55,17 @@ run                                         stage         WNS (ps)  TNS      hol
 :doc:`signoff_5` (ECO)                      sign-off      +69.8     0        +8.4    n/a         0      61,067
 :doc:`signoff_5` (engine, 1100)             sign-off      +43.2     0        +6.6    3           0      6,404
 :doc:`signoff_5` (top, 1100)                sign-off      +49.4     0        +5.2    1           0      60,988
+:doc:`spare_cells_release_1_3` (engine)     spare stage   +32.7     0        n/a     n/a         n/a    6,248
+:doc:`spare_cells_release_1_3` (top)        spare stage   -75.6     -75.6    n/a     n/a         n/a    60,119
+:doc:`spare_cells_release_1_3` (engine)     sign-off      +57.1     0        +5.2    n/a         0      6,390
+:doc:`spare_cells_release_1_3` (top)        sign-off      +75.7     0        +6.9    n/a         0      61,283
+:doc:`signoff_6` (engine)                   sign-off      +62.2     0        +5.9    2           0      6,360
+:doc:`signoff_6` (top)                      sign-off      +69.8     0        +8.4    1           0      61,059
+:doc:`signoff_6` (ECO)                      sign-off      +69.8     0        +8.4    n/a         0      61,067
+:doc:`signoff_6` (engine, 1100)             sign-off      +43.2     0        +6.6    3           0      6,404
+:doc:`signoff_6` (top, 1100)                sign-off      +49.4     0        +5.2    1           0      60,988
+:doc:`signoff_6` (engine, spares)           sign-off      +57.1     0        +5.2    n/a         0      6,390
+:doc:`signoff_6` (top, spares)              sign-off      +75.7     0        +6.9    n/a         0      61,283
 ==========================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
@@ -74,7 +85,14 @@ period as their input. The speed grade 1100 rows (:doc:`speed_grade_1100_synthes
 :doc:`speed_grade_1100_place_1`, :doc:`speed_grade_1100_signoff_1`) are at
 909 ps. :doc:`speed_grade_1100_closure` froze the grade's layouts and
 recorded its figures, and :doc:`signoff_5` signed off releases 1.0, 1.1
-and 1.2 together from a clean checkout.
+and 1.2 together from a clean checkout. :doc:`spare_cells_release_1_3`
+lays release 1.3 out with spare cells, whose stage follows placement, so
+its first rows are the placed layouts with the spares in, at ideal clocks.
+The top's -75.6 ps there is one path inside ``u_net_rx`` that the placement
+before the spares already had, and which the clock stage's repair closes.
+The overflow column has no figure for these runs. :doc:`signoff_6` signed
+off releases 1.0 to 1.3 together from a clean checkout, with the same
+figures as the runs that froze each layout.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which

@@ -1,7 +1,8 @@
 # Masvingo-FFT
 
 Masvingo-FFT is the pencil-decomposed 3D FFT block of a molecular dynamics
-node ASIC, built on ASAP7 for 1.0 GHz, with a speed grade at 1.1 GHz. It
+node ASIC, built on ASAP7 for 1.0 GHz, with a speed grade at 1.1 GHz and an
+ECO-ready layout with spare cells. It
 takes the node's share of the charge grid (2,048 complex points) from the
 compute tiles, exchanges it with
 the other nodes as 64-point pencils over a 128-bit credit-based link with
@@ -16,13 +17,14 @@ times) under a top (`masvingo_fft`) with 28 SRAM macros in all.
 | release | design | verdict | record |
 |---|---|---|---|
 | 1.0 | commit 8823151 | SIGNOFF PASS at `fft_engine` and `masvingo_fft` | `runs/signoff_1.rst` |
-| 1.1: ECO 1, a write clears the drop counters | release 1.0's layout with 85 cells added by the ECO of commit 58ad0e8 | SIGNOFF PASS at `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, again at 8791f77 with the grown testbench, at 86e45fe with the constraints taking the period, and at e71ddd3 | `runs/signoff_3.rst`, `runs/signoff_4.rst`, `runs/signoff_5.rst` |
-| 1.2: speed grade 1100, `clk_core` at 1.1 GHz | release 1.1's RTL placed and routed anew at 909 ps on the same outline and pins, commit e71ddd3 | SIGNOFF PASS at `fft_engine_1100` and `masvingo_fft_1100` | `runs/signoff_5.rst`, `runs/speed_grade_1100_closure.rst` |
+| 1.1: ECO 1, a write clears the drop counters | release 1.0's layout with 85 cells added by the ECO of commit 58ad0e8 | SIGNOFF PASS at `fft_engine`, `masvingo_fft` and `masvingo_fft_eco1`, again at 8791f77 with the grown testbench, at 86e45fe with the constraints taking the period, at e71ddd3 and at 5d9c251 | `runs/signoff_3.rst`, `runs/signoff_4.rst`, `runs/signoff_5.rst`, `runs/signoff_6.rst` |
+| 1.2: speed grade 1100, `clk_core` at 1.1 GHz | release 1.1's RTL placed and routed anew at 909 ps on the same outline and pins, commit e71ddd3 | SIGNOFF PASS at `fft_engine_1100` and `masvingo_fft_1100`, again at 5d9c251 | `runs/signoff_5.rst`, `runs/speed_grade_1100_closure.rst`, `runs/signoff_6.rst` |
+| 1.3: spare cells, the base for metal-only changes | release 1.1's RTL placed and routed anew at 1.0 GHz with 13 spare groups in each engine and 40 at the top, on the same outline and pins, commit 44c280c | SIGNOFF PASS at `fft_engine_spare` and `masvingo_fft_spare`, again at 5d9c251 | `runs/signoff_6.rst`, `runs/spare_cells_release_1_3.rst` |
 
 Every verdict comes from one `make signoff` from a clean checkout with an
 empty `build/`, and each record holds its lines. The latest, of commit
-e71ddd3, signed off all five configurations, the releases' layouts
-unchanged. `doc/release.rst` gives what each release holds,
+5d9c251, signed off all seven configurations, the earlier releases'
+layouts unchanged. `doc/release.rst` gives what each release holds,
 `doc/integration.rst` tells the node integrator which views to take, and
 `runs/runs.rst` holds the table of runs. The specification, interface and
 design review are in `doc/` (start at `doc/index.rst`).
@@ -33,11 +35,21 @@ floorplan takes either grade, and brings its own timing views
 same scripts, with the released RTL and ECO 1's change read as source
 (specification section Speed grade 1100).
 
+Release 1.3 is the release to take for a new tape-out at 1.0 GHz. It
+behaves as release 1.1 at the ports, keeps its abstract byte for byte and
+brings its own timing views (`views/masvingo_fft_spare_*.lib`), with spare
+groups within 30 um of every cell of both levels for a later fix in the
+metal layers alone. `make SPARES=1` builds it (specification section Spare
+cells, integration notes section Release 1.3). No metal-only change has
+been made on it yet.
+
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated,
 from the sign-off command in the `make signoff` of commit e71ddd3
-(`runs/signoff_5.rst`), or from the project's own scripts in the same run.
+(`runs/signoff_5.rst`) for releases 1.0 to 1.2 and of commit 5d9c251
+(`runs/signoff_6.rst`) for release 1.3, or from the project's own scripts
+in the same runs.
 The releases' figures equal those of every earlier clean sign-off of the
 same layouts (`runs/signoff_3.rst`, `runs/signoff_4.rst`). Release 1.1
 keeps release 1.0's layout and figures except where its column says
@@ -45,26 +57,29 @@ otherwise. Release 1.2 is timed at 909 ps against the same absolute port
 budgets. Figures on paths through an SRAM rest on its typical-only timing
 view and are estimates.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2 (909 ps) | source |
-|---|---|---|---|---|---|
-| clk_core, setup | 1.0 GHz (1.1 GHz for 1.2), 30 ps uncertainty | engine +62.2 ps, top +69.8 ps, flat +61.4 ps | same | engine +43.2 ps, top +49.4 ps, flat +43.2 ps | whole runs; `make flat-timing` |
-| clk_grid, setup | 800 MHz, 37 ps uncertainty | included in the top's +69.8 ps | same | included in the top's +49.4 ps | top whole run |
-| hold, FF and SS | 10 ps uncertainty | engine +5.9 ps, top +8.4 ps, flat +5.9 ps | same | engine +6.6 ps, top +5.2 ps, flat +5.2 ps | same runs |
-| scan shift | 100 MHz | sign-off's shift mode passes at both levels; all 8 chains flush | same | same | whole runs; `make scan-shift` |
-| insertion delay | at most 600 ps to every sink | 297 to 346 ps (clk_core, through the partitions), 117 to 121 ps (clk_grid) | same | 300 to 348 ps, 124 to 130 ps | flow's clock report through the hierarchy |
-| skew | at most 100 ps | 49.4 ps (clk_core through the partitions), 3.6 ps (clk_grid), engine 30.5 ps | same | 48.0 ps, 6.6 ps, engine 27.7 ps | same |
-| port budgets | net 400 ps, grid 600 ps | sign-off's `sdc` and port skew checks pass | same | same | top whole run |
-| SLVT share | at most 32% of cells | engine 11.4%, top 5.6% own, 8.1% with the engines | same | engine 11.3%, top 7.3% own, 9.0% with the engines | `make slvt-share` |
-| partition outline | 53% utilization, 1.5:1 | 53.0% at the floorplan, 133.920 x 89.370 um (1.4985:1) | same engine | same outline, 53.2% at the floorplan | `flow/check_floorplan.py` |
-| top outline | 3:2, plain channels at most 12 um | 333.720 x 222.480 um (1.500:1), 4.25 um channel | same abstract | same abstract | `flow/check_floorplan.py`; sign-off's `rebuilt` |
-| layers | M1-M6 in partitions, M7 at the top, M8-M9 power | routing checks pass at both levels | same | same | whole runs |
-| static IR drop | 3%: 1% partition, 2% top | engine 0.77%; top 1.65% (VDD), 1.52% (VSS) | same | engine 0.76%; top 1.81% (VDD), 1.65% (VSS) | whole runs |
-| dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | same | same, in `clk_core` cycles | bench `test=workload` |
-| credit return | at most 8 cycles without contention | met in every bench run | same | same | bench |
-| rule report | no low trunk, padding or reserved-track fault | 0 at both levels | 0 | 0 at both levels | `make rule-report`, `make eco-rule-report` |
-| DRC and LVS | no error beyond a stock block's | 0 in every window drawn (5 draws a level); LVS clean | 0 in 8 draws, which checked 19 of the 20 windows that the change touches; LVS clean | 0 in every window drawn (5 draws a level); LVS clean | whole runs; `runs/masvingo_fft_eco1.rst`; `runs/speed_grade_1100_closure.rst` |
-| ECO: cells added, moved, removed, resized | at most 137, 0, 0, 0 (the ECO's own goals) | | 85, 0, 0, 0 | | ECO whole run |
-| ECO: nets rerouted | at most 180 (the ECO's own goal) | | 176 | | same |
+| target | specification | release 1.0 | release 1.1 | release 1.2 (909 ps) | release 1.3 (spares) | source |
+| --- | --- | --- | --- | --- | --- | --- |
+| clk_core, setup | 1.0 GHz (1.1 GHz for 1.2), 30 ps uncertainty | engine +62.2 ps, top +69.8 ps, flat +61.4 ps | same | engine +43.2 ps, top +49.4 ps, flat +43.2 ps | engine +57.1 ps, top +75.7 ps, flat +57.1 ps | whole runs; `make flat-timing` |
+| clk_grid, setup | 800 MHz, 37 ps uncertainty | included in the top's +69.8 ps | same | included in the top's +49.4 ps | included in the top's +75.7 ps | top whole run |
+| hold, FF and SS | 10 ps uncertainty | engine +5.9 ps, top +8.4 ps, flat +5.9 ps | same | engine +6.6 ps, top +5.2 ps, flat +5.2 ps | engine +5.2 ps, top +6.9 ps, flat +5.1 ps | same runs |
+| scan shift | 100 MHz | sign-off's shift mode passes at both levels; all 8 chains flush | same | same | same; 26 and 80 free spare flip-flops outside the chains | whole runs; `make scan-shift` |
+| insertion delay | at most 600 ps to every sink | 297 to 346 ps (clk_core, through the partitions), 117 to 121 ps (clk_grid) | same | 300 to 348 ps, 124 to 130 ps | 305 to 365 ps, 125 to 134 ps | flow's clock report through the hierarchy |
+| skew | at most 100 ps | 49.4 ps (clk_core through the partitions), 3.6 ps (clk_grid), engine 30.5 ps | same | 48.0 ps, 6.6 ps, engine 27.7 ps | 60.0 ps, 9.8 ps, engine 42.3 ps | same |
+| port budgets | net 400 ps, grid 600 ps | sign-off's `sdc` and port skew checks pass | same | same | same | top whole run |
+| SLVT share | at most 32% of cells | engine 11.4%, top 5.6% own, 8.1% with the engines | same | engine 11.3%, top 7.3% own, 9.0% with the engines | engine 12.9%, top 4.9% own, 8.3% with the engines | `make slvt-share` |
+| partition outline | 53% utilization, 1.5:1 | 53.0% at the floorplan, 133.920 x 89.370 um (1.4985:1) | same engine | same outline, 53.2% at the floorplan | same outline, 53.0% at the floorplan | `flow/check_floorplan.py` |
+| top outline | 3:2, plain channels at most 12 um | 333.720 x 222.480 um (1.500:1), 4.25 um channel | same abstract | same abstract | same abstract | `flow/check_floorplan.py`; sign-off's `rebuilt` |
+| layers | M1-M6 in partitions, M7 at the top, M8-M9 power | routing checks pass at both levels | same | same | same | whole runs |
+| static IR drop | 3%: 1% partition, 2% top | engine 0.77%; top 1.65% (VDD), 1.52% (VSS) | same | engine 0.76%; top 1.81% (VDD), 1.65% (VSS) | engine 0.69%; top 1.65% (VDD), 1.50% (VSS) | whole runs |
+| dimension time | at most 1,700 cycles | 1,609 mean, 1,685 worst; 1,536 with pencil maps alone | same | same, in `clk_core` cycles | same | bench `test=workload` |
+| credit return | at most 8 cycles without contention | met in every bench run | same | same | same | bench |
+| rule report | no low trunk, padding or reserved-track fault | 0 at both levels | 0 | 0 at both levels | 0 at both levels | `make rule-report`, `make eco-rule-report` |
+| DRC and LVS | no error beyond a stock block's | 0 in every window drawn (5 draws a level); LVS clean | 0 in 8 draws, which checked 19 of the 20 windows that the change touches; LVS clean | 0 in every window drawn (5 draws a level); LVS clean | 0 in every window drawn (5 draws a level); LVS clean | whole runs; `runs/masvingo_fft_eco1.rst`; `runs/speed_grade_1100_closure.rst`; `runs/spare_cells_release_1_3.rst` |
+| ECO: cells added, moved, removed, resized | at most 137, 0, 0, 0 (the ECO's own goals) |  | 85, 0, 0, 0 |  |  | ECO whole run |
+| ECO: nets rerouted | at most 180 (the ECO's own goal) |  | 176 |  |  | same |
+| spare reach | every logic cell within 30 um of a whole group, every flip-flop within 30 um of a free spare flip-flop on its clock | | | | logic 27.94 um (engine), 28.78 um (top); flip-flops 26.84 um, 27.00 um (clk_core), 24.73 um (clk_grid) | `make SPARES=1 spare-report` |
+| spare capacity | ECO 1's 85 cells on free spares within 60 um of the drop counters | | | | 85 of 85 mapped, on 85 of 162 free spares | same |
+| utilization with spares | at most 1 point over release 1.1, placed | | | | engine +0.22, top +0.02 points | `make SPARES=1 spares-placed` |
 
 The bench has 12 runs, which pass from zeros, all ones and three random
 starts, and at gate level. It covers 100% of the engine's lines and
@@ -76,7 +91,7 @@ the argument that it changes no port, or the run length that it needs.
 
 | level | sign-off's draw, all and control | seed 2 | seed 3 |
 |---|---|---|---|
-| `fft_engine` | 29 of 30, 18 of 20 (28 of 30 in the latest run, see below) | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
+| `fft_engine` | 29 of 30, 18 of 20 (28 of 30 in some runs, see below) | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 |
 | `masvingo_fft` and `masvingo_fft_eco1` | 30 of 30, 15 of 20 | 29 of 30, 20 of 20 | 28 of 30, 17 of 20 |
 
 Power in the sustained workload is 257.5 mW at TT for the top in releases
@@ -89,6 +104,10 @@ the top's own logic, or 11,129 and 49,886 without buffers and ties
 (`logic_cells`, the figure held to the plan's 50,000), and 94,402 over all
 levels. Release 1.1 places 85 cells more at the top than release 1.0.
 Release 1.2 synthesizes 11,492 cells for the engine and 50,068 at the top.
+Release 1.3 takes 258.4 mW, and 50.7 mW for one engine. It synthesizes the
+released engine (11,132 cells) and the patched top (48,992), and places 195
+spare cells in each engine and 776 at the top. Its bench, coverage and
+mutant draws pass as release 1.1's do (`runs/spare_cells_release_1_3.rst`).
 
 ## Known weaknesses
 
@@ -97,18 +116,21 @@ you should know them:
 
 * **DRC is sampled.** The deck runs on a sample of 10 um windows. Five
   draws a level covered about 281 of the top's 782 windows and 81 of the
-  engine's 126, and on release 1.2's layouts 279 and 64. On the ECO's layout, eight draws checked 19 of the 20
+  engine's 126, on release 1.2's layouts 279 and 64, and on release 1.3's
+  271 and 62. On the ECO's layout, eight draws checked 19 of the 20
   windows that the change touches, with no judged marker. The last one,
   where eight rerouted nets cross a staging SRAM, rests on the router's
   own rule check.
 * **Thin hold margins**: +5.9 ps inside the engines (flat timing gives the
-  same) and +8.4 ps at the top; in release 1.2, +6.6 and +5.2 ps. The
+  same) and +8.4 ps at the top; in release 1.2, +6.6 and +5.2 ps; in
+  release 1.3, +5.2 and +6.9 ps, and +5.1 ps in flat timing. The
   worst paths are scan stitches, which the flow repairs to a 5 ps margin,
   and they carry no hold buffer (`runs/speed_grade_1100_closure.rst`).
 * **The engine's mutant score depends on a proof's time.** The datapath
   clock gate held open changes power alone; when its proof does not finish
-  on a loaded machine it counts as a survivor (28 of 30 in the latest
-  sign-off, 29 of 30 before).
+  on a loaded machine it counts as a survivor: 28 of 30 in both engine sign-offs
+  of `runs/signoff_5.rst` and in release 1.3's of `runs/signoff_6.rst`,
+  29 of 30 in the others.
 * **The bench at other periods** runs at RTL from a start of zeros only.
   A grid fragment that waits for the transmitter at a grid reset may be
   sent or dropped; every sweep run saw it dropped, so the other outcome is
@@ -135,6 +157,15 @@ you should know them:
   VC, which the ports give no cycle for.
 * **Wrong designs** that the new bench checks were seen to fail on were
   scratch copies and mutated builds, not kept in the project.
+* **Release 1.3 has had no metal-only change yet.** The spare report's
+  rules for a used spare have run on broken copies of a real dump and on
+  small cases only. Its capacity mapping is greedy (direct matches first),
+  so it could miss a mapping that exists. The engine needs 13 groups, where
+  the plan first estimated 9 to 10, because the reach is judged to every
+  cell of a group.
+* **Spare flip-flops hang on the nearest leaf** of their clock's ungated
+  tree, outside the tree builder's balancing. The engine's skew with them
+  is 42.3 ps (30.5 ps in release 1.1), within the 100 ps limit.
 * **The top's own GDS holds each kit cell's shapes twice**, from the kit's
   and the engine's GDS. The hand-off copy that `make views` writes keeps
   them once.
@@ -146,21 +177,26 @@ The test command is `.ci/run`. It needs the installed tools listed in
 needs as a tool and does not contain. It runs the sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks on both levels and the
 first three on the ECO's patched copy and on both levels of speed grade
-1100 at 909 ps, the engine's flow through placement with its placement,
-macro and supply checks, the equivalence of that netlist with the RTL, the
-early sign-off of both levels and of the grade's placed engine, the
-floorplan and scan check, the constraints at both periods, the project's
-checks on their test cases, and the four-state reset check.
+1100 at 909 ps and of release 1.3, the engine's flow through placement with
+its placement, macro and supply checks, the equivalence of that netlist
+with the RTL, the early sign-off of both levels and of the grade's placed
+engine, the floorplan and scan check, release 1.3's engine through its
+spare stage with the same checks, its utilization against the release's
+and its spare report, the constraints at both periods, the project's
+checks on their test cases, the spare report's own cases, and the
+four-state reset check.
 
 | command | result |
 |---|---|
-| `make signoff` | every level of every release to GDS, ECO 1 on the released top, the whole sign-off of `fft_engine`, `masvingo_fft`, `masvingo_fft_eco1`, `fft_engine_1100` and `masvingo_fft_1100`, and every project check on the three top layouts; the release with ECO 1 and the grade run side by side on 7 cores each; fails if any step failed |
-| `make GRADE=1100 signoff` | the same for release 1.2 alone |
+| `make signoff` | every level of every release to GDS, ECO 1 on the released top, the whole sign-off of `fft_engine`, `masvingo_fft`, `masvingo_fft_eco1`, `fft_engine_1100`, `masvingo_fft_1100`, `fft_engine_spare` and `masvingo_fft_spare`, and every project check on the four top layouts; the release with ECO 1, the grade and release 1.3 run side by side on 5 cores each; fails if any step failed |
+| `make GRADE=1100 signoff`, `make SPARES=1 signoff` | the same for release 1.2 or release 1.3 alone |
 | `make final-engine`, `make final-top`, `make eco` | the routed layouts of release 1.0, and ECO 1 on the released top, one checkpoint a stage under `build/` |
 | `make views`, `make eco-handoff`, `make GRADE=1100 views` | the hand-off of releases 1.0, 1.1 and 1.2: GDS, LEF, Liberty, netlists, SPEF, SDC and rule report |
 | `make bench`, `make model` | the top-level testbench, and the reference and exchange models |
 | `make GRADE=1100 final-engine`, `make GRADE=1100 final-top` | the same stages for release 1.2 under `build/fft_engine_1100` and `build/masvingo_fft_1100` |
-| `make scan-shift`, `make xprop`, `make flat-timing`, `make slvt-share`, `make rule-report`, `make floorplan-final`, `make clock-report`, `make readback` | the project's own checks on the released layouts; each has an `eco-` twin for release 1.1, and runs on release 1.2 with `GRADE=1100` |
+| `make SPARES=1 final-engine`, `make SPARES=1 final-top`, `make SPARES=1 views` | the same for release 1.3 under `build/fft_engine_spare` and `build/masvingo_fft_spare`, with the spare stage (`spares-engine`, `spares-top`) after placement |
+| `make SPARES=1 spare-report`, `make SPARES=1 spares-placed` | the spare report of both routed levels with its self-test (`SPARES_USED=FILE` names the spares that a change uses), and the floorplan, scan and utilization check of both placed levels against the release's |
+| `make scan-shift`, `make xprop`, `make flat-timing`, `make slvt-share`, `make rule-report`, `make floorplan-final`, `make clock-report`, `make readback` | the project's own checks on the released layouts; each has an `eco-` twin for release 1.1, and runs on release 1.2 with `GRADE=1100` and on release 1.3 with `SPARES=1` |
 
 `build/` may be a link to a cache folder. Stages are redone when the
 content of their inputs or the thread count changes. The layout runs on 8
