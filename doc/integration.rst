@@ -430,11 +430,15 @@ Without contention, the credit for a flit returns at most 8 cycles after the
 flit arrives, so an 8-entry buffer per VC in the router keeps the link
 busy. :doc:`interface` lists the contention cases.
 
-The block's output works the same way in the other direction. All packets
-of one pass travel on one VC, so the router must grant the block 8 credits
-per VC and return each within 8 cycles of the flit, or the block cannot
-send a flit every cycle and the dimension time grows by about 200 cycles
-for each cycle of delay.
+All packets of one pass travel on one VC, so the block sends a flit in every
+cycle only while the router's credits for that VC keep up. The block
+registers each ``net_out_credit`` pulse at the port, counts it a cycle later
+and starts a packet only with 3 credits, so a returned credit is usable 3
+cycles after its pulse. The router must grant ``C`` credits per VC, at least
+8 and at most the 15 that the block counts, and return each output credit
+within ``C - 5`` cycles of the cycle in which its flit is on ``net_out_*``
+(3 cycles with 8 credits, 10 with 15). A slower return leaves the link idle
+and lengthens the dimension time.
 
 Grid port
 ---------
@@ -459,7 +463,8 @@ Bring the block up in this order:
 #. Release both resets. Each is released through a synchronizer in each
    domain. The block then grants 8 credits on each VC as 8 pulses, and
    ``grid_in_ready`` rises once both domains are out of reset.
-#. Grant the block the router's credits, 8 per VC.
+#. Grant the block the router's credits, 8 to 15 per VC (see Network
+   link).
 #. Configure the block with configuration packets on VC 3: write
    ``NODE_ID``, the whole pass table (the reset values of ``NEXT`` break
    the rule on ``tag mod 3``), the grid map and ``GRID_TAG``, then set
@@ -476,8 +481,8 @@ Rules of use
 ------------
 
 The block is free of deadlock and gives the results of the reference model
-only while the node keeps these rules. Each is stated in full in
-:doc:`interface`, under the section named:
+only while the node keeps these rules. Each is stated in full under the
+section named, in :doc:`interface` or in this chapter:
 
 * Any three consecutive entries of a loop in the pass table have different
   values of ``tag mod 3``, and a loop holds at least three entries (Pass
@@ -487,8 +492,13 @@ only while the node keeps these rules. Each is stated in full in
   that point (Pass sequence, Grid port).
 * ``NEXT`` and ``LAST`` of an entry change only while no pass of that entry,
   nor of the two before it, is running or landing (Pass sequence).
-* The router and the network keep the four VCs apart end to end, grant the
-  block 8 credits per VC and return each within 8 cycles (Network port).
+* The map of an entry is written only while no pass of that entry can
+  start, because a pass takes its three registers as they stand when its
+  first pencil starts (Pass sequence, Where requests meet).
+* The router and the network keep the four VCs apart end to end. The router
+  grants the block ``C`` credits per VC, 8 <= ``C`` <= 15, and returns each
+  output credit within ``C - 5`` cycles of the cycle in which its flit is on
+  ``net_out_*`` (Network port, Network link).
 * A reset of one node is a reset of its link, and every node of an exchange
   is reset together or only while the exchange is quiet (Network port,
   Resets).

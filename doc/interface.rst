@@ -86,6 +86,10 @@ bits           field       meaning
 ``[127:48]``   reserved    sent as 0, ignored on receive
 =============  ==========  ================================================
 
+A header field that the packet's type does not use (the address of a data
+fragment, and the tag, engine, slot and point of the other types) is sent as
+0 and ignored on receive.
+
 Payload flits of a data fragment hold points ``point`` and ``point + 1``
 (flit 1, lower index in ``[63:0]``) and ``point + 2`` and ``point + 3``
 (flit 2). A configuration write carries the register value in ``[31:0]`` of
@@ -98,10 +102,11 @@ writes, status reads and status responses travel on VC 3.
 Landing address
 ~~~~~~~~~~~~~~~
 
-The landing map turns a result packet into its destination. The packet
-produced from slot ``s`` at frequency index ``k`` (or, for the grid input,
-fragment ``f`` with ``s = f[8:6]`` and ``k = f[5:0]``) goes to the 16-bit
-landing address
+The landing map turns a result packet into its destination. A result packet
+carries the samples of engines 0 to 3 at one slot and frequency index, as
+points ``point`` to ``point + 3`` in that order. The packet produced from
+slot ``s`` at frequency index ``k`` (or, for the grid input, fragment ``f``
+with ``s = f[8:6]`` and ``k = f[5:0]``) goes to the 16-bit landing address
 
 ``dest = MAP_BASE | pdep(k, MAP_KMASK) | pdep(s, MAP_SMASK)``
 
@@ -171,12 +176,16 @@ it is lost and counted as malformed, and no credit is returned for it.
 
 On the output side the block keeps a credit counter per VC, which is 0 after
 reset and counts ``net_out_credit`` pulses (at most 15 outstanding). A
-packet starts only when its VC holds 3 credits.
+packet starts only when its VC holds 3 credits. Each pulse is registered at
+the port and added to the counter in the next cycle, so a returned credit
+can start a packet whose header is on ``net_out_*`` 3 cycles after the
+pulse.
 
 A reset of ``clk_core`` is a reset of the link. The router must clear its
 credit counts for this port while ``rst_core_n`` is low. The block drops
 arriving flits while in reset and, after it, every flit of a VC until a
-header flit arrives on that VC.
+header flit arrives on that VC. The flits dropped while a VC waits for its
+first header are not counted in ``DROP_BAD``.
 
 Credit return
 ~~~~~~~~~~~~~
@@ -209,7 +218,8 @@ Grid port
 ~~~~~~~~~
 
 All grid signals are on ``clk_grid``. A beat moves when valid and ready are
-both 1 in one cycle.
+both 1 in one cycle. Once ``grid_out_valid`` is 1, it and ``grid_out_data``
+hold until the beat moves, except at a reset.
 
 ===================  ====  ====  ==============================================
 port                 dir   bits  meaning
@@ -355,7 +365,8 @@ address   name             reset  access    fields
                                             ``PASS_CFGt`` resets to NEXT =
                                             ``t + 1`` (mod 8)
 0x0040    ``STATUS``       0      RO        ``[0]`` BUSY: a pencil is in flight;
-                                            ``[3:1]`` tag of the running pass;
+                                            ``[3:1]`` tag of the pass that
+                                            started last, 0 before the first;
                                             ``[4]`` a status response was
                                             dropped since reset
 0x0041    ``DROP_DUP``     0      WC        duplicate fragments dropped
@@ -364,7 +375,8 @@ address   name             reset  access    fields
 0x0044    ``DROP_STATUS``  0      WC        status reads dropped
 0x0045    ``PASS_COUNT``   0      RO        passes started
 0x0046    ``DIM_CYCLES``   0      RO        cycles between the last two pass
-                                            starts
+                                            starts, 0 until the second pass
+                                            has started
 ========  ===============  =====  ========  ======================================
 
 The counters and ``DIM_CYCLES`` are 16 bits wide in ``[15:0]`` and stop at
@@ -392,8 +404,14 @@ event                                       cycle in which it acts
 Configuration write or status read          ``t + 5``, decoded
 Fragment dropped and counted in             ``t + 5``
 ``DROP_DUP`` or ``DROP_RANGE``
-Malformed packet that ends on its own       ``t + 5``
-flit, counted in ``DROP_BAD``
+Malformed packet judged at decode (a        ``t + 5``
+status response, an unknown type, another
+``dst_node``, or a type on a VC that it
+does not use), counted in ``DROP_BAD``
+Payload flit where a header is expected     ``t + 3``
+(the first of a run), or a flit lost for
+want of FIFO space, counted in
+``DROP_BAD``
 Packet cut short by a header, counted in    ``u + 3``, where ``u`` is the
 ``DROP_BAD``                                cycle of the last flit of the
                                             packet that the header begins
@@ -410,16 +428,16 @@ Pass sequence
 
 With ``RUN`` = 1, the block runs passes one after another. The first pass
 after reset uses entry 0, and each following pass uses the entry that the
-``NEXT`` field of the one before names. Entry ``t`` is also the pass tag.
-A pass reads ``INVERSE`` and ``SCALE`` of its entry when each of its pencils
-starts stage 0, and its map when its first pencil starts stage 0. The
-results of a pass go to the landing addresses of the map of its own entry,
-with the tag of its ``NEXT`` entry, or to the grid output if ``LAST`` is
-set. A pencil starts only when all 16 of its fragments have landed in all
-four engines. Pencils start in the order of their pass and slot, so a
-stream that cannot start its pencil also keeps the other stream from
-starting a later one. With ``RUN`` = 0, no pencil starts, and pencils in
-flight finish.
+``NEXT`` field of the one before names. Entry ``t`` is also the pass tag. A
+pass reads ``INVERSE`` and ``SCALE`` of its entry when each of its pencils
+starts stage 0, and the three registers of its map as they stand when its
+first pencil starts stage 0. The results of a pass go to the landing
+addresses of the map of its own entry, with the tag of its ``NEXT`` entry,
+or to the grid output if ``LAST`` is set. A pencil starts only when all 16
+of its fragments have landed in all four engines. Pencils start in the order
+of their pass and slot, so a stream that cannot start its pencil also keeps
+the other stream from starting a later one. With ``RUN`` = 0, no pencil
+starts, and pencils in flight finish.
 
 A loop of passes through ``NEXT`` must hold at least three entries, as any
 3D transform does, and any three consecutive entries of it must have
@@ -433,31 +451,38 @@ not include this node can run ahead. It waits at the head of its VC, and
 the other VCs flow on. ``RUN`` can be set on each node as soon as it is
 configured.
 
-No fragment may reach a node more than two passes ahead of that node's
-oldest pencil that has not yet landed, because a fourth pass would share a
-VC with the first. Within one 3D transform this holds by itself, since any
-node's third pass needs the first pass's results of every node. Between
-transforms it holds if no node starts the next lap of grid input before
-every node has started the ``LAST`` pass of the transform before (see
-`Grid port`_). Write ``GRID_TAG`` at that point too.
+No fragment may reach a node more than two passes ahead of the pencil that
+still occupies its slot there, so a fragment of pass ``n + 3`` may arrive
+only once the pencil of pass ``n`` in its slot has been freed. A fourth pass
+can share a VC with the first, and the slot's landing record, which still
+holds pass ``n``, would take the fragment as one of pass ``n`` (a duplicate,
+in a loop of three entries) or drop it as out of range. Within one 3D transform
+this holds by itself, since any node's third pass needs the first pass's
+results of every node. Between transforms it holds if no node starts the
+next lap of grid input before every node has started the ``LAST`` pass of
+the transform before (see `Grid port`_). Write ``GRID_TAG`` at that point
+too.
 
 Change ``NEXT`` or ``LAST`` of an entry only while no pass of that entry,
 nor of the two entries before it in the loop, is running or landing. A
 change at another time alters the tags that waiting fragments and landed
-pencils are judged by, and its outcome is not defined. ``INVERSE``,
-``SCALE`` and the map can be written at any time, with the outcome given
-under `Where requests meet`_. The reset values of
-``NEXT`` form one loop of eight entries, which breaks the rule on
-``tag mod 3`` at entries 6, 7 and 0, so you must write the pass table
-before setting ``RUN``.
+pencils are judged by, and its outcome is not defined. ``INVERSE`` and
+``SCALE`` can be written at any time, with the outcome given under `Where
+requests meet`_. Write the map of an entry only while no pass of that entry
+can start. A pass that starts between two of the three writes takes a map
+that is neither the old nor the new one, and its results need not fill the
+next pass. The reset values of ``NEXT`` form one loop of eight entries,
+which breaks the rule on ``tag mod 3`` at entries 6, 7 and 0, so you must
+write the pass table before setting ``RUN``.
 
 Status reads
 ~~~~~~~~~~~~
 
 A status read returns a status response on VC 3 to ``src_node`` of the read,
-with ``src_node`` = ``NODE_ID`` and the address of the read. The response
-buffer holds two responses. A status read that finds it full is dropped and
-counted in ``DROP_STATUS``.
+with ``src_node`` = ``NODE_ID`` as it stands when the response starts on the
+link (the cycle before its header is on ``net_out_*``), and with the address
+of the read. The response buffer holds two responses. A status read that
+finds it full is dropped and counted in ``DROP_STATUS``.
 
 Where requests meet
 -------------------
@@ -482,17 +507,35 @@ waits in the landing buffer
 A fragment whose tag is not the slot's      Dropped, counted in
 base tag nor one of the two after it, or    ``DROP_RANGE``.
 whose point is not a multiple of 4
-A header of an unknown type, a payload      The partial packet is dropped and
-flit where a header is expected, a header   counted once in ``DROP_BAD``; a
-where a payload flit is expected, or a      header that cut a packet short
-packet for another ``dst_node``             starts a new packet.
+(whatever its tag)
+A data fragment on a data VC other than     Forbidden. The block does not
+its ``tag mod 3``                           compare a fragment's VC with its
+                                            tag, and the outcome is not
+                                            defined.
+A header of an unknown type, a              Malformed. The packet is dropped
+configuration write or status read on VC    and counted once in ``DROP_BAD``.
+0 to 2, a data fragment on VC 3, any
+status response, or a packet for another
+``dst_node``
+A header where a payload flit is expected   The partial packet is dropped and
+                                            counted once in ``DROP_BAD``. The
+                                            header starts a new packet.
+A payload flit where a header is expected   Dropped. A run of such flits up
+                                            to the next header is one
+                                            malformed packet, counted once in
+                                            ``DROP_BAD``.
 Fragments on several data VCs ready at      Taken in round robin, one whole
 once                                        fragment at a time.
 Configuration write during a pass           Takes effect in the next cycle.
                                             Pencils already started keep the
                                             settings they read; the map of a
                                             running pass is kept until the
-                                            pass ends.
+                                            pass ends. A map may be written
+                                            only while no pass of its entry
+                                            can start, because a pass takes
+                                            the three registers as they
+                                            stand when its first pencil
+                                            starts.
 Configuration write and status read of      Executed in arrival order on VC 3.
 one register
 Configuration or status packet while a      Consumed as it arrives; VC 3

@@ -357,13 +357,15 @@ cycle 1,680. Pencil 1's packets follow in time for Y's turn. The schedule
 model (``make model-throughput``) gives 1,536 and 1,680 for the two kinds
 of boundary, a mean of 1,608, against the specification's limit of 1,700.
 
-The figure rests on both credit loops of a VC. Every packet of a pass
-travels on one VC, whose 8 credits must carry one flit every cycle, so
-each credit must come back within 8 cycles: the block's own return bound
-on the input, and the router's on the output. In the model a loop of 9
-cycles on either side adds about 200 cycles to the mean. Beyond that, the
-spreading boundary grows cycle for cycle with the network latency, and
-the mean by half as much.
+The figure rests on both credit loops of a VC, because every packet of a
+pass travels on one VC, which must carry one flit every cycle. On the input
+the block returns each credit within 8 cycles of its flit without
+contention, the specification's bound. On the output a returned credit can
+start a packet 3 cycles after its pulse, so the router's ``C`` credits per
+VC (8 to 15) keep the link busy only while each comes back within ``C - 5``
+cycles of the cycle in which its flit leaves, 3 cycles with 8 credits. A
+slower return than that costs throughput. The spreading boundary also grows
+cycle for cycle with the network latency, and the mean by half as much.
 
 A single transform, from grid in to grid out, waits at each pass boundary
 for the whole previous pass, and is reported on its own. The results of a
@@ -552,7 +554,9 @@ more signal pins), the reserved-track obstructions (every fourth M6 track
 over a partition, every fourth M7 track over the top), and the clock trunk
 layer settings (M5 and M6 in a partition, M6 and M7 at the top). A second
 script reports, at both levels, trunk segments below the trunk layers,
-padding violations and shapes on reserved tracks.
+padding violations and shapes on reserved tracks. The signal pins that the
+padding rule counts are the pins that the kit's LEF marks ``USE SIGNAL``, so
+a flip-flop's clock pin (``USE CLOCK``) is not counted.
 
 A trunk net may go below its trunk layers only to reach a pin, and each
 connected piece of it down there must touch exactly one pin, meet the trunk
