@@ -1,19 +1,28 @@
 #!/usr/bin/env bash
 # Patched copy of the released sources for an ECO
 #
-# eco/source.sh ECO DEST    copies rtl/ and tb/ into DEST, applies the ECO's
-#                           patches and writes DEST/design.json
+# eco/source.sh ECO... DEST   copies rtl/ and tb/ into DEST, applies the
+#                             patches of each ECO in the order given and
+#                             writes DEST/design.json
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-eco=$1
-dest=$2
-patches=(eco/$eco/*.patch)
-if [[ ! -f "${patches[0]}" ]]; then
-  echo "FAIL: eco/$eco holds no patch"
+if [[ $# -lt 2 ]]; then
+  echo "FAIL: usage: eco/source.sh ECO... DEST"
   exit 1
 fi
+ecos=("${@:1:$#-1}")
+dest=${!#}
+patches=()
+for eco in "${ecos[@]}"; do
+  own=(eco/$eco/*.patch)
+  if [[ ! -f "${own[0]}" ]]; then
+    echo "FAIL: eco/$eco holds no patch"
+    exit 1
+  fi
+  patches+=("${own[@]}")
+done
 
 # Copy the released sources
 rm -rf "$dest.new"
@@ -42,4 +51,4 @@ EOF
 
 rm -rf "$dest"
 mv "$dest.new" "$dest"
-echo "patched sources of $eco in $dest"
+echo "patched sources of ${ecos[*]} in $dest"
