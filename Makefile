@@ -37,9 +37,28 @@ endif
 # Level of a build folder, which names its scripts, settings and constraints
 level_of = $(patsubst %$(variant),%,$(1))
 
+# ECO 1 belongs to release 1.1 and ECO 2 to release 1.4, which is release
+# 1.3 changed in its metal layers. Each is made on its release's routed top
+# from the released sources with its patches applied in a copy: ECO 1's
+# alone, or ECO 1's and then ECO 2's, since release 1.3 already reads ECO 1
+# as ordinary source. The speed grade has no ECO.
+ifeq ($(variant),)
+ECO := $(TOP)_eco1
+eco_name := eco1
+eco_patches := eco1
+eco_title := ECO 1
+else ifneq ($(SPARES),)
+ECO := $(TOP)_eco2
+eco_name := eco2
+eco_patches := eco1 eco2
+eco_title := ECO 2
+else
+ECO :=
+endif
+
 include tools/tools.mk
 
-all: top-views $(if $(variant),,eco-views synth-eco)
+all: top-views $(if $(ECO),eco-views synth-eco)
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
 	check-place check-floorplan ci signoff signoff-level views top-views flat-timing test-flat test-clock-top clean FORCE
@@ -344,6 +363,13 @@ else
 	XPROP_BUILD=$(BUILD)/xprop$(variant) tests/xprop/run.sh --self-test $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
 endif
 
+# Reach of each asynchronously asserted reset into logic that it does not
+# reset, on the level's own RTL, then on its small bad and good cases
+reset-reach: $(if $(variant),$(grade_src)/design.json)
+	RESETS_BUILD=$(BUILD)/resets$(variant) tests/resets/run.sh $(if $(variant),$(grade_src)/design.json)
+	RESETS_BUILD=$(BUILD)/resets$(variant) tests/resets/run.sh --self-test
+.PHONY: reset-reach
+
 # Scan shift through every chain of both routed levels, then on broken copies
 scan_env := SCAN_ENGINE_DIR=$(ENGINE_BUILD) SCAN_TOP_DIR=$(TOP_BUILD) SCAN_BUILD=$(BUILD)/scan$(variant)
 scan-shift: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
@@ -493,21 +519,16 @@ clock-report: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	done
 .PHONY: rule-report floorplan-final clock-report
 
-# ECO 1 belongs to release 1.1 alone. A variant reads its change as
-# ordinary source instead.
-ifeq ($(variant),)
-
-# ECO 1 on the released top: the released sources with eco/eco1/*.patch
-# applied in a copy, synthesized as the ECO's reference, and the change
-# made by eco/eco1/eco.tcl on the released routed database
-ECO := $(TOP)_eco1
+# The ECO's rules
+ifneq ($(ECO),)
 eco_dir := $(BUILD)/$(ECO)
 eco_src := $(eco_dir)/src
 $(ECO)_design := $(eco_src)/design.json
 $(ECO)_files = $(call json_list,$($(ECO)_design),files)
 
 $(eco_src)/design.json: FORCE
-	@eco/source.sh eco1 $(eco_src) > $(eco_dir).source.log 2>&1 || { cat $(eco_dir).source.log; exit 1; }
+	@mkdir -p $(eco_dir)
+	@eco/source.sh $(eco_patches) $(eco_src) > $(eco_dir).source.log 2>&1 || { cat $(eco_dir).source.log; exit 1; }
 eco-source: $(eco_src)/design.json
 
 $(BUILD)/synth/$(ECO)/inputs.sha: $(eco_src)/design.json FORCE
@@ -522,7 +543,9 @@ $(eco_dir)/1_synth.v: $(BUILD)/synth/$(ECO)/inputs.sha
 		|| { tail -20 $(BUILD)/synth/$(ECO)/synth.log; exit 1; }
 	@grep '^synth:' $(BUILD)/synth/$(ECO)/synth.log
 synth-eco: $(eco_dir)/1_synth.v
+.PHONY: eco-source synth-eco
 
+ifeq ($(eco_name),eco1)
 # The changed unit alone, synthesized from the released and the patched
 # RTL at the same clock: the difference of their cell counts bounds the
 # cells that the ECO may add
@@ -542,18 +565,22 @@ eco-delta: $(eco_src)/design.json
 	@python3 eco/cell_delta.py $(eco_delta_dir)/released.v $(eco_delta_dir)/patched.v \
 		--inputs cfg_wr_valid "cfg_wr_addr*" --registers "drop_*" \
 		| tee $(eco_delta_dir)/delta.txt
-.PHONY: eco-source synth-eco eco-delta
+.PHONY: eco-delta
+endif
 
-# ECO 1 layout: the change on the released routed top, then the finishing
-# stage of the flow on it. Only the released layout and the ECO's own
-# script are inputs, so the release is never rebuilt for it.
+# The ECO's layout: its script on the release's routed top, then the
+# finishing stage of the flow on it. Only the release's layout and the ECO's
+# own script are inputs, so the release is never rebuilt for it. ECO 2 links
+# the spare flip-flops that it uses into a chain and writes the chain list.
+eco_chain_source := $(if $(filter eco2,$(eco_name)),$(TOP_BUILD)/scan_chains.txt)
 $(eco_dir)/8_eco_route.sha: $(TOP_BUILD)/7_final.odb $(TOP_BUILD)/mfg/padding.tcl FORCE
-	$(call stamp,$(TOP_BUILD)/7_final.def eco/eco1/eco.tcl $(TOP_BUILD)/mfg/padding.tcl constraints/$(TOP).sdc $(flow_scripts),eco1 $(THREADS) $(CLK_CORE_PERIOD))
+	$(call stamp,$(TOP_BUILD)/7_final.def eco/$(eco_name)/eco.tcl $(TOP_BUILD)/mfg/padding.tcl constraints/$(TOP).sdc $(flow_scripts) $(eco_chain_source),$(eco_name) $(THREADS) $(CLK_CORE_PERIOD))
 
 $(eco_dir)/8_eco_route.odb: $(eco_dir)/8_eco_route.sha
-	@echo "make: ECO 1 on the released $(TOP)"
-	@LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) SDC=constraints/$(TOP).sdc IN_DB=$(TOP_BUILD)/7_final.odb OUT_DB=$@ \
-		THREADS=$(THREADS) $(ROUTER) eco/eco1/eco.tcl > $(eco_dir)/eco.log 2>&1 || { tail -30 $(eco_dir)/eco.log; exit 1; }
+	@echo "make: $(eco_title) on the routed $(TOP_DIR)"
+	@LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC=constraints/$(TOP).sdc IN_DB=$(TOP_BUILD)/7_final.odb OUT_DB=$@ \
+		$(if $(variant),BLOCK_VIEW_DIR=$(ENGINE_BUILD)/views) $(if $(eco_chain_source),CHAIN_LIST=$(eco_chain_source)) \
+		THREADS=$(THREADS) $(ROUTER) eco/$(eco_name)/eco.tcl > $(eco_dir)/eco.log 2>&1 || { tail -30 $(eco_dir)/eco.log; exit 1; }
 	@grep '^eco:' $(eco_dir)/eco.log
 
 $(eco_dir)/engine/$(ENGINE).lef: $(top_engine_lef)
@@ -562,12 +589,12 @@ $(eco_dir)/engine/$(ENGINE).lef: $(top_engine_lef)
 
 $(eco_dir)/8_eco.odb: $(eco_dir)/8_eco_route.odb $(eco_dir)/engine/$(ENGINE).lef
 	@echo "make: final of $(ECO)"
-	@$(call route_env,$(TOP),$<,$@) BUILD_DIR=$(eco_dir) $(ROUTER) flow/final.tcl > $(eco_dir)/final.log 2>&1 \
+	@$(call route_env,$(TOP_DIR),$<,$@) BUILD_DIR=$(eco_dir) $(ROUTER) flow/final.tcl > $(eco_dir)/final.log 2>&1 \
 		|| { tail -30 $(eco_dir)/final.log; exit 1; }
 	@grep -E '^final:' $(eco_dir)/final.log
-	cp $(TOP_BUILD)/scan_chains.txt $(eco_dir)/scan_chains.txt
+	$(if $(eco_chain_source),,cp $(TOP_BUILD)/scan_chains.txt $(eco_dir)/scan_chains.txt)
 
-# Timing views of ECO 1 and its abstract, by the release's view script,
+# Timing views of the ECO and its abstract, by the release's view script,
 # named for the ECO
 eco_view_dir := $(eco_dir)/views
 eco_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(eco_view_dir)/$(ECO)_$(mode)_$(corner).lib))
@@ -579,33 +606,36 @@ $(eco_view_dir)/$(ECO)_%.lib: $(eco_dir)/8_eco.odb $(engine_views) flow/views/to
 	@VIEW_DIR=$(eco_view_dir)/written VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		VIEW_LEF=$(if $(filter func_ss,$*),$(eco_view_dir)/abstract/$(TOP).lef) \
 		VIEW_SDC=$(if $(filter %_ss,$*),$(eco_view_dir)/$(ECO)_$(word 1,$(subst _, ,$*)).sdc) \
-		$(call route_env,$(TOP),$<,) BUILD_DIR=$(eco_dir) $(ROUTER) flow/views/top.tcl > $(eco_view_dir)/$*.log 2>&1 \
+		$(call route_env,$(TOP_DIR),$<,) BUILD_DIR=$(eco_dir) $(ROUTER) flow/views/top.tcl > $(eco_view_dir)/$*.log 2>&1 \
 		|| { tail -30 $(eco_view_dir)/$*.log; exit 1; }
 	@grep '^views:' $(eco_view_dir)/$*.log
-	@sed -e 's/^library ($(TOP)_/library ($(ECO)_/' -e 's/Written by make top-views with/Written by make eco-views with/' \
-		-e 's/from the routed layout,$$/from the routed layout of ECO 1,/' $(eco_view_dir)/written/$(TOP)_$*.lib > $@
+	@sed -e 's/^library ($(TOP)_/library ($(ECO)_/' -e 's/Written by make top-views with/Written by make $(if $(variant_make),$(variant_make) )eco-views with/' \
+		-e 's/from the routed layout,$$/from the routed layout of $(eco_title),/' $(eco_view_dir)/written/$(TOP)_$*.lib > $@
 $(eco_view_dir)/$(TOP).lef: $(eco_view_dir)/abstract/$(TOP).lef flow/views/lef.py
 	$(view_python) flow/views/lef.py $< $@ $(eco_dir)/8_eco.def $(ENGINE_BUILD)/7_final.def
 
 # Picture of the ECO's cells among the released ones, for its run record
 eco-picture: $(eco_dir)/8_eco.odb
-	LEVEL=$(TOP) BUILD_DIR=$(eco_dir) DEF=$(eco_dir)/8_eco.def IMAGE=runs/$(ECO).png IMAGE_WIDTH=600 \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco1/picture.tcl
+	LEVEL=$(TOP) BUILD_DIR=$(eco_dir) DEF=$(eco_dir)/8_eco.def IMAGE=runs/$(ECO).png IMAGE_WIDTH=600 USED=$(eco_dir)/spares_used.txt \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/$(eco_name)/picture.tcl
 .PHONY: eco-picture
 
 eco: $(eco_dir)/8_eco.odb $(eco_dir)/1_synth.v
 eco-views: $(eco_libs) $(eco_view_dir)/$(TOP).lef
 .PHONY: eco eco-views
 
-# The project's own checks on the layout of ECO 1, as on the release's
+# The project's own checks on the ECO's layout, as on the release's
 eco_signoff := $(BUILD)/signoff/$(ECO)
 eco-slvt-share: $(eco_dir)/8_eco.odb
 	python3 flow/slvt_share.py --limit $(slvt_limit) $(addprefix --macro ,$(slvt_macros)) \
 		$(ENGINE_BUILD)/7_final.v $(eco_dir)/8_eco.v
 eco-scan-shift: $(eco_dir)/8_eco.odb $(ENGINE_BUILD)/7_final.odb
-	SCAN_TOP_NETLIST=$(eco_dir)/8_eco.v SCAN_BUILD=$(BUILD)/scan_$(ECO) tests/scan/run.sh
+	SCAN_ENGINE_DIR=$(ENGINE_BUILD) SCAN_TOP_DIR=$(TOP_BUILD) SCAN_TOP_NETLIST=$(eco_dir)/8_eco.v \
+		SCAN_TOP_CHAINS=$(eco_dir)/scan_chains.txt SCAN_BUILD=$(BUILD)/scan_$(ECO) tests/scan/run.sh
 eco-xprop: $(eco_src)/design.json
 	XPROP_DESIGN=$(eco_src)/design.json XPROP_BUILD=$(BUILD)/xprop_$(ECO) tests/xprop/run.sh
+eco-reset-reach: $(eco_src)/design.json
+	RESETS_BUILD=$(BUILD)/resets_$(ECO) tests/resets/run.sh $(eco_src)/design.json
 eco-flat-timing:
 	$(call flat_timing,$(eco_signoff),$(eco_dir)/8_eco.def,$(eco_dir)/flat)
 eco-clock-report: $(eco_dir)/8_eco.odb
@@ -614,13 +644,14 @@ eco-clock-report: $(eco_dir)/8_eco.odb
 	@if grep -q '^clock_report: FAIL' $(eco_dir)/final.log; then echo "make: the clock report of $(ECO) missed"; exit 1; fi
 eco-rule-report: $(eco_dir)/8_eco.odb
 	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(ENGINE_BUILD)/views/$(ENGINE).lef $(fakeram_lef)
-eco-floorplan-final: $(eco_dir)/8_eco.odb
-	python3 flow/check_floorplan.py $(TOP) $(eco_dir)/8_eco.def --lef $(top_engine_lef) --lef $(fakeram_lef)
+eco-floorplan-final: $(eco_dir)/8_eco.odb $(if $(SPARES),$(call release_layout,$(TOP),7_final))
+	python3 flow/check_floorplan.py $(TOP) $(eco_dir)/8_eco.def --lef $(top_engine_lef) --lef $(fakeram_lef) \
+		$(call spare_reference,$(TOP),7_final)
 eco-readback:
 	READBACK_VIEWS=$(ECO) ROUTER="$(ROUTER)" tests/views/run.sh
-# Hand-off views of release 1.1 under build/views_eco1/: the release's
+# Hand-off views of the ECO's release under build/views_ECO/: the release's
 # abstract and the ECO's timing views, GDS, netlist, SPEF, SDC and rule
-# report, with the engine's as released
+# report, with the engine's as its release has it
 eco_handoff := $(BUILD)/views_$(ECO)
 eco-handoff: $(eco_libs) $(eco_view_dir)/$(TOP).lef $(eco_dir)/8_eco.odb $(ENGINE_BUILD)/7_final.odb
 	$(call signoff_current,$(eco_signoff),$(eco_dir)/8_eco.def)
@@ -638,11 +669,23 @@ eco-handoff: $(eco_libs) $(eco_view_dir)/$(TOP).lef $(eco_dir)/8_eco.odb $(ENGIN
 		$(fakeram_lef) > $(eco_handoff)/rule_report_$(TOP).txt
 	@ls $(eco_handoff)
 
-own_eco_checks := eco-slvt-share eco-scan-shift eco-xprop eco-flat-timing eco-clock-report eco-rule-report \
+own_eco_checks := eco-slvt-share eco-scan-shift eco-xprop eco-reset-reach eco-flat-timing eco-clock-report eco-rule-report \
 	eco-floorplan-final eco-readback eco-handoff
+
+# ECO 2 uses spares alone: the spare report holds each used spare to the
+# rules of ordinary logic, fails on a spare that drives a load but is not
+# listed, and still demands reach and kinds of the spares left free
+ifeq ($(eco_name),eco2)
+$(call spare_dump,$(ECO),8_eco): $(eco_dir)/8_eco.odb flow/spare_dump.tcl
+	@mkdir -p $(@D)
+	@IN_DB=$< DUMP=$@ $(ROUTER) flow/spare_dump.tcl > $(@:.json=.log) 2>&1 || { tail -20 $(@:.json=.log); exit 1; }
+eco-spare-report: $(call spare_dump,$(ECO),8_eco)
+	python3 flow/spare_report.py $(TOP) $< --used $(eco_dir)/spares_used.txt
+own_eco_checks += eco-spare-report
+endif
 .PHONY: $(own_eco_checks)
 
-# Copy the built views of ECO 1 over the committed ones
+# Copy the built views of the ECO over the committed ones
 release-eco-views: $(eco_libs)
 	@mkdir -p views
 	cp $(eco_libs) views/
@@ -654,7 +697,7 @@ endif
 
 # Whole sign-off of one configuration, engine first because the top takes
 # its views, then the project's own checks of what sign-off does not
-# measure, then the same for ECO 1. Every step runs, and the target fails if
+# measure, then the same for the release's ECO. Every step runs, and the target fails if
 # any one failed.
 # A top's whole sign-off holds 10 to 20 GB, so at most two run at a time
 # among the configurations that make signoff runs side by side; a third was
@@ -671,7 +714,7 @@ done; \
 [ $$code -eq 0 ]
 endef
 
-own_checks := slvt-share scan-shift xprop flat-timing clock-report rule-report floorplan-final readback views \
+own_checks := slvt-share scan-shift xprop reset-reach flat-timing clock-report rule-report floorplan-final readback views \
 	$(if $(SPARES),spares-placed spare-report abstract-as-released)
 signoff_jobs := $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 signoff-level: all
@@ -681,7 +724,7 @@ signoff-level: all
 	for check in $(own_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
-	$(if $(variant),,{ $(call top_signoff_run,signoff/$(ECO).toml); } || status=1;) \
+	$(if $(ECO),{ $(call top_signoff_run,signoff/$(ECO).toml); } || status=1;) \
 	for check in $(own_eco_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \

@@ -46,13 +46,6 @@ scheme = "qualified"
 from = ["u_grid_if.u_in_fifo.entries*", "u_grid_if.u_out_fifo.entries*"]
 reason = "a word is read only after the write pointer that covers it has passed sync_2ff"
 
-# Resets, asserted asynchronously and released through reset_sync in each domain
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_grid_n", "u_core_rst_sync.stage2", "u_grid_rst_sync.stage2", "u_grid_if.u_grid_rst_to_core.stage2"]
-modes = ["func"]
-reason = "each reset reaches the other domain only through the asynchronous clear of a reset_sync there"
-
 # Scan chains. The engines' scan_in pins are tied to 0 in the RTL and joined
 # to the top's chains by stitching.
 [[inserted]]

@@ -1,5 +1,5 @@
 # Top sign-off
-include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.release.toml"]
+include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.resets.toml", "signoff/masvingo_fft.release.toml"]
 design = "design.json"
 
 # Layout stage that the layout checks read

@@ -1,5 +1,5 @@
 # Top sign-off, 1.1 GHz speed grade
-include = ["signoff/masvingo_fft_1100.limits.toml", "signoff/masvingo_fft.common.toml"]
+include = ["signoff/masvingo_fft_1100.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.resets.toml"]
 design = "designs/masvingo_fft_1100.json"
 
 # Layout stage that the layout checks read

@@ -1,5 +1,5 @@
 # Sign-off of ECO 1 on the released top: drop counters cleared by a write
-include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.release.toml"]
+include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.resets.toml", "signoff/masvingo_fft.release.toml"]
 design = "build/masvingo_fft_eco1/src/design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Top sign-off, release 1.3 with spare cells
-include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml"]
+include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.resets.toml"]
 design = "designs/masvingo_fft_spare.json"
 
 # Layout stage that the layout checks read

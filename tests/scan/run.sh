@@ -13,6 +13,16 @@ declare -A level_dir=([$engine]=${SCAN_ENGINE_DIR:-build/$engine} [$top]=${SCAN_
 export FOUR_STATE_THREADS=${FOUR_STATE_THREADS:-2}
 # The top's netlist can be another layout of it with the same chains, as an ECO's
 top_netlist=${SCAN_TOP_NETLIST:-${level_dir[$top]}/7_final.v}
+# An ECO that links registers into a chain gives its own chain list
+top_chains=${SCAN_TOP_CHAINS:-${level_dir[$top]}/scan_chains.txt}
+
+chain_list() {
+  if [ "$1" = "$top" ]; then
+    echo "$top_chains"
+  else
+    echo "${level_dir[$1]}/scan_chains.txt"
+  fi
+}
 
 case "${1:-}" in
   "") mode=check ;;
@@ -34,7 +44,7 @@ if [ ! -d "$kit_models" ]; then
   fail "no cell models in $kit_models"
 fi
 for level in $engine $top; do
-  for file in ${level_dir[$level]}/7_final.v ${level_dir[$level]}/scan_chains.txt $top_netlist; do
+  for file in ${level_dir[$level]}/7_final.v $(chain_list $level) $top_netlist; do
     if [ ! -f "$file" ]; then
       fail "no $file, so route $level first"
     fi
@@ -70,7 +80,7 @@ trace() {
   fi
   mkdir -p "$directory"
   rm -f "$directory/chains.plus"
-  python3 tests/scan/chains.py --top "$level" --chains "${level_dir[$level]}/scan_chains.txt" "${block_options[@]}" \
+  python3 tests/scan/chains.py --top "$level" --chains "$(chain_list $level)" "${block_options[@]}" \
     --models $(cat "$model_list") --plusargs "$directory/chains.plus" "$@" > "$directory/trace.log" 2>&1
   local status=$?
   cat "$directory/trace.log"
