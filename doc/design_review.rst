@@ -483,3 +483,101 @@ could not fail. It is now judged on the placed layout against the
 release's placed layout of the same level (``make SPARES=1
 spares-placed``), and fails on a small case 1.22 points over
 (``tests/flow/run.sh``).
+
+Review of ECO 2
+---------------
+
+The change of release 1.4 was reviewed in the same way, from the
+requirements and the changed plan, interface and integration notes alone:
+the grid reset's ``clk_core`` copy taken through two more flip-flops, the
+lap gate after a grid reset, and the router's output-credit contract. Its
+findings and their outcome follow. The credit arithmetic (``C - 5``
+cycles), the capture of a grid reset pulse of any width and phase, the
+Gray pointers across a grid reset, the first beat after a reset and the
+overlap of both resets were worked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - For two or three ``clk_core`` cycles after ``rst_grid_n`` falls, the
+       ``clk_core`` side still takes beats from the input FIFO and hands
+       staging packets to the output FIFO, which the specification said
+       were dropped or delivered after the reset.
+     - medium
+     - The FIFO words are not reset, so the beats taken are the ones
+       written. The Grid port and Resets sections now say that the
+       ``clk_core`` side takes the reset two or three cycles after the
+       fall, that it can still take beats until then, and that a result
+       packet handed to the output FIFO in that time is lost.
+     - ``test=grid_reset_in`` and ``test=grid_reset_out`` of the ECO's
+       bench, which check every fragment and beat around their resets;
+       the equivalence of the ECO's layout with its RTL.
+   * - E2
+     - A grid reset in the middle of a lap whose pass has already started:
+       the resent fragment 0 waits two passes ahead on its VC, the rest of
+       the lap waits behind it, and the exchange stalls.
+     - high
+     - Known limit of every release, not a change of function: the
+       integration notes now make it a rule of use that a grid reset comes
+       only while a lap is given and before its pass has started.
+     - None. Listed as a weakness.
+   * - E3
+     - Whether a lap is cut was undefined when its fragment 0 leaves after
+       the fall, and one reading held the resent lap at the gate for a
+       ``LAST`` pass that needs it.
+     - high
+     - The lap counts as cut when fragment 0 left before the ``clk_core``
+       side took the reset, and fragments that leave after the fall never
+       count as a new lap's fragment 0 (Grid port).
+     - ``test=grid_reset_in``, part ``lap_cut`` (the cut lap's fragment 0
+       leaves again within 200 cycles and the lap goes out in full).
+   * - E4
+     - A reset near fragment 511: the tiles cannot see whether the last
+       fragment had left, and so whether to give the lap again.
+     - high
+     - Rule of use: assert ``rst_grid_n`` only between beat 0 and beat
+       1023 of a lap, and then give that lap again in full (integration
+       notes, Grid port).
+     - None. Listed as a weakness.
+   * - E5
+     - The output-credit contract was a rule of use for correct results,
+       while a router cannot keep it under contention, and a slower
+       return only costs throughput.
+     - medium
+     - The contract holds without contention and sets the dimension time
+       only (Network link); the rules of use keep the VCs apart.
+     - ``test=workload`` at 15 credits and 10 cycles, and at 8 and 3, 13
+       and 8, and 1 cycle by plusargs; at 8 credits and 8 cycles it fails.
+   * - E6
+     - A router that returns credits for flits sent before a core reset
+       adds them to its fresh grant, over the 15 that the block counts.
+     - high
+     - The router returns no credit for a flit sent before the reset
+       (Network link, Rules of use).
+     - The bench's router keeps the rule: ``test=core_reset`` clears
+       its counts and grants afresh after each reset. A router that
+       breaks it is not modelled.
+   * - E7
+     - The release of the ``clk_core`` side after a grid reset was read
+       from the pin, which the text allowed.
+     - medium
+     - The Resets section now says that the ``clk_core`` copy is taken
+       from the ``clk_grid`` synchronizer's output, and that the
+       ``clk_core`` side leaves the reset at the fourth ``clk_core`` edge
+       after the grid domain has.
+     - ``test=grid_reset_in`` and ``test=grid_reset_out``.
+   * - E8
+     - The release notes and the integration notes had no release 1.4, and
+       the integration notes' Grid port told the tiles nothing about a
+       grid reset.
+     - low
+     - Release 1.4 is in both, and the Grid port section says what the
+       tiles give again.
+     - None.

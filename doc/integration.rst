@@ -169,10 +169,12 @@ levels, so that a later functional fix can be made in the metal layers
 alone. Its function is release 1.1's, ECO 1 included, and it keeps the
 outline and every pin of release 1.1. The abstract written from its routed
 layout is the committed ``views/masvingo_fft.lef`` byte for byte, and its
-sign-off fails if it is not. Take release 1.3 for a new tape-out at 1.0 GHz:
-it behaves as release 1.1 at the ports and takes the same node floorplan,
-and only it can be changed without new base layers. Releases 1.0 and 1.1
-stay valid for the nodes that have placed them.
+sign-off fails if it is not. It behaves as release 1.1 at the ports and
+takes the same node floorplan, and only it can be changed without new base
+layers. For a new tape-out at 1.0 GHz take release 1.4, which is release
+1.3 with ECO 2 in its metal layers. Releases 1.0 and 1.1 stay valid for
+the nodes that have placed them, with the grid reset faults that release
+1.4 mends.
 
 =====================================  ===========================================
 release 1.3 view                       use
@@ -234,10 +236,10 @@ about a fifth to spare.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-No metal-only change has yet been made on release 1.3. It is made on the
-routed database of the level that changes (``build/fft_engine_spare/7_final.odb``
-or ``build/masvingo_fft_spare/7_final.odb``) and touches nothing but wires
-and vias:
+A metal-only change is made on the routed database of the level that
+changes (``build/fft_engine_spare/7_final.odb`` or
+``build/masvingo_fft_spare/7_final.odb``) and touches nothing but wires
+and vias. ECO 2 (release 1.4, ``eco/eco2/eco.tcl``) is made this way:
 
 #. Pick free spares near the logic that changes from the spare report,
    and list them, one instance name a line, in the change's list of used
@@ -264,9 +266,61 @@ and vias:
    FILE`` on the dump that ``flow/spare_dump.tcl`` writes from the
    changed database). It holds each listed spare to the rules of ordinary
    logic, fails on any spare that drives a load but is not listed, and
-   still demands reach and kinds of the spares left free.
+   still demands reach and kinds of the spares left free. Take a spare
+   flip-flop from a group that keeps another one on the same clock, or
+   check the reach before you route: the first try of ECO 2 took the only
+   ``clk_core`` spare flip-flop of two neighbouring groups, and 351
+   flip-flops were left beyond 30 um of a free one.
 
 The speed grade has no spare cells in this release.
+
+Release 1.4, ECO 2
+------------------
+
+Release 1.4 is release 1.3 changed in its metal layers alone by ECO 2,
+with eight of its top's spare cells. It mends two faults of the grid
+reset that releases 1.0 to 1.3 share:
+
+* Every grid reset opened the lap gate for the next lap, so a lap that
+  the tiles had started early left at once and the next transform could
+  be lost. A grid reset now opens the gate only for a lap that it cut
+  (see Grid port).
+* The ``clk_core`` copy of the grid reset clears at once, and it gated the
+  transmit arbiter and the staging records, which it does not reset, at
+  any phase of ``clk_core``. A credit count, a packet on the link or a
+  staging record could then take the fall in some registers and not in
+  others. The copy now passes two ``clk_core`` flip-flops first, so the
+  ``clk_core`` side takes a grid reset two or three cycles after the fall
+  and only at a clock edge.
+
+Take release 1.4 wherever release 1.3 would go. It keeps release 1.3's
+outline, pins, cells and places, so the abstract is the committed
+``views/masvingo_fft.lef`` byte for byte, the engine is release 1.3's,
+and only the top's wires, vias and timing views change:
+
+=====================================  ===========================================
+release 1.4 view                       use
+=====================================  ===========================================
+``masvingo_fft.lef``                   unchanged, keep the one you placed
+``masvingo_fft_eco2_func_ss.lib``      functional mode at SS, and likewise
+                                       ``_tt`` and ``_ff``
+``masvingo_fft_eco2_shift_ss.lib``     scan shift at SS, and likewise ``_tt``
+                                       and ``_ff``
+=====================================  ===========================================
+
+``make SPARES=1 eco-handoff`` writes the rest of the hand-off under
+``build/views_masvingo_fft_eco2/``. The mean clock arrival at the block's
+registers is release 1.3's (169.5 ps on ``clk_core`` and 58.7 ps on
+``clk_grid`` at FF, 281.4 ps and 93.7 ps at SS), and the read-back of the
+views (``make SPARES=1 eco-readback``) leaves 351.0 ps of setup and
+45.3 ps of hold at the network input, and 185.5 ps of setup and 135.8 ps
+of hold at the grid output.
+
+The two spare flip-flops that now carry the grid reset are on scan chain
+0, which holds 4,491 flip-flops instead of 4,489. The spares that ECO 2
+used are listed in ``build/masvingo_fft_eco2/spares_used.txt``, and every
+flip-flop and logic cell of the top is still within 30 um of a free spare
+of its kind.
 
 Placement
 ---------
@@ -407,7 +461,9 @@ router must clear its credit counts for this port and stop sending. After
 release, the block grants 8 credits on each VC as 8 pulses and drops every
 flit of a VC until a header flit arrives on it. The block's own credit
 counters for the output start at 0, so the router must grant its credits
-after the reset too.
+after the reset too, and must return none for a flit that the block sent
+before the reset: a late one would add to the fresh grant, and a count
+over 15 stalls the VC.
 
 A reset of one node in the middle of a transform clears its landing records
 and its landed pencils, while its peers go on sending fragments of that
@@ -437,8 +493,8 @@ and starts a packet only with 3 credits, so a returned credit is usable 3
 cycles after its pulse. The router must grant ``C`` credits per VC, at least
 8 and at most the 15 that the block counts, and return each output credit
 within ``C - 5`` cycles of the cycle in which its flit is on ``net_out_*``
-(3 cycles with 8 credits, 10 with 15). A slower return leaves the link idle
-and lengthens the dimension time.
+(3 cycles with 8 credits, 10 with 15), without contention. A slower return
+leaves the link idle and lengthens the dimension time, but loses nothing.
 
 Grid port
 ---------
@@ -451,6 +507,17 @@ The tiles send one lap of 2,048 points for each transform. A lap after the
 first is taken only after the previous transform's last pass has started,
 so ``grid_in_ready`` can stay low for a whole pass if the tiles start the
 next lap early.
+
+A grid reset drops the lap in progress, and the tiles give it again in
+full. The block sends the copy at once when the reset cut the lap, that is
+when its fragment 0 had left before the ``clk_core`` side took the reset
+and its fragment 511 had not, and otherwise holds it at the gate like any
+later lap. The tiles cannot see from the ports when fragment 511 leaves,
+so assert ``rst_grid_n`` only while a lap is being given, after its beat 0
+and before its beat 1023 has been taken, and then give that lap again from
+beat 0. The copy also needs every pencil of the cut lap's pass still
+waiting: once that pass has started, resent fragments wait two passes
+ahead or are dropped as out of range, and the exchange can stall.
 
 Reset and configuration
 -----------------------
@@ -495,10 +562,13 @@ section named, in :doc:`interface` or in this chapter:
 * The map of an entry is written only while no pass of that entry can
   start, because a pass takes its three registers as they stand when its
   first pencil starts (Pass sequence, Where requests meet).
-* The router and the network keep the four VCs apart end to end. The router
-  grants the block ``C`` credits per VC, 8 <= ``C`` <= 15, and returns each
-  output credit within ``C - 5`` cycles of the cycle in which its flit is on
-  ``net_out_*`` (Network port, Network link).
+* The router and the network keep the four VCs apart end to end (Network
+  port, Network link).
+* After a core reset the router returns no credit for a flit that the block
+  sent before it (Network link).
+* A grid reset comes only while a lap is being given, before its last beat
+  and before its pass has started, and the tiles then give that lap again
+  in full (Grid port).
 * A reset of one node is a reset of its link, and every node of an exchange
   is reset together or only while the exchange is quiet (Network port,
   Resets).

@@ -244,16 +244,26 @@ after ``rst_core_n`` is sent as it arrives. Fragment 0 of every later lap
 is sent only after a pass with ``LAST`` set has started since fragment 0 of
 the lap before. Until then the beats wait in the input FIFO and
 ``grid_in_ready`` falls once it is full. ``GRID_TAG`` must be the ``NEXT``
-of that ``LAST`` pass. After ``rst_grid_n`` the next beat starts a first
-lap again, so a lap cut short by the reset can be sent again in full. Its
-fragments that had already landed are dropped as duplicates, as long as
-the pencils they belong to have not yet run. Once a pencil has been freed,
+of that ``LAST`` pass. After ``rst_grid_n`` the fragment count starts
+again at 0. A lap that the reset cut, whose fragment 0 had left before the
+``clk_core`` side took the reset and whose fragment 511 had not, is sent
+again at once and in full. Any other later lap still waits for its
+``LAST`` pass, and a ``LAST`` pass that starts during the reset opens the
+gate as at any other time. Fragments that leave after the fall belong to
+the cut lap and never count as the fragment 0 of a new one. Releases 1.0 to 1.3
+instead open the gate at every grid reset, so there a lap that waits
+behind it leaves at once and can lose the next transform (see
+:doc:`release`). Fragments of a resent lap that had already landed are
+dropped as duplicates, as long as the pencils they belong to have not yet
+run. Once a pencil has been freed,
 a resent fragment of it is out of range or waits as one two passes ahead,
 so a lap must be resent before its pass has started.
 
 When ``rst_grid_n`` falls, a grid fragment that has started on
 ``net_out_*`` is sent whole, while the beats in the input FIFO and a
-half-built fragment are dropped. A fragment whose two beats have left the
+half-built fragment are dropped. The ``clk_core`` side takes the reset two
+or three cycles after the fall (see `Resets`_), and until then it can still
+take beats from the input FIFO. A fragment whose two beats have left the
 input FIFO but which has not started on the link can be sent after the
 fall or dropped. Which of the two happens depends on the phase of the reset
 against both clocks, and either is correct. The fragments sent after the
@@ -337,7 +347,14 @@ engines take the core reset one edge after the top's own logic. The other
 domain learns of the release two of its own edges later, so
 ``grid_in_ready`` and ``grid_out_valid`` stay 0 for at least the first two
 ``clk_grid`` edges after the core domain has left a reset, even when
-``rst_grid_n`` stayed high.
+``rst_grid_n`` stayed high. The ``clk_core`` copy of the grid reset is
+taken from the ``clk_grid`` synchronizer's output and then passes two more
+``clk_core`` stages before it reaches the ``clk_core`` logic, so that side
+takes the reset only at a clock edge, the third or fourth after
+``rst_grid_n`` falls, and leaves it at the fourth ``clk_core`` edge after
+the grid domain has. In those two or three cycles after the fall, a result
+packet that staging hands to the output FIFO is lost with the FIFO's
+beats. Releases 1.0 to 1.3 lack these two stages.
 
 Register map
 ------------

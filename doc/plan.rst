@@ -364,7 +364,10 @@ contention, the specification's bound. On the output a returned credit can
 start a packet 3 cycles after its pulse, so the router's ``C`` credits per
 VC (8 to 15) keep the link busy only while each comes back within ``C - 5``
 cycles of the cycle in which its flit leaves, 3 cycles with 8 credits. A
-slower return than that costs throughput. The spreading boundary also grows
+slower return than that costs throughput. Release 1.4's bench runs the
+sustained workload at the slowest router that this allows, 15 credits
+returned 10 cycles after the flit, and gets the same 1,609 cycles mean as
+with a return in the next cycle; 8 credits at 8 cycles give 2,929. The spreading boundary also grows
 cycle for cycle with the network latency, and the mean by half as much.
 
 A single transform, from grid in to grid out, waits at each pass boundary
@@ -396,8 +399,14 @@ first stage. Clock gates (``clock_gate``), synchronizers (``sync_2ff``,
 ``reset_sync``) and SRAMs (``sram_256x64``) sit behind wrappers, and each
 clock gate's test enable is ``scan_en``.
 
-Crossings are Gray pointers and reset lines through ``sync_2ff``, and FIFO
-words qualified by them. They are bounded by ``set_max_delay`` of one
+Crossings are Gray pointers through ``sync_2ff``, FIFO words qualified by
+them, and the resets, each of which reaches the other domain only through
+the asynchronous clear of a ``reset_sync`` there. The ``clk_core`` copy of
+the grid reset clears at once, and the ``clk_core`` side runs on through a
+grid reset, so that copy passes a ``sync_2ff`` before any ``clk_core``
+logic reads it, and the logic that the grid reset does not clear (the
+transmit arbiter and the staging records) sees it change only at a clock
+edge. Releases 1.0 to 1.3 lack that ``sync_2ff``. The crossings are bounded by ``set_max_delay`` of one
 ``clk_core`` period with ``set_false_path -hold``. No multicycle or false
 path inside a clock is planned.
 

@@ -1,6 +1,88 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 changed in the metal layers of its top alone by
+ECO 2, with eight of its spare cells. It mends two faults of the grid reset
+that releases 1.0 to 1.3 keep:
+
+* A grid reset opened the lap gate for whatever lap came next, so a lap
+  that the tiles had started early left before the ``LAST`` pass that it
+  must wait for, its fragments were dropped as duplicates, and the next
+  transform was lost. A grid reset now opens the gate only for a lap that
+  it cut (:doc:`interface`, Grid port).
+* The ``clk_core`` copy of the grid reset clears at once and gated the
+  transmit arbiter and the staging records, which a grid reset does not
+  clear, at any phase of ``clk_core``. It now passes two ``clk_core``
+  flip-flops first (:doc:`plan`, Clocks, resets and modes).
+
+ECO 2's RTL is ``rtl/`` with ``eco/eco1/rtl.patch`` and
+``eco/eco2/rtl.patch`` applied in a copy, and its bench ``tb/`` with both
+ECOs' bench patches. ``make SPARES=1 eco`` makes the change on release
+1.3's routed top with ``eco/eco2/eco.tcl`` and runs the flow's finishing
+stage on it (*ECO 2 on release 1.3* in ``runs/``). The engine is release
+1.3's.
+
+=========================================  =========================================
+item                                       where
+=========================================  =========================================
+abstract                                   ``views/masvingo_fft.lef``, unchanged
+timing views of ``func`` and ``shift`` at  ``views/masvingo_fft_eco2_MODE_CORNER.lib``
+SS, TT and FF
+merged GDS, netlists of both levels, SPEF  ``build/views_masvingo_fft_eco2/`` after
+of each level and corner, SDC of each      ``make SPARES=1 eco-handoff``
+mode, rule report of the top
+spares used                                ``build/masvingo_fft_eco2/spares_used.txt``
+=========================================  =========================================
+
+=======================  ============================
+level                    verdict
+=======================  ============================
+``fft_engine_spare``     SIGNOFF PASS, 29 checks
+``masvingo_fft_eco2``    SIGNOFF PASS, 32 checks
+=======================  ============================
+
+The ECO's rows in ``runs/signoff.csv`` were written by a run with
+``--record`` of the checks that give them, and the whole run above then
+passed the record check against them. The engine's run is release 1.3's
+engine signed off again in the same build. These runs did not come from a
+``make signoff`` from a clean checkout. The project's own checks passed on
+the ECO's layout (*ECO 2 on release 1.3*, Results).
+
+========================================  ==========================================
+figure of release 1.4                     result
+========================================  ==========================================
+cells added, moved, removed, resized      0, 0, 0, 0 (the ECO's goals: 0)
+nets rerouted                             135, 28 of them touched by the change
+                                          (the ECO's goal: at most 150)
+setup slack, SS                           engine +57.1 ps, top +72.9 ps
+hold slack, FF                            engine +5.2 ps, top +6.9 ps
+flat timing, setup at SS and hold at FF   +57.1 ps, +5.1 ps
+insertion delay and skew, clk_core        305 to 365 ps, 60.0 ps
+static IR drop                            engine 0.69%, top 1.65% (VDD) and 1.50%
+                                          (VSS)
+power, sustained workload, TT             258.4 mW
+dimension time                            1,609 cycles mean, 1,685 worst, with a
+                                          router that grants 15 credits per VC and
+                                          returns each 10 cycles after its flit
+reset reach                               every reset copy reaches only logic that
+                                          it resets (releases 1.0 to 1.3: the grid
+                                          reset's reaches 10 registers of
+                                          ``u_net_tx`` and 8 of ``u_out_path``)
+spare reach                               logic 28.78 um, ``clk_core`` flip-flops
+                                          27.00 um, ``clk_grid`` 24.73 um (top)
+abstract                                  equal to release 1.1's, byte for byte
+========================================  ==========================================
+
+Open in release 1.4: the design rule draw of the whole run checked 31 of
+the 55 windows that the change touches, and the rest rest on the router's
+own rule check. The rules of use for a grid reset stand as in release 1.3:
+a reset that comes after a lap's pass has started can stall the exchange,
+and the tiles must assert it only between beat 0 and beat 1023 of a lap
+(:doc:`integration`, Grid port).
+
 Release 1.3
 -----------
 
@@ -14,8 +96,8 @@ signoff`` from a clean checkout of commit 5d9c251, which changes only how
 that target schedules the top sign-offs, signed it off beside releases
 1.0, 1.1 and 1.2 (*Sign-off of releases 1.0 to 1.3 from a clean checkout*
 in ``runs/``). Its spare stage and its figures against release
-1.1 are recorded in *Spare cells of release 1.3*. No metal-only change has
-yet been made on it.
+1.1 are recorded in *Spare cells of release 1.3*. ECO 2, which makes
+release 1.4, is the first metal-only change made on it.
 
 ``make SPARES=1`` picks its design files (``designs/fft_engine_spare.json``
 and ``designs/masvingo_fft_spare.json``), sign-off configurations
@@ -76,10 +158,9 @@ abstract                                  equal to release 1.1's, byte for byte,
 
 Open in release 1.3: nothing in ``signoff/pending``. The design rule draws
 are sampled, as for the other releases (*Spare cells of release 1.3*,
-Design rule draws). The rules for a used spare have run only on broken
-copies of the report's input and on its small cases, since no change has
-used a spare yet. The speed grade has no spare cells in this release. The
-weaknesses of release 1.1 hold for release 1.3 as well.
+Design rule draws). The speed grade has no spare cells in this release.
+The weaknesses of release 1.1 hold for release 1.3 as well, and so do the
+two faults of the grid reset that release 1.4 mends.
 
 Release 1.2
 -----------

@@ -66,6 +66,7 @@ run                                         stage         WNS (ps)  TNS      hol
 :doc:`signoff_6` (top, 1100)                sign-off      +49.4     0        +5.2    1           0      60,988
 :doc:`signoff_6` (engine, spares)           sign-off      +57.1     0        +5.2    n/a         0      6,390
 :doc:`signoff_6` (top, spares)              sign-off      +75.7     0        +6.9    n/a         0      61,283
+:doc:`masvingo_fft_eco2`                    ECO           +72.9     0        +6.9    n/a         0      61,283
 ==========================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
@@ -92,7 +93,9 @@ The top's -75.6 ps there is one path inside ``u_net_rx`` that the placement
 before the spares already had, and which the clock stage's repair closes.
 The overflow column has no figure for these runs. :doc:`signoff_6` signed
 off releases 1.0 to 1.3 together from a clean checkout, with the same
-figures as the runs that froze each layout.
+figures as the runs that froze each layout. :doc:`masvingo_fft_eco2` is ECO 2 on
+release 1.3's top, made with its spare cells in the metal layers alone,
+which makes release 1.4.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which

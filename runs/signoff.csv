@@ -110,6 +110,25 @@ masvingo_fft_eco1,setup_slack_ns,0.069773
 masvingo_fft_eco1,synth_cells,48992
 masvingo_fft_eco1,timed_endpoints,52066
 masvingo_fft_eco1,wire_length_um,539455
+masvingo_fft_eco2,bench_dimension_cycles,1609
+masvingo_fft_eco2,bench_dimension_cycles_pencil,1536
+masvingo_fft_eco2,bench_dimension_cycles_pencil_worst,1536
+masvingo_fft_eco2,bench_dimension_cycles_worst,1685
+masvingo_fft_eco2,bench_last_pass_cycles,1912
+masvingo_fft_eco2,bench_transform_cycles,6836
+masvingo_fft_eco2,cell_area_um2,10486.4
+masvingo_fft_eco2,core_area_um2,73049.3
+masvingo_fft_eco2,die_area_um2,74246
+masvingo_fft_eco2,excepted_endpoints,1640
+masvingo_fft_eco2,exceptions,7
+masvingo_fft_eco2,hold_slack_ns,0.006921
+masvingo_fft_eco2,max_delays_ns,1
+masvingo_fft_eco2,period_ns,1
+masvingo_fft_eco2,power_mw,258.394
+masvingo_fft_eco2,setup_slack_ns,0.072894
+masvingo_fft_eco2,synth_cells,49005
+masvingo_fft_eco2,timed_endpoints,52074
+masvingo_fft_eco2,wire_length_um,559537
 masvingo_fft_spare,bench_dimension_cycles,1609
 masvingo_fft_spare,bench_dimension_cycles_pencil,1536
 masvingo_fft_spare,bench_dimension_cycles_pencil_worst,1536
