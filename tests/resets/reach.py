@@ -642,6 +642,17 @@ class Check:
                     loose.append((word, position))
         return loose
 
+    # Whether no write port can write the given bits of a memory: every
+    # write enable of those bits is 0
+    def memory_held(self, name, values, bits):
+        memory = self.memories[name]
+        connections = memory.connections
+        for write_port in range(memory.write_ports):
+            enables = connections["WR_EN"][write_port * memory.width:(write_port + 1) * memory.width]
+            if any(self.value(values, enables[position]) != 0 for position in bits):
+                return False
+        return True
+
     def path(self, parent, bit):
         steps = []
         while parent.get(bit):
@@ -704,6 +715,26 @@ def memory_label(name, memory, loose):
     return " ".join(texts)
 
 
+# Memories that a reset may hold rather than reset, one a line: the memory's
+# instance path, then the reason why holding its words is safe. '#' starts a
+# comment. A line without a reason is refused.
+def read_held(path):
+    held = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the held list: {error}")
+    for number_, line in enumerate(lines, 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        parts = text.split(None, 1)
+        if len(parts) != 2:
+            fail(f"{path}:{number_}: a held memory needs its reason: {line.strip()}")
+        held[parts[0]] = parts[1]
+    return held
+
+
 def unit_of(netlist, name):
     scope = netlist.cell_scope[name]
     return scope.split(".")[0] if scope else "(top)"
@@ -757,9 +788,11 @@ def first_stage_only(netlist, check, scope, bits):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: reach.py NETLIST_JSON TOP REPORT")
-    netlist_path, top, report_path = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: reach.py NETLIST_JSON TOP REPORT [HELD_LIST]")
+    netlist_path, top, report_path = sys.argv[1:4]
+    held_list = read_held(sys.argv[4]) if len(sys.argv) == 5 else {}
+    held_used = set()
     report = open(report_path, "w")
 
     def say(line, detail=None):
@@ -836,6 +869,7 @@ def main():
         reset_bits = 0
         reset_registers = 0
         findings = defaultdict(list)
+        held = {}
         for name, reached in sorted(sinks.items()):
             try:
                 if name in check.memories:
@@ -851,7 +885,15 @@ def main():
                     loose = check.memory_state(name, values, sorted(bits))
                     total = memory.size * len(bits)
                     via = min(bit for _, _, bit in reached)
-                    if loose:
+                    cleaned = name.replace("$flatten", "").replace("\\", "")
+                    if loose and cleaned in held_list:
+                        held_used.add(cleaned)
+                        if check.memory_held(name, values, sorted(bits)):
+                            held[cleaned] = held_list[cleaned]
+                            continue
+                        label = memory_label(name, memory, loose) + " (listed as held, but written under the reset)"
+                        findings[unit_of(netlist, name)].append((label, len(loose), via))
+                    elif loose:
                         label = memory_label(name, memory, loose)
                         findings[unit_of(netlist, name)].append((label, len(loose), via))
                     else:
@@ -885,6 +927,8 @@ def main():
         if inputs:
             summary += f", is taken in by {', '.join(inputs)}"
         say(summary)
+        for name, reason in sorted(held.items()):
+            say(f"  holds {name}, whose writes it stops and which it does not reset, as listed: {reason}")
         for name, ports in sorted(boxes.items()):
             cell_type = netlist.cells[name]["type"]
             cleaned = name.replace("$flatten", "").replace("\\", "")
@@ -896,6 +940,10 @@ def main():
                 say(f"    {label}", [f"via {' > '.join(check.path(parent, via))}"])
             print(f"resets:     first via {' > '.join(check.path(parent, items[0][2]))}")
             failed = True
+
+    for name in sorted(set(held_list) - held_used):
+        say(f"the held list names {name}, which no reset output reaches as a memory that it does not reset")
+        failed = True
 
     report.close()
     print(f"resets: full report in {report_path}")

@@ -29,7 +29,7 @@ if [ "${1:-}" = "--self-test" ]; then
   "macros": []
 }
 EOF
-    RESETS_BUILD=$case_build "$0" "$case_build/design.json" > "$case_build/run.log" 2>&1
+    RESETS_BUILD=$case_build RESETS_HELD=$cases/${variant}_held.txt "$0" "$case_build/design.json" > "$case_build/run.log" 2>&1
     echo $? > "$case_build/status"
     echo "resets: self-test, $variant case"
     sed 's/^/  /' "$case_build/run.log"
@@ -57,12 +57,18 @@ EOF
   expect bad u_b_rst_to_a "u_counter.count[7:0]"
   expect bad u_b_rst_to_a "u_table.slots[0:3][3:0]"
   expect bad u_b_rst_to_a "u_hold.value[7:0]"
+  expect bad u_b_rst_to_a "u_store.words[0:3][3:0] (listed as held, but written under the reset)"
+  refuse bad u_a_rst_sync "u_store"
+  refuse bad u_a_rst_sync "holds u_store.words"
+  grep -qF "resets: the held list names u_nowhere.words, which no reset output reaches" "$build/self_test/bad/run.log" \
+    || fail "the bad case does not report the held list's memory that it lacks"
 
   [ "$(cat "$build/self_test/good/status")" = 0 ] || fail "the good case did not pass"
   tail -n 1 "$build/self_test/good/run.log" | grep -qx "resets: PASS" || fail "the good case did not end in PASS"
   expect good u_b_rst_sync "clears u_b_rst_to_a"
   expect good u_b_rst_to_a "is taken in by u_b_at_a_sync"
   expect good u_a_rst_sync "resets 3 registers (32 bits)"
+  expect good u_a_rst_sync "holds u_store.words, whose writes it stops and which it does not reset, as listed"
   echo "resets: self-test PASS, the bad case failed on its registers and the good case passed"
   exit 0
 fi
@@ -90,8 +96,15 @@ fi
 [ -s "$build/netlist.json" ] || fail "elaboration wrote no netlist"
 echo "resets: elaborated $top in $((SECONDS - start)) s"
 
-# Walk each reset output's fan-out
-python3 tests/resets/reach.py "$build/netlist.json" "$top" "$build/report.txt"
+# Walk each reset output's fan-out, with the memories that a reset may hold
+# rather than reset
+held=()
+if [ -n "${RESETS_HELD:-}" ]; then
+  [ -f "$RESETS_HELD" ] || fail "no held list $RESETS_HELD"
+  echo "resets: held list $RESETS_HELD"
+  held=("$RESETS_HELD")
+fi
+python3 tests/resets/reach.py "$build/netlist.json" "$top" "$build/report.txt" "${held[@]}"
 status=$?
 echo "resets: run time $((SECONDS - start)) s"
 if [ $status -ne 0 ]; then

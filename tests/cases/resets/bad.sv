@@ -10,7 +10,8 @@ module resets_bad (
   input  logic [7:0] data_in,
   output logic [7:0] count_out,
   output logic [7:0] hold_out,
-  output logic [3:0] table_out
+  output logic [3:0] table_out,
+  output logic [3:0] store_out
 );
 
   logic a_rst_n;
@@ -60,6 +61,15 @@ module resets_bad (
     .slot  (slot),
     .data  (data_in[3:0]),
     .read  (table_out)
+  );
+
+  // Words listed as held, which the B reset's copy does not stop writing
+  resets_bad_store u_store (
+    .clk   (clk_a),
+    .write (b_at_a_n ^ start),
+    .slot  (slot),
+    .data  (data_in[3:0]),
+    .read  (store_out)
   );
 
 endmodule
@@ -118,5 +128,25 @@ module resets_bad_table (
   end
 
   assign read = slots[slot];
+
+endmodule
+
+module resets_bad_store (
+  input  logic       clk,
+  input  logic       write,
+  input  logic [1:0] slot,
+  input  logic [3:0] data,
+  output logic [3:0] read
+);
+
+  logic [3:0] words [4];
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      words[slot] <= data;
+    end
+  end
+
+  assign read = words[slot];
 
 endmodule

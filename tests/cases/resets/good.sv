@@ -12,7 +12,8 @@ module resets_good (
   output logic [7:0] count_out,
   output logic [7:0] hold_out,
   output logic [3:0] table_out,
-  output logic [7:0] count_b_out
+  output logic [7:0] count_b_out,
+  output logic [3:0] store_out
 );
 
   logic a_rst_n;
@@ -84,6 +85,15 @@ module resets_good (
     .count (count_b_out)
   );
 
+  // Words that the A reset holds, listed as such
+  resets_good_store u_store (
+    .clk   (clk_a),
+    .write (a_rst_n && start),
+    .slot  (slot),
+    .data  (data_in[3:0]),
+    .read  (store_out)
+  );
+
 endmodule
 
 module resets_good_counter (
@@ -147,5 +157,25 @@ module resets_good_table (
   end
 
   assign read = slots[slot];
+
+endmodule
+
+module resets_good_store (
+  input  logic       clk,
+  input  logic       write,
+  input  logic [1:0] slot,
+  input  logic [3:0] data,
+  output logic [3:0] read
+);
+
+  logic [3:0] words [4];
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      words[slot] <= data;
+    end
+  end
+
+  assign read = words[slot];
 
 endmodule
