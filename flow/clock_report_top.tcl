@@ -60,6 +60,59 @@ proc boundary_registers {partition_names} {
   return $names
 }
 
+# Spread of the boundary registers' late clock arrival from the partitions'
+# mean, measured as the report below measures it. Returns {low high}, or
+# nothing where the level has no partition or no boundary register.
+proc boundary_spread {port scene block_reports} {
+  set block [ord::get_db_block]
+  set tree [walk_clock_net [[$block findBTerm $port] getNet]]
+  set block_sinks {}
+  foreach {master path} $block_reports {
+    dict set block_sinks $master [read_block_clock_report $path]
+  }
+
+  # Time the partitions' clock pins first, since they name the boundary
+  set block_values {}
+  set partitions {}
+  set top_sinks {}
+  foreach iterm [dict get $tree sinks] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![dict exists $block_sinks $master]} {
+      lappend top_sinks $iterm
+      continue
+    }
+    set arrival [rise_arrival $iterm $scene]
+    if {$arrival eq {}} {
+      continue
+    }
+    lappend partitions [string map {\\ {}} [[$iterm getInst] getName]]
+    foreach sink [dict get $block_sinks $master] {
+      lappend block_values [expr {[lindex $arrival 1] + [lindex $sink 3]}]
+    }
+  }
+  if {[llength $block_values] == 0} {
+    return {}
+  }
+  set block_mean [expr {[tcl::mathop::+ {*}$block_values] / [llength $block_values]}]
+
+  # Time the top's registers that talk to a partition pin
+  set boundary [boundary_registers [lsort -unique $partitions]]
+  set offsets {}
+  foreach iterm $top_sinks {
+    if {![dict exists $boundary [file dirname [pin_name $iterm]]]} {
+      continue
+    }
+    set arrival [rise_arrival $iterm $scene]
+    if {$arrival ne {}} {
+      lappend offsets [expr {[lindex $arrival 1] - $block_mean}]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 # Measure the insertion delay of a clock port at every sink through the
 # hierarchy. A top sink is timed here. A partition's sink is the arrival at
 # the partition's clock pin plus that sink's own latency from the

@@ -52,6 +52,9 @@ set tree_defaults {
   clock_skew_limit 100
   setup_margin 10
   hold_margin 5
+  boundary_guard 5
+  partition_delay_limit 3
+  partition_delay_buffers {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_R}
 }
 dict for {name value} $tree_defaults {
   if {![info exists $name]} {
@@ -167,6 +170,73 @@ if {[llength $spare_pins] > 0} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+
+# Delay the partitions' clock pins where the tree left the top's boundary
+# registers within the guard of the late end of their window. The tree
+# builder balances the top's registers to the engine view's clock tree path,
+# not to the mean of the engine's registers, so where they land in the
+# window changes from one netlist to the next. Each stage puts a buffer in
+# front of every partition's clock pin, of the kind that brings the
+# registers nearest the window's middle with the guard kept at both ends.
+if {[info exists block_clock_reports]} {
+  source $flow_dir/clock_report_top.tcl
+  lassign $boundary_window window_low window_high
+  set window_middle [expr {($window_low + $window_high) / 2.0}]
+  set dbu [$block getDbUnitsPerMicron]
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $block_clock_reports [[$inst getMaster] getName]]} {
+      lappend partition_pins [$inst findITerm $clock_port]
+    }
+  }
+  set spread [boundary_spread $clock_port slow $block_clock_reports]
+  set delay_stages 0
+  while {$spread ne {} && [lindex $spread 1] > $window_high - $boundary_guard} {
+    puts [format "cts: boundary registers %+.1f to %+.1f ps from the partitions' mean, %d delay stages" \
+      {*}$spread $delay_stages]
+    if {$delay_stages == $partition_delay_limit} {
+      puts "cts: the partitions' clock pins already have $delay_stages delay stages, the most allowed"
+      break
+    }
+    set stage {}
+    foreach iterm $partition_pins {
+      lassign [pin_center $iterm] pin_x pin_y
+      lappend stage [insert_buffer -buffer_cell [lindex $partition_delay_buffers 0] -load_pins [sta_pin $iterm] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clkbuf_partition -net_name clknet_partition]
+    }
+    incr delay_stages
+
+    # Try each kind on the stage and keep the best
+    set best {}
+    foreach master_name $partition_delay_buffers {
+      set master [[ord::get_db] findMaster $master_name]
+      foreach buffer $stage {
+        [$block findInst [get_full_name $buffer]] swapMaster $master
+      }
+      estimate_parasitics -placement
+      set trial [boundary_spread $clock_port slow $block_clock_reports]
+      lassign $trial low high
+      set inside [expr {$low >= $window_low + $boundary_guard && $high <= $window_high - $boundary_guard}]
+      set distance [expr {abs(($low + $high) / 2.0 - $window_middle)}]
+      puts [format "cts:   %s gives %+.1f to %+.1f ps" $master_name $low $high]
+      if {$best eq {} || ($inside && ![lindex $best 1]) || ($inside == [lindex $best 1] && $distance < [lindex $best 2])} {
+        set best [list $master $inside $distance $trial]
+      }
+    }
+    foreach buffer $stage {
+      [$block findInst [get_full_name $buffer]] swapMaster [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    set spread [lindex $best 3]
+    puts [format "cts: delay stage %d of %s on %d partition clock pins" $delay_stages \
+      [[lindex $best 0] getName] [llength $partition_pins]]
+  }
+  if {$spread ne {}} {
+    puts [format "cts: boundary registers %+.1f to %+.1f ps from the partitions' mean, %d delay stages" \
+      {*}$spread $delay_stages]
+  }
+}
 
 # Report the tree before repair
 report_clock_tree_summary cts_built $clock_port

@@ -256,6 +256,110 @@ proc inside_rows {bottom left right} {
   return 0
 }
 
+proc padded_width_of {inst} {
+  return [expr {[[$inst getMaster] getWidth] + 2 * [padding_of $inst]}]
+}
+
+# Left edge of a fixed cell that the span from left to right covers, or nothing
+proc fixed_overlap_left {bottom left right} {
+  global fixed_spans
+  if {![dict exists $fixed_spans $bottom]} {
+    return {}
+  }
+  foreach span [dict get $fixed_spans $bottom] {
+    lassign $span fixed_left fixed_right
+    if {$left < $fixed_right && $right > $fixed_left} {
+      return $fixed_left
+    }
+  }
+  return {}
+}
+
+# Farthest distance in x of a span's centre from the site
+proc spread_of {spans x} {
+  global dbu
+  set spread 0.0
+  foreach span $spans {
+    lassign $span left right
+    set spread [expr {max($spread, abs(($left + $right) / 2.0 - $x * $dbu))}]
+  }
+  return $spread
+}
+
+# Spans of a row's cells, padding included, laid from the left end of a row
+# centred on the site, each pushed right past fixed cells
+proc row_from_left {group bottom cells x} {
+  global dbu site_origin site_width
+  set padded_width 0
+  foreach inst $cells {
+    incr padded_width [padded_width_of $inst]
+  }
+  set left [expr {round($x * $dbu) - $padded_width / 2}]
+  set left [expr {$left - ($left - $site_origin) % $site_width}]
+  set spans {}
+  foreach inst $cells {
+    set right [expr {$left + [padded_width_of $inst]}]
+    while {[set blocking [fixed_overlap $bottom $left $right]] ne {}} {
+      set right [expr {$blocking + $right - $left}]
+      set left $blocking
+    }
+    if {![inside_rows $bottom $left $right]} {
+      error "spares: group $group has no room in the row at y [microns $bottom] from x [microns $left] to [microns $right]"
+    }
+    lappend spans [list $left $right]
+    set left $right
+  }
+  return $spans
+}
+
+# Spans of a row's cells laid outwards from the site, each on the side where
+# it stands nearer to the site once pushed past fixed cells, the right side
+# on a tie
+proc row_from_centre {group bottom cells x} {
+  global dbu site_origin site_width
+  set centre [expr {round($x * $dbu)}]
+  set centre [expr {$centre - ($centre - $site_origin) % $site_width}]
+  set left_edge $centre
+  set right_edge $centre
+  set spans {}
+  foreach inst $cells {
+    set width [padded_width_of $inst]
+    set choices {}
+
+    # Try the right side, then the left
+    set left $right_edge
+    set right [expr {$left + $width}]
+    while {[set blocking [fixed_overlap $bottom $left $right]] ne {}} {
+      set left $blocking
+      set right [expr {$left + $width}]
+    }
+    if {[inside_rows $bottom $left $right]} {
+      lappend choices [list [expr {abs(($left + $right) / 2.0 - $x * $dbu)}] right $left $right]
+    }
+    set right $left_edge
+    set left [expr {$right - $width}]
+    while {[set blocking [fixed_overlap_left $bottom $left $right]] ne {}} {
+      set right $blocking
+      set left [expr {$right - $width}]
+    }
+    if {[inside_rows $bottom $left $right]} {
+      lappend choices [list [expr {abs(($left + $right) / 2.0 - $x * $dbu)}] left $left $right]
+    }
+    if {$choices eq {}} {
+      error "spares: group $group has no room in the row at y [microns $bottom] on either side of x [microns $centre]"
+    }
+
+    lassign [lindex [lsort -real -index 0 $choices] 0] - side left right
+    if {$side eq "right"} {
+      set right_edge $right
+    } else {
+      set left_edge $left
+    }
+    lappend spans [list $left $right]
+  }
+  return $spans
+}
+
 proc new_inst {name master_name} {
   global block db
   set master [$db findMaster $master_name]
@@ -348,27 +452,21 @@ foreach line $group_lines {
   for {set index 0} {$index < $group_rows} {incr index} {
     set row [lindex $rows [expr {$first_row + $index}]]
     set bottom [[$row getBBox] yMin]
-    set padded_width 0
-    foreach inst [lindex $row_cells $index] {
-      incr padded_width [expr {[[$inst getMaster] getWidth] + 2 * [padding_of $inst]}]
+    set row_cells_here [lindex $row_cells $index]
+    set spans [row_from_left $group $bottom $row_cells_here $x]
+
+    # Lay the row out again from the site outwards where a fixed cell, such
+    # as a tap under the site, pushed it past the margin
+    set row_offset [expr {abs($bottom + [[$row getBBox] dy] / 2.0 - $y * $dbu)}]
+    if {[spread_of $spans $x] + $row_offset > $spare_margin * $dbu} {
+      set spans [row_from_centre $group $bottom $row_cells_here $x]
     }
-    set left [expr {round($x * $dbu) - $padded_width / 2}]
-    set left [expr {$left - ($left - $site_origin) % $site_width}]
-    foreach inst [lindex $row_cells $index] {
-      set pad [padding_of $inst]
-      set right [expr {$left + [[$inst getMaster] getWidth] + 2 * $pad}]
-      while {[set blocking [fixed_overlap $bottom $left $right]] ne {}} {
-        set right [expr {$blocking + $right - $left}]
-        set left $blocking
-      }
-      if {![inside_rows $bottom $left $right]} {
-        error "spares: group $group has no room in the row at y [microns $bottom] from x [microns $left] to [microns $right]"
-      }
+    foreach inst $row_cells_here span $spans {
+      lassign $span left right
       $inst setOrient [$row getOrient]
-      $inst setLocation [expr {$left + $pad}] $bottom
+      $inst setLocation [expr {$left + [padding_of $inst]}] $bottom
       $inst setPlacementStatus FIRM
       dict lappend fixed_spans $bottom [list $left $right]
-      set left $right
     }
   }
 

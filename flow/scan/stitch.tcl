@@ -121,7 +121,9 @@ proc remove_tie_driver {net} {
 }
 
 # Disconnect a pin from the tie cell that held it in the RTL, and remove
-# the tie cell once it drives nothing
+# the tie cell once it drives nothing. Timing-driven placement can put
+# buffers between the tie cell and its loads: a buffer left driving nothing
+# goes too, and the tie cell behind it.
 proc detach_from_tie {term} {
   set net [$term getNet]
   if {$net eq "NULL"} {
@@ -138,7 +140,19 @@ proc detach_from_tie {term} {
     }
   }
   if {$loads == 0 && [llength [$net getBTerms]] == 0 && $tie ne {}} {
-    if {![string match TIE* [[$tie getMaster] getName]]} {
+    set master [[$tie getMaster] getName]
+    if {[string match BUF* $master]} {
+      set inputs {}
+      foreach other [$tie getITerms] {
+        if {[$other isInputSignal]} {
+          lappend inputs $other
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "scan: buffer [$tie getName] before [$term getName] has [llength $inputs] inputs"
+      }
+      detach_from_tie [lindex $inputs 0]
+    } elseif {![string match TIE* $master]} {
       error "scan: [$term getName] was driven by [$tie getName], not by a tie cell"
     }
     odb::dbInst_destroy $tie
