@@ -37,7 +37,7 @@ source $mfg_dir/padding.tcl
 # router does not count the reserved-track obstructions
 foreach {setting value} {
   reserved_adjustment 0.25 setup_margin 5 hold_margin 5 port_hold_margin 20 port_hold_buffer BUFx2_ASAP7_75t_R
-  clock_trunk_padding 6
+  clock_trunk_padding 6 trunk_repair_rounds 3
 } {
   if {![info exists $setting]} {
     set $setting $value
@@ -115,6 +115,70 @@ set_net_routing -layers $clock_layers [lmap net $trunk_nets {sta::find_net [$net
 puts "route: [llength $trunk_nets] trunk nets routed first"
 detailed_route -output_drc $build_dir/6_route.drc.rpt -verbose 1 \
   -first_nets [lmap net $trunk_nets {$net getName}]
+
+# Route again the trunk nets that left their layers away from a pin, where
+# a cell under a strap or a wire in the way forced a detour below them.
+# Each round takes the failing trunk nets and the signal nets within 1 um
+# of their failing shapes off, and routes the trunk nets first. The rule
+# report judges what is left.
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+set repair_lefs [concat $block_lef_files [lmap macro $macro_names {file join $platform_dir lef $macro.lef}]]
+proc find_net_named {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+for {set round 1} {1} {incr round} {
+  write_def $build_dir/6_route.trunk.def
+  if {[catch {exec $python $flow_dir/trunk_repair.py $level $build_dir/6_route.trunk.def \
+      $build_dir/6_route.trunk.txt {*}$repair_lefs 2>@1} listed]} {
+    puts $listed
+    error "route: the trunk nets could not be listed"
+  }
+  set handle [open $build_dir/6_route.trunk.txt]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set failing {}
+  set around {}
+  foreach line $lines {
+    if {$line eq {}} {
+      continue
+    }
+    lassign $line kind name
+    set net [find_net_named $block $name]
+    if {$net eq "NULL"} {
+      error "route: no net $name in the database"
+    }
+    if {$kind eq "trunk"} {
+      lappend failing $net
+    } else {
+      lappend around $net
+    }
+  }
+  if {[llength $failing] == 0} {
+    puts "route: every trunk net keeps to its layers but for the ways into pins"
+    break
+  }
+  if {$round > $trunk_repair_rounds} {
+    puts "route: [llength $failing] trunk nets still leave their layers after $trunk_repair_rounds repair rounds"
+    break
+  }
+  puts "route: repair round $round, [llength $failing] trunk nets below their layers away from a pin,\
+    [llength $around] signal nets around them routed again"
+  global_route -start_incremental
+  foreach net [concat $failing $around] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_net_routing -layers $clock_layers [lmap net $failing {sta::find_net [$net getName]}]
+  detailed_route -output_drc $build_dir/6_route.repair_$round.drc.rpt -verbose 1 \
+    -first_nets [lmap net $failing {$net getName}]
+}
+file delete $build_dir/6_route.trunk.def
 
 # Check the routes against the rules and the antenna rules. A report
 # that cannot be read counts as failed.

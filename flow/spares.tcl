@@ -175,7 +175,8 @@ puts "spares: $flop_count flops"
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 if {[catch {exec $python $flow_dir/spares/sites.py $spare_dir/regions.txt $spare_dir/plan.txt \
     --reach $spare_reach --capacity-reach $spare_capacity_reach --margin $spare_margin --grid $spare_grid \
-    --sample $spare_sample --main-clock $clock_port --room {*}$spare_room 2>@1} planned]} {
+    --sample $spare_sample --main-clock $clock_port --room {*}$spare_room \
+    --capacity-groups $spare_capacity_groups 2>@1} planned]} {
   puts $planned
   error "spares: the site plan failed"
 }

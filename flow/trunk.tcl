@@ -143,75 +143,87 @@ proc hold_trunk_cells {block ports layer_names margin_um pair_gap_um padding_sit
     }
   }
 
-  # Try moves of whole rows and sites, nearest first
-  set moves {}
-  for {set rows -12} {$rows <= 12} {incr rows} {
-    for {set sites -24} {$sites <= 24} {incr sites} {
-      lappend moves [list [expr {abs($rows) * $row_height + abs($sites) * $site_width}] \
-        [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
-    }
-  }
-  set moves [lsort -integer -index 0 $moves]
-  set reach [expr {12 * $row_height + 24 * $site_width + 2 * $pair_gap}]
-
-  # Move each cell that is not clear to the nearest clear place, among the
-  # cells already held
+  # Try moves of whole rows and sites, nearest first: within 12 rows and 24
+  # sites, then, for a cell that found no clear place there, within 24 rows
+  # and 240 sites, as a cell in a channel between partitions must go along it
   set held {}
   set moved {}
   set stuck {}
+  set pending {}
   foreach inst $trunk_cells {
-    if {[$inst isFixed]} {
-      continue
+    if {![$inst isFixed]} {
+      lappend pending $inst
     }
-    lassign [box_of $inst] x_low y_low x_high y_high
-    set near_bands {}
-    foreach band $bands {
-      lassign $band left low right high
-      if {$right > $x_low - $reach && $left < $x_high + $reach && $high > $y_low - $reach && $low < $y_high + $reach} {
-        lappend near_bands $band
-      }
-    }
-    set near_fixed {}
-    set held_boxes {}
-    foreach cell $held {
-      lassign [box_of $cell] left low right high
-      lappend held_boxes [list [expr {$left - 2 * $padding}] $low [expr {$right + 2 * $padding}] $high]
-    }
-    foreach other [concat $fixed $held_boxes] {
-      lassign $other left low right high
-      if {$right > $x_low - $reach && $left < $x_high + $reach && $high > $y_low - $reach && $low < $y_high + $reach} {
-        lappend near_fixed $other
-      }
-    }
-    set partner_boxes {}
-    if {[dict exists $partners [$inst getName]]} {
-      set partner_boxes [lmap other [dict get $partners [$inst getName]] {box_of $other}]
-    }
-    set found {}
-    foreach move $moves {
-      lassign $move distance dx dy
-      set box [list [expr {$x_low + $dx}] [expr {$y_low + $dy}] [expr {$x_high + $dx}] [expr {$y_high + $dy}]]
-      if {[trunk_place_clear $box $near_bands $near_fixed $partner_boxes $pair_gap $row_spans]} {
-        set found $move
-        break
-      }
-    }
-    if {$found eq {}} {
-      lappend stuck [$inst getName]
-      continue
-    }
-    lassign $found distance dx dy
-    if {$distance > 0} {
-      if {$dy != 0} {
-        $inst setOrient [lindex [dict get $row_spans [expr {$y_low + $dy}]] 0]
-      }
-      $inst setLocation [expr {$x_low + $dx}] [expr {$y_low + $dy}]
-      lappend moved [$inst getName]
-    }
-    $inst setPlacementStatus FIRM
-    lappend held $inst
   }
-  list $held $moved $stuck
+  foreach {row_range site_range} {12 24 24 240} {
+    set moves {}
+    for {set rows -$row_range} {$rows <= $row_range} {incr rows} {
+      for {set sites -$site_range} {$sites <= $site_range} {incr sites} {
+        lappend moves [list [expr {abs($rows) * $row_height + abs($sites) * $site_width}] \
+          [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+      }
+    }
+    set moves [lsort -integer -index 0 $moves]
+    set reach [expr {$row_range * $row_height + $site_range * $site_width + 2 * $pair_gap}]
+
+    # Move each cell that is not clear to the nearest clear place, among the
+    # cells already held
+    set stuck {}
+    foreach inst $pending {
+      lassign [box_of $inst] x_low y_low x_high y_high
+      set near_bands {}
+      foreach band $bands {
+        lassign $band left low right high
+        if {$right > $x_low - $reach && $left < $x_high + $reach && $high > $y_low - $reach && $low < $y_high + $reach} {
+          lappend near_bands $band
+        }
+      }
+      set near_fixed {}
+      set held_boxes {}
+      foreach cell $held {
+        lassign [box_of $cell] left low right high
+        lappend held_boxes [list [expr {$left - 2 * $padding}] $low [expr {$right + 2 * $padding}] $high]
+      }
+      foreach other [concat $fixed $held_boxes] {
+        lassign $other left low right high
+        if {$right > $x_low - $reach && $left < $x_high + $reach && $high > $y_low - $reach && $low < $y_high + $reach} {
+          lappend near_fixed $other
+        }
+      }
+      set partner_boxes {}
+      if {[dict exists $partners [$inst getName]]} {
+        set partner_boxes [lmap other [dict get $partners [$inst getName]] {box_of $other}]
+      }
+      set found {}
+      foreach move $moves {
+        lassign $move distance dx dy
+        set box [list [expr {$x_low + $dx}] [expr {$y_low + $dy}] [expr {$x_high + $dx}] [expr {$y_high + $dy}]]
+        if {[trunk_place_clear $box $near_bands $near_fixed $partner_boxes $pair_gap $row_spans]} {
+          set found $move
+          break
+        }
+      }
+      if {$found eq {}} {
+        lappend stuck $inst
+        continue
+      }
+      lassign $found distance dx dy
+      if {$distance > 0} {
+        if {$dy != 0} {
+          $inst setOrient [lindex [dict get $row_spans [expr {$y_low + $dy}]] 0]
+        }
+        $inst setLocation [expr {$x_low + $dx}] [expr {$y_low + $dy}]
+        lappend moved [$inst getName]
+      }
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+    set pending $stuck
+    if {[llength $pending] == 0} {
+      break
+    }
+  }
+  list $held $moved [lmap inst $stuck {$inst getName}]
 }
 
 proc release_cells {cells} {

@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--sample", type=float, required=True)
     parser.add_argument("--main-clock", required=True)
     parser.add_argument("--room", type=float, nargs=2, required=True, metavar=("HALF_WIDTH", "HALF_HEIGHT"))
+    parser.add_argument("--capacity-groups", type=int, default=0)
     args = parser.parse_args()
 
     regions = read_regions(args.regions)
@@ -191,8 +192,7 @@ def main():
     clock_counts = {}
     for _, _, clock in regions["flop"]:
         clock_counts[clock] = clock_counts.get(clock, 0) + 1
-    plan = []
-    for x, y in sites:
+    def clocks_near(x, y):
         near = {}
         for fx, fy, clock in regions["flop"]:
             if abs(fx - x) + abs(fy - y) <= radius:
@@ -204,10 +204,44 @@ def main():
             fail("the group at %.2f %.2f sees flops of %d clocks: %s" % (x, y, len(clocks), " ".join(clocks)))
         if len(clocks) == 1:
             clocks = clocks * 2
+        return clocks
+
+    plan = []
+    for x, y in sites:
+        clocks = clocks_near(x, y)
         weighted = any(abs(cx - x) + abs(cy - y) <= args.capacity_reach - args.margin
                        for cx, cy in regions["capacity"])
         weighted = weighted or any(abs(rx - x) + abs(ry - y) <= radius for rx, ry in regions["receive"])
         plan.append((x, y, weighted, clocks))
+
+    # Weighted groups whole within the capacity reach of the drop counters'
+    # centre. Where reach alone gave fewer than the capacity asks, add
+    # weighted groups there, each at the free site nearest the centre that
+    # stands two grid steps or more from every other group's site.
+    if args.capacity_groups and regions["capacity"]:
+        cx, cy = regions["capacity"][0]
+        limit = args.capacity_reach - args.margin
+        spacing = 2 * args.grid
+        inside = lambda x, y: abs(cx - x) + abs(cy - y) <= limit
+        count = sum(1 for x, y, weighted, _ in plan if weighted and inside(x, y))
+        reached = count
+        while count < args.capacity_groups:
+            best = None
+            for x, y in candidates:
+                if not inside(x, y):
+                    continue
+                if any(abs(px - x) + abs(py - y) < spacing for px, py, _, _ in plan):
+                    continue
+                distance = abs(cx - x) + abs(cy - y)
+                if best is None or distance < best[0]:
+                    best = (distance, x, y)
+            if best is None:
+                fail("no free site within %.1f um of the drop counters' centre for a weighted group" % limit)
+            _, x, y = best
+            plan.append((x, y, True, clocks_near(x, y)))
+            count += 1
+        print("spares: %d weighted groups within %.1f um of the drop counters' centre, %d of them added for capacity"
+              % (count, limit, count - reached))
 
     # Every flop must see a group with a flop of its own clock
     for fx, fy, clock in regions["flop"]:

@@ -59,6 +59,15 @@ expect report_top_good 0 "PASS 0 violations" $report masvingo_fft "$cases/top_go
 expect report_trunk 1 "trunk segments below the trunk layers      1" \
   $report fft_engine "$cases/engine_trunk_low.def" "$macros"
 
+# The route stage's list of trunk nets to route again: none on a good
+# layout, the failing trunk net with the signal nets beside its shapes on a
+# bad one, and a failure on a layout that cannot be read
+repair="python3 $root/flow/trunk_repair.py"
+expect repair_good 0 "0 trunk nets fail the trunk rule" $repair fft_engine "$cases/engine_good.def" "$out/repair_good.txt" "$macros"
+expect repair_low 0 "1 trunk nets fail the trunk rule" $repair fft_engine "$cases/engine_trunk_routed.def" "$out/repair_low.txt" "$macros"
+expect repair_low_list 0 "^trunk " cat "$out/repair_low.txt"
+expect repair_missing_lef 2 "master test_bank of bank_l0 is in no LEF" $repair fft_engine "$cases/engine_good.def" "$out/repair_missing.txt"
+
 # Pin access: a jog inside the margin passes, the rest are trunk segments
 expect report_trunk_access 0 "PASS 0 violations" $report fft_engine "$cases/engine_trunk_access.def" "$macros"
 expect report_trunk_jog 1 "M4 via:VIA45 (20.197 8.223)-(20.243 8.247) is 0.323 um outside clkbuf/A" \
