@@ -10,10 +10,13 @@ BUILD := build
 ENGINE := fft_engine
 TOP := masvingo_fft
 
-# Variants of the release. GRADE is empty for the 1.0 GHz product and 1100
-# for clk_core at 1.1 GHz. SPARES=1 selects release 1.3, the 1.0 GHz product
-# laid out with spare cells. A variant has its own design files, sign-off
-# configurations and build folders, and runs the same scripts.
+# Variants. SPARES=1 selects release 1.5, the 1.0 GHz product laid out with
+# spare cells, and GRADE=1100 release 1.6, with clk_core at 1.1 GHz. With
+# neither, make lays out the released RTL without spares, as release 1.0
+# was placed: the reference whose outlines the variants keep and against
+# whose utilization release 1.5's spare cells are judged. It is no release. A variant has its own
+# design files, sign-off configurations and build folders, and runs the same
+# scripts.
 GRADE ?=
 SPARES ?=
 ifneq ($(GRADE),)
@@ -23,7 +26,7 @@ endif
 endif
 variant := $(if $(GRADE),_$(GRADE),$(if $(SPARES),_spare))
 variant_make := $(if $(GRADE),GRADE=$(GRADE),$(if $(SPARES),SPARES=1))
-variant_title := $(if $(GRADE),speed grade $(GRADE),$(if $(SPARES),release 1.3 with spare cells))
+variant_title := $(if $(GRADE),release 1.6 (speed grade $(GRADE)),$(if $(SPARES),release 1.5 with spare cells))
 ENGINE_DIR := $(ENGINE)$(variant)
 TOP_DIR := $(TOP)$(variant)
 ENGINE_BUILD := $(BUILD)/$(ENGINE_DIR)
@@ -37,28 +40,16 @@ endif
 # Level of a build folder, which names its scripts, settings and constraints
 level_of = $(patsubst %$(variant),%,$(1))
 
-# ECO 1 belongs to release 1.1 and ECO 2 to release 1.4, which is release
-# 1.3 changed in its metal layers. Each is made on its release's routed top
-# from the released sources with its patches applied in a copy: ECO 1's
-# alone, or ECO 1's and then ECO 2's, since release 1.3 already reads ECO 1
-# as ordinary source. The speed grade has no ECO.
-ifeq ($(variant),)
-ECO := $(TOP)_eco1
-eco_name := eco1
-eco_patches := eco1
-eco_title := ECO 1
-else ifneq ($(SPARES),)
-ECO := $(TOP)_eco2
-eco_name := eco2
-eco_patches := eco1 eco2
-eco_title := ECO 2
-else
-ECO :=
-endif
-
 include tools/tools.mk
 
-all: top-views $(if $(ECO),eco-views synth-eco)
+# The releases on offer, 1.5 and 1.6
+ifeq ($(variant),)
+all:
+	@$(MAKE) --no-print-directory SPARES=1 top-views
+	@$(MAKE) --no-print-directory GRADE=1100 top-views
+else
+all: top-views
+endif
 
 .PHONY: all synth-engine synth-top model bench early early-engine early-top equiv-engine test-checks xprop test-units \
 	check-place check-floorplan ci signoff signoff-level views top-views flat-timing test-flat test-clock-top clean FORCE
@@ -116,13 +107,14 @@ $(BUILD)/%/1_synth.v: $(BUILD)/synth/%/inputs.sha
 		|| { tail -20 $(BUILD)/synth/$*/synth.log; exit 1; }
 	@grep '^synth:' $(BUILD)/synth/$*/synth.log
 
-# A variant's top reads the released sources with ECO 1 applied, in a copy
-# of its own
+# A variant's top reads the released sources with the patches of ECO 1, ECO
+# 2 and ECO 3 applied, in a copy of its own
+variant_patches := eco1 eco2 eco3
 ifneq ($(variant),)
 grade_src := $(TOP_BUILD)/src
 $(grade_src)/design.json: FORCE
 	@mkdir -p $(TOP_BUILD)
-	@eco/source.sh eco1 $(grade_src) > $(TOP_BUILD)/source.log 2>&1 || { cat $(TOP_BUILD)/source.log; exit 1; }
+	@eco/source.sh $(variant_patches) $(grade_src) > $(TOP_BUILD)/source.log 2>&1 || { cat $(TOP_BUILD)/source.log; exit 1; }
 $(BUILD)/synth/$(TOP_DIR)/inputs.sha: $(grade_src)/design.json
 endif
 grade-source: $(if $(variant),$(grade_src)/design.json)
@@ -164,7 +156,7 @@ $(eval $(call stage_rules,pdn,3_pdn,2_floorplan.odb))
 $(eval $(call stage_rules,place,4_place,3_pdn.odb))
 $(eval $(call stage_rules,spares,4_spares,4_place.odb,flow/spares.tcl $$(sort $$(wildcard flow/spares/*))))
 $(eval $(call stage_rules,cts,5_cts,$(if $(SPARES),4_spares.odb,4_place.odb)))
-$(eval $(call stage_rules,route,6_route,5_cts.odb))
+$(eval $(call stage_rules,route,6_route,5_cts.odb,flow/trunk_repair.py flow/rule_report.py flow/mfg_rules.py))
 $(eval $(call stage_rules,final,7_final,6_route.odb))
 
 # The top places the engine by its abstract, in a copy whose supply ports
@@ -350,7 +342,7 @@ test-clock-top: $(TOP_BUILD)/7_final.odb
 test-checks:
 	tests/flow/run.sh
 	tests/layout/run.sh
-	ROUTER="$(ROUTER)" tests/views/run.sh
+	READBACK_VIEWS=spare ROUTER="$(ROUTER)" tests/views/run.sh
 
 # No control output unknown after reset, in a four-state simulation of the RTL
 # A variant's check runs on its routed netlists, then on a copy with a
@@ -363,10 +355,20 @@ else
 	XPROP_BUILD=$(BUILD)/xprop$(variant) tests/xprop/run.sh --self-test $(TOP_BUILD)/7_final.v $(ENGINE_BUILD)/7_final.v
 endif
 
+# The same four-state check on a variant's patched RTL, before any layout
+ifneq ($(variant),)
+xprop-source: $(grade_src)/design.json
+	XPROP_DESIGN=$(grade_src)/design.json XPROP_BUILD=$(BUILD)/xprop_source$(variant) tests/xprop/run.sh
+.PHONY: xprop-source
+endif
+
 # Reach of each asynchronously asserted reset into logic that it does not
-# reset, on the level's own RTL, then on its small bad and good cases
+# reset, on the level's own RTL, then on its small bad and good cases. A
+# release's sources may name memories that a reset holds rather than
+# resets, each with its reason.
 reset-reach: $(if $(variant),$(grade_src)/design.json)
-	RESETS_BUILD=$(BUILD)/resets$(variant) tests/resets/run.sh $(if $(variant),$(grade_src)/design.json)
+	RESETS_BUILD=$(BUILD)/resets$(variant) $(if $(variant),RESETS_HELD=tests/resets/held.txt) \
+		tests/resets/run.sh $(if $(variant),$(grade_src)/design.json)
 	RESETS_BUILD=$(BUILD)/resets$(variant) tests/resets/run.sh --self-test
 .PHONY: reset-reach
 
@@ -395,13 +397,13 @@ equiv-engine: $(ENGINE_BUILD)/1_synth.v $(ENGINE_BUILD)/$(placed).v
 check-place: $(ENGINE_BUILD)/$(placed).odb
 	signoff run signoff/$(ENGINE_DIR).toml -D stage=$(placed) --only placement,macros,grid --out $(BUILD)/signoff/$(ENGINE_DIR).place
 
-# Release 1.3 judges its utilization against the release's layouts at the
-# same stage, which it builds unless the caller has
+# Release 1.5 judges its utilization against the reference layouts without
+# spares at the same stage, which it builds unless the caller has
 release_layout = $(BUILD)/$(1)/$(2).def
 ifneq ($(SPARES),)
 define release_layout_rule
 $(BUILD)/$(1)/%.def: FORCE
-	$(if $(RELEASE_BUILT),@test -f $$@ || { echo "make: release 1.3 has no reference without $$$$@"; exit 1; },@$(MAKE) --no-print-directory SPARES= GRADE= $$(@:.def=.odb))
+	$(if $(RELEASE_BUILT),@test -f $$@ || { echo "make: release 1.5 has no reference without $$$$@"; exit 1; },@$(MAKE) --no-print-directory SPARES= GRADE= $$(@:.def=.odb))
 endef
 $(foreach level,$(ENGINE) $(TOP),$(eval $(call release_layout_rule,$(level))))
 spare_reference = --placed-reference $(call release_layout,$(1),$(2))
@@ -463,7 +465,7 @@ floorplan-final: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb \
 	python3 flow/check_floorplan.py $(TOP) $(TOP_BUILD)/7_final.def --lef $(top_engine_lef) --lef $(fakeram_lef) \
 		$(call spare_reference,$(TOP),7_final)
 
-# Release 1.3: the floorplan and scan targets of both placed levels, where
+# Release 1.5: the floorplan and scan targets of both placed levels, where
 # the spares' utilization is judged, and the spare report of both routed
 # levels, then its self-test on broken copies of each. SPARES_USED names the
 # list of spares that an ECO has used.
@@ -519,189 +521,13 @@ clock-report: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 	done
 .PHONY: rule-report floorplan-final clock-report
 
-# The ECO's rules
-ifneq ($(ECO),)
-eco_dir := $(BUILD)/$(ECO)
-eco_src := $(eco_dir)/src
-$(ECO)_design := $(eco_src)/design.json
-$(ECO)_files = $(call json_list,$($(ECO)_design),files)
 
-$(eco_src)/design.json: FORCE
-	@mkdir -p $(eco_dir)
-	@eco/source.sh $(eco_patches) $(eco_src) > $(eco_dir).source.log 2>&1 || { cat $(eco_dir).source.log; exit 1; }
-eco-source: $(eco_src)/design.json
-
-$(BUILD)/synth/$(ECO)/inputs.sha: $(eco_src)/design.json FORCE
-	$(call stamp,$(filter-out FORCE,$^) $($(ECO)_files) constraints/$(TOP).sdc tools/synth.tcl tools/tools.mk,$(SYNTH_THREADS) $(CLK_CORE_PERIOD) $($(TOP)_boxes) $($(TOP)_resets))
-
-$(eco_dir)/1_synth.v: $(BUILD)/synth/$(ECO)/inputs.sha
-	@mkdir -p $(@D)
-	@echo "make: synthesizing $(ECO)"
-	@TOP=$(TOP) NETLIST=$@ SDC=constraints/$(TOP).sdc REPORT_DIR=$(BUILD)/synth/$(ECO) STAGES_DIR=$(BUILD)/synth/$(ECO)/stages \
-		RTL_FILES="$($(ECO)_files)" RTL_INCLUDES="" RESETS="$($(TOP)_resets)" BLACKBOXES="$($(TOP)_boxes)" \
-		SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE) > $(BUILD)/synth/$(ECO)/synth.log 2>&1 \
-		|| { tail -20 $(BUILD)/synth/$(ECO)/synth.log; exit 1; }
-	@grep '^synth:' $(BUILD)/synth/$(ECO)/synth.log
-synth-eco: $(eco_dir)/1_synth.v
-.PHONY: eco-source synth-eco
-
-ifeq ($(eco_name),eco1)
-# The changed unit alone, synthesized from the released and the patched
-# RTL at the same clock: the difference of their cell counts bounds the
-# cells that the ECO may add
-eco_unit := cfg
-eco_delta_dir := $(BUILD)/synth/$(ECO)_delta
-eco-delta: $(eco_src)/design.json
-	@mkdir -p $(eco_delta_dir)
-	@echo 'create_clock -name clk_core -period $(CLK_CORE_PERIOD) [get_ports clk_core]' > $(eco_delta_dir)/unit.sdc
-	@for release in released patched; do \
-		source_dir=$$([ $$release = released ] && echo rtl || echo $(eco_src)/rtl); \
-		TOP=$(eco_unit) NETLIST=$(eco_delta_dir)/$$release.v SDC=$(eco_delta_dir)/unit.sdc \
-			REPORT_DIR=$(eco_delta_dir)/$$release STAGES_DIR=$(eco_delta_dir)/$$release/stages \
-			RTL_FILES=$$source_dir/$(eco_unit).sv RTL_INCLUDES="" RESETS=rst_n BLACKBOXES="" \
-			SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIZE) > $(eco_delta_dir)/$$release.log 2>&1 \
-			|| { tail -20 $(eco_delta_dir)/$$release.log; exit 1; }; \
-	done
-	@python3 eco/cell_delta.py $(eco_delta_dir)/released.v $(eco_delta_dir)/patched.v \
-		--inputs cfg_wr_valid "cfg_wr_addr*" --registers "drop_*" \
-		| tee $(eco_delta_dir)/delta.txt
-.PHONY: eco-delta
-endif
-
-# The ECO's layout: its script on the release's routed top, then the
-# finishing stage of the flow on it. Only the release's layout and the ECO's
-# own script are inputs, so the release is never rebuilt for it. ECO 2 links
-# the spare flip-flops that it uses into a chain and writes the chain list.
-eco_chain_source := $(if $(filter eco2,$(eco_name)),$(TOP_BUILD)/scan_chains.txt)
-$(eco_dir)/8_eco_route.sha: $(TOP_BUILD)/7_final.odb $(TOP_BUILD)/mfg/padding.tcl FORCE
-	$(call stamp,$(TOP_BUILD)/7_final.def eco/$(eco_name)/eco.tcl $(TOP_BUILD)/mfg/padding.tcl constraints/$(TOP).sdc $(flow_scripts) $(eco_chain_source),$(eco_name) $(THREADS) $(CLK_CORE_PERIOD))
-
-$(eco_dir)/8_eco_route.odb: $(eco_dir)/8_eco_route.sha
-	@echo "make: $(eco_title) on the routed $(TOP_DIR)"
-	@LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC=constraints/$(TOP).sdc IN_DB=$(TOP_BUILD)/7_final.odb OUT_DB=$@ \
-		$(if $(variant),BLOCK_VIEW_DIR=$(ENGINE_BUILD)/views) $(if $(eco_chain_source),CHAIN_LIST=$(eco_chain_source)) \
-		THREADS=$(THREADS) $(ROUTER) eco/$(eco_name)/eco.tcl > $(eco_dir)/eco.log 2>&1 || { tail -30 $(eco_dir)/eco.log; exit 1; }
-	@grep '^eco:' $(eco_dir)/eco.log
-
-$(eco_dir)/engine/$(ENGINE).lef: $(top_engine_lef)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(eco_dir)/8_eco.odb: $(eco_dir)/8_eco_route.odb $(eco_dir)/engine/$(ENGINE).lef
-	@echo "make: final of $(ECO)"
-	@$(call route_env,$(TOP_DIR),$<,$@) BUILD_DIR=$(eco_dir) $(ROUTER) flow/final.tcl > $(eco_dir)/final.log 2>&1 \
-		|| { tail -30 $(eco_dir)/final.log; exit 1; }
-	@grep -E '^final:' $(eco_dir)/final.log
-	$(if $(eco_chain_source),,cp $(TOP_BUILD)/scan_chains.txt $(eco_dir)/scan_chains.txt)
-
-# Timing views of the ECO and its abstract, by the release's view script,
-# named for the ECO
-eco_view_dir := $(eco_dir)/views
-eco_libs := $(foreach mode,$(view_modes),$(foreach corner,$(view_corners),$(eco_view_dir)/$(ECO)_$(mode)_$(corner).lib))
-$(eco_view_dir)/abstract/$(TOP).lef: $(eco_view_dir)/$(ECO)_func_ss.lib
-$(eco_view_dir)/$(ECO)_%.lib: $(eco_dir)/8_eco.odb $(engine_views) flow/views/top.tcl flow/corners.tcl \
-		flow/platform.tcl constraints/$(TOP).sdc
-	@echo "make: $(ECO) views, $(subst _, mode at ,$*)"
-	@mkdir -p $(eco_view_dir)
-	@VIEW_DIR=$(eco_view_dir)/written VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-		VIEW_LEF=$(if $(filter func_ss,$*),$(eco_view_dir)/abstract/$(TOP).lef) \
-		VIEW_SDC=$(if $(filter %_ss,$*),$(eco_view_dir)/$(ECO)_$(word 1,$(subst _, ,$*)).sdc) \
-		$(call route_env,$(TOP_DIR),$<,) BUILD_DIR=$(eco_dir) $(ROUTER) flow/views/top.tcl > $(eco_view_dir)/$*.log 2>&1 \
-		|| { tail -30 $(eco_view_dir)/$*.log; exit 1; }
-	@grep '^views:' $(eco_view_dir)/$*.log
-	@sed -e 's/^library ($(TOP)_/library ($(ECO)_/' -e 's/Written by make top-views with/Written by make $(if $(variant_make),$(variant_make) )eco-views with/' \
-		-e 's/from the routed layout,$$/from the routed layout of $(eco_title),/' $(eco_view_dir)/written/$(TOP)_$*.lib > $@
-$(eco_view_dir)/$(TOP).lef: $(eco_view_dir)/abstract/$(TOP).lef flow/views/lef.py
-	$(view_python) flow/views/lef.py $< $@ $(eco_dir)/8_eco.def $(ENGINE_BUILD)/7_final.def
-
-# Picture of the ECO's cells among the released ones, for its run record
-eco-picture: $(eco_dir)/8_eco.odb
-	LEVEL=$(TOP) BUILD_DIR=$(eco_dir) DEF=$(eco_dir)/8_eco.def IMAGE=runs/$(ECO).png IMAGE_WIDTH=600 USED=$(eco_dir)/spares_used.txt \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/$(eco_name)/picture.tcl
-.PHONY: eco-picture
-
-eco: $(eco_dir)/8_eco.odb $(eco_dir)/1_synth.v
-eco-views: $(eco_libs) $(eco_view_dir)/$(TOP).lef
-.PHONY: eco eco-views
-
-# The project's own checks on the ECO's layout, as on the release's
-eco_signoff := $(BUILD)/signoff/$(ECO)
-eco-slvt-share: $(eco_dir)/8_eco.odb
-	python3 flow/slvt_share.py --limit $(slvt_limit) $(addprefix --macro ,$(slvt_macros)) \
-		$(ENGINE_BUILD)/7_final.v $(eco_dir)/8_eco.v
-eco-scan-shift: $(eco_dir)/8_eco.odb $(ENGINE_BUILD)/7_final.odb
-	SCAN_ENGINE_DIR=$(ENGINE_BUILD) SCAN_TOP_DIR=$(TOP_BUILD) SCAN_TOP_NETLIST=$(eco_dir)/8_eco.v \
-		SCAN_TOP_CHAINS=$(eco_dir)/scan_chains.txt SCAN_BUILD=$(BUILD)/scan_$(ECO) tests/scan/run.sh
-eco-xprop: $(eco_src)/design.json
-	XPROP_DESIGN=$(eco_src)/design.json XPROP_BUILD=$(BUILD)/xprop_$(ECO) tests/xprop/run.sh
-eco-reset-reach: $(eco_src)/design.json
-	RESETS_BUILD=$(BUILD)/resets_$(ECO) tests/resets/run.sh $(eco_src)/design.json
-eco-flat-timing:
-	$(call flat_timing,$(eco_signoff),$(eco_dir)/8_eco.def,$(eco_dir)/flat)
-eco-clock-report: $(eco_dir)/8_eco.odb
-	@grep -E '^clock_report: (clk_|insertion|skew|partitions|[0-9]+ boundary|PASS|FAIL|MISS)' $(eco_dir)/final.log \
-		|| { echo "make: $(eco_dir)/final.log holds no clock report"; exit 1; }
-	@if grep -q '^clock_report: FAIL' $(eco_dir)/final.log; then echo "make: the clock report of $(ECO) missed"; exit 1; fi
-eco-rule-report: $(eco_dir)/8_eco.odb
-	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(ENGINE_BUILD)/views/$(ENGINE).lef $(fakeram_lef)
-eco-floorplan-final: $(eco_dir)/8_eco.odb $(if $(SPARES),$(call release_layout,$(TOP),7_final))
-	python3 flow/check_floorplan.py $(TOP) $(eco_dir)/8_eco.def --lef $(top_engine_lef) --lef $(fakeram_lef) \
-		$(call spare_reference,$(TOP),7_final)
-eco-readback:
-	READBACK_VIEWS=$(ECO) ROUTER="$(ROUTER)" tests/views/run.sh
-# Hand-off views of the ECO's release under build/views_ECO/: the release's
-# abstract and the ECO's timing views, GDS, netlist, SPEF, SDC and rule
-# report, with the engine's as its release has it
-eco_handoff := $(BUILD)/views_$(ECO)
-eco-handoff: $(eco_libs) $(eco_view_dir)/$(TOP).lef $(eco_dir)/8_eco.odb $(ENGINE_BUILD)/7_final.odb
-	$(call signoff_current,$(eco_signoff),$(eco_dir)/8_eco.def)
-	$(call signoff_current,$(engine_signoff),$(ENGINE_BUILD)/7_final.def)
-	@mkdir -p $(eco_handoff)
-	$(view_python) flow/views/gds.py $(eco_dir)/8_eco.gds $(ENGINE_BUILD)/7_final.gds $(eco_handoff)/$(TOP).gds
-	cp views/$(TOP).lef $(eco_libs) $(foreach mode,$(view_modes),$(eco_view_dir)/$(ECO)_$(mode).sdc) $(eco_handoff)/
-	cp $(eco_dir)/8_eco.v $(eco_handoff)/$(TOP).v
-	cp $(ENGINE_BUILD)/7_final.v $(eco_handoff)/$(ENGINE).v
-	@for corner in $(signoff_corners); do \
-		cp $(eco_signoff)/parasitics/$$corner.spef $(eco_handoff)/$(TOP)_$$corner.spef || exit 1; \
-		cp $(engine_signoff)/parasitics/$$corner.spef $(eco_handoff)/$(ENGINE)_$$corner.spef || exit 1; \
-	done
-	python3 flow/rule_report.py $(TOP) $(eco_dir)/8_eco.def $(ENGINE_BUILD)/views/$(ENGINE).lef \
-		$(fakeram_lef) > $(eco_handoff)/rule_report_$(TOP).txt
-	@ls $(eco_handoff)
-
-own_eco_checks := eco-slvt-share eco-scan-shift eco-xprop eco-reset-reach eco-flat-timing eco-clock-report eco-rule-report \
-	eco-floorplan-final eco-readback eco-handoff
-
-# ECO 2 uses spares alone: the spare report holds each used spare to the
-# rules of ordinary logic, fails on a spare that drives a load but is not
-# listed, and still demands reach and kinds of the spares left free
-ifeq ($(eco_name),eco2)
-$(call spare_dump,$(ECO),8_eco): $(eco_dir)/8_eco.odb flow/spare_dump.tcl
-	@mkdir -p $(@D)
-	@IN_DB=$< DUMP=$@ $(ROUTER) flow/spare_dump.tcl > $(@:.json=.log) 2>&1 || { tail -20 $(@:.json=.log); exit 1; }
-eco-spare-report: $(call spare_dump,$(ECO),8_eco)
-	python3 flow/spare_report.py $(TOP) $< --used $(eco_dir)/spares_used.txt
-own_eco_checks += eco-spare-report
-endif
-.PHONY: $(own_eco_checks)
-
-# Copy the built views of the ECO over the committed ones
-release-eco-views: $(eco_libs)
-	@mkdir -p views
-	cp $(eco_libs) views/
-.PHONY: release-eco-views
-
-else
-own_eco_checks :=
-endif
-
-# Whole sign-off of one configuration, engine first because the top takes
-# its views, then the project's own checks of what sign-off does not
-# measure, then the same for the release's ECO. Every step runs, and the target fails if
-# any one failed.
+# Whole sign-off of one release, engine first because the top takes its
+# views, then the project's own checks of what sign-off does not measure.
+# Every step runs, and the target fails if any one failed.
 # A top's whole sign-off holds 10 to 20 GB, so at most two run at a time
-# among the configurations that make signoff runs side by side; a third was
-# killed for want of memory. Each waits for one of two lock files.
+# among the releases that make signoff runs side by side. Each waits for one
+# of two lock files.
 top_signoff_slots := 1 2
 define top_signoff_run
 while :; do \
@@ -724,40 +550,33 @@ signoff-level: all
 	for check in $(own_checks); do \
 		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; \
-	$(if $(ECO),{ $(call top_signoff_run,signoff/$(ECO).toml); } || status=1;) \
-	for check in $(own_eco_checks); do \
-		$(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
-	done; \
 	exit $$status
 .PHONY: signoff-level
 
-# Every release and variant. The release's engine floorplan, whose outline
-# the variants keep, is built first. Then the release with ECO 1 and the
-# speed grade run side by side, and release 1.3 starts once the release's
-# layouts stand, since it reads their outlines and placed utilization. Each
-# signs off on a third of the cores, with its output in build/signoff_NAME.log.
-grades := 1100
-signoff_share := $(or $(SIGNOFF_CORES),5)
+# Both releases on offer. The reference engine without spares, whose
+# outline both keep and whose abstract release 1.5's must equal, is built
+# first. Then release 1.6 starts, and release 1.5 once the reference top
+# stands as well, since it judges its spare cells against both reference
+# layouts. Each signs off on half of the cores, with its output in
+# build/signoff_NAME.log.
+signoff_share := $(or $(SIGNOFF_CORES),7)
 lane = $(MAKE) --no-print-directory $(1) RELEASE_BUILT=1 SIGNOFF_CORES=$(signoff_share)
 ifeq ($(variant),)
 signoff:
-	@$(MAKE) --no-print-directory $(BUILD)/$(ENGINE)/2_floorplan.odb
+	@$(MAKE) --no-print-directory $(BUILD)/$(ENGINE)/7_final.odb $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
 	@rm -f $(BUILD)/signoff_*.status
-	@for grade in $(grades); do \
-		echo "make: signing off $$grade, log in $(BUILD)/signoff_$$grade.log"; \
-		{ $(call lane,GRADE=$$grade) signoff-level > $(BUILD)/signoff_$$grade.log 2>&1; \
-		  echo $$? > $(BUILD)/signoff_$$grade.status; } & \
-	done; \
-	echo "make: signing off release, log in $(BUILD)/signoff_release.log"; \
-	$(call lane,) all > $(BUILD)/signoff_release.log 2>&1; \
-	echo "make: signing off spare, log in $(BUILD)/signoff_spare.log"; \
+	@echo "make: signing off release 1.6, log in $(BUILD)/signoff_1100.log"; \
+	{ $(call lane,GRADE=1100) signoff-level > $(BUILD)/signoff_1100.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_1100.status; } & \
+	echo "make: building the reference top without spares, log in $(BUILD)/reference.log"; \
+	$(MAKE) --no-print-directory $(BUILD)/$(TOP)/7_final.odb > $(BUILD)/reference.log 2>&1 \
+		|| { tail -20 $(BUILD)/reference.log; wait; exit 1; }; \
+	echo "make: signing off release 1.5, log in $(BUILD)/signoff_spare.log"; \
 	{ $(call lane,SPARES=1) signoff-level > $(BUILD)/signoff_spare.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_spare.status; } & \
-	$(call lane,) signoff-level >> $(BUILD)/signoff_release.log 2>&1; \
-	echo $$? > $(BUILD)/signoff_release.status; \
 	wait; \
 	status=0; \
-	for name in release $(grades) spare; do \
+	for name in spare 1100; do \
 		echo "make: $$name"; grep -E '^SIGNOFF|^make: .* failed' $(BUILD)/signoff_$$name.log; \
 		[ "$$(cat $(BUILD)/signoff_$$name.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \

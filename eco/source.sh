@@ -49,6 +49,13 @@ json.dump(design, open(out, "w"), indent=2)
 open(out, "a").write("\n")
 EOF
 
+# Keep the copy in place when nothing in it changed, so that a run that
+# reads it meanwhile never finds a file missing
+if [[ -d "$dest" ]] && diff -r -q "$dest" "$dest.new" > /dev/null 2>&1; then
+  rm -rf "$dest.new"
+  echo "patched sources of ${ecos[*]} in $dest, unchanged"
+  exit 0
+fi
 rm -rf "$dest"
 mv "$dest.new" "$dest"
 echo "patched sources of ${ecos[*]} in $dest"

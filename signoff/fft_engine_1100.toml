@@ -1,4 +1,5 @@
-# Engine partition sign-off, 1.1 GHz speed grade
+# Engine partition sign-off, release 1.6, the 1.1 GHz speed grade (release
+# 1.2's engine)
 include = "signoff/fft_engine_1100.limits.toml"
 design = "designs/fft_engine_1100.json"
 

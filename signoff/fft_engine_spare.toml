@@ -1,4 +1,5 @@
-# Engine partition sign-off, release 1.3 with spare cells
+# Engine partition sign-off, release 1.5 with spare cells (release 1.3's
+# engine)
 include = "signoff/fft_engine.limits.toml"
 design = "designs/fft_engine_spare.json"
 

@@ -1,5 +1,5 @@
-# Top sign-off settings of release 1.1 and its ECOs: the engine as released
-# and the constraints at 1.0 GHz
+# Top sign-off settings of releases 1.0 and 1.1, which are withdrawn: the
+# engine as released, the constraints at 1.0 GHz and the reset crossings
 
 # Engine partition, hardened once and placed four times
 [[macro]]
@@ -20,3 +20,11 @@ vars = { CLK_CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/masvingo_fft.sdc"]
 vars = { CLK_CORE_PERIOD = "1000" }
+
+# Resets, asserted asynchronously and released through reset_sync in each
+# domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_grid_n", "u_core_rst_sync.stage2", "u_grid_rst_sync.stage2", "u_grid_if.u_grid_rst_to_core.stage2"]
+modes = ["func"]
+reason = "each reset reaches the other domain only through the asynchronous clear of a reset_sync there"

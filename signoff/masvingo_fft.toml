@@ -1,5 +1,8 @@
-# Top sign-off
-include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.resets.toml", "signoff/masvingo_fft.release.toml"]
+# Top sign-off of release 1.0, which is withdrawn. make's default build
+# still lays its RTL out as the reference that releases 1.5 and 1.6 take
+# their outline from, but its timing views have left views/, so this
+# configuration no longer passes; release 1.0 signs off at commit 77ae74d.
+include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.release.toml"]
 design = "design.json"
 
 # Layout stage that the layout checks read

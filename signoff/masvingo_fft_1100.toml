@@ -1,4 +1,5 @@
-# Top sign-off, 1.1 GHz speed grade
+# Top sign-off, release 1.6: the 1.1 GHz speed grade with the grid reset
+# mended
 include = ["signoff/masvingo_fft_1100.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.resets.toml"]
 design = "designs/masvingo_fft_1100.json"
 
@@ -31,13 +32,13 @@ name = "shift"
 sdc = ["constraints/masvingo_fft.sdc"]
 vars = { CLK_CORE_PERIOD = "909" }
 
-# The grade keeps the release's abstract, so that one node floorplan takes
-# either grade
+# The grade keeps the abstract of releases 1.0 to 1.5, so that one node
+# floorplan takes either grade
 [[rebuilt]]
 committed = "views/masvingo_fft.lef"
 built = "build/masvingo_fft_1100/views/masvingo_fft.lef"
 
-# Timing views of the grade
+# Timing views of release 1.6
 [[rebuilt]]
 committed = "views/masvingo_fft_1100_*_*.lib"
 built = "build/masvingo_fft_1100/views/masvingo_fft_1100_*_*.lib"

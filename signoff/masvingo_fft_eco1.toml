@@ -1,5 +1,7 @@
-# Sign-off of ECO 1 on the released top: drop counters cleared by a write
-include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.resets.toml", "signoff/masvingo_fft.release.toml"]
+# Sign-off of ECO 1 on the released top: drop counters cleared by a write.
+# ECO 1 made release 1.1, which is withdrawn; this configuration and
+# eco/eco1/ run at commit 77ae74d, whose Makefile builds the ECO.
+include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml", "signoff/masvingo_fft.release.toml"]
 design = "build/masvingo_fft_eco1/src/design.json"
 
 [files]

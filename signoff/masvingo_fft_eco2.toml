@@ -1,4 +1,6 @@
-# Sign-off of ECO 2 on release 1.3's top: grid reset taken at a clk_core edge, lap gate kept across it
+# Sign-off of ECO 2 on release 1.3's top: grid reset taken at a clk_core edge, lap gate kept across it.
+# ECO 2 made release 1.4, which is withdrawn; this configuration and
+# eco/eco2/ run at commit 77ae74d, whose Makefile builds the ECO.
 include = ["signoff/masvingo_fft.limits.toml", "signoff/masvingo_fft.common.toml"]
 design = "build/masvingo_fft_eco2/src/design.json"
 

@@ -10,8 +10,9 @@ if [ -z "${ROUTER:-}" ]; then
   exit 1
 fi
 
-# Pick the timing views: the release's by default, or an ECO's by its name
-# or prefix (eco1 and masvingo_fft_eco1 both read masvingo_fft_eco1_func_*.lib)
+# Pick the timing views: masvingo_fft_func_*.lib by default, or a named set
+# by its name or prefix (spare and masvingo_fft_spare both read
+# masvingo_fft_spare_func_*.lib)
 set_name=${READBACK_VIEWS:-release}
 case $set_name in
   release) prefix=masvingo_fft ;;
