@@ -446,8 +446,9 @@ slvt-share: $(ENGINE_BUILD)/7_final.odb $(TOP_BUILD)/7_final.odb
 .PHONY: slvt-share
 
 # Picture of the routed top, for the README and the run records
+picture_name := $(if $(GRADE),release_1_6,$(if $(SPARES),release_1_5,$(TOP)))
 route-picture: $(TOP_BUILD)/7_final.odb
-	LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) DEF=$(TOP_BUILD)/7_final.def IMAGE=runs/$(TOP_DIR)_route.png IMAGE_WIDTH=960 \
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) DEF=$(TOP_BUILD)/7_final.def IMAGE=runs/$(picture_name)_route.png IMAGE_WIDTH=960 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 .PHONY: route-picture
 
@@ -505,7 +506,7 @@ abstract-as-released: $(ENGINE_BUILD)/views/$(ENGINE).lef
 
 # Picture of the routed top with the spare groups marked
 spare-picture: $(TOP_BUILD)/7_final.odb
-	LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) DEF=$(TOP_BUILD)/7_final.def IMAGE=runs/$(TOP_DIR)_route.png IMAGE_WIDTH=960 \
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) DEF=$(TOP_BUILD)/7_final.def IMAGE=runs/$(picture_name)_route.png IMAGE_WIDTH=960 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/spare_picture.tcl
 endif
 .PHONY: spares-placed spare-report abstract-as-released spare-picture

@@ -317,3 +317,29 @@ counts the interface now states (Resets). Mutant 2 reads past the end of ``engin
 depends on how the simulator treats that read. On the scratch build the
 part caught it from zeros and from all ones, and from a random start the
 landing part before it already failed.
+
+Draw on releases 1.5 and 1.6
+----------------------------
+
+The sign-off's draw with its own seed on release 1.5's patched copy
+(``signoff/masvingo_fft_spare.toml``, whole run of *Releases 1.5 and 1.6*)
+caught 30 of 30 and 17 of 20 in control logic. ECO 3 takes the clear out
+of the input FIFO's words, so survivor 102 of the release's draw, one of
+those words keeping its value through a reset, has no counterpart. The
+three survivors are the changes treated above:
+
+* **90.** ``async_fifo.sv:59``, a word of the output FIFO whose clear is
+  stuck, the statement of survivor 90 above, moved five lines by ECO 3's
+  patch. The argument above holds: it names word 1 from that draw's
+  mutated design, and this draw's mutated design was not inspected for the
+  word, so the argument is taken over on the strength of the same number
+  and statement alone.
+* **99.** ``PASS_COUNT`` bit 13 stuck at 0, as above.
+* **109.** ``out_path.sv:174``, bit 3 of the select of the ``slot_copy``
+  write inverted, the change of survivor 110 above, with its argument.
+
+The same draw on release 1.6's copy, with the bench at 909 ps
+(``signoff/masvingo_fft_1100.toml``), caught 30 of 30 and 16 of 20. Its
+survivors are 90, 99 and 109 as above and 98, ``out_path.sv:439``, one
+quarter's ``quarter_splace`` keeping its value through a reset, the change
+of survivor 98 above, with its argument.

@@ -67,6 +67,10 @@ run                                         stage         WNS (ps)  TNS      hol
 :doc:`signoff_6` (engine, spares)           sign-off      +57.1     0        +5.2    n/a         0      6,390
 :doc:`signoff_6` (top, spares)              sign-off      +75.7     0        +6.9    n/a         0      61,283
 :doc:`masvingo_fft_eco2`                    ECO           +72.9     0        +6.9    n/a         0      61,283
+:doc:`releases_1_5_1_6` (engine, 1.5)       sign-off      +57.1     0        +5.2    n/a         0      6,390
+:doc:`releases_1_5_1_6` (top, 1.5)          sign-off      +47.5     0        +7.6    n/a         0      61,173
+:doc:`releases_1_5_1_6` (engine, 1.6)       sign-off      +43.2     0        +6.6    n/a         0      6,404
+:doc:`releases_1_5_1_6` (top, 1.6)          sign-off      +49.3     0        +7.0    n/a         0      60,906
 ==========================================  ============  ========  =======  ======  ==========  =====  ============
 
 The area is that of every placed cell and macro, the top's including the
@@ -95,7 +99,10 @@ The overflow column has no figure for these runs. :doc:`signoff_6` signed
 off releases 1.0 to 1.3 together from a clean checkout, with the same
 figures as the runs that froze each layout. :doc:`masvingo_fft_eco2` is ECO 2 on
 release 1.3's top, made with its spare cells in the metal layers alone,
-which makes release 1.4.
+which makes release 1.4. Releases 1.0 to 1.4 are withdrawn.
+:doc:`releases_1_5_1_6` lays out releases 1.5 and 1.6, which carry ECO 3
+and are the releases on offer; their engines are release 1.3's and release
+1.2's, rebuilt to the same layouts.
 
 Runs of the testbench and the models without a layout stage have records
 of their own: :doc:`rtl_freeze` and :doc:`exchange_deadlock`, which

@@ -78,19 +78,19 @@ masvingo_fft_1100,bench_dimension_cycles_pencil_worst,1536
 masvingo_fft_1100,bench_dimension_cycles_worst,1685
 masvingo_fft_1100,bench_last_pass_cycles,1911
 masvingo_fft_1100,bench_transform_cycles,6835
-masvingo_fft_1100,cell_area_um2,10190.7
+masvingo_fft_1100,cell_area_um2,10109.6
 masvingo_fft_1100,core_area_um2,73049.3
 masvingo_fft_1100,die_area_um2,74246
 masvingo_fft_1100,excepted_endpoints,1640
 masvingo_fft_1100,exceptions,7
-masvingo_fft_1100,hold_slack_ns,0.005219
+masvingo_fft_1100,hold_slack_ns,0.007037
 masvingo_fft_1100,max_delays_ns,0.909
 masvingo_fft_1100,period_ns,0.909
-masvingo_fft_1100,power_mw,283.246
-masvingo_fft_1100,setup_slack_ns,0.049377
-masvingo_fft_1100,synth_cells,50068
-masvingo_fft_1100,timed_endpoints,52066
-masvingo_fft_1100,wire_length_um,540754
+masvingo_fft_1100,power_mw,283.247
+masvingo_fft_1100,setup_slack_ns,0.049293
+masvingo_fft_1100,synth_cells,50954
+masvingo_fft_1100,timed_endpoints,52074
+masvingo_fft_1100,wire_length_um,512201
 masvingo_fft_eco1,bench_dimension_cycles,1609
 masvingo_fft_eco1,bench_dimension_cycles_pencil,1536
 masvingo_fft_eco1,bench_dimension_cycles_pencil_worst,1536
@@ -135,16 +135,16 @@ masvingo_fft_spare,bench_dimension_cycles_pencil_worst,1536
 masvingo_fft_spare,bench_dimension_cycles_worst,1685
 masvingo_fft_spare,bench_last_pass_cycles,1912
 masvingo_fft_spare,bench_transform_cycles,6836
-masvingo_fft_spare,cell_area_um2,10486.4
+masvingo_fft_spare,cell_area_um2,10375.8
 masvingo_fft_spare,core_area_um2,73049.3
 masvingo_fft_spare,die_area_um2,74246
 masvingo_fft_spare,excepted_endpoints,1640
 masvingo_fft_spare,exceptions,7
-masvingo_fft_spare,hold_slack_ns,0.006921
+masvingo_fft_spare,hold_slack_ns,0.007602
 masvingo_fft_spare,max_delays_ns,1
 masvingo_fft_spare,period_ns,1
-masvingo_fft_spare,power_mw,258.396
-masvingo_fft_spare,setup_slack_ns,0.075694
-masvingo_fft_spare,synth_cells,48992
-masvingo_fft_spare,timed_endpoints,52066
-masvingo_fft_spare,wire_length_um,558887
+masvingo_fft_spare,power_mw,258.268
+masvingo_fft_spare,setup_slack_ns,0.047524
+masvingo_fft_spare,synth_cells,48131
+masvingo_fft_spare,timed_endpoints,52074
+masvingo_fft_spare,wire_length_um,549312
