@@ -511,22 +511,27 @@ overlap of both resets were worked and found sound.
        staging packets to the output FIFO, which the specification said
        were dropped or delivered after the reset.
      - medium
-     - The FIFO words are not reset, so the beats taken are the ones
-       written. The Grid port and Resets sections now say that the
-       ``clk_core`` side takes the reset two or three cycles after the
-       fall, that it can still take beats until then, and that a result
-       packet handed to the output FIFO in that time is lost.
-     - ``test=grid_reset_in`` and ``test=grid_reset_out`` of the ECO's
-       bench, which check every fragment and beat around their resets;
-       the equivalence of the ECO's layout with its RTL.
+     - The input FIFO keeps its words through a reset of its ``clk_grid``
+       side, which resets only its pointers, so the beats taken in those
+       cycles are the ones that the tiles gave (ECO 3, in releases 1.5 and
+       1.6). The Grid port and Resets sections say that the ``clk_core``
+       side takes the reset two or three cycles after the fall, that it
+       can still take beats until then, and that a result packet handed to
+       the output FIFO in that time is lost.
+     - ``test=grid_reset_in``, part ``drain``: 40 grid resets at random
+       phases while the ``clk_core`` side drains the input FIFO, every
+       fragment checked against the beats given; it fails on ECO 2's RTL,
+       whose FIFO cleared its words. ``test=grid_reset_out``, and the
+       reset reach check, which holds the FIFO's words to being written
+       only outside the reset.
    * - E2
      - A grid reset in the middle of a lap whose pass has already started:
        the resent fragment 0 waits two passes ahead on its VC, the rest of
        the lap waits behind it, and the exchange stalls.
      - high
-     - Known limit of every release, not a change of function: the
-       integration notes now make it a rule of use that a grid reset comes
-       only while a lap is given and before its pass has started.
+     - Known limit, not a change of function: the integration notes make
+       it a rule of use that a lap that a grid reset cuts is given again
+       in full before its pass starts.
      - None. Listed as a weakness.
    * - E3
      - Whether a lap is cut was undefined when its fragment 0 leaves after
@@ -542,9 +547,10 @@ overlap of both resets were worked and found sound.
      - A reset near fragment 511: the tiles cannot see whether the last
        fragment had left, and so whether to give the lap again.
      - high
-     - Rule of use: assert ``rst_grid_n`` only between beat 0 and beat
-       1023 of a lap, and then give that lap again in full (integration
-       notes, Grid port).
+     - Rule of use: a reset after beat 1023 of a lap has been taken cuts
+       the lap only if its fragment 511 had not left, which the ports do
+       not show, so the tiles avoid a grid reset from then until the lap's
+       pass has started (integration notes, Grid port).
      - None. Listed as a weakness.
    * - E5
      - The output-credit contract was a rule of use for correct results,
@@ -578,6 +584,6 @@ overlap of both resets were worked and found sound.
        the integration notes' Grid port told the tiles nothing about a
        grid reset.
      - low
-     - Release 1.4 is in both, and the Grid port section says what the
-       tiles give again.
+     - Both name each release that they offer, and the Grid port section
+       says what the tiles give again.
      - None.

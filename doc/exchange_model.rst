@@ -577,12 +577,18 @@ unchanged.
 
 The figure depends most on the credit loop of each VC. Every packet of a
 pass travels on the VC of its tag, so one VC must carry a flit in every
-cycle with its 8 credits, and a credit must come back within 8 cycles. The
-receive path returns it in 6, and one cycle over the credit-return bound of
-8 cycles costs 199 cycles a pass. The network's side is the same: the
-model's network returns an output credit 3 cycles after its flit left the
-node, and 7 cycles are too many, because a packet starts only with three
-credits. The test
+cycle with its 8 credits, and in the model a credit must come back within
+8 cycles. The model's receive path returns it in 6, and one cycle over the
+credit-return bound of 8 cycles costs 199 cycles a pass. Its network
+returns an output credit 6 cycles after the flit at no cost, and 7 cycles
+cost 226. These cycles are the model's own timing, not the block's. The
+block's output registers each credit pulse, counts it a cycle later and
+starts a packet only with 3 credits, so it needs the router's contract of
+Network link in :doc:`integration`: each of ``C`` credits per VC returned
+within ``C - 5`` cycles of its flit, 3 cycles with 8 credits. With 8
+credits returned 8 cycles after the flit, the block takes about 2,800 to
+2,900 cycles a dimension (2,929 in the bench's workload run of *ECO 2 on
+release 1.3* in ``runs/``). The test
 network buffers 72 flits per VC, so at a latency above about 72 cycles its
 buffer, not the latency, limits the link. Within these edges the spreading
 boundary moves cycle for cycle with the network latency and the first

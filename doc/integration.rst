@@ -10,47 +10,56 @@ Views
 
 The release views of ``masvingo_fft`` are committed in ``views/``. They are
 written from the routed layout alone by ``make top-views``, which ``make
-all`` runs, and the sign-off fails when a committed view differs from the one
-just rebuilt. A view holds no date and no path of the machine that wrote it,
-so the same layout gives the same bytes.
+all`` runs for both releases, and each release's sign-off fails when a
+committed view differs from the one just rebuilt. A view holds no date and
+no path of the machine that wrote it, so the same layout gives the same
+bytes.
 
-=============================  ==================================================
-file                           contents
-=============================  ==================================================
-``masvingo_fft.lef``           the abstract: outline, pins, obstructions and
-                               supply pins
-``masvingo_fft_func_ss.lib``   timing view of the functional mode at the slow
-                               corner, and likewise ``_tt`` and ``_ff``
-``masvingo_fft_shift_ss.lib``  timing view of scan shift at the slow corner, and
-                               likewise ``_tt`` and ``_ff``
-=============================  ==================================================
+=====================================  ==================================================
+file                                   contents
+=====================================  ==================================================
+``masvingo_fft.lef``                   the abstract of both releases: outline, pins,
+                                       obstructions and supply pins
+``masvingo_fft_spare_func_ss.lib``     release 1.5, timing view of the functional mode at
+                                       the slow corner, and likewise ``_tt`` and ``_ff``
+``masvingo_fft_spare_shift_ss.lib``    release 1.5, timing view of scan shift at the slow
+                                       corner, and likewise ``_tt`` and ``_ff``
+``masvingo_fft_1100_func_ss.lib``      release 1.6, the same with ``clk_core`` at 909 ps
+``masvingo_fft_1100_shift_ss.lib``     release 1.6, scan shift
+=====================================  ==================================================
 
-Each timing view is written in a session of its own with one corner loaded,
-from constraints without a driving cell on the ports, so that no driver
-delay is counted twice. Its header gives the mean clock arrival at the
-block's registers at that corner, measured from the clock pin, which the
-port budgets count from. The early delays of a clock-to-output arc stand in
-its timing group with ``sdf_cond "1'b1"``. The staging SRAMs have a typical
-timing view only, so the header names every figure that rests on it as an
-estimate, such as a minimum period whose worst internal path starts or ends
-at a staging bank. It also names the arcs that start or end inside an
-engine, which take the engine's own view.
+Each release's views have the cell and pins of the abstract under library
+names of their own (``masvingo_fft_spare_func_ss`` and so on), so that you
+can load both side by side. Each timing view is written in a session of
+its own with one corner loaded, from constraints without a driving cell on
+the ports, so that no driver delay is counted twice. Its header gives the
+mean clock arrival at the block's registers at that corner, measured from
+the clock pin, which the port budgets count from. The early delays of a
+clock-to-output arc stand in its timing group with ``sdf_cond "1'b1"``.
+The staging SRAMs have a typical timing view only, so the header names
+every figure that rests on it as an estimate, such as a minimum period
+whose worst internal path starts or ends at a staging bank. It also names
+the arcs that start or end inside an engine, which take the engine's own
+view.
 
-``make views`` adds the rest of the hand-off under ``build/views/``, once
-the sign-off has judged the present layout of both levels:
+``make SPARES=1 views`` and ``make GRADE=1100 views`` add the rest of each
+release's hand-off under ``build/masvingo_fft_spare/handoff/`` and
+``build/masvingo_fft_1100/handoff/``, once the sign-off has judged the
+present layout of both levels:
 
 =================  ============================================================
 view               contents
 =================  ============================================================
 GDS                the merged layout, partitions included, with each kit
                    cell's shapes once
-LEF, Liberty       copies of the release views
+LEF, Liberty       copies of the release views, and the engine's abstract and
+                   timing views as the top reads them
 netlist            the routed Verilog netlist of the top and of ``fft_engine``
 SPEF               parasitics of each level at each corner, as the sign-off
                    extracted them
-SDC                the constraints of each mode, ``masvingo_fft_func.sdc`` and
-                   ``masvingo_fft_shift.sdc``, with the register that the port
-                   budgets count from named
+SDC                the constraints of each mode, with the register that the
+                   port budgets count from named, and ``CLK_CORE_PERIOD`` at
+                   1,000 or 909
 rule report        the manufacturability rule report of both levels
 =================  ============================================================
 
@@ -58,157 +67,76 @@ The SDC files are written for timing the routed netlist with its
 parasitics, so they set the clocks propagated and keep the block's own
 driving cell and load on the ports. They need no procedures of their own.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is ECO 1 on the routed layout of release 1.0. A write of any
-value to ``DROP_DUP``, ``DROP_RANGE``, ``DROP_BAD`` or ``DROP_STATUS`` now
-clears that counter, as the register map in :doc:`interface` gives. Nothing
-else changes for the node. The abstract is the same file, byte for byte,
-because the ECO moves no pin, adds no obstruction and keeps the outline,
-and the sign-off compares the abstract written from the ECO's layout with
-the committed ``views/masvingo_fft.lef``. Only the timing views are new.
+Two releases are on offer, with the same function and the same abstract:
 
-==================================  ===========================================
-release 1.1 view                    use
-==================================  ===========================================
-``masvingo_fft.lef``                unchanged, keep the one you placed
-``masvingo_fft_eco1_func_ss.lib``   functional mode at SS, and likewise
-                                    ``_tt`` and ``_ff``, in place of
-                                    ``masvingo_fft_func_*.lib``
-``masvingo_fft_eco1_shift_ss.lib``  scan shift at SS, and likewise ``_tt`` and
-                                    ``_ff``, in place of
-                                    ``masvingo_fft_shift_*.lib``
-==================================  ===========================================
+* **Release 1.5**, at 1.0 GHz, laid out with spare cells in both levels so
+  that a later fix can be made in the metal layers alone. Take it for a
+  new tape-out at 1.0 GHz, and in place of releases 1.0, 1.1, 1.3 and 1.4.
+* **Release 1.6**, speed grade 1100, with ``clk_core`` at 1.1 GHz (909 ps)
+  and no spare cells. Take it in place of release 1.2.
 
-Each ECO view has the release view's cell and pins under a library name of
-its own (``masvingo_fft_eco1_func_ss`` and so on), so that you can load both
-while you compare them. The ECO adds 85 cells inside the configuration unit
-and reroutes the nets around them, and no value of the slow views moves by
-more than 1.9 ps from release 1.0. ``make eco-handoff`` writes the rest of the
-release 1.1 hand-off under ``build/views_masvingo_fft_eco1/``: the merged
-GDS, the netlists, the SPEF of each level and corner, the SDC of each mode
-and the rule report, with the engine's files as released. Software that
-must also run on release 1.0 can clear a counter by a reset of
-``clk_core`` only.
+Releases 1.0 to 1.4 are withdrawn, because each can lose or corrupt grid
+data at a grid reset alone (:doc:`release`, Withdrawn releases). Both
+releases on offer keep their abstract byte for byte, and their sign-offs
+fail if it is not, so a node that placed one of them keeps its floorplan
+and loads the new timing views. For the node, the function differs from
+release 1.0's in three ways, which :doc:`interface` gives in full:
 
-Release 1.2, speed grade 1100
------------------------------
+* A write of any value to ``DROP_DUP``, ``DROP_RANGE``, ``DROP_BAD`` or
+  ``DROP_STATUS`` clears that counter (Register map).
+* The ``clk_core`` side takes a grid reset two or three cycles after the
+  fall, at a clock edge, and a grid reset keeps the lap gate shut unless it
+  cut a lap (Grid port, Resets).
+* Beats that the ``clk_core`` side takes from the grid input FIFO in those
+  cycles are the ones that the tiles gave (Grid port).
 
-Release 1.2 is a second grade of the block with ``clk_core`` at 1.1 GHz
-(909 ps). It is a new synthesis, placement and routing of release 1.1's
-RTL, ECO 1's change included, and it keeps the outline and every pin of
-release 1.1. The abstract written from its routed layout is the committed
-``views/masvingo_fft.lef`` byte for byte, and the grade's sign-off fails if
-it is not, so one node floorplan takes either grade. Only the timing views
-differ.
+The node sees these differences between the two releases at the boundary:
 
-=====================================  ===========================================
-release 1.2 view                       use
-=====================================  ===========================================
-``masvingo_fft.lef``                   unchanged, keep the one you placed
-``masvingo_fft_1100_func_ss.lib``      functional mode at SS, and likewise
-                                       ``_tt`` and ``_ff``, with ``clk_core`` at
-                                       909 ps
-``masvingo_fft_1100_shift_ss.lib``     scan shift at SS, and likewise ``_tt``
-                                       and ``_ff``
-=====================================  ===========================================
-
-The grade's views have the release view's cell and pins under library names
-of their own, so that you can load both grades side by side. ``make
-GRADE=1100 views`` writes the rest of the hand-off under
-``build/masvingo_fft_1100/handoff/``: the merged GDS, the routed netlists
-of the top and of ``fft_engine``, the SPEF of each level and corner, the
-SDC of each mode with ``CLK_CORE_PERIOD`` set to 909, the engine's
-abstract and timing views as the top reads them, and the rule report of
-both levels.
-
-The node sees these changes at the boundary:
-
-* ``clk_core`` is 909 ps. ``clk_grid`` stays at 800 MHz and scan shift at
-  100 MHz, with the same uncertainties.
+* ``clk_core`` is 1,000 ps or 909 ps. ``clk_grid`` stays at 800 MHz and
+  scan shift at 100 MHz, with the same uncertainties.
 * The ``net_`` and ``grid_`` port budgets stay at 400 ps and 600 ps
   outside the block, so the node's own constraints change only in the
   clock period.
 * The crossings between ``clk_core`` and ``clk_grid``, the Gray pointers,
   the reset lines and the output FIFO's words into ``grid_out_data``, are
-  bounded by one ``clk_core`` period, 909 ps, in place of 1,000 ps.
-* Inside the block, each engine partition's ports take 440 ps outside and
-  439 ps inside, in place of 500 ps and 470 ps. This split is internal and
-  needs nothing from the node.
+  bounded by one ``clk_core`` period.
+* Inside the block, each engine partition's ports take 500 ps outside and
+  470 ps inside at 1.0 GHz, and 440 ps and 439 ps at 1.1 GHz. This split is
+  internal and needs nothing from the node.
 
-The grade's clock arrives a few picoseconds later than the release's. The
-mean arrival at the block's registers is 274.7 ps on ``clk_core`` and
-91.6 ps on ``clk_grid`` at SS, and 170.8 ps and 57.3 ps at FF, as the
-views' headers give. Balance the node's registers to those means when you
-use the grade's views. The read-back of the grade's views (``make
-GRADE=1100 readback``) leaves these margins when the node's side takes the
-whole budget:
+The mean clock arrival at the block's registers, as the views' headers
+give it, is:
 
-=================  ======  ===========  ===========
-link               check   release 1.1  release 1.2
-=================  ======  ===========  ===========
-network input      setup   347.9 ps     297.0 ps
-network input      hold    45.0 ps      23.9 ps
-grid output        setup   174.6 ps     171.6 ps
-grid output        hold    152.6 ps     162.7 ps
-=================  ======  ===========  ===========
+=========  ==========  ============  ============
+release    corner      ``clk_core``  ``clk_grid``
+=========  ==========  ============  ============
+1.5        SS          284.2 ps      124.2 ps
+1.5        FF          168.1 ps      77.7 ps
+1.6        SS          287.1 ps      88.7 ps
+1.6        FF          182.1 ps      55.6 ps
+=========  ==========  ============  ============
 
-The release 1.1 column was read from ``views/masvingo_fft_eco1_*`` with the
-same script, and equals release 1.0's. The grade's power in the sustained
-workload is 283.2 mW at TT, about 10% more than release 1.1's 257.5 mW.
-Its static IR drop is 0.76% inside an engine and 1.81% (VDD) and 1.65%
-(VSS) at the top, with each SRAM counted at 4.4 mW, within the same 1% and
+Balance the node's registers to those means. Release 1.6's power in the
+sustained workload is 283.2 mW at TT, against 258.3 mW
+for release 1.5. Its static IR drop is 0.76% inside an engine and 1.82% (VDD) and 1.71% (VSS) at the top, with each SRAM counted at 4.4 mW, within the same 1% and
 2% split and with the same feed pattern (see Power).
-
-Release 1.3, spare cells
-------------------------
-
-Release 1.3 is the 1.0 GHz product laid out again with spare cells in both
-levels, so that a later functional fix can be made in the metal layers
-alone. Its function is release 1.1's, ECO 1 included, and it keeps the
-outline and every pin of release 1.1. The abstract written from its routed
-layout is the committed ``views/masvingo_fft.lef`` byte for byte, and its
-sign-off fails if it is not. It behaves as release 1.1 at the ports and
-takes the same node floorplan, and only it can be changed without new base
-layers. For a new tape-out at 1.0 GHz take release 1.4, which is release
-1.3 with ECO 2 in its metal layers. Releases 1.0 and 1.1 stay valid for
-the nodes that have placed them, with the grid reset faults that release
-1.4 mends.
-
-=====================================  ===========================================
-release 1.3 view                       use
-=====================================  ===========================================
-``masvingo_fft.lef``                   unchanged, keep the one you placed
-``masvingo_fft_spare_func_ss.lib``     functional mode at SS, and likewise
-                                       ``_tt`` and ``_ff``
-``masvingo_fft_spare_shift_ss.lib``    scan shift at SS, and likewise ``_tt``
-                                       and ``_ff``
-=====================================  ===========================================
-
-``make SPARES=1 views`` writes the rest of the hand-off under
-``build/masvingo_fft_spare/handoff/``: the merged GDS, the routed netlists
-of the top and of ``fft_engine``, the SPEF of each level and corner, the
-SDC of each mode, the engine's abstract and timing views, and the rule
-report of both levels. The mean clock arrival at the block's registers is
-169.5 ps on ``clk_core`` and 58.7 ps on ``clk_grid`` at FF and 281.4 ps and
-93.7 ps at SS, as the views' headers give. The read-back of these views
-(``make SPARES=1 readback``) leaves 351.0 ps of setup and 45.3 ps of hold
-at the network input, and 185.6 ps of setup and 135.8 ps of hold at the grid
-output, against 347.9, 45.0, 174.6 and 152.6 ps for release 1.1.
 
 Spare inventory
 ~~~~~~~~~~~~~~~
 
-Each engine copy holds 13 groups and the top's own logic 40, 12 of them
-weighted toward the cells of a control fix. The kinds of each group, the
-way their inputs are tied and the rules that set their number are in
-:doc:`plan` (Spare cells). Every spare is named ``spare_<group>_<kind>_<index>``
-(for example ``spare_20_and2_3``), its group's ties ``spare_<group>_tiehi``
-and ``spare_<group>_tielo``, and ``make SPARES=1 spare-report`` lists every
-group with its place, kinds, ties and clocks. A group's place is the centre
-of its cells in the level's own frame, so add the partition's place and
-orientation for an engine copy.
+Release 1.5's engine copies hold 13 groups each and its top's own logic
+43, 12 of them weighted toward the cells of a control fix. The kinds of
+each group, the way their inputs are tied and the rules that set their
+number are in :doc:`plan` (Spare cells). Every spare is named
+``spare_<group>_<kind>_<index>`` (for example ``spare_20_and2_3``), its
+group's ties ``spare_<group>_tiehi`` and ``spare_<group>_tielo``, and
+``make SPARES=1 spare-report`` lists every group with its place, kinds,
+ties and clocks. A group's place is the centre of its cells in the level's
+own frame, so add the partition's place and orientation for an engine
+copy.
 
 =======  ===========================================================  ======  ==================
 level    groups (place in um)                                         cells   flip-flops
@@ -217,29 +145,33 @@ engine   0 (40.5, 2.8), 1 (91.8, 2.8), 2 (108.0, 2.8), 3 (5.4,        15      2 
          19.0), 4 (124.2, 21.7), 5 (72.9, 24.4), 6 (32.4, 35.2),              ahead of the
          7 (75.6, 43.3), 8 (108.0, 43.3), 9 (21.6, 48.7), 10 (67.2,           datapath gate
          64.9), 11 (21.6, 67.6), 12 (110.7, 67.6)
-top      weighted: 16 (140.4, 137.8), 17 (186.3, 145.9), 18 (151.2,   31      2 on ``clk_core``
-         162.1), 27 (280.8, 202.6), 31 (270.0, 205.3), 37 (159.3,
+top      weighted: 6 (145.8, 91.9), 14 (153.9, 118.9), 30 (110.7,     31      2 on ``clk_core``
+         205.3), 35 (213.3, 208.0), 38 (210.6, 218.8), 39 (234.9,
          218.8)
-top      weighted: 20 (143.1, 186.4), 25 (94.5, 199.9), 26 (83.7,     31      1 on ``clk_core``,
-         202.6), 30 (110.7, 205.3), 34 (121.5, 208.0)                         1 on ``clk_grid``
-top      22 (48.6, 189.1), 36 (51.6, 218.8)                           15      1 on ``clk_core``,
-                                                                              1 on ``clk_grid``
-top      the other 27 groups: 12 along the spine (x 143 to 192        15      2 on ``clk_core``
+top      weighted: 20 (143.1, 186.4), 34 (121.5, 208.0), 37 (159.3,   31      1 on ``clk_core``,
+         218.8), 40 (140.4, 210.7), 41 (143.1, 213.4), 42 (135.0,             1 on ``clk_grid``
+         210.7)
+top      18 (151.2, 162.1), 22 (48.6, 189.1), 25 (94.5, 199.9), 26    15      1 on ``clk_core``,
+         (83.7, 202.6), 33 (13.5, 208.0), 36 (51.6, 218.8)                    1 on ``clk_grid``
+top      the other 25 groups: 12 along the spine (x 140 to 192        15      2 on ``clk_core``
          um), 6 in the channels between the partitions (y 92.9
-         um) and 9 across the north strip
+         um) and 7 across the north strip
 =======  ===========================================================  ======  ==================
 
-The drop counters of ``cfg`` are centred at (129.5, 204.2) um, and 162
-free spare gates lie within 60 um of them, enough for ECO 1's 85 cells with
-about a fifth to spare.
+The drop counters of ``cfg`` are centred at (140.1, 211.3) um, and 210
+free spare gates lie within 60 um of them, enough for a change of ECO 1's
+85 cells with more than half to spare. Groups 40 to 42 stand beside them
+because reach alone weighted too few groups there. The engine keeps 26
+free spare flip-flops and the top 86, all outside the scan chains.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change is made on the routed database of the level that
-changes (``build/fft_engine_spare/7_final.odb`` or
+A metal-only change on release 1.5 is made on the routed database of the
+level that changes (``build/fft_engine_spare/7_final.odb`` or
 ``build/masvingo_fft_spare/7_final.odb``) and touches nothing but wires
-and vias. ECO 2 (release 1.4, ``eco/eco2/eco.tcl``) is made this way:
+and vias. ECO 2, whose script ``eco/eco2/eco.tcl`` runs at commit 77ae74d,
+was made this way on release 1.3:
 
 #. Pick free spares near the logic that changes from the spare report,
    and list them, one instance name a line, in the change's list of used
@@ -257,7 +189,7 @@ and vias. ECO 2 (release 1.4, ``eco/eco2/eco.tcl``) is made this way:
    changed, ``-end_incremental``, detailed routing, then the flow's final
    stage. Change no cell's place or master.
 #. Sign the change off with a configuration whose ``[frozen]`` table
-   starts from release 1.3's routed DEF and keeps ``base_layers``,
+   starts from release 1.5's routed DEF and keeps ``base_layers``,
    ``ports``, ``pins``, ``pin_order`` and ``outline``, so that only wires
    and vias may differ.
 #. Run the spare report on the changed layout with the list of used spares
@@ -272,55 +204,7 @@ and vias. ECO 2 (release 1.4, ``eco/eco2/eco.tcl``) is made this way:
    ``clk_core`` spare flip-flop of two neighbouring groups, and 351
    flip-flops were left beyond 30 um of a free one.
 
-The speed grade has no spare cells in this release.
-
-Release 1.4, ECO 2
-------------------
-
-Release 1.4 is release 1.3 changed in its metal layers alone by ECO 2,
-with eight of its top's spare cells. It mends two faults of the grid
-reset that releases 1.0 to 1.3 share:
-
-* Every grid reset opened the lap gate for the next lap, so a lap that
-  the tiles had started early left at once and the next transform could
-  be lost. A grid reset now opens the gate only for a lap that it cut
-  (see Grid port).
-* The ``clk_core`` copy of the grid reset clears at once, and it gated the
-  transmit arbiter and the staging records, which it does not reset, at
-  any phase of ``clk_core``. A credit count, a packet on the link or a
-  staging record could then take the fall in some registers and not in
-  others. The copy now passes two ``clk_core`` flip-flops first, so the
-  ``clk_core`` side takes a grid reset two or three cycles after the fall
-  and only at a clock edge.
-
-Take release 1.4 wherever release 1.3 would go. It keeps release 1.3's
-outline, pins, cells and places, so the abstract is the committed
-``views/masvingo_fft.lef`` byte for byte, the engine is release 1.3's,
-and only the top's wires, vias and timing views change:
-
-=====================================  ===========================================
-release 1.4 view                       use
-=====================================  ===========================================
-``masvingo_fft.lef``                   unchanged, keep the one you placed
-``masvingo_fft_eco2_func_ss.lib``      functional mode at SS, and likewise
-                                       ``_tt`` and ``_ff``
-``masvingo_fft_eco2_shift_ss.lib``     scan shift at SS, and likewise ``_tt``
-                                       and ``_ff``
-=====================================  ===========================================
-
-``make SPARES=1 eco-handoff`` writes the rest of the hand-off under
-``build/views_masvingo_fft_eco2/``. The mean clock arrival at the block's
-registers is release 1.3's (169.5 ps on ``clk_core`` and 58.7 ps on
-``clk_grid`` at FF, 281.4 ps and 93.7 ps at SS), and the read-back of the
-views (``make SPARES=1 eco-readback``) leaves 351.0 ps of setup and
-45.3 ps of hold at the network input, and 185.5 ps of setup and 135.8 ps
-of hold at the grid output.
-
-The two spare flip-flops that now carry the grid reset are on scan chain
-0, which holds 4,491 flip-flops instead of 4,489. The spares that ECO 2
-used are listed in ``build/masvingo_fft_eco2/spares_used.txt``, and every
-flip-flop and logic cell of the top is still within 30 um of a free spare
-of its kind.
+Release 1.6 has no spare cells, so a change to it needs new base layers.
 
 Placement
 ---------
@@ -383,20 +267,22 @@ uncertainty (30 and 37 ps for setup, 10 ps for hold) and are propagated,
 because the timer takes the block's own clock tree delay out of its arcs on
 an ideal clock. The margin is what is left when the node's side takes the
 whole budget, its most for setup and its least, 0 ps, for hold. The
-read-back of the release 1.0 views at 9d50907 (``make readback``, view set
-``release``) gave:
+read-back of both releases' views (``make SPARES=1 readback`` and ``make
+GRADE=1100 readback``, on the layouts of *Releases 1.5 and 1.6* in
+``runs/``) gave:
 
-=================  ======  ==========  ==========  ===========
-link               check   node side   slack       margin
-=================  ======  ==========  ==========  ===========
-network input      setup   137.5 ps    610.4 ps    347.9 ps
-network input      hold    63.0 ps     108.0 ps    45.0 ps
-grid output        setup   14.3 ps     760.4 ps    174.6 ps
-grid output        hold    -0.8 ps     151.8 ps    152.6 ps
-=================  ======  ==========  ==========  ===========
+=================  ======  ===========================  ===========================
+link               check   release 1.5: node side,      release 1.6: node side,
+                           slack, margin                slack, margin
+=================  ======  ===========================  ===========================
+network input      setup   87.6, 675.9, 363.5 ps        103.1, 584.4, 287.6 ps
+network input      hold    41.7, 80.3, 38.6 ps          48.9, 74.9, 26.0 ps
+grid output        setup   3.6, 810.4, 214.0 ps         14.0, 797.0, 211.0 ps
+grid output        hold    -11.9, 95.7, 107.6 ps        -0.8, 129.3, 130.2 ps
+=================  ======  ===========================  ===========================
 
-The same run found 1,304 open M7 tracks over the block and 349 open M6
-tracks over each partition, routed with no rule violation, and took each
+Each run found 1,304 open M7 tracks over the block and 349 open M6 tracks
+over each partition, routed with no rule violation, and took each
 west-to-east signal over 130 to 131 um of ``u_engine_nw`` on two to four of
 its reserved tracks, with short M7 jogs between them.
 
@@ -422,36 +308,40 @@ case               copy
 ``hold_output``    the delays to ``grid_out_valid`` cut to a tenth
 =================  ===================================================
 
-The views of an ECO are read back with ``make readback
-READBACK_VIEWS=eco1``, which reads ``masvingo_fft_eco1_func_ss.lib`` and
-``masvingo_fft_eco1_func_ff.lib`` with the same LEF and fails if either is
-missing. Each view set writes its logs under ``build/readback/``. The
+``make SPARES=1 readback`` reads ``masvingo_fft_spare_func_ss.lib`` and
+``masvingo_fft_spare_func_ff.lib`` with the LEF, and ``make GRADE=1100
+readback`` the grade's, and each fails if a file is missing. Each view set
+writes its logs under ``build/readback/``. The
 read-back routes on the M6 tracks of one partition only, and it times one
 input and one output pin of each link.
 
 Clocks
 ------
 
-``clk_core`` runs at 1.0 GHz and ``clk_grid`` at 800 MHz, asynchronous to
-each other. Scan shift runs both clocks at 100 MHz. The insertion delay
-from each clock pin to every sink inside the block, SRAMs included, is at
-most 600 ps at the slow corner with derates, so that you can balance it
-with the router and the tiles. The routed layout of the release gives, at
-SS on its extracted wires:
+``clk_core`` runs at 1.0 GHz (1.1 GHz in release 1.6) and ``clk_grid`` at
+800 MHz, asynchronous to each other. Scan shift runs both clocks at
+100 MHz. The insertion delay from each clock pin to every sink inside the
+block, SRAMs included, is at most 600 ps at the slow corner with derates,
+so that you can balance it with the router and the tiles. The routed
+layouts give, at SS:
 
-============  =====================  ==========  ===========================
-clock         insertion delay        skew        sinks
-============  =====================  ==========  ===========================
-``clk_core``  296.9 to 346.3 ps      49.4 ps     11,374 at the top, 8,888 in
-                                                 the partitions, 28 SRAMs
-``clk_grid``  117.0 to 120.7 ps      3.6 ps      1,062
-============  =====================  ==========  ===========================
+=======  ============  =====================  ==========  ===========================
+release  clock         insertion delay        skew        sinks
+=======  ============  =====================  ==========  ===========================
+1.5      ``clk_core``  310.1 to 372.9 ps      62.8 ps     11,450 at the top, 8,992 in
+                                                          the partitions, 28 SRAMs
+1.5      ``clk_grid``  141.0 to 151.6 ps      10.6 ps     1,074
+1.6      ``clk_core``  313.8 to 362.8 ps      49.1 ps     11,376 at the top, 8,888 in
+                                                          the partitions, 28 SRAMs
+1.6      ``clk_grid``  122.5 to 124.9 ps      2.4 ps      1,062
+=======  ============  =====================  ==========  ===========================
 
-These come from the flow's clock report through the partitions, in the
-sign-off run of release 1.0 (see :doc:`release`). The port budgets count
+These come from the flow's clock report through the partitions (``make
+clock-report``) on the layouts of *Releases 1.5 and 1.6* in ``runs/``;
+release 1.5's counts include its spare flip-flops. The port budgets count
 from the mean arrival at the block's registers, which the header of each
-timing view gives for its corner. Balance the node's launching and capturing registers to that
-mean, not to the clock pin.
+timing view gives for its corner. Balance the node's launching and
+capturing registers to that mean, not to the clock pin.
 
 Network link
 ------------
@@ -508,16 +398,19 @@ first is taken only after the previous transform's last pass has started,
 so ``grid_in_ready`` can stay low for a whole pass if the tiles start the
 next lap early.
 
-A grid reset drops the lap in progress, and the tiles give it again in
-full. The block sends the copy at once when the reset cut the lap, that is
-when its fragment 0 had left before the ``clk_core`` side took the reset
-and its fragment 511 had not, and otherwise holds it at the gate like any
-later lap. The tiles cannot see from the ports when fragment 511 leaves,
-so assert ``rst_grid_n`` only while a lap is being given, after its beat 0
-and before its beat 1023 has been taken, and then give that lap again from
-beat 0. The copy also needs every pencil of the cut lap's pass still
-waiting: once that pass has started, resent fragments wait two passes
-ahead or are dropped as out of range, and the exchange can stall.
+A grid reset drops the lap in progress. The block sends the lap again at
+once when the reset cut it, that is when its fragment 0 had left before the
+``clk_core`` side took the reset and its fragment 511 had not, and
+otherwise holds the next lap at the gate like any later lap. A lap that a
+grid reset cuts must be given again in full, from beat 0, before its pass
+starts: once that pass has started, resent fragments wait two passes ahead
+or are dropped as out of range, and the exchange can stall. A reset after
+beat 1023 of a lap has been taken cuts the lap only if its fragment 511 had
+not left, which the ports do not show, so avoid a grid reset from then
+until the lap's pass has started. A grid reset at other times, while the
+tiles are idle, during the grid output, or after a lap has left and its
+pass has started, has the outcome that the Resets section of
+:doc:`interface` gives.
 
 Reset and configuration
 -----------------------
@@ -566,9 +459,9 @@ section named, in :doc:`interface` or in this chapter:
   port, Network link).
 * After a core reset the router returns no credit for a flit that the block
   sent before it (Network link).
-* A grid reset comes only while a lap is being given, before its last beat
-  and before its pass has started, and the tiles then give that lap again
-  in full (Grid port).
+* A lap that a grid reset cuts is given again in full before its pass
+  starts, and no grid reset comes from the taking of a lap's beat 1023
+  until that lap's pass has started (Grid port).
 * A reset of one node is a reset of its link, and every node of an exchange
   is reset together or only while the exchange is quiet (Network port,
   Resets).
@@ -582,10 +475,10 @@ path starts or ends at a staging bank or an engine bank is an estimate to
 that degree. The header of each timing view names the figures that rest on
 it. The block's power comes from the sustained workload at TT with 4 mW
 for each SRAM, and its IR drop from the feed pattern below. The design rule
-check draws a sample of the die's windows. Five draws at each level found
-no judged marker, and together they covered about 281 of the top's 782
-windows of 10 um and 81 of the engine's 126. On release 1.2's layouts five
-draws a level covered 279 and 64, with no judged marker.
+check draws a sample of the die's windows. Five draws at each engine and
+two at each top found no judged marker. They covered 62 of the engine's
+126 windows of 10 um and 207 of the top's 782 in release 1.5, and 64 and
+215 in release 1.6.
 
 Power
 -----

@@ -250,12 +250,9 @@ again at 0. A lap that the reset cut, whose fragment 0 had left before the
 again at once and in full. Any other later lap still waits for its
 ``LAST`` pass, and a ``LAST`` pass that starts during the reset opens the
 gate as at any other time. Fragments that leave after the fall belong to
-the cut lap and never count as the fragment 0 of a new one. Releases 1.0 to 1.3
-instead open the gate at every grid reset, so there a lap that waits
-behind it leaves at once and can lose the next transform (see
-:doc:`release`). Fragments of a resent lap that had already landed are
-dropped as duplicates, as long as the pencils they belong to have not yet
-run. Once a pencil has been freed,
+the cut lap and never count as the fragment 0 of a new one. Fragments of
+a resent lap that had already landed are dropped as duplicates, as long as
+the pencils they belong to have not yet run. Once a pencil has been freed,
 a resent fragment of it is out of range or waits as one two passes ahead,
 so a lap must be resent before its pass has started.
 
@@ -263,10 +260,13 @@ When ``rst_grid_n`` falls, a grid fragment that has started on
 ``net_out_*`` is sent whole, while the beats in the input FIFO and a
 half-built fragment are dropped. The ``clk_core`` side takes the reset two
 or three cycles after the fall (see `Resets`_), and until then it can still
-take beats from the input FIFO. A fragment whose two beats have left the
-input FIFO but which has not started on the link can be sent after the
-fall or dropped. Which of the two happens depends on the phase of the reset
-against both clocks, and either is correct. The fragments sent after the
+take beats from the input FIFO, whose words a grid reset does not clear,
+so each such beat is one that the tiles gave before the fall. A fragment
+whose two beats have left the input FIFO but which has not started on the
+link can be sent after the fall or dropped. Which of the two happens
+depends on the phase of the reset against both clocks, and either is
+correct. A fragment that is sent carries the two beats that the tiles
+gave. The fragments sent after the
 fall are the oldest of those whose beats were taken before it, in order,
 and they come ahead of fragment 0 of the new lap. No fragment holds beats
 from both sides of the reset. Every fragment of the cut lap that left on
@@ -354,7 +354,9 @@ takes the reset only at a clock edge, the third or fourth after
 ``rst_grid_n`` falls, and leaves it at the fourth ``clk_core`` edge after
 the grid domain has. In those two or three cycles after the fall, a result
 packet that staging hands to the output FIFO is lost with the FIFO's
-beats. Releases 1.0 to 1.3 lack these two stages.
+beats, and the input FIFO's read side can still take the beats that its
+write side had before the fall: the FIFO's pointers are reset, but its
+words keep their values until they are written again.
 
 Register map
 ------------
@@ -404,8 +406,7 @@ A write of any value to ``DROP_DUP``, ``DROP_RANGE``, ``DROP_BAD`` or
 ``DROP_STATUS`` (access WC) clears that counter to 0, so that you can start a
 new count between runs without a reset of ``clk_core``, which would also
 drop the traffic in flight and the configuration. The write clears no other
-register, and bit 4 of ``STATUS`` stays set. Release 1.0 ignores writes to
-these four counters.
+register, and bit 4 of ``STATUS`` stays set.
 
 Timing of writes and counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,9 +497,9 @@ Status reads
 ~~~~~~~~~~~~
 
 A status read returns a status response on VC 3 to ``src_node`` of the read,
-with ``src_node`` = ``NODE_ID`` as it stands when the response starts on the
-link (the cycle before its header is on ``net_out_*``), and with the address
-of the read. The response buffer holds two responses. A status read that
+with the address of the read. Its ``src_node`` is the ``NODE_ID`` that a
+status read decoded two cycles before the response's header is on
+``net_out_*`` would return. The response buffer holds two responses. A status read that
 finds it full is dropped and counted in ``DROP_STATUS``.
 
 Where requests meet

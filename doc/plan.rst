@@ -364,7 +364,7 @@ contention, the specification's bound. On the output a returned credit can
 start a packet 3 cycles after its pulse, so the router's ``C`` credits per
 VC (8 to 15) keep the link busy only while each comes back within ``C - 5``
 cycles of the cycle in which its flit leaves, 3 cycles with 8 credits. A
-slower return than that costs throughput. Release 1.4's bench runs the
+slower return than that costs throughput. The bench runs the
 sustained workload at the slowest router that this allows, 15 credits
 returned 10 cycles after the flit, and gets the same 1,609 cycles mean as
 with a return in the next cycle; 8 credits at 8 cycles give 2,929. The spreading boundary also grows
@@ -406,7 +406,10 @@ the grid reset clears at once, and the ``clk_core`` side runs on through a
 grid reset, so that copy passes a ``sync_2ff`` before any ``clk_core``
 logic reads it, and the logic that the grid reset does not clear (the
 transmit arbiter and the staging records) sees it change only at a clock
-edge. Releases 1.0 to 1.3 lack that ``sync_2ff``. The crossings are bounded by ``set_max_delay`` of one
+edge. The grid input FIFO keeps its words through a reset of its
+``clk_grid`` side, which resets only its pointers, because the
+``clk_core`` side reads on for the cycles in which that ``sync_2ff``
+passes the reset. The crossings are bounded by ``set_max_delay`` of one
 ``clk_core`` period with ``set_false_path -hold``. No multicycle or false
 path inside a clock is planned.
 
@@ -603,12 +606,12 @@ Speed grade 1100
 
 A second grade of the block runs ``clk_core`` at 1.1 GHz (909 ps), for
 nodes whose link runs at 4 x 35.2 Gb/s. It is built from the released RTL,
-with ECO 1's change to ``cfg`` read as ordinary source, and its testbench
-runs at 909 ps. Release 1.1 stays buildable beside it: ``make GRADE=1100``
-picks the grade's design files (``designs/fft_engine_1100.json`` and
+with the changes of ECO 1, ECO 2 and ECO 3 read as ordinary source, and its
+testbench runs at 909 ps. ``make GRADE=1100`` picks the grade's design files (``designs/fft_engine_1100.json`` and
 ``designs/masvingo_fft_1100.json``), its sign-off configurations and its
 build folders (``build/fft_engine_1100`` and ``build/masvingo_fft_1100``),
-and runs the same scripts. The grade is release 1.2.
+and runs the same scripts. The grade was first release 1.2 and is now
+release 1.6, whose engine is release 1.2's.
 
 Everything else stands as at 1.0 GHz. ``clk_grid`` stays at 800 MHz, scan
 shift at 100 MHz and the uncertainties at 30, 37 and 10 ps. The port
@@ -702,22 +705,22 @@ stages or a register moved within the present eight, since an odd
 read-to-write latency puts a read and a write on one bank in the same
 cycle, and for the header arithmetic a second register.
 
-Spare cells (release 1.3)
+Spare cells (release 1.5)
 -------------------------
 
-Release 1.1 has no spare cells, so any later change to it needs new base
-layers. Release 1.3 is the 1.0 GHz product laid out again with spare cells
-in both levels, so that a small functional fix can be made in the metal
-layers alone. Its function is release 1.1's: the released RTL with ECO 1's
-change read as ordinary source, as the speed grade reads it. ``make
+Release 1.5 is the 1.0 GHz product laid out with spare cells in both
+levels, so that a small functional fix can be made in the metal layers
+alone. Its RTL is the released RTL with the changes of ECO 1, ECO 2 and
+ECO 3 read as ordinary source, as the speed grade reads it, and its engine
+is that of release 1.3, the first release with spare cells. ``make
 SPARES=1`` picks its design files (``designs/fft_engine_spare.json`` and
 ``designs/masvingo_fft_spare.json``), its sign-off configurations
 (``fft_engine_spare`` and ``masvingo_fft_spare``, which include the
 specification's ``fft_engine`` and ``masvingo_fft`` limits) and its build
 folders (``build/fft_engine_spare`` and ``build/masvingo_fft_spare``).
 Outline, pins, constraints and the flow's stages stay as released, and the
-engine abstract and the top's abstract are release 1.1's byte for byte, so
-only the timing views change. The speed grade has no spare cells.
+engine abstract and the top's abstract are the released ones byte for
+byte, so only the timing views change. The speed grade has no spare cells.
 
 Groups
 ~~~~~~
@@ -752,7 +755,11 @@ cannot connect a ``dont_touch`` flip-flop. Every spare instance is named
 Groups within the capacity reach of the four drop counters in ``cfg`` (60
 um less the group margin, see below) and groups within the reach of the
 receive counters (``u_net_rx`` FIFO counts and the drop strobes of
-``u_rx_steer``) are weighted.
+``u_rx_steer``) are weighted. Where fewer than seven weighted groups stand
+within the capacity reach, the stage adds weighted groups at the free sites
+nearest the counters, two grid steps or more from every other group, since
+ECO 1's 61 AND2 alone take the ten AND2 of six weighted groups and one
+more.
 
 Stage
 ~~~~~
@@ -793,11 +800,12 @@ there, near ``grid_if``, whose output FIFO words, fragment pairing and
 ==========================  ===========================  ==============================
 item                        engine (each copy)           top's own logic
 ==========================  ===========================  ==============================
-groups                      13                           40, 11 of them weighted
-spare cells                 195, 1.4% of 13,813 cells    776, 1.1% of 73,795 cells
-spare area                  25.2 um2                     94.1 um2
-groups with clk_grid        none                         7
-utilization rise, placed    +0.22 points                 +0.02 points
+groups                      13                           43, 12 of them weighted,
+                                                         3 added for capacity
+spare cells                 195, 1.4% of 13,813 cells    837, 1.2% of 72,299 cells
+spare area                  25.2 um2                     101.4 um2
+groups with clk_grid        none                         12
+utilization rise, placed    +0.22 points                 -0.06 points
 ==========================  ===========================  ==============================
 
 Cell counts are the routed layouts' own cells without fill, taps and
@@ -822,9 +830,9 @@ from three AND2, or two NAND2 and a NOR2; AO22 from an AOI22 and an
 inverter, or three NAND2; NOR2 from a NOR3 with one input low, or an OR2 and
 an inverter; NOR3 from an OR2 and a NOR2; a small inverter from any
 inverter, or a NAND2 or NOR2 with its inputs joined; and an inverter with 16
-loads from an INVx4, or a BUFx4 and an inverter. The counters are centred
-at (129.53, 204.20) um, and 162 free spare gates lie within 60 um. The
-spare report's mapping closes with 60 AND2 and all the AND4, AO22, NOR2,
-NOR3 and inverters taken directly and one AND2 taken from an AO22, and it
-leaves 4 AND4, 7 AO22, 18 NAND2 and 9 small inverters free. Without the
-weighted groups, none of the 85 cells maps.
+loads from an INVx4, or a BUFx4 and an inverter. In release 1.5 the
+counters are centred at (140.09, 211.27) um, and 210 free spare gates lie
+within 60 um. The spare report's mapping closes with every one of the 85
+cells taken directly, and it leaves 10 AND2, 6 AND4, 13 AO22 and 22 NAND2
+among the free gates. Without the seven weighted groups there, 77 of the
+85 cells do not map.
